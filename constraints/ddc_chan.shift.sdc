@@ -1,0 +1,40 @@
+set shift_period 50.0
+set port_budget 15.0
+
+# shift clock on every clock port
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
+set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# test controls
+# Shift holds scan_en high, so every scan flop takes its chain input and functional paths are left out.
+set_case_analysis 1 [get_ports scan_en]
+# scan_mode is high throughout test and holds the clock gates open.
+set_case_analysis 1 [get_ports scan_mode]
+
+# port electrical
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# all ports, against the tester's clock on each port
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+set core_inputs [get_ports {rst_n pix_* scan_en scan_mode scan_in[0]}]
+set_input_delay {*}$core_edge -max $port_budget $core_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_inputs
+set_input_delay {*}$ring_edge -max $port_budget [get_ports {ring_rst_n ring_in* scan_in[1]}]
+set_input_delay {*}$ring_edge -min 0.0 [get_ports {ring_rst_n ring_in* scan_in[1]}]
+set core_outputs [get_ports {flag_* cfg_ready scan_out[0]}]
+set_output_delay {*}$core_edge -max $port_budget $core_outputs
+set_output_delay {*}$core_edge -min 0.0 $core_outputs
+set_output_delay {*}$ring_edge -max $port_budget [get_ports {ring_out* scan_out[1]}]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out* scan_out[1]}]
