@@ -1,0 +1,215 @@
+module evt_merge #(
+  parameter int LANES = 2,
+  parameter int FLAG_DEPTH = 16
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [4*LANES-1:0]    f_valid,
+  input  logic [4*LANES-1:0]    f_dir,
+  input  logic [32*LANES-1:0]   f_die,
+  input  logic [44*LANES-1:0]   f_pixel,
+  input  logic [24*LANES-1:0]   f_excess,
+  output logic                  wr_en,
+  output logic [31:0]           wr_data,
+  input  logic                  wr_full,
+  output logic [7:0]            flagdrop_inc,
+  output logic                  events_inc
+);
+
+  // the open entry sits outside the store, so the store holds one entry less than a channel
+  localparam int STORE_DEPTH = FLAG_DEPTH - 1;
+  localparam int INDEX_BITS = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
+
+  typedef struct packed {
+    logic       dir;
+    logic [7:0] die;
+    logic [10:0] pixel;
+    logic [3:0] length;
+    logic [5:0] excess;
+  } entry_t;
+
+  logic [3:0]  pending;
+  logic [7:0]  drops;
+  logic [3:0]  grant;
+  logic [1:0]  last_grant;
+  entry_t      head [4];
+
+  // per-channel flag fifos
+  for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+    entry_t                store [STORE_DEPTH];
+    logic [INDEX_BITS-1:0] read_index;
+    logic [INDEX_BITS-1:0] write_index;
+    logic [COUNT_BITS-1:0] count;
+    logic                  open_valid;
+    entry_t                open_entry;
+    logic [10:0]           open_last;
+
+    logic                  take_store;
+    logic                  take_open;
+    entry_t                push_entry [LANES];
+    logic [INDEX_BITS-1:0] push_index [LANES];
+    logic [1:0]            push_count;
+    logic [INDEX_BITS-1:0] next_write;
+    logic [LANES-1:0]      drop;
+    logic                  next_valid;
+    entry_t                next_entry;
+    logic [10:0]           next_last;
+
+    assign pending[channel] = (count != '0) || open_valid;
+    assign head[channel] = (count != '0) ? store[read_index] : open_entry;
+    assign take_store = grant[channel] && (count != '0);
+    assign take_open = grant[channel] && (count == '0);
+
+    // lane 0 then lane 1, each against the open entry as the previous lane left it
+    always_comb begin
+      logic                  current_valid;
+      entry_t                current;
+      logic [10:0]           current_last;
+      logic [COUNT_BITS-1:0] used;
+      logic                  dir;
+      logic [7:0]            die;
+      logic [10:0]           pixel;
+      logic [5:0]            excess;
+      logic                  adjacent;
+      logic                  continues;
+
+      current_valid = open_valid && !take_open;
+      current = open_entry;
+      current_last = open_last;
+      used = count - COUNT_BITS'(take_store);
+      push_count = '0;
+      drop = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        push_entry[lane] = open_entry;
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        dir = f_dir[channel * LANES + lane];
+        die = f_die[8 * (channel * LANES + lane) +: 8];
+        pixel = f_pixel[11 * (channel * LANES + lane) +: 11];
+        excess = f_excess[6 * (channel * LANES + lane) +: 6];
+        if (dir) begin
+          adjacent = ({1'b0, pixel} + 12'd1) == {1'b0, current_last};
+        end else begin
+          adjacent = ({1'b0, current_last} + 12'd1) == {1'b0, pixel};
+        end
+        continues = current_valid && adjacent && (dir == current.dir) && (die == current.die)
+                    && (current.length != 4'd15);
+
+        if (f_valid[channel * LANES + lane]) begin
+          if (continues) begin
+            current.length = current.length + 4'd1;
+            current_last = pixel;
+            if (excess > current.excess) begin
+              current.excess = excess;
+            end
+          end else if (current_valid && (used == COUNT_BITS'(STORE_DEPTH))) begin
+            drop[lane] = 1'b1;
+          end else begin
+            if (current_valid) begin
+              push_entry[int'(push_count)] = current;
+              push_count = push_count + 2'd1;
+              used = used + COUNT_BITS'(1);
+            end
+            current = '{dir: dir, die: die, pixel: pixel, length: 4'd0, excess: excess};
+            current_valid = 1'b1;
+            current_last = pixel;
+          end
+        end
+      end
+
+      next_valid = current_valid;
+      next_entry = current;
+      next_last = current_last;
+    end
+
+    // store slots of this cycle's pushes and the write index after them
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (32'(write_index) + lane >= STORE_DEPTH) begin
+          push_index[lane] = INDEX_BITS'(32'(write_index) + lane - STORE_DEPTH);
+        end else begin
+          push_index[lane] = INDEX_BITS'(32'(write_index) + lane);
+        end
+      end
+      if (32'(write_index) + 32'(push_count) >= STORE_DEPTH) begin
+        next_write = INDEX_BITS'(32'(write_index) + 32'(push_count) - STORE_DEPTH);
+      end else begin
+        next_write = INDEX_BITS'(32'(write_index) + 32'(push_count));
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_index <= '0;
+        write_index <= '0;
+        count <= '0;
+        open_valid <= 1'b0;
+      end else begin
+        if (take_store) begin
+          read_index <= (read_index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : read_index + 1'b1;
+        end
+        if (push_count != '0) begin
+          write_index <= next_write;
+        end
+        count <= count - COUNT_BITS'(take_store) + COUNT_BITS'(push_count);
+        open_valid <= next_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      open_entry <= next_entry;
+      open_last <= next_last;
+      for (int slot = 0; slot < STORE_DEPTH; slot++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if ((lane < push_count) && (push_index[lane] == INDEX_BITS'(slot))) begin
+            store[slot] <= push_entry[lane];
+          end
+        end
+      end
+    end
+
+    assign drops[2 * channel +: 2] = 2'(drop);
+  end
+
+  // round robin, starting after the last channel served
+  always_comb begin
+    logic [1:0] channel;
+    grant = '0;
+    for (int step = 1; step <= 4; step++) begin
+      channel = last_grant + 2'(step);
+      if (!wr_full && pending[channel] && (grant == '0)) begin
+        grant[channel] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    wr_data = '0;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (grant[channel]) begin
+        wr_data = {2'(channel), head[channel]};
+      end
+    end
+  end
+
+  assign wr_en = grant != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_grant <= '0;
+      events_inc <= 1'b0;
+      flagdrop_inc <= '0;
+    end else begin
+      events_inc <= wr_en;
+      flagdrop_inc <= drops;
+      for (int channel = 0; channel < 4; channel++) begin
+        if (grant[channel]) begin
+          last_grant <= 2'(channel);
+        end
+      end
+    end
+  end
+
+endmodule
