@@ -1,0 +1,793 @@
+Moundou-DDC specification
+=========================
+
+Moundou-DDC is the die-to-die scatter comparator of a patterned-wafer inspector's detection ASIC, built in
+IHP SG13G2 for a core clock of 118 MHz. The inspector scans the wafer in a spiral. Every core cycle the front end
+can deliver two spot samples, each with four 12-bit polarization channel values, a 20-bit radius and a 20-bit
+angle. The block converts each sample position to a die-relative pixel, accumulates the samples of a pixel,
+compares the pixel mean with the same pixel of the previous die, and sends a 32-bit event for every run of pixels
+whose difference exceeds a threshold that it learns per angular sector.
+
+The design has two levels. The top, ``ddc_top``, holds the sample path, the bins, the sweep, the event merge, the
+event buffer and one register ring node. The partition, ``ddc_chan``, serves one polarization channel and is
+instanced four times (``u_chan0`` to ``u_chan3`` for channels 0 to 3). The ports of both levels are listed in the
+interface specification, which also gives the outcome wherever two requests meet on one resource.
+
+=================  ===========================================================================================
+Unit               Function
+=================  ===========================================================================================
+``smp_in``         input registers of both samples
+``rot_lane`` (x2)  rotation and die-grid step, one per sample, fixed latency
+``bin_arb``        per-bank arbitration of the two samples, the skid buffer and the sweep
+``bin_bank`` (x4)  one bank of bins, two 256x32 two-port SRAMs, read-modify-write with forwarding
+``bin_sweep``      window, sweep pointer, restart, idle run-on and the pixel pair bus, with ``pos_queue``
+``evt_merge``      per-channel flag FIFOs with run coalescing and the round-robin merge
+``evt_fifo``       dual-clock event FIFO on a 512x32 two-port SRAM, valid/ready output on ``up_clk``
+``top_regs``       top registers, configuration copies, status counters and snapshots
+``pix_norm`` (x2)  mean of each pixel by reciprocal multiply
+``sig_store``      512x64 single-port reference store
+``sig_cmp`` (x2)   differences against three references, minimum and threshold compare
+``hist``           512x16 two-port histogram with the threshold engine
+``chan_regs``      partition registers, configuration copies, counters and snapshots
+``ring_node``      one node of the 8-bit register ring, one per level
+=================  ===========================================================================================
+
+The partition parameter ``LANES`` (1 or 2) sets the number of pixels that the sweep delivers and the partition
+processes per cycle. The top uses 2 and the partition's default is 2. At one lane the eviction rate and the
+sustained sample rate halve.
+
+Sample path
+-----------
+
+Rotation
+~~~~~~~~
+
+Each sample is handled by its own ``rot_lane``. The configuration (``ofs``, ``origin``, ``scale``) is taken when
+the sample enters the lane, so a configuration load never changes a sample already in flight. All arithmetic is
+exact integer arithmetic, and ``>>>`` is an arithmetic shift (floor division by a power of two).
+
+1. ``theta = (angle + ofs) mod 2^20``. The sector is ``theta[19:16]``. The sample is falling when
+   ``theta[19] = 0`` (the first half turn), because the wafer coordinate ``x = r cos(theta)`` then decreases.
+2. ``rk = (radius * 39797) >> 14``. The constant is ``round(2^16 / K)`` with ``K = 1.6467603``, the gain of 18
+   rotation steps, so ``rk = 4 * radius / K`` with two fraction bits.
+3. The quadrant ``theta[19:18]`` selects the start vector ``(x, y)`` = ``(rk, 0)``, ``(0, rk)``, ``(-rk, 0)``
+   or ``(0, -rk)`` for quadrants 0 to 3. The residual angle is ``z = theta[17:0] << 6``, a 24-bit signed value in
+   units of 2^-24 turn, always in ``[0, 2^22)``.
+4. Eighteen steps, ``i = 0`` to ``17``. When ``z >= 0``: ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``,
+   otherwise ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``. ``x`` and ``y`` are 25-bit signed and cannot
+   overflow, since ``|x|, |y| <= K * rk < 2^22 + 2^12``.
+5. ``xw = x >>> 2``.
+
+The step angles are ``A[i] = round(atan(2^-i) / (2 pi) * 2^24)``:
+
+====  =========  ====  ======  ====  =====
+i     A[i]       i     A[i]    i     A[i]
+====  =========  ====  ======  ====  =====
+0     2097152    6     41718   12    652
+1     1238021    7     20860   13    326
+2     654136     8     10430   14    163
+3     332050     9     5215    15    81
+4     166669     10    2608    16    41
+5     83416      11    1304    17    20
+====  =========  ====  ======  ====  =====
+
+Their sum is 4,654,862, more than the quarter turn of 2^22, so every residual angle of step 3 converges.
+
+Die grid
+~~~~~~~~
+
+``origin`` is 21-bit signed and ``scale`` is 16-bit unsigned with 14 fraction bits.
+
+1. ``d = xw - origin``. When ``d < 0`` the sample is off the grid.
+2. ``u = (d * scale) >> 14``. When ``u >= 2^19`` the sample is off the grid.
+3. The die index is ``u[18:11]`` and the raw pixel index is ``u[10:0]``.
+
+Off-grid samples are dropped and counted (OFFGRID). The reset values are ``ofs = 0``, ``origin = 0`` and
+``scale = 0x4000`` (1.0).
+
+Scan position
+~~~~~~~~~~~~~
+
+During one half turn the spot moves along ``x`` in one direction, so the raw position ``u`` rises in the second
+half turn and falls in the first. The bins and the sweep work in scan order, which must increase in both
+directions, so the 19-bit scan position is
+
+``pos = falling ? (2^19 - 1 - u) : u``
+
+and scan order is increasing ``pos``. The raw position is recovered as ``u = falling ? (2^19 - 1 - pos) : pos``.
+Only the bins, the window and the sweep use ``pos``. References, flags and events always carry the die index and
+raw pixel index in die coordinates, so both directions read and write the same references.
+
+===============  ==============  =====================================================
+Field            Bits of pos     Use
+===============  ==============  =====================================================
+quad             ``pos[18:2]``   sweep pointer, position queue, window test
+bank             ``pos[1:0]``    bank of the pixel
+bin address      ``pos[9:2]``    word in the bank
+===============  ==============  =====================================================
+
+In a falling window, bank ``b`` holds the raw pixel with ``u[1:0] = 3 - b``, and a quad covers one raw reference
+word in both directions.
+
+Bins
+----
+
+Bin word and banks
+~~~~~~~~~~~~~~~~~~
+
+Bank ``b`` (0 to 3) holds the pixels with ``pos[1:0] = b``, one pixel per 64-bit word at address ``pos[9:2]``.
+Each bank is two 256x32 two-port SRAMs, the low half holding bits 31:0 and the high half bits 63:32.
+
+========  =====================================
+Bits      Content
+========  =====================================
+14:0      sum of channel 0
+29:15     sum of channel 1
+44:30     sum of channel 2
+59:45     sum of channel 3
+63:60     hit count, 0 to 8
+========  =====================================
+
+An occupancy flag per bin is held in flip-flops (4 x 256). A core reset clears every flag. A first hit (flag
+clear) writes the sample's values with count 1 and sets the flag, without reading. A repeat hit (flag set) reads
+the word on port A, adds its values and increments the count, and writes the word on port B. The adds close in one
+cycle after the read data register: address compare, forward mux, then four 15-bit adds. When an earlier access
+to the same word has not yet been written, its result is forwarded, so every hit sees every earlier hit. A hit on a
+word whose count is already 8 is dropped and counted (NINTH). Sums cannot overflow, because ``8 * 4095 < 2^15``.
+
+Port A carries the repeat-hit reads and the sweep's reads of occupied words. Port B carries writes only. The
+sweep's read clears the occupancy flag, and the word itself is not cleared. The sweep emits an unoccupied word as
+count 0 with zero sums, without a read.
+
+Arbitration
+~~~~~~~~~~~
+
+Two samples of one cycle on the same pixel are merged into one access with the sums added and the count raised by
+2. When only one of them fits under 8, the count is raised by 1 and the second sample is a NINTH drop.
+
+Each bank takes one sample access per cycle. It is given, in this order, to the oldest skid buffer entry for the
+bank, to sample 0 (or the merged pair), and to sample 1. A sample that does not get its bank enters the skid
+buffer, sample 0 before sample 1. A new sample never overtakes an older skid entry of its bank, so every bin sees
+its samples in sample order and the NINTH drops are the ninth and later samples of a pixel.
+
+The sweep's read has priority on port A. A repeat hit whose bank has its port A taken by the sweep in that cycle
+enters the skid buffer. The sweep reads a bank at most once in two cycles, so such an entry finds port A free in
+the next cycle.
+
+The skid buffer holds at most ``SKID_DEPTH = 8`` entries at the end of a cycle, and entries served in a cycle
+free their place for entries that enter in the same cycle. A sample that finds it full is dropped and counted
+(SKID). Skid entries are accepted samples, so the sweep waits for them (see Sweep).
+
+Window
+~~~~~~
+
+The sweep pointer ``sp`` is a 17-bit quad. For a sample at scan position ``pos`` the distance is
+``d = (pos - 4 * sp) mod 2^19``, read as a 19-bit two's-complement number:
+
+=====================  ============  ===================================================
+Range of d             Name          Outcome
+=====================  ============  ===================================================
+0 to 1023              inside        accepted into its bin
+1024 to 2^18 - 1       beyond        restarts the window (RESTART), then accepted
+2^18 to 2^19 - 1       behind        dropped and counted (BEHIND)
+=====================  ============  ===================================================
+
+The window of 1024 positions is exactly the 256 quads that the bin addresses hold, so two inside samples on one
+bin address are always on one pixel. The head is the furthest accepted position in scan order.
+
+A sample is also a restart when it is the first sample accepted after a core reset, when its configuration epoch
+differs from that of the last accepted sample (see Configuration), or when its direction differs from that of the
+window. A window therefore holds one direction only, and the direction of every transfer on the pair bus is the
+direction of its window. A turn of the spiral always restarts the window: without this rule, the jump of the scan
+position at a turn from ``2^19 - 1 - u`` to ``u`` falls in the behind range on the inner half of the wafer, and
+every sample of the next half turn would be dropped.
+
+Every valid sample presented after the core reset has ended is counted exactly once in ACCEPTED, OFFGRID,
+BEHIND or NOTREADY, as long as no counter saturates. NINTH and SKID drops are accepted samples.
+
+Sweep
+~~~~~
+
+The sweep emits quad ``sp`` and advances ``sp`` while ``sp`` is before ``head_quad - lag`` (compared modulo 2^17
+as in the window test). ``lag`` is a configuration value in quads, reset value 16, legal 4 to 192. The sweep never
+skips a quad, so every partition sees quads in strictly increasing scan order. At ``LANES = 2`` a quad takes two
+cycles, pair 0 (banks 0 and 1) then pair 1 (banks 2 and 3), and quads can follow back to back. At ``LANES = 1`` it
+reads one bank per cycle, banks 0 to 3, and a quad takes four cycles.
+
+The sweep starts quad ``sp`` only in a cycle in which no accepted sample for a word of that quad is waiting, in
+the skid buffer, in the read-modify-write pipeline, or at the arbiter in that cycle, and every write to those
+words was at least one clock edge earlier. From the next cycle on, ``sp`` has advanced and samples for that quad
+are behind. The lag of at least four quads keeps this wait rare.
+
+Window restart
+~~~~~~~~~~~~~~
+
+A restart first flushes the old window: the sweep emits every remaining quad from ``sp`` up to and including the
+old head's quad, at its normal rate. After a core reset, and after an idle run-on, nothing remains and the flush is
+empty. The sweep pointer of the new window is then ``quad(pos) - lag`` for the restarting sample, its head is that
+sample's position, and the first transfer of the new window carries ``pix_line_start = 1``. The pair bus carries
+at least two idle cycles (``pix_valid = 0``) before that transfer. Each restart is counted once (RESTART).
+
+While the flush runs, samples are classified against the new window. A sample whose bin address still belongs to
+the part of the old window not yet flushed (from the flush pointer to the old head's quad, modulo 256 quads) is
+dropped and counted (NOTREADY), because its word still holds old data. The restarting sample follows the same
+rule. A sample that would itself restart the window while a flush runs is also dropped and counted (NOTREADY).
+When the new window's first quads and the quads still to be flushed lie on different bin addresses, which is the
+case when the restarting position is well clear of the old head modulo 1024, no sample is dropped in this way.
+
+Idle run-on
+~~~~~~~~~~~
+
+When no sample has been accepted for ``IDLE_CYCLES = 64 + 2 * lag`` cycles, the sweep runs on to the head quad,
+inclusive, so the tail of a scan is evicted and flagged. The 64 cycles cover the sample pipeline and the
+read-modify-write, and ``2 * lag`` cycles are the time to sweep the lag at ``LANES = 2``. After a run-on ``sp`` is
+the quad after the head's. The next accepted sample is then inside or beyond by the usual rule, and one behind
+``sp`` is dropped.
+
+Position queue
+~~~~~~~~~~~~~~
+
+The bin word has no room for the sector, so ``rot_lane`` output pushes an entry (quad, sector) into the position
+queue whenever an accepted sample's sector differs from that of the last pushed entry, and for the first sample
+accepted after a reset or restart. Sample 0 is pushed before sample 1. Before it emits quad ``q`` the sweep pops
+every head entry whose quad is at or before ``q`` (modulo compare) and takes its sector. Quads of a new window
+before its first entry carry the sector of the restarting sample. The queue has 8 entries, and a push into a full
+queue is lost and counted (POSQ). The die index comes from the position itself.
+
+Pixel pair bus
+~~~~~~~~~~~~~~
+
+The sweep drives one pair bus to each partition. A transfer carries ``LANES`` pixels of one quad and the common
+fields: valid, index, line start, direction, sector, die index and raw pixel index of lane 0, with the channel's
+sums and counts. Lane ``l`` of a transfer with index ``i`` is the pixel at scan position
+``4 * q + LANES * i + l``. Its raw pixel index is ``pix_pixel + l`` in a rising window and ``pix_pixel - l`` in a
+falling one, and never leaves 0 to 2047 inside one quad. An empty pixel has count 0. Every ``pix_*`` bit is
+registered before it leaves the top, registered again by a relay stage, and registered at the partition input.
+Every channel has the relay stage, so all four have the same latency.
+
+Partition
+---------
+
+Normalization
+~~~~~~~~~~~~~
+
+For a pixel with count ``c > 0`` the mean is ``floor(sum * 16 / c)``, a 12.4 fixed-point value. It is computed
+without a divider as
+
+``mean = (sum * M[c]) >> 18`` with ``M[c] = ceil(2^22 / c)``
+
+=====  =========  =====  =========
+c      M[c]       c      M[c]
+=====  =========  =====  =========
+1      4194304    5      838861
+2      2097152    6      699051
+3      1398102    7      599187
+4      1048576    8      524288
+=====  =========  =====  =========
+
+The product is exact for every ``sum < 2^15`` and every ``c`` from 1 to 8, and 18 is the smallest shift for which
+ceiling constants are exact. This was checked exhaustively by hand with Python::
+
+    for shift in range(10, 30):
+        if all((s * -(-(16 << shift) // c)) >> shift == s * 16 // c
+               for c in range(1, 9) for s in range(1 << 15)):
+            break
+
+which ends with ``shift = 18``. A sum is at most ``4095 * c``, so the mean is at most 0xFFF0 and fits 16 bits. It
+never reaches the no-reference code 0xFFFF.
+
+Reference store
+~~~~~~~~~~~~~~~
+
+The reference store is one 512x64 single-port SRAM. Word ``w`` holds the references of raw pixels ``4w`` to
+``4w + 3``, pixel ``4w + k`` at bits ``16k + 15:16k``. The code 0xFFFF means no reference. After every core reset
+the partition writes 0xFFFF to all 512 words (the clear pass) before ``cfg_ready`` rises, because the SRAM holds
+arbitrary data after power-up or a scan shift.
+
+A quad covers one word. The store does one read and one write per quad on alternate cycles. While quad ``q`` (word
+``w``) is in flight, the read of the next word in scan order is issued: ``w + 1`` in a rising window and
+``w - 1`` in a falling one, modulo 512. The write puts the mean back for every pixel with ``c > 0`` and keeps the
+old reference for an empty pixel. The neighbour that precedes the word in scan order is kept from the previous
+read, not from the previous write. After ``pix_line_start`` two words are read before the first write, in the two
+idle cycles that the sweep leaves.
+
+Comparison
+~~~~~~~~~~
+
+For a pixel at raw index ``p`` with ``c > 0`` the candidates are ``R(p - 1)``, ``R(p)`` and ``R(p + 1)`` as they
+were before this scan line wrote them, which is the previous die's value in scan order. A candidate is excluded
+when its index lies outside 0 to 2047, when it holds 0xFFFF, or when it is the scan-order predecessor (``p - 1``
+rising, ``p + 1`` falling) of the first pixel of a new window. When no candidate remains the pixel has no
+comparison: it raises no flag and gives no histogram update.
+
+Otherwise ``m = min |mean - R|`` over the candidates. The pixel is flagged when ``m > thr[sector]``, with
+``excess = m - thr[sector]`` and ``flag_excess = min(excess >> 4, 63)``.
+
+Histogram
+~~~~~~~~~
+
+The histogram is one 512x16 two-port SRAM, read on port A and written on port B, at address ``{sector, bin}``
+with ``bin = min(m >> hist_shift, 31)``.
+
+The transfers (pair bus transfers with ``pix_valid``) are numbered ``n = 0, 1, 2 ...`` from core reset. The
+update source of transfer ``n`` is lane 0 when lane 0 has a comparison, else lane 1 when it has one, else there is
+no update. Transfer ``n`` with ``n mod 16 = 15`` is the threshold engine's slot, and its update, if any, is dropped
+and counted (HDROP). Every other update sets the bin to ``min(count + 1, 0xFFFF)``. Updates forward in-flight
+counts, so every update sees all earlier ones and two updates never lose a count.
+
+In the slot of transfer ``n`` the engine takes step ``j = n div 16`` and visits word ``j mod 512``, sector
+``s = (j >> 5) & 15`` and bin ``b = j & 31``. It reads the value ``v``, which includes every earlier update. When
+``age[s]`` is set it writes ``v >> 1`` back through the same forwarding path. During a pass of sector ``s`` it
+keeps ``k[s]``, the largest ``b`` with ``v >= min_count`` (``v`` before halving), and ``big[s]``, set when any
+``v >= 0x8000``. At ``b = 31`` it computes
+
+``thr_pending[s] = (k[s] = none) ? 0xFFFF : min(((k[s] + 1) << hist_shift) + margin, 0xFFFF)``
+
+sets ``age[s] = big[s]``, and clears ``k[s]`` and ``big[s]``. ``thr_pending[s]`` becomes ``thr[s]`` for the
+transfers from ``n + 16`` on, so the new threshold is first used by the next slot transfer. ``thr[]`` resets to
+0xFFFF, which flags nothing. After every core reset a clear pass writes 0 to all 512 words before ``cfg_ready``
+rises.
+
+Ageing keeps the counts bounded. A bin that takes one update in 32 at full rate would saturate after about 19 ms
+if it only counted up. A sector pass comes every ``16 * 512 = 8192`` transfers, in which a bin gains at most 7680
+counts. A bin that reaches 0x8000 is seen by the next pass of its sector and halved by the pass after, so it peaks
+below ``0x8000 + 2 * 7680 = 48128`` and never saturates.
+
+Flags
+~~~~~
+
+Each lane drives ``flag_valid``, ``flag_dir``, ``flag_die``, ``flag_pixel`` (raw) and ``flag_excess`` from
+flip-flops. The top registers them on arrival. Lane 0 precedes lane 1 in scan order.
+
+Events
+------
+
+Run coalescing
+~~~~~~~~~~~~~~
+
+Each channel has a flag FIFO of ``FLAG_DEPTH = 16`` entries in the top. An entry is a run: direction, die, first
+raw pixel, length 1 to 16, and largest excess. A flag extends the tail entry instead of pushing a new one when the
+tail exists and is not taken by the merge in that cycle, has the same direction and die, its pixel is the next in
+scan order after the tail's last pixel (raw +1 rising, raw -1 falling), and the length is below 16. The excess of
+the entry is the largest excess of its flags. Lane 0 is applied before lane 1. A flag that can neither extend nor
+push because the FIFO holds 16 entries is dropped and counted (FLAGDROP of its channel).
+
+How flagged pixels are split into runs depends on timing and is free. The host expands every run into its
+pixels, and testbenches compare the set of expanded pixels ``(channel, dir, die, pixel)`` and check that every
+event's excess is the largest excess of its pixels.
+
+Merge
+~~~~~
+
+The merge takes one entry per core cycle, when the event FIFO is not full, from the next non-empty flag FIFO in
+round-robin order after the one served last, and writes it as one event word.
+
+===========  ===========================================
+Bits         Field
+===========  ===========================================
+31:30        channel
+29           direction, 1 = falling
+28:21        die index
+20:10        first pixel, raw
+9:6          run length minus 1
+5:0          largest ``flag_excess`` of the run
+===========  ===========================================
+
+A falling run covers raw pixels ``first``, ``first - 1`` and so on.
+
+Event FIFO
+~~~~~~~~~~
+
+The event FIFO is a 512x32 two-port SRAM written on ``clk`` (port A) and read on ``up_clk`` (port B). The write
+and read pointers cross as Gray codes through two-flop synchronizers. An output register on ``up_clk`` presents
+``evt_valid`` and ``evt_data`` and holds them until ``evt_ready``. The read pointer passed to the writer advances
+when a word is taken at the port, so a word waiting in the output register still counts as held, and the FIFO
+holds at most 512 words including it.
+
+Either reset clears both sides. ``rst_n`` is synchronized into ``up_clk`` and ``up_rst_n`` into ``clk``. While
+either reset or its synchronized copy is asserted, the writer sees the FIFO full, so flags stay in the flag FIFOs
+and the merge stalls, and ``evt_valid`` stays low. The words lost to ``up_rst_n`` are counted (EVTFLUSH, a
+core-domain counter) as the words held when the reset reaches the writer. Reads in the last few cycles before
+that can still be counted, so the count is exact when no word was taken in the 100 ns before the reset.
+
+Configuration and status
+------------------------
+
+Register ring
+~~~~~~~~~~~~~
+
+An 8-bit ring on ``ring_clk`` runs from ``ring_in`` through the top node, ``u_chan0``, ``u_chan1``, ``u_chan2`` and
+``u_chan3`` to ``ring_out``. Each node is one register stage, so a byte takes five ring cycles from ``ring_in``
+to ``ring_out``. The idle byte is 0x00. A frame is four bytes H, A, D1, D0, and the host leaves at least one idle
+byte between frames.
+
+==========  ==========================================================
+Bits of H   Field
+==========  ==========================================================
+7           start, always 1
+6           write
+5           done
+4:2         hop (0 = top, 1 to 4 = ``u_chan0`` to ``u_chan3``)
+1:0         0
+==========  ==========================================================
+
+A node outside a frame takes a byte with bit 7 set as a header and the next three bytes as A, D1 and D0. A node
+that sees a header with ``done = 0`` serves the frame when ``hop = 0`` and sets ``done``, otherwise it decrements
+``hop``. Frames with ``done = 1`` pass unchanged. A served read replaces D1 and D0 with the register's value,
+read when A passes. A served write writes ``{D1, D0}`` to register A after D0 passes. A frame with hop 5 to 7
+returns with ``done = 0`` and its hop reduced by 5. The frame format and the register maps are tabulated in the interface specification.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration registers written by frames form the shadow set, and a read returns the shadow value. Writing COMMIT
+(any data) copies the shadow set into the committed set (ring domain) and requests a load through a toggle
+handshake. The core loads all its copies in one cycle and acknowledges. The committed set does not change again
+until the acknowledgement has returned, and a COMMIT written meanwhile is held pending and served after it, with
+the shadow set as it is then. STATUS bit 0 is set while a commit is pending or in flight.
+
+The core copies take effect at the next line start. In the top, the load toggles the configuration epoch bit that
+every sample carries through ``rot_lane``, and the first accepted sample with the new epoch restarts the window,
+so the new ``lag`` applies from that restart. In the partition the load (``cfg_load``) is applied at the next
+``pix_line_start``. A multi-byte value such as ``origin`` therefore never acts half written.
+
+After every core reset the core copies hold their reset values and the core requests a reload of the committed
+set. The ring answers with a new load. The top drops samples (NOTREADY) until its own reload is done and all four
+``cfg_ready`` are high. A partition raises ``cfg_ready`` when its reload is done and both clear passes have ended.
+When the ring domain is in reset at that time, the load follows the end of the ring reset.
+
+Snapshots
+~~~~~~~~~
+
+The status counters live in the core domain. Writing SNAP (any data) requests a snapshot: the core copies every
+counter into its snapshot register in one cycle, and the partition also reads histogram word HIST_ADDR into
+HIST_WORD in the next cycle in which histogram port A is free, then acknowledges. STATUS bit 1 is set until the
+acknowledgement. Snapshot registers are read over the ring and are stable between snapshots. Port A is free in
+every cycle without a transfer and in every transfer without an update outside the engine slots, so with an update
+in every transfer the snapshot waits for a pause in traffic.
+
+Counters are 16 bits and saturate, except ACCEPTED and TRANSFERS, which are 32 bits and wrap. A core reset clears
+the counters and the snapshot registers.
+
+=============  =========  ==============================================================================
+Counter        Level      Counts
+=============  =========  ==============================================================================
+ACCEPTED       top        samples accepted into the window, including later NINTH and SKID drops
+NINTH          top        samples dropped because their pixel already had 8 hits
+SKID           top        samples dropped because the skid buffer was full
+BEHIND         top        samples dropped behind the window
+OFFGRID        top        samples off the die grid
+NOTREADY       top        samples dropped while the core was not ready or by a flush
+RESTART        top        window restarts
+POSQ           top        pushes lost to a full position queue
+FLAGDROP0..3   top        flags dropped by a full flag FIFO, per channel
+EVTFLUSH       top        event words lost to an uplink reset
+EVENTS         top        words written into the event FIFO
+TRANSFERS      partition  pair bus transfers
+FLAGS          partition  flags raised, both lanes
+HDROP          partition  histogram updates dropped in engine slots
+=============  =========  ==============================================================================
+
+Register maps
+~~~~~~~~~~~~~
+
+Top node (hop 0):
+
+=========  ===============  =================================================================
+Address    Name             Function
+=========  ===============  =================================================================
+0x00       ID               0xDDC0
+0x01       STATUS           bit 0 commit busy, bit 1 snapshot busy, bit 2 core ready
+0x02       OFS_LO           ``ofs[15:0]``
+0x03       OFS_HI           ``ofs[19:16]`` in bits 3:0
+0x04       ORIGIN_LO        ``origin[15:0]``
+0x05       ORIGIN_HI        ``origin[20:16]`` in bits 4:0
+0x06       SCALE            ``scale``
+0x07       LAG              ``lag`` in bits 7:0
+0x08       COMMIT           write only
+0x09       SNAP             write only
+0x10-0x11  ACCEPTED         low and high halves
+0x12-0x18  NINTH to POSQ    in the order of the counter table
+0x19-0x1C  FLAGDROP0..3
+0x1D       EVTFLUSH
+0x1E       EVENTS
+=========  ===============  =================================================================
+
+Partition nodes (hops 1 to 4):
+
+=========  ===============  =================================================================
+Address    Name             Function
+=========  ===============  =================================================================
+0x00       ID               0xDDC1
+0x01       STATUS           bit 0 commit busy, bit 1 snapshot busy, bit 2 ``cfg_ready``
+0x02       HIST_SHIFT       ``hist_shift`` in bits 2:0, reset 4
+0x03       MIN_COUNT        ``min_count``, reset 16
+0x04       MARGIN           ``margin``, reset 0x0040
+0x08       COMMIT           write only
+0x09       SNAP             write only
+0x0A       HIST_ADDR        histogram word for the next snapshot, bits 8:0
+0x10-0x11  TRANSFERS        low and high halves
+0x12       FLAGS
+0x13       HDROP
+0x14       HIST_WORD
+=========  ===============  =================================================================
+
+Clocks and resets
+-----------------
+
+========  ============  ========  ============================================================
+Clock     Port          Period    Domain
+========  ============  ========  ============================================================
+core      ``clk``       8.47 ns   samples, bins, sweep, partitions, merge, event FIFO write
+ring      ``ring_clk``  40 ns     register ring and shadow and committed sets, both levels
+uplink    ``up_clk``    10 ns     event FIFO read and ``evt_*``
+========  ============  ========  ============================================================
+
+The three clocks are mutually asynchronous. Every crossing goes through a two-flop synchronizer
+(``sync_2ff``), a toggle handshake (``cdc_toggle``) with data held stable until the acknowledgement, or the Gray
+pointers of the event FIFO:
+
+======================================  =================  ============================================
+Crossing                                Direction          Method
+======================================  =================  ============================================
+configuration load and acknowledge      ring to core       toggle handshake, committed set held stable
+reload request after a core reset       core to ring       toggle handshake
+snapshot request and acknowledge        ring to core       toggle handshake, snapshot registers stable
+STATUS ready bit                        core to ring       two-flop synchronizer
+event FIFO pointers                     both               Gray code, two-flop synchronizers
+``rst_n`` and ``up_rst_n``              core and uplink    each synchronized into the other domain
+======================================  =================  ============================================
+
+Each reset port is active low, asserts asynchronously and is released through ``reset_sync`` in the top (two
+flops, bypassed in scan mode). The top passes the synchronized core and ring resets to the partitions, timed like
+the pair bus, so the top and all four partitions leave reset on the same edge. No port accepts a transfer while the logic behind
+it is in reset.
+
+==============  =========================================================================================
+Reset alone     Effect
+==============  =========================================================================================
+``rst_n``       Clears the core domain of both levels: bins and flags, sweep, skid buffer, position queue,
+                flag FIFOs, merge, event FIFO (both sides), counters, snapshot registers, thresholds and core
+                configuration copies. After release the clear passes run and the reload is requested, and
+                samples are dropped (NOTREADY) until the core is ready. The ring keeps running and shows
+                STATUS bit 2 low. The uplink sees ``evt_valid`` low.
+``ring_rst_n``  Clears every ring node, the shadow and committed sets (to their reset values) and HIST_ADDR.
+                A frame in the ring is lost and ``ring_out`` is 0x00. The core copies and the traffic are not
+                affected. Until the next COMMIT the committed set differs from the core copies, and a later
+                core reset reloads the reset values.
+``up_rst_n``    Clears the read side and output register of the event FIFO, and through its synchronized copy
+                the write side, counting the lost words (EVTFLUSH). The merge stalls meanwhile, so flags wait
+                in the flag FIFOs and can overflow (FLAGDROP). The ring is not affected.
+==============  =========================================================================================
+
+A COMMIT or SNAP in flight when the core domain is reset completes after the core reset ends, and its busy bit
+then clears.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop. In shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock port
+carries the 20 MHz shift clock. The partition has two chains, chain 0 in the core domain and chain 1 in the ring
+domain. The top has eight:
+
+=======  ====================================================================================
+Chain    Content
+=======  ====================================================================================
+0 to 3   core chain (partition chain 0) of ``u_chan0`` to ``u_chan3``
+4        top core-domain flip-flops, first half
+5        top core-domain flip-flops, second half
+6        ring chains (partition chain 1) of ``u_chan0`` to ``u_chan3``, daisy-chained in order
+7        top ring-domain and uplink-domain flip-flops
+=======  ====================================================================================
+
+The top core domain is split over two chains so that chains 4 and 5 come close to a partition's core chain in
+length. In the RTL the leaf levels tie ``scan_out`` to 0 and the top ties ``scan_out[4]``, ``[5]`` and ``[7]`` to
+0. The flow stitches the chains. A chain crosses a clock domain only through a lockup latch, and no chain ends on
+the first stage of a synchronizer. The SRAMs are not in the chains, and their BIST inputs are tied inactive.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are the wrapper ``clk_gate`` around ``sg13g2_slgcp_1``, with ``test_en`` on ``scan_en``, so every
+gated clock runs during shift. Registers are gated in groups that load under one enable:
+
+======================================  ===============================================
+Group                                   Enable
+======================================  ===============================================
+sample input and ``rot_lane`` stages    valid of the stage
+skid buffer and position queue entries  push into that entry
+pair bus and relay registers            ``pix_valid`` of the stage
+partition pipeline stages               valid of the stage
+flag FIFO entries                       push or extend of that entry
+configuration copies and snapshots      load or snapshot strobe
+shadow and committed sets               ring write or commit
+======================================  ===============================================
+
+Sizes and budgets
+-----------------
+
+Bank ports
+~~~~~~~~~~
+
+At two samples per cycle each bank takes on average one sample every two cycles. Every sample writes once on
+port B, so each port B runs at 50%. A pixel with ``k`` hits costs ``k - 1`` repeat reads and one eviction read on
+port A, which is ``k`` reads for ``k`` samples, so each port A also runs at 50% for any hit count. The sweep then
+runs at the head's rate, at most one quad in two cycles, and at one hit per pixel it needs exactly that rate. This
+is why the sweep has priority on port A: a sweep that waited for repeat hits could never recover at one hit per
+pixel.
+
+Skid buffer
+~~~~~~~~~~~
+
+The skid buffer takes the samples that exceed a bank's one access per cycle. With each bank at 50%, a bank has one
+spare slot in two cycles on average, and an entry usually leaves in the next cycle. The depth is set by the tail of
+the occupancy. It was measured by hand with a cycle-level Python calculation of the arbitration rules above: two
+samples per cycle, the scan advancing ``1 / k`` pixel per sample plus uniform position jitter, the sweep at the
+head's rate, 2,000,000 cycles for each case of the table.
+
+==============  ==============  ==============  ==================  ==================
+Hits per pixel  Jitter          Largest         Share of cycles     Share of cycles
+                (pixels)        occupancy       with 7 or more      with 9 or more
+==============  ==============  ==============  ==================  ==================
+1               +-2             6               0                   0
+1               +-4             7               6.0e-6              0
+1               +-8             9               5.8e-5              1.0e-6
+1               +-16            10              1.4e-4              5.5e-6
+2               +-8             8               3.1e-5              0
+4               +-8             7               2.0e-6              0
+random banks    (any)           7               1.0e-6              0
+==============  ==============  ==============  ==================  ==================
+
+Each further entry lowers the share by a factor of 4 to 8. ``SKID_DEPTH = 8`` is confirmed: it is lossless in
+this calculation for jitter up to four pixels at 1, 2, 4 and 8 hits per pixel, and in shorter runs (600,000
+cycles) for jitter up to 16 pixels at two or more hits per pixel. At one hit per pixel with jitter of eight pixels or more, about one cycle in a million overflows, and the
+drops are counted (SKID).
+
+Flag latency
+~~~~~~~~~~~~
+
+A pixel's flag must be written into its channel's flag FIFO at most 12 cycles after the bank read that evicted
+it, because the chip's patch-capture unit holds raw samples no longer than that. Stage ``k`` is the ``k``-th core
+clock edge after the edge that launches the read:
+
+=====  ===================================================
+Stage  Register
+=====  ===================================================
+0      bank read launched
+1      read data register
+2      pair bus register in the top
+3      relay register
+4      partition input register
+5      mean
+6      differences against the three candidates
+7      minimum and threshold compare
+8      flag register, driving ``flag_*``
+9      top arrival register
+10     flag FIFO written (push or extend)
+=====  ===================================================
+
+Ten stages leave two cycles of the budget as margin. The reference read for a quad is issued one quad ahead, so it
+adds no stage.
+
+Flag FIFOs and event buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes follow the steady-state concentrator model of The ATLAS New Small Wheel Read-Out Controller thesis
+(section 2.3, ROC's steady-state model): every server in the chain is lossless while its utilization, arrival
+rate over service rate, stays below one, and its buffer only has to hold the bursts. Here the merge serves one word
+per core cycle (118.06 M words/s) and the uplink one word per uplink cycle (100 M words/s). The uplink is the
+smaller, so the average event rate of all four channels together must stay below 100 M words/s.
+
+The two flags of one transfer are neighbours in scan order and always share an entry, so at up to two flags per
+cycle a channel adds at most one entry per cycle. Two cases bound the bursts:
+
+* Runs, every pixel flagged in all four channels, two flags per cycle each. While the event FIFO has room, the
+  merge takes each tail every four cycles, so entries hold about 8 pixels and the merge writes one word per core
+  cycle. The event FIFO fills at ``1 - 100 / 118.06 = 0.153`` words per core cycle, which takes 3,347 cycles
+  (28.3 us) for 512 words. The merge is then throttled, the tails are left longer, entries grow to 16 pixels, and
+  the four channels need 0.5 words per core cycle, below the uplink's 0.847. Runs are lossless at any length.
+* Separate defects, each entry starting anew (at worst one flagged pixel per transfer with a clean pixel before
+  it). With all four channels active each flag FIFO gains ``1 - 1/4 = 0.75`` entries per cycle, while the event
+  FIFO gains only 0.153 words per cycle, so the flag FIFOs set the limit.
+
+A cycle-level Python calculation of these rules, run by hand, gives the longest lossless burst of separate
+defects for ``FLAG_DEPTH = 16``:
+
+==========================  =============================================
+Channels with the burst     Longest lossless burst (core cycles)
+==========================  =============================================
+4                           21 (84 defects, 42 scan pixels per channel)
+3                           23
+2                           31
+1                           3,446 (the event FIFO fills first)
+==========================  =============================================
+
+At depth 8 the four-channel burst falls to 10 cycles and at 32 it rises to 42, in proportion, while each entry
+costs 30 flip-flops per channel. Depth 16 is confirmed: it holds a run of defects of any length, and a patch of
+separate defects over 42 scan pixels in all four channels at once. In the same calculation a run in all four
+channels for 400,000 cycles lost nothing, with at most two entries in any flag FIFO. The event buffer of 512 words
+is the size of the SRAM macro, and it holds the merge's excess over the uplink for 28.3 us.
+
+Histogram ports
+~~~~~~~~~~~~~~~
+
+A transfer gives at most one update, so each histogram port runs at 100% at most at one transfer per cycle. The
+engine takes one slot in 16 and drops that slot's update, which keeps both ports within one access per cycle.
+
+Known properties
+----------------
+
+A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it, because the current mean is always
+written back as the next reference. Every event carries its die index, so the host can pair the two events.
+
+At a turn of the spiral the first die of the new half turn is compared with the references that the last half
+turn wrote for the same die, one track away.
+
+The split of flagged pixels into runs depends on timing and is free, since the host expands runs into pixels.
+
+Floorplan
+---------
+
+The top's outline is a rectangle 4 wide by 3 high, fixed at RTL freeze. The standard cells fill 52% of the top's
+free area (core area less the four partitions, the nine top SRAMs and the keep-out) and 54% of the partition's free
+area (core area less its two SRAMs). The keep-out for the PLL is a square of one third of the outline height on a
+side at the lower-left corner and holds no cell, wire or strap on any layer. Sample pins are on the west edge above
+the keep-out, events and ring on the east edge, scan on the south edge.
+
+The SRAM outlines, from the kit's LEF views:
+
+=====================================  ======  =====================  ===========
+Macro                                  Count   Size (um)              Area (um2)
+=====================================  ======  =====================  ===========
+``RM_IHPSG13_2P_256x32_c2_bm_bist``    8       702.83 x 136.97        96,267
+``RM_IHPSG13_2P_512x32_c2_bm_bist``    1       685.49 x 219.77        150,650
+``RM_IHPSG13_1P_512x64_c2_bm_bist``    1 per   784.48 x 191.34        150,102
+                                       part.
+``RM_IHPSG13_2P_512x16_c2_bm_bist``    1 per   402.61 x 219.77        88,482
+                                       part.
+=====================================  ======  =====================  ===========
+
+The top's macros take ``S_top = 920,783 um2`` and the partition's ``S_chan = 238,584 um2``. With the cell areas
+``C_top`` and ``C_chan`` from the first synthesis, the partition core area is ``A_chan = C_chan / 0.54 + S_chan``
+and the top's core height ``H`` follows from
+
+``(4/3) H^2 - (H/3)^2 = C_top / 0.52 + 4 A_chan + S_top``, so ``H = sqrt((9/11) (C_top / 0.52 + 4 A_chan + S_top))``.
+
+The tiling sets the partition's shape. A west column above the keep-out holds the sample pins and ``rot_lane`` at
+its foot and three bank tiles. A bank tile is the bank's two SRAMs facing a logic channel (the upper one N, the
+lower one FS) with the read data registers and the read-modify-write logic in the channel. East of the column the
+partitions form two rows, ``u_chan0`` and ``u_chan1`` in the north row in orientation N, ``u_chan2`` and
+``u_chan3`` in the south row in orientation FS, so that all four pin edges face the middle band between the rows.
+Partitions in a row abut. The middle band holds the rest of the rotation, the fourth bank tile against the west
+column and, near the east edge, the event buffer with the merge, the event FIFO and the top ring node. The far
+pair of partitions is about 1 mm from the banks, and its pixel buses get the relay registers and cross the band's
+SRAMs on Metal5 between the grid straps. SRAMs are placed only in N or FS.
+
+Two conditions must hold with the measured figures:
+
+* West column: three tiles with a 70 um channel and 20 um halos take ``3 * (2 * 136.97 + 70 + 40) = 1,152 um``,
+  which must fit in ``2H/3`` with room for the ``rot_lane`` strip.
+* Middle band: its height ``H - 2 H_chan`` must hold a tile with a 50 um channel and 20 um halos,
+  ``2 * 136.97 + 50 + 40 = 364 um``.
+
+Measured at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integrator fills this table from the first synthesis of both levels, and the outline is then fixed.
+
+=======================================  ====================================================  ===========
+Quantity                                 Rule                                                  Value
+=======================================  ====================================================  ===========
+``C_chan``, partition cell area (um2)    synthesis of ``ddc_chan``
+``C_top``, top cell area (um2)           synthesis of ``ddc_top``, partitions out
+``A_chan``, partition core (um2)         ``C_chan / 0.54 + 238,584``
+Partition core ``W_chan x H_chan`` (um)  ``W_chan * H_chan = A_chan``, from tiling
+``H``, top core height (um)              ``sqrt((9/11) (C_top/0.52 + 4 A_chan + 920,783))``
+``W``, top core width (um)               ``4H / 3``
+Keep-out side (um)                       ``H / 3``
+Middle band height (um)                  ``H - 2 H_chan``, at least 364
+West column span above keep-out (um)     ``2H / 3``, at least 1,152 plus ``rot_lane``
+=======================================  ====================================================  ===========
