@@ -350,7 +350,8 @@ raw pixel, length 1 to 16, and largest excess. A flag extends the tail entry ins
 tail exists and is not taken by the merge in that cycle, has the same direction and die, its pixel is the next in
 scan order after the tail's last pixel (raw +1 rising, raw -1 falling), and the length is below 16. The excess of
 the entry is the largest excess of its flags. Lane 0 is applied before lane 1. A flag that can neither extend nor
-push because the FIFO holds 16 entries is dropped and counted (FLAGDROP of its channel).
+push because the FIFO still holds 16 entries after the merge's take in that cycle is dropped and counted
+(FLAGDROP of its channel).
 
 How flagged pixels are split into runs depends on timing and is free. The host expands every run into its
 pixels, and testbenches compare the set of expanded pixels ``(channel, dir, die, pixel)`` and check that every
