@@ -1,0 +1,34 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+
+# libraries: cells first for the time unit, macros last
+read_liberty -dont_use $::env(SYNTH_DONT_USE) $::env(SYNTH_CELL_LIB)
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $::env(SYNTH_TECH_LEF)
+read_lef -library [concat $::env(SYNTH_CELL_LEF) $::env(SYNTH_MACRO_LEFS)]
+
+# sources
+set boxes {}
+foreach box $::env(SYNTH_BLACKBOX) {
+    lappend boxes -blackbox $box
+}
+read_rtl -top $top {*}$boxes $::env(SYNTH_FILES)
+
+# registers keep their names and polarity for the equivalence and sign-off checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# clock gates with a test enable only
+unset_dont_use $::env(SYNTH_CLOCK_GATE)
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8
+
+set_thread_count $::env(SYNTH_THREADS)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages [file join [file dirname $out] stages]
+report_results
+report_cell_usage > [file join [file dirname $out] synth_cells.rpt]
+write_netlist $out
