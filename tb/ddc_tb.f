@@ -1,0 +1,2 @@
+tb/ddc_ring_host.sv
+tb/ddc_tb.sv
