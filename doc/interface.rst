@@ -42,8 +42,8 @@ Samples
 Both samples are taken on the rising edge of ``clk`` when ``smp_valid`` is 1. There is no backpressure. Every
 valid sample presented after the core reset has ended is counted in exactly one of ACCEPTED, OFFGRID, BEHIND and
 NOTREADY. A sample is dropped and counted NOTREADY while the core is not ready (STATUS bit 2), which lasts at
-least 512 cycles after ``rst_n`` is released, and while it falls on a bin address that a window flush has not yet
-reached. The sustained rate
+least 512 cycles after ``rst_n`` is released, and during a window flush until the held samples have been
+replayed. The sustained rate
 is two samples per cycle, 236 MS/s per channel. Input delay is 3.4 ns.
 
 Events
@@ -126,7 +126,7 @@ Addr     Name          Access  Reset       Content
 0x13     SKID          ro      0x0000      snapshot, skid buffer drops
 0x14     BEHIND        ro      0x0000      snapshot, samples behind the window
 0x15     OFFGRID       ro      0x0000      snapshot, samples off the die grid
-0x16     NOTREADY      ro      0x0000      snapshot, samples dropped while not ready or by a flush
+0x16     NOTREADY      ro      0x0000      snapshot, samples dropped while not ready or during a flush
 0x17     RESTART       ro      0x0000      snapshot, window restarts
 0x18     POSQ          ro      0x0000      snapshot, lost position queue pushes
 0x19     FLAGDROP0     ro      0x0000      snapshot, flags dropped in channel 0
@@ -282,13 +282,14 @@ Sample and sweep on one bin                    An accepted sample is written bef
                                                the sweep waits for it. Once the sweep has started the quad, a
                                                later sample for it is behind (BEHIND).
 Sample behind the window                       Dropped (BEHIND), no other effect.
-Sample beyond the window                       Restart: flush of the old window, new window from
-                                               ``quad - lag``, line start, RESTART + 1, the sample is accepted.
+Sample beyond the window                       Restart: the sample (and sample 1 of its cycle, when sample 0
+                                               restarts) is held, the old window is flushed, the held samples
+                                               are replayed into a new window from ``quad - lag`` with a line
+                                               start, RESTART + 1. With nothing to flush the restart is
+                                               immediate.
 Sample in the other direction or with a new    Restart, as for a sample beyond the window.
 configuration epoch
-Sample during a flush, on a bin address not    Dropped (NOTREADY).
-yet flushed
-Sample during a flush that would restart       Dropped (NOTREADY).
+Sample during a flush or in its replay cycle   Dropped (NOTREADY).
 Sample off the grid                            Dropped (OFFGRID), no effect on the window.
 Sample while the core is not ready             Dropped (NOTREADY).
 No sample accepted for ``64 + 2 * lag``        The sweep runs on to the head, every pixel up to the head is

@@ -208,12 +208,14 @@ empty. The sweep pointer of the new window is then ``quad(pos) - lag`` for the r
 sample's position, and the first transfer of the new window carries ``pix_line_start = 1``. The pair bus carries
 at least two idle cycles (``pix_valid = 0``) before that transfer. Each restart is counted once (RESTART).
 
-While the flush runs, samples are classified against the new window. A sample whose bin address still belongs to
-the part of the old window not yet flushed (from the flush pointer to the old head's quad, modulo 256 quads) is
-dropped and counted (NOTREADY), because its word still holds old data. The restarting sample follows the same
-rule. A sample that would itself restart the window while a flush runs is also dropped and counted (NOTREADY).
-When the new window's first quads and the quads still to be flushed lie on different bin addresses, which is the
-case when the restarting position is well clear of the old head modulo 1024, no sample is dropped in this way.
+The new window reuses the bin addresses of the old one, so no sample can be written while the flush runs. When
+something remains to be flushed, the restarting sample is held, together with sample 1 of the same cycle when
+sample 0 is the one that restarts. Every sample presented from the next cycle on is dropped and counted
+(NOTREADY) until the flush has ended and the held samples have been presented again, one cycle later. In that
+replay the restarting sample opens the new window and the other held sample is classified against it. When
+nothing remains (after a core reset or an idle run-on) the restart takes effect at once and sample 1 of the same
+cycle is classified against the new window. A sample 1 that restarts the window in a cycle in which sample 0 was
+accepted always goes through a flush, since sample 0's bin is then still occupied.
 
 Idle run-on
 ~~~~~~~~~~~
@@ -458,7 +460,7 @@ NINTH          top        samples dropped because their pixel already had 8 hits
 SKID           top        samples dropped because the skid buffer was full
 BEHIND         top        samples dropped behind the window
 OFFGRID        top        samples off the die grid
-NOTREADY       top        samples dropped while the core was not ready or by a flush
+NOTREADY       top        samples dropped while the core was not ready or during a flush
 RESTART        top        window restarts
 POSQ           top        pushes lost to a full position queue
 FLAGDROP0..3   top        flags dropped by a full flag FIFO, per channel
