@@ -121,6 +121,7 @@ class Flag:
     excess: int
     transfer: int
     cycle: int
+    sector: int
 
     @property
     def key(self):
@@ -226,7 +227,7 @@ class Channel:
                 threshold = self.thr[sector]
                 if difference > threshold:
                     excess = min((difference - threshold) >> 4, 63)
-                    self.flags.append(Flag(self.index, direction, lane.die, lane.pixel, excess, n, cycle))
+                    self.flags.append(Flag(self.index, direction, lane.die, lane.pixel, excess, n, cycle, sector))
                     self.flag_count += 1
             if n % ENGINE_PERIOD == ENGINE_PERIOD - 1:
                 if update is not None:
@@ -367,6 +368,7 @@ class Model:
         if pos_ahead(located.pos, self.head):
             self.head = located.pos
         self.last_accept = self.cycle
+        self.ran_on = False
         self.advance()
 
     def sample(self, radius, angle, pol):
