@@ -1,0 +1,565 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from ddc_model import (CHANNELS, PIXELS, POS_MOD, THETA_MOD, ChanConfig, Model, TopConfig,
+                       cordic_x, rot_lane)
+
+SECTOR = 1 << 16
+HALF_TURN = 1 << 19
+SETTLE = 48
+
+TOP_OFS_LO, TOP_OFS_HI, TOP_ORIGIN_LO, TOP_ORIGIN_HI, TOP_SCALE, TOP_LAG = 0x02, 0x03, 0x04, 0x05, 0x06, 0x07
+CHAN_HIST_SHIFT, CHAN_MIN_COUNT, CHAN_MARGIN, CHAN_HIST_ADDR, CHAN_HIST_WORD = 0x02, 0x03, 0x04, 0x0A, 0x14
+COMMIT = 0x08
+DEFERRED = 1 << 31
+
+
+# position to sample
+
+def locate(u, theta, config):
+    for nudge in sorted(range(-64, 65), key=abs):
+        found = locate_at(u, theta + nudge, config)
+        if found is not None:
+            return found
+    raise ValueError(f"no radius reaches pixel {u} near angle {theta}")
+
+
+def locate_at(u, theta, config):
+    angle = (theta - config.ofs) % THETA_MOD
+    cosine = math.cos(2 * math.pi * theta / THETA_MOD)
+    low = config.origin + -(-(u << 14) // config.scale)
+    high = config.origin + -(-((u + 1) << 14) // config.scale) - 1
+    middle = (low + high) / 2
+    radius = round(middle / cosine)
+    for _ in range(8):
+        radius = min(max(radius, 0), (1 << 20) - 1)
+        step = round((middle - (cordic_x(radius, theta) >> 2)) / cosine)
+        if step == 0:
+            break
+        radius += step
+    for delta in (0, 1, -1, 2, -2, 3, -3, 4, -4):
+        candidate = radius + delta
+        if 0 <= candidate < (1 << 20):
+            located = rot_lane(candidate, angle, config)
+            if located is not None and located.u == u and located.theta == theta:
+                return candidate, angle
+    return None
+
+
+class Scene:
+    def __init__(self, seed, noise=1):
+        self.rng = random.Random(seed)
+        self.noise = noise
+        self.defects = {}
+
+    def base(self, channel, pixel):
+        return (1600 + 350 * channel + round(240 * math.sin(2 * math.pi * pixel / 233 + 0.9 * channel))
+                + round(60 * math.sin(2 * math.pi * pixel / 37 + channel)))
+
+    def plant(self, die, pixel, amplitude, channels=range(CHANNELS), width=1, falling=None, step=1):
+        for k in range(width):
+            u = die * PIXELS + pixel + k * step
+            for channel in channels:
+                value = amplitude(k) if callable(amplitude) else amplitude
+                self.defects[(channel, falling, u)] = value
+
+    def value(self, channel, u, falling):
+        level = self.base(channel, u & (PIXELS - 1))
+        level += self.defects.get((channel, None, u), 0)
+        level += self.defects.get((channel, falling, u), 0)
+        if self.noise:
+            level += self.rng.choice((-self.noise, 0, 0, self.noise))
+        return min(max(level, 0), 4095)
+
+    def pol(self, u, falling):
+        word = 0
+        for channel in range(CHANNELS):
+            word |= self.value(channel, u, falling) << (12 * channel)
+        return word
+
+
+class Builder:
+    def __init__(self, config, scene, seed):
+        self.config = config
+        self.scene = scene
+        self.rng = random.Random(seed)
+        self.cycles = []
+        self.loads = []
+        self.last_bank_pair = [-4] * 4
+
+    def idle(self, count):
+        self.cycles.extend([None] * count)
+
+    def sample(self, u, theta, falling=None):
+        if u == 'offgrid':
+            return 1000, (theta - self.config.ofs) % THETA_MOD, 0
+        if falling is None:
+            falling = theta < HALF_TURN
+        radius, angle = locate(u, theta, self.config)
+        return radius, angle, self.scene.pol(u, falling)
+
+    def pair(self, first, second):
+        self.cycles.append((self.sample(*first), self.sample(*second)))
+
+    def same_bank_pair(self, first_u, second_u):
+        return first_u != second_u and first_u % 4 == second_u % 4
+
+    def line(self, u_start, pixels, falling, theta, hits=None, jitter=0.0, bank_pairs=0.0, settle=0,
+             extra=None):
+        sign = -1 if falling else 1
+        theta_of = theta if callable(theta) else (lambda index: theta)
+        targets = []
+        for offset in range(pixels):
+            for _ in range(hits(offset) if hits else 1):
+                targets.append(offset)
+        if len(targets) % 2:
+            targets.append(targets[-1])
+
+        for index in range(0, len(targets), 2):
+            offsets = [targets[index], targets[index + 1]]
+            if index >= 16:
+                for k in range(2):
+                    if self.rng.random() < jitter:
+                        offsets[k] = max(offsets[k] + self.rng.choice((-2, -1, 1, 2)), 8)
+                if self.rng.random() < bank_pairs:
+                    offsets[1] = offsets[0] + 4
+            us = [u_start + sign * offset for offset in offsets]
+            if self.same_bank_pair(*us):
+                bank = us[0] % 4
+                cycle = len(self.cycles)
+                if cycle - self.last_bank_pair[bank] <= 2:
+                    us[1] = us[0]
+                else:
+                    self.last_bank_pair[bank] = cycle
+            pair = [(us[k], theta_of(index + k)) for k in range(2)]
+            if extra and index // 2 in extra:
+                pair = extra[index // 2](pair)
+            self.pair(*pair)
+            if index == 0 and settle:
+                self.idle(settle)
+        return u_start + sign * (pixels - 1)
+
+    def lines(self, die_first, pixel_first, pixels, count, theta, settle=SETTLE, first_settle=True, **options):
+        for k in range(count):
+            u_start = (die_first - k) * PIXELS + pixel_first
+            self.line(u_start, pixels, True, theta, settle=settle if (k or first_settle) else 0, **options)
+
+
+# file output
+
+def config_writes(top, chans, deferred=False):
+    flag = DEFERRED if deferred else 0
+    origin = top.origin & ((1 << 21) - 1)
+    writes = [
+        (0, TOP_OFS_LO, top.ofs & 0xFFFF), (0, TOP_OFS_HI, top.ofs >> 16),
+        (0, TOP_ORIGIN_LO, origin & 0xFFFF), (0, TOP_ORIGIN_HI, origin >> 16),
+        (0, TOP_SCALE, top.scale), (0, TOP_LAG, top.lag), (0, COMMIT, 0),
+    ]
+    for channel, chan in enumerate(chans):
+        hop = channel + 1
+        writes += [(hop, CHAN_HIST_SHIFT, chan.hist_shift), (hop, CHAN_MIN_COUNT, chan.min_count),
+                   (hop, CHAN_MARGIN, chan.margin), (hop, COMMIT, 0)]
+    return [flag | (hop << 24) | (addr << 16) | data for hop, addr, data in writes]
+
+
+def stim_word(entry):
+    if entry is None:
+        return 0
+    (radius0, angle0, pol0), (radius1, angle1, pol1) = entry
+    return ((1 << 176) | (pol1 << 128) | (radius1 << 108) | (angle1 << 88) | (pol0 << 40)
+            | (radius0 << 20) | angle0)
+
+
+def stim_entry(word):
+    if not word >> 176 & 1:
+        return None
+
+    def field(low, width):
+        return (word >> low) & ((1 << width) - 1)
+
+    return ((field(20, 20), field(0, 20), field(40, 48)), (field(108, 20), field(88, 20), field(128, 48)))
+
+
+def expect_word(flag):
+    return ((flag.channel << 26) | (flag.direction << 25) | (flag.die << 17) | (flag.pixel << 6)
+            | flag.excess)
+
+
+def write_hex(path, words, digits):
+    lines = [f"{len(words):0{digits}x}"] + [f"{word:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def read_hex(path):
+    values = [int(line, 16) for line in path.read_text().split()]
+    count = values[0]
+    assert len(values) == count + 1, f"{path}: {count} entries announced, {len(values) - 1} found"
+    return values[1:]
+
+
+# cases
+
+def falling_theta(sector, rng, spread=400):
+    centre = sector * SECTOR + SECTOR // 2
+    return lambda index: centre + rng.randrange(-spread, spread + 1)
+
+
+def rising_theta(sector, rng, spread=400):
+    return falling_theta(sector, rng, spread)
+
+
+def case_workload():
+    top = TopConfig(ofs=0x0ABCD, origin=-1000000, scale=0x4000, lag=16)
+    chans = [ChanConfig() for _ in range(CHANNELS)]
+    scene = Scene(11)
+    builder = Builder(top, scene, 12)
+    u_start = 48 * PIXELS + 1000
+    pixels = 12000
+    planted = [(9500, 22, (0,), 1), (9820, 35, (1, 2), 3), (10150, -28, range(4), 1), (10470, 15, (3,), 5),
+               (10800, 70, range(4), 2), (11130, 12, (2,), 1), (11460, -50, (0, 3), 4), (11790, 30, (1,), 1)]
+    for offset, amplitude, channels, width in planted:
+        u = u_start + offset
+        scene.plant(u >> 11, u & 2047, amplitude, channels, width)
+    builder.line(u_start, pixels, False, rising_theta(8, builder.rng), jitter=0.08, bank_pairs=0.04)
+    return top, chans, builder, [8]
+
+
+def case_multihit():
+    top = TopConfig(ofs=0, origin=100000, scale=0x4000, lag=16)
+    chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
+    scene = Scene(21, noise=2)
+    builder = Builder(top, scene, 22)
+    theta = falling_theta(0, builder.rng)
+    pattern = [1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 3, 2, 12, 1, 8, 9]
+
+    def hits(offset):
+        return pattern[(offset * 7 + offset // 16) % len(pattern)]
+
+    die, start = 180, 1200
+    builder.lines(die, start, 400, 3, theta, jitter=0.05)
+    scene.plant(die - 3, start - 100, 45, (0, 1))
+    scene.plant(die - 3, start - 200, 70, range(4), width=3)
+    scene.plant(die - 4, start - 150, -60, (2, 3), width=2)
+    scene.plant(die - 4, start - 260, 55, range(4))
+    builder.lines(die - 3, start, 300, 2, theta, hits=hits)
+    return top, chans, builder, [0]
+
+
+def case_burst():
+    top = TopConfig(ofs=0x2F00, origin=100000, scale=0x4000, lag=16)
+    chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
+    scene = Scene(31)
+    builder = Builder(top, scene, 32)
+    theta = falling_theta(0, builder.rng)
+    die, start = 120, 1500
+    scene.plant(die - 3, start - 120, lambda k: 40 + k, range(4), width=64, step=-1)
+    scene.plant(die - 4, start - 280, lambda k: 40 + (11 * k) % 60, range(4), width=18, step=-2)
+    scene.plant(die - 5, start - 60, lambda k: 90 - 3 * k, range(4), width=18, step=-2)
+    builder.lines(die, start, 400, 6, theta)
+    return top, chans, builder, [0]
+
+
+def case_window():
+    top = TopConfig(ofs=0x1234, origin=100000, scale=0x4000, lag=16)
+    chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
+    scene = Scene(41)
+    builder = Builder(top, scene, 42)
+    theta = falling_theta(0, builder.rng)
+    die, start = 200, 1500
+
+    def behind(pair):
+        head_u = pair[0][0]
+        return [pair[0], (head_u + 300, pair[1][1])]
+
+    def offgrid(pair):
+        return [pair[0], ('offgrid', pair[1][1])]
+
+    builder.line(die * PIXELS + start, 500, True, theta)
+    builder.line((die - 1) * PIXELS + start, 500, True, theta, settle=SETTLE, extra={120: behind, 180: offgrid})
+    scene.plant(die - 2, start - 150, 40, (0, 2))
+    scene.plant(die - 2, start - 330, 70, range(4), width=4)
+    scene.plant(die - 3, start - 200, 35, (1, 3), width=2)
+    scene.plant(die - 3, start - 497, 55, range(4), width=3)
+    builder.line((die - 2) * PIXELS + start, 500, True, theta, settle=SETTLE)
+    builder.line((die - 3) * PIXELS + start, 500, True, theta, settle=SETTLE)
+    return top, chans, builder, [0]
+
+
+def case_sector_die():
+    top = TopConfig(ofs=0x70000, origin=100000, scale=0x3800, lag=16)
+    chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x30) for _ in range(CHANNELS)]
+    scene = Scene(51)
+    builder = Builder(top, scene, 52)
+
+    def theta(index):
+        return SECTOR - 300 + 2 * index
+
+    die, start, pixels = 150, 300, 600
+    scene.plant(die - 2, 200, 35, (0, 3), width=2)
+    scene.plant(die - 3, 240, 45, range(4))
+    scene.plant(die - 4, 2000, 70, range(4), width=3)
+    scene.plant(die - 4, 60, 40, (1, 2))
+    scene.plant(die - 5, 0, 50, range(4))
+    scene.plant(die - 6, 2047, 60, range(4))
+    scene.plant(die - 5, 2040, -45, (0, 2), width=2)
+    scene.plant(die - 5, 120, 38, (3,))
+    builder.lines(die, start, pixels, 6, theta)
+    return top, chans, builder, [0, 1]
+
+
+def case_hist():
+    top = TopConfig(ofs=0x0, origin=100000, scale=0x4000, lag=16)
+    chans = [ChanConfig(hist_shift=4, min_count=0, margin=0x40) for _ in range(CHANNELS)]
+    scene = Scene(61, noise=0)
+    builder = Builder(top, scene, 62)
+    theta = falling_theta(0, builder.rng)
+    die, start = 90, 1700
+    scene.plant(die - 3, start - 250, 200, range(4))
+    builder.lines(die, start, 600, 4, theta)
+    return top, chans, builder, [0]
+
+
+def case_turn():
+    top = TopConfig(ofs=0x3C000, origin=-900000, scale=0x4000, lag=16)
+    chans = [ChanConfig(hist_shift=2, min_count=0, margin=0x40) for _ in range(CHANNELS)]
+    scene = Scene(71)
+    builder = Builder(top, scene, 72)
+    rng = builder.rng
+    turn_u = 146 * PIXELS + 1792
+    falling_pixels = 9100
+    falling_start = turn_u + falling_pixels - 1
+
+    # defects seen in one direction only, plus one seen in both
+    scene.plant(147, 500, 70, (0, 1), falling=True)
+    scene.plant(147, 300, 90, range(4), width=3, falling=True)
+    scene.plant(146, 1900, -65, (2, 3), falling=True)
+    scene.plant(147, 120, 120, range(4), width=2)
+    scene.plant(146, 1950, 85, (1, 3), falling=False)
+    scene.plant(147, 400, 60, range(4), width=3, falling=False)
+    scene.plant(147, 900, -90, (0, 2), falling=False)
+
+    def falling(index):
+        return HALF_TURN - 2000 + rng.randrange(-200, 201)
+
+    def rising(index):
+        return HALF_TURN + 2000 + rng.randrange(-200, 201)
+
+    builder.line(falling_start, falling_pixels, True, falling, jitter=0.05)
+    builder.line(turn_u, 1400, False, rising, jitter=0.05, settle=SETTLE)
+    return top, chans, builder, [7, 8]
+
+
+def workload_like(seed, die, lines, defects, start=1400, pixels=400, hist_shift=3, margin=0x40):
+    top = TopConfig(ofs=0x5A5A, origin=100000, scale=0x4000, lag=16)
+    chans = [ChanConfig(hist_shift=hist_shift, min_count=0, margin=margin) for _ in range(CHANNELS)]
+    scene = Scene(seed)
+    builder = Builder(top, scene, seed + 1)
+    theta = falling_theta(0, builder.rng)
+    for line, offset, amplitude, channels, width, step in defects:
+        scene.plant(die - line, start - offset, amplitude, channels, width, step=step)
+    builder.lines(die, start, pixels, lines, theta, jitter=0.06, bank_pairs=0.04)
+    return top, chans, builder
+
+
+def case_rst_core():
+    defects = [(3, 50, 80, range(4), 3, -1), (4, 200, 60, (0, 2), 1, 1), (5, 300, 95, (1, 3), 2, -1),
+               (7, 120, 70, range(4), 1, 1), (8, 250, -85, (0, 1, 2), 4, -1), (9, 100, 65, (3,), 1, 1)]
+    top, chans, builder = workload_like(81, 60, 11, defects)
+    return top, chans, builder, [0]
+
+
+def case_rst_ring():
+    defects = [(3, 80, 75, range(4), 2, -1), (5, 150, 90, (0, 3), 1, 1), (6, 260, -70, (1, 2), 3, -1),
+               (8, 40, 100, range(4), 1, 1), (9, 330, 60, (2,), 5, -1)]
+    top, chans, builder = workload_like(91, 70, 11, defects)
+    return top, chans, builder, [0]
+
+
+def case_rst_up():
+    defects = [(3, 100, 80, (0, 1), 1, 1), (4, 40, lambda k: 30 + 5 * k, range(4), 20, -8),
+               (5, 30, lambda k: 40 + 4 * k, range(4), 16, -8), (7, 150, 50, range(4), 3, -1),
+               (9, 200, 45, (2, 3), 2, -1)]
+    top, chans, builder = workload_like(101, 80, 11, defects)
+    return top, chans, builder, [0]
+
+
+def case_backpressure():
+    defects = []
+    for line in range(3, 12):
+        shift = 4 * (line % 2)
+        defects.append((line, 30 + shift, lambda k, line=line: 25 + (7 * k + 13 * line) % 70, range(4), 20, -8))
+        defects.append((line, 290 + 10 * (line % 3), 80, range(4), 6, -1))
+    top, chans, builder = workload_like(111, 100, 12, defects)
+    return top, chans, builder, [0]
+
+
+def case_ring_traffic():
+    top = TopConfig(ofs=0x5A5A, origin=100000, scale=0x4000, lag=16)
+    chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
+    scene = Scene(121)
+    builder = Builder(top, scene, 122)
+    theta = falling_theta(0, builder.rng)
+    die, start = 110, 1400
+    scene.plant(die - 3, start - 90, 80, range(4), width=2)
+    scene.plant(die - 4, start - 210, -75, (0, 3))
+    builder.lines(die, start, 400, 6, theta, jitter=0.06, bank_pairs=0.04)
+    builder.idle(1200)
+    gap = len(builder.cycles) - 900
+
+    after = TopConfig(ofs=0x5A5A, origin=50000, scale=0x4000, lag=16)
+    after_chans = [ChanConfig(hist_shift=2, min_count=0, margin=0x90 + 0x10 * c) for c in range(CHANNELS)]
+    builder.config = after
+    theta2 = falling_theta(2, builder.rng)
+    die2 = 60
+    scene.plant(die2 - 2, start - 70, 60, range(4), width=3)
+    scene.plant(die2 - 3, start - 300, 85, (1, 2))
+    scene.plant(die2 - 4, start - 150, -95, range(4), width=2)
+    builder.lines(die2, start, 400, 5, theta2, jitter=0.06, bank_pairs=0.04)
+    builder.loads.append((gap, after, after_chans))
+    return top, chans, builder, [0, 2], (after, after_chans)
+
+
+CASES = {
+    'workload': case_workload,
+    'multihit': case_multihit,
+    'burst': case_burst,
+    'window': case_window,
+    'sector_die': case_sector_die,
+    'hist': case_hist,
+    'rst_core': case_rst_core,
+    'rst_ring': case_rst_ring,
+    'rst_up': case_rst_up,
+    'ring_traffic': case_ring_traffic,
+    'backpressure': case_backpressure,
+    'turn': case_turn,
+}
+
+TOP_COUNTERS = [0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18]
+UPLINK_COUNTERS = [0x19, 0x1A, 0x1B, 0x1C, 0x1D]
+
+
+def hist_addresses(model, sectors):
+    chosen = []
+    for channel in model.channels:
+        words = [(channel.hist[address], address) for sector in sectors for address in range(sector * 32, sector * 32 + 32)]
+        words.sort(reverse=True)
+        picks = [address for value, address in words[:2] if value]
+        chosen.append(picks or [sectors[0] * 32])
+    return chosen
+
+
+def build(name):
+    result = CASES[name]()
+    top, chans, builder, sectors = result[:4]
+    deferred = result[4] if len(result) > 4 else None
+    model = Model(TopConfig(**vars(top)), [ChanConfig(**vars(chan)) for chan in chans])
+    model.run(builder.cycles, builder.loads)
+
+    registers = model.registers()
+    counts = []
+    uplink = name not in ('rst_up', 'rst_core')
+    for addr in TOP_COUNTERS:
+        counts.append((0, addr, registers[(0, addr)]))
+    if uplink:
+        for addr in UPLINK_COUNTERS:
+            counts.append((0, addr, 0))
+    for channel, addresses in zip(model.channels, hist_addresses(model, sectors)):
+        hop = channel.index + 1
+        for addr in (0x10, 0x11, 0x12, 0x13):
+            counts.append((hop, addr, registers[(hop, addr)]))
+        for address in addresses:
+            counts.append((hop, CHAN_HIST_ADDR, address))
+            counts.append((hop, CHAN_HIST_WORD, channel.hist[address]))
+
+    config = config_writes(top, chans)
+    if deferred:
+        changed = []
+        for word in config_writes(*deferred, deferred=True):
+            plain = word & ~DEFERRED
+            if plain not in config or (plain >> 16) & 0xFF == COMMIT:
+                changed.append(word)
+        config += changed
+    return model, builder, config, counts
+
+
+def flag_fifo_peak(model, depth=16, service_delay=1):
+    # one transfer per cycle is the densest the sweep can deliver flags
+    flags = {}
+    for channel in model.channels:
+        for flag in channel.flags:
+            flags.setdefault(flag.transfer, []).append(flag)
+    fifos = [[] for _ in range(CHANNELS)]
+    peak = [0] * CHANNELS
+    dropped = 0
+    pointer = 0
+    last = max(flags) + 200 if flags else 0
+    for cycle in range(last):
+        for flag in flags.get(cycle, ()):
+            fifo = fifos[flag.channel]
+            step = -1 if flag.direction else 1
+            if fifo and fifo[-1][1] == (flag.direction, flag.die) and fifo[-1][2] + step == flag.pixel and fifo[-1][3] < 16:
+                fifo[-1][2] = flag.pixel
+                fifo[-1][3] += 1
+            elif len(fifo) < depth:
+                fifo.append([cycle, (flag.direction, flag.die), flag.pixel, 1])
+            else:
+                dropped += 1
+            peak[flag.channel] = max(peak[flag.channel], len(fifo))
+        for k in range(CHANNELS):
+            channel = (pointer + k) % CHANNELS
+            if fifos[channel] and fifos[channel][0][0] <= cycle - service_delay:
+                fifos[channel].pop(0)
+                pointer = channel + 1
+                break
+    return peak, dropped
+
+
+def summary(name, model, builder):
+    flags = model.flags()
+    valid = sum(1 for entry in builder.cycles if entry is not None)
+    per_channel = [len(channel.flags) for channel in model.channels]
+    checks = model.checks
+    return (f"{name:13s} cycles {len(builder.cycles):5d} valid {valid:5d} flags {len(flags):4d} {per_channel} "
+            f"transfers {model.channels[0].transfers:5d} restarts {model.counters['restart']:2d} "
+            f"ninth {model.counters['ninth']:3d} behind {model.counters['behind']} "
+            f"offgrid {model.counters['offgrid']} hdrop {[c.hdrop for c in model.channels]} "
+            f"queue {checks.queue_depth} clean {checks.clean()}")
+
+
+def write_case(directory, model, builder, config, counts):
+    directory.mkdir(parents=True, exist_ok=True)
+    write_hex(directory / 'stim.hex', [stim_word(entry) for entry in builder.cycles], 45)
+    write_hex(directory / 'config.hex', config, 8)
+    flags = sorted(model.flags(), key=lambda flag: (flag.channel, flag.transfer, flag.pixel))
+    write_hex(directory / 'expect.hex', [expect_word(flag) for flag in flags], 7)
+    write_hex(directory / 'counts.hex', [(hop << 24) | (addr << 16) | value for hop, addr, value in counts], 8)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--out', default=str(Path(__file__).resolve().parent.parent / 'tests' / 'cases'))
+    parser.add_argument('names', nargs='*')
+    args = parser.parse_args()
+    failed = False
+    for name in args.names or CASES:
+        model, builder, config, counts = build(name)
+        print(summary(name, model, builder))
+        keys = [flag.key for flag in model.flags()]
+        if len(keys) != len(set(keys)):
+            print(f"{name}: a pixel is flagged twice")
+            failed = True
+        if not model.checks.clean():
+            print(f"{name}: stream breaks a generator rule: {model.checks}")
+            failed = True
+        write_case(Path(args.out) / name, model, builder, config, counts)
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
