@@ -43,8 +43,7 @@ Both samples are taken on the rising edge of ``clk`` when ``smp_valid`` is 1. Th
 valid sample presented after the core reset has ended is counted in exactly one of ACCEPTED, OFFGRID, BEHIND and
 NOTREADY. A sample is dropped and counted NOTREADY while the core is not ready (STATUS bit 2), which lasts at
 least 512 cycles after ``rst_n`` is released, and during a window flush until the held samples have been
-replayed. The sustained rate
-is two samples per cycle, 236 MS/s per channel. Input delay is 3.4 ns.
+replayed. The sustained rate is two samples per cycle, 236 MS/s per channel. Input delay is 3.4 ns.
 
 Events
 ~~~~~~
@@ -276,8 +275,8 @@ Skid entry and new sample on one bank          The skid entry is served first. S
                                                sample order, so the NINTH drops are the ninth and later samples.
 Skid buffer full                               The sample that does not fit is dropped (SKID). When only one
                                                place is left, sample 0 takes it.
-Repeat hit and sweep read on one port A        The sweep reads, the repeat hit waits one cycle in the skid
-                                               buffer.
+Repeat hit and sweep read on one port A        The sweep reads, the repeat hit waits in the skid buffer for the
+                                               next cycle with port A free.
 Sample and sweep on one bin                    An accepted sample is written before the sweep reads its bin, and
                                                the sweep waits for it. Once the sweep has started the quad, a
                                                later sample for it is behind (BEHIND).

@@ -179,8 +179,8 @@ A sample is also a restart when it is the first sample accepted after a core res
 differs from that of the last accepted sample (see Configuration), or when its direction differs from that of the
 window. A window therefore holds one direction only, and the direction of every transfer on the pair bus is the
 direction of its window. A turn of the spiral always restarts the window: without this rule, the jump of the scan
-position at a turn from ``2^19 - 1 - u`` to ``u`` falls in the behind range on the inner half of the wafer, and
-every sample of the next half turn would be dropped.
+position at a turn from ``2^19 - 1 - u`` to ``u`` falls in the behind range for the inner half of a wafer centred
+on the grid, and nearly every sample of the next half turn would be dropped.
 
 Every valid sample presented after the core reset has ended is counted exactly once in ACCEPTED, OFFGRID,
 BEHIND or NOTREADY, as long as no counter saturates. NINTH and SKID drops are accepted samples.
@@ -210,9 +210,10 @@ at least two idle cycles (``pix_valid = 0``) before that transfer. Each restart 
 
 The new window reuses the bin addresses of the old one, so no sample can be written while the flush runs. When
 something remains to be flushed, the restarting sample is held, together with sample 1 of the same cycle when
-sample 0 is the one that restarts. Every sample presented from the next cycle on is dropped and counted
-(NOTREADY) until the flush has ended and the held samples have been presented again, one cycle later. In that
-replay the restarting sample opens the new window and the other held sample is classified against it. When
+sample 0 is the one that restarts, and the old window is flushed. In the cycle after the flush has ended the held
+samples are replayed: the restarting sample opens the new window and the other held sample is classified against
+it. Every sample presented from the cycle after the restarting sample up to and including the replay cycle is
+dropped and counted (NOTREADY). When
 nothing remains (after a core reset or an idle run-on) the restart takes effect at once and sample 1 of the same
 cycle is classified against the new window. A sample 1 that restarts the window in a cycle in which sample 0 was
 accepted always goes through a flush, since sample 0's bin is then still occupied.
@@ -330,6 +331,12 @@ transfers from ``n + 16`` on, so the new threshold is first used by the next slo
 0xFFFF, which flags nothing. After every core reset a clear pass writes 0 to all 512 words before ``cfg_ready``
 rises.
 
+An update or engine access reads on port A, registers the read data in the next cycle and forwards and writes
+on port B in the cycle after. A read can therefore miss the writes of the two operations before it, so two
+forwarding registers hold their results and the newer match wins. The Murphi model of this pipeline
+(``make -f model/murphi/hist.mk model-hist``) explores 90,050 states with no error, and the same model with one
+forwarding register fails on a read that collided with a write.
+
 Ageing keeps the counts bounded. A bin that takes one update in 32 at full rate would saturate after about 19 ms
 if it only counted up. A sector pass comes every ``16 * 512 = 8192`` transfers, in which a bin gains at most 7680
 counts. A bin that reaches 0x8000 is seen by the next pass of its sector and halved by the pass after, so it peaks
@@ -418,7 +425,8 @@ A node outside a frame takes a byte with bit 7 set as a header and the next thre
 that sees a header with ``done = 0`` serves the frame when ``hop = 0`` and sets ``done``, otherwise it decrements
 ``hop``. Frames with ``done = 1`` pass unchanged. A served read replaces D1 and D0 with the register's value,
 read when A passes. A served write writes ``{D1, D0}`` to register A after D0 passes. A frame with hop 5 to 7
-returns with ``done = 0`` and its hop reduced by 5. The frame format and the register maps are tabulated in the interface specification.
+returns with ``done = 0`` and its hop reduced by 5. The interface specification tabulates the frame format and
+the register maps with their access types and reset values.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -535,7 +543,8 @@ Crossing                                Direction          Method
 ======================================  =================  ============================================
 configuration load and acknowledge      ring to core       toggle handshake, committed set held stable
 reload request after a core reset       core to ring       toggle handshake
-snapshot request and acknowledge        ring to core       toggle handshake, snapshot registers stable
+snapshot request and acknowledge        ring to core       toggle handshake
+snapshot registers read by the ring     core to ring       held stable between snapshots
 STATUS ready bit                        core to ring       two-flop synchronizer
 event FIFO pointers                     both               Gray code, two-flop synchronizers
 ``rst_n`` and ``up_rst_n``              core and uplink    each synchronized into the other domain
@@ -543,8 +552,8 @@ event FIFO pointers                     both               Gray code, two-flop s
 
 Each reset port is active low, asserts asynchronously and is released through ``reset_sync`` in the top (two
 flops, bypassed in scan mode). The top passes the synchronized core and ring resets to the partitions, timed like
-the pair bus, so the top and all four partitions leave reset on the same edge. No port accepts a transfer while the logic behind
-it is in reset.
+the pair bus, so the top and all four partitions leave reset on the same edge. No port accepts a transfer while
+the logic behind it is in reset.
 
 ==============  =========================================================================================
 Reset alone     Effect
@@ -641,13 +650,13 @@ Hits per pixel  Jitter          Largest         Share of cycles     Share of cyc
 1               +-16            10              1.4e-4              5.5e-6
 2               +-8             8               3.1e-5              0
 4               +-8             7               2.0e-6              0
-random banks    (any)           7               1.0e-6              0
+random pixels   none            7               1.0e-6              0
 ==============  ==============  ==============  ==================  ==================
 
-Each further entry lowers the share by a factor of 4 to 8. ``SKID_DEPTH = 8`` is confirmed: it is lossless in
-this calculation for jitter up to four pixels at 1, 2, 4 and 8 hits per pixel, and in shorter runs (600,000
-cycles) for jitter up to 16 pixels at two or more hits per pixel. At one hit per pixel with jitter of eight pixels or more, about one cycle in a million overflows, and the
-drops are counted (SKID).
+Each further entry lowers the share by a factor of about 4 to 10. ``SKID_DEPTH = 8`` is confirmed: it is
+lossless in this calculation for jitter up to four pixels at 1, 2, 4 and 8 hits per pixel, and in shorter runs
+(600,000 cycles) for jitter up to 16 pixels at two or more hits per pixel. At one hit per pixel with jitter of
+eight pixels or more, about one cycle in a million overflows, and the drops are counted (SKID).
 
 Flag latency
 ~~~~~~~~~~~~
@@ -684,8 +693,9 @@ rate over service rate, stays below one, and its buffer only has to hold the bur
 per core cycle (118.06 M words/s) and the uplink one word per uplink cycle (100 M words/s). The uplink is the
 smaller, so the average event rate of all four channels together must stay below 100 M words/s.
 
-The two flags of one transfer are neighbours in scan order and always share an entry, so at up to two flags per
-cycle a channel adds at most one entry per cycle. Two cases bound the bursts:
+The two flags of one transfer are neighbours in scan order and share an entry unless the first one completes a
+run of 16, so at up to two flags per cycle a channel adds at most one new entry per cycle. Two cases bound the
+bursts:
 
 * Runs, every pixel flagged in all four channels, two flags per cycle each. While the event FIFO has room, the
   merge takes each tail every four cycles, so entries hold about 8 pixels and the merge writes one word per core
@@ -717,8 +727,8 @@ is the size of the SRAM macro, and it holds the merge's excess over the uplink f
 Histogram ports
 ~~~~~~~~~~~~~~~
 
-A transfer gives at most one update, so each histogram port runs at 100% at most at one transfer per cycle. The
-engine takes one slot in 16 and drops that slot's update, which keeps both ports within one access per cycle.
+A transfer gives at most one update, so at one transfer per cycle each histogram port is used at most once per
+cycle. The engine uses the accesses of its slot transfer in place of that transfer's update.
 
 Known properties
 ----------------
@@ -757,7 +767,9 @@ The top's macros take ``S_top = 920,783 um2`` and the partition's ``S_chan = 238
 ``C_top`` and ``C_chan`` from the first synthesis, the partition core area is ``A_chan = C_chan / 0.54 + S_chan``
 and the top's core height ``H`` follows from
 
-``(4/3) H^2 - (H/3)^2 = C_top / 0.52 + 4 A_chan + S_top``, so ``H = sqrt((9/11) (C_top / 0.52 + 4 A_chan + S_top))``.
+``(4/3) H^2 - (H/3)^2 = C_top / 0.52 + 4 A_chan + S_top``
+
+so ``H = sqrt((9/11) (C_top / 0.52 + 4 A_chan + S_top))`` and the width is ``W = 4H / 3``.
 
 The tiling sets the partition's shape. A west column above the keep-out holds the sample pins and ``rot_lane`` at
 its foot and three bank tiles. A bank tile is the bank's two SRAMs facing a logic channel (the upper one N, the
@@ -775,6 +787,9 @@ Two conditions must hold with the measured figures:
   which must fit in ``2H/3`` with room for the ``rot_lane`` strip.
 * Middle band: its height ``H - 2 H_chan`` must hold a tile with a 50 um channel and 20 um halos,
   ``2 * 136.97 + 50 + 40 = 364 um``.
+* Partition width: with ``H_chan = (H - 364 um) / 2`` and ``W_chan = A_chan / H_chan``, the west column keeps
+  ``W - 2 W_chan``, which must hold a tile with halos, ``702.83 + 40 = 743 um``, and the partition must hold its
+  widest SRAM with halos, ``784.48 + 40 = 825 um``.
 
 Measured at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -787,10 +802,12 @@ Quantity                                 Rule                                   
 ``C_chan``, partition cell area (um2)    synthesis of ``ddc_chan``
 ``C_top``, top cell area (um2)           synthesis of ``ddc_top``, partitions out
 ``A_chan``, partition core (um2)         ``C_chan / 0.54 + 238,584``
-Partition core ``W_chan x H_chan`` (um)  ``W_chan * H_chan = A_chan``, from tiling
 ``H``, top core height (um)              ``sqrt((9/11) (C_top/0.52 + 4 A_chan + 920,783))``
 ``W``, top core width (um)               ``4H / 3``
 Keep-out side (um)                       ``H / 3``
+``H_chan``, partition height (um)        ``(H - 364) / 2``
+``W_chan``, partition width (um)         ``A_chan / H_chan``, at least 825
 Middle band height (um)                  ``H - 2 H_chan``, at least 364
+West column width (um)                   ``W - 2 W_chan``, at least 743
 West column span above keep-out (um)     ``2H / 3``, at least 1,152 plus ``rot_lane``
 =======================================  ====================================================  ===========
