@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, and each fault below was shown with a concrete
 failing case. Findings DR-1 to DR-10 come from that review. DR-11 to DR-16 are later cases that changed the
 architecture and were reviewed in the same way. Tests are runs of the top-level testbench ``tb/ddc_tb.sv``
-selected with ``+test=NAME``. A test marked planned is not written yet.
+selected with ``+test=NAME``, on the cases in ``tests/cases``. A test or run marked planned is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,65 +22,66 @@ selected with ``+test=NAME``. A test marked planned is not written yet.
      - high
      - The sweep reads occupied words on port A and port B carries writes only. A pixel with ``k`` hits costs
        ``k`` reads and ``k`` writes, so each port runs at 50% for any hit count. The sweep has priority on port A.
-     - ``test=workload`` (planned): one hit per pixel with jitter and same-bank pairs, no drop, at least 236 MS/s
-       per channel
+     - ``test=workload``: one hit per pixel with jitter and same-bank pairs, no drop, at least 236 MS/s per
+       channel
    * - DR-2
      - The window starts at pixel 0 after reset, so a first sample at pixel 1500 is dropped and the head never
        moves. When traffic stops, the last pixels behind the lag are never evicted and their flags are lost.
      - high
      - The first sample after a core reset and a sample beyond the window restart it (flush, new sweep pointer,
        line start, counted). After ``64 + 2 * lag`` idle cycles the sweep runs on to the head.
-     - ``test=window`` (planned): first sample at pixel 1500, a sample in the first cycle after reset, a jump
-       beyond the window, end of traffic
+     - ``test=window``: first sample at pixel 1500, jumps beyond the window, a defect that only the idle run-on
+       evicts. ``test=rst_core``: samples right after a core reset
    * - DR-3
      - The bin word has no room for sector or die, and the sweep runs about ``4 * lag`` pixels behind the head,
        so pixels near a sector change or a die wrap would get the head's sector or die.
      - medium
      - A position queue of (quad, sector) entries, pushed on a sector change and popped as the sweep passes. The
        die index is taken from the scan position itself.
-     - ``test=sector_die`` (planned)
+     - ``test=sector_die``: lines across a sector boundary and a die wrap
    * - DR-4
      - Consecutive histogram updates of one bin: update ``n + 1`` reads before ``n`` is written and ``n + 2``
        reads on the edge that writes ``n``, so busy bins count one hit in two or three and thresholds drift.
      - high
      - Updates forward in-flight counts through two forwarding registers, newest first.
-     - ``test=hist`` (planned). Run: ``make -f model/murphi/hist.mk model-hist``, 90,050 states, no error found.
+     - ``test=hist``: identical updates, histogram word read back. Run: ``make -f model/murphi/hist.mk
+       model-hist``, 90,050 states, no error found
    * - DR-5
      - ``up_rst_n`` alone with 100 words waiting resends old words. ``rst_n`` alone clears the Gray write pointer
        in several bits at once, the reader sees 824 words and the writer overwrites live entries.
      - high
      - Either reset clears both sides of the event FIFO through synchronized copies. The writer sees the FIFO
        full and ``evt_valid`` stays low until both are out of reset, and the words lost are counted (EVTFLUSH).
-     - ``test=rst_up``, ``test=rst_core`` (planned)
+     - ``test=rst_up``, ``test=rst_core``: each reset alone in mid-traffic
    * - DR-6
      - After power-up or a scan shift the reference store holds arbitrary data, so the first line flags up to
        eight pixels per cycle and fills the flag FIFOs. The histogram starts at arbitrary counts.
      - medium
      - The code 0xFFFF means no reference and is never compared. The histogram is cleared by a pass of 512 writes
        after each core reset, and the reference store by the clear pass of DR-12.
-     - ``test=window``, ``test=hist`` (planned)
+     - ``test=hist``: histogram read as zero after the clear pass. Every run: no event from the first line
    * - DR-7
      - A ring reset alone would change origin, scale and lag under live traffic, and an origin written as
        several bytes maps samples with a half-new value.
      - medium
      - The core works on its own copies, loaded together on COMMIT through a handshake and applied at the next
        line start. Only ``rst_n`` clears them. Counters are read as snapshots.
-     - ``test=rst_ring``, ``test=ring_traffic`` (planned)
+     - ``test=rst_ring``, ``test=ring_traffic``: ring reset in mid-traffic, origin changed during traffic
    * - DR-8
      - A defect in all four channels gives eight flags per cycle against one merged word per cycle, so bursts
        are held by the flag FIFOs and not by the event buffer, and long flip-flop FIFOs were not in the estimate.
      - medium
      - A flag that continues its channel's run extends the tail entry. The flag FIFOs (16) and the event buffer
        (512) are sized with the concentrator model, and the specification states the lossless bursts.
-     - ``test=burst`` (planned): a 64-pixel defect in four channels, separate defects at 21 cycles lossless and
-       beyond it dropped and counted
+     - ``test=burst``: a 64-pixel defect and 18 separate defects in all four channels, no loss. A burst beyond
+       the limit, dropped and counted: planned
    * - DR-9
      - A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it, since its mean becomes the
        reference.
      - medium
      - None in the design, because the current value must be written back as the next reference. The
        specification states the double detection, and each event carries its die index for the host.
-     - ``test=burst`` (planned): events in the defect's die and the next
+     - ``test=burst``, ``test=sector_die``: defects seen again in the next die
    * - DR-10
      - With a 720 um west column and 50 um channels the middle band is 331 um, too short for a bank tile with a
        70 um channel and 20 um halos (384 um). Four tiles do not fit above the keep-out either.
@@ -95,37 +96,37 @@ selected with ``+test=NAME``. A test marked planned is not written yet.
      - The scan position is the complement of the raw position while the coordinate falls, and references and
        events stay in die coordinates, so both directions share references. A change of direction restarts the
        window, because the jump at a turn otherwise falls in the behind range on the inner half of the wafer.
-     - ``test=turn`` (planned)
+     - ``test=turn``
    * - DR-12
      - The first line after reset writes only the references of the pixels that it hits, so the others keep
        arbitrary data and are compared in the next line.
      - medium
      - A clear pass writes 0xFFFF to all 512 words after each core reset, before ``cfg_ready``. Samples are
        dropped and counted (NOTREADY) meanwhile.
-     - ``test=window`` (planned)
+     - ``test=window``
    * - DR-13
      - A core reset alone returned the working configuration to its reset values while the ring still read back
        the old ones.
      - medium
      - After every core reset the core copies are reloaded from the ring's committed set, and samples are
        dropped (NOTREADY) until every level has taken its reload.
-     - ``test=rst_core`` (planned)
+     - ``test=rst_core``
    * - DR-14
      - An 11-bit pixel position wraps every die, so a sample 548 pixels behind the sweep pointer and one 1,500
        pixels ahead give the same distance, and one of the two is handled wrongly.
      - high
      - 19-bit scan positions, die and pixel, compared as signed distances from the sweep pointer.
-     - ``test=window`` (planned)
+     - ``test=window``
    * - DR-15
      - Histogram bins only count up, so a bin taking one update in 32 saturates after about 19 ms and the
        thresholds stop following the data.
      - medium
      - The engine halves every bin of a sector in which a bin reached 0x8000 during the previous pass, in its own
        slots. A bin then stays below 48,128.
-     - ``test=hist`` (planned)
+     - Model test ``tests/test_model.py``. In the testbench: planned, since no case reaches 0x8000
    * - DR-16
      - Merging flags into runs made the event list depend on timing, so a testbench could not predict it.
      - medium
      - Each event is a run with first pixel, length and largest excess. The split is free, and the testbench
        compares expanded pixels.
-     - ``test=burst`` (planned)
+     - ``test=burst``
