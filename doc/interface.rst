@@ -206,8 +206,8 @@ Pixel pair bus
 
 The partition can rely on the following order from the top:
 
-* At most one transfer per cycle. A quad is sent as ``LANES = 2``: index 0 then 1 in consecutive cycles, or
-  ``LANES = 1``: index 0 to 3 in consecutive cycles. Quads can follow back to back.
+* At most one transfer per cycle. At ``LANES = 2`` a quad is sent as index 0 and index 1 in consecutive cycles,
+  and at ``LANES = 1`` as index 0 to 3 in consecutive cycles. Quads can follow back to back.
 * Lane ``l`` of a transfer with index ``i`` is the pixel at scan position ``4q + LANES * i + l``, raw pixel
   ``pix_pixel + l`` (rising) or ``pix_pixel - l`` (falling).
 * Within a window the quads follow each other without a gap in scan order, and the next raw reference word is
@@ -221,8 +221,8 @@ The partition can rely on the following order from the top:
 For a transfer whose ``pix_*`` are taken at clock edge ``e``, the flags appear on ``flag_*`` after the edge
 ``e + 4`` and are valid for one cycle. This latency is fixed.
 
-Top to partition signals
-~~~~~~~~~~~~~~~~~~~~~~~~
+Partition readiness
+~~~~~~~~~~~~~~~~~~~
 
 ``cfg_ready`` is 0 during a core reset and rises, registered in the core domain, when the partition has taken the
 reload of its committed set and both clear passes (512 words each) have ended. It stays 1 until the next core
