@@ -157,8 +157,9 @@ Snapshots
 
 SNAP sets STATUS bit 1. The core copies every counter into its snapshot register in one cycle, the partitions
 also read their histogram word, and the bit clears when the acknowledgement has returned. A SNAP written while bit
-1 is set is ignored. Snapshot registers keep their values until the next snapshot or core reset, and a read while
-bit 1 is set can return the old or the new value of any of them.
+1 is set is held and served after the current snapshot. Snapshot registers read 0 while bit 1 is set and after a
+ring reset until the next snapshot has completed. Otherwise they hold the values of the last snapshot, also
+through a core reset.
 
 Partition
 ---------
@@ -347,8 +348,8 @@ Configuration write during traffic             No effect until COMMIT.
 COMMIT during traffic                          Top: the next accepted sample restarts the window with the new
                                                values. Partition: the values apply from the next line start.
 COMMIT while a commit is in flight             Held, then served with the shadow set as it is then.
-SNAP while a snapshot is in flight             Ignored.
-Read of a snapshot register during a snapshot  Old or new value.
+SNAP while a snapshot is in flight             Held, then served after the current snapshot.
+Read of a snapshot register during a snapshot  0x0000.
 Frames without an idle byte between them       Not supported.
 =============================================  ==================================================================
 
@@ -365,13 +366,13 @@ Reset alone        What the other domains see, and the first cycle after it ends
 ``rst_n``          Samples are dropped and, from the end of the reset, counted (NOTREADY) until STATUS bit 2
                    is 1, at least 512 cycles later. The core copies, counters, snapshot registers, thresholds,
                    bins and flag FIFOs are cleared, and the references and histograms are cleared by the clear
-                   passes. The event FIFO is emptied on both sides without counting. The ring keeps running,
-                   reads STATUS bit 2 as 0 and snapshot registers as 0, and a COMMIT or SNAP in flight
-                   completes after the reset. ``evt_valid`` stays 0. The first sample accepted after readiness
+                   passes. The event FIFO is emptied on both sides without counting. The ring keeps running
+                   and reads STATUS bit 2 as 0, the snapshot registers keep the last snapshot, and a COMMIT
+                   or SNAP in flight completes after the reset. ``evt_valid`` stays 0. The first sample accepted after readiness
                    restarts the window with an empty flush.
 ``ring_rst_n``     ``ring_out`` is 0x00 and a frame in the ring is lost. The shadow and committed sets and
-                   HIST_ADDR return to their reset values, while the core copies and the traffic are not
-                   affected. A header taken on the third rising edge of ``ring_clk`` after the port rises, or
+                   HIST_ADDR return to their reset values and the snapshot registers read 0 until the next
+                   snapshot, while the core copies and the traffic are not affected. A header taken on the third rising edge of ``ring_clk`` after the port rises, or
                    later, is served.
 ``up_rst_n``       ``evt_valid`` is 0. The event FIFO is emptied, including a word waiting in the output
                    register, and the words lost are counted in EVTFLUSH. The merge stalls until the write side

@@ -453,12 +453,14 @@ Snapshots
 The status counters live in the core domain. Writing SNAP (any data) requests a snapshot: the core copies every
 counter into its snapshot register in one cycle, and the partition also reads histogram word HIST_ADDR into
 HIST_WORD in the next cycle in which histogram port A is free, then acknowledges. STATUS bit 1 is set until the
-acknowledgement. Snapshot registers are read over the ring and are stable between snapshots. Port A is free in
-every cycle without a transfer and in every transfer without an update outside the engine slots, so with an update
-in every transfer the snapshot waits for a pause in traffic.
+acknowledgement, and a SNAP written meanwhile is held and served after it. Snapshot registers are read over the
+ring. They read 0 while a snapshot is in flight and after a ring reset until the next snapshot has completed, and
+otherwise hold the values of the last snapshot, also through a core reset. Port A is free in every cycle without
+a transfer and in every transfer without an update outside the engine slots, so with an update in every transfer
+the snapshot waits for a pause in traffic.
 
 Counters are 16 bits and saturate, except ACCEPTED and TRANSFERS, which are 32 bits and wrap. A core reset clears
-the counters and the snapshot registers.
+the counters but not the snapshot registers.
 
 =============  =========  ==============================================================================
 Counter        Level      Counts
@@ -559,12 +561,12 @@ the logic behind it is in reset.
 Reset alone     Effect
 ==============  =========================================================================================
 ``rst_n``       Clears the core domain of both levels: bins and flags, sweep, skid buffer, position queue,
-                flag FIFOs, merge, event FIFO (both sides), counters, snapshot registers, thresholds and core
-                configuration copies. After release the clear passes run and the reload is requested, and
-                samples are dropped (NOTREADY) until the core is ready. The ring keeps running and shows
-                STATUS bit 2 low. The uplink sees ``evt_valid`` low.
-``ring_rst_n``  Clears every ring node, the shadow and committed sets (to their reset values) and HIST_ADDR.
-                A frame in the ring is lost and ``ring_out`` is 0x00. The core copies and the traffic are not
+                flag FIFOs, merge, event FIFO (both sides), counters, thresholds and core configuration
+                copies. The snapshot registers keep their values. After release the clear passes run and
+                the reload is requested, and samples are dropped (NOTREADY) until the core is ready. The
+                ring keeps running and shows STATUS bit 2 low. The uplink sees ``evt_valid`` low.
+``ring_rst_n``  Clears every ring node, the shadow and committed sets (to their reset values) and HIST_ADDR,
+                and the snapshot registers read 0 until the next snapshot. A frame in the ring is lost and ``ring_out`` is 0x00. The core copies and the traffic are not
                 affected. Until the next COMMIT the committed set differs from the core copies, and a later
                 core reset reloads the reset values.
 ``up_rst_n``    Clears the read side and output register of the event FIFO, and through its synchronized copy
