@@ -54,17 +54,19 @@ set_input_delay {*}$ring_edge -min 0.0 [get_ports ring_in*]
 set_output_delay {*}$ring_edge -max 18.0 [get_ports ring_out*]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out*]
 
-# scan, south edge
-set core_chains [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+# scan, south edge: partition chains 0 to 3 and 6, the top's own chains 4 (core), 5 (ring) and 7 (uplink)
+set core_chains [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay {*}$core_edge -max 4.0 $core_chains
 set_input_delay {*}$core_edge -min 0.0 $core_chains
-set_input_delay {*}$ring_edge -max 4.0 [get_ports {scan_in[6] scan_in[7]}]
-set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[6] scan_in[7]}]
-set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$ring_edge -max 4.0 [get_ports {scan_in[5] scan_in[6]}]
+set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[5] scan_in[6]}]
+set_input_delay {*}$up_edge -max 4.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$up_edge -min 0.0 [get_ports {scan_in[7]}]
+set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$core_edge -max 4.0 $core_chain_outs
 set_output_delay {*}$core_edge -min 0.0 $core_chain_outs
-set_output_delay {*}$ring_edge -max 4.0 [get_ports {scan_out[6]}]
-set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$ring_edge -max 4.0 [get_ports {scan_out[5] scan_out[6]}]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[5] scan_out[6]}]
 set_output_delay {*}$up_edge -max 4.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$up_edge -min 0.0 [get_ports {scan_out[7]}]
 

@@ -30,18 +30,18 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 set up_edge [at_mean_arrival up_clk]
-set core_inputs [get_ports {smp_* scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_inputs [get_ports {smp_* scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay {*}$core_edge -max $port_budget $core_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_inputs
-set_input_delay {*}$ring_edge -max $port_budget [get_ports {ring_in* scan_in[6] scan_in[7]}]
-set_input_delay {*}$ring_edge -min 0.0 [get_ports {ring_in* scan_in[6] scan_in[7]}]
-set_input_delay {*}$up_edge -max $port_budget [get_ports evt_ready]
-set_input_delay {*}$up_edge -min 0.0 [get_ports evt_ready]
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$ring_edge -max $port_budget [get_ports {ring_in* scan_in[5] scan_in[6]}]
+set_input_delay {*}$ring_edge -min 0.0 [get_ports {ring_in* scan_in[5] scan_in[6]}]
+set_input_delay {*}$up_edge -max $port_budget [get_ports {evt_ready scan_in[7]}]
+set_input_delay {*}$up_edge -min 0.0 [get_ports {evt_ready scan_in[7]}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$core_edge -max $port_budget $core_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_outputs
-set_output_delay {*}$ring_edge -max $port_budget [get_ports {ring_out* scan_out[6]}]
-set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out* scan_out[6]}]
+set_output_delay {*}$ring_edge -max $port_budget [get_ports {ring_out* scan_out[5] scan_out[6]}]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out* scan_out[5] scan_out[6]}]
 set_output_delay {*}$up_edge -max $port_budget [get_ports {evt_valid evt_data* scan_out[7]}]
 set_output_delay {*}$up_edge -min 0.0 [get_ports {evt_valid evt_data* scan_out[7]}]
 

@@ -40,6 +40,7 @@
       "rtl/evt_fifo.sv",
       "rtl/top_regs.sv",
       "rtl/ddc_top.sv",
+      "tb/ddc_ring_host.sv",
       "tb/ddc_tb.sv"
     ],
     "inc": [],

@@ -40,7 +40,7 @@
   ],
   "bench": {
     "top": "ddc_tb",
-    "files": ["tb/ddc_tb.sv"],
+    "files": ["tb/ddc_ring_host.sv", "tb/ddc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
