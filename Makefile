@@ -1,0 +1,120 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+PYTHON ?= python3
+
+CHAN := build/ddc_chan
+TOP := build/ddc_top
+CHAN_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+TOP_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+rtl_of = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+CHAN_RTL := $(call rtl_of,designs/ddc_chan.json)
+TOP_RTL := $(call rtl_of,designs/ddc_top.json)
+lefs_of = $(foreach m,$(1),--macro-lef $(SRAM_DIR)/lef/$(m).lef)
+FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+VIEWS := $(CHAN)/views/ddc_chan.lef $(CHAN)/views/ddc_chan_slow.lib $(CHAN)/views/ddc_chan_typ.lib $(CHAN)/views/ddc_chan_fast.lib
+
+# the top's cell area for the outline; a development run may point at a planned figure
+TOP_CELLS ?= $(TOP)/area/cells.json
+OUTLINE := build/outline.tcl
+
+# sign-off groups run in CI; set MUTANTS=1 once the testbench passes
+comma := ,
+MUTANTS ?= 0
+CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+
+.PHONY: model cases synth-chan place-chan views-chan synth-top place-top pictures ci ci-signoff \
+        ci-flow ci-equivalence ci-early ci-floorplan signoff clean
+
+# reference model and Murphi models (run outside CI)
+model:
+	@for mk in $(wildcard model/murphi/*.mk); do $(MAKE) -f $$mk || exit 1; done
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# partition
+synth-chan: $(CHAN)/synth.v $(CHAN)/cells.json
+
+$(CHAN)/synth.v: $(CHAN_RTL) constraints/ddc_chan.func.sdc tools/synth.tcl designs/ddc_chan.json
+	$(call synthesize,ddc_chan,$@,constraints/ddc_chan.func.sdc,$(CHAN_RTL),$(CHAN_SRAMS),,,)
+
+$(CHAN)/cells.json: $(CHAN)/synth.v scripts/netlist_cells.py
+	$(PYTHON) scripts/netlist_cells.py $< --top ddc_chan $(call lefs_of,$(CHAN_SRAMS)) -o $@
+
+place-chan: $(CHAN)/3_place.def
+
+$(CHAN)/3_place.def: $(CHAN)/synth.v $(OUTLINE) $(FLOW_SCRIPTS) constraints/ddc_chan.func.sdc
+	LEVEL=ddc_chan OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(CHAN)/place.log)
+
+views-chan: $(VIEWS)
+
+$(VIEWS) &: $(CHAN)/3_place.def flow/views.tcl
+	for corner in slow typ fast; do \
+		LEVEL=ddc_chan CORNER=$$corner $(call layout,flow/views.tcl,$(CHAN)/views_$$corner.log); \
+	done
+
+# outline from both levels' measured cell areas
+$(TOP)/area/synth.v: $(TOP_RTL) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
+	$(call synthesize,ddc_top,$@,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,,)
+
+$(TOP)/area/cells.json: $(TOP)/area/synth.v scripts/netlist_cells.py
+	$(PYTHON) scripts/netlist_cells.py $< --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $@
+
+$(OUTLINE): $(CHAN)/cells.json $(TOP_CELLS) scripts/outline.py
+	$(PYTHON) scripts/outline.py $(CHAN)/cells.json $(TOP_CELLS) -o $@
+
+# top, with the partition's views
+synth-top: $(TOP)/synth.v $(TOP)/cells.json
+
+$(TOP)/synth.v: $(TOP_RTL) $(VIEWS) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
+	$(call synthesize,ddc_top,$@,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,$(CHAN)/views/ddc_chan_slow.lib,$(CHAN)/views/ddc_chan.lef)
+
+$(TOP)/cells.json: $(TOP)/synth.v scripts/netlist_cells.py
+	$(PYTHON) scripts/netlist_cells.py $< --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $@
+
+place-top: $(TOP)/3_place.def
+
+$(TOP)/3_place.def: $(TOP)/synth.v $(VIEWS) $(OUTLINE) $(FLOW_SCRIPTS) constraints/ddc_top.func.sdc
+	LEVEL=ddc_top OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(TOP)/place.log)
+
+# layout pictures
+pictures: doc/img/ddc_chan.png doc/img/ddc_top.png
+
+doc/img/ddc_chan.png: $(CHAN)/3_place.def flow/picture.tcl
+	mkdir -p doc/img
+	DEF=$< IMAGE=$@ EXTRA_LEFS="" RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(CHAN)/picture.log 2>&1
+
+doc/img/ddc_top.png: $(TOP)/3_place.def flow/picture.tcl $(VIEWS)
+	mkdir -p doc/img
+	DEF=$< IMAGE=$@ EXTRA_LEFS="$(CHAN)/views/ddc_chan.lef" RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+# continuous integration
+ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
+
+ci-signoff:
+	signoff run signoff/ddc_top.toml --only $(CI_CHECKS)
+	signoff run signoff/ddc_chan.toml --only $(CI_CHECKS)
+
+ci-flow: $(CHAN)/3_place.def
+
+ci-equivalence: $(CHAN)/3_place.def
+	$(call equivalence,ddc_chan,$(CHAN)/3_place.v,$(CHAN)/equiv)
+
+ci-early: $(CHAN)/3_place.def $(TOP)/area/synth.v
+	signoff run signoff/ddc_chan.toml --early $(CHAN)/3_place.def
+	signoff run signoff/ddc_top.toml --early $(TOP)/area/synth.v
+
+ci-floorplan: $(CHAN)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py ddc_chan
+	! $(PYTHON) scripts/check_floorplan.py ddc_top --def tests/cases/floorplan_keepout/ddc_top.def > $(CHAN)/floorplan_keepout.log 2>&1
+	grep -q "^FAIL keep-out cells" $(CHAN)/floorplan_keepout.log
+
+signoff:
+	$(MAKE) place-top
+	signoff run signoff/ddc_chan.toml
+	signoff run signoff/ddc_top.toml
+
+clean:
+	rm -rf $(CHAN) $(TOP) $(OUTLINE) build/outline.json

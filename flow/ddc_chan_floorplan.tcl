@@ -1,0 +1,45 @@
+source $outline_file
+
+# outline
+set width $chan_width
+set height $chan_height
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+source flow/tracks.tcl
+
+# macros
+# The signature store lies along the far edge with its pins facing down into the logic, the
+# histogram in the near corner flipped so that its pins face up, and the pin edge stays open.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    switch -glob [$master getName] {
+        RM_IHPSG13_1P_512x64* {
+            set y [expr {$height - [ord::dbu_to_microns [$master getHeight]]}]
+            place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation R0
+        }
+        RM_IHPSG13_2P_512x16* {
+            place_macro -macro_name [$inst getName] -location {0 0} -orientation MX
+        }
+        default {
+            error "no place for macro [$inst getName] ([$master getName])"
+        }
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# halos: no cells and no rows within the halo of a macro
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set grow [ord::microns_to_dbu $sram_halo]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+}
+
+# pins: all on the edge that faces the middle band, in the span clear of the band's SRAMs
+set pin_to [expr {$width - 10.0}]
+set_io_pin_constraint -pin_names [lmap port [$block getBTerms] {$port getName}] \
+    -region bottom:$chan_pin_from-$pin_to
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0

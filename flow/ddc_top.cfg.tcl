@@ -1,0 +1,33 @@
+# macros and blocks
+set sram_macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set hard_blocks {ddc_chan}
+
+# floorplan
+set sram_halo 20.0
+set column_channel 70.0
+set band_channel 50.0
+set tile_gap 20.0
+set pin_margin 10.0
+
+# power grid
+set strap_width_tm1 2.2
+set strap_pitch_tm1 75.6
+set strap_width_tm2 4.0
+set strap_pitch_tm2 75.6
+set strap_width_m5 2.0
+set strap_pitch_m5 30.0
+set feed_length 6.0
+
+# routing layers
+set signal_layers Metal2-TopMetal1
+
+# placement
+set place_density 0.70
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# scan chains of the top's own flops: input, output, clock
+set scan_chains {
+    {scan_in[4] scan_out[4] clk}
+    {scan_in[5] scan_out[5] ring_clk}
+    {scan_in[7] scan_out[7] up_clk}
+}
