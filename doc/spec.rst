@@ -566,9 +566,10 @@ Reset alone     Effect
                 the reload is requested, and samples are dropped (NOTREADY) until the core is ready. The
                 ring keeps running and shows STATUS bit 2 low. The uplink sees ``evt_valid`` low.
 ``ring_rst_n``  Clears every ring node, the shadow and committed sets (to their reset values) and HIST_ADDR,
-                and the snapshot registers read 0 until the next snapshot. A frame in the ring is lost and ``ring_out`` is 0x00. The core copies and the traffic are not
-                affected. Until the next COMMIT the committed set differs from the core copies, and a later
-                core reset reloads the reset values.
+                and the snapshot registers read 0 until the next snapshot. A frame in the ring is lost and
+                ``ring_out`` is 0x00. The core copies and the traffic are not affected. Until the next COMMIT
+                the committed set differs from the core copies, and a later core reset reloads the reset
+                values.
 ``up_rst_n``    Clears the read side and output register of the event FIFO, and through its synchronized copy
                 the write side, counting the lost words (EVTFLUSH). The merge stalls meanwhile, so flags wait
                 in the flag FIFOs and can overflow (FLAGDROP). The ring is not affected.
