@@ -251,12 +251,14 @@ class Checks:
     idle_ambiguous: int = 0
     window_margin: int = 0
     restart_alias: int = 0
+    held_samples: int = 0
     queue_depth: int = 0
     notes: list = field(default_factory=list)
 
     def clean(self):
         return not (self.stale_sector_quads or self.alias_hits or self.skid_violations or
-                    self.idle_ambiguous or self.window_margin or self.restart_alias or self.queue_depth > 6)
+                    self.idle_ambiguous or self.window_margin or self.restart_alias or self.held_samples or
+                    self.queue_depth > 6)
 
 
 class Model:
@@ -275,7 +277,9 @@ class Model:
         self.queue = deque()
         self.last_pushed = None
         self.sector = 0
+        self.falling = False
         self.popped = False
+        self.hold_until = -1
         self.last_accept = None
         self.ran_on = False
         self.epoch_changed = False
@@ -299,7 +303,7 @@ class Model:
         while self.queue and quad_le(self.queue[0][0], quad):
             self.sector = self.queue.popleft()[1]
             self.popped = True
-        direction = 1 if self.sector < 8 else 0
+        direction = 1 if self.falling else 0
         lanes = []
         for k in range(4):
             pos = (4 * quad + k) % POS_MOD
@@ -336,13 +340,19 @@ class Model:
             if not (lag_pixels + 32 <= delta <= WINDOW - lag_pixels - 160):
                 self.checks.restart_alias += 1
         if self.active:
+            flushed = len(self.quads)
             self.run_on()
+            flushed = len(self.quads) - flushed
+            if flushed:
+                self.hold_until = self.cycle + 2 * flushed + 16
         self.active = True
+        self.falling = located.falling
+        self.sector = located.sector
         self.ran_on = False
         self.sp = ((located.pos >> 2) - self.config.lag) % QUAD_MOD
         self.head = located.pos
         self.line_start = True
-        self.popped = False
+        self.popped = True
         self.last_pushed = None
         self.epoch_changed = False
 
@@ -376,7 +386,7 @@ class Model:
         if located is None:
             self.counters['offgrid'] += 1
             return None
-        if not self.active or self.epoch_changed:
+        if not self.active or self.epoch_changed or located.falling != self.falling:
             self.restart(located)
             self.accept(located, pol)
             return 'restart'
@@ -405,6 +415,9 @@ class Model:
             if gap >= idle:
                 self.run_on()
         if valid:
+            # samples that arrive while a flush holds the restarting sample are dropped
+            if self.last_accept is not None and self.last_accept < self.cycle <= self.hold_until:
+                self.checks.held_samples += 1
             # a gap near the idle limit leaves the run-on racing the next sample
             if gap is not None and idle - 16 <= gap < idle + 2 * self.config.lag + 64:
                 self.checks.idle_ambiguous += 1

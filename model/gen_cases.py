@@ -12,7 +12,7 @@ from ddc_model import (CHANNELS, PIXELS, POS_MOD, THETA_MOD, ChanConfig, Model, 
 
 SECTOR = 1 << 16
 HALF_TURN = 1 << 19
-SETTLE = 48
+SETTLE = 2 * 16 + 32
 
 TOP_OFS_LO, TOP_OFS_HI, TOP_ORIGIN_LO, TOP_ORIGIN_HI, TOP_SCALE, TOP_LAG = 0x02, 0x03, 0x04, 0x05, 0x06, 0x07
 CHAN_HIST_SHIFT, CHAN_MIN_COUNT, CHAN_MARGIN, CHAN_HIST_ADDR, CHAN_HIST_WORD = 0x02, 0x03, 0x04, 0x0A, 0x14
@@ -259,7 +259,7 @@ def case_burst():
     theta = falling_theta(0, builder.rng)
     die, start = 120, 1500
     scene.plant(die - 3, start - 120, lambda k: 40 + k, range(4), width=64, step=-1)
-    scene.plant(die - 4, start - 280, lambda k: 40 + (11 * k) % 60, range(4), width=18, step=-2)
+    scene.plant(die - 4, start - 280, lambda k: 40 + (11 * k) % 60, range(4), width=21, step=-2)
     scene.plant(die - 5, start - 60, lambda k: 90 - 3 * k, range(4), width=18, step=-2)
     builder.lines(die, start, 400, 6, theta)
     return top, chans, builder, [0]
@@ -500,23 +500,24 @@ def flag_fifo_peak(model, depth=16, service_delay=1):
     pointer = 0
     last = max(flags) + 200 if flags else 0
     for cycle in range(last):
-        for flag in flags.get(cycle, ()):
-            fifo = fifos[flag.channel]
-            step = -1 if flag.direction else 1
-            if fifo and fifo[-1][1] == (flag.direction, flag.die) and fifo[-1][2] + step == flag.pixel and fifo[-1][3] < 16:
-                fifo[-1][2] = flag.pixel
-                fifo[-1][3] += 1
-            elif len(fifo) < depth:
-                fifo.append([cycle, (flag.direction, flag.die), flag.pixel, 1])
-            else:
-                dropped += 1
-            peak[flag.channel] = max(peak[flag.channel], len(fifo))
         for k in range(CHANNELS):
             channel = (pointer + k) % CHANNELS
             if fifos[channel] and fifos[channel][0][0] <= cycle - service_delay:
                 fifos[channel].pop(0)
                 pointer = channel + 1
                 break
+        for flag in flags.get(cycle, ()):
+            fifo = fifos[flag.channel]
+            step = -1 if flag.direction else 1
+            tail = fifo[-1] if fifo else None
+            if tail and tail[1] == (flag.direction, flag.die) and tail[2] + step == flag.pixel and tail[3] < 16:
+                tail[2] = flag.pixel
+                tail[3] += 1
+            elif len(fifo) < depth:
+                fifo.append([cycle, (flag.direction, flag.die), flag.pixel, 1])
+            else:
+                dropped += 1
+            peak[flag.channel] = max(peak[flag.channel], len(fifo))
     return peak, dropped
 
 
@@ -553,6 +554,10 @@ def main():
         keys = [flag.key for flag in model.flags()]
         if len(keys) != len(set(keys)):
             print(f"{name}: a pixel is flagged twice")
+            failed = True
+        peak, dropped = flag_fifo_peak(model)
+        if dropped:
+            print(f"{name}: {dropped} flags overflow a flag FIFO at the fastest merge, peak {peak}")
             failed = True
         if not model.checks.clean():
             print(f"{name}: stream breaks a generator rule: {model.checks}")
