@@ -317,7 +317,7 @@ class Model:
             self.checks.stale_sector_quads += 1
         for channel in self.channels:
             channel.quad(self.line_start, direction, self.sector, lanes, self.cycle)
-        self.quads.append((quad, self.cycle, self.line_start))
+        self.quads.append((quad, self.cycle, self.line_start, direction))
         self.line_start = False
         self.sp = (quad + 1) % QUAD_MOD
 

@@ -463,7 +463,7 @@ def build(name):
 
     registers = model.registers()
     counts = []
-    uplink = name not in ('rst_up', 'rst_core')
+    uplink = name != 'rst_up'
     for addr in TOP_COUNTERS:
         counts.append((0, addr, registers[(0, addr)]))
     if uplink:

@@ -158,6 +158,27 @@ def test_window_restart_behind_and_ninth():
     assert model.counters['accepted'] == 13
 
 
+def test_turn_restarts_and_keeps_one_direction():
+    config = TopConfig(origin=-900000, lag=4)
+    model = Model(config, [ChanConfig() for _ in range(4)])
+    turn = 146 * 2048 + 1792
+
+    def sample(u, theta):
+        radius, angle = gen_cases.locate(u, theta, config)
+        return radius, angle, 0
+
+    for step in range(8):
+        model.step(True, [sample(turn + 20 - 2 * step, (1 << 19) - 900), sample(turn + 19 - 2 * step, (1 << 19) - 900)])
+    model.step(True, [sample(turn, (1 << 19) + 900), sample(turn + 1, (1 << 19) + 900)])
+    model.finish()
+    assert model.counters['restart'] == 2
+    assert model.counters['accepted'] == 18
+    assert model.checks.stale_sector_quads == 0
+    directions = [direction for _, _, line_start, direction in model.quads]
+    starts = [index for index, (_, _, line_start, _) in enumerate(model.quads) if line_start]
+    assert starts == [0, starts[1]] and set(directions[:starts[1]]) == {1} and set(directions[starts[1]:]) == {0}
+
+
 # case files
 
 def test_case_files_round_trip(tmp_path):
