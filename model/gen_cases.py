@@ -7,12 +7,11 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ddc_model import (CHANNELS, PIXELS, POS_MOD, THETA_MOD, ChanConfig, Model, TopConfig,
+from ddc_model import (CHANNELS, PIXELS, THETA_MOD, ChanConfig, Model, TopConfig,
                        cordic_x, rot_lane)
 
 SECTOR = 1 << 16
 HALF_TURN = 1 << 19
-SETTLE = 2 * 16 + 32
 
 TOP_OFS_LO, TOP_OFS_HI, TOP_ORIGIN_LO, TOP_ORIGIN_HI, TOP_SCALE, TOP_LAG = 0x02, 0x03, 0x04, 0x05, 0x06, 0x07
 CHAN_HIST_SHIFT, CHAN_MIN_COUNT, CHAN_MARGIN, CHAN_HIST_ADDR, CHAN_HIST_WORD = 0x02, 0x03, 0x04, 0x0A, 0x14
@@ -145,10 +144,15 @@ class Builder:
                 self.idle(settle)
         return u_start + sign * (pixels - 1)
 
-    def lines(self, die_first, pixel_first, pixels, count, theta, settle=SETTLE, first_settle=True, **options):
+    @property
+    def settle(self):
+        # covers the flush of the old window and the replay of the held samples
+        return 2 * self.config.lag + 32
+
+    def lines(self, die_first, pixel_first, pixels, count, theta, **options):
         for k in range(count):
             u_start = (die_first - k) * PIXELS + pixel_first
-            self.line(u_start, pixels, True, theta, settle=settle if (k or first_settle) else 0, **options)
+            self.line(u_start, pixels, True, theta, settle=self.settle, **options)
 
 
 # file output
@@ -205,13 +209,9 @@ def read_hex(path):
 
 # cases
 
-def falling_theta(sector, rng, spread=400):
+def sector_theta(sector, rng, spread=400):
     centre = sector * SECTOR + SECTOR // 2
     return lambda index: centre + rng.randrange(-spread, spread + 1)
-
-
-def rising_theta(sector, rng, spread=400):
-    return falling_theta(sector, rng, spread)
 
 
 def case_workload():
@@ -226,7 +226,7 @@ def case_workload():
     for offset, amplitude, channels, width in planted:
         u = u_start + offset
         scene.plant(u >> 11, u & 2047, amplitude, channels, width)
-    builder.line(u_start, pixels, False, rising_theta(8, builder.rng), jitter=0.08, bank_pairs=0.04)
+    builder.line(u_start, pixels, False, sector_theta(8, builder.rng), jitter=0.08, bank_pairs=0.04)
     return top, chans, builder, [8]
 
 
@@ -235,7 +235,7 @@ def case_multihit():
     chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
     scene = Scene(21, noise=2)
     builder = Builder(top, scene, 22)
-    theta = falling_theta(0, builder.rng)
+    theta = sector_theta(0, builder.rng)
     pattern = [1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 3, 2, 12, 1, 8, 9]
 
     def hits(offset):
@@ -256,7 +256,7 @@ def case_burst():
     chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
     scene = Scene(31)
     builder = Builder(top, scene, 32)
-    theta = falling_theta(0, builder.rng)
+    theta = sector_theta(0, builder.rng)
     die, start = 120, 1500
     scene.plant(die - 3, start - 120, lambda k: 40 + k, range(4), width=64, step=-1)
     scene.plant(die - 4, start - 280, lambda k: 40 + (11 * k) % 60, range(4), width=21, step=-2)
@@ -270,7 +270,7 @@ def case_window():
     chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
     scene = Scene(41)
     builder = Builder(top, scene, 42)
-    theta = falling_theta(0, builder.rng)
+    theta = sector_theta(0, builder.rng)
     die, start = 200, 1500
 
     def behind(pair):
@@ -281,13 +281,13 @@ def case_window():
         return [pair[0], ('offgrid', pair[1][1])]
 
     builder.line(die * PIXELS + start, 500, True, theta)
-    builder.line((die - 1) * PIXELS + start, 500, True, theta, settle=SETTLE, extra={120: behind, 180: offgrid})
+    builder.line((die - 1) * PIXELS + start, 500, True, theta, settle=builder.settle, extra={120: behind, 180: offgrid})
     scene.plant(die - 2, start - 150, 40, (0, 2))
     scene.plant(die - 2, start - 330, 70, range(4), width=4)
     scene.plant(die - 3, start - 200, 35, (1, 3), width=2)
     scene.plant(die - 3, start - 497, 55, range(4), width=3)
-    builder.line((die - 2) * PIXELS + start, 500, True, theta, settle=SETTLE)
-    builder.line((die - 3) * PIXELS + start, 500, True, theta, settle=SETTLE)
+    builder.line((die - 2) * PIXELS + start, 500, True, theta, settle=builder.settle)
+    builder.line((die - 3) * PIXELS + start, 500, True, theta, settle=builder.settle)
     return top, chans, builder, [0]
 
 
@@ -318,7 +318,7 @@ def case_hist():
     chans = [ChanConfig(hist_shift=4, min_count=0, margin=0x40) for _ in range(CHANNELS)]
     scene = Scene(61, noise=0)
     builder = Builder(top, scene, 62)
-    theta = falling_theta(0, builder.rng)
+    theta = sector_theta(0, builder.rng)
     die, start = 90, 1700
     scene.plant(die - 3, start - 250, 200, range(4))
     builder.lines(die, start, 600, 4, theta)
@@ -351,7 +351,7 @@ def case_turn():
         return HALF_TURN + 2000 + rng.randrange(-200, 201)
 
     builder.line(falling_start, falling_pixels, True, falling, jitter=0.05)
-    builder.line(turn_u, 1400, False, rising, jitter=0.05, settle=SETTLE)
+    builder.line(turn_u, 1400, False, rising, jitter=0.05, settle=builder.settle)
     return top, chans, builder, [7, 8]
 
 
@@ -360,7 +360,7 @@ def workload_like(seed, die, lines, defects, start=1400, pixels=400, hist_shift=
     chans = [ChanConfig(hist_shift=hist_shift, min_count=0, margin=margin) for _ in range(CHANNELS)]
     scene = Scene(seed)
     builder = Builder(top, scene, seed + 1)
-    theta = falling_theta(0, builder.rng)
+    theta = sector_theta(0, builder.rng)
     for line, offset, amplitude, channels, width, step in defects:
         scene.plant(die - line, start - offset, amplitude, channels, width, step=step)
     builder.lines(die, start, pixels, lines, theta, jitter=0.06, bank_pairs=0.04)
@@ -404,7 +404,7 @@ def case_ring_traffic():
     chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
     scene = Scene(121)
     builder = Builder(top, scene, 122)
-    theta = falling_theta(0, builder.rng)
+    theta = sector_theta(0, builder.rng)
     die, start = 110, 1400
     scene.plant(die - 3, start - 90, 80, range(4), width=2)
     scene.plant(die - 4, start - 210, -75, (0, 3))
@@ -415,7 +415,7 @@ def case_ring_traffic():
     after = TopConfig(ofs=0x5A5A, origin=50000, scale=0x4000, lag=16)
     after_chans = [ChanConfig(hist_shift=2, min_count=0, margin=0x90 + 0x10 * c) for c in range(CHANNELS)]
     builder.config = after
-    theta2 = falling_theta(2, builder.rng)
+    theta2 = sector_theta(2, builder.rng)
     die2 = 60
     scene.plant(die2 - 2, start - 70, 60, range(4), width=3)
     scene.plant(die2 - 3, start - 300, 85, (1, 2))
