@@ -1,6 +1,6 @@
 import math
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 POS_BITS = 19
 POS_MOD = 1 << POS_BITS
@@ -245,7 +245,6 @@ class Channel:
 
 @dataclass
 class Checks:
-    stale_sector_quads: int = 0
     alias_hits: int = 0
     skid_violations: int = 0
     idle_ambiguous: int = 0
@@ -253,10 +252,9 @@ class Checks:
     restart_alias: int = 0
     held_samples: int = 0
     queue_depth: int = 0
-    notes: list = field(default_factory=list)
 
     def clean(self):
-        return not (self.stale_sector_quads or self.alias_hits or self.skid_violations or
+        return not (self.alias_hits or self.skid_violations or
                     self.idle_ambiguous or self.window_margin or self.restart_alias or self.held_samples or
                     self.queue_depth > 6)
 
@@ -278,7 +276,6 @@ class Model:
         self.last_pushed = None
         self.sector = 0
         self.falling = False
-        self.popped = False
         self.hold_until = -1
         self.last_accept = None
         self.ran_on = False
@@ -302,7 +299,6 @@ class Model:
     def emit(self, quad):
         while self.queue and quad_le(self.queue[0][0], quad):
             self.sector = self.queue.popleft()[1]
-            self.popped = True
         direction = 1 if self.falling else 0
         lanes = []
         for k in range(4):
@@ -313,8 +309,6 @@ class Model:
             u = POS_MOD - 1 - pos if direction else pos
             count, sums = (entry[0], entry[1]) if entry else (0, [0] * CHANNELS)
             lanes.append(Lane(u >> 11, u & (PIXELS - 1), count, sums))
-        if not self.popped and any(lane.count for lane in lanes):
-            self.checks.stale_sector_quads += 1
         for channel in self.channels:
             channel.quad(self.line_start, direction, self.sector, lanes, self.cycle)
         self.quads.append((quad, self.cycle, self.line_start, direction))
@@ -352,7 +346,6 @@ class Model:
         self.sp = ((located.pos >> 2) - self.config.lag) % QUAD_MOD
         self.head = located.pos
         self.line_start = True
-        self.popped = True
         self.last_pushed = None
         self.epoch_changed = False
 

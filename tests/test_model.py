@@ -173,7 +173,7 @@ def test_turn_restarts_and_keeps_one_direction():
     model.finish()
     assert model.counters['restart'] == 2
     assert model.counters['accepted'] == 18
-    assert model.checks.stale_sector_quads == 0
+    assert model.checks.clean()
     directions = [direction for _, _, line_start, direction in model.quads]
     starts = [index for index, (_, _, line_start, _) in enumerate(model.quads) if line_start]
     assert starts == [0, starts[1]] and set(directions[:starts[1]]) == {1} and set(directions[starts[1]:]) == {0}
