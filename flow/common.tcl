@@ -17,3 +17,13 @@ foreach block $hard_blocks {
     read_lef build/$block/views/$block.lef
     read_liberty build/$block/views/${block}_slow.lib
 }
+
+# a macro or partition at the lower-left corner x y (um), snapped to the cell grid
+proc place_block {inst x y orient} {
+    set step_x [ord::microns_to_dbu 0.48]
+    set step_y [ord::microns_to_dbu 0.42]
+    $inst setOrient $orient
+    $inst setLocation [expr {int([ord::microns_to_dbu $x] / $step_x) * $step_x}] \
+        [expr {int([ord::microns_to_dbu $y] / $step_y) * $step_y}]
+    $inst setPlacementStatus FIRM
+}

@@ -3,29 +3,32 @@ source $outline_file
 # outline
 set width $chan_width
 set height $chan_height
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+# The rows stay a little inside the die, so that no rail or strap end passes its edge.
+set inset 1.0
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $inset $inset [expr {$width - $inset}] [expr {$height - $inset}]] -site CoreSite
 source flow/tracks.tcl
 
 # macros
 # The signature store lies along the far edge with its pins facing down into the logic, the
 # histogram in the near corner flipped so that its pins face up, and the pin edge stays open.
+# A small gap to the edge keeps the SRAMs' Metal5 straps off the partition's boundary.
+set edge_gap 2.4
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
     switch -glob [$master getName] {
         RM_IHPSG13_1P_512x64* {
-            set y [expr {$height - [ord::dbu_to_microns [$master getHeight]]}]
-            place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation R0
+            place_block $inst $edge_gap [expr {$height - [ord::dbu_to_microns [$master getHeight]] - $edge_gap}] R0
         }
         RM_IHPSG13_2P_512x16* {
-            place_macro -macro_name [$inst getName] -location {0 0} -orientation MX
+            place_block $inst $edge_gap $edge_gap MX
         }
         default {
             error "no place for macro [$inst getName] ([$master getName])"
         }
     }
-    $inst setPlacementStatus FIRM
 }
 
 # halos: no cells and no rows within the halo of a macro

@@ -3,7 +3,10 @@ source $outline_file
 # outline
 set width $top_width
 set height $top_height
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+# The rows stay a little inside the die, so that no rail or strap end passes its edge.
+set inset 1.0
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $inset $inset [expr {$width - $inset}] [expr {$height - $inset}]] -site CoreSite
 source flow/tracks.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -40,13 +43,12 @@ foreach inst $partitions {
     set column [expr {$name in {u_chan1 u_chan3} ? 1 : 0}]
     set x [expr {$west_column + $column * $chan_width}]
     if {$name in {u_chan0 u_chan1}} {
-        place_macro -macro_name $name -location [list $x [expr {$height - $chan_height}]] -orientation R0 -exact
+        place_block $inst $x [expr {$height - $chan_height}] R0
     } elseif {$name in {u_chan2 u_chan3}} {
-        place_macro -macro_name $name -location [list $x 0] -orientation MX -exact
+        place_block $inst $x 0 MX
     } else {
         error "floorplan: partition instance $name is not one of u_chan0 to u_chan3"
     }
-    $inst setPlacementStatus FIRM
 }
 
 # bank tiles: each bank's two SRAMs face a logic channel, the upper one N and the lower one FS.
@@ -67,10 +69,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
         set upper_y [expr {$middle + $band_channel / 2.0}]
         set lower_y [expr {$middle - $band_channel / 2.0 - $bank_height}]
     }
-    place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0
-    place_macro -macro_name [$lower getName] -location [list $x $lower_y] -orientation MX
-    $upper setPlacementStatus FIRM
-    $lower setPlacementStatus FIRM
+    place_block $upper $x $upper_y R0
+    place_block $lower $x $lower_y MX
 }
 set column_foot [expr {$height - 3 * (2 * $bank_height + $column_channel) - 2 * $tile_gap}]
 
@@ -78,8 +78,24 @@ set column_foot [expr {$height - 3 * (2 * $bank_height + $column_channel) - 2 * 
 # one pin plan of the partitions faces open band in all four places
 set event_height [ord::dbu_to_microns [[$event_buffer getMaster] getHeight]]
 set event_y [expr {($band_bottom + $band_top - $event_height) / 2.0}]
-place_macro -macro_name [$event_buffer getName] -location [list [expr {$west_column + $chan_width}] $event_y] -orientation R0
-$event_buffer setPlacementStatus FIRM
+place_block $event_buffer [expr {$west_column + $chan_width}] $event_y R0
+
+# rows that reach into the keep-out start at its east side
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $keepout_dbu || [$box xMin] >= $keepout_dbu} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set start [expr {(($keepout_dbu + $site_width - 1) / $site_width) * $site_width}]
+    set sites [expr {([$box xMax] - $start) / $site_width}]
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $start $y $orient HORIZONTAL $sites $site_width
+    }
+}
 
 # halos: no rows within the halo of an SRAM, no cells over a partition
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo

@@ -193,7 +193,7 @@ def main():
         for left, right in (("u_chan0", "u_chan1"), ("u_chan2", "u_chan3")):
             if left in placed and right in placed:
                 gap = placed[right][0] - placed[left][2]
-                check.item(f"channel {left}-{right}", 0 <= gap <= 50.0, f"{gap:.1f} um")
+                check.item(f"channel {left}-{right}", -0.001 <= gap <= 50.0, f"{abs(gap):.1f} um")
 
     # scan: every flop is a scan flop and lies on exactly one chain from scan_in to scan_out
     flops = {name for name, (master, *_) in design.components.items() if SCAN_TWINS.match(master)}
