@@ -19,8 +19,6 @@ set_timing_derate -late 1.05
 # test controls
 # Scan is off in functional mode, so the shift paths into every scan flop and clock gate are left out.
 set_case_analysis 0 [get_ports scan_en]
-# scan_mode only reaches the clock gates' test inputs here, and is low outside test.
-set_case_analysis 0 [get_ports scan_mode]
 
 # port electrical
 if {![info exists ::views_without_drivers]} {

@@ -14,8 +14,6 @@ set_timing_derate -late 1.05
 # test controls
 # Shift holds scan_en high, so every scan flop takes its chain input and functional paths are left out.
 set_case_analysis 1 [get_ports scan_en]
-# scan_mode is high throughout test and holds the clock gates open.
-set_case_analysis 1 [get_ports scan_mode]
 
 # port electrical
 if {![info exists ::views_without_drivers]} {

@@ -1,9 +1,12 @@
 include = "signoff/ddc_chan.limits.toml"
 design = "designs/ddc_chan.json"
 
+[vars]
+layout = "final"                   # -D layout=3_place judges the placed database
+
 [files]
 synth = "build/ddc_chan/synth.v"
-def = "build/ddc_chan/final.def"
+def = "build/ddc_chan/$layout.def"
 gds = "build/ddc_chan/final.gds"
 
 [[mode]]
@@ -59,3 +62,20 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched by location during placement"
+
+# crossings between the core and ring clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_load.request", "u_regs.u_load.acknowledge", "u_regs.u_reload.request", "u_regs.u_reload.acknowledge",
+        "u_regs.u_snap.request", "u_regs.u_snap.acknowledge", "u_regs.reload_done"]
+reason = "toggle handshake requests and acknowledges, and the reload flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed_shift", "u_regs.committed_min_count", "u_regs.committed_margin", "u_regs.snap_addr"]
+reason = "committed ring copies are held while the load or snapshot handshake is busy, and the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snap_transfers", "u_regs.snap_flags", "u_regs.snap_hdrops", "u_regs.snap_hist"]
+reason = "snapshot registers are held once written, and the ring reads them only after the synchronized snapshot acknowledge"

@@ -1,9 +1,12 @@
 include = "signoff/ddc_top.limits.toml"
 design = "designs/ddc_top.json"
 
+[vars]
+layout = "final"                   # -D layout=3_place judges the placed database
+
 [files]
 synth = "build/ddc_top/synth.v"
-def = "build/ddc_top/final.def"
+def = "build/ddc_top/$layout.def"
 gds = "build/ddc_top/final.gds"
 
 [[mode]]
