@@ -1,0 +1,492 @@
+module bin_arb #(
+  parameter int SKID_DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         l0_valid,
+  input  logic         l0_epoch,
+  input  logic         l0_offgrid,
+  input  logic [18:0]  l0_pos,
+  input  logic [3:0]   l0_sector,
+  input  logic [47:0]  l0_pol,
+  input  logic         l1_valid,
+  input  logic         l1_epoch,
+  input  logic         l1_offgrid,
+  input  logic [18:0]  l1_pos,
+  input  logic [3:0]   l1_sector,
+  input  logic [47:0]  l1_pol,
+  input  logic         core_ready,
+  input  logic [7:0]   cfg_lag,
+  input  logic [16:0]  sp,
+  input  logic         sweep_busy,
+  output logic         win_live,
+  output logic [16:0]  win_head_quad,
+  output logic         win_to_head,
+  output logic         win_load,
+  output logic [16:0]  win_sp,
+  output logic         win_dir,
+  output logic [3:0]   win_sector,
+  output logic         hazard,
+  output logic [1:0]   pq_valid,
+  output logic [16:0]  pq_quad0,
+  output logic [3:0]   pq_sector0,
+  output logic [16:0]  pq_quad1,
+  output logic [3:0]   pq_sector1,
+  output logic [31:0]  op_addr,
+  input  logic [3:0]   op_occ,
+  output logic [3:0]   op_issue,
+  output logic [3:0]   op_two,
+  output logic [191:0] op_data0,
+  output logic [191:0] op_data1,
+  input  logic [3:0]   sweep_rd,
+  input  logic [7:0]   bank_ninth,
+  output logic [1:0]   acc_inc,
+  output logic [1:0]   ninth_inc,
+  output logic [1:0]   skid_inc,
+  output logic [1:0]   behind_inc,
+  output logic [1:0]   offgrid_inc,
+  output logic [1:0]   notready_inc,
+  output logic         restart_inc
+);
+
+  localparam int PW = $clog2(SKID_DEPTH);
+
+  typedef enum logic [1:0] {
+    RUN,
+    FLUSH,
+    REPLAY
+  } state_t;
+
+  state_t       state;
+  logic         live;
+  logic         need;
+  logic         ready_q;
+  logic         epoch;
+  logic         dir;
+  logic [18:0]  head;
+  logic [8:0]   idle;
+
+  // held samples of a restart that waits for a flush
+  logic         h0_valid;
+  logic         h0_epoch;
+  logic [18:0]  h0_pos;
+  logic [3:0]   h0_sector;
+  logic [47:0]  h0_pol;
+  logic         h1_valid;
+  logic         h1_epoch;
+  logic         h1_offgrid;
+  logic [18:0]  h1_pos;
+  logic [3:0]   h1_sector;
+  logic [47:0]  h1_pol;
+
+  // window stage inputs
+  logic         force0;
+  logic         c0_valid;
+  logic         c0_epoch;
+  logic         c0_offgrid;
+  logic [18:0]  c0_pos;
+  logic [3:0]   c0_sector;
+  logic [47:0]  c0_pol;
+  logic         c1_valid;
+  logic         c1_epoch;
+  logic         c1_offgrid;
+  logic [18:0]  c1_pos;
+  logic [3:0]   c1_sector;
+  logic [47:0]  c1_pol;
+
+  logic         ok0;
+  logic         ok1;
+  logic         dir0;
+  logic         dir1;
+  logic [16:0]  head_diff;
+  logic         pend;
+  logic [18:0]  d0;
+  logic         in0;
+  logic         behind0;
+  logic         restart0;
+  logic         hold0;
+  logic         now0;
+  logic         acc0;
+  logic [16:0]  sp0;
+  logic [18:0]  d1_old;
+  logic [18:0]  d1_new;
+  logic [18:0]  d1;
+  logic         in1;
+  logic         behind1;
+  logic         live1;
+  logic         need1;
+  logic         epoch1;
+  logic         dir_1;
+  logic         restart1;
+  logic         hold1;
+  logic         now1;
+  logic         acc1;
+  logic [16:0]  sp1;
+  logic         ahead0;
+  logic [18:0]  head0;
+  logic         ahead1;
+  logic [18:0]  head1;
+  logic [18:0]  lag_pos;
+  logic [8:0]   idle_limit;
+
+  // sample registers
+  logic         x0_valid;
+  logic [9:0]   x0_pos;
+  logic [47:0]  x0_pol;
+  logic         x1_valid;
+  logic [9:0]   x1_pos;
+  logic [47:0]  x1_pol;
+  logic         merge;
+
+  // skid buffer
+  logic [SKID_DEPTH-1:0] sk_valid;
+  logic [9:0]   sk_pos [SKID_DEPTH];
+  logic [47:0]  sk_pol [SKID_DEPTH];
+  logic [PW-1:0] sk_rd;
+  logic [PW-1:0] sk_wr;
+  logic [PW:0]  sk_count;
+  logic [3:0]   sk_bank;
+  logic         sk_any;
+  logic [9:0]   sk_head_pos;
+  logic [47:0]  sk_head_pol;
+
+  logic [3:0]   sel_skid;
+  logic [3:0]   sel_x0;
+  logic [3:0]   sel_x1;
+  logic         x0_go;
+  logic         x1_go;
+  logic         pop;
+  logic         push0;
+  logic         push1;
+  logic         keep0;
+  logic         keep1;
+  logic [PW:0]  space;
+  logic [PW:0]  sk_count_next;
+
+  logic [2:0]   ninth_sum;
+  logic [2:0]   ninth_pend;
+  logic [2:0]   ninth_total;
+
+  // window stage inputs: live samples, or the held pair in the replay cycle
+  always_comb begin
+    force0 = state == REPLAY;
+    if (state == REPLAY) begin
+      c0_valid = h0_valid;
+      c0_epoch = h0_epoch;
+      c0_offgrid = 1'b0;
+      c0_pos = h0_pos;
+      c0_sector = h0_sector;
+      c0_pol = h0_pol;
+      c1_valid = h1_valid;
+      c1_epoch = h1_epoch;
+      c1_offgrid = h1_offgrid;
+      c1_pos = h1_pos;
+      c1_sector = h1_sector;
+      c1_pol = h1_pol;
+    end else begin
+      c0_valid = l0_valid && core_ready && state == RUN;
+      c0_epoch = l0_epoch;
+      c0_offgrid = l0_offgrid;
+      c0_pos = l0_pos;
+      c0_sector = l0_sector;
+      c0_pol = l0_pol;
+      c1_valid = l1_valid && core_ready && state == RUN;
+      c1_epoch = l1_epoch;
+      c1_offgrid = l1_offgrid;
+      c1_pos = l1_pos;
+      c1_sector = l1_sector;
+      c1_pol = l1_pol;
+    end
+  end
+
+  assign ok0 = c0_valid && !c0_offgrid;
+  assign ok1 = c1_valid && !c1_offgrid;
+  assign dir0 = !c0_sector[3];
+  assign dir1 = !c1_sector[3];
+  assign lag_pos = {9'd0, cfg_lag, 2'b00};
+
+  // the old window still has quads to evict, or the sweep has reads of the last one to issue
+  assign head_diff = head[18:2] - sp;
+  assign pend = (live && !head_diff[16]) || sweep_busy;
+
+  // sample 0 against the current window
+  assign d0 = c0_pos - {sp, 2'b00};
+  assign in0 = d0[18:10] == '0;
+  assign behind0 = d0[18];
+  assign restart0 = ok0 && (force0 || need || !live || c0_epoch != epoch || dir0 != dir || (!in0 && !behind0));
+  assign hold0 = restart0 && pend && !force0;
+  assign now0 = restart0 && !hold0;
+  assign acc0 = now0 || (ok0 && !restart0 && in0);
+  assign sp0 = c0_pos[18:2] - {9'd0, cfg_lag};
+
+  // sample 1 against the window that sample 0 leaves
+  assign d1_old = c1_pos - {sp, 2'b00};
+  assign d1_new = c1_pos - {c0_pos[18:2], 2'b00} + lag_pos;
+  assign d1 = now0 ? d1_new : d1_old;
+  assign in1 = d1[18:10] == '0;
+  assign behind1 = d1[18];
+  assign live1 = live || now0;
+  assign need1 = need && !now0;
+  assign epoch1 = now0 ? c0_epoch : epoch;
+  assign dir_1 = now0 ? dir0 : dir;
+  assign restart1 = ok1 && !hold0 && (need1 || !live1 || c1_epoch != epoch1 || dir1 != dir_1 || (!in1 && !behind1));
+  assign hold1 = restart1 && (acc0 || pend);
+  assign now1 = restart1 && !hold1;
+  assign acc1 = now1 || (ok1 && !hold0 && !restart1 && in1);
+  assign sp1 = c1_pos[18:2] - {9'd0, cfg_lag};
+
+  // head: the furthest accepted position; a head left behind by a run-on is passed by any new sample
+  function automatic logic is_ahead(input logic [18:0] a, input logic [18:0] b);
+    logic [18:0] diff;
+    diff = a - b;
+    return diff != '0 && !diff[18];
+  endfunction
+
+  assign ahead0 = is_ahead(c0_pos, head);
+  assign head0 = now0 || (acc0 && ahead0) ? c0_pos : head;
+  assign ahead1 = acc0 ? is_ahead(c1_pos, head0) : is_ahead(c1_pos, head);
+  assign head1 = now1 || (acc1 && ahead1) ? c1_pos : head0;
+
+  // window load for the sweep
+  assign win_load = now0 || now1;
+  assign win_sp = now0 ? sp0 : sp1;
+  assign win_dir = now0 ? dir0 : dir1;
+  assign win_sector = now0 ? c0_sector : c1_sector;
+  assign win_live = live;
+  assign win_head_quad = head[18:2];
+
+  // idle run-on
+  assign idle_limit = 9'd64 + {cfg_lag, 1'b0};
+  assign win_to_head = state == FLUSH || idle >= idle_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= 1'b0;
+      need <= 1'b0;
+      ready_q <= 1'b0;
+      epoch <= 1'b0;
+      dir <= 1'b0;
+      head <= '0;
+      idle <= '0;
+    end else begin
+      ready_q <= core_ready;
+      if (core_ready && !ready_q) begin
+        need <= 1'b1;
+      end else if (win_load) begin
+        need <= 1'b0;
+      end
+      if (win_load) begin
+        live <= 1'b1;
+        epoch <= now0 ? c0_epoch : c1_epoch;
+        dir <= win_dir;
+      end
+      head <= head1;
+      if (acc0 || acc1) begin
+        idle <= '0;
+      end else if (idle != '1) begin
+        idle <= idle + 9'd1;
+      end
+    end
+  end
+
+  // restart hold, flush and replay
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= RUN;
+      h0_valid <= 1'b0;
+      h1_valid <= 1'b0;
+    end else begin
+      case (state)
+        RUN: begin
+          if (hold0) begin
+            state <= FLUSH;
+            h0_valid <= 1'b1;
+            h1_valid <= c1_valid;
+          end else if (hold1) begin
+            state <= FLUSH;
+            h0_valid <= 1'b1;
+            h1_valid <= 1'b0;
+          end
+        end
+        FLUSH: begin
+          if (!pend) begin
+            state <= REPLAY;
+          end
+        end
+        default: begin
+          if (hold1) begin
+            state <= FLUSH;
+            h0_valid <= 1'b1;
+            h1_valid <= 1'b0;
+          end else begin
+            state <= RUN;
+            h0_valid <= 1'b0;
+            h1_valid <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold0) begin
+      h0_epoch <= c0_epoch;
+      h0_pos <= c0_pos;
+      h0_sector <= c0_sector;
+      h0_pol <= c0_pol;
+      h1_epoch <= c1_epoch;
+      h1_offgrid <= c1_offgrid;
+      h1_pos <= c1_pos;
+      h1_sector <= c1_sector;
+      h1_pol <= c1_pol;
+    end else if (hold1) begin
+      h0_epoch <= c1_epoch;
+      h0_pos <= c1_pos;
+      h0_sector <= c1_sector;
+      h0_pol <= c1_pol;
+    end
+  end
+
+  // position queue pushes
+  assign pq_valid = {acc1, acc0};
+  assign pq_quad0 = c0_pos[18:2];
+  assign pq_sector0 = c0_sector;
+  assign pq_quad1 = c1_pos[18:2];
+  assign pq_sector1 = c1_sector;
+
+  // count pulses of the window stage
+  assign acc_inc = {acc1, acc0};
+  assign behind_inc = {ok1 && !hold0 && !restart1 && behind1, ok0 && !restart0 && behind0};
+  assign offgrid_inc = {c1_valid && c1_offgrid && !hold0, c0_valid && c0_offgrid};
+  assign notready_inc = {l1_valid && (!core_ready || state != RUN), l0_valid && (!core_ready || state != RUN)};
+  assign restart_inc = win_load;
+
+  // sample registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x0_valid <= 1'b0;
+      x1_valid <= 1'b0;
+    end else begin
+      x0_valid <= acc0;
+      x1_valid <= acc1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x0_pos <= c0_pos[9:0];
+    x0_pol <= c0_pol;
+    x1_pos <= c1_pos[9:0];
+    x1_pol <= c1_pol;
+  end
+
+  assign merge = x0_valid && x1_valid && x0_pos == x1_pos;
+
+  // skid buffer state
+  always_comb begin
+    sk_bank = '0;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (sk_valid[i]) begin
+        sk_bank[sk_pos[i][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  assign sk_any = sk_valid[sk_rd];
+  assign sk_head_pos = sk_pos[sk_rd];
+  assign sk_head_pol = sk_pol[sk_rd];
+
+  // per-bank arbitration: oldest skid entry, then sample 0 or the merged pair, then sample 1
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      sel_skid[b] = sk_any && sk_head_pos[1:0] == 2'(b);
+      sel_x0[b] = !sk_bank[b] && x0_valid && x0_pos[1:0] == 2'(b);
+      sel_x1[b] = !sk_bank[b] && x1_valid && x1_pos[1:0] == 2'(b) && !(x0_valid && x0_pos[1:0] == 2'(b));
+      if (sel_skid[b]) begin
+        op_addr[8 * b +: 8] = sk_head_pos[9:2];
+        op_data0[48 * b +: 48] = sk_head_pol;
+      end else if (sel_x0[b]) begin
+        op_addr[8 * b +: 8] = x0_pos[9:2];
+        op_data0[48 * b +: 48] = x0_pol;
+      end else begin
+        op_addr[8 * b +: 8] = x1_pos[9:2];
+        op_data0[48 * b +: 48] = x1_pol;
+      end
+      op_data1[48 * b +: 48] = x1_pol;
+      op_two[b] = sel_x0[b] && merge;
+      // the sweep's read has priority on port a
+      op_issue[b] = (sel_skid[b] || sel_x0[b] || sel_x1[b]) && !(op_occ[b] && sweep_rd[b]);
+    end
+  end
+
+  assign x0_go = |(sel_x0 & op_issue);
+  assign x1_go = |((sel_x1 | (sel_x0 & {4{merge}})) & op_issue);
+  assign pop = |(sel_skid & op_issue);
+  assign push0 = x0_valid && !x0_go;
+  assign push1 = x1_valid && !x1_go;
+  assign space = (PW + 1)'(SKID_DEPTH) - sk_count + (PW + 1)'(pop);
+  assign keep0 = push0 && space != '0;
+  assign keep1 = push1 && space > (PW + 1)'(keep0);
+  assign sk_count_next = sk_count - (PW + 1)'(pop) + (PW + 1)'(keep0) + (PW + 1)'(keep1);
+  assign skid_inc = {push1 && !keep1, push0 && !keep0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sk_valid <= '0;
+      sk_rd <= '0;
+      sk_wr <= '0;
+      sk_count <= '0;
+    end else begin
+      if (pop) begin
+        sk_valid[sk_rd] <= 1'b0;
+        sk_rd <= PW'((32'(sk_rd) + 1) % SKID_DEPTH);
+      end
+      if (keep0) begin
+        sk_valid[sk_wr] <= 1'b1;
+      end
+      if (keep1) begin
+        sk_valid[PW'((32'(sk_wr) + 32'(keep0)) % SKID_DEPTH)] <= 1'b1;
+      end
+      sk_wr <= PW'((32'(sk_wr) + 32'(keep0) + 32'(keep1)) % SKID_DEPTH);
+      sk_count <= sk_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep0) begin
+      sk_pos[sk_wr] <= x0_pos;
+      sk_pol[sk_wr] <= x0_pol;
+    end
+    if (keep1) begin
+      sk_pos[PW'((32'(sk_wr) + 32'(keep0)) % SKID_DEPTH)] <= x1_pos;
+      sk_pol[PW'((32'(sk_wr) + 32'(keep0)) % SKID_DEPTH)] <= x1_pol;
+    end
+  end
+
+  // eviction hazard: a sample for the sweep's word at the window stage, in the sample registers or in the skid buffer
+  always_comb begin
+    hazard = (c0_valid && c0_pos[9:2] == sp[7:0]) || (c1_valid && c1_pos[9:2] == sp[7:0]);
+    hazard = hazard || (x0_valid && x0_pos[9:2] == sp[7:0]) || (x1_valid && x1_pos[9:2] == sp[7:0]);
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      hazard = hazard || (sk_valid[i] && sk_pos[i][9:2] == sp[7:0]);
+    end
+  end
+
+  // ninth-hit drops of the banks, at most two counted per cycle
+  always_comb begin
+    ninth_sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      ninth_sum = ninth_sum + 3'(bank_ninth[i]);
+    end
+    ninth_total = ninth_pend + ninth_sum;
+    ninth_inc = ninth_total >= 3'd2 ? 2'b11 : {1'b0, ninth_total[0]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ninth_pend <= '0;
+    end else begin
+      ninth_pend <= ninth_total - 3'(ninth_inc[0]) - 3'(ninth_inc[1]);
+    end
+  end
+
+endmodule

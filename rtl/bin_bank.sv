@@ -1,0 +1,219 @@
+module bin_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  op_addr,
+  output logic        op_occ,
+  input  logic        op_issue,
+  input  logic        op_two,
+  input  logic [47:0] op_data0,
+  input  logic [47:0] op_data1,
+  input  logic        evict,
+  input  logic [7:0]  evict_addr,
+  output logic        evict_occ,
+  output logic        evict_hazard,
+  input  logic        sweep_rd,
+  input  logic [7:0]  sweep_addr,
+  output logic [63:0] rdata,
+  output logic [1:0]  ninth
+);
+
+  logic [255:0] occ;
+
+  logic         s0_valid;
+  logic [7:0]   s0_addr;
+  logic         s0_two;
+  logic         s0_repeat;
+  logic [47:0]  s0_data0;
+  logic [47:0]  s0_data1;
+
+  logic         s1_valid;
+  logic [7:0]   s1_addr;
+  logic         s1_two;
+  logic         s1_repeat;
+  logic [47:0]  s1_data0;
+  logic [47:0]  s1_data1;
+
+  logic         s2_valid;
+  logic [7:0]   s2_addr;
+  logic         s2_two;
+  logic         s2_repeat;
+  logic [59:0]  s2_single;
+  logic [59:0]  s2_pair;
+
+  logic         w1_valid;
+  logic [7:0]   w1_addr;
+  logic [63:0]  w1_word;
+  logic         w2_valid;
+  logic [7:0]   w2_addr;
+  logic [63:0]  w2_word;
+
+  logic         port_a_en;
+  logic [7:0]   port_a_addr;
+  logic [31:0]  rdata_lo;
+  logic [31:0]  rdata_hi;
+  logic [63:0]  rdata_q;
+
+  logic         op_read;
+  logic [63:0]  base;
+  logic [3:0]   base_count;
+  logic         full;
+  logic         room_two;
+  logic [59:0]  addend;
+  logic [63:0]  word;
+
+  // occupancy flags
+  assign op_occ = occ[op_addr];
+  assign evict_occ = occ[evict_addr];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occ <= '0;
+    end else begin
+      if (evict) begin
+        occ[evict_addr] <= 1'b0;
+      end
+      if (op_issue) begin
+        occ[op_addr] <= 1'b1;
+      end
+    end
+  end
+
+  assign evict_hazard = s0_valid && s0_addr == evict_addr;
+
+  // a repeat hit whose word is written by one of the two accesses ahead takes it from the forward mux
+  assign op_read = occ[op_addr] && !(s0_valid && s0_addr == op_addr) && !(s1_valid && s1_addr == op_addr);
+
+  // port a: repeat reads and sweep reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_a_en <= 1'b0;
+      port_a_addr <= '0;
+    end else begin
+      port_a_en <= sweep_rd || (op_issue && op_read);
+      port_a_addr <= sweep_rd ? sweep_addr : op_addr;
+    end
+  end
+
+  sram_2p_256x32 u_lo (
+    .clk_a(clk),
+    .en_a(port_a_en),
+    .addr_a(port_a_addr),
+    .rdata_a(rdata_lo),
+    .clk_b(clk),
+    .en_b(s2_valid),
+    .addr_b(s2_addr),
+    .wdata_b(word[31:0])
+  );
+
+  sram_2p_256x32 u_hi (
+    .clk_a(clk),
+    .en_a(port_a_en),
+    .addr_a(port_a_addr),
+    .rdata_a(rdata_hi),
+    .clk_b(clk),
+    .en_b(s2_valid),
+    .addr_b(s2_addr),
+    .wdata_b(word[63:32])
+  );
+
+  // read data register at the macro pins
+  always_ff @(posedge clk) begin
+    rdata_q <= {rdata_hi, rdata_lo};
+  end
+
+  assign rdata = rdata_q;
+
+  // access pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      s0_valid <= op_issue;
+      s1_valid <= s0_valid;
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_addr <= op_addr;
+    s0_two <= op_two;
+    s0_repeat <= occ[op_addr];
+    s0_data0 <= op_data0;
+    s0_data1 <= op_data1;
+    s1_addr <= s0_addr;
+    s1_two <= s0_two;
+    s1_repeat <= s0_repeat;
+    s1_data0 <= s0_data0;
+    s1_data1 <= s0_data1;
+    s2_addr <= s1_addr;
+    s2_two <= s1_two;
+    s2_repeat <= s1_repeat;
+  end
+
+  // widen to the word's sums; the pair sum is formed one stage ahead of the add
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      s2_single[15 * c +: 15] <= 15'(s1_data0[12 * c +: 12]);
+      s2_pair[15 * c +: 15] <= 15'(s1_data0[12 * c +: 12]) + 15'(s1_data1[12 * c +: 12]);
+    end
+  end
+
+  // forward mux: last write, then the one before, then the macro
+  always_comb begin
+    if (!s2_repeat) begin
+      base = '0;
+    end else if (w1_valid && w1_addr == s2_addr) begin
+      base = w1_word;
+    end else if (w2_valid && w2_addr == s2_addr) begin
+      base = w2_word;
+    end else begin
+      base = rdata_q;
+    end
+  end
+
+  assign base_count = base[63:60];
+  assign full = base_count[3];
+  assign room_two = base_count < 4'd7;
+
+  // add and count
+  always_comb begin
+    ninth = 2'b00;
+    addend = s2_single;
+    if (full) begin
+      addend = '0;
+      ninth = s2_two ? 2'b11 : 2'b01;
+    end else if (s2_two && room_two) begin
+      addend = s2_pair;
+    end else if (s2_two) begin
+      ninth = 2'b01;
+    end
+    if (!s2_valid) begin
+      ninth = 2'b00;
+    end
+    for (int c = 0; c < 4; c++) begin
+      word[15 * c +: 15] = base[15 * c +: 15] + addend[15 * c +: 15];
+    end
+    word[63:60] = full ? base_count : base_count + ((s2_two && room_two) ? 4'd2 : 4'd1);
+  end
+
+  // write history for the forward mux
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w1_valid <= 1'b0;
+      w2_valid <= 1'b0;
+    end else begin
+      w1_valid <= s2_valid;
+      w2_valid <= w1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w1_addr <= s2_addr;
+    w1_word <= word;
+    w2_addr <= w1_addr;
+    w2_word <= w1_word;
+  end
+
+endmodule
