@@ -76,8 +76,8 @@ begin
   d.known := false;
 end;
 
--- one clock edge; issue is the operation presented to port A in this cycle
-procedure clock(issue: op_t);
+-- one clock edge; launch is the operation presented to port A in this cycle
+procedure clock(launch: op_t);
 var
   v: value_t;
   result: value_t;
@@ -105,13 +105,13 @@ begin
     end;
   end;
 
-  -- port A read of the issued operation, same-edge write makes it undefined
+  -- port A read of the launched operation, same-edge write makes it undefined
   clear_data(next_ram);
-  if issue.valid then
+  if launch.valid then
     next_ram.known := true;
-    next_ram.value := mem[issue.addr];
+    next_ram.value := mem[launch.addr];
     if h2.valid then
-      if h2.write & h2.addr = issue.addr then
+      if h2.write & h2.addr = launch.addr then
         next_ram.known := false;
         undefine next_ram.value;
       end;
@@ -150,11 +150,11 @@ begin
   end;
   ram_out := next_ram;
   h2 := next_h2;
-  h1 := issue;
+  h1 := launch;
 end;
 
--- reference: every operation applied in issue order
-procedure issue_op(var op: op_t; kind: kind_t; a: addr_t; write: boolean);
+-- reference: every operation applied in launch order
+procedure launch_op(var op: op_t; kind: kind_t; a: addr_t; write: boolean);
 begin
   op.valid := true;
   op.kind := kind;
@@ -201,7 +201,7 @@ ruleset a: addr_t do
   var
     op: op_t;
   begin
-    issue_op(op, PEEK, a, false);
+    launch_op(op, PEEK, a, false);
     clock(op);
   end;
 end;
@@ -215,10 +215,10 @@ ruleset a: addr_t; age: boolean do
     op: op_t;
   begin
     if phase = SLOT - 1 then
-      issue_op(op, ENGINE, step, age);
+      launch_op(op, ENGINE, step, age);
       step := (step + 1) % WORDS;
     else
-      issue_op(op, UPDATE, a, true);
+      launch_op(op, UPDATE, a, true);
     end;
     phase := (phase + 1) % SLOT;
     clock(op);
@@ -233,7 +233,7 @@ ruleset age: boolean do
     op: op_t;
   begin
     if phase = SLOT - 1 then
-      issue_op(op, ENGINE, step, age);
+      launch_op(op, ENGINE, step, age);
       step := (step + 1) % WORDS;
     else
       clear_op(op);
