@@ -1,0 +1,30 @@
+# partition unit benches, run from the repository root
+
+UNIT_DIR := build/unit_chan
+UNIT_RTL := rtl/ddc_chan.sv rtl/pix_norm.sv rtl/sig_store.sv rtl/sig_cmp.sv rtl/hist.sv
+UNIT_STUBS := tests/unit/stub_sram_1p_512x64.sv tests/unit/stub_sram_2p_512x16.sv tests/unit/stub_ring_node.sv tests/unit/stub_chan_regs.sv
+UNIT_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8
+
+.PHONY: unit-chan unit-chan-synth
+
+unit-chan:
+	python3 tests/unit/norm_check.py
+	verilator $(UNIT_VFLAGS) --top-module norm_tb -Mdir $(UNIT_DIR)/norm tests/unit/norm_tb.sv rtl/pix_norm.sv
+	$(UNIT_DIR)/norm/Vnorm_tb | tee $(UNIT_DIR)/norm.log
+	verilator $(UNIT_VFLAGS) --top-module chan_tb -GLANES=2 -Mdir $(UNIT_DIR)/chan2 tests/unit/chan_tb.sv $(UNIT_RTL) $(UNIT_STUBS)
+	$(UNIT_DIR)/chan2/Vchan_tb | tee $(UNIT_DIR)/chan2.log
+	verilator $(UNIT_VFLAGS) --top-module chan_tb -GLANES=1 -Mdir $(UNIT_DIR)/chan1 tests/unit/chan_tb.sv $(UNIT_RTL) $(UNIT_STUBS)
+	$(UNIT_DIR)/chan1/Vchan_tb | tee $(UNIT_DIR)/chan1.log
+	grep -q "BENCH PASS" $(UNIT_DIR)/norm.log
+	grep -q "BENCH PASS" $(UNIT_DIR)/chan2.log
+	grep -q "BENCH PASS" $(UNIT_DIR)/chan1.log
+
+# generic synthesis of the partition alone, wrappers and ring modules as black boxes, no latch allowed
+UNIT_BLACKBOX := --blackboxed-module sram_1p_512x64 --blackboxed-module sram_2p_512x16 --blackboxed-module ring_node --blackboxed-module chan_regs
+
+unit-chan-synth:
+	mkdir -p $(UNIT_DIR)/synth
+	for lanes in 2 1; do \
+	  TMPDIR=/tmp yosys -q -l $(UNIT_DIR)/synth/lanes$$lanes.log -p "read_slang -G LANES=$$lanes --top ddc_chan $(UNIT_BLACKBOX) $(UNIT_STUBS) $(UNIT_RTL); hierarchy -top ddc_chan; synth -top ddc_chan -flatten; select -assert-none t:\$$dlatch t:\$$_DLATCH*; tee -q -o $(UNIT_DIR)/synth/lanes$$lanes.stat stat" || exit 1; \
+	  grep -E "^ +[0-9]+ cells" $(UNIT_DIR)/synth/lanes$$lanes.stat; \
+	done
