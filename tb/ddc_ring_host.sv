@@ -8,6 +8,7 @@ module ddc_ring_host (
 );
 
   localparam int RETURN_CYCLES = 64;
+  localparam int LATENCY = 5;
   localparam int POLL_LIMIT = 400;
 
   localparam logic [7:0] ADDR_STATUS = 8'h01;
@@ -19,8 +20,13 @@ module ddc_ring_host (
   bit stopped = 0;
 
   logic [31:0] returned[$];
+  realtime returned_at[$];
+  realtime sent_at[$];
   logic [31:0] receiving;
+  realtime receiving_at;
   int received_bytes = 0;
+  realtime last_edge = 0;
+  realtime period = 0;
 
   initial ring_in = 8'h00;
 
@@ -41,13 +47,19 @@ module ddc_ring_host (
 
   // frame receiver
   always @(negedge ring_clk) begin
+    if (last_edge > 0)
+      period = $realtime - last_edge;
+    last_edge = $realtime;
     if (ring_rst_n !== 1'b1) begin
+      if (ring_rst_n === 1'b0 && ring_out !== 8'h00)
+        report($sformatf("ring_out %02h during the ring reset", ring_out));
       received_bytes = 0;
     end else if ($isunknown(ring_out)) begin
       report("ring_out unknown");
     end else if (received_bytes == 0) begin
       if (ring_out[7]) begin
         receiving = {ring_out, 24'h000000};
+        receiving_at = $realtime;
         received_bytes = 1;
       end else if (ring_out != 8'h00) begin
         report($sformatf("stray byte %02h between frames", ring_out));
@@ -57,6 +69,7 @@ module ddc_ring_host (
       received_bytes++;
       if (received_bytes == 4) begin
         returned.push_back(receiving);
+        returned_at.push_back(receiving_at);
         received_bytes = 0;
       end
     end
@@ -78,6 +91,8 @@ module ddc_ring_host (
     for (int i = 3; i >= 0; i--) begin
       @(negedge ring_clk);
       ring_in = frame[8 * i +: 8];
+      if (i == 3)
+        sent_at.push_back($realtime);
     end
     @(negedge ring_clk);
     ring_in = 8'h00;
@@ -91,7 +106,15 @@ module ddc_ring_host (
       waited++;
     end
     found = returned.size() != 0;
-    frame = found ? returned.pop_front() : 32'h0;
+    frame = 32'h0;
+    if (found) begin
+      realtime cycles = (returned_at.pop_front() - sent_at.pop_front()) / period;
+      frame = returned.pop_front();
+      if (cycles < LATENCY - 0.5 || cycles > LATENCY + 0.5)
+        report($sformatf("frame %08h came back after %0.1f ring cycles", frame, cycles));
+    end else begin
+      void'(sent_at.pop_front());
+    end
   endtask
 
   function automatic void check_back(input logic [31:0] sent, input logic [31:0] back, input int hop);

@@ -9,6 +9,7 @@ module ddc_tb;
 
   localparam int GAP_MIN = 512;
   localparam int NOTREADY_CYCLES = 32;
+  localparam int RESET_CYCLES = 128;
   localparam int QUIET_CYCLES = 300;
   localparam int REPORT_LIMIT = 20;
 
@@ -20,6 +21,7 @@ module ddc_tb;
   localparam logic [7:0] ADDR_SNAP = 8'h09;
   localparam logic [7:0] ADDR_ACCEPTED_LO = 8'h10;
   localparam logic [7:0] ADDR_ACCEPTED_HI = 8'h11;
+  localparam logic [7:0] ADDR_BEHIND = 8'h14;
   localparam logic [7:0] ADDR_OFFGRID = 8'h15;
   localparam logic [7:0] ADDR_NOTREADY = 8'h16;
   localparam logic [7:0] ADDR_RESTART = 8'h17;
@@ -319,7 +321,7 @@ module ddc_tb;
 
   always @(posedge up_clk) begin
     if (rst_n !== 1'b1 || up_rst_n !== 1'b1) begin
-      if (evt_valid !== 1'b0 && deadline > 0)
+      if (evt_valid === 1'b1)
         report("evt_valid high during a reset");
       word_held = 0;
       reset_before = 1;
@@ -432,7 +434,7 @@ module ddc_tb;
         if (mask == 0)
           continue;
         ring.read(hop, addr, data);
-        if ((data & mask) !== (level[addr] & mask))
+        if (data !== (level[addr] & mask))
           report($sformatf("hop %0d register %02h reads %04h %s, %04h written", hop, addr, data, what,
                            level[addr]));
       end
@@ -474,7 +476,6 @@ module ddc_tb;
       logic [15:0] data;
       if (hop != 0 && addr == ADDR_HIST_ADDR) begin
         ring.write(hop, ADDR_HIST_ADDR, value);
-        ring.commit(hop);
         ring.snapshot(hop);
         continue;
       end
@@ -496,12 +497,26 @@ module ddc_tb;
     return value > 65535 ? 65535 : value;
   endfunction
 
-  // counters that follow from the events
-  task automatic check_invariants(input bit check_flags, input int words, input bit check_flush);
+  // counters that follow from the stream and the events
+  task automatic check_invariants(input longint presented, input bit check_flags, input int words,
+                                  input bit check_flush);
+    longint accepted;
+    int offgrid;
+    int behind;
+    int notready;
     int events;
     int flush;
     int transfers_low[4];
     int transfers_high[4];
+
+    read_accepted(accepted);
+    read_counter(0, ADDR_OFFGRID, offgrid);
+    read_counter(0, ADDR_BEHIND, behind);
+    read_counter(0, ADDR_NOTREADY, notready);
+    if (accepted + longint'(offgrid + behind + notready) != presented)
+      report($sformatf("ACCEPTED %0d, OFFGRID %0d, BEHIND %0d and NOTREADY %0d for %0d samples", accepted, offgrid,
+                       behind, notready, presented));
+
     for (int c = 0; c < 4; c++) begin
       int flags;
       int drops;
@@ -516,6 +531,7 @@ module ddc_tb;
         report($sformatf("channel %0d saw %0d transfers, channel 0 saw %0d", c,
                          (transfers_high[c] << 16) | transfers_low[c], (transfers_high[0] << 16) | transfers_low[0]));
     end
+
     if (words < 0)
       return;
     read_counter(0, ADDR_EVENTS, events);
@@ -545,6 +561,7 @@ module ddc_tb;
     ring_rst_n = 1'b1;
     #23.9;
     up_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
   endtask
 
   task automatic bring_up();
@@ -553,6 +570,8 @@ module ddc_tb;
     logic [15:0] data[];
     ring.wait_ready();
     check_identity();
+    for (int hop = 1; hop <= 4; hop++)
+      expect_register(hop, ADDR_STATUS, 16'h0004, "cfg_ready");
     ring.read_burst(hops, addrs, data);
   endtask
 
@@ -562,7 +581,6 @@ module ddc_tb;
     for (int hop = 1; hop <= 4; hop++)
       foreach (addresses[i]) begin
         ring.write(hop, ADDR_HIST_ADDR, 16'(addresses[i]));
-        ring.commit(hop);
         ring.snapshot(hop);
         expect_register(hop, ADDR_HIST_WORD, 16'h0000, "after the clear pass");
       end
@@ -570,17 +588,18 @@ module ddc_tb;
 
   // uplink stalls
   bit backpressure_on = 0;
+  real stall_ns = 4000.0;
 
   initial begin
     wait (backpressure_on);
     while (backpressure_on) begin
       @(negedge up_clk);
       evt_ready = 1'b0;
-      repeat (400) @(negedge up_clk);
+      #(stall_ns);
+      @(negedge up_clk);
       evt_ready = 1'b1;
-      repeat (400) @(negedge up_clk);
+      #(stall_ns);
     end
-    evt_ready = 1'b1;
   end
 
   // ring traffic while samples stream
@@ -613,27 +632,51 @@ module ddc_tb;
     return count;
   endfunction
 
-  task automatic ring_during_traffic(input bit busy);
+  task automatic check_id_burst();
     int hops[] = '{0, 1, 2, 3, 4};
     logic [7:0] addrs[] = '{ADDR_ID, ADDR_ID, ADDR_ID, ADDR_ID, ADDR_ID};
-    int far_hops[] = '{7, 2, 6, 5};
-    logic [7:0] far_addrs[] = '{ADDR_STATUS, ADDR_STATUS, ADDR_ID, ADDR_STATUS};
     logic [15:0] data[];
+    ring.read_burst(hops, addrs, data);
+    foreach (data[i])
+      if (data[i] !== (i == 0 ? 16'hDDC0 : 16'hDDC1))
+        report($sformatf("burst read of ID at hop %0d gave %04h", i, data[i]));
+  endtask
 
+  // unmapped and write-only addresses read 0, writes to them and to read-only registers are ignored
+  task automatic check_unmapped();
+    int hops[] = '{7, 2, 6, 5};
+    logic [7:0] addrs[] = '{ADDR_STATUS, ADDR_STATUS, ADDR_ID, ADDR_STATUS};
+    logic [15:0] data[];
+    ring.read_burst(hops, addrs, data);
+    if (data[1] !== 16'h0004)
+      report($sformatf("partition 1 STATUS reads %04h during traffic", data[1]));
+    expect_register(0, ADDR_COMMIT, 16'h0000, "write-only");
+    expect_register(3, ADDR_SNAP, 16'h0000, "write-only");
+    ring.write(0, 8'h40, 16'hA5A5);
+    expect_register(0, 8'h40, 16'h0000, "unmapped");
+    ring.write(4, 8'h1F, 16'h5A5A);
+    expect_register(4, 8'h1F, 16'h0000, "unmapped");
+    ring.write(0, ADDR_ID, 16'h1234);
+    ring.write(2, ADDR_ID, 16'h1234);
+    expect_register(0, ADDR_ID, 16'hDDC0, "read-only");
+    expect_register(2, ADDR_ID, 16'hDDC1, "read-only");
+  endtask
+
+  task automatic ring_during_traffic(input bit busy);
     wait (stream_index >= 16);
-    if (busy) begin
-      ring.read_burst(hops, addrs, data);
-      foreach (data[i])
-        if (data[i] !== (i == 0 ? 16'hDDC0 : 16'hDDC1))
-          report($sformatf("burst read of ID at hop %0d gave %04h", i, data[i]));
-      ring.read_burst(far_hops, far_addrs, data);
-      if (data[1][2] !== 1'b1)
-        report("partition 1 STATUS does not show ready during traffic");
-    end
+    if (busy)
+      check_id_burst();
 
     for (int i = 1; i <= config_count; i++)
       if (deferred(i) && config_mem[i][23:16] != ADDR_COMMIT)
         apply_write(int'(config_mem[i][26:24]), config_mem[i][23:16], config_mem[i][15:0]);
+    if (busy)
+      for (int i = 1; i <= config_count; i++) begin
+        int hop = int'(config_mem[i][26:24]);
+        logic [7:0] addr = config_mem[i][23:16];
+        if (deferred(i) && mask_of(hop, addr) != 0)
+          expect_register(hop, addr, written[hop][addr] & mask_of(hop, addr), "shadow");
+      end
     if (stream_index >= gap_start)
       report($sformatf("deferred writes ran to cycle %0d, past the gap at %0d", stream_index, gap_start));
 
@@ -648,13 +691,14 @@ module ddc_tb;
       report($sformatf("commit finished at cycle %0d, after the gap ended at %0d", commit_index, gap_end));
 
     if (busy) begin
+      check_unmapped();
       check_written("after the commit in traffic");
       while (!stream_done) begin
         logic [15:0] status;
         ring.read(0, ADDR_STATUS, status);
-        if (status[2] !== 1'b1)
-          report("STATUS does not show ready during traffic");
-        ring.read_burst(hops, addrs, data);
+        if (status !== 16'h0004)
+          report($sformatf("STATUS reads %04h during traffic", status));
+        check_id_burst();
       end
     end
   endtask
@@ -690,7 +734,7 @@ module ddc_tb;
 
     snapshot_all();
     check_counts(8'hFF, 8'h00, 0, 0, hist_words);
-    check_invariants(1, words_received, 1);
+    check_invariants(2 * valid_entries(), 1, words_received, 1);
     check_events(0, 1);
 
     if (test_name == "hist" && hist_words == 0)
@@ -706,7 +750,8 @@ module ddc_tb;
       $display("FIGURE traffic_start_ns %0.0f", traffic_start);
       $display("FIGURE traffic_end_ns %0.0f", traffic_end);
       if (traffic_end - traffic_start < duration_us * 999.0 || traffic_end - traffic_start > duration_us * 1001.0)
-        report($sformatf("stream took %0.1f ns, %0.1f ns expected", traffic_end - traffic_start, duration_us * 1000.0));
+        report($sformatf("stream took %0.1f ns, %0.1f ns expected", traffic_end - traffic_start,
+                         duration_us * 1000.0));
       if (accepted != 2 * longint'(valid_entries()))
         report($sformatf("%0d samples accepted of %0d presented", accepted, 2 * valid_entries()));
       if (msps < 236.0)
@@ -721,8 +766,8 @@ module ddc_tb;
     end
   endtask
 
-  // Events before the core reset are a subset of the expected set, since the reset cuts the stream.
-  // The stream is then replayed whole and must give exactly the expected set.
+  // The reset cuts the first stream, so its events are only a subset of the expected set. The stream is then
+  // replayed whole on the reloaded configuration and must give exactly the expected set.
   task automatic run_rst_core();
     int cut = stim_count / 2;
     int entry = 0;
@@ -730,15 +775,26 @@ module ddc_tb;
     int offgrid;
     longint accepted;
     int hist_words;
+    logic [15:0] data;
 
     separate_phases = 1;
     fork
-      play(0, cut + 8);
+      play(0, cut + RESET_CYCLES);
       begin
-        wait (stream_index == cut);
+        wait (stream_index >= cut / 4);
+        ring.snapshot(0);
+        read_accepted(accepted);
+        if (accepted == 0)
+          report("no sample accepted before the core reset");
+      end
+      begin
+        wait (stream_index >= cut);
         #1.3;
         rst_n = 1'b0;
         phase = 1;
+        ring.read(0, ADDR_STATUS, data);
+        if (data[2] !== 1'b0)
+          report("STATUS shows core ready during the core reset");
       end
     join
 
@@ -756,6 +812,12 @@ module ddc_tb;
     end
     play_idle(4);
 
+    ring.read(0, ADDR_STATUS, data);
+    if (data[2] !== 1'b0)
+      report("STATUS shows core ready right after the core reset");
+    expect_register(0, ADDR_ACCEPTED_LO, 16'h0000, "snapshot cleared by the core reset");
+    expect_register(0, ADDR_ACCEPTED_HI, 16'h0000, "snapshot cleared by the core reset");
+
     ring.wait_ready();
     snapshot_all();
     read_accepted(accepted);
@@ -765,8 +827,9 @@ module ddc_tb;
              notready, offgrid);
     if (accepted != 0)
       report($sformatf("%0d samples accepted before the core was ready", accepted));
-    if (notready + offgrid > 2 * NOTREADY_CYCLES || notready + offgrid < 2 * NOTREADY_CYCLES - 8)
-      report($sformatf("%0d of %0d samples after the reset were counted", notready + offgrid, 2 * NOTREADY_CYCLES));
+    if (notready + offgrid > 2 * NOTREADY_CYCLES || notready + offgrid < 2 * NOTREADY_CYCLES - 4)
+      report($sformatf("%0d of %0d samples after the reset were counted", notready + offgrid,
+                       2 * NOTREADY_CYCLES));
     check_written("after the core reset");
     if (phase_words[1] != 0)
       report($sformatf("%0d event words between the core reset and the second stream", phase_words[1]));
@@ -775,8 +838,8 @@ module ddc_tb;
     play_all();
     drain();
     snapshot_all();
-    check_counts(ADDR_EVTFLUSH, ADDR_EVTFLUSH, notready, offgrid, hist_words);
-    check_invariants(1, phase_words[1], 0);
+    check_counts(8'hFF, 8'h00, notready, offgrid, hist_words);
+    check_invariants(longint'(2 * valid_entries() + notready + offgrid), 1, phase_words[1], 1);
     check_events(1, 1);
   endtask
 
@@ -795,7 +858,7 @@ module ddc_tb;
         @(negedge ring_clk);
         #7.3;
         ring_rst_n = 1'b0;
-        repeat (4) @(posedge ring_clk);
+        repeat (4) @(negedge ring_clk);
         fork
           ring.read_optional(0, ADDR_ID, found, data);
           begin
@@ -804,10 +867,8 @@ module ddc_tb;
             ring_rst_n = 1'b1;
           end
         join
-        if (found && data !== 16'hDDC0)
-          report($sformatf("ID read in the first ring cycle after the reset gave %04h", data));
-        $display("%s: read in the first ring cycle after the reset %s", test_name,
-                 found ? "was served" : "was lost");
+        if (found)
+          report("a frame taken in the first ring cycle after the reset was served");
         check_identity();
         expect_register(0, 8'h02, 16'h0000, "reset value");
         expect_register(0, 8'h03, 16'h0000, "reset value");
@@ -819,21 +880,20 @@ module ddc_tb;
           expect_register(hop, 8'h02, 16'h0004, "reset value");
           expect_register(hop, 8'h03, 16'h0010, "reset value");
           expect_register(hop, 8'h04, 16'h0040, "reset value");
+          expect_register(hop, ADDR_HIST_ADDR, 16'h0000, "reset value");
         end
-        ring.read(0, ADDR_STATUS, data);
-        if (data[2] !== 1'b1)
-          report("core not ready after a ring reset");
+        expect_register(0, ADDR_STATUS, 16'h0004, "core ready through a ring reset");
       end
     join
     drain();
     snapshot_all();
     check_counts(8'hFF, 8'h00, 0, 0, hist_words);
-    check_invariants(1, words_received, 1);
+    check_invariants(2 * valid_entries(), 1, words_received, 1);
     check_events(0, 1);
   endtask
 
-  // Words waiting at the uplink reset are lost, so the events are a subset of the expected set
-  // and the words lost must match EVTFLUSH.
+  // Words waiting at the uplink reset are lost, so the events are a subset of the expected set. The uplink is
+  // stalled long before the reset, so EVTFLUSH must equal the words lost exactly.
   task automatic run_rst_up();
     int cut = stim_count / 2;
     int hist_words;
@@ -845,7 +905,7 @@ module ddc_tb;
     fork
       play_all();
       begin
-        wait (stream_index >= cut - 400);
+        wait (stream_index >= cut - 2000);
         @(negedge up_clk);
         evt_ready = 1'b0;
         wait (stream_index >= cut);
@@ -862,7 +922,7 @@ module ddc_tb;
     drain();
     snapshot_all();
     check_counts(ADDR_FLAGDROP0, ADDR_EVENTS, 0, 0, hist_words);
-    check_invariants(0, -1, 0);
+    check_invariants(2 * valid_entries(), 0, -1, 0);
 
     read_counter(0, ADDR_EVENTS, events);
     read_counter(0, ADDR_EVTFLUSH, flush);
@@ -876,9 +936,9 @@ module ddc_tb;
              words_received, flush, drops);
     if (lost < 1)
       report("no event words were waiting at the uplink reset");
-    if (flush > lost || flush < lost - 2)
+    if (flush != lost)
       report($sformatf("EVTFLUSH %0d for %0d words lost", flush, lost));
-    check_events(0, flush == 0 && drops == 0 && lost == 0);
+    check_events(0, flush == 0 && drops == 0);
   endtask
 
   // watchdog
@@ -895,6 +955,8 @@ module ddc_tb;
       test_name = "workload";
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
+    if (!$value$plusargs("stall_ns=%f", stall_ns))
+      stall_ns = 4000.0;
     if (!(test_name inside {"workload", "multihit", "burst", "window", "sector_die", "hist", "rst_core",
                             "rst_ring", "rst_up", "ring_traffic", "backpressure", "turn"}))
       abort($sformatf("no run named %s", test_name));
