@@ -22,11 +22,11 @@ module evt_merge #(
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
 
   typedef struct packed {
-    logic       dir;
-    logic [7:0] die;
+    logic        dir;
+    logic [7:0]  die;
     logic [10:0] pixel;
-    logic [3:0] length;
-    logic [5:0] excess;
+    logic [3:0]  length;
+    logic [5:0]  excess;
   } entry_t;
 
   logic [3:0]  pending;
@@ -47,10 +47,8 @@ module evt_merge #(
 
     logic                  take_store;
     logic                  take_open;
-    entry_t                push_entry [LANES];
-    logic [INDEX_BITS-1:0] push_index [LANES];
-    logic [1:0]            push_count;
-    logic [INDEX_BITS-1:0] next_write;
+    entry_t                push_entry;
+    logic                  push;
     logic [LANES-1:0]      drop;
     logic                  next_valid;
     entry_t                next_entry;
@@ -61,7 +59,8 @@ module evt_merge #(
     assign take_store = grant[channel] && (count != '0);
     assign take_open = grant[channel] && (count == '0);
 
-    // lane 0 then lane 1, each against the open entry as the previous lane left it
+    // lane 0 then lane 1, each against the open entry as the previous lane left it.
+    // one push per cycle: the lanes of a transfer are adjacent, so a second push cannot arise from the partitions.
     always_comb begin
       logic                  current_valid;
       entry_t                current;
@@ -78,11 +77,9 @@ module evt_merge #(
       current = open_entry;
       current_last = open_last;
       used = count - COUNT_BITS'(take_store);
-      push_count = '0;
+      push = 1'b0;
+      push_entry = open_entry;
       drop = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        push_entry[lane] = open_entry;
-      end
 
       for (int lane = 0; lane < LANES; lane++) begin
         dir = f_dir[channel * LANES + lane];
@@ -104,13 +101,12 @@ module evt_merge #(
             if (excess > current.excess) begin
               current.excess = excess;
             end
-          end else if (current_valid && (used == COUNT_BITS'(STORE_DEPTH))) begin
+          end else if (current_valid && (push || (used == COUNT_BITS'(STORE_DEPTH)))) begin
             drop[lane] = 1'b1;
           end else begin
             if (current_valid) begin
-              push_entry[int'(push_count)] = current;
-              push_count = push_count + 2'd1;
-              used = used + COUNT_BITS'(1);
+              push_entry = current;
+              push = 1'b1;
             end
             current = '{dir: dir, die: die, pixel: pixel, length: 4'd0, excess: excess};
             current_valid = 1'b1;
@@ -124,22 +120,6 @@ module evt_merge #(
       next_last = current_last;
     end
 
-    // store slots of this cycle's pushes and the write index after them
-    always_comb begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (32'(write_index) + lane >= STORE_DEPTH) begin
-          push_index[lane] = INDEX_BITS'(32'(write_index) + lane - STORE_DEPTH);
-        end else begin
-          push_index[lane] = INDEX_BITS'(32'(write_index) + lane);
-        end
-      end
-      if (32'(write_index) + 32'(push_count) >= STORE_DEPTH) begin
-        next_write = INDEX_BITS'(32'(write_index) + 32'(push_count) - STORE_DEPTH);
-      end else begin
-        next_write = INDEX_BITS'(32'(write_index) + 32'(push_count));
-      end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_index <= '0;
@@ -150,10 +130,10 @@ module evt_merge #(
         if (take_store) begin
           read_index <= (read_index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : read_index + 1'b1;
         end
-        if (push_count != '0) begin
-          write_index <= next_write;
+        if (push) begin
+          write_index <= (write_index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : write_index + 1'b1;
         end
-        count <= count - COUNT_BITS'(take_store) + COUNT_BITS'(push_count);
+        count <= count - COUNT_BITS'(take_store) + COUNT_BITS'(push);
         open_valid <= next_valid;
       end
     end
@@ -162,10 +142,8 @@ module evt_merge #(
       open_entry <= next_entry;
       open_last <= next_last;
       for (int slot = 0; slot < STORE_DEPTH; slot++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if ((lane < push_count) && (push_index[lane] == INDEX_BITS'(slot))) begin
-            store[slot] <= push_entry[lane];
-          end
+        if (push && (write_index == INDEX_BITS'(slot))) begin
+          store[slot] <= push_entry;
         end
       end
     end

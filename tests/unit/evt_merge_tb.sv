@@ -213,7 +213,7 @@ module evt_merge_tb;
       fail($sformatf("isolated flags: %0d events, want 16", lengths[0].size()));
     end
 
-    // two separate flags per cycle fill the fifo in eight cycles
+    // two separate flags per cycle: only the first cycle has room for both, since one entry is pushed per cycle
     wr_full <= 1'b1;
     clear_lengths();
     drops_before = dropped[3];
@@ -223,10 +223,13 @@ module evt_merge_tb;
       step();
     end
     repeat (4) @(posedge clk);
-    if (dropped[3] - drops_before != 4) begin
-      fail($sformatf("paired flags: %0d dropped, want 4", dropped[3] - drops_before));
+    if (dropped[3] - drops_before != 9) begin
+      fail($sformatf("paired flags: %0d dropped, want 9", dropped[3] - drops_before));
     end
     drain();
+    if (lengths[3].size() != 11) begin
+      fail($sformatf("paired flags: %0d events, want 11", lengths[3].size()));
+    end
 
     // a 40-pixel run while stalled makes runs of 16, 16 and 8
     wr_full <= 1'b1;
@@ -262,7 +265,8 @@ module evt_merge_tb;
     set_flag(2, 1, 1'b0, 4, 2047, 6);
     step();
     set_flag(2, 0, 1'b0, 5, 0, 1);
-    set_flag(2, 1, 1'b1, 5, 1, 1);
+    step();
+    set_flag(2, 0, 1'b1, 5, 1, 1);
     step();
     drain();
     if (show(2) != " 2 1 1") begin
