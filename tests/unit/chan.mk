@@ -28,3 +28,16 @@ unit-chan-synth:
 	  TMPDIR=/tmp yosys -q -l $(UNIT_DIR)/synth/lanes$$lanes.log -p "read_slang -G LANES=$$lanes --top ddc_chan $(UNIT_BLACKBOX) $(UNIT_STUBS) $(UNIT_RTL); hierarchy -top ddc_chan; synth -top ddc_chan -flatten; select -assert-none t:\$$dlatch t:\$$_DLATCH*; tee -q -o $(UNIT_DIR)/synth/lanes$$lanes.stat stat" || exit 1; \
 	  grep -E "^ +[0-9]+ cells" $(UNIT_DIR)/synth/lanes$$lanes.stat; \
 	done
+
+# the same bench on the real wrappers and the kit's behavioural macro models
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+UNIT_MACROS := rtl/sram_1p_512x64.sv rtl/sram_2p_512x16.sv \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_512x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: unit-chan-macro
+
+unit-chan-macro:
+	verilator $(UNIT_VFLAGS) --top-module chan_tb -Mdir $(UNIT_DIR)/macro tests/unit/chan_tb.sv $(UNIT_RTL) $(UNIT_MACROS) tests/unit/stub_ring_node.sv tests/unit/stub_chan_regs.sv
+	$(UNIT_DIR)/macro/Vchan_tb | tee $(UNIT_DIR)/macro.log
+	grep -q "BENCH PASS" $(UNIT_DIR)/macro.log
