@@ -10,11 +10,4 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal1" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/TopMetal2" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
 save_image -resolution $::env(RESOLUTION) $::env(IMAGE)

@@ -59,7 +59,7 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched by location during placement"
 

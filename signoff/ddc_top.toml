@@ -38,7 +38,7 @@ lib = { slow = "build/ddc_chan/views/ddc_chan_slow.lib", typical = "build/ddc_ch
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched by location during placement"
 
