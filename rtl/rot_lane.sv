@@ -42,10 +42,10 @@ module rot_lane (
 
   logic signed [24:0] x_q [2:10];
   logic signed [24:0] y_q [2:10];
-  logic signed [23:0] z_q [2:10];
+  logic signed [21:0] z_start_q;
+  logic signed [23:0] z_stage [2:10];
   logic signed [24:0] x_next [3:10];
   logic signed [24:0] y_next [3:10];
-  logic signed [23:0] z_next [3:10];
 
   logic               forward_last;
   logic signed [24:0] x_last_term;
@@ -107,13 +107,18 @@ module rot_lane (
   always_ff @(posedge clk) begin
     x_q[2] <= (theta_q[19] ^ theta_q[18]) ? radius_minus : radius_plus;
     y_q[2] <= theta_q[19] ? radius_minus : radius_plus;
-    z_q[2] <= {2'b00, theta_q[17:0], 4'd0} - ANGLE[0];
+    z_start_q <= {theta_q[17:0], 4'd0} - 22'(ANGLE[0]);
   end
 
-  // iterations 1 to 16, two per stage
+  assign z_stage[2] = 24'(z_start_q);
+
+  // iterations 1 to 16, two per stage.
+  // the residual angle after iteration i fits in 23 - i bits for every theta, so z narrows along the pipeline.
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair
     localparam int FIRST = 2 * pair + 1;
     localparam int SECOND = 2 * pair + 2;
+    localparam int MIDDLE_BITS = 23 - FIRST;
+    localparam int Z_BITS = 23 - SECOND;
 
     logic               forward_first;
     logic signed [24:0] x_term_first;
@@ -124,32 +129,39 @@ module rot_lane (
     logic               forward_second;
     logic signed [24:0] x_term_second;
     logic signed [24:0] y_term_second;
+    logic signed [23:0] z_second;
+    logic [Z_BITS-1:0]  z_q;
 
-    assign forward_first = !z_q[pair + 2][23];
+    assign forward_first = !z_stage[pair + 2][23];
     assign x_term_first = y_q[pair + 2] >>> FIRST;
     assign y_term_first = x_q[pair + 2] >>> FIRST;
     assign x_first = x_q[pair + 2] + (x_term_first ^ {25{forward_first}}) + 25'(forward_first);
     assign y_first = y_q[pair + 2] + (y_term_first ^ {25{!forward_first}}) + 25'(!forward_first);
-    assign z_first = z_q[pair + 2] + (ANGLE[FIRST] ^ {24{forward_first}}) + 24'(forward_first);
+    assign z_first = z_stage[pair + 2] + (ANGLE[FIRST] ^ {24{forward_first}}) + 24'(forward_first);
 
-    assign forward_second = !z_first[23];
+    assign forward_second = !z_first[MIDDLE_BITS - 1];
     assign x_term_second = y_first >>> SECOND;
     assign y_term_second = x_first >>> SECOND;
     assign x_next[pair + 3] = x_first + (x_term_second ^ {25{forward_second}}) + 25'(forward_second);
     assign y_next[pair + 3] = y_first + (y_term_second ^ {25{!forward_second}}) + 25'(!forward_second);
-    assign z_next[pair + 3] = z_first + (ANGLE[SECOND] ^ {24{forward_second}}) + 24'(forward_second);
+    assign z_second = z_first + (ANGLE[SECOND] ^ {24{forward_second}}) + 24'(forward_second);
+
+    always_ff @(posedge clk) begin
+      z_q <= z_second[Z_BITS-1:0];
+    end
+
+    assign z_stage[pair + 3] = 24'(signed'(z_q));
   end
 
   always_ff @(posedge clk) begin
     for (int stage = 3; stage <= 10; stage++) begin
       x_q[stage] <= x_next[stage];
       y_q[stage] <= y_next[stage];
-      z_q[stage] <= z_next[stage];
     end
   end
 
   // iteration 17 and origin
-  assign forward_last = !z_q[10][23];
+  assign forward_last = !z_stage[10][23];
   assign x_last_term = y_q[10] >>> 17;
   assign x_last = x_q[10] + (x_last_term ^ {25{forward_last}}) + 25'(forward_last);
   assign distance = (x_last >>> 2) - 25'(origin_q[10]);

@@ -6,7 +6,7 @@ out=build/unit_front
 mkdir -p $out
 flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style"
 
-python3 tests/unit/rot_lane_ref.py 6000 $out/rot_lane 7
+python3 tests/unit/rot_lane_ref.py 20000 $out/rot_lane 7
 verilator $flags --top-module rot_lane_tb --Mdir $out/rot_lane_obj -o rot_lane_tb \
   tests/unit/rot_lane_tb.sv rtl/rot_lane.sv
 verilator $flags --top-module evt_merge_tb --Mdir $out/evt_merge_obj -o evt_merge_tb \

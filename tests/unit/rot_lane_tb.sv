@@ -4,7 +4,7 @@ module rot_lane_tb;
   timeprecision 1ps;
 
   localparam int LATENCY = 13;
-  localparam int SAMPLES = 6000;
+  localparam int SAMPLES = 20000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -115,7 +115,7 @@ module rot_lane_tb;
   end
 
   initial begin
-    #1ms;
+    #2ms;
     $display("BENCH FAIL watchdog");
     $finish;
   end
