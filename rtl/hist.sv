@@ -186,7 +186,7 @@ module hist #(
             value = read_data;
         end
         if (h2_kind == OP_UPDATE) begin
-            result = (value == 16'hFFFF) ? value : value + 16'd1;
+            result = value + {15'd0, value != 16'hFFFF};
         end else begin
             result = {1'b0, value[15:1]};
         end

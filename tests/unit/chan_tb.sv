@@ -29,6 +29,10 @@ module chan_tb #(
     logic [1:0]            scan_out;
 
     always #4.235 clk = !clk;
+
+    always @(posedge clk) begin
+        cycle_count <= cycle_count + 1;
+    end
     always #20 ring_clk = !ring_clk;
 
     ddc_chan #(
@@ -88,6 +92,7 @@ module chan_tb #(
     int          back_to_back;
     int unsigned last_update_addr;
     int unsigned base [0:2047];
+    int          cycle_count = 0;
     int          die_step;
 
     // pixel values in scan order for one quad
@@ -467,8 +472,27 @@ module chan_tb #(
         end
         $display("cfg_ready after reset");
 
-        // rising scan over four dies, flags from the second die on
-        run_line(0, 1'b0, 0, 4 * 512, 2, 12, 200, 20, 1);
+        // rising scan over four dies, flags from the second die on, with ring reads in free cycles
+        fork
+            run_line(0, 1'b0, 0, 4 * 512, 2, 12, 200, 20, 1);
+            begin
+                repeat (3000) @(negedge clk);
+                for (int r = 0; r < 8; r++) begin
+                    int unsigned got;
+                    int unsigned addr;
+                    int          started;
+                    addr = 32 * (r % 4) + 2 + r;
+                    started = cycle_count;
+                    hist_read(addr, got);
+                    if ((got > counts[addr]) || (cycle_count - started > 200)) begin
+                        errors++;
+                        $display("ring read of word %0d during traffic: %0d after %0d cycles, model %0d", addr, got, cycle_count - started, counts[addr]);
+                    end
+                    repeat (500) @(negedge clk);
+                end
+                $display("ring reads during traffic done");
+            end
+        join
         check_hist("rising");
 
         // restart mid-die, falling scan
