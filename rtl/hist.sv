@@ -254,9 +254,7 @@ module hist #(
                     age[h3_addr[8:5]] <= big | h3_big;
                     pend_valid <= 1'b1;
                     pend_sector <= h3_addr[8:5];
-                    if (!last_reach) begin
-                        pend_value <= 16'hFFFF;
-                    end else if (raised[16]) begin
+                    if (!last_reach | raised[16]) begin
                         pend_value <= 16'hFFFF;
                     end else begin
                         pend_value <= raised[15:0];
