@@ -9,7 +9,7 @@ module cdc_toggle (
   input  logic dst_ack
 );
 
-  logic [1:0] settle;
+  logic [3:0] settle;
   logic       request;
   logic       ack_seen;
   logic       request_seen;
@@ -25,13 +25,16 @@ module cdc_toggle (
   );
 
   // the request returns to zero, so a reset of either side alone leaves both in a known phase.
-  // busy is held for two cycles after a source reset until the acknowledge synchronizer has been refilled.
+  // after a source reset, busy is held for 15 cycles, in which an acknowledge of the cancelled request
+  // can still come back. that covers a destination clock up to six times slower than the source.
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       settle <= '0;
       request <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      if (settle != 4'd15) begin
+        settle <= settle + 4'd1;
+      end
       if (ack_seen) begin
         request <= 1'b0;
       end else if (src_req && !src_busy) begin
@@ -40,7 +43,7 @@ module cdc_toggle (
     end
   end
 
-  assign src_busy = !settle[1] || request || ack_seen;
+  assign src_busy = settle != 4'd15 || request || ack_seen;
 
   // destination side
   sync_2ff u_request_sync (
