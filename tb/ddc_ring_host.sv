@@ -22,8 +22,8 @@ module ddc_ring_host (
   logic [31:0] returned[$];
   realtime returned_at[$];
   realtime sent_at[$];
-  logic [31:0] receiving;
-  realtime receiving_at;
+  logic [31:0] receiving = '0;
+  realtime receiving_at = 0;
   int received_bytes = 0;
   realtime last_edge = 0;
   realtime period = 0;

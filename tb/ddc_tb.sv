@@ -123,13 +123,13 @@ module ddc_tb;
   logic [31:0] config_mem[0:CONFIG_DEPTH];
   logic [27:0] expect_mem[0:EXPECT_DEPTH];
   logic [31:0] counts_mem[0:COUNTS_DEPTH];
-  int stim_count;
-  int config_count;
-  int expect_count;
-  int counts_count;
+  int stim_count = 0;
+  int config_count = 0;
+  int expect_count = 0;
+  int counts_count = 0;
 
   bit [5:0] expected[bit [21:0]];
-  int expected_per_channel[4];
+  int expected_per_channel[4] = '{default: 0};
   int lag = 16;
 
   // event collection
@@ -137,15 +137,15 @@ module ddc_tb;
   int phase = 0;
   bit separate_phases = 0;
   int words_received = 0;
-  int phase_words[2];
-  int pixels_received[4];
+  int phase_words[2] = '{default: 0};
+  int pixels_received[4] = '{default: 0};
   bit word_held = 0;
-  logic [31:0] held_word;
+  logic [31:0] held_word = '0;
   bit reset_before = 1;
 
   int errors = 0;
   bit stopped = 0;
-  realtime deadline;
+  realtime deadline = 0;
 
   function automatic void report(input string message);
     errors++;
