@@ -55,7 +55,16 @@ module evt_merge #(
     logic [10:0]           next_last;
 
     assign pending[channel] = (count != '0) || open_valid;
-    assign head[channel] = (count != '0) ? store[read_index] : open_entry;
+
+    // the store is not a power of two deep, so the head is selected slot by slot
+    always_comb begin
+      head[channel] = open_entry;
+      for (int slot = 0; slot < STORE_DEPTH; slot++) begin
+        if ((count != '0) && (read_index == INDEX_BITS'(slot))) begin
+          head[channel] = store[slot];
+        end
+      end
+    end
     assign take_store = grant[channel] && (count != '0);
     assign take_open = grant[channel] && (count == '0);
 
