@@ -58,10 +58,10 @@ module top_regs (
   logic        reload_asked;
   logic        reload_done;
   logic [31:0] accepted;
-  logic [15:0] counts [COUNTERS];
-  logic [9:0]  steps [COUNTERS];
+  logic [COUNTERS-1:0][15:0] counts;
+  logic [COUNTERS-1:0][9:0] steps;
   logic [31:0] snap_accepted;
-  logic [15:0] snap_counts [COUNTERS];
+  logic [COUNTERS-1:0][15:0] snap_counts;
   logic [15:0] snap_word;
 
   wire write_commit = reg_wr && reg_addr == 8'h08;
@@ -217,9 +217,7 @@ module top_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accepted <= '0;
-      for (int i = 0; i < COUNTERS; i++) begin
-        counts[i] <= '0;
-      end
+      counts <= '0;
     end else begin
       accepted <= accepted + 32'(acc_inc[0]) + 32'(acc_inc[1]);
       for (int i = 0; i < COUNTERS; i++) begin
@@ -232,9 +230,7 @@ module top_regs (
   always_ff @(posedge clk) begin
     if (snap_pulse) begin
       snap_accepted <= accepted;
-      for (int i = 0; i < COUNTERS; i++) begin
-        snap_counts[i] <= counts[i];
-      end
+      snap_counts <= counts;
     end
   end
 
