@@ -36,7 +36,7 @@ module ddc_ring_host (
       $display("ERROR %0t ring: %s", $time, message);
   endfunction
 
-  // ring stops here, so no later check would mean anything
+  // a lost frame ends the run, since every later check depends on the ring
   task automatic abort(input string message);
     report(message);
     $display("BENCH FAIL");
@@ -164,8 +164,8 @@ module ddc_ring_host (
     end
   endtask
 
-  // A frame sent while the nodes are still held by the reset synchronizer may be lost.
-  // It is then lost whole, because its address and data bytes are idle bytes.
+  // a frame sent while the reset synchronizer still holds the nodes is lost, and lost whole,
+  // because its address and data bytes are idle bytes
   task automatic read_optional(input int hop, input logic [7:0] addr, output bit found, output logic [15:0] data);
     logic [31:0] frame = {header(1'b0, hop), addr, 16'h0000};
     logic [31:0] back;

@@ -276,7 +276,7 @@ module ddc_tb;
     return count;
   endfunction
 
-  // Covers the idle run-on and a full lag of quads at one lane, twice over.
+  // the idle run-on and a full lag of quads at one lane, twice over
   function automatic int drain_cycles();
     return 2 * (64 + 2 * lag + 4 * lag + 64);
   endfunction
@@ -414,7 +414,7 @@ module ddc_tb;
     end
   endtask
 
-  // Entries with bit 31 set are applied during traffic and committed in the first long idle gap.
+  // entries with bit 31 set are written during traffic and committed in the first long idle gap
   function automatic bit deferred(input int i);
     return config_mem[i][31];
   endfunction
@@ -465,7 +465,7 @@ module ddc_tb;
     value = (longint'(high) << 16) | longint'(low);
   endtask
 
-  // An entry for HIST_ADDR selects the histogram word that the HIST_WORD entries after it compare.
+  // an entry for HIST_ADDR selects the histogram word that the HIST_WORD entries after it compare
   task automatic check_counts(input logic [7:0] skip_low, input logic [7:0] skip_high, input int notready_offset,
                               input int offgrid_offset, output int hist_words);
     hist_words = 0;
@@ -513,7 +513,7 @@ module ddc_tb;
     read_counter(0, ADDR_OFFGRID, offgrid);
     read_counter(0, ADDR_BEHIND, behind);
     read_counter(0, ADDR_NOTREADY, notready);
-    if (accepted + longint'(offgrid + behind + notready) != presented)
+    if (accepted + longint'(offgrid) + longint'(behind) + longint'(notready) != presented)
       report($sformatf("ACCEPTED %0d, OFFGRID %0d, BEHIND %0d and NOTREADY %0d for %0d samples", accepted, offgrid,
                        behind, notready, presented));
 
@@ -766,8 +766,8 @@ module ddc_tb;
     end
   endtask
 
-  // The reset cuts the first stream, so its events are only a subset of the expected set. The stream is then
-  // replayed whole on the reloaded configuration and must give exactly the expected set.
+  // the reset cuts the first stream, and its events need only be a subset of the expected set. The replay on
+  // the reloaded configuration must give exactly the expected set
   task automatic run_rst_core();
     int cut = stim_count / 2;
     int entry = 0;
@@ -776,6 +776,7 @@ module ddc_tb;
     longint accepted;
     int hist_words;
     logic [15:0] data;
+    bit snapshot_done = 0;
 
     separate_phases = 1;
     fork
@@ -786,12 +787,14 @@ module ddc_tb;
         read_accepted(accepted);
         if (accepted == 0)
           report("no sample accepted before the core reset");
+        snapshot_done = 1;
       end
       begin
         wait (stream_index >= cut);
         #1.3;
         rst_n = 1'b0;
         phase = 1;
+        wait (snapshot_done);
         ring.read(0, ADDR_STATUS, data);
         if (data[2] !== 1'b0)
           report("STATUS shows core ready during the core reset");
@@ -839,11 +842,11 @@ module ddc_tb;
     drain();
     snapshot_all();
     check_counts(8'hFF, 8'h00, notready, offgrid, hist_words);
-    check_invariants(longint'(2 * valid_entries() + notready + offgrid), 1, phase_words[1], 1);
+    check_invariants(longint'(2 * valid_entries()) + longint'(notready) + longint'(offgrid), 1, phase_words[1], 1);
     check_events(1, 1);
   endtask
 
-  // The ring reset leaves the core copies alone, so the events are exactly the expected set.
+  // the ring reset leaves the core copies alone, and the events must be exactly the expected set
   task automatic run_rst_ring();
     int cut = stim_count / 2;
     int hist_words;
@@ -892,8 +895,8 @@ module ddc_tb;
     check_events(0, 1);
   endtask
 
-  // Words waiting at the uplink reset are lost, so the events are a subset of the expected set. The uplink is
-  // stalled long before the reset, so EVTFLUSH must equal the words lost exactly.
+  // words waiting at the uplink reset are lost, and the events need only be a subset of the expected set. The
+  // uplink is stalled long before the reset, which makes EVTFLUSH exact
   task automatic run_rst_up();
     int cut = stim_count / 2;
     int hist_words;
