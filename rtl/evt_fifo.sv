@@ -45,6 +45,9 @@ module evt_fifo (
   // read side, uplink clock
   logic       read_hold;
   logic       read_seen;
+  logic       read_clear;
+  logic       core_live;
+  logic       output_valid;
   logic       writer_hold;
   logic [9:0] write_gray_sync;
   logic [9:0] write_count_sync;
@@ -102,6 +105,14 @@ module evt_fifo (
     .rst_n(up_rst_n),
     .d(write_hold),
     .q(writer_hold)
+  );
+
+  // the core reset reaches the uplink side at once, so no word is offered while it is asserted
+  sync_2ff #(.WIDTH(1)) u_core_reset_sync (
+    .clk(up_clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(core_live)
   );
 
   // writer: hold after its own reset until the reader has cleared, then wait for the reader to run.
@@ -178,10 +189,12 @@ module evt_fifo (
   end
 
   // prefetch: read ahead while the buffer has room for every word in flight
+  assign read_clear = read_hold || !core_live;
+  assign evt_valid = output_valid && core_live;
   assign delivered = evt_valid && evt_ready;
   assign done_next = done_count + 10'(delivered);
-  assign prefetch_pop = (prefetch_count != '0) && (!evt_valid || evt_ready);
-  assign fetch = !read_hold && (fetch_count != write_count_sync)
+  assign prefetch_pop = (prefetch_count != '0) && (!output_valid || evt_ready);
+  assign fetch = !read_clear && (fetch_count != write_count_sync)
                  && (32'(prefetch_count) + 32'(fetch_pending) + 32'(data_valid) < PREFETCH);
 
   always_ff @(posedge up_clk or negedge up_rst_n) begin
@@ -195,11 +208,11 @@ module evt_fifo (
       prefetch_head <= '0;
       prefetch_tail <= '0;
       prefetch_count <= '0;
-      evt_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else begin
       write_count_sync <= from_gray(write_gray_sync);
       // a fetch on a write pointer that jumped in a writer reset is cleared here, before it reaches the output
-      if (read_hold) begin
+      if (read_clear) begin
         fetch_count <= '0;
         done_count <= '0;
         read_gray <= '0;
@@ -208,7 +221,7 @@ module evt_fifo (
         prefetch_head <= '0;
         prefetch_tail <= '0;
         prefetch_count <= '0;
-        evt_valid <= 1'b0;
+        output_valid <= 1'b0;
       end else begin
         fetch_count <= fetch_count + 10'(fetch);
         done_count <= done_next;
@@ -219,9 +232,9 @@ module evt_fifo (
         prefetch_head <= prefetch_head + 2'(prefetch_pop);
         prefetch_count <= prefetch_count + 3'(data_valid) - 3'(prefetch_pop);
         if (prefetch_pop) begin
-          evt_valid <= 1'b1;
+          output_valid <= 1'b1;
         end else if (evt_ready) begin
-          evt_valid <= 1'b0;
+          output_valid <= 1'b0;
         end
       end
     end

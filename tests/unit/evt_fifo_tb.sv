@@ -92,6 +92,23 @@ module evt_fifo_tb;
     evt_ready <= ($urandom_range(99) < ready_percent);
   end
 
+  // no word is offered during a reset or in the first cycle after one
+  bit reset_before = 1'b0;
+
+  always @(posedge up_clk) begin
+    if (!rst_n || !up_rst_n) begin
+      if (evt_valid) begin
+        fail("evt_valid high during a reset");
+      end
+      reset_before = 1'b1;
+    end else begin
+      if (reset_before && evt_valid) begin
+        fail("evt_valid high in the first cycle after a reset");
+      end
+      reset_before = 1'b0;
+    end
+  end
+
   // reader: strictly increasing words with no gap except across a reset
   always @(posedge up_clk) begin
     if (held && up_rst_n && rst_n && !after_reset && (!evt_valid || evt_data != held_data)) begin
