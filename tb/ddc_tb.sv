@@ -2,9 +2,9 @@
 
 module ddc_tb;
 
-  localparam int STIM_DEPTH = 1 << 18;
+  localparam int STIM_DEPTH = 1 << 16;
   localparam int CONFIG_DEPTH = 1024;
-  localparam int EXPECT_DEPTH = 1 << 16;
+  localparam int EXPECT_DEPTH = 1 << 14;
   localparam int COUNTS_DEPTH = 1024;
 
   localparam int GAP_MIN = 512;
