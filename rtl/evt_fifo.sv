@@ -240,9 +240,11 @@ module evt_fifo (
     end
   end
 
-  // read data is registered at the macro pins
+  // read data is registered at the macro pins, in the cycle after each read
   always_ff @(posedge up_clk) begin
-    data_q <= read_data;
+    if (fetch_pending) begin
+      data_q <= read_data;
+    end
     if (data_valid) begin
       prefetch[prefetch_tail] <= data_q;
     end

@@ -51,6 +51,7 @@ module evt_merge #(
     logic                  push;
     logic [LANES-1:0]      drop;
     logic                  next_valid;
+    logic                  open_load;
     entry_t                next_entry;
     logic [10:0]           next_last;
 
@@ -89,6 +90,7 @@ module evt_merge #(
       push = 1'b0;
       push_entry = open_entry;
       drop = '0;
+      open_load = 1'b0;
 
       for (int lane = 0; lane < LANES; lane++) begin
         dir = f_dir[channel * LANES + lane];
@@ -105,6 +107,7 @@ module evt_merge #(
 
         if (f_valid[channel * LANES + lane]) begin
           if (continues) begin
+            open_load = 1'b1;
             current.length = current.length + 4'd1;
             current_last = pixel;
             if (excess > current.excess) begin
@@ -117,6 +120,7 @@ module evt_merge #(
               push_entry = current;
               push = 1'b1;
             end
+            open_load = 1'b1;
             current = '{dir: dir, die: die, pixel: pixel, length: 4'd0, excess: excess};
             current_valid = 1'b1;
             current_last = pixel;
@@ -147,9 +151,12 @@ module evt_merge #(
       end
     end
 
+    // entries load only on a push or an extension, so their clocks can be gated
     always_ff @(posedge clk) begin
-      open_entry <= next_entry;
-      open_last <= next_last;
+      if (open_load) begin
+        open_entry <= next_entry;
+        open_last <= next_last;
+      end
       for (int slot = 0; slot < STORE_DEPTH; slot++) begin
         if (push && (write_index == INDEX_BITS'(slot))) begin
           store[slot] <= push_entry;

@@ -67,23 +67,37 @@ module rot_lane (
     end
   end
 
+  // every stage loads only behind a valid sample, so its clock can be gated
   always_ff @(posedge clk) begin
-    epoch_q <= {epoch_q[STAGES-1:1], in_epoch};
-    pol_q[1] <= in_pol;
+    if (in_valid) begin
+      epoch_q[1] <= in_epoch;
+      pol_q[1] <= in_pol;
+      origin_q[1] <= cfg_origin;
+      scale_q[1] <= cfg_scale;
+    end
     for (int stage = 2; stage <= STAGES; stage++) begin
-      pol_q[stage] <= pol_q[stage - 1];
+      if (valid_q[stage - 1]) begin
+        epoch_q[stage] <= epoch_q[stage - 1];
+        pol_q[stage] <= pol_q[stage - 1];
+      end
     end
-    sector_q[2] <= theta_q[19:16];
+    if (valid_q[1]) begin
+      sector_q[2] <= theta_q[19:16];
+    end
     for (int stage = 3; stage <= STAGES; stage++) begin
-      sector_q[stage] <= sector_q[stage - 1];
+      if (valid_q[stage - 1]) begin
+        sector_q[stage] <= sector_q[stage - 1];
+      end
     end
-    origin_q[1] <= cfg_origin;
     for (int stage = 2; stage <= 10; stage++) begin
-      origin_q[stage] <= origin_q[stage - 1];
+      if (valid_q[stage - 1]) begin
+        origin_q[stage] <= origin_q[stage - 1];
+      end
     end
-    scale_q[1] <= cfg_scale;
     for (int stage = 2; stage <= 11; stage++) begin
-      scale_q[stage] <= scale_q[stage - 1];
+      if (valid_q[stage - 1]) begin
+        scale_q[stage] <= scale_q[stage - 1];
+      end
     end
   end
 
@@ -94,9 +108,11 @@ module rot_lane (
 
   // angle offset and radius pre-scaling, split at bit 8 of 39797
   always_ff @(posedge clk) begin
-    theta_q <= in_angle + cfg_ofs;
-    radius_high_q <= in_radius * 8'h9b;
-    radius_low_q <= in_radius * 7'h75;
+    if (in_valid) begin
+      theta_q <= in_angle + cfg_ofs;
+      radius_high_q <= in_radius * 8'h9b;
+      radius_low_q <= in_radius * 7'h75;
+    end
   end
 
   assign radius_product = {radius_high_q, 8'd0} + 36'(radius_low_q);
@@ -105,9 +121,11 @@ module rot_lane (
 
   // quadrant pre-rotation folded into iteration 0, which always turns forward since z starts non-negative
   always_ff @(posedge clk) begin
-    x_q[2] <= (theta_q[19] ^ theta_q[18]) ? radius_minus : radius_plus;
-    y_q[2] <= theta_q[19] ? radius_minus : radius_plus;
-    z_start_q <= {theta_q[17:0], 4'd0} - 22'(ANGLE[0]);
+    if (valid_q[1]) begin
+      x_q[2] <= (theta_q[19] ^ theta_q[18]) ? radius_minus : radius_plus;
+      y_q[2] <= theta_q[19] ? radius_minus : radius_plus;
+      z_start_q <= {theta_q[17:0], 4'd0} - 22'(ANGLE[0]);
+    end
   end
 
   assign z_stage[2] = 24'(z_start_q);
@@ -147,7 +165,9 @@ module rot_lane (
     assign z_second = z_first + (ANGLE[SECOND] ^ {24{forward_second}}) + 24'(forward_second);
 
     always_ff @(posedge clk) begin
-      z_q <= z_second[Z_BITS-1:0];
+      if (valid_q[pair + 2]) begin
+        z_q <= z_second[Z_BITS-1:0];
+      end
     end
 
     assign z_stage[pair + 3] = 24'(signed'(z_q));
@@ -155,8 +175,10 @@ module rot_lane (
 
   always_ff @(posedge clk) begin
     for (int stage = 3; stage <= 10; stage++) begin
-      x_q[stage] <= x_next[stage];
-      y_q[stage] <= y_next[stage];
+      if (valid_q[stage - 1]) begin
+        x_q[stage] <= x_next[stage];
+        y_q[stage] <= y_next[stage];
+      end
     end
   end
 
@@ -167,15 +189,19 @@ module rot_lane (
   assign distance = (x_last >>> 2) - 25'(origin_q[10]);
 
   always_ff @(posedge clk) begin
-    distance_q <= distance[21:0];
-    negative_q[11] <= distance[24];
+    if (valid_q[10]) begin
+      distance_q <= distance[21:0];
+      negative_q[11] <= distance[24];
+    end
   end
 
   // scale multiply in two byte halves
   always_ff @(posedge clk) begin
-    product_low_q <= distance_q * scale_q[11][7:0];
-    product_high_q <= distance_q * scale_q[11][15:8];
-    negative_q[12] <= negative_q[11];
+    if (valid_q[11]) begin
+      product_low_q <= distance_q * scale_q[11][7:0];
+      product_high_q <= distance_q * scale_q[11][15:8];
+      negative_q[12] <= negative_q[11];
+    end
   end
 
   assign product = 38'(product_low_q) + {product_high_q, 8'd0};
@@ -183,8 +209,10 @@ module rot_lane (
 
   // scan position runs backwards while falling
   always_ff @(posedge clk) begin
-    out_offgrid <= negative_q[12] || (product[37:33] != '0);
-    out_pos <= sector_q[12][3] ? grid : ~grid;
+    if (valid_q[12]) begin
+      out_offgrid <= negative_q[12] || (product[37:33] != '0);
+      out_pos <= sector_q[12][3] ? grid : ~grid;
+    end
   end
 
 endmodule

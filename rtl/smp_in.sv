@@ -25,13 +25,16 @@ module smp_in (
     end
   end
 
+  // samples load only when valid, so the clock of these registers can be gated
   always_ff @(posedge clk) begin
-    s_pol0 <= smp_pol0;
-    s_radius0 <= smp_radius0;
-    s_angle0 <= smp_angle0;
-    s_pol1 <= smp_pol1;
-    s_radius1 <= smp_radius1;
-    s_angle1 <= smp_angle1;
+    if (smp_valid) begin
+      s_pol0 <= smp_pol0;
+      s_radius0 <= smp_radius0;
+      s_angle0 <= smp_angle0;
+      s_pol1 <= smp_pol1;
+      s_radius1 <= smp_radius1;
+      s_angle1 <= smp_angle1;
+    end
   end
 
 endmodule
