@@ -1,0 +1,47 @@
+# front-end unit benches (sample input, rotation, event merge and event fifo), run from the repository root
+
+FRONT_DIR := build/unit_front
+FRONT_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
+FRONT_SEEDS := 1 2 3
+FRONT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+FRONT_STUBS := tests/unit/sync_2ff_stub.sv tests/unit/sram_2p_512x32_stub.sv
+FRONT_KIT := rtl/sync_2ff.sv rtl/sram_2p_512x32.sv $(FRONT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(FRONT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: unit-front synth-front
+
+# each bench runs from three seeds; the event fifo also runs on the kit's memory model and the real synchronizer
+unit-front:
+	mkdir -p $(FRONT_DIR)
+	python3 tests/unit/rot_lane_ref.py 20000 $(FRONT_DIR)/rot_lane 7
+	verilator $(FRONT_VFLAGS) --top-module rot_lane_tb -Mdir $(FRONT_DIR)/rot_lane tests/unit/rot_lane_tb.sv rtl/rot_lane.sv
+	verilator $(FRONT_VFLAGS) --top-module evt_merge_tb -Mdir $(FRONT_DIR)/evt_merge tests/unit/evt_merge_tb.sv rtl/evt_merge.sv
+	verilator $(FRONT_VFLAGS) --top-module evt_fifo_tb -Mdir $(FRONT_DIR)/evt_fifo tests/unit/evt_fifo_tb.sv rtl/evt_fifo.sv $(FRONT_STUBS)
+	verilator $(FRONT_VFLAGS) -DFUNCTIONAL --top-module evt_fifo_tb -Mdir $(FRONT_DIR)/evt_fifo_kit tests/unit/evt_fifo_tb.sv rtl/evt_fifo.sv $(FRONT_KIT)
+	for bench in rot_lane evt_merge evt_fifo evt_fifo_kit; do \
+		for seed in $(FRONT_SEEDS); do \
+			$(FRONT_DIR)/$$bench/V$${bench%_kit}_tb +verilator+seed+$$seed > $(FRONT_DIR)/$$bench.$$seed.log 2>&1; \
+			echo "$$bench seed $$seed: $$(grep -E '^(rot_lane|evt_merge|evt_fifo):' $(FRONT_DIR)/$$bench.$$seed.log | tail -1)"; \
+			grep -q "^BENCH PASS" $(FRONT_DIR)/$$bench.$$seed.log || exit 1; \
+		done; \
+	done
+
+# generic synthesis: no latch, a clean check and a rough cell count in the slow library, the event buffer a black box
+FRONT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+synth-front:
+	mkdir -p $(FRONT_DIR)/synth
+	{ echo '(* blackbox *)'; sed -n '/^module sram_2p_512x32/,/^);/p' rtl/sram_2p_512x32.sv; echo 'endmodule'; } \
+		> $(FRONT_DIR)/synth/sram_box.sv
+	for top in smp_in rot_lane evt_merge evt_fifo; do \
+		files=rtl/$$top.sv; \
+		if [ $$top = evt_fifo ]; then files="rtl/evt_fifo.sv rtl/sync_2ff.sv $(FRONT_DIR)/synth/sram_box.sv"; fi; \
+		TMPDIR=/tmp yosys -q -l $(FRONT_DIR)/synth/$$top.log \
+			-p "read_liberty -lib $(FRONT_LIB); read_slang $$files --top $$top; synth -top $$top -flatten; \
+			    select -assert-none t:\$$dlatch t:\$$adlatch t:\$$dlatchsr t:\$$_DLATCH*; \
+			    dfflibmap -liberty $(FRONT_LIB); abc -liberty $(FRONT_LIB); opt_clean; \
+			    tee -q -o $(FRONT_DIR)/synth/$$top.stat stat -liberty $(FRONT_LIB); check -assert" \
+			> /dev/null || exit 1; \
+		echo "$$top: $$(awk '/ cells$$/ {print $$1}' $(FRONT_DIR)/synth/$$top.stat) cells," \
+			"$$(awk '/sg13g2_s?df/ {sum += $$1} END {print sum + 0}' $(FRONT_DIR)/synth/$$top.stat) flip-flops, no latch"; \
+	done
