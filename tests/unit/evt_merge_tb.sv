@@ -192,6 +192,22 @@ module evt_merge_tb;
 
   int drops_before;
 
+  task automatic burst(int channels, int cycles, int want);
+    int start;
+    start = dropped[0] + dropped[1] + dropped[2] + dropped[3];
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int channel = 0; channel < channels; channel++) begin
+        set_flag(channel, 0, 1'b0, 20, 100 + 4 * cycle, cycle);
+      end
+      step();
+    end
+    drain();
+    if (dropped[0] + dropped[1] + dropped[2] + dropped[3] - start != want) begin
+      fail($sformatf("burst of %0d cycles in %0d channels: %0d dropped, want %0d", cycles, channels,
+                     dropped[0] + dropped[1] + dropped[2] + dropped[3] - start, want));
+    end
+  endtask
+
   initial begin
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
@@ -284,6 +300,13 @@ module evt_merge_tb;
     if (show(0) != " 1 2") begin
       fail($sformatf("taken tail: lengths%s, want 1 2", show(0)));
     end
+
+    // separate defects in several channels at once: the longest lossless bursts are 21 cycles in four channels
+    // and 23 in three
+    burst(4, 21, 0);
+    burst(4, 22, 3);
+    burst(3, 23, 0);
+    burst(3, 24, 1);
 
     // random traffic
     for (int channel = 0; channel < 4; channel++) begin
