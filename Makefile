@@ -27,9 +27,12 @@ CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 .PHONY: model cases synth-chan place-chan views-chan synth-top place-top pictures ci ci-signoff \
         ci-flow ci-equivalence ci-early ci-floorplan signoff clean
 
-# reference model and Murphi models (run outside CI)
-model:
-	@for mk in $(wildcard model/murphi/*.mk); do $(MAKE) -f $$mk || exit 1; done
+.DEFAULT_GOAL := ci
+
+# Murphi models of the protocols, run outside CI
+-include $(wildcard model/murphi/*.mk)
+
+model: model-hist model-hist-single murphi
 
 cases:
 	$(PYTHON) model/gen_cases.py

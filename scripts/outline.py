@@ -16,6 +16,9 @@ TOP_UTILIZATION = 0.52
 CHAN_UTILIZATION = 0.54
 SRAM_HALO = 20.0
 BAND_CHANNEL = 50.0
+COLUMN_CHANNEL = 70.0
+TILE_GAP = 20.0
+FOOT_LEAST = 60.0
 INSTANCES = 4
 
 
@@ -40,6 +43,7 @@ def outline(chan, top):
     chan_height = snap(chan_core / chan_width, SITE_Y, up=True)
     band = height - 2 * chan_height
     band_tile = 2 * bank_height + BAND_CHANNEL + 2 * SRAM_HALO
+    column_foot = height - keepout - 3 * (2 * bank_height + COLUMN_CHANNEL) - 2 * TILE_GAP
     return {
         "chan_cell_area_um2": chan["cell_area_um2"],
         "chan_core_area_um2": round(chan_core),
@@ -48,6 +52,8 @@ def outline(chan, top):
         "west_column": round(west_column, 2), "chan_width": round(chan_width, 2), "chan_height": round(chan_height, 2),
         "band_height": round(band, 2), "band_tile_height": round(band_tile, 2),
         "band_fits": band >= band_tile,
+        "column_foot": round(column_foot, 2),
+        "column_fits": column_foot >= FOOT_LEAST,
         "chan_pin_from": round(snap(bank_width + SRAM_HALO, SITE_X, up=True), 2),
         "chan_free_utilization": round(chan["cell_area_um2"] / (chan_width * chan_height - area(chan["macros"])), 4),
     }
@@ -64,6 +70,8 @@ def main():
     out.with_suffix(".json").write_text(json.dumps(found, indent=2) + "\n")
     out.write_text("".join(f"set {key} {value if not isinstance(value, bool) else int(value)}\n" for key, value in found.items()))
     print(json.dumps(found, indent=2))
+    if not found["column_fits"]:
+        raise SystemExit(f"the west column leaves {found['column_foot']} um above the keep-out for the sample pins, under {FOOT_LEAST}")
     if not found["band_fits"]:
         raise SystemExit(f"the middle band ({found['band_height']} um) is lower than a bank tile ({found['band_tile_height']} um)")
 

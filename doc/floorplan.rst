@@ -1,0 +1,105 @@
+Floorplan
+=========
+
+The die is a 4:3 rectangle that holds the top's logic, nine SRAMs, four copies of the partition and the
+PLL keep-out. Its size follows from the measured cell area of both levels at their first synthesis, so
+``scripts/outline.py`` derives it and ``build/outline.tcl`` carries it to the layout scripts. The
+outline is fixed at RTL freeze.
+
+Outline
+-------
+
+The partition's core is its free area at 54% utilization plus its two SRAMs:
+
+.. math::
+
+   A_{chan} = \frac{a_{chan}}{0.54} + A_{sig} + A_{hist}
+
+where :math:`a_{chan}` is the synthesized cell area of the partition, :math:`A_{sig}` = 150,102 um\ :sup:`2`
+(784.48 x 191.34 um) and :math:`A_{hist}` = 88,482 um\ :sup:`2` (402.61 x 219.77 um).
+
+The top's core is its free area at 52% plus its SRAMs, the four partitions and the keep-out. With a die
+of width :math:`W = 4H/3` and a keep-out square of :math:`H/3`:
+
+.. math::
+
+   \tfrac{4}{3}H^2 - \tfrac{1}{9}H^2 = \tfrac{11}{9}H^2 = \frac{a_{top}}{0.52} + 8A_{bank} + A_{event} + 4A_{chan}
+
+with :math:`A_{bank}` = 96,267 um\ :sup:`2` (702.83 x 136.97 um) and :math:`A_{event}` = 150,650 um\ :sup:`2`
+(685.49 x 219.77 um). :math:`H` is rounded up to whole rows (3.78 um) and :math:`W` to whole sites
+(0.48 um).
+
+The west column is one bank SRAM and its halo wide (722.88 um). The two partitions of a row abut east of
+it, which sets the partition's width, and its height follows from :math:`A_{chan}`:
+
+.. math::
+
+   w_{chan} = \frac{W - 722.88}{2}, \qquad h_{chan} = \frac{A_{chan}}{w_{chan}}
+
+The middle band is what the two rows leave, :math:`H - 2h_{chan}`. It must hold a bank tile with a
+50 um channel and 20 um halos (363.94 um). Above the keep-out the column must hold three bank tiles with
+70 um channels and 20 um gaps between tiles (1,071.82 um) and leave a foot for the sample pins and the
+first rotation stages. ``outline.py`` stops when either does not fit.
+
+Partition
+---------
+
+The signature store lies along the edge away from the band with its pins facing down into the logic,
+and the histogram lies in the corner on the band side, flipped (FS) so that its pins face up. Both keep
+2.4 um from the edge, so that their Metal5 straps stay inside. Between them runs the pixel pipeline,
+from the input registers near the pins to the comparison against the store's read data.
+
+All partition pins lie on the edge that faces the middle band, in the span from 722.88 um to 10 um short
+of the corner. In the north row the band's bank tile covers the first 722.88 um of ``u_chan0``'s edge,
+and the event buffer sits under ``u_chan1`` at the same offset, so that the one pin plan faces open band
+in all four places. The pins take every track of Metal2 and Metal4.
+
+The partition routes signals on Metal2 to Metal5. Its grid is Metal1 rails joined to TopMetal1 straps
+(2.2 um wide, 75.6 um pitch), which are its supply pins, and Metal5 straps (2 um wide, 30 um pitch)
+across each SRAM's upright Metal4 supply pins.
+
+Top
+---
+
+============================  ===========================================================================
+Region                        Contents
+============================  ===========================================================================
+PLL keep-out                  lower-left square of :math:`H/3`: no cells, rows, wires or straps on any layer
+West column, foot             sample pins, core clock and reset on the west edge, first rotation stages
+West column, tiles            banks 0 to 2 from the top: upper SRAM N, 70 um channel, lower SRAM FS
+North row                     ``u_chan0``, ``u_chan1`` in N, abutted, pins facing south
+South row                     ``u_chan2``, ``u_chan3`` in FS, abutted, pins facing north
+Middle band, west             bank 3 against the column: upper SRAM N, 50 um channel, lower SRAM FS
+Middle band, under u_chan1    event buffer (N)
+Middle band, east end         merge, event FIFO logic, ring node; event, uplink and ring pins on the east edge
+Strip south of the column     scan pins between the keep-out and ``u_chan2``
+============================  ===========================================================================
+
+The keep-out is a hard placement blockage with an obstruction on every routing layer, and rows that
+reach into it are cut back to its east side.
+
+The top routes signals up to TopMetal1. Its grid is Metal1 rails, TopMetal1 straps outside the
+partitions and TopMetal2 straps (4 um wide, 75.6 um pitch) across the whole die. Metal5 straps cross the
+bank and event buffer SRAMs, and each partition's TopMetal1 straps are joined from the TopMetal2 straps
+above them. The supply pins are the TopMetal2 strap ends on the east and west edges, 6 um long.
+
+Scan
+----
+
+Every flop is swapped to its scan twin after the floorplan, under the same name, and the clock gates
+that synthesis inferred get ``scan_en`` on their test enable. After the first global placement the flops
+of each clock domain are stitched into one chain, in 20 um stripes of alternating direction, and the
+chain ends on a buffer that drives the scan output in place of the RTL's constant.
+
+=====  ======================  =========  =======================================================
+Chain  Flops                   Clock      Stitched
+=====  ======================  =========  =======================================================
+0-3    partition ``K`` core    clk        in each partition, chain 0
+4      the top's core flops    clk        at the top
+5      the top's ring flops    ring_clk   at the top
+6      partition ring flops    ring_clk   in each partition (chain 1), daisy-chained by the RTL
+7      the top's uplink flops  up_clk     at the top
+=====  ======================  =========  =======================================================
+
+No chain crosses a clock domain, so none needs a lockup latch, and no chain ends on a synchronizer's
+first stage.
