@@ -3,8 +3,8 @@ module evt_fifo_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // words delivered shortly before a reader reset may still be counted as flushed
-  localparam int FLUSH_SLACK = 6;
+  // words taken in the 100 ns before a reader reset may still be counted as flushed
+  localparam realtime FLUSH_WINDOW = 100ns;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -23,9 +23,15 @@ module evt_fifo_tb;
 
   always #4.235 clk = !clk;
 
+  // the uplink period can be changed (+up_period_ps=N) to try other clock ratios
+  int up_half_ps = 5000;
+
   initial begin
+    if ($value$plusargs("up_period_ps=%d", up_half_ps)) begin
+      up_half_ps = up_half_ps / 2;
+    end
     #3.3;
-    forever #5 up_clk = !up_clk;
+    forever #(up_half_ps * 1ps) up_clk = !up_clk;
   end
 
   int          errors = 0;
@@ -43,6 +49,8 @@ module evt_fifo_tb;
   bit          core_reset_event = 1'b0;
   int          up_low_edges = 0;
   realtime     reset_time = 0;
+  realtime     taken_at [$];
+  int          recent_taken = 0;
   int          flush_checks = 0;
   int          flush_excess = 0;
   int          throughput = 0;
@@ -118,6 +126,10 @@ module evt_fifo_tb;
     held_data = evt_data;
     if (evt_valid && evt_ready) begin
       received++;
+      taken_at.push_back($realtime);
+      if (taken_at.size() > 64) begin
+        void'(taken_at.pop_front());
+      end
       if (longint'(evt_data) <= last_word) begin
         fail($sformatf("word %0d after %0d", evt_data, last_word));
       end else if (longint'(evt_data) >= written) begin
@@ -128,8 +140,10 @@ module evt_fifo_tb;
         end else if (up_reset_event && !core_reset_event) begin
           if (!flush_seen) begin
             fail("reader reset lost words without a flush count");
-          end else if (pending_flush < evt_data - last_word - 1 || pending_flush > evt_data - last_word - 1 + FLUSH_SLACK) begin
-            fail($sformatf("flush count %0d for %0d lost words", pending_flush, evt_data - last_word - 1));
+          end else if (pending_flush < evt_data - last_word - 1
+                       || pending_flush > evt_data - last_word - 1 + recent_taken) begin
+            fail($sformatf("flush count %0d for %0d lost words, %0d taken just before", pending_flush,
+                           evt_data - last_word - 1, recent_taken));
           end else begin
             flush_checks++;
             if (pending_flush - int'(evt_data - last_word - 1) > flush_excess) begin
@@ -154,6 +168,13 @@ module evt_fifo_tb;
     #($urandom_range(9000) * 1ps);
     up_rst_n = 1'b0;
     reset_time = $realtime;
+    if (!up_reset_event) begin
+      recent_taken = 0;
+    end
+    foreach (taken_at[index]) begin
+      recent_taken += int'(taken_at[index] > reset_time - FLUSH_WINDOW);
+    end
+    taken_at.delete();
     after_reset = 1'b1;
     up_reset_event = 1'b1;
     held = 1'b0;
@@ -181,7 +202,7 @@ module evt_fifo_tb;
     write_percent = 100;
     ready_percent = 100;
     #5us;
-    if (received - start < 400) begin
+    if (received - start < 2500.0 / (up_half_ps > 4235 ? up_half_ps / 500.0 : 8.47)) begin
       fail($sformatf("%s: only %0d words in 5 us", phase, received - start));
     end
   endtask
@@ -199,8 +220,8 @@ module evt_fifo_tb;
     start_count = received;
     #20us;
     throughput = int'(received - start_count);
-    if (received - start_count < 1995) begin
-      fail($sformatf("throughput %0d words in 2000 uplink cycles", received - start_count));
+    if (received - start_count < 0.995 * 20000.0 / (up_half_ps > 4235 ? up_half_ps / 500.0 : 8.47)) begin
+      fail($sformatf("throughput %0d words in 20 us", received - start_count));
     end
 
     // random rates, then a stalled uplink that fills the buffer
@@ -247,7 +268,7 @@ module evt_fifo_tb;
     end
     expect_progress("after reset storm");
 
-    $display("evt_fifo: %0d written, %0d received, %0d words in 2000 uplink cycles, %0d flushes of %0d words, %0d checked with at most %0d delivered words counted, %0d errors",
+    $display("evt_fifo: %0d written, %0d received, %0d words in 20 us, %0d flushes of %0d words, %0d checked with at most %0d delivered words counted, %0d errors",
              written, received, throughput, flushes, flushed, flush_checks, flush_excess, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

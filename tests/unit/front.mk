@@ -3,6 +3,7 @@
 FRONT_DIR := build/unit_front
 FRONT_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
 FRONT_SEEDS := 1 2 3
+FRONT_UP_PERIODS := 4000 6100 25000
 FRONT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FRONT_STUBS := tests/unit/sync_2ff_stub.sv tests/unit/sram_2p_512x32_stub.sv
 FRONT_KIT := rtl/sync_2ff.sv rtl/sram_2p_512x32.sv $(FRONT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -10,7 +11,8 @@ FRONT_KIT := rtl/sync_2ff.sv rtl/sram_2p_512x32.sv $(FRONT_SRAM)/RM_IHPSG13_2P_5
 
 .PHONY: unit-front synth-front
 
-# each bench runs from three seeds; the event fifo also runs on the kit's memory model and the real synchronizer
+# each bench runs from three seeds; the event fifo also runs on the kit's memory model and the real synchronizer,
+# and at other uplink periods
 unit-front:
 	mkdir -p $(FRONT_DIR)
 	python3 tests/unit/rot_lane_ref.py 20000 $(FRONT_DIR)/rot_lane 7
@@ -24,6 +26,11 @@ unit-front:
 			echo "$$bench seed $$seed: $$(grep -E '^(rot_lane|evt_merge|evt_fifo):' $(FRONT_DIR)/$$bench.$$seed.log | tail -1)"; \
 			grep -q "^BENCH PASS" $(FRONT_DIR)/$$bench.$$seed.log || exit 1; \
 		done; \
+	done
+	for period in $(FRONT_UP_PERIODS); do \
+		$(FRONT_DIR)/evt_fifo/Vevt_fifo_tb +up_period_ps=$$period > $(FRONT_DIR)/evt_fifo.up$$period.log 2>&1; \
+		echo "evt_fifo uplink $$period ps: $$(grep -E '^evt_fifo:' $(FRONT_DIR)/evt_fifo.up$$period.log | tail -1)"; \
+		grep -q "^BENCH PASS" $(FRONT_DIR)/evt_fifo.up$$period.log || exit 1; \
 	done
 
 # generic synthesis: no latch, a clean check and a rough cell count in the slow library, the event buffer a black box
