@@ -78,7 +78,7 @@ module evt_fifo (
     .rdata_r(read_data)
   );
 
-  // crossings: pointers in gray code and the two hold states
+  // gray pointers and hold states
   sync_2ff #(.WIDTH(10)) u_read_gray_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -115,7 +115,7 @@ module evt_fifo (
     .q(core_live)
   );
 
-  // writer: hold after its own reset until the reader has cleared, then wait for the reader to run.
+  // the writer holds after its own reset until the reader has cleared, then waits for the reader to run.
   // the read pointer takes two more stages than the reader's hold, so a reader reset is seen before its pointer jumps.
   assign reader_hold = reader_state[0];
   assign reader_seen = reader_state[1];
@@ -169,7 +169,7 @@ module evt_fifo (
     flush_add <= write_next - read_count_late;
   end
 
-  // reader: hold states {seen, hold} step one bit at a time (hold a 01, hold b 11, release 10, run 00)
+  // reader hold states {seen, hold} change one bit at a time (hold a 01, hold b 11, release 10, run 00)
   always_ff @(posedge up_clk or negedge up_rst_n) begin
     if (!up_rst_n) begin
       read_hold <= 1'b1;
@@ -188,7 +188,7 @@ module evt_fifo (
     end
   end
 
-  // prefetch: read ahead while the buffer has room for every word in flight
+  // prefetch while the buffer has room for every word in flight
   assign read_clear = read_hold || !core_live;
   assign evt_valid = output_valid && core_live;
   assign delivered = evt_valid && evt_ready;

@@ -70,7 +70,7 @@ module evt_merge #(
     assign take_open = grant[channel] && (count == '0);
 
     // lane 0 then lane 1, each against the open entry as the previous lane left it.
-    // one push per cycle: the lanes of a transfer are adjacent, so a second push cannot arise from the partitions.
+    // one push per cycle is enough, because the two lanes of a transfer are adjacent pixels.
     always_comb begin
       logic                  current_valid;
       entry_t                current;
