@@ -18,7 +18,6 @@ module bin_arb #(
   input  logic         core_ready,
   input  logic [7:0]   cfg_lag,
   input  logic [16:0]  sp,
-  input  logic         sweep_busy,
   output logic         win_live,
   output logic [16:0]  win_head_quad,
   output logic         win_to_head,
@@ -39,6 +38,8 @@ module bin_arb #(
   output logic [191:0] op_data0,
   output logic [191:0] op_data1,
   input  logic [3:0]   sweep_rd,
+  input  logic [3:0]   late_rd,
+  input  logic [31:0]  late_addr,
   input  logic [7:0]   bank_ninth,
   output logic [1:0]   acc_inc,
   output logic [1:0]   ninth_inc,
@@ -205,9 +206,9 @@ module bin_arb #(
   assign dir1 = !c1_sector[3];
   assign lag_pos = {9'd0, cfg_lag, 2'b00};
 
-  // the old window still has quads to evict, or the sweep has reads of the last one to issue
+  // the old window still has quads to evict
   assign head_diff = head[18:2] - sp;
-  assign pend = (live && !head_diff[16]) || sweep_busy;
+  assign pend = live && !head_diff[16];
 
   // sample 0 against the current window
   assign d0 = c0_pos - {sp, 2'b00};
@@ -413,8 +414,9 @@ module bin_arb #(
       end
       op_data1[48 * b +: 48] = x1_pol;
       op_two[b] = sel_x0[b] && merge;
-      // the sweep's read has priority on port a
+      // the sweep's read has priority on port a, and its later reads of a quad on the word
       op_issue[b] = (sel_skid[b] || sel_x0[b] || sel_x1[b]) && !(op_occ[b] && sweep_rd[b]);
+      op_issue[b] = op_issue[b] && !(late_rd[b] && late_addr[8 * b +: 8] == op_addr[8 * b +: 8]);
     end
   end
 

@@ -39,7 +39,6 @@ module bin_core #(
 );
 
   logic [16:0]  sp;
-  logic         sweep_busy;
   logic         win_live;
   logic [16:0]  win_head_quad;
   logic         win_to_head;
@@ -64,6 +63,8 @@ module bin_core #(
   logic [3:0]   evict_occ;
   logic [3:0]   sweep_rd;
   logic [31:0]  sweep_addr;
+  logic [3:0]   late_rd;
+  logic [31:0]  late_addr;
   logic [255:0] bank_rdata;
   logic [7:0]   bank_ninth;
 
@@ -87,7 +88,6 @@ module bin_core #(
     .core_ready(core_ready),
     .cfg_lag(cfg_lag),
     .sp(sp),
-    .sweep_busy(sweep_busy),
     .win_live(win_live),
     .win_head_quad(win_head_quad),
     .win_to_head(win_to_head),
@@ -108,6 +108,8 @@ module bin_core #(
     .op_data0(op_data0),
     .op_data1(op_data1),
     .sweep_rd(sweep_rd),
+    .late_rd(late_rd),
+    .late_addr(late_addr),
     .bank_ninth(bank_ninth),
     .acc_inc(acc_inc),
     .ninth_inc(ninth_inc),
@@ -154,7 +156,6 @@ module bin_core #(
     .win_sector(win_sector),
     .hold(arb_hazard || |bank_hazard),
     .sp(sp),
-    .busy(sweep_busy),
     .pq_valid(pq_valid),
     .pq_quad0(pq_quad0),
     .pq_sector0(pq_sector0),
@@ -165,6 +166,8 @@ module bin_core #(
     .evict_occ(evict_occ),
     .sweep_rd(sweep_rd),
     .sweep_addr(sweep_addr),
+    .late_rd(late_rd),
+    .late_addr(late_addr),
     .bank_rdata(bank_rdata),
     .bank_rd(bank_rd),
     .pb_valid(pb_valid),

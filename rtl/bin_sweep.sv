@@ -13,7 +13,6 @@ module bin_sweep #(
   input  logic [3:0]           win_sector,
   input  logic                 hold,
   output logic [16:0]          sp,
-  output logic                 busy,
   input  logic [1:0]           pq_valid,
   input  logic [16:0]          pq_quad0,
   input  logic [3:0]           pq_sector0,
@@ -24,6 +23,8 @@ module bin_sweep #(
   input  logic [3:0]           evict_occ,
   output logic [3:0]           sweep_rd,
   output logic [31:0]          sweep_addr,
+  output logic [3:0]           late_rd,
+  output logic [31:0]          late_addr,
   input  logic [255:0]         bank_rdata,
   output logic                 bank_rd,
   output logic                 pb_valid,
@@ -158,12 +159,24 @@ module bin_sweep #(
     end
   end
 
-  assign busy = |rd_valid;
-
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       sweep_rd[b] = rd_valid[b / LANES] && rd_occ[b / LANES][b];
       sweep_addr[8 * b +: 8] = rd_addr[b / LANES];
+    end
+  end
+
+  // a word of a later group is read after the decision; a first hit of the next lap must not write it first
+  always_comb begin
+    late_rd = '0;
+    late_addr = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < b / LANES; k++) begin
+        if (rd_valid[k] && rd_occ[k][b]) begin
+          late_rd[b] = 1'b1;
+          late_addr[8 * b +: 8] = rd_addr[k];
+        end
+      end
     end
   end
 
