@@ -22,6 +22,7 @@
     "rtl/bin_bank.sv",
     "rtl/bin_arb.sv",
     "rtl/bin_sweep.sv",
+    "rtl/bin_core.sv",
     "rtl/evt_merge.sv",
     "rtl/evt_fifo.sv",
     "rtl/top_regs.sv",

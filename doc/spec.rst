@@ -51,7 +51,7 @@ exact integer arithmetic, and ``>>>`` is an arithmetic shift (floor division by 
 2. ``rk = (radius * 39797) >> 14``. The constant is ``round(2^16 / K)`` with ``K = 1.6467603``, the gain of 18
    rotation steps, so ``rk = 4 * radius / K`` with two fraction bits.
 3. The quadrant ``theta[19:18]`` selects the start vector ``(x, y)`` = ``(rk, 0)``, ``(0, rk)``, ``(-rk, 0)``
-   or ``(0, -rk)`` for quadrants 0 to 3. The residual angle is ``z = theta[17:0] << 6``, a 24-bit signed value in
+   or ``(0, -rk)`` for quadrants 0 to 3. The residual angle is ``z = theta[17:0] << 4``, a 24-bit signed value in
    units of 2^-24 turn, always in ``[0, 2^22)``.
 4. Eighteen steps, ``i = 0`` to ``17``. When ``z >= 0``: ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``,
    otherwise ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``. ``x`` and ``y`` are 25-bit signed and cannot

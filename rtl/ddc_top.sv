@@ -1,0 +1,416 @@
+module ddc_top (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        up_clk,
+  input  logic        up_rst_n,
+
+  input  logic        smp_valid,
+  input  logic [47:0] smp_pol0,
+  input  logic [19:0] smp_radius0,
+  input  logic [19:0] smp_angle0,
+  input  logic [47:0] smp_pol1,
+  input  logic [19:0] smp_radius1,
+  input  logic [19:0] smp_angle1,
+
+  output logic        evt_valid,
+  output logic [31:0] evt_data,
+  input  logic        evt_ready,
+
+  input  logic [7:0]  ring_in,
+  output logic [7:0]  ring_out,
+
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  localparam int LANES = 2;
+  localparam int CHANNELS = 4;
+
+  logic                core_rst_n;
+  logic                ring_core_rst_n;
+  logic                up_core_rst_n;
+
+  logic                s_valid;
+  logic [47:0]         s_pol0;
+  logic [19:0]         s_radius0;
+  logic [19:0]         s_angle0;
+  logic [47:0]         s_pol1;
+  logic [19:0]         s_radius1;
+  logic [19:0]         s_angle1;
+
+  logic [19:0]         cfg_ofs;
+  logic [20:0]         cfg_origin;
+  logic [15:0]         cfg_scale;
+  logic [7:0]          cfg_lag;
+  logic                cfg_epoch;
+  logic                core_ready;
+
+  logic                l0_valid;
+  logic                l0_epoch;
+  logic                l0_offgrid;
+  logic [18:0]         l0_pos;
+  logic [3:0]          l0_sector;
+  logic [47:0]         l0_pol;
+  logic                l1_valid;
+  logic                l1_epoch;
+  logic                l1_offgrid;
+  logic [18:0]         l1_pos;
+  logic [3:0]          l1_sector;
+  logic [47:0]         l1_pol;
+
+  logic                pb_valid;
+  logic [1:0]          pb_index;
+  logic                pb_line_start;
+  logic                pb_dir;
+  logic [3:0]          pb_sector;
+  logic [7:0]          pb_die;
+  logic [10:0]         pb_pixel;
+  logic [4*LANES-1:0]  pb_count;
+  logic [60*LANES-1:0] pb_sum;
+  logic                bank_rd;
+
+  logic [1:0]          acc_inc;
+  logic [1:0]          ninth_inc;
+  logic [1:0]          skid_inc;
+  logic [1:0]          behind_inc;
+  logic [1:0]          offgrid_inc;
+  logic [1:0]          notready_inc;
+  logic                restart_inc;
+  logic [1:0]          posq_inc;
+  logic [7:0]          flagdrop_inc;
+  logic                events_inc;
+  logic [9:0]          flush_add;
+  logic                flush_valid;
+
+  logic [CHANNELS-1:0] chan_ready;
+  logic [7:0]          ring_link [0:CHANNELS];
+  logic [CHANNELS:0]   ring_scan_link;
+
+  logic [CHANNELS*LANES-1:0]    f_valid;
+  logic [CHANNELS*LANES-1:0]    f_dir;
+  logic [CHANNELS*8*LANES-1:0]  f_die;
+  logic [CHANNELS*11*LANES-1:0] f_pixel;
+  logic [CHANNELS*6*LANES-1:0]  f_excess;
+
+  logic                wr_en;
+  logic [31:0]         wr_data;
+  logic                wr_full;
+
+  logic                reg_wr;
+  logic [7:0]          reg_addr;
+  logic [15:0]         reg_wdata;
+  logic [15:0]         reg_rdata;
+
+  // reset synchronizers
+  reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  reset_sync u_ring_reset (
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (ring_core_rst_n)
+  );
+
+  reset_sync u_up_reset (
+    .clk       (up_clk),
+    .rst_n_in  (up_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (up_core_rst_n)
+  );
+
+  // samples and rotation
+  smp_in u_smp_in (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .smp_valid   (smp_valid),
+    .smp_pol0    (smp_pol0),
+    .smp_radius0 (smp_radius0),
+    .smp_angle0  (smp_angle0),
+    .smp_pol1    (smp_pol1),
+    .smp_radius1 (smp_radius1),
+    .smp_angle1  (smp_angle1),
+    .s_valid     (s_valid),
+    .s_pol0      (s_pol0),
+    .s_radius0   (s_radius0),
+    .s_angle0    (s_angle0),
+    .s_pol1      (s_pol1),
+    .s_radius1   (s_radius1),
+    .s_angle1    (s_angle1)
+  );
+
+  rot_lane u_rot0 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .in_valid    (s_valid),
+    .in_epoch    (cfg_epoch),
+    .in_pol      (s_pol0),
+    .in_radius   (s_radius0),
+    .in_angle    (s_angle0),
+    .cfg_ofs     (cfg_ofs),
+    .cfg_origin  (cfg_origin),
+    .cfg_scale   (cfg_scale),
+    .out_valid   (l0_valid),
+    .out_epoch   (l0_epoch),
+    .out_offgrid (l0_offgrid),
+    .out_pos     (l0_pos),
+    .out_sector  (l0_sector),
+    .out_pol     (l0_pol)
+  );
+
+  rot_lane u_rot1 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .in_valid    (s_valid),
+    .in_epoch    (cfg_epoch),
+    .in_pol      (s_pol1),
+    .in_radius   (s_radius1),
+    .in_angle    (s_angle1),
+    .cfg_ofs     (cfg_ofs),
+    .cfg_origin  (cfg_origin),
+    .cfg_scale   (cfg_scale),
+    .out_valid   (l1_valid),
+    .out_epoch   (l1_epoch),
+    .out_offgrid (l1_offgrid),
+    .out_pos     (l1_pos),
+    .out_sector  (l1_sector),
+    .out_pol     (l1_pol)
+  );
+
+  // bins, arbitration and sweep
+  bin_core #(
+    .LANES (LANES)
+  ) u_bins (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .l0_valid      (l0_valid),
+    .l0_epoch      (l0_epoch),
+    .l0_offgrid    (l0_offgrid),
+    .l0_pos        (l0_pos),
+    .l0_sector     (l0_sector),
+    .l0_pol        (l0_pol),
+    .l1_valid      (l1_valid),
+    .l1_epoch      (l1_epoch),
+    .l1_offgrid    (l1_offgrid),
+    .l1_pos        (l1_pos),
+    .l1_sector     (l1_sector),
+    .l1_pol        (l1_pol),
+    .core_ready    (core_ready),
+    .cfg_lag       (cfg_lag),
+    .pb_valid      (pb_valid),
+    .pb_index      (pb_index),
+    .pb_line_start (pb_line_start),
+    .pb_dir        (pb_dir),
+    .pb_sector     (pb_sector),
+    .pb_die        (pb_die),
+    .pb_pixel      (pb_pixel),
+    .pb_count      (pb_count),
+    .pb_sum        (pb_sum),
+    .bank_rd       (bank_rd),
+    .acc_inc       (acc_inc),
+    .ninth_inc     (ninth_inc),
+    .skid_inc      (skid_inc),
+    .behind_inc    (behind_inc),
+    .offgrid_inc   (offgrid_inc),
+    .notready_inc  (notready_inc),
+    .restart_inc   (restart_inc),
+    .posq_inc      (posq_inc)
+  );
+
+  // channel partitions
+  assign ring_scan_link[0] = scan_in[6];
+  assign scan_out[6]       = ring_scan_link[CHANNELS];
+  assign scan_out[4]       = 1'b0;
+  assign scan_out[5]       = 1'b0;
+  assign scan_out[7]       = 1'b0;
+  assign ring_out          = ring_link[CHANNELS];
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_chan
+    logic                 relay_valid;
+    logic [1:0]           relay_index;
+    logic                 relay_line_start;
+    logic                 relay_dir;
+    logic [3:0]           relay_sector;
+    logic [7:0]           relay_die;
+    logic [10:0]          relay_pixel;
+    logic [4*LANES-1:0]   relay_count;
+    logic [15*LANES-1:0]  relay_sum;
+
+    logic [LANES-1:0]     flag_valid;
+    logic [LANES-1:0]     flag_dir;
+    logic [8*LANES-1:0]   flag_die;
+    logic [11*LANES-1:0]  flag_pixel;
+    logic [6*LANES-1:0]   flag_excess;
+
+    logic [LANES-1:0]     flag_valid_q;
+    logic [LANES-1:0]     flag_dir_q;
+    logic [8*LANES-1:0]   flag_die_q;
+    logic [11*LANES-1:0]  flag_pixel_q;
+    logic [6*LANES-1:0]   flag_excess_q;
+
+    logic [1:0]           chan_scan_out;
+    logic                 ready;
+
+    // relay stage of the pixel pair bus
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        relay_valid <= 1'b0;
+      end else begin
+        relay_valid <= pb_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pb_valid) begin
+        relay_index      <= pb_index;
+        relay_line_start <= pb_line_start;
+        relay_dir        <= pb_dir;
+        relay_sector     <= pb_sector;
+        relay_die        <= pb_die;
+        relay_pixel      <= pb_pixel;
+        relay_count      <= pb_count;
+        relay_sum        <= pb_sum[15*LANES*channel +: 15*LANES];
+      end
+    end
+
+    ddc_chan u_chan (
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .ring_clk       (ring_clk),
+      .ring_rst_n     (ring_core_rst_n),
+      .pix_valid      (relay_valid),
+      .pix_index      (relay_index),
+      .pix_line_start (relay_line_start),
+      .pix_dir        (relay_dir),
+      .pix_sector     (relay_sector),
+      .pix_die        (relay_die),
+      .pix_pixel      (relay_pixel),
+      .pix_sum        (relay_sum),
+      .pix_count      (relay_count),
+      .flag_valid     (flag_valid),
+      .flag_dir       (flag_dir),
+      .flag_die       (flag_die),
+      .flag_pixel     (flag_pixel),
+      .flag_excess    (flag_excess),
+      .cfg_ready      (ready),
+      .ring_in        (ring_link[channel]),
+      .ring_out       (ring_link[channel+1]),
+      .scan_en        (scan_en),
+      .scan_mode      (scan_mode),
+      .scan_in        ({ring_scan_link[channel], scan_in[channel]}),
+      .scan_out       (chan_scan_out)
+    );
+
+    assign scan_out[channel]           = chan_scan_out[0];
+    assign ring_scan_link[channel+1]   = chan_scan_out[1];
+    assign chan_ready[channel]         = ready;
+
+    // flag input registers
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        flag_valid_q <= '0;
+      end else begin
+        flag_valid_q <= flag_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|flag_valid) begin
+        flag_dir_q    <= flag_dir;
+        flag_die_q    <= flag_die;
+        flag_pixel_q  <= flag_pixel;
+        flag_excess_q <= flag_excess;
+      end
+    end
+
+    assign f_valid[LANES*channel +: LANES]          = flag_valid_q;
+    assign f_dir[LANES*channel +: LANES]            = flag_dir_q;
+    assign f_die[8*LANES*channel +: 8*LANES]        = flag_die_q;
+    assign f_pixel[11*LANES*channel +: 11*LANES]    = flag_pixel_q;
+    assign f_excess[6*LANES*channel +: 6*LANES]     = flag_excess_q;
+  end
+
+  // event merge and uplink buffer
+  evt_merge #(
+    .LANES (LANES)
+  ) u_merge (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .f_valid      (f_valid),
+    .f_dir        (f_dir),
+    .f_die        (f_die),
+    .f_pixel      (f_pixel),
+    .f_excess     (f_excess),
+    .wr_en        (wr_en),
+    .wr_data      (wr_data),
+    .wr_full      (wr_full),
+    .flagdrop_inc (flagdrop_inc),
+    .events_inc   (events_inc)
+  );
+
+  evt_fifo u_evt_fifo (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .up_clk      (up_clk),
+    .up_rst_n    (up_core_rst_n),
+    .wr_en       (wr_en),
+    .wr_data     (wr_data),
+    .wr_full     (wr_full),
+    .evt_valid   (evt_valid),
+    .evt_data    (evt_data),
+    .evt_ready   (evt_ready),
+    .flush_add   (flush_add),
+    .flush_valid (flush_valid)
+  );
+
+  // register ring
+  ring_node u_ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_core_rst_n),
+    .ring_in    (ring_in),
+    .ring_out   (ring_link[0]),
+    .reg_wr     (reg_wr),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata)
+  );
+
+  top_regs u_regs (
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_core_rst_n),
+    .reg_wr       (reg_wr),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .cfg_ofs      (cfg_ofs),
+    .cfg_origin   (cfg_origin),
+    .cfg_scale    (cfg_scale),
+    .cfg_lag      (cfg_lag),
+    .cfg_epoch    (cfg_epoch),
+    .core_ready   (core_ready),
+    .chan_ready   (chan_ready),
+    .acc_inc      (acc_inc),
+    .ninth_inc    (ninth_inc),
+    .skid_inc     (skid_inc),
+    .behind_inc   (behind_inc),
+    .offgrid_inc  (offgrid_inc),
+    .notready_inc (notready_inc),
+    .restart_inc  (restart_inc),
+    .posq_inc     (posq_inc),
+    .flagdrop_inc (flagdrop_inc),
+    .events_inc   (events_inc),
+    .flush_add    (flush_add),
+    .flush_valid  (flush_valid)
+  );
+
+endmodule
