@@ -680,10 +680,14 @@ module ddc_tb;
     if (stream_index >= gap_start)
       report($sformatf("deferred writes ran to cycle %0d, past the gap at %0d", stream_index, gap_start));
 
+    // in the busy run every COMMIT is sent twice, so that the second waits behind the first
     wait (stream_index >= gap_start);
     for (int i = 1; i <= config_count; i++)
-      if (deferred(i) && config_mem[i][23:16] == ADDR_COMMIT)
+      if (deferred(i) && config_mem[i][23:16] == ADDR_COMMIT) begin
+        if (busy)
+          ring.write(int'(config_mem[i][26:24]), ADDR_COMMIT, 16'h0000);
         ring.commit(int'(config_mem[i][26:24]));
+      end
     commit_index = stream_index;
     $display("%s: deferred configuration committed at cycle %0d, gap %0d to %0d", test_name, commit_index,
              gap_start, gap_end);
