@@ -18,6 +18,7 @@ set signal_layers Metal2-Metal5
 
 # placement
 set place_density 0.80
+set setup_margin 0.1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # scan chains: input, output, clock

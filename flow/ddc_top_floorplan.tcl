@@ -37,17 +37,17 @@ if {[llength $banks] != 8 || [llength $partitions] != 4 || ![info exists event_b
     error "floorplan: expected 8 bank SRAMs, 4 partitions and the event buffer"
 }
 
-# partitions: north row N, south row FS, pin edges facing the middle band
+# partitions: channels 0 and 1 in the north row N, 2 and 3 in the south row FS, pin edges facing
+# the middle band; the channel is the index in the instance's name
 foreach inst $partitions {
-    set name [$inst getName]
-    set column [expr {$name in {u_chan1 u_chan3} ? 1 : 0}]
-    set x [expr {$west_column + $column * $chan_width}]
-    if {$name in {u_chan0 u_chan1}} {
+    if {![regexp {(\d+)} [$inst getName] -> channel] || $channel > 3} {
+        error "floorplan: no channel index in partition instance [$inst getName]"
+    }
+    set x [expr {$west_column + ($channel % 2) * $chan_width}]
+    if {$channel < 2} {
         place_block $inst $x [expr {$height - $chan_height}] R0
-    } elseif {$name in {u_chan2 u_chan3}} {
-        place_block $inst $x 0 MX
     } else {
-        error "floorplan: partition instance $name is not one of u_chan0 to u_chan3"
+        place_block $inst $x 0 MX
     }
 }
 

@@ -34,6 +34,9 @@ global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 global_connect
 check_placement -verbose
 check_macros {R0 MX}

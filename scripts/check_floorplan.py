@@ -183,17 +183,21 @@ def main():
                 misplaced.append(f"{name} at ({x:.1f}, {y:.1f}) on the {where} edge")
     check.item("pin sides", not misplaced, f"{len(misplaced)} pins, such as {misplaced[:3]}" if misplaced else "")
 
-    # partitions: north row N, south row FS, rows abut or leave at most 50 um
+    # partitions: channels 0 and 1 in the north row N, 2 and 3 in the south row FS, rows abut or leave at most 50 um
     if level == "ddc_top":
-        placed = {name: boxes[name] for name in ("u_chan0", "u_chan1", "u_chan2", "u_chan3") if name in boxes}
-        check.item("partitions", len(placed) == 4, f"{len(placed)} of 4 placed")
-        for name, orient in (("u_chan0", "N"), ("u_chan1", "N"), ("u_chan2", "FS"), ("u_chan3", "FS")):
-            if name in macros:
-                check.item(f"row orientation {name}", macros[name][3] == orient, macros[name][3])
-        for left, right in (("u_chan0", "u_chan1"), ("u_chan2", "u_chan3")):
-            if left in placed and right in placed:
-                gap = placed[right][0] - placed[left][2]
-                check.item(f"channel {left}-{right}", -0.001 <= gap <= 50.0, f"{abs(gap):.1f} um")
+        channels = {}
+        for name, (master, *_rest) in macros.items():
+            index = re.search(r"(\d+)", name)
+            if master == "ddc_chan" and index and name in boxes:
+                channels[int(index[1])] = name
+        check.item("partitions", sorted(channels) == [0, 1, 2, 3], f"channels {sorted(channels)} placed")
+        for channel, name in sorted(channels.items()):
+            want = "N" if channel < 2 else "FS"
+            check.item(f"row orientation {name}", macros[name][3] == want, macros[name][3])
+        for left, right in ((0, 1), (2, 3)):
+            if left in channels and right in channels:
+                gap = boxes[channels[right]][0] - boxes[channels[left]][2]
+                check.item(f"channel {channels[left]}-{channels[right]}", -0.001 <= gap <= 50.0, f"{abs(gap):.1f} um")
 
     # scan: every flop is a scan flop and lies on exactly one chain from scan_in to scan_out
     flops = {name for name, (master, *_) in design.components.items() if SCAN_TWINS.match(master)}
