@@ -54,3 +54,27 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n", "up_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers, so the tester drives every reset directly"
+
+# the core reset, after its own synchronizer, also clears the uplink side of the event FIFO
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+reason = "the synchronized core reset asserts at once on the uplink side and is released through a second two-flop synchronizer"
+
+# crossings between the core, ring and uplink clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_evt_fifo.write_gray", "u_evt_fifo.write_hold", "u_evt_fifo.read_gray", "u_evt_fifo.read_hold", "u_evt_fifo.read_seen",
+        "u_regs.u_load.request", "u_regs.u_load.acknowledge", "u_regs.u_reload.request", "u_regs.u_reload.acknowledge",
+        "u_regs.u_snap.request", "u_regs.u_snap.acknowledge", "u_regs.core_ready"]
+reason = "Gray pointers and hold states of the event FIFO, handshake requests and acknowledges and the ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed_ofs", "u_regs.committed_origin", "u_regs.committed_scale", "u_regs.committed_lag"]
+reason = "committed ring copies are held while the load handshake is busy, and the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snap_accepted", "u_regs.snap_counts"]
+reason = "snapshot registers are held once written, and the ring reads them only after the synchronized snapshot acknowledge"
