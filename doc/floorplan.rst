@@ -103,3 +103,31 @@ Chain  Flops                   Clock      Stitched
 
 No chain crosses a clock domain, so none needs a lockup latch, and no chain ends on a synchronizer's
 first stage.
+
+Figures
+-------
+
+These figures come from ``make place-top`` on the RTL of commit b2b0b8b, the first at which the top
+synthesized. They are estimates on placement parasitics with ideal clocks, before clock tree synthesis
+and routing.
+
+=====================================  =====================  =====================
+Figure                                 ``ddc_chan``           ``ddc_top``
+=====================================  =====================  =====================
+Cells after synthesis                  8,153                  65,152
+Logic cells (buffers and ties aside)   7,965                  62,400
+Flops                                  1,707                  11,982
+Cell area after synthesis              147,507 um\ :sup:`2`   1,085,699 um\ :sup:`2`
+Outline                                994.08 x 517.86 um     2711.52 x 2033.64 um
+Free-area utilization                  0.534                  0.523
+Worst setup slack, slow corner         +0.81 ns               +0.67 ns
+=====================================  =====================  =====================
+
+The keep-out is 678.24 um square, the middle band 997.92 um high against the 363.94 um that its bank
+tile needs, and the west column leaves 283.58 um above the keep-out for the sample pins and the first
+rotation stages. The outline used the top's area from a synthesis with the partition as a black box
+(1,083,656 um\ :sup:`2`).
+
+The top's cell count is 3.4 times the plan of 19,000, so the die is larger than the plan's 2.6 x 1.95 mm
+and the partitions flatter. Its 62,400 logic cells are over the 57,000 that sign-off's size check allows
+for a planned size of 38,000.
