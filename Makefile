@@ -24,8 +24,8 @@ MUTANTS ?= 0
 CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 
-.PHONY: model cases synth-chan place-chan views-chan synth-top place-top pictures ci ci-signoff \
-        ci-flow ci-equivalence ci-early ci-floorplan signoff clean
+.PHONY: model cases synth-chan place-chan views-chan synth-top place-top pictures ci ci-signoff-top \
+        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean
 
 .DEFAULT_GOAL := ci
 
@@ -94,10 +94,12 @@ doc/img/ddc_top.png: $(TOP)/3_place.def flow/picture.tcl $(VIEWS)
 	DEF=$< IMAGE=$@ EXTRA_LEFS="$(CHAN)/views/ddc_chan.lef" RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1
 
 # continuous integration
-ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
+ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan
 
-ci-signoff:
+ci-signoff-top:
 	signoff run signoff/ddc_top.toml --only $(CI_CHECKS)
+
+ci-signoff-chan:
 	signoff run signoff/ddc_chan.toml --only $(CI_CHECKS)
 
 ci-flow: $(CHAN)/3_place.def
@@ -105,8 +107,10 @@ ci-flow: $(CHAN)/3_place.def
 ci-equivalence: $(CHAN)/3_place.def
 	$(call equivalence,ddc_chan,$(CHAN)/3_place.v,$(CHAN)/equiv)
 
-ci-early: $(CHAN)/3_place.def $(TOP)/area/synth.v
+ci-early-chan: $(CHAN)/3_place.def
 	signoff run signoff/ddc_chan.toml --early $(CHAN)/3_place.def
+
+ci-early-top: $(TOP)/area/synth.v
 	signoff run signoff/ddc_top.toml --early $(TOP)/area/synth.v
 
 ci-floorplan: $(CHAN)/3_place.def

@@ -65,7 +65,8 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "ddc_chan"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -108,7 +108,7 @@ def main():
     config = settings(level)
     limits = tomllib.loads(Path(f"signoff/{level}.limits.toml").read_text())
     lefs = [PLATFORM / "lef/sg13g2_stdcell.lef", *SRAM_LEF.glob("*.lef")]
-    if level == "ddc_top":
+    if level == "ddc_top" and any(entry[0] == "ddc_chan" for entry in design.components.values()):
         lefs.append(Path("build/ddc_chan/views/ddc_chan.lef"))
     sizes = lef_sizes(lefs)
     check = Check()
