@@ -25,7 +25,7 @@
   ],
   "bench": {
     "top": "ddc_tb",
-    "instance": "dut.g_chan[0].u_chan",
+    "instance": "dut.u_chan0",
     "files": [
       "rtl/reset_sync.sv",
       "rtl/sram_2p_256x32.sv",

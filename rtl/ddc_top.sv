@@ -87,6 +87,29 @@ module ddc_top (
   logic                flush_valid;
 
   logic [CHANNELS-1:0] chan_ready;
+
+  logic                relay_valid      [CHANNELS];
+  logic [1:0]          relay_index      [CHANNELS];
+  logic                relay_line_start [CHANNELS];
+  logic                relay_dir        [CHANNELS];
+  logic [3:0]          relay_sector     [CHANNELS];
+  logic [7:0]          relay_die        [CHANNELS];
+  logic [10:0]         relay_pixel      [CHANNELS];
+  logic [4*LANES-1:0]  relay_count      [CHANNELS];
+  logic [15*LANES-1:0] relay_sum        [CHANNELS];
+
+  logic [LANES-1:0]    flag_valid       [CHANNELS];
+  logic [LANES-1:0]    flag_dir         [CHANNELS];
+  logic [8*LANES-1:0]  flag_die         [CHANNELS];
+  logic [11*LANES-1:0] flag_pixel       [CHANNELS];
+  logic [6*LANES-1:0]  flag_excess      [CHANNELS];
+  logic [1:0]          chan_scan_out    [CHANNELS];
+
+  logic [LANES-1:0]    flag_valid_q     [CHANNELS];
+  logic [LANES-1:0]    flag_dir_q       [CHANNELS];
+  logic [8*LANES-1:0]  flag_die_q       [CHANNELS];
+  logic [11*LANES-1:0] flag_pixel_q     [CHANNELS];
+  logic [6*LANES-1:0]  flag_excess_q    [CHANNELS];
   logic [7:0]          ring_link [0:CHANNELS];
   logic [CHANNELS:0]   ring_scan_link;
 
@@ -225,7 +248,7 @@ module ddc_top (
     .posq_inc      (posq_inc)
   );
 
-  // channel partitions
+  // scan and ring links
   assign ring_scan_link[0] = scan_in[6];
   assign scan_out[6]       = ring_scan_link[CHANNELS];
   assign scan_out[4]       = 1'b0;
@@ -233,110 +256,169 @@ module ddc_top (
   assign scan_out[7]       = 1'b0;
   assign ring_out          = ring_link[CHANNELS];
 
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_chan
-    logic                 relay_valid;
-    logic [1:0]           relay_index;
-    logic                 relay_line_start;
-    logic                 relay_dir;
-    logic [3:0]           relay_sector;
-    logic [7:0]           relay_die;
-    logic [10:0]          relay_pixel;
-    logic [4*LANES-1:0]   relay_count;
-    logic [15*LANES-1:0]  relay_sum;
-
-    logic [LANES-1:0]     flag_valid;
-    logic [LANES-1:0]     flag_dir;
-    logic [8*LANES-1:0]   flag_die;
-    logic [11*LANES-1:0]  flag_pixel;
-    logic [6*LANES-1:0]   flag_excess;
-
-    logic [LANES-1:0]     flag_valid_q;
-    logic [LANES-1:0]     flag_dir_q;
-    logic [8*LANES-1:0]   flag_die_q;
-    logic [11*LANES-1:0]  flag_pixel_q;
-    logic [6*LANES-1:0]   flag_excess_q;
-
-    logic [1:0]           chan_scan_out;
-    logic                 ready;
-
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_relay
     // relay stage of the pixel pair bus
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        relay_valid <= 1'b0;
+        relay_valid[channel] <= 1'b0;
       end else begin
-        relay_valid <= pb_valid;
+        relay_valid[channel] <= pb_valid;
       end
     end
 
     always_ff @(posedge clk) begin
       if (pb_valid) begin
-        relay_index      <= pb_index;
-        relay_line_start <= pb_line_start;
-        relay_dir        <= pb_dir;
-        relay_sector     <= pb_sector;
-        relay_die        <= pb_die;
-        relay_pixel      <= pb_pixel;
-        relay_count      <= pb_count;
-        relay_sum        <= pb_sum[15*LANES*channel +: 15*LANES];
+        relay_index[channel]      <= pb_index;
+        relay_line_start[channel] <= pb_line_start;
+        relay_dir[channel]        <= pb_dir;
+        relay_sector[channel]     <= pb_sector;
+        relay_die[channel]        <= pb_die;
+        relay_pixel[channel]      <= pb_pixel;
+        relay_count[channel]      <= pb_count;
+        relay_sum[channel]        <= pb_sum[15*LANES*channel +: 15*LANES];
       end
     end
-
-    ddc_chan u_chan (
-      .clk            (clk),
-      .rst_n          (core_rst_n),
-      .ring_clk       (ring_clk),
-      .ring_rst_n     (ring_core_rst_n),
-      .pix_valid      (relay_valid),
-      .pix_index      (relay_index),
-      .pix_line_start (relay_line_start),
-      .pix_dir        (relay_dir),
-      .pix_sector     (relay_sector),
-      .pix_die        (relay_die),
-      .pix_pixel      (relay_pixel),
-      .pix_sum        (relay_sum),
-      .pix_count      (relay_count),
-      .flag_valid     (flag_valid),
-      .flag_dir       (flag_dir),
-      .flag_die       (flag_die),
-      .flag_pixel     (flag_pixel),
-      .flag_excess    (flag_excess),
-      .cfg_ready      (ready),
-      .ring_in        (ring_link[channel]),
-      .ring_out       (ring_link[channel+1]),
-      .scan_en        (scan_en),
-      .scan_mode      (scan_mode),
-      .scan_in        ({ring_scan_link[channel], scan_in[channel]}),
-      .scan_out       (chan_scan_out)
-    );
-
-    assign scan_out[channel]           = chan_scan_out[0];
-    assign ring_scan_link[channel+1]   = chan_scan_out[1];
-    assign chan_ready[channel]         = ready;
 
     // flag input registers
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        flag_valid_q <= '0;
+        flag_valid_q[channel] <= '0;
       end else begin
-        flag_valid_q <= flag_valid;
+        flag_valid_q[channel] <= flag_valid[channel];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (|flag_valid) begin
-        flag_dir_q    <= flag_dir;
-        flag_die_q    <= flag_die;
-        flag_pixel_q  <= flag_pixel;
-        flag_excess_q <= flag_excess;
+      if (|flag_valid[channel]) begin
+        flag_dir_q[channel]    <= flag_dir[channel];
+        flag_die_q[channel]    <= flag_die[channel];
+        flag_pixel_q[channel]  <= flag_pixel[channel];
+        flag_excess_q[channel] <= flag_excess[channel];
       end
     end
 
-    assign f_valid[LANES*channel +: LANES]          = flag_valid_q;
-    assign f_dir[LANES*channel +: LANES]            = flag_dir_q;
-    assign f_die[8*LANES*channel +: 8*LANES]        = flag_die_q;
-    assign f_pixel[11*LANES*channel +: 11*LANES]    = flag_pixel_q;
-    assign f_excess[6*LANES*channel +: 6*LANES]     = flag_excess_q;
+    assign f_valid[LANES*channel +: LANES]          = flag_valid_q[channel];
+    assign f_dir[LANES*channel +: LANES]            = flag_dir_q[channel];
+    assign f_die[8*LANES*channel +: 8*LANES]        = flag_die_q[channel];
+    assign f_pixel[11*LANES*channel +: 11*LANES]    = flag_pixel_q[channel];
+    assign f_excess[6*LANES*channel +: 6*LANES]     = flag_excess_q[channel];
+
+    assign scan_out[channel]         = chan_scan_out[channel][0];
+    assign ring_scan_link[channel+1] = chan_scan_out[channel][1];
   end
+
+  // channel partitions
+  ddc_chan u_chan0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_core_rst_n),
+    .pix_valid      (relay_valid[0]),
+    .pix_index      (relay_index[0]),
+    .pix_line_start (relay_line_start[0]),
+    .pix_dir        (relay_dir[0]),
+    .pix_sector     (relay_sector[0]),
+    .pix_die        (relay_die[0]),
+    .pix_pixel      (relay_pixel[0]),
+    .pix_sum        (relay_sum[0]),
+    .pix_count      (relay_count[0]),
+    .flag_valid     (flag_valid[0]),
+    .flag_dir       (flag_dir[0]),
+    .flag_die       (flag_die[0]),
+    .flag_pixel     (flag_pixel[0]),
+    .flag_excess    (flag_excess[0]),
+    .cfg_ready      (chan_ready[0]),
+    .ring_in        (ring_link[0]),
+    .ring_out       (ring_link[1]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        ({ring_scan_link[0], scan_in[0]}),
+    .scan_out       (chan_scan_out[0])
+  );
+
+  ddc_chan u_chan1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_core_rst_n),
+    .pix_valid      (relay_valid[1]),
+    .pix_index      (relay_index[1]),
+    .pix_line_start (relay_line_start[1]),
+    .pix_dir        (relay_dir[1]),
+    .pix_sector     (relay_sector[1]),
+    .pix_die        (relay_die[1]),
+    .pix_pixel      (relay_pixel[1]),
+    .pix_sum        (relay_sum[1]),
+    .pix_count      (relay_count[1]),
+    .flag_valid     (flag_valid[1]),
+    .flag_dir       (flag_dir[1]),
+    .flag_die       (flag_die[1]),
+    .flag_pixel     (flag_pixel[1]),
+    .flag_excess    (flag_excess[1]),
+    .cfg_ready      (chan_ready[1]),
+    .ring_in        (ring_link[1]),
+    .ring_out       (ring_link[2]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        ({ring_scan_link[1], scan_in[1]}),
+    .scan_out       (chan_scan_out[1])
+  );
+
+  ddc_chan u_chan2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_core_rst_n),
+    .pix_valid      (relay_valid[2]),
+    .pix_index      (relay_index[2]),
+    .pix_line_start (relay_line_start[2]),
+    .pix_dir        (relay_dir[2]),
+    .pix_sector     (relay_sector[2]),
+    .pix_die        (relay_die[2]),
+    .pix_pixel      (relay_pixel[2]),
+    .pix_sum        (relay_sum[2]),
+    .pix_count      (relay_count[2]),
+    .flag_valid     (flag_valid[2]),
+    .flag_dir       (flag_dir[2]),
+    .flag_die       (flag_die[2]),
+    .flag_pixel     (flag_pixel[2]),
+    .flag_excess    (flag_excess[2]),
+    .cfg_ready      (chan_ready[2]),
+    .ring_in        (ring_link[2]),
+    .ring_out       (ring_link[3]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        ({ring_scan_link[2], scan_in[2]}),
+    .scan_out       (chan_scan_out[2])
+  );
+
+  ddc_chan u_chan3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_core_rst_n),
+    .pix_valid      (relay_valid[3]),
+    .pix_index      (relay_index[3]),
+    .pix_line_start (relay_line_start[3]),
+    .pix_dir        (relay_dir[3]),
+    .pix_sector     (relay_sector[3]),
+    .pix_die        (relay_die[3]),
+    .pix_pixel      (relay_pixel[3]),
+    .pix_sum        (relay_sum[3]),
+    .pix_count      (relay_count[3]),
+    .flag_valid     (flag_valid[3]),
+    .flag_dir       (flag_dir[3]),
+    .flag_die       (flag_die[3]),
+    .flag_pixel     (flag_pixel[3]),
+    .flag_excess    (flag_excess[3]),
+    .cfg_ready      (chan_ready[3]),
+    .ring_in        (ring_link[3]),
+    .ring_out       (ring_link[4]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        ({ring_scan_link[3], scan_in[3]}),
+    .scan_out       (chan_scan_out[3])
+  );
 
   // event merge and uplink buffer
   evt_merge #(
