@@ -26,13 +26,20 @@ module bin_arb #(
   output logic         win_dir,
   output logic [3:0]   win_sector,
   output logic         hazard,
+  output logic         pq_clear,
   output logic [1:0]   pq_valid,
   output logic [16:0]  pq_quad0,
   output logic [3:0]   pq_sector0,
   output logic [16:0]  pq_quad1,
   output logic [3:0]   pq_sector1,
+  output logic [7:0]   look_addr0,
+  output logic [7:0]   look_addr1,
+  input  logic [3:0]   look_occ0,
+  input  logic [3:0]   look_occ1,
+  input  logic [3:0]   issued,
+  input  logic [31:0]  issued_addr,
   output logic [31:0]  op_addr,
-  input  logic [3:0]   op_occ,
+  output logic [3:0]   op_repeat,
   output logic [3:0]   op_issue,
   output logic [3:0]   op_two,
   output logic [191:0] op_data0,
@@ -80,6 +87,21 @@ module bin_arb #(
   logic [3:0]   h1_sector;
   logic [47:0]  h1_pol;
 
+  // lane registers
+  logic         r_ready;
+  logic         r0_valid;
+  logic         r0_epoch;
+  logic         r0_offgrid;
+  logic [18:0]  r0_pos;
+  logic [3:0]   r0_sector;
+  logic [47:0]  r0_pol;
+  logic         r1_valid;
+  logic         r1_epoch;
+  logic         r1_offgrid;
+  logic [18:0]  r1_pos;
+  logic [3:0]   r1_sector;
+  logic [47:0]  r1_pol;
+
   // window stage inputs
   logic         force0;
   logic         c0_valid;
@@ -126,30 +148,39 @@ module bin_arb #(
   logic         ahead0;
   logic [18:0]  head0;
   logic         ahead1;
-  logic [18:0]  head1;
   logic [18:0]  lag_pos;
   logic [8:0]   idle_limit;
 
   // sample registers
   logic         x0_valid;
   logic [9:0]   x0_pos;
+  logic [18:0]  x0_place;
+  logic         x0_now;
   logic [47:0]  x0_pol;
+  logic         x0_occ;
+  logic         x0_repeat;
   logic         x1_valid;
   logic [9:0]   x1_pos;
+  logic [18:0]  x1_place;
+  logic         x1_now;
   logic [47:0]  x1_pol;
+  logic         x1_occ;
+  logic         x1_repeat;
   logic         merge;
 
-  // skid buffer
+  // skid buffer, oldest entry first
   logic [SKID_DEPTH-1:0] sk_valid;
   logic [9:0]   sk_pos [SKID_DEPTH];
   logic [47:0]  sk_pol [SKID_DEPTH];
-  logic [PW-1:0] sk_rd;
-  logic [PW-1:0] sk_wr;
+  logic [SKID_DEPTH-1:0] sk_occ;
+  logic [SKID_DEPTH-1:0] sk_repeat;
   logic [PW:0]  sk_count;
   logic [3:0]   sk_bank;
-  logic         sk_any;
-  logic [9:0]   sk_head_pos;
-  logic [47:0]  sk_head_pol;
+  logic [SKID_DEPTH-1:0] next_valid;
+  logic [9:0]   next_pos [SKID_DEPTH];
+  logic [47:0]  next_pol [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] next_occ;
+  logic [PW:0]  kept;
 
   logic [3:0]   sel_skid;
   logic [3:0]   sel_x0;
@@ -162,11 +193,36 @@ module bin_arb #(
   logic         keep0;
   logic         keep1;
   logic [PW:0]  space;
-  logic [PW:0]  sk_count_next;
 
   logic [2:0]   ninth_sum;
   logic [2:0]   ninth_pend;
   logic [2:0]   ninth_total;
+
+  // the lanes are registered once more, so the window test starts from flops placed next to it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_ready <= 1'b0;
+      r0_valid <= 1'b0;
+      r1_valid <= 1'b0;
+    end else begin
+      r_ready <= core_ready;
+      r0_valid <= l0_valid;
+      r1_valid <= l1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r0_epoch <= l0_epoch;
+    r0_offgrid <= l0_offgrid;
+    r0_pos <= l0_pos;
+    r0_sector <= l0_sector;
+    r0_pol <= l0_pol;
+    r1_epoch <= l1_epoch;
+    r1_offgrid <= l1_offgrid;
+    r1_pos <= l1_pos;
+    r1_sector <= l1_sector;
+    r1_pol <= l1_pol;
+  end
 
   // window stage inputs: live samples, or the held pair in the replay cycle
   always_comb begin
@@ -185,18 +241,18 @@ module bin_arb #(
       c1_sector = h1_sector;
       c1_pol = h1_pol;
     end else begin
-      c0_valid = l0_valid && core_ready && state == RUN;
-      c0_epoch = l0_epoch;
-      c0_offgrid = l0_offgrid;
-      c0_pos = l0_pos;
-      c0_sector = l0_sector;
-      c0_pol = l0_pol;
-      c1_valid = l1_valid && core_ready && state == RUN;
-      c1_epoch = l1_epoch;
-      c1_offgrid = l1_offgrid;
-      c1_pos = l1_pos;
-      c1_sector = l1_sector;
-      c1_pol = l1_pol;
+      c0_valid = r0_valid && r_ready && state == RUN;
+      c0_epoch = r0_epoch;
+      c0_offgrid = r0_offgrid;
+      c0_pos = r0_pos;
+      c0_sector = r0_sector;
+      c0_pol = r0_pol;
+      c1_valid = r1_valid && r_ready && state == RUN;
+      c1_epoch = r1_epoch;
+      c1_offgrid = r1_offgrid;
+      c1_pos = r1_pos;
+      c1_sector = r1_sector;
+      c1_pol = r1_pol;
     end
   end
 
@@ -206,9 +262,9 @@ module bin_arb #(
   assign dir1 = !c1_sector[3];
   assign lag_pos = {9'd0, cfg_lag, 2'b00};
 
-  // the old window still has quads to evict
+  // the old window still has quads to evict; the head takes the samples of the last cycle one stage later
   assign head_diff = head[18:2] - sp;
-  assign pend = live && !head_diff[16];
+  assign pend = (live && !head_diff[16]) || x0_valid || x1_valid;
 
   // sample 0 against the current window
   assign d0 = c0_pos - {sp, 2'b00};
@@ -236,17 +292,17 @@ module bin_arb #(
   assign acc1 = now1 || (ok1 && !hold0 && !restart1 && in1);
   assign sp1 = c1_pos[18:2] - {9'd0, cfg_lag};
 
-  // head: the furthest accepted position; a head left behind by a run-on is passed by any new sample
+  // head: the furthest accepted position, updated from the sample registers; a head left behind by a run-on is
+  // passed by any new sample
   function automatic logic is_ahead(input logic [18:0] a, input logic [18:0] b);
     logic [18:0] diff;
     diff = a - b;
     return diff != '0 && !diff[18];
   endfunction
 
-  assign ahead0 = is_ahead(c0_pos, head);
-  assign head0 = now0 || (acc0 && ahead0) ? c0_pos : head;
-  assign ahead1 = acc0 ? is_ahead(c1_pos, head0) : is_ahead(c1_pos, head);
-  assign head1 = now1 || (acc1 && ahead1) ? c1_pos : head0;
+  assign ahead0 = x0_now || (x0_valid && is_ahead(x0_place, head));
+  assign head0 = ahead0 ? x0_place : head;
+  assign ahead1 = x1_now || (x1_valid && (ahead0 ? is_ahead(x1_place, x0_place) : is_ahead(x1_place, head)));
 
   // window load for the sweep
   assign win_load = now0 || now1;
@@ -270,8 +326,8 @@ module bin_arb #(
       head <= '0;
       idle <= '0;
     end else begin
-      ready_q <= core_ready;
-      if (core_ready && !ready_q) begin
+      ready_q <= r_ready;
+      if (r_ready && !ready_q) begin
         need <= 1'b1;
       end else if (win_load) begin
         need <= 1'b0;
@@ -281,7 +337,7 @@ module bin_arb #(
         epoch <= now0 ? c0_epoch : c1_epoch;
         dir <= win_dir;
       end
-      head <= head1;
+      head <= ahead1 ? x1_place : head0;
       if (acc0 || acc1) begin
         idle <= '0;
       end else if (idle != '1) begin
@@ -348,74 +404,102 @@ module bin_arb #(
     end
   end
 
-  // position queue pushes
-  assign pq_valid = {acc1, acc0};
-  assign pq_quad0 = c0_pos[18:2];
-  assign pq_sector0 = c0_sector;
-  assign pq_quad1 = c1_pos[18:2];
-  assign pq_sector1 = c1_sector;
+  // position queue pushes, registered; the sweep cannot pass their quads before the samples are written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pq_clear <= 1'b0;
+      pq_valid <= '0;
+    end else begin
+      pq_clear <= win_load;
+      pq_valid <= {acc1, acc0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pq_quad0 <= c0_pos[18:2];
+    pq_sector0 <= c0_sector;
+    pq_quad1 <= c1_pos[18:2];
+    pq_sector1 <= c1_sector;
+  end
 
   // count pulses of the window stage
   assign acc_inc = {acc1, acc0};
   assign behind_inc = {ok1 && !hold0 && !restart1 && behind1, ok0 && !restart0 && behind0};
   assign offgrid_inc = {c1_valid && c1_offgrid && !hold0, c0_valid && c0_offgrid};
-  assign notready_inc = {l1_valid && (!core_ready || state != RUN), l0_valid && (!core_ready || state != RUN)};
+  assign notready_inc = {r1_valid && (!r_ready || state != RUN), r0_valid && (!r_ready || state != RUN)};
   assign restart_inc = win_load;
 
-  // sample registers
+  // sample registers; the flag of the sample's bin is read at the window stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x0_valid <= 1'b0;
       x1_valid <= 1'b0;
+      x0_occ <= 1'b0;
+      x1_occ <= 1'b0;
     end else begin
       x0_valid <= acc0;
       x1_valid <= acc1;
+      x0_occ <= look_occ0[c0_pos[1:0]];
+      x1_occ <= look_occ1[c1_pos[1:0]];
     end
   end
 
   always_ff @(posedge clk) begin
     x0_pos <= c0_pos[9:0];
+    x0_place <= c0_pos;
+    x0_now <= now0;
     x0_pol <= c0_pol;
     x1_pos <= c1_pos[9:0];
+    x1_place <= c1_pos;
+    x1_now <= now1;
     x1_pol <= c1_pol;
   end
 
+  assign look_addr0 = c0_pos[9:2];
+  assign look_addr1 = c1_pos[9:2];
+
+  // a waiting sample's flag also takes the access issued in the cycle before
+  function automatic logic set_before(input logic [9:0] pos, input logic [3:0] valid, input logic [31:0] addr);
+    return valid[pos[1:0]] && addr[8 * pos[1:0] +: 8] == pos[9:2];
+  endfunction
+
+  assign x0_repeat = x0_occ || set_before(x0_pos, issued, issued_addr);
+  assign x1_repeat = x1_occ || set_before(x1_pos, issued, issued_addr);
   assign merge = x0_valid && x1_valid && x0_pos == x1_pos;
 
-  // skid buffer state
   always_comb begin
     sk_bank = '0;
     for (int i = 0; i < SKID_DEPTH; i++) begin
+      sk_repeat[i] = sk_occ[i] || set_before(sk_pos[i], issued, issued_addr);
       if (sk_valid[i]) begin
         sk_bank[sk_pos[i][1:0]] = 1'b1;
       end
     end
   end
 
-  assign sk_any = sk_valid[sk_rd];
-  assign sk_head_pos = sk_pos[sk_rd];
-  assign sk_head_pol = sk_pol[sk_rd];
-
   // per-bank arbitration: oldest skid entry, then sample 0 or the merged pair, then sample 1
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      sel_skid[b] = sk_any && sk_head_pos[1:0] == 2'(b);
+      sel_skid[b] = sk_valid[0] && sk_pos[0][1:0] == 2'(b);
       sel_x0[b] = !sk_bank[b] && x0_valid && x0_pos[1:0] == 2'(b);
       sel_x1[b] = !sk_bank[b] && x1_valid && x1_pos[1:0] == 2'(b) && !(x0_valid && x0_pos[1:0] == 2'(b));
       if (sel_skid[b]) begin
-        op_addr[8 * b +: 8] = sk_head_pos[9:2];
-        op_data0[48 * b +: 48] = sk_head_pol;
+        op_addr[8 * b +: 8] = sk_pos[0][9:2];
+        op_data0[48 * b +: 48] = sk_pol[0];
+        op_repeat[b] = sk_repeat[0];
       end else if (sel_x0[b]) begin
         op_addr[8 * b +: 8] = x0_pos[9:2];
         op_data0[48 * b +: 48] = x0_pol;
+        op_repeat[b] = x0_repeat;
       end else begin
         op_addr[8 * b +: 8] = x1_pos[9:2];
         op_data0[48 * b +: 48] = x1_pol;
+        op_repeat[b] = x1_repeat;
       end
       op_data1[48 * b +: 48] = x1_pol;
       op_two[b] = sel_x0[b] && merge;
       // the sweep's read has priority on port a, and its later reads of a quad on the word
-      op_issue[b] = (sel_skid[b] || sel_x0[b] || sel_x1[b]) && !(op_occ[b] && sweep_rd[b]);
+      op_issue[b] = (sel_skid[b] || sel_x0[b] || sel_x1[b]) && !(op_repeat[b] && sweep_rd[b]);
       op_issue[b] = op_issue[b] && !(late_rd[b] && late_addr[8 * b +: 8] == op_addr[8 * b +: 8]);
     end
   end
@@ -428,39 +512,59 @@ module bin_arb #(
   assign space = (PW + 1)'(SKID_DEPTH) - sk_count + (PW + 1)'(pop);
   assign keep0 = push0 && space != '0;
   assign keep1 = push1 && space > (PW + 1)'(keep0);
-  assign sk_count_next = sk_count - (PW + 1)'(pop) + (PW + 1)'(keep0) + (PW + 1)'(keep1);
   assign skid_inc = {push1 && !keep1, push0 && !keep0};
+
+  // shift out the served entry, then append the new ones
+  always_comb begin
+    kept = sk_count - (PW + 1)'(pop);
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (pop && i + 1 < SKID_DEPTH) begin
+        next_valid[i] = sk_valid[i + 1];
+        next_pos[i] = sk_pos[i + 1];
+        next_pol[i] = sk_pol[i + 1];
+        next_occ[i] = sk_repeat[i + 1];
+      end else if (pop) begin
+        next_valid[i] = 1'b0;
+        next_pos[i] = sk_pos[i];
+        next_pol[i] = sk_pol[i];
+        next_occ[i] = 1'b0;
+      end else begin
+        next_valid[i] = sk_valid[i];
+        next_pos[i] = sk_pos[i];
+        next_pol[i] = sk_pol[i];
+        next_occ[i] = sk_repeat[i];
+      end
+      if (keep0 && (PW + 1)'(i) == kept) begin
+        next_valid[i] = 1'b1;
+        next_pos[i] = x0_pos;
+        next_pol[i] = x0_pol;
+        next_occ[i] = x0_repeat;
+      end
+      if (keep1 && (PW + 1)'(i) == kept + (PW + 1)'(keep0)) begin
+        next_valid[i] = 1'b1;
+        next_pos[i] = x1_pos;
+        next_pol[i] = x1_pol;
+        next_occ[i] = x1_repeat;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sk_valid <= '0;
-      sk_rd <= '0;
-      sk_wr <= '0;
+      sk_occ <= '0;
       sk_count <= '0;
     end else begin
-      if (pop) begin
-        sk_valid[sk_rd] <= 1'b0;
-        sk_rd <= PW'((32'(sk_rd) + 1) % SKID_DEPTH);
-      end
-      if (keep0) begin
-        sk_valid[sk_wr] <= 1'b1;
-      end
-      if (keep1) begin
-        sk_valid[PW'((32'(sk_wr) + 32'(keep0)) % SKID_DEPTH)] <= 1'b1;
-      end
-      sk_wr <= PW'((32'(sk_wr) + 32'(keep0) + 32'(keep1)) % SKID_DEPTH);
-      sk_count <= sk_count_next;
+      sk_valid <= next_valid;
+      sk_occ <= next_occ;
+      sk_count <= kept + (PW + 1)'(keep0) + (PW + 1)'(keep1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (keep0) begin
-      sk_pos[sk_wr] <= x0_pos;
-      sk_pol[sk_wr] <= x0_pol;
-    end
-    if (keep1) begin
-      sk_pos[PW'((32'(sk_wr) + 32'(keep0)) % SKID_DEPTH)] <= x1_pos;
-      sk_pol[PW'((32'(sk_wr) + 32'(keep0)) % SKID_DEPTH)] <= x1_pol;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      sk_pos[i] <= next_pos[i];
+      sk_pol[i] <= next_pol[i];
     end
   end
 

@@ -1,8 +1,12 @@
 module bin_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [7:0]  look_addr0,
+  input  logic [7:0]  look_addr1,
+  output logic        look_occ0,
+  output logic        look_occ1,
   input  logic [7:0]  op_addr,
-  output logic        op_occ,
+  input  logic        op_repeat,
   input  logic        op_issue,
   input  logic        op_two,
   input  logic [47:0] op_data0,
@@ -13,6 +17,8 @@ module bin_bank (
   output logic        evict_hazard,
   input  logic        sweep_rd,
   input  logic [7:0]  sweep_addr,
+  output logic        issued,
+  output logic [7:0]  issued_addr,
   output logic [63:0] rdata,
   output logic [1:0]  ninth
 );
@@ -39,12 +45,12 @@ module bin_bank (
   logic         s2_repeat;
   logic [59:0]  s2_single;
   logic [59:0]  s2_pair;
+  logic         s2_from_w1;
+  logic         s2_from_w2;
 
   logic         w1_valid;
   logic [7:0]   w1_addr;
   logic [63:0]  w1_word;
-  logic         w2_valid;
-  logic [7:0]   w2_addr;
   logic [63:0]  w2_word;
 
   logic         port_a_en;
@@ -58,11 +64,13 @@ module bin_bank (
   logic [3:0]   base_count;
   logic         full;
   logic         room_two;
-  logic [59:0]  addend;
+  logic [59:0]  sum_single;
+  logic [59:0]  sum_pair;
   logic [63:0]  word;
 
-  // occupancy flags
-  assign op_occ = occ[op_addr];
+  // occupancy flags, read for the samples at the window stage and for the sweep
+  assign look_occ0 = occ[look_addr0];
+  assign look_occ1 = occ[look_addr1];
   assign evict_occ = occ[evict_addr];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,9 +87,11 @@ module bin_bank (
   end
 
   assign evict_hazard = s0_valid && s0_addr == evict_addr;
+  assign issued = s0_valid;
+  assign issued_addr = s0_addr;
 
   // a repeat hit whose word is written by one of the two accesses ahead takes it from the forward mux
-  assign op_read = occ[op_addr] && !(s0_valid && s0_addr == op_addr) && !(s1_valid && s1_addr == op_addr);
+  assign op_read = op_repeat && !(s0_valid && s0_addr == op_addr) && !(s1_valid && s1_addr == op_addr);
 
   // port a: repeat reads and sweep reads
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,7 +149,7 @@ module bin_bank (
   always_ff @(posedge clk) begin
     s0_addr <= op_addr;
     s0_two <= op_two;
-    s0_repeat <= occ[op_addr];
+    s0_repeat <= op_repeat;
     s0_data0 <= op_data0;
     s0_data1 <= op_data1;
     s1_addr <= s0_addr;
@@ -150,6 +160,9 @@ module bin_bank (
     s2_addr <= s1_addr;
     s2_two <= s1_two;
     s2_repeat <= s1_repeat;
+    // forward selects: the access now in s2 and the last write are the two writes ahead of the one in s1
+    s2_from_w1 <= s2_valid && s2_addr == s1_addr;
+    s2_from_w2 <= w1_valid && w1_addr == s1_addr;
   end
 
   // widen to the word's sums; the pair sum is formed one stage ahead of the add
@@ -164,9 +177,9 @@ module bin_bank (
   always_comb begin
     if (!s2_repeat) begin
       base = '0;
-    end else if (w1_valid && w1_addr == s2_addr) begin
+    end else if (s2_from_w1) begin
       base = w1_word;
-    end else if (w2_valid && w2_addr == s2_addr) begin
+    end else if (s2_from_w2) begin
       base = w2_word;
     end else begin
       base = rdata_q;
@@ -177,42 +190,42 @@ module bin_bank (
   assign full = base_count[3];
   assign room_two = base_count < 4'd7;
 
-  // add and count
+  // both sums are formed and the count picks one
   always_comb begin
-    ninth = 2'b00;
-    addend = s2_single;
+    for (int c = 0; c < 4; c++) begin
+      sum_single[15 * c +: 15] = base[15 * c +: 15] + s2_single[15 * c +: 15];
+      sum_pair[15 * c +: 15] = base[15 * c +: 15] + s2_pair[15 * c +: 15];
+    end
     if (full) begin
-      addend = '0;
-      ninth = s2_two ? 2'b11 : 2'b01;
+      word = base;
     end else if (s2_two && room_two) begin
-      addend = s2_pair;
-    end else if (s2_two) begin
-      ninth = 2'b01;
+      word = {base_count + 4'd2, sum_pair};
+    end else begin
+      word = {base_count + 4'd1, sum_single};
     end
     if (!s2_valid) begin
       ninth = 2'b00;
+    end else if (full) begin
+      ninth = s2_two ? 2'b11 : 2'b01;
+    end else if (s2_two && !room_two) begin
+      ninth = 2'b01;
+    end else begin
+      ninth = 2'b00;
     end
-    for (int c = 0; c < 4; c++) begin
-      word[15 * c +: 15] = base[15 * c +: 15] + addend[15 * c +: 15];
-    end
-    word[63:60] = full ? base_count : base_count + ((s2_two && room_two) ? 4'd2 : 4'd1);
   end
 
   // write history for the forward mux
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w1_valid <= 1'b0;
-      w2_valid <= 1'b0;
     end else begin
       w1_valid <= s2_valid;
-      w2_valid <= w1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     w1_addr <= s2_addr;
     w1_word <= word;
-    w2_addr <= w1_addr;
     w2_word <= w1_word;
   end
 

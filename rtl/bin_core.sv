@@ -48,13 +48,20 @@ module bin_core #(
   logic [3:0]   win_sector;
   logic         arb_hazard;
   logic [3:0]   bank_hazard;
+  logic         pq_clear;
   logic [1:0]   pq_valid;
   logic [16:0]  pq_quad0;
   logic [3:0]   pq_sector0;
   logic [16:0]  pq_quad1;
   logic [3:0]   pq_sector1;
+  logic [7:0]   look_addr0;
+  logic [7:0]   look_addr1;
+  logic [3:0]   look_occ0;
+  logic [3:0]   look_occ1;
+  logic [3:0]   issued;
+  logic [31:0]  issued_addr;
   logic [31:0]  op_addr;
-  logic [3:0]   op_occ;
+  logic [3:0]   op_repeat;
   logic [3:0]   op_issue;
   logic [3:0]   op_two;
   logic [191:0] op_data0;
@@ -96,13 +103,20 @@ module bin_core #(
     .win_dir(win_dir),
     .win_sector(win_sector),
     .hazard(arb_hazard),
+    .pq_clear(pq_clear),
     .pq_valid(pq_valid),
     .pq_quad0(pq_quad0),
     .pq_sector0(pq_sector0),
     .pq_quad1(pq_quad1),
     .pq_sector1(pq_sector1),
+    .look_addr0(look_addr0),
+    .look_addr1(look_addr1),
+    .look_occ0(look_occ0),
+    .look_occ1(look_occ1),
+    .issued(issued),
+    .issued_addr(issued_addr),
     .op_addr(op_addr),
-    .op_occ(op_occ),
+    .op_repeat(op_repeat),
     .op_issue(op_issue),
     .op_two(op_two),
     .op_data0(op_data0),
@@ -124,8 +138,12 @@ module bin_core #(
     bin_bank u_bank (
       .clk(clk),
       .rst_n(rst_n),
+      .look_addr0(look_addr0),
+      .look_addr1(look_addr1),
+      .look_occ0(look_occ0[b]),
+      .look_occ1(look_occ1[b]),
       .op_addr(op_addr[8 * b +: 8]),
-      .op_occ(op_occ[b]),
+      .op_repeat(op_repeat[b]),
       .op_issue(op_issue[b]),
       .op_two(op_two[b]),
       .op_data0(op_data0[48 * b +: 48]),
@@ -134,6 +152,8 @@ module bin_core #(
       .evict_addr(sp[7:0]),
       .evict_occ(evict_occ[b]),
       .evict_hazard(bank_hazard[b]),
+      .issued(issued[b]),
+      .issued_addr(issued_addr[8 * b +: 8]),
       .sweep_rd(sweep_rd[b]),
       .sweep_addr(sweep_addr[8 * b +: 8]),
       .rdata(bank_rdata[64 * b +: 64]),
@@ -156,6 +176,7 @@ module bin_core #(
     .win_sector(win_sector),
     .hold(arb_hazard || |bank_hazard),
     .sp(sp),
+    .pq_clear(pq_clear),
     .pq_valid(pq_valid),
     .pq_quad0(pq_quad0),
     .pq_sector0(pq_sector0),

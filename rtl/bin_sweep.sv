@@ -13,6 +13,7 @@ module bin_sweep #(
   input  logic [3:0]           win_sector,
   input  logic                 hold,
   output logic [16:0]          sp,
+  input  logic                 pq_clear,
   input  logic [1:0]           pq_valid,
   input  logic [16:0]          pq_quad0,
   input  logic [3:0]           pq_sector0,
@@ -44,6 +45,7 @@ module bin_sweep #(
   logic        dir;
   logic [3:0]  sector;
   logic        line_pending;
+  logic        loaded;
   logic [2:0]  since;
   logic [16:0] diff;
   logic        avail;
@@ -87,7 +89,7 @@ module bin_sweep #(
   pos_queue u_pos_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(win_load),
+    .clear(pq_clear),
     .push_valid(pq_valid),
     .push_quad0(pq_quad0),
     .push_sector0(pq_sector0),
@@ -103,7 +105,8 @@ module bin_sweep #(
   assign diff = win_head_quad - sp;
   assign avail = win_live && !diff[16] && (win_to_head || diff[15:0] > {8'd0, cfg_lag});
   assign spaced = line_pending ? since >= 3'(STEPS + 1) : since >= 3'(STEPS - 1);
-  assign go = avail && spaced && !hold && !pq_pop;
+  // the head of a new window arrives one cycle after its load
+  assign go = avail && spaced && !hold && !pq_pop && !loaded;
   assign evict = go;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,8 +115,10 @@ module bin_sweep #(
       dir <= 1'b0;
       sector <= '0;
       line_pending <= 1'b0;
+      loaded <= 1'b0;
       since <= '1;
     end else begin
+      loaded <= win_load;
       if (win_load) begin
         sp <= win_sp;
       end else if (go) begin

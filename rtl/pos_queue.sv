@@ -15,57 +15,80 @@ module pos_queue #(
   output logic [1:0]  lost
 );
 
-  localparam int PW = $clog2(DEPTH);
+  localparam int CW = $clog2(DEPTH + 1);
 
-  logic [16:0]   quad [DEPTH];
-  logic [3:0]    sector [DEPTH];
-  logic [PW-1:0] rd;
-  logic [PW-1:0] wr;
-  logic [PW:0]   count;
-  logic          have_last;
-  logic [3:0]    last;
+  // entries shift towards entry 0, which is the oldest
+  logic [DEPTH-1:0] valid;
+  logic [16:0]      quad [DEPTH];
+  logic [3:0]       sector [DEPTH];
+  logic [CW-1:0]    count;
+  logic             have_last;
+  logic [3:0]       last;
 
-  logic [16:0]   behind;
-  logic          new0;
-  logic          new1;
-  logic [PW:0]   space;
-  logic          keep0;
-  logic          keep1;
-  logic [PW-1:0] wr1;
+  logic [16:0]      behind;
+  logic             new0;
+  logic             new1;
+  logic [CW-1:0]    kept;
+  logic             keep0;
+  logic             keep1;
+  logic [DEPTH-1:0] next_valid;
+  logic [16:0]      next_quad [DEPTH];
+  logic [3:0]       next_sector [DEPTH];
 
   // pop every head entry at or before the sweep's quad, one per cycle
-  assign behind = sweep_quad - quad[rd];
-  assign pop = !clear && count != '0 && !behind[16];
-  assign pop_sector = sector[rd];
+  assign behind = sweep_quad - quad[0];
+  assign pop = !clear && valid[0] && !behind[16];
+  assign pop_sector = sector[0];
 
   // push on a change of sector, and for the first sample after a reset or restart
   assign new0 = push_valid[0] && (clear || !have_last || push_sector0 != last);
   assign new1 = push_valid[1] && (push_valid[0] ? push_sector1 != push_sector0 : (clear || !have_last || push_sector1 != last));
-  assign space = clear ? (PW + 1)'(DEPTH) : (PW + 1)'(DEPTH) - count + (PW + 1)'(pop);
-  assign keep0 = new0 && space != '0;
-  assign keep1 = new1 && space > (PW + 1)'(keep0);
+  assign kept = clear ? '0 : count - CW'(pop);
+  assign keep0 = new0 && (clear || count != CW'(DEPTH));
+  assign keep1 = new1 && (clear ? 1'b1 : count + CW'(keep0) < CW'(DEPTH));
   assign lost = {new1 && !keep1, new0 && !keep0};
-  assign wr1 = clear ? PW'(keep0) : PW'((32'(wr) + 32'(keep0)) % DEPTH);
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (clear) begin
+        next_valid[i] = 1'b0;
+        next_quad[i] = quad[i];
+        next_sector[i] = sector[i];
+      end else if (pop && i + 1 < DEPTH) begin
+        next_valid[i] = valid[i + 1];
+        next_quad[i] = quad[i + 1];
+        next_sector[i] = sector[i + 1];
+      end else if (pop) begin
+        next_valid[i] = 1'b0;
+        next_quad[i] = quad[i];
+        next_sector[i] = sector[i];
+      end else begin
+        next_valid[i] = valid[i];
+        next_quad[i] = quad[i];
+        next_sector[i] = sector[i];
+      end
+      if (keep0 && CW'(i) == kept) begin
+        next_valid[i] = 1'b1;
+        next_quad[i] = push_quad0;
+        next_sector[i] = push_sector0;
+      end
+      if (keep1 && CW'(i) == kept + CW'(keep0)) begin
+        next_valid[i] = 1'b1;
+        next_quad[i] = push_quad1;
+        next_sector[i] = push_sector1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd <= '0;
-      wr <= '0;
+      valid <= '0;
       count <= '0;
       have_last <= 1'b0;
       last <= '0;
     end else begin
-      if (clear) begin
-        rd <= '0;
-        wr <= PW'(32'(keep0) + 32'(keep1));
-        count <= (PW + 1)'(keep0) + (PW + 1)'(keep1);
-      end else begin
-        if (pop) begin
-          rd <= PW'((32'(rd) + 1) % DEPTH);
-        end
-        wr <= PW'((32'(wr) + 32'(keep0) + 32'(keep1)) % DEPTH);
-        count <= count - (PW + 1)'(pop) + (PW + 1)'(keep0) + (PW + 1)'(keep1);
-      end
+      valid <= next_valid;
+      count <= kept + CW'(keep0) + CW'(keep1);
       if (clear) begin
         have_last <= 1'b0;
       end
@@ -80,13 +103,9 @@ module pos_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (keep0) begin
-      quad[clear ? '0 : wr] <= push_quad0;
-      sector[clear ? '0 : wr] <= push_sector0;
-    end
-    if (keep1) begin
-      quad[wr1] <= push_quad1;
-      sector[wr1] <= push_sector1;
+    for (int i = 0; i < DEPTH; i++) begin
+      quad[i] <= next_quad[i];
+      sector[i] <= next_sector[i];
     end
   end
 

@@ -482,7 +482,6 @@ module bin_core_tb;
     while (!(dut.u_sweep.go && dut.u_arb.sp == 17'(50063 >> 2))) begin
       step();
     end
-    step();
     pair(1, 50063 + 1024, 0, 0);
     drain();
     // direction change and epoch change restart as well
@@ -563,6 +562,20 @@ module bin_core_tb;
     sector_base = -1;
   endtask
 
+  // a sector change at every sample overflows the position queue
+  task automatic test_sectors();
+    reset_dut();
+    for (int i = 0; i < 200; i++) begin
+      sector_in = 4'(8 + i % 2);
+      pair(1, 7000 + i, 0, 0);
+    end
+    drain();
+    finish_phase("sectors");
+    if (n_posq == 0) begin
+      fail("no position queue overflow");
+    end
+  endtask
+
   // random traffic near a moving head: repeats, pairs, jumps, behind, epoch flips and idle gaps
   task automatic test_random(input int seed, input int cycles, input int advance, input int spread, input bit ready_drops);
     int head;
@@ -614,6 +627,7 @@ module bin_core_tb;
     test_restart();
     test_ready();
     test_rate();
+    test_sectors();
     cfg_lag = 8'd4;
     test_random(1, 6000, 60, 40, 1);
     cfg_lag = 8'd16;
