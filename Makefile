@@ -11,7 +11,11 @@ rtl_of = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'
 CHAN_RTL := $(call rtl_of,designs/ddc_chan.json)
 TOP_RTL := $(call rtl_of,designs/ddc_top.json)
 lefs_of = $(foreach m,$(1),--macro-lef $(SRAM_DIR)/lef/$(m).lef)
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+PLACE_SCRIPTS := flow/common.tcl flow/checks.tcl flow/place.tcl flow/supplies.tcl flow/tracks.tcl \
+                 flow/scan_swap.tcl flow/scan_stitch.tcl
+STAGE_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/ddc_chan.cfg.tcl constraints/ddc_chan.func.sdc
+CHAN_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+CHAN_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 VIEWS := $(CHAN)/views/ddc_chan.lef $(CHAN)/views/ddc_chan_slow.lib $(CHAN)/views/ddc_chan_typ.lib $(CHAN)/views/ddc_chan_fast.lib
 
 # the top's cell area for the outline; a development run may point at a planned figure
@@ -24,8 +28,8 @@ MUTANTS ?= 0
 CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 
-.PHONY: model cases synth-chan place-chan views-chan synth-top place-top pictures ci ci-signoff-top \
-        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean
+.PHONY: model cases synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
+        synth-top place-top pictures ci ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean
 
 .DEFAULT_GOAL := ci
 
@@ -48,15 +52,45 @@ $(CHAN)/cells.json: $(CHAN)/synth.v scripts/netlist_cells.py
 
 place-chan: $(CHAN)/3_place.def
 
-$(CHAN)/3_place.def: $(CHAN)/synth.v $(OUTLINE) $(FLOW_SCRIPTS) constraints/ddc_chan.func.sdc
+$(CHAN)/3_place.def: $(CHAN)/synth.v $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_chan.cfg.tcl flow/ddc_chan_floorplan.tcl \
+                     flow/ddc_chan_pdn.tcl constraints/ddc_chan.func.sdc
 	LEVEL=ddc_chan OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(CHAN)/place.log)
+
+# clock tree, routing and the final layout; each stage starts from the database of the one before
+cts-chan: $(CHAN)/4_cts.def
+
+$(CHAN)/4_cts.def: $(CHAN)/3_place.def flow/cts.tcl flow/scan_enable.tcl $(STAGE_SCRIPTS)
+	LEVEL=ddc_chan $(call layout,flow/cts.tcl,$(CHAN)/cts.log)
+
+grt-chan: $(CHAN)/5_1_grt.def
+
+$(CHAN)/5_1_grt.def: $(CHAN)/4_cts.def flow/grt.tcl flow/port_diodes.tcl $(STAGE_SCRIPTS)
+	LEVEL=ddc_chan $(call layout,flow/grt.tcl,$(CHAN)/grt.log)
+
+route-chan: $(CHAN)/5_route.def
+
+$(CHAN)/5_route.def: $(CHAN)/5_1_grt.def flow/route.tcl $(STAGE_SCRIPTS)
+	LEVEL=ddc_chan $(call layout,flow/route.tcl,$(CHAN)/route.log)
+
+finish-chan: $(CHAN)/6_final.def $(CHAN)/final.gds
+
+$(CHAN)/6_final.def: $(CHAN)/5_route.def flow/finish.tcl $(STAGE_SCRIPTS)
+	LEVEL=ddc_chan $(call layout,flow/finish.tcl,$(CHAN)/finish.log)
+
+# the kit's technology file names its LEFs and layer map from the DEF's folder, so the merge passes them itself
+$(CHAN)/final.gds: $(CHAN)/6_final.def scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py $< --tech $(PLATFORM_DIR)/sg13g2.lyt $(foreach f,$(CHAN_LEFS),--lef $(f)) \
+		$(foreach f,$(CHAN_GDS),--gds $(f)) -o $@ > $(CHAN)/gds.log 2>&1 || { cat $(CHAN)/gds.log; exit 1; }
 
 views-chan: $(VIEWS)
 
-$(VIEWS) &: $(CHAN)/3_place.def flow/views.tcl
+$(VIEWS) &: $(CHAN)/6_final.def flow/views.tcl
 	for corner in slow typ fast; do \
 		LEVEL=ddc_chan CORNER=$$corner $(call layout,flow/views.tcl,$(CHAN)/views_$$corner.log); \
 	done
+
+signoff-chan: $(CHAN)/final.gds $(VIEWS)
+	signoff run signoff/ddc_chan.toml
 
 # outline from both levels' measured cell areas
 $(TOP)/area/synth.v: $(TOP_RTL) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
@@ -79,15 +113,20 @@ $(TOP)/cells.json: $(TOP)/synth.v scripts/netlist_cells.py
 
 place-top: $(TOP)/3_place.def
 
-$(TOP)/3_place.def: $(TOP)/synth.v $(VIEWS) $(OUTLINE) $(FLOW_SCRIPTS) constraints/ddc_top.func.sdc
+$(TOP)/3_place.def: $(TOP)/synth.v $(VIEWS) $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_top.cfg.tcl flow/ddc_top_floorplan.tcl \
+                    flow/ddc_top_pdn.tcl constraints/ddc_top.func.sdc
 	LEVEL=ddc_top OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(TOP)/place.log)
 
 # layout pictures
-pictures: doc/img/ddc_chan.png doc/img/ddc_top.png
+pictures: doc/img/ddc_chan.png doc/img/ddc_chan_routed.png doc/img/ddc_top.png
 
 doc/img/ddc_chan.png: $(CHAN)/3_place.def flow/picture.tcl
 	mkdir -p doc/img
 	DEF=$< IMAGE=$@ EXTRA_LEFS="" RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(CHAN)/picture.log 2>&1
+
+doc/img/ddc_chan_routed.png: $(CHAN)/6_final.def flow/picture.tcl
+	mkdir -p doc/img
+	DEF=$< IMAGE=$@ EXTRA_LEFS="" RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(CHAN)/picture_routed.log 2>&1
 
 doc/img/ddc_top.png: $(TOP)/3_place.def flow/picture.tcl $(VIEWS)
 	mkdir -p doc/img
@@ -120,7 +159,7 @@ ci-floorplan: $(CHAN)/3_place.def
 
 signoff:
 	$(MAKE) place-top
-	signoff run signoff/ddc_chan.toml
+	$(MAKE) signoff-chan
 	signoff run signoff/ddc_top.toml
 
 clean:

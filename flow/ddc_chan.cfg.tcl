@@ -15,6 +15,7 @@ set strap_pitch_m5 30.0
 
 # routing layers
 set signal_layers Metal2-Metal5
+set route_top_layer Metal5
 
 # placement
 set place_density 0.80
@@ -26,3 +27,20 @@ set scan_chains {
     {scan_in[0] scan_out[0] clk}
     {scan_in[1] scan_out[1] ring_clk}
 }
+
+# clock tree, with clusters inside the cells' fanout limit of 8 and skew bounded for the port budgets
+set cts_cluster_size 8
+set cts_max_skew 0.10
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The SRAMs' inputs need a hold margin of 0.1 ns at the fast corner, and the same margin serves the rest.
+set hold_margin 0.1
+
+# routing: capacity held back on the crowded lower layers, diodes, fill without decap cells
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# stage runs
+set threads 8

@@ -2,7 +2,7 @@ include = "signoff/ddc_chan.limits.toml"
 design = "designs/ddc_chan.json"
 
 [vars]
-layout = "final"                   # -D layout=3_place judges the placed database
+layout = "6_final"                 # -D layout=3_place judges the placed database
 
 [files]
 synth = "build/ddc_chan/synth.v"

@@ -1,0 +1,39 @@
+source flow/corners.tcl
+read_db $build/3_place.odb
+read_constraints
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# scan enable tree
+source flow/scan_enable.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# clock trees
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
+detailed_placement
+
+# Port budgets count from the registers' mean arrival, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies
+check_endpoints
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
+
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
