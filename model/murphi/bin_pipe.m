@@ -29,6 +29,8 @@ type
     pos: pos_t;
     id: sid_t;
     ep: boolean;
+    occ: boolean;
+    now: boolean;
   end;
 
   op_t: record
@@ -98,6 +100,8 @@ var
   ws2: sw_t;
   ws3: sw_t;
   ws4: sw_t;
+  ws5: sw_t;
+  loaded: boolean;
 
   -- pair bus checks
   lastq: quad_t;
@@ -141,6 +145,13 @@ begin
   return qof(p) % NA;
 end;
 
+function ahead(a: pos_t; b: pos_t): boolean;
+var d: 0..P-1;
+begin
+  d := (a - b + P) % P;
+  return d > 0 & d < P / 2;
+end;
+
 function rel(p: pos_t; s: quad_t): pos_t;
 begin
   return (p - NB * s + P) % P;
@@ -152,6 +163,13 @@ begin
   undefine s.pos;
   undefine s.id;
   undefine s.ep;
+  undefine s.occ;
+  undefine s.now;
+end;
+
+function rep_of(s: smp_t): boolean;
+begin
+  return s.occ | (s0[bof(s.pos)].v & s0[bof(s.pos)].a = aof(s.pos));
 end;
 
 procedure clear_op(var o: op_t);
@@ -204,7 +222,7 @@ end;
 function drained(): boolean;
 begin
   if nused < NS | fsm != RUN | x[0].v | x[1].v | scnt > 0 then return false; endif;
-  if ws1.v | ws2.v | ws3.v | ws4.v then return false; endif;
+  if ws1.v | ws2.v | ws3.v | ws4.v | ws5.v then return false; endif;
   for b: bank_t do
     if s0[b].v | s1[b].v | s2[b].v then return false; endif;
   endfor;
@@ -220,7 +238,6 @@ var
   pend: boolean;
   d0: pos_t;
   d1: pos_t;
-  dh: pos_t;
   rs0: boolean;
   cap0: boolean;
   imm0: boolean;
@@ -232,7 +249,6 @@ var
   nlive: boolean;
   nneed: boolean;
   nsp: quad_t;
-  nhead: pos_t;
   nep: boolean;
   load: boolean;
   tohead: boolean;
@@ -242,6 +258,9 @@ var
   go: boolean;
   swrd: array [bank_t] of boolean;
   cand: array [bank_t] of 0..3;
+  crep: array [bank_t] of boolean;
+  look0: boolean;
+  look1: boolean;
   cpos: array [bank_t] of pos_t;
   issue: array [bank_t] of boolean;
   x0go: boolean;
@@ -302,11 +321,11 @@ begin
   endif;
 
   -- window test
-  pend := live & sdq(qof(head), sp) >= 0;
+  -- the head follows one stage later, so the sample registers count as pending
+  pend := (live & sdq(qof(head), sp) >= 0) | x[0].v | x[1].v;
   nlive := live;
   nneed := need;
   nsp := sp;
-  nhead := head;
   nep := ep;
   load := false;
   rs0 := false;
@@ -323,13 +342,8 @@ begin
       nlive := true;
       nneed := false;
       nsp := (qof(c0.pos) - LAG + Q) % Q;
-      nhead := c0.pos;
       nep := c0.ep;
       load := true;
-    elsif acc0 then
-      dh := rel(head, sp);
-      -- a head left behind by a run-on is replaced
-      if d0 > dh | dh >= W then nhead := c0.pos; endif;
     endif;
     if acc0 then
       accept(c0.id);
@@ -351,13 +365,8 @@ begin
       nlive := true;
       nneed := false;
       nsp := (qof(c1.pos) - LAG + Q) % Q;
-      nhead := c1.pos;
       nep := c1.ep;
       load := true;
-    elsif acc1 then
-      dh := rel(nhead, nsp);
-      -- a head left behind by a run-on is replaced
-      if d1 > dh | dh >= W then nhead := c1.pos; endif;
     endif;
     if acc1 then
       accept(c1.id);
@@ -365,6 +374,10 @@ begin
       st[c1.id] := LOST;
     endif;
   endif;
+
+  -- flags of the window stage samples, before this cycle's updates
+  look0 := c0.v & occ[bof(c0.pos)][aof(c0.pos)];
+  look1 := c1.v & occ[bof(c1.pos)][aof(c1.pos)];
 
   -- sweep decision
   tohead := fsm = FLUSH | idle = IDLE;
@@ -379,13 +392,13 @@ begin
   else
     sok := since >= PER - 1;
   endif;
-  go := avail & sok & !inflight(sp % NA, c0, c1);
+  go := avail & sok & !loaded & !inflight(sp % NA, c0, c1);
   assert !(go & load) "window load while the sweep advances";
 
   -- arbitration
-  for b: bank_t do
-    swrd[b] := ws1.v & ws1.occ[b];
-  endfor;
+  -- bank b is read b cycles after bank 0
+  swrd[0] := ws1.v & ws1.occ[0];
+  swrd[1] := ws2.v & ws2.occ[1];
   merge := x[0].v & x[1].v & x[0].pos % W = x[1].pos % W;
   x0go := false;
   x1go := false;
@@ -414,14 +427,27 @@ begin
         cand[b] := 0;
       endif;
     endif;
+    if cand[b] = 1 then
+      crep[b] := rep_of(skid[0]);
+    elsif cand[b] = 2 then
+      crep[b] := rep_of(x[0]);
+    elsif cand[b] = 3 then
+      crep[b] := rep_of(x[1]);
+    else
+      crep[b] := false;
+    endif;
     if cand[b] != 0 then
-      issue[b] := !(occ[b][aof(cpos[b])] & swrd[b]);
+      issue[b] := !(crep[b] & swrd[b]);
+      -- the later bank read of a decided quad goes before any write of its word
+      if b = 1 & ws1.v & ws1.occ[1] & ws1.q % NA = aof(cpos[b]) then
+        issue[b] := false;
+      endif;
     endif;
     clear_op(nop[b]);
     if issue[b] then
       nop[b].v := true;
       nop[b].a := aof(cpos[b]);
-      nop[b].rep := occ[b][aof(cpos[b])];
+      nop[b].rep := crep[b];
       nop[b].rd := nop[b].rep & !(s0[b].v & s0[b].a = nop[b].a) & !(s1[b].v & s1[b].a = nop[b].a);
       nop[b].two := false;
       if cand[b] = 1 then
@@ -444,6 +470,11 @@ begin
 
   -- skid buffer
   free := SKD - scnt;
+  for i: 0..SKD-1 do
+    if i < scnt then
+      skid[i].occ := rep_of(skid[i]);
+    endif;
+  endfor;
   if skpop then
     for i: 0..SKD-1 do
       if i + 1 < SKD then
@@ -457,6 +488,7 @@ begin
     if x[i].v & !(i = 0 & x0go) & !(i = 1 & x1go) then
       if free > 0 then
         skid[scnt] := x[i];
+        skid[scnt].occ := rep_of(x[i]);
         scnt := scnt + 1;
         free := free - 1;
       else
@@ -473,15 +505,13 @@ begin
       assert !(s2[b].v & s2[b].a = pa_a[b]) "read and write of one word on one edge";
       if pa_sw[b] then
         assert mem[b][pa_a[b]] = ghost[b][pa_a[b]] "stale eviction read";
-        assert !(s1[b].v & s1[b].a = pa_a[b]) "eviction ahead of a pending write";
-        assert !(s0[b].v & s0[b].a = pa_a[b]) "eviction ahead of a pending write";
       endif;
       nso[b] := mem[b][pa_a[b]];
       if pa_sw[b] then
         ghost[b][pa_a[b]] := 0;
       endif;
     endif;
-    if ws4.v & ws4.occ[b] then
+    if (b = 0 & ws4.v & ws4.occ[0]) | (b = 1 & ws5.v & ws5.occ[1]) then
       emit := emit + rdq[b];
     endif;
     if s2[b].v then
@@ -533,8 +563,10 @@ begin
     s0[b] := nop[b];
     pa_en[b] := (issue[b] & nop[b].rd) | swrd[b];
     pa_sw[b] := swrd[b];
-    if swrd[b] then
+    if swrd[b] & b = 0 then
       pa_a[b] := ws1.q % NA;
+    elsif swrd[b] then
+      pa_a[b] := ws2.q % NA;
     elsif issue[b] & nop[b].rd then
       pa_a[b] := nop[b].a;
     else
@@ -551,12 +583,12 @@ begin
   endif;
 
   -- pair bus checks
+  for i: sid_t do
+    if has(emit, i) then
+      mark(i, ACC, DONE);
+    endif;
+  endfor;
   if ws4.v then
-    for i: sid_t do
-      if has(emit, i) then
-        mark(i, ACC, DONE);
-      endif;
-    endfor;
     assert gap >= PER - 1 "quads overlap on the pair bus";
     if ws4.line then
       assert gap >= PER + 1 "line start without two idle cycles";
@@ -571,6 +603,7 @@ begin
   endif;
 
   -- sweep pipeline
+  ws5 := ws4;
   ws4 := ws3;
   ws3 := ws2;
   ws2 := ws1;
@@ -598,6 +631,7 @@ begin
   if load then
     linep := true;
   endif;
+  loaded := load;
 
   -- window state
   if load then
@@ -607,7 +641,14 @@ begin
   endif;
   live := nlive;
   need := nneed;
-  head := nhead;
+  -- head from the sample registers; a head left behind by a run-on is passed by any new sample
+  for i: 0..1 do
+    if x[i].v then
+      if x[i].now | ahead(x[i].pos, head) then
+        head := x[i].pos;
+      endif;
+    endif;
+  endfor;
   ep := nep;
   if acc0 | acc1 then
     idle := 0;
@@ -616,8 +657,16 @@ begin
   endif;
   clear_smp(nx[0]);
   clear_smp(nx[1]);
-  if acc0 then nx[0] := c0; endif;
-  if acc1 then nx[1] := c1; endif;
+  if acc0 then
+    nx[0] := c0;
+    nx[0].occ := look0;
+    nx[0].now := imm0;
+  endif;
+  if acc1 then
+    nx[1] := c1;
+    nx[1].occ := look1;
+    nx[1].now := imm1;
+  endif;
   x := nx;
 
   -- restart control
@@ -709,6 +758,8 @@ begin
   clear_sw(ws2);
   clear_sw(ws3);
   clear_sw(ws4);
+  clear_sw(ws5);
+  loaded := false;
   undefine lastq;
   lastv := false;
   gap := 7;
