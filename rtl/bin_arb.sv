@@ -262,7 +262,7 @@ module bin_arb #(
   assign dir1 = !c1_sector[3];
   assign lag_pos = {9'd0, cfg_lag, 2'b00};
 
-  // the old window still has quads to evict; the head takes the samples of the last cycle one stage later
+  // the old window still has quads to evict, counting the samples of the last cycle, which the head takes one stage later
   assign head_diff = head[18:2] - sp;
   assign pend = (live && !head_diff[16]) || x0_valid || x1_valid;
 
@@ -292,8 +292,8 @@ module bin_arb #(
   assign acc1 = now1 || (ok1 && !hold0 && !restart1 && in1);
   assign sp1 = c1_pos[18:2] - {9'd0, cfg_lag};
 
-  // head: the furthest accepted position, updated from the sample registers; a head left behind by a run-on is
-  // passed by any new sample
+  // the head is the furthest accepted position, taken from the sample registers. A head left behind by a run-on is
+  // passed by any new sample.
   function automatic logic is_ahead(input logic [18:0] a, input logic [18:0] b);
     logic [18:0] diff;
     diff = a - b;
@@ -404,7 +404,8 @@ module bin_arb #(
     end
   end
 
-  // position queue pushes, registered; the sweep cannot pass their quads before the samples are written
+  // position queue pushes are registered, which is safe because the sweep cannot pass their quads before the samples
+  // are written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pq_clear <= 1'b0;
@@ -429,7 +430,7 @@ module bin_arb #(
   assign notready_inc = {r1_valid && (!r_ready || state != RUN), r0_valid && (!r_ready || state != RUN)};
   assign restart_inc = win_load;
 
-  // sample registers; the flag of the sample's bin is read at the window stage
+  // sample registers, with the flag of the sample's bin read at the window stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x0_valid <= 1'b0;
@@ -477,7 +478,7 @@ module bin_arb #(
     end
   end
 
-  // per-bank arbitration: oldest skid entry, then sample 0 or the merged pair, then sample 1
+  // per-bank arbitration, oldest skid entry first, then sample 0 or the merged pair, then sample 1
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       sel_skid[b] = sk_valid[0] && sk_pos[0][1:0] == 2'(b);
@@ -568,7 +569,7 @@ module bin_arb #(
     end
   end
 
-  // eviction hazard: a sample for the sweep's word at the window stage, in the sample registers or in the skid buffer
+  // eviction hazard from samples for the sweep's word at the window stage, in the sample registers or in the skid buffer
   always_comb begin
     hazard = (c0_valid && c0_pos[9:2] == sp[7:0]) || (c1_valid && c1_pos[9:2] == sp[7:0]);
     hazard = hazard || (x0_valid && x0_pos[9:2] == sp[7:0]) || (x1_valid && x1_pos[9:2] == sp[7:0]);

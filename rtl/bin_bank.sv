@@ -93,7 +93,7 @@ module bin_bank (
   // a repeat hit whose word is written by one of the two accesses ahead takes it from the forward mux
   assign op_read = op_repeat && !(s0_valid && s0_addr == op_addr) && !(s1_valid && s1_addr == op_addr);
 
-  // port a: repeat reads and sweep reads
+  // port a for repeat reads and sweep reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_a_en <= 1'b0;
@@ -160,12 +160,12 @@ module bin_bank (
     s2_addr <= s1_addr;
     s2_two <= s1_two;
     s2_repeat <= s1_repeat;
-    // forward selects: the access now in s2 and the last write are the two writes ahead of the one in s1
+    // forward selects, from the access now in s2 and the last write, which are the two writes ahead of the one in s1
     s2_from_w1 <= s2_valid && s2_addr == s1_addr;
     s2_from_w2 <= w1_valid && w1_addr == s1_addr;
   end
 
-  // widen to the word's sums; the pair sum is formed one stage ahead of the add
+  // widen to the word's sums and form the pair sum one stage ahead of the add
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       s2_single[15 * c +: 15] <= 15'(s1_data0[12 * c +: 12]);
@@ -173,7 +173,7 @@ module bin_bank (
     end
   end
 
-  // forward mux: last write, then the one before, then the macro
+  // forward mux, last write first, then the one before, then the macro
   always_comb begin
     if (!s2_repeat) begin
       base = '0;

@@ -101,7 +101,7 @@ module bin_sweep #(
     .lost(posq_inc)
   );
 
-  // decision: emit quad sp when it is due, spaced, free of pending samples and its sector is known
+  // emit quad sp when it is due, spaced, free of pending samples and its sector is known
   assign diff = win_head_quad - sp;
   assign avail = win_live && !diff[16] && (win_to_head || diff[15:0] > {8'd0, cfg_lag});
   assign spaced = line_pending ? since >= 3'(STEPS + 1) : since >= 3'(STEPS - 1);
@@ -171,7 +171,7 @@ module bin_sweep #(
     end
   end
 
-  // a word of a later group is read after the decision; a first hit of the next lap must not write it first
+  // a word of a later group is read after the decision, and a first hit of the next lap must not write it first
   always_comb begin
     late_rd = '0;
     late_addr = '0;
@@ -185,7 +185,7 @@ module bin_sweep #(
     end
   end
 
-  // tags follow the reads: group 0 reads in the cycle after t1 and its data is registered two cycles later
+  // tags follow the reads, as group 0 reads in the cycle after t1 and its data is registered two cycles later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t1_valid <= 1'b0;
