@@ -25,6 +25,7 @@ module bin_arb #(
   output logic [16:0]  win_sp,
   output logic         win_dir,
   output logic [3:0]   win_sector,
+  output logic [7:0]   win_lag,
   output logic         hazard,
   output logic         pq_clear,
   output logic [1:0]   pq_valid,
@@ -73,6 +74,7 @@ module bin_arb #(
   logic         dir;
   logic [18:0]  head;
   logic [8:0]   idle;
+  logic [7:0]   lag;
 
   // held samples of a restart that waits for a flush
   logic         h0_valid;
@@ -121,7 +123,7 @@ module bin_arb #(
   logic         ok1;
   logic         dir0;
   logic         dir1;
-  logic [16:0]  head_diff;
+  logic [9:0]   head_diff;
   logic         pend;
   logic [18:0]  d0;
   logic         in0;
@@ -172,13 +174,15 @@ module bin_arb #(
   logic [SKID_DEPTH-1:0] sk_valid;
   logic [9:0]   sk_pos [SKID_DEPTH];
   logic [47:0]  sk_pol [SKID_DEPTH];
+  logic [PW-1:0] sk_pol_rd;
+  logic [PW-1:0] sk_pol_wr;
+  logic [47:0]  sk_head_pol;
   logic [SKID_DEPTH-1:0] sk_occ;
   logic [SKID_DEPTH-1:0] sk_repeat;
   logic [PW:0]  sk_count;
   logic [3:0]   sk_bank;
   logic [SKID_DEPTH-1:0] next_valid;
   logic [9:0]   next_pos [SKID_DEPTH];
-  logic [47:0]  next_pol [SKID_DEPTH];
   logic [SKID_DEPTH-1:0] next_occ;
   logic [PW:0]  kept;
 
@@ -263,8 +267,8 @@ module bin_arb #(
   assign lag_pos = {9'd0, cfg_lag, 2'b00};
 
   // the old window still has quads to evict, counting the samples of the last cycle, which the head takes one stage later
-  assign head_diff = head[18:2] - sp;
-  assign pend = (live && !head_diff[16]) || x0_valid || x1_valid;
+  assign head_diff = head[11:2] - sp[9:0];
+  assign pend = (live && !head_diff[9]) || x0_valid || x1_valid;
 
   // sample 0 against the current window
   assign d0 = c0_pos - {sp, 2'b00};
@@ -313,7 +317,8 @@ module bin_arb #(
   assign win_head_quad = head[18:2];
 
   // idle run-on
-  assign idle_limit = 9'd64 + {cfg_lag, 1'b0};
+  assign idle_limit = 9'd64 + {lag, 1'b0};
+  assign win_lag = lag;
   assign win_to_head = state == FLUSH || idle >= idle_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -325,6 +330,7 @@ module bin_arb #(
       dir <= 1'b0;
       head <= '0;
       idle <= '0;
+      lag <= 8'd16;
     end else begin
       ready_q <= r_ready;
       if (r_ready && !ready_q) begin
@@ -332,7 +338,9 @@ module bin_arb #(
       end else if (win_load) begin
         need <= 1'b0;
       end
+      // a new lag applies from the restart that its configuration load brings
       if (win_load) begin
+        lag <= cfg_lag;
         live <= 1'b1;
         epoch <= now0 ? c0_epoch : c1_epoch;
         dir <= win_dir;
@@ -486,7 +494,7 @@ module bin_arb #(
       sel_x1[b] = !sk_bank[b] && x1_valid && x1_pos[1:0] == 2'(b) && !(x0_valid && x0_pos[1:0] == 2'(b));
       if (sel_skid[b]) begin
         op_addr[8 * b +: 8] = sk_pos[0][9:2];
-        op_data0[48 * b +: 48] = sk_pol[0];
+        op_data0[48 * b +: 48] = sk_head_pol;
         op_repeat[b] = sk_repeat[0];
       end else if (sel_x0[b]) begin
         op_addr[8 * b +: 8] = x0_pos[9:2];
@@ -515,36 +523,32 @@ module bin_arb #(
   assign keep1 = push1 && space > (PW + 1)'(keep0);
   assign skid_inc = {push1 && !keep1, push0 && !keep0};
 
-  // shift out the served entry, then append the new ones
+  // positions and flags shift out the served entry and append the new ones; the sample values stay in place
+  // behind their own pointers, so the late grant only enables their registers
   always_comb begin
     kept = sk_count - (PW + 1)'(pop);
     for (int i = 0; i < SKID_DEPTH; i++) begin
       if (pop && i + 1 < SKID_DEPTH) begin
         next_valid[i] = sk_valid[i + 1];
         next_pos[i] = sk_pos[i + 1];
-        next_pol[i] = sk_pol[i + 1];
         next_occ[i] = sk_repeat[i + 1];
       end else if (pop) begin
         next_valid[i] = 1'b0;
         next_pos[i] = sk_pos[i];
-        next_pol[i] = sk_pol[i];
         next_occ[i] = 1'b0;
       end else begin
         next_valid[i] = sk_valid[i];
         next_pos[i] = sk_pos[i];
-        next_pol[i] = sk_pol[i];
         next_occ[i] = sk_repeat[i];
       end
       if (keep0 && (PW + 1)'(i) == kept) begin
         next_valid[i] = 1'b1;
         next_pos[i] = x0_pos;
-        next_pol[i] = x0_pol;
         next_occ[i] = x0_repeat;
       end
       if (keep1 && (PW + 1)'(i) == kept + (PW + 1)'(keep0)) begin
         next_valid[i] = 1'b1;
         next_pos[i] = x1_pos;
-        next_pol[i] = x1_pol;
         next_occ[i] = x1_repeat;
       end
     end
@@ -565,9 +569,29 @@ module bin_arb #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
       sk_pos[i] <= next_pos[i];
-      sk_pol[i] <= next_pol[i];
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sk_pol_rd <= '0;
+      sk_pol_wr <= '0;
+    end else begin
+      sk_pol_rd <= PW'((32'(sk_pol_rd) + 32'(pop)) % SKID_DEPTH);
+      sk_pol_wr <= PW'((32'(sk_pol_wr) + 32'(keep0) + 32'(keep1)) % SKID_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep0) begin
+      sk_pol[sk_pol_wr] <= x0_pol;
+    end
+    if (keep1) begin
+      sk_pol[PW'((32'(sk_pol_wr) + 32'(keep0)) % SKID_DEPTH)] <= x1_pol;
+    end
+  end
+
+  assign sk_head_pol = sk_pol[sk_pol_rd];
 
   // eviction hazard from samples for the sweep's word at the window stage, in the sample registers or in the skid buffer
   always_comb begin

@@ -46,6 +46,7 @@ module bin_core #(
   logic [16:0]  win_sp;
   logic         win_dir;
   logic [3:0]   win_sector;
+  logic [7:0]   win_lag;
   logic         arb_hazard;
   logic [3:0]   bank_hazard;
   logic         pq_clear;
@@ -102,6 +103,7 @@ module bin_core #(
     .win_sp(win_sp),
     .win_dir(win_dir),
     .win_sector(win_sector),
+    .win_lag(win_lag),
     .hazard(arb_hazard),
     .pq_clear(pq_clear),
     .pq_valid(pq_valid),
@@ -166,7 +168,7 @@ module bin_core #(
   ) u_sweep (
     .clk(clk),
     .rst_n(rst_n),
-    .cfg_lag(cfg_lag),
+    .cfg_lag(win_lag),
     .win_live(win_live),
     .win_head_quad(win_head_quad),
     .win_to_head(win_to_head),

@@ -47,7 +47,7 @@ module bin_sweep #(
   logic        line_pending;
   logic        loaded;
   logic [2:0]  since;
-  logic [16:0] diff;
+  logic [9:0]  diff;
   logic        avail;
   logic        spaced;
   logic        pq_pop;
@@ -102,8 +102,9 @@ module bin_sweep #(
   );
 
   // emit quad sp when it is due, spaced, free of pending samples and its sector is known
-  assign diff = win_head_quad - sp;
-  assign avail = win_live && !diff[16] && (win_to_head || diff[15:0] > {8'd0, cfg_lag});
+  // the head is never more than 255 quads from the sweep, so ten bits of the distance decide
+  assign diff = win_head_quad[9:0] - sp[9:0];
+  assign avail = win_live && !diff[9] && (win_to_head || diff[8:0] > {1'b0, cfg_lag});
   assign spaced = line_pending ? since >= 3'(STEPS + 1) : since >= 3'(STEPS - 1);
   // the head of a new window arrives one cycle after its load
   assign go = avail && spaced && !hold && !pq_pop && !loaded;

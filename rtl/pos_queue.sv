@@ -25,7 +25,7 @@ module pos_queue #(
   logic             have_last;
   logic [3:0]       last;
 
-  logic [16:0]      behind;
+  logic [9:0]       behind;
   logic             new0;
   logic             new1;
   logic [CW-1:0]    kept;
@@ -35,9 +35,10 @@ module pos_queue #(
   logic [16:0]      next_quad [DEPTH];
   logic [3:0]       next_sector [DEPTH];
 
-  // pop every head entry at or before the sweep's quad, one per cycle
-  assign behind = sweep_quad - quad[0];
-  assign pop = !clear && valid[0] && !behind[16];
+  // pop every head entry at or before the sweep's quad, one per cycle. An entry is never more than 255 quads from
+  // the sweep, so ten bits of the distance decide.
+  assign behind = sweep_quad[9:0] - quad[0][9:0];
+  assign pop = !clear && valid[0] && !behind[9];
   assign pop_sector = sector[0];
 
   // push on a change of sector, and for the first sample after a reset or restart
