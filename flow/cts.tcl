@@ -4,6 +4,9 @@ read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# A buffer at every port keeps the top's wire off the partition's registers and logic.
+buffer_ports
+
 # scan enable tree
 source flow/scan_enable.tcl
 estimate_parasitics -placement
