@@ -70,6 +70,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched by location during placement"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's resets arrive synchronized from the top, so it has no reset bypass to drive; the port keeps one pin plan with the top's scan wiring"
+
 # crossings between the core and ring clocks
 [[crossing]]
 scheme = "synchroniser"
