@@ -1,0 +1,13 @@
+name,figure,value
+ddc_chan,cell_area_um2,192384
+ddc_chan,core_area_um2,505953
+ddc_chan,die_area_um2,514985
+ddc_chan,excepted_endpoints,134
+ddc_chan,exceptions,6
+ddc_chan,hold_slack_ns,0.037679
+ddc_chan,max_delays_ns,8.47
+ddc_chan,period_ns,8.47
+ddc_chan,setup_slack_ns,0.825193
+ddc_chan,synth_cells,8153
+ddc_chan,timed_endpoints,8804
+ddc_chan,wire_length_um,481702
