@@ -1,0 +1,77 @@
+Partition sign-off runs
+=======================
+
+Each run is ``signoff run signoff/ddc_chan.toml`` over the whole configuration, on the layout of the run
+named in :doc:`route`. The lines below are taken from the command's summary.
+
+signoff-1, on route-1
+---------------------
+
+Stopped about a minute in, after the structure, design, equivalence and crossing checks, because the
+layout files were rebuilt under it (route-2). Its results were not used.
+
+signoff-2, on route-2
+---------------------
+
+::
+
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": scan_mode
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 17 ports meet logic with no buffer or pad between: flag_excess[0], flag_excess[11], ...
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... cell_area_um2=1.9229e+05 setup_slack_ns=0.86283 hold_slack_ns=0.019522
+   SIGNOFF FAIL ddc_chan (not signed off): 20 passed; failed: bench, coverage, mutants, gatesim, structure, power, ir, electrical, record
+
+signoff-3, on route-3
+---------------------
+
+::
+
+   PASS  structure    7 of 7 items passed
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: ring_in[0], ring_in[1], ring_in[4], ring_in[7]
+   figures: ... cell_area_um2=1.9214e+05 setup_slack_ns=0.84606 hold_slack_ns=0.019403
+   SIGNOFF FAIL ddc_chan (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, power, ir, electrical
+
+This run wrote the first figures to ``runs/signoff.csv``.
+
+signoff-4, on route-4
+---------------------
+
+::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+           note: density was not checked
+   OPEN  bench        11 of 16 items passed
+   OPEN  gatesim      14 of 24 items passed
+   OPEN  power        0 of 1 items passed
+   OPEN  ir           0 of 1 items passed
+   figures: ... cell_area_um2=1.9238e+05 setup_slack_ns=0.82519 hold_slack_ns=0.037679
+   SIGNOFF OPEN ddc_chan (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir
+
+===============================  ===========  ===========  ===========
+Figure (signoff-4)               Slow         Typical      Fast
+===============================  ===========  ===========  ===========
+Setup slack, functional (ns)     +0.825       +1.857       +2.310
+Hold slack, functional (ns)      +0.274       +0.153       +0.073
+Setup slack, shift (ns)          +30.482      +31.657      +32.336
+Hold slack, shift (ns)           +0.198       +0.103       +0.038
+Mean clk arrival (ns)            0.841        0.532        0.360
+===============================  ===========  ===========  ===========
+
+Clock skew was 0.084 ns, port skew 0.032 ns and the largest clock slew 54 ps. The layout has 10,517 placed
+cells with 192,384 um\ :sup:`2` of cell area, 85.2% of the core with the SRAMs, 481,702 um of signal wire
+and 82,127 vias. The router's checker, the antenna check, DRC and LVS found nothing. Every open item
+comes from the top's testbench, whose register checks fail on the RTL as on both netlists (for example
+``workload: hop 0 register 13 reads 0331, 0000 expected``), so the workload gives no activity and power
+and static IR drop were not measured.
