@@ -35,8 +35,8 @@ at the fast corner, the worst at the signature store's data inputs
 of the area) and left +0.100 ns.
 
 Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. The first routes
-overflowed by 1,702 tracks on 584 gcell edges, and three extra rounds brought that to 0, with the tightest
-area at 101% of what detailed routing can fill. Every edge in the congestion report lay in the channel
+overflowed by 1,702 tracks on 584 gcell edges, and three extra rounds brought that to 0, with the most
+crowded 30 um square at 101% of its routing capacity. Every edge in the congestion report lay in the channel
 between the two SRAMs' halos (about 60 um high, from y = 242 um), where the signature store's 64-bit
 words fan out to their registers, and the placement picture shows the same band as the densest part. The
 overflow was confined to that band and cleared in the router's own rounds, so floorplan and density were
@@ -49,7 +49,7 @@ route-2: the outline follows the top's area
 The outline is derived from both levels' synthesized cell areas. Commit cff79b3 raised the top's area
 from 1,085,699 to 1,105,187 um\ :sup:`2`, and the rebuilt placement took the new outline of 1001.76 x
 514.08 um. The channel between the SRAM halos narrowed from 61.9 to 58.2 um, the first routes overflowed by
-1,891 tracks, and the router again cleared them (tightest area 99%). Detailed routing was clean.
+1,891 tracks, and the router again cleared them (most crowded square at 99%). Detailed routing was clean.
 
 The whole sign-off run (signoff-2) failed two checks that the layout flow could mend: 17 output ports met
 registers or logic with no buffer (``flag_excess[0]`` and others), and ``scan_mode`` is an unread input.
