@@ -36,7 +36,7 @@ of the area) and left +0.100 ns.
 
 Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. The first routes
 overflowed by 1,702 tracks on 584 gcell edges, and three extra rounds brought that to 0, with the most
-crowded 30 um square at 101% of its routing capacity. Every edge in the congestion report lay in the channel
+crowded 28.8 um square at 101% of its routing capacity. Every edge in the congestion report lay in the channel
 between the two SRAMs' halos (about 60 um high, from y = 242 um), where the signature store's 64-bit
 words fan out to their registers, and the placement picture shows the same band as the densest part. The
 overflow was confined to that band and cleared in the router's own rounds, so floorplan and density were
