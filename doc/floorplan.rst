@@ -58,6 +58,23 @@ The partition routes signals on Metal2 to Metal5. Its grid is Metal1 rails joine
 (2.2 um wide, 75.6 um pitch), which are its supply pins, and Metal5 straps (2 um wide, 30 um pitch)
 across each SRAM's upright Metal4 supply pins.
 
+Partition clock tree and routing
+--------------------------------
+
+The trees of ``clk`` and ``ring_clk`` are built after placement with leaf clusters of at most 8 registers,
+the cells' fanout limit, and a skew bound of 0.10 ns. The bound keeps the registers on port paths close to
+the mean clock arrival that the port budgets count from, and the constraints are read again once the tree
+stands, so that the budgets take that arrival. Before the tree every port gets a buffer, and ``scan_en``
+gets a buffer tree of its own within the fanout limit. Hold is repaired at the fast corner to a margin of
+0.1 ns, which the SRAMs' address and data inputs need.
+
+The partition's abstract carries no antenna areas, so the top's wires into an input would be judged
+without the gates behind it. A diode (``sg13g2_antennanp``) therefore stands at each input pin and beside
+each gate that an input drives. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of Metal4
+and Metal5. The most crowded region is the channel between the two SRAMs' halos, where the signature
+store's words meet their registers. Fill cells without decap cells go in before detailed routing, which
+keeps to Metal2 to Metal5 with Metal1 for pin access.
+
 Top
 ---
 
