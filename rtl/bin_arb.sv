@@ -170,28 +170,30 @@ module bin_arb #(
   logic         x1_repeat;
   logic         merge;
 
-  // skid buffer, oldest entry first
+  // skid buffer: slots, with an age order between them
   logic [SKID_DEPTH-1:0] sk_valid;
   logic [9:0]   sk_pos [SKID_DEPTH];
   logic [47:0]  sk_pol [SKID_DEPTH];
-  logic [PW-1:0] sk_pol_rd;
-  logic [PW-1:0] sk_pol_wr;
-  logic [47:0]  sk_head_pol;
   logic [SKID_DEPTH-1:0] sk_occ;
   logic [SKID_DEPTH-1:0] sk_repeat;
+  logic [SKID_DEPTH-1:0] sk_older [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] sk_oldest;
+  logic [SKID_DEPTH-1:0] sk_served;
+  logic [SKID_DEPTH-1:0] sk_free;
+  logic [SKID_DEPTH-1:0] slot0;
+  logic [SKID_DEPTH-1:0] slot1;
   logic [PW:0]  sk_count;
   logic [3:0]   sk_bank;
-  logic [SKID_DEPTH-1:0] next_valid;
-  logic [9:0]   next_pos [SKID_DEPTH];
-  logic [SKID_DEPTH-1:0] next_occ;
-  logic [PW:0]  kept;
+  logic [9:0]   sk_cand_pos [4];
+  logic [47:0]  sk_cand_pol [4];
+  logic [3:0]   sk_cand_repeat;
+  logic [2:0]   served;
 
   logic [3:0]   sel_skid;
   logic [3:0]   sel_x0;
   logic [3:0]   sel_x1;
   logic         x0_go;
   logic         x1_go;
-  logic         pop;
   logic         push0;
   logic         push1;
   logic         keep0;
@@ -476,6 +478,7 @@ module bin_arb #(
   assign x1_repeat = x1_occ || set_before(x1_pos, issued, issued_addr);
   assign merge = x0_valid && x1_valid && x0_pos == x1_pos;
 
+  // the oldest entry of each bank is its candidate
   always_comb begin
     sk_bank = '0;
     for (int i = 0; i < SKID_DEPTH; i++) begin
@@ -484,18 +487,38 @@ module bin_arb #(
         sk_bank[sk_pos[i][1:0]] = 1'b1;
       end
     end
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      sk_oldest[i] = sk_valid[i];
+      for (int j = 0; j < SKID_DEPTH; j++) begin
+        if (sk_valid[j] && sk_pos[j][1:0] == sk_pos[i][1:0] && sk_older[j][i]) begin
+          sk_oldest[i] = 1'b0;
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      sk_cand_pos[b] = '0;
+      sk_cand_pol[b] = '0;
+      sk_cand_repeat[b] = 1'b0;
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if (sk_oldest[i] && sk_pos[i][1:0] == 2'(b)) begin
+          sk_cand_pos[b] = sk_cand_pos[b] | sk_pos[i];
+          sk_cand_pol[b] = sk_cand_pol[b] | sk_pol[i];
+          sk_cand_repeat[b] = sk_cand_repeat[b] | sk_repeat[i];
+        end
+      end
+    end
   end
 
   // per-bank arbitration, oldest skid entry first, then sample 0 or the merged pair, then sample 1
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      sel_skid[b] = sk_valid[0] && sk_pos[0][1:0] == 2'(b);
+      sel_skid[b] = sk_bank[b];
       sel_x0[b] = !sk_bank[b] && x0_valid && x0_pos[1:0] == 2'(b);
       sel_x1[b] = !sk_bank[b] && x1_valid && x1_pos[1:0] == 2'(b) && !(x0_valid && x0_pos[1:0] == 2'(b));
       if (sel_skid[b]) begin
-        op_addr[8 * b +: 8] = sk_pos[0][9:2];
-        op_data0[48 * b +: 48] = sk_head_pol;
-        op_repeat[b] = sk_repeat[0];
+        op_addr[8 * b +: 8] = sk_cand_pos[b][9:2];
+        op_data0[48 * b +: 48] = sk_cand_pol[b];
+        op_repeat[b] = sk_cand_repeat[b];
       end else if (sel_x0[b]) begin
         op_addr[8 * b +: 8] = x0_pos[9:2];
         op_data0[48 * b +: 48] = x0_pol;
@@ -515,83 +538,73 @@ module bin_arb #(
 
   assign x0_go = |(sel_x0 & op_issue);
   assign x1_go = |((sel_x1 | (sel_x0 & {4{merge}})) & op_issue);
-  assign pop = |(sel_skid & op_issue);
   assign push0 = x0_valid && !x0_go;
   assign push1 = x1_valid && !x1_go;
-  assign space = (PW + 1)'(SKID_DEPTH) - sk_count + (PW + 1)'(pop);
-  assign keep0 = push0 && space != '0;
-  assign keep1 = push1 && space > (PW + 1)'(keep0);
-  assign skid_inc = {push1 && !keep1, push0 && !keep0};
 
-  // positions and flags shift out the served entry and append the new ones; the sample values stay in place
-  // behind their own pointers, so the late grant only enables their registers
+  // served entries free their slots for the entries that enter in the same cycle
   always_comb begin
-    kept = sk_count - (PW + 1)'(pop);
+    served = '0;
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (pop && i + 1 < SKID_DEPTH) begin
-        next_valid[i] = sk_valid[i + 1];
-        next_pos[i] = sk_pos[i + 1];
-        next_occ[i] = sk_repeat[i + 1];
-      end else if (pop) begin
-        next_valid[i] = 1'b0;
-        next_pos[i] = sk_pos[i];
-        next_occ[i] = 1'b0;
-      end else begin
-        next_valid[i] = sk_valid[i];
-        next_pos[i] = sk_pos[i];
-        next_occ[i] = sk_repeat[i];
-      end
-      if (keep0 && (PW + 1)'(i) == kept) begin
-        next_valid[i] = 1'b1;
-        next_pos[i] = x0_pos;
-        next_occ[i] = x0_repeat;
-      end
-      if (keep1 && (PW + 1)'(i) == kept + (PW + 1)'(keep0)) begin
-        next_valid[i] = 1'b1;
-        next_pos[i] = x1_pos;
-        next_occ[i] = x1_repeat;
+      sk_served[i] = sk_oldest[i] && op_issue[sk_pos[i][1:0]];
+      sk_free[i] = !sk_valid[i] || sk_served[i];
+      served = served + 3'(sk_served[i]);
+    end
+    slot0 = '0;
+    slot1 = '0;
+    for (int i = SKID_DEPTH - 1; i >= 0; i--) begin
+      if (sk_free[i]) begin
+        slot1 = slot0;
+        slot0 = '0;
+        slot0[i] = 1'b1;
       end
     end
   end
+
+  assign space = (PW + 1)'(SKID_DEPTH) - sk_count + (PW + 1)'(served);
+  assign keep0 = push0 && space != '0;
+  assign keep1 = push1 && space > (PW + 1)'(keep0);
+  assign skid_inc = {push1 && !keep1, push0 && !keep0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sk_valid <= '0;
       sk_occ <= '0;
       sk_count <= '0;
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        sk_older[i] <= '0;
+      end
     end else begin
-      sk_valid <= next_valid;
-      sk_occ <= next_occ;
-      sk_count <= kept + (PW + 1)'(keep0) + (PW + 1)'(keep1);
+      sk_count <= sk_count - (PW + 1)'(served) + (PW + 1)'(keep0) + (PW + 1)'(keep1);
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if (keep0 && slot0[i]) begin
+          sk_valid[i] <= 1'b1;
+          sk_occ[i] <= x0_repeat;
+          sk_older[i] <= keep1 ? slot1 : '0;
+        end else if (keep1 && (keep0 ? slot1[i] : slot0[i])) begin
+          sk_valid[i] <= 1'b1;
+          sk_occ[i] <= x1_repeat;
+          sk_older[i] <= '0;
+        end else begin
+          sk_valid[i] <= sk_valid[i] && !sk_served[i];
+          sk_occ[i] <= sk_repeat[i];
+          // every waiting entry is older than the new ones
+          sk_older[i] <= sk_older[i] | (keep0 ? slot0 : '0) | (keep1 ? (keep0 ? slot1 : slot0) : '0);
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      sk_pos[i] <= next_pos[i];
+      if (keep0 && slot0[i]) begin
+        sk_pos[i] <= x0_pos;
+        sk_pol[i] <= x0_pol;
+      end else if (keep1 && (keep0 ? slot1[i] : slot0[i])) begin
+        sk_pos[i] <= x1_pos;
+        sk_pol[i] <= x1_pol;
+      end
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sk_pol_rd <= '0;
-      sk_pol_wr <= '0;
-    end else begin
-      sk_pol_rd <= PW'((32'(sk_pol_rd) + 32'(pop)) % SKID_DEPTH);
-      sk_pol_wr <= PW'((32'(sk_pol_wr) + 32'(keep0) + 32'(keep1)) % SKID_DEPTH);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (keep0) begin
-      sk_pol[sk_pol_wr] <= x0_pol;
-    end
-    if (keep1) begin
-      sk_pol[PW'((32'(sk_pol_wr) + 32'(keep0)) % SKID_DEPTH)] <= x1_pol;
-    end
-  end
-
-  assign sk_head_pol = sk_pol[sk_pol_rd];
 
   // eviction hazard from samples for the sweep's word at the window stage, in the sample registers or in the skid buffer
   always_comb begin

@@ -72,6 +72,9 @@ module bin_sweep #(
   logic [3:0]  t1_sector;
   logic [3:0]  t2_sector;
   logic [3:0]  t3_sector;
+  logic        t1_dir;
+  logic        t2_dir;
+  logic        t3_dir;
   logic [3:0]  t1_occ;
   logic [3:0]  t2_occ;
   logic [3:0]  t3_occ;
@@ -205,14 +208,17 @@ module bin_sweep #(
     t1_quad <= sp;
     t1_line <= line_pending;
     t1_sector <= sector;
+    t1_dir <= dir;
     t1_occ <= evict_occ;
     t2_quad <= t1_quad;
     t2_line <= t1_line;
     t2_sector <= t1_sector;
+    t2_dir <= t1_dir;
     t2_occ <= t1_occ;
     t3_quad <= t2_quad;
     t3_line <= t2_line;
     t3_sector <= t2_sector;
+    t3_dir <= t2_dir;
     t3_occ <= t2_occ;
   end
 
@@ -231,7 +237,7 @@ module bin_sweep #(
       e_index <= '0;
       e_quad <= t3_quad;
       e_line <= t3_line;
-      e_dir <= dir;
+      e_dir <= t3_dir;
       e_sector <= t3_sector;
       e_occ <= t3_occ;
     end else if (e_valid && e_index == 2'(STEPS - 1)) begin

@@ -116,6 +116,7 @@ module bin_core_tb;
 
   bin_t ref_bins [longint];
   int   ref_window;
+  bit   ref_dir [int];
   longint prev_key [2];
   int   prev_index [2];
   bit   prev_valid [2];
@@ -139,6 +140,7 @@ module bin_core_tb;
       cycle++;
       if (dut.u_arb.win_load) begin
         ref_window++;
+        ref_dir[ref_window] = dut.u_arb.win_dir;
       end
       for (int i = 0; i < 2; i++) begin
         bit   acc;
@@ -216,6 +218,9 @@ module bin_core_tb;
         raw = {pb_die, pb_pixel};
         pos = pb_dir ? ~raw : raw;
         quad = int'(pos[18:2]);
+        if (ref_dir.exists(bus_window + int'(pb_line_start)) && pb_dir != ref_dir[bus_window + int'(pb_line_start)]) begin
+          fail($sformatf("quad %0h carries direction %0d, its window's is the other", quad, pb_dir));
+        end
         if (pos[1:0] != 2'(LANES * pb_index)) begin
           fail($sformatf("lane 0 position %0h does not match index %0d", pos, pb_index));
         end
@@ -343,6 +348,7 @@ module bin_core_tb;
     sector_in = 4'h8;
     wait_cycles(3);
     ref_bins.delete();
+    ref_dir.delete();
     ref_window = 0;
     bus_window = 0;
     have_last = 1'b0;
