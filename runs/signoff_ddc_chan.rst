@@ -75,3 +75,7 @@ and 82,127 vias. The router's checker, the antenna check, DRC and LVS found noth
 comes from the top's testbench, whose register checks fail on the RTL as on both netlists (for example
 ``workload: hop 0 register 13 reads 0331, 0000 expected``), so the workload gives no activity and power
 and static IR drop were not measured.
+
+The kit's KLayout antenna deck was also run on the route-4 GDS in a stricter copy, in which a gate counts
+as protected only by a diode on its own net. It found no marker. That copy is made at run time and is not
+kept in the project.
