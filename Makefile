@@ -29,7 +29,8 @@ CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 
 .PHONY: model cases synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
-        synth-top place-top pictures ci ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean
+        synth-top place-top pictures ci ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan \
+        ci-early-top ci-floorplan signoff clean
 
 .DEFAULT_GOAL := ci
 
