@@ -37,7 +37,7 @@ signoff-3, on route-3
    figures: ... cell_area_um2=1.9214e+05 setup_slack_ns=0.84606 hold_slack_ns=0.019403
    SIGNOFF FAIL ddc_chan (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, power, ir, electrical
 
-This run wrote the first figures to ``runs/signoff.csv``.
+This run wrote the first figures to ``runs/signoff.csv``, and signoff-4 renewed them.
 
 signoff-4, on route-4
 ---------------------
