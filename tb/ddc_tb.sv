@@ -778,6 +778,7 @@ module ddc_tb;
     int notready;
     int offgrid;
     longint accepted;
+    longint held;
     int hist_words;
     logic [15:0] data;
     bit snapshot_done = 0;
@@ -822,8 +823,10 @@ module ddc_tb;
     ring.read(0, ADDR_STATUS, data);
     if (data[2] !== 1'b0)
       report("STATUS shows core ready right after the core reset");
-    expect_register(0, ADDR_ACCEPTED_LO, 16'h0000, "snapshot cleared by the core reset");
-    expect_register(0, ADDR_ACCEPTED_HI, 16'h0000, "snapshot cleared by the core reset");
+    // snapshot registers keep the last snapshot through a core reset
+    read_accepted(held);
+    if (held != accepted)
+      report($sformatf("snapshot ACCEPTED reads %0d after the core reset, %0d before", held, accepted));
 
     ring.wait_ready();
     snapshot_all();
