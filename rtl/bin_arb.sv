@@ -541,12 +541,13 @@ module bin_arb #(
   assign push0 = x0_valid && !x0_go;
   assign push1 = x1_valid && !x1_go;
 
-  // served entries free their slots for the entries that enter in the same cycle
+  // new entries take slots that were free at the start of the cycle; a slot served in the cycle is free in the next,
+  // so the late grant does not steer the choice of slot
   always_comb begin
     served = '0;
     for (int i = 0; i < SKID_DEPTH; i++) begin
       sk_served[i] = sk_oldest[i] && op_issue[sk_pos[i][1:0]];
-      sk_free[i] = !sk_valid[i] || sk_served[i];
+      sk_free[i] = !sk_valid[i];
       served = served + 3'(sk_served[i]);
     end
     slot0 = '0;
@@ -560,7 +561,7 @@ module bin_arb #(
     end
   end
 
-  assign space = (PW + 1)'(SKID_DEPTH) - sk_count + (PW + 1)'(served);
+  assign space = (PW + 1)'(SKID_DEPTH) - sk_count;
   assign keep0 = push0 && space != '0;
   assign keep1 = push1 && space > (PW + 1)'(keep0);
   assign skid_inc = {push1 && !keep1, push0 && !keep0};
