@@ -18,9 +18,10 @@ CHAN_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/lef/$
 CHAN_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 VIEWS := $(CHAN)/views/ddc_chan.lef $(CHAN)/views/ddc_chan_slow.lib $(CHAN)/views/ddc_chan_typ.lib $(CHAN)/views/ddc_chan_fast.lib
 
-# the top's cell area for the outline; a development run may point at a planned figure
+# The outline is fixed at RTL freeze. outline-check derives it again from the current cell areas,
+# for comparison only; a development run may point TOP_CELLS at a planned figure.
+OUTLINE := flow/outline.tcl
 TOP_CELLS ?= $(TOP)/area/cells.json
-OUTLINE := build/outline.tcl
 
 # sign-off groups run in CI; set MUTANTS=1 once the testbench passes
 comma := ,
@@ -28,7 +29,7 @@ MUTANTS ?= 0
 CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 
-.PHONY: model cases synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
+.PHONY: model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
         synth-top place-top pictures ci ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan \
         ci-early-top ci-floorplan signoff clean
 
@@ -93,15 +94,18 @@ $(VIEWS) &: $(CHAN)/6_final.def flow/views.tcl
 signoff-chan: $(CHAN)/final.gds $(VIEWS)
 	signoff run signoff/ddc_chan.toml
 
-# outline from both levels' measured cell areas
+# outline again from both levels' measured cell areas
 $(TOP)/area/synth.v: $(TOP_RTL) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
 	$(call synthesize,ddc_top,$@,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,,)
 
 $(TOP)/area/cells.json: $(TOP)/area/synth.v scripts/netlist_cells.py
 	$(PYTHON) scripts/netlist_cells.py $< --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $@
 
-$(OUTLINE): $(CHAN)/cells.json $(TOP_CELLS) scripts/outline.py
-	$(PYTHON) scripts/outline.py $(CHAN)/cells.json $(TOP_CELLS) -o $@
+outline-check: $(CHAN)/cells.json $(TOP_CELLS) scripts/outline.py
+	mkdir -p build/outline
+	$(PYTHON) scripts/outline.py $(CHAN)/cells.json $(TOP_CELLS) -o build/outline/outline.tcl \
+		--commit "commit $$(git rev-parse --short HEAD)" > /dev/null
+	diff <(grep -v '^#' $(OUTLINE)) <(grep -v '^#' build/outline/outline.tcl) && echo "outline: unchanged" || echo "outline: the current areas give another outline"
 
 # top, with the partition's views
 synth-top: $(TOP)/synth.v $(TOP)/cells.json
@@ -164,4 +168,4 @@ signoff:
 	signoff run signoff/ddc_top.toml
 
 clean:
-	rm -rf $(CHAN) $(TOP) $(OUTLINE) build/outline.json
+	rm -rf $(CHAN) $(TOP) build/outline

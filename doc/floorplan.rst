@@ -2,9 +2,11 @@ Floorplan
 =========
 
 The die is a 4:3 rectangle that holds the top's logic, nine SRAMs, four copies of the partition and the
-PLL keep-out. Its size follows from the measured cell area of both levels at their first synthesis, so
-``scripts/outline.py`` derives it and ``build/outline.tcl`` carries it to the layout scripts. The
-outline is fixed at RTL freeze.
+PLL keep-out. Its size follows from the measured cell area of both levels. ``scripts/outline.py`` derives
+it, and the result is committed as ``flow/outline.tcl`` (with a JSON copy, ``flow/outline.json``), which
+the layout scripts of both levels read. The outline is fixed, so a change of the RTL no longer moves the
+partition's outline. ``make outline-check`` derives it again from the current cell areas and prints any
+difference from the committed one.
 
 Outline
 -------
@@ -40,6 +42,30 @@ The middle band is what the two rows leave, :math:`H - 2h_{chan}`. It must hold 
 50 um channel and 20 um halos (363.94 um). Above the keep-out the column must hold three bank tiles with
 70 um channels and 20 um gaps between tiles (1,071.82 um) and leave a foot for the sample pins and the
 first rotation stages. ``outline.py`` stops when either does not fit.
+
+Fixed outline
+-------------
+
+The committed outline comes from the synthesized cell areas of commit 2d0edb1, with the partition as a
+black box at the top:
+
+=====================================  ==========================================================
+Quantity                               Value
+=====================================  ==========================================================
+:math:`a_{chan}`                       147,507.1 um\ :sup:`2`
+:math:`a_{top}`                        1,105,187.3 um\ :sup:`2`
+:math:`A_{chan}`                       147,507.1 / 0.54 + 150,102 + 88,482 = 511,745 um\ :sup:`2`
+Top core, right-hand side              2,125,360 + 770,133 + 150,650 + 4 x 511,745 = 5,093,125 um\ :sup:`2`
+:math:`H`                              sqrt(9/11 x 5,093,125) = 2,041.35 um, 541 rows: 2,044.98 um
+:math:`W`                              4/3 x 2,044.98 = 2,726.64 um, 5,681 sites: 2,726.88 um
+Keep-out                               2,044.98 / 3 = 681.66 um, 1,421 sites: 682.08 um
+:math:`w_{chan}`                       (2,726.88 - 722.88) / 2 = 1,002.00 um, 2,087 sites: 1,001.76 um
+:math:`h_{chan}`                       511,745 / 1,001.76 = 510.85 um, 136 rows: 514.08 um
+Middle band                            2,044.98 - 2 x 514.08 = 1,016.82 um (a bank tile needs 363.94)
+Column foot                            2,044.98 - 682.08 - 3 x 343.94 - 2 x 20 = 291.08 um
+Partition free-area utilization        147,507.1 / (514,985 - 238,584) = 0.534
+Top free-area utilization              1,105,187.3 / 2,130,460 = 0.519
+=====================================  ==========================================================
 
 Partition
 ---------

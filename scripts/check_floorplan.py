@@ -169,7 +169,7 @@ def main():
             where = side(x, y)
             port = name.split("[")[0]
             if level == "ddc_chan":
-                span = float(json.loads(Path("build/outline.json").read_text())["chan_pin_from"]) if Path("build/outline.json").exists() else 0.0
+                span = float(json.loads(Path("flow/outline.json").read_text())["chan_pin_from"])
                 good = where == "south" and x >= span
             elif port.startswith("smp_"):
                 good = where == "west" and y >= height / 3
