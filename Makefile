@@ -1,4 +1,5 @@
 include tools/tools.mk
+include scripts/own_checks.mk
 
 SHELL := /bin/bash
 PYTHON ?= python3

@@ -1,0 +1,34 @@
+# project checks beside the sign-off command: scan shift, unknown outputs after reset, flat timing
+
+OWN := build/own
+# the top's final netlist once it is routed, its placed one until then
+TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/3_place.v)
+
+.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset
+
+own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset
+
+scan-chan:
+	$(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log --work $(OWN)/scan_chan
+
+scan-top:
+	$(PYTHON) scripts/scan_shift.py ddc_top --netlist $(TOP_NETLIST) --record $(TOP)/place.log \
+		--partition-netlist $(CHAN)/6_final.v --partition-record $(CHAN)/place.log --work $(OWN)/scan_top
+
+# a partition netlist with one scan connection cut must fail on exactly one chain
+scan-cut:
+	mkdir -p $(OWN)
+	! $(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log \
+		--work $(OWN)/scan_cut --cut > $(OWN)/scan_cut.log 2>&1
+	grep -q "^1 passed, 1 failed" $(OWN)/scan_cut.log || { cat $(OWN)/scan_cut.log; exit 1; }
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py chan-rtl chan-netlist top-rtl top-netlist --chan-netlist $(CHAN)/6_final.v \
+		--top-netlist $(TOP)/synth.v --work $(OWN)/xcheck
+
+# the partition's RTL without the reset of its signature store's clear flag must leave cfg_ready unknown
+xcheck-reset:
+	mkdir -p $(OWN)
+	! $(PYTHON) scripts/xcheck.py chan-rtl --drop-reset rtl/sig_store.sv:clear_busy --work $(OWN)/xcheck_reset \
+		> $(OWN)/xcheck_reset.log 2>&1
+	grep -q "^FAIL chan-rtl cfg_ready: unknown" $(OWN)/xcheck_reset.log || { cat $(OWN)/xcheck_reset.log; exit 1; }
