@@ -24,6 +24,7 @@ module bin_arb #(
   output logic         win_load,
   output logic [16:0]  win_sp,
   output logic         win_dir,
+  output logic         win_epoch,
   output logic [3:0]   win_sector,
   output logic [7:0]   win_lag,
   output logic         hazard,
@@ -322,6 +323,7 @@ module bin_arb #(
   assign idle_limit = 9'd64 + {lag, 1'b0};
   assign win_lag = lag;
   assign win_to_head = state == FLUSH || idle >= idle_limit;
+  assign win_epoch = epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -47,6 +47,7 @@ module ddc_top (
   logic [15:0]         cfg_scale;
   logic [7:0]          cfg_lag;
   logic                cfg_epoch;
+  logic                win_epoch;
   logic                core_ready;
 
   logic                l0_valid;
@@ -228,6 +229,7 @@ module ddc_top (
     .l1_pol        (l1_pol),
     .core_ready    (core_ready),
     .cfg_lag       (cfg_lag),
+    .win_epoch     (win_epoch),
     .pb_valid      (pb_valid),
     .pb_index      (pb_index),
     .pb_line_start (pb_line_start),
@@ -481,6 +483,7 @@ module ddc_top (
     .cfg_epoch    (cfg_epoch),
     .core_ready   (core_ready),
     .chan_ready   (chan_ready),
+    .win_epoch    (win_epoch),
     .acc_inc      (acc_inc),
     .ninth_inc    (ninth_inc),
     .skid_inc     (skid_inc),

@@ -14,6 +14,7 @@ module top_regs (
   output logic        cfg_epoch,
   output logic        core_ready,
   input  logic [3:0]  chan_ready,
+  input  logic        win_epoch,
   input  logic [1:0]  acc_inc,
   input  logic [1:0]  ninth_inc,
   input  logic [1:0]  skid_inc,
@@ -190,7 +191,9 @@ module top_regs (
         cfg_origin <= committed_origin;
         cfg_scale <= committed_scale;
         cfg_lag <= committed_lag;
-        cfg_epoch <= !cfg_epoch;
+        // flip against the window's epoch, not the last load's, so that two loads with no sample
+        // between them still restart the window
+        cfg_epoch <= !win_epoch;
         reload_done <= 1'b1;
       end
       core_ready <= reload_done && (&chan_ready);
