@@ -412,15 +412,18 @@ def case_ring_traffic():
     builder.idle(1200)
     gap = len(builder.cycles) - 900
 
-    after = TopConfig(ofs=0x5A5A, origin=50000, scale=0x4000, lag=16)
+    # the second stream picks up where the first ended, inside the window, so that only the configuration
+    # load restarts it; the bench commits twice with no sample between
+    after = TopConfig(ofs=0x5A5A, origin=99000, scale=0x4000, lag=16)
     after_chans = [ChanConfig(hist_shift=2, min_count=0, margin=0x90 + 0x10 * c) for c in range(CHANNELS)]
     builder.config = after
     theta2 = sector_theta(2, builder.rng)
-    die2 = 60
-    scene.plant(die2 - 2, start - 70, 60, range(4), width=3)
-    scene.plant(die2 - 3, start - 300, 85, (1, 2))
-    scene.plant(die2 - 4, start - 150, -95, range(4), width=2)
-    builder.lines(die2, start, 400, 5, theta2, jitter=0.06, bank_pairs=0.04)
+    die2, start2 = die - 5, start - 400
+    scene.plant(die2, start2 - 60, 70, range(4), width=2)
+    scene.plant(die2 - 2, start2 - 70, 60, range(4), width=3)
+    scene.plant(die2 - 3, start2 - 300, 85, (1, 2))
+    scene.plant(die2 - 4, start2 - 150, -95, range(4), width=2)
+    builder.lines(die2, start2, 400, 5, theta2, jitter=0.06, bank_pairs=0.04)
     builder.loads.append((gap, after, after_chans))
     return top, chans, builder, [0, 2], (after, after_chans)
 
