@@ -38,6 +38,7 @@ CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 # Murphi models of the protocols, run outside CI
 -include $(wildcard model/murphi/*.mk)
+include flow/lanes.mk
 
 model: model-hist model-hist-single murphi
 
