@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and each fault below was shown with a concrete
-failing case. Findings DR-1 to DR-10 come from that review. DR-11 to DR-16 are later cases that changed the
-architecture and were reviewed in the same way. Tests are runs of the top-level testbench ``tb/ddc_tb.sv``
-selected with ``+test=NAME``, on the cases in ``tests/cases``. A test or run marked planned is not written yet.
+failing case. Findings DR-1 to DR-10 come from that review. DR-11 to DR-16 are later cases found by reading the
+plan, which changed the architecture. DR-17 came from writing the testbench against the specification. Tests are
+runs of the top-level testbench ``tb/ddc_tb.sv`` selected with ``+test=NAME``, on the cases in ``tests/cases``. A
+test or run marked planned is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,12 @@ selected with ``+test=NAME``, on the cases in ``tests/cases``. A test or run mar
      - Each event is a run with first pixel, length and largest excess. The split is free, and the testbench
        compares expanded pixels.
      - ``test=burst``
+   * - DR-17
+     - The top toggled its configuration epoch at every load. Two commits with no sample between them toggled it
+       back, so the next sample kept the old epoch, the window did not restart, and the partitions never took
+       their new configuration, which waits for a line start.
+     - medium
+     - The load sets the epoch to the complement of the current window's epoch, so any number of loads before
+       the next sample restarts the window once.
+     - ``test=ring_traffic``: each COMMIT is sent twice, and the second stream starts inside the window after a
+       small origin change. The run fails with the toggling epoch and passes with the fix

@@ -437,9 +437,13 @@ handshake. The core loads all its copies in one cycle and acknowledges. The comm
 until the acknowledgement has returned, and a COMMIT written meanwhile is held pending and served after it, with
 the shadow set as it is then. STATUS bit 0 is set while a commit is pending or in flight.
 
-The core copies take effect at the next line start. In the top, the load toggles the configuration epoch bit that
-every sample carries through ``rot_lane``, and the first accepted sample with the new epoch restarts the window,
-so the new ``lag`` applies from that restart. In the partition the load (``cfg_load``) is applied at the next
+The core copies take effect at the next line start. In the top, the load sets the configuration epoch bit that
+every sample carries through ``rot_lane`` to the complement of the current window's epoch, and the first accepted
+sample with the new epoch restarts the window, so the new ``lag`` applies from that restart. The epoch is set
+against the window and not toggled, because two loads with no sample between them would otherwise cancel and leave
+the new configuration in force without a restart. Two loads are at least one commit handshake apart (over 20 core
+cycles, longer than ``rot_lane`` and the window stage together), so a sample of the first load has reached the
+window before the second load is taken. In the partition the load (``cfg_load``) is applied at the next
 ``pix_line_start``. A multi-byte value such as ``origin`` therefore never acts half written.
 
 After every core reset the core copies hold their reset values and the core requests a reload of the committed
