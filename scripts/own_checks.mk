@@ -4,9 +4,9 @@ OWN := build/own
 # the top's final netlist once it is routed, its placed one until then
 TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/3_place.v)
 
-.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset
+.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing
 
-own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset
+own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing
 
 scan-chan:
 	$(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log --work $(OWN)/scan_chan
@@ -32,3 +32,14 @@ xcheck-reset:
 	! $(PYTHON) scripts/xcheck.py chan-rtl --drop-reset rtl/sig_store.sv:clear_busy --work $(OWN)/xcheck_reset \
 		> $(OWN)/xcheck_reset.log 2>&1
 	grep -q "^FAIL chan-rtl cfg_ready: unknown" $(OWN)/xcheck_reset.log || { cat $(OWN)/xcheck_reset.log; exit 1; }
+
+# flat timing of both levels from their sign-off runs; a top that is only placed is timed from its placed
+# netlist without parasitics, which fails by design
+TOP_SIGNOFF := build/signoff/ddc_top
+CHAN_SIGNOFF := build/signoff/ddc_chan
+FLAT_TOP = $(if $(wildcard $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef),--top-netlist $(TOP_SIGNOFF)/layout/final.v \
+	--top-parasitics $(TOP_SIGNOFF)/parasitics,--top-netlist $(TOP)/3_place.v --placed)
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_TOP) --chan-netlist $(CHAN_SIGNOFF)/layout/final.v \
+		--chan-parasitics $(CHAN_SIGNOFF)/parasitics --work $(OWN)/flat

@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""Times the top flat with every partition instance in place, in each mode at the slow and fast
+corners, and checks that all four instances meet the partition's one set of port budgets."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+MODES = ["func", "shift"]
+MARGIN = 1e-4
+
+
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, ok, line):
+        print(f"{'PASS' if ok else 'FAIL'} {line}")
+        self.passed += bool(ok)
+        self.failed += not ok
+
+
+def numbers(text):
+    found = []
+    for word in text.split(","):
+        try:
+            value = float(word)
+        except ValueError:
+            continue
+        if abs(value) < 1e6:
+            found.append(value)
+    return found
+
+
+def read_budgets(path):
+    text = Path(path).read_text()
+    clocks = {}
+    for name, period in re.findall(r"create_clock -name (\S+) -period (\S+)", text):
+        clocks[name] = {"period": float(period)}
+    for side, value, name in re.findall(r"set_clock_uncertainty -(setup|hold) (\S+) (\S+)", text):
+        clocks[name][side] = float(value)
+    ports = defaultdict(dict)
+    for kind, value, clock, side, port in re.findall(
+            r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*?\[get_ports \{(\S+)\}\]", text):
+        entry = ports[port]
+        entry["direction"] = kind
+        entry["clock"] = clock
+        entry[side] = float(value)
+    groups = defaultdict(list)
+    for port, entry in ports.items():
+        groups[(entry["direction"], entry["clock"], entry.get("max"), entry.get("min"))].append(port)
+    return clocks, groups
+
+
+def group_name(ports):
+    if len(ports) <= 4:
+        return " ".join(sorted(ports))
+    return " ".join(sorted({re.sub(r"\[\d+\]$", "", port) for port in ports}))
+
+
+def read_results(path):
+    found = {"unannotated": [], "latency": {}, "input": {}, "output": {}}
+    for line in Path(path).read_text().splitlines():
+        words = line.split("\t")
+        if words[0] in ("setup", "hold", "setup_tns", "hold_tns", "blocks"):
+            found[words[0]] = words[1]
+        elif words[0] == "unannotated":
+            found["unannotated"].append((words[1], int(words[2])))
+        elif words[0] == "latency":
+            found["latency"][(words[1], words[2])] = float(words[3])
+        elif words[0] in ("input", "output"):
+            found[words[0]][(words[1], words[2])] = (numbers(words[3]), numbers(words[4]) if len(words) > 4 else [])
+    return found
+
+
+def check_budgets(tally, corner, results, clocks, groups):
+    blocks = results["blocks"].split(",")
+    for (direction, clock, budget_max, budget_min), ports in sorted(groups.items(), key=lambda item: group_name(item[1])):
+        name = f"{direction}s {group_name(ports)} ({clock}, {budget_max} / {budget_min} ns)"
+        period = clocks[clock]["period"]
+        rows = []
+        timed = True
+        for block in blocks:
+            latency = results["latency"].get((block, clock))
+            late = [value for port in ports for value in results[direction].get((block, port), ([], []))[0]]
+            early = [value for port in ports for value in results[direction].get((block, port), ([], []))[1]]
+            if latency is None or not late or not early:
+                rows.append(f"{block} not timed")
+                timed = False
+                continue
+            if direction == "input":
+                used_max = max(late) - latency
+                used_min = min(early) - latency
+            else:
+                used_max = period + latency - clocks[clock]["setup"] - min(late)
+                used_min = latency + clocks[clock]["hold"] - max(early)
+            ok = used_max <= budget_max + MARGIN and used_min >= budget_min - MARGIN
+            rows.append(f"{block} {used_max:.3f} / {used_min:.3f}{'' if ok else ' over'}")
+            timed = timed and ok
+        tally.item(timed, f"budget {corner} {name}: " + ", ".join(rows))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-parasitics", help="folder of the top's SPEF files, one per corner; none for a placed top")
+    parser.add_argument("--placed", action="store_true", help="the top has no clock tree and no parasitics yet")
+    parser.add_argument("--chan-netlist", required=True)
+    parser.add_argument("--chan-parasitics", required=True, help="folder of the partition's SPEF files")
+    parser.add_argument("--budgets", default="constraints/ddc_chan.func.sdc")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--modes", nargs="+", default=MODES)
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    args = parser.parse_args()
+
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    tally = Tally()
+    root = Path.cwd()
+
+    # inputs
+    needed = [args.top_netlist, args.chan_netlist, args.budgets]
+    needed += [f"constraints/ddc_top.{mode}.sdc" for mode in args.modes]
+    needed += [f"{args.chan_parasitics}/{CORNERS[corner]}.spef" for corner in args.corners]
+    if args.placed:
+        print(f"the top is not routed: {args.top_netlist} is its placed netlist, timed with ideal clocks and "
+              "without its own parasitics, so this run cannot pass")
+        tally.item(False, "top parasitics: none for a placed top")
+    else:
+        needed += [f"{args.top_parasitics}/{CORNERS[corner]}.spef" for corner in args.corners]
+    missing = [name for name in needed if not Path(name).is_file()]
+    for name in missing:
+        tally.item(False, f"input {name} is missing")
+    if missing:
+        print(f"{tally.passed} passed, {tally.failed} failed")
+        sys.exit(1)
+    print(f"top netlist {args.top_netlist}" + ("" if args.placed else f", parasitics {args.top_parasitics}"))
+    print(f"partition netlist {args.chan_netlist}, parasitics {args.chan_parasitics}, read under each instance's path")
+
+    # the partition's budgets as numbers
+    budget_sdc = work / "ddc_chan_budgets.sdc"
+    environment = dict(os.environ, BUDGET_NETLIST=str(root / args.chan_netlist), BUDGET_SDC=str(root / args.budgets),
+                       BUDGET_OUT=str(budget_sdc))
+    status = subprocess.run(["tools/timer.sh", "scripts/partition_budgets.tcl", str(work / "budgets.log")],
+                            env=environment).returncode
+    if status != 0 or not budget_sdc.is_file():
+        tally.item(False, f"partition budgets not read, see {work / 'budgets.log'}")
+        groups = {}
+    else:
+        clocks, groups = read_budgets(budget_sdc)
+        print(f"{sum(len(ports) for ports in groups.values())} partition ports in {len(groups)} budget groups "
+              f"from {args.budgets}")
+
+    # each mode at each corner in a session of its own
+    for mode in args.modes:
+        for corner in args.corners:
+            run = f"{mode}_{corner}"
+            environment = dict(os.environ, FLAT_CORNER=corner, FLAT_OUT=str(work / run),
+                               FLAT_TOP_NETLIST=str(root / args.top_netlist), FLAT_CHAN_NETLIST=str(root / args.chan_netlist),
+                               FLAT_TOP_SPEF="" if args.placed else str(root / args.top_parasitics / f"{CORNERS[corner]}.spef"),
+                               FLAT_CHAN_SPEF=str(root / args.chan_parasitics / f"{CORNERS[corner]}.spef"),
+                               FLAT_TREE="0" if args.placed else "1", FLAT_SDC=str(root / f"constraints/ddc_top.{mode}.sdc"))
+            log = work / f"{run}.log"
+            status = subprocess.run(["tools/timer.sh", "scripts/flat_timing.tcl", str(log)], env=environment).returncode
+            table = work / f"{run}.tsv"
+            if status != 0 or not (work / f"{run}.hold_path.rpt").is_file():
+                errors = [line for line in log.read_text().splitlines() if "rror" in line][:5] if log.exists() else []
+                tally.item(False, f"{run}: timing run failed, log {log}: {' '.join(errors)}")
+                continue
+            results = read_results(table)
+            print(f"{run}: log {log}")
+            for check in ("setup", "hold"):
+                slack = results.get(check, "")
+                try:
+                    value = float(slack)
+                except ValueError:
+                    tally.item(False, f"{run} {check}: no worst slack reported ({slack})")
+                    continue
+                tally.item(value >= 0, f"{run} {check}: worst slack {value:.3f} ns, total negative {results.get(check + '_tns')} ns")
+
+            loaded = [name for name, loads in results["unannotated"] if loads > 0]
+            unloaded = len(results["unannotated"]) - len(loaded)
+            tally.item(not loaded, f"{run} parasitics: {len(loaded)} loaded drivers unannotated"
+                       + (f", such as {', '.join(loaded[:3])}" if loaded else "")
+                       + (f" ({unloaded} unloaded left out)" if unloaded else ""))
+
+            for check in ("setup", "hold"):
+                lines = [line for line in (work / f"{run}.boundary_{check}.rpt").read_text().splitlines()
+                         if re.search(r"-?\d+\.\d+\s*$", line)]
+                print(f"  worst {check} paths through the partition pins ({run}.boundary_{check}.rpt):")
+                for line in sorted(lines, key=lambda text: float(text.split()[-1]))[:5]:
+                    print("    " + " ".join(line.split()))
+
+            if mode == "func" and groups:
+                check_budgets(tally, corner, results, clocks, groups)
+
+    print("budgets: inputs are the arrival at the partition's first cells behind each pin, outputs the required time at "
+          "the partition's port driver, both against the mean clock arrival at that instance's registers and without "
+          "the driver that the partition's constraints assume, so they read a little pessimistic (used max / used min)")
+    print("not run: the typical corner, crosstalk, and the shift mode's budgets")
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    sys.exit(1 if tally.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
