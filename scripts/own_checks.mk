@@ -23,8 +23,8 @@ scan-cut:
 	grep -q "^1 passed, 1 failed" $(OWN)/scan_cut.log || { cat $(OWN)/scan_cut.log; exit 1; }
 
 xcheck:
-	$(PYTHON) scripts/xcheck.py chan-rtl chan-netlist top-rtl top-netlist --chan-netlist $(CHAN)/6_final.v \
-		--top-netlist $(TOP)/synth.v --work $(OWN)/xcheck
+	$(PYTHON) scripts/xcheck.py chan-rtl chan-netlist top-rtl top-netlist top-layout --chan-netlist $(CHAN)/6_final.v \
+		--top-netlist $(TOP)/synth.v --top-layout $(TOP_NETLIST) --work $(OWN)/xcheck
 
 # the partition's RTL without the reset of its signature store's clear flag must leave cfg_ready unknown
 xcheck-reset:

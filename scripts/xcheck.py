@@ -29,9 +29,10 @@ def drop_reset(source, register, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="+", choices=["chan-rtl", "chan-netlist", "top-rtl", "top-netlist"])
+    parser.add_argument("runs", nargs="+", choices=["chan-rtl", "chan-netlist", "top-rtl", "top-netlist", "top-layout"])
     parser.add_argument("--chan-netlist", help="the partition's netlist, also linked into the top's netlist")
-    parser.add_argument("--top-netlist")
+    parser.add_argument("--top-netlist", help="the top's synthesized netlist")
+    parser.add_argument("--top-layout", help="the top's placed or routed netlist, with its scan chains")
     parser.add_argument("--drop-reset", metavar="FILE:REGISTER", help="simulate the RTL with this register's reset removed")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -58,7 +59,8 @@ def main():
             files = [changed.get(name, name) for name in json.loads(Path(f"designs/{design}.json").read_text())["files"]]
             source = f"RTL of {design}" + (" with the changed copy" if changed else "")
         else:
-            files = [args.chan_netlist] + ([args.top_netlist] if level == "top" else [])
+            files = [args.chan_netlist] + {"chan": [], "top": [args.top_netlist], "layout": [args.top_layout]}[
+                "layout" if kind == "layout" else level]
             source = " linked with ".join(reversed(files))
         missing = [name for name in files if not name or not Path(name).is_file()]
         if missing:
