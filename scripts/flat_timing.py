@@ -181,7 +181,10 @@ def main():
                 except ValueError:
                     tally.item(False, f"{run} {check}: no worst slack reported ({slack})")
                     continue
-                tally.item(value >= 0, f"{run} {check}: worst slack {value:.3f} ns, total negative {results.get(check + '_tns')} ns")
+                path = (work / f"{run}.{check}_path.rpt").read_text()
+                ends = re.findall(r"^(?:Startpoint|Endpoint): (\S+)", path, re.M)
+                tally.item(value >= 0, f"{run} {check}: worst slack {value:.3f} ns, total negative {results.get(check + '_tns')} ns"
+                           + (f", from {ends[0]} to {ends[1]}" if len(ends) >= 2 else ""))
 
             loaded = [name for name, loads in results["unannotated"] if loads > 0]
             unloaded = len(results["unannotated"]) - len(loaded)
