@@ -95,13 +95,16 @@ class Builder:
     def idle(self, count):
         self.cycles.extend([None] * count)
 
-    def sample(self, u, theta, falling=None):
+    def sample(self, u, theta, falling=None, lift=0):
         if u == 'offgrid':
             return 1000, (theta - self.config.ofs) % THETA_MOD, 0
         if falling is None:
             falling = theta < HALF_TURN
         radius, angle = locate(u, theta, self.config)
-        return radius, angle, self.scene.pol(u, falling)
+        pol = self.scene.pol(u, falling)
+        if lift:
+            pol = sum(min(((pol >> (12 * c)) & 0xFFF) + lift, 4095) << (12 * c) for c in range(CHANNELS))
+        return radius, angle, pol
 
     def pair(self, first, second):
         self.cycles.append((self.sample(*first), self.sample(*second)))
@@ -136,10 +139,11 @@ class Builder:
                     us[1] = us[0]
                 else:
                     self.last_bank_pair[bank] = cycle
-            pair = [(us[k], theta_of(index + k)) for k in range(2)]
+            pairs = [[(us[k], theta_of(index + k)) for k in range(2)]]
             if extra and index // 2 in extra:
-                pair = extra[index // 2](pair)
-            self.pair(*pair)
+                pairs = extra[index // 2](pairs[0])
+            for pair in pairs:
+                self.pair(*pair)
             if index == 0 and settle:
                 self.idle(settle)
         return u_start + sign * (pixels - 1)
@@ -275,19 +279,37 @@ def case_window():
 
     def behind(pair):
         head_u = pair[0][0]
-        return [pair[0], (head_u + 300, pair[1][1])]
+        return [[pair[0], (head_u + 300, pair[1][1])]]
 
     def offgrid(pair):
-        return [pair[0], ('offgrid', pair[1][1])]
+        return [[pair[0], ('offgrid', pair[1][1])]]
 
-    builder.line(die * PIXELS + start, 500, True, theta)
-    builder.line((die - 1) * PIXELS + start, 500, True, theta, settle=builder.settle, extra={120: behind, 180: offgrid})
+    # a late pair on bank 3 puts a sample for the sweep's quad in the skid buffer just as the next sample moves the
+    # head on, so the sweep must hold until that sample is written; its lift makes the pixel flag only with it
+    def late(pair):
+        (first, theta0), (second, theta1) = pair
+        assert first % 4 == 0
+        lag_pixels = 4 * top.lag
+        return [[(first, theta0), (first + lag_pixels - 4, theta1)],
+                [(first + lag_pixels, theta0, None, 100), (second, theta1)]]
+
+    # pixel 1250 of die 198 is compared on lane 1 alone, against its own reference only, at a difference of 512 to
+    # 1023, so its histogram bin depends on bit 9 of the difference
+    lone = 1250
+
+    def skip(*pixels):
+        return lambda offset: 0 if start - offset in pixels else 1
+
+    builder.line(die * PIXELS + start, 500, True, theta, hits=skip(lone - 1, lone + 1))
+    builder.line((die - 1) * PIXELS + start, 500, True, theta, settle=builder.settle, extra={120: behind, 180: offgrid},
+                 hits=skip(lone - 1, lone + 1))
     scene.plant(die - 2, start - 150, 40, (0, 2))
     scene.plant(die - 2, start - 330, 70, range(4), width=4)
+    scene.plant(die - 2, lone, 38, range(4))
     scene.plant(die - 3, start - 200, 35, (1, 3), width=2)
     scene.plant(die - 3, start - 497, 55, range(4), width=3)
-    builder.line((die - 2) * PIXELS + start, 500, True, theta, settle=builder.settle)
-    builder.line((die - 3) * PIXELS + start, 500, True, theta, settle=builder.settle)
+    builder.line((die - 2) * PIXELS + start, 500, True, theta, settle=builder.settle, hits=skip(lone + 1))
+    builder.line((die - 3) * PIXELS + start, 500, True, theta, settle=builder.settle, extra={232: late})
     return top, chans, builder, [0]
 
 
@@ -300,7 +322,16 @@ def case_sector_die():
     def theta(index):
         return SECTOR - 300 + 2 * index
 
+    # the third line changes sector three times within the lag, so the position queue holds four entries when the
+    # sweep reaches the line start; sector 1 has no threshold until transfer 1039, so only its sector 0 stretch flags
+    def wobble(index):
+        if index < 48:
+            return SECTOR - 100 + 200 * ((index // 16) % 2)
+        return SECTOR + 2 * index - 96
+
     die, start, pixels = 150, 300, 600
+    scene.plant(die - 2, 280, 45, range(4))
+    scene.plant(die - 2, 260, 40, (0, 1))
     scene.plant(die - 2, 200, 35, (0, 3), width=2)
     scene.plant(die - 3, 240, 45, range(4))
     scene.plant(die - 4, 2000, 70, range(4), width=3)
@@ -309,7 +340,8 @@ def case_sector_die():
     scene.plant(die - 6, 2047, 60, range(4))
     scene.plant(die - 5, 2040, -45, (0, 2), width=2)
     scene.plant(die - 5, 120, 38, (3,))
-    builder.lines(die, start, pixels, 6, theta)
+    for line in range(6):
+        builder.line((die - line) * PIXELS + start, pixels, True, wobble if line == 2 else theta, settle=builder.settle)
     return top, chans, builder, [0, 1]
 
 
@@ -453,6 +485,11 @@ def hist_addresses(model, sectors):
         words = [(channel.hist[address], address) for sector in sectors for address in range(sector * 32, sector * 32 + 32)]
         words.sort(reverse=True)
         picks = [address for value, address in words[:2] if value]
+        # and the highest bin in use, which the large differences reach
+        for sector in sectors:
+            used = [address for address in range(sector * 32, sector * 32 + 32) if channel.hist[address]]
+            if used and used[-1] not in picks:
+                picks.append(used[-1])
         chosen.append(picks or [sectors[0] * 32])
     return chosen
 
