@@ -17,6 +17,10 @@ PLACE_SCRIPTS := flow/common.tcl flow/checks.tcl flow/place.tcl flow/supplies.tc
 STAGE_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/ddc_chan.cfg.tcl constraints/ddc_chan.func.sdc
 CHAN_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 CHAN_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+TOP_STAGE_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/ddc_top.cfg.tcl constraints/ddc_top.func.sdc
+TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(CHAN)/views/ddc_chan.lef
+TOP_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(CHAN)/final.gds
+SIGNOFF_TOP_OUT ?= build/signoff/ddc_top
 VIEWS := $(CHAN)/views/ddc_chan.lef $(CHAN)/views/ddc_chan_slow.lib $(CHAN)/views/ddc_chan_typ.lib $(CHAN)/views/ddc_chan_fast.lib
 
 # The outline is fixed at RTL freeze. outline-check derives it again from the current cell areas,
@@ -31,8 +35,8 @@ CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 
 .PHONY: model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
-        synth-top place-top pictures ci ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan \
-        ci-early-top ci-floorplan signoff clean
+        synth-top place-top cts-top grt-top route-top finish-top signoff-top pictures ci ci-signoff-top \
+        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean
 
 .DEFAULT_GOAL := ci
 
@@ -124,8 +128,37 @@ $(TOP)/3_place.def: $(TOP)/synth.v $(VIEWS) $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc
                     flow/ddc_top_pdn.tcl constraints/ddc_top.func.sdc
 	LEVEL=ddc_top OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(TOP)/place.log)
 
+# the top's clock trees, routing and final layout, each stage from the database of the one before
+cts-top: $(TOP)/4_cts.def
+
+$(TOP)/4_cts.def: $(TOP)/3_place.def $(VIEWS) flow/cts.tcl flow/scan_enable.tcl $(TOP_STAGE_SCRIPTS)
+	LEVEL=ddc_top $(call layout,flow/cts.tcl,$(TOP)/cts.log)
+
+grt-top: $(TOP)/5_1_grt.def
+
+$(TOP)/5_1_grt.def: $(TOP)/4_cts.def flow/grt.tcl flow/port_diodes.tcl flow/block_diodes.tcl $(TOP_STAGE_SCRIPTS)
+	LEVEL=ddc_top $(call layout,flow/grt.tcl,$(TOP)/grt.log)
+
+route-top: $(TOP)/5_route.def
+
+$(TOP)/5_route.def: $(TOP)/5_1_grt.def flow/route.tcl $(TOP_STAGE_SCRIPTS)
+	LEVEL=ddc_top $(call layout,flow/route.tcl,$(TOP)/route.log)
+
+finish-top: $(TOP)/6_final.def $(TOP)/final.gds
+
+$(TOP)/6_final.def: $(TOP)/5_route.def flow/finish.tcl $(TOP_STAGE_SCRIPTS)
+	LEVEL=ddc_top $(call layout,flow/finish.tcl,$(TOP)/finish.log)
+
+$(TOP)/final.gds: $(TOP)/6_final.def $(CHAN)/final.gds scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py $< --tech $(PLATFORM_DIR)/sg13g2.lyt $(foreach f,$(TOP_LEFS),--lef $(f)) \
+		$(foreach f,$(TOP_GDS),--gds $(f)) -o $@ > $(TOP)/gds.log 2>&1 || { cat $(TOP)/gds.log; exit 1; }
+
+# one whole run at a time; at this size it takes up to an hour
+signoff-top: $(TOP)/final.gds $(VIEWS)
+	taskset -c $(CPUS) signoff run signoff/ddc_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT)
+
 # layout pictures
-pictures: doc/img/ddc_chan.png doc/img/ddc_chan_routed.png doc/img/ddc_top.png
+pictures: doc/img/ddc_chan.png doc/img/ddc_chan_routed.png doc/img/ddc_top.png doc/img/ddc_top_routed.png
 
 doc/img/ddc_chan.png: $(CHAN)/3_place.def flow/picture.tcl
 	mkdir -p doc/img
@@ -138,6 +171,10 @@ doc/img/ddc_chan_routed.png: $(CHAN)/6_final.def flow/picture.tcl
 doc/img/ddc_top.png: $(TOP)/3_place.def flow/picture.tcl $(VIEWS)
 	mkdir -p doc/img
 	DEF=$< IMAGE=$@ EXTRA_LEFS="$(CHAN)/views/ddc_chan.lef" RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+doc/img/ddc_top_routed.png: $(TOP)/6_final.def flow/picture.tcl $(VIEWS)
+	mkdir -p doc/img
+	DEF=$< IMAGE=$@ EXTRA_LEFS="$(CHAN)/views/ddc_chan.lef" RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture_routed.log 2>&1
 
 # continuous integration
 ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan
@@ -165,9 +202,8 @@ ci-floorplan: $(CHAN)/3_place.def
 	grep -q "^FAIL keep-out cells" $(CHAN)/floorplan_keepout.log
 
 signoff:
-	$(MAKE) place-top
 	$(MAKE) signoff-chan
-	signoff run signoff/ddc_top.toml
+	$(MAKE) signoff-top
 
 clean:
 	rm -rf $(CHAN) $(TOP) build/outline

@@ -13,6 +13,9 @@ foreach {corner cell_corner sram_corner} {slow slow_1p08V_125C slow_1p08V_125C f
     foreach macro $sram_macros {
         read_liberty -corner $corner $sram_dir/lib/${macro}_$sram_corner.lib
     }
+    foreach block $hard_blocks {
+        read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+    }
 }
 
 # functional constraints, with the scan enable left free so that shift paths get hold repair too

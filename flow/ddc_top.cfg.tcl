@@ -4,8 +4,7 @@ set hard_blocks {ddc_chan}
 
 # floorplan
 set sram_halo 20.0
-set column_channel 70.0
-set band_channel 50.0
+set tile_channel 70.0
 set tile_gap 20.0
 set pin_margin 10.0
 
@@ -20,6 +19,7 @@ set feed_length 6.0
 
 # routing layers
 set signal_layers Metal2-TopMetal1
+set route_top_layer TopMetal1
 
 # placement
 set place_density 0.70
@@ -32,3 +32,22 @@ set scan_chains {
     {scan_in[5] scan_out[5] ring_clk}
     {scan_in[7] scan_out[7] up_clk}
 }
+
+# clock trees of clk, ring_clk and up_clk, with clusters inside the cells' fanout limit of 8; the
+# skew bound keeps the port registers near the mean arrival that the port budgets count from
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# hold margin at the fast corner, which the SRAMs' inputs need
+set hold_margin 0.1
+
+# routing: capacity held back on the crowded lower layers, diodes, fill without decap cells.
+# TopMetal1 tracks lie 2.28 um apart, but a wire and its spacing take 3.28 um, so 30% is held back.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.3}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# stage runs
+set threads 8

@@ -20,6 +20,11 @@ foreach layer [$tech getLayers] {
     }
 }
 
+# The strip between the keep-out and u_chan2 carries only the scan pins, so it takes no logic above
+# their port buffers, which would route through it.
+odb::dbBlockage_create $block $keepout_dbu [ord::microns_to_dbu 40.0] [ord::microns_to_dbu $west_column] \
+    [ord::microns_to_dbu $chan_height]
+
 # macros by kind
 set banks {}
 set partitions {}
@@ -52,27 +57,35 @@ foreach inst $partitions {
 }
 
 # bank tiles: each bank's two SRAMs face a logic channel, the upper one N and the lower one FS.
-# Banks 0 to 2 stack in the west column from the top, bank 3 lies in the band against the column.
+# The tiles form a block of two by two on the keep-out, banks 0 and 1 in the west column and banks 2
+# and 3 in the band against it, with the channels at the same heights. Every channel then opens east
+# into the band, and no bank sits beside u_chan0, whose edge would send its wires over the other
+# banks' SRAMs, where only TopMetal1 runs upright.
 set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
 set ordered [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 set band_bottom $chan_height
 set band_top [expr {$height - $chan_height}]
+set tile_height [expr {2 * $bank_height + $tile_channel}]
 for {set bank 0} {$bank < 4} {incr bank} {
     lassign [lrange $ordered [expr {2 * $bank}] [expr {2 * $bank + 1}]] lower upper
-    if {$bank < 3} {
-        set x 0
-        set upper_y [expr {$height - $bank * (2 * $bank_height + $column_channel + $tile_gap) - $bank_height}]
-        set lower_y [expr {$upper_y - $column_channel - $bank_height}]
-    } else {
-        set x $west_column
-        set middle [expr {($band_bottom + $band_top) / 2.0}]
-        set upper_y [expr {$middle + $band_channel / 2.0}]
-        set lower_y [expr {$middle - $band_channel / 2.0 - $bank_height}]
-    }
+    set x [expr {$bank < 2 ? 0 : $west_column}]
+    set lower_y [expr {$keepout + $sram_halo + ($bank % 2) * ($tile_height + $tile_gap)}]
+    set upper_y [expr {$lower_y + $bank_height + $tile_channel}]
     place_block $upper $x $upper_y R0
     place_block $lower $x $lower_y MX
+
+    # The channel is kept for routing and for the buffers of repair: placed logic, as the rotation
+    # would be, takes the tracks that the SRAMs' wires need on their way into the band.
+    set bank_width [[$lower getMaster] getWidth]
+    set channel [odb::dbBlockage_create $block [ord::microns_to_dbu $x] \
+        [ord::microns_to_dbu [expr {$lower_y + $bank_height}]] \
+        [expr {[ord::microns_to_dbu $x] + $bank_width}] [ord::microns_to_dbu $upper_y]]
+    $channel setSoft
 }
-set column_foot [expr {$height - 3 * (2 * $bank_height + $column_channel) - 2 * $tile_gap}]
+set tiles_top [expr {$keepout + 2 * $sram_halo + 2 * $tile_height + $tile_gap}]
+if {$tiles_top > $band_top} {
+    error "floorplan: the bank tiles reach above the band"
+}
 
 # event buffer in the band under u_chan1, at the offset of the band tile under u_chan0, so that
 # one pin plan of the partitions faces open band in all four places
@@ -106,7 +119,7 @@ foreach inst [concat $banks [list $event_buffer]] {
         [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
 }
 
-# pins: samples and core clock west above the keep-out, events, uplink and ring east in the band,
+# pins: samples and core clock west above the bank tiles, events, uplink and ring east in the band,
 # scan south between the keep-out and u_chan2
 set west {}
 set east {}
@@ -121,7 +134,7 @@ foreach port [$block getBTerms] {
         default { error "pins: no edge for port $name" }
     }
 }
-set_io_pin_constraint -pin_names $west -region left:[expr {$keepout + $pin_margin}]-[expr {$column_foot - $pin_margin}]
+set_io_pin_constraint -pin_names $west -region left:[expr {$tiles_top + $pin_margin}]-[expr {$height - $pin_margin}]
 set_io_pin_constraint -pin_names $east -region right:[expr {$band_bottom + $pin_margin}]-[expr {$band_top - $pin_margin}]
 set_io_pin_constraint -pin_names $south -region bottom:[expr {$keepout + $pin_margin}]-[expr {$west_column - $pin_margin}]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0

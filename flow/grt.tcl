@@ -7,6 +7,9 @@ set_dont_use $dont_use_cells
 
 # diodes for the top's wires, then legal places
 source flow/port_diodes.tcl
+if {[llength $hard_blocks]} {
+    source flow/block_diodes.tcl
+}
 global_connect
 detailed_placement
 check_placement -verbose
