@@ -1,22 +1,24 @@
-# cell counts of both levels at one pixel lane, beside the committed two, for the sizing record in runs/
-LANES1 := build/lanes1
+# cell counts of both levels at one and at two pixel lanes, from the same RTL, for the sizing record in runs/
+LANES_DIR := build/lanes
 
 .PHONY: lanes-count
 
-lanes-count: $(LANES1)/ddc_chan/cells.json $(LANES1)/ddc_top/cells.json
-	$(PYTHON) -c "import json; [print(n, json.load(open('$(LANES1)/' + n + '/cells.json'))['logic_cells']) for n in ('ddc_chan', 'ddc_top')]"
+lanes-count: $(foreach n,1 2,$(LANES_DIR)$(n)/ddc_chan/cells.json $(LANES_DIR)$(n)/ddc_top/cells.json)
+	@for n in 1 2; do for level in ddc_chan ddc_top; do \
+		$(PYTHON) -c "import json, sys; print('LANES', sys.argv[1], sys.argv[2], json.load(open(sys.argv[3]))['logic_cells'])" \
+			$$n $$level $(LANES_DIR)$$n/$$level/cells.json; done; done
 
-# the lane count is the default of each level's LANES parameter, so a copy of the RTL carries the other value
-$(LANES1)/rtl.stamp: $(TOP_RTL)
-	mkdir -p $(LANES1)/rtl
-	cp $(TOP_RTL) $(LANES1)/rtl/
-	sed -i -E 's/(parameter int LANES = )2/\11/' $(LANES1)/rtl/ddc_top.sv $(LANES1)/rtl/ddc_chan.sv
+# the lane count is the default of each level's LANES parameter, so a copy of the RTL carries the value
+$(LANES_DIR)%/rtl.stamp: $(TOP_RTL)
+	mkdir -p $(LANES_DIR)$*/rtl
+	cp $(TOP_RTL) $(LANES_DIR)$*/rtl/
+	sed -i -E 's/(parameter int LANES = )2/\1$*/' $(LANES_DIR)$*/rtl/ddc_top.sv $(LANES_DIR)$*/rtl/ddc_chan.sv
 	touch $@
 
-$(LANES1)/ddc_chan/cells.json: $(LANES1)/rtl.stamp constraints/ddc_chan.func.sdc tools/synth.tcl
-	$(call synthesize,ddc_chan,$(LANES1)/ddc_chan/synth.v,constraints/ddc_chan.func.sdc,$(addprefix $(LANES1)/,$(CHAN_RTL)),$(CHAN_SRAMS),,,)
-	$(PYTHON) scripts/netlist_cells.py $(LANES1)/ddc_chan/synth.v --top ddc_chan $(call lefs_of,$(CHAN_SRAMS)) -o $@
+$(LANES_DIR)%/ddc_chan/cells.json: $(LANES_DIR)%/rtl.stamp constraints/ddc_chan.func.sdc tools/synth.tcl
+	$(call synthesize,ddc_chan,$(LANES_DIR)$*/ddc_chan/synth.v,constraints/ddc_chan.func.sdc,$(addprefix $(LANES_DIR)$*/,$(CHAN_RTL)),$(CHAN_SRAMS),,,)
+	$(PYTHON) scripts/netlist_cells.py $(LANES_DIR)$*/ddc_chan/synth.v --top ddc_chan $(call lefs_of,$(CHAN_SRAMS)) -o $@
 
-$(LANES1)/ddc_top/cells.json: $(LANES1)/rtl.stamp constraints/ddc_top.func.sdc tools/synth.tcl
-	$(call synthesize,ddc_top,$(LANES1)/ddc_top/synth.v,constraints/ddc_top.func.sdc,$(addprefix $(LANES1)/,$(TOP_RTL)),$(TOP_SRAMS),ddc_chan,,)
-	$(PYTHON) scripts/netlist_cells.py $(LANES1)/ddc_top/synth.v --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $@
+$(LANES_DIR)%/ddc_top/cells.json: $(LANES_DIR)%/rtl.stamp constraints/ddc_top.func.sdc tools/synth.tcl
+	$(call synthesize,ddc_top,$(LANES_DIR)$*/ddc_top/synth.v,constraints/ddc_top.func.sdc,$(addprefix $(LANES_DIR)$*/,$(TOP_RTL)),$(TOP_SRAMS),ddc_chan,,)
+	$(PYTHON) scripts/netlist_cells.py $(LANES_DIR)$*/ddc_top/synth.v --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $@
