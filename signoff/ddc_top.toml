@@ -1,8 +1,10 @@
 include = "signoff/ddc_top.limits.toml"
 design = "designs/ddc_top.json"
+# every tool's time-out, times four at this size
+patience = 4
 
 [vars]
-layout = "final"                   # -D layout=3_place judges the placed database
+layout = "6_final"                 # -D layout=3_place judges the placed database
 
 [files]
 synth = "build/ddc_top/synth.v"
