@@ -78,6 +78,20 @@ def read_results(path):
     return found
 
 
+# the path of least slack among the groups of a report
+def worst_path(report):
+    paths = []
+    for block in re.split(r"^(?=Startpoint: )", report.read_text(), flags=re.M):
+        ends = re.findall(r"^(?:Startpoint|Endpoint): (\S+)", block, re.M)
+        slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack", block, re.M)
+        if len(ends) == 2 and slack:
+            paths.append((float(slack[1]), ends))
+    if not paths:
+        return ""
+    slack, (start, end) = min(paths)
+    return f", from {start} to {end}"
+
+
 def check_budgets(tally, corner, results, clocks, groups):
     blocks = results["blocks"].split(",")
     for (direction, clock, budget_max, budget_min), ports in sorted(groups.items(), key=lambda item: group_name(item[1])):
@@ -181,10 +195,8 @@ def main():
                 except ValueError:
                     tally.item(False, f"{run} {check}: no worst slack reported ({slack})")
                     continue
-                path = (work / f"{run}.{check}_path.rpt").read_text()
-                ends = re.findall(r"^(?:Startpoint|Endpoint): (\S+)", path, re.M)
                 tally.item(value >= 0, f"{run} {check}: worst slack {value:.3f} ns, total negative {results.get(check + '_tns')} ns"
-                           + (f", from {ends[0]} to {ends[1]}" if len(ends) >= 2 else ""))
+                           + worst_path(work / f"{run}.{check}_path.rpt"))
 
             loaded = [name for name, loads in results["unannotated"] if loads > 0]
             unloaded = len(results["unannotated"]) - len(loaded)

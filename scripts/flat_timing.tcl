@@ -67,7 +67,8 @@ foreach clock [all_clocks] {
         set late [get_property $pin arrival_max_rise]
         if {![string is double -strict $early] || ![string is double -strict $late]} continue
         dict incr counts $block
-        dict set sums $block [expr {[dict exists $sums $block] ? [dict get $sums $block] : 0.0} + ($early + $late) / 2.0]
+        set sum [expr {[dict exists $sums $block] ? [dict get $sums $block] : 0.0}]
+        dict set sums $block [expr {$sum + ($early + $late) / 2.0}]
     }
     dict for {block sum} $sums {
         if {$block in [lmap one $blocks {get_full_name $one}]} {
