@@ -455,7 +455,7 @@ def case_ring_traffic():
     scene.plant(die2 - 2, start2 - 70, 60, range(4), width=3)
     scene.plant(die2 - 3, start2 - 300, 85, (1, 2))
     scene.plant(die2 - 4, start2 - 150, -95, range(4), width=2)
-    builder.lines(die2, start2, 400, 5, theta2, jitter=0.06, bank_pairs=0.04)
+    builder.lines(die2, start2, 800, 5, theta2)
     builder.loads.append((gap, after, after_chans))
     return top, chans, builder, [0, 2], (after, after_chans)
 
@@ -480,14 +480,14 @@ UPLINK_COUNTERS = [0x19, 0x1A, 0x1B, 0x1C, 0x1D]
 
 
 def hist_addresses(model, sectors):
+    # per sector the two busiest words and the highest bin in use, which the large differences reach
     chosen = []
     for channel in model.channels:
-        words = [(channel.hist[address], address) for sector in sectors for address in range(sector * 32, sector * 32 + 32)]
-        words.sort(reverse=True)
-        picks = [address for value, address in words[:2] if value]
-        # and the highest bin in use, which the large differences reach
+        picks = []
         for sector in sectors:
-            used = [address for address in range(sector * 32, sector * 32 + 32) if channel.hist[address]]
+            words = [(channel.hist[address], address) for address in range(sector * 32, sector * 32 + 32)]
+            used = [address for value, address in words if value]
+            picks += [address for value, address in sorted(words, reverse=True)[:2] if value]
             if used and used[-1] not in picks:
                 picks.append(used[-1])
         chosen.append(picks or [sectors[0] * 32])
@@ -503,10 +503,9 @@ def build(name):
 
     registers = model.registers()
     counts = []
-    uplink = name != 'rst_up'
     for addr in TOP_COUNTERS:
         counts.append((0, addr, registers[(0, addr)]))
-    if uplink:
+    if name != 'rst_up':
         for addr in UPLINK_COUNTERS:
             counts.append((0, addr, 0))
     for channel, addresses in zip(model.channels, hist_addresses(model, sectors)):
@@ -561,6 +560,21 @@ def flag_fifo_peak(model, depth=16, service_delay=1):
     return peak, dropped
 
 
+def sector_zero_settled(name, builder, counts):
+    # the testbench reads these words in snapshots during the stream after the gap
+    gap = builder.loads[0][0]
+    top, chans = CASES[name]()[:2]
+    before = Model(TopConfig(**vars(top)), [ChanConfig(**vars(chan)) for chan in chans])
+    before.run(builder.cycles[:gap])
+    words = {}
+    for (hop, addr, value), following in zip(counts, counts[1:]):
+        if hop and addr == CHAN_HIST_ADDR and value >> 5 == 0 and following[1] == CHAN_HIST_WORD:
+            if before.channels[hop - 1].hist[value] != following[2]:
+                return False
+            words.setdefault(hop, set()).add(following[2])
+    return all(len(words.get(hop, ())) >= 2 for hop in range(1, CHANNELS + 1))
+
+
 def summary(name, model, builder):
     flags = model.flags()
     valid = sum(1 for entry in builder.cycles if entry is not None)
@@ -598,6 +612,9 @@ def main():
         peak, dropped = flag_fifo_peak(model)
         if dropped:
             print(f"{name}: {dropped} flags overflow a flag FIFO at the fastest merge, peak {peak}")
+            failed = True
+        if builder.loads and not sector_zero_settled(name, builder, counts):
+            print(f"{name}: the sector 0 histogram words change after the gap or are fewer than two per channel")
             failed = True
         if not model.checks.clean():
             print(f"{name}: stream breaks a generator rule: {model.checks}")

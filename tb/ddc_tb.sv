@@ -607,6 +607,7 @@ module ddc_tb;
   int gap_end = -1;
   int commit_index = -1;
   bit stream_done = 0;
+  int hist_rounds = 0;
 
   function automatic void find_gap();
     bit seen_valid = 0;
@@ -662,6 +663,89 @@ module ddc_tb;
     expect_register(2, ADDR_ID, 16'hDDC1, "read-only");
   endtask
 
+  // a line of the stimulus began 32 entries ago and runs on for at least 150
+  function automatic bit line_start_passed(input int index);
+    if (index < 33 || index + 150 > stim_count || stim_mem[index - 32][176])
+      return 0;
+    for (int i = index - 31; i <= index + 150; i++)
+      if (!stim_mem[i][176])
+        return 0;
+    return 1;
+  endfunction
+
+  // sector 0 takes no update after the gap, so its words of counts.hex read their final values from snapshots taken
+  // in the second stream. The words alternate between rounds, so a snapshot that ends before its histogram read
+  // shows the word of the round before
+  function automatic bit hist_word_of(input int hop, input int round, output logic [8:0] addr,
+                                      output logic [15:0] value);
+    int found = 0;
+    int pick;
+    for (int i = 1; i < counts_count; i++)
+      if (int'(counts_mem[i][26:24]) == hop && counts_mem[i][23:16] == ADDR_HIST_ADDR &&
+          counts_mem[i][8:5] == 4'd0 && counts_mem[i + 1][23:16] == ADDR_HIST_WORD)
+        found++;
+    if (found < 2)
+      return 0;
+    pick = round % found;
+    for (int i = 1; i < counts_count; i++)
+      if (int'(counts_mem[i][26:24]) == hop && counts_mem[i][23:16] == ADDR_HIST_ADDR &&
+          counts_mem[i][8:5] == 4'd0 && counts_mem[i + 1][23:16] == ADDR_HIST_WORD) begin
+        if (pick == 0) begin
+          addr = counts_mem[i][8:0];
+          value = counts_mem[i + 1][15:0];
+          return 1;
+        end
+        pick--;
+      end
+    return 0;
+  endfunction
+
+  task automatic select_hist_words(input int round);
+    for (int hop = 1; hop <= 4; hop++) begin
+      logic [8:0] addr;
+      logic [15:0] value;
+      if (hist_word_of(hop, round, addr, value))
+        ring.write(hop, ADDR_HIST_ADDR, 16'(addr));
+      else
+        report($sformatf("hop %0d has fewer than two sector 0 histogram words to read in traffic", hop));
+    end
+  endtask
+
+  // the snapshots are requested early in a line, in which every transfer updates the histogram, so each must wait
+  // for the end of the line to read its word. The partitions are polled in turn, and each word is read as soon
+  // as its snapshot has ended
+  task automatic check_hist_in_traffic(input int round, output bit taken);
+    logic [4:1] pending = '1;
+    int cycle;
+    taken = 0;
+    while (!stream_done && !line_start_passed(stream_index + 1))
+      @(negedge clk);
+    if (stream_done)
+      return;
+    taken = 1;
+    cycle = stream_index;
+    for (int hop = 1; hop <= 4; hop++)
+      ring.write(hop, ADDR_SNAP, 16'h0000);
+    for (int poll = 0; poll < 400 && pending != 0; poll++)
+      for (int hop = 1; hop <= 4; hop++) begin
+        logic [15:0] status;
+        logic [8:0] addr;
+        logic [15:0] value;
+        if (!pending[hop])
+          continue;
+        ring.read(hop, ADDR_STATUS, status);
+        if (status[1])
+          continue;
+        pending[hop] = 1'b0;
+        if (hist_word_of(hop, round, addr, value))
+          expect_register(hop, ADDR_HIST_WORD, value, $sformatf("word %03h in the snapshot of cycle %0d", addr,
+                                                                cycle));
+      end
+    if (pending != 0)
+      report($sformatf("snapshots of cycle %0d still busy", cycle));
+    $display("%s: histogram snapshots of cycle %0d ended at %0d", test_name, cycle, stream_index);
+  endtask
+
   task automatic ring_during_traffic(input bit busy);
     wait (stream_index >= 16);
     if (busy)
@@ -696,14 +780,26 @@ module ddc_tb;
 
     if (busy) begin
       check_unmapped();
-      check_written("after the commit in traffic");
+      select_hist_words(0);
       while (!stream_done) begin
         logic [15:0] status;
+        bit taken;
+        if (stream_index >= gap_end) begin
+          check_hist_in_traffic(hist_rounds, taken);
+          if (taken) begin
+            hist_rounds++;
+            select_hist_words(hist_rounds);
+          end
+          continue;
+        end
         ring.read(0, ADDR_STATUS, status);
         if (status !== 16'h0004)
           report($sformatf("STATUS reads %04h during traffic", status));
         check_id_burst();
       end
+      if (hist_rounds < 2)
+        report($sformatf("%0d rounds of histogram snapshots in the second stream, 2 expected", hist_rounds));
+      check_written("after the commit in traffic");
     end
   endtask
 
