@@ -19,6 +19,7 @@ route-1    ddc_chan  6_final   +0.856    0.000     +0.090    0          0      1
 route-2    ddc_chan  sign-off  +0.863    0.000     +0.020    0          0      192,290                 85.2%
 route-3    ddc_chan  sign-off  +0.846    0.000     +0.019    0          0      192,143                 85.1%
 route-4    ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
+signoff-5  ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
 =========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout

@@ -79,3 +79,24 @@ and static IR drop were not measured.
 The kit's KLayout antenna deck was also run on the route-4 GDS in a stricter copy, in which a gate counts
 as protected only by a diode on its own net. It found no marker. That copy is made at run time and is not
 kept in the project.
+
+signoff-5, on route-4
+---------------------
+
+The same layout as signoff-4, after the top's bins and testbench were fixed (every testbench run passes from
+commit 4771235 on) and the partition's open items were dropped. Run with ``--record`` on commit 250a82d::
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 13 pin shapes on TopMetal1; VSS over its 14 pin shapes on TopMetal1
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: bench_channel_msps=236.1 ... power_mw=9.2099 period_ns=8.47 setup_slack_ns=0.82519 hold_slack_ns=0.037679
+   SIGNOFF PASS ddc_chan: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The static drop is 0.058% (0.70 mV) of the supply against the partition's share of 1.0%, at 9.21 mW from the
+top's workload run. The testbench cases were being extended for the mutant survivors while this run read them,
+so the bench figures are confirmed again by the final run recorded below, if any.
