@@ -74,8 +74,8 @@ test or run marked planned is not written yet.
      - medium
      - A flag that continues its channel's run extends the tail entry. The flag FIFOs (16) and the event buffer
        (512) are sized with the concentrator model, and the specification states the lossless bursts.
-     - ``test=burst``: a 64-pixel defect and 18 separate defects in all four channels, no loss. A burst beyond
-       the limit, dropped and counted: planned
+     - ``test=burst``: a 64-pixel defect and bursts of 21 and 18 separate defects in all four channels with no
+       loss, and a burst of 32 whose dropped flags are missing from the events and counted in FLAGDROP
    * - DR-9
      - A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it, since its mean becomes the
        reference.

@@ -194,9 +194,9 @@ def stim_entry(word):
     return ((field(20, 20), field(0, 20), field(40, 48)), (field(108, 20), field(88, 20), field(128, 48)))
 
 
-def expect_word(flag):
-    return ((flag.channel << 26) | (flag.direction << 25) | (flag.die << 17) | (flag.pixel << 6)
-            | flag.excess)
+def expect_word(flag, droppable=False):
+    return ((int(droppable) << 28) | (flag.channel << 26) | (flag.direction << 25) | (flag.die << 17)
+            | (flag.pixel << 6) | flag.excess)
 
 
 def write_hex(path, words, digits):
@@ -265,6 +265,7 @@ def case_burst():
     scene.plant(die - 3, start - 120, lambda k: 40 + k, range(4), width=64, step=-1)
     scene.plant(die - 4, start - 280, lambda k: 40 + (11 * k) % 60, range(4), width=21, step=-2)
     scene.plant(die - 5, start - 60, lambda k: 90 - 3 * k, range(4), width=18, step=-2)
+    scene.plant(die - 5, start - 200, lambda k: 45 + (7 * k) % 50, range(4), width=32, step=-2)
     builder.lines(die, start, 400, 6, theta)
     return top, chans, builder, [0]
 
@@ -475,6 +476,9 @@ CASES = {
     'turn': case_turn,
 }
 
+# cases with a burst of separate defects beyond the lossless limit
+LOSSY = {'burst'}
+
 TOP_COUNTERS = [0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18]
 UPLINK_COUNTERS = [0x19, 0x1A, 0x1B, 0x1C, 0x1D]
 
@@ -507,7 +511,8 @@ def build(name):
         counts.append((0, addr, registers[(0, addr)]))
     if name != 'rst_up':
         for addr in UPLINK_COUNTERS:
-            counts.append((0, addr, 0))
+            if name not in LOSSY or addr == 0x1D:
+                counts.append((0, addr, 0))
     for channel, addresses in zip(model.channels, hist_addresses(model, sectors)):
         hop = channel.index + 1
         for addr in (0x10, 0x11, 0x12, 0x13):
@@ -527,7 +532,7 @@ def build(name):
     return model, builder, config, counts
 
 
-def flag_fifo_peak(model, depth=16, service_delay=1):
+def flag_fifo(model, depth=16, service_delay=1):
     # one transfer per cycle is the densest the sweep can deliver flags
     flags = {}
     for channel in model.channels:
@@ -535,7 +540,7 @@ def flag_fifo_peak(model, depth=16, service_delay=1):
             flags.setdefault(flag.transfer, []).append(flag)
     fifos = [[] for _ in range(CHANNELS)]
     peak = [0] * CHANNELS
-    dropped = 0
+    dropped = []
     pointer = 0
     last = max(flags) + 200 if flags else 0
     for cycle in range(last):
@@ -555,9 +560,23 @@ def flag_fifo_peak(model, depth=16, service_delay=1):
             elif len(fifo) < depth:
                 fifo.append([cycle, (flag.direction, flag.die), flag.pixel, 1])
             else:
-                dropped += 1
+                dropped.append(flag)
             peak[flag.channel] = max(peak[flag.channel], len(fifo))
     return peak, dropped
+
+
+def droppable(model):
+    # from the first flag that the fastest merge drops to the end of its burst, the split between kept and dropped
+    # flags depends on the merge's round robin and the sweep's pace
+    _, dropped = flag_fifo(model)
+    if not dropped:
+        return set()
+    transfers = {flag.transfer for flag in model.flags()}
+    last = min(flag.transfer for flag in dropped)
+    while last + 1 in transfers:
+        last += 1
+    first = min(flag.transfer for flag in dropped)
+    return {flag.key for flag in model.flags() if first <= flag.transfer <= last}
 
 
 def sector_zero_settled(name, builder, counts):
@@ -592,7 +611,8 @@ def write_case(directory, model, builder, config, counts):
     write_hex(directory / 'stim.hex', [stim_word(entry) for entry in builder.cycles], 45)
     write_hex(directory / 'config.hex', config, 8)
     flags = sorted(model.flags(), key=lambda flag: (flag.channel, flag.transfer, flag.pixel))
-    write_hex(directory / 'expect.hex', [expect_word(flag) for flag in flags], 7)
+    lossy = droppable(model)
+    write_hex(directory / 'expect.hex', [expect_word(flag, flag.key in lossy) for flag in flags], 8)
     write_hex(directory / 'counts.hex', [(hop << 24) | (addr << 16) | value for hop, addr, value in counts], 8)
 
 
@@ -609,10 +629,14 @@ def main():
         if len(keys) != len(set(keys)):
             print(f"{name}: a pixel is flagged twice")
             failed = True
-        peak, dropped = flag_fifo_peak(model)
-        if dropped:
-            print(f"{name}: {dropped} flags overflow a flag FIFO at the fastest merge, peak {peak}")
+        peak, dropped = flag_fifo(model)
+        if dropped and name not in LOSSY:
+            print(f"{name}: {len(dropped)} flags overflow a flag FIFO at the fastest merge, peak {peak}")
             failed = True
+        if name in LOSSY:
+            print(f"{name}: {len(dropped)} flags dropped at the fastest merge, {len(droppable(model))} may drop")
+            if not dropped:
+                failed = True
         if builder.loads and not sector_zero_settled(name, builder, counts):
             print(f"{name}: the sector 0 histogram words change after the gap or are fewer than two per channel")
             failed = True

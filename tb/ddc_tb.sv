@@ -121,7 +121,7 @@ module ddc_tb;
 
   logic [179:0] stim_mem[0:STIM_DEPTH];
   logic [31:0] config_mem[0:CONFIG_DEPTH];
-  logic [27:0] expect_mem[0:EXPECT_DEPTH];
+  logic [28:0] expect_mem[0:EXPECT_DEPTH];
   logic [31:0] counts_mem[0:COUNTS_DEPTH];
   int stim_count = 0;
   int config_count = 0;
@@ -130,6 +130,8 @@ module ddc_tb;
 
   bit [5:0] expected[bit [21:0]];
   int expected_per_channel[4] = '{default: 0};
+  bit may_drop[bit [21:0]];
+  int droppable_count = 0;
   int lag = 16;
 
   // event collection
@@ -205,6 +207,10 @@ module ddc_tb;
         abort($sformatf("expect.hex lists pixel %06h twice", key));
       expected[key] = expect_mem[i][5:0];
       expected_per_channel[key[21:20]]++;
+      if (expect_mem[i][28]) begin
+        may_drop[key] = 1;
+        droppable_count++;
+      end
     end
 
     for (int i = 1; i <= config_count; i++)
@@ -354,22 +360,37 @@ module ddc_tb;
     end
   endtask
 
+  // pixels of a burst beyond the flag FIFOs' limit may be dropped, and only those
+  function automatic void count_missing(input int check_phase, output int dropped[4], output int lost[4]);
+    bit phase_bit = separate_phases && check_phase == 1;
+    dropped = '{0, 0, 0, 0};
+    lost = '{0, 0, 0, 0};
+    foreach (expected[key])
+      if (!seen.exists({phase_bit, key})) begin
+        if (may_drop.exists(key))
+          dropped[key[21:20]]++;
+        else
+          lost[key[21:20]]++;
+      end
+  endfunction
+
   task automatic check_events(input int check_phase, input bit exact);
     int missing = 0;
-    int missing_per_channel[4] = '{0, 0, 0, 0};
+    int dropped[4];
+    int lost[4];
     bit phase_bit = separate_phases && check_phase == 1;
+    count_missing(check_phase, dropped, lost);
     foreach (expected[key]) begin
-      if (!seen.exists({phase_bit, key})) begin
+      if (!seen.exists({phase_bit, key}) && !may_drop.exists(key)) begin
         missing++;
-        missing_per_channel[key[21:20]]++;
         if (exact && missing <= 10)
           report($sformatf("pixel %0d of channel %0d dir %0d die %0d was not reported",
                            key[10:0], key[21:20], key[19], key[18:11]));
       end
     end
     for (int c = 0; c < 4; c++)
-      $display("%s: channel %0d, %0d flagged pixels expected, %0d not reported",
-               test_name, c, expected_per_channel[c], missing_per_channel[c]);
+      $display("%s: channel %0d, %0d flagged pixels expected, %0d not reported, %0d of them droppable", test_name,
+               c, expected_per_channel[c], lost[c] + dropped[c], dropped[c]);
     if (exact && missing > 0)
       report($sformatf("%0d expected pixels not reported", missing));
   endtask
@@ -508,6 +529,9 @@ module ddc_tb;
     int flush;
     int transfers_low[4];
     int transfers_high[4];
+    int dropped[4];
+    int lost[4];
+    int total_drops = 0;
 
     read_accepted(accepted);
     read_counter(0, ADDR_OFFGRID, offgrid);
@@ -517,20 +541,25 @@ module ddc_tb;
       report($sformatf("ACCEPTED %0d, OFFGRID %0d, BEHIND %0d and NOTREADY %0d for %0d samples", accepted, offgrid,
                        behind, notready, presented));
 
+    count_missing(phase, dropped, lost);
     for (int c = 0; c < 4; c++) begin
       int flags;
       int drops;
       read_counter(c + 1, ADDR_FLAGS, flags);
       read_counter(0, ADDR_FLAGDROP0 + 8'(c), drops);
-      if (check_flags && flags != saturated(expected_per_channel[c] + drops))
-        report($sformatf("channel %0d: FLAGS %0d, %0d expected pixels and %0d FLAGDROP", c, flags,
-                         expected_per_channel[c], drops));
+      total_drops += drops;
+      if (check_flags && flags != saturated(expected_per_channel[c]))
+        report($sformatf("channel %0d: FLAGS %0d, %0d expected pixels", c, flags, expected_per_channel[c]));
+      if (check_flags && drops != dropped[c])
+        report($sformatf("channel %0d: FLAGDROP %0d, %0d droppable pixels not reported", c, drops, dropped[c]));
       read_counter(c + 1, ADDR_TRANSFERS_LO, transfers_low[c]);
       read_counter(c + 1, ADDR_TRANSFERS_HI, transfers_high[c]);
       if (transfers_low[c] != transfers_low[0] || transfers_high[c] != transfers_high[0])
         report($sformatf("channel %0d saw %0d transfers, channel 0 saw %0d", c,
                          (transfers_high[c] << 16) | transfers_low[c], (transfers_high[0] << 16) | transfers_low[0]));
     end
+    if (check_flags && droppable_count > 0 && total_drops == 0)
+      report("no flag of the burst beyond the flag FIFOs' limit was dropped");
 
     if (words < 0)
       return;
