@@ -78,6 +78,25 @@ def read_results(path):
     return found
 
 
+# the worst path of each kind through the partition pins: into a partition, out of one, or between two
+def boundary_paths(report, blocks):
+    worst = {}
+    for line in report.read_text().splitlines():
+        words = line.split()
+        if len(words) < 3 or not re.fullmatch(r"-?\d+\.\d+", words[-1]):
+            continue
+        start, end = words[0], words[2] if words[1].startswith("(") else words[1]
+        inside = [next((block for block in blocks if name.startswith(block + "/")), None) for name in (start, end)]
+        if inside[0] and inside[1]:
+            kind = "within" if inside[0] == inside[1] else "between partitions"
+        else:
+            kind = "out of a partition" if inside[0] else "into a partition"
+        slack = float(words[-1])
+        if kind not in worst or slack < worst[kind][0]:
+            worst[kind] = (slack, f"{start} to {end}, slack {slack:.3f} ns")
+    return [(kind, worst[kind][1]) for kind in sorted(worst)]
+
+
 # the path of least slack among the groups of a report
 def worst_path(report):
     paths = []
@@ -195,7 +214,8 @@ def main():
                 except ValueError:
                     tally.item(False, f"{run} {check}: no worst slack reported ({slack})")
                     continue
-                tally.item(value >= 0, f"{run} {check}: worst slack {value:.3f} ns, total negative {results.get(check + '_tns')} ns"
+                # a slack that rounds to zero still fails when its sign is negative
+                tally.item(value >= 0 and not slack.startswith("-"), f"{run} {check}: worst slack {slack} ns, total negative {results.get(check + '_tns')} ns"
                            + worst_path(work / f"{run}.{check}_path.rpt"))
 
             loaded = [name for name, loads in results["unannotated"] if loads > 0]
@@ -204,12 +224,11 @@ def main():
                        + (f", such as {', '.join(loaded[:3])}" if loaded else "")
                        + (f" ({unloaded} unloaded left out)" if unloaded else ""))
 
+            blocks = results["blocks"].split(",")
             for check in ("setup", "hold"):
-                lines = [line for line in (work / f"{run}.boundary_{check}.rpt").read_text().splitlines()
-                         if re.search(r"-?\d+\.\d+\s*$", line)]
                 print(f"  worst {check} paths through the partition pins ({run}.boundary_{check}.rpt):")
-                for line in sorted(lines, key=lambda text: float(text.split()[-1]))[:5]:
-                    print("    " + " ".join(line.split()))
+                for kind, line in boundary_paths(work / f"{run}.boundary_{check}.rpt", blocks):
+                    print(f"    {kind}: {line}")
 
             if mode == "func" and groups:
                 check_budgets(tally, corner, results, clocks, groups)

@@ -31,7 +31,7 @@ read_sdc $::env(FLAT_SDC)
 set results [open $out.tsv w]
 puts $results "blocks\t[join [lmap block $blocks {get_full_name $block}] ,]"
 foreach {key side} {setup max hold min} {
-    with_output_to_variable text [list report_worst_slack -$side -digits 4]
+    with_output_to_variable text [list report_worst_slack -$side -digits 6]
     puts $results "$key\t[lindex $text end]"
     with_output_to_variable text [list report_tns -$side -digits 4]
     puts $results "${key}_tns\t[lindex $text end]"
@@ -121,8 +121,8 @@ close $results
 
 # worst paths through the partitions' pins
 set through [get_pins -of_objects $blocks]
-report_checks -path_delay max -through $through -group_path_count 5 -format summary > $out.boundary_setup.rpt
-report_checks -path_delay min -through $through -group_path_count 5 -format summary > $out.boundary_hold.rpt
+report_checks -path_delay max -through $through -group_path_count 1000 -format summary > $out.boundary_setup.rpt
+report_checks -path_delay min -through $through -group_path_count 1000 -format summary > $out.boundary_hold.rpt
 report_checks -path_delay max -through $through -digits 3 > $out.boundary_setup_path.rpt
 report_checks -path_delay min -through $through -digits 3 > $out.boundary_hold_path.rpt
 report_checks -path_delay max -digits 3 > $out.setup_path.rpt

@@ -35,8 +35,8 @@ xcheck-reset:
 
 # flat timing of both levels from their sign-off runs; a top that is only placed is timed from its placed
 # netlist without parasitics, which fails by design
-TOP_SIGNOFF := build/signoff/ddc_top
-CHAN_SIGNOFF := build/signoff/ddc_chan
+TOP_SIGNOFF ?= build/signoff/ddc_top
+CHAN_SIGNOFF ?= build/signoff/ddc_chan
 FLAT_TOP = $(if $(wildcard $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef),--top-netlist $(TOP_SIGNOFF)/layout/final.v \
 	--top-parasitics $(TOP_SIGNOFF)/parasitics,--top-netlist $(TOP)/3_place.v --placed)
 
