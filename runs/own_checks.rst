@@ -40,9 +40,11 @@ Netlist                0       1       2       3       4       5       6       7
 =====================  ======  ======  ======  ======  ======  ======  ======  ======  =======
 partition, routed      1,548   159                                                     2 of 2
 top, placed            1,548   1,548   1,548   1,548   11,727  203     636     270     8 of 8
+top, routed            1,548   1,548   1,548   1,548   11,727  203     636     270     8 of 8
 =====================  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
-The partition run took 0.6 s and the top 6 s. In the cut copy the flop
+The routed netlists are ``build/ddc_chan/6_final.v`` (route-4) and ``build/ddc_top/6_final.v``, the top's
+first routed layout. The partition run took 0.6 s and the top 6 s. In the cut copy the flop
 ``u_hist.thr[12][7]$_DFFE_PN1P_`` lost its chain input, chain 0 never showed the pattern, and chain 1
 passed (``1 passed, 1 failed``), which ``scan-cut`` requires.
 
@@ -61,16 +63,22 @@ partition RTL                                 flag_valid, cfg_ready,          4 
 partition routed netlist                      as above                        4 of 4
 top RTL                                       evt_valid, ring_out, scan_out   3 of 3
 top synthesized netlist, partition routed     as above                        scan_out[3:0] X
-top placed netlist, partition routed          as above                        scan_out[4:0] X
+top routed netlist, partition routed          as above                        scan_out[7], [4:0] X
 ============================================  ==============================  ===================
 
 The netlists fail on ``scan_out`` in functional mode. Each chain's output buffer is driven by the
-chain's last flop, and the stitching ends chains on flops without a reset: partition chain 0 ends on
-``g_lane[0].u_norm.low_product[3]``, whose inputs come from the top's pair bus registers, which have no
-reset either, and top chain 4 ends on the bank read data register ``u_bins.g_bank[0].u_bank.rdata_q[31]``
-behind an SRAM that is never read. The partition alone passes because its own inputs are held at 0.
-Ending every chain on a flop with a reset, or gating the chain outputs with ``scan_mode``, would
-remove the unknown value.
+chain's last flop, and the stitching ends chains on flops without a reset, whose inputs are unknown too:
+
+=============  =========================================  =============================================
+Chain          Last flop                                  Its inputs
+=============  =========================================  =============================================
+partition 0    ``g_lane[0].u_norm.low_product[3]``        the top's pair bus registers, without reset
+top 4          ``u_smp_in.s_radius1[13]``                 the sample ports, loaded only with smp_valid
+top 7          ``u_evt_fifo.prefetch[3][21]``             event buffer words, never written here
+=============  =========================================  =============================================
+
+The partition alone passes because its own inputs are held at 0. Ending every chain on a flop with a
+reset, or gating the chain outputs with ``scan_mode``, would remove the unknown value.
 
 For the failing case, ``clear_busy <= 1'b1`` was taken out of the reset branch of a copy of
 ``sig_store.sv``. ``cfg_ready`` then went unknown once the other clear passes had ended (489 of 1,000
@@ -91,41 +99,72 @@ cells behind each input pin, and the late and early required time at the driver 
 against the mean clock arrival at that instance's own registers. The driver that the partition's
 constraints assume at its inputs is not credited, so the figures read slightly pessimistic.
 
-Placed top (``build/ddc_top/3_place.v``, the placement ahead of the top's first route) with the routed partition
-of route-4, as its sign-off run exported it:
+The first run read the top's placed netlist (ideal clocks, no top parasitics) and failed, as it must, on
+83,469 unannotated drivers of top nets and on hold that was not yet repaired (-0.476 ns). The run below reads the
+top's first routed layout from its sign-off run (``build/signoff/ddc_top_1``) and the partition of
+route-4 from its own (``build/signoff/ddc_chan``). It takes 45 s for the four sessions. Every loaded net
+was annotated: the top's extraction ends at the partition pins, and the partition's starts there.
 
-===========  ================  ================  ==============================================
-Run          Setup WNS (ns)    Hold WNS (ns)     Worst hold endpoint
-===========  ================  ================  ==============================================
-func slow    +0.819            -0.476            ``u_evt_fifo.prefetch_head[0]`` (removal)
-func fast    +3.408            -0.190            ``u_evt_fifo.prefetch_head[0]`` (removal)
-shift slow   +2.698            -0.476            ``u_bins.g_bank[2].u_bank.u_hi.u_macro``
-shift fast   +6.065            -0.190            ``u_bins.g_bank[2].u_bank.u_hi.u_macro``
-===========  ================  ================  ==============================================
+===========  ==========  ==========  =========================================================
+Run          Setup (ns)  Hold (ns)   Worst path
+===========  ==========  ==========  =========================================================
+func slow    -0.0126     +0.1687     setup: ``u_smp_in.s_radius0[3]`` to ``u_rot0.radius_low_q[26]``
+func fast    +3.1259     -0.00002    hold: ``u_merge.g_channel[0].store[0][25]`` to the event buffer
+shift slow   +1.7834     -0.9332     hold: ``u_evt_fifo.read_gray[6]`` to ``u_read_gray_sync.stage1[6]``
+shift fast   +5.8574     -0.4519     hold: as shift slow
+===========  ==========  ==========  =========================================================
 
-Hold at the placed top is not yet repaired and its clocks are ideal, so those figures only show that the
-script reads both levels. The budgets measured there, in ns (late use of the outside share, the largest
-of the four instances, then the smallest early arrival):
+These agree with the top's own sign-off timing, which sees the partition through its timing views, to
+1 ps wherever the worst path lies in the top: -0.012, +0.168 and -0.000 ns in functional mode, and
+-0.933 and -0.452 ns of shift hold. Flat timing differs where the views hide the partition's inside. In
+shift mode at the slow corner its worst setup path is the recovery of ``ring_rst_n`` at
+``u_chan3/u_regs.committed_margin[11]``, +1.783 ns, where sign-off gives +2.220 ns at the partition pin.
 
-=====================================  ==========  ===========  ============  ===========  ======
-Port group (clock, budget late/early)  Slow late   Slow early   Fast late     Fast early   Result
-=====================================  ==========  ===========  ============  ===========  ======
-pix_*, rst_n (clk, 5.082/0)            3.789       0.277        1.618         0.119        met
-flag_*, cfg_ready (clk, 5.082/0)       3.152       0.284        1.316         0.113        met
-ring_in, ring_rst_n (ring_clk, 24/0)   1.710       0.584        0.703         0.243        met
-ring_out (ring_clk, 24/0)              18.243      0.126        18.102        0.052        met
-scan_in[0] (clk, 4.0/0)                5.011       0.538        4.430         0.229        over
-scan_in[1] (ring_clk, 4.0/0)           4.952       0.778        4.401         0.331        over
-scan_out[0] (clk, 4.0/0)               4.921       0.439        4.394         0.184        over
-scan_out[1] (ring_clk, 4.0/0)          4.955       0.843        4.407         0.360        over
-=====================================  ==========  ===========  ============  ===========  ======
+The shift hold misses, 265 endpoints and -92.05 ns in total at the slow corner, are all functional data
+pins behind clock domain crossings: the configuration copies of the top and of every partition
+(``u_regs.committed_*`` to ``u_regs.cfg_*``), the snapshot address, and the event buffer's read pointer
+into its synchronizer. The shift constraints make the three clock ports separate 50 ns clocks with no
+exception between them, so these pins are timed for hold although ``scan_en`` selects the chain input.
+Inside the partitions they show only flat, because the top's trees deliver ``ring_clk`` to the
+partitions about 0.8 ns before ``clk`` (mean register arrivals of 1.19 and 1.96 ns at the slow corner).
+The functional misses are the top's own paths.
 
-The scan groups miss because the partition's scan budget (4.0 ns outside) equals the top's own scan port
-delay (4.0 ns), which leaves nothing for the top's wires between its scan pins and the partitions. Only
-``u_chan0`` misses on ``scan_in[1]`` and only ``u_chan3`` on ``scan_out[1]``, since the ring chain enters
-and leaves the top there. The same paths meet setup by more than 2 ns, so the miss is in the budgets, not
-in the timing. ``ring_out`` of ``u_chan3`` uses 18.2 ns because it drives the top's ``ring_out`` port,
-whose own budget is 18 ns.
+Worst paths through the partition pins, setup and hold, functional mode:
+
+===========  ======================================================  =================================
+Corner       Path                                                    Slack (ns)
+===========  ======================================================  =================================
+slow setup   ``u_core_reset.stage2`` to ``u_chan1/u_hist``           +1.410 (recovery, into)
+slow setup   ``u_chan3/...low_product[3]`` to ``scan_out[3]``        +1.330 (out)
+slow hold    ``relay_index[1][0]`` to ``u_chan1/in_index[0]``        +0.830 (into)
+slow hold    ``u_chan3/flag_pixel[15]`` to ``flag_pixel_q[3][15]``   +0.640 (out)
+fast hold    ``relay_pixel[3][2]`` to ``u_chan3/in_pixel[2]``        +0.280 (into)
+fast hold    ``u_chan1/flag_pixel[1]`` to ``flag_pixel_q[1][1]``     +0.240 (out)
+===========  ======================================================  =================================
+
+Budgets in the same run, in ns: the largest late use of the outside share over the four instances, and
+the smallest early arrival (the instance in parentheses):
+
+=====================================  ================  ================  ================  ================  ======
+Port group (clock, budget late/early)  Slow late         Slow early        Fast late         Fast early        Result
+=====================================  ================  ================  ================  ================  ======
+pix_*, rst_n (clk, 5.082/0)            4.807 (chan1)     0.343 (chan1)     1.968 (chan1)     0.122 (chan1)     met
+flag_*, cfg_ready (clk, 5.082/0)       4.462 (chan3)     0.204 (chan3)     1.749 (chan3)     0.095 (chan3)     met
+ring_in, ring_rst_n (ring_clk, 24/0)   4.953 (chan2)     1.084 (chan0)     1.820 (chan2)     0.364 (chan0)     met
+ring_out (ring_clk, 24/0)              18.778 (chan3)    0.178 (chan3)     18.270 (chan3)    0.078 (chan3)     met
+scan_in[0] (clk, 4.0/0)                5.623 (chan0)     0.881 (chan2)     4.638 (chan1)     0.318 (chan2)     over
+scan_in[1] (ring_clk, 4.0/0)           8.116 (chan0)     1.661 (chan3)     5.391 (chan0)     0.578 (chan3)     over
+scan_out[0] (clk, 4.0/0)               5.524 (chan0)     0.586 (chan2)     4.586 (chan3)     0.209 (chan2)     over
+scan_out[1] (ring_clk, 4.0/0)          6.756 (chan3)     1.370 (chan2)     4.913 (chan3)     0.468 (chan2)     over
+=====================================  ================  ================  ================  ================  ======
+
+The pair bus and flag budgets hold at all four instances, with 0.275 ns left on the pair bus at
+``u_chan1`` and 0.620 ns on the flags at ``u_chan3``. The scan groups miss because the partition's scan
+budget (4.0 ns outside) equals the top's own scan port delay (4.0 ns), which leaves nothing for the top's
+wires between its scan pins and the partitions. Only ``u_chan0`` misses on ``scan_in[1]`` and only
+``u_chan3`` on ``scan_out[1]``, since the ring chain enters and leaves the top there. The same paths meet
+setup by more than 1.3 ns, so the miss is in the budgets, not in the timing. ``ring_out`` of ``u_chan3``
+uses 18.8 ns because it drives the top's ``ring_out`` port, whose own budget is 18 ns.
 
 Not run
 -------

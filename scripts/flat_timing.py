@@ -161,9 +161,9 @@ def main():
     needed += [f"constraints/ddc_top.{mode}.sdc" for mode in args.modes]
     needed += [f"{args.chan_parasitics}/{CORNERS[corner]}.spef" for corner in args.corners]
     if args.placed:
-        print(f"the top is not routed: {args.top_netlist} is its placed netlist, timed with ideal clocks and "
-              "without its own parasitics, so this run cannot pass")
-        tally.item(False, "top parasitics: none for a placed top")
+        print(f"the top has no sign-off parasitics: its placed netlist {args.top_netlist} is timed with ideal clocks "
+              "and without them, so this run cannot pass")
+        tally.item(False, "top parasitics: none, placed netlist timed")
     else:
         needed += [f"{args.top_parasitics}/{CORNERS[corner]}.spef" for corner in args.corners]
     missing = [name for name in needed if not Path(name).is_file()]

@@ -33,9 +33,9 @@ xcheck-reset:
 		> $(OWN)/xcheck_reset.log 2>&1
 	grep -q "^FAIL chan-rtl cfg_ready: unknown" $(OWN)/xcheck_reset.log || { cat $(OWN)/xcheck_reset.log; exit 1; }
 
-# flat timing of both levels from their sign-off runs; a top that is only placed is timed from its placed
-# netlist without parasitics, which fails by design
-TOP_SIGNOFF ?= build/signoff/ddc_top
+# flat timing of both levels from their sign-off runs; without the top's sign-off parasitics its placed
+# netlist is timed instead, which fails by design
+TOP_SIGNOFF ?= $(or $(SIGNOFF_TOP_OUT),build/signoff/ddc_top)
 CHAN_SIGNOFF ?= build/signoff/ddc_chan
 FLAT_TOP = $(if $(wildcard $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef),--top-netlist $(TOP_SIGNOFF)/layout/final.v \
 	--top-parasitics $(TOP_SIGNOFF)/parasitics,--top-netlist $(TOP)/3_place.v --placed)
