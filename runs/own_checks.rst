@@ -44,7 +44,7 @@ top, routed            1,548   1,548   1,548   1,548   11,727  203     636     2
 =====================  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 The routed netlists are ``build/ddc_chan/6_final.v`` (route-4) and ``build/ddc_top/6_final.v``, the top's
-first routed layout. The partition run took 0.6 s and the top 6 s. In the cut copy the flop
+routed layout of top-4. The partition run took 0.6 s and the top 6 s. In the cut copy the flop
 ``u_hist.thr[12][7]$_DFFE_PN1P_`` lost its chain input, chain 0 never showed the pattern, and chain 1
 passed (``1 passed, 1 failed``), which ``scan-cut`` requires.
 
@@ -101,9 +101,11 @@ constraints assume at its inputs is not credited, so the figures read slightly p
 
 The first run read the top's placed netlist (ideal clocks, no top parasitics) and failed, as it must, on
 83,469 unannotated drivers of top nets and on hold that was not yet repaired (-0.476 ns). The run below reads the
-top's first routed layout from its sign-off run (``build/signoff/ddc_top_1``) and the partition of
-route-4 from its own (``build/signoff/ddc_chan``). It takes 45 s for the four sessions. Every loaded net
-was annotated: the top's extraction ends at the partition pins, and the partition's starts there.
+routed layout of top-4 from its sign-off run (``build/signoff/ddc_top_1``) and the partition of route-4
+from its own (``build/signoff/ddc_chan``). It takes 45 s for the four sessions. Every loaded net was
+annotated: the top's extraction ends at the partition pins, and the partition's starts there. Read
+with the router's own extraction of top-4 instead, the functional mode gave the +0.146 ns of setup and
++0.052 ns of hold that the top's layout record gives for that extraction.
 
 ===========  ==========  ==========  =========================================================
 Run          Setup (ns)  Hold (ns)   Worst path
