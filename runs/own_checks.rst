@@ -74,7 +74,7 @@ Chain          Last flop                                  Its inputs
 =============  =========================================  =============================================
 partition 0    ``g_lane[0].u_norm.low_product[3]``        the top's pair bus registers, without reset
 top 4          ``u_smp_in.s_radius1[13]``                 the sample ports, loaded only with smp_valid
-top 7          ``u_evt_fifo.prefetch[3][21]``             event buffer words, never written here
+top 7          ``u_evt_fifo.prefetch[3][21]``             buffer reads, none without events
 =============  =========================================  =============================================
 
 The partition alone passes because its own inputs are held at 0. Ending every chain on a flop with a
