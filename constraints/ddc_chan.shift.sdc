@@ -36,3 +36,10 @@ set_output_delay {*}$core_edge -max $port_budget $core_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_outputs
 set_output_delay {*}$ring_edge -max $port_budget [get_ports {ring_out* scan_out[1]}]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out* scan_out[1]}]
+
+# between the shift clocks
+# No chain crosses a clock domain and no flop takes its functional input while scan_en is high, so a
+# path from one shift clock to the other reaches only functional data pins and has no hold check. Setup
+# stays timed at the shift period.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -51,3 +51,14 @@ set_output_delay {*}$up_edge -min 0.0 [get_ports {evt_valid evt_data* scan_out[7
 set reset_ports [get_ports {rst_n ring_rst_n up_rst_n}]
 set_max_delay 8.47 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# between the shift clocks
+# No chain crosses a clock domain and no flop takes its functional input while scan_en is high, so a
+# path from one shift clock to another reaches only functional data pins and has no hold check. Setup
+# stays timed at the shift period.
+# core to ring and back: handshakes and configuration copies
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# core to uplink and back: Gray pointers, event buffer words and the coupled resets
+set_false_path -hold -from [get_clocks clk] -to [get_clocks up_clk]
+set_false_path -hold -from [get_clocks up_clk] -to [get_clocks clk]
