@@ -9,7 +9,9 @@ import sys
 from pathlib import Path
 
 BENCHES = {"chan": ("ddc_chan", "chan_xcheck_tb"), "top": ("ddc_top", "top_xcheck_tb")}
-WATCHED = {"chan": ["flag_valid", "cfg_ready", "ring_out", "scan_out"], "top": ["evt_valid", "ring_out", "scan_out"]}
+# scan_out is a test output: in functional mode it shows the last flop of its chain, which may be a
+# datapath register with no reset, so it is not watched here; the scan shift check covers it
+WATCHED = {"chan": ["flag_valid", "cfg_ready", "ring_out"], "top": ["evt_valid", "ring_out"]}
 
 
 # a copy of one RTL file without the reset value of one register
