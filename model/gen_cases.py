@@ -294,6 +294,18 @@ def case_window():
         return [[(first, theta0), (first + lag_pixels - 4, theta1)],
                 [(first + lag_pixels, theta0, None, 100), (second, theta1)]]
 
+    # two repeat hits on bank 1 about 36 pixels behind the front, in consecutive cycles, so that one of them meets the
+    # sweep's read of bank 1 and must wait for port A
+    def repeat(pair):
+        (first, theta0), (second, theta1) = pair
+        late = first + 36 + (2 - first - 36) % 4
+        return [[(first, theta0), (late, theta1)]]
+
+    def repeat_next(pair):
+        (first, theta0), (second, theta1) = pair
+        late = first + 36 + (2 - first - 36) % 4 + 4
+        return [[(first, theta0), (late, theta1)]]
+
     # pixel 1250 of die 198 is compared on lane 1 alone, against its own reference only, at a difference of 512 to
     # 1023, so its histogram bin depends on bit 9 of the difference
     lone = 1250
@@ -310,7 +322,8 @@ def case_window():
     scene.plant(die - 3, start - 200, 35, (1, 3), width=2)
     scene.plant(die - 3, start - 497, 55, range(4), width=3)
     builder.line((die - 2) * PIXELS + start, 500, True, theta, settle=builder.settle, hits=skip(lone + 1))
-    builder.line((die - 3) * PIXELS + start, 500, True, theta, settle=builder.settle, extra={232: late})
+    builder.line((die - 3) * PIXELS + start, 500, True, theta, settle=builder.settle,
+                 extra={150: repeat, 151: repeat_next, 232: late})
     return top, chans, builder, [0]
 
 

@@ -753,8 +753,17 @@ module ddc_tb;
       return;
     taken = 1;
     cycle = stream_index;
-    for (int hop = 1; hop <= 4; hop++)
+    // in odd rounds the first snapshot reads the next round's word, and a second one, written while the first
+    // waits and so held behind it, reads this round's
+    for (int hop = 1; hop <= 4; hop++) begin
+      logic [8:0] addr;
+      logic [15:0] value;
       ring.write(hop, ADDR_SNAP, 16'h0000);
+      if (round % 2 == 1 && hist_word_of(hop, round, addr, value)) begin
+        ring.write(hop, ADDR_HIST_ADDR, 16'(addr));
+        ring.write(hop, ADDR_SNAP, 16'h0000);
+      end
+    end
     for (int poll = 0; poll < 400 && pending != 0; poll++)
       for (int hop = 1; hop <= 4; hop++) begin
         logic [15:0] status;
@@ -817,7 +826,7 @@ module ddc_tb;
           check_hist_in_traffic(hist_rounds, taken);
           if (taken) begin
             hist_rounds++;
-            select_hist_words(hist_rounds);
+            select_hist_words(hist_rounds % 2 == 1 ? hist_rounds + 1 : hist_rounds);
           end
           continue;
         end
