@@ -35,7 +35,7 @@ CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 
 .PHONY: model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
-        synth-top place-top cts-top grt-top route-top finish-top signoff-top pictures ci ci-signoff-top \
+        synth-top place-top cts-top grt-top route-top eco-top finish-top signoff-top pictures ci ci-signoff-top \
         ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean
 
 .DEFAULT_GOAL := ci
@@ -144,12 +144,18 @@ route-top: $(TOP)/5_route.def
 $(TOP)/5_route.def: $(TOP)/5_1_grt.def flow/route.tcl $(TOP_STAGE_SCRIPTS)
 	LEVEL=ddc_top $(call layout,flow/route.tcl,$(TOP)/route.log)
 
-finish-top: $(TOP)/6_final.def $(TOP)/final.gds
+finish-top: $(TOP)/6_1_eco.def $(TOP)/final.gds
 
 $(TOP)/6_final.def: $(TOP)/5_route.def flow/finish.tcl $(TOP_STAGE_SCRIPTS)
 	LEVEL=ddc_top $(call layout,flow/finish.tcl,$(TOP)/finish.log)
 
-$(TOP)/final.gds: $(TOP)/6_final.def $(CHAN)/final.gds scripts/gds_merge.py
+# the last repairs on the routed layout, in both modes
+eco-top: $(TOP)/6_1_eco.def
+
+$(TOP)/6_1_eco.def: $(TOP)/6_final.def flow/eco.tcl constraints/ddc_top.shift.sdc $(TOP_STAGE_SCRIPTS)
+	LEVEL=ddc_top $(call layout,flow/eco.tcl,$(TOP)/eco.log)
+
+$(TOP)/final.gds: $(TOP)/6_1_eco.def $(CHAN)/final.gds scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py $< --tech $(PLATFORM_DIR)/sg13g2.lyt $(foreach f,$(TOP_LEFS),--lef $(f)) \
 		$(foreach f,$(TOP_GDS),--gds $(f)) -o $@ > $(TOP)/gds.log 2>&1 || { cat $(TOP)/gds.log; exit 1; }
 
@@ -172,9 +178,9 @@ doc/img/ddc_top.png: $(TOP)/3_place.def flow/picture.tcl $(VIEWS)
 	mkdir -p doc/img
 	DEF=$< IMAGE=$@ EXTRA_LEFS="$(CHAN)/views/ddc_chan.lef" RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1
 
-doc/img/ddc_top_routed.png: $(TOP)/6_final.def flow/picture.tcl $(VIEWS)
+doc/img/ddc_top_routed.png: $(TOP)/6_1_eco.def flow/picture.tcl $(VIEWS)
 	mkdir -p doc/img
-	DEF=$< IMAGE=$@ EXTRA_LEFS="$(CHAN)/views/ddc_chan.lef" RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture_routed.log 2>&1
+	DEF=$< IMAGE=$@ EXTRA_LEFS="$(CHAN)/views/ddc_chan.lef" RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture_routed.log 2>&1
 
 # continuous integration
 ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan

@@ -67,6 +67,10 @@ Partition free-area utilization        147,507.1 / (514,985 - 238,584) = 0.534
 Top free-area utilization              1,105,187.3 / 2,130,460 = 0.519
 =====================================  ==========================================================
 
+``outline.py`` still checks the first tiling, with three tiles in the column. The layout places the
+tiles as a block of two by two instead (see Top), which takes 2 x 343.94 + 20 um above the keep-out and
+its halos, so the block's upper halo ends at 1,429.96 um, under the band's top at 1,530.90 um.
+
 Partition
 ---------
 
@@ -104,19 +108,34 @@ keeps to Metal2 to Metal5 with Metal1 for pin access.
 Top
 ---
 
-============================  ===========================================================================
-Region                        Contents
-============================  ===========================================================================
-PLL keep-out                  lower-left square of :math:`H/3`: no cells, rows, wires or straps on any layer
-West column, foot             sample pins, core clock and reset on the west edge, first rotation stages
-West column, tiles            banks 0 to 2 from the top: upper SRAM N, 70 um channel, lower SRAM FS
-North row                     ``u_chan0``, ``u_chan1`` in N, abutted, pins facing south
-South row                     ``u_chan2``, ``u_chan3`` in FS, abutted, pins facing north
-Middle band, west             bank 3 against the column: upper SRAM N, 50 um channel, lower SRAM FS
-Middle band, under u_chan1    event buffer (N)
-Middle band, east end         merge, event FIFO logic, ring node; event, uplink and ring pins on the east edge
-Strip south of the column     scan pins between the keep-out and ``u_chan2``
-============================  ===========================================================================
+==============================  =========================================================================
+Region                          Contents
+==============================  =========================================================================
+PLL keep-out                    lower-left square of :math:`H/3`: no cells, rows, wires or straps on any layer
+Bank block, on the keep-out     four bank tiles, two by two: banks 0 and 1 in the west column, banks 2
+                                and 3 in the band against it; each tile an upper SRAM N, a 70 um channel
+                                and a lower SRAM FS, the channels of a row at one height
+West column, above the block    sample pins, core clock and reset on the west edge, input registers and
+                                first rotation stages
+North row                       ``u_chan0``, ``u_chan1`` in N, abutted, pins facing south
+South row                       ``u_chan2``, ``u_chan3`` in FS, abutted, pins facing north
+Middle band                     rest of the rotation, arbitration, bank logic, sweep and relay registers
+Middle band, under u_chan1      event buffer (N)
+Middle band, east end           merge, event FIFO logic, ring node; event, uplink and ring pins on the
+                                east edge
+Strip south of the column       scan pins between the keep-out and ``u_chan2``, with no logic above their
+                                port buffers (a hard placement blockage from 40 um up)
+==============================  =========================================================================
+
+The bank SRAMs block Metal1 to Metal4, so over them a wire can run upright only on TopMetal1, whose
+tracks are 2.28 um apart while a wire and its spacing take 3.28 um. A bank tile beside ``u_chan0`` has
+its channel closed to the east by the partition, and the first route of the top with three tiles in the
+column sent that bank's wires down over the other banks' SRAMs, where the global router was left with
+4,181 tracks of overflow. In the block every channel opens east into the band, and wires into the
+SRAMs run along the channels and over the SRAMs on Metal5. The channels carry a soft placement
+blockage, so that the rotation's logic, which the placer had spread into them, stays out and the repair
+buffers can still go in. The bank tiles and the event buffer keep the pin spans of the partitions open:
+the block ends at 1,445.71 um, where ``u_chan0``'s pins begin at 1,445.76 um.
 
 The keep-out is a hard placement blockage with an obstruction on every routing layer, and rows that
 reach into it are cut back to its east side.
@@ -125,6 +144,26 @@ The top routes signals up to TopMetal1. Its grid is Metal1 rails, TopMetal1 stra
 partitions and TopMetal2 straps (4 um wide, 75.6 um pitch) across the whole die. Metal5 straps cross the
 bank and event buffer SRAMs, and each partition's TopMetal1 straps are joined from the TopMetal2 straps
 above them. The supply pins are the TopMetal2 strap ends on the east and west edges, 6 um long.
+
+Top clock trees, routing and repairs
+------------------------------------
+
+The trees of ``clk``, ``ring_clk`` and ``up_clk`` are built with leaf clusters of at most 8 sinks and a skew
+bound of 0.15 ns. The tree builder takes each partition's clock tree delay from its view, so a partition's
+clock pin is reached about 0.8 ns (slow corner) before the top's registers, and the bank SRAMs' clock pins
+come out with the registers. Setup is repaired with 0.25 ns in hand up to global routing, and hold at the
+fast corner with 0.1 ns, which the SRAMs' inputs need. Before the trees every port gets a buffer and
+``scan_en`` a buffer tree of its own.
+
+A diode (``sg13g2_antennanp``) stands just outside each partition input and beside each top gate that a
+partition output drives, besides those at the top's own inputs. Global routing holds back 65% of Metal2,
+50% of Metal3, 15% of Metal4 and Metal5 and 30% of TopMetal1, since a TopMetal1 wire and its spacing take
+3.28 um of its 2.28 um track pitch. Fill cells without decap cells go in before detailed routing, which
+runs on Metal2 to TopMetal1.
+
+A last stage on the routed layout (``make eco-top``) times both modes on extracted wires, repairs setup
+with 0.2 ns in hand, because sign-off extracts the slow corner at 1.12 times the nominal RC, and hold
+with 0.1 ns, routes the changed nets again and fills the rows anew.
 
 Scan
 ----

@@ -23,7 +23,10 @@ set route_top_layer TopMetal1
 
 # placement
 set place_density 0.70
-set setup_margin 0.1
+# Setup is repaired with 0.25 ns in hand up to global routing: in the first routed layout a path of 30
+# logic levels in the rotation lost 0.16 ns to sign-off's wider RC range, and repair on the routed
+# layout can no longer rebuild such logic.
+set setup_margin 0.25
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # scan chains of the top's own flops: input, output, clock
@@ -41,6 +44,10 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # hold margin at the fast corner, which the SRAMs' inputs need
 set hold_margin 0.1
+
+# Sign-off extracts the slow corner at 1.12 times the nominal RC that the flow uses, which cost the
+# first routed layout 0.16 ns of setup slack, so the repairs on the routed layout keep 0.2 ns in hand.
+set eco_setup_margin 0.2
 
 # routing: capacity held back on the crowded lower layers, diodes, fill without decap cells.
 # TopMetal1 tracks lie 2.28 um apart, but a wire and its spacing take 3.28 um, so 30% is held back.

@@ -1,0 +1,95 @@
+source flow/corners.tcl
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+
+# Both modes are timed, as in sign-off. Shift mode is read first, because a new mode replaces the one that
+# the session starts with, and the functional mode then gets scenes of its own.
+set_mode shift
+read_sdc constraints/$level.shift.sdc
+set_mode func
+read_constraints
+foreach {corner cell_corner sram_corner} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner.lib]
+    foreach macro $sram_macros {
+        lappend libraries $sram_dir/lib/${macro}_$sram_corner.lib
+    }
+    foreach hard_block $hard_blocks {
+        lappend libraries build/$hard_block/views/${hard_block}_$corner.lib
+    }
+    define_scene func_$corner -mode func -liberty $libraries
+}
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# each net's pins with their cells' masters and places, to find the nets that the repairs touch
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set entry {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entry [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+        }
+        dict set pins [$net getName] [lsort $entry]
+    }
+    return $pins
+}
+
+# extracted wires, from which the repairs start
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_1_eco_start.spef
+read_spef $build/6_1_eco_start.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+
+# setup with the margin that sign-off's wider RC range takes, hold at the fast corner in both modes
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+
+detailed_placement
+check_placement -verbose
+
+# new and changed nets lose their old wires and are routed again
+set after [net_pins]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental
+
+set_routing_layers -signal $signal_layers
+detailed_route -output_drc $build/6_1_eco_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+check_antennas -report_file $build/6_1_eco_antenna.rpt
+
+write_db $build/6_1_eco.odb
+write_def $build/6_1_eco.def
+write_verilog $build/6_1_eco.v
+
+# extracted timing in both modes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_1_eco.spef
+read_spef $build/6_1_eco.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
