@@ -4,7 +4,7 @@ design = "designs/ddc_top.json"
 patience = 4
 
 [vars]
-layout = "6_final"                 # -D layout=3_place judges the placed database
+layout = "6_1_eco"                 # -D layout=3_place judges the placed database
 
 [files]
 synth = "build/ddc_top/synth.v"
