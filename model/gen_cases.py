@@ -344,6 +344,8 @@ def case_sector_die():
         return SECTOR + 2 * index - 96
 
     die, start, pixels = 150, 300, 600
+    longer, paused, pause = 644, 201, 768
+    after_chans = [ChanConfig(hist_shift=2, min_count=0, margin=0x50) for _ in range(CHANNELS)]
     scene.plant(die - 2, 280, 45, range(4))
     scene.plant(die - 2, 260, 40, (0, 1))
     scene.plant(die - 2, 200, 35, (0, 3), width=2)
@@ -355,8 +357,20 @@ def case_sector_die():
     scene.plant(die - 5, 2040, -45, (0, 2), width=2)
     scene.plant(die - 5, 120, 38, (3,))
     for line in range(6):
-        builder.line((die - line) * PIXELS + start, pixels, True, wobble if line == 2 else theta, settle=builder.settle)
-    return top, chans, builder, [0, 1]
+        u_start = (die - line) * PIXELS + start
+        if line != 2:
+            builder.line(u_start, pixels, True, theta, settle=builder.settle)
+            continue
+
+        # the third line pauses after a quad for the partitions' commit and then goes on in its window. It is longer,
+        # so that the flush at the next restart ends with transfer 1023, the engine's last step of the sector 1 pass,
+        # and the line start that applies the new settings follows it with only the idle cycles of a restart
+        builder.line(u_start, paused, True, wobble, settle=builder.settle)
+        builder.idle(pause)
+        load = len(builder.cycles) - pause // 2
+        builder.line(u_start - paused, longer - paused, True, lambda index: wobble(index + paused + 1))
+    builder.loads.append((load, None, after_chans))
+    return top, chans, builder, [0, 1], (top, after_chans)
 
 
 def case_hist():
@@ -536,12 +550,12 @@ def build(name):
 
     config = config_writes(top, chans)
     if deferred:
-        changed = []
-        for word in config_writes(*deferred, deferred=True):
-            plain = word & ~DEFERRED
-            if plain not in config or (plain >> 16) & 0xFF == COMMIT:
-                changed.append(word)
-        config += changed
+        # only the levels with a changed value are committed, so a partition change leaves the top's window alone
+        writes = config_writes(*deferred, deferred=True)
+        changed = [word for word in writes if word & ~DEFERRED not in config]
+        levels = {(word >> 24) & 7 for word in changed}
+        config += [word for word in writes
+                   if word in changed or ((word >> 16) & 0xFF == COMMIT and (word >> 24) & 7 in levels)]
     return model, builder, config, counts
 
 
@@ -607,6 +621,17 @@ def sector_zero_settled(name, builder, counts):
     return all(len(words.get(hop, ())) >= 2 for hop in range(1, CHANNELS + 1))
 
 
+def pass_end_line_start(model, builder):
+    # a partition-only load applies at the next line start, which must come straight out of a flush that ended with
+    # the engine's last step of a sector pass
+    load = builder.loads[0][0]
+    for index, (_, cycle, line_start, _) in enumerate(model.quads):
+        if line_start and cycle >= load:
+            flushed = index > 0 and model.quads[index - 1][1] == cycle
+            return flushed and (2 * index) % 512 == 0
+    return False
+
+
 def summary(name, model, builder):
     flags = model.flags()
     valid = sum(1 for entry in builder.cycles if entry is not None)
@@ -650,8 +675,11 @@ def main():
             print(f"{name}: {len(dropped)} flags dropped at the fastest merge, {len(droppable(model))} may drop")
             if not dropped:
                 failed = True
-        if builder.loads and not sector_zero_settled(name, builder, counts):
+        if name == 'ring_traffic' and not sector_zero_settled(name, builder, counts):
             print(f"{name}: the sector 0 histogram words change after the gap or are fewer than two per channel")
+            failed = True
+        if builder.loads and builder.loads[0][1] is None and not pass_end_line_start(model, builder):
+            print(f"{name}: the partition load does not apply right after the last engine step of a pass")
             failed = True
         if not model.checks.clean():
             print(f"{name}: stream breaks a generator rule: {model.checks}")

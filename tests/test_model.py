@@ -136,6 +136,19 @@ def test_ageing_halves_the_next_pass():
     assert channel.hist[3] == 0x2400 and not channel.age[0]
 
 
+def test_pass_end_keeps_the_settings_of_its_slot():
+    # transfer 511 ends the sector 0 pass and a line start with new settings follows it at once
+    channel = Channel(2, ChanConfig(hist_shift=3, min_count=0, margin=0x30))
+    channel.ref = [0] * 2048
+    for quad in range(256):
+        channel.quad(quad == 0, 0, 1, lanes(1, (4 * quad) % 2048, [0, 0, 0, 0]), quad)
+    channel.load(ChanConfig(hist_shift=2, min_count=0, margin=0x50))
+    for quad in range(256, 264):
+        channel.quad(quad == 256, 0, 1, lanes(1, (4 * quad) % 2048, [3, 3, 3, 3]), quad)
+    assert channel.thr[0] == (32 << 3) + 0x30
+    assert channel.hist[(1 << 5) | (48 >> 2)] == 15 and channel.hist[(1 << 5) | (48 >> 3)] == 0
+
+
 # window
 
 def test_window_restart_behind_and_ninth():
@@ -202,7 +215,7 @@ def test_short_file_is_rejected(tmp_path):
 
 def test_committed_cases_are_current(tmp_path):
     cases = Path(__file__).resolve().parent / 'cases'
-    for name in ('window', 'hist'):
+    for name in ('window', 'sector_die', 'hist'):
         model, builder, config, counts = gen_cases.build(name)
         gen_cases.write_case(tmp_path / name, model, builder, config, counts)
         for kind in ('stim', 'config', 'expect', 'counts'):
