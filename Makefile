@@ -202,7 +202,7 @@ ci-early-chan: $(CHAN)/3_place.def
 ci-early-top: $(TOP)/area/synth.v
 	signoff run signoff/ddc_top.toml --early $(TOP)/area/synth.v
 
-ci-floorplan: $(CHAN)/3_place.def
+ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json
 	$(PYTHON) scripts/check_floorplan.py ddc_chan
 	! $(PYTHON) scripts/check_floorplan.py ddc_top --def tests/cases/floorplan_keepout/ddc_top.def > $(CHAN)/floorplan_keepout.log 2>&1
 	grep -q "^FAIL keep-out cells" $(CHAN)/floorplan_keepout.log
