@@ -28,13 +28,11 @@ VIEWS := $(CHAN)/views/ddc_chan.lef $(CHAN)/views/ddc_chan_slow.lib $(CHAN)/view
 OUTLINE := flow/outline.tcl
 TOP_CELLS ?= $(TOP)/area/cells.json
 
-# sign-off groups run in CI; set MUTANTS=1 once the testbench passes
-comma := ,
-MUTANTS ?= 0
-CI_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+# sign-off groups run in CI: coverage joined at RTL freeze, mutants once the testbench passed
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 
-.PHONY: model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
+.PHONY: ci-parts model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
         synth-top place-top cts-top grt-top route-top eco-top finish-top signoff-top pictures ci ci-signoff-top \
         ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean
 
@@ -184,6 +182,9 @@ doc/img/ddc_top_routed.png: $(TOP)/6_1_eco.def flow/picture.tcl $(VIEWS)
 
 # continuous integration
 ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan
+
+ci-parts:
+	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan
 
 ci-signoff-top:
 	signoff run signoff/ddc_top.toml --only $(CI_CHECKS)
