@@ -362,9 +362,11 @@ def case_sector_die():
             builder.line(u_start, pixels, True, theta, settle=builder.settle)
             continue
 
-        # the third line pauses after a quad for the partitions' commit and then goes on in its window. It is longer,
-        # so that the flush at the next restart ends with transfer 1023, the engine's last step of the sector 1 pass,
-        # and the line start that applies the new settings follows it with only the idle cycles of a restart
+        # the third line pauses for the partitions' commit and then goes on in its window. Its first part has an odd
+        # length, so the last pair hits one pixel, the last of its quad, and the run-on leaves no pixel of that quad
+        # for the samples after the pause, which would be behind. The line is longer, so that the flush at the next
+        # restart ends with transfer 1023, the engine's last step of the sector 1 pass, and the line start that
+        # applies the new settings follows it with only the idle cycles of a restart
         builder.line(u_start, paused, True, wobble, settle=builder.settle)
         builder.idle(pause)
         load = len(builder.cycles) - pause // 2
