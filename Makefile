@@ -41,6 +41,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 # Murphi models of the protocols, run outside CI
 -include $(wildcard model/murphi/*.mk)
 include flow/lanes.mk
+include flow/handoff.mk
 
 model: model-hist model-hist-single murphi
 
@@ -211,6 +212,8 @@ ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json
 signoff:
 	$(MAKE) signoff-chan
 	$(MAKE) signoff-top
+	$(MAKE) -k own-checks
+	$(MAKE) handoff
 
 clean:
 	rm -rf $(CHAN) $(TOP) build/outline
