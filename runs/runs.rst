@@ -6,8 +6,10 @@ flow's own (slow corner for setup, fast corner for hold, on estimated wires up t
 extracted wires at ``6_final``). A sign-off row gives the worst figure of the sign-off command over both modes
 and all three corners. Overflow is the placer's density overflow at ``3_place`` and the global router's
 overflow in tracks, after its extra rounds, from ``5_1_grt`` on. DRC counts the router's markers and, at
-sign-off, those of the kit's KLayout deck. Utilization is the legalizer's after global routing for route-1,
-and sign-off's (cells and macros over the core, fill left out) for the others.
+sign-off, those of the kit's KLayout deck. Utilization is the legalizer's after global routing for route-1
+and the top's layout runs (cells over the rows left free by macros, partitions and blockages), and
+sign-off's (cells and macros over the core, fill left out) for the others. The top's cell area is the
+legalizer's, diodes included.
 
 =========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 Run        Level     Stage     WNS (ns)  TNS (ns)  Hold      Overflow   DRC    Cell area (um2)         Util.
@@ -20,7 +22,15 @@ route-2    ddc_chan  sign-off  +0.863    0.000     +0.020    0          0      1
 route-3    ddc_chan  sign-off  +0.846    0.000     +0.019    0          0      192,143                 85.1%
 route-4    ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
 signoff-5  ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
+top-1      ddc_top   5_1_grt   -8.854    -250.520  +0.018    4,181      n/r    1,434,945               74.9%
+top-2      ddc_top   5_1_grt   +0.122    0.000     +0.070    2,157      n/r    1,459,601               80.1%
+top-3      ddc_top   5_1_grt   +0.071    0.000     +0.075    946        n/r    1,440,695               79.8%
+top-4      ddc_top   6_final   +0.146    0.000     +0.052    514        0      1,447,448               79.8%
+top-4      ddc_top   sign-off  -0.012    -0.019    -0.933    514        n/r    1,447,448               79.8%
+top-5      ddc_top   6_1_eco   +0.360    0.000     +0.080    528        0      1,445,796               79.8%
 =========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
-runs in :doc:`route` and its sign-off runs in :doc:`signoff_ddc_chan`.
+runs in :doc:`route` and its sign-off runs in :doc:`signoff_ddc_chan`. The top's layout runs are described
+in :doc:`route_top` and its sign-off runs in :doc:`signoff_ddc_top`. The sign-off row of top-4 is from
+signoff-top-1, stopped before its DRC ended, and its hold figure lies in shift mode.

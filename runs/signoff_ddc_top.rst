@@ -1,0 +1,45 @@
+Top sign-off runs
+=================
+
+Each run is ``make signoff-top``, that is ``signoff run signoff/ddc_top.toml`` over the whole configuration
+with its own output folder, on the layout of the run named in :doc:`route_top`. The partition enters as its
+views and its GDS, checked in its own passing run. The lines below are taken from the command's summary.
+
+signoff-top-1, on top-4
+-----------------------
+
+The run was stopped after 48 minutes, with two parts of the kit's extra DRC rules still running, so that
+signoff-top-2 could start on top-5. Every DRC part that had ended (the main deck, the wells and four of
+the six parts of the extra rules) found no marker. ::
+
+   FAIL  size         1 of 2 items passed, 24 s
+           fail cells: 64210 cells (at most 57000), buffers and ties aside; 38000 planned
+   ERROR mutants      0 of 1 items passed, 299 s
+           error run: with no mutant on, run test=ring_traffic of ddc_tb does not pass on the RTL as Yosys reads it
+   FAIL  slack        40 of 45 items passed, 328 s
+           fail setup/func/slow_1p08V_125C: -0.011954 ns (at least 0), u_smp_in.s_radius0[3]$_DFFE_PP_/Q to
+                u_rot0.radius_low_q[26]$_DFFE_PP_/D; 2 of 25129 endpoints miss, by 0.01947 ns in all
+           fail hold/func/fast_1p32V_m40C: -2.2e-05 ns (at least 0), u_merge.g_channel[0].store[0][25]$_DFFE_PP_/Q to
+                u_evt_fifo.u_buffer.u_macro/A_DIN[25]; 1 of 25090 endpoints miss
+           fail hold/shift/slow_1p08V_125C: -0.93264 ns (at least 0), u_evt_fifo.read_gray[6]$_DFF_PP0_/Q to
+                u_evt_fifo.u_read_gray_sync.stage1[6]$_DFF_PP0_/D; 77 of 25112 endpoints miss
+   FAIL  gatesim      22 of 24 items passed, 619 s
+           fail synth/test=ring_traffic: ... 2 histogram snapshots in the second stream, one per partition expected
+           fail final/test=burst: ... channel 0: FLAGS 197, 197 expected pixels and 9 FLAGDROP
+   PASS  clocks       22 of 22 items passed, 622 s
+   PASS  routing      6 of 6 items passed, 972 s
+   FAIL  rtl          4 of 6 items passed, 1081 s
+           error registers: 194 of 12208 registers' next states are undecided, with differences elsewhere
+           fail macros: 4 of 3104 macro inputs differ from the RTL: u_chan3/pix_valid, u_chan2/pix_valid, ...
+   PASS  ir           2 of 2 items passed, 1252 s
+   PASS  lvs          12 of 12 items passed, 1294 s
+
+The placement, antenna, grid, electrical, macros, power, routing, static drop and LVS checks passed. The
+static drop was 0.51% on VDD and 0.47% on VSS against the limit of 2.0%, fed over the 90 TopMetal2 strap
+ends on each edge. Setup and hold were repaired in the layout flow as :doc:`route_top` describes (top-5).
+The shift-mode hold misses lay between the shift clocks, which the shift constraints have since excepted.
+
+The size check counts the top's own logic cells against the limit for a planned 38,000. The mutant,
+gate-level and RTL failures come from the RTL and its testbench: the testbench passes on the RTL in
+Verilator, while the RTL as Yosys reads it and the synthesized netlist fail ``ring_traffic``, and the
+equivalence check between the synthesized and the final netlist passed.
