@@ -5,8 +5,8 @@ ddc_chan,bench_traffic_start_ns,28604
 ddc_chan,cell_area_um2,192384
 ddc_chan,core_area_um2,505953
 ddc_chan,die_area_um2,514985
-ddc_chan,excepted_endpoints,134
-ddc_chan,exceptions,6
+ddc_chan,excepted_endpoints,201
+ddc_chan,exceptions,8
 ddc_chan,hold_slack_ns,0.037679
 ddc_chan,max_delays_ns,8.47
 ddc_chan,period_ns,8.47
