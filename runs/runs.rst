@@ -22,6 +22,7 @@ route-2    ddc_chan  sign-off  +0.863    0.000     +0.020    0          0      1
 route-3    ddc_chan  sign-off  +0.846    0.000     +0.019    0          0      192,143                 85.1%
 route-4    ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
 signoff-5  ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
+signoff-6  ddc_chan  sign-off  +0.825    0.000     +0.073    0          0      192,384                 85.2%
 top-1      ddc_top   5_1_grt   -8.854    -250.520  +0.018    4,181      n/r    1,434,945               74.9%
 top-2      ddc_top   5_1_grt   +0.122    0.000     +0.070    2,157      n/r    1,459,601               80.1%
 top-3      ddc_top   5_1_grt   +0.071    0.000     +0.075    946        n/r    1,440,695               79.8%

@@ -99,4 +99,25 @@ commit 4771235 on) and the partition's open items were dropped. Run with ``--rec
 
 The static drop is 0.058% (0.70 mV) of the supply against the partition's share of 1.0%, at 9.21 mW from the
 top's workload run. The testbench cases were being extended for the mutant survivors while this run read them,
-so the bench figures are confirmed again by the final run recorded below, if any.
+so signoff-6 repeats it on committed files.
+
+signoff-6, on route-4
+---------------------
+
+The same layout on commit ebca90f, with the final testbench cases and the shift-mode hold exceptions between
+the two clocks (the exception figures were recorded first with ``--only exceptions --record``)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  record       18 of 18 items passed
+   figures: ... power_mw=9.2099 period_ns=8.47 setup_slack_ns=0.82519 hold_slack_ns=0.072888 ... exceptions=8
+   SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Setup slack is +0.825 ns at the slow corner and hold +0.073 ns at the fast corner in functional mode; in shift
+mode setup is +30.48 ns and hold +0.073 ns. The static drop is 0.058%, as in signoff-5.
