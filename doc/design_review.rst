@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, and each fault below was shown with a concrete
 failing case. Findings DR-1 to DR-10 come from that review. DR-11 to DR-16 are later cases found by reading the
-plan, which changed the architecture. DR-17 came from writing the testbench against the specification. Tests are
+plan, which changed the architecture. DR-17 came from writing the testbench against the specification, and DR-18 from the first global route of
+the top. Tests are
 runs of the top-level testbench ``tb/ddc_tb.sv`` selected with ``+test=NAME``, on the cases in ``tests/cases``. A
 test or run marked planned is not written yet.
 
@@ -140,3 +141,14 @@ test or run marked planned is not written yet.
        the next sample restarts the window once.
      - ``test=ring_traffic``: each COMMIT is sent twice, and the second stream starts inside the window after a
        small origin change. The run fails with the toggling epoch and passes with the fix
+   * - DR-18
+     - With three bank tiles stacked in the west column and the fourth in the band, every SRAM pin of the
+       column needed a wire over the other SRAMs into the band, since the 70 um channels hold far less than a
+       bank's logic. The first global route of the top kept 4,181 tracks of overflow and missed setup by
+       8.9 ns on detoured wires.
+     - high
+     - The four tiles form a block of two by two on the keep-out, banks 0 and 1 in the column and banks 2 and
+       3 in the band, with every channel opening into the band and soft blockages keeping placed logic out of
+       the channels. The floorplan document gives the block.
+     - Runs top-1 to top-5 in ``runs/route_top.rst``: overflow after the router's rounds 4,181, then 514
+       tracks, and no router violation after detailed routing
