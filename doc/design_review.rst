@@ -3,10 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, and each fault below was shown with a concrete
 failing case. Findings DR-1 to DR-10 come from that review. DR-11 to DR-16 are later cases found by reading the
-plan, which changed the architecture. DR-17 came from writing the testbench against the specification, and DR-18 from the first global route of
-the top. Tests are
-runs of the top-level testbench ``tb/ddc_tb.sv`` selected with ``+test=NAME``, on the cases in ``tests/cases``. A
-test or run marked planned is not written yet.
+plan, which changed the architecture. DR-17 came from writing the testbench against the specification, and DR-18
+from the first global route of the top. Tests are runs of the top-level testbench ``tb/ddc_tb.sv`` selected with
+``+test=NAME``, on the cases in ``tests/cases``. A test or run marked planned is not written yet.
 
 .. list-table::
    :header-rows: 1
