@@ -778,43 +778,42 @@ and the top's core height ``H`` follows from
 
 so ``H = sqrt((9/11) (C_top / 0.52 + 4 A_chan + S_top))`` and the width is ``W = 4H / 3``.
 
-The tiling sets the partition's shape. A west column above the keep-out holds the sample pins and ``rot_lane`` at
-its foot and three bank tiles. A bank tile is the bank's two SRAMs facing a logic channel (the upper one N, the
-lower one FS) with the read data registers and the read-modify-write logic in the channel. East of the column the
+The tiling sets the partition's shape. The west column is one bank SRAM and its halo wide. East of it the
 partitions form two rows, ``u_chan0`` and ``u_chan1`` in the north row in orientation N, ``u_chan2`` and
 ``u_chan3`` in the south row in orientation FS, so that all four pin edges face the middle band between the rows.
-Partitions in a row abut. The middle band holds the rest of the rotation, the fourth bank tile against the west
-column and, near the east edge, the event buffer with the merge, the event FIFO and the top ring node. The far
-pair of partitions is about 1 mm from the banks, and its pixel buses get the relay registers and cross the band's
-SRAMs on Metal5 between the grid straps. SRAMs are placed only in N or FS.
+Partitions in a row abut, which sets the partition's width, ``W_chan = (W - 722.88 um) / 2``, and its height
+follows from ``A_chan``. A bank tile is the bank's two SRAMs facing a 70 um logic channel (the upper one N, the
+lower one FS) with the read data registers and the read-modify-write logic in the channel. The four tiles form a
+block of two by two on top of the keep-out: banks 0 and 1 in the column and banks 2 and 3 in the band against it,
+with every channel opening into the band. The sample pins, the input registers and the first rotation stages lie
+above the block. The band holds the rest of the rotation, the merge, the event FIFO and the top ring node, with the
+event buffer under ``u_chan1``. The far pair of partitions is about 1 mm from the banks, and its pixel buses get
+the relay registers and cross SRAMs only on Metal5 and TopMetal1. SRAMs are placed only in N or FS. The first
+floorplan stacked three tiles in the column and the fourth in the band, and its first global route kept
+4,181 tracks of overflow (review finding DR-18).
 
 Two conditions must hold with the measured figures:
 
-* West column: three tiles with a 70 um channel and 20 um halos take ``3 * (2 * 136.97 + 70 + 40) = 1,152 um``,
-  which must fit in ``2H/3`` with room for the ``rot_lane`` strip.
 * Middle band: its height ``H - 2 H_chan`` must hold a tile with a 50 um channel and 20 um halos,
   ``2 * 136.97 + 50 + 40 = 364 um``.
-* Partition width: with ``H_chan = (H - 364 um) / 2`` and ``W_chan = A_chan / H_chan``, the west column keeps
-  ``W - 2 W_chan``, which must hold a tile with halos, ``702.83 + 40 = 743 um``, and the partition must hold its
-  widest SRAM with halos, ``784.48 + 40 = 825 um``.
+* Partition width: ``W_chan`` must hold the partition's widest SRAM with halos, ``784.48 + 40 = 825 um``.
 
 Measured at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The integrator fills this table from the first synthesis of both levels, and the outline is then fixed.
+The outline is fixed from the synthesized cell areas of commit 2d0edb1. ``H`` is rounded up to whole rows of
+3.78 um and ``W`` to whole sites of 0.48 um, and the floorplan document gives the arithmetic.
 
 =======================================  ====================================================  ===========
 Quantity                                 Rule                                                  Value
 =======================================  ====================================================  ===========
-``C_chan``, partition cell area (um2)    synthesis of ``ddc_chan``
-``C_top``, top cell area (um2)           synthesis of ``ddc_top``, partitions out
-``A_chan``, partition core (um2)         ``C_chan / 0.54 + 238,584``
-``H``, top core height (um)              ``sqrt((9/11) (C_top/0.52 + 4 A_chan + 920,783))``
-``W``, top core width (um)               ``4H / 3``
-Keep-out side (um)                       ``H / 3``
-``H_chan``, partition height (um)        ``(H - 364) / 2``
-``W_chan``, partition width (um)         ``A_chan / H_chan``, at least 825
-Middle band height (um)                  ``H - 2 H_chan``, at least 364
-West column width (um)                   ``W - 2 W_chan``, at least 743
-West column span above keep-out (um)     ``2H / 3``, at least 1,152 plus ``rot_lane``
+``C_chan``, partition cell area (um2)    synthesis of ``ddc_chan``                             147,507
+``C_top``, top cell area (um2)           synthesis of ``ddc_top``, partitions out              1,105,187
+``A_chan``, partition core (um2)         ``C_chan / 0.54 + 238,584``                           511,745
+``H``, top core height (um)              ``sqrt((9/11) (C_top/0.52 + 4 A_chan + 920,783))``    2,044.98
+``W``, top core width (um)               ``4H / 3``                                            2,726.88
+Keep-out side (um)                       ``H / 3``                                             682.08
+``W_chan``, partition width (um)         ``(W - 722.88) / 2``, at least 825                    1,001.76
+``H_chan``, partition height (um)        ``A_chan / W_chan``                                   514.08
+Middle band height (um)                  ``H - 2 H_chan``, at least 364                        1,016.82
 =======================================  ====================================================  ===========
