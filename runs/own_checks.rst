@@ -184,15 +184,15 @@ Flat timing of top-5
 signoff-top-2 wrote and extracted it, and the partition of signoff-6, with the shift constraints that no longer
 check hold between shift clocks. Every loaded driver is annotated. 20 passed, 8 failed:
 
-===========  ==========================================================  ===============
-Mode, corner Worst path                                                  Slack (ns)
-===========  ==========================================================  ===============
-func slow    setup, ``u_smp_in.s_radius0[5]`` to ``u_rot0.radius_low_q[26]``   +0.167
-func slow    hold, a bank write register to its SRAM                     +0.206
-func fast    hold, a bank write register to its SRAM                     +0.047
-shift slow   setup, ``ring_rst_n`` to ``u_chan3/u_regs.committed_margin``   +1.076
-shift fast   hold, a bank write register to its SRAM                     +0.047
-===========  ==========================================================  ===============
+============  ===============================================================  ==========
+Mode, corner  Worst path                                                       Slack (ns)
+============  ===============================================================  ==========
+func slow     setup, ``u_smp_in.s_radius0[5]`` to ``u_rot0.radius_low_q[26]``  +0.167
+func slow     hold, a bank write register to its SRAM                          +0.206
+func fast     hold, a bank write register to its SRAM                          +0.047
+shift slow    setup, ``ring_rst_n`` to ``u_chan3/u_regs.committed_margin``     +1.076
+shift fast    hold, a bank write register to its SRAM                          +0.047
+============  ===============================================================  ==========
 
 The pair bus, flag, ring input and ring output budgets hold at all four instances, at both corners (at the slow
 corner the pair bus uses at most 4.112 of its 5.082 ns, at ``u_chan3``, and the flags 4.811 ns, at
