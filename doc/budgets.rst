@@ -17,14 +17,14 @@ The top side is the longer one. Its wire runs from the bank tiles across the mid
 edge, and the relay stage is placed for the far pair of instances, so the near pair sees the longer wire of the
 two. The top therefore gets 60% of the period and the partition the rest:
 
-========================  ============  =================  ================================
-Port group                Direction     Outside (budget)   Inside the partition
-========================  ============  =================  ================================
-``pix_*``, ``rst_n``      input         5.08 ns (60%)      3.14 ns to the input register
+=========================  ============  =================  ================================
+Port group                 Direction     Outside (budget)   Inside the partition
+=========================  ============  =================  ================================
+``pix_*``, ``rst_n``       input         5.08 ns (60%)      3.14 ns to the input register
 ``flag_*``, ``cfg_ready`` output        5.08 ns (60%)      3.14 ns from the flag register
-``ring_*``                both          24.0 ns (60%)      14.8 ns of the 40 ns ring period
-``scan_*``                both          4.0 ns             rest of the core period
-========================  ============  =================  ================================
+``ring_*``                 both          24.0 ns (60%)      14.8 ns of the 40 ns ring period
+``scan_*``                 both          4.0 ns             rest of the core period
+=========================  ============  =================  ================================
 
 Inside the partition 3.14 ns covers an input buffer, the wire from the pin to a register placed near the pin
 edge, and that register's setup time, or the clock-to-output of a flag register and its wire to the pin. The

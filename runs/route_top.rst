@@ -110,7 +110,7 @@ On extracted wires the final layout of top-4 met setup by 0.146 ns at the slow c
 0.052 ns at the fast corner, and the router's antenna check found nothing.
 
 top-5: margins for sign-off and repairs on the routed layout
------------------------------------------------------------
+------------------------------------------------------------
 
 Sign-off of top-4 (signoff-top-1) missed setup by 0.012 ns at the slow corner, on a path of 30 logic levels
 from ``u_smp_in.s_radius0[3]`` to ``u_rot0.radius_low_q[26]``, where the flow had read +0.146 ns. Sign-off
