@@ -21,7 +21,7 @@ two. The top therefore gets 60% of the period and the partition the rest:
 Port group                 Direction     Outside (budget)   Inside the partition
 =========================  ============  =================  ================================
 ``pix_*``, ``rst_n``       input         5.08 ns (60%)      3.14 ns to the input register
-``flag_*``, ``cfg_ready`` output        5.08 ns (60%)      3.14 ns from the flag register
+``flag_*``, ``cfg_ready``  output        5.08 ns (60%)      3.14 ns from the flag register
 ``ring_*``                 both          24.0 ns (60%)      14.8 ns of the 40 ns ring period
 ``scan_*``                 both          4.0 ns             rest of the core period
 =========================  ============  =================  ================================
