@@ -43,3 +43,70 @@ The size check counts the top's own logic cells against the limit for a planned 
 gate-level and RTL failures come from the RTL and its testbench: the testbench passes on the RTL in
 Verilator, while the RTL as Yosys reads it and the synthesized netlist fail ``ring_traffic``, and the
 equivalence check between the synthesized and the final netlist passed.
+
+signoff-top-2, on top-5
+-----------------------
+
+::
+
+   FAIL  size         1 of 2 items passed, 23 s
+           fail cells: 64210 cells (at most 57000), buffers and ties aside; 38000 planned
+   PASS  slack        45 of 45 items passed, 314 s
+   PASS  clocks       22 of 22 items passed, 643 s
+   PASS  routing      6 of 6 items passed, 908 s
+   PASS  gatesim      24 of 24 items passed, 931 s
+   FAIL  rtl          4 of 6 items passed, 1085 s
+           error registers: 194 of 12208 registers' next states are undecided, with differences elsewhere:
+                u_bins.g_bank[1].u_bank.w1_word[55], u_bins.u_arb.h0_epoch, u_bins.u_arb.h0_pol[0], ...
+           fail macros: 4 of 3104 macro inputs differ from the RTL: u_chan3/pix_valid, u_chan2/pix_valid, ...
+   ERROR lvs          12 of 13 items passed, 1205 s
+           error inside/ddc_chan: nothing shows that this macro is clean: give its SPICE as netlist, or give its
+                gds and sign that off first
+   PASS  ir           2 of 2 items passed, 1206 s
+   PASS  mutants      2 of 2 items passed, 1315 s
+
+Setup and hold were met in both modes at all three corners, with no failing endpoint:
+
+===================  ==============  ==============  ==============
+Worst slack (ns)     Slow            Typical         Fast
+===================  ==============  ==============  ==============
+Setup, functional    +0.168          +2.528          +3.119
+Hold, functional     +0.206          +0.199          +0.047
+Setup, shift         +1.526          +4.261          +5.834
+Hold, shift          +0.206          +0.199          +0.047
+===================  ==============  ==============  ==============
+
+The static drop was 0.51% on VDD and 0.45% on VSS against 2.0%. The electrical, clock, antenna, routing,
+placement, grid and power checks passed, and the gate-level runs and the mutants passed now that the
+testbench and its cases have settled.
+
+The partition's own sign-off was run again from 18:10 to 18:21, which empties its report first. This run
+looked for that report in between, so LVS found nothing to show the partition clean, and DRC read the
+partitions' insides (1,966,510 Metal1 shapes against 516,176 in signoff-top-1). The main deck then
+flagged 4,096 Metal1 pins of the kit's 512x64 SRAM inside the partitions as off the 5 nm grid, every
+marker inside a partition. The six parts of the extra rules had not all ended when the run was stopped.
+
+The RTL check fails on the same points for top-4 and top-5, so its cause lies before the layout. The
+project's equivalence script (``tools/equiv.sh``) proves the final netlist ``6_1_eco.v`` equal to the RTL
+with ``scan_en`` at 0. It takes as free the RTL's reads past the end of ``e_occ[3:0]`` and ``bank_rdata``
+in ``rtl/bin_sweep.sv`` (line 275), which simulation makes x.
+
+signoff-top-3, a partial re-check of top-5
+------------------------------------------
+
+Once the partition's report stood again (PASS on the same GDS), DRC, LVS and levels were run alone on the
+same layout (``--only drc,lvs,levels``), from a copy of the configuration made at run time with the
+kit's extra rules off, which sign-off allows over 10,000 cells, because the extra rules alone had taken
+over an hour in each whole run. ::
+
+   PASS  drc          3 of 3 items passed, 900 s
+           note: black boxes, not checked inside: ddc_chan (passed in .../build/signoff/ddc_chan/report.json)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  lvs          12 of 12 items passed, 1243 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL ddc_top (not signed off): 3 passed
+
+The extra rules on top-5 were not completed in any run. On top-4 four of their six parts found nothing,
+and on top-5 four parts (1, 2, 4 and 5) found nothing, with the partitions read inside.
+
