@@ -124,9 +124,11 @@ between shift clocks, whose paths reach only functional data pins while ``scan_e
 ``make eco-top`` then works on the routed layout (``6_1_eco``). It times both modes on extracted wires,
 repairs setup with 0.2 ns in hand and hold with 0.1 ns, takes the old wires off every net whose pins
 changed, and routes those nets again. In top-5 it found 7 ends under the hold margin, put in 162 hold
-buffers and routed 353 nets again, with no router violation and no antenna violation after it. A trial of
-the same stage on top-4, with the earlier shift constraints, repaired the 89 ends that missed hold in shift
-mode with 1,015 buffers, and a partial sign-off of its layout (slack, clocks and electrical) passed.
+buffers and routed 353 nets again, with no router violation and no antenna violation after it. Two trials
+outside the build folder ran with the earlier shift constraints. On top-4's routed layout the stage
+repaired the 89 ends under the hold margin, most of them between the shift clocks, with 1,015 buffers. On
+top-5 it needed 522 buffers for 25 ends, and a partial sign-off of that layout (slack, clocks and
+electrical) passed.
 
 =====================================  ==========  ==========
 Figure                                 top-4       top-5
