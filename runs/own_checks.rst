@@ -198,3 +198,13 @@ The pair bus, flag, ring input and ring output budgets hold at all four instance
 corner the pair bus uses at most 4.112 of its 5.082 ns, at ``u_chan3``, and the flags 4.811 ns, at
 ``u_chan3``). The eight failures are the partition's scan port budgets, which every instance exceeds, as in
 top-4 (``signoff/pending``, ``flat-timing-scan-budgets``).
+
+Floorplan targets on the routed layouts
+---------------------------------------
+
+``scripts/check_floorplan.py``, which CI runs on the placed partition, was also run on the routed layouts
+(``--def build/ddc_top/6_1_eco.def`` of top-5 and ``--def build/ddc_chan/6_final.def`` of route-4) on
+commit 583652a. Both passed every target, the top with 0.509 of its free area used against 0.52, its
+keep-out free of cells, rows and wires, the 4:3 outline, pin sides, macro and partition orientation, abutted
+rows, 12,200 scan flops on chains 4, 5 and 7 besides the partitions' own, and signal wires no higher than
+TopMetal1.
