@@ -84,7 +84,9 @@ The partition's own sign-off was run again from 18:10 to 18:21, which empties it
 looked for that report in between, so LVS found nothing to show the partition clean, and DRC read the
 partitions' insides (1,966,510 Metal1 shapes against 516,176 in signoff-top-1). The main deck then
 flagged 4,096 Metal1 pins of the kit's 512x64 SRAM inside the partitions as off the 5 nm grid, every
-marker inside a partition. The six parts of the extra rules had not all ended when the run was stopped.
+marker inside a partition. The front-end deck and five of the six parts of the extra rules (0, 1, 2, 4
+and 5) found nothing. The run was stopped after 117 minutes, at 19:49, with part 3 of the extra rules
+still running, to leave the records their time, so it gave no verdict line.
 
 The RTL check fails on the same points for top-4 and top-5, so its cause lies before the layout. The
 project's equivalence script (``tools/equiv.sh``) proves the final netlist ``6_1_eco.v`` equal to the RTL
@@ -107,6 +109,5 @@ over an hour in each whole run. ::
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF PARTIAL ddc_top (not signed off): 3 passed
 
-The extra rules on top-5 were not completed in any run. On top-4 four of their six parts found nothing,
-and on top-5 four parts (1, 2, 4 and 5) found nothing, with the partitions read inside.
+Part 3 of the extra rules did not end in any run, on top-4 or top-5, and density was not checked.
 
