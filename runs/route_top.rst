@@ -147,6 +147,3 @@ Router violations                      0           0
 
 In the final layout of top-5 five wire pieces of the pixel buses to ``u_chan1`` and ``u_chan3`` cross an
 SRAM, all over the event buffer and all on Metal5 or TopMetal1.
-
-The tiling of the block differs from the one in the specification's floorplan, which places three tiles
-in the column.
