@@ -80,3 +80,8 @@ reason = "committed ring copies are held while the load handshake is busy, and t
 scheme = "qualified"
 from = ["u_regs.snap_accepted", "u_regs.snap_counts"]
 reason = "snapshot registers are held once written, and the ring reads them only after the synchronized snapshot acknowledge"
+
+# The kit's extra DRC rules did not end within an hour on this 5.6 mm2 die in any run; the main deck runs in
+# every run, and the extra rules are left out as the command does at a release of over 10,000 cells.
+[decks]
+extra_rules = false
