@@ -31,11 +31,13 @@ top-4      ddc_top   sign-off  -0.012    -0.019    -0.933    514        n/r    1
 top-5      ddc_top   6_1_eco   +0.360    0.000     +0.080    528        0      1,445,796               79.8%
 top-5      ddc_top   sign-off  +0.168    0.000     +0.047    528        4,096  1,445,796               79.8%
 top-5      ddc_top   DRC, LVS  n/r       n/r       n/r       528        0      1,445,796               79.8%
+top-5      ddc_top   sign-off  +0.168    0.000     +0.047    528        0      1,445,796               79.8%
 =========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
 runs in :doc:`route` and its sign-off runs in :doc:`signoff_ddc_chan`. The top's layout runs are described
 in :doc:`route_top` and its sign-off runs in :doc:`signoff_ddc_top`. The sign-off row of top-4 is from
 signoff-top-1, stopped before its DRC ended, and its hold figure lies in shift mode. Those of top-5 are
-from signoff-top-2, whose DRC markers all lie inside the partitions, and from the partial re-check of DRC
-(main deck), LVS and levels in signoff-top-3.
+from signoff-top-2, whose DRC markers all lie inside the partitions, from the partial re-check of DRC
+(main deck), LVS and levels in signoff-top-3, and, in the last row, from the whole run signoff-top-4 (SIGNOFF
+OPEN, with size and the RTL comparison open).

@@ -15,3 +15,19 @@ ddc_chan,setup_slack_ns,0.825193
 ddc_chan,synth_cells,8153
 ddc_chan,timed_endpoints,8804
 ddc_chan,wire_length_um,481702
+ddc_top,bench_channel_msps,236.1
+ddc_top,bench_traffic_end_ns,79424
+ddc_top,bench_traffic_start_ns,28604
+ddc_top,cell_area_um2,1.4458e+06
+ddc_top,core_area_um2,5.54993e+06
+ddc_top,die_area_um2,5.57642e+06
+ddc_top,excepted_endpoints,4871
+ddc_top,exceptions,20
+ddc_top,hold_slack_ns,0.047252
+ddc_top,max_delays_ns,8.47
+ddc_top,period_ns,8.47
+ddc_top,power_mw,125.323
+ddc_top,setup_slack_ns,0.167971
+ddc_top,synth_cells,67302
+ddc_top,timed_endpoints,54821
+ddc_top,wire_length_um,4.83325e+06

@@ -111,3 +111,36 @@ over an hour in each whole run. ::
 
 Part 3 of the extra rules did not end in any run, on top-4 or top-5, and density was not checked.
 
+
+signoff-top-4, on top-5
+-----------------------
+
+A whole run on commit a1c7c59, with the partition's passing report of signoff-6 left in place, and with the
+kit's extra DRC rules left out (``[decks] extra_rules = false``), which the command allows over 10,000 cells as
+at a release, since they had not ended within an hour in any run. Run with ``--record``. ::
+
+   OPEN  size         1 of 2 items passed
+           fail cells: 64210 cells (at most 57000), buffers and ties aside; 38000 planned
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  gatesim      24 of 24 items passed
+   OPEN  rtl          4 of 6 items passed
+           error registers: 194 of 12208 registers' next states are undecided, with differences elsewhere
+           fail macros: 4 of 3104 macro inputs differ from the RTL: u_chan3/pix_valid, u_chan2/pix_valid, ...
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 90 pin shapes on TopMetal2; VSS over its 90 pin shapes on TopMetal2
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        1 of 1 items passed
+   figures: bench_channel_msps=236.1 synth_cells=67302 ... cell_area_um2=1.4458e+06 power_mw=125.32 period_ns=8.47
+            setup_slack_ns=0.16797 hold_slack_ns=0.047252
+   SIGNOFF OPEN ddc_top (not signed off): 28 passed; open: size, rtl; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.168 ns at the slow corner and hold +0.047 ns at the fast corner in functional mode, and +1.526 ns and
++0.047 ns in shift mode. The static drop is 0.51% (6.2 mV) against 2.0%, at 125.3 mW of which 38.9 mW are the
+SRAMs, fed at the TopMetal2 strap ends. The two open checks are the items of ``signoff/pending``: the size, and the
+comparison with the RTL, whose failures are the same on the layouts of top-4 and top-5.
