@@ -86,6 +86,7 @@ module bin_sweep #(
   logic        e_dir;
   logic [3:0]  e_sector;
   logic [3:0]  e_occ;
+  logic [1:0]  e_first;
   logic [18:0] e_pos;
   logic [18:0] e_raw;
 
@@ -247,8 +248,11 @@ module bin_sweep #(
     end
   end
 
+  // first pixel of the transfer, within the quad
+  assign e_first = 2'(LANES * e_index);
+
   // raw position of lane 0
-  assign e_pos = {e_quad, 2'(LANES * e_index)};
+  assign e_pos = {e_quad, e_first};
   assign e_raw = e_dir ? ~e_pos : e_pos;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,9 +276,9 @@ module bin_sweep #(
       pb_pixel <= e_raw[10:0];
       for (int l = 0; l < LANES; l++) begin
         for (int c = 0; c < 4; c++) begin
-          pb_sum[15 * LANES * c + 15 * l +: 15] <= e_occ[LANES * e_index + l] ? bank_rdata[64 * (LANES * e_index + l) + 15 * c +: 15] : 15'd0;
+          pb_sum[15 * LANES * c + 15 * l +: 15] <= e_occ[e_first + 2'(l)] ? bank_rdata[64 * (e_first + 2'(l)) + 15 * c +: 15] : 15'd0;
         end
-        pb_count[4 * l +: 4] <= e_occ[LANES * e_index + l] ? bank_rdata[64 * (LANES * e_index + l) + 60 +: 4] : 4'd0;
+        pb_count[4 * l +: 4] <= e_occ[e_first + 2'(l)] ? bank_rdata[64 * (e_first + 2'(l)) + 60 +: 4] : 4'd0;
       end
     end
   end

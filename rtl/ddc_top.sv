@@ -89,10 +89,10 @@ module ddc_top (
 
   logic [CHANNELS-1:0] chan_ready;
 
-  logic                relay_valid      [CHANNELS];
+  logic [CHANNELS-1:0] relay_valid;
   logic [1:0]          relay_index      [CHANNELS];
-  logic                relay_line_start [CHANNELS];
-  logic                relay_dir        [CHANNELS];
+  logic [CHANNELS-1:0] relay_line_start;
+  logic [CHANNELS-1:0] relay_dir;
   logic [3:0]          relay_sector     [CHANNELS];
   logic [7:0]          relay_die        [CHANNELS];
   logic [10:0]         relay_pixel      [CHANNELS];
