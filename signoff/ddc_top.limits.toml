@@ -1,7 +1,7 @@
 # Moundou-DDC top level: the specification's limits.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 38000                      # twice the top's own estimate of 19,000
+cells = 128000                     # twice the top's estimate of 64,000, corrected at first synthesis from 19,000
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of the 3% static drop per rail; the partition has 1.0
@@ -78,3 +78,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_channel_msps"
 min = 236.0
+
+# outline fixed at RTL freeze: 2,726.88 x 2,044.98 um, 4:3
+[[goal]]
+figure = "die_area_um2"
+min = 5576000
+max = 5577000
