@@ -18,10 +18,14 @@ set_timing_derate -late 1.05
 
 # test controls
 # Scan is off in functional mode, so the shift paths into every scan flop and clock gate are left out.
-set_case_analysis 0 [get_ports scan_en]
+# The timing views keep the enable's arcs, which the top's shift mode times against the shift clock.
+if {![info exists ::timing_view]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # port electrical
-if {![info exists ::views_without_drivers]} {
+# The top's own drivers stand at the ports of a timing view, so it leaves them out.
+if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
@@ -47,13 +51,17 @@ set_output_delay {*}$ring_edge -max $ring_outside [get_ports ring_out*]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out*]
 
 # scan, chain 0 on the core clock and chain 1 on the ring clock
-set_input_delay {*}$core_edge -max 4.0 [get_ports {scan_en scan_mode scan_in[0]}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en scan_mode scan_in[0]}]
-set_input_delay {*}$ring_edge -max 4.0 [get_ports {scan_in[1]}]
-set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay {*}$core_edge -max 4.0 [get_ports {scan_out[0]}]
+# Functional mode carries no data on the chains and holds the enable, so chain 0 gives the top three
+# quarters of the core period, and chain 1 has the ring ports' budget.
+set scan_outside [expr {0.75 * $core_period}]
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0]}]
+set_input_delay {*}$core_edge -max $scan_outside $core_scan_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_edge -max $scan_outside [get_ports {scan_out[0]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[0]}]
-set_output_delay {*}$ring_edge -max 4.0 [get_ports {scan_out[1]}]
+set_input_delay {*}$ring_edge -max $ring_outside [get_ports {scan_in[1]}]
+set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay {*}$ring_edge -max $ring_outside [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[1]}]
 
 # crossings between the two clocks

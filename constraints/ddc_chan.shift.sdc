@@ -1,5 +1,4 @@
 set shift_period 50.0
-set port_budget 15.0
 
 # shift clock on every clock port
 create_clock -name clk -period $shift_period [get_ports clk]
@@ -11,12 +10,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# test controls
-# Shift holds scan_en high, so every scan flop takes its chain input and functional paths are left out.
-set_case_analysis 1 [get_ports scan_en]
-
 # port electrical
-if {![info exists ::views_without_drivers]} {
+if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
@@ -24,9 +19,12 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # all ports, against the tester's clock on each port
+# The top's scan ports take 15 ns of the period and its scan enable tree follows, so the partition's
+# ports leave 60% of the period outside and 20 ns inside.
+set port_budget [expr {0.60 * $shift_period}]
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
-set core_inputs [get_ports {rst_n pix_* scan_en scan_mode scan_in[0]}]
+set core_inputs [get_ports {rst_n pix_* scan_mode scan_in[0]}]
 set_input_delay {*}$core_edge -max $port_budget $core_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_inputs
 set_input_delay {*}$ring_edge -max $port_budget [get_ports {ring_rst_n ring_in* scan_in[1]}]
@@ -37,9 +35,18 @@ set_output_delay {*}$core_edge -min 0.0 $core_outputs
 set_output_delay {*}$ring_edge -max $port_budget [get_ports {ring_out* scan_out[1]}]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out* scan_out[1]}]
 
+# scan enable
+# The tester changes scan_en on its clock between shift and capture, and every clock port carries that
+# clock, so the enable is timed against each of them at every scan flop and clock gate.
+set enable [get_ports scan_en]
+set_input_delay {*}$core_edge -max $port_budget $enable
+set_input_delay {*}$core_edge -min 0.0 $enable
+set_input_delay {*}$ring_edge -max $port_budget -add_delay $enable
+set_input_delay {*}$ring_edge -min 0.0 -add_delay $enable
+
 # between the shift clocks
-# No chain crosses a clock domain and no flop takes its functional input while scan_en is high, so a
-# path from one shift clock to the other reaches only functional data pins and has no hold check. Setup
-# stays timed at the shift period.
+# In capture the tester pulses one clock a pattern, and no chain crosses a clock domain, so no edge
+# launches a path in one domain and captures it in the other: such paths have no hold check. Their setup
+# stays timed, from the last shift edge to the capture edge one period later.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

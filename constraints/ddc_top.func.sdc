@@ -28,7 +28,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # port electrical
-if {![info exists ::views_without_drivers]} {
+if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]

@@ -13,13 +13,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test controls
-# Shift holds scan_en high, so every scan flop takes its chain input and functional paths are left out.
-set_case_analysis 1 [get_ports scan_en]
 # scan_mode high bypasses the reset synchronizers, so the reset ports drive the flops directly.
 set_case_analysis 1 [get_ports scan_mode]
 
 # port electrical
-if {![info exists ::views_without_drivers]} {
+if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
@@ -30,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 set up_edge [at_mean_arrival up_clk]
-set core_inputs [get_ports {smp_* scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set core_inputs [get_ports {smp_* scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay {*}$core_edge -max $port_budget $core_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_inputs
 set_input_delay {*}$ring_edge -max $port_budget [get_ports {ring_in* scan_in[5] scan_in[6]}]
@@ -45,6 +43,17 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out* scan_out[5] scan_o
 set_output_delay {*}$up_edge -max $port_budget [get_ports {evt_valid evt_data* scan_out[7]}]
 set_output_delay {*}$up_edge -min 0.0 [get_ports {evt_valid evt_data* scan_out[7]}]
 
+# scan enable
+# The tester changes scan_en on its clock between shift and capture, and every clock port carries that
+# clock, so the enable is timed against each of them at every scan flop, clock gate and partition.
+set enable [get_ports scan_en]
+set_input_delay {*}$core_edge -max $port_budget $enable
+set_input_delay {*}$core_edge -min 0.0 $enable
+set_input_delay {*}$ring_edge -max $port_budget -add_delay $enable
+set_input_delay {*}$ring_edge -min 0.0 -add_delay $enable
+set_input_delay {*}$up_edge -max $port_budget -add_delay $enable
+set_input_delay {*}$up_edge -min 0.0 -add_delay $enable
+
 # reset ports
 # Resets are held inactive during shift and change only between patterns, so they are bounded
 # to one core period instead of timed to the shift clock, and have no hold check.
@@ -53,9 +62,9 @@ set_max_delay 8.47 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # between the shift clocks
-# No chain crosses a clock domain and no flop takes its functional input while scan_en is high, so a
-# path from one shift clock to another reaches only functional data pins and has no hold check. Setup
-# stays timed at the shift period.
+# In capture the tester pulses one clock a pattern, and no chain crosses a clock domain, so no edge
+# launches a path in one domain and captures it in another: such paths have no hold check. Their setup
+# stays timed, from the last shift edge to the capture edge one period later.
 # core to ring and back: handshakes and configuration copies
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

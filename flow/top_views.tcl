@@ -17,7 +17,7 @@ read_liberty build/ddc_chan/views/ddc_chan_$corner.lib
 read_db $build/6_1_eco.odb
 
 # the chip's own drivers stand at the ports, so the view leaves them out
-set ::views_without_drivers 1
+set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc constraints/ddc_top.func.sdc
 read_spef $build/6_1_eco.spef

@@ -17,7 +17,7 @@ foreach macro $sram_macros {
 read_db $build/6_final.odb
 
 # the top's own drivers stand at the ports, so the view leaves them out
-set ::views_without_drivers 1
+set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 read_spef $build/6_final.spef

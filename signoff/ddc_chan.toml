@@ -35,16 +35,22 @@ input_ns = [0.0, 24.0]             # 60% of the ring period, partition to partit
 output_ns = [0.0, 24.0]
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_en", "scan_mode", "scan_in[0]", "scan_out[0]"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 6.35]             # no data on the chains in functional mode: 75% of the core period outside
+output_ns = [0.0, 6.35]
+
+[[timing.port]]
+name = ["scan_in[1]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.0, 24.0]             # the ring chain, with the ring ports' budget
+output_ns = [0.0, 24.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 15.0]
-output_ns = [0.0, 15.0]
+input_ns = [0.0, 30.0]             # 60% of the shift period outside, after the top's 15 ns scan ports
+output_ns = [0.0, 30.0]
 
 [[timing.port]]
 name = ["*"]
