@@ -44,17 +44,25 @@ def read_budgets(path):
         clocks[name] = {"period": float(period)}
     for side, value, name in re.findall(r"set_clock_uncertainty -(setup|hold) (\S+) (\S+)", text):
         clocks[name][side] = float(value)
+    constants = set(re.findall(r"set_case_analysis \S+ \[get_ports \{?([^}\]\s]+)\}?\]", text))
     ports = defaultdict(dict)
-    for kind, value, clock, side, port in re.findall(
-            r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*?\[get_ports \{(\S+)\}\]", text):
-        entry = ports[port]
+    for line in text.splitlines():
+        found = re.match(r"set_(input|output)_delay (\S+) .*-clock \[get_clocks \{?([^}\]\s]+)\}?\].*"
+                         r"\[get_ports \{?([^}\]\s]+)\}?\]\s*$", line)
+        if not found:
+            if re.match(r"set_(input|output)_delay ", line):
+                raise ValueError(f"unparsed budget line in {path}: {line}")
+            continue
+        kind, value, clock, port = found.groups()
+        sides = [side for side in ("min", "max") if f"-{side}" in line.split()] or ["min", "max"]
+        entry = ports[(port, clock)]
         entry["direction"] = kind
-        entry["clock"] = clock
-        entry[side] = float(value)
+        for side in sides:
+            entry[side] = float(value)
     groups = defaultdict(list)
-    for port, entry in ports.items():
-        groups[(entry["direction"], entry["clock"], entry.get("max"), entry.get("min"))].append(port)
-    return clocks, groups
+    for (port, clock), entry in ports.items():
+        groups[(entry["direction"], clock, entry.get("max"), entry.get("min"))].append(port)
+    return clocks, groups, constants
 
 
 def group_name(ports):
@@ -111,10 +119,13 @@ def worst_path(report):
     return f", from {start} to {end}"
 
 
-def check_budgets(tally, corner, results, clocks, groups):
+def check_budgets(tally, mode, corner, results, clocks, groups, constants, table):
     blocks = results["blocks"].split(",")
     for (direction, clock, budget_max, budget_min), ports in sorted(groups.items(), key=lambda item: group_name(item[1])):
         name = f"{direction}s {group_name(ports)} ({clock}, {budget_max} / {budget_min} ns)"
+        if all(port in constants for port in ports):
+            print(f"  budget {mode} {corner} {name}: constant in this mode, not timed")
+            continue
         period = clocks[clock]["period"]
         rows = []
         timed = True
@@ -134,8 +145,23 @@ def check_budgets(tally, corner, results, clocks, groups):
                 used_min = latency + clocks[clock]["hold"] - max(early)
             ok = used_max <= budget_max + MARGIN and used_min >= budget_min - MARGIN
             rows.append(f"{block} {used_max:.3f} / {used_min:.3f}{'' if ok else ' over'}")
+            table.append((mode, corner, f"{direction}s {group_name(ports)}", clock, block,
+                          budget_max - used_max, used_min - budget_min))
             timed = timed and ok
-        tally.item(timed, f"budget {corner} {name}: " + ", ".join(rows))
+        tally.item(timed, f"budget {mode} {corner} {name}: " + ", ".join(rows))
+
+
+# each instance's worst margin against the budgets, per mode, corner and port group
+def write_table(path, table):
+    worst = {}
+    for mode, corner, group, clock, block, late, early in table:
+        key = (mode, group, clock, block, corner)
+        previous = worst.get(key, (late, early))
+        worst[key] = (min(previous[0], late), min(previous[1], early))
+    with open(path, "w") as out:
+        out.write("mode\tport group\tclock\tinstance\tcorner\tmargin to the maximum (ns)\tmargin to the minimum (ns)\n")
+        for (mode, group, clock, block, corner), (late, early) in sorted(worst.items()):
+            out.write(f"{mode}\t{group}\t{clock}\t{block}\t{corner}\t{late:.3f}\t{early:.3f}\n")
 
 
 def main():
@@ -145,7 +171,8 @@ def main():
     parser.add_argument("--placed", action="store_true", help="the top has no clock tree and no parasitics yet")
     parser.add_argument("--chan-netlist", required=True)
     parser.add_argument("--chan-parasitics", required=True, help="folder of the partition's SPEF files")
-    parser.add_argument("--budgets", default="constraints/ddc_chan.func.sdc")
+    parser.add_argument("--budgets", default="constraints/ddc_chan.{mode}.sdc",
+                        help="the partition's constraints of each mode, {mode} standing for its name")
     parser.add_argument("--work", required=True)
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -157,7 +184,7 @@ def main():
     root = Path.cwd()
 
     # inputs
-    needed = [args.top_netlist, args.chan_netlist, args.budgets]
+    needed = [args.top_netlist, args.chan_netlist] + [args.budgets.format(mode=mode) for mode in args.modes]
     needed += [f"constraints/ddc_top.{mode}.sdc" for mode in args.modes]
     needed += [f"{args.chan_parasitics}/{CORNERS[corner]}.spef" for corner in args.corners]
     if args.placed:
@@ -175,19 +202,27 @@ def main():
     print(f"top netlist {args.top_netlist}" + ("" if args.placed else f", parasitics {args.top_parasitics}"))
     print(f"partition netlist {args.chan_netlist}, parasitics {args.chan_parasitics}, read under each instance's path")
 
-    # the partition's budgets as numbers
-    budget_sdc = work / "ddc_chan_budgets.sdc"
-    environment = dict(os.environ, BUDGET_NETLIST=str(root / args.chan_netlist), BUDGET_SDC=str(root / args.budgets),
-                       BUDGET_OUT=str(budget_sdc))
-    status = subprocess.run(["tools/timer.sh", "scripts/partition_budgets.tcl", str(work / "budgets.log")],
-                            env=environment).returncode
-    if status != 0 or not budget_sdc.is_file():
-        tally.item(False, f"partition budgets not read, see {work / 'budgets.log'}")
-        groups = {}
-    else:
-        clocks, groups = read_budgets(budget_sdc)
-        print(f"{sum(len(ports) for ports in groups.values())} partition ports in {len(groups)} budget groups "
-              f"from {args.budgets}")
+    # the partition's budgets of each mode as numbers
+    budgets = {}
+    for mode in args.modes:
+        source = args.budgets.format(mode=mode)
+        budget_sdc = work / f"ddc_chan_budgets_{mode}.sdc"
+        environment = dict(os.environ, BUDGET_NETLIST=str(root / args.chan_netlist), BUDGET_SDC=str(root / source),
+                           BUDGET_OUT=str(budget_sdc))
+        status = subprocess.run(["tools/timer.sh", "scripts/partition_budgets.tcl", str(work / f"budgets_{mode}.log")],
+                                env=environment).returncode
+        if status != 0 or not budget_sdc.is_file():
+            tally.item(False, f"partition budgets of {mode} mode not read, see {work / f'budgets_{mode}.log'}")
+            continue
+        try:
+            budgets[mode] = read_budgets(budget_sdc)
+        except ValueError as error:
+            tally.item(False, str(error))
+            continue
+        clocks, groups, constants = budgets[mode]
+        print(f"{mode}: {sum(len(ports) for ports in groups.values())} partition port budgets in {len(groups)} groups "
+              f"from {source}" + (f", constant: {' '.join(sorted(constants))}" if constants else ""))
+    table = []
 
     # each mode at each corner in a session of its own
     for mode in args.modes:
@@ -230,13 +265,16 @@ def main():
                 for kind, line in boundary_paths(work / f"{run}.boundary_{check}.rpt", blocks):
                     print(f"    {kind}: {line}")
 
-            if mode == "func" and groups:
-                check_budgets(tally, corner, results, clocks, groups)
+            if mode in budgets:
+                clocks, groups, constants = budgets[mode]
+                check_budgets(tally, mode, corner, results, clocks, groups, constants, table)
 
     print("budgets: inputs are the arrival at the partition's first cells behind each pin, outputs the required time at "
           "the partition's port driver, both against the mean clock arrival at that instance's registers and without "
           "the driver that the partition's constraints assume, so they read a little pessimistic (used max / used min)")
-    print("not run: the typical corner, crosstalk, and the shift mode's budgets")
+    write_table(work / "budgets.tsv", table)
+    print(f"worst margin of each instance per port group: {work / 'budgets.tsv'}")
+    print("not run: the typical corner and crosstalk")
     print(f"{tally.passed} passed, {tally.failed} failed")
     sys.exit(1 if tally.failed else 0)
 
