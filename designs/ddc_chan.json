@@ -31,6 +31,7 @@
       "rtl/sram_2p_256x32.sv",
       "rtl/sram_2p_512x32.sv",
       "rtl/smp_in.sv",
+      "rtl/rot_config.sv",
       "rtl/rot_lane.sv",
       "rtl/pos_queue.sv",
       "rtl/bin_bank.sv",

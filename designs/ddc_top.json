@@ -17,6 +17,7 @@
     "rtl/hist.sv",
     "rtl/ddc_chan.sv",
     "rtl/smp_in.sv",
+    "rtl/rot_config.sv",
     "rtl/rot_lane.sv",
     "rtl/pos_queue.sv",
     "rtl/bin_bank.sv",

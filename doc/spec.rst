@@ -17,6 +17,7 @@ interface specification, which also gives the outcome wherever two requests meet
 Unit               Function
 =================  ===========================================================================================
 ``smp_in``         input registers of both samples
+``rot_config``     stage valids, epoch and the ``origin`` and ``scale`` of each sample pair, shared by both lanes
 ``rot_lane`` (x2)  rotation and die-grid step, one per sample, fixed latency
 ``bin_arb``        per-bank arbitration of the two samples, the skid buffer and the sweep
 ``bin_bank`` (x4)  one bank of bins, two 256x32 two-port SRAMs, read-modify-write with forwarding
@@ -43,7 +44,9 @@ Rotation
 ~~~~~~~~
 
 Each sample is handled by its own ``rot_lane``. The configuration (``ofs``, ``origin``, ``scale``) is taken when
-the sample enters the lane, so a configuration load never changes a sample already in flight. All arithmetic is
+the sample pair enters the lanes, so a configuration load never changes a sample already in flight. Both samples
+of a pair move through the lanes together, so ``rot_config`` carries their stage valids, epoch, ``origin`` and
+``scale`` once for both. All arithmetic is
 exact integer arithmetic, and ``>>>`` is an arithmetic shift (floor division by a power of two).
 
 1. ``theta = (angle + ofs) mod 2^20``. The sector is ``theta[19:16]``. The sample is falling when

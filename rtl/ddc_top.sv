@@ -50,6 +50,11 @@ module ddc_top (
   logic                win_epoch;
   logic                core_ready;
 
+  logic [13:1]         rot_stage_valid;
+  logic                rot_epoch;
+  logic signed [20:0]  rot_origin;
+  logic [15:0]         rot_scale;
+
   logic                l0_valid;
   logic                l0_epoch;
   logic                l0_offgrid;
@@ -171,19 +176,29 @@ module ddc_top (
     .s_angle1    (s_angle1)
   );
 
-  rot_lane u_rot0 (
+  rot_config u_rot_config (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .in_valid    (s_valid),
     .in_epoch    (cfg_epoch),
+    .cfg_origin  (cfg_origin),
+    .cfg_scale   (cfg_scale),
+    .stage_valid (rot_stage_valid),
+    .out_epoch   (rot_epoch),
+    .origin      (rot_origin),
+    .scale       (rot_scale)
+  );
+
+  rot_lane u_rot0 (
+    .clk         (clk),
+    .in_valid    (s_valid),
+    .stage_valid (rot_stage_valid),
     .in_pol      (s_pol0),
     .in_radius   (s_radius0),
     .in_angle    (s_angle0),
     .cfg_ofs     (cfg_ofs),
-    .cfg_origin  (cfg_origin),
-    .cfg_scale   (cfg_scale),
-    .out_valid   (l0_valid),
-    .out_epoch   (l0_epoch),
+    .origin      (rot_origin),
+    .scale       (rot_scale),
     .out_offgrid (l0_offgrid),
     .out_pos     (l0_pos),
     .out_sector  (l0_sector),
@@ -192,22 +207,25 @@ module ddc_top (
 
   rot_lane u_rot1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
     .in_valid    (s_valid),
-    .in_epoch    (cfg_epoch),
+    .stage_valid (rot_stage_valid),
     .in_pol      (s_pol1),
     .in_radius   (s_radius1),
     .in_angle    (s_angle1),
     .cfg_ofs     (cfg_ofs),
-    .cfg_origin  (cfg_origin),
-    .cfg_scale   (cfg_scale),
-    .out_valid   (l1_valid),
-    .out_epoch   (l1_epoch),
+    .origin      (rot_origin),
+    .scale       (rot_scale),
     .out_offgrid (l1_offgrid),
     .out_pos     (l1_pos),
     .out_sector  (l1_sector),
     .out_pol     (l1_pol)
   );
+
+  // both lanes leave the rotation together
+  assign l0_valid = rot_stage_valid[13];
+  assign l1_valid = rot_stage_valid[13];
+  assign l0_epoch = rot_epoch;
+  assign l1_epoch = rot_epoch;
 
   // bins, arbitration and sweep
   bin_core #(

@@ -1,20 +1,17 @@
 module rot_lane (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        in_valid,
-  input  logic        in_epoch,
-  input  logic [47:0] in_pol,
-  input  logic [19:0] in_radius,
-  input  logic [19:0] in_angle,
-  input  logic [19:0] cfg_ofs,
-  input  logic [20:0] cfg_origin,
-  input  logic [15:0] cfg_scale,
-  output logic        out_valid,
-  output logic        out_epoch,
-  output logic        out_offgrid,
-  output logic [18:0] out_pos,
-  output logic [3:0]  out_sector,
-  output logic [47:0] out_pol
+  input  logic               clk,
+  input  logic               in_valid,
+  input  logic [13:1]        stage_valid,     // from the shared configuration pipeline
+  input  logic [47:0]        in_pol,
+  input  logic [19:0]        in_radius,
+  input  logic [19:0]        in_angle,
+  input  logic [19:0]        cfg_ofs,
+  input  logic signed [20:0] origin,
+  input  logic [15:0]        scale,
+  output logic               out_offgrid,
+  output logic [18:0]        out_pos,
+  output logic [3:0]         out_sector,
+  output logic [47:0]        out_pol
 );
 
   localparam int STAGES = 13;
@@ -26,12 +23,8 @@ module rot_lane (
     24'd1238021, 24'd2097152
   };
 
-  logic [STAGES:1]    valid_q;
-  logic [STAGES:1]    epoch_q;
   logic [47:0]        pol_q [1:STAGES];
   logic [3:0]         sector_q [2:STAGES];
-  logic signed [20:0] origin_q [1:10];
-  logic [15:0]        scale_q [1:11];
 
   logic [19:0]        theta_q;
   logic [27:0]        radius_high_q;
@@ -58,51 +51,26 @@ module rot_lane (
   logic [37:0]        product;
   logic [18:0]        grid;
 
-  // sideband
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= {valid_q[STAGES-1:1], in_valid};
-    end
-  end
-
   // every stage loads only behind a valid sample, so its clock can be gated
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      epoch_q[1] <= in_epoch;
       pol_q[1] <= in_pol;
-      origin_q[1] <= cfg_origin;
-      scale_q[1] <= cfg_scale;
     end
     for (int stage = 2; stage <= STAGES; stage++) begin
-      if (valid_q[stage - 1]) begin
-        epoch_q[stage] <= epoch_q[stage - 1];
+      if (stage_valid[stage - 1]) begin
         pol_q[stage] <= pol_q[stage - 1];
       end
     end
-    if (valid_q[1]) begin
+    if (stage_valid[1]) begin
       sector_q[2] <= theta_q[19:16];
     end
     for (int stage = 3; stage <= STAGES; stage++) begin
-      if (valid_q[stage - 1]) begin
+      if (stage_valid[stage - 1]) begin
         sector_q[stage] <= sector_q[stage - 1];
-      end
-    end
-    for (int stage = 2; stage <= 10; stage++) begin
-      if (valid_q[stage - 1]) begin
-        origin_q[stage] <= origin_q[stage - 1];
-      end
-    end
-    for (int stage = 2; stage <= 11; stage++) begin
-      if (valid_q[stage - 1]) begin
-        scale_q[stage] <= scale_q[stage - 1];
       end
     end
   end
 
-  assign out_valid = valid_q[STAGES];
-  assign out_epoch = epoch_q[STAGES];
   assign out_pol = pol_q[STAGES];
   assign out_sector = sector_q[STAGES];
 
@@ -121,7 +89,7 @@ module rot_lane (
 
   // quadrant pre-rotation folded into iteration 0, which always turns forward since z starts non-negative
   always_ff @(posedge clk) begin
-    if (valid_q[1]) begin
+    if (stage_valid[1]) begin
       x_q[2] <= (theta_q[19] ^ theta_q[18]) ? radius_minus : radius_plus;
       y_q[2] <= theta_q[19] ? radius_minus : radius_plus;
       z_start_q <= {theta_q[17:0], 4'd0} - 22'(ANGLE[0]);
@@ -165,7 +133,7 @@ module rot_lane (
     assign z_second = z_first + (ANGLE[SECOND] ^ {24{forward_second}}) + 24'(forward_second);
 
     always_ff @(posedge clk) begin
-      if (valid_q[pair + 2]) begin
+      if (stage_valid[pair + 2]) begin
         z_q <= z_second[Z_BITS-1:0];
       end
     end
@@ -175,7 +143,7 @@ module rot_lane (
 
   always_ff @(posedge clk) begin
     for (int stage = 3; stage <= 10; stage++) begin
-      if (valid_q[stage - 1]) begin
+      if (stage_valid[stage - 1]) begin
         x_q[stage] <= x_next[stage];
         y_q[stage] <= y_next[stage];
       end
@@ -186,10 +154,10 @@ module rot_lane (
   assign forward_last = !z_stage[10][23];
   assign x_last_term = y_q[10] >>> 17;
   assign x_last = x_q[10] + (x_last_term ^ {25{forward_last}}) + 25'(forward_last);
-  assign distance = (x_last >>> 2) - 25'(origin_q[10]);
+  assign distance = (x_last >>> 2) - 25'(origin);
 
   always_ff @(posedge clk) begin
-    if (valid_q[10]) begin
+    if (stage_valid[10]) begin
       distance_q <= distance[21:0];
       negative_q[11] <= distance[24];
     end
@@ -197,9 +165,9 @@ module rot_lane (
 
   // scale multiply in two byte halves
   always_ff @(posedge clk) begin
-    if (valid_q[11]) begin
-      product_low_q <= distance_q * scale_q[11][7:0];
-      product_high_q <= distance_q * scale_q[11][15:8];
+    if (stage_valid[11]) begin
+      product_low_q <= distance_q * scale[7:0];
+      product_high_q <= distance_q * scale[15:8];
       negative_q[12] <= negative_q[11];
     end
   end
@@ -209,7 +177,7 @@ module rot_lane (
 
   // scan position runs backwards while falling
   always_ff @(posedge clk) begin
-    if (valid_q[12]) begin
+    if (stage_valid[12]) begin
       out_offgrid <= negative_q[12] || (product[37:33] != '0);
       out_pos <= sector_q[12][3] ? grid : ~grid;
     end

@@ -44,11 +44,11 @@ def read_budgets(path):
         clocks[name] = {"period": float(period)}
     for side, value, name in re.findall(r"set_clock_uncertainty -(setup|hold) (\S+) (\S+)", text):
         clocks[name][side] = float(value)
-    constants = set(re.findall(r"set_case_analysis \S+ \[get_ports \{?([^}\]\s]+)\}?\]", text))
+    constants = set(re.findall(r"set_case_analysis \S+ \[get_ports \{([^}]+)\}\]", text))
     ports = defaultdict(dict)
     for line in text.splitlines():
-        found = re.match(r"set_(input|output)_delay (\S+) .*-clock \[get_clocks \{?([^}\]\s]+)\}?\].*"
-                         r"\[get_ports \{?([^}\]\s]+)\}?\]\s*$", line)
+        found = re.match(r"set_(input|output)_delay (\S+) .*-clock \[get_clocks \{([^}]+)\}\].*"
+                         r"\[get_ports \{([^}]+)\}\]\s*$", line)
         if not found:
             if re.match(r"set_(input|output)_delay ", line):
                 raise ValueError(f"unparsed budget line in {path}: {line}")
@@ -59,9 +59,11 @@ def read_budgets(path):
         entry["direction"] = kind
         for side in sides:
             entry[side] = float(value)
+    # scan ports apart from the others of the same budget, so that each group is checked alone
     groups = defaultdict(list)
     for (port, clock), entry in ports.items():
-        groups[(entry["direction"], clock, entry.get("max"), entry.get("min"))].append(port)
+        family = "scan" if port.startswith("scan_") else "data"
+        groups[(entry["direction"], clock, entry.get("max"), entry.get("min"), family)].append(port)
     return clocks, groups, constants
 
 
@@ -121,7 +123,7 @@ def worst_path(report):
 
 def check_budgets(tally, mode, corner, results, clocks, groups, constants, table):
     blocks = results["blocks"].split(",")
-    for (direction, clock, budget_max, budget_min), ports in sorted(groups.items(), key=lambda item: group_name(item[1])):
+    for (direction, clock, budget_max, budget_min, _), ports in sorted(groups.items(), key=lambda item: group_name(item[1])):
         name = f"{direction}s {group_name(ports)} ({clock}, {budget_max} / {budget_min} ns)"
         if all(port in constants for port in ports):
             print(f"  budget {mode} {corner} {name}: constant in this mode, not timed")

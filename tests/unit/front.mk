@@ -16,7 +16,7 @@ FRONT_KIT := rtl/sync_2ff.sv rtl/sram_2p_512x32.sv $(FRONT_SRAM)/RM_IHPSG13_2P_5
 unit-front:
 	mkdir -p $(FRONT_DIR)
 	python3 tests/unit/rot_lane_ref.py 20000 $(FRONT_DIR)/rot_lane 7
-	verilator $(FRONT_VFLAGS) --top-module rot_lane_tb -Mdir $(FRONT_DIR)/rot_lane tests/unit/rot_lane_tb.sv rtl/rot_lane.sv
+	verilator $(FRONT_VFLAGS) --top-module rot_lane_tb -Mdir $(FRONT_DIR)/rot_lane tests/unit/rot_lane_tb.sv rtl/rot_config.sv rtl/rot_lane.sv
 	verilator $(FRONT_VFLAGS) --top-module evt_merge_tb -Mdir $(FRONT_DIR)/evt_merge tests/unit/evt_merge_tb.sv rtl/evt_merge.sv
 	verilator $(FRONT_VFLAGS) --top-module evt_fifo_tb -Mdir $(FRONT_DIR)/evt_fifo tests/unit/evt_fifo_tb.sv rtl/evt_fifo.sv $(FRONT_STUBS)
 	verilator $(FRONT_VFLAGS) -DFUNCTIONAL --top-module evt_fifo_tb -Mdir $(FRONT_DIR)/evt_fifo_kit tests/unit/evt_fifo_tb.sv rtl/evt_fifo.sv $(FRONT_KIT)
@@ -40,7 +40,7 @@ synth-front:
 	mkdir -p $(FRONT_DIR)/synth
 	{ echo '(* blackbox *)'; sed -n '/^module sram_2p_512x32/,/^);/p' rtl/sram_2p_512x32.sv; echo 'endmodule'; } \
 		> $(FRONT_DIR)/synth/sram_box.sv
-	for top in smp_in rot_lane evt_merge evt_fifo; do \
+	for top in smp_in rot_config rot_lane evt_merge evt_fifo; do \
 		files=rtl/$$top.sv; \
 		if [ $$top = evt_fifo ]; then files="rtl/evt_fifo.sv rtl/sync_2ff.sv $(FRONT_DIR)/synth/sram_box.sv"; fi; \
 		TMPDIR=/tmp yosys -q -l $(FRONT_DIR)/synth/$$top.log \

@@ -39,7 +39,16 @@ module rot_lane_tb;
   int     errors = 0;
   int     offgrid = 0;
 
-  rot_lane dut (.*);
+  logic [13:1]        stage_valid;
+  logic signed [20:0] origin;
+  logic [15:0]        scale;
+
+  rot_config u_config (.clk, .rst_n, .in_valid, .in_epoch, .cfg_origin, .cfg_scale, .stage_valid, .out_epoch, .origin, .scale);
+
+  rot_lane dut (.clk, .in_valid, .stage_valid, .in_pol, .in_radius, .in_angle, .cfg_ofs, .origin, .scale, .out_offgrid,
+                .out_pos, .out_sector, .out_pol);
+
+  assign out_valid = stage_valid[13];
 
   always #4.235 clk = !clk;
 
