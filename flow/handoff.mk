@@ -4,7 +4,7 @@ HANDOFF := build/handoff
 SIGNOFF_CHAN_OUT ?= build/signoff/ddc_chan
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff
+.PHONY: handoff pins pins-bad
 
 handoff: $(HANDOFF)/ddc_top_slow.lib
 	mkdir -p $(HANDOFF)
@@ -26,3 +26,30 @@ $(HANDOFF)/ddc_top_slow.lib: $(TOP)/6_1_eco.def $(VIEWS) flow/top_views.tcl cons
 	for corner in fast typ slow; do \
 		HANDOFF=$(HANDOFF) CORNER=$$corner $(call layout,flow/top_views.tcl,$(HANDOFF)/views_$$corner.log); \
 	done
+
+# pin plan of both levels from the current layouts; it reads them as they stand and rebuilds nothing, so
+# name the runs that wrote them
+PIN_RUNS ?= top-5 and route-4
+PIN_LEF := $(CHAN)/views/ddc_chan.lef
+PIN_DEF := $(TOP)/6_1_eco.def
+
+pins:
+	$(PYTHON) scripts/pin_plan.py --lef $(PIN_LEF) --def $(PIN_DEF) --runs "$(PIN_RUNS)" -o doc/pins.rst
+
+# pins off every edge and an unreadable pin shape must each fail the pin plan
+PIN_BAD := tests/cases/pin_plan_bad
+
+pins-bad:
+	mkdir -p build/pins_bad
+	! $(PYTHON) scripts/pin_plan.py --lef $(PIN_BAD)/ddc_chan.lef --def $(PIN_BAD)/ddc_top.def \
+		-o build/pins_bad/pins.rst > build/pins_bad/edges.log 2>&1
+	grep -q "^FAIL top pin smp_valid: .* on no single edge of the die" build/pins_bad/edges.log \
+		|| { cat build/pins_bad/edges.log; exit 1; }
+	grep -q "^FAIL ddc_chan pin ring_in\[0\]: .* on no single edge of the partition" build/pins_bad/edges.log \
+		|| { cat build/pins_bad/edges.log; exit 1; }
+	! $(PYTHON) scripts/pin_plan.py --lef $(PIN_BAD)/ddc_chan_unreadable.lef --def $(PIN_BAD)/ddc_top.def \
+		-o build/pins_bad/pins.rst > build/pins_bad/unreadable.log 2>&1
+	grep -q "^FAIL pin ring_out\[0\]: cannot read RECT" build/pins_bad/unreadable.log \
+		|| { cat build/pins_bad/unreadable.log; exit 1; }
+	test ! -e build/pins_bad/pins.rst
+	@echo "pins-bad: the pin plan failed on both bad inputs, as it must"
