@@ -387,7 +387,17 @@ at the port in the 100 ns before ``up_rst_n`` was asserted.
 Scan
 ----
 
-In shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock port carries the shift clock of 20 MHz. Top
-chains 0 to 3 are the core chains of ``u_chan0`` to ``u_chan3``, chains 4 and 5 hold the top's core domain, chain
-6 runs through the ring chains of ``u_chan0`` to ``u_chan3`` in order, and chain 7 holds the top's ring and uplink
-domains. In ``scan_mode`` the reset synchronizers pass the reset ports straight through.
+The scan protocol and the chains are given in the specification (Scan test). The top's chains at its ports:
+
+===================================  ============  ============================================================
+Ports                                Clock         Chain
+===================================  ============  ============================================================
+``scan_in[3:0]``, ``scan_out[3:0]``  ``clk``       core chain of ``u_chan0`` to ``u_chan3``
+``scan_in[4]``, ``scan_out[4]``      ``clk``       the top's core domain
+``scan_in[5]``, ``scan_out[5]``      ``ring_clk``  the top's ring domain
+``scan_in[6]``, ``scan_out[6]``      ``ring_clk``  ring chains of ``u_chan0`` to ``u_chan3``, in that order
+``scan_in[7]``, ``scan_out[7]``      ``up_clk``    the top's uplink domain
+===================================  ============  ============================================================
+
+``scan_mode`` is 1 for the whole test and passes the reset ports straight through the reset synchronizers.
+``scan_en`` is 1 during shift and 0 in the capture cycle. In functional use both are tied to 0.

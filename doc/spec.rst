@@ -582,36 +582,67 @@ Reset alone     Effect
 A COMMIT or SNAP in flight when the core domain is reset completes after the core reset ends, and its busy bit
 then clears.
 
-Test
-----
+Scan test
+---------
 
-Scan
-~~~~
+Every flip-flop is a scan flip-flop. The SRAMs are not in the chains, and their BIST inputs are tied inactive.
 
-Every flip-flop is a scan flip-flop. In shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock port
-carries the 20 MHz shift clock. The partition has two chains, chain 0 in the core domain and chain 1 in the ring
-domain. The top has eight:
+Chains
+~~~~~~
 
-=======  ====================================================================================
-Chain    Content
-=======  ====================================================================================
-0 to 3   core chain (partition chain 0) of ``u_chan0`` to ``u_chan3``
-4        top core-domain flip-flops, first half
-5        top core-domain flip-flops, second half
-6        ring chains (partition chain 1) of ``u_chan0`` to ``u_chan3``, daisy-chained in order
-7        top ring-domain and uplink-domain flip-flops
-=======  ====================================================================================
+The partition has two chains, chain 0 through its core domain and chain 1 through its ring domain. The top has
+eight, and each of them stays within one clock domain:
 
-The top core domain is split over two chains so that chains 4 and 5 come close to a partition's core chain in
-length. In the RTL the leaf levels tie ``scan_out`` to 0 and the top ties ``scan_out[4]``, ``[5]`` and ``[7]`` to
-0. The flow stitches the chains. A chain crosses a clock domain only through a lockup latch, and no chain ends on
-the first stage of a synchronizer. The SRAMs are not in the chains, and their BIST inputs are tied inactive.
+=======  ===============  ==================================================================================
+Chain    Clock            Content
+=======  ===============  ==================================================================================
+0 to 3   ``clk``          core chain (partition chain 0) of ``u_chan0`` to ``u_chan3``
+4        ``clk``          the top's core-domain flip-flops
+5        ``ring_clk``     the top's ring-domain flip-flops
+6        ``ring_clk``     ring chains (partition chain 1) of ``u_chan0`` to ``u_chan3``, in that order
+7        ``up_clk``       the top's uplink-domain flip-flops
+=======  ===============  ==================================================================================
+
+In the RTL the partition ties ``scan_out`` to 0 and the top ties ``scan_out[4]``, ``[5]`` and ``[7]`` to 0, while
+the top wires chains 0 to 3 and 6 through the partitions. The layout flow stitches each level's own chains, one
+per clock domain. Since no chain crosses a clock domain, no chain needs a lockup latch. No chain ends on the first
+stage of a synchronizer.
+
+Protocol
+~~~~~~~~
+
+``scan_mode`` is held at 1 for the whole test. It bypasses the reset synchronizers, so the tester drives each reset
+port directly. The tester drives one 20 MHz clock (50 ns period) onto ``clk``, ``ring_clk`` and ``up_clk``, in
+phase.
+
+* Shift: ``scan_en`` is 1 and all three clocks pulse together in every period. ``scan_en`` also drives the test
+  enable of every clock gate, so every gated register shifts.
+* Capture: after the last shift edge the tester lowers ``scan_en``, pulses exactly one of the three clocks once,
+  and raises ``scan_en`` again. A pattern therefore captures in one clock domain only.
+
+The tester changes ``scan_en``, ``scan_in`` and the resets within 15 ns after its clock edge, and samples
+``scan_out`` at the end of the period.
+
+Timing in test
+~~~~~~~~~~~~~~
+
+The constraints of the shift mode follow from the protocol:
+
+* ``scan_en`` must settle at every scan flip-flop and every clock gate within the shift period after the
+  tester's clock edge, and must not change there before the hold time of that edge has passed, in every clock
+  domain. It is timed in shift mode at both levels.
+* A path between two clock domains is never launched and captured on the same clock edge, because a pattern
+  pulses one capture clock and no chain crosses a domain. There is therefore no hold check between the shift
+  clocks.
+* Setup between the shift clocks stays timed at the shift period. Such a path is launched at the last shift edge
+  and captured by the capture pulse one period later.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are the wrapper ``clk_gate`` around ``sg13g2_slgcp_1``, with ``test_en`` on ``scan_en``, so every
-gated clock runs during shift. Registers are gated in groups that load under one enable:
+Synthesis inserts the clock gates, as ``sg13g2_slgcp_1`` cells, for registers of eight bits or more that load
+under one enable, and the layout flow connects the test enable of each gate to ``scan_en``. Registers are gated in
+groups that load under one enable:
 
 ======================================  ===============================================
 Group                                   Enable
