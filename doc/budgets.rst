@@ -1,43 +1,119 @@
 Partition budgets
 =================
 
-Every partition port carries one budget, written in the partition's functional constraints and met by all four
-instances in their own placements. The top and the partition both count the budget from the mean clock arrival
-at their registers, so the budget splits the register-to-register path that crosses the partition edge and leaves
-clock skew between the levels to the top's clock tree and to flat timing.
+Every partition port carries one budget in each mode, written in the partition's constraints of that mode and met
+by all four instances in their own placements. A budget is the share of the clock period that lies outside the
+partition. The top and the partition both count it from the mean clock arrival at the partition's port registers,
+so the budget splits the register-to-register path that crosses the partition edge and leaves clock skew between
+the levels to the top's clock tree and to flat timing. Each path also loses the setup uncertainty of 3% of its
+period, and the inside share below is what remains after it.
+
+Functional mode
+---------------
 
 Pixel bus and flags
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Every ``pix_*`` and ``flag_*`` bit is registered on both sides of the edge. A path from the top's pair bus
 register (or its relay register near the far instances) to the partition's input register has one core period,
-8.47 ns, less the setup uncertainty of 3% (0.25 ns), so 8.22 ns is shared between the levels.
+8.47 ns, less the setup uncertainty (0.25 ns), so 8.22 ns is shared between the levels.
 
 The top side is the longer one. Its wire runs from the bank tiles across the middle band to the partition's pin
 edge, and the relay stage is placed for the far pair of instances, so the near pair sees the longer wire of the
-two. The top therefore gets 60% of the period and the partition the rest:
-
-=========================  ============  =================  ================================
-Port group                 Direction     Outside (budget)   Inside the partition
-=========================  ============  =================  ================================
-``pix_*``, ``rst_n``       input         5.08 ns (60%)      3.14 ns to the input register
-``flag_*``, ``cfg_ready``  output        5.08 ns (60%)      3.14 ns from the flag register
-``ring_*``                 both          24.0 ns (60%)      14.8 ns of the 40 ns ring period
-``scan_*``                 both          4.0 ns             rest of the core period
-=========================  ============  =================  ================================
-
-Inside the partition 3.14 ns covers an input buffer, the wire from the pin to a register placed near the pin
-edge, and that register's setup time, or the clock-to-output of a flag register and its wire to the pin. The
-top's 5.08 ns covers clock-to-output of its launch register, up to about 1 mm of buffered Metal5 wire, and the
-setup time of its capture register.
+two. The top therefore gets 60% of the period, 5.08 ns, and the partition keeps 3.14 ns. Inside, that covers an
+input buffer, the wire from the pin to a register placed near the pin edge, and that register's setup time, or
+the clock-to-output of a flag register and its wire to the pin. The top's 5.08 ns covers the clock-to-output of
+its launch register, up to about 1 mm of buffered Metal5 wire, and the setup time of its capture register.
 
 ``rst_n`` is the core reset after the top's synchronizer. It is timed like the pixel bus, so the top and all four
 partitions leave reset on the same edge, and the partition's own reset tree has the inside share for recovery.
+``cfg_ready`` is timed like the flags.
 
-The ring runs at 40 ns and each node is one register stage, so its budget is generous. The same 60% share keeps
-the ring's entry and exit on one pin plan for every instance, whatever the distance between neighbours.
+Register ring
+~~~~~~~~~~~~~
+
+The ring runs at 40 ns and each node is one register stage. ``ring_in``, ``ring_out`` and ``ring_rst_n`` get the
+same 60% share, 24.0 ns outside and 14.8 ns inside, which keeps the ring's entry and exit on one pin plan for
+every instance, whatever the distance between neighbours.
+
+Scan ports
+~~~~~~~~~~
+
+In functional mode ``scan_en`` and ``scan_mode`` are constant (case analysis 0) and have no budget.
+``scan_mode`` is not read inside the partition.
+
+``scan_in[0]`` and ``scan_out[0]`` are the ends of the core chain. They carry no data in functional mode, but their
+paths stay in the timing views, so they are budgeted. The top's wires to them run from its scan pins on the south
+edge to every instance and are the longest of the partition's core ports, so the top gets three quarters of the
+core period, 6.35 ns. The partition keeps a quarter, 2.12 ns, of which the setup uncertainty takes 0.25 ns, and the
+remaining 1.87 ns covers the port buffer and the first flip-flop's setup, or the last flip-flop's clock-to-output
+and the buffer that drives ``scan_out[0]``.
+
+``scan_in[1]`` and ``scan_out[1]`` are the ends of the ring chain on ``ring_clk`` and get the ring ports' budget,
+24.0 ns.
+
+=============================================  =========  ===========  ================  ===================
+Ports                                          Clock      Period (ns)  Outside (budget)  Inside
+=============================================  =========  ===========  ================  ===================
+``pix_*``, ``rst_n`` (in)                      clk        8.47         5.08 ns (60%)     3.14 ns
+``flag_*``, ``cfg_ready`` (out)                clk        8.47         5.08 ns (60%)     3.14 ns
+``ring_in``, ``ring_rst_n`` (in)               ring_clk   40           24.0 ns (60%)     14.8 ns
+``ring_out`` (out)                             ring_clk   40           24.0 ns (60%)     14.8 ns
+``scan_in[0]`` (in), ``scan_out[0]`` (out)     clk        8.47         6.35 ns (75%)     1.87 ns
+``scan_in[1]`` (in), ``scan_out[1]`` (out)     ring_clk   40           24.0 ns (60%)     14.8 ns
+``scan_en``, ``scan_mode`` (in)                           constant 0   none              none
+=============================================  =========  ===========  ================  ===================
 
 Shift mode
 ----------
 
-In shift every port has 15 ns of the 50 ns shift period outside the partition, as at the top.
+In shift every clock port carries the 50 ns shift clock, and ``scan_en`` and ``scan_mode`` are 1. Every port gets
+60% of the shift period, 30.0 ns, outside the partition. The tester changes its inputs within 15 ns after its
+clock edge, so the top's own scan ports take 15 ns of the period. The top's ``scan_en`` tree and its wires to the
+partitions get the next 15 ns, and the partition keeps 18.5 ns after the setup uncertainty (1.5 ns) for its own
+``scan_en`` tree and the setup of its flip-flops and clock gates. The same share applies to every other
+port, so one rule covers the whole shift mode.
+
+==================================================================  =========  ================  ==========
+Ports                                                               Clock      Outside (budget)  Inside
+==================================================================  =========  ================  ==========
+``rst_n``, ``pix_*``, ``scan_en``, ``scan_mode``, ``scan_in[0]``    clk        30.0 ns (60%)     18.5 ns
+``flag_*``, ``cfg_ready``, ``scan_out[0]``                          clk        30.0 ns (60%)     18.5 ns
+``ring_rst_n``, ``ring_in``, ``scan_in[1]``                         ring_clk   30.0 ns (60%)     18.5 ns
+``ring_out``, ``scan_out[1]``                                       ring_clk   30.0 ns (60%)     18.5 ns
+==================================================================  =========  ================  ==========
+
+Measured slack
+--------------
+
+Worst slack of each instance against its budgets, in ns, from flat timing of the final layouts of both levels. The
+run is named when the figures are entered.
+
+=====  ===========================  ======  ==============  ==============  ==============  ==============
+Mode   Ports                        Corner  ``u_chan0``     ``u_chan1``     ``u_chan2``     ``u_chan3``
+=====  ===========================  ======  ==============  ==============  ==============  ==============
+func   ``pix_*``, ``rst_n``         slow    to be measured  to be measured  to be measured  to be measured
+func   ``pix_*``, ``rst_n``         fast    to be measured  to be measured  to be measured  to be measured
+func   ``flag_*``, ``cfg_ready``    slow    to be measured  to be measured  to be measured  to be measured
+func   ``flag_*``, ``cfg_ready``    fast    to be measured  to be measured  to be measured  to be measured
+func   ``ring_in``, ``ring_rst_n``  slow    to be measured  to be measured  to be measured  to be measured
+func   ``ring_in``, ``ring_rst_n``  fast    to be measured  to be measured  to be measured  to be measured
+func   ``ring_out``                 slow    to be measured  to be measured  to be measured  to be measured
+func   ``ring_out``                 fast    to be measured  to be measured  to be measured  to be measured
+func   ``scan_in[0]``               slow    to be measured  to be measured  to be measured  to be measured
+func   ``scan_in[0]``               fast    to be measured  to be measured  to be measured  to be measured
+func   ``scan_out[0]``              slow    to be measured  to be measured  to be measured  to be measured
+func   ``scan_out[0]``              fast    to be measured  to be measured  to be measured  to be measured
+func   ``scan_in[1]``               slow    to be measured  to be measured  to be measured  to be measured
+func   ``scan_in[1]``               fast    to be measured  to be measured  to be measured  to be measured
+func   ``scan_out[1]``              slow    to be measured  to be measured  to be measured  to be measured
+func   ``scan_out[1]``              fast    to be measured  to be measured  to be measured  to be measured
+shift  inputs on ``clk``            slow    to be measured  to be measured  to be measured  to be measured
+shift  inputs on ``clk``            fast    to be measured  to be measured  to be measured  to be measured
+shift  outputs on ``clk``           slow    to be measured  to be measured  to be measured  to be measured
+shift  outputs on ``clk``           fast    to be measured  to be measured  to be measured  to be measured
+shift  inputs on ``ring_clk``       slow    to be measured  to be measured  to be measured  to be measured
+shift  inputs on ``ring_clk``       fast    to be measured  to be measured  to be measured  to be measured
+shift  outputs on ``ring_clk``      slow    to be measured  to be measured  to be measured  to be measured
+shift  outputs on ``ring_clk``      fast    to be measured  to be measured  to be measured  to be measured
+=====  ===========================  ======  ==============  ==============  ==============  ==============
