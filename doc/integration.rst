@@ -1,0 +1,222 @@
+Integration notes
+=================
+
+``ddc_top`` is a hard block of 2726.88 x 2044.98 um with four instances of the hardened partition ``ddc_chan``
+inside it. Pin positions are listed in the Pin plan, which is generated from the current layouts. The hand-off set
+(``make handoff``) holds the GDS, LEF and Liberty views, netlists, parasitics per corner and the constraints of both
+levels.
+
+Clocks
+------
+
+=============  ==========  ===========  ==============================  =======================================
+Port           Frequency   Period       Source                          Domain
+=============  ==========  ===========  ==============================  =======================================
+``clk``        118 MHz     8.47 ns      sample-clock PLL                samples, bins, sweep, partitions, merge,
+                                                                        event FIFO write
+``ring_clk``   25 MHz      40 ns        host, with the ring bytes       register ring, shadow and committed sets
+``up_clk``     100 MHz     10 ns        uplink                          event FIFO read and ``evt_*``
+=============  ==========  ===========  ==============================  =======================================
+
+The three clocks are mutually asynchronous, and every crossing inside the block is synchronized. The chip needs no
+phase relation between them and must not time paths between them. The setup uncertainty in the constraints is 3%
+of each period and the hold uncertainty 50 ps. In test all three ports carry one 20 MHz tester clock (see Scan).
+
+Resets
+------
+
+Every reset port is active low, asserts asynchronously and is released through a two-flop synchronizer on its own
+clock in the top, so the logic behind it leaves reset on the second rising edge of that clock after the port rises.
+The partitions take the synchronized core and ring resets from the top. In scan mode the synchronizers are bypassed.
+
+==============  ============  ==========================================================================
+Reset           Clock         What it does alone
+==============  ============  ==========================================================================
+``rst_n``       ``clk``       Clears the core domain of both levels: bins, sweep, flag FIFOs, event FIFO
+                              (both sides), counters, thresholds and the core's configuration copies.
+                              After release the partitions clear their reference store and histogram
+                              (512 cycles each) and the core reloads the committed configuration. Samples
+                              are dropped and counted (NOTREADY) until STATUS bit 2 is 1. The ring keeps
+                              running, and the snapshot registers keep the last snapshot.
+``ring_rst_n``  ``ring_clk``  Clears every ring node, the shadow and committed sets and HIST_ADDR.
+                              ``ring_out`` is 0x00 and a frame in the ring is lost. The snapshot registers
+                              read 0 until the next snapshot. Traffic and the core's copies are not
+                              affected. A header taken on the third rising edge of ``ring_clk`` after the
+                              port rises, or later, is served.
+``up_rst_n``    ``up_clk``    Empties the event FIFO, including a word in the output register, and counts
+                              the lost words (EVTFLUSH). ``evt_valid`` is 0. The merge stalls until the
+                              write side has seen the reset end, so flags wait and can be dropped
+                              (FLAGDROP).
+==============  ============  ==========================================================================
+
+At power-up all three resets are asserted while the clocks start, and the clocks must run before a reset is
+released. The order of release is free. A core reload requested while the ring is still in reset is served once
+the ring reset ends. The testbench releases ``rst_n`` first, ``ring_rst_n`` 57 ns later and ``up_rst_n`` 24 ns
+after that, and waits for STATUS bit 2 of the top before it sends samples. The interface specification (Resets)
+gives the first cycle after each reset.
+
+Ports and timing
+----------------
+
+==================================  ======  ===============  =============  ====================================
+Ports                               Edge    Clock            Outside        Source or sink
+==================================  ======  ===============  =============  ====================================
+``smp_*``                           west    ``clk``          3.4 ns input   abutting capture block
+``evt_data``, ``evt_valid``         east    ``up_clk``       5.0 ns output  uplink across the die
+``evt_ready``                       east    ``up_clk``       5.0 ns input   uplink across the die
+``ring_in``                         east    ``ring_clk``     18 ns input    host's register ring
+``ring_out``                        east    ``ring_clk``     18 ns output   host's register ring
+``rst_n``, ``ring_rst_n``,          west,   none             bounded to     reset sources, asynchronous
+``up_rst_n``                        east                     8.47 ns
+``scan_*``                          south   tester clock     15 ns          tester (shift mode), tied to 0
+                                                                            in functional use
+==================================  ======  ===============  =============  ====================================
+
+Input and output delays are counted from the mean clock arrival at the top's port registers, and the minimum
+delays are 0. The sample inputs come from the capture block that abuts the west edge above the PLL keep-out, so
+3.4 ns of the 8.47 ns core period is spent outside. The uplink sits across the die from the block's east edge, so
+its wires take 5.0 ns of the 10 ns uplink period at ``evt_*``. Every input and output port has a buffer next to it
+inside the block.
+
+Scan
+----
+
+``scan_mode`` is held at 1 for the whole test. It bypasses the reset synchronizers, so the tester drives each reset
+port directly. The tester drives one 20 MHz clock onto ``clk``, ``ring_clk`` and ``up_clk``, in phase. In shift
+``scan_en`` is 1 and all three clocks pulse together. In capture the tester lowers ``scan_en``, pulses exactly
+one of the three clocks once and raises ``scan_en`` again. It changes ``scan_en``, ``scan_in`` and the resets
+within 15 ns after its clock edge and samples ``scan_out`` at the end of the period. ``scan_en`` also drives the
+test enable of every clock gate.
+
+=======  ============  =========  ==================================================================
+Chain    Clock         Flops      Content
+=======  ============  =========  ==================================================================
+0 to 3   ``clk``       1,548      core chain of ``u_chan0`` to ``u_chan3``
+4        ``clk``       11,727     the top's core domain
+5        ``ring_clk``  203        the top's ring domain
+6        ``ring_clk``  636        ring chains of ``u_chan0`` to ``u_chan3``, in that order
+7        ``up_clk``    270        the top's uplink domain
+=======  ============  =========  ==================================================================
+
+The chain lengths are those that the scan shift check measured on the routed netlist of top-4. Every chain stays within one clock domain and holds no lockup latch. In functional
+mode ``scan_out`` shows whatever its chain's last flip-flop holds, which can be unknown after reset. The
+specification (Scan test) gives the protocol and the timing rules that follow from it.
+
+Power
+-----
+
+The top is fed from the ends of its TopMetal2 straps (4 um wide, 75.6 um pitch) on the east and west edges, 90
+pin shapes per net, which the Pin plan lists with their positions. The partitions carry their grid on Metal5 and
+TopMetal1, and the top's TopMetal2 straps join their TopMetal1 straps from above. The supply pins of the top also
+carry Metal5 strap ends on the west edge, from the straps over the bank SRAMs.
+
+The specification's static drop limit is 3% per rail, shared as 2.0% in the top and 1.0% in the partition.
+
+===========  ==============================  =================  ===============
+Level        Static drop                     Limit              Run
+===========  ==============================  =================  ===============
+top          0.51% on VDD (6.2 mV)            2.0%               signoff-top-4
+partition    0.058%                          1.0%               signoff-6
+===========  ==============================  =================  ===============
+
+Sign-off takes the strap ends as ideal supplies, so the drop in the chip's own grid up to the strap ends is not
+in these figures. The top's power is 125.3 mW, of which the SRAMs take 38.9 mW
+(signoff-top-4).
+
+PLL keep-out
+------------
+
+The lower-left corner of the block is a square of one third of the die height on a side, 682.08 um, reserved for
+the sample-clock PLL. It holds no cell, row, wire or strap on any layer of the block, and the layout carries an
+obstruction on every routing layer over it. The floorplan check found it empty on the routed top (top-5). The
+scan pins lie on the south edge between the keep-out and ``u_chan2``, and the sample pins on the west edge above
+it.
+
+SRAMs
+-----
+
+The 17 SRAMs are the kit's macros with BIST. Their BIST is not used, and no BIST pin reaches a port of the block:
+
+======================================  =====================================================================
+Pins                                    Tied to
+======================================  =====================================================================
+``*_BIST_EN``                           0, so the macro takes its functional inputs
+``*_BIST_CLK``, ``*_BIST_MEN``,         0
+``*_BIST_WEN``, ``*_BIST_REN``
+``*_BIST_ADDR``, ``*_BIST_DIN``,        0 on every bit
+``*_BIST_BM``
+``A_DLY``, ``B_DLY``                    1
+``A_BM``, ``B_BM``                      1 on every bit (write every bit)
+write enable of a read-only port,       0
+read enable of a write-only port,
+data input of a read-only port
+======================================  =====================================================================
+
+==============================  ======  =================================  ==========================================
+Macro                           Count   Port A                             Port B
+==============================  ======  =================================  ==========================================
+``RM_IHPSG13_2P_256x32``        8       read on ``clk`` (bank half)        write on ``clk``
+``RM_IHPSG13_2P_512x32``        1       write on ``clk`` (event buffer)    read on ``up_clk``
+``RM_IHPSG13_1P_512x64``        4       read and write on ``clk``
+                                        (reference store)
+``RM_IHPSG13_2P_512x16``        4       read on ``clk`` (histogram)        write on ``clk``
+==============================  ======  =================================  ==========================================
+
+The reference store and the histogram hold arbitrary data after power-up or a scan shift, and each core reset
+clears both before ``cfg_ready`` rises. Each row's macro names end in ``_c2_bm_bist``.
+
+Hand-off views
+--------------
+
+The Liberty views are timing models written from the routed layouts by OpenROAD's ``write_timing_model``, one
+per corner, at both levels:
+
+=========  ==========================  ==========================
+Corner     Standard cells              SRAMs
+=========  ==========================  ==========================
+slow       ``slow_1p08V_125C``         ``slow_1p08V_125C``
+typical    ``typ_1p20V_25C``           ``typ_1p20V_25C``
+fast       ``fast_1p32V_m40C``         ``fast_1p32V_m55C``
+=========  ==========================  ==========================
+
+Each model is timed with the level's functional constraints and its extracted parasitics, with propagated clocks
+and without the driving cells that the constraints place at the inputs, since the chip's own drivers stand there.
+It holds timing arcs: setup and hold of each input against its clock, and clock to output. Timing exceptions given with ``-through`` or ``-to`` are left out of the model. The top's port
+exceptions (the reset bounds) are given with ``-from`` only, and its ``-to`` exceptions lie between its own clocks,
+inside the model. The views hold no power data, and there is no view of the shift mode. Scan timing at chip level
+uses the netlists, parasitics and shift constraints of the hand-off set. The top's view reads the partition's view
+of the same corner. The LEF views are abstracts with every occupied layer blocked over the whole macro.
+
+Known weaknesses and open items
+-------------------------------
+
+* The top is not signed off. Its whole sign-off run gives SIGNOFF OPEN (signoff-top-4) with two checks open.
+* Size: the top has 64,210 logic cells against the 57,000 that the size check allows for a planned 38,000
+  (signoff-top-4). The function as specified needs them, and the design was not cut to meet the estimate.
+* RTL comparison: sign-off leaves 194 of 12,208 registers' next states undecided and finds the ``pix_valid`` input
+  of all four partitions different from the RTL as it reads it (signoff-top-4). The project's equivalence proof
+  finds the final netlist equal to the RTL with ``scan_en`` at 0, taking as free the RTL's reads past the end of
+  ``e_occ[3:0]`` and ``bank_rdata`` in ``bin_sweep``, which simulation makes unknown.
+* The partition's scan port budgets were exceeded at every instance in flat timing (signoff-top-2 extraction):
+  ``scan_in[0]`` up to 5.736 ns and ``scan_in[1]`` 8.154 ns against 4.0 ns. The budgets of the Partition budgets
+  document widen them, and both levels must be rebuilt with them. Until then the layouts and constraints hold the
+  old budgets, and the measured slack table of that document is empty.
+* The shift constraints of both levels hold ``scan_en`` at a constant 1, so the timing of ``scan_en`` to the scan
+  flip-flops and clock gates that the specification (Scan test) requires is not yet checked.
+* DRC of the top left out the kit's extra rules, which did not end within an hour on this die, and density was
+  not checked (signoff-top-4). When the partitions' insides were read at the top, the main deck flagged 4,096
+  Metal1 pins of the kit's 512x64 SRAM as off the 5 nm grid (signoff-top-2). The partition's own DRC is clean
+  (signoff-6).
+* Flat timing covers the slow and fast corners in both modes. The typical corner, crosstalk and the shift mode's
+  budgets are not checked.
+* The scan check shifts the chains only, with no capture cycle, and the unknown-output check runs without traffic
+  on the inputs.
+* The flag latency of 10 register stages (limit 12 cycles) follows from the design and was not measured.
+* At one hit per pixel with position jitter of eight pixels or more, about one cycle in a million overflows the
+  skid buffer (hand calculation in the specification), and the samples are dropped and counted (SKID).
+* A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it. Every event carries its die
+  index, so the host pairs the two events.
+* Five wire pieces of the pixel buses to ``u_chan1`` and ``u_chan3`` cross the event buffer on Metal5 or
+  TopMetal1 (top-5).
+* One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
+  load handshake, which no check at the ports can detect (commit b115e44).
