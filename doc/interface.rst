@@ -109,8 +109,8 @@ Configuration registers read back the value last written (the shadow set). They 
 Addr     Name          Access  Reset       Content
 =======  ============  ======  ==========  ==============================================================
 0x00     ID            ro      0xDDC0
-0x01     STATUS        ro      0x0000      bit 0 commit pending or in flight, bit 1 snapshot in flight,
-                                           bit 2 core ready
+0x01     STATUS        ro      0x0000      bit 0 commit or reload pending or in flight, bit 1 snapshot
+                                           pending or in flight, bit 2 core ready
 0x02     OFS_LO        rw      0x0000      ``ofs[15:0]``, angle offset
 0x03     OFS_HI        rw      0x0000      ``ofs[19:16]`` in bits 3:0
 0x04     ORIGIN_LO     rw      0x0000      ``origin[15:0]``
@@ -145,19 +145,26 @@ Configuration
 A write to a configuration register changes only the shadow set. COMMIT copies the shadow set into the committed
 set and sets STATUS bit 0. The core loads its copies in one cycle and the bit clears when the acknowledgement has
 returned to the ring. A COMMIT written while bit 0 is set is held and served once the first has been acknowledged,
-with the shadow set as it is then. In the top the new values apply from the first sample accepted after the load,
+with the shadow set as it is then, and several COMMITs held at once are served as one. The reload that a core
+reset requests also sets bit 0 and loads the committed set as it stands. When a reload and a COMMIT wait
+together, one load serves both with the new committed set. In the top the new values apply from the first sample accepted after the load,
 which restarts the window (RESTART counts it). Samples that entered the rotation before the load still use the old
 values. In a partition the new values apply from the next ``pix_line_start``.
 
-After a core reset the core copies hold their reset values until the core has reloaded the committed set, and
-STATUS bit 2 stays 0 until the reload is done and, in a partition, the clear passes have ended.
+After a core reset the core copies hold their reset values until the core has reloaded the committed set. The
+top's STATUS bit 2 stays 0 until its own reload is done and all four ``cfg_ready`` are 1. A partition's STATUS
+bit 2 shows its reload alone and can be 1 while its clear passes still run, so the host waits for the top's
+bit 2.
 
 Snapshots
 ~~~~~~~~~
 
 SNAP sets STATUS bit 1. The core copies every counter into its snapshot register in one cycle, the partitions
 also read their histogram word, and the bit clears when the acknowledgement has returned. A SNAP written while bit
-1 is set is held and served after the current snapshot. Snapshot registers read 0 while bit 1 is set and after a
+1 is set is held and served after the current snapshot, and several SNAPs held at once are served as one. A
+snapshot takes the counters as they were before the increments of its own core cycle, which the next snapshot
+includes. When the core is reset while a snapshot is in flight, the snapshot is taken again after the reset
+ends, so its registers then hold the counts from after the reset. Snapshot registers read 0 while bit 1 is set and after a
 ring reset until the next snapshot has completed. Otherwise they hold the values of the last snapshot, also
 through a core reset.
 
@@ -236,8 +243,8 @@ Partition registers (hops 1 to 4)
 Addr     Name          Access  Reset       Content
 =======  ============  ======  ==========  ==============================================================
 0x00     ID            ro      0xDDC1
-0x01     STATUS        ro      0x0000      bit 0 commit pending or in flight, bit 1 snapshot in flight,
-                                           bit 2 ``cfg_ready``
+0x01     STATUS        ro      0x0000      bit 0 commit or reload pending or in flight, bit 1 snapshot
+                                           pending or in flight, bit 2 reload done
 0x02     HIST_SHIFT    rw      0x0004      ``hist_shift`` in bits 2:0
 0x03     MIN_COUNT     rw      0x0010      ``min_count``
 0x04     MARGIN        rw      0x0040      ``margin``
@@ -251,8 +258,9 @@ Addr     Name          Access  Reset       Content
 0x14     HIST_WORD     ro      0x0000      snapshot, histogram word HIST_ADDR
 =======  ============  ======  ==========  ==============================================================
 
-TRANSFERS has 32 bits and wraps, FLAGS and HDROP stop at 0xFFFF. HIST_ADDR is a ring-domain register used
-directly by the snapshot and must not be written while STATUS bit 1 is set. Histogram word ``{s, b}`` counts the
+TRANSFERS has 32 bits and wraps, FLAGS and HDROP stop at 0xFFFF. HIST_ADDR is a ring-domain register that a
+snapshot takes when it starts, so a write while a snapshot is in flight applies from the next snapshot, a held
+SNAP included. Histogram word ``{s, b}`` counts the
 updates of sector ``s`` with ``min(m >> hist_shift, 31) = b``.
 
 Shared resources
@@ -347,8 +355,14 @@ Case                                           Outcome
 Configuration write during traffic             No effect until COMMIT.
 COMMIT during traffic                          Top: the next accepted sample restarts the window with the new
                                                values. Partition: the values apply from the next line start.
-COMMIT while a commit is in flight             Held, then served with the shadow set as it is then.
-SNAP while a snapshot is in flight             Held, then served after the current snapshot.
+COMMIT while a commit is in flight             Held, then served with the shadow set as it is then. Several
+                                               held COMMITs are served as one.
+COMMIT and a reset's reload waiting together   One load with the new committed set serves both.
+SNAP while a snapshot is in flight             Held, then served after the current snapshot. Several held
+                                               SNAPs are served as one.
+HIST_ADDR write during a snapshot              Applies from the next snapshot that starts.
+Counter increment in the snapshot's cycle      Not in this snapshot, included in the next.
+Core reset during a snapshot                   The snapshot is taken again after the reset ends.
 Read of a snapshot register during a snapshot  0x0000.
 Frames without an idle byte between them       Not supported.
 =============================================  ==================================================================

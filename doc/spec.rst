@@ -334,7 +334,7 @@ rises.
 An update or engine access reads on port A, registers the read data in the next cycle and forwards and writes
 on port B in the cycle after. A read can therefore miss the writes of the two operations before it, so two
 forwarding registers hold their results and the newer match wins. The Murphi model of this pipeline
-(``make -f model/murphi/hist.mk model-hist``) explores 90,050 states with no error, and the same model with one
+(``make -f model/murphi/hist.mk model-hist``, commit 38b8fde) explores 90,050 states with no error, and the same model with one
 forwarding register fails on a read that collided with a write.
 
 Ageing keeps the counts bounded. A bin that takes one update in 32 at full rate would saturate after about 19 ms
@@ -435,7 +435,7 @@ Configuration registers written by frames form the shadow set, and a read return
 (any data) copies the shadow set into the committed set (ring domain) and requests a load through a toggle
 handshake. The core loads all its copies in one cycle and acknowledges. The committed set does not change again
 until the acknowledgement has returned, and a COMMIT written meanwhile is held pending and served after it, with
-the shadow set as it is then. STATUS bit 0 is set while a commit is pending or in flight.
+the shadow set as it is then. STATUS bit 0 is set while a commit or the reload after a core reset is pending or in flight.
 
 The core copies take effect at the next line start. In the top, the load sets the configuration epoch bit that
 every sample carries through ``rot_lane`` to the complement of the current window's epoch, and the first accepted
@@ -494,7 +494,7 @@ Top node (hop 0):
 Address    Name             Function
 =========  ===============  =================================================================
 0x00       ID               0xDDC0
-0x01       STATUS           bit 0 commit busy, bit 1 snapshot busy, bit 2 core ready
+0x01       STATUS           bit 0 commit or reload busy, bit 1 snapshot busy, bit 2 core ready
 0x02       OFS_LO           ``ofs[15:0]``
 0x03       OFS_HI           ``ofs[19:16]`` in bits 3:0
 0x04       ORIGIN_LO        ``origin[15:0]``
@@ -516,7 +516,7 @@ Partition nodes (hops 1 to 4):
 Address    Name             Function
 =========  ===============  =================================================================
 0x00       ID               0xDDC1
-0x01       STATUS           bit 0 commit busy, bit 1 snapshot busy, bit 2 ``cfg_ready``
+0x01       STATUS           bit 0 commit or reload busy, bit 1 snapshot busy, bit 2 reload done
 0x02       HIST_SHIFT       ``hist_shift`` in bits 2:0, reset 4
 0x03       MIN_COUNT        ``min_count``, reset 16
 0x04       MARGIN           ``margin``, reset 0x0040
