@@ -30,3 +30,8 @@ layout = taskset -c $(CPUS) laypnr -exit $(1) > $(2) 2>&1 || { grep -E "Error|ER
 
 # $(call equivalence,LEVEL,NETLIST,FOLDER)
 equivalence = tools/equiv.sh $(1) $(2) $(3)
+
+# testbenches in the simulator, from the repository root, with the kit's cell and SRAM models; a failed
+# assertion or $error gives a non-zero exit
+# $(call simulate,LOG,TOP,FILES AND PLUSARGS)
+simulate = CPUS=$(CPUS) SIM_THREADS=$(THREADS) tools/simulate.sh $(1) $(2) $(3)
