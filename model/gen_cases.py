@@ -387,6 +387,22 @@ def case_hist():
     return top, chans, builder, [0]
 
 
+# sector 0 bin 0 passes 0x8000 in the long line, so the engine halves the whole sector in the pass after the one
+# that saw it. The short line before it fills bin 0 of sector 1, which is never halved
+def case_hist_age():
+    top = TopConfig(ofs=0x0, origin=100000, scale=0x4000, lag=16)
+    chans = [ChanConfig(hist_shift=4, min_count=0, margin=0x40) for _ in range(CHANNELS)]
+    scene = Scene(131, noise=0)
+    builder = Builder(top, scene, 132)
+    builder.line(200 * PIXELS + 1500, 3000, True, sector_theta(1, builder.rng))
+    builder.idle(400)
+    scene.plant(155, 1000, 1, range(4), width=400)
+    scene.plant(150, 600, 2, (0, 2), width=200)
+    scene.plant(145, 300, 3, (1, 3), width=100)
+    builder.line(160 * PIXELS + 2047, 100000, True, sector_theta(0, builder.rng))
+    return top, chans, builder, [0, 1]
+
+
 def case_turn():
     top = TopConfig(ofs=0x3C000, origin=-900000, scale=0x4000, lag=16)
     chans = [ChanConfig(hist_shift=2, min_count=0, margin=0x40) for _ in range(CHANNELS)]
@@ -497,6 +513,7 @@ CASES = {
     'window': case_window,
     'sector_die': case_sector_die,
     'hist': case_hist,
+    'hist_age': case_hist_age,
     'rst_core': case_rst_core,
     'rst_ring': case_rst_ring,
     'rst_up': case_rst_up,
@@ -634,6 +651,32 @@ def pass_end_line_start(model, builder):
     return False
 
 
+def hist_words(counts):
+    for (hop, addr, value), following in zip(counts, counts[1:]):
+        if hop and addr == CHAN_HIST_ADDR and following[1] == CHAN_HIST_WORD:
+            yield hop, value, following[2]
+
+
+def sector_zero_aged(model, counts):
+    # every word compared must show whether its sector was halved: sector 0 below its update count, others equal
+    words = list(hist_words(counts))
+    for hop, address, value in words:
+        unaged = min(model.channels[hop - 1].updates[address], 0xFFFF)
+        if (value != unaged) != (address >> 5 == 0):
+            return False
+    return any(address >> 5 == 0 for _, address, _ in words) and any(address >> 5 for _, address, _ in words)
+
+
+def unaged_counts(model, counts):
+    # the words that a histogram without ageing would hold, for a run that must fail
+    unaged = []
+    for (hop, addr, value), previous in zip(counts, [(0, 0, 0)] + counts):
+        if hop and addr == CHAN_HIST_WORD and previous[1] == CHAN_HIST_ADDR:
+            value = min(model.channels[hop - 1].updates[previous[2]], 0xFFFF)
+        unaged.append((hop, addr, value))
+    return unaged
+
+
 def summary(name, model, builder):
     flags = model.flags()
     valid = sum(1 for entry in builder.cycles if entry is not None)
@@ -659,6 +702,7 @@ def write_case(directory, model, builder, config, counts):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', default=str(Path(__file__).resolve().parent.parent / 'tests' / 'cases'))
+    parser.add_argument('--unaged', action='store_true', help='expect histogram words without ageing')
     parser.add_argument('names', nargs='*')
     args = parser.parse_args()
     failed = False
@@ -683,6 +727,11 @@ def main():
         if builder.loads and builder.loads[0][1] is None and not pass_end_line_start(model, builder):
             print(f"{name}: the partition load does not apply right after the last engine step of a pass")
             failed = True
+        if name == 'hist_age' and not sector_zero_aged(model, counts):
+            print(f"{name}: the histogram words compared do not show the ageing of sector 0 alone")
+            failed = True
+        if args.unaged:
+            counts = unaged_counts(model, counts)
         if not model.checks.clean():
             print(f"{name}: stream breaks a generator rule: {model.checks}")
             failed = True

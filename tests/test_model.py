@@ -221,3 +221,14 @@ def test_committed_cases_are_current(tmp_path):
         for kind in ('stim', 'config', 'expect', 'counts'):
             fresh = (tmp_path / name / f'{kind}.hex').read_text()
             assert fresh == (cases / name / f'{kind}.hex').read_text(), f'{name}/{kind}.hex is stale'
+
+
+def test_hist_age_case_halves_sector_zero_alone(tmp_path):
+    model, builder, config, counts = gen_cases.build('hist_age')
+    assert gen_cases.sector_zero_aged(model, counts)
+    assert not gen_cases.sector_zero_aged(model, gen_cases.unaged_counts(model, counts))
+    assert len(builder.cycles) <= 1 << 16
+    gen_cases.write_case(tmp_path, model, builder, config, counts)
+    cases = Path(__file__).resolve().parent / 'cases' / 'hist_age'
+    for kind in ('stim', 'config', 'expect', 'counts'):
+        assert (tmp_path / f'{kind}.hex').read_text() == (cases / f'{kind}.hex').read_text(), f'hist_age/{kind}.hex is stale'
