@@ -875,8 +875,8 @@ module ddc_tb;
     check_invariants(2 * valid_entries(), 1, words_received, 1);
     check_events(0, 1);
 
-    if (test_name == "hist" && hist_words == 0)
-      report("the hist case compares no histogram word");
+    if (test_name inside {"hist", "hist_age"} && hist_words == 0)
+      report($sformatf("the %s case compares no histogram word", test_name));
 
     if (test_name == "workload") begin
       int drops;
@@ -1101,7 +1101,7 @@ module ddc_tb;
       case_dir = "tests/cases";
     if (!$value$plusargs("stall_ns=%f", stall_ns))
       stall_ns = 4000.0;
-    if (!(test_name inside {"workload", "multihit", "burst", "window", "sector_die", "hist", "rst_core",
+    if (!(test_name inside {"workload", "multihit", "burst", "window", "sector_die", "hist", "hist_age", "rst_core",
                             "rst_ring", "rst_up", "ring_traffic", "backpressure", "turn"}))
       abort($sformatf("no run named %s", test_name));
 

@@ -1,0 +1,55 @@
+# top-level benches of the project's own on the RTL, beside the sign-off bench's runs; run from the repository root
+
+PYTHON ?= python3
+BENCH_DIR := build/benches
+BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/ddc_top.json'))['files']))")
+BENCH_FILES := $(BENCH_RTL) tb/ddc_ring_host.sv tb/ddc_tb.sv
+FLAG_LATENCY_RUNS := burst backpressure multihit window sector_die turn workload
+
+.PHONY: benches bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged
+
+benches: bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged
+
+# every flag against the sweep read that evicted its pixel, on the cases that flag pixels in all four channels
+bench-flag-latency:
+	mkdir -p $(BENCH_DIR)
+	for run in $(FLAG_LATENCY_RUNS); do \
+		log=$(BENCH_DIR)/flag_latency_$$run.log; \
+		$(call simulate,$$log,flag_latency_tb,$(BENCH_FILES) tb/flag_latency_tb.sv +test=$$run); \
+		status=$$?; \
+		echo "$$(grep -E '^(PASS|FAIL) ' $$log | tail -1), $$(awk '/^FIGURE flag_latency_flags/ {print $$3}' $$log) flags"; \
+		if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || ! grep -q "^PASS $$run: flag latency" $$log; then \
+			grep -E "^(ERROR|FAIL|BENCH)" $$log | head -20; exit 1; \
+		fi; \
+	done
+	echo "largest: $$(cat $(foreach run,$(FLAG_LATENCY_RUNS),$(BENCH_DIR)/flag_latency_$(run).log) \
+		| awk '/^FIGURE flag_latency_max/ {print $$3}' | sort -n | tail -1) cycles"
+
+# burst with the limit one cycle below its largest latency must fail
+bench-flag-latency-limit: bench-flag-latency
+	largest=$$(awk '/^FIGURE flag_latency_max/ {print $$3}' $(BENCH_DIR)/flag_latency_burst.log); \
+	log=$(BENCH_DIR)/flag_latency_limit.log; \
+	[ -n "$$largest" ] || { echo "no flag latency figure for burst"; exit 1; }; \
+	if $(call simulate,$$log,flag_latency_tb,$(BENCH_FILES) tb/flag_latency_tb.sv +test=burst +flag_limit=$$((largest - 1))); then \
+		echo "burst at a limit of $$((largest - 1)) cycles passed"; exit 1; \
+	fi; \
+	grep -q "^FAIL burst: [0-9]* flags over $$((largest - 1)) cycles" $$log || { tail -20 $$log; exit 1; }; \
+	grep "^FAIL burst: [0-9]* flags over" $$log
+
+# a histogram bin passes 0x8000, and the words read over the ring must show its sector halved
+bench-hist-age:
+	mkdir -p $(BENCH_DIR)
+	$(call simulate,$(BENCH_DIR)/hist_age.log,ddc_tb,$(BENCH_FILES) +test=hist_age) || { tail -20 $(BENCH_DIR)/hist_age.log; exit 1; }
+	grep -q "^BENCH PASS" $(BENCH_DIR)/hist_age.log || { grep -E "^(ERROR|BENCH)" $(BENCH_DIR)/hist_age.log | head -20; exit 1; }
+	grep -E "^hist_age: [0-9]+ ring frames|^BENCH" $(BENCH_DIR)/hist_age.log
+
+# the same run against the words of a histogram that never ages must fail on every sector 0 word it reads
+bench-hist-age-unaged:
+	mkdir -p $(BENCH_DIR)
+	$(PYTHON) model/gen_cases.py --out $(BENCH_DIR)/unaged --unaged hist_age > $(BENCH_DIR)/unaged_case.log
+	$(call simulate,$(BENCH_DIR)/hist_age_unaged.log,ddc_tb,$(BENCH_FILES) +test=hist_age +cases=$(BENCH_DIR)/unaged) || true
+	differ=$$(diff tests/cases/hist_age/counts.hex $(BENCH_DIR)/unaged/hist_age/counts.hex | grep -c '^>'); \
+	failed=$$(grep -c "^ERROR .* hist_age: hop [1-4] register 14 reads" $(BENCH_DIR)/hist_age_unaged.log); \
+	echo "hist_age unaged: $$failed of $$differ changed histogram words fail"; \
+	grep -q "^BENCH FAIL" $(BENCH_DIR)/hist_age_unaged.log && [ $$differ -gt 0 ] && [ $$failed -eq $$differ ] \
+		|| { tail -20 $(BENCH_DIR)/hist_age_unaged.log; exit 1; }
