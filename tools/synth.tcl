@@ -9,6 +9,13 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 read_lef -tech $::env(SYNTH_TECH_LEF)
 read_lef -library [concat $::env(SYNTH_CELL_LEF) $::env(SYNTH_MACRO_LEFS)]
 
+# a sizing run builds every module within the borders of its text, in place with the times of the
+# whole design, so that its cells can be counted by module; the netlist of the flow is flat
+set by_module [expr {[info exists ::env(SYNTH_BY_MODULE)] && $::env(SYNTH_BY_MODULE)}]
+if {$by_module} {
+    set_keep_hierarchy -all -in_place
+}
+
 # sources
 set boxes {}
 foreach box $::env(SYNTH_BLACKBOX) {
@@ -31,4 +38,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 synthesize -stages [file join [file dirname $out] stages]
 report_results
 report_cell_usage > [file join [file dirname $out] synth_cells.rpt]
-write_netlist $out
+if {$by_module} {
+    write_netlist -flat -paths $out
+} else {
+    write_netlist $out
+}
