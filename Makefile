@@ -33,7 +33,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 
 .PHONY: ci-parts model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
-        synth-top place-top cts-top grt-top route-top eco-top finish-top signoff-top pictures ci ci-signoff-top \
+        synth-top units-top place-top cts-top grt-top route-top eco-top finish-top signoff-top pictures ci ci-signoff-top \
         ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean
 
 .DEFAULT_GOAL := ci
@@ -120,6 +120,16 @@ $(TOP)/synth.v: $(TOP_RTL) $(VIEWS) constraints/ddc_top.func.sdc tools/synth.tcl
 
 $(TOP)/cells.json: $(TOP)/synth.v scripts/netlist_cells.py
 	$(PYTHON) scripts/netlist_cells.py $< --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $@
+
+# the same synthesis with the modules kept apart, for the cells of each unit in the sizing record
+units-top: runs/sizing_units.rst
+
+$(TOP)/units/synth.v: export SYNTH_BY_MODULE = 1
+$(TOP)/units/synth.v: $(TOP_RTL) $(VIEWS) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
+	$(call synthesize,ddc_top,$@,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,$(CHAN)/views/ddc_chan_slow.lib,$(CHAN)/views/ddc_chan.lef)
+
+runs/sizing_units.rst: $(TOP)/units/synth.v $(TOP)/synth.v scripts/unit_cells.py
+	$(PYTHON) scripts/unit_cells.py $(TOP)/units/synth.v --flat $(TOP)/synth.v -o $@
 
 place-top: $(TOP)/3_place.def
 
