@@ -68,7 +68,7 @@ Other equal registers                    287         ``s2_single`` and ``s2_pair
                                                      ``x0_pos`` and ``x1_pos`` in ``bin_arb.sv`` (run without kept
                                                      registers).
 ``pq_quad0`` and ``pq_quad1`` bits       14          ``bin_arb.sv`` lines 33, 35 and 432 are 17 bits wide, the
-16 to 10                                             position queue reads 10. The flat netlist drops them.
+16 to 10                                             position queue keeps 10 an entry. The flat netlist drops them.
 =======================================  ==========  ==============================================================
 
 The merge's flag FIFOs (1,800 flops, 60 entries of 30 bits) and the lanes' channel values (1,248 flops) are
