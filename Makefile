@@ -1,5 +1,4 @@
 include tools/tools.mk
-include scripts/own_checks.mk
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -20,6 +19,7 @@ CHAN_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(CHAN_SRAMS),$(S
 TOP_STAGE_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/ddc_top.cfg.tcl constraints/ddc_top.func.sdc
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(CHAN)/views/ddc_chan.lef
 TOP_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(CHAN)/final.gds
+SIGNOFF_CHAN_OUT ?= build/signoff/ddc_chan
 SIGNOFF_TOP_OUT ?= build/signoff/ddc_top
 VIEWS := $(CHAN)/views/ddc_chan.lef $(CHAN)/views/ddc_chan_slow.lib $(CHAN)/views/ddc_chan_typ.lib $(CHAN)/views/ddc_chan_fast.lib
 
@@ -34,14 +34,37 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-parts model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
         synth-top place-top cts-top grt-top route-top eco-top finish-top signoff-top pictures ci ci-signoff-top \
-        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean
+        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean FORCE
 
 .DEFAULT_GOAL := ci
+
+# Every stage depends on its stamp, build/stamps/NAME.sha256, which holds the sha256 of the stage's committed
+# input files (NAME.files) and of its command (NAME.command) with the kit's folders. A stamp is rewritten only
+# when one of them changes, so the new file dates of a fresh checkout redo nothing. Outputs of earlier stages
+# stay plain prerequisites. The thread count and CPU set change no result and are left out of the stamps.
+# Stamps are made under make -n too, so a dry run lists only the stages that would be redone.
+STAMPS := build/stamps
+
+# $(call stamp_command,NAME) writes the command of stage NAME with the kit's folders beside its stamp
+stamp_command = $(if $($(1).files),,$(error no input files for the stamp $(1)))$(file >$(STAMPS)/$(1).command,$($(1).command) \
+	$(PLATFORM_DIR) $(SRAM_DIR))
+
+$(STAMPS)/%.sha256: override THREADS = any
+$(STAMPS)/%.sha256: override CPUS = any
+$(STAMPS)/%.sha256: FORCE | $(STAMPS)
+	+@$(call stamp_command,$*)sha256sum $($*.files) $(STAMPS)/$*.command > $@.new && \
+		{ cmp -s $@.new $@ && rm $@.new || { echo "$*: inputs changed"; mv $@.new $@; }; }
+
+$(STAMPS):
+	+mkdir -p $@
+
+FORCE:
 
 # Murphi models of the protocols, run outside CI
 -include $(wildcard model/murphi/*.mk)
 include flow/lanes.mk
 include flow/handoff.mk
+include scripts/own_checks.mk
 
 model: model-hist model-hist-single murphi
 
@@ -51,60 +74,110 @@ cases:
 # partition
 synth-chan: $(CHAN)/synth.v $(CHAN)/cells.json
 
-$(CHAN)/synth.v: $(CHAN_RTL) constraints/ddc_chan.func.sdc tools/synth.tcl designs/ddc_chan.json
-	$(call synthesize,ddc_chan,$@,constraints/ddc_chan.func.sdc,$(CHAN_RTL),$(CHAN_SRAMS),,,)
+chan_synth.files = $(CHAN_RTL) constraints/ddc_chan.func.sdc tools/synth.tcl designs/ddc_chan.json
+chan_synth.command = $(call synthesize,ddc_chan,$(CHAN)/synth.v,constraints/ddc_chan.func.sdc,$(CHAN_RTL),$(CHAN_SRAMS),,,)
 
-$(CHAN)/cells.json: $(CHAN)/synth.v scripts/netlist_cells.py
-	$(PYTHON) scripts/netlist_cells.py $< --top ddc_chan $(call lefs_of,$(CHAN_SRAMS)) -o $@
+$(CHAN)/synth.v: $(STAMPS)/chan_synth.sha256
+	$(chan_synth.command)
+
+chan_cells.files = scripts/netlist_cells.py
+chan_cells.command = $(PYTHON) scripts/netlist_cells.py $(CHAN)/synth.v --top ddc_chan $(call lefs_of,$(CHAN_SRAMS)) -o $(CHAN)/cells.json
+
+$(CHAN)/cells.json: $(CHAN)/synth.v $(STAMPS)/chan_cells.sha256
+	$(chan_cells.command)
 
 place-chan: $(CHAN)/3_place.def
 
-$(CHAN)/3_place.def: $(CHAN)/synth.v $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_chan.cfg.tcl flow/ddc_chan_floorplan.tcl \
-                     flow/ddc_chan_pdn.tcl constraints/ddc_chan.func.sdc
-	LEVEL=ddc_chan OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(CHAN)/place.log)
+chan_place.files = $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_chan.cfg.tcl flow/ddc_chan_floorplan.tcl flow/ddc_chan_pdn.tcl \
+                   constraints/ddc_chan.func.sdc
+chan_place.command = LEVEL=ddc_chan OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(CHAN)/place.log)
+
+$(CHAN)/3_place.def: $(CHAN)/synth.v $(STAMPS)/chan_place.sha256
+	$(chan_place.command)
 
 # clock tree, routing and the final layout; each stage starts from the database of the one before
 cts-chan: $(CHAN)/4_cts.def
 
-$(CHAN)/4_cts.def: $(CHAN)/3_place.def flow/cts.tcl flow/scan_enable.tcl $(STAGE_SCRIPTS)
-	LEVEL=ddc_chan $(call layout,flow/cts.tcl,$(CHAN)/cts.log)
+chan_cts.files = flow/cts.tcl flow/scan_enable.tcl $(STAGE_SCRIPTS)
+chan_cts.command = LEVEL=ddc_chan $(call layout,flow/cts.tcl,$(CHAN)/cts.log)
+
+$(CHAN)/4_cts.def: $(CHAN)/3_place.def $(STAMPS)/chan_cts.sha256
+	$(chan_cts.command)
 
 grt-chan: $(CHAN)/5_1_grt.def
 
-$(CHAN)/5_1_grt.def: $(CHAN)/4_cts.def flow/grt.tcl flow/port_diodes.tcl $(STAGE_SCRIPTS)
-	LEVEL=ddc_chan $(call layout,flow/grt.tcl,$(CHAN)/grt.log)
+chan_grt.files = flow/grt.tcl flow/port_diodes.tcl $(STAGE_SCRIPTS)
+chan_grt.command = LEVEL=ddc_chan $(call layout,flow/grt.tcl,$(CHAN)/grt.log)
+
+$(CHAN)/5_1_grt.def: $(CHAN)/4_cts.def $(STAMPS)/chan_grt.sha256
+	$(chan_grt.command)
 
 route-chan: $(CHAN)/5_route.def
 
-$(CHAN)/5_route.def: $(CHAN)/5_1_grt.def flow/route.tcl $(STAGE_SCRIPTS)
-	LEVEL=ddc_chan $(call layout,flow/route.tcl,$(CHAN)/route.log)
+chan_route.files = flow/route.tcl $(STAGE_SCRIPTS)
+chan_route.command = LEVEL=ddc_chan $(call layout,flow/route.tcl,$(CHAN)/route.log)
+
+$(CHAN)/5_route.def: $(CHAN)/5_1_grt.def $(STAMPS)/chan_route.sha256
+	$(chan_route.command)
 
 finish-chan: $(CHAN)/6_final.def $(CHAN)/final.gds
 
-$(CHAN)/6_final.def: $(CHAN)/5_route.def flow/finish.tcl $(STAGE_SCRIPTS)
-	LEVEL=ddc_chan $(call layout,flow/finish.tcl,$(CHAN)/finish.log)
+chan_finish.files = flow/finish.tcl $(STAGE_SCRIPTS)
+chan_finish.command = LEVEL=ddc_chan $(call layout,flow/finish.tcl,$(CHAN)/finish.log)
+
+$(CHAN)/6_final.def: $(CHAN)/5_route.def $(STAMPS)/chan_finish.sha256
+	$(chan_finish.command)
 
 # the kit's technology file names its LEFs and layer map from the DEF's folder, so the merge passes them itself
-$(CHAN)/final.gds: $(CHAN)/6_final.def scripts/gds_merge.py
-	$(PYTHON) scripts/gds_merge.py $< --tech $(PLATFORM_DIR)/sg13g2.lyt $(foreach f,$(CHAN_LEFS),--lef $(f)) \
-		$(foreach f,$(CHAN_GDS),--gds $(f)) -o $@ > $(CHAN)/gds.log 2>&1 || { cat $(CHAN)/gds.log; exit 1; }
+chan_gds.files = scripts/gds_merge.py
+chan_gds.command = $(PYTHON) scripts/gds_merge.py $(CHAN)/6_final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	$(foreach f,$(CHAN_LEFS),--lef $(f)) $(foreach f,$(CHAN_GDS),--gds $(f)) -o $(CHAN)/final.gds \
+	> $(CHAN)/gds.log 2>&1 || { cat $(CHAN)/gds.log; exit 1; }
+
+$(CHAN)/final.gds: $(CHAN)/6_final.def $(STAMPS)/chan_gds.sha256
+	$(chan_gds.command)
 
 views-chan: $(VIEWS)
 
-$(VIEWS) &: $(CHAN)/6_final.def flow/views.tcl
-	for corner in slow typ fast; do \
-		LEVEL=ddc_chan CORNER=$$corner $(call layout,flow/views.tcl,$(CHAN)/views_$$corner.log); \
-	done
+chan_views.files = flow/views.tcl flow/ddc_chan.cfg.tcl constraints/ddc_chan.func.sdc
+chan_views.command = for corner in slow typ fast; do \
+	LEVEL=ddc_chan CORNER=$$corner $(call layout,flow/views.tcl,$(CHAN)/views_$$corner.log); done
 
-signoff-chan: $(CHAN)/final.gds $(VIEWS)
-	signoff run signoff/ddc_chan.toml
+$(VIEWS) &: $(CHAN)/6_final.def $(STAMPS)/chan_views.sha256
+	$(chan_views.command)
+
+# The sign-off runs read the committed files below and the layouts named in their prerequisites. A run counts
+# as done only with a verdict of PASS, OPEN or PARTIAL, and its stamp is then copied beside the report. The
+# printed summary of every run is kept there in signoff.log. The command empties its folder when it starts.
+tracked = $(or $(wildcard $(shell git ls-files --cached --others --exclude-standard $(1))),$(error no files found in $(1)))
+SIGNOFF_FILES = $(call tracked,rtl tb tests/cases constraints signoff designs doc/spec.rst model/ddc_model.py runs/signoff.csv)
+
+# $(call signoff_run,COMMAND,FOLDER,STAMP)
+signoff_run = set -o pipefail; rm -f $(2)/inputs.sha256; mkdir -p $(dir $(2)); \
+	$(1) --out $(2) 2>&1 | tee $(2).log; status=$$?; mkdir -p $(2); mv $(2).log $(2)/signoff.log; \
+	[ $$status -eq 0 ] && tail -n 1 $(2)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL) ' && cp $(3) $(2)/inputs.sha256
+
+signoff_chan.files = $(SIGNOFF_FILES) flow/ddc_chan.cfg.tcl
+signoff_chan.command = signoff run signoff/ddc_chan.toml
+
+$(SIGNOFF_CHAN_OUT)/inputs.sha256: $(STAMPS)/signoff_chan.sha256 $(CHAN)/synth.v $(CHAN)/6_final.def $(CHAN)/final.gds $(VIEWS)
+	$(call signoff_run,$(signoff_chan.command),$(SIGNOFF_CHAN_OUT),$<)
+
+signoff-chan: $(SIGNOFF_CHAN_OUT)/inputs.sha256
+	@tail -n 1 $(SIGNOFF_CHAN_OUT)/signoff.log
 
 # outline again from both levels' measured cell areas
-$(TOP)/area/synth.v: $(TOP_RTL) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
-	$(call synthesize,ddc_top,$@,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,,)
+area_synth.files = $(TOP_RTL) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
+area_synth.command = $(call synthesize,ddc_top,$(TOP)/area/synth.v,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,,)
 
-$(TOP)/area/cells.json: $(TOP)/area/synth.v scripts/netlist_cells.py
-	$(PYTHON) scripts/netlist_cells.py $< --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $@
+$(TOP)/area/synth.v: $(STAMPS)/area_synth.sha256
+	$(area_synth.command)
+
+area_cells.files = scripts/netlist_cells.py
+area_cells.command = $(PYTHON) scripts/netlist_cells.py $(TOP)/area/synth.v --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $(TOP)/area/cells.json
+
+$(TOP)/area/cells.json: $(TOP)/area/synth.v $(STAMPS)/area_cells.sha256
+	$(area_cells.command)
 
 outline-check: $(CHAN)/cells.json $(TOP_CELLS) scripts/outline.py
 	mkdir -p build/outline
@@ -115,71 +188,118 @@ outline-check: $(CHAN)/cells.json $(TOP_CELLS) scripts/outline.py
 # top, with the partition's views
 synth-top: $(TOP)/synth.v $(TOP)/cells.json
 
-$(TOP)/synth.v: $(TOP_RTL) $(VIEWS) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
-	$(call synthesize,ddc_top,$@,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,$(CHAN)/views/ddc_chan_slow.lib,$(CHAN)/views/ddc_chan.lef)
+top_synth.files = $(TOP_RTL) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
+top_synth.command = $(call synthesize,ddc_top,$(TOP)/synth.v,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,$(CHAN)/views/ddc_chan_slow.lib,$(CHAN)/views/ddc_chan.lef)
 
-$(TOP)/cells.json: $(TOP)/synth.v scripts/netlist_cells.py
-	$(PYTHON) scripts/netlist_cells.py $< --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $@
+$(TOP)/synth.v: $(VIEWS) $(STAMPS)/top_synth.sha256
+	$(top_synth.command)
+
+top_cells.files = scripts/netlist_cells.py
+top_cells.command = $(PYTHON) scripts/netlist_cells.py $(TOP)/synth.v --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $(TOP)/cells.json
+
+$(TOP)/cells.json: $(TOP)/synth.v $(STAMPS)/top_cells.sha256
+	$(top_cells.command)
 
 place-top: $(TOP)/3_place.def
 
-$(TOP)/3_place.def: $(TOP)/synth.v $(VIEWS) $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_top.cfg.tcl flow/ddc_top_floorplan.tcl \
-                    flow/ddc_top_pdn.tcl constraints/ddc_top.func.sdc
-	LEVEL=ddc_top OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(TOP)/place.log)
+top_place.files = $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_top.cfg.tcl flow/ddc_top_floorplan.tcl flow/ddc_top_pdn.tcl \
+                  constraints/ddc_top.func.sdc
+top_place.command = LEVEL=ddc_top OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(TOP)/place.log)
+
+$(TOP)/3_place.def: $(TOP)/synth.v $(VIEWS) $(STAMPS)/top_place.sha256
+	$(top_place.command)
 
 # the top's clock trees, routing and final layout, each stage from the database of the one before
 cts-top: $(TOP)/4_cts.def
 
-$(TOP)/4_cts.def: $(TOP)/3_place.def $(VIEWS) flow/cts.tcl flow/scan_enable.tcl $(TOP_STAGE_SCRIPTS)
-	LEVEL=ddc_top $(call layout,flow/cts.tcl,$(TOP)/cts.log)
+top_cts.files = flow/cts.tcl flow/scan_enable.tcl $(TOP_STAGE_SCRIPTS)
+top_cts.command = LEVEL=ddc_top $(call layout,flow/cts.tcl,$(TOP)/cts.log)
+
+$(TOP)/4_cts.def: $(TOP)/3_place.def $(VIEWS) $(STAMPS)/top_cts.sha256
+	$(top_cts.command)
 
 grt-top: $(TOP)/5_1_grt.def
 
-$(TOP)/5_1_grt.def: $(TOP)/4_cts.def flow/grt.tcl flow/port_diodes.tcl flow/block_diodes.tcl $(TOP_STAGE_SCRIPTS)
-	LEVEL=ddc_top $(call layout,flow/grt.tcl,$(TOP)/grt.log)
+top_grt.files = flow/grt.tcl flow/port_diodes.tcl flow/block_diodes.tcl $(TOP_STAGE_SCRIPTS)
+top_grt.command = LEVEL=ddc_top $(call layout,flow/grt.tcl,$(TOP)/grt.log)
+
+$(TOP)/5_1_grt.def: $(TOP)/4_cts.def $(STAMPS)/top_grt.sha256
+	$(top_grt.command)
 
 route-top: $(TOP)/5_route.def
 
-$(TOP)/5_route.def: $(TOP)/5_1_grt.def flow/route.tcl $(TOP_STAGE_SCRIPTS)
-	LEVEL=ddc_top $(call layout,flow/route.tcl,$(TOP)/route.log)
+top_route.files = flow/route.tcl $(TOP_STAGE_SCRIPTS)
+top_route.command = LEVEL=ddc_top $(call layout,flow/route.tcl,$(TOP)/route.log)
+
+$(TOP)/5_route.def: $(TOP)/5_1_grt.def $(STAMPS)/top_route.sha256
+	$(top_route.command)
 
 finish-top: $(TOP)/6_1_eco.def $(TOP)/final.gds
 
-$(TOP)/6_final.def: $(TOP)/5_route.def flow/finish.tcl $(TOP_STAGE_SCRIPTS)
-	LEVEL=ddc_top $(call layout,flow/finish.tcl,$(TOP)/finish.log)
+top_finish.files = flow/finish.tcl $(TOP_STAGE_SCRIPTS)
+top_finish.command = LEVEL=ddc_top $(call layout,flow/finish.tcl,$(TOP)/finish.log)
+
+$(TOP)/6_final.def: $(TOP)/5_route.def $(STAMPS)/top_finish.sha256
+	$(top_finish.command)
 
 # the last repairs on the routed layout, in both modes
 eco-top: $(TOP)/6_1_eco.def
 
-$(TOP)/6_1_eco.def: $(TOP)/6_final.def flow/eco.tcl constraints/ddc_top.shift.sdc $(TOP_STAGE_SCRIPTS)
-	LEVEL=ddc_top $(call layout,flow/eco.tcl,$(TOP)/eco.log)
+top_eco.files = flow/eco.tcl constraints/ddc_top.shift.sdc $(TOP_STAGE_SCRIPTS)
+top_eco.command = LEVEL=ddc_top $(call layout,flow/eco.tcl,$(TOP)/eco.log)
 
-$(TOP)/final.gds: $(TOP)/6_1_eco.def $(CHAN)/final.gds scripts/gds_merge.py
-	$(PYTHON) scripts/gds_merge.py $< --tech $(PLATFORM_DIR)/sg13g2.lyt $(foreach f,$(TOP_LEFS),--lef $(f)) \
-		$(foreach f,$(TOP_GDS),--gds $(f)) -o $@ > $(TOP)/gds.log 2>&1 || { cat $(TOP)/gds.log; exit 1; }
+$(TOP)/6_1_eco.def: $(TOP)/6_final.def $(STAMPS)/top_eco.sha256
+	$(top_eco.command)
+
+top_gds.files = scripts/gds_merge.py
+top_gds.command = $(PYTHON) scripts/gds_merge.py $(TOP)/6_1_eco.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	$(foreach f,$(TOP_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS),--gds $(f)) -o $(TOP)/final.gds \
+	> $(TOP)/gds.log 2>&1 || { cat $(TOP)/gds.log; exit 1; }
+
+$(TOP)/final.gds: $(TOP)/6_1_eco.def $(CHAN)/final.gds $(VIEWS) $(STAMPS)/top_gds.sha256
+	$(top_gds.command)
 
 # one whole run at a time; at this size it takes up to an hour
-signoff-top: $(TOP)/final.gds $(VIEWS)
-	taskset -c $(CPUS) signoff run signoff/ddc_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT)
+signoff_top.files = $(SIGNOFF_FILES) flow/ddc_top.cfg.tcl
+signoff_top.command = taskset -c $(CPUS) signoff run signoff/ddc_top.toml -j $(THREADS)
+
+$(SIGNOFF_TOP_OUT)/inputs.sha256: $(STAMPS)/signoff_top.sha256 $(TOP)/synth.v $(TOP)/6_1_eco.def $(TOP)/final.gds \
+                                  $(CHAN)/final.gds $(VIEWS)
+	$(call signoff_run,$(signoff_top.command),$(SIGNOFF_TOP_OUT),$<)
+
+signoff-top: $(SIGNOFF_TOP_OUT)/inputs.sha256
+	@tail -n 1 $(SIGNOFF_TOP_OUT)/signoff.log
 
 # layout pictures
 pictures: doc/img/ddc_chan.png doc/img/ddc_chan_routed.png doc/img/ddc_top.png doc/img/ddc_top_routed.png
 
-doc/img/ddc_chan.png: $(CHAN)/3_place.def flow/picture.tcl
-	mkdir -p doc/img
-	DEF=$< IMAGE=$@ EXTRA_LEFS="" RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(CHAN)/picture.log 2>&1
+# $(call picture,DEF,IMAGE,EXTRA_LEFS,RESOLUTION,LOG)
+picture = mkdir -p doc/img && DEF=$(1) IMAGE=$(2) EXTRA_LEFS="$(3)" RESOLUTION=$(4) QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash flow/picture.tcl > $(5) 2>&1
 
-doc/img/ddc_chan_routed.png: $(CHAN)/6_final.def flow/picture.tcl
-	mkdir -p doc/img
-	DEF=$< IMAGE=$@ EXTRA_LEFS="" RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(CHAN)/picture_routed.log 2>&1
+picture_chan.files = flow/picture.tcl
+picture_chan.command = $(call picture,$(CHAN)/3_place.def,doc/img/ddc_chan.png,,1.0,$(CHAN)/picture.log)
 
-doc/img/ddc_top.png: $(TOP)/3_place.def flow/picture.tcl $(VIEWS)
-	mkdir -p doc/img
-	DEF=$< IMAGE=$@ EXTRA_LEFS="$(CHAN)/views/ddc_chan.lef" RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1
+doc/img/ddc_chan.png: $(CHAN)/3_place.def $(STAMPS)/picture_chan.sha256
+	$(picture_chan.command)
 
-doc/img/ddc_top_routed.png: $(TOP)/6_1_eco.def flow/picture.tcl $(VIEWS)
-	mkdir -p doc/img
-	DEF=$< IMAGE=$@ EXTRA_LEFS="$(CHAN)/views/ddc_chan.lef" RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture_routed.log 2>&1
+picture_chan_routed.files = flow/picture.tcl
+picture_chan_routed.command = $(call picture,$(CHAN)/6_final.def,doc/img/ddc_chan_routed.png,,2.0,$(CHAN)/picture_routed.log)
+
+doc/img/ddc_chan_routed.png: $(CHAN)/6_final.def $(STAMPS)/picture_chan_routed.sha256
+	$(picture_chan_routed.command)
+
+picture_top.files = flow/picture.tcl
+picture_top.command = $(call picture,$(TOP)/3_place.def,doc/img/ddc_top.png,$(CHAN)/views/ddc_chan.lef,2.5,$(TOP)/picture.log)
+
+doc/img/ddc_top.png: $(TOP)/3_place.def $(VIEWS) $(STAMPS)/picture_top.sha256
+	$(picture_top.command)
+
+picture_top_routed.files = flow/picture.tcl
+picture_top_routed.command = $(call picture,$(TOP)/6_1_eco.def,doc/img/ddc_top_routed.png,$(CHAN)/views/ddc_chan.lef,6.0,$(TOP)/picture_routed.log)
+
+doc/img/ddc_top_routed.png: $(TOP)/6_1_eco.def $(VIEWS) $(STAMPS)/picture_top_routed.sha256
+	$(picture_top_routed.command)
 
 # continuous integration
 ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan
@@ -216,4 +336,4 @@ signoff:
 	$(MAKE) handoff
 
 clean:
-	rm -rf $(CHAN) $(TOP) build/outline
+	rm -rf $(CHAN) $(TOP) build/outline $(STAMPS)

@@ -1,7 +1,6 @@
 # hand-off views for chip integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both
 # levels, the netlists and parasitics as the sign-off runs wrote and extracted them
 HANDOFF := build/handoff
-SIGNOFF_CHAN_OUT ?= build/signoff/ddc_chan
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff
@@ -21,8 +20,9 @@ handoff: $(HANDOFF)/ddc_top_slow.lib
 		constraints/ddc_chan.shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
 
-$(HANDOFF)/ddc_top_slow.lib: $(TOP)/6_1_eco.def $(VIEWS) flow/top_views.tcl constraints/ddc_top.func.sdc
-	mkdir -p $(HANDOFF)
-	for corner in fast typ slow; do \
-		HANDOFF=$(HANDOFF) CORNER=$$corner $(call layout,flow/top_views.tcl,$(HANDOFF)/views_$$corner.log); \
-	done
+top_views.files = flow/top_views.tcl flow/ddc_top.cfg.tcl constraints/ddc_top.func.sdc
+top_views.command = mkdir -p $(HANDOFF) && for corner in fast typ slow; do \
+	HANDOFF=$(HANDOFF) CORNER=$$corner $(call layout,flow/top_views.tcl,$(HANDOFF)/views_$$corner.log); done
+
+$(HANDOFF)/ddc_top_slow.lib: $(TOP)/6_1_eco.def $(VIEWS) $(STAMPS)/top_views.sha256
+	$(top_views.command)

@@ -8,21 +8,21 @@ TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/3_place.v)
 
 own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing
 
-scan-chan:
+scan-chan: $(CHAN)/6_final.def
 	$(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log --work $(OWN)/scan_chan
 
-scan-top:
+scan-top: $(CHAN)/6_final.def $(TOP)/3_place.def
 	$(PYTHON) scripts/scan_shift.py ddc_top --netlist $(TOP_NETLIST) --record $(TOP)/place.log \
 		--partition-netlist $(CHAN)/6_final.v --partition-record $(CHAN)/place.log --work $(OWN)/scan_top
 
 # a partition netlist with one scan connection cut must fail on exactly one chain
-scan-cut:
+scan-cut: $(CHAN)/6_final.def
 	mkdir -p $(OWN)
 	! $(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log \
 		--work $(OWN)/scan_cut --cut > $(OWN)/scan_cut.log 2>&1
 	grep -q "^1 passed, 1 failed" $(OWN)/scan_cut.log || { cat $(OWN)/scan_cut.log; exit 1; }
 
-xcheck:
+xcheck: $(CHAN)/6_final.def $(TOP)/synth.v $(TOP)/3_place.def
 	$(PYTHON) scripts/xcheck.py chan-rtl chan-netlist top-rtl top-netlist top-layout --chan-netlist $(CHAN)/6_final.v \
 		--top-netlist $(TOP)/synth.v --top-layout $(TOP_NETLIST) --work $(OWN)/xcheck
 
