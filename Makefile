@@ -34,7 +34,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-parts model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
         synth-top units-top place-top cts-top grt-top route-top eco-top finish-top signoff-top pictures ci ci-signoff-top \
-        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan signoff clean FORCE
+        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks signoff clean FORCE
 
 .DEFAULT_GOAL := ci
 
@@ -64,6 +64,7 @@ FORCE:
 -include $(wildcard model/murphi/*.mk)
 include flow/lanes.mk
 include flow/handoff.mk
+include tb/benches.mk
 include scripts/own_checks.mk
 
 model: model-hist model-hist-single murphi
@@ -312,10 +313,16 @@ doc/img/ddc_top_routed.png: $(TOP)/6_1_eco.def $(VIEWS) $(STAMPS)/picture_top_ro
 	$(picture_top_routed.command)
 
 # continuous integration
-ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan
+ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
 
 ci-parts:
-	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan
+	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
+
+# the flag latency and histogram ageing benches on the RTL, each with the run that must fail
+ci-benches: benches
+
+# the pin plan script against inputs that must fail it
+ci-checks: pins-bad
 
 ci-signoff-top:
 	signoff run signoff/ddc_top.toml --only $(CI_CHECKS)
