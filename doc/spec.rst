@@ -714,16 +714,17 @@ Stage  Register
 2      pair bus register in the top
 3      relay register
 4      partition input register
-5      mean
-6      differences against the three candidates
-7      minimum and threshold compare
-8      flag register, driving ``flag_*``
-9      top arrival register
-10     flag FIFO written (push or extend)
+5      mean, partial products
+6      mean, sum
+7      differences against the three candidates
+8      minimum and threshold compare
+9      flag register, driving ``flag_*``
+10     top arrival register
+11     flag FIFO written (push or extend)
 =====  ===================================================
 
-Ten stages leave two cycles of the budget as margin. The reference read for a quad is issued one quad ahead, so it
-adds no stage.
+Eleven stages leave one cycle of the budget as margin. The reference read for a quad is issued one quad ahead, so it
+adds no stage. The project's flag latency bench measures the stage count on the RTL (see the testbench document).
 
 Flag FIFOs and event buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

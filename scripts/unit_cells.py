@@ -15,6 +15,7 @@ FLOPS = re.compile(r"sg13g2_s?df")
 UNITS = [
     ("``u_rot0``", "rot_lane, lane 0", ["u_rot0"]),
     ("``u_rot1``", "rot_lane, lane 1", ["u_rot1"]),
+    ("``u_rot_config``", "rot_config, shared by both lanes", ["u_rot_config"]),
     ("``u_smp_in``", "smp_in", ["u_smp_in"]),
     ("``u_bins.u_arb``", "bin_arb with its skid buffer", ["u_bins.u_arb"]),
     *[(f"``u_bins.g_bank[{b}]``", "bin_bank with its occupancy flags",
