@@ -55,11 +55,14 @@ foreach chain $scan_chains {
     }
     set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {lindex $entry 2}]
 
-    # no chain ends on a synchronizer's first stage
-    set last [lindex $order end]
-    if {[string match *stage1* [$last getName]] && [llength $order] > 1} {
-        set order [linsert [lrange $order 0 end-1] end-1 $last]
+    # no chain ends on a synchronizer's first stage: the last flop that is none moves to the end
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *stage1* [[lindex $order $index] getName]]} break
     }
+    if {$index < 0} {
+        error "scan: $scan_in would hold only synchronizer first stages"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
     set from [[$block findBTerm $scan_in] getNet]
     if {$from eq "NULL"} {
