@@ -3,9 +3,9 @@
 HANDOFF := build/handoff
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff pins pins-bad
+.PHONY: handoff gds-readback gds-readback-bad pins pins-bad
 
-handoff: $(HANDOFF)/ddc_top_slow.lib
+handoff: $(HANDOFF)/ddc_top_slow.lib $(HANDOFF)/gds_readback.txt
 	mkdir -p $(HANDOFF)
 	cp $(TOP)/final.gds $(HANDOFF)/ddc_top.gds
 	cp $(CHAN)/final.gds $(HANDOFF)/ddc_chan.gds
@@ -19,6 +19,35 @@ handoff: $(HANDOFF)/ddc_top_slow.lib
 	cp constraints/ddc_top.func.sdc constraints/ddc_top.shift.sdc constraints/ddc_chan.func.sdc \
 		constraints/ddc_chan.shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+
+# the assembled top read back: its box against the outline, and the partitions and SRAMs counted in the
+# flattened hierarchy
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+READBACK_COUNTS := --partition ddc_chan=4 --sram RM_IHPSG13_2P_256x32_c2_bm_bist=8 \
+	--sram RM_IHPSG13_2P_512x32_c2_bm_bist=1 --sram RM_IHPSG13_1P_512x64_c2_bm_bist=4 \
+	--sram RM_IHPSG13_2P_512x16_c2_bm_bist=4
+readback = $(KLAYOUT_PYTHON) scripts/gds_readback.py $(1) --outline $(OUTLINE) --top ddc_top $(READBACK_COUNTS)
+
+gds-readback: $(HANDOFF)/gds_readback.txt
+
+$(HANDOFF)/gds_readback.txt: $(TOP)/final.gds scripts/gds_readback.py $(OUTLINE)
+	mkdir -p $(HANDOFF)
+	$(call readback,$<) > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	tail -n 1 $@
+
+# the partition's GDS is no top: wrong cell, box and counts
+gds-readback-bad: $(CHAN)/final.gds scripts/gds_readback.py
+	mkdir -p build/readback_bad
+	! $(call readback,$(CHAN)/final.gds) > build/readback_bad/readback.log 2>&1
+	grep -q "^FAIL top cell is ddc_chan, not ddc_top" build/readback_bad/readback.log \
+		|| { cat build/readback_bad/readback.log; exit 1; }
+	grep -q "^FAIL box .* is not the outline" build/readback_bad/readback.log \
+		|| { cat build/readback_bad/readback.log; exit 1; }
+	grep -q "^FAIL 0 instances of ddc_chan" build/readback_bad/readback.log \
+		|| { cat build/readback_bad/readback.log; exit 1; }
+	@echo "gds-readback-bad: the readback failed on the partition's GDS, as it must"
 
 top_views.files = flow/top_views.tcl flow/ddc_top.cfg.tcl constraints/ddc_top.func.sdc
 top_views.command = mkdir -p $(HANDOFF) && for corner in fast typ slow; do \
