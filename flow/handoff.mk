@@ -1,12 +1,13 @@
 # hand-off views for chip integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both
-# levels, the netlists and parasitics as the sign-off runs wrote and extracted them
+# levels, the netlists and parasitics as the sign-off runs wrote and extracted them, listed in MANIFEST.tsv
 HANDOFF := build/handoff
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff gds-readback gds-readback-bad pins pins-bad
+.PHONY: handoff handoff-manifest-bad gds-readback gds-readback-bad pins pins-bad
 
 handoff: $(HANDOFF)/ddc_top_slow.lib $(HANDOFF)/gds_readback.txt
 	mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/MANIFEST.tsv
 	cp $(TOP)/final.gds $(HANDOFF)/ddc_top.gds
 	cp $(CHAN)/final.gds $(HANDOFF)/ddc_chan.gds
 	cp $(VIEWS) $(HANDOFF)/
@@ -18,8 +19,28 @@ handoff: $(HANDOFF)/ddc_top_slow.lib $(HANDOFF)/gds_readback.txt
 	done
 	cp constraints/ddc_top.func.sdc constraints/ddc_top.shift.sdc constraints/ddc_chan.func.sdc \
 		constraints/ddc_chan.shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	$(call manifest,$(HANDOFF),flow/handoff_files.tsv,$(SIGNOFF_TOP_OUT),$(SIGNOFF_CHAN_OUT),$(HANDOFF)/MANIFEST.tsv)
 
+# every listed file with its level, corner or mode, kind, size, sha256, the commit and the sign-off run it
+# came from; a missing or empty file fails it
+# $(call manifest,FOLDER,LISTING,TOP RUN,PARTITION RUN,OUTPUT)
+manifest = $(PYTHON) scripts/handoff_manifest.py $(1) --files $(2) --signoff ddc_top=$(3) --signoff ddc_chan=$(4) -o $(5)
+
+HANDOFF_BAD := tests/cases/handoff_bad
+HANDOFF_BAD_RUN := $(HANDOFF_BAD)/signoff
+
+handoff-manifest-bad:
+	mkdir -p build/handoff_bad
+	! $(call manifest,$(HANDOFF_BAD)/handoff,$(HANDOFF_BAD)/files.tsv,$(HANDOFF_BAD_RUN),$(HANDOFF_BAD_RUN),build/handoff_bad/MANIFEST.tsv) \
+		> build/handoff_bad/manifest.log 2>&1
+	grep -q "^FAIL $(HANDOFF_BAD)/handoff/ddc_chan.v: missing" build/handoff_bad/manifest.log \
+		|| { cat build/handoff_bad/manifest.log; exit 1; }
+	grep -q "^FAIL $(HANDOFF_BAD)/handoff/ddc_chan.shift.sdc: empty" build/handoff_bad/manifest.log \
+		|| { cat build/handoff_bad/manifest.log; exit 1; }
+	grep -q "^FAIL sign-off run $(HANDOFF_BAD)/signoff: no verdict" build/handoff_bad/manifest.log \
+		|| { cat build/handoff_bad/manifest.log; exit 1; }
+	test ! -e build/handoff_bad/MANIFEST.tsv
+	@echo "handoff-manifest-bad: the manifest failed on the missing file, the empty file and the missing verdict, as it must"
 
 # the assembled top read back: its box against the outline, and the partitions and SRAMs counted in the
 # flattened hierarchy
