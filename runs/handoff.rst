@@ -1,0 +1,107 @@
+Hand-off checks
+===============
+
+``make handoff`` reads the assembled top GDS back before it copies the views, and ends by writing
+``build/handoff/MANIFEST.tsv``. Both checks fail the hand-off when they fail.
+
+==========================  ===============================  ===============================================
+Target                      Script                           Check
+==========================  ===============================  ===============================================
+``gds-readback``            ``scripts/gds_readback.py``      top cell, its box against the outline's
+                                                             ``top_width`` and ``top_height``, the partition
+                                                             cell against ``chan_width`` and ``chan_height``,
+                                                             4 partitions and 17 SRAMs in the flattened
+                                                             hierarchy
+``gds-readback-bad``        ``scripts/gds_readback.py``      the partition's GDS read as the top must fail
+``handoff`` (last step)     ``scripts/handoff_manifest.py``  every file of ``flow/handoff_files.tsv`` present
+                                                             and not empty, each copy from a sign-off run
+                                                             equal to its source, a verdict for every run
+``handoff-manifest-bad``    ``scripts/handoff_manifest.py``  ``tests/cases/handoff_bad`` (one file missing,
+                                                             one empty, a run without a verdict) must fail
+==========================  ===============================  ===============================================
+
+The readback runs in KLayout's Python module and reads the outline from ``flow/outline.tcl``. The manifest
+gives, for every file, its level, corner or mode, kind, size in bytes, sha256, the commit of the hand-off
+and whether the tree was clean. A netlist or SPEF file names the sign-off run it was copied from and the
+run's verdict (the last line of its ``signoff.log``, or the verdict of its ``report.json``). Any other file
+whose sha256 is among the inputs of its level's sign-off run is marked as read by that run.
+
+GDS readback of top-6
+---------------------
+
+The file read was ``build/ddc_top/final.gds`` of layout run top-6 (commit 24b373a, 107,842,266 bytes, sha256
+beginning 4284784397f79f2e), which is not yet signed off. The readback ran with the script of commit aad90df
+and took 9 s on one core. Shortened output:
+
+.. code-block:: text
+
+   top cell   ddc_top
+   box        (0, 0) to (2726.88, 2044.98) um, 2726.88 x 2044.98 um
+   outline    2726.88 x 2044.98 um (flow/outline.tcl)
+
+   ddc_top
+     RM_IHPSG13_2P_256x32_c2_bm_bist x8
+       u_bins.g_bank[0].u_bank.u_hi.u_macro  MX  origin (0, 838.79)  box (0, 701.82) to (702.83, 839.015)
+       u_bins.g_bank[0].u_bank.u_lo.u_macro  R0  origin (0, 908.88)  box (0, 908.655) to (702.83, 1045.85)
+       ... (banks 1 to 3 alike, banks 2 and 3 at x = 722.88)
+     RM_IHPSG13_2P_512x32_c2_bm_bist x1
+       u_evt_fifo.u_buffer.u_macro  R0  origin (1724.64, 912.24)  box (1724.64, 912.015) to (2410.13, 1132.01)
+     ddc_chan x4
+       u_chan0  R0  origin (722.88, 1530.9)  box (722.88, 1530.9) to (1724.64, 2044.98)
+       u_chan1  R0  origin (1724.64, 1530.9)  box (1724.64, 1530.9) to (2726.4, 2044.98)
+       u_chan2  MX  origin (722.88, 514.08)  box (722.88, 0) to (1724.64, 514.08)
+       u_chan3  MX  origin (1724.64, 514.08)  box (1724.64, 0) to (2726.4, 514.08)
+       each ddc_chan contains
+         RM_IHPSG13_1P_512x64_c2_bm_bist x1
+           u_store.u_ram.u_macro  R0  origin (2.4, 320.04)  box (2.4, 319.815) to (786.88, 511.38)
+         RM_IHPSG13_2P_512x16_c2_bm_bist x1
+           u_hist.u_ram.u_macro  MX  origin (2.4, 221.87)  box (2.4, 2.1) to (405.01, 222.095)
+         standard cells x16,354 (49 kinds)
+         via cells x89,803
+     standard cells x132,071 (57 kinds)
+     via cells x689,833
+
+   standard cells, flattened: 197,487 (of which 72,525 fill and decap)
+   PASS ddc_top: box equals the outline, 21 expected instances present
+
+======================  ======================  ======================  ========
+Figure                  Read back               Outline                 Result
+======================  ======================  ======================  ========
+top box (um)            2726.88 x 2044.98       2726.88 x 2044.98       equal
+partition box (um)      1001.76 x 514.08        1001.76 x 514.08        equal
+partitions              4                       4                       equal
+SRAMs, flattened        8 + 1 + 4 + 4 = 17      17                      equal
+======================  ======================  ======================  ========
+
+The partitions stand in two columns from x = 722.88 um (the outline's ``west_column``) and 1724.64 um, the
+north row against the top edge in R0 and the south row against the bottom edge mirrored (MX). The SRAM boxes
+reach 0.225 um past their placement origin in y, because the kit's SRAM layouts are that much taller than
+their LEF (137.195 against 136.97 um for the 256x32). The standard cell
+counts include fill and decap cells and both copies of the cell library, the top's and the partition's
+(the partition's carry a ``$1`` suffix in the GDS).
+
+Bad inputs
+----------
+
+``gds-readback-bad`` reads the partition's GDS (``build/ddc_chan/final.gds``) as the top. It fails on the
+top cell, the box and every count::
+
+   FAIL top cell is ddc_chan, not ddc_top
+   FAIL box (0, 0) to (1001.76, 514.08) is not the outline (0, 0) to (2726.88, 2044.98)
+   FAIL 0 instances of ddc_chan in the flattened hierarchy, expected 4
+   FAIL 0 instances of RM_IHPSG13_2P_256x32_c2_bm_bist in the flattened hierarchy, expected 8
+
+``handoff-manifest-bad`` fails on all three faults of its case and writes no manifest::
+
+   FAIL sign-off run tests/cases/handoff_bad/signoff: no verdict in signoff.log or report.json
+   FAIL tests/cases/handoff_bad/handoff/ddc_chan.shift.sdc: empty
+   FAIL tests/cases/handoff_bad/handoff/ddc_chan.v: missing
+
+Not checked
+-----------
+
+The manifest was run on a trial folder made with the layouts of top-6 and the sign-off folders then
+in the build (top: verdict OPEN, partition: verdict PASS). The top's Liberty and LEF views
+in that trial were those of an earlier hand-off, since the top's views were not rebuilt, so no manifest of
+a real hand-off is recorded here. The readback compares boxes, cell names and counts only. It does not
+compare the GDS with the DEF shape by shape, which LVS and DRC of the sign-off runs cover.
