@@ -275,20 +275,31 @@ Bins and window
 =============================================  ==================================================================
 Case                                           Outcome
 =============================================  ==================================================================
-Both samples of a cycle on one pixel           One access, sums added, count + 2. When the count reaches 8 with
-                                               the first, the second is dropped (NINTH). When it is already 8,
-                                               both are dropped and NINTH counts 2.
+Both samples of a cycle on one pixel           Sums added, count + 2, in one access, or in two from the skid
+                                               buffer when the bank is not free for them. When the count
+                                               reaches 8 with the first, the second is dropped (NINTH). When it
+                                               is already 8, both are dropped and NINTH counts 2.
 Both samples on one bank, different pixels     Sample 0 is served, sample 1 waits in the skid buffer and is
                                                served before any later sample of that bank.
 Skid entry and new sample on one bank          The skid entry is served first. Samples of a bank are applied in
                                                sample order, so the NINTH drops are the ninth and later samples.
-Skid buffer full                               The sample that does not fit is dropped (SKID). When only one
-                                               place is left, sample 0 takes it.
-Repeat hit and sweep read on one port A        The sweep reads, the repeat hit waits in the skid buffer for the
-                                               next cycle with port A free.
+Skid buffer full                               A sample that finds no place free at the start of the cycle is
+                                               dropped (SKID). A place freed by an entry served in the cycle is
+                                               free from the next cycle. When both samples need a place and only
+                                               one is free, sample 0 takes it.
+Repeat hit and sweep read on one port A        The sweep reads. A repeat hit on that bank in the cycle of the
+                                               sweep's read waits in the skid buffer, also when its word would
+                                               be forwarded, and is served in the next cycle with port A free.
+Access to a word the sweep has yet to read     The sweep reads bank ``b`` of a quad ``b / LANES`` cycles (integer
+                                               division) after banks 0 to ``LANES - 1``. An access to a bank and
+                                               word that the sweep has started but not yet read waits in the skid
+                                               buffer until the read.
 Sample and sweep on one bin                    An accepted sample is written before the sweep reads its bin, and
                                                the sweep waits for it. Once the sweep has started the quad, a
                                                later sample for it is behind (BEHIND).
+More than two NINTH drops in one cycle         NINTH steps by at most 2 per cycle, and the drops beyond that wait
+                                               in a 3-bit count. When the waiting and the new drops of a cycle
+                                               reach 8 or more, 8 of them are lost to NINTH.
 Sample behind the window                       Dropped (BEHIND), no other effect.
 Sample beyond the window                       Restart: the sample (and sample 1 of its cycle, when sample 0
                                                restarts) is held, the old window is flushed, the held samples

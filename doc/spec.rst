@@ -146,7 +146,8 @@ Arbitration
 ~~~~~~~~~~~
 
 Two samples of one cycle on the same pixel are merged into one access with the sums added and the count raised by
-2. When only one of them fits under 8, the count is raised by 1 and the second sample is a NINTH drop.
+2. When only one of them fits under 8, the count is raised by 1 and the second sample is a NINTH drop. A pair that
+cannot take its bank in that cycle enters the skid buffer as two entries.
 
 Each bank takes one sample access per cycle. It is given, in this order, to the oldest skid buffer entry for the
 bank, to sample 0 (or the merged pair), and to sample 1. A sample that does not get its bank enters the skid
@@ -157,9 +158,10 @@ The sweep's read has priority on port A. A repeat hit whose bank has its port A 
 enters the skid buffer. The sweep reads a bank at most once in two cycles, so such an entry finds port A free in
 the next cycle.
 
-The skid buffer holds at most ``SKID_DEPTH = 8`` entries at the end of a cycle, and entries served in a cycle
-free their place for entries that enter in the same cycle. A sample that finds it full is dropped and counted
-(SKID). Skid entries are accepted samples, so the sweep waits for them (see Sweep).
+The skid buffer holds at most ``SKID_DEPTH = 8`` entries. A sample enters a place that was free at the start of
+the cycle, so a place freed by an entry served in the cycle takes a new entry only from the next cycle. A sample
+that finds no free place is dropped and counted (SKID). Skid entries are accepted samples, so the sweep waits for
+them (see Sweep).
 
 Window
 ~~~~~~
@@ -694,10 +696,12 @@ Hits per pixel  Jitter          Largest         Share of cycles     Share of cyc
 random pixels   none            7               1.0e-6              0
 ==============  ==============  ==============  ==================  ==================
 
-Each further entry lowers the share by a factor of about 4 to 10. ``SKID_DEPTH = 8`` is confirmed: it is
-lossless in this calculation for jitter up to four pixels at 1, 2, 4 and 8 hits per pixel, and in shorter runs
-(600,000 cycles) for jitter up to 16 pixels at two or more hits per pixel. At one hit per pixel with jitter of
-eight pixels or more, about one cycle in a million overflows, and the drops are counted (SKID).
+Each further entry lowers the share by a factor of about 4 to 10. ``SKID_DEPTH = 8`` is confirmed: it is lossless
+in this calculation for jitter up to four pixels at 1, 2, 4 and 8 hits per pixel, and in shorter runs (600,000
+cycles) for jitter up to 16 pixels at two or more hits per pixel. At one hit per pixel with jitter of eight pixels
+or more, about one cycle in a million overflows, and the drops are counted (SKID). The calculation let a sample
+take the place of an entry served in the same cycle. The arbiter frees that place only in the next cycle, so it
+has one free place fewer for every entry served in a cycle, and the table is optimistic for it.
 
 Flag latency
 ~~~~~~~~~~~~
