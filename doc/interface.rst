@@ -149,7 +149,9 @@ with the shadow set as it is then, and several COMMITs held at once are served a
 reset requests also sets bit 0 and loads the committed set as it stands. When a reload and a COMMIT wait
 together, one load serves both with the new committed set. In the top the new values apply from the first sample accepted after the load,
 which restarts the window (RESTART counts it). Samples that entered the rotation before the load still use the old
-values. In a partition the new values apply from the next ``pix_line_start``.
+values. When the first sample after a load is still in the rotation as the next load is taken, it restarts the
+window, and the samples of the next load carry the same epoch and join that window without a restart. In a
+partition the new values apply from the next ``pix_line_start``.
 
 After a core reset the core copies hold their reset values until the core has reloaded the committed set. The
 top's STATUS bit 2 stays 0 until its own reload is done and all four ``cfg_ready`` are 1. A partition's STATUS
@@ -304,18 +306,23 @@ Sample behind the window                       Dropped (BEHIND), no other effect
 Sample beyond the window                       Restart: the sample (and sample 1 of its cycle, when sample 0
                                                restarts) is held, the old window is flushed, the held samples
                                                are replayed into a new window from ``quad - lag`` with a line
-                                               start, RESTART + 1. With nothing to flush the restart is
-                                               immediate.
+                                               start, RESTART + 1. With nothing to flush (no quad from the sweep
+                                               pointer to the head, and no sample accepted in the cycle before)
+                                               the restart is immediate.
 Sample in the other direction or with a new    Restart, as for a sample beyond the window.
 configuration epoch
 Sample during a flush or in its replay cycle   Dropped (NOTREADY).
 Sample off the grid                            Dropped (OFFGRID), no effect on the window.
 Sample while the core is not ready             Dropped (NOTREADY).
 No sample accepted for ``64 + 2 * lag``        The sweep runs on to the head, every pixel up to the head is
-cycles                                         evicted and compared.
+cycles                                         evicted and compared. ``lag`` is the window's, taken at its
+                                               restart.
 Push into a full position queue                The entry is lost (POSQ), later quads keep the previous sector.
-Position queue push and pop in one cycle       Both take effect, the push finds the queue full only when 8
-                                               entries remain after the pop.
+Position queue push and pop in one cycle       Both take effect. The push finds the queue full when it held 8
+                                               entries at the start of the cycle, so the popped place takes a
+                                               push only from the next cycle.
+Position queue empty                           Quads keep the sector of the last entry popped, or of the
+                                               restarting sample when the window has popped none.
 =============================================  ==================================================================
 
 Partition processing

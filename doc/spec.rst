@@ -208,18 +208,19 @@ Window restart
 ~~~~~~~~~~~~~~
 
 A restart first flushes the old window: the sweep emits every remaining quad from ``sp`` up to and including the
-old head's quad, at its normal rate. After a core reset, and after an idle run-on, nothing remains and the flush is
-empty. The sweep pointer of the new window is then ``quad(pos) - lag`` for the restarting sample, its head is that
-sample's position, and the first transfer of the new window carries ``pix_line_start = 1``. The pair bus carries
-at least two idle cycles (``pix_valid = 0``) before that transfer. Each restart is counted once (RESTART).
+old head's quad, at its normal rate. Something remains while the head's quad is at or after ``sp``, or when a
+sample was accepted in the cycle before, because the head takes it one cycle later. After a core reset, and after
+an idle run-on with no sample accepted in the cycle before, nothing remains and the flush is empty. The sweep
+pointer of the new window is then ``quad(pos) - lag`` for the restarting sample, its head is that sample's
+position, and the first transfer of the new window carries ``pix_line_start = 1``. The pair bus carries at least
+two idle cycles (``pix_valid = 0``) before that transfer. Each restart is counted once (RESTART).
 
 The new window reuses the bin addresses of the old one, so no sample can be written while the flush runs. When
 something remains to be flushed, the restarting sample is held, together with sample 1 of the same cycle when
 sample 0 is the one that restarts, and the old window is flushed. In the cycle after the flush has ended the held
 samples are replayed: the restarting sample opens the new window and the other held sample is classified against
 it. Every sample presented from the cycle after the restarting sample up to and including the replay cycle is
-dropped and counted (NOTREADY). When
-nothing remains (after a core reset or an idle run-on) the restart takes effect at once and sample 1 of the same
+dropped and counted (NOTREADY). When nothing remains the restart takes effect at once and sample 1 of the same
 cycle is classified against the new window. A sample 1 that restarts the window in a cycle in which sample 0 was
 accepted always goes through a flush, since sample 0's bin is then still occupied.
 
@@ -236,11 +237,12 @@ Position queue
 ~~~~~~~~~~~~~~
 
 The bin word has no room for the sector, so ``rot_lane`` output pushes an entry (quad, sector) into the position
-queue whenever an accepted sample's sector differs from that of the last pushed entry, and for the first sample
+queue whenever an accepted sample's sector differs from that of the last accepted sample, and for the first sample
 accepted after a reset or restart. Sample 0 is pushed before sample 1. Before it emits quad ``q`` the sweep pops
 every head entry whose quad is at or before ``q`` (modulo compare) and takes its sector. Quads of a new window
-before its first entry carry the sector of the restarting sample. The queue has 8 entries, and a push into a full
-queue is lost and counted (POSQ). The die index comes from the position itself.
+before its first entry carry the sector of the restarting sample. The queue has 8 entries, and a push that finds 8
+entries at the start of its cycle is lost and counted (POSQ), even when an entry is popped in that cycle. The die
+index comes from the position itself.
 
 Pixel pair bus
 ~~~~~~~~~~~~~~
@@ -447,9 +449,13 @@ every sample carries through ``rot_lane`` to the complement of the current windo
 sample with the new epoch restarts the window, so the new ``lag`` applies from that restart. The epoch is set
 against the window and not toggled, because two loads with no sample between them would otherwise cancel and leave
 the new configuration in force without a restart. Two loads are at least one commit handshake apart (over 20 core
-cycles, longer than ``rot_lane`` and the window stage together), so a sample of the first load has reached the
-window before the second load is taken. In the partition the load (``cfg_load``) is applied at the next
-``pix_line_start``. A multi-byte value such as ``origin`` therefore never acts half written.
+cycles, longer than ``rot_lane`` and the window stage together), so with samples flowing a sample of the first
+load has reached the window before the second load is taken. When the first sample after a load enters the lanes
+so shortly before the next load that it is still in flight when that load is taken, the next load sets the same
+epoch. That sample then restarts the window with its own ``ofs``, ``origin`` and ``scale`` and the next load's
+``lag``, and the samples of the next load join that window without a restart. In the partition the load
+(``cfg_load``) is applied at the next ``pix_line_start``. A multi-byte value such as ``origin`` therefore never
+acts half written.
 
 After every core reset the core copies hold their reset values and the core requests a reload of the committed
 set. The ring answers with a new load. The top drops samples (NOTREADY) until its own reload is done and all four
