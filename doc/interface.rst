@@ -208,8 +208,9 @@ Port                  Dir    Width           Meaning
 ``scan_out``          out    2               chain outputs
 ====================  =====  ==============  ==========================================================
 
-Every ``pix_*`` and ``flag_*`` bit, ``rst_n`` and ``cfg_ready`` is registered on both sides of the boundary.
-``ring_out`` is driven from the node's flip-flop.
+Every ``pix_*`` and ``flag_*`` bit and ``cfg_ready`` is registered on both sides of the boundary. ``rst_n`` and
+``ring_rst_n`` come straight from the top's reset synchronizers, so the top and all four partitions leave reset on
+the same edge. ``ring_out`` is driven from the node's flip-flop.
 
 Pixel pair bus
 ~~~~~~~~~~~~~~
@@ -229,7 +230,7 @@ The partition can rely on the following order from the top:
 * No transfer arrives before ``cfg_ready`` is high.
 
 For a transfer whose ``pix_*`` are taken at clock edge ``e``, the flags appear on ``flag_*`` after the edge
-``e + 4`` and are valid for one cycle. This latency is fixed.
+``e + 5`` and are valid for one cycle. This latency is fixed, stages 4 to 9 of the specification's flag latency.
 
 Partition readiness
 ~~~~~~~~~~~~~~~~~~~
@@ -331,8 +332,8 @@ Partition processing
 =============================================  ==================================================================
 Case                                           Outcome
 =============================================  ==================================================================
-Reference read and write                       Single port, alternate cycles. The read of the next word and the
-                                               write of the current word never share a cycle, and each pixel is
+Reference read and write                       Single port. A read takes it first, and a write that meets a read
+                                               is done in the next cycle, which has no read. Each pixel is
                                                compared with the references as they were before its scan line
                                                wrote them.
 Two histogram updates on one bin               Each sees the other through forwarding, so the bin counts both.
@@ -340,10 +341,15 @@ Histogram update and engine on one bin         The engine reads a value that inc
                                                When it halves the bin, every later update starts from the
                                                halved value.
 Update of an engine slot transfer              Dropped (HDROP), the transfer is still compared and can flag.
-Histogram snapshot read and updates            The read takes the next cycle with port A free and includes every
-                                               update before it. Its cycle relative to traffic is free, so the
-                                               value is exact only once traffic has stopped.
-Configuration load and line start              The new values apply from the line start transfer on.
+Histogram snapshot read and updates            The read takes the next cycle with port A free after the clear
+                                               pass and includes every update before it. Its cycle relative to
+                                               traffic is free, so the value is exact only once traffic has
+                                               stopped.
+Configuration load and line start              The new values apply from the first line start transfer after
+                                               the load, that transfer included. A line start at the partition
+                                               input in the cycle of the load keeps the old values and leaves
+                                               the load to the next line start. The engine uses the values in
+                                               force at its slot transfer.
 =============================================  ==================================================================
 
 Flag FIFOs and event FIFO

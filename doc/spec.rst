@@ -294,12 +294,14 @@ The reference store is one 512x64 single-port SRAM. Word ``w`` holds the referen
 the partition writes 0xFFFF to all 512 words (the clear pass) before ``cfg_ready`` rises, because the SRAM holds
 arbitrary data after power-up or a scan shift.
 
-A quad covers one word. The store does one read and one write per quad on alternate cycles. While quad ``q`` (word
-``w``) is in flight, the read of the next word in scan order is issued: ``w + 1`` in a rising window and
-``w - 1`` in a falling one, modulo 512. The write puts the mean back for every pixel with ``c > 0`` and keeps the
-old reference for an empty pixel. The neighbour that precedes the word in scan order is kept from the previous
-read, not from the previous write. After ``pix_line_start`` two words are read before the first write, in the two
-idle cycles that the sweep leaves.
+A quad covers one word. The store does one read and one write per quad. The read is issued with the first transfer
+of quad ``q`` (word ``w``) and fetches the next word in scan order: ``w + 1`` in a rising window and ``w - 1`` in
+a falling one, modulo 512. The write follows the comparison of the quad's last transfer and puts the mean back for
+every pixel with ``c > 0`` and keeps the old reference for an empty pixel. A read takes the port first, and a
+write that meets a read is done in the next cycle, which the pair bus order leaves free of reads. The neighbour
+that precedes the word in scan order is kept from the previous read, not from the previous write. With
+``pix_line_start`` the quad's own word is read with the first transfer and the next word with the second, and the
+two idle cycles before the line start let the last write of the old window go first.
 
 Comparison
 ~~~~~~~~~~
@@ -470,9 +472,9 @@ counter into its snapshot register in one cycle, and the partition also reads hi
 HIST_WORD in the next cycle in which histogram port A is free, then acknowledges. STATUS bit 1 is set until the
 acknowledgement, and a SNAP written meanwhile is held and served after it. Snapshot registers are read over the
 ring. They read 0 while a snapshot is in flight and after a ring reset until the next snapshot has completed, and
-otherwise hold the values of the last snapshot, also through a core reset. Port A is free in every cycle without
-a transfer and in every transfer without an update outside the engine slots, so with an update in every transfer
-the snapshot waits for a pause in traffic.
+otherwise hold the values of the last snapshot, also through a core reset. Outside the clear pass, port A is free
+in every cycle without a transfer and in every transfer without an update outside the engine slots, so with an
+update in every transfer the snapshot waits for a pause in traffic.
 
 Counters are 16 bits and saturate, except ACCEPTED and TRANSFERS, which are 32 bits and wrap. A core reset clears
 the counters but not the snapshot registers.
