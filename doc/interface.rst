@@ -90,12 +90,14 @@ Byte   Name    Content
 3      D0      data bits 7:0 (write) or any value (read)
 =====  ======  ===========================================================================
 
-A node outside a frame takes a byte with bit 7 set as a header. For a header with ``done = 0`` it serves the
-frame when ``hop = 0`` and sets ``done``, otherwise it decrements ``hop``. A frame with ``done = 1`` passes
-unchanged. Hop 0 is the top and hops 1 to 4 are ``u_chan0`` to ``u_chan3``.
+A node outside a frame takes a byte with bit 7 set as a header and the next three bytes as A, D1 and D0, whatever
+their bit 7, and passes a byte with bit 7 clear unchanged. For a header with ``done = 0`` it serves the frame when
+``hop = 0`` and sets ``done``, otherwise it decrements ``hop``. A frame with ``done = 1`` passes unchanged. Hop 0
+is the top and hops 1 to 4 are ``u_chan0`` to ``u_chan3``.
 
-* A served read returns the register's value in D1 and D0.
-* A served write writes ``{D1, D0}`` to the register after D0 has passed.
+* A served read returns the register's value in D1 and D0. Both bytes are read in the ring cycle in which D1
+  reaches the node.
+* A served write writes ``{D1, D0}`` to the register after D0 has passed, and D1 and D0 return unchanged.
 * A frame that comes back with ``done = 0`` (hop 5 to 7) reached no node, and its hop is reduced by 5.
 * A read of an unmapped or write-only address returns 0x0000. A write to an unmapped or read-only address is
   ignored. Both frames still return with ``done = 1``.

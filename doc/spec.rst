@@ -432,10 +432,10 @@ Bits of H   Field
 
 A node outside a frame takes a byte with bit 7 set as a header and the next three bytes as A, D1 and D0. A node
 that sees a header with ``done = 0`` serves the frame when ``hop = 0`` and sets ``done``, otherwise it decrements
-``hop``. Frames with ``done = 1`` pass unchanged. A served read replaces D1 and D0 with the register's value,
-read when A passes. A served write writes ``{D1, D0}`` to register A after D0 passes. A frame with hop 5 to 7
-returns with ``done = 0`` and its hop reduced by 5. The interface specification tabulates the frame format and
-the register maps with their access types and reset values.
+``hop``. Frames with ``done = 1`` pass unchanged. A served read replaces D1 and D0 with the register's value, read
+in the ring cycle in which D1 reaches the node. A served write writes ``{D1, D0}`` to register A after D0 passes.
+A frame with hop 5 to 7 returns with ``done = 0`` and its hop reduced by 5. The interface specification tabulates
+the frame format and the register maps with their access types and reset values.
 
 Configuration
 ~~~~~~~~~~~~~
