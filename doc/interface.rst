@@ -48,12 +48,13 @@ replayed. The sustained rate is two samples per cycle, 236 MS/s per channel. Inp
 Events
 ~~~~~~
 
-``evt_valid`` and ``evt_data`` are driven from the output register on ``up_clk``. A word is transferred on a
-rising edge of ``up_clk`` at which ``evt_valid`` and ``evt_ready`` are both 1. ``evt_valid`` is not withdrawn and
-``evt_data`` does not change until the word is transferred. The next word can follow in the next cycle, so the
-uplink takes up to one word per cycle (100 M words/s). The time from a flag to its event word is not fixed, since
-it depends on the merge and on the pointer synchronizers, and a testbench must not depend on it. Output delay is
-5.0 ns.
+``evt_valid`` and ``evt_data`` are driven from the output register on ``up_clk``, and ``evt_valid`` is forced to 0
+while the copy of ``rst_n`` in the uplink domain is asserted. A word is transferred on a rising edge of ``up_clk``
+at which ``evt_valid`` and ``evt_ready`` are both 1. Except by a reset of either side, ``evt_valid`` is not
+withdrawn and ``evt_data`` does not change until the word is transferred. The next word can follow in the next
+cycle, so the uplink takes up to one word per cycle (100 M words/s). The time from a flag to its event word is not
+fixed, since it depends on the merge and on the pointer synchronizers, and a testbench must not depend on it.
+Output delay is 5.0 ns.
 
 =======  ==================================================
 Bits     Field
@@ -366,8 +367,10 @@ Flag FIFO full                                 A flag that cannot extend the tai
                                                merge's take is dropped (FLAGDROP of its channel).
 Several channels with entries                  Round-robin, one word per core cycle, starting after the channel
                                                served last. The order between channels is free.
-Event FIFO full (512 words, output register    The merge stalls and entries wait in the flag FIFOs.
-included)
+Event FIFO full (512 words, output register    The merge stalls and entries wait in the flag FIFOs. The write
+included)                                      side sees a word taken at the port on the fourth core edge after
+                                               the ``up_clk`` edge that took it (two-flop synchronizer, pointer
+                                               decode, full flag), so it can stall with fewer than 512 held.
 Event FIFO empty                               ``evt_valid`` is 0.
 ``evt_ready`` while ``evt_valid`` is 0         No effect.
 =============================================  ==================================================================
