@@ -48,12 +48,13 @@ replayed. The sustained rate is two samples per cycle, 236 MS/s per channel. Inp
 Events
 ~~~~~~
 
-``evt_valid`` and ``evt_data`` are driven from the output register on ``up_clk``. A word is transferred on a
-rising edge of ``up_clk`` at which ``evt_valid`` and ``evt_ready`` are both 1. ``evt_valid`` is not withdrawn and
-``evt_data`` does not change until the word is transferred. The next word can follow in the next cycle, so the
-uplink takes up to one word per cycle (100 M words/s). The time from a flag to its event word is not fixed, since
-it depends on the merge and on the pointer synchronizers, and a testbench must not depend on it. Output delay is
-5.0 ns.
+``evt_valid`` and ``evt_data`` are driven from the output register on ``up_clk``, and ``evt_valid`` is forced to 0
+while the copy of ``rst_n`` in the uplink domain is asserted. A word is transferred on a rising edge of ``up_clk``
+at which ``evt_valid`` and ``evt_ready`` are both 1. Except by a reset of either side, ``evt_valid`` is not
+withdrawn and ``evt_data`` does not change until the word is transferred. The next word can follow in the next
+cycle, so the uplink takes up to one word per cycle (100 M words/s). The time from a flag to its event word is not
+fixed, since it depends on the merge and on the pointer synchronizers, and a testbench must not depend on it.
+Output delay is 5.0 ns.
 
 =======  ==================================================
 Bits     Field
@@ -90,12 +91,14 @@ Byte   Name    Content
 3      D0      data bits 7:0 (write) or any value (read)
 =====  ======  ===========================================================================
 
-A node outside a frame takes a byte with bit 7 set as a header. For a header with ``done = 0`` it serves the
-frame when ``hop = 0`` and sets ``done``, otherwise it decrements ``hop``. A frame with ``done = 1`` passes
-unchanged. Hop 0 is the top and hops 1 to 4 are ``u_chan0`` to ``u_chan3``.
+A node outside a frame takes a byte with bit 7 set as a header and the next three bytes as A, D1 and D0, whatever
+their bit 7, and passes a byte with bit 7 clear unchanged. For a header with ``done = 0`` it serves the frame when
+``hop = 0`` and sets ``done``, otherwise it decrements ``hop``. A frame with ``done = 1`` passes unchanged. Hop 0
+is the top and hops 1 to 4 are ``u_chan0`` to ``u_chan3``.
 
-* A served read returns the register's value in D1 and D0.
-* A served write writes ``{D1, D0}`` to the register after D0 has passed.
+* A served read returns the register's value in D1 and D0. Both bytes are read in the ring cycle in which D1
+  reaches the node.
+* A served write writes ``{D1, D0}`` to the register after D0 has passed, and D1 and D0 return unchanged.
 * A frame that comes back with ``done = 0`` (hop 5 to 7) reached no node, and its hop is reduced by 5.
 * A read of an unmapped or write-only address returns 0x0000. A write to an unmapped or read-only address is
   ignored. Both frames still return with ``done = 1``.
@@ -149,7 +152,9 @@ with the shadow set as it is then, and several COMMITs held at once are served a
 reset requests also sets bit 0 and loads the committed set as it stands. When a reload and a COMMIT wait
 together, one load serves both with the new committed set. In the top the new values apply from the first sample accepted after the load,
 which restarts the window (RESTART counts it). Samples that entered the rotation before the load still use the old
-values. In a partition the new values apply from the next ``pix_line_start``.
+values. When the first sample after a load is still in the rotation as the next load is taken, it restarts the
+window, and the samples of the next load carry the same epoch and join that window without a restart. In a
+partition the new values apply from the next ``pix_line_start``.
 
 After a core reset the core copies hold their reset values until the core has reloaded the committed set. The
 top's STATUS bit 2 stays 0 until its own reload is done and all four ``cfg_ready`` are 1. A partition's STATUS
@@ -206,8 +211,9 @@ Port                  Dir    Width           Meaning
 ``scan_out``          out    2               chain outputs
 ====================  =====  ==============  ==========================================================
 
-Every ``pix_*`` and ``flag_*`` bit, ``rst_n`` and ``cfg_ready`` is registered on both sides of the boundary.
-``ring_out`` is driven from the node's flip-flop.
+Every ``pix_*`` and ``flag_*`` bit and ``cfg_ready`` is registered on both sides of the boundary. ``rst_n`` and
+``ring_rst_n`` come straight from the top's reset synchronizers, so the top and all four partitions leave reset on
+the same edge. ``ring_out`` is driven from the node's flip-flop.
 
 Pixel pair bus
 ~~~~~~~~~~~~~~
@@ -227,7 +233,7 @@ The partition can rely on the following order from the top:
 * No transfer arrives before ``cfg_ready`` is high.
 
 For a transfer whose ``pix_*`` are taken at clock edge ``e``, the flags appear on ``flag_*`` after the edge
-``e + 4`` and are valid for one cycle. This latency is fixed.
+``e + 5`` and are valid for one cycle. This latency is fixed, stages 4 to 9 of the specification's flag latency.
 
 Partition readiness
 ~~~~~~~~~~~~~~~~~~~
@@ -275,36 +281,52 @@ Bins and window
 =============================================  ==================================================================
 Case                                           Outcome
 =============================================  ==================================================================
-Both samples of a cycle on one pixel           One access, sums added, count + 2. When the count reaches 8 with
-                                               the first, the second is dropped (NINTH). When it is already 8,
-                                               both are dropped and NINTH counts 2.
+Both samples of a cycle on one pixel           Sums added, count + 2, in one access, or in two from the skid
+                                               buffer when the bank is not free for them. When the count
+                                               reaches 8 with the first, the second is dropped (NINTH). When it
+                                               is already 8, both are dropped and NINTH counts 2.
 Both samples on one bank, different pixels     Sample 0 is served, sample 1 waits in the skid buffer and is
                                                served before any later sample of that bank.
 Skid entry and new sample on one bank          The skid entry is served first. Samples of a bank are applied in
                                                sample order, so the NINTH drops are the ninth and later samples.
-Skid buffer full                               The sample that does not fit is dropped (SKID). When only one
-                                               place is left, sample 0 takes it.
-Repeat hit and sweep read on one port A        The sweep reads, the repeat hit waits in the skid buffer for the
-                                               next cycle with port A free.
+Skid buffer full                               A sample that finds no place free at the start of the cycle is
+                                               dropped (SKID). A place freed by an entry served in the cycle is
+                                               free from the next cycle. When both samples need a place and only
+                                               one is free, sample 0 takes it.
+Repeat hit and sweep read on one port A        The sweep reads. A repeat hit on that bank in the cycle of the
+                                               sweep's read waits in the skid buffer, also when its word would
+                                               be forwarded, and is served in the next cycle with port A free.
+Access to a word the sweep has yet to read     The sweep reads bank ``b`` of a quad ``b / LANES`` cycles (integer
+                                               division) after banks 0 to ``LANES - 1``. An access to a bank and
+                                               word that the sweep has started but not yet read waits in the skid
+                                               buffer until the read.
 Sample and sweep on one bin                    An accepted sample is written before the sweep reads its bin, and
                                                the sweep waits for it. Once the sweep has started the quad, a
                                                later sample for it is behind (BEHIND).
+More than two NINTH drops in one cycle         NINTH steps by at most 2 per cycle, and the drops beyond that wait
+                                               in a 3-bit count. When the waiting and the new drops of a cycle
+                                               reach 8 or more, 8 of them are lost to NINTH.
 Sample behind the window                       Dropped (BEHIND), no other effect.
 Sample beyond the window                       Restart: the sample (and sample 1 of its cycle, when sample 0
                                                restarts) is held, the old window is flushed, the held samples
                                                are replayed into a new window from ``quad - lag`` with a line
-                                               start, RESTART + 1. With nothing to flush the restart is
-                                               immediate.
+                                               start, RESTART + 1. With nothing to flush (no quad from the sweep
+                                               pointer to the head, and no sample accepted in the cycle before)
+                                               the restart is immediate.
 Sample in the other direction or with a new    Restart, as for a sample beyond the window.
 configuration epoch
 Sample during a flush or in its replay cycle   Dropped (NOTREADY).
 Sample off the grid                            Dropped (OFFGRID), no effect on the window.
 Sample while the core is not ready             Dropped (NOTREADY).
 No sample accepted for ``64 + 2 * lag``        The sweep runs on to the head, every pixel up to the head is
-cycles                                         evicted and compared.
+cycles                                         evicted and compared. ``lag`` is the window's, taken at its
+                                               restart.
 Push into a full position queue                The entry is lost (POSQ), later quads keep the previous sector.
-Position queue push and pop in one cycle       Both take effect, the push finds the queue full only when 8
-                                               entries remain after the pop.
+Position queue push and pop in one cycle       Both take effect. The push finds the queue full when it held 8
+                                               entries at the start of the cycle, so the popped place takes a
+                                               push only from the next cycle.
+Position queue empty                           Quads keep the sector of the last entry popped, or of the
+                                               restarting sample when the window has popped none.
 =============================================  ==================================================================
 
 Partition processing
@@ -313,8 +335,8 @@ Partition processing
 =============================================  ==================================================================
 Case                                           Outcome
 =============================================  ==================================================================
-Reference read and write                       Single port, alternate cycles. The read of the next word and the
-                                               write of the current word never share a cycle, and each pixel is
+Reference read and write                       Single port. A read takes it first, and a write that meets a read
+                                               is done in the next cycle, which has no read. Each pixel is
                                                compared with the references as they were before its scan line
                                                wrote them.
 Two histogram updates on one bin               Each sees the other through forwarding, so the bin counts both.
@@ -322,10 +344,15 @@ Histogram update and engine on one bin         The engine reads a value that inc
                                                When it halves the bin, every later update starts from the
                                                halved value.
 Update of an engine slot transfer              Dropped (HDROP), the transfer is still compared and can flag.
-Histogram snapshot read and updates            The read takes the next cycle with port A free and includes every
-                                               update before it. Its cycle relative to traffic is free, so the
-                                               value is exact only once traffic has stopped.
-Configuration load and line start              The new values apply from the line start transfer on.
+Histogram snapshot read and updates            The read takes the next cycle with port A free after the clear
+                                               pass and includes every update before it. Its cycle relative to
+                                               traffic is free, so the value is exact only once traffic has
+                                               stopped.
+Configuration load and line start              The new values apply from the first line start transfer after
+                                               the load, that transfer included. A line start at the partition
+                                               input in the cycle of the load keeps the old values and leaves
+                                               the load to the next line start. The engine uses the values in
+                                               force at its slot transfer.
 =============================================  ==================================================================
 
 Flag FIFOs and event FIFO
@@ -340,8 +367,10 @@ Flag FIFO full                                 A flag that cannot extend the tai
                                                merge's take is dropped (FLAGDROP of its channel).
 Several channels with entries                  Round-robin, one word per core cycle, starting after the channel
                                                served last. The order between channels is free.
-Event FIFO full (512 words, output register    The merge stalls and entries wait in the flag FIFOs.
-included)
+Event FIFO full (512 words, output register    The merge stalls and entries wait in the flag FIFOs. The write
+included)                                      side sees a word taken at the port on the fourth core edge after
+                                               the ``up_clk`` edge that took it (two-flop synchronizer, pointer
+                                               decode, full flag), so it can stall with fewer than 512 held.
 Event FIFO empty                               ``evt_valid`` is 0.
 ``evt_ready`` while ``evt_valid`` is 0         No effect.
 =============================================  ==================================================================

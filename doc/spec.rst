@@ -146,7 +146,8 @@ Arbitration
 ~~~~~~~~~~~
 
 Two samples of one cycle on the same pixel are merged into one access with the sums added and the count raised by
-2. When only one of them fits under 8, the count is raised by 1 and the second sample is a NINTH drop.
+2. When only one of them fits under 8, the count is raised by 1 and the second sample is a NINTH drop. A pair that
+cannot take its bank in that cycle enters the skid buffer as two entries.
 
 Each bank takes one sample access per cycle. It is given, in this order, to the oldest skid buffer entry for the
 bank, to sample 0 (or the merged pair), and to sample 1. A sample that does not get its bank enters the skid
@@ -157,9 +158,10 @@ The sweep's read has priority on port A. A repeat hit whose bank has its port A 
 enters the skid buffer. The sweep reads a bank at most once in two cycles, so such an entry finds port A free in
 the next cycle.
 
-The skid buffer holds at most ``SKID_DEPTH = 8`` entries at the end of a cycle, and entries served in a cycle
-free their place for entries that enter in the same cycle. A sample that finds it full is dropped and counted
-(SKID). Skid entries are accepted samples, so the sweep waits for them (see Sweep).
+The skid buffer holds at most ``SKID_DEPTH = 8`` entries. A sample enters a place that was free at the start of
+the cycle, so a place freed by an entry served in the cycle takes a new entry only from the next cycle. A sample
+that finds no free place is dropped and counted (SKID). Skid entries are accepted samples, so the sweep waits for
+them (see Sweep).
 
 Window
 ~~~~~~
@@ -206,18 +208,19 @@ Window restart
 ~~~~~~~~~~~~~~
 
 A restart first flushes the old window: the sweep emits every remaining quad from ``sp`` up to and including the
-old head's quad, at its normal rate. After a core reset, and after an idle run-on, nothing remains and the flush is
-empty. The sweep pointer of the new window is then ``quad(pos) - lag`` for the restarting sample, its head is that
-sample's position, and the first transfer of the new window carries ``pix_line_start = 1``. The pair bus carries
-at least two idle cycles (``pix_valid = 0``) before that transfer. Each restart is counted once (RESTART).
+old head's quad, at its normal rate. Something remains while the head's quad is at or after ``sp``, or when a
+sample was accepted in the cycle before, because the head takes it one cycle later. After a core reset, and after
+an idle run-on with no sample accepted in the cycle before, nothing remains and the flush is empty. The sweep
+pointer of the new window is then ``quad(pos) - lag`` for the restarting sample, its head is that sample's
+position, and the first transfer of the new window carries ``pix_line_start = 1``. The pair bus carries at least
+two idle cycles (``pix_valid = 0``) before that transfer. Each restart is counted once (RESTART).
 
 The new window reuses the bin addresses of the old one, so no sample can be written while the flush runs. When
 something remains to be flushed, the restarting sample is held, together with sample 1 of the same cycle when
 sample 0 is the one that restarts, and the old window is flushed. In the cycle after the flush has ended the held
 samples are replayed: the restarting sample opens the new window and the other held sample is classified against
 it. Every sample presented from the cycle after the restarting sample up to and including the replay cycle is
-dropped and counted (NOTREADY). When
-nothing remains (after a core reset or an idle run-on) the restart takes effect at once and sample 1 of the same
+dropped and counted (NOTREADY). When nothing remains the restart takes effect at once and sample 1 of the same
 cycle is classified against the new window. A sample 1 that restarts the window in a cycle in which sample 0 was
 accepted always goes through a flush, since sample 0's bin is then still occupied.
 
@@ -234,11 +237,12 @@ Position queue
 ~~~~~~~~~~~~~~
 
 The bin word has no room for the sector, so ``rot_lane`` output pushes an entry (quad, sector) into the position
-queue whenever an accepted sample's sector differs from that of the last pushed entry, and for the first sample
+queue whenever an accepted sample's sector differs from that of the last accepted sample, and for the first sample
 accepted after a reset or restart. Sample 0 is pushed before sample 1. Before it emits quad ``q`` the sweep pops
 every head entry whose quad is at or before ``q`` (modulo compare) and takes its sector. Quads of a new window
-before its first entry carry the sector of the restarting sample. The queue has 8 entries, and a push into a full
-queue is lost and counted (POSQ). The die index comes from the position itself.
+before its first entry carry the sector of the restarting sample. The queue has 8 entries, and a push that finds 8
+entries at the start of its cycle is lost and counted (POSQ), even when an entry is popped in that cycle. The die
+index comes from the position itself.
 
 Pixel pair bus
 ~~~~~~~~~~~~~~
@@ -290,12 +294,14 @@ The reference store is one 512x64 single-port SRAM. Word ``w`` holds the referen
 the partition writes 0xFFFF to all 512 words (the clear pass) before ``cfg_ready`` rises, because the SRAM holds
 arbitrary data after power-up or a scan shift.
 
-A quad covers one word. The store does one read and one write per quad on alternate cycles. While quad ``q`` (word
-``w``) is in flight, the read of the next word in scan order is issued: ``w + 1`` in a rising window and
-``w - 1`` in a falling one, modulo 512. The write puts the mean back for every pixel with ``c > 0`` and keeps the
-old reference for an empty pixel. The neighbour that precedes the word in scan order is kept from the previous
-read, not from the previous write. After ``pix_line_start`` two words are read before the first write, in the two
-idle cycles that the sweep leaves.
+A quad covers one word. The store does one read and one write per quad. The read is issued with the first transfer
+of quad ``q`` (word ``w``) and fetches the next word in scan order: ``w + 1`` in a rising window and ``w - 1`` in
+a falling one, modulo 512. The write follows the comparison of the quad's last transfer and puts the mean back for
+every pixel with ``c > 0`` and keeps the old reference for an empty pixel. A read takes the port first, and a
+write that meets a read is done in the next cycle, which the pair bus order leaves free of reads. The neighbour
+that precedes the word in scan order is kept from the previous read, not from the previous write. With
+``pix_line_start`` the quad's own word is read with the first transfer and the next word with the second, and the
+two idle cycles before the line start let the last write of the old window go first.
 
 Comparison
 ~~~~~~~~~~
@@ -426,10 +432,10 @@ Bits of H   Field
 
 A node outside a frame takes a byte with bit 7 set as a header and the next three bytes as A, D1 and D0. A node
 that sees a header with ``done = 0`` serves the frame when ``hop = 0`` and sets ``done``, otherwise it decrements
-``hop``. Frames with ``done = 1`` pass unchanged. A served read replaces D1 and D0 with the register's value,
-read when A passes. A served write writes ``{D1, D0}`` to register A after D0 passes. A frame with hop 5 to 7
-returns with ``done = 0`` and its hop reduced by 5. The interface specification tabulates the frame format and
-the register maps with their access types and reset values.
+``hop``. Frames with ``done = 1`` pass unchanged. A served read replaces D1 and D0 with the register's value, read
+in the ring cycle in which D1 reaches the node. A served write writes ``{D1, D0}`` to register A after D0 passes.
+A frame with hop 5 to 7 returns with ``done = 0`` and its hop reduced by 5. The interface specification tabulates
+the frame format and the register maps with their access types and reset values.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -445,9 +451,13 @@ every sample carries through ``rot_lane`` to the complement of the current windo
 sample with the new epoch restarts the window, so the new ``lag`` applies from that restart. The epoch is set
 against the window and not toggled, because two loads with no sample between them would otherwise cancel and leave
 the new configuration in force without a restart. Two loads are at least one commit handshake apart (over 20 core
-cycles, longer than ``rot_lane`` and the window stage together), so a sample of the first load has reached the
-window before the second load is taken. In the partition the load (``cfg_load``) is applied at the next
-``pix_line_start``. A multi-byte value such as ``origin`` therefore never acts half written.
+cycles, longer than ``rot_lane`` and the window stage together), so with samples flowing a sample of the first
+load has reached the window before the second load is taken. When the first sample after a load enters the lanes
+so shortly before the next load that it is still in flight when that load is taken, the next load sets the same
+epoch. That sample then restarts the window with its own ``ofs``, ``origin`` and ``scale`` and the next load's
+``lag``, and the samples of the next load join that window without a restart. In the partition the load
+(``cfg_load``) is applied at the next ``pix_line_start``. A multi-byte value such as ``origin`` therefore never
+acts half written.
 
 After every core reset the core copies hold their reset values and the core requests a reload of the committed
 set. The ring answers with a new load. The top drops samples (NOTREADY) until its own reload is done and all four
@@ -462,9 +472,9 @@ counter into its snapshot register in one cycle, and the partition also reads hi
 HIST_WORD in the next cycle in which histogram port A is free, then acknowledges. STATUS bit 1 is set until the
 acknowledgement, and a SNAP written meanwhile is held and served after it. Snapshot registers are read over the
 ring. They read 0 while a snapshot is in flight and after a ring reset until the next snapshot has completed, and
-otherwise hold the values of the last snapshot, also through a core reset. Port A is free in every cycle without
-a transfer and in every transfer without an update outside the engine slots, so with an update in every transfer
-the snapshot waits for a pause in traffic.
+otherwise hold the values of the last snapshot, also through a core reset. Outside the clear pass, port A is free
+in every cycle without a transfer and in every transfer without an update outside the engine slots, so with an
+update in every transfer the snapshot waits for a pause in traffic.
 
 Counters are 16 bits and saturate, except ACCEPTED and TRANSFERS, which are 32 bits and wrap. A core reset clears
 the counters but not the snapshot registers.
@@ -694,10 +704,12 @@ Hits per pixel  Jitter          Largest         Share of cycles     Share of cyc
 random pixels   none            7               1.0e-6              0
 ==============  ==============  ==============  ==================  ==================
 
-Each further entry lowers the share by a factor of about 4 to 10. ``SKID_DEPTH = 8`` is confirmed: it is
-lossless in this calculation for jitter up to four pixels at 1, 2, 4 and 8 hits per pixel, and in shorter runs
-(600,000 cycles) for jitter up to 16 pixels at two or more hits per pixel. At one hit per pixel with jitter of
-eight pixels or more, about one cycle in a million overflows, and the drops are counted (SKID).
+Each further entry lowers the share by a factor of about 4 to 10. ``SKID_DEPTH = 8`` is confirmed: it is lossless
+in this calculation for jitter up to four pixels at 1, 2, 4 and 8 hits per pixel, and in shorter runs (600,000
+cycles) for jitter up to 16 pixels at two or more hits per pixel. At one hit per pixel with jitter of eight pixels
+or more, about one cycle in a million overflows, and the drops are counted (SKID). The calculation let a sample
+take the place of an entry served in the same cycle. The arbiter frees that place only in the next cycle, so it
+has one free place fewer for every entry served in a cycle, and the table is optimistic for it.
 
 Flag latency
 ~~~~~~~~~~~~
