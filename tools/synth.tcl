@@ -35,6 +35,14 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8
 set_thread_count $::env(SYNTH_THREADS)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Each reset port is timed to the clock of its synchronizer in place of the constraints' delay limit.
+# Under that limit the clear behind a synchronizer's scan bypass counts as untimed, and every enable
+# read from a register with that clear keeps its multiplexer instead of a clock gate.
+foreach {port clock} $::env(SYNTH_RESET_CLOCKS) {
+    unset_path_exceptions -from [get_ports $port]
+    set_input_delay -clock [get_clocks $clock] 0.0 [get_ports $port]
+}
+
 synthesize -stages [file join [file dirname $out] stages]
 report_results
 report_cell_usage > [file join [file dirname $out] synth_cells.rpt]

@@ -14,13 +14,13 @@ CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* \
                  sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
 
-# $(call synthesize,TOP,NETLIST,SDC,FILES,SRAMS,BLACKBOXES,BLOCK_LIBS,BLOCK_LEFS)
+# $(call synthesize,TOP,NETLIST,SDC,FILES,SRAMS,BLACKBOXES,BLOCK_LIBS,BLOCK_LEFS,RESET_CLOCKS)
 synthesize = mkdir -p $(dir $(2)) && env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(4)" \
 	SYNTH_MACRO_LIBS="$(foreach m,$(5),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(7)" \
 	SYNTH_MACRO_LEFS="$(foreach m,$(5),$(SRAM_DIR)/lef/$(m).lef) $(8)" SYNTH_BLACKBOX="$(6)" \
 	SYNTH_CELL_LIB="$(CELL_LIB_SLOW)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_CELL_LEF="$(CELL_LEF)" \
-	SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_THREADS=$(THREADS) \
+	SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_RESET_CLOCKS="$(9)" SYNTH_THREADS=$(THREADS) \
 	taskset -c $(CPUS) gatesyn tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
 	|| { tail -20 $(dir $(2))synth.log; exit 1; }
 
