@@ -10,6 +10,8 @@ TOP_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 rtl_of = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 CHAN_RTL := $(call rtl_of,designs/ddc_chan.json)
 TOP_RTL := $(call rtl_of,designs/ddc_top.json)
+# each reset port of the top with the clock of its synchronizer
+TOP_RESET_CLOCKS := rst_n clk ring_rst_n ring_clk up_rst_n up_clk
 lefs_of = $(foreach m,$(1),--macro-lef $(SRAM_DIR)/lef/$(m).lef)
 PLACE_SCRIPTS := flow/common.tcl flow/checks.tcl flow/place.tcl flow/supplies.tcl flow/tracks.tcl \
                  flow/scan_swap.tcl flow/scan_stitch.tcl
@@ -169,7 +171,7 @@ signoff-chan: $(SIGNOFF_CHAN_OUT)/inputs.sha256
 
 # outline again from both levels' measured cell areas
 area_synth.files = $(TOP_RTL) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
-area_synth.command = $(call synthesize,ddc_top,$(TOP)/area/synth.v,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,,)
+area_synth.command = $(call synthesize,ddc_top,$(TOP)/area/synth.v,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,,,$(TOP_RESET_CLOCKS))
 
 $(TOP)/area/synth.v: $(STAMPS)/area_synth.sha256
 	$(area_synth.command)
@@ -190,7 +192,7 @@ outline-check: $(CHAN)/cells.json $(TOP_CELLS) scripts/outline.py
 synth-top: $(TOP)/synth.v $(TOP)/cells.json
 
 top_synth.files = $(TOP_RTL) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
-top_synth.command = $(call synthesize,ddc_top,$(TOP)/synth.v,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,$(CHAN)/views/ddc_chan_slow.lib,$(CHAN)/views/ddc_chan.lef)
+top_synth.command = $(call synthesize,ddc_top,$(TOP)/synth.v,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,$(CHAN)/views/ddc_chan_slow.lib,$(CHAN)/views/ddc_chan.lef,$(TOP_RESET_CLOCKS))
 
 $(TOP)/synth.v: $(VIEWS) $(STAMPS)/top_synth.sha256
 	$(top_synth.command)
@@ -206,7 +208,7 @@ units-top: runs/sizing_units.rst
 
 $(TOP)/units/synth.v: export SYNTH_BY_MODULE = 1
 $(TOP)/units/synth.v: $(TOP_RTL) $(VIEWS) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
-	$(call synthesize,ddc_top,$@,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,$(CHAN)/views/ddc_chan_slow.lib,$(CHAN)/views/ddc_chan.lef)
+	$(call synthesize,ddc_top,$@,constraints/ddc_top.func.sdc,$(TOP_RTL),$(TOP_SRAMS),ddc_chan,$(CHAN)/views/ddc_chan_slow.lib,$(CHAN)/views/ddc_chan.lef,$(TOP_RESET_CLOCKS))
 
 runs/sizing_units.rst: $(TOP)/units/synth.v $(TOP)/synth.v scripts/unit_cells.py
 	$(PYTHON) scripts/unit_cells.py $(TOP)/units/synth.v --flat $(TOP)/synth.v -o $@

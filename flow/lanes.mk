@@ -13,7 +13,7 @@ lanes_rtl = mkdir -p $(LANES_DIR)$(1)/rtl && cp $(TOP_RTL) $(LANES_DIR)$(1)/rtl/
 	sed -i -E 's/(parameter int LANES = )2/\1$(1)/' $(LANES_DIR)$(1)/rtl/ddc_top.sv $(LANES_DIR)$(1)/rtl/ddc_chan.sv
 lanes_chan = $(call synthesize,ddc_chan,$(LANES_DIR)$(1)/ddc_chan/synth.v,constraints/ddc_chan.func.sdc,$(addprefix $(LANES_DIR)$(1)/,$(CHAN_RTL)),$(CHAN_SRAMS),,,) && \
 	$(PYTHON) scripts/netlist_cells.py $(LANES_DIR)$(1)/ddc_chan/synth.v --top ddc_chan $(call lefs_of,$(CHAN_SRAMS)) -o $(LANES_DIR)$(1)/ddc_chan/cells.json
-lanes_top = $(call synthesize,ddc_top,$(LANES_DIR)$(1)/ddc_top/synth.v,constraints/ddc_top.func.sdc,$(addprefix $(LANES_DIR)$(1)/,$(TOP_RTL)),$(TOP_SRAMS),ddc_chan,,) && \
+lanes_top = $(call synthesize,ddc_top,$(LANES_DIR)$(1)/ddc_top/synth.v,constraints/ddc_top.func.sdc,$(addprefix $(LANES_DIR)$(1)/,$(TOP_RTL)),$(TOP_SRAMS),ddc_chan,,,$(TOP_RESET_CLOCKS)) && \
 	$(PYTHON) scripts/netlist_cells.py $(LANES_DIR)$(1)/ddc_top/synth.v --top ddc_top $(call lefs_of,$(TOP_SRAMS)) -o $(LANES_DIR)$(1)/ddc_top/cells.json
 
 lanes.files = $(TOP_RTL) constraints/ddc_chan.func.sdc constraints/ddc_top.func.sdc tools/synth.tcl scripts/netlist_cells.py \
