@@ -56,5 +56,5 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# stage runs
-set threads 8
+# stage runs, with the thread count that make is given
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
