@@ -87,6 +87,13 @@ if {$tiles_top > $band_top} {
     error "floorplan: the bank tiles reach above the band"
 }
 
+# The strip under the block, between the lower SRAMs and u_chan2, takes no logic. Open, it drew half
+# the registers of banks 0 and 2, whose SRAM pins face the channels on its far side, and their wires
+# crossed the lower SRAMs, where only TopMetal1 runs upright.
+set strip_east [expr {$west_column + [ord::dbu_to_microns $bank_width] + $sram_halo}]
+odb::dbBlockage_create $block [ord::microns_to_dbu $west_column] [ord::microns_to_dbu $band_bottom] \
+    [ord::microns_to_dbu $strip_east] [ord::microns_to_dbu $keepout]
+
 # event buffer in the band under u_chan1, at the offset of the band tile under u_chan0, so that
 # one pin plan of the partitions faces open band in all four places
 set event_height [ord::dbu_to_microns [[$event_buffer getMaster] getHeight]]
@@ -118,6 +125,63 @@ foreach inst [concat $banks [list $event_buffer]] {
     odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
         [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
 }
+
+# A partition's halo keeps room for the wires into its pins. Along u_chan0's west edge, and along
+# the band edges of u_chan1 and u_chan3 west of their pin spans, no wire enters, so the rows cut there
+# are put back, but for the row against a band edge, whose rail no TopMetal1 strap reaches. The strip
+# between the block and u_chan0 keeps its halo: it is the low route between the column and the band.
+set halo [ord::microns_to_dbu $sram_halo]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set edges {}
+foreach inst $partitions {
+    regexp {(\d+)} [$inst getName] -> channel
+    set box [$inst getBBox]
+    set from [expr {[$box xMin] + $halo}]
+    set to [expr {[$box xMin] + [ord::microns_to_dbu $chan_pin_from] - $halo}]
+    switch $channel {
+        0 {
+            lappend edges [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [$box xMin] \
+                [ord::microns_to_dbu [expr {$height - $inset}]]]
+        }
+        1 { lappend edges [list $from [expr {[$box yMin] - $halo}] $to [expr {[$box yMin] - $row_height}]] }
+        3 { lappend edges [list $from [expr {[$box yMax] + $row_height}] $to [expr {[$box yMax] + $halo}]] }
+    }
+}
+set row_sites {}
+foreach row [$block getRows] {
+    dict lappend row_sites [[$row getBBox] yMin] $row
+}
+set added 0
+foreach edge $edges {
+    lassign $edge x0 y0 x1 y1
+    dict for {y rows} $row_sites {
+        set row [lindex $rows 0]
+        set site [$row getSite]
+        if {$y < $y0 || $y + [$site getHeight] > $y1} continue
+        set site_width [$site getWidth]
+        set start [expr {(($x0 + $site_width - 1) / $site_width) * $site_width}]
+        set sites [expr {($x1 - $start) / $site_width}]
+        set clear 1
+        foreach other $rows {
+            set box [$other getBBox]
+            if {[$box xMax] > $start && [$box xMin] < $x1} { set clear 0 }
+        }
+        if {$sites > 0 && $clear} {
+            odb::dbRow_create $block ROW_EDGE_$added $site $start $y [$row getOrient] HORIZONTAL \
+                $sites $site_width
+            incr added
+        }
+    }
+}
+puts "floorplan: $added rows put back along partition edges without pins"
+
+# The column above the block is open to global placement at 92% of its rows. Filled like the band,
+# it takes much of what the closed strip held, and the wires between it and the band then overflow
+# the strip above the block.
+set column_cap [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $tiles_top] \
+    [ord::microns_to_dbu $west_column] [ord::microns_to_dbu $height]]
+$column_cap setMaxDensity 92
+set global_placement_blockages [list $column_cap]
 
 # pins: samples and core clock west above the bank tiles, events, uplink and ring east in the band,
 # scan south between the keep-out and u_chan2

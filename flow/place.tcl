@@ -31,6 +31,14 @@ global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
 global_connect
 global_placement -density $place_density -timing_driven -incremental
+
+# A floorplan's partial blockages serve the global placer alone: the legaliser takes them as full
+# ones and would move every cell out of them.
+if {[info exists global_placement_blockages]} {
+    foreach blockage $global_placement_blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
