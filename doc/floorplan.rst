@@ -125,6 +125,8 @@ Middle band, east end           merge, event FIFO logic, ring node; event, uplin
                                 east edge
 Strip south of the column       scan pins between the keep-out and ``u_chan2``, with no logic above their
                                 port buffers (a hard placement blockage from 40 um up)
+Strip under the block           no logic (a hard placement blockage between the lower SRAMs' halo and
+                                ``u_chan2``)
 ==============================  =========================================================================
 
 The bank SRAMs block Metal1 to Metal4, so over them a wire can run upright only on TopMetal1, whose
@@ -136,6 +138,16 @@ SRAMs run along the channels and over the SRAMs on Metal5. The channels carry a 
 blockage, so that the rotation's logic, which the placer had spread into them, stays out and the repair
 buffers can still go in. The bank tiles and the event buffer keep the pin spans of the partitions open:
 the block ends at 1,445.71 um, where ``u_chan0``'s pins begin at 1,445.76 um.
+
+The strip under the block is closed to placement. It is a dead end behind the lower SRAMs, so the placer
+filled it with the registers of banks 0 and 2, whose wires then crossed those SRAMs to the pins in the
+channels, and global routing overflowed there (top-5, in Top layout runs, Congestion under the bank block).
+To make up part of its rows, those that the partitions' halos cut along edges without pins are put back:
+along ``u_chan0``'s west edge and along the band edges of ``u_chan1`` and ``u_chan3`` west of their pin
+spans, all but the row against the edge, whose rail no TopMetal1 strap reaches. The strip between the block
+and ``u_chan0`` keeps its halo, since it is the only route below ``u_chan0`` between the column and the
+band. The column above the block is open to global placement at 92% of its rows, which keeps it at the cell
+area it held with the strip open, and the band takes the rest.
 
 The keep-out is a hard placement blockage with an obstruction on every routing layer, and rows that
 reach into it are cut back to its east side.

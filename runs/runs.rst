@@ -32,6 +32,15 @@ top-5      ddc_top   6_1_eco   +0.360    0.000     +0.080    528        0      1
 top-5      ddc_top   sign-off  +0.168    0.000     +0.047    528        4,096  1,445,796               79.8%
 top-5      ddc_top   DRC, LVS  n/r       n/r       n/r       528        0      1,445,796               79.8%
 top-5      ddc_top   sign-off  +0.168    0.000     +0.047    528        0      1,445,796               79.8%
+top-6      ddc_top   5_1_grt   +0.720    0.000     +0.100    393        n/r    1,467,855               80.2%
+top-7      ddc_top   5_1_grt   -0.862    -4.967    +0.100    771        n/r    1,462,163               80.1%
+top-8      ddc_top   5_1_grt   +0.297    0.000     +0.101    193        n/r    1,456,266               80.0%
+top-9      ddc_top   5_1_grt   +0.210    0.000     +0.087    7,145      n/r    1,451,699               79.9%
+top-10     ddc_top   5_1_grt   +0.292    0.000     +0.100    268        n/r    1,449,614               79.9%
+top-11     ddc_top   5_1_grt   +0.545    0.000     +0.081    3,541      n/r    1,465,068               80.1%
+top-12     ddc_top   5_1_grt   +0.711    0.000     +0.100    399        n/r    1,451,988               79.9%
+top-13     ddc_top   5_1_grt   +0.395    0.000     +0.100    232        n/r    1,461,020               80.1%
+top-14     ddc_top   5_1_grt   +0.593    0.000     +0.100    69         n/r    1,453,506               79.9%
 =========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
