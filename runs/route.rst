@@ -91,3 +91,14 @@ where that crossing has no hold check. In functional mode the worst hold slack a
 +0.073 ns.
 
 Power and static IR drop were not measured, since the sign-off workload fails in the top's testbench.
+
+route-5: budgets by mode
+------------------------
+
+The partition was rebuilt from synthesis on commit 637b7b7 with the scan budgets of each mode (chain 0 at 75%
+of the core period in functional mode, the ring chain at 24 ns, every port at 30 ns of the shift period) and
+with ``scan_en`` timed in shift mode. Its timing views now keep the enable's setup and hold arcs against
+``clk`` and ``ring_clk``, which the top's shift mode reads. Sign-off (signoff-7) passed every check but the
+record of figures, since the setup slack fell from +0.825 ns to +0.560 ns, on the recovery paths from
+``rst_n`` to the configuration registers, and the timed endpoints rose from 8,804 to 10,622 with the shift
+mode's functional paths.

@@ -41,6 +41,11 @@ top-11     ddc_top   5_1_grt   +0.545    0.000     +0.081    3,541      n/r    1
 top-12     ddc_top   5_1_grt   +0.711    0.000     +0.100    399        n/r    1,451,988               79.9%
 top-13     ddc_top   5_1_grt   +0.395    0.000     +0.100    232        n/r    1,461,020               80.1%
 top-14     ddc_top   5_1_grt   +0.593    0.000     +0.100    69         n/r    1,453,506               79.9%
+route-5    ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
+signoff-7  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-15     ddc_top   5_1_grt   +0.566    0.000     +0.100    657        n/r    n/r                     78.9%
+top-15     ddc_top   6_1_eco   +0.456    0.000     +0.094    657        0      1,395,400               78.9%
+top-15     ddc_top   sign-off  +0.391    0.000     +0.055    657        0      1,395,400               78.9%
 =========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout

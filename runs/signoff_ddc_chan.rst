@@ -121,3 +121,22 @@ the two clocks (the exception figures were recorded first with ``--only exceptio
 
 Setup slack is +0.825 ns at the slow corner and hold +0.073 ns at the fast corner in functional mode; in shift
 mode setup is +30.48 ns and hold +0.073 ns. The static drop is 0.058%, as in signoff-5.
+
+signoff-7, on route-5
+---------------------
+
+The partition with the budgets of each mode and ``scan_en`` timed in shift mode (commit 24b373a; the run read
+the RTL of that commit)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  record       16 of 18 items passed
+           fail setup_slack_ns: 0.55966, recorded as 0.82519 (within 0.169)
+           fail timed_endpoints: 10622, recorded as 8804 (within 176)
+   SIGNOFF FAIL ddc_chan (not signed off): 29 passed; failed: record
+
+Setup is +0.560 ns at the slow corner (recovery from ``rst_n`` to ``u_regs.cfg_margin``) and hold +0.065 ns at
+the fast corner; in shift mode, with ``scan_en`` now timed, setup is +15.33 ns and hold +0.065 ns. The static
+drop is 0.069%. The record fails because the figures moved with the new constraints; the next whole run
+records them.
