@@ -131,6 +131,9 @@ foreach inst [concat $banks [list $event_buffer]] {
 # are put back, but for the row against a band edge, whose rail no TopMetal1 strap reaches. The strip
 # between the block and u_chan0 keeps its halo: it is the low route between the column and the band.
 set halo [ord::microns_to_dbu $sram_halo]
+# The rows beside u_chan0's west edge stop short of it, since their Metal1 rails would touch the
+# partition's blocked Metal1 (139 shorts in the routing of top-16).
+set edge_clearance [ord::microns_to_dbu 1.44]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set edges {}
 foreach inst $partitions {
@@ -140,8 +143,8 @@ foreach inst $partitions {
     set to [expr {[$box xMin] + [ord::microns_to_dbu $chan_pin_from] - $halo}]
     switch $channel {
         0 {
-            lappend edges [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [$box xMin] \
-                [ord::microns_to_dbu [expr {$height - $inset}]]]
+            lappend edges [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMin] - $edge_clearance}] [ord::microns_to_dbu [expr {$height - $inset}]]]
         }
         1 { lappend edges [list $from [expr {[$box yMin] - $halo}] $to [expr {[$box yMin] - $row_height}]] }
         3 { lappend edges [list $from [expr {[$box yMax] + $row_height}] $to [expr {[$box yMax] + $halo}]] }
