@@ -184,7 +184,13 @@ puts "floorplan: $added rows put back along partition edges without pins"
 set column_cap [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $tiles_top] \
     [ord::microns_to_dbu $west_column] [ord::microns_to_dbu $height]]
 $column_cap setMaxDensity 92
-set global_placement_blockages [list $column_cap]
+# The strip between the block and u_chan0 is the route between the column and the band, and filled
+# with the arbiter's and banks' registers its tracks overflowed (top-16: 1,034 tracks after the rounds,
+# most of them there), so global placement fills it to 30% of its rows.
+set strip_cap [odb::dbBlockage_create $block [ord::microns_to_dbu $west_column] [ord::microns_to_dbu $tiles_top] \
+    [ord::microns_to_dbu $strip_east] [ord::microns_to_dbu $band_top]]
+$strip_cap setMaxDensity 30
+set global_placement_blockages [list $column_cap $strip_cap]
 
 # pins: samples and core clock west above the bank tiles, events, uplink and ring east in the band,
 # scan south between the keep-out and u_chan2
