@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
                 lappend places [[$load getInst] getLocation]
             }
         }
+        # a port's net is held against the repairs, but takes its diodes
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         foreach place $places {
             set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
             $diode setLocation {*}$place
@@ -44,6 +47,7 @@ foreach inst [$block getInsts] {
             [$diode findITerm A] connect $net
             incr diodes
         }
+        $net setDoNotTouch $held
     }
 }
 puts "antenna: $diodes diodes at the partitions' inputs and at the gates that their outputs drive"

@@ -4,8 +4,19 @@ read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
-# A buffer at every port keeps the top's wire off the partition's registers and logic.
+# A buffer at every port keeps the top's wire off the partition's registers and logic. The repairs
+# below must not move a load back onto a port's net, as one did with a reset synchronizer's first
+# flop (top-16), so the net of every port that now drives one buffer is left untouched from here on.
+# Ports under case analysis get no buffer and are left to the repairs.
 buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "scan_en"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 
 # scan enable tree
 source flow/scan_enable.tcl

@@ -14,6 +14,9 @@ foreach bterm [$block getBTerms] {
         if {![$iterm isInputSignal]} continue
         lappend places [[$iterm getInst] getLocation]
     }
+    # the port's net is held against the repairs, but takes its diodes
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach place $places {
         set diode [odb::dbInst_create $block $diode_master "port_diode_$diodes"]
         $diode setLocation {*}$place
@@ -21,5 +24,6 @@ foreach bterm [$block getBTerms] {
         [$diode findITerm A] connect $net
         incr diodes
     }
+    $net setDoNotTouch $held
 }
 puts "antenna: $diodes diodes at the inputs and their gates"
