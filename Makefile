@@ -53,6 +53,7 @@ stamp_command = $(if $($(1).files),,$(error no input files for the stamp $(1)))$
 
 $(STAMPS)/%.sha256: override THREADS = any
 $(STAMPS)/%.sha256: override CPUS = any
+$(STAMPS)/%.sha256: override SIGNOFF_FLAGS =
 $(STAMPS)/%.sha256: FORCE | $(STAMPS)
 	+@$(call stamp_command,$*)sha256sum $($*.files) $(STAMPS)/$*.command > $@.new && \
 		{ cmp -s $@.new $@ && rm $@.new || { echo "$*: inputs changed"; mv $@.new $@; }; }
@@ -153,7 +154,10 @@ $(VIEWS) &: $(CHAN)/6_final.def $(STAMPS)/chan_views.sha256
 # as done only with a verdict of PASS, OPEN or PARTIAL, and its stamp is then copied beside the report. The
 # printed summary of every run is kept there in signoff.log. The command empties its folder when it starts.
 tracked = $(or $(wildcard $(shell git ls-files --cached --others --exclude-standard $(1))),$(error no files found in $(1)))
-SIGNOFF_FILES = $(call tracked,rtl tb tests/cases constraints signoff designs doc/spec.rst model/ddc_model.py runs/signoff.csv)
+# runs/signoff.csv is left out: only a run with --record writes it, with that run's own figures.
+SIGNOFF_FILES = $(call tracked,rtl tb tests/cases constraints signoff designs doc/spec.rst model/ddc_model.py)
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv; like the thread count, it is no input
+SIGNOFF_FLAGS ?=
 
 # $(call signoff_run,COMMAND,FOLDER,STAMP)
 signoff_run = set -o pipefail; rm -f $(2)/inputs.sha256; mkdir -p $(dir $(2)); \
@@ -161,7 +165,7 @@ signoff_run = set -o pipefail; rm -f $(2)/inputs.sha256; mkdir -p $(dir $(2)); \
 	[ $$status -eq 0 ] && tail -n 1 $(2)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL) ' && cp $(3) $(2)/inputs.sha256
 
 signoff_chan.files = $(SIGNOFF_FILES) flow/ddc_chan.cfg.tcl
-signoff_chan.command = signoff run signoff/ddc_chan.toml
+signoff_chan.command = taskset -c $(CPUS) signoff run signoff/ddc_chan.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 $(SIGNOFF_CHAN_OUT)/inputs.sha256: $(STAMPS)/signoff_chan.sha256 $(CHAN)/synth.v $(CHAN)/6_final.def $(CHAN)/final.gds $(VIEWS)
 	$(call signoff_run,$(signoff_chan.command),$(SIGNOFF_CHAN_OUT),$<)
@@ -274,7 +278,7 @@ $(TOP)/final.gds: $(TOP)/6_1_eco.def $(CHAN)/final.gds $(VIEWS) $(STAMPS)/top_gd
 
 # one whole run at a time; at this size it takes up to an hour
 signoff_top.files = $(SIGNOFF_FILES) flow/ddc_top.cfg.tcl
-signoff_top.command = taskset -c $(CPUS) signoff run signoff/ddc_top.toml -j $(THREADS)
+signoff_top.command = taskset -c $(CPUS) signoff run signoff/ddc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 $(SIGNOFF_TOP_OUT)/inputs.sha256: $(STAMPS)/signoff_top.sha256 $(TOP)/synth.v $(TOP)/6_1_eco.def $(TOP)/final.gds \
                                   $(CHAN)/final.gds $(VIEWS)
