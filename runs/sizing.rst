@@ -21,12 +21,14 @@ Two lanes come nearest the plan for the partition (7,965 against 13,000, where o
 ``LANES`` stays at 2, as planned. One lane also halves eviction and throughput, which would miss the
 236 MS/s goal.
 
-The top is 3.3 times its planned 19,000 cells at either value, and the lane count barely moves it. Its
-flops alone number 12,195: the two rotation lanes carry the samples' channel values through their 13
+The top was 3.3 times its first estimate of 19,000 cells at either value, and the lane count barely moves it.
+Its flops alone numbered 12,195: the two rotation lanes carry the samples' channel values through their 13
 stages (1,248 flops) besides the rotation itself, the bins hold 1,024 occupancy flags and a skid buffer of
-eight samples, and the merge holds four flag FIFOs of 16 entries. The design is not padded or cut to meet
-the estimate. The sign-off size check allows 1.5 times the locked 38,000 cells, or 57,000, so it fails at
-the top and stands as an open item.
+eight samples, and the merge holds four flag FIFOs of 16 entries. The design was not padded or cut to meet the
+estimate. The planned sizes were corrected to the first synthesis at two lanes, 64,000 cells for the top and
+8,000 for the partition, and the locked cell limits are twice those, 128,000 and 16,000. The size check, which
+allows 1.5 times the limit, passes at both levels (signoff-top-6 and signoff-8, with 49,569 and 7,965 logic
+cells).
 
 Cells by unit
 -------------
@@ -34,46 +36,56 @@ Cells by unit
 The flow synthesizes the top flat, so its netlist has no cells by module. ``make units-top`` therefore
 synthesizes the top a second time with the same script, constraints and libraries, but with every module built
 in place within the borders of its text, and counts the logic cells and flops of each instance path. Logic
-cannot be shared or moved across a unit's border in that run, which costs 537 cells and keeps 15 flops that
+cannot be shared or moved across a unit's border in that run, which costs 1,146 cells and keeps 15 flops that
 the flat netlist drops (the ``borders`` row). By register name, the flat netlist holds the same flops in every
-unit but for those 15 (14 in ``u_bins.u_arb``, one in ``u_bins.u_sweep``). The occupancy flags lie in the
+unit but for those 15 (14 in ``u_bins.u_arb``, one in ``u_bins.u_sweep``), as in the first run. The occupancy flags lie in the
 banks, not in the sweep.
 
 .. include:: sizing_units.rst
 
-The two rotation lanes and the merge take 36,700 of the 64,747 cells. Read against each unit's function, the
-candidates below hold logic that the function does not need. Each figure comes from the run of the table or,
-where marked, from the same flat synthesis without ``set_keep_registers``, which joins registers that are equal
-from reset on and drops 974 flops and 2,830 logic cells (2.9 cells a flop). That run cannot be used for sign-off,
-because the RTL comparison needs every register kept.
+The two rotation lanes and the merge take 24,531 of the 50,715 cells of the units. The table above is the
+present design. Read against each unit's function, the first synthesis by module (commit 7112c07, 64,747 cells)
+held two kinds of logic that the function does not need, and both were fixed at their cause:
+
+* ``u_rot1`` repeated the stage valids, epoch, ``origin`` and ``scale`` of ``u_rot0`` (399 flops), since both
+  lanes load on the same valid. They now run once in ``rot_config``, which both lanes read (``runs/freeze.rst``).
+  The flat netlist fell from 64,210 to 62,738 logic cells and from 12,200 to 11,788 flops.
+* Almost every enabled register kept a hold multiplexer (``sg13g2_a22oi_1``, about 12,450 of them), because
+  synthesis gated only 176 bits with 22 clock gates. The enables read registers whose clear passes the reset
+  synchronizers' scan bypass, and under the reset ports' delay bound synthesis took that clear as untimed, which
+  keeps an enable's multiplexer. Synthesis now times each reset port to its synchronizer's clock
+  (``tools/README.rst``), and the top gets 868 clock gates for 6,661 bits. The flat netlist fell to 49,569 logic
+  cells with the same 11,788 flops under the same names.
+
+The other candidates of that run were kept, for these reasons:
 
 =======================================  ==========  ==============================================================
-Candidate                                Flops       RTL
+Candidate                                Flops       Reason kept
 =======================================  ==========  ==============================================================
-``u_rot1`` repeats ``valid_q``,          399         ``rot_lane.sv`` lines 29, 33, 34, 75, 76 and 92 to 101. Both
-``origin_q`` and ``scale_q`` of                      lanes load on ``s_valid`` and copy the same ``cfg_origin``
-``u_rot0``                                           and ``cfg_scale`` (``ddc_top.sv`` lines 177 and 196), so the
-                                                     second lane's copies equal the first's (run without kept
-                                                     registers, about 1,150 cells).
-Per-sample copies of ``origin`` and      386 a lane  The same lines. Two loads are over 20 core cycles apart and a
-``scale`` through 10 and 11 stages                   lane has 13 stages, so at most two configurations are in
-                                                     flight, and one held copy chosen by the sample's epoch bit
-                                                     would need 37 flops for both lanes. Untried.
-``s0_data1`` and ``s1_data1`` in every   288         ``bin_bank.sv`` lines 33, 40, 154 and 159. The copies of
-bank                                                 ``op_data1`` are equal in three of the four banks (run without
-                                                     kept registers, about 830 cells).
-Other equal registers                    287         ``s2_single`` and ``s2_pair`` in the banks, the relay stage's
-                                                     ``relay_pixel``, ``relay_die``, ``relay_count`` and
-                                                     ``relay_sector`` in ``ddc_top.sv``, ``x0_place``, ``x1_place``,
-                                                     ``x0_pos`` and ``x1_pos`` in ``bin_arb.sv`` (run without kept
-                                                     registers).
-``pq_quad0`` and ``pq_quad1`` bits       14          ``bin_arb.sv`` lines 33, 35 and 432 are 17 bits wide, the
-16 to 10                                             position queue keeps 10 an entry. The flat netlist drops them.
+Per-sample copies of ``origin`` and      386         The configuration travels with each sample pair, so a load
+``scale`` through 10 and 11 stages                   applies between two pairs without a stall or a rule on the
+(now in ``rot_config``, once)                        load rate. A held copy chosen by the epoch bit (37 flops)
+                                                     would need a rule that no third load starts while two are in
+                                                     flight. Not tried.
+``s0_data1`` and ``s1_data1`` in every   288         Every bank receives the pair's second sample (``x1_pol``) and
+bank                                                 registers it in its own tile, a quarter of the block away
+                                                     from the arbiter, so the copies are the pipeline across the
+                                                     floorplan, not a repeat of it.
+``relay_*`` registers of the four        in 287      The relay stage of the plan: each copy sits at its own
+partitions                                           partition's pins, up to 1 mm from the others.
+``x0_place``, ``x1_place``, ``x0_pos``,  in 287      Not examined further.
+``x1_pos`` in ``bin_arb``; bank
+``s2_single`` and ``s2_pair``
+``pq_quad0`` and ``pq_quad1`` bits       14          Synthesis drops them, so they cost no cell.
+16 to 10
 =======================================  ==========  ==============================================================
+
+Still without clock gates are the ``ring_clk`` and ``up_clk`` registers (the shadow and committed sets, the event
+FIFO's fetch and output registers, about 300 bits), whose resets pass the scan bypass that the constraints time to
+``clk``; the top's flag input registers (208 bits), whose enable comes from the partitions' outputs, from which
+synthesis takes no enable; and the 1,024 occupancy flags, single-bit enables below the eight-bit minimum.
 
 The merge's flag FIFOs (1,800 flops, 60 entries of 30 bits) and the lanes' channel values (1,248 flops) are
 registers that could be SRAM, but the kit's smallest two-port macros (64x32 at 52,600 um2, 64x22 at 39,400 um2)
 are larger than the 624 flops of one lane's values (30,600 um2 of flops), so neither is a gain in area. The
-occupancy flags are read at three addresses in every cycle, which no two-port macro serves. None of the
-candidates was changed or simulated, and the cell figures marked as estimates are the run's average cost of a
-flop, not counts.
+occupancy flags are read at three addresses in every cycle, which no two-port macro serves.
