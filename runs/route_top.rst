@@ -275,3 +275,45 @@ In top-14 the legaliser moved cells by up to 695 um after placement and lengthen
 against 266 um and 6% in top-5, because the rows that remain are fuller. Detailed routing and sign-off of
 top-14 were not run, and whether the 69 tracks route clean in the router's own iterations, as top-4's 514
 did, is open.
+
+top-16: the gated netlist on the floorplan of top-14
+----------------------------------------------------
+
+top-16 is the whole flow of commit a2a22cd: the netlist with one configuration pipeline for both lanes and 868
+clock gates (``runs/sizing.rst``), 49,569 logic cells where top-14 had 62,738, on the floorplan of top-14. The
+router's rounds left 1,034 tracks (528 on Metal3, 248 on TopMetal1, 134 on Metal5, 111 on Metal2, 13 on
+Metal4), and the map put most of them in the strip between the bank block and ``u_chan0`` and over the upper
+SRAMs below it:
+
+.. figure:: ../doc/img/ddc_top_congestion_top16.png
+   :width: 50%
+
+   top-16 after the router's rounds, drawn as top-5's.
+
+With fewer cells the column held 341,600 um2 against top-14's 384,600, and the strip under ``u_chan0`` held
+registers of the arbiter (181 flops) and the banks (126 flops), whose wires run down over the upper SRAMs into
+the tile channels and east through the strip into the band, the route that the column's wires also take.
+Setup at global route was +0.393 ns and hold +0.101 ns. Detailed routing cleared the overflow but left 139
+shorts and spacing faults, all on Metal1 at ``u_chan0``'s west edge (x = 722.88 um), where the rails of the rows
+put back along that edge touched the partition's blocked Metal1. Those rows now stop 1.44 um short of the edge.
+
+Four trials of place, tree and global route then capped the strip under ``u_chan0`` for global placement (top-17
+to top-20, 3 threads, from the same netlist):
+
+=====================================  ==========  ==========  ==========  ==========  ==========
+Figure                                 top-16      top-17      top-18      top-19      top-20
+=====================================  ==========  ==========  ==========  ==========  ==========
+Strip under ``u_chan0``                open        closed      50%         30%         15%
+Overflow after the rounds (tracks)     1,034       n/r         844         150         434
+Of it on Metal2                        111         n/r         149         12          78
+Of it on Metal3                        528         5,569       203         69          134
+Of it on Metal4                        13          n/r         19          4           14
+Of it on Metal5                        134         n/r         84          30          37
+Of it on TopMetal1                     248         2,074       389         35          171
+Setup slack at global route (ns)       +0.393      -2.960      +0.765      +0.445      +0.481
+Hold slack at global route (ns)        +0.101      -0.156      +0.100      +0.100      +0.100
+=====================================  ==========  ==========  ==========  ==========  ==========
+
+Closing the strip outright (a hard blockage, top-17) sent its registers into the band and over the block, and
+both overflow and setup failed. A cap of 30% (top-19) gave the least overflow, with its most crowded square
+at 115% by the event buffer's south-west corner, and is the floorplan from commit a589f23 on.
