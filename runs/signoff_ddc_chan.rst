@@ -140,3 +140,16 @@ Setup is +0.560 ns at the slow corner (recovery from ``rst_n`` to ``u_regs.cfg_m
 the fast corner; in shift mode, with ``scan_en`` now timed, setup is +15.33 ns and hold +0.065 ns. The static
 drop is 0.069%. The record fails because the figures moved with the new constraints; the next whole run
 records them.
+
+signoff-8, on route-6
+---------------------
+
+route-6 is route-5 built again by the content-stamped Makefile on commit a2a22cd, with the same settings and
+thread count, and it gave the same figures. The run was made with ``--record``::
+
+   PASS  slack        42 of 42 items passed
+   PASS  rtl          7 of 7 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.560 ns and hold +0.065 ns, as in signoff-7.

@@ -175,3 +175,26 @@ The crossing check failed because the uplink chain ended on two first stages of 
 synchronizer, and the stitching only moved one of them away from the end. It now moves the last flop that is no
 first stage to the end. The levels check failed because the partition's run signoff-7 had failed its record,
 and the record check because the figures moved.
+
+signoff-top-6, on top-16
+------------------------
+
+The run on top-16 (commit a2a22cd, the gated netlist) was stopped after 12 minutes, once the router's 139 Metal1
+shorts at ``u_chan0``'s west edge and a port fault were known, and ended without a verdict. The checks that had
+ended::
+
+   PASS  size         2 of 2 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   PASS  slack        45 of 45 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        5 of 5 items passed
+
+The chain end passes the crossing check, and the 868 clock gates pass timing, the gate-level runs and the
+equivalence check. The routing check passed although the router's own check had reported the 139 shorts
+against the partition's abstract. The port fault came from the repairs after the clock tree, which had moved
+the first flop of the core reset's synchronizer from the port's buffer onto ``rst_n``; the port nets that drive
+one buffer are now held against the repairs.
