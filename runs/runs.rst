@@ -46,6 +46,15 @@ signoff-7  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      1
 top-15     ddc_top   5_1_grt   +0.566    0.000     +0.100    657        n/r    n/r                     78.9%
 top-15     ddc_top   6_1_eco   +0.456    0.000     +0.094    657        0      1,395,400               78.9%
 top-15     ddc_top   sign-off  +0.391    0.000     +0.055    657        0      1,395,400               78.9%
+route-6    ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
+signoff-8  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-16     ddc_top   5_1_grt   +0.393    0.000     +0.101    1,034      n/r    n/r                     77.5%
+top-16     ddc_top   6_1_eco   +0.395    0.000     +0.112    1,034      139    n/r                     77.6%
+top-16     ddc_top   sign-off  n/r       n/r       n/r       1,034      n/r    n/r                     77.6%
+top-17     ddc_top   5_1_grt   -2.960    n/r       -0.156    n/r        n/r    n/r                     n/r
+top-18     ddc_top   5_1_grt   +0.765    0.000     +0.100    844        n/r    n/r                     n/r
+top-19     ddc_top   5_1_grt   +0.445    0.000     +0.100    150        n/r    n/r                     77.6%
+top-20     ddc_top   5_1_grt   +0.481    0.000     +0.100    434        n/r    n/r                     n/r
 =========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
