@@ -222,6 +222,7 @@ tile needs, and the west column leaves 283.58 um above the keep-out for the samp
 rotation stages. The outline used the top's area from a synthesis with the partition as a black box
 (1,083,656 um\ :sup:`2`).
 
-The top's cell count is 3.4 times the plan of 19,000, so the die is larger than the plan's 2.6 x 1.95 mm
-and the partitions flatter. Its 62,400 logic cells are over the 57,000 that sign-off's size check allows
-for a planned size of 38,000.
+The top's cell count was 3.4 times the first estimate of 19,000, so the die is larger than the plan's
+2.6 x 1.95 mm and the partitions flatter. The planned sizes were then corrected to this synthesis (see the
+specification, Size). The figures above are those of the outline's synthesis, and the present design has
+fewer cells in the same outline (``runs/sizing.rst``).

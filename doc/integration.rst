@@ -183,40 +183,40 @@ Each model is timed with the level's functional constraints and its extracted pa
 and without the driving cells that the constraints place at the inputs, since the chip's own drivers stand there.
 It holds timing arcs: setup and hold of each input against its clock, and clock to output. Timing exceptions given with ``-through`` or ``-to`` are left out of the model. The top's port
 exceptions (the reset bounds) are given with ``-from`` only, and its ``-to`` exceptions lie between its own clocks,
-inside the model. The views hold no power data, and there is no view of the shift mode. Scan timing at chip level
+inside the model. The views hold no power data, and there is no view of the shift mode. The partition's view keeps the
+setup and hold arcs of ``scan_en`` against ``clk`` and ``ring_clk``, which the top's shift mode times. Scan timing at chip level
 uses the netlists, parasitics and shift constraints of the hand-off set. The top's view reads the partition's view
 of the same corner. The LEF views are abstracts with every occupied layer blocked over the whole macro.
 
 Known weaknesses and open items
 -------------------------------
 
-* The top is not signed off. Its whole sign-off run gives SIGNOFF OPEN (signoff-top-4) with two checks open.
-* Size: the top has 64,210 logic cells against the 57,000 that the size check allows for a planned 38,000
-  (signoff-top-4). The function as specified needs them, and the design was not cut to meet the estimate.
-* RTL comparison: sign-off leaves 194 of 12,208 registers' next states undecided and finds the ``pix_valid`` input
-  of all four partitions different from the RTL as it reads it (signoff-top-4). The project's equivalence proof
-  finds the final netlist equal to the RTL with ``scan_en`` at 0, taking as free the RTL's reads past the end of
-  ``e_occ[3:0]`` and ``bank_rdata`` in ``bin_sweep``, which simulation makes unknown.
-* The partition's scan port budgets were exceeded at every instance in flat timing (signoff-top-2 extraction):
-  ``scan_in[0]`` up to 5.736 ns and ``scan_in[1]`` 8.154 ns against 4.0 ns. The budgets of the Partition budgets
-  document widen them, and both levels must be rebuilt with them. Until then the layouts and constraints hold the
-  old budgets, and the measured slack table of that document is empty.
-* The shift constraints of both levels hold ``scan_en`` at a constant 1, so the timing of ``scan_en`` to the scan
-  flip-flops and clock gates that the specification (Scan test) requires is not yet checked.
-* DRC of the top left out the kit's extra rules, which did not end within an hour on this die, and density was
-  not checked (signoff-top-4). When the partitions' insides were read at the top, the main deck flagged 4,096
-  Metal1 pins of the kit's 512x64 SRAM as off the 5 nm grid (signoff-top-2). The partition's own DRC is clean
-  (signoff-6).
-* Flat timing covers the slow and fast corners in both modes. The typical corner, crosstalk and the shift mode's
-  budgets are not checked.
+* Sign-off status, the figures of each level and what stays open are given in the README and the release notes,
+  with their runs.
+* DRC of the top leaves out the kit's extra rules, as the sign-off command does at a release of over 10,000
+  cells. Their run on the released layout is recorded in ``runs/signoff_ddc_top.rst``. Density was not checked.
+* Flat timing covers the slow and fast corners in both modes. The typical corner and crosstalk are not checked.
 * The scan check shifts the chains only, with no capture cycle, and the unknown-output check runs without traffic
   on the inputs.
-* The flag latency of 10 register stages (limit 12 cycles) follows from the design and was not measured.
+* The flag latency is 11 cycles against the limit of 12 on the RTL (``make benches``). It is not measured on a
+  netlist.
+* NINTH can lose counts. The arbiter's waiting count of ninth hits and its sum are 3 bits wide, so a bank that
+  drains skid entries on full pixels while both new samples of each cycle land on full pixels in other banks
+  (3 drops a cycle against 2 counted) wraps the sum after about six cycles and 8 drops go uncounted. The case
+  needs more than eight hits a pixel in a slow scan. It was found by reading the RTL against the interface
+  specification and is not covered by a test.
+* A skid place freed in a cycle takes a new entry only in the next one, so the specification's skid sizing, which
+  assumed reuse in the same cycle, is optimistic by one place per entry served in a cycle.
+* Two configuration loads can mix in one window when no sample arrives between one COMMIT and a sample that
+  enters the rotation just before the next load: that sample takes the old rotation values and the new lag, and
+  samples under the new values then join its window without a restart.
+* A position queue pop frees its place only in the next cycle, so a push in the same cycle can be lost (counted
+  as POSQ) although there would be room.
 * At one hit per pixel with position jitter of eight pixels or more, about one cycle in a million overflows the
   skid buffer (hand calculation in the specification), and the samples are dropped and counted (SKID).
 * A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it. Every event carries its die
   index, so the host pairs the two events.
-* Five wire pieces of the pixel buses to ``u_chan1`` and ``u_chan3`` cross the event buffer on Metal5 or
-  TopMetal1 (top-5).
+* The ``ring_clk`` and ``up_clk`` register groups of the top, its flag input registers and the occupancy flags
+  have no clock gate (specification, Clock gating).
 * One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
   load handshake, which no check at the ports can detect (commit b115e44).

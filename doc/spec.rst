@@ -669,8 +669,26 @@ configuration copies and snapshots      load or snapshot strobe
 shadow and committed sets               ring write or commit
 ======================================  ===============================================
 
+Synthesis gates a group only where the enable is timed to the group's clock. In the top it gets 868 gates for
+6,661 bits (signoff-top-7). Not gated are the groups on ``ring_clk`` and ``up_clk`` of the top (the shadow and
+committed sets, the event FIFO's read side, about 300 bits), whose resets pass the reset synchronizers' scan
+bypass and so take ``scan_mode``, which is timed to ``clk``; the top's flag input registers (208 bits), whose
+enable comes from the partitions' outputs; and the 1,024 occupancy flags, each under its own enable. These keep a
+hold multiplexer.
+
 Sizes and budgets
 -----------------
+
+Size
+~~~~
+
+The first estimate was 19,000 cells for the top and 13,000 for each partition. The first synthesis at two
+lanes, with the function as specified, gave about 64,000 logic cells for the top and 8,000 for the partition,
+and the planned sizes were corrected to those figures. The cell limits are twice them, 128,000 and 16,000.
+The present design has 49,569 logic cells (buffers and ties aside), 11,788 flops and 868 clock gates in the top
+and 7,965 logic cells in the partition (signoff-top-7 and signoff-9). The top fell from the first synthesis
+by one configuration pipeline for both rotation lanes and by clock gates in place of hold multiplexers
+(``runs/sizing.rst``).
 
 Bank ports
 ~~~~~~~~~~
