@@ -121,7 +121,7 @@ def worst_path(report):
     return f", from {start} to {end}"
 
 
-def check_budgets(tally, mode, corner, results, clocks, groups, constants, table):
+def check_budgets(tally, mode, corner, results, clocks, groups, constants, margins):
     blocks = results["blocks"].split(",")
     for (direction, clock, budget_max, budget_min, _), ports in sorted(groups.items(), key=lambda item: group_name(item[1])):
         name = f"{direction}s {group_name(ports)} ({clock}, {budget_max} / {budget_min} ns)"
@@ -147,16 +147,16 @@ def check_budgets(tally, mode, corner, results, clocks, groups, constants, table
                 used_min = latency + clocks[clock]["hold"] - max(early)
             ok = used_max <= budget_max + MARGIN and used_min >= budget_min - MARGIN
             rows.append(f"{block} {used_max:.3f} / {used_min:.3f}{'' if ok else ' over'}")
-            table.append((mode, corner, f"{direction}s {group_name(ports)}", clock, block,
+            margins.append((mode, corner, f"{direction}s {group_name(ports)}", clock, block,
                           budget_max - used_max, used_min - budget_min))
             timed = timed and ok
         tally.item(timed, f"budget {mode} {corner} {name}: " + ", ".join(rows))
 
 
 # each instance's worst margin against the budgets, per mode, corner and port group
-def write_table(path, table):
+def write_table(path, margins):
     worst = {}
-    for mode, corner, group, clock, block, late, early in table:
+    for mode, corner, group, clock, block, late, early in margins:
         key = (mode, group, clock, block, corner)
         previous = worst.get(key, (late, early))
         worst[key] = (min(previous[0], late), min(previous[1], early))
@@ -224,7 +224,7 @@ def main():
         clocks, groups, constants = budgets[mode]
         print(f"{mode}: {sum(len(ports) for ports in groups.values())} partition port budgets in {len(groups)} groups "
               f"from {source}" + (f", constant: {' '.join(sorted(constants))}" if constants else ""))
-    table = []
+    margins = []
 
     # each mode at each corner in a session of its own
     for mode in args.modes:
@@ -269,12 +269,12 @@ def main():
 
             if mode in budgets:
                 clocks, groups, constants = budgets[mode]
-                check_budgets(tally, mode, corner, results, clocks, groups, constants, table)
+                check_budgets(tally, mode, corner, results, clocks, groups, constants, margins)
 
     print("budgets: inputs are the arrival at the partition's first cells behind each pin, outputs the required time at "
           "the partition's port driver, both against the mean clock arrival at that instance's registers and without "
           "the driver that the partition's constraints assume, so they read a little pessimistic (used max / used min)")
-    write_table(work / "budgets.tsv", table)
+    write_table(work / "budgets.tsv", margins)
     print(f"worst margin of each instance per port group: {work / 'budgets.tsv'}")
     print("not run: the typical corner and crosstalk")
     print(f"{tally.passed} passed, {tally.failed} failed")
