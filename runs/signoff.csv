@@ -2,32 +2,32 @@ name,figure,value
 ddc_chan,bench_channel_msps,236.1
 ddc_chan,bench_traffic_end_ns,79424
 ddc_chan,bench_traffic_start_ns,28604
-ddc_chan,cell_area_um2,192384
+ddc_chan,cell_area_um2,194159
 ddc_chan,core_area_um2,505953
 ddc_chan,die_area_um2,514985
-ddc_chan,excepted_endpoints,201
-ddc_chan,exceptions,8
-ddc_chan,hold_slack_ns,0.037679
+ddc_chan,excepted_endpoints,2019
+ddc_chan,exceptions,7
+ddc_chan,hold_slack_ns,0.065338
 ddc_chan,max_delays_ns,8.47
 ddc_chan,period_ns,8.47
-ddc_chan,power_mw,9.20995
-ddc_chan,setup_slack_ns,0.825193
+ddc_chan,power_mw,9.20057
+ddc_chan,setup_slack_ns,0.559655
 ddc_chan,synth_cells,8153
-ddc_chan,timed_endpoints,8804
-ddc_chan,wire_length_um,481702
+ddc_chan,timed_endpoints,10622
+ddc_chan,wire_length_um,486283
 ddc_top,bench_channel_msps,236.1
 ddc_top,bench_traffic_end_ns,79424
 ddc_top,bench_traffic_start_ns,28604
-ddc_top,cell_area_um2,1.4458e+06
+ddc_top,cell_area_um2,1.32438e+06
 ddc_top,core_area_um2,5.54993e+06
 ddc_top,die_area_um2,5.57642e+06
-ddc_top,excepted_endpoints,4871
-ddc_top,exceptions,20
-ddc_top,hold_slack_ns,0.047252
+ddc_top,excepted_endpoints,29696
+ddc_top,exceptions,19
+ddc_top,hold_slack_ns,0.107062
 ddc_top,max_delays_ns,8.47
 ddc_top,period_ns,8.47
-ddc_top,power_mw,125.323
-ddc_top,setup_slack_ns,0.167971
-ddc_top,synth_cells,67302
-ddc_top,timed_endpoints,54821
-ddc_top,wire_length_um,4.83325e+06
+ddc_top,power_mw,95.0544
+ddc_top,setup_slack_ns,0.490076
+ddc_top,synth_cells,51570
+ddc_top,timed_endpoints,67479
+ddc_top,wire_length_um,4.40543e+06
