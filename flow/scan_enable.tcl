@@ -1,38 +1,65 @@
-# The enable's buffers from placement form long chains, since the enable was constant there.
-# They are taken out and every scan pin is tied to the port net, for repair_design to build an even tree.
-set block [ord::get_db_block]
-set enable_net [[$block findBTerm scan_en] getNet]
-set pending [list $enable_net 0]
-set sinks {}
-set tree {}
-while {[llength $pending]} {
-    set pending [lassign $pending net inverted]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
-            lappend tree $inst
-            lappend pending [[$inst findITerm X] getNet] $inverted
-        } elseif {[string match sg13g2_inv_* $master]} {
-            lappend tree $inst
-            lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
-        } elseif {$inverted} {
-            error "scan: [$inst getName] takes the scan enable inverted"
-        } else {
-            lappend sinks $iterm
+# A net's buffer tree is taken out and every sink is tied to the net, for repair_design to build an even
+# tree. The trees that placement leaves on nets it took as constant, or that its repairs grew, are long
+# chains of buffers.
+proc flatten_buffer_tree {root} {
+    set block [ord::get_db_block]
+    set pending [list $root 0]
+    set sinks {}
+    set tree {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net inverted]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend tree $inst
+                lappend pending [[$inst findITerm X] getNet] $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend tree $inst
+                lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            } elseif {$inverted} {
+                error "trees: [$inst getName] takes [$root getName] inverted"
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    foreach inst $tree {
+        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "trees: [llength $tree] cells taken out of [$root getName], [llength $sinks] pins on it"
+}
+
+# The enable was constant during placement.
+flatten_buffer_tree [[[ord::get_db_block] findBTerm scan_en] getNet]
+
+# At the top, the synchronized resets reach every register and the partitions through the trees that the
+# placement's repairs grew, which put a partition's rst_n 29 buffers behind its synchronizer (top-21). Each
+# is taken back to the synchronizer's output.
+set roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $hard_blocks} continue
+    foreach pin {rst_n ring_rst_n} {
+        set net [[$inst findITerm $pin] getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$net ni $roots} {
+            lappend roots $net
         }
     }
 }
-foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $enable_net
+foreach root $roots {
+    flatten_buffer_tree $root
 }
-foreach inst $tree {
-    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
-    odb::dbInst_destroy $inst
-    foreach net $outputs {
-        odb::dbNet_destroy $net
-    }
-}
-puts "scan: enable tree of [llength $tree] cells taken out, [llength $sinks] pins on scan_en"
