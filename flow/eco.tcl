@@ -8,6 +8,8 @@ set_mode shift
 read_sdc constraints/$level.shift.sdc
 set_mode func
 read_constraints
+# shift mode times the enable here, so the functional mode holds it as sign-off does
+set_case_analysis 0 [get_ports scan_en]
 foreach {corner cell_corner sram_corner} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
     set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner.lib]
     foreach macro $sram_macros {
@@ -47,6 +49,19 @@ report_worst_slack -min -digits 3
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
+
+# A partition takes its shift inputs no earlier than its registers' mean clock arrival, which lies behind
+# the top's clock tree and its own, while the top's scan_en reached the partitions up to 0.64 ns before it
+# (top-22, flat timing). Two delay cells before each partition's scan_en pin hold it back.
+set scan_hold_cell sg13g2_dlygate4sd3_1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} continue
+    foreach stage {1 2} {
+        set hold [insert_buffer -buffer_cell $scan_hold_cell -load_pins [get_pins [$inst getName]/scan_en] \
+            -buffer_name [$inst getName]_scan_en_hold$stage -net_name [$inst getName]_scan_en_hold$stage]
+        set_dont_touch $hold
+    }
+}
 
 # setup with the margin that sign-off's wider RC range takes, hold at the fast corner in both modes
 repair_timing -setup -setup_margin $eco_setup_margin
