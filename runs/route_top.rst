@@ -317,3 +317,43 @@ Hold slack at global route (ns)        +0.101      -0.156      +0.100      +0.10
 Closing the strip outright (a hard blockage, top-17) sent its registers into the band and over the block, and
 both overflow and setup failed. A cap of 30% (top-19) gave the least overflow, with its most crowded square
 at 115% by the event buffer's south-west corner, and is the floorplan from commit a589f23 on.
+
+top-21 to top-25: the release candidate and the partition budgets
+-----------------------------------------------------------------
+
+top-21 is the whole flow of commit e9214ed from a clean checkout (``make signoff``): the strip under ``u_chan0``
+capped at 30%, the rows beside ``u_chan0`` stopping short of it, and the port nets held against the repairs.
+Global routing left 192 tracks after the rounds (98 on Metal3, 51 on TopMetal1, 26 on Metal5, 13 on Metal2,
+4 on Metal4) against 1,034 in top-16, detailed routing ended with no violation, and both levels passed sign-off
+(signoff-9, signoff-top-7). Flat timing was clean in both modes at both corners, but three budget groups were
+missed at every instance (``runs/own_checks.rst``): ``rst_n`` reached the partitions up to 5.824 ns after their
+registers' clock against 5.08 ns, and in shift mode ``scan_en`` reached them up to 0.831 ns before it against a
+minimum of 0.0. The reset path ran through 29 buffers that the repairs after placement had strung from the
+synchronizer, and the enable came from the port through a short tree while the partitions' registers sit
+behind the top's clock tree and their own.
+
+The next four runs, from top-21's partition and netlist, were judged by flat timing on the flow's own
+extraction, not sign-off's:
+
+=====================================  ==========  ==========  ==========  ==========  ==========
+Figure                                 top-21      top-22      top-23      top-24      top-25
+=====================================  ==========  ==========  ==========  ==========  ==========
+Reset trees rebuilt from the root      no          yes         yes         yes         yes
+Delay cells before scan_en             none        none        one         two         two, held
+``rst_n`` into a partition, worst      5.824       4.041       n/r         n/r         n/r
+(ns after the partition's clock)
+``scan_en`` into a partition, least    -0.831      -0.635      -0.461      n/r         +0.415
+at the slow corner (ns)
+The same at the fast corner (ns)       -0.328      -0.238      -0.151      n/r         +0.215
+Budget groups missed                   3           2           2           n/r         0
+Overflow after the rounds (tracks)     192         161         161         161         161
+=====================================  ==========  ==========  ==========  ==========  ==========
+
+top-22 takes the buffer trees of the synchronized resets that reach the partitions out before repair_design,
+as was already done for ``scan_en``, so that repair_design builds an even tree (438 buffers taken off the core
+reset and 48 off the ring reset). top-23 put one delay cell before each partition's ``scan_en`` and chain head in
+the ECO stage; the chain heads had 1.5 ns to spare and no longer take one. In top-24 the repairs of the ECO
+stage sized the two delay cells down to ``sg13g2_buf_1``, because the flow's functional mode left ``scan_en``
+free and saw the cells on a crossing bound; in top-25 the ECO stage holds the cells and, as sign-off does,
+holds ``scan_en`` at 0 in functional mode, since its shift mode times the enable. ``rst_n`` was not read out of
+top-23 to top-25, whose reset trees are those of top-22, and their budget groups all passed in top-25.
