@@ -55,6 +55,13 @@ top-17     ddc_top   5_1_grt   -2.960    n/r       -0.156    n/r        n/r    n
 top-18     ddc_top   5_1_grt   +0.765    0.000     +0.100    844        n/r    n/r                     n/r
 top-19     ddc_top   5_1_grt   +0.445    0.000     +0.100    150        n/r    n/r                     77.6%
 top-20     ddc_top   5_1_grt   +0.481    0.000     +0.100    434        n/r    n/r                     n/r
+route-7    ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
+signoff-9  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-21     ddc_top   5_1_grt   +0.545    0.000     +0.102    192        n/r    n/r                     77.5%
+top-21     ddc_top   6_1_eco   +0.299    0.000     +0.123    192        0      n/r                     77.6%
+top-21     ddc_top   sign-off  +0.490    0.000     +0.107    192        0      1,324,400               77.6%
+top-22     ddc_top   6_1_eco   +0.319    0.000     +0.132    161        0      n/r                     n/r
+top-25     ddc_top   6_1_eco   +0.319    0.000     +0.132    161        0      n/r                     n/r
 =========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
