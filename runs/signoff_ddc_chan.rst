@@ -153,3 +153,15 @@ thread count, and it gave the same figures. The run was made with ``--record``::
    SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Setup is +0.560 ns and hold +0.065 ns, as in signoff-7.
+
+signoff-9, on route-7
+---------------------
+
+The release candidate: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit e9214ed, which holds
+each port net that drives one buffer against the repairs after the clock tree. The partition's layout came out as
+in route-5 and route-6::
+
+   SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.560 ns and hold +0.065 ns; the static drop is 0.069% (0.83 mV) at 9.20 mW; mutants: 90% of all and
+80% of the control mutants caught.

@@ -198,3 +198,30 @@ equivalence check. The routing check passed although the router's own check had 
 against the partition's abstract. The port fault came from the repairs after the clock tree, which had moved
 the first flop of the core reset's synchronizer from the port's buffer onto ``rst_n``; the port nets that drive
 one buffer are now held against the repairs.
+
+signoff-top-7, on top-21
+------------------------
+
+The release candidate's top (commit e9214ed, from a clean checkout, with ``--record``)::
+
+   PASS  size         2 of 2 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          12 of 12 items passed
+   SIGNOFF PASS ddc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================  ==============  ==============  ==============
+Worst slack (ns)       Slow            Typical         Fast
+=====================  ==============  ==============  ==============
+Setup, functional      +0.490          +2.367          +3.083
+Hold, functional       +0.350          +0.227          +0.107
+Setup, shift           +1.406          +4.175          +5.705
+Hold, shift            +0.350          +0.224          +0.107
+=====================  ==============  ==============  ==============
+
+The static drop is 0.39% (4.67 mV) against 2.0%, at 95.1 mW of which 38.9 mW are the SRAMs. The top has 49,569
+logic cells and 868 clock gates. Every mutant of the top's draw was caught (100% and 95%). The project's flat
+timing then missed three budget groups at every instance (``runs/route_top.rst``, top-21 to top-25), so the
+release was built again as top-26.
