@@ -4,9 +4,9 @@ OWN := build/own
 # the top's final netlist once it is routed, its placed one until then
 TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/3_place.v)
 
-.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing
+.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed
 
-own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing
+own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed
 
 scan-chan: $(CHAN)/6_final.def
 	$(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log --work $(OWN)/scan_chan
@@ -43,3 +43,8 @@ FLAT_TOP = $(if $(wildcard $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef),--top
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_TOP) --chan-netlist $(CHAN_SIGNOFF)/layout/final.v \
 		--chan-parasitics $(CHAN_SIGNOFF)/parasitics --work $(OWN)/flat
+
+# the floorplan and scan targets on both routed layouts, as CI holds the placed partition to them
+floorplan-routed: $(CHAN)/cells.json $(TOP)/cells.json
+	$(PYTHON) scripts/check_floorplan.py ddc_chan --def $(CHAN)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py ddc_top --def $(TOP)/6_1_eco.def
