@@ -225,3 +225,23 @@ The static drop is 0.39% (4.67 mV) against 2.0%, at 95.1 mW of which 38.9 mW are
 logic cells and 868 clock gates. Every mutant of the top's draw was caught (100% and 95%). The project's flat
 timing then missed three budget groups at every instance (``runs/route_top.rst``, top-21 to top-25), so the
 release was built again as top-26.
+
+The kit's extra DRC rules
+-------------------------
+
+The main configuration leaves the kit's extra rules out of the top's runs. ``signoff/ddc_top.extra_drc.toml``
+runs them alone (``--only drc``) on a kept copy of both layouts, each in an output folder of its own:
+
+=================  ===========================  ==========================================================
+Layout             Run                          Result
+=================  ===========================  ==========================================================
+top-5              20:49 to 22:16, one core     The parts ran one after another. The first, the whole
+                                                maximal deck, had not ended after 87 minutes and was
+                                                stopped, with no marker written.
+top-21             22:16 to 23:24, three cores  Parts 1 (LU.a) and 4 (LU.c, LU.c1) ended after 34 and 37
+                                                minutes with no marker. Parts 0, 2 and 3 were still running
+                                                after 68 minutes and were stopped for the released layout.
+=================  ===========================  ==========================================================
+
+On top-4 and top-5, in the last session, parts 0, 1, 2, 4 and 5 had found nothing and part 3 had not ended after
+117 minutes. The run on the released layout is recorded below.
