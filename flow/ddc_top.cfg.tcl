@@ -45,9 +45,10 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # hold margin at the fast corner, which the SRAMs' inputs need
 set hold_margin 0.1
 
-# Sign-off extracts the slow corner at 1.12 times the nominal RC that the flow uses, which cost the
-# first routed layout 0.16 ns of setup slack, so the repairs on the routed layout keep 0.2 ns in hand.
-set eco_setup_margin 0.2
+# Sign-off extracts the slow corner at 1.12 times the nominal RC that the flow uses. That cost the first
+# routed layout 0.16 ns of setup slack, and top-26 0.37 ns on a 2 mm wire from the configuration copies to
+# the rotation (-0.047 ns at sign-off), so the repairs on the routed layout keep 0.45 ns in hand.
+set eco_setup_margin 0.45
 
 # routing: capacity held back on the crowded lower layers, diodes, fill without decap cells.
 # TopMetal1 tracks lie 2.28 um apart, but a wire and its spacing take 3.28 um, so 30% is held back.
