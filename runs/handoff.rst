@@ -26,10 +26,10 @@ and whether the tree was clean. A netlist or SPEF file names the sign-off run it
 run's verdict (the last line of its ``signoff.log``, or the verdict of its ``report.json``). Any other file
 whose sha256 is among the inputs of its level's sign-off run is marked as read by that run.
 
-GDS readback of top-6
----------------------
+GDS readback of top-15
+----------------------
 
-The file read was ``build/ddc_top/final.gds`` of layout run top-6 (commit 24b373a, 107,842,266 bytes, sha256
+The file read was ``build/ddc_top/final.gds`` of layout run top-15 (commit 24b373a, 107,842,266 bytes, sha256
 beginning 4284784397f79f2e), which is not yet signed off. The readback ran with the script of commit aad90df
 and took 9 s on one core. Shortened output:
 
@@ -100,8 +100,38 @@ top cell, the box and every count::
 Not checked
 -----------
 
-The manifest was run on a trial folder made with the layouts of top-6 and the sign-off folders then
+The manifest was run on a trial folder made with the layouts of top-15 and the sign-off folders then
 in the build (top: verdict OPEN, partition: verdict PASS). The top's Liberty and LEF views
-in that trial were those of an earlier hand-off, since the top's views were not rebuilt, so no manifest of
-a real hand-off is recorded here. The readback compares boxes, cell names and counts only. It does not
+in that trial were those of an earlier hand-off, since the top's views were not rebuilt. The hand-off of
+release 1.0 below is a real one. The readback compares boxes, cell names and counts only. It does not
 compare the GDS with the DEF shape by shape, which LVS and DRC of the sign-off runs cover.
+
+Hand-off of release 1.0 (top-27)
+--------------------------------
+
+``make handoff`` ran after the release run's ``make signoff`` on commit 953774c, with that run's layouts and
+sign-off folders (signoff-11 and signoff-top-9, both SIGNOFF PASS). The manifest lists 22 files and notes the
+tree as modified in one path, ``runs/signoff.csv``, which the run's ``--record`` had rewritten. The readback of
+the top GDS (93,802,378 bytes), shortened:
+
+.. code-block:: text
+
+   top cell   ddc_top
+   box        (0, 0) to (2726.88, 2044.98) um, 2726.88 x 2044.98 um
+   outline    2726.88 x 2044.98 um (flow/outline.tcl)
+     RM_IHPSG13_2P_256x32_c2_bm_bist x8
+     RM_IHPSG13_2P_512x32_c2_bm_bist x1
+       u_evt_fifo.u_buffer.u_macro  R0  origin (1724.64, 912.24)
+     ddc_chan x4
+       u_chan0  R0  origin (722.88, 1530.9)
+       u_chan1  R0  origin (1724.64, 1530.9)
+       u_chan2  MX  origin (722.88, 514.08)
+       u_chan3  MX  origin (1724.64, 514.08)
+       each ddc_chan contains
+         RM_IHPSG13_1P_512x64_c2_bm_bist x1
+         RM_IHPSG13_2P_512x16_c2_bm_bist x1
+         standard cells x16,354 (49 kinds)
+     standard cells x112,439 (57 kinds)
+   standard cells, flattened: 177,855 (of which 64,266 fill and decap)
+   ddc_chan, flattened: 4 (expected 4)
+   SRAMs, flattened: 8 + 1 + 4 + 4 (expected 17)

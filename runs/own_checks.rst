@@ -208,3 +208,41 @@ commit 583652a. Both passed every target, the top with 0.509 of its free area us
 keep-out free of cells, rows and wires, the 4:3 outline, pin sides, macro and partition orientation, abutted
 rows, 12,200 scan flops on chains 4, 5 and 7 besides the partitions' own, and signal wires no higher than
 TopMetal1.
+
+Release 1.0 (top-27, route-9)
+-----------------------------
+
+``make -k own-checks`` in the whole run of commit 953774c, on signoff-11 and signoff-top-9, and the scan shift and
+unknown-output checks again on the netlist after the top's routed repairs (``6_1_eco.v``), to which the targets
+now point:
+
+=========================  ==================================================================  ==============
+Target                     Result                                                              Passed
+=========================  ==================================================================  ==============
+``scan-chan``              chains of 1,548 and 159 flops, 128 pattern bits each                2 of 2
+``scan-top``               chains of 1,548 (four), 11,315, 203, 636 and 270 flops               8 of 8
+``scan-cut``               the cut partition netlist fails exactly one chain                   as required
+``xcheck``                 control outputs known for 1,000 cycles in all five designs          12 of 12
+``xcheck-reset``           the partition without ``clear_busy``'s reset fails                  as required
+``flat-timing``            both modes at both corners, every budget group at every instance    44 of 44
+``floorplan-routed``       partition: every target; top: utilization 46.2% against 52%         open
+=========================  ==================================================================  ==============
+
+Flat timing of the released layouts, worst slack (ns):
+
+===========  ==========  ==========  ========================================================================
+Run          Setup       Hold        Worst setup path
+===========  ==========  ==========  ========================================================================
+func slow    +0.074      +0.299      ``u_bins.g_bank[0].u_bank.rdata_q[2]`` to its SRAM
+func fast    +3.110      +0.065      ``u_chan1/...low_product[3]`` to ``scan_out[1]``
+shift slow   +2.561      +0.299      ``ring_rst_n`` to ``u_chan0/u_ring.held[7]`` (recovery)
+shift fast   +6.169      +0.065      ``rst_n`` to ``u_chan1/u_hist.clear_addr[8]`` (recovery)
+===========  ==========  ==========  ========================================================================
+
+These agree with the top's sign-off run to 2 ps (+0.075 ns setup). Worst paths through the partition pins in
+functional mode: into a partition, ``scan_in[1]`` to ``u_chan1`` at +1.490 ns (slow setup) and
+``relay_count[2][4]`` to ``u_chan2/in_count[4]`` at +0.260 ns (fast hold); out of a partition,
+``u_chan1/flag_excess[2]`` to ``flag_excess_q[1][2]`` at +0.220 ns (fast hold); between partitions, the ring
+from ``u_chan0`` to ``u_chan1`` at +0.710 ns (fast hold). Every instance meets every budget of both modes, with
+the least margins of +0.428 ns to a maximum and +0.035 ns to a minimum; the Partition budgets document tables
+them all. The top's floorplan target fails on utilization alone, which stands in ``signoff/pending``.

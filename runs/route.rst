@@ -102,3 +102,10 @@ with ``scan_en`` timed in shift mode. Its timing views now keep the enable's set
 record of figures, since the setup slack fell from +0.825 ns to +0.560 ns, on the recovery paths from
 ``rst_n`` to the configuration registers, and the timed endpoints rose from 8,804 to 10,622 with the shift
 mode's functional paths.
+
+route-8 and route-9
+-------------------
+
+The whole runs of commits 6ffffad and 953774c from clean checkouts built the partition again with the shared
+buffer-tree step of the clock tree stage, and both came out as route-5, with the same sign-off figures
+(signoff-10 and signoff-11). route-9 is the partition of release 1.0.

@@ -250,11 +250,11 @@ Placed setup slack (ns)                +0.952      +0.371      +0.837      +0.94
 Setup slack after the tree (ns)        +0.401      +0.393      +0.279      +0.416      +0.290
 First-route overflow (tracks)          24,812      23,964      24,124      24,700      25,158
 Overflow after the rounds (tracks)     528         193         399         232         69
-Of it on Metal2                       258         30          198         24          13
-Of it on Metal3                       33          66          41          100         21
-Of it on Metal4                       34          2           17          3           1
-Of it on Metal5                       8           25          11          44          8
-Of it on TopMetal1                    195         70          132         61          26
+Of it on Metal2                        258         30          198         24          13
+Of it on Metal3                        33          66          41          100         21
+Of it on Metal4                        34          2           17          3           1
+Of it on Metal5                        8           25          11          44          8
+Of it on TopMetal1                     195         70          132         61          26
 Overflow after the repairs (tracks)    528         403         263         226         91
 Most crowded square                    110%        108%        104%        108%        111%
 Setup slack at global route (ns)       +0.443      +0.297      +0.711      +0.395      +0.593
@@ -357,3 +357,34 @@ stage sized the two delay cells down to ``sg13g2_buf_1``, because the flow's fun
 free and saw the cells on a crossing bound; in top-25 the ECO stage holds the cells and, as sign-off does,
 holds ``scan_en`` at 0 in functional mode, since its shift mode times the enable. ``rst_n`` was not read out of
 top-23 to top-25, whose reset trees are those of top-22, and their budget groups all passed in top-25.
+
+top-26 and top-27: the release
+------------------------------
+
+top-26 is the whole flow of commit 6ffffad from a clean checkout, with the reset trees rebuilt and the delay
+cells before ``scan_en``. Its sign-off run (signoff-top-8) missed setup by 0.047 ns at the slow corner, on the
+2 mm wire from the configuration copies in the band to the rotation in the column
+(``u_regs.cfg_ofs[6]`` to ``u_rot0.theta_q[19]``), which a chain of six ``sg13g2_buf_1`` drove in 3.2 ns. The
+flow had read +0.32 ns on that layout. Sign-off's slow extraction is 1.12 times the flow's RC, and on a wire
+this long the difference reached 0.37 ns, beyond the ECO stage's margin of 0.2 ns. With a margin of 0.45 ns
+the ECO stage sizes such chains up, and a trial on top-26's routed layout gave +0.075 ns at sign-off.
+
+top-27 is the whole flow of commit 953774c from a clean checkout (``make signoff SIGNOFF_FLAGS=--record``), the
+layout of release 1.0:
+
+=====================================  ==========
+Figure                                 top-27
+=====================================  ==========
+Overflow after the rounds (tracks)     161
+Of it on Metal2, 3, 4, 5               12, 90, 3, 24
+Of it on TopMetal1                     32
+Most crowded square                    114%
+Flow setup slack, 6_1_eco (ns)         +0.557
+Flow hold slack, 6_1_eco (ns)          +0.132
+Router violations                      0
+Utilization of the core                77.7%
+=====================================  ==========
+
+Its most crowded square lies at the event buffer's south-west corner, where top-14 had shown the crossing of
+the banks' registers over the buffer. The overflow left before detailed routing is 161 tracks against 528 in
+top-5, and the router cleared it in its own rounds.

@@ -11,58 +11,66 @@ and the top's layout runs (cells over the rows left free by macros, partitions a
 sign-off's (cells and macros over the core, fill left out) for the others. The top's cell area is the
 legalizer's, diodes included.
 
-=========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
-Run        Level     Stage     WNS (ns)  TNS (ns)  Hold      Overflow   DRC    Cell area (um2)         Util.
-=========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
-place-1    ddc_top   3_place   -0.902    -10.634   n/r       0.099      n/r    1,085,699 (synthesis)   n/r
-place-2    ddc_top   3_place   +0.674    0.000     n/r       0.099      n/r    1,085,699 (synthesis)   n/r
-place-2    ddc_chan  3_place   +0.808    0.000     n/r       0.099      n/r    147,507 (synthesis)     83.0%
-route-1    ddc_chan  6_final   +0.856    0.000     +0.090    0          0      192,339                 85.4%
-route-2    ddc_chan  sign-off  +0.863    0.000     +0.020    0          0      192,290                 85.2%
-route-3    ddc_chan  sign-off  +0.846    0.000     +0.019    0          0      192,143                 85.1%
-route-4    ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
-signoff-5  ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
-signoff-6  ddc_chan  sign-off  +0.825    0.000     +0.073    0          0      192,384                 85.2%
-top-1      ddc_top   5_1_grt   -8.854    -250.520  +0.018    4,181      n/r    1,434,945               74.9%
-top-2      ddc_top   5_1_grt   +0.122    0.000     +0.070    2,157      n/r    1,459,601               80.1%
-top-3      ddc_top   5_1_grt   +0.071    0.000     +0.075    946        n/r    1,440,695               79.8%
-top-4      ddc_top   6_final   +0.146    0.000     +0.052    514        0      1,447,448               79.8%
-top-4      ddc_top   sign-off  -0.012    -0.019    -0.933    514        n/r    1,447,448               79.8%
-top-5      ddc_top   6_1_eco   +0.360    0.000     +0.080    528        0      1,445,796               79.8%
-top-5      ddc_top   sign-off  +0.168    0.000     +0.047    528        4,096  1,445,796               79.8%
-top-5      ddc_top   DRC, LVS  n/r       n/r       n/r       528        0      1,445,796               79.8%
-top-5      ddc_top   sign-off  +0.168    0.000     +0.047    528        0      1,445,796               79.8%
-top-6      ddc_top   5_1_grt   +0.720    0.000     +0.100    393        n/r    1,467,855               80.2%
-top-7      ddc_top   5_1_grt   -0.862    -4.967    +0.100    771        n/r    1,462,163               80.1%
-top-8      ddc_top   5_1_grt   +0.297    0.000     +0.101    193        n/r    1,456,266               80.0%
-top-9      ddc_top   5_1_grt   +0.210    0.000     +0.087    7,145      n/r    1,451,699               79.9%
-top-10     ddc_top   5_1_grt   +0.292    0.000     +0.100    268        n/r    1,449,614               79.9%
-top-11     ddc_top   5_1_grt   +0.545    0.000     +0.081    3,541      n/r    1,465,068               80.1%
-top-12     ddc_top   5_1_grt   +0.711    0.000     +0.100    399        n/r    1,451,988               79.9%
-top-13     ddc_top   5_1_grt   +0.395    0.000     +0.100    232        n/r    1,461,020               80.1%
-top-14     ddc_top   5_1_grt   +0.593    0.000     +0.100    69         n/r    1,453,506               79.9%
-route-5    ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
-signoff-7  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
-top-15     ddc_top   5_1_grt   +0.566    0.000     +0.100    657        n/r    n/r                     78.9%
-top-15     ddc_top   6_1_eco   +0.456    0.000     +0.094    657        0      1,395,400               78.9%
-top-15     ddc_top   sign-off  +0.391    0.000     +0.055    657        0      1,395,400               78.9%
-route-6    ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
-signoff-8  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
-top-16     ddc_top   5_1_grt   +0.393    0.000     +0.101    1,034      n/r    n/r                     77.5%
-top-16     ddc_top   6_1_eco   +0.395    0.000     +0.112    1,034      139    n/r                     77.6%
-top-16     ddc_top   sign-off  n/r       n/r       n/r       1,034      n/r    n/r                     77.6%
-top-17     ddc_top   5_1_grt   -2.960    n/r       -0.156    n/r        n/r    n/r                     n/r
-top-18     ddc_top   5_1_grt   +0.765    0.000     +0.100    844        n/r    n/r                     n/r
-top-19     ddc_top   5_1_grt   +0.445    0.000     +0.100    150        n/r    n/r                     77.6%
-top-20     ddc_top   5_1_grt   +0.481    0.000     +0.100    434        n/r    n/r                     n/r
-route-7    ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
-signoff-9  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
-top-21     ddc_top   5_1_grt   +0.545    0.000     +0.102    192        n/r    n/r                     77.5%
-top-21     ddc_top   6_1_eco   +0.299    0.000     +0.123    192        0      n/r                     77.6%
-top-21     ddc_top   sign-off  +0.490    0.000     +0.107    192        0      1,324,400               77.6%
-top-22     ddc_top   6_1_eco   +0.319    0.000     +0.132    161        0      n/r                     n/r
-top-25     ddc_top   6_1_eco   +0.319    0.000     +0.132    161        0      n/r                     n/r
-=========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
+==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
+Run         Level     Stage     WNS (ns)  TNS (ns)  Hold      Overflow   DRC    Cell area (um2)         Util.
+==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
+place-1     ddc_top   3_place   -0.902    -10.634   n/r       0.099      n/r    1,085,699 (synthesis)   n/r
+place-2     ddc_top   3_place   +0.674    0.000     n/r       0.099      n/r    1,085,699 (synthesis)   n/r
+place-2     ddc_chan  3_place   +0.808    0.000     n/r       0.099      n/r    147,507 (synthesis)     83.0%
+route-1     ddc_chan  6_final   +0.856    0.000     +0.090    0          0      192,339                 85.4%
+route-2     ddc_chan  sign-off  +0.863    0.000     +0.020    0          0      192,290                 85.2%
+route-3     ddc_chan  sign-off  +0.846    0.000     +0.019    0          0      192,143                 85.1%
+route-4     ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
+signoff-5   ddc_chan  sign-off  +0.825    0.000     +0.038    0          0      192,384                 85.2%
+signoff-6   ddc_chan  sign-off  +0.825    0.000     +0.073    0          0      192,384                 85.2%
+top-1       ddc_top   5_1_grt   -8.854    -250.520  +0.018    4,181      n/r    1,434,945               74.9%
+top-2       ddc_top   5_1_grt   +0.122    0.000     +0.070    2,157      n/r    1,459,601               80.1%
+top-3       ddc_top   5_1_grt   +0.071    0.000     +0.075    946        n/r    1,440,695               79.8%
+top-4       ddc_top   6_final   +0.146    0.000     +0.052    514        0      1,447,448               79.8%
+top-4       ddc_top   sign-off  -0.012    -0.019    -0.933    514        n/r    1,447,448               79.8%
+top-5       ddc_top   6_1_eco   +0.360    0.000     +0.080    528        0      1,445,796               79.8%
+top-5       ddc_top   sign-off  +0.168    0.000     +0.047    528        4,096  1,445,796               79.8%
+top-5       ddc_top   DRC, LVS  n/r       n/r       n/r       528        0      1,445,796               79.8%
+top-5       ddc_top   sign-off  +0.168    0.000     +0.047    528        0      1,445,796               79.8%
+top-6       ddc_top   5_1_grt   +0.720    0.000     +0.100    393        n/r    1,467,855               80.2%
+top-7       ddc_top   5_1_grt   -0.862    -4.967    +0.100    771        n/r    1,462,163               80.1%
+top-8       ddc_top   5_1_grt   +0.297    0.000     +0.101    193        n/r    1,456,266               80.0%
+top-9       ddc_top   5_1_grt   +0.210    0.000     +0.087    7,145      n/r    1,451,699               79.9%
+top-10      ddc_top   5_1_grt   +0.292    0.000     +0.100    268        n/r    1,449,614               79.9%
+top-11      ddc_top   5_1_grt   +0.545    0.000     +0.081    3,541      n/r    1,465,068               80.1%
+top-12      ddc_top   5_1_grt   +0.711    0.000     +0.100    399        n/r    1,451,988               79.9%
+top-13      ddc_top   5_1_grt   +0.395    0.000     +0.100    232        n/r    1,461,020               80.1%
+top-14      ddc_top   5_1_grt   +0.593    0.000     +0.100    69         n/r    1,453,506               79.9%
+route-5     ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
+signoff-7   ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-15      ddc_top   5_1_grt   +0.566    0.000     +0.100    657        n/r    n/r                     78.9%
+top-15      ddc_top   6_1_eco   +0.456    0.000     +0.094    657        0      1,395,400               78.9%
+top-15      ddc_top   sign-off  +0.391    0.000     +0.055    657        0      1,395,400               78.9%
+route-6     ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
+signoff-8   ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-16      ddc_top   5_1_grt   +0.393    0.000     +0.101    1,034      n/r    n/r                     77.5%
+top-16      ddc_top   6_1_eco   +0.395    0.000     +0.112    1,034      139    n/r                     77.6%
+top-16      ddc_top   sign-off  n/r       n/r       n/r       1,034      n/r    n/r                     77.6%
+top-17      ddc_top   5_1_grt   -2.960    n/r       -0.156    n/r        n/r    n/r                     n/r
+top-18      ddc_top   5_1_grt   +0.765    0.000     +0.100    844        n/r    n/r                     n/r
+top-19      ddc_top   5_1_grt   +0.445    0.000     +0.100    150        n/r    n/r                     77.6%
+top-20      ddc_top   5_1_grt   +0.481    0.000     +0.100    434        n/r    n/r                     n/r
+route-7     ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
+signoff-9   ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-21      ddc_top   5_1_grt   +0.545    0.000     +0.102    192        n/r    n/r                     77.5%
+top-21      ddc_top   6_1_eco   +0.299    0.000     +0.123    192        0      n/r                     77.6%
+top-21      ddc_top   sign-off  +0.490    0.000     +0.107    192        0      1,324,400               77.6%
+top-22      ddc_top   6_1_eco   +0.319    0.000     +0.132    161        0      n/r                     n/r
+top-25      ddc_top   6_1_eco   +0.319    0.000     +0.132    161        0      n/r                     n/r
+route-8     ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
+signoff-10  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-26      ddc_top   sign-off  -0.047    -0.082    n/r       161        n/r    n/r                     77.6%
+route-9     ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
+signoff-11  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-27      ddc_top   5_1_grt   +0.730    0.000     +0.100    161        n/r    n/r                     n/r
+top-27      ddc_top   6_1_eco   +0.557    0.000     +0.132    161        0      n/r                     77.7%
+top-27      ddc_top   sign-off  +0.075    0.000     +0.123    161        0      1,327,518               77.7%
+==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
 runs in :doc:`route` and its sign-off runs in :doc:`signoff_ddc_chan`. The top's layout runs are described
@@ -71,3 +79,9 @@ signoff-top-1, stopped before its DRC ended, and its hold figure lies in shift m
 from signoff-top-2, whose DRC markers all lie inside the partitions, from the partial re-check of DRC
 (main deck), LVS and levels in signoff-top-3, and, in the last row, from the whole run signoff-top-4 (SIGNOFF
 OPEN, with size and the RTL comparison open).
+
+The sign-off rows of top-15, top-21, top-26 and top-27 are those of signoff-top-5, signoff-top-7, signoff-top-8
+and signoff-top-9. top-17 to top-20 stopped at global route, and top-22 to top-25 were judged by flat timing on
+the flow's own extraction. Release 1.0 is top-27 with route-9 (commit 953774c), signed off by signoff-top-9 and
+signoff-11. The hand-off checks are described in :doc:`handoff`, the project's own checks in :doc:`own_checks`,
+the sizing in :doc:`sizing` and the changes after the RTL freeze in :doc:`freeze`.

@@ -165,3 +165,24 @@ in route-5 and route-6::
 
 Setup is +0.560 ns and hold +0.065 ns; the static drop is 0.069% (0.83 mV) at 9.20 mW; mutants: 90% of all and
 80% of the control mutants caught.
+
+signoff-10 and signoff-11, on route-8 and route-9
+-------------------------------------------------
+
+signoff-10 is the partition's run in the whole run of commit 6ffffad, and signoff-11 in that of commit 953774c,
+the release. Both give::
+
+   SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================  ==============  ==============  ==============
+Worst slack (ns)       Slow            Typical         Fast
+=====================  ==============  ==============  ==============
+Setup, functional      +0.560          +1.279          +1.493
+Hold, functional       +0.299          +0.160          +0.065
+Setup, shift           +15.327         +16.573         +17.292
+Hold, shift            +0.299          +0.160          +0.065
+=====================  ==============  ==============  ==============
+
+The static drop is 0.069% (0.83 mV) at 9.20 mW. Coverage is 100% of lines and 99.6% of branches on the
+partition's RTL; mutants: 27 of 30 and 16 of 20 caught (90% and 80%). The partition has 7,965 logic cells and
+fills 53.4% of its free area.

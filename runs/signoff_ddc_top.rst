@@ -245,3 +245,47 @@ top-21             22:16 to 23:24, three cores  Parts 1 (LU.a) and 4 (LU.c, LU.c
 
 On top-4 and top-5, in the last session, parts 0, 1, 2, 4 and 5 had found nothing and part 3 had not ended after
 117 minutes. The run on the released layout is recorded below.
+
+signoff-top-8, on top-26
+------------------------
+
+The top's run in the whole run of commit 6ffffad::
+
+   FAIL  slack        44 of 45 items passed
+           fail setup/func/slow_1p08V_125C: -0.04713 ns (at least 0), u_regs.cfg_ofs[6]$_DFFE_PP0P_/Q to
+                u_rot0.theta_q[19]$_DFFE_PP_/D; 2 of 25141 endpoints miss, by 0.08214 ns in all
+
+The run was stopped there; ``runs/route_top.rst`` (top-26) gives the cause and the fix.
+
+signoff-top-9, on top-27: release 1.0
+-------------------------------------
+
+The top's run in the whole run of commit 953774c from a clean checkout::
+
+   PASS  size         2 of 2 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 85 of 38501 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS ddc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================  ==============  ==============  ==============
+Worst slack (ns)       Slow            Typical         Fast
+=====================  ==============  ==============  ==============
+Setup, functional      +0.075          +2.465          +3.128
+Hold, functional       +0.396          +0.233          +0.123
+Setup, shift           +3.027          +5.120          +6.321
+Hold, shift            +0.396          +0.233          +0.123
+=====================  ==============  ==============  ==============
+
+The worst setup path runs from bank 0's read data register into its SRAM (``u_bins.g_bank[0].u_bank.rdata_q[2]``
+to ``u_lo.u_macro``). The static drop is 0.41% (4.89 mV) against 2.0%, at 95.1 mW of which 38.9 mW are the
+SRAMs. The top has 49,569 logic cells, 11,788 flops and 868 clock gates. Coverage is 98.6% of lines and 98.4% of
+branches; mutants: 30 of 30 and 19 of 20 caught, the survivor being mutant 91, the reset taken off the load
+handshake's acknowledge. A second ``make signoff`` on the same checkout redid no stage and no sign-off run and
+printed both verdicts from their logs.

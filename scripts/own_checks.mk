@@ -1,10 +1,10 @@
 # project checks beside the sign-off command: scan shift, unknown outputs after reset, flat timing
 
 OWN := build/own
-# the top's final netlist once it is routed, its placed one until then
-TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/3_place.v)
+# the top's netlist after the routed repairs once it is routed, its placed one until then
+TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_1_eco.v $(TOP)/6_final.v) $(TOP)/3_place.v)
 
-.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed
+.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed budgets-table
 
 own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed
 
@@ -48,3 +48,8 @@ flat-timing:
 floorplan-routed: $(CHAN)/cells.json $(TOP)/cells.json
 	$(PYTHON) scripts/check_floorplan.py ddc_chan --def $(CHAN)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py ddc_top --def $(TOP)/6_1_eco.def
+
+# the table of each instance's budget margins in the partition budgets document, from the last flat timing run
+BUDGET_RUN ?= the last make flat-timing
+budgets-table:
+	$(PYTHON) scripts/budget_table.py $(OWN)/flat/budgets.tsv --run "$(BUDGET_RUN)" -o doc/budgets_measured.rst
