@@ -144,10 +144,13 @@ filled it with the registers of banks 0 and 2, whose wires then crossed those SR
 channels, and global routing overflowed there (top-5, in Top layout runs, Congestion under the bank block).
 To make up part of its rows, those that the partitions' halos cut along edges without pins are put back:
 along ``u_chan0``'s west edge and along the band edges of ``u_chan1`` and ``u_chan3`` west of their pin
-spans, all but the row against the edge, whose rail no TopMetal1 strap reaches. The strip between the block
-and ``u_chan0`` keeps its halo, since it is the only route below ``u_chan0`` between the column and the
-band. The column above the block is open to global placement at 92% of its rows, which keeps it at the cell
-area it held with the strip open, and the band takes the rest.
+spans, all but the row against the edge, whose rail no TopMetal1 strap reaches. The rows along
+``u_chan0``'s west edge stop 1.44 um short of it, since their Metal1 rails would touch the partition's blocked
+Metal1. The strip between the block and ``u_chan0`` keeps its halo, since it is the only route below
+``u_chan0`` between the column and the band, and global placement fills it to 30% of its rows, since the
+arbiter's and banks' registers placed there overflowed that route (top-16 to top-20). The column above the
+block is open to global placement at 92% of its rows, which keeps it at the cell area it held with the strip
+open, and the band takes the rest.
 
 The keep-out is a hard placement blockage with an obstruction on every routing layer, and rows that
 reach into it are cut back to its east side.
@@ -174,8 +177,15 @@ partition output drives, besides those at the top's own inputs. Global routing h
 runs on Metal2 to TopMetal1.
 
 A last stage on the routed layout (``make eco-top``) times both modes on extracted wires, repairs setup
-with 0.2 ns in hand, because sign-off extracts the slow corner at 1.12 times the nominal RC, and hold
-with 0.1 ns, routes the changed nets again and fills the rows anew.
+with 0.45 ns in hand, because sign-off extracts the slow corner at 1.12 times the nominal RC and a 2 mm wire
+lost 0.37 ns to that (top-26), and hold with 0.1 ns, routes the changed nets again and fills the rows anew.
+Before the repairs it puts two delay cells before each partition's ``scan_en``, so that the enable reaches
+the partitions no earlier than their registers' clock, as their shift budget asks.
+
+The buffer trees that placement's repairs leave on ``scan_en`` and, at the top, on the synchronized resets
+that reach the partitions are taken out before the clock tree stage's repair_design, which builds them
+again as even trees. Each port's net that drives one buffer after ``buffer_ports`` is then held against the
+repairs, so that no register or gate is moved onto a port's wire.
 
 Scan
 ----

@@ -92,13 +92,13 @@ test enable of every clock gate.
 Chain    Clock         Flops      Content
 =======  ============  =========  ==================================================================
 0 to 3   ``clk``       1,548      core chain of ``u_chan0`` to ``u_chan3``
-4        ``clk``       11,727     the top's core domain
+4        ``clk``       11,315     the top's core domain
 5        ``ring_clk``  203        the top's ring domain
 6        ``ring_clk``  636        ring chains of ``u_chan0`` to ``u_chan3``, in that order
 7        ``up_clk``    270        the top's uplink domain
 =======  ============  =========  ==================================================================
 
-The chain lengths are those that the scan shift check measured on the routed netlist of top-4. Every chain stays within one clock domain and holds no lockup latch. In functional
+The chain lengths are those that the scan shift check measured on the routed netlist of top-27. Every chain stays within one clock domain and holds no lockup latch. In functional
 mode ``scan_out`` shows whatever its chain's last flip-flop holds, which can be unknown after reset. The
 specification (Scan test) gives the protocol and the timing rules that follow from it.
 
@@ -115,20 +115,20 @@ The specification's static drop limit is 3% per rail, shared as 2.0% in the top 
 ===========  ==============================  =================  ===============
 Level        Static drop                     Limit              Run
 ===========  ==============================  =================  ===============
-top          0.51% on VDD (6.2 mV)            2.0%               signoff-top-4
-partition    0.058%                          1.0%               signoff-6
+top          0.41% (4.9 mV)                  2.0%               signoff-top-9
+partition    0.069% (0.83 mV)                1.0%               signoff-11
 ===========  ==============================  =================  ===============
 
 Sign-off takes the strap ends as ideal supplies, so the drop in the chip's own grid up to the strap ends is not
-in these figures. The top's power is 125.3 mW, of which the SRAMs take 38.9 mW
-(signoff-top-4).
+in these figures. The top's power is 95.1 mW, of which the SRAMs take 38.9 mW
+(signoff-top-9).
 
 PLL keep-out
 ------------
 
 The lower-left corner of the block is a square of one third of the die height on a side, 682.08 um, reserved for
 the sample-clock PLL. It holds no cell, row, wire or strap on any layer of the block, and the layout carries an
-obstruction on every routing layer over it. The floorplan check found it empty on the routed top (top-5). The
+obstruction on every routing layer over it. The floorplan check found it empty on the routed top of release 1.0 (top-27, ``make floorplan-routed``). The
 scan pins lie on the south edge between the keep-out and ``u_chan2``, and the sample pins on the west edge above
 it.
 

@@ -27,7 +27,7 @@ stages (1,248 flops) besides the rotation itself, the bins hold 1,024 occupancy 
 eight samples, and the merge holds four flag FIFOs of 16 entries. The design was not padded or cut to meet the
 estimate. The planned sizes were corrected to the first synthesis at two lanes, 64,000 cells for the top and
 8,000 for the partition, and the locked cell limits are twice those, 128,000 and 16,000. The size check, which
-allows 1.5 times the limit, passes at both levels (signoff-top-6 and signoff-8, with 49,569 and 7,965 logic
+allows 1.5 times the limit, passes at both levels (signoff-top-9 and signoff-11, with 49,569 and 7,965 logic
 cells).
 
 Cells by unit
