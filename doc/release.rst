@@ -10,28 +10,37 @@ the hardened partition ``ddc_chan`` with two SRAMs each.
 Figures
 -------
 
-The limits are the specification's. Timing figures are the worst slack of the sign-off run over both modes and
-all three corners.
+The figures come from the whole run of ``make signoff`` on a clean checkout of commit 953774c (layouts top-27 and
+route-9, sign-off runs signoff-top-9 and signoff-11), and the limits are the specification's. Timing figures are
+the worst slack of the sign-off run over both modes and all three corners.
 
-==============================  ==========  ==========  ==========  ==========
-Figure                          ddc_top     ddc_chan    Limit       Run
-==============================  ==========  ==========  ==========  ==========
-Setup slack (ns)                TBD         TBD         TBD         TBD
-Hold slack (ns)                 TBD         TBD         TBD         TBD
-Static IR drop (% of VDD)       TBD         TBD         TBD         TBD
-Cells                           TBD         TBD         TBD         TBD
-Area (um2)                      TBD         TBD         TBD         TBD
-Line coverage                   TBD         TBD         TBD         TBD
-Branch coverage                 TBD         TBD         TBD         TBD
-Mutants caught                  TBD         TBD         TBD         TBD
-==============================  ==========  ==========  ==========  ==========
+==============================  ============  ============  ======================  ====================
+Figure                          ddc_top       ddc_chan      Limit                   Run
+==============================  ============  ============  ======================  ====================
+Setup slack (ns)                +0.075        +0.560        at least 0              sign-off runs
+Hold slack (ns)                 +0.123        +0.065        at least 0              sign-off runs
+Static IR drop (% of VDD)       0.41          0.069         2.0 and 1.0             sign-off runs
+Logic cells                     49,569        7,965         128,000 and 16,000      sign-off runs
+Die area (mm2)                  5.576         0.515         outline at RTL freeze   sign-off runs
+Power at the workload (mW)      95.1          9.20          none                    sign-off runs
+Line coverage                   98.6%         100%          90%                     sign-off runs
+Branch coverage                 98.4%         99.6%         90%                     sign-off runs
+Mutants caught                  30/30, 19/20  27/30, 16/20  85% and 70%             sign-off runs
+==============================  ============  ============  ======================  ====================
 
-==============================  ==========  ==========  ==========
-Figure                          Measured    Limit       Run
-==============================  ==========  ==========  ==========
-Sustained rate per channel      TBD         TBD         TBD
-Flag latency (cycles)           TBD         TBD         TBD
-==============================  ==========  ==========  ==========
+==============================  ==================  ==============  ===============================
+Figure                          Measured            Limit           Run
+==============================  ==================  ==============  ===============================
+Sustained rate per channel      236.1 MS/s          236 MS/s        ``test=workload``, signoff-top-9
+Flag latency (cycles)           11                  12              ``make benches``
+Flat timing, setup and hold     +0.074, +0.065 ns   0               ``make flat-timing``
+Least budget margin             +0.035 ns           0               ``make flat-timing``
+Top utilization of free area    46.2%               52% at start    ``make floorplan-routed`` (open)
+==============================  ==================  ==============  ===============================
+
+Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
+``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass but for the top's
+utilization against its starting target, so the design is not signed off in full.
 
 Hand-off views
 --------------
@@ -90,12 +99,18 @@ the hand-off again from the layouts and sign-off runs in the build. The netlists
 Open items
 ----------
 
-* TBD
+* The top's cells fill 46.2% of its free area against the starting utilization of 52%. The outline was fixed at
+  RTL freeze at 52% and is a locked goal, and the clock gates and the shared rotation configuration later took
+  14,641 logic cells out of the top (``signoff/pending``).
+* The kit's extra DRC rules are left out of the top's sign-off run, as the command does at a release of over
+  10,000 cells. Their run on the released layout and the parts that ended are recorded in
+  ``runs/signoff_ddc_top.rst``.
+* The known weaknesses of the design are listed in the Integration notes (Known weaknesses and open items).
 
 Release
 -------
 
-=======  ==================
-Commit   TBD
-Tag      ``v1.0``, TBD
-=======  ==================
+=======  ==========================================================================
+Commit   953774c, the commit of every figure above
+Tag      ``v1.0``, on commit 953774c; these notes were written after it
+=======  ==========================================================================
