@@ -289,3 +289,25 @@ SRAMs. The top has 49,569 logic cells, 11,788 flops and 868 clock gates. Coverag
 branches; mutants: 30 of 30 and 19 of 20 caught, the survivor being mutant 91, the reset taken off the load
 handshake's acknowledge. A second ``make signoff`` on the same checkout redid no stage and no sign-off run and
 printed both verdicts from their logs.
+
+Release runs
+------------
+
+``signoff run --release`` on the results of the release run (commit 953774c, the layouts of top-27 and route-9,
+their sign-off folders and the figures that the run recorded), each into a folder of its own::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs compared their figures with ``runs/signoff.csv`` as recorded (record: 18 of 18 items passed at each
+level). At a release the command leaves the kit's extra DRC rules out at both levels, which have over 10,000
+cells each.
+
+The kit's extra DRC rules on the released layout
+-------------------------------------------------
+
+``signoff/ddc_top.extra_drc.toml`` ran on a kept copy of top-27 and route-9 from 23:46, three parts at a time on
+three cores. Parts 1 (LU.a) and 4 (LU.c, LU.c1) ended after 34 and 38 minutes with no marker, as on top-21.
+Parts 0, 2 and 3 were still running when this record was written (00:31), after 45, 6 and 3 minutes of their
+own, and part 5 had not started. On top-4 and top-5, parts 0, 2 and 5 had found nothing and part 3 had not
+ended after 117 minutes.
