@@ -308,6 +308,6 @@ The kit's extra DRC rules on the released layout
 
 ``signoff/ddc_top.extra_drc.toml`` ran on a kept copy of top-27 and route-9 from 23:46, three parts at a time on
 three cores. Parts 1 (LU.a) and 4 (LU.c, LU.c1) ended after 34 and 38 minutes with no marker, as on top-21.
-Parts 0, 2 and 3 were still running when this record was written (00:31), after 45, 6 and 3 minutes of their
+Parts 0, 2 and 3 were still running when this record was written (00:31), after 40, 6 and 2 minutes of their
 own, and part 5 had not started. On top-4 and top-5, parts 0, 2 and 5 had found nothing and part 3 had not
 ended after 117 minutes.
