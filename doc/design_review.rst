@@ -150,4 +150,5 @@ from the first global route of the top. Tests are runs of the top-level testbenc
        3 in the band, with every channel opening into the band and soft blockages keeping placed logic out of
        the channels. The floorplan document gives the block.
      - Runs top-1 to top-5 in ``runs/route_top.rst``: overflow after the router's rounds 4,181, then 514
-       tracks, and no router violation after detailed routing
+       tracks, and no router violation after detailed routing. With the strip under the block closed and the
+       strip under ``u_chan0`` capped, 161 tracks in the released layout (top-27)
