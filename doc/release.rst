@@ -40,7 +40,8 @@ Top utilization of free area    46.2%               52% at start    ``make floor
 
 Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
 ``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass but for the top's
-utilization against its starting target, so the design is not signed off in full.
+utilization against its starting target, and the kit's extra DRC rules, which the release leaves out, find 10
+markers in the top, so the design is not signed off in full.
 
 Hand-off views
 --------------
@@ -103,8 +104,9 @@ Open items
   RTL freeze at 52% and is a locked goal, and the clock gates and the shared rotation configuration later took
   14,641 logic cells out of the top (``signoff/pending``).
 * The kit's extra DRC rules are left out of the top's sign-off run, as the command does at a release of over
-  10,000 cells. Their run on the released layout and the parts that ended are recorded in
-  ``runs/signoff_ddc_top.rst``.
+  10,000 cells. Their run on the released layout found 10 pSD.b markers at ``u_chan0``'s west edge, where the
+  rows put back there start 0.04 um off the column rows' site grid; four of its six parts ended, and parts 3 and
+  5 had not (``runs/signoff_ddc_top.rst``). The fix, rows on the grid of the rows they continue, was not built.
 * The known weaknesses of the design are listed in the Integration notes (Known weaknesses and open items).
 
 Release

@@ -307,7 +307,22 @@ The kit's extra DRC rules on the released layout
 -------------------------------------------------
 
 ``signoff/ddc_top.extra_drc.toml`` ran on a kept copy of top-27 and route-9 from 23:46, three parts at a time on
-three cores. Parts 1 (LU.a) and 4 (LU.c, LU.c1) ended after 34 and 38 minutes with no marker, as on top-21.
-Parts 0, 2 and 3 were still running when this record was written (00:31), after 40, 6 and 2 minutes of their
-own, and part 5 had not started. On top-4 and top-5, parts 0, 2 and 5 had found nothing and part 3 had not
-ended after 117 minutes.
+three cores:
+
+======  ===========  ==========  ==============================================================
+Part    Started      Minutes     Result
+======  ===========  ==========  ==============================================================
+0       23:51        82          10 markers of pSD.b
+1       23:51        34          no marker (LU.a)
+2       00:25        57          no marker
+3       00:28        not ended   still running at 01:28, after 60 minutes
+4       23:51        38          no marker (LU.c, LU.c1)
+5       01:13        not ended   still running at 01:28
+======  ===========  ==========  ==============================================================
+
+The ten pSD.b markers lie at x 702.8 to 703.1 um and y 1,734 to 2,030 um, where the rows put back along
+``u_chan0``'s west edge meet the column's rows. The rows put back start on a site grid counted from x = 0, while
+the column's rows count from the core's edge at 1.0 um, 0.04 um off that grid, so the cells of the two rows stand
+apart by less than a site and their pSD shapes break the rule. The fix is to start those rows on the grid of the
+row they continue. It was found after the release run and was not built or run; the item stands in
+``signoff/pending``. The main deck, which the sign-off runs include, does not hold this rule.
