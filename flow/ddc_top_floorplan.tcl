@@ -163,6 +163,12 @@ foreach edge $edges {
         if {$y < $y0 || $y + [$site getHeight] > $y1} continue
         set site_width [$site getWidth]
         set start [expr {(($x0 + $site_width - 1) / $site_width) * $site_width}]
+        # A row that ends within a site of the start is continued without a gap: a gap of one site
+        # lies in no row, so no filler closes it, and the cells on either side then break pSD.b.
+        foreach other $rows {
+            set west_end [[$other getBBox] xMax]
+            if {$west_end < $start && $start - $west_end <= $site_width} { set start $west_end }
+        }
         set sites [expr {($x1 - $start) / $site_width}]
         set clear 1
         foreach other $rows {
