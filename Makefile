@@ -351,6 +351,9 @@ ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json
 	$(PYTHON) scripts/check_floorplan.py ddc_chan
 	! $(PYTHON) scripts/check_floorplan.py ddc_top --def tests/cases/floorplan_keepout/ddc_top.def > $(CHAN)/floorplan_keepout.log 2>&1
 	grep -q "^FAIL keep-out cells" $(CHAN)/floorplan_keepout.log
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 1201760 514080 ) ;/' $(CHAN)/3_place.def > $(CHAN)/floorplan_wide.def
+	! $(PYTHON) scripts/check_floorplan.py ddc_chan --def $(CHAN)/floorplan_wide.def > $(CHAN)/floorplan_wide.log 2>&1
+	grep -q "^FAIL starting utilization" $(CHAN)/floorplan_wide.log
 
 signoff:
 	$(MAKE) signoff-chan
