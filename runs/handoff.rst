@@ -135,3 +135,32 @@ the top GDS (93,802,378 bytes), shortened:
    standard cells, flattened: 177,855 (of which 64,266 fill and decap)
    ddc_chan, flattened: 4 (expected 4)
    SRAMs, flattened: 8 + 1 + 4 + 4 (expected 17)
+
+Hand-off of release 1.1 (top-28)
+--------------------------------
+
+``make handoff`` ran at the end of the release run's ``make signoff`` on commit 0a5dd5c, with that run's layouts
+and sign-off folders (signoff-12 and signoff-top-10, both SIGNOFF PASS). The manifest lists 22 files and notes
+the tree as modified in one path, ``runs/signoff.csv``, which the run's ``--record`` had rewritten. The readback
+of the top GDS (96,736,112 bytes), shortened:
+
+.. code-block:: text
+
+   top cell   ddc_top
+   box        (0, 0) to (2726.88, 2044.98) um, 2726.88 x 2044.98 um
+   outline    2726.88 x 2044.98 um (flow/outline.tcl)
+     RM_IHPSG13_2P_256x32_c2_bm_bist x8
+     RM_IHPSG13_2P_512x32_c2_bm_bist x1
+       u_evt_fifo.u_buffer.u_macro  R0  origin (1724.64, 912.24)
+     ddc_chan x4
+       u_chan0  R0  origin (722.88, 1530.9)
+       u_chan1  R0  origin (1724.64, 1530.9)
+       u_chan2  MX  origin (722.88, 514.08)
+       u_chan3  MX  origin (1724.64, 514.08)
+       each ddc_chan contains
+         RM_IHPSG13_1P_512x64_c2_bm_bist x1
+         RM_IHPSG13_2P_512x16_c2_bm_bist x1
+         standard cells x16,354 (49 kinds)
+     standard cells x113,211 (55 kinds)
+   standard cells, flattened: 178,627 (of which 64,984 fill and decap)
+   PASS ddc_top: box equals the outline, 21 expected instances present

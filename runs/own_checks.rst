@@ -246,3 +246,48 @@ functional mode: into a partition, ``scan_in[1]`` to ``u_chan1`` at +1.490 ns (s
 from ``u_chan0`` to ``u_chan1`` at +0.710 ns (fast hold). Every instance meets every budget of both modes, with
 the least margins of +0.428 ns to a maximum and +0.035 ns to a minimum; the Partition budgets document tables
 them all. The top's floorplan target fails on utilization alone, which stands in ``signoff/pending``.
+
+Release 1.1 (top-28, route-10)
+------------------------------
+
+``make -k own-checks`` in the whole run of commit 0a5dd5c, on signoff-12 and signoff-top-10. The floorplan check
+now judges the starting utilization that sized the outline (the cell areas named in ``flow/outline.json``, from
+commit 2d0edb1) and prints the utilization of the current synthesis as a figure without judging it; CI shows
+the item failing on a partition layout widened by 200 um (0.389 against 0.54).
+
+=========================  ==================================================================  ==============
+Target                     Result                                                              Passed
+=========================  ==================================================================  ==============
+``scan-chan``              chains of 1,548 and 159 flops, 128 pattern bits each                2 of 2
+``scan-top``               chains of 1,548 (four), 11,315, 203, 636 and 270 flops               8 of 8
+``scan-cut``               the cut partition netlist fails exactly one chain                   as required
+``xcheck``                 control outputs known for 1,000 cycles in all five designs          12 of 12
+``xcheck-reset``           the partition without ``clear_busy``'s reset fails                  as required
+``flat-timing``            both modes at both corners, every budget group at every instance    44 of 44
+``floorplan-routed``       partition: starting 0.534 against 0.54, now 0.534; top: starting    every target
+                           0.519 against 0.52, now 0.462; keep-out, pins, chains, layers
+=========================  ==================================================================  ==============
+
+Flat timing of the released layouts, worst slack (ns):
+
+===========  ==========  ==========  ========================================================================
+Run          Setup       Hold        Worst setup path
+===========  ==========  ==========  ========================================================================
+func slow    +0.465      +0.299      ``u_rot1.distance_q[5]`` to ``u_rot1.product_high_q[29]``
+func fast    +3.032      +0.065      ``u_smp_in.s_radius1[19]`` to ``scan_out[4]``
+shift slow   +1.869      +0.299      ``rst_n`` to ``u_chan3/u_regs.cfg_margin[5]`` (recovery)
+shift fast   +5.827      +0.065      ``rst_n`` to ``u_chan3/u_hist.clear_addr[8]`` (recovery)
+===========  ==========  ==========  ========================================================================
+
+These agree with the top's sign-off run (+0.465 ns setup). Worst paths through the partition pins in
+functional mode: into a partition, ``scan_in[1]`` to ``u_chan1`` at +1.040 ns (slow setup) and
+``relay_count[3][6]`` to ``u_chan3/in_count[6]`` at +0.220 ns (fast hold); out of a partition,
+``u_chan1/flag_pixel[0]`` to ``flag_pixel_q[1][0]`` at +0.230 ns (fast hold); between partitions, the ring
+from ``u_chan0`` to ``u_chan1`` at +0.740 ns (fast hold). Every instance meets every budget of both modes. The
+least margins are +0.005 ns to a maximum, ``rst_n`` of ``u_chan3`` in functional mode at the slow corner
+(7.067 ns against the instance's clock arrival of 1.990 ns and the budget of 5.082 ns), and +0.061 ns to a
+minimum (``pix_*`` of ``u_chan3``, fast corner). In top-27 the least margin to a maximum was +0.428 ns, and this
+group's margin at ``u_chan3`` was +2.156 ns: the reset tree that reaches ``u_chan3`` came out about 2.15 ns
+slower in this placement. The tree was not read further; a margin of 5 ps will not hold through another layout
+run without a look at it, and it is listed as a weakness.
+

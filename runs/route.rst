@@ -109,3 +109,10 @@ route-8 and route-9
 The whole runs of commits 6ffffad and 953774c from clean checkouts built the partition again with the shared
 buffer-tree step of the clock tree stage, and both came out as route-5, with the same sign-off figures
 (signoff-10 and signoff-11). route-9 is the partition of release 1.0.
+
+route-10
+--------
+
+The whole run of commit 0a5dd5c from a clean checkout (release 1.1) built the partition again, from inputs that
+had not changed since route-9; its ``6_final.def`` is route-9's byte for byte (sha256 7f9b46918b93...), and its
+sign-off figures are route-9's (signoff-12). route-10 is the partition of release 1.1.

@@ -388,3 +388,72 @@ Utilization of the core                77.7%
 Its most crowded square lies at the event buffer's south-west corner, where top-14 had shown the crossing of
 the banks' registers over the buffer. The overflow left before detailed routing is 161 tracks against 528 in
 top-5, and the router cleared it in its own rounds.
+
+top-28: the rows beside ``u_chan0`` continued without a gap
+------------------------------------------------------------
+
+The kit's extra DRC rules found 10 pSD.b markers on top-27 (``runs/signoff_ddc_top.rst``), at x 702.8 to
+703.1 um, on the line where the rows put back along ``u_chan0``'s west edge meet the column's rows. In
+top-27's floorplan each column row ends at x = 702.72 um (rounded down to the site at the partition's halo)
+and the row put back beside it starts at 703.20 um (rounded up), so a gap of one site (0.48 um) lay in no row;
+no filler can stand there, and the pSD shapes of the cells on either side, which reach past the cell edges,
+stood 0.25 um apart against the rule's 0.31 um. All 140 rows put back along that edge had the gap. The flow
+now starts each such row where the row it continues ends (``flow/ddc_top_floorplan.tcl``), and the floorplan
+of top-28 has no gap of one or two sites between rows. The earlier account of the cause, a site grid 0.04 um
+off, was wrong: both rows lie on the same grid.
+
+top-28 is the whole flow of commit 0a5dd5c from a clean checkout (``make signoff SIGNOFF_FLAGS=--record``).
+The same flow in the working build gave the same ``6_1_eco.def`` byte for byte, and the kit's extra rules ran
+on a kept copy of that layout (``build/frozen/top28``).
+
+=====================================  ==========  ==========
+Figure                                 top-27      top-28
+=====================================  ==========  ==========
+Overflow after the rounds (tracks)     161         566
+Of it on Metal2, 3, 4, 5               12, 90,     87, 259,
+                                       3, 24       8, 77
+Of it on TopMetal1                     32          135
+Of it in the strip under ``u_chan0``   126         421
+Cells in that strip (um2)              16,255      19,263
+Most crowded square                    114%        106%
+Setup slack at global route (ns)       +0.730      +0.386
+Flow setup slack, 6_1_eco (ns)         +0.557      +0.523
+Flow hold slack, 6_1_eco (ns)          +0.132      +0.135
+Router violations                      0           0
+Utilization of the core                77.7%       77.6%
+=====================================  ==========  ==========
+
+The change adds one site to each of 140 rows and moves nothing else, yet global placement came out
+differently, and the overflow after the router's rounds rose from 161 to 566 tracks, 421 of them in the strip
+between the bank block and ``u_chan0`` (y 1,360 to 1,531 um), 309 of those horizontal: the wires between the
+column and the band that this strip carries, with 3,000 um\ :sup:`2` more cells in it than in top-27. The
+region counts are from the router's last congestion report (``5_1_congestion.rpt``) of each run, read by
+position. As in top-19 and top-20 (150 and 434 tracks at caps of 30% and 15%), the strip's overflow moves by
+hundreds of tracks with placement changes that do not touch it; it is a weakness of this floorplan, whose
+only route between the column and the band below ``u_chan0`` is this strip. The detailed router cleared it
+with no violation, as in every run since top-21, and no further change was tried.
+
+.. figure:: ../doc/img/ddc_top_congestion_top28.png
+   :width: 50%
+
+   top-28 after the router's rounds, drawn as top-5's (the map's report holds 546 tracks).
+
+top-29: a net of its own for the partitions' resets (rejected at global route)
+-----------------------------------------------------------------------------
+
+In top-28 ``rst_n`` reaches ``u_chan3`` 5.077 ns after that instance's clock, against the partition budget of
+5.082 ns (``runs/own_checks.rst``). Read in flat timing at the slow corner, the path leaves the core reset
+synchronizer at 2.111 ns (its clock latency), passes the scan bypass multiplexer and then 22 buffers that
+repair_design inserted for slew and load (fanouts of 4 to 9, several ``sg13g2_buf_1``), which also serve the
+top's own registers on the way, and arrives at 7.061 ns, while ``u_chan3``'s registers are clocked at 1.990 ns.
+The flow does not see the budget: it times the pin against the recovery arc of the partition's timing view,
+which read +1.462 ns at global route, so no repair works on it.
+
+top-29 (``make cts-top grt-top`` from top-28's placement, 4 threads) gave the four partition pins of each
+synchronized reset a net of their own, driven by one buffer beside the synchronizer's output, so that the far
+pins would no longer wait on the top's loads. repair_design then strung 33 repeaters of one load each
+(``sg13g2_buf_2`` and ``sg13g2_buf_8``, 0.11 to 0.17 ns apiece) along that net, and ``rst_n`` reached
+``u_chan3``'s pin at 7.533 ns at global route against 6.915 ns in top-28 (flow timing, the same script on both
+databases). Overflow after the rounds was 621 tracks. The trial was rejected and no part of it was kept; the
+margin stays a listed weakness. A fix would give the flow the partition budgets as its own targets on the
+partitions' pins, which it does not have.

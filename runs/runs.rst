@@ -70,6 +70,11 @@ signoff-11  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      
 top-27      ddc_top   5_1_grt   +0.730    0.000     +0.100    161        n/r    n/r                     n/r
 top-27      ddc_top   6_1_eco   +0.557    0.000     +0.132    161        0      n/r                     77.7%
 top-27      ddc_top   sign-off  +0.075    0.000     +0.123    161        0      1,327,518               77.7%
+route-10    ddc_chan  6_final   n/r       n/r       n/r       0          0      194,160                 n/r
+signoff-12  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-28      ddc_top   5_1_grt   +0.386    0.000     +0.100    566        n/r    n/r                     n/r
+top-28      ddc_top   6_1_eco   +0.523    0.000     +0.135    566        0      n/r                     77.6%
+top-28      ddc_top   sign-off  +0.465    0.000     +0.073    566        0      1,326,179               77.6%
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -83,5 +88,7 @@ OPEN, with size and the RTL comparison open).
 The sign-off rows of top-15, top-21, top-26 and top-27 are those of signoff-top-5, signoff-top-7, signoff-top-8
 and signoff-top-9. top-17 to top-20 stopped at global route, and top-22 to top-25 were judged by flat timing on
 the flow's own extraction. Release 1.0 is top-27 with route-9 (commit 953774c), signed off by signoff-top-9 and
-signoff-11. The hand-off checks are described in :doc:`handoff`, the project's own checks in :doc:`own_checks`,
-the sizing in :doc:`sizing` and the changes after the RTL freeze in :doc:`freeze`.
+signoff-11. Release 1.1 is top-28 with route-10 (commit 0a5dd5c), signed off by signoff-top-10 and signoff-12;
+the sign-off row of top-28 is that of signoff-top-10. The hand-off checks are described in :doc:`handoff`,
+the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
+freeze in :doc:`freeze`.

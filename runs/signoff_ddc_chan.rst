@@ -186,3 +186,15 @@ Hold, shift            +0.299          +0.160          +0.065
 The static drop is 0.069% (0.83 mV) at 9.20 mW. Coverage is 100% of lines and 99.6% of branches on the
 partition's RTL; mutants: 27 of 30 and 16 of 20 caught (90% and 80%). The partition has 7,965 logic cells and
 fills 53.4% of its free area.
+
+signoff-12, on route-10
+-----------------------
+
+The partition's run in the whole run of commit 0a5dd5c from a clean checkout, the release 1.1::
+
+   SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure equals signoff-11's (setup +0.560 ns, hold +0.065 ns, 0.069% static drop at 9.20 mW, 7,965 logic
+cells), since the layout is the same. The first start of this run, from a checkout outside the project's
+folder, had no locked limits to compare (``lock`` not applicable); it was stopped during the top's run and
+started again from a checkout beside them, and only that second run is recorded.

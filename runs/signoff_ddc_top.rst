@@ -315,14 +315,52 @@ Part    Started      Minutes     Result
 0       23:51        82          10 markers of pSD.b
 1       23:51        34          no marker (LU.a)
 2       00:25        57          no marker
-3       00:28        not ended   still running at 01:28, after 60 minutes
+3       00:28        59          no marker; ended at 01:27:59, after the landing
 4       23:51        38          no marker (LU.c, LU.c1)
-5       01:13        not ended   still running at 01:28
+5       01:13        not ended   stopped with the session; its log holds no line
 ======  ===========  ==========  ==============================================================
 
+Part 3's end was read from its log afterwards ("Number of DRC errors for maximum rule set: 0", 3,551 s).
+
 The ten pSD.b markers lie at x 702.8 to 703.1 um and y 1,734 to 2,030 um, where the rows put back along
-``u_chan0``'s west edge meet the column's rows. The rows put back start on a site grid counted from x = 0, while
-the column's rows count from the core's edge at 1.0 um, 0.04 um off that grid, so the cells of the two rows stand
-apart by less than a site and their pSD shapes break the rule. The fix is to start those rows on the grid of the
-row they continue. It was found after the release run and was not built or run; the item stands in
-``signoff/pending``. The main deck, which the sign-off runs include, does not hold this rule.
+``u_chan0``'s west edge meet the column's rows. Each marker is a pair of pSD edges 0.25 um apart (for example
+x 702.88 and 703.13 um at y 1,739 um) against the rule's 0.31 um. The record first gave the cause as a site
+grid 0.04 um off; that was wrong. Both rows lie on one grid, but each column row ends at 702.72 um, rounded
+down at the partition's halo, and the row put back beside it starts at 703.20 um, rounded up, so a gap of one
+site lay between them in no row. No filler can stand there, and the pSD shapes of the cells on either side,
+which reach past the cell edges, come closer than the rule allows. The main deck, which the sign-off runs
+include, does not hold this rule. The fix (``runs/route_top.rst``, top-28) starts those rows where the column's
+rows end.
+
+signoff-top-10, on top-28: release 1.1
+--------------------------------------
+
+The top's run in the whole run of commit 0a5dd5c from a clean checkout (``make signoff SIGNOFF_FLAGS=--record``),
+with the rows beside ``u_chan0`` continued without a gap::
+
+   PASS  size         2 of 2 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS ddc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================  ==============  ==============  ==============
+Worst slack (ns)       Slow            Typical         Fast
+=====================  ==============  ==============  ==============
+Setup, functional      +0.465          +2.347          +3.048
+Hold, functional       +0.350          +0.177          +0.073
+Setup, shift           +2.646          +4.855          +6.139
+Hold, shift            +0.350          +0.177          +0.073
+=====================  ==============  ==============  ==============
+
+The worst setup path now lies inside the rotation (``u_rot1.distance_q[5]`` to ``u_rot1.product_high_q[29]``);
+bank 0's read data register into its SRAM, top-27's worst path at +0.075 ns, came out better placed. The worst
+hold path runs from the port ``smp_radius1[11]`` into its input register at the fast corner (+0.073 ns, against
++0.123 ns in top-27). The static drop is 0.38% (4.56 mV) on VDD and 0.35% on VSS against
+2.0%, at 94.97 mW. The top has 49,569 logic cells, as in top-27. Coverage is 98.6% of lines and 98.4% of
+branches; mutants: 30 of 30 and 19 of 20 caught, the survivor again mutant 91.
