@@ -67,6 +67,12 @@ Partition free-area utilization        147,507.1 / (514,985 - 238,584) = 0.534
 Top free-area utilization              1,105,187.3 / 2,130,460 = 0.519
 =====================================  ==========================================================
 
+These two utilizations are the starting utilizations of the specification, and the floorplan check
+(``scripts/check_floorplan.py``) holds every placed or routed layout to them: its die must equal the outline
+in ``flow/outline.json`` and the areas named there must fill the layout's free area to within 0.02 of 52%
+and 54%. The outline is fixed, so later size fixes lower the utilization of the current cells; the check
+prints that as a figure (top 0.462, partition 0.534 in release 1.1) and does not judge it.
+
 ``outline.py`` still checks the first tiling, with three tiles in the column. The layout places the
 tiles as a block of two by two instead (see Top), which takes 2 x 343.94 + 20 um above the keep-out and
 its halos, so the block's upper halo ends at 1,429.96 um, under the band's top at 1,530.90 um.

@@ -98,7 +98,7 @@ Chain    Clock         Flops      Content
 7        ``up_clk``    270        the top's uplink domain
 =======  ============  =========  ==================================================================
 
-The chain lengths are those that the scan shift check measured on the routed netlist of top-27. Every chain stays within one clock domain and holds no lockup latch. In functional
+The chain lengths are those that the scan shift check measured on the routed netlists of top-27 and top-28 (releases 1.0 and 1.1). Every chain stays within one clock domain and holds no lockup latch. In functional
 mode ``scan_out`` shows whatever its chain's last flip-flop holds, which can be unknown after reset. The
 specification (Scan test) gives the protocol and the timing rules that follow from it.
 
@@ -128,7 +128,7 @@ PLL keep-out
 
 The lower-left corner of the block is a square of one third of the die height on a side, 682.08 um, reserved for
 the sample-clock PLL. It holds no cell, row, wire or strap on any layer of the block, and the layout carries an
-obstruction on every routing layer over it. The floorplan check found it empty on the routed top of release 1.0 (top-27, ``make floorplan-routed``). The
+obstruction on every routing layer over it. The floorplan check found it empty on the routed top of release 1.1 (top-28, ``make floorplan-routed``). The
 scan pins lie on the south edge between the keep-out and ``u_chan2``, and the sample pins on the west edge above
 it.
 
@@ -220,5 +220,13 @@ Known weaknesses and open items
   index, so the host pairs the two events.
 * The ``ring_clk`` and ``up_clk`` register groups of the top, its flag input registers and the occupancy flags
   have no clock gate (specification, Clock gating).
+* ``rst_n`` reaches ``u_chan3`` 5.077 ns after that instance's clock in release 1.1, against the partition's
+  budget of 5.082 ns (flat timing, slow corner): a margin of 5 ps, where the least margin of that port group at
+  ``u_chan3`` was 2.156 ns in release 1.0. The top's reset tree to the partitions is rebuilt by each layout run,
+  and its delay moved by over 2 ns between the two placements; it was not read further.
+* The strip between the bank block and ``u_chan0`` is the only route below ``u_chan0`` between the column and
+  the band. The global router's overflow there moved between 126 and 421 tracks with placement changes that do
+  not touch it (566 tracks in all before detailed routing in release 1.1); the detailed router cleared it in
+  every run since top-21.
 * One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
   load handshake, which no check at the ports can detect (commit b115e44).
