@@ -194,9 +194,10 @@ Known weaknesses and open items
 * Sign-off status, the figures of each level and what stays open are given in the README and the release notes,
   with their runs.
 * DRC of the top leaves out the kit's extra rules, as the sign-off command does at a release of over 10,000
-  cells. Their run on the released layout found 10 pSD.b markers at ``u_chan0``'s west edge (x 702.8 to 703.1 um,
-  y 1,734 to 2,030 um), where rows put back beside the partition start 0.04 um off the column rows' site grid;
-  two of the six parts had not ended (``runs/signoff_ddc_top.rst``). Density was not checked.
+  cells. Their own run on the top of release 1.1 found no marker, with the partitions taken as the blocks that
+  their own sign-off passed (``runs/signoff_ddc_top.rst``). Run on a copy of the layouts without the
+  partition's sign-off, the command checks the partitions flat, and the kit's SRAMs inside them then break
+  ``metal1_pin_Offgrid`` with boxes 1 nm off the 5 nm grid in the kit's own layout. Density was not checked.
 * Flat timing covers the slow and fast corners in both modes. The typical corner and crosstalk are not checked.
 * The scan check shifts the chains only, with no capture cycle, and the unknown-output check runs without traffic
   on the inputs.

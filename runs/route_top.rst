@@ -439,7 +439,7 @@ with no violation, as in every run since top-21, and no further change was tried
    top-28 after the router's rounds, drawn as top-5's (the map's report holds 546 tracks).
 
 top-29: a net of its own for the partitions' resets (rejected at global route)
------------------------------------------------------------------------------
+------------------------------------------------------------------------------
 
 In top-28 ``rst_n`` reaches ``u_chan3`` 5.077 ns after that instance's clock, against the partition budget of
 5.082 ns (``runs/own_checks.rst``). Read in flat timing at the slow corner, the path leaves the core reset

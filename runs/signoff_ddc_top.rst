@@ -364,3 +364,78 @@ hold path runs from the port ``smp_radius1[11]`` into its input register at the 
 +0.123 ns in top-27). The static drop is 0.38% (4.56 mV) on VDD and 0.35% on VSS against
 2.0%, at 94.97 mW. The top has 49,569 logic cells, as in top-27. Coverage is 98.6% of lines and 98.4% of
 branches; mutants: 30 of 30 and 19 of 20 caught, the survivor again mutant 91.
+
+Release runs of 1.1
+-------------------
+
+``signoff run --release`` on the results of the release run (the layouts of top-28 and route-10, their sign-off
+folders and the figures that the run recorded, committed as eac8062), each into a folder of its own::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs compared their figures with ``runs/signoff.csv`` as recorded (record: 18 of 18 items passed at each
+level) and the locked limits (lock: 2 of 2). The kit's extra DRC rules are left out at both levels, as before.
+
+The kit's extra DRC rules on top-28
+-----------------------------------
+
+``signoff/ddc_top.extra_drc.toml`` ran first from 01:53 on a kept copy of top-28 and route-10
+(``build/frozen/top28``, the working build's layouts, whose DEF files equal the release run's byte for byte),
+three parts at a time on six cores:
+
+======  ===========  ==========  ==============================================================
+Part    Ended        Minutes     Result
+======  ===========  ==========  ==============================================================
+0       03:18        80          no marker; the 10 pSD.b markers of top-27 are gone
+1       02:31        33          no marker
+2       03:30        59          no marker
+3       03:34        60          no marker
+4       02:34        36          no marker
+5       03:43        24          no marker
+======  ===========  ==========  ==============================================================
+
+The run's main deck then failed one rule::
+
+   FAIL  drc          3 of 4 items passed, 7895 s
+           fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All
+                features are on a drawing grid of 5 nm)' at (2470.72, 1884.54) in ddc_top, ...
+   SIGNOFF FAIL ddc_top (not signed off): 0 passed; failed: drc
+
+The 4,096 markers listed lie 1,024 in each partition, every one of them inside the kit's SRAM
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` (for example at 746.081, 353.64 um in ``u_chan1``'s frame, a
+``metal1_pin`` box of the kit's sub-cell ``RM_IHPSG13_1P_BLDRV`` whose edge lies 1 nm off the 5 nm grid). The
+copy of the partition's GDS had no sign-off run of its own, so the command checked the partition flat, SRAMs
+included, and the kit's SRAMs inside it were not taken as black boxes; its checked GDS held 437 cells, the
+release run's 56. The kit's own SRAM layouts hold such boxes: read with KLayout, all four SRAMs of the design
+have points of ``metal1_pin`` (layer 8/2) off the 5 nm grid (1,563 in ``RM_IHPSG13_1P_512x64_c2_bm_bist``).
+The release run's main deck, which runs the same grid rules (its log shows ``OFFGRID enabled: true`` and
+``metal1_pin_Offgrid`` executed), found no marker; its checked GDS leaves the partitions' insides to the partition's own run
+(signoff-12, whose DRC ran the main deck and all six parts of the extra rules on route-10 with no marker, the
+partition's SRAMs black boxes there). So the extra rules were run again, from 04:12, on the release run's own
+build, where the partition's GDS is the one that signoff-12 passed.
+
+The second run, ``signoff run signoff/ddc_top.extra_drc.toml --only drc -j 6`` in the release run's checkout
+(commit eac8062, its own ``--out``), from 04:12 to 04:47 on twelve cores::
+
+   PASS  drc          3 of 3 items passed, 2069 s
+           note: black boxes, not checked inside: ddc_chan (passed in .../signoff/ddc_chan/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL ddc_top (not signed off): 1 passed; not run: lock, design, ...
+
+======  ==========  ==============================================================
+Part    Minutes     Result
+======  ==========  ==============================================================
+0       30          no marker (pSD.b among its rules)
+1       6           no marker
+2       14          no marker
+3       14          no marker
+4       13          no marker
+5       9           no marker
+======  ==========  ==============================================================
+
+With the partitions' insides left to signoff-12, every part ran in under half the time of the first run. The
+kit's extra rules now pass on the released top, and the partition's own run passed them too (signoff-12); the
+main deck and the extra rules together have no marker on either level of release 1.1. Density was not checked
+by either run.
