@@ -327,8 +327,8 @@ ci-parts:
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches
 
-# the pin plan script and the hand-off manifest against inputs that must fail them
-ci-checks: pins-bad handoff-manifest-bad
+# the pin plan script, the hand-off manifest and the stricter antenna check against inputs that must fail them
+ci-checks: pins-bad handoff-manifest-bad antenna-cases
 
 ci-signoff-top:
 	signoff run signoff/ddc_top.toml --only $(CI_CHECKS)

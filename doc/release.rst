@@ -42,7 +42,9 @@ Top utilization, current cells     46.2%               not a target    ``make fl
 Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
 ``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass, and the kit's
 extra DRC rules, which the top's release run leaves out, found no marker on the released top in a run of their
-own. The design is signed off with no item open.
+own. The kit's antenna deck, in a stricter reading that counts a diode only once the layers so far join
+it to the gate, found no marker in the released GDS of either level (``make antenna-strict``, run after the
+release on its GDS files, ``runs/own_checks.rst``). The design is signed off with no item open.
 
 Changes since release 1.0
 -------------------------

@@ -21,9 +21,13 @@ Target             Script                       Check
 ``xcheck-reset``   ``scripts/xcheck.py``        a copy of the partition RTL without one reset must fail
 ``flat-timing``    ``scripts/flat_timing.py``   both modes at the slow and fast corners on the flat
                                                 design, and the partition budgets at each instance
+``floorplan-       ``scripts/check_floorplan``  the floorplan and scan targets on both routed layouts
+routed``           ``.py``
+``antenna-strict`` ``scripts/antenna_strict``   the kit's antenna deck, in a stricter reading, on both
+                   ``.py``                      GDS files (added at release 1.1)
 =================  ===========================  ==========================================================
 
-``make -k own-checks`` runs all six. The targets read the current build and sign-off folders and rebuild
+``make -k own-checks`` runs all eight. The targets read the current build and sign-off folders and rebuild
 nothing.
 
 Scan shift
@@ -266,6 +270,7 @@ Target                     Result                                               
 ``flat-timing``            both modes at both corners, every budget group at every instance    44 of 44
 ``floorplan-routed``       partition: starting 0.534 against 0.54, now 0.534; top: starting    every target
                            0.519 against 0.52, now 0.462; keep-out, pins, chains, layers
+``antenna-strict``         no marker in either GDS (run after the whole run, see below)         2 of 2
 =========================  ==================================================================  ==============
 
 Flat timing of the released layouts, worst slack (ns):
@@ -291,3 +296,28 @@ group's margin at ``u_chan3`` was +2.156 ns: the reset tree that reaches ``u_cha
 slower in this placement. The tree was not read further; a margin of 5 ps will not hold through another layout
 run without a look at it, and it is listed as a weakness.
 
+Stricter antenna check
+----------------------
+
+The partition's abstract carries no gate areas, so the top's router judges a wire into a partition pin
+without the gates behind it, and the flow therefore puts a diode beside every partition input and beside
+every top gate that a partition output drives. The kit's KLayout antenna deck reads the whole GDS, but counts
+a gate as protected whenever a diode is anywhere on its net, even one that only a higher metal joins, so it
+would pass a lower-metal wire that is etched before its diode is connected. ``scripts/antenna_strict.py``
+runs a copy of the kit's deck, made at run time in the work folder, in which a diode protects a gate only
+from the layer on which the layers so far join it, and every gate is judged against the limit without a
+diode (200). The check fails on any marker, on a failed run, on a missing report, and when the kit's deck
+no longer holds the lines that the copy rewrites.
+
+``make antenna-cases`` (in CI) writes three small layouts from the kit's cell GDS, an ``sg13g2_inv_1`` with a
+Metal1 wire of 0.30 x 300 um on its input (ratio about 370). Run by hand with both decks on all three
+before the commit that added them: without a diode, both the kit's deck and the stricter copy flag it (14
+markers, Ant.b on every metal); with a diode joined only through Metal2, the kit's deck passes it and the
+stricter copy flags it (14 markers); with the diode on the wire, both pass it. The make target runs the
+four cases that tell the readings apart.
+
+On the GDS files of release 1.1 (the whole run of commit 0a5dd5c: top-28 with route-10 merged in, and
+route-10 alone), the script found no marker in either: ``PASS antenna-strict ddc_top: 0 markers`` after
+23 minutes (one thread busy, 3.7 GB) and ``PASS antenna-strict ddc_chan: 0 markers`` after 3.5 minutes. A
+hand-made copy of the same rewrite had given the same result on the same files earlier in the day. The
+top's run takes most of the own checks' time.

@@ -4,9 +4,10 @@ OWN := build/own
 # the top's netlist after the routed repairs once it is routed, its placed one until then
 TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_1_eco.v $(TOP)/6_final.v) $(TOP)/3_place.v)
 
-.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed budgets-table
+.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
+	antenna-strict antenna-cases
 
-own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed
+own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed antenna-strict
 
 scan-chan: $(CHAN)/6_final.def
 	$(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log --work $(OWN)/scan_chan
@@ -53,3 +54,27 @@ floorplan-routed: $(CHAN)/cells.json $(TOP)/cells.json
 BUDGET_RUN ?= the last make flat-timing
 budgets-table:
 	$(PYTHON) scripts/budget_table.py $(OWN)/flat/budgets.tsv --run "$(BUDGET_RUN)" -o doc/budgets_measured.rst
+
+# The kit's antenna deck in a stricter reading (a diode protects a gate only once the layers so far join it)
+# on both GDS files, since the partition's abstract shows the top's router no gate behind a partition pin.
+# The top takes about half an hour.
+antenna-strict: $(CHAN)/final.gds $(TOP)/final.gds
+	$(PYTHON) scripts/antenna_strict.py $(CHAN)/final.gds ddc_chan --work $(OWN)/antenna_strict --threads $(THREADS)
+	$(PYTHON) scripts/antenna_strict.py $(TOP)/final.gds ddc_top --work $(OWN)/antenna_strict --threads $(THREADS)
+
+# the same check on three small layouts: a long input wire without a diode fails in both readings, with a
+# diode joined only through Metal2 only in the stricter one, and with a diode on the wire in neither
+ANTENNA_CASES := $(OWN)/antenna_cases
+antenna-cases:
+	mkdir -p $(ANTENNA_CASES)
+	$(PYTHON) tests/cases/antenna_strict/make_cases.py $(ANTENNA_CASES)
+	! $(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/antenna_bare.gds antenna_bare \
+		--work $(ANTENNA_CASES)/bare > $(ANTENNA_CASES)/bare.log 2>&1
+	grep -q "^FAIL antenna-strict antenna_bare: [1-9]" $(ANTENNA_CASES)/bare.log || { cat $(ANTENNA_CASES)/bare.log; exit 1; }
+	! $(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/antenna_m2_diode.gds antenna_m2_diode \
+		--work $(ANTENNA_CASES)/m2_diode > $(ANTENNA_CASES)/m2_diode.log 2>&1
+	grep -q "^FAIL antenna-strict antenna_m2_diode: [1-9]" $(ANTENNA_CASES)/m2_diode.log || { cat $(ANTENNA_CASES)/m2_diode.log; exit 1; }
+	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/antenna_m2_diode.gds antenna_m2_diode \
+		--work $(ANTENNA_CASES)/m2_diode_stock --stock
+	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/antenna_m1_diode.gds antenna_m1_diode \
+		--work $(ANTENNA_CASES)/m1_diode
