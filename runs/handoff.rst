@@ -164,3 +164,14 @@ of the top GDS (96,736,112 bytes), shortened:
      standard cells x113,211 (55 kinds)
    standard cells, flattened: 178,627 (of which 64,984 fill and decap)
    PASS ddc_top: box equals the outline, 21 expected instances present
+
+Hand-off of release 1.2 (top-30)
+--------------------------------
+
+``make handoff`` ran at the end of the release run's ``make signoff`` on commit 86435bf, with that run's layouts
+and sign-off folders (signoff-13 and signoff-top-11, both SIGNOFF PASS). The manifest lists 22 files and notes
+the tree as modified in one path, ``runs/signoff.csv``, which the run's ``--record`` had rewritten. The readback
+of the top GDS (97,101,054 bytes) found the box equal to the outline and all 21 expected instances at the places
+of release 1.1; the top now holds 113,819 standard cells of 55 kinds (113,211 in release 1.1: the 12 trunk
+repeaters, and the rest from the repairs and fill of the new layout), and 179,235 when flattened, of which
+65,458 are fill and decap. The partition's cells are those of release 1.1.

@@ -7,25 +7,24 @@ target that prints what it ran and what it left out, ends with a line ``N passed
 non-zero on any failure or on an input that it could not read. The simulator and the router's timing
 shell are called through ``tools/simulate.sh`` and ``tools/timer.sh``.
 
-=================  ===========================  ==========================================================
-Target             Script                       Check
-=================  ===========================  ==========================================================
-``scan-chan``      ``scripts/scan_shift.py``    128 random bits through both partition chains, length and
-                                                pattern at ``scan_out`` against the stitching record
-``scan-top``       ``scripts/scan_shift.py``    the same through the eight top chains, partition netlist
-                                                linked into all four instances
-``scan-cut``       ``scripts/scan_shift.py``    a scratch copy of the partition netlist with one chain
-                                                input cut must fail exactly one chain
-``xcheck``         ``scripts/xcheck.py``        four-state run from X, resets asserted and released,
-                                                inputs at 0: control outputs known for 1,000 core cycles
-``xcheck-reset``   ``scripts/xcheck.py``        a copy of the partition RTL without one reset must fail
-``flat-timing``    ``scripts/flat_timing.py``   both modes at the slow and fast corners on the flat
-                                                design, and the partition budgets at each instance
-``floorplan-       ``scripts/check_floorplan``  the floorplan and scan targets on both routed layouts
-routed``           ``.py``
-``antenna-strict`` ``scripts/antenna_strict``   the kit's antenna deck, in a stricter reading, on both
-                   ``.py``                      GDS files (added at release 1.1)
-=================  ===========================  ==========================================================
+======================  ===============================  ==========================================================
+Target                  Script                           Check
+======================  ===============================  ==========================================================
+``scan-chan``           ``scripts/scan_shift.py``        128 random bits through both partition chains, length and
+                                                         pattern at ``scan_out`` against the stitching record
+``scan-top``            ``scripts/scan_shift.py``        the same through the eight top chains, partition netlist
+                                                         linked into all four instances
+``scan-cut``            ``scripts/scan_shift.py``        a scratch copy of the partition netlist with one chain
+                                                         input cut must fail exactly one chain
+``xcheck``              ``scripts/xcheck.py``            four-state run from X, resets asserted and released,
+                                                         inputs at 0: control outputs known for 1,000 core cycles
+``xcheck-reset``        ``scripts/xcheck.py``            a copy of the partition RTL without one reset must fail
+``flat-timing``         ``scripts/flat_timing.py``       both modes at the slow and fast corners on the flat
+                                                         design, and the partition budgets at each instance
+``floorplan-routed``    ``scripts/check_floorplan.py``   the floorplan and scan targets on both routed layouts
+``antenna-strict``      ``scripts/antenna_strict.py``    the kit's antenna deck, in a stricter reading, on both
+                                                         GDS files (added at release 1.1)
+======================  ===============================  ==========================================================
 
 ``make -k own-checks`` runs all eight. The targets read the current build and sign-off folders and rebuild
 nothing.
@@ -321,3 +320,47 @@ route-10 alone), the script found no marker in either: ``PASS antenna-strict ddc
 23 minutes (one thread busy, 3.7 GB) and ``PASS antenna-strict ddc_chan: 0 markers`` after 3.5 minutes. A
 hand-made copy of the same rewrite had given the same result on the same files earlier in the day. The
 top's run takes most of the own checks' time.
+
+Release 1.2 (top-30, route-10)
+------------------------------
+
+``make -k own-checks`` in the whole run of commit 86435bf, on signoff-13 and signoff-top-11, the stricter antenna
+check now among them:
+
+=========================  ==================================================================  ==============
+Target                     Result                                                              Passed
+=========================  ==================================================================  ==============
+``scan-chan``              chains of 1,548 and 159 flops, 128 pattern bits each                2 of 2
+``scan-top``               chains of 1,548 (four), 11,315, 203, 636 and 270 flops               8 of 8
+``scan-cut``               the cut partition netlist fails exactly one chain                   as required
+``xcheck``                 control outputs known for 1,000 cycles in all five designs          12 of 12
+``xcheck-reset``           the partition without ``clear_busy``'s reset fails                  as required
+``flat-timing``            both modes at both corners, every budget group at every instance    44 of 44
+``floorplan-routed``       partition: starting 0.534 against 0.54, now 0.534; top: starting    every target
+                           0.519 against 0.52, now 0.462; keep-out, pins, chains, layers
+``antenna-strict``         no marker in either GDS                                             2 of 2
+=========================  ==================================================================  ==============
+
+Flat timing of the released layouts, worst slack (ns):
+
+===========  ==========  ==========  ========================================================================
+Run          Setup       Hold        Worst setup path
+===========  ==========  ==========  ========================================================================
+func slow    +0.409      +0.299      ``u_bins.u_arb.x1_pos[3]`` to ``u_bins.u_arb.sk_count[3]``
+func fast    +3.034      +0.065
+shift slow   +0.934      +0.299      ``rst_n`` to ``u_rot_config.valid_q[5]`` (recovery)
+shift fast   +5.453      +0.065      as shift slow
+===========  ==========  ==========  ========================================================================
+
+The functional setup figure agrees with signoff-top-11 (+0.410 ns, the same path). The worst recovery path
+at the slow corner now ends in the top: ``u_rot_config.valid_q[8]``, 39 buffers of the top's own core reset
+tree behind the synchronizer, at +0.598 ns, where in release 1.1 it ended in ``u_chan3`` at +1.309 ns; in shift
+mode the same tree's recovery from the port ``rst_n`` fell from +1.869 to +0.934 ns. The partitions' ``rst_n``
+no longer shares that tree, and repair_design rebuilt the tree for the top's own registers deeper than before. Every
+instance meets every budget of both modes. The ``pix_*`` and ``rst_n`` group's least margin to a maximum rose
+from +0.005 to +1.790 ns at ``u_chan3`` (+2.369 ns at ``u_chan2``, from +0.062), since the reset now reaches the
+pins through the trunk. The least margins are now +0.213 ns to a maximum, on ``scan_en``, ``scan_in[0]`` and
+``scan_mode`` of ``u_chan1`` in functional mode at the slow corner (+0.262 ns in release 1.1), and +0.074 ns to
+a minimum, on the flag outputs of ``u_chan1`` at the fast corner (+0.084 ns in release 1.1). The Partition
+budgets document tables every instance (``doc/budgets_measured.rst``). The stricter antenna check took
+23 minutes on the top and found no marker in either GDS.

@@ -457,3 +457,56 @@ pins would no longer wait on the top's loads. repair_design then strung 33 repea
 databases). Overflow after the rounds was 621 tracks. The trial was rejected and no part of it was kept; the
 margin stays a listed weakness. A fix would give the flow the partition budgets as its own targets on the
 partitions' pins, which it does not have.
+
+top-30: a held repeater trunk for the partitions' core reset (release 1.2)
+--------------------------------------------------------------------------
+
+top-29 showed that repair_design, left to buffer the partitions' reset on a net of its own, spaces its
+repeaters at about 100 um with one load each, so the delay grows with the 3.4 mm from the synchronizer at the
+west edge to ``u_chan3``'s pin. A wire of 400 um on Metal2 or Metal3 has an RC delay of a few picoseconds and
+about 80 fF, which one ``sg13g2_buf_8`` drives in 0.12 to 0.25 ns at the slow corner, so ten such repeaters
+cover that distance in about 2 ns. top-30 builds that trunk in the tree stage (``flow/scan_enable.tcl``):
+after the reset trees are flattened, the four ``rst_n`` pins of the partitions leave the reset net, and a chain
+of ``sg13g2_buf_8`` starts beside the scan bypass multiplexer that drives it, runs east along the
+multiplexer's row with a repeater every 400 um and one at each pin's column (x = 1,533.6 and 2,535.4 um), and
+from there runs straight to the pins, with a repeater every 400 um on the way down to ``u_chan2`` and
+``u_chan3``. The trunk's cells and nets are set dont_touch once connected, so that no repair rebuilds them;
+the legaliser moved its 12 repeaters by up to 20 um. The ring reset, with 40 ns, keeps its repaired tree.
+
+``make cts-top grt-top`` from top-28's placement (8 threads; the partition's stages ran again on the changed
+script and gave route-10's DEF byte for byte, and so did the top's synthesis and placement), then ``make
+finish-top``. Flow timing at the slow corner on the global routes, with the same script on both databases:
+
+================================  ==========  ==========
+``rst_n`` at the pin of (ns)      top-28      top-30
+================================  ==========  ==========
+``u_chan0``                       3.731       4.342
+``u_chan1``                       5.995       4.863
+``u_chan2``                       7.016       4.750
+``u_chan3``                       6.915       5.247
+================================  ==========  ==========
+
+The path to ``u_chan3`` now leaves the synchronizer at 2.629 ns, passes the multiplexer and four buffers of the
+top's own reset tree, which the repairs put ahead of the trunk's first repeater, and then the trunk's ten
+repeaters (0.135 to 0.248 ns each). ``u_chan0`` is reached later than before, still 2.7 ns inside its budget.
+
+=====================================  ==========  ==========
+Figure                                 top-28      top-30
+=====================================  ==========  ==========
+Overflow after the rounds (tracks)     566         585
+Setup slack at global route (ns)       +0.386      +0.406
+Hold slack at global route (ns)        +0.100      +0.101
+Flow setup slack, 6_1_eco (ns)         +0.523      +0.450
+Flow hold slack, 6_1_eco (ns)          +0.135      +0.124
+Router violations                      0           0
+Utilization of the core                77.6%       77.6%
+=====================================  ==========  ==========
+
+The first whole run of the change stopped at sign-off: its netlist reader refused the layout's netlist, since
+each repeater and its output net had the same name (``Cannot add cell `\reset_trunk_rst_n_0' because a signal
+with the same name was already created``), and the rtl, structure, equiv and crossings checks could not run.
+The nets are now named ``reset_trunk_rst_n_netN``. The whole run of commit 86435bf from a clean checkout
+(``make signoff SIGNOFF_FLAGS=--record``, 8 threads) gave top-30's layout again, the same DEF but for the 12
+renamed nets, with route-10 unchanged; it is release 1.2, signed off by signoff-top-11 and signoff-13
+(``runs/signoff_ddc_top.rst``). In its flat timing the least margin of the ``rst_n`` port group at ``u_chan3``
+rose from +0.005 to +1.790 ns (``runs/own_checks.rst``).

@@ -75,6 +75,11 @@ signoff-12  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      
 top-28      ddc_top   5_1_grt   +0.386    0.000     +0.100    566        n/r    n/r                     n/r
 top-28      ddc_top   6_1_eco   +0.523    0.000     +0.135    566        0      n/r                     77.6%
 top-28      ddc_top   sign-off  +0.465    0.000     +0.073    566        0      1,326,179               77.6%
+top-29      ddc_top   5_1_grt   n/r       n/r       n/r       621        n/r    n/r                     n/r
+top-30      ddc_top   5_1_grt   +0.406    0.000     +0.101    585        n/r    n/r                     n/r
+top-30      ddc_top   6_1_eco   +0.450    0.000     +0.124    585        0      n/r                     77.6%
+signoff-13  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-30      ddc_top   sign-off  +0.410    0.000     +0.093    585        0      1,322,484               77.6%
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -89,6 +94,8 @@ The sign-off rows of top-15, top-21, top-26 and top-27 are those of signoff-top-
 and signoff-top-9. top-17 to top-20 stopped at global route, and top-22 to top-25 were judged by flat timing on
 the flow's own extraction. Release 1.0 is top-27 with route-9 (commit 953774c), signed off by signoff-top-9 and
 signoff-11. Release 1.1 is top-28 with route-10 (commit 0a5dd5c), signed off by signoff-top-10 and signoff-12;
-the sign-off row of top-28 is that of signoff-top-10. The hand-off checks are described in :doc:`handoff`,
+the sign-off row of top-28 is that of signoff-top-10. top-29 stopped at global route. Release 1.2 is top-30
+with route-10 (commit 86435bf), signed off by signoff-top-11 and signoff-13; the sign-off row of top-30 is that
+of signoff-top-11. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.

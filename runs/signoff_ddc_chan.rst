@@ -198,3 +198,23 @@ Every figure equals signoff-11's (setup +0.560 ns, hold +0.065 ns, 0.069% static
 cells), since the layout is the same. The first start of this run, from a checkout outside the project's
 folder, had no locked limits to compare (``lock`` not applicable); it was stopped during the top's run and
 started again from a checkout beside them, and only that second run is recorded.
+
+signoff-13, on route-10
+-----------------------
+
+The partition's run in the whole run of commit 86435bf from a clean checkout, the release 1.2. The partition's
+tree stage ran again on the changed ``flow/scan_enable.tcl``, whose new reset trunk acts only at the top, and
+gave route-10's DEF byte for byte::
+
+   SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure equals signoff-12's (setup +0.560 ns, hold +0.065 ns, 0.069% static drop at 9.20 mW, 7,965 logic
+cells; coverage 100% of lines and 99.6% of branches). Mutants: 27 of 30 and 16 of 20 caught (90% and 80%); the
+seven survivors are those of the earlier runs (``runs/verification.rst``).
+
+``signoff run --release`` on its results (commit 3f39894, which holds the figures that the run recorded, its
+own ``--out``)::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with its figures equal to those recorded (record: 18 of 18) and the locked limits compared (lock: 2 of 2).

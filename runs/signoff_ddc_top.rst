@@ -439,3 +439,86 @@ With the partitions' insides left to signoff-12, every part ran in under half th
 kit's extra rules now pass on the released top, and the partition's own run passed them too (signoff-12); the
 main deck and the extra rules together have no marker on either level of release 1.1. Density was not checked
 by either run.
+
+signoff-top-11, on top-30: release 1.2
+--------------------------------------
+
+The top's run in the whole run of commit 86435bf from a clean checkout (``make signoff SIGNOFF_FLAGS=--record``,
+8 threads), with the partitions' core reset on its own repeater trunk (``runs/route_top.rst``, top-30)::
+
+   PASS  size         2 of 2 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS ddc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================  ==============  ==============  ==============
+Worst slack (ns)       Slow            Typical         Fast
+=====================  ==============  ==============  ==============
+Setup, functional      +0.410          +2.281          +2.995
+Hold, functional       +0.371          +0.196          +0.093
+Setup, shift           +0.928          +3.815          +5.452
+Hold, shift            +0.371          +0.196          +0.093
+=====================  ==============  ==============  ==============
+
+The worst setup path runs in the bin arbiter (``u_bins.u_arb.x1_pos[3]`` to ``u_bins.u_arb.sk_count[3]``), the
+next in the rotation (``u_rot_config.scale_q[11][12]`` to ``u_rot1.product_high_q[29]``, +0.421 ns). The worst
+hold path runs from the port ``smp_pol1[28]`` into its input register at the fast corner. In shift mode the worst
+setup path is now the recovery of ``u_rot_config.valid_q[5]`` from the port ``rst_n`` through the scan bypass
+(+0.928 ns against +2.646 ns in signoff-top-10): the top's own core reset tree, which repair_design builds as
+chains of ``sg13g2_buf_1`` to ``sg13g2_buf_8`` with a few loads each, came out deeper once the partitions' pins
+had left it. In functional mode the same tree reaches ``u_rot_config.valid_q[8]`` through 39 buffers, at a
+recovery slack of +0.598 ns in flat timing (``runs/own_checks.rst``). The static drop is 0.38% (4.52 mV) on VDD
+and 0.35% on VSS against 2.0%, at 95.19 mW. The top has 49,569 logic cells, as before, and 1,322,484 um\ :sup:`2`
+of cell area. Coverage is 98.6% of lines and 98.4% of branches; mutants: 30 of 30 and 19 of 20 caught, the
+survivor again mutant 91.
+
+The check's DRC reads the partitions as black boxes and leaves 8 edge pairs of the M2.a and M2.b rules to the
+partition's run, 9 um inside the partitions' pin edges (for example at 1,642.18, 1,539.865 um in ``u_chan0``);
+the same 8 stood in signoff-top-10, and the kit's deck read that top flat, partitions included, with no M2
+marker (the extra rules' first run on top-28, above), so they come from the black-box reading.
+
+Release runs of 1.2
+-------------------
+
+``signoff run --release`` on the results of the release run (the layouts of top-30 and route-10, their sign-off
+folders and the figures that the run recorded, committed as 3f39894), each into a folder of its own::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs compared their figures with ``runs/signoff.csv`` as recorded (record: 18 of 18 items passed at each
+level) and the locked limits (lock: 2 of 2). The kit's extra DRC rules are left out at both levels, as before.
+
+The kit's extra DRC rules on top-30
+-----------------------------------
+
+``signoff run signoff/ddc_top.extra_drc.toml --only drc -j 6`` in the release run's checkout (commit 86435bf, its
+own ``--out``), started while that run's top sign-off was going, once the partition's run (signoff-13) had
+passed, from 06:55 to 07:34 on seven cores::
+
+   PASS  drc          3 of 3 items passed, 2328 s
+           note: black boxes, not checked inside: ddc_chan (passed in .../signoff/ddc_chan/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL ddc_top (not signed off): 1 passed; not run: lock, design, ...
+
+======  ==========  ==============================================================
+Part    Minutes     Result
+======  ==========  ==============================================================
+0       33          no marker (pSD.b among its rules)
+1       6           no marker
+2       17          no marker
+3       14          no marker
+4       15          no marker
+5       8           no marker
+======  ==========  ==============================================================
+
+The main deck and the extra rules together have no marker on either level of release 1.2 (the partition's own
+run, signoff-13, includes the extra rules). Density was not checked by either run.
+
