@@ -151,5 +151,6 @@ from the first global route of the top. Tests are runs of the top-level testbenc
        the channels. The floorplan document gives the block.
      - Runs top-1 to top-5 in ``runs/route_top.rst``: overflow after the router's rounds 4,181, then 514
        tracks, and no router violation after detailed routing. With the strip under the block closed and the
-       strip under ``u_chan0`` capped, 161 tracks in release 1.0 (top-27) and 566 in release 1.1 (top-28),
-       most of them in the strip under ``u_chan0``; the detailed router cleared both
+       strip under ``u_chan0`` capped, 161 tracks in release 1.0 (top-27), 566 in release 1.1 (top-28)
+       and 585 in release 1.2 (top-30), most of them in the strip under ``u_chan0``; the detailed router
+       cleared them

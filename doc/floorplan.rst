@@ -71,7 +71,7 @@ These two utilizations are the starting utilizations of the specification, and t
 (``scripts/check_floorplan.py``) holds every placed or routed layout to them: its die must equal the outline
 in ``flow/outline.json`` and the areas named there must fill the layout's free area to within 0.02 of 52%
 and 54%. The outline is fixed, so later size fixes lower the utilization of the current cells; the check
-prints that as a figure (top 0.462, partition 0.534 in release 1.1) and does not judge it.
+prints that as a figure (top 0.462, partition 0.534 in releases 1.1 and 1.2) and does not judge it.
 
 ``outline.py`` still checks the first tiling, with three tiles in the column. The layout places the
 tiles as a block of two by two instead (see Top), which takes 2 x 343.94 + 20 um above the keep-out and
@@ -190,7 +190,10 @@ the partitions no earlier than their registers' clock, as their shift budget ask
 
 The buffer trees that placement's repairs leave on ``scan_en`` and, at the top, on the synchronized resets
 that reach the partitions are taken out before the clock tree stage's repair_design, which builds them
-again as even trees. Each port's net that drives one buffer after ``buffer_ports`` is then held against the
+again. The repairs build them as chains of small buffers with a few loads each, so the partitions' core
+reset pins then leave that tree and take a trunk of ``sg13g2_buf_8`` repeaters of their own, placed every
+400 um from the scan bypass multiplexer along its row to each pin's column and then to the pin, and held
+against the repairs (top-30). Each port's net that drives one buffer after ``buffer_ports`` is then held against the
 repairs, so that no register or gate is moved onto a port's wire.
 
 Scan

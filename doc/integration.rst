@@ -28,6 +28,9 @@ Resets
 Every reset port is active low, asserts asynchronously and is released through a two-flop synchronizer on its own
 clock in the top, so the logic behind it leaves reset on the second rising edge of that clock after the port rises.
 The partitions take the synchronized core and ring resets from the top. In scan mode the synchronizers are bypassed.
+The core reset reaches the four partitions' ``rst_n`` pins through a trunk of ``sg13g2_buf_8`` repeaters of its
+own, about every 400 um from the scan bypass multiplexer at the west edge, held against the layout's repairs; it
+meets the partition budget with at least 1.79 ns to spare at every instance in release 1.2.
 
 ==============  ============  ==========================================================================
 Reset           Clock         What it does alone
@@ -98,7 +101,7 @@ Chain    Clock         Flops      Content
 7        ``up_clk``    270        the top's uplink domain
 =======  ============  =========  ==================================================================
 
-The chain lengths are those that the scan shift check measured on the routed netlists of top-27 and top-28 (releases 1.0 and 1.1). Every chain stays within one clock domain and holds no lockup latch. In functional
+The chain lengths are those that the scan shift check measured on the routed netlists of top-27, top-28 and top-30 (releases 1.0, 1.1 and 1.2). Every chain stays within one clock domain and holds no lockup latch. In functional
 mode ``scan_out`` shows whatever its chain's last flip-flop holds, which can be unknown after reset. The
 specification (Scan test) gives the protocol and the timing rules that follow from it.
 
@@ -128,7 +131,7 @@ PLL keep-out
 
 The lower-left corner of the block is a square of one third of the die height on a side, 682.08 um, reserved for
 the sample-clock PLL. It holds no cell, row, wire or strap on any layer of the block, and the layout carries an
-obstruction on every routing layer over it. The floorplan check found it empty on the routed top of release 1.1 (top-28, ``make floorplan-routed``). The
+obstruction on every routing layer over it. The floorplan check found it empty on the routed top of release 1.2 (top-30, ``make floorplan-routed``). The
 scan pins lie on the south edge between the keep-out and ``u_chan2``, and the sample pins on the west edge above
 it.
 
@@ -194,7 +197,7 @@ Known weaknesses and open items
 * Sign-off status, the figures of each level and what stays open are given in the README and the release notes,
   with their runs.
 * DRC of the top leaves out the kit's extra rules, as the sign-off command does at a release of over 10,000
-  cells. Their own run on the top of release 1.1 found no marker, with the partitions taken as the blocks that
+  cells. Their own run on the top of release 1.2 found no marker, with the partitions taken as the blocks that
   their own sign-off passed (``runs/signoff_ddc_top.rst``). Run on a copy of the layouts without the
   partition's sign-off, the command checks the partitions flat, and the kit's SRAMs inside them then break
   ``metal1_pin_Offgrid`` with boxes 1 nm off the 5 nm grid in the kit's own layout. Density was not checked.
@@ -221,13 +224,14 @@ Known weaknesses and open items
   index, so the host pairs the two events.
 * The ``ring_clk`` and ``up_clk`` register groups of the top, its flag input registers and the occupancy flags
   have no clock gate (specification, Clock gating).
-* ``rst_n`` reaches ``u_chan3`` 5.077 ns after that instance's clock in release 1.1, against the partition's
-  budget of 5.082 ns (flat timing, slow corner): a margin of 5 ps, where the least margin of that port group at
-  ``u_chan3`` was 2.156 ns in release 1.0. The top's reset tree to the partitions is rebuilt by each layout run,
-  and its delay moved by over 2 ns between the two placements; it was not read further.
+* The top's own core reset tree is built by the layout's repairs as chains of small buffers with a few loads
+  each: in release 1.2 ``u_rot_config.valid_q[8]`` is reached through 39 of them, at a recovery slack of +0.598
+  ns (flat timing, functional mode, slow corner), and ``u_rot_config.valid_q[5]`` from the port ``rst_n`` in
+  shift mode at +0.928 ns. Both fell by about 0.7 to 0.9 ns from release 1.1 when the partitions' pins left the
+  tree. The partitions' ``rst_n`` has its own repeater trunk; the top's registers have none.
 * The strip between the bank block and ``u_chan0`` is the only route below ``u_chan0`` between the column and
   the band. The global router's overflow there moved between 126 and 421 tracks with placement changes that do
-  not touch it (566 tracks in all before detailed routing in release 1.1); the detailed router cleared it in
+  not touch it (585 tracks in all before detailed routing in release 1.2); the detailed router cleared it in
   every run since top-21.
 * One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
   load handshake, which no check at the ports can detect (commit b115e44).

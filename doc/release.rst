@@ -1,4 +1,4 @@
-Moundou-DDC release 1.1
+Moundou-DDC release 1.2
 =======================
 
 Moundou-DDC is the die-to-die scatter comparator of a wafer inspector's detection ASIC, built in IHP SG13G2
@@ -10,19 +10,19 @@ the hardened partition ``ddc_chan`` with two SRAMs each.
 Figures
 -------
 
-The figures come from the whole run of ``make signoff`` on a clean checkout of commit 0a5dd5c (layouts top-28 and
-route-10, sign-off runs signoff-top-10 and signoff-12), and the limits are the specification's. Timing figures
+The figures come from the whole run of ``make signoff`` on a clean checkout of commit 86435bf (layouts top-30 and
+route-10, sign-off runs signoff-top-11 and signoff-13), and the limits are the specification's. Timing figures
 are the worst slack of the sign-off run over both modes and all three corners.
 
 ==============================  ============  ============  ======================  ====================
 Figure                          ddc_top       ddc_chan      Limit                   Run
 ==============================  ============  ============  ======================  ====================
-Setup slack (ns)                +0.465        +0.560        at least 0              sign-off runs
-Hold slack (ns)                 +0.073        +0.065        at least 0              sign-off runs
+Setup slack (ns)                +0.410        +0.560        at least 0              sign-off runs
+Hold slack (ns)                 +0.093        +0.065        at least 0              sign-off runs
 Static IR drop (% of VDD)       0.38          0.069         2.0 and 1.0             sign-off runs
 Logic cells                     49,569        7,965         128,000 and 16,000      sign-off runs
 Die area (mm2)                  5.576         0.515         outline at RTL freeze   sign-off runs
-Power at the workload (mW)      94.97         9.20          none                    sign-off runs
+Power at the workload (mW)      95.19         9.20          none                    sign-off runs
 Line coverage                   98.6%         100%          90%                     sign-off runs
 Branch coverage                 98.4%         99.6%         90%                     sign-off runs
 Mutants caught                  30/30, 19/20  27/30, 16/20  85% and 70%             sign-off runs
@@ -31,10 +31,10 @@ Mutants caught                  30/30, 19/20  27/30, 16/20  85% and 70%         
 =================================  ==================  ==============  ===============================
 Figure                             Measured            Limit           Run
 =================================  ==================  ==============  ===============================
-Sustained rate per channel         236.1 MS/s          236 MS/s        ``test=workload``, signoff-top-10
+Sustained rate per channel         236.1 MS/s          236 MS/s        ``test=workload``, signoff-top-11
 Flag latency (cycles)              11                  12              ``make benches``
-Flat timing, setup and hold        +0.465, +0.065 ns   0               ``make flat-timing``
-Least budget margin                +0.005 ns           0               ``make flat-timing``
+Flat timing, setup and hold        +0.409, +0.065 ns   0               ``make flat-timing``
+Least budget margin                +0.074 ns           0               ``make flat-timing``
 Starting utilization, top          51.9%               52%             ``make floorplan-routed``
 Top utilization, current cells     46.2%               not a target    ``make floorplan-routed``
 =================================  ==================  ==============  ===============================
@@ -43,23 +43,34 @@ Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on it
 ``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass, and the kit's
 extra DRC rules, which the top's release run leaves out, found no marker on the released top in a run of their
 own. The kit's antenna deck, in a stricter reading that counts a diode only once the layers so far join
-it to the gate, found no marker in the released GDS of either level (``make antenna-strict``, run after the
-release on its GDS files, ``runs/own_checks.rst``). The design is signed off with no item open.
+it to the gate, found no marker in the released GDS of either level (``make antenna-strict``, one of the own
+checks, ``runs/own_checks.rst``). The design is signed off with no item open.
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
 
-* The rows put back along ``u_chan0``'s west edge now continue the column's rows without a gap. In release 1.0
-  a gap of one site lay between them in no row, and the kit's extra DRC rules found 10 pSD.b markers there.
+* The partitions' core reset ``rst_n`` reaches them through a trunk of its own: ``sg13g2_buf_8`` repeaters every
+  400 um from the synchronizer's output to each partition pin, held against the repairs (top-30,
+  ``runs/route_top.rst``). In release 1.1 it shared the repaired tree of the top's registers and met
+  ``u_chan3``'s budget by 5 ps; the least margin of that port group is now +1.790 ns, and the least margin of
+  any budget is +0.213 ns to a maximum (``scan_en``, ``scan_in[0]`` and ``scan_mode`` of ``u_chan1``) and +0.074
+  ns to a minimum (``doc/budgets_measured.rst``).
+* The top was placed and routed again with that trunk. Its worst setup slack is +0.410 ns (+0.465 ns in release
+  1.1) and its worst hold slack +0.093 ns (+0.073 ns). The top's own core reset tree, rebuilt by the repairs
+  without the partition pins, came out deeper: its worst recovery slack fell from +1.309 to +0.598 ns in
+  functional mode and from +1.869 to +0.928 ns in shift mode. The overflow before detailed routing is 585
+  tracks (566); detailed routing cleared it. The partition is unchanged (route-10).
+* The project's own checks include the kit's antenna deck in a stricter reading (``make antenna-strict``), with
+  small layouts in CI that must tell the two readings apart.
+
+Changes from release 1.0 to 1.1
+-------------------------------
+
+* The rows put back along ``u_chan0``'s west edge continue the column's rows without a gap (the kit's extra DRC
+  rules had found 10 pSD.b markers in release 1.0).
 * The floorplan check judges the starting utilization that sized the outline (51.9% of the top's free area
   from the cell areas of commit 2d0edb1, against 52%) and prints the utilization of the current cells (46.2%)
-  as a figure. Release 1.0 had judged the current cells against the starting target and listed the miss as
-  open; the specification's target is the utilization at which the outline was sized, and the outline is
-  fixed.
-* The top was placed and routed again (top-28). Its worst setup slack rose from +0.075 to +0.465 ns and its
-  worst hold slack fell from +0.123 to +0.073 ns. The global router's overflow before detailed routing rose
-  from 161 to 566 tracks, in the strip under ``u_chan0``; detailed routing cleared it. The least margin of a
-  partition budget fell from +0.428 to +0.005 ns, on ``rst_n`` into ``u_chan3``. The partition is unchanged.
+  as a figure.
 
 Hand-off views
 --------------
@@ -123,14 +134,14 @@ Open items
   10,000 cells. Their own run on the released top found no marker in any of the six parts
   (``runs/signoff_ddc_top.rst``); the partition's sign-off run includes them. Density was not checked.
 * The known weaknesses of the design are listed in the Integration notes (Known weaknesses and open items),
-  among them a partition budget met by 5 ps (``rst_n`` into ``u_chan3``) and an overflow of 566 tracks before
-  detailed routing.
+  among them the top's own core reset tree of up to 39 repair buffers, an overflow of 585 tracks before detailed
+  routing, and seven mutants of the partition that the testbench does not catch.
 
 Release
 -------
 
 =======  ==========================================================================
-Commit   0a5dd5c, the commit of every figure above
-Tag      ``v1.1``, on commit 0a5dd5c; these notes were written after it
-Before   release 1.0, commit 953774c, tag ``v1.0``
+Commit   86435bf, the commit of every figure above
+Tag      ``v1.2``, on commit 86435bf; these notes were written after it
+Before   release 1.1, commit 0a5dd5c, tag ``v1.1``; release 1.0, commit 953774c, tag ``v1.0``
 =======  ==========================================================================
