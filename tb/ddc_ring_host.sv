@@ -164,6 +164,19 @@ module ddc_ring_host (
     end
   endtask
 
+  task automatic write_burst(input int hops[], input logic [7:0] addrs[], input logic [15:0] data[]);
+    logic [31:0] back;
+    bit found;
+    for (int i = 0; i < hops.size(); i++)
+      send({header(1'b1, hops[i]), addrs[i], data[i]});
+    for (int i = 0; i < hops.size(); i++) begin
+      collect(back, found);
+      if (!found)
+        abort($sformatf("write %0d of a burst of %0d did not come back", i, hops.size()));
+      check_back({header(1'b1, hops[i]), addrs[i], data[i]}, back, hops[i]);
+    end
+  endtask
+
   // a frame sent while the reset synchronizer still holds the nodes is lost, and lost whole,
   // because its address and data bytes are idle bytes
   task automatic read_optional(input int hop, input logic [7:0] addr, output bit found, output logic [15:0] data);

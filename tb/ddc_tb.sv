@@ -486,6 +486,27 @@ module ddc_tb;
     value = (longint'(high) << 16) | longint'(low);
   endtask
 
+  // another listed histogram word of the partition with a different value, else the same bin eight sectors on
+  function automatic logic [15:0] other_hist_addr(input int entry);
+    int hop = int'(counts_mem[entry][26:24]);
+    for (int i = 1; i < counts_count; i++)
+      if (int'(counts_mem[i][26:24]) == hop && counts_mem[i][23:16] == ADDR_HIST_ADDR &&
+          counts_mem[i + 1][23:16] == ADDR_HIST_WORD && counts_mem[i + 1][15:0] !== counts_mem[entry + 1][15:0])
+        return counts_mem[i][15:0];
+    return counts_mem[entry][15:0] ^ 16'h0100;
+  endfunction
+
+  // the snapshot takes HIST_ADDR when it starts, so a write right behind the SNAP frame (one idle byte between
+  // them) applies only to the next snapshot. The SNAP frame carries the other address as its data
+  task automatic snapshot_hist(input int hop, input logic [15:0] address, input logic [15:0] other);
+    int hops[] = '{hop, hop};
+    logic [7:0] addrs[] = '{ADDR_SNAP, ADDR_HIST_ADDR};
+    logic [15:0] data[] = '{other, other};
+    ring.write(hop, ADDR_HIST_ADDR, address);
+    ring.write_burst(hops, addrs, data);
+    ring.wait_status(hop, 16'h0002, 16'h0000, "snapshot done");
+  endtask
+
   // an entry for HIST_ADDR selects the histogram word that the HIST_WORD entries after it compare
   task automatic check_counts(input logic [7:0] skip_low, input logic [7:0] skip_high, input int notready_offset,
                               input int offgrid_offset, output int hist_words);
@@ -496,8 +517,7 @@ module ddc_tb;
       logic [15:0] value = counts_mem[i][15:0];
       logic [15:0] data;
       if (hop != 0 && addr == ADDR_HIST_ADDR) begin
-        ring.write(hop, ADDR_HIST_ADDR, value);
-        ring.snapshot(hop);
+        snapshot_hist(hop, value, other_hist_addr(i));
         continue;
       end
       if (hop == 0 && addr >= skip_low && addr <= skip_high)
