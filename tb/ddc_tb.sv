@@ -804,6 +804,34 @@ module ddc_tb;
     $display("%s: histogram snapshots of cycle %0d ended at %0d", test_name, cycle, stream_index);
   endtask
 
+  function automatic bit top_deferred();
+    for (int i = 1; i <= config_count; i++)
+      if (deferred(i) && config_mem[i][26:24] == 3'd0)
+        return 1;
+    return 0;
+  endfunction
+
+  // a partition load waits for the next line start in the core copies, which a ring reset must leave alone,
+  // although it returns the committed set to its reset values
+  task automatic reset_ring_after_commit();
+    int reset_end;
+    @(negedge ring_clk);
+    #7.3;
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    reset_end = stream_index;
+    $display("%s: ring reset after the commit, ended at cycle %0d", test_name, reset_end);
+    if (reset_end >= gap_end)
+      report($sformatf("ring reset ended at cycle %0d, after the gap ended at %0d", reset_end, gap_end));
+    for (int hop = 1; hop <= 4; hop++) begin
+      written[hop].delete();
+      expect_register(hop, 8'h02, 16'h0004, "reset value");
+    end
+  endtask
+
   task automatic ring_during_traffic(input bit busy);
     wait (stream_index >= 16);
     if (busy)
@@ -835,6 +863,8 @@ module ddc_tb;
              gap_start, gap_end);
     if (commit_index >= gap_end)
       report($sformatf("commit finished at cycle %0d, after the gap ended at %0d", commit_index, gap_end));
+    if (!busy && !top_deferred())
+      reset_ring_after_commit();
 
     if (busy) begin
       check_unmapped();
