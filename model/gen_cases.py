@@ -384,7 +384,10 @@ def case_hist():
     die, start = 90, 1700
     scene.plant(die - 3, start - 250, 200, range(4))
     builder.lines(die, start, 600, 4, theta)
-    return top, chans, builder, [0]
+
+    # a long line in sector 2 takes HDROP past 2048, so that its bit 11 is read
+    builder.line(60 * PIXELS + 1000, 68000, True, sector_theta(2, builder.rng), settle=builder.settle)
+    return top, chans, builder, [0, 2]
 
 
 # sector 0 bin 0 passes 0x8000 in the long line, so the engine halves the whole sector in the pass after the one
