@@ -33,6 +33,85 @@ to 259.9 ns after the COMMIT header, where STATUS bit 0 clears during the reset 
 the ports can fail it without fixing the handshake's internal latency, which the specification leaves open.
 This is listed as a weakness of the testbench.
 
+Partition mutant survivors
+--------------------------
+
+The partition's mutant check (``signoff run signoff/ddc_chan.toml --only bench,mutants``) mutates ``ddc_chan``
+in all four instances and runs the top's twelve runs. Release 1.1 caught 27 of 30 mutants over all modules and
+16 of 20 in control logic, and commit 86435bf gave the same verdicts with the same seven survivors. Three of them
+are answered by stimulus, with no change to the RTL or the draw:
+
+======  ===============================================  ==============  =========================================
+Mutant  Change                                           Caught by       Test added
+======  ===============================================  ==============  =========================================
+13      bit 11 of the HDROP snapshot stuck at 0          ``hist``        a line of 68,000 pixels in sector 2, so
+        (``chan_regs.sv:222``)                                           that HDROP reads 2,137 (0x859)
+16      the ring node's write strobe also raised on the  ``rst_ring``    every histogram snapshot followed, one
+        D1 byte of a served write (``ring_node.sv:65``)                  idle byte behind its SNAP frame, by a
+                                                                         write of another word to HIST_ADDR
+100     the core copy of HIST_SHIFT loaded in every      ``sector_die``  a ring reset after the partitions'
+        core cycle (``chan_regs.sv:181``)                                commit, before the line start that
+                                                                         applies it
+======  ===============================================  ==============  =========================================
+
+HDROP rises by one in 16 transfers at most, so bit 11 needs 32,768 transfers with an update in every engine
+slot. The busiest case, ``workload``, had 6,032 transfers and an HDROP of 312. The ``hist`` case now ends with a
+falling line of 68,000 pixels in sector 2 and HDROP reads 0x859, which mutant 13 reads as 0x059.
+
+Mutant 16 writes every register twice, one ring cycle early with the data of the previous write and then as
+written. The second copy of a COMMIT or SNAP finds the handshake busy with the first, so it is held and served
+after it, with whatever was written in between. The host's frames normally wait for each other, so nothing is
+written in between. Each snapshot of a histogram word is now sent as a SNAP frame and, one idle byte behind it,
+a write of another listed word's address to HIST_ADDR, with the same address as the SNAP frame's data. The
+design reads the word listed, since the snapshot takes HIST_ADDR when it starts. The mutant serves a second
+snapshot of the other word (``rst_ring``: hop 1 register 14 reads 0x02E9 for 0x0331).
+
+With mutant 100 the core copy of HIST_SHIFT follows the committed set in every core cycle. Between loads the
+committed set changes only with a ring reset, and the copy counts only at a line start after a load. In
+``sector_die`` ``ring_rst_n`` is now pulsed after the partitions' commit in the pause (ended at cycle 1,310 of
+the stream, the pause ends at 1,661), so the line start that applies the load meets the committed set at its
+reset value. The mutant applies HIST_SHIFT 4 instead of 2 from there (hop 1 register 14 reads 0x0004 for
+0x0065).
+
+On commit 18c20b0 the partition's check catches 29 of 30 over all modules and 17 of 20 in control logic. The
+top's twelve runs pass on that commit, with 98.6% of lines and 98.4% of branches covered
+(``signoff run signoff/ddc_top.toml --only bench,coverage``), and its ``hist`` run takes 0.7 s of the bench.
+
+Four survivors stay, since no input at the ports, within the specification's rules, shows them:
+
+* Mutant 4 drops ``load_pending`` from ``apply_load`` (``ddc_chan.sv:193``), so every line start takes the core
+  copies. The copies and ``cfg_load`` are loaded on the same edge from ``load_pulse`` (``chan_regs.sv:180-186``),
+  and ``load_pending`` follows ``cfg_load`` one edge later (``ddc_chan.sv:207-211``). In every other cycle a line
+  start finds either the copies equal to the active set or ``load_pending`` set. The mutant therefore differs
+  only for a line start at the partition input in the one core cycle in which ``cfg_load`` is high: it takes
+  the new values there, where the design leaves them to the next line start. The design does the same when the
+  load arrives one core cycle earlier. That cycle is set by the load handshake's synchronizer from ``ring_clk``
+  (``cdc_toggle.sv:49-54``), whose latency the specification leaves open and no port shows, so no check at the
+  ports can tell the mutant from a load one cycle earlier.
+* Mutant 90 takes the asynchronous reset off ``acknowledge`` of the load handshake (``cdc_toggle.sv:56-67``). In
+  a core reset ``request_seen`` is held at 0 by its synchronizer, so the first ``clk`` edge in the reset clears
+  ``acknowledge`` through its own logic (line 62). An acknowledge given just before the reset thus stays for at
+  most one more core cycle, as it does in the design when the reset comes one core cycle later. It is the same
+  change as the top's mutant 91 above, in the same module, and it only moves the clearing of STATUS bit 0 across
+  the end of a core reset that falls within one core cycle of a certain point after a COMMIT.
+* Mutant 108 drops ``fetch_valid & !clear_busy`` from ``quad_fetch`` (``sig_store.sv:89``), so the reference
+  store also reads in a cycle without a transfer whose held fields show index 0 or a line start. The top's relay
+  registers load only with a transfer (``ddc_top.sv:290``), every quad ends with index 1 (``bin_sweep.sv:244``)
+  and only index 0 carries a line start (``bin_sweep.sv:272``), so between transfers the partition holds index
+  1 and no line start. The held fields show index 0 only before the first transfer after power-up or after a
+  core reset that falls between the two transfers of a quad. The clear pass has then written 0xFFFF to every
+  word, it keeps the port's address and write enable while it runs (``sig_store.sv:247-250``), and no write is
+  pending, so the extra reads load 0xFFFF, as the first line start's own reads do. The specification says
+  nothing of ``pix_*`` while ``pix_valid`` is 0. A bench at the partition's ports could hold index 0 in an idle
+  cycle inside a window and see wrong references, but the top never gives that input.
+* Mutant 110 inverts the load condition of the histogram word's snapshot (``chan_regs.sv:227``), which then
+  loads in every core cycle but the acknowledge cycle. The word read from the histogram changes only with a
+  snapshot's read, on the edge that raises its acknowledge (``hist.sv:203-215``), and neither register is reset,
+  so the mutant holds the same word one core cycle later and keeps it through a core reset as the design does.
+  The ring reads HIST_WORD only while ``snap_valid`` is set (``chan_regs.sv:253``), which follows the
+  acknowledge's return through ``ring_clk`` and is cleared when the next snapshot starts, before its read
+  (``chan_regs.sv:116-122``). No port shows the difference.
+
 Model checking
 --------------
 
