@@ -76,6 +76,8 @@ reset value. The mutant applies HIST_SHIFT 4 instead of 2 from there (hop 1 regi
 On commit 18c20b0 the partition's check catches 29 of 30 over all modules and 17 of 20 in control logic. The
 top's twelve runs pass on that commit, with 98.6% of lines and 98.4% of branches covered
 (``signoff run signoff/ddc_top.toml --only bench,coverage``), and its ``hist`` run takes 0.7 s of the bench.
+The top's mutant check on the same commit still catches 30 of 30 and 19 of 20, with mutant 91 the one survivor,
+and ``make benches`` passes, with the ring reset of ``sector_die`` inside its flag latency run.
 
 Four survivors stay, since no input at the ports, within the specification's rules, shows them:
 
@@ -92,8 +94,13 @@ Four survivors stay, since no input at the ports, within the specification's rul
   a core reset ``request_seen`` is held at 0 by its synchronizer, so the first ``clk`` edge in the reset clears
   ``acknowledge`` through its own logic (line 62). An acknowledge given just before the reset thus stays for at
   most one more core cycle, as it does in the design when the reset comes one core cycle later. It is the same
-  change as the top's mutant 91 above, in the same module, and it only moves the clearing of STATUS bit 0 across
-  the end of a core reset that falls within one core cycle of a certain point after a COMMIT.
+  change as the top's mutant 91 above, in the same module. A one-off bench at the top's ports (not kept) sent a
+  COMMIT to hop 1, read STATUS in back-to-back frames every five ring cycles, and pulsed ``rst_n`` for 1 us at a
+  delay after the COMMIT header swept from 0 to 2,000 ns in 1 ns steps, and from 250.0 to 262.0 ns in 0.1 ns
+  steps, on commit 18c20b0. The reads differed only for resets 252.5 to 259.9 ns after the header, where the
+  mutant clears bit 0 during the reset and the design after it. The design clears it during the reset for every
+  reset from 260.0 ns on, so the mutant moves that boundary by 7.5 ns, less than one core cycle, and only a check
+  that knows the handshake's latency could fail it.
 * Mutant 108 drops ``fetch_valid & !clear_busy`` from ``quad_fetch`` (``sig_store.sv:89``), so the reference
   store also reads in a cycle without a transfer whose held fields show index 0 or a line start. The top's relay
   registers load only with a transfer (``ddc_top.sv:290``), every quad ends with index 1 (``bin_sweep.sv:244``)
