@@ -89,7 +89,11 @@ Four survivors stay, since no input at the ports, within the specification's rul
   the new values there, where the design leaves them to the next line start. The design does the same when the
   load arrives one core cycle earlier. That cycle is set by the load handshake's synchronizer from ``ring_clk``
   (``cdc_toggle.sv:49-54``), whose latency the specification leaves open and no port shows, so no check at the
-  ports can tell the mutant from a load one cycle earlier.
+  ports can tell the mutant from a load one cycle earlier. A one-off variant of ``sector_die`` (not kept) sent the
+  partitions' COMMIT in the line after the pause, from stream entry 1,908 to 1,914, and delayed the stream by 0
+  to 40 ns in 1 ns steps, 287 runs on commit 18c20b0. The events and counters read differed from the design's in
+  45 runs, those in which the line start met ``cfg_load`` (delays of 18 to 26 ns, entries 1,910 to 1,914). In
+  each of them they equal the design's own in the other 242 runs, where the load comes before the line start.
 * Mutant 90 takes the asynchronous reset off ``acknowledge`` of the load handshake (``cdc_toggle.sv:56-67``). In
   a core reset ``request_seen`` is held at 0 by its synchronizer, so the first ``clk`` edge in the reset clears
   ``acknowledge`` through its own logic (line 62). An acknowledge given just before the reset thus stays for at
