@@ -92,8 +92,10 @@ Four survivors stay, since no input at the ports, within the specification's rul
   ports can tell the mutant from a load one cycle earlier. A one-off variant of ``sector_die`` (not kept) sent the
   partitions' COMMIT in the line after the pause, from stream entry 1,908 to 1,914, and delayed the stream by 0
   to 40 ns in 1 ns steps, 287 runs on commit 18c20b0. The events and counters read differed from the design's in
-  45 runs, those in which the line start met ``cfg_load`` (delays of 18 to 26 ns, entries 1,910 to 1,914). In
-  each of them they equal the design's own in the other 242 runs, where the load comes before the line start.
+  45 runs, those in which the line start met ``cfg_load`` (delays of 18 to 26 ns, entries 1,910 to 1,914). The
+  design gives one of two results in every run, with the load taken at that line start (161 runs) or at the next
+  one (126 runs), and the mutant gives the first of them in those 45 runs. It moves the boundary between the two
+  by one core cycle.
 * Mutant 90 takes the asynchronous reset off ``acknowledge`` of the load handshake (``cdc_toggle.sv:56-67``). In
   a core reset ``request_seen`` is held at 0 by its synchronizer, so the first ``clk`` edge in the reset clears
   ``acknowledge`` through its own logic (line 62). An acknowledge given just before the reset thus stays for at
