@@ -231,11 +231,10 @@ Known weaknesses and open items
   every run since top-21.
 * One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
   load handshake, which no check at the ports can detect (commit b115e44).
-* Four mutants of the partition survive its mutant check, which catches 29 of 30 and 17 of 20 (commit 18c20b0),
-  and no input at the top's ports within the specification's rules shows them: a line start that takes a load
-  in the core cycle of ``cfg_load`` (mutant 4), the reset taken off the acknowledge register of the partition's
-  load handshake (mutant 90), reference store reads without a transfer (mutant 108), and the histogram word's
-  snapshot loaded in every core cycle but its acknowledge (mutant 110). Mutant 108 would corrupt the references
-  if the pair bus showed index 0 or a line start in a cycle without a transfer, which the top never does, since
-  its relay registers hold the last transfer. Verification runs (Partition mutant survivors) gives the reasons
-  with the RTL lines.
+* Four mutants of the partition survive its mutant check, which catches 29 of 30 and 17 of 20 (commit 18c20b0).
+  Mutants 4 and 90 move a load at a line start and the end of a commit across a core reset by less than one
+  core cycle, against a handshake whose latency the specification leaves open. Mutant 108 adds reference store
+  reads in cycles without a transfer, and mutant 110 loads the histogram word's snapshot in every core cycle but
+  its acknowledge, and neither reaches a port. Mutant 108 would corrupt the references if the pair bus showed
+  index 0 or a line start in a cycle without a transfer, which the top never does, since its relay registers
+  hold the last transfer. Verification runs (Partition mutant survivors) gives the reasons with the RTL lines.

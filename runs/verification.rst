@@ -79,51 +79,53 @@ top's twelve runs pass on that commit, with 98.6% of lines and 98.4% of branches
 The top's mutant check on the same commit still catches 30 of 30 and 19 of 20, with mutant 91 the one survivor,
 and ``make benches`` passes, with the ring reset of ``sector_die`` inside its flag latency run.
 
-Four survivors stay, since no input at the ports, within the specification's rules, shows them:
+Four survivors stay. Mutants 4 and 90 show at the ports only as a shift of less than one core cycle against a
+handshake whose latency the specification leaves open, and mutants 108 and 110 reach no port under any input that
+the top gives:
 
 * Mutant 4 drops ``load_pending`` from ``apply_load`` (``ddc_chan.sv:193``), so every line start takes the core
   copies. The copies and ``cfg_load`` are loaded on the same edge from ``load_pulse`` (``chan_regs.sv:180-186``),
   and ``load_pending`` follows ``cfg_load`` one edge later (``ddc_chan.sv:207-211``). In every other cycle a line
-  start finds either the copies equal to the active set or ``load_pending`` set. The mutant therefore differs
-  only for a line start at the partition input in the one core cycle in which ``cfg_load`` is high: it takes
-  the new values there, where the design leaves them to the next line start. The design does the same when the
-  load arrives one core cycle earlier. That cycle is set by the load handshake's synchronizer from ``ring_clk``
-  (``cdc_toggle.sv:49-54``), whose latency the specification leaves open and no port shows, so no check at the
-  ports can tell the mutant from a load one cycle earlier. A one-off variant of ``sector_die`` (not kept) sent the
-  partitions' COMMIT in the line after the pause, from stream entry 1,908 to 1,914, and delayed the stream by 0
-  to 40 ns in 1 ns steps, 287 runs on commit 18c20b0. The events and counters read differed from the design's in
-  45 runs, those in which the line start met ``cfg_load`` (delays of 18 to 26 ns, entries 1,910 to 1,914). The
-  design gives one of two results in every run, with the load taken at that line start (161 runs) or at the next
-  one (126 runs), and the mutant gives the first of them in those 45 runs. It moves the boundary between the two
-  by one core cycle.
-* Mutant 90 takes the asynchronous reset off ``acknowledge`` of the load handshake (``cdc_toggle.sv:56-67``). In
-  a core reset ``request_seen`` is held at 0 by its synchronizer, so the first ``clk`` edge in the reset clears
-  ``acknowledge`` through its own logic (line 62). An acknowledge given just before the reset thus stays for at
-  most one more core cycle, as it does in the design when the reset comes one core cycle later. It is the same
-  change as the top's mutant 91 above, in the same module. A one-off bench at the top's ports (not kept) sent a
-  COMMIT to hop 1, read STATUS in back-to-back frames every five ring cycles, and pulsed ``rst_n`` for 1 us at a
-  delay after the COMMIT header swept from 0 to 2,000 ns in 1 ns steps, and from 250.0 to 262.0 ns in 0.1 ns
-  steps, on commit 18c20b0. The reads differed only for resets 252.5 to 259.9 ns after the header, where the
-  mutant clears bit 0 during the reset and the design after it. The design clears it during the reset for every
-  reset from 260.0 ns on, so the mutant moves that boundary by 7.5 ns, less than one core cycle, and only a check
-  that knows the handshake's latency could fail it.
-* Mutant 108 drops ``fetch_valid & !clear_busy`` from ``quad_fetch`` (``sig_store.sv:89``), so the reference
-  store also reads in a cycle without a transfer whose held fields show index 0 or a line start. The top's relay
-  registers load only with a transfer (``ddc_top.sv:290``), every quad ends with index 1 (``bin_sweep.sv:244``)
-  and only index 0 carries a line start (``bin_sweep.sv:272``), so between transfers the partition holds index
-  1 and no line start. The held fields show index 0 only before the first transfer after power-up or after a
-  core reset that falls between the two transfers of a quad. The clear pass has then written 0xFFFF to every
-  word, it keeps the port's address and write enable while it runs (``sig_store.sv:247-250``), and no write is
-  pending, so the extra reads load 0xFFFF, as the first line start's own reads do. The specification says
-  nothing of ``pix_*`` while ``pix_valid`` is 0. A bench at the partition's ports could hold index 0 in an idle
+  start finds either the copies equal to the active set or ``load_pending`` set. The mutant therefore differs only
+  for a line start at the partition input in the one core cycle in which ``cfg_load`` is high: it takes the new
+  values there, where the design leaves them to the next line start. The design does the same when the load arrives
+  one core cycle earlier. That cycle is set by the load handshake's synchronizer from ``ring_clk``
+  (``cdc_toggle.sv:49-54``), whose latency the specification leaves open and no port shows, so no check at the ports
+  can tell the mutant from a load one cycle earlier. A one-off variant of ``sector_die`` (not kept) sent the
+  partitions' COMMIT in the line after the pause, from stream entry 1,908 to 1,914, and delayed the stream by 0 to
+  40 ns in 1 ns steps, 287 runs on commit 18c20b0. The events and counters read differed from the design's in 45
+  runs, those in which the line start met ``cfg_load`` (delays of 18 to 26 ns, entries 1,910 to 1,914). The design
+  gives one of two results in every run, with the load taken at that line start (161 runs) or at the next one (126
+  runs), and the mutant gives the first of them in those 45 runs. It moves the boundary between the two by one core
+  cycle.
+* Mutant 90 takes the asynchronous reset off ``acknowledge`` of the load handshake (``cdc_toggle.sv:56-67``). In a
+  core reset ``request_seen`` is held at 0 by its synchronizer, so the first ``clk`` edge in the reset clears
+  ``acknowledge`` through its own logic (``cdc_toggle.sv:62``). An acknowledge given just before the reset thus
+  stays for at most one more core cycle, as it does in the design when the reset comes one core cycle later. It is
+  the same change as the top's mutant 91 above, in the same module. A one-off bench at the top's ports (not kept)
+  sent a COMMIT to hop 1, read STATUS in back-to-back frames every five ring cycles, and pulsed ``rst_n`` for 1 us
+  at a delay after the COMMIT header swept from 0 to 2,000 ns in 1 ns steps, and from 250.0 to 262.0 ns in 0.1 ns
+  steps, on commit 18c20b0. The reads differed only for resets 252.5 to 259.9 ns after the header, where the mutant
+  clears bit 0 during the reset and the design after it. The design clears it during the reset for every reset from
+  260.0 ns on, so the mutant moves that boundary by 7.5 ns, less than one core cycle, and only a check that knows
+  the handshake's latency could fail it.
+* Mutant 108 drops ``fetch_valid & !clear_busy`` from ``quad_fetch`` (``sig_store.sv:89``), so the reference store
+  also reads in a cycle without a transfer whose held fields show index 0 or a line start. The top's relay registers
+  load only with a transfer (``ddc_top.sv:290``), every quad ends with index 1 (``bin_sweep.sv:244``) and only index
+  0 carries a line start (``bin_sweep.sv:272``), so between transfers the partition holds index 1 and no line start.
+  The held fields can show index 0 or a line start only before the first transfer after power-up, or after a core
+  reset that falls between the two transfers of a quad. The clear pass has then written 0xFFFF to every word, it
+  keeps the port's address and write enable while it runs (``sig_store.sv:247-250``), and no write is pending, so
+  the extra reads load 0xFFFF, as the first line start's own reads do. The interface specification (Pixel pair bus)
+  says nothing of ``pix_*`` while ``pix_valid`` is 0. A bench at the partition's ports could hold index 0 in an idle
   cycle inside a window and see wrong references, but the top never gives that input.
-* Mutant 110 inverts the load condition of the histogram word's snapshot (``chan_regs.sv:227``), which then
-  loads in every core cycle but the acknowledge cycle. The word read from the histogram changes only with a
-  snapshot's read, on the edge that raises its acknowledge (``hist.sv:203-215``), and neither register is reset,
-  so the mutant holds the same word one core cycle later and keeps it through a core reset as the design does.
-  The ring reads HIST_WORD only while ``snap_valid`` is set (``chan_regs.sv:253``), which follows the
-  acknowledge's return through ``ring_clk`` and is cleared when the next snapshot starts, before its read
-  (``chan_regs.sv:116-122``). No port shows the difference.
+* Mutant 110 inverts the load condition of the histogram word's snapshot (``chan_regs.sv:227``), which then loads in
+  every core cycle but the acknowledge cycle. The word read from the histogram changes only with a snapshot's read,
+  on the edge that raises its acknowledge (``hist.sv:203-215``), and neither register is reset, so the mutant holds
+  the same word one core cycle later and keeps it through a core reset as the design does. The ring reads HIST_WORD
+  only while ``snap_valid`` is set (``chan_regs.sv:253``), which follows the acknowledge's return through
+  ``ring_clk`` and is cleared when the next snapshot starts, before its read (``chan_regs.sv:116-122``). No port
+  shows the difference.
 
 Model checking
 --------------
