@@ -411,7 +411,8 @@ Reset alone        What the other domains see, and the first cycle after it ends
                    bins and flag FIFOs are cleared, and the references and histograms are cleared by the clear
                    passes. The event FIFO is emptied on both sides without counting. The ring keeps running
                    and reads STATUS bit 2 as 0, the snapshot registers keep the last snapshot, and a COMMIT
-                   or SNAP in flight completes after the reset. ``evt_valid`` stays 0. The first sample accepted after readiness
+                   or SNAP in flight completes after the reset, or during it if the core had already
+                   acknowledged it (Specification, Clocks and resets). ``evt_valid`` stays 0. The first sample accepted after readiness
                    restarts the window with an empty flush.
 ``ring_rst_n``     ``ring_out`` is 0x00 and a frame in the ring is lost. The shadow and committed sets and
                    HIST_ADDR return to their reset values and the snapshot registers read 0 until the next

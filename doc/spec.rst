@@ -593,7 +593,8 @@ Reset alone     Effect
 ==============  =========================================================================================
 
 A COMMIT or SNAP in flight when the core domain is reset completes after the core reset ends, and its busy bit
-then clears.
+then clears. One whose request the core domain had already acknowledged before the reset completes during it:
+the acknowledgement still crosses to the ring, and the busy bit can clear while ``rst_n`` is low.
 
 Scan test
 ---------
