@@ -134,8 +134,12 @@ Open items
   10,000 cells. Their own run on the released top found no marker in any of the six parts
   (``runs/signoff_ddc_top.rst``); the partition's sign-off run includes them. Density was not checked.
 * The known weaknesses of the design are listed in the Integration notes (Known weaknesses and open items),
-  among them the top's own core reset tree of up to 39 repair buffers, an overflow of 585 tracks before detailed
-  routing, and seven mutants of the partition that the testbench does not catch.
+  among them the top's own core reset tree of up to 39 repair buffers and an overflow of 585 tracks before
+  detailed routing.
+* The release run caught 27 of 30 and 16 of 20 of the partition's mutants. Tests added after the release (commit
+  18c20b0) catch three of the seven survivors (29 of 30 and 17 of 20); the other four show at the ports only as a
+  shift of less than one core cycle against a handshake latency that the specification leaves open, or not at
+  all (``runs/verification.rst``).
 
 Release
 -------

@@ -210,7 +210,8 @@ gave route-10's DEF byte for byte::
 
 Every figure equals signoff-12's (setup +0.560 ns, hold +0.065 ns, 0.069% static drop at 9.20 mW, 7,965 logic
 cells; coverage 100% of lines and 99.6% of branches). Mutants: 27 of 30 and 16 of 20 caught (90% and 80%); the
-seven survivors are those of the earlier runs (``runs/verification.rst``).
+seven survivors are those of the earlier runs. Tests added after this run catch three of them (commit 18c20b0,
+``runs/verification.rst``).
 
 ``signoff run --release`` on its results (commit 3f39894, which holds the figures that the run recorded, its
 own ``--out``)::

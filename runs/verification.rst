@@ -77,7 +77,9 @@ On commit 18c20b0 the partition's check catches 29 of 30 over all modules and 17
 top's twelve runs pass on that commit, with 98.6% of lines and 98.4% of branches covered
 (``signoff run signoff/ddc_top.toml --only bench,coverage``), and its ``hist`` run takes 0.7 s of the bench.
 The top's mutant check on the same commit still catches 30 of 30 and 19 of 20, with mutant 91 the one survivor,
-and ``make benches`` passes, with the ring reset of ``sector_die`` inside its flag latency run.
+and ``make benches`` passes, with the ring reset of ``sector_die`` inside its flag latency run. The gate-level
+runs on release 1.2's layouts (``signoff run --only gatesim`` at both levels, commit 0a7f17c) pass with the new
+cases, 24 of 24 items at each level, in 185 s at the top and 79 s in the partition.
 
 Four survivors stay. Mutants 4 and 90 show at the ports only as a shift of less than one core cycle against a
 handshake whose latency the specification leaves open, and mutants 108 and 110 reach no port under any input that
