@@ -174,4 +174,5 @@ the tree as modified in one path, ``runs/signoff.csv``, which the run's ``--reco
 of the top GDS (97,101,054 bytes) found the box equal to the outline and all 21 expected instances at the places
 of release 1.1; the top now holds 113,819 standard cells of 55 kinds (113,211 in release 1.1: the 12 trunk
 repeaters, and the rest from the repairs and fill of the new layout), and 179,235 when flattened, of which
-65,458 are fill and decap. The partition's cells are those of release 1.1.
+65,458 are fill and decap. The partition's cells are those of release 1.1. The whole run of commit 2d42aa3
+wrote the hand-off again from the same layouts, with that commit in its manifest.

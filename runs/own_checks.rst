@@ -364,3 +364,7 @@ pins through the trunk. The least margins are now +0.213 ns to a maximum, on ``s
 a minimum, on the flag outputs of ``u_chan1`` at the fast corner (+0.084 ns in release 1.1). The Partition
 budgets document tables every instance (``doc/budgets_measured.rst``). The stricter antenna check took
 23 minutes on the top and found no marker in either GDS.
+
+The whole run of commit 2d42aa3 (the tests added after the release, the same layouts) ran the own checks again
+with the same results: 2 of 2 and 8 of 8 chains, 12 of 12 unknown-output checks, 44 of 44 in flat timing with
+the same budget margins, every floorplan target, and no antenna marker.

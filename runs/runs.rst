@@ -80,6 +80,8 @@ top-30      ddc_top   5_1_grt   +0.406    0.000     +0.101    585        n/r    
 top-30      ddc_top   6_1_eco   +0.450    0.000     +0.124    585        0      n/r                     77.6%
 signoff-13  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
 top-30      ddc_top   sign-off  +0.410    0.000     +0.093    585        0      1,322,484               77.6%
+signoff-14  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-30      ddc_top   sign-off  +0.410    0.000     +0.093    585        0      1,322,484               77.6%
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -95,7 +97,8 @@ and signoff-top-9. top-17 to top-20 stopped at global route, and top-22 to top-2
 the flow's own extraction. Release 1.0 is top-27 with route-9 (commit 953774c), signed off by signoff-top-9 and
 signoff-11. Release 1.1 is top-28 with route-10 (commit 0a5dd5c), signed off by signoff-top-10 and signoff-12;
 the sign-off row of top-28 is that of signoff-top-10. top-29 stopped at global route. Release 1.2 is top-30
-with route-10 (commit 86435bf), signed off by signoff-top-11 and signoff-13; the sign-off row of top-30 is that
-of signoff-top-11. The hand-off checks are described in :doc:`handoff`,
+with route-10 (commit 86435bf), signed off by signoff-top-11 and signoff-13; the first sign-off row of top-30 is that
+of signoff-top-11. The whole run of commit 2d42aa3, with the tests added after the release, gave the same
+layouts again; its rows are signoff-14 and, in the second sign-off row of top-30, signoff-top-12. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.

@@ -10,7 +10,7 @@ ddc_chan,exceptions,7
 ddc_chan,hold_slack_ns,0.065338
 ddc_chan,max_delays_ns,8.47
 ddc_chan,period_ns,8.47
-ddc_chan,power_mw,9.20057
+ddc_chan,power_mw,9.11969
 ddc_chan,setup_slack_ns,0.559655
 ddc_chan,synth_cells,8153
 ddc_chan,timed_endpoints,10622
@@ -26,7 +26,7 @@ ddc_top,exceptions,19
 ddc_top,hold_slack_ns,0.093204
 ddc_top,max_delays_ns,8.47
 ddc_top,period_ns,8.47
-ddc_top,power_mw,95.1856
+ddc_top,power_mw,94.5161
 ddc_top,setup_slack_ns,0.409925
 ddc_top,synth_cells,51570
 ddc_top,timed_endpoints,67479

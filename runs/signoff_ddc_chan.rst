@@ -219,3 +219,17 @@ own ``--out``)::
    SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 with its figures equal to those recorded (record: 18 of 18) and the locked limits compared (lock: 2 of 2).
+
+signoff-14, on route-10
+-----------------------
+
+The partition's run in the whole run of commit 2d42aa3 from a clean checkout (``make signoff
+SIGNOFF_FLAGS=--record``), which holds release 1.2's design and layouts with the tests added after it (commit
+18c20b0) and the corrected specification text on a COMMIT across a core reset. The flow gave route-10's DEF again::
+
+   SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Timing, drop, size and coverage equal signoff-13's. Mutants: 29 of 30 and 17 of 20 caught, the survivors 4, 90,
+108 and 110. The power on the workload run reads 9.12 mW against 9.20 mW in signoff-13: the layout is the same,
+and the workload run lasts 141,203 ns against 138,803 ns, with the ring writes added after each histogram
+snapshot, for 0.8% more energy.

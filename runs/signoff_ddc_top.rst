@@ -522,3 +522,18 @@ Part    Minutes     Result
 The main deck and the extra rules together have no marker on either level of release 1.2 (the partition's own
 run, signoff-13, includes the extra rules). Density was not checked by either run.
 
+signoff-top-12, on top-30
+-------------------------
+
+The top's run in the whole run of commit 2d42aa3 from a clean checkout, on the same layouts as signoff-top-11
+(the DEF files of both levels equal those of the release run but for their dates)::
+
+   SIGNOFF PASS ddc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every timing, size, coverage and mutant figure equals signoff-top-11's (setup +0.410 ns, hold +0.093 ns,
+49,569 logic cells, 98.6% and 98.4% covered, 30 of 30 and 19 of 20 mutants caught). The workload run now lasts
+141,203 ns against 138,803 ns, from the ring writes added after each histogram snapshot, and takes 1.0% more
+energy (13,346 nJ), so its average power reads 94.52 mW against 95.19 mW, with the partitions at 9.12 mW each,
+and the static drop 0.38% (4.50 mV). The run recorded its figures in
+``runs/signoff.csv``, which differ from release 1.2's in the two power figures only.
+
