@@ -605,22 +605,33 @@ Chains
 ~~~~~~
 
 The partition has two chains, chain 0 through its core domain and chain 1 through its ring domain. The top has
-eight, and each of them stays within one clock domain:
+eight, and each of them stays within one clock domain. The top's own core-domain flip-flops are shared among
+chains 0 to 4, so that the five core chains are equally long: each of chains 0 to 3 runs through a partition's
+core chain and then through a segment of the top's flip-flops, and chain 4 holds the rest of them.
 
-=======  ===============  ==================================================================================
-Chain    Clock            Content
-=======  ===============  ==================================================================================
-0 to 3   ``clk``          core chain (partition chain 0) of ``u_chan0`` to ``u_chan3``
-4        ``clk``          the top's core-domain flip-flops
-5        ``ring_clk``     the top's ring-domain flip-flops
-6        ``ring_clk``     ring chains (partition chain 1) of ``u_chan0`` to ``u_chan3``, in that order
-7        ``up_clk``       the top's uplink-domain flip-flops
-=======  ===============  ==================================================================================
+=======  ===============  ========  ====================================================================
+Chain    Clock            Flops     Content
+=======  ===============  ========  ====================================================================
+0 to 3   ``clk``          3,501     core chain (partition chain 0, 1,548 flip-flops) of ``u_chan0`` to
+                          or 3,502  ``u_chan3``, then 1,953 or 1,954 of the top's core-domain flip-flops
+4        ``clk``          3,501     the remaining core-domain flip-flops of the top
+5        ``ring_clk``     203       the top's ring-domain flip-flops
+6        ``ring_clk``     636       ring chains (partition chain 1, 159 flip-flops) of ``u_chan0`` to
+                                    ``u_chan3``, in that order
+7        ``up_clk``       270       the top's uplink-domain flip-flops
+=======  ===============  ========  ====================================================================
+
+The lengths are those of release 1.3. A pattern load takes as many shift cycles as the longest chain, 3,502
+(175 us at 20 MHz). Up to release 1.2 chain 4 held all 11,315 core-domain flip-flops of the top, and a load took
+11,315 cycles (566 us).
 
 In the RTL the partition ties ``scan_out`` to 0 and the top ties ``scan_out[4]``, ``[5]`` and ``[7]`` to 0, while
-the top wires chains 0 to 3 and 6 through the partitions. The layout flow stitches each level's own chains, one
-per clock domain. Since no chain crosses a clock domain, no chain needs a lockup latch. No chain ends on the first
-stage of a synchronizer.
+the top wires chains 0 to 3 and 6 through the partitions. The layout flow stitches each level's own flip-flops in
+order of location. At the top it gives each flip-flop of a clock to the shortest chain of that clock so far, so the
+core chains differ by one flip-flop at most, and it appends the segments of chains 0 to 3 behind the partitions'
+``scan_out[0]``. The stitching record in the layout log states each chain's length, and the scan shift check
+expects exactly that length. Since no chain crosses a clock domain, no chain needs a lockup latch. No chain ends on
+the first stage of a synchronizer.
 
 Protocol
 ~~~~~~~~

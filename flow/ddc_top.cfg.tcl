@@ -29,11 +29,18 @@ set place_density 0.70
 set setup_margin 0.25
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
 
-# scan chains of the top's own flops: input, output, clock
+# scan chains: input, output, clock, and the partition chains (instance and chain) that come first, as the
+# netlist links them. The top's flops of each clock are shared among that clock's chains so that all come out
+# equally long. Chain 6 runs through the partitions' ring chains alone.
 set scan_chains {
-    {scan_in[4] scan_out[4] clk}
-    {scan_in[5] scan_out[5] ring_clk}
-    {scan_in[7] scan_out[7] up_clk}
+    {scan_in[0] scan_out[0] clk {u_chan0 0}}
+    {scan_in[1] scan_out[1] clk {u_chan1 0}}
+    {scan_in[2] scan_out[2] clk {u_chan2 0}}
+    {scan_in[3] scan_out[3] clk {u_chan3 0}}
+    {scan_in[4] scan_out[4] clk {}}
+    {scan_in[5] scan_out[5] ring_clk {}}
+    {scan_in[6] scan_out[6] ring_clk {u_chan0 1 u_chan1 1 u_chan2 1 u_chan3 1} linked}
+    {scan_in[7] scan_out[7] up_clk {}}
 }
 
 # clock trees of clk, ring_clk and up_clk, with clusters inside the cells' fanout limit of 8; the

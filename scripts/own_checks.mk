@@ -4,10 +4,10 @@ OWN := build/own
 # the top's netlist after the routed repairs once it is routed, its placed one until then
 TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_1_eco.v $(TOP)/6_final.v) $(TOP)/3_place.v)
 
-.PHONY: own-checks scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
+.PHONY: own-checks scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
 	antenna-strict antenna-cases
 
-own-checks: scan-chan scan-top scan-cut xcheck xcheck-reset flat-timing floorplan-routed antenna-strict
+own-checks: scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed antenna-strict
 
 scan-chan: $(CHAN)/6_final.def
 	$(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log --work $(OWN)/scan_chan
@@ -26,6 +26,17 @@ scan-cut: $(CHAN)/6_final.def
 xcheck: $(CHAN)/6_final.def $(TOP)/synth.v $(TOP)/3_place.def
 	$(PYTHON) scripts/xcheck.py chan-rtl chan-netlist top-rtl top-netlist top-layout --chan-netlist $(CHAN)/6_final.v \
 		--top-netlist $(TOP)/synth.v --top-layout $(TOP_NETLIST) --work $(OWN)/xcheck
+
+# the top's stitching record with chain 4 stated one flop longer than stitched must fail on that chain alone
+scan-misstated: $(CHAN)/6_final.def $(TOP)/3_place.def
+	mkdir -p $(OWN)/scan_misstated
+	awk '/^scan: scan_in\[4\] -> scan_out\[4\], [0-9]+ flops/ {$$5 = $$5 + 1} {print}' $(TOP)/place.log \
+		> $(OWN)/scan_misstated/place.log
+	! $(PYTHON) scripts/scan_shift.py ddc_top --netlist $(TOP_NETLIST) --record $(OWN)/scan_misstated/place.log \
+		--partition-netlist $(CHAN)/6_final.v --partition-record $(CHAN)/place.log --work $(OWN)/scan_misstated \
+		> $(OWN)/scan_misstated.log 2>&1
+	grep -q "^7 passed, 1 failed" $(OWN)/scan_misstated.log && grep -q "^FAIL chain 4: " $(OWN)/scan_misstated.log \
+		|| { cat $(OWN)/scan_misstated.log; exit 1; }
 
 # the partition's RTL without the reset of its signature store's clear flag must leave cfg_ready unknown
 xcheck-reset:

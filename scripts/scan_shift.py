@@ -8,33 +8,45 @@ import sys
 from pathlib import Path
 
 BENCHES = {"ddc_chan": "chan_scan_tb", "ddc_top": "top_scan_tb"}
-RECORD = re.compile(r"^scan: scan_in\[(\d+)\] -> scan_out\[(\d+)\], (\d+) flops on (\w+)", re.M)
+RECORD = re.compile(r"^scan: scan_in\[(\d+)\] -> scan_out\[(\d+)\], (\d+) flops on (\w+)(?:: (.*))?$", re.M)
+PART = re.compile(r"^(\S+) chain (\d+) \((\d+)\)$")
 
 
 def stitched(record):
     chains = {}
-    for scan_in, scan_out, flops, clock in RECORD.findall(Path(record).read_text()):
+    for scan_in, scan_out, flops, clock, parts in RECORD.findall(Path(record).read_text()):
         if scan_in != scan_out:
             raise ValueError(f"{record}: chain from scan_in[{scan_in}] ends at scan_out[{scan_out}]")
-        chains[int(scan_in)] = int(flops)
+        chains[int(scan_in)] = (int(flops), parts)
     return chains
 
 
+# Each chain's length is the one that its stitching record states. At the top, a chain that runs through partition
+# chains first names them with their lengths, which must be those of the partition's own record.
 def expected_lengths(level, record, partition_record):
     chains = stitched(record)
-    if level == "ddc_chan":
-        if sorted(chains) != [0, 1]:
-            raise ValueError(f"{record}: chains {sorted(chains)} stitched, 0 and 1 wanted")
-        return chains
-
-    # chains 0 to 3 are the core chains of partitions 0 to 3, and chain 6 threads their ring chains
-    partition = stitched(partition_record)
-    if sorted(chains) != [4, 5, 7] or sorted(partition) != [0, 1]:
-        raise ValueError(f"top chains {sorted(chains)} and partition chains {sorted(partition)} stitched")
-    for channel in range(4):
-        chains[channel] = partition[0]
-    chains[6] = 4 * partition[1]
-    return dict(sorted(chains.items()))
+    wanted = [0, 1] if level == "ddc_chan" else list(range(8))
+    if sorted(chains) != wanted:
+        raise ValueError(f"{record}: chains {sorted(chains)} stitched, {wanted} wanted")
+    if level == "ddc_top":
+        partition = {chain: flops for chain, (flops, _) in stitched(partition_record).items()}
+        for chain, (flops, parts) in chains.items():
+            if not parts:
+                continue
+            pieces = parts.split(", then ")
+            top = re.fullmatch(r"(\d+) of the top", pieces[-1])
+            total = int(top[1]) if top else 0
+            for part in pieces[:-1] if top else pieces:
+                found = PART.match(part)
+                if not found:
+                    raise ValueError(f"{record}: chain {chain} names an unknown part '{part}'")
+                if partition.get(int(found[2])) != int(found[3]):
+                    raise ValueError(f"{record}: chain {chain} counts {found[3]} flops in {found[1]} chain {found[2]}, "
+                                     f"the partition's record {partition.get(int(found[2]))}")
+                total += int(found[3])
+            if total != flops:
+                raise ValueError(f"{record}: chain {chain} states {flops} flops, its parts add up to {total}")
+    return {chain: flops for chain, (flops, _) in sorted(chains.items())}
 
 
 # the scratch netlist loses the chain input of one scan flop
