@@ -18,8 +18,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
-# scan enable tree
+# scan enable and reset trees
 source flow/scan_enable.tcl
+if {[info exists reset_synchronizers]} {
+    source flow/reset_tree.tcl
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -49,6 +49,14 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# reset trees from the synchronizers, with the fanout limit of the cells. A buffer takes at most an eighth of
+# its capacitance limit, wire estimated at the platform's 0.173 fF/um, which keeps a stage near 0.2 ns at the
+# slow corner.
+set reset_synchronizers {u_core_reset u_ring_reset u_up_reset}
+set reset_tree_fanout 8
+set reset_tree_wire_capacitance 0.000173
+set reset_tree_cells {sg13g2_buf_2 0.075 sg13g2_buf_4 0.15 sg13g2_buf_8 0.3 sg13g2_buf_16 0.6}
+
 # hold margin at the fast corner, which the SRAMs' inputs need
 set hold_margin 0.1
 
