@@ -74,7 +74,7 @@ def group_name(ports):
 
 
 def read_results(path):
-    found = {"unannotated": [], "latency": {}, "input": {}, "output": {}}
+    found = {"unannotated": [], "latency": {}, "input": {}, "output": {}, "reset": {}}
     for line in Path(path).read_text().splitlines():
         words = line.split("\t")
         if words[0] in ("setup", "hold", "setup_tns", "hold_tns", "blocks"):
@@ -83,6 +83,8 @@ def read_results(path):
             found["unannotated"].append((words[1], int(words[2])))
         elif words[0] == "latency":
             found["latency"][(words[1], words[2])] = float(words[3])
+        elif words[0] == "reset":
+            found["reset"][words[1]] = words[2:]
         elif words[0] in ("input", "output"):
             found[words[0]][(words[1], words[2])] = (numbers(words[3]), numbers(words[4]) if len(words) > 4 else [])
     return found
@@ -166,6 +168,23 @@ def write_table(path, margins):
             out.write(f"{mode}\t{group}\t{clock}\t{block}\t{corner}\t{late:.3f}\t{early:.3f}\n")
 
 
+# each reset tree's registers, depth, insertion and least recovery and removal slack in one run
+def report_resets(tally, run, results, rows):
+    for synchronizer in ("u_core_reset", "u_ring_reset", "u_up_reset"):
+        words = results["reset"].get(synchronizer, ["not found"])
+        if len(words) != 9 or not words[0].isdigit() or int(words[0]) == 0:
+            tally.item(False, f"{run} reset {synchronizer}: {' '.join(words)}")
+            continue
+        registers, depth_min, depth_max, early, late, recovery, _, removal, _ = words
+        def slack(value):
+            return f"{float(value):+.3f} ns" if value else "not timed"
+        print(f"  reset {synchronizer}: {registers} registers, {depth_min} to {depth_max} buffers deep, release "
+              f"{float(early):.3f} to {float(late):.3f} ns after the multiplexer, recovery {slack(recovery)}, "
+              f"removal {slack(removal)}")
+        rows.append((run, synchronizer, registers, depth_min, depth_max, f"{float(early):.3f}", f"{float(late):.3f}",
+                     f"{float(recovery):.3f}" if recovery else "", f"{float(removal):.3f}" if removal else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", required=True)
@@ -225,6 +244,7 @@ def main():
         print(f"{mode}: {sum(len(ports) for ports in groups.values())} partition port budgets in {len(groups)} groups "
               f"from {source}" + (f", constant: {' '.join(sorted(constants))}" if constants else ""))
     margins = []
+    resets = []
 
     # each mode at each corner in a session of its own
     for mode in args.modes:
@@ -267,6 +287,8 @@ def main():
                 for kind, line in boundary_paths(work / f"{run}.boundary_{check}.rpt", blocks):
                     print(f"    {kind}: {line}")
 
+            report_resets(tally, run, results, resets)
+
             if mode in budgets:
                 clocks, groups, constants = budgets[mode]
                 check_budgets(tally, mode, corner, results, clocks, groups, constants, margins)
@@ -276,6 +298,12 @@ def main():
           "the driver that the partition's constraints assume, so they read a little pessimistic (used max / used min)")
     write_table(work / "budgets.tsv", margins)
     print(f"worst margin of each instance per port group: {work / 'budgets.tsv'}")
+    with open(work / "resets.tsv", "w") as out:
+        out.write("run\treset\tregisters\tleast depth\tgreatest depth\tearliest release (ns)\tlatest release (ns)"
+                  "\trecovery slack (ns)\tremoval slack (ns)\n")
+        for row in resets:
+            out.write("\t".join(row) + "\n")
+    print(f"reset trees of each run: {work / 'resets.tsv'}")
     print("not run: the typical corner and crosstalk")
     print(f"{tally.passed} passed, {tally.failed} failed")
     sys.exit(1 if tally.failed else 0)

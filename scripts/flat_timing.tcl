@@ -117,6 +117,74 @@ foreach block $blocks {
         }
     }
 }
+
+# each synchronized reset from its bypass multiplexer to the top's own registers: buffers passed, the arrival of
+# the release after the multiplexer, and the least recovery and removal slack
+proc reset_walk {net} {
+    set pending [list $net 0]
+    set loads {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net depth]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set ref [get_property $cell ref_name]
+            if {$ref eq "ddc_chan"} continue
+            if {[string match sg13g2_buf_* $ref] || [string match sg13g2_inv_* $ref]} {
+                set output [get_pins -of_objects $cell -filter "direction == output"]
+                lappend pending [get_nets -of_objects $output] [expr {$depth + 1}]
+            } else {
+                lappend loads [list $pin $depth $ref]
+            }
+        }
+    }
+    return $loads
+}
+
+foreach synchronizer {u_core_reset u_ring_reset u_up_reset} {
+    set stage [get_cells -quiet "$synchronizer.stage2*"]
+    set root ""
+    if {[llength $stage] == 1} {
+        foreach load [reset_walk [get_nets -of_objects [get_pins -of_objects $stage -filter "lib_pin_name == Q"]]] {
+            lassign $load pin depth ref
+            if {[string match sg13g2_mux2_* $ref]} {
+                set root [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+            }
+        }
+    }
+    if {$root eq ""} {
+        puts $results "reset\t$synchronizer\tnot found"
+        continue
+    }
+    set start [get_property $root arrival_max_rise]
+    set registers 0
+    set depths {}
+    set insertions {}
+    set recovery {}
+    set removal {}
+    foreach load [reset_walk [get_nets -of_objects $root]] {
+        lassign $load pin depth ref
+        if {[get_property $pin lib_pin_name] ne "RESET_B"} continue
+        incr registers
+        lappend depths $depth
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && [string is double -strict $start]} {
+            lappend insertions [expr {$arrival - $start}]
+        }
+        foreach {side list} {max recovery min removal} {
+            set slack [get_property $pin slack_${side}_rise]
+            if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                lappend $list $slack
+            }
+        }
+    }
+    set row [list reset $synchronizer $registers]
+    foreach list {depths insertions recovery removal} {
+        set values [set $list]
+        lappend row [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}] \
+            [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
+    }
+    puts $results [join $row \t]
+}
 close $results
 
 # worst paths through the partitions' pins
