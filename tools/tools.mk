@@ -24,6 +24,19 @@ synthesize = mkdir -p $(dir $(2)) && env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC
 	taskset -c $(CPUS) gatesyn tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
 	|| { tail -20 $(dir $(2))synth.log; exit 1; }
 
+# Unit checks build one module for area alone, without constraints. The latch cells are freed so that a latch
+# reaches the netlist, where the check names it, and a read of an undriven signal or an open input fails the run.
+UNIT_DONT_USE = $(filter-out sg13g2_dl*,$(SYNTH_DONT_USE)) sg13g2_dlygate*
+
+# $(call synthesize_unit,TOP,NETLIST,FILES,SRAMS,BLACKBOXES,PARAMETERS)
+synthesize_unit = mkdir -p $(dir $(2)) && taskset -c $(CPUS) gatesyn --top $(1) --threads $(THREADS) --no-loops \
+	--lib $(CELL_LIB_SLOW) $(foreach m,$(4),--lib $(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach m,$(4),--lef $(SRAM_DIR)/lef/$(m).lef) \
+	$(foreach cell,$(UNIT_DONT_USE),--dont-use '$(cell)') $(foreach box,$(5),--blackbox $(box)) \
+	$(foreach value,$(6),-G $(value)) --stat $(basename $(2)).stat -o $(2) $(3) > $(basename $(2)).log 2>&1 \
+	|| { tail -20 $(basename $(2)).log; exit 1; }; \
+	if grep -E '^Warning: \[WIR-00[14]\]' $(basename $(2)).log; then exit 1; fi
+
 # layout scripts run in the router's shell, which takes OpenROAD's Tcl
 # $(call layout,SCRIPT,LOG)
 layout = taskset -c $(CPUS) laypnr -exit $(1) > $(2) 2>&1 || { grep -E "Error|ERROR" $(2) | head; tail -20 $(2); exit 1; }
