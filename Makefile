@@ -36,7 +36,8 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-parts model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
         synth-top units-top place-top cts-top grt-top route-top eco-top finish-top signoff-top pictures ci ci-signoff-top \
-        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks signoff clean FORCE
+        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks unit-latch-bad signoff \
+        clean FORCE
 
 .DEFAULT_GOAL := ci
 
@@ -327,8 +328,18 @@ ci-parts:
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches
 
-# the pin plan script, the hand-off manifest and the stricter antenna check against inputs that must fail them
-ci-checks: pins-bad handoff-manifest-bad antenna-cases
+# the pin plan script, the hand-off manifest, the stricter antenna check and the unit latch check against inputs
+# that must fail them
+ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad
+
+# the synthesized case keeps its latch, and the unit check must name it
+UNIT_LATCH := build/unit_latch
+
+unit-latch-bad:
+	$(call synthesize_unit,unit_latch,$(UNIT_LATCH)/unit_latch.v,tests/cases/unit_latch/unit_latch.sv)
+	! $(PYTHON) scripts/unit_netlist_check.py $(UNIT_LATCH)/unit_latch.v --top unit_latch > $(UNIT_LATCH)/check.log 2>&1
+	grep -q "^FAIL latch unit_latch: 4 latch cells" $(UNIT_LATCH)/check.log || { cat $(UNIT_LATCH)/check.log; exit 1; }
+	@echo "unit-latch-bad: the unit check failed on the inferred latch, as it must"
 
 ci-signoff-top:
 	signoff run signoff/ddc_top.toml --only $(CI_CHECKS)

@@ -1,3 +1,5 @@
+include tools/tools.mk
+
 # bins unit bench at both lane counts, on the stand-in memory (which flags a read on the edge of a write) and on
 # the kit's memory model behind the real wrapper; run from the repository root
 BIN_UNIT_DIR ?= build/unit_bins
@@ -23,21 +25,11 @@ unit-bins:
 		grep -q "^BENCH PASS" $(BIN_UNIT_DIR)/$$bench.log || exit 1; \
 	done
 
-# synthesis of the bins onto the slow-corner cells, with the bank macros as black boxes: no latch, and a cell count
-BIN_UNIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-BIN_UNIT_MACRO := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-
+# synthesis of the bins onto the slow-corner cells, with the bank macros as black boxes: no latch, loop or
+# undriven signal, and a cell count
 .PHONY: synth-bins
 
 synth-bins:
-	mkdir -p $(BIN_UNIT_DIR)/synth
-	TMPDIR=/tmp yosys -q -l $(BIN_UNIT_DIR)/synth/bin_core.log \
-		-p "read_liberty -lib $(BIN_UNIT_MACRO); read_liberty -lib $(BIN_UNIT_LIB); \
-		    read_slang rtl/sram_2p_256x32.sv $(BIN_UNIT_RTL) --top bin_core; synth -top bin_core -flatten; \
-		    select -assert-none t:\$$dlatch t:\$$adlatch t:\$$dlatchsr t:\$$_DLATCH*; \
-		    dfflibmap -liberty $(BIN_UNIT_LIB); abc -D 8470 -liberty $(BIN_UNIT_LIB); opt_clean; \
-		    tee -q -o $(BIN_UNIT_DIR)/synth/bin_core.stat stat -liberty $(BIN_UNIT_LIB) -liberty $(BIN_UNIT_MACRO); \
-		    check -assert" > /dev/null
-	echo "bin_core: $$(awk '/ cells$$/ {print $$1}' $(BIN_UNIT_DIR)/synth/bin_core.stat) cells," \
-		"$$(awk '/sg13g2_s?df/ {sum += $$1} END {print sum + 0}' $(BIN_UNIT_DIR)/synth/bin_core.stat) flip-flops," \
-		"$$(awk '/RM_IHPSG13/ {sum += $$1} END {print sum + 0}' $(BIN_UNIT_DIR)/synth/bin_core.stat) macros, no latch"
+	$(call synthesize_unit,bin_core,$(BIN_UNIT_DIR)/synth/bin_core.v,rtl/sram_2p_256x32.sv $(BIN_UNIT_RTL), \
+		RM_IHPSG13_2P_256x32_c2_bm_bist)
+	python3 scripts/unit_netlist_check.py $(BIN_UNIT_DIR)/synth/bin_core.v --top bin_core

@@ -1,3 +1,5 @@
+include tools/tools.mk
+
 # partition unit benches, run from the repository root
 
 UNIT_DIR := build/unit_chan
@@ -19,14 +21,16 @@ unit-chan:
 	grep -q "BENCH PASS" $(UNIT_DIR)/chan2.log
 	grep -q "BENCH PASS" $(UNIT_DIR)/chan1.log
 
-# generic synthesis of the partition alone, wrappers and ring modules as black boxes, no latch allowed
-UNIT_BLACKBOX := --blackboxed-module sram_1p_512x64 --blackboxed-module sram_2p_512x16 --blackboxed-module ring_node --blackboxed-module chan_regs
+# synthesis of the partition alone onto the slow-corner cells at both lane counts, the memory wrappers and ring
+# modules as black boxes: no latch, loop or undriven signal, and a cell count
+UNIT_BLACKBOX := sram_1p_512x64 sram_2p_512x16 ring_node chan_regs
 
 unit-chan-synth:
-	mkdir -p $(UNIT_DIR)/synth
 	for lanes in 2 1; do \
-	  TMPDIR=/tmp yosys -q -l $(UNIT_DIR)/synth/lanes$$lanes.log -p "read_slang -G LANES=$$lanes --top ddc_chan $(UNIT_BLACKBOX) $(UNIT_STUBS) $(UNIT_RTL); hierarchy -top ddc_chan; synth -top ddc_chan -flatten; select -assert-none t:\$$dlatch t:\$$_DLATCH*; tee -q -o $(UNIT_DIR)/synth/lanes$$lanes.stat stat" || exit 1; \
-	  grep -E "^ +[0-9]+ cells" $(UNIT_DIR)/synth/lanes$$lanes.stat; \
+		$(call synthesize_unit,ddc_chan,$(UNIT_DIR)/synth/lanes$$lanes/ddc_chan.v,$(UNIT_STUBS) $(UNIT_RTL),, \
+			$(UNIT_BLACKBOX),LANES=$$lanes); \
+		python3 scripts/unit_netlist_check.py $(UNIT_DIR)/synth/lanes$$lanes/ddc_chan.v --top ddc_chan \
+			--name "ddc_chan LANES=$$lanes" || exit 1; \
 	done
 
 # the same bench on the real wrappers and the kit's behavioural macro models

@@ -1,3 +1,5 @@
+include tools/tools.mk
+
 # front-end unit benches (sample input, rotation, event merge and event fifo), run from the repository root
 
 FRONT_DIR := build/unit_front
@@ -33,22 +35,12 @@ unit-front:
 		grep -q "^BENCH PASS" $(FRONT_DIR)/evt_fifo.up$$period.log || exit 1; \
 	done
 
-# generic synthesis: no latch, a clean check and a rough cell count in the slow library, the event buffer a black box
-FRONT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
+# synthesis of each unit onto the slow-corner cells, the event buffer's memory wrapper a black box: no latch, loop
+# or undriven signal, and a cell count
 synth-front:
-	mkdir -p $(FRONT_DIR)/synth
-	{ echo '(* blackbox *)'; sed -n '/^module sram_2p_512x32/,/^);/p' rtl/sram_2p_512x32.sv; echo 'endmodule'; } \
-		> $(FRONT_DIR)/synth/sram_box.sv
-	for top in smp_in rot_config rot_lane evt_merge evt_fifo; do \
-		files=rtl/$$top.sv; \
-		if [ $$top = evt_fifo ]; then files="rtl/evt_fifo.sv rtl/sync_2ff.sv $(FRONT_DIR)/synth/sram_box.sv"; fi; \
-		TMPDIR=/tmp yosys -q -l $(FRONT_DIR)/synth/$$top.log \
-			-p "read_liberty -lib $(FRONT_LIB); read_slang $$files --top $$top; synth -top $$top -flatten; \
-			    select -assert-none t:\$$dlatch t:\$$adlatch t:\$$dlatchsr t:\$$_DLATCH*; \
-			    dfflibmap -liberty $(FRONT_LIB); abc -liberty $(FRONT_LIB); opt_clean; \
-			    tee -q -o $(FRONT_DIR)/synth/$$top.stat stat -liberty $(FRONT_LIB); check -assert" \
-			> /dev/null || exit 1; \
-		echo "$$top: $$(awk '/ cells$$/ {print $$1}' $(FRONT_DIR)/synth/$$top.stat) cells," \
-			"$$(awk '/sg13g2_s?df/ {sum += $$1} END {print sum + 0}' $(FRONT_DIR)/synth/$$top.stat) flip-flops, no latch"; \
+	for top in smp_in rot_config rot_lane evt_merge; do \
+		$(call synthesize_unit,$$top,$(FRONT_DIR)/synth/$$top.v,rtl/$$top.sv); \
+		python3 scripts/unit_netlist_check.py $(FRONT_DIR)/synth/$$top.v --top $$top || exit 1; \
 	done
+	$(call synthesize_unit,evt_fifo,$(FRONT_DIR)/synth/evt_fifo.v,rtl/evt_fifo.sv rtl/sync_2ff.sv rtl/sram_2p_512x32.sv,,sram_2p_512x32)
+	python3 scripts/unit_netlist_check.py $(FRONT_DIR)/synth/evt_fifo.v --top evt_fifo

@@ -1,3 +1,5 @@
+include tools/tools.mk
+
 # infrastructure unit benches, run from the repository root
 
 INFRA_DIR := build/unit_infra
@@ -35,19 +37,16 @@ unit-infra:
 	grep -q "BENCH PASS" $(INFRA_DIR)/sram_icarus.log
 	grep -q "BENCH PASS" $(INFRA_DIR)/gate_icarus.log
 
-# generic synthesis of each module: no latch, and a clean check
-INFRA_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(foreach name,2P_256x32 2P_512x32 1P_512x64 2P_512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(name)_c2_bm_bist_typ_1p20V_25C.lib)
+# synthesis of each module onto the slow-corner cells, the kit's memories as macros: no latch, loop or undriven
+# signal, and a cell count
 INFRA_MODULES := sync_2ff reset_sync cdc_toggle clk_gate ring_node top_regs chan_regs sram_2p_256x32 sram_2p_512x32 sram_1p_512x64 sram_2p_512x16
 INFRA_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/cdc_toggle.sv rtl/clk_gate.sv $(INFRA_RING) $(INFRA_WRAPPERS)
+INFRA_SRAMS := $(foreach name,2P_256x32 2P_512x32 1P_512x64 2P_512x16,RM_IHPSG13_$(name)_c2_bm_bist)
 
 .PHONY: synth-infra
 
 synth-infra:
-	mkdir -p $(INFRA_DIR)/synth
 	for top in $(INFRA_MODULES); do \
-		TMPDIR=/tmp yosys -q -l $(INFRA_DIR)/synth/$$top.log \
-			-p "$(foreach lib,$(INFRA_LIBS),read_liberty -lib $(lib);) read_slang $(sort $(INFRA_FILES)) --top $$top; synth -top $$top; select -assert-none t:\$$dlatch t:\$$adlatch t:\$$dlatchsr t:\$$_DLATCH*; check -assert; stat" \
-			> /dev/null || exit 1; \
-		echo "$$top: $$(grep -m1 -E '^ +[0-9]+ cells$$' $(INFRA_DIR)/synth/$$top.log | tr -s ' ')"; \
+		$(call synthesize_unit,$$top,$(INFRA_DIR)/synth/$$top.v,$(sort $(INFRA_FILES)),$(INFRA_SRAMS)); \
+		python3 scripts/unit_netlist_check.py $(INFRA_DIR)/synth/$$top.v --top $$top || exit 1; \
 	done
