@@ -63,6 +63,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Sign-off's slow corner extracts 1.12 times the nominal RC, which took the slew at three SRAM BIST data pins
+# past their 0.595 ns limit in top-32 while the flow's extraction met it, so slews keep 30% in hand here.
+repair_design -slew_margin 30
+
 # setup with the margin that sign-off's wider RC range takes, hold at the fast corner in both modes
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
