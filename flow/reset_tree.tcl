@@ -178,10 +178,13 @@ proc group_load {points x y} {
     return $load
 }
 
-# a group over the largest cell's budget is split until each part is within it
+# A group over the largest cell's budget is split until each part is within it. A partition pin counts twice,
+# since the flow puts a diode beside it later.
 proc budget_groups {points} {
     lassign [centre $points] x y
-    if {[llength $points] == 1 || [group_load $points $x $y] <= [lindex $::reset_tree_cells end]} {
+    set blocks [llength [lmap point $points {expr {[[[[lindex $point 2] getInst] getMaster] isBlock] ? 1 : [continue]}}]]
+    if {[llength $points] == 1 || ([group_load $points $x $y] <= [lindex $::reset_tree_cells end]
+                                   && [llength $points] + $blocks <= $::reset_tree_fanout)} {
         return [list $points]
     }
     return [concat {*}[lmap part [split_groups $points 2] {budget_groups $part}]]
