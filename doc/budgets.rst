@@ -45,7 +45,8 @@ In functional mode ``scan_en`` and ``scan_mode`` are constant (case analysis 0) 
 ``scan_in[0]`` and ``scan_out[0]`` are the ends of the core chain. They carry no data in functional mode, but their
 paths stay in the timing views, so they are budgeted. The top's wires to them run from its scan pins on the south
 edge to every instance and are the longest of the partition's core ports, so the top gets three quarters of the
-core period, 6.35 ns. The partition keeps a quarter, 2.12 ns, of which the setup uncertainty takes 0.25 ns, and the
+core period, 6.35 ns. From release 1.3 ``scan_out[0]`` ends at the first flip-flop of the top's part of the chain
+rather than at a port, under the same budget. The partition keeps a quarter, 2.12 ns, of which the setup uncertainty takes 0.25 ns, and the
 remaining 1.87 ns covers the port buffer and the first flip-flop's setup, or the last flip-flop's clock-to-output
 and the buffer that drives ``scan_out[0]``.
 

@@ -188,34 +188,48 @@ lost 0.37 ns to that (top-26), and hold with 0.1 ns, routes the changed nets aga
 Before the repairs it puts two delay cells before each partition's ``scan_en``, so that the enable reaches
 the partitions no earlier than their registers' clock, as their shift budget asks.
 
-The buffer trees that placement's repairs leave on ``scan_en`` and, at the top, on the synchronized resets
-that reach the partitions are taken out before the clock tree stage's repair_design, which builds them
-again. The repairs build them as chains of small buffers with a few loads each, so the partitions' core
-reset pins then leave that tree and take a trunk of ``sg13g2_buf_8`` repeaters of their own, placed every
-400 um from the scan bypass multiplexer along its row to each pin's column and then to the pin, and held
-against the repairs (top-30). Each port's net that drives one buffer after ``buffer_ports`` is then held against the
-repairs, so that no register or gate is moved onto a port's wire.
+The buffer trees that placement's repairs leave on ``scan_en`` and, at the top, on the three synchronized resets
+are taken out before the clock tree stage's repair_design. ``scan_en`` is then built again by repair_design. The
+repairs build reset trees as chains of small buffers with a few loads each (up to 39 deep in release 1.2), so the
+resets take trees of their own, designed from the placed loads and held against the repairs
+(``flow/reset_tree.tcl``). The partitions' core reset pins take a trunk of ``sg13g2_buf_8`` repeaters, placed
+every 400 um from the scan bypass multiplexer along its row to each pin's column and then to the pin (top-30).
+The other loads of each reset, the partitions' ring reset pins among them, are split in halves across the longer
+side of their bounding box until each group holds at most eight, the cells' fanout limit, and each group gets a
+buffer at its centre, the smallest of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose estimated load (pins and
+0.173 fF/um of star wire) stays within an eighth of its capacitance limit. A group that no cell takes within
+that is split again, and a partition pin counts twice, since a diode joins it later. The buffers are grouped the
+same way level by level up to one root, which the multiplexer reaches through ``sg13g2_buf_8`` repeaters every
+400 um, the first beside the multiplexer. Each port's net that drives one buffer after ``buffer_ports`` is then
+held against the repairs, so that no register or gate is moved onto a port's wire.
 
 Scan
 ----
 
 Every flop is swapped to its scan twin after the floorplan, under the same name, and the clock gates
 that synthesis inferred get ``scan_en`` on their test enable. After the first global placement the flops
-of each clock domain are stitched into one chain, in 20 um stripes of alternating direction, and the
-chain ends on a buffer that drives the scan output in place of the RTL's constant.
+of each clock domain are ordered in 20 um stripes of alternating direction and shared among the chains of
+that clock, each flop to the chain that is shortest so far, counting the partition chains that a chain runs
+through first. The order is cut into one piece a chain, and the pieces go from the bottom up to the chains in
+the order of their entry points' heights (a partition's ``scan_out[0]`` or the scan input pin). A piece behind a
+partition starts at its end nearer the partition's pin. Each chain ends on a buffer that drives the scan output
+in place of the RTL's constant or the partition's output.
 
-=====  ======================  =========  =======================================================
-Chain  Flops                   Clock      Stitched
-=====  ======================  =========  =======================================================
-0-3    partition ``K`` core    clk        in each partition, chain 0
-4      the top's core flops    clk        at the top
-5      the top's ring flops    ring_clk   at the top
-6      partition ring flops    ring_clk   in each partition (chain 1), daisy-chained by the RTL
-7      the top's uplink flops  up_clk     at the top
-=====  ======================  =========  =======================================================
+=====  ================================================  =========  ==========================================
+Chain  Flops                                             Clock      Stitched
+=====  ================================================  =========  ==========================================
+0-3    partition ``K`` core, then 1,953 or 1,954 of the  clk        in each partition, chain 0, then at the
+       top's core flops                                             top behind ``u_chanK/scan_out[0]``
+4      the other 3,501 core flops of the top             clk        at the top
+5      the top's ring flops                              ring_clk   at the top
+6      partition ring flops                              ring_clk   in each partition (chain 1), daisy-chained
+                                                                    by the RTL
+7      the top's uplink flops                            up_clk     at the top
+=====  ================================================  =========  ==========================================
 
 No chain crosses a clock domain, so none needs a lockup latch, and no chain ends on a synchronizer's
-first stage.
+first stage. The layout log records each chain with its parts and its length, which the scan shift check
+expects.
 
 Figures
 -------

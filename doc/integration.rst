@@ -94,14 +94,20 @@ test enable of every clock gate.
 =======  ============  =========  ==================================================================
 Chain    Clock         Flops      Content
 =======  ============  =========  ==================================================================
-0 to 3   ``clk``       1,548      core chain of ``u_chan0`` to ``u_chan3``
-4        ``clk``       11,315     the top's core domain
+0, 1     ``clk``       3,502      core chain of ``u_chan0`` or ``u_chan1`` (1,548), then 1,954 of the
+                                  top's core-domain flip-flops
+2, 3     ``clk``       3,501      core chain of ``u_chan2`` or ``u_chan3`` (1,548), then 1,953 of the
+                                  top's core-domain flip-flops
+4        ``clk``       3,501      the rest of the top's core domain
 5        ``ring_clk``  203        the top's ring domain
 6        ``ring_clk``  636        ring chains of ``u_chan0`` to ``u_chan3``, in that order
 7        ``up_clk``    270        the top's uplink domain
 =======  ============  =========  ==================================================================
 
-The chain lengths are those that the scan shift check measured on the routed netlists of top-27, top-28 and top-30 (releases 1.0, 1.1 and 1.2). Every chain stays within one clock domain and holds no lockup latch. In functional
+A pattern load takes 3,502 shift cycles (175 us at 20 MHz). Up to release 1.2 chain 4 held the top's whole core
+domain (11,315 flip-flops) and chains 0 to 3 only the partitions' core chains (1,548), so a load took 11,315
+cycles (566 us). The chain lengths are those of the stitching record of release 1.3, which the scan shift check
+confirmed on the routed netlists. Every chain stays within one clock domain and holds no lockup latch. In functional
 mode ``scan_out`` shows whatever its chain's last flip-flop holds, which can be unknown after reset. The
 specification (Scan test) gives the protocol and the timing rules that follow from it.
 

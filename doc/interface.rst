@@ -436,8 +436,9 @@ The scan protocol and the chains are given in the specification (Scan test). The
 ===================================  ============  ============================================================
 Ports                                Clock         Chain
 ===================================  ============  ============================================================
-``scan_in[3:0]``, ``scan_out[3:0]``  ``clk``       core chain of ``u_chan0`` to ``u_chan3``
-``scan_in[4]``, ``scan_out[4]``      ``clk``       the top's core domain
+``scan_in[3:0]``, ``scan_out[3:0]``  ``clk``       core chain of ``u_chan0`` to ``u_chan3``, then part of the
+                                                   top's core domain
+``scan_in[4]``, ``scan_out[4]``      ``clk``       the rest of the top's core domain
 ``scan_in[5]``, ``scan_out[5]``      ``ring_clk``  the top's ring domain
 ``scan_in[6]``, ``scan_out[6]``      ``ring_clk``  ring chains of ``u_chan0`` to ``u_chan3``, in that order
 ``scan_in[7]``, ``scan_out[7]``      ``up_clk``    the top's uplink domain
