@@ -230,7 +230,7 @@ $(TOP)/3_place.def: $(TOP)/synth.v $(VIEWS) $(STAMPS)/top_place.sha256
 # the top's clock trees, routing and final layout, each stage from the database of the one before
 cts-top: $(TOP)/4_cts.def
 
-top_cts.files = flow/cts.tcl flow/scan_enable.tcl flow/reset_tree.tcl $(TOP_STAGE_SCRIPTS)
+top_cts.files = flow/cts.tcl flow/scan_enable.tcl flow/reset_tree.tcl flow/macro_ties.tcl $(TOP_STAGE_SCRIPTS)
 top_cts.command = LEVEL=ddc_top $(call layout,flow/cts.tcl,$(TOP)/cts.log)
 
 $(TOP)/4_cts.def: $(TOP)/3_place.def $(VIEWS) $(STAMPS)/top_cts.sha256

@@ -23,6 +23,9 @@ source flow/scan_enable.tcl
 if {[info exists reset_synchronizers]} {
     source flow/reset_tree.tcl
 }
+if {[info exists macro_ties] && $macro_ties} {
+    source flow/macro_ties.tcl
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

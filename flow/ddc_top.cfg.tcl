@@ -57,6 +57,9 @@ set reset_tree_fanout 8
 set reset_tree_wire_capacitance 0.000173
 set reset_tree_cells {sg13g2_buf_2 0.075 sg13g2_buf_4 0.15 sg13g2_buf_8 0.3 sg13g2_buf_16 0.6}
 
+# constant SRAM inputs on tie cells of their own
+set macro_ties 1
+
 # hold margin at the fast corner, which the SRAMs' inputs need
 set hold_margin 0.1
 
