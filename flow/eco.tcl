@@ -63,8 +63,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Sign-off's slow corner extracts 1.12 times the nominal RC, which took the slew at three SRAM BIST data pins
-# past their 0.595 ns limit in top-32 while the flow's extraction met it, so slews keep 30% in hand here.
+# Sign-off's slow corner extracts 1.12 times the nominal RC, which raises a long wire's slew by up to a quarter
+# over the flow's extraction, so the routed repairs keep 30% of each slew limit in hand.
 repair_design -slew_margin 30
 
 # setup with the margin that sign-off's wider RC range takes, hold at the fast corner in both modes
