@@ -16,6 +16,7 @@ TOLERANCE = 0.02
 LEGAL = {"N", "FS"}
 SCAN_TWINS = re.compile(r"sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"sg13g2_df")
+BLOCK_MASTERS = {"ddc_chan"}
 
 
 class Def:
@@ -230,25 +231,39 @@ def main():
         return [inst for inst, pin, inverted in behind(net) if inst in flops and pin == "SCD" and not inverted]
     def reaches_port(net):
         return next((pin for inst, pin, inverted in behind(net) if inst == "PIN" and pin.startswith("scan_out") and not inverted), None)
+    # A chain may run through partition chains first (instance and chain), which the partition's own check
+    # follows inside; at the top the walk goes on from the partition's scan output of that chain.
+    def partition_in(net):
+        return [(inst, int(pin[8:-1])) for inst, pin, inverted in behind(net)
+                if inst in design.components and re.fullmatch(r"scan_in\[\d+\]", pin) and not inverted
+                and design.components[inst][0] in BLOCK_MASTERS]
     chained = set()
-    for chain in re.findall(r"\{(scan_in\[\d+\])\s+(scan_out\[\d+\])\s+(\w+)\}", config.get("scan_chains", "") + Path(f"flow/{level}.cfg.tcl").read_text()):
-        scan_in, scan_out, clock = chain
-        start = net_of.get(("PIN", scan_in))
-        order, net, end = [], start, None
+    entries = re.findall(r"\{(scan_in\[\d+\])\s+(scan_out\[\d+\])\s+(\w+)(?:\s+\{([^{}]*)\})?(?:\s+(\w+))?\}",
+                         config.get("scan_chains", "") + Path(f"flow/{level}.cfg.tcl").read_text())
+    for scan_in, scan_out, clock, parts, _ in dict.fromkeys(entries):
+        wanted = [(name, int(chain)) for name, chain in zip(parts.split()[::2], parts.split()[1::2])]
+        passed = []
+        order, net, end = [], net_of.get(("PIN", scan_in)), None
         while net is not None:
             found = next_flops(net)
-            if len(found) > 1:
+            blocks = partition_in(net)
+            if len(found) + len(blocks) > 1:
                 break
+            if blocks:
+                passed.append(blocks[0])
+                net = net_of.get((blocks[0][0], f"scan_out[{blocks[0][1]}]"))
+                continue
             if not found:
                 end = reaches_port(net)
                 break
             order.append(found[0])
             net = net_of.get((found[0], "Q"))
-        ok = end == scan_out and order and not chained.intersection(order)
+        ok = end == scan_out and (order or passed) and passed == wanted and not chained.intersection(order)
         chained.update(order)
         if order and "stage1" in order[-1]:
             ok = False
-        check.item(f"chain {scan_in} -> {scan_out}", bool(ok), f"{len(order)} flops on {clock}, ends at {end}")
+        through = "".join(f"{name} chain {chain}, " for name, chain in passed)
+        check.item(f"chain {scan_in} -> {scan_out}", bool(ok), f"{through}{len(order)} flops on {clock}, ends at {end}")
     missing = flops - chained
     check.item("scan coverage", not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}" if missing else f"{len(chained)} flops chained")
 

@@ -4,10 +4,10 @@ OWN := build/own
 # the top's netlist after the routed repairs once it is routed, its placed one until then
 TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_1_eco.v $(TOP)/6_final.v) $(TOP)/3_place.v)
 
-.PHONY: own-checks scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
+.PHONY: own-checks scan-chan scan-top scan-cut scan-misstated floorplan-chain-bad xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
 	antenna-strict antenna-cases
 
-own-checks: scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed antenna-strict
+own-checks: scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed floorplan-chain-bad antenna-strict
 
 scan-chan: $(CHAN)/6_final.def
 	$(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log --work $(OWN)/scan_chan
@@ -60,6 +60,14 @@ flat-timing:
 floorplan-routed: $(CHAN)/cells.json $(TOP)/cells.json
 	$(PYTHON) scripts/check_floorplan.py ddc_chan --def $(CHAN)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py ddc_top --def $(TOP)/6_1_eco.def
+
+# the routed top with u_chan0's scan output cut from the chain behind it must fail that chain
+floorplan-chain-bad: $(TOP)/cells.json
+	mkdir -p $(OWN)
+	sed 's/( u_chan0 scan_out\[0\] )//' $(TOP)/6_1_eco.def > $(OWN)/floorplan_chain_bad.def
+	! $(PYTHON) scripts/check_floorplan.py ddc_top --def $(OWN)/floorplan_chain_bad.def > $(OWN)/floorplan_chain_bad.log 2>&1
+	grep -q "^FAIL chain scan_in\[0\] -> scan_out\[0\]: u_chan0 chain 0, 0 flops" $(OWN)/floorplan_chain_bad.log \
+		|| { cat $(OWN)/floorplan_chain_bad.log; exit 1; }
 
 # the table of each instance's budget margins in the partition budgets document, from the last flat timing run
 BUDGET_RUN ?= the last make flat-timing
