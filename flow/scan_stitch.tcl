@@ -221,8 +221,7 @@ dict for {scan_in chain} $chains {
     # the cell that held the output low gives way to a buffer from the last flop
     set out_net [$port getNet]
     set driver [expr {$out_net eq "NULL" ? "NULL" : [$out_net getFirstOutput]}]
-    if {$driver ne "NULL" && [llength [$out_net getITerms]] == 1
-        && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [llength [$out_net getITerms]] == 1 && ![[[$driver getInst] getMaster] isBlock]} {
         odb::dbInst_destroy [$driver getInst]
     } elseif {$driver ne "NULL" || $out_net eq "NULL"} {
         $port disconnect
