@@ -64,9 +64,10 @@ set macro_ties 1
 set hold_margin 0.1
 
 # Sign-off extracts the slow corner at 1.12 times the nominal RC that the flow uses. That cost the first
-# routed layout 0.16 ns of setup slack, and top-26 0.37 ns on a 2 mm wire from the configuration copies to
-# the rotation (-0.047 ns at sign-off), so the repairs on the routed layout keep 0.45 ns in hand.
-set eco_setup_margin 0.45
+# routed layout 0.16 ns of setup slack, top-26 0.37 ns on a 2 mm wire from the configuration copies to the
+# rotation (-0.047 ns at sign-off) and top-34 0.45 ns on a path of slow edges in the bin arbiter (+0.109 ns at
+# sign-off), so the repairs on the routed layout keep 0.6 ns in hand.
+set eco_setup_margin 0.6
 
 # routing: capacity held back on the crowded lower layers, diodes, fill without decap cells.
 # TopMetal1 tracks lie 2.28 um apart, but a wire and its spacing take 3.28 um, so 30% is held back.

@@ -64,7 +64,10 @@ foreach inst [$block getInsts] {
 }
 
 # Sign-off's slow corner extracts 1.12 times the nominal RC, which raises a long wire's slew by up to a quarter
-# over the flow's extraction, so the routed repairs keep 30% of each slew limit in hand.
+# over the flow's extraction, so the routed repairs keep 30% of each slew limit in hand. Slow edges also lose the
+# most to it: in top-34 a path through a nor4_1 with a 1.43 ns edge on a 53 fF net read 0.45 ns worse at sign-off
+# than in the flow, so edges are held to 1 ns here.
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 30
 
 # setup with the margin that sign-off's wider RC range takes, hold at the fast corner in both modes
