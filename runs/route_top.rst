@@ -510,3 +510,79 @@ The nets are now named ``reset_trunk_rst_n_netN``. The whole run of commit 86435
 renamed nets, with route-10 unchanged; it is release 1.2, signed off by signoff-top-11 and signoff-13
 (``runs/signoff_ddc_top.rst``). In its flat timing the least margin of the ``rst_n`` port group at ``u_chan3``
 rose from +0.005 to +1.790 ns (``runs/own_checks.rst``).
+
+Release 1.3: designed reset trees and balanced core chains (top-31 to top-34)
+------------------------------------------------------------------------------
+
+In top-30 the top's three synchronized resets reach their registers through the trees that the repairs grew: the
+core reset reaches its 1,936 registers through 5 to 39 buffers, and chain 4 holds all 11,315 core-domain flops
+of the top against 1,548 in each partition's core chain, so a pattern load shifts 11,315 cycles. Flat timing of
+the rebuilt release 1.2 (signoff-top-13's parasitics; ``runs/own_checks.rst``) reads the core reset's release
+0.841 to 6.837 ns after the bypass multiplexer at the slow corner, a recovery slack of +0.598 ns in functional
+mode and +0.934 ns in shift mode. 9,571 further registers of the top have no reset, and their reset pins sit on
+the tie-high net.
+
+The tree stage now builds each reset's distribution itself (``flow/reset_tree.tcl``). The repairs' trees are
+taken out, the partitions' ``rst_n`` pins keep the trunk of top-30, and the other loads are split in halves
+across the longer side of their bounding box until each group holds at most eight, with a buffer at each
+group's centre sized by its estimated load, level by level up to one root, which the multiplexer reaches
+through ``sg13g2_buf_8`` repeaters every 400 um. The trees are held against the later repairs. The placement
+stage shares the core domain's flops among chains 0 to 4, each flop to the chain that is shortest so far,
+counting the partition chain that chains 0 to 3 run through first (``flow/scan_stitch.tcl``). Each run below is
+``flow/place.tcl`` and the later stages run directly on the synthesized netlist of commit 81786d7, with route-10's
+partition; top-31 ran on 3 threads, the others on 3 to 7.
+
+top-31 stitched chains of 3,502, 3,502, 3,501, 3,501 and 3,501 flops and built the trees, with the first
+repeater 400 um from the multiplexer. Its sign-off run (signoff-top-14) failed the structure check on
+``scan_out[0]`` to ``[3]`` (``nets with drivers that can fight``): the stitch had moved each port to a new net
+and left the partition's output on the net named after the port, which a netlist writer merges with the port.
+The run was stopped after the timing checks. From top-32 the partition's ``scan_out[0]`` takes a net of its own
+and the port keeps its net. The repairs had also put two buffers on the multiplexer's output, which drove the
+400 um wire to the first repeater; from top-32 that repeater sits beside the multiplexer.
+
+In signoff-top-15 top-32 failed, among the checks that ended, only on the slew at three SRAM BIST data pins at
+the slow corner (0.734 ns at ``u_bins.g_bank[1].u_bank.u_hi.u_macro/A_BIST_DIN[26]``, against 0.595 ns), which
+the flow's extraction met. Its LVS stopped at the partitions, whose own sign-off was not in that scratch folder,
+and the run was stopped before DRC. The flow also reported three ring reset leaves with a fanout of 9, since a
+diode joins each partition pin after the tree is built. top-33 counted a partition pin twice in its group and
+gave the routed repairs a slew margin of 30%. Its partial sign-off (signoff-top-16: electrical, slack and
+structure) still failed on the same pin, now at 0.953 ns. The pin is tied to 0 in the RTL, and the repairs had
+hung it with other constant SRAM inputs on a tree of 287 buffers behind one tie cell, on which the flow checks
+no slew.From
+top-34 every constant SRAM input takes a tie cell of its own beside the pin (``flow/macro_ties.tcl``), 783 pins in
+all, and the 167 buffers left without a load are removed. The overflow before detailed routing, which had risen to 843 and 868
+tracks in top-32 and top-33 with vertical congestion over the SRAM row below the column, where those trees ran,
+fell to 507.
+
+================================================  ==========  ==========  ==========  ==========
+Figure                                            top-30      top-32      top-33      top-34
+================================================  ==========  ==========  ==========  ==========
+Longest core chain (flops)                        11,315      3,502       3,502       3,502
+Core reset: buffers to a register                 5 to 39     11          11          11
+Overflow after the rounds (tracks)                585         843         868         507
+Setup slack at global route (ns)                  +0.406      +0.791      +0.620      +0.768
+Hold slack at global route (ns)                   +0.101      +0.101      +0.100      +0.100
+Flow setup slack, 6_1_eco (ns)                    +0.450      +0.498      +0.683      +0.559
+Flow hold slack, 6_1_eco (ns)                     +0.124      +0.134      +0.125      +0.111
+Router violations                                 0           0           n/r         0
+Utilization of the core                           77.6%       77.4%       n/r         77.6%
+================================================  ==========  ==========  ==========  ==========
+
+The core reset's 11 buffers are seven repeaters from the multiplexer at the west edge, beside the ``rst_n`` pin,
+to the root near the centre of its loads at (2,090, 888) um, and four tree levels (193 ``sg13g2_buf_2``, 60
+``sg13g2_buf_4``, 26 ``sg13g2_buf_8`` with the repeaters, and 9 ``sg13g2_buf_16``). The ring reset passes two
+repeaters and three levels, the uplink reset three levels. Most of the core reset's insertion is the 2.8 mm
+from the synchronizer to the tree; a synchronizer placed at the loads' centre would save most of the
+repeaters, but it drives the partitions' trunk as well, which runs east from it.
+
+top-34 passed every check of its sign-off run (signoff-top-17) but the comparison with release 1.2's recorded
+figures, and its setup slack fell to +0.109 ns at the slow corner, on a path of the bin arbiter from
+``u_bins.u_arb.state[0]`` to ``x1_occ``, which the flow's own extraction had put above +0.53 ns. The path passes a
+``sg13g2_nor4_1`` that drives 53 fF with a 1.43 ns edge, an ``sg13g2_inv_2`` on 241 fF and a ``sg13g2_buf_1`` on 66
+fF; slow edges on long wires lose the most to sign-off's 1.12 times wider RC. top-35 is the routed repairs again on
+top-34's ``6_final`` database with edges held to 1 ns (``set_max_transition`` before repair_design, with the 30%
+margin) and 0.6 ns of setup in hand instead of 0.45 ns: repair_design resized 450 cells and added 158 buffers on
+149 nets, hold repair added 668 buffers, and the flow's slack rose to +0.811 ns. Sign-off's electrical and slack
+checks on top-35 (signoff-top-18) read +0.595 ns of setup and +0.120 ns of hold.
+
+The whole run of the release takes these changes from a clean checkout (:doc:`signoff_ddc_top`).

@@ -82,6 +82,20 @@ signoff-13  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      
 top-30      ddc_top   sign-off  +0.410    0.000     +0.093    585        0      1,322,484               77.6%
 signoff-14  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
 top-30      ddc_top   sign-off  +0.410    0.000     +0.093    585        0      1,322,484               77.6%
+signoff-15  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-30      ddc_top   sign-off  +0.410    0.000     +0.093    585        0      1,322,484               77.6%
+top-31      ddc_top   5_1_grt   +0.717    0.000     +0.100    460        n/r    n/r                     n/r
+top-31      ddc_top   6_1_eco   +0.708    0.000     +0.132    460        0      n/r                     n/r
+top-32      ddc_top   5_1_grt   +0.791    0.000     +0.101    843        n/r    n/r                     77.4%
+top-32      ddc_top   6_1_eco   +0.498    0.000     +0.134    843        0      n/r                     77.4%
+top-33      ddc_top   5_1_grt   +0.620    0.000     +0.100    868        n/r    n/r                     n/r
+top-33      ddc_top   6_1_eco   +0.683    0.000     +0.125    868        n/r    n/r                     n/r
+top-33      ddc_top   sign-off  +0.590    0.000     +0.115    868        n/r    n/r                     n/r
+top-34      ddc_top   5_1_grt   +0.768    0.000     +0.100    507        n/r    n/r                     77.6%
+top-34      ddc_top   6_1_eco   +0.559    0.000     +0.111    507        0      n/r                     77.6%
+top-34      ddc_top   sign-off  +0.109    0.000     +0.127    507        0      1,331,093               77.7%
+top-35      ddc_top   6_1_eco   +0.811    0.000     +0.111    507        0      n/r                     n/r
+top-35      ddc_top   sign-off  +0.595    0.000     +0.120    507        n/r    n/r                     n/r
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -99,6 +113,11 @@ signoff-11. Release 1.1 is top-28 with route-10 (commit 0a5dd5c), signed off by 
 the sign-off row of top-28 is that of signoff-top-10. top-29 stopped at global route. Release 1.2 is top-30
 with route-10 (commit 86435bf), signed off by signoff-top-11 and signoff-13; the first sign-off row of top-30 is that
 of signoff-top-11. The whole run of commit 2d42aa3, with the tests added after the release, gave the same
-layouts again; its rows are signoff-14 and, in the second sign-off row of top-30, signoff-top-12. The hand-off checks are described in :doc:`handoff`,
+layouts again; its rows are signoff-14 and, in the second sign-off row of top-30, signoff-top-12. A clean
+rebuild of commit 81786d7 from a clean checkout, which gave route-10's DEF byte for byte (sha256 7f9b46918b93...) and
+top-30's sign-off figures, gives the before figures of release 1.3: signoff-15 and, in the third sign-off row of top-30, signoff-top-13. top-31 to top-34 are the trials
+of release 1.3 (:doc:`route_top`): the sign-off of top-31 (signoff-top-14) and of top-32 (signoff-top-15) stopped
+after the failures recorded there, and the row of top-33 is its partial run signoff-top-16. The sign-off row of top-34 is signoff-top-17, and that of
+top-35, the routed repairs run again on top-34's routed database, is its partial run signoff-top-18. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.

@@ -233,3 +233,15 @@ Timing, drop, size and coverage equal signoff-13's. Mutants: 29 of 30 and 17 of 
 108 and 110. The power on the workload run reads 9.12 mW against 9.20 mW in signoff-13: the layout is the same,
 and the workload run lasts 141,203 ns against 138,803 ns, with the ring writes added after each histogram
 snapshot, for 0.8% more energy.
+
+signoff-15, on route-10
+-----------------------
+
+The partition's run in a clean rebuild of commit 81786d7 (``make finish-top``, then ``make signoff-chan
+signoff-top``, 8 threads), made to take the before figures of release 1.3. The flow gave route-10's DEF byte for
+byte::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals signoff-14's (setup +0.560 ns, hold +0.065 ns, 0.069% static drop at 9.12 mW, 7,965 logic
+cells, 29 of 30 and 17 of 20 mutants caught).

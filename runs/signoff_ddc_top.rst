@@ -537,3 +537,37 @@ energy (13,346 nJ), so its average power reads 94.52 mW against 95.19 mW, with t
 and the static drop 0.38% (4.50 mV). The run recorded its figures in
 ``runs/signoff.csv``, which differ from release 1.2's in the two power figures only.
 
+
+signoff-top-13, on top-30
+-------------------------
+
+The top's run in the clean rebuild of commit 81786d7 (with signoff-15), made to take the before figures of
+release 1.3::
+
+   SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure equals signoff-top-12's (setup +0.410 ns, hold +0.093 ns, 0.38% static drop, 94.52 mW, 49,569 logic
+cells). Recovery slack in shift mode reads +0.928 ns at the slow corner, on the top's own core reset tree.
+
+Trials of release 1.3
+---------------------
+
+Each in a scratch folder with signoff-15's partition, ``-j 7`` to ``-j 14``:
+
+==============  ========  ====================================================================================
+Run             Layout    Result
+==============  ========  ====================================================================================
+signoff-top-14  top-31    FAIL structure on ``scan_out[0]`` to ``[3]``: the partitions' outputs were left on the
+                          nets named after the ports; stopped after the timing checks
+signoff-top-15  top-32    FAIL electrical: slew at three SRAM BIST data pins over 0.595 ns at the slow corner
+                          (0.734 ns); LVS stopped at the partitions, whose sign-off was not in the folder; stopped
+                          before DRC. Every other check that ended passed.
+signoff-top-16  top-33    ``--only electrical,slack,structure``: FAIL electrical on the same pin (0.953 ns);
+                          setup +0.590 ns, hold +0.115 ns
+signoff-top-17  top-34    30 checks passed, DRC and LVS clean; FAIL record only, since setup reads +0.109 ns
+                          against the +0.410 ns recorded for release 1.2 (``u_bins.u_arb.state[0]`` to
+                          ``x1_occ``); hold +0.127 ns, static drop 0.41%, 94.04 mW
+signoff-top-18  top-35    ``--only electrical,slack``: both pass, setup +0.595 ns, hold +0.120 ns
+==============  ========  ====================================================================================
+
+The causes and fixes are in :doc:`route_top` (release 1.3).
