@@ -18,16 +18,16 @@ ddc_chan,wire_length_um,486283
 ddc_top,bench_channel_msps,236.1
 ddc_top,bench_traffic_end_ns,79424
 ddc_top,bench_traffic_start_ns,28604
-ddc_top,cell_area_um2,1.32248e+06
+ddc_top,cell_area_um2,1.33026e+06
 ddc_top,core_area_um2,5.54993e+06
 ddc_top,die_area_um2,5.57642e+06
 ddc_top,excepted_endpoints,29696
 ddc_top,exceptions,19
-ddc_top,hold_slack_ns,0.093204
+ddc_top,hold_slack_ns,0.097084
 ddc_top,max_delays_ns,8.47
 ddc_top,period_ns,8.47
-ddc_top,power_mw,94.5161
-ddc_top,setup_slack_ns,0.409925
+ddc_top,power_mw,93.8519
+ddc_top,setup_slack_ns,0.319277
 ddc_top,synth_cells,51570
 ddc_top,timed_endpoints,67479
-ddc_top,wire_length_um,4.47519e+06
+ddc_top,wire_length_um,4.39299e+06
