@@ -79,7 +79,7 @@ $(HANDOFF)/ddc_top_slow.lib: $(TOP)/6_1_eco.def $(VIEWS) $(STAMPS)/top_views.sha
 
 # pin plan of both levels from the current layouts; it reads them as they stand and rebuilds nothing, so
 # name the runs that wrote them
-PIN_RUNS ?= top-33 and route-10, release 1.3
+PIN_RUNS ?= top-36 and route-10, release 1.3
 PIN_LEF := $(CHAN)/views/ddc_chan.lef
 PIN_DEF := $(TOP)/6_1_eco.def
 
