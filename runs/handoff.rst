@@ -176,3 +176,15 @@ of release 1.1; the top now holds 113,819 standard cells of 55 kinds (113,211 in
 repeaters, and the rest from the repairs and fill of the new layout), and 179,235 when flattened, of which
 65,458 are fill and decap. The partition's cells are those of release 1.1. The whole run of commit 2d42aa3
 wrote the hand-off again from the same layouts, with that commit in its manifest.
+
+Hand-off of release 1.3 (top-36)
+--------------------------------
+
+``make handoff`` ran at the end of the release run's ``make signoff`` on commit a51c7a8, with that run's layouts
+and sign-off folders (signoff-16 and signoff-top-19, both SIGNOFF PASS). The manifest lists 22 files and notes the
+tree as clean: ``runs/signoff.csv``, which the run's ``--record`` had rewritten, had been committed as c46c022 and
+the checkout set back to a51c7a8 before the hand-off step. The readback of the top GDS (95,967,220 bytes) found
+the box equal to the outline and all 21 expected instances at the places of release 1.2; the top now holds
+114,274 standard cells of 57 kinds (113,819 in release 1.2: the reset trees, the 718 tie cells beside the SRAM
+inputs, and the repairs and fill of the new layout), and 179,690 when flattened, of which 64,932 are fill and
+decap. The partition's cells are those of release 1.2.

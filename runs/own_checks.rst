@@ -368,3 +368,71 @@ budgets document tables every instance (``doc/budgets_measured.rst``). The stric
 The whole run of commit 2d42aa3 (the tests added after the release, the same layouts) ran the own checks again
 with the same results: 2 of 2 and 8 of 8 chains, 12 of 12 unknown-output checks, 44 of 44 in flat timing with
 the same budget margins, every floorplan target, and no antenna marker.
+
+Release 1.3 (top-36, route-10)
+------------------------------
+
+``make -k own-checks`` in the whole run of commit a51c7a8, on signoff-16 and signoff-top-19, with two checks that
+must fail on a bad input added: ``scan-misstated`` and ``floorplan-chain-bad``.
+
+=========================  ==================================================================  ==============
+Target                     Result                                                              Passed
+=========================  ==================================================================  ==============
+``scan-chan``              chains of 1,548 and 159 flops, 128 pattern bits each                2 of 2
+``scan-top``               chains of 3,502 (two), 3,501 (three), 203, 636 and 270 flops,       8 of 8
+                           each the length that the stitching record states
+``scan-cut``               the cut partition netlist fails exactly one chain                   as required
+``scan-misstated``         the record with chain 4 stated as 3,502 fails chain 4 alone         as required
+                           (``FAIL chain 4: 3501 flops, expected 3502``)
+``xcheck``                 control outputs known for 1,000 cycles in all five designs          12 of 12
+``xcheck-reset``           the partition without ``clear_busy``'s reset fails                  as required
+``flat-timing``            both modes at both corners, every budget group at every instance    44 of 44
+``floorplan-routed``       partition: starting 0.534 against 0.54; top: starting 0.519         every target
+                           against 0.52, now 0.462; keep-out, pins, layers; the top's chains
+                           0 to 3 and 6 through the partition chains that the settings list
+``floorplan-chain-bad``    the top with ``u_chan0``'s scan output cut off fails chain 0        as required
+``antenna-strict``         no marker in either GDS                                             2 of 2
+=========================  ==================================================================  ==============
+
+Flat timing of the released layouts, worst slack (ns):
+
+===========  ==========  ==========  ========================================================================
+Run          Setup       Hold        Worst setup path
+===========  ==========  ==========  ========================================================================
+func slow    +0.319      +0.299      ``u_bins.u_arb.x1_pos[3]`` to ``u_bins.u_arb.sk_count[3]``
+func fast    +3.113      +0.065
+shift slow   +4.063      +0.299      ``rst_n`` to ``u_chan3/u_regs.cfg_margin[5]`` (recovery in the partition)
+shift fast   +6.716      +0.065      as shift slow
+===========  ==========  ==========  ========================================================================
+
+The functional setup figure agrees with signoff-top-19 (+0.319 ns, the path of release 1.2's worst). The top's
+own reset trees, reported by the flat timing run for each mode and corner (``build/own/flat/resets.tsv``), against
+the rebuild of release 1.2 (``make flat-timing`` on signoff-top-13 and signoff-15, the same script):
+
+==========  ==============  =========  =========  ================  ================  ================  ==============
+Run         Reset           Depth 1.2  Depth 1.3  Release 1.2 (ns)  Release 1.3 (ns)  Recovery (ns)     Removal (ns)
+==========  ==============  =========  =========  ================  ================  ================  ==============
+func slow   ``rst_n``       5 to 39    11         0.841 to 6.837    2.202 to 2.447    +0.598, +4.614    +1.288, +2.466
+func fast   ``rst_n``       5 to 39    11         0.338 to 2.753    0.893 to 1.074    +5.120, +6.706    +0.473, +0.987
+shift slow  ``rst_n``       5 to 39    11         0.842 to 6.837    2.201 to 2.447    +0.934, +5.039    not timed
+shift fast  ``rst_n``       5 to 39    11         0.339 to 2.754    0.893 to 1.074    +5.453, +7.044    not timed
+func slow   ``ring_rst_n``  5 to 10    5          0.818 to 2.497    0.952 to 1.165    +35.432, +36.818  +1.284, +1.445
+func fast   ``ring_rst_n``  5 to 10    5          0.334 to 1.000    0.381 to 0.462    +37.461, +38.018  +0.486, +0.543
+shift slow  ``ring_rst_n``  5 to 10    5          0.818 to 2.497    0.952 to 1.165    +5.276, +6.417    not timed
+shift fast  ``ring_rst_n``  5 to 10    5          0.334 to 1.000    0.381 to 0.462    +7.211, +7.672    not timed
+func slow   ``up_rst_n``    0 to 7     3          0.002 to 2.265    0.589 to 0.627    +6.310, +8.077    +0.853, +1.299
+func fast   ``up_rst_n``    0 to 7     3          0.002 to 0.902    0.235 to 0.250    +8.367, +9.047    +0.301, +0.488
+shift slow  ``up_rst_n``    0 to 7     3          0.002 to 2.265    0.588 to 0.627    +5.423, +7.101    not timed
+shift fast  ``up_rst_n``    0 to 7     3          0.002 to 0.902    0.235 to 0.250    +7.272, +7.931    not timed
+==========  ==============  =========  =========  ================  ================  ================  ==============
+
+Depth counts the buffers from the bypass multiplexer to a register's ``RESET_B``, release is the arrival there
+after the multiplexer's output, and each slack pair reads release 1.2, then 1.3. The core reset's recovery slack
+is now more than half the 8.47 ns core period in both modes at both corners. Shift mode bounds the reset ports to
+8.47 ns and has no removal check. The ring reset reaches the partitions' ``ring_rst_n`` through the same tree,
+and in release 1.2 some of the uplink reset's registers hung on the multiplexer's output itself (depth 0). Every instance meets every budget of both modes. The least margins are +0.886 ns to a
+maximum (``scan_en``, ``scan_in[0]`` and ``scan_mode`` of ``u_chan1``, functional mode, slow corner; +0.213 ns in
+release 1.2) and +0.085 ns to a minimum (the flag outputs of ``u_chan3`` at the fast corner; +0.074 ns). The
+partitions' ``scan_out[0]``, which now meets the first flop of the top's part of each chain, has at least +0.094
+ns to its minimum (``u_chan1``, fast corner). The ``pix_*`` and ``rst_n`` group's least margin to a maximum is
++2.360 ns (``u_chan3``).

@@ -554,6 +554,18 @@ all, and the 167 buffers left without a load are removed. The overflow before de
 tracks in top-32 and top-33 with vertical congestion over the SRAM row below the column, where those trees ran,
 fell to 507.
 
+.. figure:: ../doc/img/ddc_top_congestion_top33.png
+   :width: 50%
+
+   top-33 after the router's rounds, drawn as top-5's: the columns of overflow over the SRAM row below the
+   column are the constant SRAM inputs' buffer trees.
+
+.. figure:: ../doc/img/ddc_top_congestion_top36.png
+   :width: 50%
+
+   top-36, the released top, with every constant SRAM input on a tie cell of its own (the map's report holds 478
+   tracks).
+
 ================================================  ==========  ==========  ==========  ==========
 Figure                                            top-30      top-32      top-33      top-34
 ================================================  ==========  ==========  ==========  ==========
@@ -568,12 +580,13 @@ Router violations                                 0           0           n/r   
 Utilization of the core                           77.6%       77.4%       n/r         77.6%
 ================================================  ==========  ==========  ==========  ==========
 
-The core reset's 11 buffers are seven repeaters from the multiplexer at the west edge, beside the ``rst_n`` pin,
-to the root near the centre of its loads at (2,090, 888) um, and four tree levels (193 ``sg13g2_buf_2``, 60
-``sg13g2_buf_4``, 26 ``sg13g2_buf_8`` with the repeaters, and 9 ``sg13g2_buf_16``). The ring reset passes two
-repeaters and three levels, the uplink reset three levels. Most of the core reset's insertion is the 2.8 mm
-from the synchronizer to the tree; a synchronizer placed at the loads' centre would save most of the
-repeaters, but it drives the partitions' trunk as well, which runs east from it.
+In top-34 the core reset's 11 buffers are seven repeaters from the multiplexer at the west edge, beside the
+``rst_n`` pin, to the root near the centre of its loads at (2,090, 888) um, and four tree levels (193
+``sg13g2_buf_2``, 60 ``sg13g2_buf_4``, 26 ``sg13g2_buf_8`` with the repeaters, and 9 ``sg13g2_buf_16``). The ring
+reset passes two repeaters and three levels, the uplink reset three levels. The 2.6 mm from the synchronizer to
+the tree take about half of the core reset's insertion (1.2 of 2.5 ns at sign-off's slow corner); a synchronizer
+at the loads' centre would save most of the repeaters, but it drives the partitions' trunk as well, which runs
+east from it.
 
 top-34 passed every check of its sign-off run (signoff-top-17) but the comparison with release 1.2's recorded
 figures, and its setup slack fell to +0.109 ns at the slow corner, on a path of the bin arbiter from

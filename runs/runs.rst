@@ -96,6 +96,10 @@ top-34      ddc_top   6_1_eco   +0.559    0.000     +0.111    507        0      
 top-34      ddc_top   sign-off  +0.109    0.000     +0.127    507        0      1,331,093               77.7%
 top-35      ddc_top   6_1_eco   +0.811    0.000     +0.111    507        0      n/r                     n/r
 top-35      ddc_top   sign-off  +0.595    0.000     +0.120    507        n/r    n/r                     n/r
+signoff-16  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-36      ddc_top   5_1_grt   +0.416    0.000     +0.100    479        n/r    n/r                     77.6%
+top-36      ddc_top   6_1_eco   +0.496    0.000     +0.112    479        0      n/r                     77.6%
+top-36      ddc_top   sign-off  +0.319    0.000     +0.097    479        0      1,330,258               77.7%
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -118,6 +122,7 @@ rebuild of commit 81786d7 from a clean checkout, which gave route-10's DEF byte 
 top-30's sign-off figures, gives the before figures of release 1.3: signoff-15 and, in the third sign-off row of top-30, signoff-top-13. top-31 to top-34 are the trials
 of release 1.3 (:doc:`route_top`): the sign-off of top-31 (signoff-top-14) and of top-32 (signoff-top-15) stopped
 after the failures recorded there, and the row of top-33 is its partial run signoff-top-16. The sign-off row of top-34 is signoff-top-17, and that of
-top-35, the routed repairs run again on top-34's routed database, is its partial run signoff-top-18. The hand-off checks are described in :doc:`handoff`,
+top-35, the routed repairs run again on top-34's routed database, is its partial run signoff-top-18. Release 1.3
+is top-36 with route-10 (commit a51c7a8), signed off by signoff-top-19 and signoff-16. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.

@@ -245,3 +245,28 @@ byte::
 
 Every figure equals signoff-14's (setup +0.560 ns, hold +0.065 ns, 0.069% static drop at 9.12 mW, 7,965 logic
 cells, 29 of 30 and 17 of 20 mutants caught).
+
+signoff-16, on route-10 (release 1.3)
+-------------------------------------
+
+The partition's run in the whole run of commit a51c7a8 from a clean checkout (``make signoff
+SIGNOFF_FLAGS=--record``, 12 threads). The partition's placement and tree stages ran again on the changed
+stitching, tree and reset scripts, whose new work acts only at the top, and gave route-10's DEF byte for byte
+(sha256 7f9b46918b93...)::
+
+   SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure equals signoff-15's (setup +0.560 ns, hold +0.065 ns, 0.069% static drop at 9.12 mW, 7,965 logic
+cells, 100% of lines and 99.6% of branches covered, 29 of 30 and 17 of 20 mutants caught). Three earlier whole
+runs of release 1.3 were stopped and are not counted: that of commit 134a238 during the partition's run, since
+the floorplan check did not yet follow chains through the partitions (commit 2307bd8); that of commit 2307bd8
+after the partition's run, since its partition DEF differed from route-10's, the balanced stitch having kept a
+buffer on the partition's scan output (commit f18fe86); and that of commit f18fe86 during the top's layout, once
+top-34's sign-off had shown the setup loss at the routed repairs (commit a51c7a8).
+
+``signoff run --release`` on its results (commit c46c022, which holds the figures that the run recorded, its own
+``--out``)::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with its figures equal to those recorded (record: 18 of 18) and the locked limits compared (lock: 2 of 2).

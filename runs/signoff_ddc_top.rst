@@ -571,3 +571,64 @@ signoff-top-18  top-35    ``--only electrical,slack``: both pass, setup +0.595 n
 ==============  ========  ====================================================================================
 
 The causes and fixes are in :doc:`route_top` (release 1.3).
+
+signoff-top-19, on top-36 (release 1.3)
+---------------------------------------
+
+The top's run in the whole run of commit a51c7a8 from a clean checkout (``make signoff SIGNOFF_FLAGS=--record``,
+12 threads), after signoff-16::
+
+   SIGNOFF PASS ddc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=============================  ==============  ==============  ======================================
+Figure                         signoff-top-13  signoff-top-19  Note
+=============================  ==============  ==============  ======================================
+Setup, func, slow (ns)         +0.410          +0.319          ``u_bins.u_arb.x1_pos[3]`` to ``sk_count[3]``
+Setup, shift, slow (ns)        +0.928          +4.876          core reset recovery from ``rst_n``
+Hold, fast (ns)                +0.093          +0.097          ``smp_pol1`` input registers
+Static drop                    0.38%           0.42%           5.03 mV
+Power on the workload (mW)     94.52           93.85
+Cell area (um2)                1,322,484       1,330,258       with 718 tie cells and the reset trees
+Placed cells                   70,949          71,930
+Wire length (m)                4.475           4.393
+Logic cells                    49,569          49,569
+=============================  ==============  ==============  ======================================
+
+Coverage (98.6% of lines, 98.4% of branches) and mutants (30 of 30 and 19 of 20) equal release 1.2's, and DRC
+(main deck) and LVS are clean. The worst setup path is release 1.2's, 0.091 ns shorter of slack; the routed
+repairs kept at least +0.496 ns on it in the flow's own extraction. The run recorded its figures in
+``runs/signoff.csv``.
+
+Release runs of 1.3
+-------------------
+
+``signoff run --release`` on the results of the whole run (the layouts of top-36 and route-10, their sign-off
+folders and the figures that the run recorded, committed as c46c022), each into a folder of its own::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs compared their figures with ``runs/signoff.csv`` as recorded (record: 18 of 18 items passed at each
+level) and the locked limits (lock: 2 of 2). The kit's extra DRC rules are left out at both levels, as before.
+
+The kit's extra DRC rules on top-36
+-----------------------------------
+
+``signoff run signoff/ddc_top.extra_drc.toml --only drc -j 3`` in the release run's checkout (its own ``--out``),
+started once the partition's run (signoff-16) had passed and the top's GDS was written, from 14:22 on three cores
+beside the rest of the release run:
+
+======  ==========  ==============================================================
+Part    Minutes     Result
+======  ==========  ==============================================================
+0       61          no marker (pSD.b among its rules)
+1       10          no marker
+2       30          no marker
+3       26          no marker
+4       28          no marker
+5       15          no marker
+======  ==========  ==============================================================
+
+The main deck's own part of that run had not ended when these records were written; the main deck passed in
+signoff-top-19 and in the release run. The main deck and the extra rules together have no marker on either level
+of release 1.3 (the partition's own run, signoff-16, includes the extra rules). Density was not checked.
