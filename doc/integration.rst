@@ -30,7 +30,36 @@ clock in the top, so the logic behind it leaves reset on the second rising edge 
 The partitions take the synchronized core and ring resets from the top. In scan mode the synchronizers are bypassed.
 The core reset reaches the four partitions' ``rst_n`` pins through a trunk of ``sg13g2_buf_8`` repeaters of its
 own, about every 400 um from the scan bypass multiplexer at the west edge, held against the layout's repairs; it
-meets the partition budget with at least 1.79 ns to spare at every instance in release 1.2.
+meets the partition budget with at least 2.36 ns to spare at every instance in release 1.3.
+
+From release 1.3 each synchronized reset reaches the top's own registers, and the ring reset the partitions'
+``ring_rst_n`` pins, through a buffer tree that the layout flow designs from the placed loads and holds against
+its repairs (Floorplan, Clock trees and repairs): groups of at most eight loads, each with a buffer at its centre,
+level by level up to one root, which the bypass multiplexer reaches through repeaters every 400 um. Up to release
+1.2 the repairs built these trees as chains of small buffers. The registers without a reset (9,571 at the top)
+are not on any tree. Flat timing of both levels gives the figures below, for release 1.2 on the rebuild of its
+layouts (signoff-top-13's parasitics) and for release 1.3 on the whole run of commit a51c7a8 (signoff-top-19's).
+The release time is the arrival at the registers' ``RESET_B`` after the multiplexer's output.
+
+==================================  ======================  ======================  ======================
+Figure (release 1.2 / 1.3)          ``rst_n``               ``ring_rst_n``          ``up_rst_n``
+==================================  ======================  ======================  ======================
+Registers                           1,936                   201 and 4 partitions    74
+Buffers to a register               5 to 39 / 11            5 to 10 / 5             0 to 7 / 3
+Release, slow corner (ns)           0.84-6.84 / 2.20-2.45   0.82-2.50 / 0.95-1.17   0.00-2.27 / 0.59-0.63
+Release, fast corner (ns)           0.34-2.75 / 0.89-1.07   0.33-1.00 / 0.38-0.46   0.00-0.90 / 0.24-0.25
+Recovery, func, slow (ns)           +0.598 / +4.614         +35.432 / +36.818       +6.310 / +8.077
+Recovery, func, fast (ns)           +5.120 / +6.706         +37.461 / +38.018       +8.367 / +9.047
+Recovery, shift, slow (ns)          +0.934 / +5.039         +5.276 / +6.417         +5.423 / +7.101
+Recovery, shift, fast (ns)          +5.453 / +7.044         +7.211 / +7.672         +7.272 / +7.931
+Removal, func, slow (ns)            +1.288 / +2.466         +1.284 / +1.445         +0.853 / +1.299
+Removal, func, fast (ns)            +0.473 / +0.987         +0.486 / +0.543         +0.301 / +0.488
+==================================  ======================  ======================  ======================
+
+In shift mode the reset ports are bounded to 8.47 ns and have no removal check. The core reset keeps more than
+half the core period as recovery slack in both modes. Its 11 buffers are seven repeaters over the 2.6 mm from the
+synchronizer beside the ``rst_n`` pin on the west edge to the tree's root near the centre of its loads, and four
+tree levels; the repeaters take about 1.2 ns of its 2.4 ns at the slow corner.
 
 ==============  ============  ==========================================================================
 Reset           Clock         What it does alone
@@ -137,7 +166,7 @@ PLL keep-out
 
 The lower-left corner of the block is a square of one third of the die height on a side, 682.08 um, reserved for
 the sample-clock PLL. It holds no cell, row, wire or strap on any layer of the block, and the layout carries an
-obstruction on every routing layer over it. The floorplan check found it empty on the routed top of release 1.2 (top-30, ``make floorplan-routed``). The
+obstruction on every routing layer over it. The floorplan check found it empty on the routed top of release 1.3 (top-36, ``make floorplan-routed``). The
 scan pins lie on the south edge between the keep-out and ``u_chan2``, and the sample pins on the west edge above
 it.
 
@@ -203,8 +232,8 @@ Known weaknesses and open items
 * Sign-off status, the figures of each level and what stays open are given in the README and the release notes,
   with their runs.
 * DRC of the top leaves out the kit's extra rules, as the sign-off command does at a release of over 10,000
-  cells. Their own run on the top of release 1.2 found no marker, with the partitions taken as the blocks that
-  their own sign-off passed (``runs/signoff_ddc_top.rst``). Run on a copy of the layouts without the
+  cells. Their own run on the top of release 1.3, as on that of release 1.2, found no marker, with the
+  partitions taken as the blocks that their own sign-off passed (``runs/signoff_ddc_top.rst``). Run on a copy of the layouts without the
   partition's sign-off, the command checks the partitions flat, and the kit's SRAMs inside them then break
   ``metal1_pin_Offgrid`` with boxes 1 nm off the 5 nm grid in the kit's own layout. Density was not checked.
 * Flat timing covers the slow and fast corners in both modes. The typical corner and crosstalk are not checked.
@@ -230,15 +259,13 @@ Known weaknesses and open items
   index, so the host pairs the two events.
 * The ``ring_clk`` and ``up_clk`` register groups of the top, its flag input registers and the occupancy flags
   have no clock gate (specification, Clock gating).
-* The top's own core reset tree is built by the layout's repairs as chains of small buffers with a few loads
-  each: in release 1.2 ``u_rot_config.valid_q[8]`` is reached through 39 of them, at a recovery slack of +0.598
-  ns (flat timing, functional mode, slow corner), and ``u_rot_config.valid_q[5]`` from the port ``rst_n`` in
-  shift mode at +0.928 ns. Both fell by about 0.7 to 0.9 ns from release 1.1 when the partitions' pins left the
-  tree. The partitions' ``rst_n`` has its own repeater trunk; the top's registers have none.
+* The top's core reset synchronizer sits beside the ``rst_n`` pin on the west edge, 2.6 mm from the centre of
+  the registers it resets, and seven repeaters take about half of the tree's insertion delay. The synchronizer
+  also drives the partitions' trunk, which runs east from it, so it was not moved.
 * The strip between the bank block and ``u_chan0`` is the only route below ``u_chan0`` between the column and
-  the band. The global router's overflow there moved between 126 and 421 tracks with placement changes that do
-  not touch it (585 tracks in all before detailed routing in release 1.2); the detailed router cleared it in
-  every run since top-21.
+  the band. The global router's overflow there moves with placement changes that do not touch it (479 tracks in
+  all before detailed routing in release 1.3, 585 in release 1.2); the detailed router cleared it in every run
+  since top-21.
 * One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
   load handshake, which no check at the ports can detect (commit b115e44).
 * Four mutants of the partition survive its mutant check, which catches 29 of 30 and 17 of 20 (commit 18c20b0).

@@ -1,4 +1,4 @@
-Moundou-DDC release 1.2
+Moundou-DDC release 1.3
 =======================
 
 Moundou-DDC is the die-to-die scatter comparator of a wafer inspector's detection ASIC, built in IHP SG13G2
@@ -10,44 +10,69 @@ the hardened partition ``ddc_chan`` with two SRAMs each.
 Figures
 -------
 
-The figures come from the whole run of ``make signoff`` on a clean checkout of commit 86435bf (layouts top-30 and
-route-10, sign-off runs signoff-top-11 and signoff-13), and the limits are the specification's. Timing figures
+The figures come from the whole run of ``make signoff`` on a clean checkout of commit a51c7a8 (layouts top-36 and
+route-10, sign-off runs signoff-top-19 and signoff-16), and the limits are the specification's. Timing figures
 are the worst slack of the sign-off run over both modes and all three corners.
 
 ==============================  ============  ============  ======================  ====================
 Figure                          ddc_top       ddc_chan      Limit                   Run
 ==============================  ============  ============  ======================  ====================
-Setup slack (ns)                +0.410        +0.560        at least 0              sign-off runs
-Hold slack (ns)                 +0.093        +0.065        at least 0              sign-off runs
-Static IR drop (% of VDD)       0.38          0.069         2.0 and 1.0             sign-off runs
+Setup slack (ns)                +0.319        +0.560        at least 0              sign-off runs
+Hold slack (ns)                 +0.097        +0.065        at least 0              sign-off runs
+Static IR drop (% of VDD)       0.42          0.069         2.0 and 1.0             sign-off runs
 Logic cells                     49,569        7,965         128,000 and 16,000      sign-off runs
 Die area (mm2)                  5.576         0.515         outline at RTL freeze   sign-off runs
-Power at the workload (mW)      95.19         9.20          none                    sign-off runs
+Power at the workload (mW)      93.85         9.12          none                    sign-off runs
 Line coverage                   98.6%         100%          90%                     sign-off runs
 Branch coverage                 98.4%         99.6%         90%                     sign-off runs
-Mutants caught                  30/30, 19/20  27/30, 16/20  85% and 70%             sign-off runs
+Mutants caught                  30/30, 19/20  29/30, 17/20  85% and 70%             sign-off runs
 ==============================  ============  ============  ======================  ====================
 
 =================================  ==================  ==============  ===============================
 Figure                             Measured            Limit           Run
 =================================  ==================  ==============  ===============================
-Sustained rate per channel         236.1 MS/s          236 MS/s        ``test=workload``, signoff-top-11
+Sustained rate per channel         236.1 MS/s          236 MS/s        ``test=workload``, signoff-top-19
 Flag latency (cycles)              11                  12              ``make benches``
-Flat timing, setup and hold        +0.409, +0.065 ns   0               ``make flat-timing``
-Least budget margin                +0.074 ns           0               ``make flat-timing``
+Flat timing, setup and hold        +0.319, +0.065 ns   0               ``make flat-timing``
+Least budget margin                +0.085 ns           0               ``make flat-timing``
+Core reset recovery, func, shift   +4.614, +5.039 ns   4.235 ns (aim)  ``make flat-timing``
+Longest scan chain (flops)         3,502               none            ``make scan-top``
 Starting utilization, top          51.9%               52%             ``make floorplan-routed``
 Top utilization, current cells     46.2%               not a target    ``make floorplan-routed``
 =================================  ==================  ==============  ===============================
 
 Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
-``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass, and the kit's
-extra DRC rules, which the top's release run leaves out, found no marker on the released top in a run of their
-own. The kit's antenna deck, in a stricter reading that counts a diode only once the layers so far join
-it to the gate, found no marker in the released GDS of either level (``make antenna-strict``, one of the own
-checks, ``runs/own_checks.rst``). The design is signed off with no item open.
+``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass
+(``runs/own_checks.rst``). The kit's extra DRC rules, which the top's release run leaves out, found no marker on the released top in a
+run of their own, and the kit's antenna deck in a stricter reading found none in the GDS of either level (``make
+antenna-strict``). The design is signed off with no item open.
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
+
+* Each of the top's synchronized resets reaches its registers through a buffer tree that the layout flow designs
+  from the placed loads and holds against the repairs, in place of the repairs' chains
+  (``flow/reset_tree.tcl``). The core reset passes 11 buffers (seven repeaters and four tree levels) instead of 5
+  to 39, is released 2.20 to 2.45 ns after the bypass multiplexer at the slow corner instead of 0.84 to 6.84 ns,
+  and its recovery slack rose from +0.598 to +4.614 ns in functional mode and from +0.934 to +5.039 ns in shift
+  mode (flat timing, slow corner). The figures of all three resets in both modes at both corners are in the
+  Integration notes (Resets). The partitions' ``rst_n`` trunk of release 1.2 stays.
+* The top's core-domain flops are shared among the five core scan chains: chains 0 to 3 run through a partition's
+  core chain and then through 1,953 or 1,954 of the top's flops, and chain 4 holds the other 3,501, so a pattern
+  load takes 3,502 shift cycles instead of 11,315 (Specification, Scan test). The scan ports are unchanged. The
+  scan shift check takes each chain's length from the stitching record and fails on a misstated one
+  (``scan-misstated``).
+* Every constant input of the top's SRAMs takes a tie cell of its own beside the pin. The repairs had hung them on
+  buffer trees that ran over the SRAM row below the column and took a BIST data pin past its slew limit in the
+  trials, and the overflow before detailed routing fell to 479 tracks (585 in release 1.2).
+* The routed repairs of the top hold edges to 1 ns and keep 0.6 ns of setup in hand, since a path of slow edges
+  lost 0.45 ns between the flow's extraction and sign-off's in a trial. The top's setup slack is +0.319 ns
+  (+0.410 ns in release 1.2), on the same bin arbiter path; its hold slack is +0.097 ns (+0.093 ns).
+* The unit synthesis checks in ``tests/unit`` run on the team's synthesis tool (``tools/README.rst``).
+* The partition is unchanged (route-10, the same DEF).
+
+Changes from release 1.1 to 1.2
+-------------------------------
 
 * The partitions' core reset ``rst_n`` reaches them through a trunk of its own: ``sg13g2_buf_8`` repeaters every
   400 um from the synchronizer's output to each partition pin, held against the repairs (top-30,
@@ -132,20 +157,20 @@ Open items
 * ``signoff/pending`` is gone: no item of the sign-off or the own checks stands open.
 * The kit's extra DRC rules are left out of the top's sign-off run, as the command does at a release of over
   10,000 cells. Their own run on the released top found no marker in any of the six parts
-  (``runs/signoff_ddc_top.rst``); the partition's sign-off run includes them. Density was not checked.
+  (``runs/signoff_ddc_top.rst``). The partition's sign-off run includes them. Density was not checked.
 * The known weaknesses of the design are listed in the Integration notes (Known weaknesses and open items),
-  among them the top's own core reset tree of up to 39 repair buffers and an overflow of 585 tracks before
+  among them the 2.6 mm from the core reset synchronizer to its tree and an overflow of 479 tracks before
   detailed routing.
-* The release run caught 27 of 30 and 16 of 20 of the partition's mutants. Tests added after the release (commit
-  18c20b0) catch three of the seven survivors (29 of 30 and 17 of 20); the other four show at the ports only as a
-  shift of less than one core cycle against a handshake latency that the specification leaves open, or not at
-  all (``runs/verification.rst``).
+* The release run caught 29 of 30 and 17 of 20 of the partition's mutants; the other four show at the ports only
+  as a shift of less than one core cycle against a handshake latency that the specification leaves open, or not
+  at all (``runs/verification.rst``).
 
 Release
 -------
 
 =======  ==========================================================================
-Commit   86435bf, the commit of every figure above
-Tag      ``v1.2``, on commit 86435bf; these notes were written after it
-Before   release 1.1, commit 0a5dd5c, tag ``v1.1``; release 1.0, commit 953774c, tag ``v1.0``
+Commit   a51c7a8, the commit of every figure above
+Tag      ``v1.3``, on commit a51c7a8; these notes were written after it
+Before   release 1.2, commit 86435bf, tag ``v1.2``; release 1.1, commit 0a5dd5c, tag ``v1.1``; release 1.0,
+         commit 953774c, tag ``v1.0``
 =======  ==========================================================================
