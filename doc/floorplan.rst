@@ -183,8 +183,10 @@ partition output drives, besides those at the top's own inputs. Global routing h
 runs on Metal2 to TopMetal1.
 
 A last stage on the routed layout (``make eco-top``) times both modes on extracted wires, repairs setup
-with 0.45 ns in hand, because sign-off extracts the slow corner at 1.12 times the nominal RC and a 2 mm wire
-lost 0.37 ns to that (top-26), and hold with 0.1 ns, routes the changed nets again and fills the rows anew.
+with 0.6 ns in hand, because sign-off extracts the slow corner at 1.12 times the nominal RC and a 2 mm wire
+lost 0.37 ns to that (top-26) and a path of slow edges 0.45 ns (top-34), and hold with 0.1 ns, routes the
+changed nets again and fills the rows anew. Before the timing repairs it holds every edge to 1 ns, with 30% in
+hand, since slow edges lose the most to the wider RC.
 Before the repairs it puts two delay cells before each partition's ``scan_en``, so that the enable reaches
 the partitions no earlier than their registers' clock, as their shift budget asks.
 
@@ -200,8 +202,11 @@ buffer at its centre, the smallest of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whos
 0.173 fF/um of star wire) stays within an eighth of its capacitance limit. A group that no cell takes within
 that is split again, and a partition pin counts twice, since a diode joins it later. The buffers are grouped the
 same way level by level up to one root, which the multiplexer reaches through ``sg13g2_buf_8`` repeaters every
-400 um, the first beside the multiplexer. Each port's net that drives one buffer after ``buffer_ports`` is then
-held against the repairs, so that no register or gate is moved onto a port's wire.
+400 um, the first beside the multiplexer. Every constant input of the top's SRAMs then takes a tie cell of its own
+beside the pin (``flow/macro_ties.tcl``), since the repairs had hung them on buffer trees behind one tie cell,
+which ran over the SRAM row below the column and broke an SRAM pin's slew limit at sign-off (top-32, top-33).
+Each port's net that drives one buffer after ``buffer_ports`` is then held against the repairs, so that no
+register or gate is moved onto a port's wire.
 
 Scan
 ----
