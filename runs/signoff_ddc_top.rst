@@ -423,6 +423,7 @@ The second run, ``signoff run signoff/ddc_top.extra_drc.toml --only drc -j 6`` i
            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
    SIGNOFF PARTIAL ddc_top (not signed off): 1 passed; not run: lock, design, ...
+           note: black boxes, not checked inside: ddc_chan (passed in .../signoff/ddc_chan/report.json)
 
 ======  ==========  ==============================================================
 Part    Minutes     Result
@@ -507,6 +508,7 @@ passed, from 06:55 to 07:34 on seven cores::
            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
    SIGNOFF PARTIAL ddc_top (not signed off): 1 passed; not run: lock, design, ...
+           note: black boxes, not checked inside: ddc_chan (passed in .../signoff/ddc_chan/report.json)
 
 ======  ==========  ==============================================================
 Part    Minutes     Result
@@ -615,8 +617,14 @@ The kit's extra DRC rules on top-36
 -----------------------------------
 
 ``signoff run signoff/ddc_top.extra_drc.toml --only drc -j 3`` in the release run's checkout (its own ``--out``),
-started once the partition's run (signoff-16) had passed and the top's GDS was written, from 14:22 on three cores
-beside the rest of the release run:
+started once the partition's run (signoff-16) had passed and the top's GDS was written, from 14:22 to 15:48 on
+three cores beside the rest of the release run::
+
+   PASS  drc          3 of 3 items passed, 5118 s
+           note: black boxes, not checked inside: ddc_chan (passed in .../signoff/ddc_chan/report.json)
+           note: density was not checked
+   SIGNOFF PARTIAL ddc_top (not signed off): 1 passed; not run: lock, design, ...
+
 
 ======  ==========  ==============================================================
 Part    Minutes     Result
@@ -629,6 +637,5 @@ Part    Minutes     Result
 5       15          no marker
 ======  ==========  ==============================================================
 
-The main deck's own part of that run had not ended when these records were written; the main deck passed in
-signoff-top-19 and in the release run. The main deck and the extra rules together have no marker on either level
-of release 1.3 (the partition's own run, signoff-16, includes the extra rules). Density was not checked.
+The main deck, which that run checks too, passed as in signoff-top-19 and the release run. The main deck and the
+extra rules together have no marker on either level of release 1.3 (the partition's own run, signoff-16, includes the extra rules). Density was not checked.
