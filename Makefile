@@ -70,6 +70,7 @@ include flow/lanes.mk
 include flow/handoff.mk
 include tb/benches.mk
 include scripts/own_checks.mk
+include eco/ninth.mk
 
 model: model-hist model-hist-single murphi
 
