@@ -7,7 +7,7 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/ninth/rtl.patch $(wildcard eco/ninth/tb.patch)
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
-.PHONY: eco-src
+.PHONY: eco-src eco-synth eco-layout
 
 eco-src: $(ECO_SRC)/applied
 
@@ -19,3 +19,37 @@ eco_src.command = rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO
 
 $(ECO_SRC)/applied: $(STAMPS)/eco_src.sha256
 	$(eco_src.command)
+
+# reference netlist: the patched copy through the top's own synthesis script and constraints
+eco-synth: $(ECO)/synth.v
+
+eco_synth.files = $(ECO_PATCHES) $(TOP_RTL) constraints/ddc_top.func.sdc tools/synth.tcl designs/ddc_top.json
+eco_synth.command = $(call synthesize,ddc_top,$(ECO)/synth.v,constraints/ddc_top.func.sdc,$(ECO_RTL),$(TOP_SRAMS),ddc_chan,$(CHAN)/views/ddc_chan_slow.lib,$(CHAN)/views/ddc_chan.lef,$(TOP_RESET_CLOCKS))
+
+$(ECO)/synth.v: $(ECO_SRC)/applied $(VIEWS) $(STAMPS)/eco_synth.sha256
+	$(eco_synth.command)
+
+# the changed registers' cones, taken from the reference netlist
+eco_cones.files = scripts/eco_cones.py eco/ninth/registers.txt
+eco_cones.command = $(PYTHON) scripts/eco_cones.py $(ECO)/synth.v --liberty $(CELL_LIB_SLOW) \
+	--registers eco/ninth/registers.txt --prefix eco_ninth -o $(ECO)/cones.tcl
+
+$(ECO)/cones.tcl: $(ECO)/synth.v $(STAMPS)/eco_cones.sha256
+	$(eco_cones.command)
+
+# the change on release 1.3's routed top: only the new cells are placed and only the changed nets routed
+eco-layout: $(ECO)/6_2_ninth.def $(ECO)/final.gds
+
+eco_layout.files = flow/eco_ninth.tcl eco/ninth/removed.txt constraints/ddc_top.shift.sdc $(TOP_STAGE_SCRIPTS)
+eco_layout.command = ECO_DIR=$(ECO) LEVEL=ddc_top $(call layout,flow/eco_ninth.tcl,$(ECO)/eco.log)
+
+$(ECO)/6_2_ninth.def: $(TOP)/6_1_eco.def $(ECO)/cones.tcl $(VIEWS) $(STAMPS)/eco_layout.sha256
+	$(eco_layout.command)
+
+eco_gds.files = scripts/gds_merge.py
+eco_gds.command = $(PYTHON) scripts/gds_merge.py $(ECO)/6_2_ninth.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	$(foreach f,$(TOP_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS),--gds $(f)) -o $(ECO)/final.gds \
+	> $(ECO)/gds.log 2>&1 || { cat $(ECO)/gds.log; exit 1; }
+
+$(ECO)/final.gds: $(ECO)/6_2_ninth.def $(CHAN)/final.gds $(VIEWS) $(STAMPS)/eco_gds.sha256
+	$(eco_gds.command)
