@@ -283,6 +283,7 @@ class Model:
         self.quads = []
         self.counters = dict(accepted=0, ninth=0, skid=0, behind=0, offgrid=0, notready=0, restart=0, posq=0)
         self.last_skid = [-2] * 4
+        self.skid_replay_from = None
 
     # configuration loads
 
@@ -422,6 +423,9 @@ class Model:
 
     def check_skid(self, samples, results):
         if None in results or 'behind' in results:
+            return
+        # from this cycle on the generator replays the banks' arbitration in place of the pair rule
+        if self.skid_replay_from is not None and self.cycle >= self.skid_replay_from:
             return
         located = [rot_lane(radius, angle, self.config) for radius, angle, _ in samples]
         first, second = located

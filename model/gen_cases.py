@@ -3,12 +3,13 @@ import argparse
 import math
 import random
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ddc_model import (CHANNELS, PIXELS, THETA_MOD, ChanConfig, Model, TopConfig,
-                       cordic_x, rot_lane)
+                       cordic_x, pos_ahead, rot_lane)
 
 SECTOR = 1 << 16
 HALF_TURN = 1 << 19
@@ -17,6 +18,8 @@ TOP_OFS_LO, TOP_OFS_HI, TOP_ORIGIN_LO, TOP_ORIGIN_HI, TOP_SCALE, TOP_LAG = 0x02,
 CHAN_HIST_SHIFT, CHAN_MIN_COUNT, CHAN_MARGIN, CHAN_HIST_ADDR, CHAN_HIST_WORD = 0x02, 0x03, 0x04, 0x0A, 0x14
 COMMIT = 0x08
 DEFERRED = 1 << 31
+SKID_DEPTH = 8
+BANKS = 4
 
 
 # position to sample
@@ -91,6 +94,7 @@ class Builder:
         self.cycles = []
         self.loads = []
         self.last_bank_pair = [-4] * 4
+        self.skid_replay_from = None
 
     def idle(self, count):
         self.cycles.extend([None] * count)
@@ -253,6 +257,33 @@ def case_multihit():
     scene.plant(die - 4, start - 260, 55, range(4))
     builder.lines(die - 3, start, 300, 2, theta, hits=hits)
     return top, chans, builder, [0]
+
+
+# The multihit stream, then bursts of ninth hits with three drops a cycle. Merged pairs fill three pixels of the new
+# line to 8 hits, p and q on one bank and r on another. Pairs on p and q put one sample a cycle into the skid buffer
+# until it holds 7, the most it can hold while the sweep leaves port A alone, and merged pairs on r then drop two
+# samples a cycle while the skid buffer drains one. The head stays still from the end of the walk on.
+def case_multihit_ninth():
+    top, chans, builder, sectors = case_multihit()
+    theta = sector_theta(0, builder.rng)
+    builder.skid_replay_from = len(builder.cycles)
+    builder.idle(top.idle_cycles() + 2 * top.lag + 64)
+
+    u_start = 175 * PIXELS + 1200
+    builder.line(u_start, 24, True, theta, settle=builder.settle)
+    builder.idle(2 * top.lag)
+
+    def pairs(first, second, count):
+        for index in range(count):
+            builder.pair((first, theta(2 * index)), (second, theta(2 * index + 1)))
+
+    p, q, r = u_start - 12, u_start - 16, u_start - 13
+    for u in (p, q, r):
+        pairs(u, u, 4)
+    for _ in range(4):
+        pairs(p, q, SKID_DEPTH - 1)
+        pairs(r, r, SKID_DEPTH - 1)
+    return top, chans, builder, sectors
 
 
 def case_burst():
@@ -512,6 +543,7 @@ def case_ring_traffic():
 CASES = {
     'workload': case_workload,
     'multihit': case_multihit,
+    'multihit_ninth': case_multihit_ninth,
     'burst': case_burst,
     'window': case_window,
     'sector_die': case_sector_die,
@@ -552,6 +584,7 @@ def build(name):
     top, chans, builder, sectors = result[:4]
     deferred = result[4] if len(result) > 4 else None
     model = Model(TopConfig(**vars(top)), [ChanConfig(**vars(chan)) for chan in chans])
+    model.skid_replay_from = builder.skid_replay_from
     model.run(builder.cycles, builder.loads)
 
     registers = model.registers()
@@ -680,6 +713,91 @@ def unaged_counts(model, counts):
     return unaged
 
 
+@dataclass
+class Arbitration:
+    drops: list
+    peak: int
+    lost: int
+    unsettled: int
+
+    def runs(self, least=3):
+        longest = length = 0
+        for count in self.drops:
+            length = length + 1 if count >= least else 0
+            longest = max(longest, length)
+        return longest
+
+    def figures(self):
+        return (f"ninth drops {sum(self.drops)} longest run {self.runs()} cycles with three or more "
+                f"{sum(1 for count in self.drops if count >= 3)} most {max(self.drops, default=0)} "
+                f"skid peak {self.peak}")
+
+
+def replay_banks(builder, config, first):
+    # One access a bank per cycle, to the bank's oldest skid entry, then sample 0 or the merged pair, then sample 1.
+    # A served entry frees its slot in the next cycle. The sweep's reads of port A are left out, so every cycle in
+    # which the skid buffer is in use must come at least 2 x lag cycles after the head last moved.
+    skid = []
+    hits = {}
+    drops = []
+    peak = lost = unsettled = 0
+    head = None
+    moved = first
+    for cycle in range(first, len(builder.cycles)):
+        entry = builder.cycles[cycle]
+        located = [rot_lane(radius, angle, config) for radius, angle, _ in entry] if entry else []
+        samples = [place.pos for place in located if place is not None]
+        for pos in samples:
+            if head is None or pos_ahead(pos, head):
+                head, moved = pos, cycle
+
+        busy = {pos % BANKS for pos in skid}
+        served = [next(index for index, pos in enumerate(skid) if pos % BANKS == bank) for bank in sorted(busy)]
+        issued = [skid[index] for index in served]
+        pushed = []
+        merged = len(samples) == 2 and samples[0] == samples[1]
+        for index, pos in enumerate(samples):
+            bank = pos % BANKS
+            if bank in busy:
+                pushed.append(pos)
+            elif index == 1 and bank == samples[0] % BANKS and not merged:
+                pushed.append(pos)
+            else:
+                issued.append(pos)
+
+        count = 0
+        for pos in issued:
+            if hits.get(pos, 0) == 8:
+                count += 1
+            else:
+                hits[pos] = hits.get(pos, 0) + 1
+        drops.append(count)
+
+        space = SKID_DEPTH - len(skid)
+        skid = [pos for index, pos in enumerate(skid) if index not in served]
+        kept = pushed[:space]
+        lost += len(pushed) - len(kept)
+        skid += kept
+        peak = max(peak, len(skid))
+        if (skid or pushed) and cycle - moved < 2 * config.lag:
+            unsettled += 1
+    return Arbitration(drops, peak, lost, unsettled)
+
+
+def arbitration_holds(name, model, builder):
+    first = builder.skid_replay_from
+    arbitration = replay_banks(builder, model.config, first)
+    before = Model(TopConfig(**vars(model.config)), [ChanConfig(**vars(c.config)) for c in model.channels])
+    before.run(builder.cycles[:first])
+    expected = model.counters['ninth'] - before.counters['ninth']
+    print(f"{name}: from cycle {first} {arbitration.figures()}")
+    if arbitration.lost or arbitration.unsettled or sum(arbitration.drops) != expected:
+        print(f"{name}: the skid buffer loses {arbitration.lost} samples, {arbitration.unsettled} cycles use it "
+              f"while the sweep may read, {sum(arbitration.drops)} drops replayed for {expected} in the model")
+        return False
+    return True
+
+
 def summary(name, model, builder):
     flags = model.flags()
     valid = sum(1 for entry in builder.cycles if entry is not None)
@@ -735,6 +853,8 @@ def main():
             failed = True
         if args.unaged:
             counts = unaged_counts(model, counts)
+        if builder.skid_replay_from is not None and not arbitration_holds(name, model, builder):
+            failed = True
         if not model.checks.clean():
             print(f"{name}: stream breaks a generator rule: {model.checks}")
             failed = True

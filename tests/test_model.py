@@ -215,12 +215,32 @@ def test_short_file_is_rejected(tmp_path):
 
 def test_committed_cases_are_current(tmp_path):
     cases = Path(__file__).resolve().parent / 'cases'
-    for name in ('window', 'sector_die', 'hist'):
+    for name in ('window', 'sector_die', 'hist', 'multihit', 'multihit_ninth'):
         model, builder, config, counts = gen_cases.build(name)
         gen_cases.write_case(tmp_path / name, model, builder, config, counts)
         for kind in ('stim', 'config', 'expect', 'counts'):
             fresh = (tmp_path / name / f'{kind}.hex').read_text()
             assert fresh == (cases / name / f'{kind}.hex').read_text(), f'{name}/{kind}.hex is stale'
+
+
+def test_multihit_ninth_keeps_multihit_and_bursts():
+    model, builder, config, counts = gen_cases.build('multihit_ninth')
+    plain = gen_cases.build('multihit')[1]
+    first = builder.skid_replay_from
+    assert builder.cycles[:first] == plain.cycles
+    arbitration = gen_cases.replay_banks(builder, model.config, first)
+    assert (arbitration.lost, arbitration.unsettled, arbitration.peak) == (0, 0, gen_cases.SKID_DEPTH - 1)
+    assert arbitration.runs() == gen_cases.SKID_DEPTH - 1
+    assert sum(1 for count in arbitration.drops if count >= 3) == 4 * (gen_cases.SKID_DEPTH - 1)
+    assert model.checks.clean()
+
+
+def test_skid_replay_loses_the_eighth_pair():
+    model, builder, config, counts = gen_cases.build('multihit_ninth')
+    last = builder.cycles[-2 * (gen_cases.SKID_DEPTH - 1)]
+    builder.cycles[-gen_cases.SKID_DEPTH + 1:-gen_cases.SKID_DEPTH + 1] = [last]
+    arbitration = gen_cases.replay_banks(builder, model.config, builder.skid_replay_from)
+    assert arbitration.lost > 0
 
 
 def test_hist_age_case_halves_sector_zero_alone(tmp_path):
