@@ -286,6 +286,7 @@ while {$changed} {
                 lappend nets [$iterm getNet]
             }
         }
+        puts "eco: removed [$inst getName] ([[$inst getMaster] getName])"
         odb::dbInst_destroy $inst
         dict unset old_gates $name
         incr removed_gates
