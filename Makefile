@@ -36,7 +36,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-parts model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
         synth-top units-top place-top cts-top grt-top route-top eco-top finish-top signoff-top pictures ci ci-signoff-top \
-        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks unit-latch-bad signoff \
+        ci-signoff-chan ci-signoff-eco ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks unit-latch-bad signoff \
         clean FORCE
 
 .DEFAULT_GOAL := ci
@@ -67,10 +67,10 @@ FORCE:
 # Murphi models of the protocols, run outside CI
 -include $(wildcard model/murphi/*.mk)
 include flow/lanes.mk
-include flow/handoff.mk
 include tb/benches.mk
 include scripts/own_checks.mk
 include eco/ninth.mk
+include flow/handoff.mk
 
 model: model-hist model-hist-single murphi
 
@@ -321,10 +321,10 @@ doc/img/ddc_top_routed.png: $(TOP)/6_1_eco.def $(VIEWS) $(STAMPS)/picture_top_ro
 	$(picture_top_routed.command)
 
 # continuous integration
-ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
+ci: ci-signoff-top ci-signoff-eco ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
 
 ci-parts:
-	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
+	@echo ci-signoff-top ci-signoff-eco ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
 
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches
@@ -348,6 +348,10 @@ ci-signoff-top:
 ci-signoff-chan:
 	signoff run signoff/ddc_chan.toml --only $(CI_CHECKS)
 
+# the ECO's configuration on its patched sources
+ci-signoff-eco: eco-src
+	signoff run signoff/ddc_top-ninth.toml --only lock,design,bench
+
 ci-flow: $(CHAN)/3_place.def
 
 ci-equivalence: $(CHAN)/3_place.def
@@ -370,7 +374,9 @@ ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json
 signoff:
 	$(MAKE) signoff-chan
 	$(MAKE) signoff-top
+	$(MAKE) signoff-eco
 	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks-eco
 	$(MAKE) handoff
 
 clean:

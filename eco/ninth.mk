@@ -7,7 +7,7 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/ninth/rtl.patch $(wildcard eco/ninth/tb.patch)
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
-.PHONY: eco-src eco-frozen-src eco-synth eco-layout
+.PHONY: eco-src eco-frozen-src eco-synth eco-layout signoff-eco
 
 eco-src: $(ECO_SRC)/applied
 
@@ -65,3 +65,44 @@ eco_gds.command = $(PYTHON) scripts/gds_merge.py $(ECO)/6_2_ninth.def --tech $(P
 
 $(ECO)/final.gds: $(ECO)/6_2_ninth.def $(CHAN)/final.gds $(VIEWS) $(STAMPS)/eco_gds.sha256
 	$(eco_gds.command)
+
+# sign-off of the changed top, beside the top's own
+SIGNOFF_ECO_OUT ?= build/signoff/ddc_top-ninth
+
+signoff_eco.files = $(SIGNOFF_FILES) $(ECO_PATCHES) flow/ddc_top.cfg.tcl
+signoff_eco.command = taskset -c $(CPUS) signoff run signoff/ddc_top-ninth.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+$(SIGNOFF_ECO_OUT)/inputs.sha256: $(STAMPS)/signoff_eco.sha256 $(ECO_SRC)/applied $(ECO)/synth.v $(ECO)/6_2_ninth.def \
+                                  $(ECO)/final.gds $(TOP)/6_1_eco.def $(CHAN)/final.gds $(VIEWS)
+	$(call signoff_run,$(signoff_eco.command),$(SIGNOFF_ECO_OUT),$<)
+
+signoff-eco: $(SIGNOFF_ECO_OUT)/inputs.sha256
+	@tail -n 1 $(SIGNOFF_ECO_OUT)/signoff.log
+
+# The own checks on the changed top: scan shift against the stage's stitching record, unknown outputs after
+# reset on the patched RTL and both netlists, flat timing in both modes at both corners against the partition's
+# unchanged budgets, the floorplan targets and the stricter antenna reading.
+ECO_OWN := $(OWN)/eco
+
+.PHONY: own-checks-eco scan-eco xcheck-eco flat-timing-eco floorplan-eco antenna-strict-eco
+
+own-checks-eco: scan-eco xcheck-eco flat-timing-eco floorplan-eco antenna-strict-eco
+
+scan-eco: $(ECO)/6_2_ninth.def $(CHAN)/6_final.def
+	$(PYTHON) scripts/scan_shift.py ddc_top --netlist $(ECO)/6_2_ninth.v --record $(ECO)/scan_record.log \
+		--partition-netlist $(CHAN)/6_final.v --partition-record $(CHAN)/place.log --work $(ECO_OWN)/scan
+
+xcheck-eco: $(ECO)/synth.v $(ECO)/6_2_ninth.def $(CHAN)/6_final.def $(ECO_SRC)/applied
+	$(PYTHON) scripts/xcheck.py top-rtl top-netlist top-layout --top-design ddc_top-ninth --chan-netlist $(CHAN)/6_final.v \
+		--top-netlist $(ECO)/synth.v --top-layout $(ECO)/6_2_ninth.v --work $(ECO_OWN)/xcheck
+
+flat-timing-eco: $(SIGNOFF_ECO_OUT)/inputs.sha256
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(SIGNOFF_ECO_OUT)/layout/final.v \
+		--top-parasitics $(SIGNOFF_ECO_OUT)/parasitics --chan-netlist $(CHAN_SIGNOFF)/layout/final.v \
+		--chan-parasitics $(CHAN_SIGNOFF)/parasitics --work $(ECO_OWN)/flat
+
+floorplan-eco: $(ECO)/6_2_ninth.def $(TOP)/cells.json
+	$(PYTHON) scripts/check_floorplan.py ddc_top --def $(ECO)/6_2_ninth.def
+
+antenna-strict-eco: $(ECO)/final.gds
+	$(PYTHON) scripts/antenna_strict.py $(ECO)/final.gds ddc_top --work $(ECO_OWN)/antenna_strict --threads $(THREADS)

@@ -1,6 +1,10 @@
 # hand-off views for chip integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both
 # levels, the netlists and parasitics as the sign-off runs wrote and extracted them, listed in MANIFEST.tsv
 HANDOFF := build/handoff
+# From release 1.4 the top is the NINTH ECO on release 1.3's routed top, with its own sign-off run.
+HANDOFF_TOP_LAYOUT := $(ECO)/6_2_ninth
+HANDOFF_TOP_GDS := $(ECO)/final.gds
+HANDOFF_TOP_SIGNOFF := $(SIGNOFF_ECO_OUT)
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff handoff-manifest-bad gds-readback gds-readback-bad pins pins-bad
@@ -8,18 +12,18 @@ CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff: $(HANDOFF)/ddc_top_slow.lib $(HANDOFF)/gds_readback.txt
 	mkdir -p $(HANDOFF)
 	rm -f $(HANDOFF)/MANIFEST.tsv
-	cp $(TOP)/final.gds $(HANDOFF)/ddc_top.gds
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/ddc_top.gds
 	cp $(CHAN)/final.gds $(HANDOFF)/ddc_chan.gds
 	cp $(VIEWS) $(HANDOFF)/
-	cp $(SIGNOFF_TOP_OUT)/layout/final.v $(HANDOFF)/ddc_top.v
+	cp $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF)/ddc_top.v
 	cp $(SIGNOFF_CHAN_OUT)/layout/final.v $(HANDOFF)/ddc_chan.v
 	for corner in $(CORNER_NAMES); do \
-		cp $(SIGNOFF_TOP_OUT)/parasitics/$$corner.spef $(HANDOFF)/ddc_top_$$corner.spef; \
+		cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/ddc_top_$$corner.spef; \
 		cp $(SIGNOFF_CHAN_OUT)/parasitics/$$corner.spef $(HANDOFF)/ddc_chan_$$corner.spef; \
 	done
 	cp constraints/ddc_top.func.sdc constraints/ddc_top.shift.sdc constraints/ddc_chan.func.sdc \
 		constraints/ddc_chan.shift.sdc $(HANDOFF)/
-	$(call manifest,$(HANDOFF),flow/handoff_files.tsv,$(SIGNOFF_TOP_OUT),$(SIGNOFF_CHAN_OUT),$(HANDOFF)/MANIFEST.tsv)
+	$(call manifest,$(HANDOFF),flow/handoff_files.tsv,$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_CHAN_OUT),$(HANDOFF)/MANIFEST.tsv)
 
 # every listed file with its level, corner or mode, kind, size, sha256, the commit and the sign-off run it
 # came from; a missing or empty file fails it
@@ -52,7 +56,7 @@ readback = $(KLAYOUT_PYTHON) scripts/gds_readback.py $(1) --outline $(OUTLINE) -
 
 gds-readback: $(HANDOFF)/gds_readback.txt
 
-$(HANDOFF)/gds_readback.txt: $(TOP)/final.gds scripts/gds_readback.py $(OUTLINE)
+$(HANDOFF)/gds_readback.txt: $(HANDOFF_TOP_GDS) scripts/gds_readback.py $(OUTLINE)
 	mkdir -p $(HANDOFF)
 	$(call readback,$<) > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
@@ -72,9 +76,10 @@ gds-readback-bad: $(CHAN)/final.gds scripts/gds_readback.py
 
 top_views.files = flow/top_views.tcl flow/ddc_top.cfg.tcl constraints/ddc_top.func.sdc
 top_views.command = mkdir -p $(HANDOFF) && for corner in fast typ slow; do \
-	HANDOFF=$(HANDOFF) CORNER=$$corner $(call layout,flow/top_views.tcl,$(HANDOFF)/views_$$corner.log); done
+	HANDOFF=$(HANDOFF) TOP_LAYOUT=$(HANDOFF_TOP_LAYOUT) CORNER=$$corner \
+	$(call layout,flow/top_views.tcl,$(HANDOFF)/views_$$corner.log); done
 
-$(HANDOFF)/ddc_top_slow.lib: $(TOP)/6_1_eco.def $(VIEWS) $(STAMPS)/top_views.sha256
+$(HANDOFF)/ddc_top_slow.lib: $(HANDOFF_TOP_LAYOUT).def $(VIEWS) $(STAMPS)/top_views.sha256
 	$(top_views.command)
 
 # pin plan of both levels from the current layouts; it reads them as they stand and rebuilds nothing, so

@@ -1,7 +1,7 @@
 # Abstract and timing view of the routed top for chip integration, one corner a session, with the
 # partition's view of the same corner.
 set corner $::env(CORNER)
-set build build/ddc_top
+set layout $::env(TOP_LAYOUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 source flow/ddc_top.cfg.tcl
@@ -14,13 +14,13 @@ foreach macro $sram_macros {
     read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
 }
 read_liberty build/ddc_chan/views/ddc_chan_$corner.lib
-read_db $build/6_1_eco.odb
+read_db $layout.odb
 
 # the chip's own drivers stand at the ports, so the view leaves them out
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc constraints/ddc_top.func.sdc
-read_spef $build/6_1_eco.spef
+read_spef $layout.spef
 
 file mkdir $::env(HANDOFF)
 write_timing_model -library_name ddc_top_$corner $::env(HANDOFF)/ddc_top_$corner.lib

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--top-netlist", help="the top's synthesized netlist")
     parser.add_argument("--top-layout", help="the top's placed or routed netlist, with its scan chains")
     parser.add_argument("--drop-reset", metavar="FILE:REGISTER", help="simulate the RTL with this register's reset removed")
+    parser.add_argument("--top-design", default="ddc_top", help="design file of the top's RTL, designs/NAME.json")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -58,6 +59,7 @@ def main():
         level, kind = run.split("-")
         design, bench = BENCHES[level]
         if kind == "rtl":
+            design = args.top_design if level == "top" else design
             files = [changed.get(name, name) for name in json.loads(Path(f"designs/{design}.json").read_text())["files"]]
             source = f"RTL of {design}" + (" with the changed copy" if changed else "")
         else:
