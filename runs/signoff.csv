@@ -31,3 +31,19 @@ ddc_top,setup_slack_ns,0.319277
 ddc_top,synth_cells,51570
 ddc_top,timed_endpoints,67479
 ddc_top,wire_length_um,4.39299e+06
+ddc_top-ninth,bench_channel_msps,236.1
+ddc_top-ninth,bench_traffic_end_ns,79424
+ddc_top-ninth,bench_traffic_start_ns,28604
+ddc_top-ninth,cell_area_um2,1.33277e+06
+ddc_top-ninth,core_area_um2,5.54993e+06
+ddc_top-ninth,die_area_um2,5.57642e+06
+ddc_top-ninth,excepted_endpoints,29684
+ddc_top-ninth,exceptions,19
+ddc_top-ninth,hold_slack_ns,0.097885
+ddc_top-ninth,max_delays_ns,8.47
+ddc_top-ninth,period_ns,8.47
+ddc_top-ninth,power_mw,93.8842
+ddc_top-ninth,setup_slack_ns,0.279859
+ddc_top-ninth,synth_cells,51685
+ddc_top-ninth,timed_endpoints,67458
+ddc_top-ninth,wire_length_um,4.43057e+06
