@@ -125,8 +125,10 @@ Chain    Clock         Flops      Content
 =======  ============  =========  ==================================================================
 0, 1     ``clk``       3,502      core chain of ``u_chan0`` or ``u_chan1`` (1,548), then 1,954 of the
                                   top's core-domain flip-flops
-2, 3     ``clk``       3,501      core chain of ``u_chan2`` or ``u_chan3`` (1,548), then 1,953 of the
-                                  top's core-domain flip-flops
+2        ``clk``       3,499      core chain of ``u_chan2`` (1,548), then 1,951 of the top's
+                                  core-domain flip-flops
+3        ``clk``       3,500      core chain of ``u_chan3`` (1,548), then 1,952 of the top's
+                                  core-domain flip-flops
 4        ``clk``       3,501      the rest of the top's core domain
 5        ``ring_clk``  203        the top's ring domain
 6        ``ring_clk``  636        ring chains of ``u_chan0`` to ``u_chan3``, in that order
@@ -135,8 +137,9 @@ Chain    Clock         Flops      Content
 
 A pattern load takes 3,502 shift cycles (175 us at 20 MHz). Up to release 1.2 chain 4 held the top's whole core
 domain (11,315 flip-flops) and chains 0 to 3 only the partitions' core chains (1,548), so a load took 11,315
-cycles (566 us). The chain lengths are those of the stitching record of release 1.3, which the scan shift check
-confirmed on the routed netlists. Every chain stays within one clock domain and holds no lockup latch. In functional
+cycles (566 us). The chain lengths are those of release 1.4, whose ECO took the three flip-flops of the old NINTH
+waiting count out of chains 2 and 3 and wrote a new stitching record, which the scan shift check confirmed on the
+changed netlist. Every chain stays within one clock domain and holds no lockup latch. In functional
 mode ``scan_out`` shows whatever its chain's last flip-flop holds, which can be unknown after reset. The
 specification (Scan test) gives the protocol and the timing rules that follow from it.
 
@@ -241,11 +244,6 @@ Known weaknesses and open items
   on the inputs.
 * The flag latency is 11 cycles against the limit of 12 on the RTL (``make benches``). It is not measured on a
   netlist.
-* NINTH can lose counts. The arbiter's waiting count of ninth hits and its sum are 3 bits wide, so a bank that
-  drains skid entries on full pixels while both new samples of each cycle land on full pixels in other banks
-  (3 drops a cycle against 2 counted) wraps the sum after about six cycles and 8 drops go uncounted. The case
-  needs more than eight hits a pixel in a slow scan. It was found by reading the RTL against the interface
-  specification and is not covered by a test.
 * A skid place freed in a cycle takes a new entry only in the next one, so the specification's skid sizing, which
   assumed reuse in the same cycle, is optimistic by one place per entry served in a cycle.
 * Two configuration loads can mix in one window when no sample arrives between one COMMIT and a sample that

@@ -303,9 +303,10 @@ Access to a word the sweep has yet to read     The sweep reads bank ``b`` of a q
 Sample and sweep on one bin                    An accepted sample is written before the sweep reads its bin, and
                                                the sweep waits for it. Once the sweep has started the quad, a
                                                later sample for it is behind (BEHIND).
-More than two NINTH drops in one cycle         NINTH steps by at most 2 per cycle, and the drops beyond that wait
-                                               in a 3-bit count. When the waiting and the new drops of a cycle
-                                               reach 8 or more, 8 of them are lost to NINTH.
+Several NINTH drops in one cycle               NINTH counts every drop in the cycle of its access, up to 8 a
+                                               cycle (two from each bank), until it saturates. Releases up to
+                                               1.3 stepped it by at most 2 a cycle and kept the rest in a 3-bit
+                                               count, which lost 8 drops when it wrapped. Release 1.4 changed it.
 Sample behind the window                       Dropped (BEHIND), no other effect.
 Sample beyond the window                       Restart: the sample (and sample 1 of its cycle, when sample 0
                                                restarts) is held, the old window is flushed, the held samples
