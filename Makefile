@@ -290,7 +290,7 @@ signoff-top: $(SIGNOFF_TOP_OUT)/inputs.sha256
 	@tail -n 1 $(SIGNOFF_TOP_OUT)/signoff.log
 
 # layout pictures
-pictures: doc/img/ddc_chan.png doc/img/ddc_chan_routed.png doc/img/ddc_top.png doc/img/ddc_top_routed.png
+pictures: doc/img/ddc_chan.png doc/img/ddc_chan_routed.png doc/img/ddc_top.png doc/img/ddc_top_routed.png doc/img/ddc_top_eco_ninth.png
 
 # $(call picture,DEF,IMAGE,EXTRA_LEFS,RESOLUTION,LOG)
 picture = mkdir -p doc/img && DEF=$(1) IMAGE=$(2) EXTRA_LEFS="$(3)" RESOLUTION=$(4) QT_QPA_PLATFORM=offscreen \

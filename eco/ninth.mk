@@ -106,3 +106,12 @@ floorplan-eco: $(ECO)/6_2_ninth.def $(TOP)/cells.json
 
 antenna-strict-eco: $(ECO)/final.gds
 	$(PYTHON) scripts/antenna_strict.py $(ECO)/final.gds ddc_top --work $(ECO_OWN)/antenna_strict --threads $(THREADS)
+
+# where the ECO changed the routed top: added cells red, removed ones blue
+eco_picture.files = scripts/eco_picture.py
+eco_picture.command = $(PYTHON) scripts/eco_picture.py $(TOP)/6_1_eco.def $(ECO)/6_2_ninth.def \
+	$(foreach f,$(CHAN)/views/ddc_chan.lef $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef),--lef $(f)) \
+	-o doc/img/ddc_top_eco_ninth.png
+
+doc/img/ddc_top_eco_ninth.png: $(ECO)/6_2_ninth.def $(STAMPS)/eco_picture.sha256
+	$(eco_picture.command)
