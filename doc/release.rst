@@ -1,4 +1,4 @@
-Moundou-DDC release 1.3
+Moundou-DDC release 1.4
 =======================
 
 Moundou-DDC is the die-to-die scatter comparator of a wafer inspector's detection ASIC, built in IHP SG13G2
@@ -7,22 +7,27 @@ an event for each run of pixels whose difference exceeds a threshold learned per
 delivered as the hard block ``ddc_top`` of 2726.88 x 2044.98 um, which holds nine SRAMs and four instances of
 the hardened partition ``ddc_chan`` with two SRAMs each.
 
+Release 1.4's top is release 1.3's routed top with the NINTH correction applied as a functional ECO
+(``runs/eco_ninth.rst``). The partition is release 1.3's (route-10, the same DEF).
+
 Figures
 -------
 
-The figures come from the whole run of ``make signoff`` on a clean checkout of commit a51c7a8 (layouts top-36 and
-route-10, sign-off runs signoff-top-19 and signoff-16), and the limits are the specification's. Timing figures
-are the worst slack of the sign-off run over both modes and all three corners.
+The figures come from the whole run of ``make signoff`` on a clean checkout of commit cf18ad3 (layouts ninth-2
+on top-37 and route-10, sign-off runs signoff-ninth-2 and signoff-17), and the limits are the specification's.
+top-37 is release 1.3's top rebuilt from that checkout, the same DEF as top-36, signed off again by
+signoff-top-20 with release 1.3's figures. Timing figures are the worst slack of the sign-off run over both
+modes and all three corners.
 
 ==============================  ============  ============  ======================  ====================
 Figure                          ddc_top       ddc_chan      Limit                   Run
 ==============================  ============  ============  ======================  ====================
-Setup slack (ns)                +0.319        +0.560        at least 0              sign-off runs
-Hold slack (ns)                 +0.097        +0.065        at least 0              sign-off runs
+Setup slack (ns)                +0.280        +0.560        at least 0              sign-off runs
+Hold slack (ns)                 +0.098        +0.065        at least 0              sign-off runs
 Static IR drop (% of VDD)       0.42          0.069         2.0 and 1.0             sign-off runs
-Logic cells                     49,569        7,965         128,000 and 16,000      sign-off runs
+Logic cells                     49,800        7,965         128,000 and 16,000      sign-off runs
 Die area (mm2)                  5.576         0.515         outline at RTL freeze   sign-off runs
-Power at the workload (mW)      93.85         9.12          none                    sign-off runs
+Power at the workload (mW)      93.88         9.12          none                    sign-off runs
 Line coverage                   98.6%         100%          90%                     sign-off runs
 Branch coverage                 98.4%         99.6%         90%                     sign-off runs
 Mutants caught                  30/30, 19/20  29/30, 17/20  85% and 70%             sign-off runs
@@ -31,24 +36,41 @@ Mutants caught                  30/30, 19/20  29/30, 17/20  85% and 70%         
 =================================  ==================  ==============  ===============================
 Figure                             Measured            Limit           Run
 =================================  ==================  ==============  ===============================
-Sustained rate per channel         236.1 MS/s          236 MS/s        ``test=workload``, signoff-top-19
+Sustained rate per channel         236.1 MS/s          236 MS/s        ``test=workload``, signoff-ninth-2
+NINTH on ``multihit_ninth``        421, every drop     421 (model)     signoff-ninth-2, bench and gatesim
+Start cells moved by the ECO       0                   0               frozen, signoff-ninth-2
 Flag latency (cycles)              11                  12              ``make benches``
-Flat timing, setup and hold        +0.319, +0.065 ns   0               ``make flat-timing``
-Least budget margin                +0.085 ns           0               ``make flat-timing``
-Core reset recovery, func, shift   +4.614, +5.039 ns   4.235 ns (aim)  ``make flat-timing``
-Longest scan chain (flops)         3,502               none            ``make scan-top``
-Starting utilization, top          51.9%               52%             ``make floorplan-routed``
-Top utilization, current cells     46.2%               not a target    ``make floorplan-routed``
+Flat timing, setup and hold        +0.280, +0.065 ns   0               ``make flat-timing-eco``
+Least budget margin                +0.085 ns           0               ``make flat-timing-eco``
+Core reset recovery, func, shift   +4.604, +5.024 ns   4.235 ns (aim)  ``make flat-timing-eco``
+Longest scan chain (flops)         3,502               none            ``make scan-eco``
+Starting utilization, top          51.9%               52%             ``make floorplan-eco``
 =================================  ==================  ==============  ===============================
 
-Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
-``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass
-(``runs/own_checks.rst``). The kit's extra DRC rules, which the top's release run leaves out, found no marker on the released top in a
-run of their own, and the kit's antenna deck in a stricter reading found none in the GDS of either level (``make
-antenna-strict``). The design is signed off with no item open.
+All three configurations give SIGNOFF PASS in that run, recorded in ``runs/signoff_ddc_top.rst``,
+``runs/signoff_ddc_chan.rst`` and ``runs/eco_ninth.rst``. The project's own checks pass on both levels and on
+the changed top (``runs/own_checks.rst``). The kit's extra DRC rules, which the top's runs leave out, found no
+marker on release 1.3's top (``runs/signoff_ddc_top.rst``) or on the changed top (``runs/eco_ninth.rst``) in runs
+of their own. The design is signed off with no item open.
 
-Changes since release 1.2
+Changes since release 1.3
 -------------------------
+
+* NINTH counts every ninth-hit drop in the cycle of its access, up to 8 a cycle, until it saturates (Interface,
+  arbitration cases). Release 1.3 stepped it by at most 2 a cycle and kept the rest in a 3-bit count that
+  wrapped, so three drops a cycle for six cycles lost 8 of them. The change was made as a functional ECO on
+  release 1.3's routed top: 177 cells from the patched RTL's netlist in, 105 gates and the three registers of
+  the old count out, 238 repair cells on the new cones only, 530 nets routed again, no cell of the start moved.
+* The three removed registers leave scan chains 2 and 3, now 3,499 and 3,500 flops long. The ports are unchanged.
+* The top's worst setup slack is +0.280 ns (+0.319 ns in release 1.3), on the same bin arbiter path. The path
+  lost most of the 39 ps at its launching register's output (+24 ps), whose own wires are unchanged, to wires
+  that the router laid again nearby, and the rest in the clock tree's arrival. Its hold slack is +0.098 ns
+  (+0.097 ns).
+* The testbench runs ``multihit_ninth`` in place of ``multihit``: the same stream, then four bursts of three drops
+  a cycle. Release 1.3's RTL fails it on NINTH alone (389 counted of 421).
+
+Changes from release 1.2 to 1.3
+-------------------------------
 
 * Each of the top's synchronized resets reaches its registers through a buffer tree that the layout flow designs
   from the placed loads and holds against the repairs, in place of the repairs' chains
@@ -145,19 +167,26 @@ From a clean checkout, with ``PDK_ROOT`` and ``FLOW_HOME`` set and the tools ins
    make signoff
    make handoff
 
-``make signoff`` builds both levels to GDS, runs the whole sign-off of the partition and then of the top, and
-runs the project's own checks. It ends with the hand-off itself, so the second command is needed only to write
-the hand-off again from the layouts and sign-off runs in the build. The netlists and parasitics are taken from
-``build/signoff/ddc_top`` and ``build/signoff/ddc_chan``, or from the folders that ``SIGNOFF_TOP_OUT`` and
-``SIGNOFF_CHAN_OUT`` name.
+``make signoff`` builds both levels of release 1.3 to GDS, applies the NINTH ECO to the routed top, runs the
+whole sign-off of the partition, of release 1.3's top and of the changed top, and runs the project's own checks
+on all three layouts. It ends with the hand-off itself, so the second command is needed only to write the
+hand-off again from the layouts and sign-off runs in the build. The top's views come from the changed top
+(``build/ddc_top-ninth``), and the netlists and parasitics are taken from ``build/signoff/ddc_top-ninth`` and
+``build/signoff/ddc_chan``, or from the folders that ``SIGNOFF_ECO_OUT`` and ``SIGNOFF_CHAN_OUT`` name.
 
 Open items
 ----------
 
 * ``signoff/pending`` is gone: no item of the sign-off or the own checks stands open.
-* The kit's extra DRC rules are left out of the top's sign-off run, as the command does at a release of over
-  10,000 cells. Their own run on the released top found no marker in any of the six parts
-  (``runs/signoff_ddc_top.rst``). The partition's sign-off run includes them. Density was not checked.
+* The kit's extra DRC rules are left out of the top's sign-off runs, as the command does at a release of over
+  10,000 cells. Their own run on release 1.3's top found no marker in any of the six parts
+  (``runs/signoff_ddc_top.rst``), nor their run on the changed top, in three parts of 862 rules
+  (``runs/eco_ninth.rst``). The partition's sign-off run includes them. Density was not checked.
+* The NINTH case holds three drops a cycle for 7 consecutive cycles, not for more than 8 as the change asked:
+  with an 8-entry skid buffer and two samples a cycle no stream can give more than 8, and 8 needs a sweep hold
+  in one exact cycle (``runs/eco_ninth.rst``).
+* The ECO's detailed route laid 393 nets again beyond the 530 that the stage freed, and the top's worst setup
+  path, which the ECO did not touch, lost 39 ps to it.
 * The known weaknesses of the design are listed in the Integration notes (Known weaknesses and open items),
   among them the 2.6 mm from the core reset synchronizer to its tree and an overflow of 479 tracks before
   detailed routing.
@@ -169,8 +198,8 @@ Release
 -------
 
 =======  ==========================================================================
-Commit   a51c7a8, the commit of every figure above
-Tag      ``v1.3``, on commit a51c7a8; these notes were written after it
-Before   release 1.2, commit 86435bf, tag ``v1.2``; release 1.1, commit 0a5dd5c, tag ``v1.1``; release 1.0,
-         commit 953774c, tag ``v1.0``
+Commit   cf18ad3, the commit of every figure above
+Tag      ``v1.4``, on commit cf18ad3; these notes were written after it
+Before   release 1.3, commit a51c7a8, tag ``v1.3``; release 1.2, commit 86435bf, tag ``v1.2``; release 1.1,
+         commit 0a5dd5c, tag ``v1.1``; release 1.0, commit 953774c, tag ``v1.0``
 =======  ==========================================================================

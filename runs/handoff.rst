@@ -188,3 +188,20 @@ the box equal to the outline and all 21 expected instances at the places of rele
 114,274 standard cells of 57 kinds (113,819 in release 1.2: the reset trees, the 718 tie cells beside the SRAM
 inputs, and the repairs and fill of the new layout), and 179,690 when flattened, of which 64,932 are fill and
 decap. The partition's cells are those of release 1.2.
+
+Hand-off of release 1.4 (ninth-2)
+---------------------------------
+
+``make handoff`` ran at the end of the release run's ``make signoff`` on commit cf18ad3, with that run's layouts
+and sign-off folders. The top's views come from the changed top (ninth-2) and its sign-off run, and the
+manifest names that run::
+
+   # commit cf18ad3, tree clean
+   # sign-off run of ddc_chan: build/signoff/ddc_chan, SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   # sign-off run of ddc_top: build/signoff/ddc_top-ninth, SIGNOFF PASS ddc_top-ninth: 31 passed; not applicable: rebuilt, faults, record
+
+The manifest lists 22 files and notes the tree as clean, since the run's ``--record`` left ``runs/signoff.csv``
+unchanged. The readback of the top GDS (96,338,190 bytes) found the box equal to the outline and all 21 expected
+instances at the places of release 1.3; the top now holds 114,441 standard cells of 57 kinds (114,274 in release
+1.3: the ECO's 416 cells in and 108 out, and fewer fill cells), and 179,857 when flattened, of which 64,791 are
+fill and decap. The partition's cells are those of release 1.3.

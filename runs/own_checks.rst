@@ -436,3 +436,42 @@ release 1.2) and +0.085 ns to a minimum (the flag outputs of ``u_chan3`` at the 
 partitions' ``scan_out[0]``, which now meets the first flop of the top's part of each chain, has at least +0.094
 ns to its minimum (``u_chan1``, fast corner). The ``pix_*`` and ``rst_n`` group's least margin to a maximum is
 +2.360 ns (``u_chan3``).
+
+Release 1.4 (ninth-2 on top-37, route-10)
+-----------------------------------------
+
+``make -k own-checks`` and ``make -k own-checks-eco`` in the whole run of commit cf18ad3. The first set ran on the
+rebuilt release 1.3 (signoff-17 and signoff-top-20, the same DEF files as top-36 and route-10) and gave release
+1.3's results again, with the same flat timing figures to the picosecond. The second set ran on the changed top
+(ninth-2, signoff-ninth-2) with the partition of signoff-17.
+
+========================  ==================================================================  ==============
+Target                    Result on the changed top                                           Passed
+========================  ==================================================================  ==============
+``scan-eco``              chains of 3,502 (two), 3,499, 3,500, 3,501, 203, 636 and 270        8 of 8
+                          flops, each the length that the ECO's stitching record states
+``xcheck-eco``            control outputs known for 1,000 cycles on the patched RTL, the      6 of 6
+                          reference netlist and the changed layout's netlist
+``flat-timing-eco``       both modes at both corners, every budget group at every instance    44 of 44
+``floorplan-eco``         starting 0.519 against 0.52; keep-out, pins, layers; the chains     every target
+                          through the partitions, 11,785 scan flops chained
+``antenna-strict-eco``    no marker in the changed top's GDS                                  1 of 1
+========================  ==================================================================  ==============
+
+Flat timing of the changed top, worst slack (ns), against release 1.3:
+
+===========  ================  ================  ======================================================
+Run          Setup 1.3, 1.4    Hold 1.3, 1.4     Worst setup path of 1.4
+===========  ================  ================  ======================================================
+func slow    +0.319, +0.280    +0.299, +0.299    ``u_bins.u_arb.x1_pos[3]`` to ``u_bins.u_arb.sk_count[3]``
+func fast    +3.113, +3.140    +0.065, +0.065
+shift slow   +4.063, +4.056    +0.299, +0.299    ``rst_n`` to ``u_chan3/u_regs.cfg_margin[5]`` (recovery)
+shift fast   +6.716, +6.713    +0.065, +0.065    as shift slow
+===========  ================  ================  ======================================================
+
+The functional setup figure agrees with signoff-ninth-2 (+0.280 ns). The core reset now has 1,933 registers, the
+three of the old NINTH waiting count fewer, still 11 buffers deep, with recovery slack of +4.604 ns (functional)
+and +5.024 ns (shift) at the slow corner (release 1.3: +4.614 and +5.039 ns). Every instance meets every budget
+of both modes. The least margins are +0.876 ns to a maximum (``scan_en``, ``scan_in[0]`` and ``scan_mode`` of
+``u_chan1``, functional mode, slow corner; +0.886 ns in release 1.3) and +0.085 ns to a minimum (the flag outputs
+of ``u_chan3`` at the fast corner, unchanged).

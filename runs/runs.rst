@@ -100,6 +100,13 @@ signoff-16  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      
 top-36      ddc_top   5_1_grt   +0.416    0.000     +0.100    479        n/r    n/r                     77.6%
 top-36      ddc_top   6_1_eco   +0.496    0.000     +0.112    479        0      n/r                     77.6%
 top-36      ddc_top   sign-off  +0.319    0.000     +0.097    479        0      1,330,258               77.7%
+ninth-1     ddc_top   ECO       +0.463    0.000     +0.110    n/r        0      n/r                     77.7%
+ninth-1     ddc_top   sign-off  +0.280    0.000     +0.098    n/r        0      1,332,770               77.7%
+signoff-17  ddc_chan  sign-off  +0.560    0.000     +0.065    0          0      194,160                 n/r
+top-37      ddc_top   6_1_eco   +0.496    0.000     +0.112    479        0      n/r                     77.6%
+top-37      ddc_top   sign-off  +0.319    0.000     +0.097    479        0      1,330,258               77.7%
+ninth-2     ddc_top   ECO       +0.463    0.000     +0.110    n/r        0      n/r                     77.7%
+ninth-2     ddc_top   sign-off  +0.280    0.000     +0.098    n/r        0      1,332,770               77.7%
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -123,6 +130,11 @@ top-30's sign-off figures, gives the before figures of release 1.3: signoff-15 a
 of release 1.3 (:doc:`route_top`): the sign-off of top-31 (signoff-top-14) and of top-32 (signoff-top-15) stopped
 after the failures recorded there, and the row of top-33 is its partial run signoff-top-16. The sign-off row of top-34 is signoff-top-17, and that of
 top-35, the routed repairs run again on top-34's routed database, is its partial run signoff-top-18. Release 1.3
-is top-36 with route-10 (commit a51c7a8), signed off by signoff-top-19 and signoff-16. The hand-off checks are described in :doc:`handoff`,
+is top-36 with route-10 (commit a51c7a8), signed off by signoff-top-19 and signoff-16. ninth-1 is the NINTH ECO
+(:doc:`eco_ninth`) on top-36 in a development build, signed off by signoff-ninth-1. The whole run of commit
+cf18ad3 rebuilt route-10 and top-36 byte for byte as top-37 (signoff-17 and signoff-top-20) and made the ECO
+again as ninth-2 with ninth-1's DEF, signed off by signoff-ninth-2. Release 1.4 is ninth-2 with route-10. The ECO's
+rows at the stage ECO give its own extraction (``6_2_ninth``); it runs no global route of its own, so no overflow is
+given. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.

@@ -270,3 +270,13 @@ top-34's sign-off had shown the setup loss at the routed repairs (commit a51c7a8
    SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 with its figures equal to those recorded (record: 18 of 18) and the locked limits compared (lock: 2 of 2).
+
+signoff-17 (release 1.4's whole run)
+------------------------------------
+
+The whole run of ``make signoff`` on a clean checkout of commit cf18ad3 rebuilt the partition as route-10, the
+same DEF byte for byte (sha256 7f9b46918b93...), and signed it off::
+
+   SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the figures of signoff-16 (setup +0.560 ns, hold +0.065 ns), which ``--record`` left unchanged.

@@ -639,3 +639,15 @@ Part    Minutes     Result
 
 The main deck, which that run checks too, passed as in signoff-top-19 and the release run. The main deck and the
 extra rules together have no marker on either level of release 1.3 (the partition's own run, signoff-16, includes the extra rules). Density was not checked.
+
+signoff-top-20 (release 1.4's whole run)
+----------------------------------------
+
+The whole run of ``make signoff`` on a clean checkout of commit cf18ad3 rebuilt release 1.3's top as top-37, whose
+DEF equals top-36's (sha256 2adc8a62d4ce...), and signed it off again::
+
+   SIGNOFF PASS ddc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with release 1.3's figures (setup +0.319 ns, hold +0.097 ns, 93.85 mW, 49,569 logic cells), which ``--record``
+left unchanged in ``runs/signoff.csv``. Release 1.4's top is the ECO on this layout, signed off by its own
+configuration (``runs/eco_ninth.rst``, signoff-ninth-2).

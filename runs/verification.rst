@@ -16,6 +16,12 @@ Mutants caught, all         30 of 30         commit b115e44, after the survivors
 Mutants caught, control     19 of 20         the same run; one survivor, below
 ==========================  ===============  ===========================================================
 
+The ECO's configuration (``signoff/ddc_top-ninth.toml``) runs the same bench on the patched RTL, with
+``multihit_ninth`` in place of ``multihit``. In signoff-ninth-2, the whole run of commit cf18ad3, its bench passed
+17 of 17 (twelve runs), the gate-level runs 24 of 24 on the reference netlist and the changed layout's netlist,
+coverage reached 98.6% of lines and 98.4% of branches, and the mutants of the patched RTL were caught 30 of 30
+and 19 of 20, with mutant 91 again the survivor.
+
 Mutant survivors
 ----------------
 
