@@ -244,6 +244,10 @@ Known weaknesses and open items
   on the inputs.
 * The flag latency is 11 cycles against the limit of 12 on the RTL (``make benches``). It is not measured on a
   netlist.
+* The NINTH case ``multihit_ninth`` holds three drops a cycle for 7 consecutive cycles, four times. With the
+  8-entry skid buffer and two samples a cycle, no stream gives three a cycle for more than 8 cycles, and 8 needs
+  a sweep hold in one exact cycle, which the case does not rely on. Seven suffice for the released counter to
+  wrap, so each burst tests the correction.
 * A skid place freed in a cycle takes a new entry only in the next one, so the specification's skid sizing, which
   assumed reuse in the same cycle, is optimistic by one place per entry served in a cycle.
 * Two configuration loads can mix in one window when no sample arrives between one COMMIT and a sample that
