@@ -47,7 +47,8 @@ Longest scan chain (flops)         3,502               none            ``make sc
 Starting utilization, top          51.9%               52%             ``make floorplan-eco``
 =================================  ==================  ==============  ===============================
 
-All three configurations give SIGNOFF PASS in that run, recorded in ``runs/signoff_ddc_top.rst``,
+All three configurations give SIGNOFF PASS in that run, and the ECO's configuration in ``signoff run --release`` on
+its results too (32 checks, record 18 of 18), recorded in ``runs/signoff_ddc_top.rst``,
 ``runs/signoff_ddc_chan.rst`` and ``runs/eco_ninth.rst``. The project's own checks pass on both levels and on
 the changed top (``runs/own_checks.rst``). The kit's extra DRC rules, which the top's runs leave out, found no
 marker on release 1.3's top (``runs/signoff_ddc_top.rst``) or on the changed top (``runs/eco_ninth.rst``) in runs

@@ -134,7 +134,12 @@ in release 1.3). The whole run of commit cf18ad3 ended::
    SIGNOFF PASS ddc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
    SIGNOFF PASS ddc_top-ninth: 31 passed; not applicable: rebuilt, faults, record
 
-and the frozen check of the last gave::
+``signoff run signoff/ddc_top-ninth.toml --release`` on the same results (its own ``--out``, on 7 threads) gave::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ddc_top-ninth: 32 passed; not applicable: rebuilt, faults
+
+with the locked limits compared (lock: 1 of 1). The frozen check of the whole run gave::
 
    PASS  frozen       7 of 7 items passed, 679 s
            note: clock_tree: frozen.except allows 3 changes
