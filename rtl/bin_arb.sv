@@ -51,7 +51,7 @@ module bin_arb #(
   input  logic [31:0]  late_addr,
   input  logic [7:0]   bank_ninth,
   output logic [1:0]   acc_inc,
-  output logic [1:0]   ninth_inc,
+  output logic [3:0]   ninth_inc,
   output logic [1:0]   skid_inc,
   output logic [1:0]   behind_inc,
   output logic [1:0]   offgrid_inc,
@@ -200,10 +200,6 @@ module bin_arb #(
   logic         keep0;
   logic         keep1;
   logic [PW:0]  space;
-
-  logic [2:0]   ninth_sum;
-  logic [2:0]   ninth_pend;
-  logic [2:0]   ninth_total;
 
   // the lanes are registered once more, so the window test starts from flops placed next to it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -618,21 +614,11 @@ module bin_arb #(
     end
   end
 
-  // ninth-hit drops of the banks, at most two counted per cycle
+  // ninth-hit drops of the banks, every one counted in its cycle: up to two from each bank
   always_comb begin
-    ninth_sum = '0;
+    ninth_inc = '0;
     for (int i = 0; i < 8; i++) begin
-      ninth_sum = ninth_sum + 3'(bank_ninth[i]);
-    end
-    ninth_total = ninth_pend + ninth_sum;
-    ninth_inc = ninth_total >= 3'd2 ? 2'b11 : {1'b0, ninth_total[0]};
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ninth_pend <= '0;
-    end else begin
-      ninth_pend <= ninth_total - 3'(ninth_inc[0]) - 3'(ninth_inc[1]);
+      ninth_inc = ninth_inc + 4'(bank_ninth[i]);
     end
   end
 

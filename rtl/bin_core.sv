@@ -30,7 +30,7 @@ module bin_core #(
   output logic [60*LANES-1:0] pb_sum,
   output logic                bank_rd,
   output logic [1:0]          acc_inc,
-  output logic [1:0]          ninth_inc,
+  output logic [3:0]          ninth_inc,
   output logic [1:0]          skid_inc,
   output logic [1:0]          behind_inc,
   output logic [1:0]          offgrid_inc,

@@ -80,7 +80,7 @@ module ddc_top (
   logic                bank_rd;
 
   logic [1:0]          acc_inc;
-  logic [1:0]          ninth_inc;
+  logic [3:0]          ninth_inc;
   logic [1:0]          skid_inc;
   logic [1:0]          behind_inc;
   logic [1:0]          offgrid_inc;

@@ -16,7 +16,7 @@ module top_regs (
   input  logic [3:0]  chan_ready,
   input  logic        win_epoch,
   input  logic [1:0]  acc_inc,
-  input  logic [1:0]  ninth_inc,
+  input  logic [3:0]  ninth_inc,
   input  logic [1:0]  skid_inc,
   input  logic [1:0]  behind_inc,
   input  logic [1:0]  offgrid_inc,
@@ -202,7 +202,7 @@ module top_regs (
 
   // counter steps
   always_comb begin
-    steps[0] = 10'(ninth_inc[0]) + 10'(ninth_inc[1]);
+    steps[0] = 10'(ninth_inc);
     steps[1] = 10'(skid_inc[0]) + 10'(skid_inc[1]);
     steps[2] = 10'(behind_inc[0]) + 10'(behind_inc[1]);
     steps[3] = 10'(offgrid_inc[0]) + 10'(offgrid_inc[1]);

@@ -1151,8 +1151,8 @@ module ddc_tb;
       case_dir = "tests/cases";
     if (!$value$plusargs("stall_ns=%f", stall_ns))
       stall_ns = 4000.0;
-    if (!(test_name inside {"workload", "multihit", "burst", "window", "sector_die", "hist", "hist_age", "rst_core",
-                            "rst_ring", "rst_up", "ring_traffic", "backpressure", "turn"}))
+    if (!(test_name inside {"workload", "multihit", "multihit_ninth", "burst", "window", "sector_die", "hist",
+                            "hist_age", "rst_core", "rst_ring", "rst_up", "ring_traffic", "backpressure", "turn"}))
       abort($sformatf("no run named %s", test_name));
 
     #1;
