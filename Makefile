@@ -36,7 +36,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-parts model cases outline-check synth-chan place-chan cts-chan grt-chan route-chan finish-chan views-chan signoff-chan \
         synth-top units-top place-top cts-top grt-top route-top eco-top finish-top signoff-top pictures ci ci-signoff-top \
-        ci-signoff-chan ci-signoff-eco ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks unit-latch-bad signoff \
+        ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks unit-latch-bad signoff \
         clean FORCE
 
 .DEFAULT_GOAL := ci
@@ -69,7 +69,6 @@ FORCE:
 include flow/lanes.mk
 include tb/benches.mk
 include scripts/own_checks.mk
-include eco/ninth.mk
 include flow/handoff.mk
 
 model: model-hist model-hist-single murphi
@@ -290,7 +289,7 @@ signoff-top: $(SIGNOFF_TOP_OUT)/inputs.sha256
 	@tail -n 1 $(SIGNOFF_TOP_OUT)/signoff.log
 
 # layout pictures
-pictures: doc/img/ddc_chan.png doc/img/ddc_chan_routed.png doc/img/ddc_top.png doc/img/ddc_top_routed.png doc/img/ddc_top_eco_ninth.png
+pictures: doc/img/ddc_chan.png doc/img/ddc_chan_routed.png doc/img/ddc_top.png doc/img/ddc_top_routed.png
 
 # $(call picture,DEF,IMAGE,EXTRA_LEFS,RESOLUTION,LOG)
 picture = mkdir -p doc/img && DEF=$(1) IMAGE=$(2) EXTRA_LEFS="$(3)" RESOLUTION=$(4) QT_QPA_PLATFORM=offscreen \
@@ -321,10 +320,10 @@ doc/img/ddc_top_routed.png: $(TOP)/6_1_eco.def $(VIEWS) $(STAMPS)/picture_top_ro
 	$(picture_top_routed.command)
 
 # continuous integration
-ci: ci-signoff-top ci-signoff-eco ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
+ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
 
 ci-parts:
-	@echo ci-signoff-top ci-signoff-eco ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
+	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
 
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches
@@ -348,10 +347,6 @@ ci-signoff-top:
 ci-signoff-chan:
 	signoff run signoff/ddc_chan.toml --only $(CI_CHECKS)
 
-# the ECO's configuration on its patched sources
-ci-signoff-eco: eco-src
-	signoff run signoff/ddc_top-ninth.toml --only lock,design,bench
-
 ci-flow: $(CHAN)/3_place.def
 
 ci-equivalence: $(CHAN)/3_place.def
@@ -374,9 +369,7 @@ ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json
 signoff:
 	$(MAKE) signoff-chan
 	$(MAKE) signoff-top
-	$(MAKE) signoff-eco
 	$(MAKE) -k own-checks
-	$(MAKE) -k own-checks-eco
 	$(MAKE) handoff
 
 clean:

@@ -47,7 +47,7 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
-      "+test=multihit",
+      "+test=multihit_ninth",
       "+test=burst",
       "+test=window",
       "+test=sector_die",

@@ -1,10 +1,9 @@
 # hand-off views for chip integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both
 # levels, the netlists and parasitics as the sign-off runs wrote and extracted them, listed in MANIFEST.tsv
 HANDOFF := build/handoff
-# From release 1.4 the top is the NINTH ECO on release 1.3's routed top, with its own sign-off run.
-HANDOFF_TOP_LAYOUT := $(ECO)/6_2_ninth
-HANDOFF_TOP_GDS := $(ECO)/final.gds
-HANDOFF_TOP_SIGNOFF := $(SIGNOFF_ECO_OUT)
+HANDOFF_TOP_LAYOUT := $(TOP)/6_1_eco
+HANDOFF_TOP_GDS := $(TOP)/final.gds
+HANDOFF_TOP_SIGNOFF := $(SIGNOFF_TOP_OUT)
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff handoff-manifest-bad gds-readback gds-readback-bad pins pins-bad

@@ -7,10 +7,10 @@ BENCH_FILES := $(BENCH_RTL) tb/ddc_ring_host.sv tb/ddc_tb.sv
 FLAG_LATENCY_RUNS := burst backpressure multihit window sector_die turn workload
 
 .PHONY: benches bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged bench-ninth-rate \
-        bench-ninth-rate-bad bench-ninth-frozen
+        bench-ninth-rate-bad
 
 benches: bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged bench-ninth-rate \
-         bench-ninth-rate-bad bench-ninth-frozen
+         bench-ninth-rate-bad
 
 # every flag against the sweep read that evicted its pixel, on the cases that flag pixels in all four channels
 bench-flag-latency:
@@ -56,35 +56,24 @@ bench-hist-age-unaged:
 	grep -q "^BENCH FAIL" $(BENCH_DIR)/hist_age_unaged.log && [ $$differ -gt 0 ] && [ $$failed -eq $$differ ] \
 		|| { tail -20 $(BENCH_DIR)/hist_age_unaged.log; exit 1; }
 
-# Ninth-hit drops a cycle at the banks, on the ECO's sources. Seven cycles of three drops is the most that the
+# Ninth-hit drops a cycle at the banks. Seven cycles of three drops is the most that the
 # skid buffer gives while the sweep leaves port A alone (tests/cases/README.rst, Ninth-hit bursts).
 NINTH_RUN := 7
-ninth_files = $(addprefix $(1)/,$(BENCH_RTL)) $(1)/tb/ddc_ring_host.sv $(1)/tb/ddc_tb.sv
-
-bench-ninth-rate: eco-src
+bench-ninth-rate:
 	mkdir -p $(BENCH_DIR)
 	log=$(BENCH_DIR)/ninth_rate.log; \
-	$(call simulate,$$log,ninth_rate_tb,$(call ninth_files,$(ECO_SRC)) $(ECO_SRC)/tb/ninth_rate_tb.sv \
+	$(call simulate,$$log,ninth_rate_tb,$(BENCH_FILES) tb/ninth_rate_tb.sv \
 		+test=multihit_ninth +ninth_run=$(NINTH_RUN)); \
 	status=$$?; \
 	grep -E "^FIGURE ninth_rate|^(PASS|FAIL) |^BENCH" $$log; \
 	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^PASS multihit_ninth: " $$log || exit 1
 
 # the plain multihit case has no such burst and must fail the same limit
-bench-ninth-rate-bad: eco-src
+bench-ninth-rate-bad:
 	mkdir -p $(BENCH_DIR)
 	log=$(BENCH_DIR)/ninth_rate_bad.log; \
-	if $(call simulate,$$log,ninth_rate_tb,$(call ninth_files,$(ECO_SRC)) $(ECO_SRC)/tb/ninth_rate_tb.sv \
+	if $(call simulate,$$log,ninth_rate_tb,$(BENCH_FILES) tb/ninth_rate_tb.sv \
 		+test=multihit +ninth_run=$(NINTH_RUN)); then \
 		echo "multihit passed a run limit of $(NINTH_RUN) cycles"; exit 1; \
 	fi; \
 	grep -E "^FAIL multihit: longest run [0-9]+ cycles, limit $(NINTH_RUN)" $$log || { tail -20 $$log; exit 1; }
-
-# the released RTL loses eight drops whenever its waiting count wraps, so the bench must fail on NINTH (0x12) alone
-bench-ninth-frozen: eco-frozen-src
-	mkdir -p $(BENCH_DIR)
-	log=$(BENCH_DIR)/ninth_frozen.log; \
-	$(call simulate,$$log,ddc_tb,$(call ninth_files,$(ECO_FROZEN)) +test=multihit_ninth); \
-	grep -E "^ERROR|^BENCH" $$log; \
-	tail -1 $$log | grep -q "^BENCH FAIL" && [ $$(grep -c "^ERROR" $$log) -eq 1 ] && \
-		grep -q "^ERROR .* multihit_ninth: hop 0 register 12 reads" $$log || exit 1
