@@ -149,7 +149,6 @@ module bin_arb #(
   logic         acc1;
   logic [16:0]  sp1;
   logic         ahead0;
-  logic [18:0]  head0;
   logic         ahead1;
   logic [18:0]  lag_pos;
   logic [8:0]   idle_limit;
@@ -304,7 +303,6 @@ module bin_arb #(
   endfunction
 
   assign ahead0 = x0_now || (x0_valid && is_ahead(x0_place, head));
-  assign head0 = ahead0 ? x0_place : head;
   assign ahead1 = x1_now || (x1_valid && (ahead0 ? is_ahead(x1_place, x0_place) : is_ahead(x1_place, head)));
 
   // window load for the sweep
@@ -345,7 +343,9 @@ module bin_arb #(
         epoch <= now0 ? c0_epoch : c1_epoch;
         dir <= win_dir;
       end
-      head <= ahead1 ? x1_place : head0;
+      if (ahead0 || ahead1) begin
+        head <= ahead1 ? x1_place : x0_place;
+      end
       if (acc0 || acc1) begin
         idle <= '0;
       end else if (idle != '1) begin

@@ -24,6 +24,8 @@ module bin_bank (
 );
 
   logic [255:0] occ;
+  logic [255:0] occ_next;
+  logic [15:0]  occ_load;
 
   logic         s0_valid;
   logic [7:0]   s0_addr;
@@ -73,15 +75,29 @@ module bin_bank (
   assign look_occ1 = occ[look_addr1];
   assign evict_occ = occ[evict_addr];
 
+  // The flags load a word of 16 at a time, so that each word sits behind one clock gate that opens only
+  // for an eviction or an issue into it.
+  always_comb begin
+    occ_next = occ;
+    if (evict) begin
+      occ_next[evict_addr] = 1'b0;
+    end
+    if (op_issue) begin
+      occ_next[op_addr] = 1'b1;
+    end
+    for (int word = 0; word < 16; word++) begin
+      occ_load[word] = (evict && evict_addr[7:4] == 4'(word)) || (op_issue && op_addr[7:4] == 4'(word));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occ <= '0;
     end else begin
-      if (evict) begin
-        occ[evict_addr] <= 1'b0;
-      end
-      if (op_issue) begin
-        occ[op_addr] <= 1'b1;
+      for (int word = 0; word < 16; word++) begin
+        if (occ_load[word]) begin
+          occ[16*word +: 16] <= occ_next[16*word +: 16];
+        end
       end
     end
   end

@@ -18,7 +18,8 @@ module chan_regs (
   input  logic [15:0] hist_word,
   input  logic        transfers_inc,
   input  logic [1:0]  flags_inc,
-  input  logic        hdrop_inc
+  input  logic        hdrop_inc,
+  input  logic        scan_en
 );
 
   localparam logic [2:0] SHIFT_RESET = 3'd4;
@@ -49,6 +50,9 @@ module chan_regs (
   logic        reload_busy;
   logic        reload_asked;
   logic [31:0] transfers;
+  logic        transfers_clk;
+  logic        flags_clk;
+  logic        hdrops_clk;
   logic [15:0] flags;
   logic [15:0] hdrops;
   logic [31:0] snap_transfers;
@@ -204,15 +208,48 @@ module chan_regs (
     end
   end
 
-  // status counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // status counters, each clocked only in a cycle that steps it
+  clk_gate u_transfers_gate (
+    .clk     (clk),
+    .en      (transfers_inc),
+    .test_en (scan_en),
+    .gclk    (transfers_clk)
+  );
+
+  clk_gate u_flags_gate (
+    .clk     (clk),
+    .en      (|flags_inc),
+    .test_en (scan_en),
+    .gclk    (flags_clk)
+  );
+
+  clk_gate u_hdrops_gate (
+    .clk     (clk),
+    .en      (hdrop_inc),
+    .test_en (scan_en),
+    .gclk    (hdrops_clk)
+  );
+
+  always_ff @(posedge transfers_clk or negedge rst_n) begin
     if (!rst_n) begin
       transfers <= '0;
-      flags <= '0;
-      hdrops <= '0;
     end else begin
       transfers <= transfers + 32'(transfers_inc);
+    end
+  end
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags <= '0;
+    end else begin
       flags <= saturate(flags, 2'(flags_inc[0]) + 2'(flags_inc[1]));
+    end
+  end
+
+  always_ff @(posedge hdrops_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdrops <= '0;
+    end else begin
       hdrops <= saturate(hdrops, 2'(hdrop_inc));
     end
   end

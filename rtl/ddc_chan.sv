@@ -143,7 +143,8 @@ module ddc_chan #(
         .reg_wr     (reg_wr),
         .reg_addr   (reg_addr),
         .reg_wdata  (reg_wdata),
-        .reg_rdata  (reg_rdata)
+        .reg_rdata  (reg_rdata),
+        .scan_en    (scan_en)
     );
 
     chan_regs u_regs (
@@ -166,7 +167,8 @@ module ddc_chan #(
         .hist_word      (hist_word),
         .transfers_inc  (transfers_inc),
         .flags_inc      (flags_inc),
-        .hdrop_inc      (hdrop_inc)
+        .hdrop_inc      (hdrop_inc),
+        .scan_en        (scan_en)
     );
 
     // input register
@@ -331,7 +333,8 @@ module ddc_chan #(
         .ref_next         (ref_next),
         .use_prev         (use_prev),
         .use_next         (use_next),
-        .clear_done       (sig_clear_done)
+        .clear_done       (sig_clear_done),
+        .scan_en          (scan_en)
     );
 
     hist #(
@@ -356,7 +359,8 @@ module ddc_chan #(
         .read_ack      (hist_ack),
         .read_word     (hist_word),
         .hdrop         (hdrop_inc),
-        .clear_done    (hist_clear_done)
+        .clear_done    (hist_clear_done),
+        .scan_en       (scan_en)
     );
 
     // stage 9: partition output register

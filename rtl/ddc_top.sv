@@ -308,13 +308,22 @@ module ddc_top (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (|flag_valid[channel]) begin
-        flag_dir_q[channel]    <= flag_dir[channel];
-        flag_die_q[channel]    <= flag_die[channel];
-        flag_pixel_q[channel]  <= flag_pixel[channel];
-        flag_excess_q[channel] <= flag_excess[channel];
-      end
+    // Synthesis gates no register whose enable comes from a partition's output, so the flag fields get their
+    // clock gate here.
+    logic flag_clk;
+
+    clk_gate u_flag_gate (
+      .clk     (clk),
+      .en      (|flag_valid[channel]),
+      .test_en (scan_en),
+      .gclk    (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      flag_dir_q[channel]    <= flag_dir[channel];
+      flag_die_q[channel]    <= flag_die[channel];
+      flag_pixel_q[channel]  <= flag_pixel[channel];
+      flag_excess_q[channel] <= flag_excess[channel];
     end
 
     assign f_valid[LANES*channel +: LANES]          = flag_valid_q[channel];
@@ -470,7 +479,8 @@ module ddc_top (
     .evt_data    (evt_data),
     .evt_ready   (evt_ready),
     .flush_add   (flush_add),
-    .flush_valid (flush_valid)
+    .flush_valid (flush_valid),
+    .scan_en       (scan_en)
   );
 
   // register ring
@@ -482,7 +492,8 @@ module ddc_top (
     .reg_wr     (reg_wr),
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata)
+    .reg_rdata  (reg_rdata),
+    .scan_en       (scan_en)
   );
 
   top_regs u_regs (
@@ -513,7 +524,8 @@ module ddc_top (
     .flagdrop_inc (flagdrop_inc),
     .events_inc   (events_inc),
     .flush_add    (flush_add),
-    .flush_valid  (flush_valid)
+    .flush_valid  (flush_valid),
+    .scan_en       (scan_en)
   );
 
 endmodule

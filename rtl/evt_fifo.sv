@@ -10,7 +10,8 @@ module evt_fifo (
   output logic [31:0] evt_data,
   input  logic        evt_ready,
   output logic [9:0]  flush_add,
-  output logic        flush_valid
+  output logic        flush_valid,
+  input  logic        scan_en
 );
 
   localparam int PREFETCH = 4;
@@ -66,6 +67,9 @@ module evt_fifo (
   logic [2:0] prefetch_count;
   logic       prefetch_pop;
   logic       delivered;
+  logic       data_clk;
+  logic [PREFETCH-1:0] prefetch_clk;
+  logic       output_clk;
 
   sram_2p_512x32 u_buffer (
     .clk_w(clk),
@@ -240,17 +244,42 @@ module evt_fifo (
     end
   end
 
+  // The uplink reset passes the synchronizer's scan bypass, and synthesis gates no register whose enable is read
+  // behind it, so the read side's words get their clock gates here.
+  clk_gate u_data_gate (
+    .clk     (up_clk),
+    .en      (fetch_pending),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  clk_gate u_output_gate (
+    .clk     (up_clk),
+    .en      (prefetch_pop),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  for (genvar entry = 0; entry < PREFETCH; entry++) begin : g_prefetch
+    clk_gate u_gate (
+      .clk     (up_clk),
+      .en      (data_valid && prefetch_tail == 2'(entry)),
+      .test_en (scan_en),
+      .gclk    (prefetch_clk[entry])
+    );
+
+    always_ff @(posedge prefetch_clk[entry]) begin
+      prefetch[entry] <= data_q;
+    end
+  end
+
   // read data is registered at the macro pins, in the cycle after each read
-  always_ff @(posedge up_clk) begin
-    if (fetch_pending) begin
-      data_q <= read_data;
-    end
-    if (data_valid) begin
-      prefetch[prefetch_tail] <= data_q;
-    end
-    if (prefetch_pop) begin
-      evt_data <= prefetch[prefetch_head];
-    end
+  always_ff @(posedge data_clk) begin
+    data_q <= read_data;
+  end
+
+  always_ff @(posedge output_clk) begin
+    evt_data <= prefetch[prefetch_head];
   end
 
 endmodule

@@ -25,7 +25,8 @@ module hist #(
     output logic [15:0]           read_word,
 
     output logic                  hdrop,
-    output logic                  clear_done
+    output logic                  clear_done,
+    input  logic                  scan_en
 );
 
     localparam logic [1:0] OP_UPDATE = 2'd0;
@@ -35,6 +36,8 @@ module hist #(
     logic        clear_busy;
     logic [8:0]  clear_addr;
     logic [8:0]  eng_word;
+    logic        clear_clk;
+    logic        engine_clk;
     logic        read_served;
 
     logic [15:0] source;
@@ -78,6 +81,8 @@ module hist #(
     logic [4:0]  k_bin;
     logic        big;
     logic [15:0] age;
+    logic [15:0] age_next;
+    logic        age_clk;
     logic        last_reach;
     logic [4:0]  last_bin;
     logic [12:0] step;
@@ -94,15 +99,26 @@ module hist #(
     logic [15:0] ram_rdata_a;
 
     // clear pass after reset
+    clk_gate u_clear_gate (
+        .clk     (clk),
+        .en      (clear_busy),
+        .test_en (scan_en),
+        .gclk    (clear_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_busy <= 1'b1;
+        end else if (clear_busy && clear_addr == 9'd511) begin
+            clear_busy <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clear_clk or negedge rst_n) begin
+        if (!rst_n) begin
             clear_addr <= 9'd0;
-        end else if (clear_busy) begin
+        end else begin
             clear_addr <= clear_addr + 9'd1;
-            if (clear_addr == 9'd511) begin
-                clear_busy <= 1'b0;
-            end
         end
     end
 
@@ -137,14 +153,25 @@ module hist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clk_gate u_engine_gate (
+        .clk     (clk),
+        .en      (upd_valid & upd_slot),
+        .test_en (scan_en),
+        .gclk    (engine_clk)
+    );
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
             eng_word <= 9'd0;
+        end else begin
+            eng_word <= eng_word + 9'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             read_served <= 1'b0;
         end else begin
-            if (upd_valid & upd_slot) begin
-                eng_word <= eng_word + 9'd1;
-            end
             if (do_peek) begin
                 read_served <= 1'b1;
             end else if (!read_req) begin
@@ -242,7 +269,6 @@ module hist #(
             k_valid <= 1'b0;
             k_bin <= 5'd0;
             big <= 1'b0;
-            age <= 16'd0;
             pend_valid <= 1'b0;
             pend_sector <= 4'd0;
             pend_value <= 16'hFFFF;
@@ -251,7 +277,6 @@ module hist #(
                 if (h3_addr[4:0] == 5'd31) begin
                     k_valid <= 1'b0;
                     big <= 1'b0;
-                    age[h3_addr[8:5]] <= big | h3_big;
                     pend_valid <= 1'b1;
                     pend_sector <= h3_addr[8:5];
                     if (!last_reach | raised[16]) begin
@@ -267,6 +292,27 @@ module hist #(
             end else if (publish) begin
                 pend_valid <= 1'b0;
             end
+        end
+    end
+
+    // sector ages, behind one clock gate
+    always_comb begin
+        age_next = age;
+        age_next[h3_addr[8:5]] = big | h3_big;
+    end
+
+    clk_gate u_age_gate (
+        .clk     (clk),
+        .en      (h3_engine && h3_addr[4:0] == 5'd31),
+        .test_en (scan_en),
+        .gclk    (age_clk)
+    );
+
+    always_ff @(posedge age_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age <= 16'd0;
+        end else begin
+            age <= age_next;
         end
     end
 

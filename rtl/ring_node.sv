@@ -6,7 +6,8 @@ module ring_node (
   output logic        reg_wr,
   output logic [7:0]  reg_addr,
   output logic [15:0] reg_wdata,
-  input  logic [15:0] reg_rdata
+  input  logic [15:0] reg_rdata,
+  input  logic        scan_en
 );
 
   // byte of the frame now at ring_in: 0 header or idle, 1 address, 2 high data, 3 low data
@@ -15,6 +16,9 @@ module ring_node (
   logic       writing;
   logic [7:0] held;
   logic [7:0] next_out;
+  logic       addr_clk;
+  logic       held_clk;
+  logic       wdata_clk;
 
   wire header = position == 2'd0 && ring_in[7];
   wire open_header = header && !ring_in[5];
@@ -41,10 +45,7 @@ module ring_node (
       position <= 2'd0;
       serving <= 1'b0;
       writing <= 1'b0;
-      held <= 8'h00;
       reg_wr <= 1'b0;
-      reg_addr <= 8'h00;
-      reg_wdata <= 16'h0000;
     end else begin
       ring_out <= next_out;
       reg_wr <= 1'b0;
@@ -58,27 +59,64 @@ module ring_node (
         end
         2'd1: begin
           position <= 2'd2;
-          if (serving) begin
-            reg_addr <= ring_in;
-          end
         end
         2'd2: begin
           position <= 2'd3;
-          if (reading) begin
-            held <= reg_rdata[7:0];
-          end else if (serving) begin
-            held <= ring_in;
-          end
         end
         default: begin
           position <= 2'd0;
           if (serving && writing) begin
             reg_wr <= 1'b1;
-            reg_wdata <= {held, ring_in};
           end
           serving <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // frame fields, each behind its own clock gate
+  clk_gate u_addr_gate (
+    .clk     (ring_clk),
+    .en      (position == 2'd1 && serving),
+    .test_en (scan_en),
+    .gclk    (addr_clk)
+  );
+
+  clk_gate u_held_gate (
+    .clk     (ring_clk),
+    .en      (position == 2'd2 && serving),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  clk_gate u_wdata_gate (
+    .clk     (ring_clk),
+    .en      (position == 2'd3 && serving && writing),
+    .test_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge addr_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      reg_addr <= 8'h00;
+    end else begin
+      reg_addr <= ring_in;
+    end
+  end
+
+  always_ff @(posedge held_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      held <= 8'h00;
+    end else begin
+      held <= reading ? reg_rdata[7:0] : ring_in;
+    end
+  end
+
+  always_ff @(posedge wdata_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      reg_wdata <= 16'h0000;
+    end else begin
+      reg_wdata <= {held, ring_in};
     end
   end
 

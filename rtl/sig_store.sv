@@ -26,7 +26,8 @@ module sig_store #(
     output logic [16*LANES-1:0]   ref_next,
     output logic [LANES-1:0]      use_prev,
     output logic [LANES-1:0]      use_next,
-    output logic                  clear_done
+    output logic                  clear_done,
+    input  logic                  scan_en
 );
 
     localparam logic [1:0] LAST_INDEX = 2'(4 / LANES - 1);
@@ -38,6 +39,7 @@ module sig_store #(
 
     logic        clear_busy;
     logic [8:0]  clear_addr;
+    logic        clear_clk;
 
     logic        ahead_pending;
     logic [8:0]  ahead_addr;
@@ -70,15 +72,26 @@ module sig_store #(
     logic [4*LANES-1:0] self_sel_all;
 
     // clear pass after reset
+    clk_gate u_clear_gate (
+        .clk     (clk),
+        .en      (clear_busy),
+        .test_en (scan_en),
+        .gclk    (clear_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_busy <= 1'b1;
+        end else if (clear_busy && clear_addr == 9'd511) begin
+            clear_busy <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clear_clk or negedge rst_n) begin
+        if (!rst_n) begin
             clear_addr <= 9'd0;
-        end else if (clear_busy) begin
+        end else begin
             clear_addr <= clear_addr + 9'd1;
-            if (clear_addr == 9'd511) begin
-                clear_busy <= 1'b0;
-            end
         end
     end
 

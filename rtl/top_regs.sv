@@ -26,7 +26,8 @@ module top_regs (
   input  logic [7:0]  flagdrop_inc,
   input  logic        events_inc,
   input  logic [9:0]  flush_add,
-  input  logic        flush_valid
+  input  logic        flush_valid,
+  input  logic        scan_en
 );
 
   localparam logic [19:0] OFS_RESET = 20'h00000;
@@ -64,6 +65,10 @@ module top_regs (
   logic [31:0] snap_accepted;
   logic [COUNTERS-1:0][15:0] snap_counts;
   logic [15:0] snap_word;
+  logic        shadow_clk;
+  logic        accepted_clk;
+  logic [COUNTERS-1:0] count_clk;
+  logic        committed_clk;
 
   wire write_commit = reg_wr && reg_addr == 8'h08;
   wire write_snap = reg_wr && reg_addr == 8'h09;
@@ -75,34 +80,52 @@ module top_regs (
   wire reload_request = !reload_asked;
 
   // shadow and committed sets
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  // The ring reset passes the synchronizer's scan bypass, and synthesis gates no register whose enable is read
+  // behind it, so both sets get their clock gates here.
+  clk_gate u_shadow_gate (
+    .clk     (ring_clk),
+    .en      (reg_wr && reg_addr >= 8'h02 && reg_addr <= 8'h07),
+    .test_en (scan_en),
+    .gclk    (shadow_clk)
+  );
+
+  clk_gate u_committed_gate (
+    .clk     (ring_clk),
+    .en      (load_start && want_commit),
+    .test_en (scan_en),
+    .gclk    (committed_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       shadow_ofs <= OFS_RESET;
       shadow_origin <= ORIGIN_RESET;
       shadow_scale <= SCALE_RESET;
       shadow_lag <= LAG_RESET;
+    end else begin
+      case (reg_addr)
+        8'h02: shadow_ofs[15:0] <= reg_wdata;
+        8'h03: shadow_ofs[19:16] <= reg_wdata[3:0];
+        8'h04: shadow_origin[15:0] <= reg_wdata;
+        8'h05: shadow_origin[20:16] <= reg_wdata[4:0];
+        8'h06: shadow_scale <= reg_wdata;
+        8'h07: shadow_lag <= reg_wdata[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge committed_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       committed_ofs <= OFS_RESET;
       committed_origin <= ORIGIN_RESET;
       committed_scale <= SCALE_RESET;
       committed_lag <= LAG_RESET;
     end else begin
-      if (reg_wr) begin
-        case (reg_addr)
-          8'h02: shadow_ofs[15:0] <= reg_wdata;
-          8'h03: shadow_ofs[19:16] <= reg_wdata[3:0];
-          8'h04: shadow_origin[15:0] <= reg_wdata;
-          8'h05: shadow_origin[20:16] <= reg_wdata[4:0];
-          8'h06: shadow_scale <= reg_wdata;
-          8'h07: shadow_lag <= reg_wdata[7:0];
-          default: ;
-        endcase
-      end
-      if (load_start && want_commit) begin
-        committed_ofs <= shadow_ofs;
-        committed_origin <= shadow_origin;
-        committed_scale <= shadow_scale;
-        committed_lag <= shadow_lag;
-      end
+      committed_ofs <= shadow_ofs;
+      committed_origin <= shadow_origin;
+      committed_scale <= shadow_scale;
+      committed_lag <= shadow_lag;
     end
   end
 
@@ -216,15 +239,35 @@ module top_regs (
     steps[12] = 10'(events_inc);
   end
 
-  // status counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // status counters, each clocked only in a cycle that steps it
+  clk_gate u_accepted_gate (
+    .clk     (clk),
+    .en      (|acc_inc),
+    .test_en (scan_en),
+    .gclk    (accepted_clk)
+  );
+
+  always_ff @(posedge accepted_clk or negedge rst_n) begin
     if (!rst_n) begin
       accepted <= '0;
-      counts <= '0;
     end else begin
       accepted <= accepted + 32'(acc_inc[0]) + 32'(acc_inc[1]);
-      for (int i = 0; i < COUNTERS; i++) begin
-        counts[i] <= saturate(counts[i], steps[i]);
+    end
+  end
+
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_count
+    clk_gate u_gate (
+      .clk     (clk),
+      .en      (steps[counter] != '0),
+      .test_en (scan_en),
+      .gclk    (count_clk[counter])
+    );
+
+    always_ff @(posedge count_clk[counter] or negedge rst_n) begin
+      if (!rst_n) begin
+        counts[counter] <= '0;
+      end else begin
+        counts[counter] <= saturate(counts[counter], steps[counter]);
       end
     end
   end
