@@ -69,6 +69,7 @@ FORCE:
 include flow/lanes.mk
 include tb/benches.mk
 include scripts/own_checks.mk
+include scripts/gating.mk
 include flow/handoff.mk
 
 model: model-hist model-hist-single murphi
@@ -328,9 +329,10 @@ ci-parts:
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches
 
-# the pin plan script, the hand-off manifest, the stricter antenna check and the unit latch check against inputs
+# the pin plan script, the hand-off manifest, the stricter antenna check, the unit latch check and the clock
+# gating check against inputs
 # that must fail them
-ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad
+ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad
 
 # the synthesized case keeps its latch, and the unit check must name it
 UNIT_LATCH := build/unit_latch
