@@ -330,8 +330,7 @@ ci-parts:
 ci-benches: benches
 
 # the pin plan script, the hand-off manifest, the stricter antenna check, the unit latch check and the clock
-# gating check against inputs
-# that must fail them
+# gating check against inputs that must fail them
 ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad
 
 # the synthesized case keeps its latch, and the unit check must name it
