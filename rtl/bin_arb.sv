@@ -218,12 +218,16 @@ module bin_arb #(
     r0_offgrid <= l0_offgrid;
     r0_pos <= l0_pos;
     r0_sector <= l0_sector;
-    r0_pol <= l0_pol;
+    if (l0_valid) begin
+      r0_pol <= l0_pol;
+    end
     r1_epoch <= l1_epoch;
     r1_offgrid <= l1_offgrid;
     r1_pos <= l1_pos;
     r1_sector <= l1_sector;
-    r1_pol <= l1_pol;
+    if (l1_valid) begin
+      r1_pol <= l1_pol;
+    end
   end
 
   // window stage inputs: live samples, or the held pair in the replay cycle
@@ -457,11 +461,15 @@ module bin_arb #(
     x0_pos <= c0_pos[9:0];
     x0_place <= c0_pos;
     x0_now <= now0;
-    x0_pol <= c0_pol;
+    if (acc0) begin
+      x0_pol <= c0_pol;
+    end
     x1_pos <= c1_pos[9:0];
     x1_place <= c1_pos;
     x1_now <= now1;
-    x1_pol <= c1_pol;
+    if (acc1) begin
+      x1_pol <= c1_pol;
+    end
   end
 
   assign look_addr0 = c0_pos[9:2];

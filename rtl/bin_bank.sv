@@ -56,6 +56,7 @@ module bin_bank (
   logic [63:0]  w2_word;
 
   logic         port_a_en;
+  logic         port_a_read;
   logic [7:0]   port_a_addr;
   logic [31:0]  rdata_lo;
   logic [31:0]  rdata_hi;
@@ -109,14 +110,18 @@ module bin_bank (
   // a repeat hit whose word is written by one of the two accesses ahead takes it from the forward mux
   assign op_read = op_repeat && !(s0_valid && s0_addr == op_addr) && !(s1_valid && s1_addr == op_addr);
 
-  // port a for repeat reads and sweep reads
+  // port a for repeat reads and sweep reads; the address loads only for a read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_a_en <= 1'b0;
+      port_a_read <= 1'b0;
       port_a_addr <= '0;
     end else begin
       port_a_en <= sweep_rd || (op_issue && op_read);
-      port_a_addr <= sweep_rd ? sweep_addr : op_addr;
+      port_a_read <= port_a_en;
+      if (sweep_rd || (op_issue && op_read)) begin
+        port_a_addr <= sweep_rd ? sweep_addr : op_addr;
+      end
     end
   end
 
@@ -142,9 +147,11 @@ module bin_bank (
     .wdata_b(word[63:32])
   );
 
-  // read data register at the macro pins
+  // read data register at the macro pins, loaded in the cycle after each read
   always_ff @(posedge clk) begin
-    rdata_q <= {rdata_hi, rdata_lo};
+    if (port_a_read) begin
+      rdata_q <= {rdata_hi, rdata_lo};
+    end
   end
 
   assign rdata = rdata_q;
@@ -162,20 +169,27 @@ module bin_bank (
     end
   end
 
+  // each stage's fields load only with its valid
   always_ff @(posedge clk) begin
-    s0_addr <= op_addr;
-    s0_two <= op_two;
-    s0_repeat <= op_repeat;
-    s0_data0 <= op_data0;
-    s0_data1 <= op_data1;
-    s1_addr <= s0_addr;
-    s1_two <= s0_two;
-    s1_repeat <= s0_repeat;
-    s1_data0 <= s0_data0;
-    s1_data1 <= s0_data1;
-    s2_addr <= s1_addr;
-    s2_two <= s1_two;
-    s2_repeat <= s1_repeat;
+    if (op_issue) begin
+      s0_addr <= op_addr;
+      s0_two <= op_two;
+      s0_repeat <= op_repeat;
+      s0_data0 <= op_data0;
+      s0_data1 <= op_data1;
+    end
+    if (s0_valid) begin
+      s1_addr <= s0_addr;
+      s1_two <= s0_two;
+      s1_repeat <= s0_repeat;
+      s1_data0 <= s0_data0;
+      s1_data1 <= s0_data1;
+    end
+    if (s1_valid) begin
+      s2_addr <= s1_addr;
+      s2_two <= s1_two;
+      s2_repeat <= s1_repeat;
+    end
     // forward selects, from the access now in s2 and the last write, which are the two writes ahead of the one in s1
     s2_from_w1 <= s2_valid && s2_addr == s1_addr;
     s2_from_w2 <= w1_valid && w1_addr == s1_addr;
@@ -183,9 +197,11 @@ module bin_bank (
 
   // widen to the word's sums and form the pair sum one stage ahead of the add
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      s2_single[15 * c +: 15] <= 15'(s1_data0[12 * c +: 12]);
-      s2_pair[15 * c +: 15] <= 15'(s1_data0[12 * c +: 12]) + 15'(s1_data1[12 * c +: 12]);
+    if (s1_valid) begin
+      for (int c = 0; c < 4; c++) begin
+        s2_single[15 * c +: 15] <= 15'(s1_data0[12 * c +: 12]);
+        s2_pair[15 * c +: 15] <= 15'(s1_data0[12 * c +: 12]) + 15'(s1_data1[12 * c +: 12]);
+      end
     end
   end
 
@@ -240,9 +256,13 @@ module bin_bank (
   end
 
   always_ff @(posedge clk) begin
-    w1_addr <= s2_addr;
-    w1_word <= word;
-    w2_word <= w1_word;
+    if (s2_valid) begin
+      w1_addr <= s2_addr;
+      w1_word <= word;
+    end
+    if (w1_valid) begin
+      w2_word <= w1_word;
+    end
   end
 
 endmodule

@@ -268,17 +268,20 @@ module bin_sweep #(
       pb_sum <= '0;
     end else begin
       pb_valid <= e_valid;
-      pb_index <= e_index;
       pb_line_start <= e_valid && e_line && e_index == '0;
-      pb_dir <= e_dir;
-      pb_sector <= e_sector;
-      pb_die <= e_raw[18:11];
-      pb_pixel <= e_raw[10:0];
-      for (int l = 0; l < LANES; l++) begin
-        for (int c = 0; c < 4; c++) begin
-          pb_sum[15 * LANES * c + 15 * l +: 15] <= e_occ[e_first + 2'(l)] ? bank_rdata[64 * (e_first + 2'(l)) + 15 * c +: 15] : 15'd0;
+      // the bus fields hold between transfers
+      if (e_valid) begin
+        pb_index <= e_index;
+        pb_dir <= e_dir;
+        pb_sector <= e_sector;
+        pb_die <= e_raw[18:11];
+        pb_pixel <= e_raw[10:0];
+        for (int l = 0; l < LANES; l++) begin
+          for (int c = 0; c < 4; c++) begin
+            pb_sum[15 * LANES * c + 15 * l +: 15] <= e_occ[e_first + 2'(l)] ? bank_rdata[64 * (e_first + 2'(l)) + 15 * c +: 15] : 15'd0;
+          end
+          pb_count[4 * l +: 4] <= e_occ[e_first + 2'(l)] ? bank_rdata[64 * (e_first + 2'(l)) + 60 +: 4] : 4'd0;
         end
-        pb_count[4 * l +: 4] <= e_occ[e_first + 2'(l)] ? bank_rdata[64 * (e_first + 2'(l)) + 60 +: 4] : 4'd0;
       end
     end
   end

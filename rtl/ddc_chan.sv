@@ -180,15 +180,18 @@ module ddc_chan #(
         end
     end
 
+    // Every stage register below loads only with its stage's valid, and holds between transfers.
     always_ff @(posedge clk) begin
-        in_index <= pix_index;
-        in_line_start <= pix_line_start;
-        in_dir <= pix_dir;
-        in_sector <= pix_sector;
-        in_die <= pix_die;
-        in_pixel <= pix_pixel;
-        in_sum <= pix_sum;
-        in_count <= pix_count;
+        if (pix_valid) begin
+            in_index <= pix_index;
+            in_line_start <= pix_line_start;
+            in_dir <= pix_dir;
+            in_sector <= pix_sector;
+            in_die <= pix_die;
+            in_pixel <= pix_pixel;
+            in_sum <= pix_sum;
+            in_count <= pix_count;
+        end
     end
 
     // configuration and transfer numbering
@@ -211,9 +214,11 @@ module ddc_chan #(
             end else if (apply_load) begin
                 load_pending <= 1'b0;
             end
-            active_shift <= use_shift;
-            active_min_count <= use_min_count;
-            active_margin <= use_margin;
+            if (apply_load) begin
+                active_shift <= cfg_hist_shift;
+                active_min_count <= cfg_min_count;
+                active_margin <= cfg_margin;
+            end
             if (in_valid) begin
                 transfer_phase <= transfer_phase + 4'd1;
             end
@@ -251,49 +256,61 @@ module ddc_chan #(
     end
 
     always_ff @(posedge clk) begin
-        s5_index <= in_index;
-        s5_line_start <= in_line_start;
-        s5_dir <= in_dir;
-        s5_sector <= in_sector;
-        s5_die <= in_die;
-        s5_pixel <= in_pixel;
-        s5_shift <= use_shift;
-        s5_slot <= in_slot;
-        for (int lane = 0; lane < LANES; lane++) begin
-            s5_occupied[lane] <= in_count[4*lane +: 4] != 4'd0;
+        if (in_valid) begin
+            s5_index <= in_index;
+            s5_line_start <= in_line_start;
+            s5_dir <= in_dir;
+            s5_sector <= in_sector;
+            s5_die <= in_die;
+            s5_pixel <= in_pixel;
+            s5_shift <= use_shift;
+            s5_slot <= in_slot;
+            for (int lane = 0; lane < LANES; lane++) begin
+                s5_occupied[lane] <= in_count[4*lane +: 4] != 4'd0;
+            end
         end
-        s6_index <= s5_index;
-        s6_dir <= s5_dir;
-        s6_sector <= s5_sector;
-        s6_die <= s5_die;
-        s6_pixel <= s5_pixel;
-        s6_occupied <= s5_occupied;
-        s6_shift <= s5_shift;
-        s6_slot <= s5_slot;
-        s7_dir <= s6_dir;
-        s7_sector <= s6_sector;
-        s7_die <= s6_die;
-        s7_pixel <= s6_pixel;
-        s7_shift <= s6_shift;
-        s7_slot <= s6_slot;
-        s8_dir <= s7_dir;
-        s8_sector <= s7_sector;
-        s8_die <= s7_die;
-        s8_pixel <= s7_pixel;
-        s8_shift <= s7_shift;
-        s8_slot <= s7_slot;
+        if (s5_valid) begin
+            s6_index <= s5_index;
+            s6_dir <= s5_dir;
+            s6_sector <= s5_sector;
+            s6_die <= s5_die;
+            s6_pixel <= s5_pixel;
+            s6_occupied <= s5_occupied;
+            s6_shift <= s5_shift;
+            s6_slot <= s5_slot;
+        end
+        if (s6_valid) begin
+            s7_dir <= s6_dir;
+            s7_sector <= s6_sector;
+            s7_die <= s6_die;
+            s7_pixel <= s6_pixel;
+            s7_shift <= s6_shift;
+            s7_slot <= s6_slot;
+        end
+        if (s7_valid) begin
+            s8_dir <= s7_dir;
+            s8_sector <= s7_sector;
+            s8_die <= s7_die;
+            s8_pixel <= s7_pixel;
+            s8_shift <= s7_shift;
+            s8_slot <= s7_slot;
+        end
     end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         pix_norm u_norm (
-            .clk   (clk),
+            .clk          (clk),
+            .product_load (in_valid),
+            .mean_load    (s5_valid),
             .sum   (in_sum[15*lane +: 15]),
             .count (in_count[4*lane +: 4]),
             .mean  (mean[16*lane +: 16])
         );
 
         sig_cmp u_cmp (
-            .clk       (clk),
+            .clk           (clk),
+            .distance_load (s6_valid),
+            .result_load   (s7_valid),
             .occupied  (s6_occupied[lane]),
             .mean      (mean[16*lane +: 16]),
             .ref_prev  (ref_prev[16*lane +: 16]),
@@ -374,10 +391,12 @@ module ddc_chan #(
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
-            flag_dir[lane] <= s8_dir;
-            flag_die[8*lane +: 8] <= s8_die;
-            flag_pixel[11*lane +: 11] <= s8_dir ? s8_pixel - 11'(lane) : s8_pixel + 11'(lane);
-            flag_excess[6*lane +: 6] <= excess[6*lane +: 6];
+            if (s8_valid) begin
+                flag_dir[lane] <= s8_dir;
+                flag_die[8*lane +: 8] <= s8_die;
+                flag_pixel[11*lane +: 11] <= s8_dir ? s8_pixel - 11'(lane) : s8_pixel + 11'(lane);
+                flag_excess[6*lane +: 6] <= excess[6*lane +: 6];
+            end
         end
     end
 

@@ -1,5 +1,7 @@
 module pix_norm (
     input  logic        clk,
+    input  logic        product_load,
+    input  logic        mean_load,
     input  logic [14:0] sum,
     input  logic [3:0]  count,
     output logic [15:0] mean
@@ -32,15 +34,19 @@ module pix_norm (
     assign low_full = sum * recip[9:0];
 
     always_ff @(posedge clk) begin
-        high_product <= high_full[23:0];
-        low_product <= low_full[24:10];
+        if (product_load) begin
+            high_product <= high_full[23:0];
+            low_product <= low_full[24:10];
+        end
     end
 
     // the low ten bits of the low product cannot carry into bit 18
     assign total = high_product + {9'd0, low_product};
 
     always_ff @(posedge clk) begin
-        mean <= total[23:8];
+        if (mean_load) begin
+            mean <= total[23:8];
+        end
     end
 
 endmodule

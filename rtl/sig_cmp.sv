@@ -1,5 +1,7 @@
 module sig_cmp (
     input  logic        clk,
+    input  logic        distance_load,
+    input  logic        result_load,
     input  logic        occupied,
     input  logic [15:0] mean,
     input  logic [15:0] ref_prev,
@@ -62,13 +64,15 @@ module sig_cmp (
     assign next_ok = occupied & use_next & (ref_next != NO_REF);
 
     always_ff @(posedge clk) begin
-        prev_use <= prev_ok;
-        self_use <= self_ok;
-        next_use <= next_ok;
-        prev_dist <= prev_diff;
-        self_dist <= self_diff;
-        next_dist <= next_diff;
-        limit <= threshold;
+        if (distance_load) begin
+            prev_use <= prev_ok;
+            self_use <= self_ok;
+            next_use <= next_ok;
+            prev_dist <= prev_diff;
+            self_dist <= self_diff;
+            next_dist <= next_diff;
+            limit <= threshold;
+        end
     end
 
     // minimum, compares against each other and the threshold side by side
@@ -94,10 +98,12 @@ module sig_cmp (
     end
 
     always_ff @(posedge clk) begin
-        compared <= any_ok;
-        distance <= best;
-        flag <= any_ok & all_over;
-        excess <= (over[15:10] != 6'd0) ? 6'd63 : over[9:4];
+        if (result_load) begin
+            compared <= any_ok;
+            distance <= best;
+            flag <= any_ok & all_over;
+            excess <= (over[15:10] != 6'd0) ? 6'd63 : over[9:4];
+        end
     end
 
 endmodule
