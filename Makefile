@@ -70,6 +70,7 @@ include flow/lanes.mk
 include tb/benches.mk
 include scripts/own_checks.mk
 include scripts/gating.mk
+include scripts/power.mk
 include flow/handoff.mk
 
 model: model-hist model-hist-single murphi
@@ -329,9 +330,9 @@ ci-parts:
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches
 
-# the pin plan script, the hand-off manifest, the stricter antenna check, the unit latch check and the clock
-# gating check against inputs that must fail them
-ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad
+# the pin plan script, the hand-off manifest, the stricter antenna check, the unit latch check, the clock gating
+# check and the power breakdown against inputs that must fail them
+ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad
 
 # the synthesized case keeps its latch, and the unit check must name it
 UNIT_LATCH := build/unit_latch
