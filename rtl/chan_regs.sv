@@ -211,21 +211,21 @@ module chan_regs (
   // status counters, each clocked only in a cycle that steps it
   clk_gate u_transfers_gate (
     .clk     (clk),
-    .en      (transfers_inc),
+    .en      (transfers_inc || !rst_n),
     .test_en (scan_en),
     .gclk    (transfers_clk)
   );
 
   clk_gate u_flags_gate (
     .clk     (clk),
-    .en      (|flags_inc),
+    .en      (|flags_inc || !rst_n),
     .test_en (scan_en),
     .gclk    (flags_clk)
   );
 
   clk_gate u_hdrops_gate (
     .clk     (clk),
-    .en      (hdrop_inc),
+    .en      (hdrop_inc || !rst_n),
     .test_en (scan_en),
     .gclk    (hdrops_clk)
   );

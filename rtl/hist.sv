@@ -101,7 +101,7 @@ module hist #(
     // clear pass after reset
     clk_gate u_clear_gate (
         .clk     (clk),
-        .en      (clear_busy),
+        .en      (clear_busy || !rst_n),
         .test_en (scan_en),
         .gclk    (clear_clk)
     );
@@ -155,7 +155,7 @@ module hist #(
 
     clk_gate u_engine_gate (
         .clk     (clk),
-        .en      (upd_valid & upd_slot),
+        .en      ((upd_valid & upd_slot) || !rst_n),
         .test_en (scan_en),
         .gclk    (engine_clk)
     );
@@ -303,7 +303,7 @@ module hist #(
 
     clk_gate u_age_gate (
         .clk     (clk),
-        .en      (h3_engine && h3_addr[4:0] == 5'd31),
+        .en      ((h3_engine && h3_addr[4:0] == 5'd31) || !rst_n),
         .test_en (scan_en),
         .gclk    (age_clk)
     );

@@ -77,21 +77,21 @@ module ring_node (
   // frame fields, each behind its own clock gate
   clk_gate u_addr_gate (
     .clk     (ring_clk),
-    .en      (position == 2'd1 && serving),
+    .en      ((position == 2'd1 && serving) || !ring_rst_n),
     .test_en (scan_en),
     .gclk    (addr_clk)
   );
 
   clk_gate u_held_gate (
     .clk     (ring_clk),
-    .en      (position == 2'd2 && serving),
+    .en      ((position == 2'd2 && serving) || !ring_rst_n),
     .test_en (scan_en),
     .gclk    (held_clk)
   );
 
   clk_gate u_wdata_gate (
     .clk     (ring_clk),
-    .en      (position == 2'd3 && serving && writing),
+    .en      ((position == 2'd3 && serving && writing) || !ring_rst_n),
     .test_en (scan_en),
     .gclk    (wdata_clk)
   );

@@ -74,7 +74,7 @@ module sig_store #(
     // clear pass after reset
     clk_gate u_clear_gate (
         .clk     (clk),
-        .en      (clear_busy),
+        .en      (clear_busy || !rst_n),
         .test_en (scan_en),
         .gclk    (clear_clk)
     );

@@ -84,14 +84,14 @@ module top_regs (
   // behind it, so both sets get their clock gates here.
   clk_gate u_shadow_gate (
     .clk     (ring_clk),
-    .en      (reg_wr && reg_addr >= 8'h02 && reg_addr <= 8'h07),
+    .en      ((reg_wr && reg_addr >= 8'h02 && reg_addr <= 8'h07) || !ring_rst_n),
     .test_en (scan_en),
     .gclk    (shadow_clk)
   );
 
   clk_gate u_committed_gate (
     .clk     (ring_clk),
-    .en      (load_start && want_commit),
+    .en      ((load_start && want_commit) || !ring_rst_n),
     .test_en (scan_en),
     .gclk    (committed_clk)
   );
@@ -239,10 +239,12 @@ module top_regs (
     steps[12] = 10'(events_inc);
   end
 
-  // status counters, each clocked only in a cycle that steps it
+  // status counters, each clocked only in a cycle that steps it. A gate in front of registers with a reset also
+  // opens while the reset is asserted, as synthesis builds its own, so that the reset clears them on a clock edge
+  // too and a simulation without a reset edge still starts them from zero.
   clk_gate u_accepted_gate (
     .clk     (clk),
-    .en      (|acc_inc),
+    .en      (|acc_inc || !rst_n),
     .test_en (scan_en),
     .gclk    (accepted_clk)
   );
@@ -258,7 +260,7 @@ module top_regs (
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_count
     clk_gate u_gate (
       .clk     (clk),
-      .en      (steps[counter] != '0),
+      .en      (steps[counter] != '0 || !rst_n),
       .test_en (scan_en),
       .gclk    (count_clk[counter])
     );
