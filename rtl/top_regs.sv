@@ -66,6 +66,8 @@ module top_regs (
   logic [COUNTERS-1:0][15:0] snap_counts;
   logic [15:0] snap_word;
   logic        shadow_clk;
+  logic        ring_running;
+  logic        core_running;
   logic        accepted_clk;
   logic [COUNTERS-1:0] count_clk;
   logic        committed_clk;
@@ -79,19 +81,38 @@ module top_regs (
   wire snap_start = want_snap && !snap_busy;
   wire reload_request = !reload_asked;
 
+  // The gates in front of registers with a reset stay open until the first clock edge after the reset, so that
+  // the reset also clears them on a clock edge and a simulation that starts in reset without a reset edge still
+  // clears them. A register of its own holds the gates open, which keeps the reset nets off the enable logic.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_running <= 1'b0;
+    end else begin
+      ring_running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
   // shadow and committed sets
   // The ring reset passes the synchronizer's scan bypass, and synthesis gates no register whose enable is read
   // behind it, so both sets get their clock gates here.
   clk_gate u_shadow_gate (
     .clk     (ring_clk),
-    .en      ((reg_wr && reg_addr >= 8'h02 && reg_addr <= 8'h07) || !ring_rst_n),
+    .en      ((reg_wr && reg_addr >= 8'h02 && reg_addr <= 8'h07) || !ring_running),
     .test_en (scan_en),
     .gclk    (shadow_clk)
   );
 
   clk_gate u_committed_gate (
     .clk     (ring_clk),
-    .en      ((load_start && want_commit) || !ring_rst_n),
+    .en      ((load_start && want_commit) || !ring_running),
     .test_en (scan_en),
     .gclk    (committed_clk)
   );
@@ -239,12 +260,10 @@ module top_regs (
     steps[12] = 10'(events_inc);
   end
 
-  // status counters, each clocked only in a cycle that steps it. A gate in front of registers with a reset also
-  // opens while the reset is asserted, as synthesis builds its own, so that the reset clears them on a clock edge
-  // too and a simulation without a reset edge still starts them from zero.
+  // status counters, each clocked only in a cycle that steps it
   clk_gate u_accepted_gate (
     .clk     (clk),
-    .en      (|acc_inc || !rst_n),
+    .en      (|acc_inc || !core_running),
     .test_en (scan_en),
     .gclk    (accepted_clk)
   );
@@ -260,7 +279,7 @@ module top_regs (
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_count
     clk_gate u_gate (
       .clk     (clk),
-      .en      (steps[counter] != '0 || !rst_n),
+      .en      (steps[counter] != '0 || !core_running),
       .test_en (scan_en),
       .gclk    (count_clk[counter])
     );
