@@ -671,28 +671,60 @@ The constraints of the shift mode follow from the protocol:
 Clock gating
 ~~~~~~~~~~~~
 
-Synthesis inserts the clock gates, as ``sg13g2_slgcp_1`` cells, for registers of eight bits or more that load
-under one enable, and the layout flow connects the test enable of each gate to ``scan_en``. Registers are gated in
-groups that load under one enable:
+Every register group of eight bits or more that loads under one enable is clocked through a clock gate
+(``sg13g2_slgcp_1``), and the test enable of every gate is ``scan_en``, so every gated register shifts. Stage
+registers load only with their stage's valid and hold their value between transfers. A register that loads in
+every cycle (a synchronizer stage, a FIFO pointer, the next state of the skid slots) needs no gate.
 
-======================================  ===============================================
-Group                                   Enable
-======================================  ===============================================
-sample input and ``rot_lane`` stages    valid of the stage
-skid buffer and position queue entries  push into that entry
-pair bus and relay registers            ``pix_valid`` of the stage
-partition pipeline stages               valid of the stage
-flag FIFO entries                       push or extend of that entry
-configuration copies and snapshots      load or snapshot strobe
-shadow and committed sets               ring write or commit
-======================================  ===============================================
+=========================================  ===============================================
+Group                                      Enable
+=========================================  ===============================================
+sample input and ``rot_lane`` stages       valid of the stage
+skid buffer and position queue entries     push into that entry
+occupancy flags, a word of 16              eviction or issue into that word
+bank access stages, words and read data    valid of the stage, read in the cycle before
+pair bus fields and relay registers        ``pix_valid`` of the stage
+flag input registers                       ``flag_valid`` of that partition
+partition stages 5 to 9                    valid of the stage
+flag FIFO entries                          push or extend of that entry
+status counters                            a step of that counter
+configuration copies and snapshots         load or snapshot strobe
+shadow and committed sets                  ring write or commit
+ring frame fields                          the frame byte that carries them
+event buffer read words                    fetch, prefetch push or pop
+=========================================  ===============================================
 
-Synthesis gates a group only where the enable is timed to the group's clock. In the top it gets 868 gates for
-6,661 bits (signoff-top-7). Not gated are the groups on ``ring_clk`` and ``up_clk`` of the top (the shadow and
-committed sets, the event FIFO's read side, about 300 bits), whose resets pass the reset synchronizers' scan
-bypass and so take ``scan_mode``, which is timed to ``clk``; the top's flag input registers (208 bits), whose
-enable comes from the partitions' outputs; and the 1,024 occupancy flags, each under its own enable. These keep a
-hold multiplexer.
+Synthesis inserts most gates from the enables of the RTL. The RTL instantiates the gate (``clk_gate``) where
+synthesis leaves a group without one:
+
+* the shadow and committed sets, the top's ring frame fields and the event buffer's read words, whose enables are
+  read from registers behind the ring and uplink resets. Those resets pass the reset synchronizers' scan bypass,
+  which ``scan_mode`` selects, and ``scan_mode`` is timed to ``clk``. Synthesis gates no register whose enable is
+  read behind a clear timed to another clock. Timing ``scan_mode`` to all three clocks does not help, because the
+  core's clears then see the ring and uplink clocks as well, and synthesis kept multiplexers on nearly all of the
+  core (22 gates for 176 bits in place of 868 for 6,661). The constraints therefore time ``scan_mode`` to ``clk``
+  as before, and the gates in the RTL have their enables timed within their own clocks;
+* the top's flag input registers, whose enable is a partition's output;
+* the status counters of both levels, the clear counters of the reference store and the histogram, and the
+  histogram's engine word, whose enables synthesis folds into the adder;
+* the histogram's 16 sector ages, each of which loads under its own enable. One gate opens for the write of any
+  of them.
+
+The groups left without a gate are listed with their reasons in ``flow/ungated.tsv``. ``make gating-chan
+gating-top`` reads the final netlist of each level, traces every register's clock pin to its clock port, and fails
+on an ungated group of eight bits or more that the list does not name, or on a listed group that is gated.
+
+=========  ==========  ============================  ============================
+Level      Clock       Release 1.4 gated / all bits  Release 1.5 gated / all bits
+=========  ==========  ============================  ============================
+ddc_top    clk         6,661 / 11,312                10,675 / 11,316
+ddc_top    ring_clk    0 / 203                       162 / 203
+ddc_top    up_clk      0 / 270                       192 / 270
+ddc_chan   clk         720 / 1,548                   1,361 / 1,548
+ddc_chan   ring_clk    117 / 159                     117 / 159
+=========  ==========  ============================  ============================
+
+The top has 1,357 clock gates and the partition 190 (``make gating-top gating-chan``, commit 0957973).
 
 Sizes and budgets
 -----------------
