@@ -694,6 +694,71 @@ bypass and so take ``scan_mode``, which is timed to ``clk``; the top's flag inpu
 enable comes from the partitions' outputs; and the 1,024 occupancy flags, each under its own enable. These keep a
 hold multiplexer.
 
+Memory and register activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM port is enabled only for an access that the function needs, and a snapshot or copy register loads only
+under its own condition. In every other cycle a port stays disabled and a register holds its value. Every port
+enable is known in every cycle outside a core reset.
+
+After each core reset the clear passes of the reference store and of the histogram write each of their 512 words
+once, one a cycle in address order. While ``rst_n`` is low both passes are held at word 0, which their write ports
+write in every cycle.
+
+========================================  ===========================================================================
+Port                                      Enabled when
+========================================  ===========================================================================
+reference store (``u_store.u_ram``),      for a quad fetch, a transfer at the partition input with index 0 or
+read                                      ``pix_line_start``, which reads the next word in scan order (at a line
+                                          start the quad's own word), and in the next cycle after a line start's
+                                          read, which reads ahead the next word; never in the clear pass
+reference store, write                    in the clear pass, for its word; otherwise for the write-back of a quad to
+                                          the quad's word, in the cycle in which its last transfer is compared or,
+                                          when a read takes the port then, in the next cycle
+histogram port A (``u_hist.u_ram``)       for an update, at ``{sector, bin}``; for the engine's step in a slot
+                                          transfer, at word ``j mod 512``; and once for each snapshot, at its
+                                          HIST_ADDR, in the first cycle with neither; never in the clear pass
+histogram port B                          in the clear pass, for its word; otherwise two cycles after the port A read
+                                          of an update, or of an engine step in a sector that is being aged, to the
+                                          word read
+bank port A (``u_bins.g_bank[b].u_bank``  in the cycle after a sweep read of the bank, at the sweep's word, or after
+``.u_lo`` and ``.u_hi``)                  a repeat hit issued to the bank whose word neither of the two accesses
+                                          ahead of it still writes, at the hit's word
+bank port B                               three cycles after an access is issued to the bank, to its word
+event buffer port A                       for a push from the merge, which it makes only while the FIFO is not full
+(``u_evt_fifo.u_buffer``)
+event buffer port B                       for a word written since the last reset of either side and not read since,
+                                          while at most four words read before it wait to be taken at the output
+========================================  ===========================================================================
+
+The two SRAMs of a bank are enabled together, at one address, on each port.
+
+The strobes below are the core-side pulses of the toggle handshakes, each high in the core cycle in which its
+request arrives. The ring-domain registers load on ``ring_clk`` and the others on ``clk``.
+
+=============================  ==========  ======================================================================
+Register group                 Level       Loads when
+=============================  ==========  ======================================================================
+shadow set                     both        a ring write to its address, with the data written
+HIST_ADDR                      partition   a ring write to 0x0A
+committed set                  both        a load handshake starts for a COMMIT, written in that ring cycle or
+                                           held since, from the shadow set (a load that answers a reload alone
+                                           leaves it unchanged)
+snapshot address               partition   a snapshot handshake starts, from HIST_ADDR
+core copies (``cfg_*``)        both        the load strobe, from the committed set; at the top ``cfg_epoch``
+                                           takes the complement of the window's epoch
+histogram read address         partition   the snapshot strobe, from the snapshot address
+counter snapshots              both        the snapshot strobe, from the counters
+HIST_WORD                      partition   the histogram acknowledges the snapshot's read, from the word read
+active configuration           partition   a transfer with ``pix_line_start`` while a load is pending, from the
+                                           core copies
+engine settings                partition   the engine's slot transfer, from the configuration that it uses
+=============================  ==========  ======================================================================
+
+A ring reset also sets the shadow and committed sets, HIST_ADDR and the snapshot address to their reset values,
+and a core reset the core copies, the histogram read address and the active configuration and engine settings.
+The snapshot registers have no reset and hold their values through both.
+
 Sizes and budgets
 -----------------
 
