@@ -3,14 +3,33 @@
 PYTHON ?= python3
 BENCH_DIR := build/benches
 BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/ddc_top.json'))['files']))")
-BENCH_FILES := $(BENCH_RTL) tb/ddc_ring_host.sv tb/ddc_tb.sv
+BENCH_FILES := $(BENCH_RTL) tb/ddc_ring_host.sv tb/ddc_tb.sv tb/activity_checks.sv
 FLAG_LATENCY_RUNS := burst backpressure multihit window sector_die turn workload
+ACTIVITY_RUNS := workload multihit burst window sector_die hist rst_core rst_ring rst_up ring_traffic backpressure turn \
+                 hist_age multihit_ninth
 
-.PHONY: benches bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged bench-ninth-rate \
-        bench-ninth-rate-bad bench-ninth-frozen
+.PHONY: benches bench-activity bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged \
+        bench-ninth-rate bench-ninth-rate-bad bench-ninth-frozen
 
-benches: bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged bench-ninth-rate \
-         bench-ninth-rate-bad bench-ninth-frozen
+benches: bench-activity bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged \
+         bench-ninth-rate bench-ninth-rate-bad bench-ninth-frozen
+
+# every case with the activity checks bound in; all runs go ahead, and the first errors of each failing run are shown
+bench-activity:
+	mkdir -p $(BENCH_DIR)
+	failed=0; \
+	for run in $(ACTIVITY_RUNS); do \
+		log=$(BENCH_DIR)/activity_$$run.log; \
+		$(call simulate,$$log,ddc_tb,$(BENCH_FILES) +test=$$run); \
+		status=$$?; \
+		if [ $$status -eq 0 ] && tail -1 $$log | grep -q "^BENCH PASS"; then \
+			echo "PASS $$run"; \
+		else \
+			echo "FAIL $$run"; grep -E "^(ERROR|BENCH)" $$log | head -5; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "bench-activity: $$failed of $(words $(ACTIVITY_RUNS)) runs failed"; \
+	[ $$failed -eq 0 ]
 
 # every flag against the sweep read that evicted its pixel, on the cases that flag pixels in all four channels
 bench-flag-latency:
