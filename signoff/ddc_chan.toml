@@ -97,3 +97,15 @@ reason = "committed ring copies are held while the load or snapshot handshake is
 scheme = "qualified"
 from = ["u_regs.snap_transfers", "u_regs.snap_flags", "u_regs.snap_hdrops", "u_regs.snap_hist"]
 reason = "snapshot registers are held once written, and the ring reads them only after the synchronized snapshot acknowledge"
+
+# wasted activity, which no port shows: the activity checks of the project's own bench catch it, since the
+# sign-off bench may not bind checkers into the design
+[[fault]]
+patch = "tests/faults/mutant_108.patch"
+command = "make bench-activity"
+says = "reference store: read of word"
+
+[[fault]]
+patch = "tests/faults/mutant_110.patch"
+command = "make bench-activity"
+says = "HIST_WORD snapshot"
