@@ -135,6 +135,49 @@ the top gives:
   ``ring_clk`` and is cleared when the next snapshot starts, before its read (``chan_regs.sv:116-122``). No port
   shows the difference.
 
+Activity checks
+---------------
+
+The specification states when each SRAM port may be enabled and when each snapshot or copy register loads
+(Memory and register activity). ``tb/activity_checks.sv`` binds a checker of these rules into ``sig_store``,
+``hist``, ``chan_regs``, ``bin_bank``, ``evt_fifo`` and ``top_regs``, and ``make bench-activity`` runs the fourteen
+cases with it in the simulator. On commit 9f8599c all fourteen runs pass, and so do the flag latency and ageing
+benches, which include the file too. The sign-off bench cannot carry the checks, because the design check fails
+every bind into the design (``bench/inside``). On a copy of the same commit with the file added to the bench files
+of both design files, the bench passed 16 of 16 items in the partition and 17 of 17 at the top
+(``build/so_chan_bench``, ``build/so_top_bench``), and ``hist_age`` and ``multihit_ninth`` passed on the same
+build, while the design check failed on the six binds.
+
+Mutants 108 and 110 are kept as faults of ``signoff/ddc_chan.toml``, whose command is ``make bench-activity``.
+``signoff run signoff/ddc_chan.toml --only bench,faults`` on commit 9f8599c (``build/so_chan_faults``) passed both,
+and the same bench with each patch reversed passed 14 of 14 runs again.
+
+=========  =============================================  ===========  =======================================
+Fault      Rule broken                                    Runs failed  First message of the activity checks
+=========  =============================================  ===========  =======================================
+108        the reference store reads only for a quad      5 of 14      ``reference store: read of word 343
+           fetch or a line start's read-ahead                          without a quad fetch or read-ahead``
+                                                                       (``rst_core``)
+110        HIST_WORD loads only at the acknowledge of     14 of 14     ``partition registers: HIST_WORD
+           the snapshot's read                                         snapshot missed the word read at its
+                                                                       acknowledge``
+=========  =============================================  ===========  =======================================
+
+The simulator starts the pair bus fields unknown, and the store's read logic takes an unknown condition as false,
+so mutant 108 reads in idle cycles only once the held fields are known. In ``rst_core`` the core reset falls
+between the two transfers of a quad, and after the clear pass the store reads word 343 in each of the 1,623 idle
+cycles before the replay. Three more runs fail on unknown ring data and ``turn`` on an unknown histogram enable. In
+the sign-off bench on the copy, whose registers start at 0, the same patch failed all twelve runs at the first idle
+read after the clear pass (word 1, ``build/vl108``), and mutant 110 failed all twelve as well (``build/vl110``).
+
+The mutant checks were run on the copy with the file in the bench. The partition's check (``build/so_chan_mutants``)
+caught 29 of 30 over all modules and 17 of 20 in control logic, with mutants 19 and 105 proved equivalent, 7 and
+10 set aside, and the same survivors 4, 90, 108 and 110. The top's (``build/so_top_mutants``) caught 30 of 30 and
+19 of 20, with mutant 91 the one survivor. Each check mutates a flattened copy of its level, in which the modules
+below it no longer exist. The partition's checkers are therefore bound in neither check, and the top's only in the
+partition's, where the top is not mutated. Mutants 108 and 110 still survive the mutant check, and their faults
+stand in for them.
+
 Model checking
 --------------
 
