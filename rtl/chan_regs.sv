@@ -297,4 +297,13 @@ module chan_regs (
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
+  // activity rules: the snapshot registers change only on their strobe, HIST_WORD only on the read's acknowledge
+  snapshot_load: assert property (@(posedge clk) disable iff (!rst_n)
+      $changed({snap_transfers, snap_flags, snap_hdrops}) |-> $past(snap_pulse))
+      else $error("partition registers: counter snapshot loaded without the snapshot strobe");
+
+  hist_word_load: assert property (@(posedge clk) disable iff (!rst_n)
+      $changed(snap_hist) |-> $past(hist_req && hist_ack))
+      else $error("partition registers: HIST_WORD snapshot loaded outside the acknowledge of its read");
+
 endmodule

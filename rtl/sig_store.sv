@@ -271,4 +271,11 @@ module sig_store #(
         .rdata (ram_rdata)
     );
 
+    // activity rules: a read only for a valid quad fetch or the read-ahead behind a line start, none in the
+    // clear pass
+    read_has_cause: assert property (@(posedge clk) disable iff (!rst_n)
+        ram_en && !ram_we |-> !clear_busy && (fetch_valid && (fetch_line_start || fetch_index == 2'd0)
+                                              || $past(fetch_valid && fetch_line_start && !clear_busy)))
+        else $error("reference store: read of word %0d without a quad fetch or read-ahead", ram_addr);
+
 endmodule

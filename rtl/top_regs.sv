@@ -337,4 +337,9 @@ module top_regs (
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
+  // activity rule: the counter snapshots change only on the snapshot strobe
+  snapshot_load: assert property (@(posedge clk) disable iff (!rst_n)
+      $changed({snap_accepted, snap_counts}) |-> $past(snap_pulse))
+      else $error("top registers: counter snapshot loaded without the snapshot strobe");
+
 endmodule
