@@ -98,8 +98,16 @@ scheme = "qualified"
 from = ["u_regs.snap_transfers", "u_regs.snap_flags", "u_regs.snap_hdrops", "u_regs.snap_hist"]
 reason = "snapshot registers are held once written, and the ring reads them only after the synchronized snapshot acknowledge"
 
-# wasted activity, which no port shows: the activity checks of the project's own bench catch it, since the
-# sign-off bench may not bind checkers into the design
+# wasted activity, which no port shows: the RTL's own activity assertions fail the bench on it, and the
+# checkers that the project's own bench binds in fail that bench too
+[[fault]]
+patch = "tests/faults/mutant_108.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mutant_110.patch"
+fails = "bench"
+
 [[fault]]
 patch = "tests/faults/mutant_108.patch"
 command = "make bench-activity"
