@@ -117,3 +117,8 @@ says = "reference store: read of word"
 patch = "tests/faults/mutant_110.patch"
 command = "make bench-activity"
 says = "HIST_WORD snapshot"
+
+# release 1.5's power target: 5% below release 1.4's 9.12 mW on the workload (signoff-17)
+[[goal]]
+figure = "power_mw"
+max = 8.66
