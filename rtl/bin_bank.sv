@@ -267,8 +267,8 @@ module bin_bank (
 
   // activity rule: port A reads only for a sweep read or a repeat hit that the two accesses ahead do not write
   port_a_has_cause: assert property (@(posedge clk) disable iff (!rst_n)
-      port_a_en |-> $past(sweep_rd || op_issue && op_repeat && !(s0_valid && s0_addr == op_addr)
-                          && !(s1_valid && s1_addr == op_addr)))
+      (sweep_rd || op_issue && op_repeat && !(s0_valid && s0_addr == op_addr) && !(s1_valid && s1_addr == op_addr))
+      == 1'b0 |=> !port_a_en)
       else $error("bin bank: port A read of word %0d without a sweep read or a repeat hit", port_a_addr);
 
 endmodule

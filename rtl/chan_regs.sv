@@ -299,11 +299,11 @@ module chan_regs (
 
   // activity rules: the snapshot registers change only on their strobe, HIST_WORD only on the read's acknowledge
   snapshot_load: assert property (@(posedge clk) disable iff (!rst_n)
-      $changed({snap_transfers, snap_flags, snap_hdrops}) |-> $past(snap_pulse))
+      snap_pulse == 1'b0 |=> $stable({snap_transfers, snap_flags, snap_hdrops}))
       else $error("partition registers: counter snapshot loaded without the snapshot strobe");
 
   hist_word_load: assert property (@(posedge clk) disable iff (!rst_n)
-      $changed(snap_hist) |-> $past(hist_req && hist_ack))
+      (hist_req && hist_ack) == 1'b0 |=> $stable(snap_hist))
       else $error("partition registers: HIST_WORD snapshot loaded outside the acknowledge of its read");
 
 endmodule

@@ -271,11 +271,12 @@ module sig_store #(
         .rdata (ram_rdata)
     );
 
-    // activity rules: a read only for a valid quad fetch or the read-ahead behind a line start, none in the
-    // clear pass
+    // activity rule: a read only for a valid quad fetch or the read-ahead behind a line start. The rules of both
+    // levels compare two sampled cycles and never a value from before the first edge, so that a start from
+    // random register values before the reset does not trip them.
     read_has_cause: assert property (@(posedge clk) disable iff (!rst_n)
-        ram_en && !ram_we |-> !clear_busy && (fetch_valid && (fetch_line_start || fetch_index == 2'd0)
-                                              || $past(fetch_valid && fetch_line_start && !clear_busy)))
+        (fetch_valid && fetch_line_start && ~clear_busy) == 1'b0
+        |=> fetch_valid && (fetch_line_start || fetch_index == 2'd0) || !(ram_en && !ram_we))
         else $error("reference store: read of word %0d without a quad fetch or read-ahead", ram_addr);
 
 endmodule

@@ -339,7 +339,7 @@ module top_regs (
 
   // activity rule: the counter snapshots change only on the snapshot strobe
   snapshot_load: assert property (@(posedge clk) disable iff (!rst_n)
-      $changed({snap_accepted, snap_counts}) |-> $past(snap_pulse))
+      snap_pulse == 1'b0 |=> $stable({snap_accepted, snap_counts}))
       else $error("top registers: counter snapshot loaded without the snapshot strobe");
 
 endmodule
