@@ -306,4 +306,14 @@ module chan_regs (
       (hist_req && hist_ack) == 1'b0 |=> $stable(snap_hist))
       else $error("partition registers: HIST_WORD snapshot loaded outside the acknowledge of its read");
 
+  // activity rule: a counter's clock gate opens only in a cycle that steps it, or in reset
+  transfers_gate_cause: assert property (@(posedge transfers_clk) transfers_inc || !rst_n)
+      else $error("partition registers: transfer counter clocked without a step");
+
+  flags_gate_cause: assert property (@(posedge flags_clk) |flags_inc || !rst_n)
+      else $error("partition registers: flag counter clocked without a step");
+
+  hdrops_gate_cause: assert property (@(posedge hdrops_clk) hdrop_inc || !rst_n)
+      else $error("partition registers: histogram drop counter clocked without a step");
+
 endmodule
