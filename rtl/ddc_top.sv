@@ -112,10 +112,10 @@ module ddc_top (
   logic [1:0]          chan_scan_out    [CHANNELS];
 
   logic [LANES-1:0]    flag_valid_q     [CHANNELS];
-  logic [LANES-1:0]    flag_dir_q       [CHANNELS];
-  logic [8*LANES-1:0]  flag_die_q       [CHANNELS];
-  logic [11*LANES-1:0] flag_pixel_q     [CHANNELS];
-  logic [6*LANES-1:0]  flag_excess_q    [CHANNELS];
+  logic [CHANNELS-1:0][LANES-1:0]    flag_dir_q;
+  logic [CHANNELS-1:0][8*LANES-1:0]  flag_die_q;
+  logic [CHANNELS-1:0][11*LANES-1:0] flag_pixel_q;
+  logic [CHANNELS-1:0][6*LANES-1:0]  flag_excess_q;
   logic [7:0]          ring_link [0:CHANNELS];
   logic [CHANNELS:0]   ring_scan_link;
 
@@ -309,7 +309,8 @@ module ddc_top (
     end
 
     // Synthesis gates no register whose enable comes from a partition's output, so the flag fields get their
-    // clock gate here.
+    // clock gate here. The fields are packed vectors, since an array written under one clock per element reads
+    // as a memory.
     logic flag_clk;
 
     clk_gate u_flag_gate (

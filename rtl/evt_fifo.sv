@@ -61,7 +61,7 @@ module evt_fifo (
   logic       data_valid;
   logic [31:0] read_data;
   logic [31:0] data_q;
-  logic [31:0] prefetch [PREFETCH];
+  logic [PREFETCH-1:0][31:0] prefetch;
   logic [1:0] prefetch_head;
   logic [1:0] prefetch_tail;
   logic [2:0] prefetch_count;
