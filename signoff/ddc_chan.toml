@@ -101,19 +101,23 @@ reason = "snapshot registers are held once written, and the ring reads them only
 # wasted activity, which no port shows: the RTL's own activity assertions fail the bench on it, and the
 # checkers that the project's own bench binds in fail that bench too
 [[fault]]
+name = "mutant_108"
 patch = "tests/faults/mutant_108.patch"
 fails = "bench"
 
 [[fault]]
+name = "mutant_110"
 patch = "tests/faults/mutant_110.patch"
 fails = "bench"
 
 [[fault]]
+name = "mutant_108_activity_bench"
 patch = "tests/faults/mutant_108.patch"
 command = "make bench-activity"
 says = "reference store: read of word"
 
 [[fault]]
+name = "mutant_110_activity_bench"
 patch = "tests/faults/mutant_110.patch"
 command = "make bench-activity"
 says = "HIST_WORD snapshot"
