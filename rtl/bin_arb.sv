@@ -630,4 +630,19 @@ module bin_arb #(
     end
   end
 
+  // every bank with skid entries has exactly one oldest among them
+  for (genvar b = 0; b < 4; b++) begin : g_oldest_check
+    logic [SKID_DEPTH-1:0] in_bank;
+
+    always_comb begin
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        in_bank[i] = sk_valid[i] && sk_pos[i][1:0] == 2'(b);
+      end
+    end
+
+    one_oldest: assert property (@(posedge clk) disable iff (!rst_n)
+        in_bank == '0 || $onehot(sk_oldest & in_bank))
+        else $error("bin arbiter: bank %0d has skid entries but not exactly one oldest", b);
+  end
+
 endmodule

@@ -271,4 +271,8 @@ module bin_bank (
       == 1'b0 |=> !port_a_en)
       else $error("bin bank: port A read of word %0d without a sweep read or a repeat hit", port_a_addr);
 
+  // an issued access keeps its kind into the pipeline
+  issue_kind: assert property (@(posedge clk) disable iff (!rst_n) op_issue |=> s0_two == $past(op_two))
+      else $error("bin bank: an issued access changed between single and pair on entering the pipeline");
+
 endmodule

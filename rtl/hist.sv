@@ -339,4 +339,8 @@ module hist #(
     age_gate_cause: assert property (@(posedge age_clk) (h3_engine && h3_addr[4:0] == 5'd31) || !rst_n)
         else $error("histogram: sector ages clocked without the end of a sector's engine pass");
 
+    // activity rule: the word read for a snapshot loads only with the snapshot's read
+    read_word_load: assert property (@(posedge clk) (h2_valid & (h2_kind == OP_PEEK)) == 1'b0 |=> $stable(read_word))
+        else $error("histogram: snapshot word loaded without a snapshot read");
+
 endmodule
