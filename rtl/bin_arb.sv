@@ -630,7 +630,8 @@ module bin_arb #(
     end
   end
 
-  // every bank with skid entries has exactly one oldest among them
+  // every bank with skid entries has exactly one oldest among them, from the second cycle on, since the first
+  // can come before the reset
   for (genvar b = 0; b < 4; b++) begin : g_oldest_check
     logic [SKID_DEPTH-1:0] in_bank;
 
@@ -641,7 +642,7 @@ module bin_arb #(
     end
 
     one_oldest: assert property (@(posedge clk) disable iff (!rst_n)
-        in_bank == '0 || $onehot(sk_oldest & in_bank))
+        1'b1 |=> in_bank == '0 || $onehot(sk_oldest & in_bank))
         else $error("bin arbiter: bank %0d has skid entries but not exactly one oldest", b);
   end
 

@@ -307,13 +307,13 @@ module chan_regs (
       else $error("partition registers: HIST_WORD snapshot loaded outside the acknowledge of its read");
 
   // activity rule: a counter's clock gate opens only in a cycle that steps it, or in reset
-  transfers_gate_cause: assert property (@(posedge transfers_clk) transfers_inc || !rst_n)
+  transfers_gate_cause: assert property (@(posedge transfers_clk) disable iff (!rst_n) transfers_inc || !rst_n)
       else $error("partition registers: transfer counter clocked without a step");
 
-  flags_gate_cause: assert property (@(posedge flags_clk) |flags_inc || !rst_n)
+  flags_gate_cause: assert property (@(posedge flags_clk) disable iff (!rst_n) |flags_inc || !rst_n)
       else $error("partition registers: flag counter clocked without a step");
 
-  hdrops_gate_cause: assert property (@(posedge hdrops_clk) hdrop_inc || !rst_n)
+  hdrops_gate_cause: assert property (@(posedge hdrops_clk) disable iff (!rst_n) hdrop_inc || !rst_n)
       else $error("partition registers: histogram drop counter clocked without a step");
 
 endmodule

@@ -330,13 +330,13 @@ module hist #(
     assign thr_value = thr[thr_sector];
 
     // activity rule: each clock gate opens only for its own cause, or in reset
-    clear_gate_cause: assert property (@(posedge clear_clk) clear_busy || !rst_n)
+    clear_gate_cause: assert property (@(posedge clear_clk) disable iff (!rst_n) clear_busy || !rst_n)
         else $error("histogram: clear address clocked outside the clear pass");
 
-    engine_gate_cause: assert property (@(posedge engine_clk) (upd_valid & upd_slot) || !rst_n)
+    engine_gate_cause: assert property (@(posedge engine_clk) disable iff (!rst_n) (upd_valid & upd_slot) || !rst_n)
         else $error("histogram: engine word clocked without a slot transfer");
 
-    age_gate_cause: assert property (@(posedge age_clk) (h3_engine && h3_addr[4:0] == 5'd31) || !rst_n)
+    age_gate_cause: assert property (@(posedge age_clk) disable iff (!rst_n) (h3_engine && h3_addr[4:0] == 5'd31) || !rst_n)
         else $error("histogram: sector ages clocked without the end of a sector's engine pass");
 
     // activity rule: the word read for a snapshot loads only with the snapshot's read

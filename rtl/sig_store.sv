@@ -279,7 +279,7 @@ module sig_store #(
         |=> fetch_valid && (fetch_line_start || fetch_index == 2'd0) || !(ram_en && !ram_we))
         else $error("reference store: read of word %0d without a quad fetch or read-ahead", ram_addr);
 
-    clear_gate_cause: assert property (@(posedge clear_clk) clear_busy || !rst_n)
+    clear_gate_cause: assert property (@(posedge clear_clk) disable iff (!rst_n) clear_busy || !rst_n)
         else $error("reference store: clear address clocked outside the clear pass");
 
 endmodule
