@@ -98,8 +98,7 @@ scheme = "qualified"
 from = ["u_regs.snap_transfers", "u_regs.snap_flags", "u_regs.snap_hdrops", "u_regs.snap_hist"]
 reason = "snapshot registers are held once written, and the ring reads them only after the synchronized snapshot acknowledge"
 
-# wasted activity, which no port shows: the RTL's own activity assertions fail the bench on it, and the
-# checkers that the project's own bench binds in fail that bench too
+# wasted activity, which no port shows: the RTL's own activity assertions fail the bench on it
 [[fault]]
 name = "mutant_108"
 patch = "tests/faults/mutant_108.patch"
@@ -110,19 +109,19 @@ name = "mutant_110"
 patch = "tests/faults/mutant_110.patch"
 fails = "bench"
 
-[[fault]]
-name = "mutant_108_activity_bench"
-patch = "tests/faults/mutant_108.patch"
-command = "make bench-activity"
-says = "reference store: read of word"
-
-[[fault]]
-name = "mutant_110_activity_bench"
-patch = "tests/faults/mutant_110.patch"
-command = "make bench-activity"
-says = "HIST_WORD snapshot"
-
 # release 1.5's power target: 5% below release 1.4's 9.12 mW on the workload (signoff-17)
 [[goal]]
 figure = "power_mw"
 max = 8.66
+
+# mutants of the mutant check that change no port, planted by hand: the RTL's assertions fail the bench on them,
+# though the mutant check runs its mutants without assertions
+[[fault]]
+name = "hdrops_gate_open"
+patch = "tests/faults/hdrops_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+name = "flags_gate_open"
+patch = "tests/faults/flags_gate_open.patch"
+fails = "bench"

@@ -9,3 +9,20 @@ extra_rules = false
 [[goal]]
 figure = "power_mw"
 max = 89.2
+
+# mutants of the mutant check that the events hide, planted by hand: the RTL's assertions fail the bench on
+# them, though the mutant check runs its mutants without assertions
+[[fault]]
+name = "hist_word_every_read"
+patch = "tests/faults/hist_word_every_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "bank_pair_as_single"
+patch = "tests/faults/bank_pair_as_single.patch"
+fails = "bench"
+
+[[fault]]
+name = "skid_oldest_other_bank"
+patch = "tests/faults/skid_oldest_other_bank.patch"
+fails = "bench"
