@@ -791,6 +791,14 @@ A ring reset also sets the shadow and committed sets, HIST_ADDR and the snapshot
 and a core reset the core copies, the histogram read address and the active configuration and engine settings.
 The snapshot registers have no reset and hold their values through both.
 
+The RTL asserts these rules, so that every run of every testbench checks them: the reference store reads only for
+a valid quad fetch or the read-ahead behind a line start, a bank's port A reads only for a sweep read or an
+unforwarded repeat hit, the counter snapshots of both levels change only on the snapshot strobe, HIST_WORD only
+on its read's acknowledge, and the histogram's snapshot word only with a snapshot read. The clock gates that the
+partition's RTL places open only for their own enable or in reset. The project's own activity bench (``make
+bench-activity``) binds checkers of every rule above into the RTL, addresses and clear passes included, and runs
+all fourteen cases with them.
+
 Sizes and budgets
 -----------------
 
