@@ -107,6 +107,15 @@ top-37      ddc_top   6_1_eco   +0.496    0.000     +0.112    479        0      
 top-37      ddc_top   sign-off  +0.319    0.000     +0.097    479        0      1,330,258               77.7%
 ninth-2     ddc_top   ECO       +0.463    0.000     +0.110    n/r        0      n/r                     77.7%
 ninth-2     ddc_top   sign-off  +0.280    0.000     +0.098    n/r        0      1,332,770               77.7%
+route-11    ddc_chan  6_final   +0.323    0.000     +0.100    1          0      n/r                     85.7%
+top-38      ddc_top   6_1_eco   +0.916    0.000     +0.127    444        0      n/r                     77.5%
+route-12    ddc_chan  6_final   +0.216    0.000     +0.091    1          0      n/r                     86.9%
+top-39      ddc_top   6_1_eco   +0.413    0.000     +0.119    75         0      n/r                     77.6%
+signoff-18  ddc_chan  sign-off  n/r       n/r       n/r       1          0      n/r                     n/r
+route-15    ddc_chan  6_final   +0.239    0.000     +0.101    2          0      n/r                     n/r
+signoff-21  ddc_chan  sign-off  +0.681    0.000     +0.075    2          0      198,697                 n/r
+top-43      ddc_top   6_1_eco   +0.662    0.000     +0.061    102        0      n/r                     77.9%
+top-43      ddc_top   sign-off  +0.328    0.000     +0.051    102        0      1,350,665               78.0%
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -135,6 +144,15 @@ is top-36 with route-10 (commit a51c7a8), signed off by signoff-top-19 and signo
 cf18ad3 rebuilt route-10 and top-36 byte for byte as top-37 (signoff-17 and signoff-top-20) and made the ECO
 again as ninth-2 with ninth-1's DEF, signed off by signoff-ninth-2. Release 1.4 is ninth-2 with route-10. The ECO's
 rows at the stage ECO give its own extraction (``6_2_ninth``); it runs no global route of its own, so no overflow is
-given. The hand-off checks are described in :doc:`handoff`,
+given. route-11 with top-38 and route-12 with top-39 are the two power changes of release 1.5 (:doc:`power`),
+measured by the power check alone (power-5 to power-8); signoff-18 is the partition's first whole run on route-12.
+The builds between them, route-13 and route-14 with top-40 and top-41, stopped or failed on the RTL's clock gates
+and assertions as :doc:`signoff_ddc_chan` records; top-40 stopped twice in the tree stage, once on logic reading the
+core reset inverted and once on the partitions' reset trunk, after that logic had pulled the core reset
+synchronizer east. route-15 is the partition's DEF of the last three builds (sha256 d95d8814ae9e...). top-42 and
+its partial sign-off signoff-top-21 stopped in DRC, after the RTL comparison had found the flag input fields read
+as memories. Release 1.5 is top-43 with route-15 (commit 20916fc), signed off by signoff-top-22 and signoff-21 in
+the whole run from a clean checkout. The power runs of the windows are power-1 to power-4 on release 1.4's layouts
+and power-9 to power-14 on release 1.5's. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.

@@ -280,3 +280,49 @@ same DEF byte for byte (sha256 7f9b46918b93...), and signed it off::
    SIGNOFF PASS ddc_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with the figures of signoff-16 (setup +0.560 ns, hold +0.065 ns), which ``--record`` left unchanged.
+
+signoff-18 to signoff-20 (release 1.5 trials)
+---------------------------------------------
+
+Release 1.5 gates every register group that loads under an enable and loads the stage registers only with their
+valid (``runs/power.rst``). The first whole runs on the new RTL failed, and each failure was mended in the RTL's
+clock gates or assertions, not in the testbench:
+
+* signoff-18, on route-12: gatesim failed from one of the three random starts in every run. The top's status
+  counters sit behind clock gates written in the RTL, and in a start from random values the core reset reached
+  them with no edge, so they kept their random values. The gates now open while their registers' reset is
+  asserted, as synthesis builds its own (commit 80c70b5 and, at the top, with a register of each domain in place
+  of the reset net, commit 6526faf).
+* signoff-19, on route-14: gatesim failed at the first clock edge of the random starts on an activity assertion
+  of the top's RTL that compared with a value from before that edge, and the faults check refused a patch named
+  twice. The assertions now compare two sampled cycles, and every fault has a name.
+* signoff-20, on route-15 (the first clean checkout, commit 7e49407): gatesim failed at the first edge on the
+  skid assertion, a one-cycle invariant, which now checks from the second cycle on. The faults check failed the
+  activity bench's variants of mutants 108 and 110, which the simulator's unknown stage fields hide; those
+  variants went.
+
+signoff-21 (release 1.5's whole run)
+------------------------------------
+
+The whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 20916fc (12 threads) built
+the partition as route-15 (sha256 d95d8814ae9e...), the DEF that the two builds before it gave too, and signed it
+off::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+===========================  ==============  ==============
+Figure                       signoff-17      signoff-21
+===========================  ==============  ==============
+Power at the workload        9.12 mW         6.94 mW
+Setup slack                  +0.560 ns       +0.681 ns
+Hold slack                   +0.065 ns       +0.075 ns
+Static drop                  0.069%          0.070%
+Logic cells                  7,965           8,237
+Cell area                    194,160 um2     198,697 um2
+Lines, branches covered      100%, 99.6%     100%, 99.6%
+Mutants caught               29/30, 17/20    27/30, 19/20
+Faults                       none listed     4 of 4
+===========================  ==============  ==============
+
+The power goal of at most 8.66 mW passes. The 272 more logic cells are the 79 more clock gates and the enables of
+the stage registers.

@@ -651,3 +651,41 @@ DEF equals top-36's (sha256 2adc8a62d4ce...), and signed it off again::
 with release 1.3's figures (setup +0.319 ns, hold +0.097 ns, 93.85 mW, 49,569 logic cells), which ``--record``
 left unchanged in ``runs/signoff.csv``. Release 1.4's top is the ECO on this layout, signed off by its own
 configuration (``runs/eco_ninth.rst``, signoff-ninth-2).
+
+signoff-top-21 (release 1.5 trial)
+----------------------------------
+
+On top-42, the layout of the RTL with clock gating throughout and the stage registers loaded with their valid.
+The RTL comparison stopped: the flag input fields and the event buffer's read words, written under one gated clock
+per element of an unpacked array, read as memories that the comparison cannot model. They became packed vectors
+(commit 615288f). LVS could not judge the partitions, whose own run had not passed, and the run was stopped in
+DRC. Its mutant check left survivors 6, 17 and 107 beside 91, which became faults of the configuration
+(``runs/verification.rst``).
+
+signoff-top-22 (release 1.5's whole run)
+----------------------------------------
+
+The whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 20916fc built the top as
+top-43 (sha256 d051aad5a1fc...) on route-15 and signed it off::
+
+   SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, record
+
+===========================  ================  ================
+Figure                       signoff-ninth-2   signoff-top-22
+===========================  ================  ================
+Power at the workload        93.88 mW          65.21 mW
+of which the partitions      36.48 mW          27.75 mW
+Setup slack                  +0.280 ns         +0.328 ns
+Hold slack                   +0.098 ns         +0.051 ns
+Static drop                  0.42%             0.28%
+Logic cells                  49,800            49,685
+Cell area                    1,332,770 um2     1,350,665 um2
+Lines, branches covered      98.6%, 98.4%      98.7%, 98.5%
+Mutants caught               30/30, 19/20      30/30, 19/20
+Faults                       none listed       3 of 3
+===========================  ================  ================
+
+The power goal of at most 89.2 mW passes. The worst setup path runs in the bin arbiter, as in every release.
+Hold is worst at the fast corner into the event buffer's SRAM (``u_evt_fifo.write_count`` to its address pins,
+as flat timing finds too), +0.051 ns beyond the 50 ps of uncertainty. The global router left 102 tracks of overflow before detailed
+routing, against 479 in release 1.3, and the detailed router cleared them. The kit's extra DRC rules were not run.

@@ -139,44 +139,55 @@ Activity checks
 ---------------
 
 The specification states when each SRAM port may be enabled and when each snapshot or copy register loads
-(Memory and register activity). ``tb/activity_checks.sv`` binds a checker of these rules into ``sig_store``,
-``hist``, ``chan_regs``, ``bin_bank``, ``evt_fifo`` and ``top_regs``, and ``make bench-activity`` runs the fourteen
-cases with it in the simulator. On commit 9f8599c all fourteen runs pass, and so do the flag latency and ageing
-benches, which include the file too. The sign-off bench cannot carry the checks, because the design check fails
-every bind into the design (``bench/inside``). On a copy of the same commit with the file added to the bench files
-of both design files, the bench passed 16 of 16 items in the partition and 17 of 17 at the top
-(``build/so_chan_bench``, ``build/so_top_bench``), and ``hist_age`` and ``multihit_ninth`` passed on the same
-build, while the design check failed on the six binds.
+(Memory and register activity). The rules are checked in two ways.
 
-Mutants 108 and 110 are kept as faults of ``signoff/ddc_chan.toml``, whose command is ``make bench-activity``.
-``signoff run signoff/ddc_chan.toml --only bench,faults`` on commit 9f8599c (``build/so_chan_faults``) passed both,
-and the same bench with each patch reversed passed 14 of 14 runs again.
+The RTL asserts the rules that the sign-off command's bench can see, so every run of the bench checks them
+(``rtl/sig_store.sv``, ``hist.sv``, ``chan_regs.sv``, ``bin_bank.sv``, ``bin_arb.sv``, ``top_regs.sv``). Each
+assertion starts its check in one cycle and ends it in the next, a cause absent and then no read, load or gate
+pulse, so that the first cycle of a run from random register values, before the reset has acted, cannot trip it.
+The project's own activity bench (``make bench-activity``) binds a checker of every rule into ``sig_store``,
+``hist``, ``chan_regs``, ``bin_bank``, ``evt_fifo`` and ``top_regs`` (``tb/activity_checks.sv``), addresses and
+clear passes included, and runs the fourteen cases with it in the simulator. The sign-off bench cannot carry those
+checkers, since its design check refuses a bench that binds into the design (``bench/inside``).
 
-=========  =============================================  ===========  =======================================
-Fault      Rule broken                                    Runs failed  First message of the activity checks
-=========  =============================================  ===========  =======================================
-108        the reference store reads only for a quad      5 of 14      ``reference store: read of word 343
-           fetch or a line start's read-ahead                          without a quad fetch or read-ahead``
-                                                                       (``rst_core``)
-110        HIST_WORD loads only at the acknowledge of     14 of 14     ``partition registers: HIST_WORD
-           the snapshot's read                                         snapshot missed the word read at its
-                                                                       acknowledge``
-=========  =============================================  ===========  =======================================
+The mutant check draws its mutants in the RTL as it reads it without assertions, so a mutant that changes no
+port survives it even when the assertions catch it. Each such mutant of the release 1.5 draws is planted by hand
+as a fault of the level's configuration, which must fail the sign-off bench. All seven fail it in the whole run
+(faults 4 of 4 in signoff-21, 3 of 3 in signoff-top-22, commit 20916fc):
 
-The simulator starts the pair bus fields unknown, and the store's read logic takes an unknown condition as false,
-so mutant 108 reads in idle cycles only once the held fields are known. In ``rst_core`` the core reset falls
-between the two transfers of a quad, and after the clear pass the store reads word 343 in each of the 1,623 idle
-cycles before the replay. Three more runs fail on unknown ring data and ``turn`` on an unknown histogram enable. In
-the sign-off bench on the copy, whose registers start at 0, the same patch failed all twelve runs at the first idle
-read after the clear pass (word 1, ``build/vl108``), and mutant 110 failed all twelve as well (``build/vl110``).
+==========================  ========  =========================================================  ==============
+Fault                       Level     Rule broken                                                Mutant
+==========================  ========  =========================================================  ==============
+``mutant_108``              ddc_chan  the reference store reads only for a quad fetch or the     108 of release
+                                      read-ahead                                                 1.4's draw
+``mutant_110``              ddc_chan  HIST_WORD loads only at its read's acknowledge             110 of release
+                                                                                                 1.4's draw
+``hdrops_gate_open``        ddc_chan  a counter's clock gate opens only for a step               10
+``flags_gate_open``         ddc_chan  the same, through the gate's reset term                    17
+``hist_word_every_read``    ddc_top   the histogram's snapshot word loads only with a snapshot   6
+                                      read
+``bank_pair_as_single``     ddc_top   an issued bank access keeps its single or pair kind        17 (bank 1)
+``skid_oldest_other_bank``  ddc_top   every bank with skid entries has exactly one oldest        107
+==========================  ========  =========================================================  ==============
 
-The mutant checks were run on the copy with the file in the bench. The partition's check (``build/so_chan_mutants``)
-caught 29 of 30 over all modules and 17 of 20 in control logic, with mutants 19 and 105 proved equivalent, 7 and
-10 set aside, and the same survivors 4, 90, 108 and 110. The top's (``build/so_top_mutants``) caught 30 of 30 and
-19 of 20, with mutant 91 the one survivor. Each check mutates a flattened copy of its level, in which the modules
-below it no longer exist. The partition's checkers are therefore bound in neither check, and the top's only in the
-partition's, where the top is not mutated. Mutants 108 and 110 still survive the mutant check, and their faults
-stand in for them.
+Before the release, a sign-off bench run with each patch planted on a copy of the sources failed all twelve
+runs for ``mutant_108`` (``reference store: read of word 1 without a quad fetch or read-ahead``, the first idle
+read after the clear pass), ``mutant_110`` and ``hist_word_every_read``, ten for ``bank_pair_as_single`` and
+nine for ``skid_oldest_other_bank``.
+
+==========================  ======================================  ======================================
+Mutant check                Release 1.4 (signoff-17, -ninth-2)      Release 1.5 (signoff-21, -top-22)
+==========================  ======================================  ======================================
+partition, all modules      29 of 30 (survivors 4, 90, 108, 110)    27 of 30 (survivors 10, 12, 17)
+partition, control          17 of 20                                19 of 20 (survivor 90)
+top, all modules            30 of 30                                TOP_ALL
+top, control                19 of 20 (survivor 91)                  TOP_CONTROL
+==========================  ======================================  ======================================
+
+The draw follows the RTL's text, so release 1.5's mutants are not release 1.4's. Partition mutant 12 holds
+``load_pending`` at 1 in ``apply_load``, the same change as release 1.4's mutant 4 (Partition mutant survivors),
+and mutant 90 is release 1.4's mutant 90. Mutants 10 and 17 hold a counter's clock gate open, which changes no
+register's value. Mutants 108 and 110 of release 1.4 no longer come up in the draw; their faults stay.
 
 Model checking
 --------------
