@@ -180,14 +180,16 @@ Mutant check                Release 1.4 (signoff-17, -ninth-2)      Release 1.5 
 ==========================  ======================================  ======================================
 partition, all modules      29 of 30 (survivors 4, 90, 108, 110)    27 of 30 (survivors 10, 12, 17)
 partition, control          17 of 20                                19 of 20 (survivor 90)
-top, all modules            30 of 30                                TOP_ALL
-top, control                19 of 20 (survivor 91)                  TOP_CONTROL
+top, all modules            30 of 30                                30 of 30
+top, control                19 of 20 (survivor 91)                  19 of 20 (survivor 91)
 ==========================  ======================================  ======================================
 
 The draw follows the RTL's text, so release 1.5's mutants are not release 1.4's. Partition mutant 12 holds
 ``load_pending`` at 1 in ``apply_load``, the same change as release 1.4's mutant 4 (Partition mutant survivors),
 and mutant 90 is release 1.4's mutant 90. Mutants 10 and 17 hold a counter's clock gate open, which changes no
-register's value. Mutants 108 and 110 of release 1.4 no longer come up in the draw; their faults stay.
+register's value. Mutants 108 and 110 of release 1.4 no longer come up in the draw; their faults stay. The top's
+draw in signoff-top-21 left mutants 6, 17 and 107 beside 91; the whole run's draw, on the RTL two commits later,
+leaves 91 alone, and the faults of the three stay.
 
 Model checking
 --------------
