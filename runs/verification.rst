@@ -188,7 +188,7 @@ The draw follows the RTL's text, so release 1.5's mutants are not release 1.4's.
 ``load_pending`` at 1 in ``apply_load``, the same change as release 1.4's mutant 4 (Partition mutant survivors),
 and mutant 90 is release 1.4's mutant 90. Mutants 10 and 17 hold a counter's clock gate open, which changes no
 register's value. Mutants 108 and 110 of release 1.4 no longer come up in the draw; their faults stay. The top's
-draw in signoff-top-21 left mutants 6, 17 and 107 beside 91; the whole run's draw, on the RTL two commits later,
+draw in signoff-top-21 left mutants 6, 17 and 107 beside 91; the whole run's draw, on the later RTL,
 leaves 91 alone, and the faults of the three stay.
 
 Model checking
