@@ -717,14 +717,16 @@ on an ungated group of eight bits or more that the list does not name, or on a l
 =========  ==========  ============================  ============================
 Level      Clock       Release 1.4 gated / all bits  Release 1.5 gated / all bits
 =========  ==========  ============================  ============================
-ddc_top    clk         6,661 / 11,312                10,675 / 11,316
-ddc_top    ring_clk    0 / 203                       162 / 203
+ddc_top    clk         6,661 / 11,312                10,675 / 11,317
+ddc_top    ring_clk    0 / 203                       162 / 204
 ddc_top    up_clk      0 / 270                       192 / 270
 ddc_chan   clk         720 / 1,548                   1,361 / 1,548
 ddc_chan   ring_clk    117 / 159                     117 / 159
 =========  ==========  ============================  ============================
 
-The top has 1,357 clock gates and the partition 190 (``make gating-top gating-chan``, commit 0957973).
+The top has 1,358 clock gates and the partition 190 (release 1.4: 868 and 111), counted on the final netlists of
+commit 20916fc (``make gating-top gating-chan``). At each level one gate of the RTL drives only two or four gates
+that synthesis put behind it on the same enable (the partition's transfer counter, the top's last status counter).
 
 Memory and register activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,8 +810,8 @@ Size
 The first estimate was 19,000 cells for the top and 13,000 for each partition. The first synthesis at two
 lanes, with the function as specified, gave about 64,000 logic cells for the top and 8,000 for the partition,
 and the planned sizes were corrected to those figures. The cell limits are twice them, 128,000 and 16,000.
-The present design has 49,569 logic cells (buffers and ties aside), 11,788 flops and 868 clock gates in the top
-and 7,965 logic cells in the partition (signoff-top-7 and signoff-9). The top fell from the first synthesis
+The present design has 49,685 logic cells (buffers and ties aside), 11,791 flops and 1,358 clock gates in the
+top and 8,237 logic cells, 1,707 flops and 190 clock gates in the partition (signoff-top-22 and signoff-21). The top fell from the first synthesis
 by one configuration pipeline for both rotation lanes and by clock gates in place of hold multiplexers
 (``runs/sizing.rst``).
 
