@@ -156,13 +156,13 @@ The specification's static drop limit is 3% per rail, shared as 2.0% in the top 
 ===========  ==============================  =================  ===============
 Level        Static drop                     Limit              Run
 ===========  ==============================  =================  ===============
-top          0.41% (4.9 mV)                  2.0%               signoff-top-9
-partition    0.069% (0.83 mV)                1.0%               signoff-11
+top          0.28% (3.4 mV)                  2.0%               signoff-top-22
+partition    0.070% (0.84 mV)                1.0%               signoff-21
 ===========  ==============================  =================  ===============
 
 Sign-off takes the strap ends as ideal supplies, so the drop in the chip's own grid up to the strap ends is not
-in these figures. The top's power is 95.1 mW, of which the SRAMs take 38.9 mW
-(signoff-top-9).
+in these figures. The top's power on the workload is 65.2 mW, of which the four partitions take 27.7 mW and the
+top's nine SRAMs 1.9 mW (signoff-top-22); ``runs/power.rst`` breaks it down.
 
 PLL keep-out
 ------------
@@ -259,8 +259,14 @@ Known weaknesses and open items
   skid buffer (hand calculation in the specification), and the samples are dropped and counted (SKID).
 * A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it. Every event carries its die
   index, so the host pairs the two events.
-* The ``ring_clk`` and ``up_clk`` register groups of the top, its flag input registers and the occupancy flags
-  have no clock gate (specification, Clock gating).
+* The sign-off's power figure counts each SRAM access from the probabilities of its enables as if they were
+  independent, so an access with both the macro enable and the read or write enable high counts for less than
+  the Liberty energy of one access. Multiplied out from the enables' duty in the workload, the Liberty energies
+  give about 8 mW more for the top's SRAMs and 3 mW more for each partition's over the whole run (release 1.4's
+  layouts, power-1 to power-4). This is an estimate from the figures, not checked on waveforms.
+* The clock gates add power of their own: 3.4 mW at the top and 0.46 mW in each partition on the workload. In the
+  active window each partition takes 20.1 mW against release 1.4's 20.0 mW, since its stage registers load in
+  nearly every cycle there; the saving lies in the time without samples.
 * The top's core reset synchronizer sits beside the ``rst_n`` pin on the west edge, 2.6 mm from the centre of
   the registers it resets, and seven repeaters take about half of the tree's insertion delay. The synchronizer
   also drives the partitions' trunk, which runs east from it, so it was not moved.
@@ -270,10 +276,9 @@ Known weaknesses and open items
   since top-21.
 * One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
   load handshake, which no check at the ports can detect (commit b115e44).
-* Four mutants of the partition survive its mutant check, which catches 29 of 30 and 17 of 20 (commit 18c20b0).
-  Mutants 4 and 90 move a load at a line start and the end of a commit across a core reset by less than one
-  core cycle, against a handshake whose latency the specification leaves open. Mutant 108 adds reference store
-  reads in cycles without a transfer, and mutant 110 loads the histogram word's snapshot in every core cycle but
-  its acknowledge, and neither reaches a port. Mutant 108 would corrupt the references if the pair bus showed
-  index 0 or a line start in a cycle without a transfer, which the top never does, since its relay registers
-  hold the last transfer. Verification runs (Partition mutant survivors) gives the reasons with the RTL lines.
+* Four mutants of the partition survive its mutant check, which catches 27 of 30 and 19 of 20 (signoff-21).
+  Mutants 12 and 90 move a load at a line start and the end of a commit across a core reset by less than one
+  core cycle, against a handshake whose latency the specification leaves open (release 1.4's mutants 4 and 90).
+  Mutants 10 and 17 hold a counter's clock gate open, which changes no register. The RTL's assertions catch
+  mutants 10 and 17, and release 1.4's mutants 108 and 110, as faults of the configuration, but the mutant check
+  runs its mutants without assertions (Verification runs, Activity checks).
