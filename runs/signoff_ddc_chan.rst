@@ -326,3 +326,10 @@ Faults                       none listed     4 of 4
 
 The power goal of at most 8.66 mW passes. The 272 more logic cells are the 79 more clock gates and the enables of
 the stage registers.
+
+``signoff run --release`` on signoff-21's results, in the same checkout with the figures that the whole run recorded
+(its own ``--out``)::
+
+   SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels
+
+with its figures equal to those recorded (record: 18 of 18) and the locked files compared (lock).

@@ -689,3 +689,10 @@ The power goal of at most 89.2 mW passes. The worst setup path runs in the bin a
 Hold is worst at the fast corner into the event buffer's SRAM (``u_evt_fifo.write_count`` to its address pins,
 as flat timing finds too), +0.051 ns beyond the 50 ps of uncertainty. The global router left 102 tracks of overflow before detailed
 routing, against 479 in release 1.3, and the detailed router cleared them. The kit's extra DRC rules were not run.
+
+``signoff run --release`` on signoff-top-22's results, in the same checkout with the figures that the whole run
+recorded (its own ``--out``)::
+
+   SIGNOFF PASS ddc_top: 32 passed; not applicable: frozen, rebuilt
+
+with its figures equal to those recorded (record: 18 of 18).
