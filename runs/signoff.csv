@@ -2,35 +2,35 @@ name,figure,value
 ddc_chan,bench_channel_msps,236.1
 ddc_chan,bench_traffic_end_ns,79424
 ddc_chan,bench_traffic_start_ns,28604
-ddc_chan,cell_area_um2,194159
+ddc_chan,cell_area_um2,198697
 ddc_chan,core_area_um2,505953
 ddc_chan,die_area_um2,514985
-ddc_chan,excepted_endpoints,2019
+ddc_chan,excepted_endpoints,2099
 ddc_chan,exceptions,7
-ddc_chan,hold_slack_ns,0.065338
+ddc_chan,hold_slack_ns,0.075376
 ddc_chan,max_delays_ns,8.47
 ddc_chan,period_ns,8.47
-ddc_chan,power_mw,9.11969
-ddc_chan,setup_slack_ns,0.559655
-ddc_chan,synth_cells,8153
-ddc_chan,timed_endpoints,10622
-ddc_chan,wire_length_um,486283
+ddc_chan,power_mw,6.93674
+ddc_chan,setup_slack_ns,0.681304
+ddc_chan,synth_cells,8424
+ddc_chan,timed_endpoints,10862
+ddc_chan,wire_length_um,495840
 ddc_top,bench_channel_msps,236.1
 ddc_top,bench_traffic_end_ns,79424
 ddc_top,bench_traffic_start_ns,28604
-ddc_top,cell_area_um2,1.33026e+06
+ddc_top,cell_area_um2,1.35066e+06
 ddc_top,core_area_um2,5.54993e+06
 ddc_top,die_area_um2,5.57642e+06
-ddc_top,excepted_endpoints,29696
+ddc_top,excepted_endpoints,30684
 ddc_top,exceptions,19
-ddc_top,hold_slack_ns,0.097084
+ddc_top,hold_slack_ns,0.051007
 ddc_top,max_delays_ns,8.47
 ddc_top,period_ns,8.47
-ddc_top,power_mw,93.8519
-ddc_top,setup_slack_ns,0.319277
-ddc_top,synth_cells,51570
-ddc_top,timed_endpoints,67479
-ddc_top,wire_length_um,4.39299e+06
+ddc_top,power_mw,65.2053
+ddc_top,setup_slack_ns,0.327888
+ddc_top,synth_cells,51096
+ddc_top,timed_endpoints,68969
+ddc_top,wire_length_um,4.67373e+06
 ddc_top-ninth,bench_channel_msps,236.1
 ddc_top-ninth,bench_traffic_end_ns,79424
 ddc_top-ninth,bench_traffic_start_ns,28604
