@@ -475,3 +475,43 @@ and +5.024 ns (shift) at the slow corner (release 1.3: +4.614 and +5.039 ns). Ev
 of both modes. The least margins are +0.876 ns to a maximum (``scan_en``, ``scan_in[0]`` and ``scan_mode`` of
 ``u_chan1``, functional mode, slow corner; +0.886 ns in release 1.3) and +0.085 ns to a minimum (the flag outputs
 of ``u_chan3`` at the fast corner, unchanged).
+
+Release 1.5
+-----------
+
+The whole run of commit 20916fc ran the own checks on top-43 and route-15 (``make own-checks`` inside ``make
+signoff``), with the clock gating check of the final netlists added.
+
+========================  ==================================================================  ==============
+Target                    Result on release 1.5                                               Passed
+========================  ==================================================================  ==============
+``gating-chan``           1,478 of 1,707 registers behind 190 clock gates; 9 ungated groups   every group
+                          of eight bits or more, each listed with its reason
+``gating-top``            11,029 of 11,791 registers behind 1,358 clock gates; 41 ungated     every group
+                          groups of eight bits or more, each listed with its reason
+``gating-bad``            the case's 8-bit group without a gate or reason fails, alone        fails as it must
+``scan-chan``             chains of 1,548 and 159 flops                                       2 of 2
+``scan-top``              chains of 3,502 (four), 3,501, 204, 636 and 270 flops               8 of 8
+``xcheck``                control outputs known for 1,000 cycles, five designs                12 of 12
+``flat-timing``           both modes at both corners, every budget group at every instance    44 of 44
+``floorplan-routed``      keep-out, pins, layers; the chains through the partitions, 11,791   every target
+                          scan flops chained
+``antenna-strict``        no marker in either GDS                                             2 of 2
+========================  ==================================================================  ==============
+
+Flat timing, worst slack (ns):
+
+===========  ================  ================  ======================================================
+Run          Setup 1.4, 1.5    Hold 1.4, 1.5     Worst path of 1.5
+===========  ================  ================  ======================================================
+func slow    +0.280, +0.327    +0.299, +0.291    setup ``u_bins.u_arb.state[1]`` to ``x0_occ``
+func fast    +3.140, +3.146    +0.065, +0.051    hold ``u_evt_fifo.write_count[6]`` to the buffer SRAM
+shift slow   +4.056, +3.782    +0.299, +0.291    setup ``rst_n`` to ``u_chan3/u_hist.clear_addr[4]``
+shift fast   +6.713, +6.608    +0.065, +0.051    as shift slow and func fast
+===========  ================  ================  ======================================================
+
+The core reset reaches 1,938 registers through 10 buffers, with recovery slack of +4.612 ns (functional) and
++4.817 ns (shift) at the slow corner (release 1.4: +4.604 and +5.024 ns). Every instance meets every budget of
+both modes. The least margins are +0.421 ns to a maximum (``scan_en``, ``scan_in[0]`` and ``scan_mode`` of
+``u_chan1``, functional mode, slow corner; +0.876 ns in release 1.4) and +0.077 ns to a minimum (the pixel pair
+bus of ``u_chan2`` at the fast corner; +0.085 ns).
