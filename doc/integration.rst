@@ -264,6 +264,9 @@ Known weaknesses and open items
   the Liberty energy of one access. Multiplied out from the enables' duty in the workload, the Liberty energies
   give about 8 mW more for the top's SRAMs and 3 mW more for each partition's over the whole run (release 1.4's
   layouts, power-1 to power-4). This is an estimate from the figures, not checked on waveforms.
+* Every port stays on its edge and layers, but the positions along the edges differ from release 1.4's at both
+  levels (``doc/pins.rst``), because the floorplan places the pins of each edge from the netlist. The block that
+  abuts the west edge, and the top's wiring to the partitions' south edges, must take release 1.5's positions.
 * The clock gates add power of their own: 3.4 mW at the top and 0.46 mW in each partition on the workload. In the
   active window each partition takes 20.1 mW against release 1.4's 20.0 mW, since its stage registers load in
   nearly every cycle there; the saving lies in the time without samples.

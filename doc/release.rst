@@ -1,4 +1,4 @@
-Moundou-DDC release 1.4
+Moundou-DDC release 1.5
 =======================
 
 Moundou-DDC is the die-to-die scatter comparator of a wafer inspector's detection ASIC, built in IHP SG13G2
@@ -7,55 +7,77 @@ an event for each run of pixels whose difference exceeds a threshold learned per
 delivered as the hard block ``ddc_top`` of 2726.88 x 2044.98 um, which holds nine SRAMs and four instances of
 the hardened partition ``ddc_chan`` with two SRAMs each.
 
-Release 1.4's top is release 1.3's routed top with the NINTH correction applied as a functional ECO
-(``runs/eco_ninth.rst``). The partition is release 1.3's (route-10, the same DEF).
+Release 1.5 has release 1.4's function, rate and timing at about two thirds of its power. Both levels were
+rebuilt from the sources, which now hold the NINTH correction that release 1.4 made as an ECO.
 
 Figures
 -------
 
-The figures come from the whole run of ``make signoff`` on a clean checkout of commit cf18ad3 (layouts ninth-2
-on top-37 and route-10, sign-off runs signoff-ninth-2 and signoff-17), and the limits are the specification's.
-top-37 is release 1.3's top rebuilt from that checkout, the same DEF as top-36, signed off again by
-signoff-top-20 with release 1.3's figures. Timing figures are the worst slack of the sign-off run over both
-modes and all three corners.
+The figures come from the whole run of ``make signoff`` on a clean checkout of commit 20916fc (layouts top-43 and
+route-15, sign-off runs signoff-top-22 and signoff-21), and the limits are the specification's. Timing figures are
+the worst slack of the sign-off run over both modes and all three corners.
 
 ==============================  ============  ============  ======================  ====================
 Figure                          ddc_top       ddc_chan      Limit                   Run
 ==============================  ============  ============  ======================  ====================
-Setup slack (ns)                +0.280        +0.560        at least 0              sign-off runs
-Hold slack (ns)                 +0.098        +0.065        at least 0              sign-off runs
-Static IR drop (% of VDD)       0.42          0.069         2.0 and 1.0             sign-off runs
-Logic cells                     49,800        7,965         128,000 and 16,000      sign-off runs
+Power at the workload (mW)      65.21         6.94          89.2 and 8.66 (goals)   sign-off runs
+Release 1.4 (mW)                93.88         9.12                                  signoff-ninth-2, -17
+Setup slack (ns)                +0.328        +0.681        at least 0              sign-off runs
+Hold slack (ns)                 +0.051        +0.075        at least 0              sign-off runs
+Static IR drop (% of VDD)       0.28          0.070         2.0 and 1.0             sign-off runs
+Logic cells                     49,685        8,237         128,000 and 16,000      sign-off runs
 Die area (mm2)                  5.576         0.515         outline at RTL freeze   sign-off runs
-Power at the workload (mW)      93.88         9.12          none                    sign-off runs
-Line coverage                   98.6%         100%          90%                     sign-off runs
-Branch coverage                 98.4%         99.6%         90%                     sign-off runs
-Mutants caught                  30/30, 19/20  29/30, 17/20  85% and 70%             sign-off runs
+Line coverage                   98.7%         100%          90%                     sign-off runs
+Branch coverage                 98.5%         99.6%         90%                     sign-off runs
+Mutants caught                  30/30, 19/20  27/30, 19/20  85% and 70%             sign-off runs
+Faults caught                   3 of 3        4 of 4        all                     sign-off runs
 ==============================  ============  ============  ======================  ====================
 
 =================================  ==================  ==============  ===============================
 Figure                             Measured            Limit           Run
 =================================  ==================  ==============  ===============================
-Sustained rate per channel         236.1 MS/s          236 MS/s        ``test=workload``, signoff-ninth-2
-NINTH on ``multihit_ninth``        421, every drop     421 (model)     signoff-ninth-2, bench and gatesim
-Start cells moved by the ECO       0                   0               frozen, signoff-ninth-2
+Sustained rate per channel         236.1 MS/s          236 MS/s        ``test=workload``, signoff-top-22
+Power, active window, top          165.79 mW           none            power-13 (release 1.4: 179.88)
+Power after the stream, top        24.72 mW            none            power-14 (release 1.4: 65.40)
+Power, active window, partition    20.08 mW            none            power-11 (release 1.4: 19.95)
+Power after the stream, partition  2.50 mW             none            power-12 (release 1.4: 6.34)
+Registers behind a clock gate      12,507 of 13,498    every group     ``make gating-top gating-chan``
 Flag latency (cycles)              11                  12              ``make benches``
-Flat timing, setup and hold        +0.280, +0.065 ns   0               ``make flat-timing-eco``
-Least budget margin                +0.085 ns           0               ``make flat-timing-eco``
-Core reset recovery, func, shift   +4.604, +5.024 ns   4.235 ns (aim)  ``make flat-timing-eco``
-Longest scan chain (flops)         3,502               none            ``make scan-eco``
-Starting utilization, top          51.9%               52%             ``make floorplan-eco``
+Flat timing, setup and hold        +0.327, +0.051 ns   0               ``make flat-timing``
+Least budget margin                +0.077 ns           0               ``make flat-timing``
+Longest scan chain (flops)         3,502               none            ``make scan-top``
 =================================  ==================  ==============  ===============================
 
-All three configurations give SIGNOFF PASS in that run, and the ECO's configuration in ``signoff run --release`` on
-its results too (32 checks, record 18 of 18), recorded in ``runs/signoff_ddc_top.rst``,
-``runs/signoff_ddc_chan.rst`` and ``runs/eco_ninth.rst``. The project's own checks pass on both levels and on
-the changed top (``runs/own_checks.rst``). The kit's extra DRC rules, which the top's runs leave out, found no
-marker on release 1.3's top (``runs/signoff_ddc_top.rst``) or on the changed top (``runs/eco_ninth.rst``) in runs
-of their own. The design is signed off with no item open.
+Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
+``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass on both levels
+(``runs/own_checks.rst``). The kit's extra DRC rules are left out of the top's runs, as the command does at a
+release of over 10,000 cells. The design is signed off with no item open.
 
-Changes since release 1.3
+Changes since release 1.4
 -------------------------
+
+* Power on the workload falls from 93.88 to 65.21 mW at the top and from 9.12 to 6.94 mW in each partition
+  (``runs/power.rst``). Almost all of it was clock power of registers that loaded in every cycle.
+* Every register group of eight bits or more that loads under an enable is clocked through a gate whose test
+  enable is ``scan_en`` (Specification, Clock gating): the 1,024 occupancy flags a word of 16 at a time, the top's
+  flag input registers, the ring and uplink groups, the status counters and the clear counters. Where synthesis
+  leaves a group without a gate, the RTL places it. The top has 1,358 gates (868 in release 1.4), the partition 190
+  (111).
+* Stage registers load only with their stage's valid and hold between transfers: the bank access pipeline and its
+  read data, the pair bus fields, the arbiter's sample words and the partition's stages 5 to 9.
+* The RTL asserts the specification's rules on SRAM enables, snapshot loads and its own clock gates (Memory and
+  register activity). Seven faults, among them release 1.4's partition mutants 108 and 110, must fail the bench.
+* NINTH's correction of release 1.4 is in the RTL, so the top is built from the sources again; the ECO's stage
+  and patches are gone from the build. The interface and the function are release 1.4's.
+* The scan chains keep release 1.3's balance (3,501 to 3,502 flops in the core chains), and the reset trees are built as in release 1.3. The
+  layout flow's tree flattening keeps logic that reads a net inverted behind one inverter.
+* The testbench is the locked one, release 1.4's with its NINTH case; it runs ``multihit_ninth`` in place of
+  ``multihit``.
+* Every port keeps its edge and layers, but its position along the edge moved at both levels, since the
+  floorplan places the pins from the netlist (``doc/pins.rst``, generated from release 1.5's layouts).
+
+Changes from release 1.3 to 1.4
+-------------------------------
 
 * NINTH counts every ninth-hit drop in the cycle of its access, up to 8 a cycle, until it saturates (Interface,
   arbitration cases). Release 1.3 stepped it by at most 2 a cycle and kept the rest in a 3-bit count that
@@ -168,39 +190,38 @@ From a clean checkout, with ``PDK_ROOT`` and ``FLOW_HOME`` set and the tools ins
    make signoff
    make handoff
 
-``make signoff`` builds both levels of release 1.3 to GDS, applies the NINTH ECO to the routed top, runs the
-whole sign-off of the partition, of release 1.3's top and of the changed top, and runs the project's own checks
-on all three layouts. It ends with the hand-off itself, so the second command is needed only to write the
-hand-off again from the layouts and sign-off runs in the build. The top's views come from the changed top
-(``build/ddc_top-ninth``), and the netlists and parasitics are taken from ``build/signoff/ddc_top-ninth`` and
-``build/signoff/ddc_chan``, or from the folders that ``SIGNOFF_ECO_OUT`` and ``SIGNOFF_CHAN_OUT`` name.
+``make signoff`` builds both levels to GDS, runs the whole sign-off of the partition and of the top, and runs the
+project's own checks on both layouts. It ends with the hand-off itself, so the second command is needed only to
+write the hand-off again from the layouts and sign-off runs in the build. The netlists and parasitics are taken
+from ``build/signoff/ddc_top`` and ``build/signoff/ddc_chan``, or from the folders that ``SIGNOFF_TOP_OUT`` and
+``SIGNOFF_CHAN_OUT`` name. Release 1.4 is rebuilt from tag ``v1.4`` the same way; its lock check fails there,
+since the current lock holds release 1.5's testbench.
 
 Open items
 ----------
 
-* ``signoff/pending`` is gone: no item of the sign-off or the own checks stands open.
+* No list of open items stands: no item of the sign-off or of the own checks is open.
 * The kit's extra DRC rules are left out of the top's sign-off runs, as the command does at a release of over
-  10,000 cells. Their own run on release 1.3's top found no marker in any of the six parts
-  (``runs/signoff_ddc_top.rst``), nor their run on the changed top, in three parts of 862 rules
-  (``runs/eco_ninth.rst``). The partition's sign-off run includes them. Density was not checked.
-* The NINTH case holds three drops a cycle for 7 consecutive cycles, not for more than 8 as the change asked:
-  with an 8-entry skid buffer and two samples a cycle no stream can give more than 8, and 8 needs a sweep hold
-  in one exact cycle (``runs/eco_ninth.rst``).
-* The ECO's detailed route laid 393 nets again beyond the 530 that the stage freed, and the top's worst setup
-  path, which the ECO did not touch, lost 39 ps to it.
-* The known weaknesses of the design are listed in the Integration notes (Known weaknesses and open items),
-  among them the 2.6 mm from the core reset synchronizer to its tree and an overflow of 479 tracks before
-  detailed routing.
-* The release run caught 29 of 30 and 17 of 20 of the partition's mutants; the other four show at the ports only
-  as a shift of less than one core cycle against a handshake latency that the specification leaves open, or not
-  at all (``runs/verification.rst``).
+  10,000 cells, and were not run on release 1.5's top. The partition's sign-off run includes them. Density was not
+  checked.
+* The power check counts an SRAM access from its enables' probabilities as if they were independent, which
+  gives less than the Liberty energy per access. From the enables' duty, release 1.4's SRAMs would take about
+  20 mW more at the top, partitions included; release 1.5 changes no SRAM access, so the cut stands. This is an
+  estimate, not checked on waveforms.
+* In the active window each partition takes 20.08 mW, 0.6% over release 1.4's 19.95 mW, since its stage
+  registers load in nearly every cycle there and the gates add their own power.
+* The partition's mutant check leaves four survivors and the top's one (``runs/verification.rst``); the mutant
+  check runs its mutants without the RTL's assertions, which catch two of them as faults.
+* The pin positions along their edges are not release 1.4's (see above).
+* The known weaknesses of the design are listed in the Integration notes (Known weaknesses and open items).
 
 Release
 -------
 
 =======  ==========================================================================
-Commit   cf18ad3, the commit of every figure above
-Tag      ``v1.4``, on commit cf18ad3; these notes were written after it
-Before   release 1.3, commit a51c7a8, tag ``v1.3``; release 1.2, commit 86435bf, tag ``v1.2``; release 1.1,
-         commit 0a5dd5c, tag ``v1.1``; release 1.0, commit 953774c, tag ``v1.0``
+Commit   20916fc, the commit of every figure above
+Tag      ``v1.5``, on commit 20916fc; these notes were written after it
+Before   release 1.4, commit cf18ad3, tag ``v1.4``; release 1.3, commit a51c7a8, tag ``v1.3``; release 1.2,
+         commit 86435bf, tag ``v1.2``; release 1.1, commit 0a5dd5c, tag ``v1.1``; release 1.0, commit 953774c,
+         tag ``v1.0``
 =======  ==========================================================================
