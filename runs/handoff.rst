@@ -205,3 +205,19 @@ unchanged. The readback of the top GDS (96,338,190 bytes) found the box equal to
 instances at the places of release 1.3; the top now holds 114,441 standard cells of 57 kinds (114,274 in release
 1.3: the ECO's 416 cells in and 108 out, and fewer fill cells), and 179,857 when flattened, of which 64,791 are
 fill and decap. The partition's cells are those of release 1.3.
+
+Release 1.5
+-----------
+
+``make handoff`` ran at the end of the whole run's ``make signoff SIGNOFF_FLAGS=--record`` on commit 20916fc,
+with that run's layouts (top-43, route-15) and sign-off folders. The top's views come from the top's own layout
+and sign-off run again, since the NINTH ECO is part of the sources. The manifest names both runs::
+
+   # commit 20916fc, tree modified (1 paths)
+   # sign-off run of ddc_chan: build/signoff/ddc_chan, SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, record
+   # sign-off run of ddc_top: build/signoff/ddc_top, SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, record
+
+The manifest lists 22 files. The one modified path is ``runs/signoff.csv``, which the run's ``--record`` rewrote with
+release 1.5's figures and which a later commit holds (1d68cb1). The readback of the top GDS found the box equal to
+the outline and all 21 expected instances; flattened, the top holds 175,736 standard cells, of which 59,128 are
+fill and decap.
