@@ -482,7 +482,7 @@ the counters but not the snapshot registers.
 NINTH adds the drops of all four banks in each cycle, up to 8 (a merged pair on a full word drops two). Up to
 release 1.3 it took at most 2 a cycle and held the rest in a 3-bit count, which wrapped and lost 8 drops when
 three drops a cycle met two counted for six cycles. Release 1.4 corrected it by a functional ECO on the routed
-top.
+top, and from release 1.5 the correction is part of the RTL.
 
 =============  =========  ==============================================================================
 Counter        Level      Counts
@@ -617,17 +617,16 @@ core chain and then through a segment of the top's flip-flops, and chain 4 holds
 =======  ===============  ========  ====================================================================
 Chain    Clock            Flops     Content
 =======  ===============  ========  ====================================================================
-0 to 3   ``clk``          3,499     core chain (partition chain 0, 1,548 flip-flops) of ``u_chan0`` to
-                          to 3,502  ``u_chan3``, then 1,951 to 1,954 of the top's core-domain flip-flops
+0 to 3   ``clk``          3,502     core chain (partition chain 0, 1,548 flip-flops) of ``u_chan0`` to
+                                    ``u_chan3``, then 1,954 of the top's core-domain flip-flops
 4        ``clk``          3,501     the remaining core-domain flip-flops of the top
-5        ``ring_clk``     203       the top's ring-domain flip-flops
+5        ``ring_clk``     204       the top's ring-domain flip-flops
 6        ``ring_clk``     636       ring chains (partition chain 1, 159 flip-flops) of ``u_chan0`` to
                                     ``u_chan3``, in that order
 7        ``up_clk``       270       the top's uplink-domain flip-flops
 =======  ===============  ========  ====================================================================
 
-The lengths are those of release 1.4, whose ECO took the three flip-flops of the old NINTH waiting count out of
-chains 2 (now 3,499) and 3 (now 3,500). A pattern load takes as many shift cycles as the longest chain, 3,502
+The lengths are those of release 1.5 (``make scan-top``). A pattern load takes as many shift cycles as the longest chain, 3,502
 (175 us at 20 MHz). Up to release 1.2 chain 4 held all 11,315 core-domain flip-flops of the top, and a load took
 11,315 cycles (566 us).
 
