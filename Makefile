@@ -14,7 +14,7 @@ TOP_RTL := $(call rtl_of,designs/ddc_top.json)
 TOP_RESET_CLOCKS := rst_n clk ring_rst_n ring_clk up_rst_n up_clk
 lefs_of = $(foreach m,$(1),--macro-lef $(SRAM_DIR)/lef/$(m).lef)
 PLACE_SCRIPTS := flow/common.tcl flow/checks.tcl flow/place.tcl flow/supplies.tcl flow/tracks.tcl \
-                 flow/scan_swap.tcl flow/scan_stitch.tcl
+                 flow/scan_swap.tcl flow/scan_stitch.tcl flow/pin_plan.tcl
 STAGE_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/ddc_chan.cfg.tcl constraints/ddc_chan.func.sdc
 CHAN_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 CHAN_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
@@ -96,7 +96,7 @@ $(CHAN)/cells.json: $(CHAN)/synth.v $(STAMPS)/chan_cells.sha256
 place-chan: $(CHAN)/3_place.def
 
 chan_place.files = $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_chan.cfg.tcl flow/ddc_chan_floorplan.tcl flow/ddc_chan_pdn.tcl \
-                   constraints/ddc_chan.func.sdc
+                   flow/pins/ddc_chan.pins constraints/ddc_chan.func.sdc
 chan_place.command = LEVEL=ddc_chan OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(CHAN)/place.log)
 
 $(CHAN)/3_place.def: $(CHAN)/synth.v $(STAMPS)/chan_place.sha256
@@ -223,7 +223,7 @@ runs/sizing_units.rst: $(TOP)/units/synth.v $(TOP)/synth.v scripts/unit_cells.py
 place-top: $(TOP)/3_place.def
 
 top_place.files = $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_top.cfg.tcl flow/ddc_top_floorplan.tcl flow/ddc_top_pdn.tcl \
-                  constraints/ddc_top.func.sdc
+                  flow/pins/ddc_top.pins constraints/ddc_top.func.sdc
 top_place.command = LEVEL=ddc_top OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(TOP)/place.log)
 
 $(TOP)/3_place.def: $(TOP)/synth.v $(VIEWS) $(STAMPS)/top_place.sha256

@@ -41,8 +41,5 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
 }
 
-# pins: all on the edge that faces the middle band, in the span clear of the band's SRAMs
-set pin_to [expr {$width - 10.0}]
-set_io_pin_constraint -pin_names [lmap port [$block getBTerms] {$port getName}] \
-    -region bottom:$chan_pin_from-$pin_to
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+# pins: all on the edge that faces the middle band, as the committed plan places them
+source flow/pin_plan.tcl

@@ -199,21 +199,5 @@ $strip_cap setMaxDensity 30
 set global_placement_blockages [list $column_cap $strip_cap]
 
 # pins: samples and core clock west above the bank tiles, events, uplink and ring east in the band,
-# scan south between the keep-out and u_chan2
-set west {}
-set east {}
-set south {}
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    switch -glob $name {
-        smp_* - clk - rst_n { lappend west $name }
-        evt_* - up_* - ring_* { lappend east $name }
-        scan_* { lappend south $name }
-        VDD - VSS { }
-        default { error "pins: no edge for port $name" }
-    }
-}
-set_io_pin_constraint -pin_names $west -region left:[expr {$tiles_top + $pin_margin}]-[expr {$height - $pin_margin}]
-set_io_pin_constraint -pin_names $east -region right:[expr {$band_bottom + $pin_margin}]-[expr {$band_top - $pin_margin}]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$keepout + $pin_margin}]-[expr {$west_column - $pin_margin}]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+# scan south between the keep-out and u_chan2, as the committed plan places them
+source flow/pin_plan.tcl
