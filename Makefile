@@ -330,9 +330,9 @@ ci-parts:
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches
 
-# the pin plan script, the hand-off manifest, the stricter antenna check, the unit latch check, the clock gating
-# check and the power breakdown against inputs that must fail them
-ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad
+# the pin plan script, the pin check, the hand-off manifest, the stricter antenna check, the unit latch check, the
+# clock gating check and the power breakdown against inputs that must fail them
+ci-checks: pins-bad pins-check-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad
 
 # the synthesized case keeps its latch, and the unit check must name it
 UNIT_LATCH := build/unit_latch
@@ -362,6 +362,7 @@ ci-early-top: $(TOP)/area/synth.v
 
 ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json
 	$(PYTHON) scripts/check_floorplan.py ddc_chan
+	$(PYTHON) scripts/pin_check.py $(CHAN)/3_place.def --plan flow/pins/ddc_chan.pins
 	! $(PYTHON) scripts/check_floorplan.py ddc_top --def tests/cases/floorplan_keepout/ddc_top.def > $(CHAN)/floorplan_keepout.log 2>&1
 	grep -q "^FAIL keep-out cells" $(CHAN)/floorplan_keepout.log
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 1201760 514080 ) ;/' $(CHAN)/3_place.def > $(CHAN)/floorplan_wide.def

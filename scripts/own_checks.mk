@@ -5,9 +5,10 @@ OWN := build/own
 TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_1_eco.v $(TOP)/6_final.v) $(TOP)/3_place.v)
 
 .PHONY: own-checks scan-chan scan-top scan-cut scan-misstated floorplan-chain-bad xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
-	antenna-strict antenna-cases
+	antenna-strict antenna-cases pins-chan pins-top pins-check-bad
 
-own-checks: gating-chan gating-top scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed floorplan-chain-bad antenna-strict
+own-checks: gating-chan gating-top scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed floorplan-chain-bad antenna-strict \
+	pins-chan pins-top
 
 scan-chan: $(CHAN)/6_final.def
 	$(PYTHON) scripts/scan_shift.py ddc_chan --netlist $(CHAN)/6_final.v --record $(CHAN)/place.log --work $(OWN)/scan_chan
@@ -97,3 +98,35 @@ antenna-cases:
 		--work $(ANTENNA_CASES)/m2_diode_stock --stock
 	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/antenna_m1_diode.gds antenna_m1_diode \
 		--work $(ANTENNA_CASES)/m1_diode
+
+# the pins of both routed layouts, and the partition's abstract, against the committed pin plans; a later
+# layout of the top can be named in TOP_PINS_DEF
+TOP_PINS_DEF ?= $(TOP)/6_1_eco.def
+
+pins-chan: $(CHAN)/6_final.def $(VIEWS)
+	$(PYTHON) scripts/pin_check.py $(CHAN)/6_final.def --plan flow/pins/ddc_chan.pins --lef $(CHAN)/views/ddc_chan.lef
+
+pins-top: $(TOP_PINS_DEF)
+	$(PYTHON) scripts/pin_check.py $(TOP_PINS_DEF) --plan flow/pins/ddc_top.pins
+
+# The pin check must fail on a layout with one pin moved, one missing and one extra, on one with a changed
+# layer and a changed shape, each on exactly those pins, and on a layout that it cannot read.
+PINS_BAD := tests/cases/pins_moved
+
+pins-check-bad:
+	mkdir -p $(OWN)/pins_bad
+	! $(PYTHON) scripts/pin_check.py $(PINS_BAD)/moved.def --plan $(PINS_BAD)/ddc_chan.pins > $(OWN)/pins_bad/moved.log 2>&1
+	test $$(grep -c "^FAIL" $(OWN)/pins_bad/moved.log) -eq 3 \
+		&& grep -q "^FAIL $(PINS_BAD)/moved.def pin clk: moved to (918720, 360), planned (918240, 360)$$" $(OWN)/pins_bad/moved.log \
+		&& grep -q "^FAIL $(PINS_BAD)/moved.def pin pix_valid: missing" $(OWN)/pins_bad/moved.log \
+		&& grep -q "^FAIL $(PINS_BAD)/moved.def pin rst_n: extra" $(OWN)/pins_bad/moved.log \
+		|| { cat $(OWN)/pins_bad/moved.log; exit 1; }
+	! $(PYTHON) scripts/pin_check.py $(PINS_BAD)/reshaped.def --plan $(PINS_BAD)/ddc_chan.pins > $(OWN)/pins_bad/reshaped.log 2>&1
+	test $$(grep -c "^FAIL" $(OWN)/pins_bad/reshaped.log) -eq 2 \
+		&& grep -q "^FAIL $(PINS_BAD)/reshaped.def pin cfg_ready: layer Metal4, planned Metal2$$" $(OWN)/pins_bad/reshaped.log \
+		&& grep -q "^FAIL $(PINS_BAD)/reshaped.def pin flag_die\[2\]: shape (200, 1000), planned (200, 720)$$" \
+			$(OWN)/pins_bad/reshaped.log \
+		|| { cat $(OWN)/pins_bad/reshaped.log; exit 1; }
+	! $(PYTHON) scripts/pin_check.py $(PINS_BAD)/unreadable.def --plan $(PINS_BAD)/ddc_chan.pins > $(OWN)/pins_bad/unreadable.log 2>&1
+	grep -q "^FAIL pin clk: cannot read + POLYGON" $(OWN)/pins_bad/unreadable.log || { cat $(OWN)/pins_bad/unreadable.log; exit 1; }
+	@echo "pins-check-bad: the pin check failed on the moved, reshaped and unreadable pins, as it must"
