@@ -166,6 +166,22 @@ partitions and TopMetal2 straps (4 um wide, 75.6 um pitch) across the whole die.
 bank and event buffer SRAMs, and each partition's TopMetal1 straps are joined from the TopMetal2 straps
 above them. The supply pins are the TopMetal2 strap ends on the east and west edges, 6 um long.
 
+Pins
+----
+
+The signal ports of both levels are placed from committed pin plans, ``flow/pins/ddc_chan.pins`` for the
+partition (147 ports) and ``flow/pins/ddc_top.pins`` for the top (251 ports), and no longer from the netlist.
+Each plan lists every port with its layer, its shape and its location in database units. Both plans were
+extracted by ``scripts/pin_plan_extract.py`` from the routed layouts of release 1.5 (commit 20916fc), so the
+pins keep the edges, layers, shapes and positions that release 1.5 handed off, and one partition abstract
+still serves all four instances. The floorplan places each port with ``place_pin`` as a fixed pin, and it
+stops with an error on a port that has no entry, an entry that names no port, or a pin whose shape differs
+from its entry. The supply pins are not in the plans, because the power grid draws them.
+
+A pin is moved by editing its plan, which redoes placement. The pin check (``make pins-chan`` and
+``make pins-top``) holds the routed layouts and the partition's abstract to the plans, and CI holds the
+placed partition to its plan. The Pin plan document lists the positions by edge.
+
 Top clock trees, routing and repairs
 ------------------------------------
 

@@ -86,9 +86,11 @@ $(HANDOFF)/ddc_top_slow.lib: $(HANDOFF_TOP_LAYOUT).def $(VIEWS) $(STAMPS)/top_vi
 PIN_RUNS ?= top-43 and route-15, release 1.5
 PIN_LEF := $(CHAN)/views/ddc_chan.lef
 PIN_DEF := $(TOP)/6_1_eco.def
+PIN_PLANS := flow/pins/ddc_top.pins flow/pins/ddc_chan.pins
 
 pins:
-	$(PYTHON) scripts/pin_plan.py --lef $(PIN_LEF) --def $(PIN_DEF) --runs "$(PIN_RUNS)" -o doc/pins.rst
+	$(PYTHON) scripts/pin_plan.py --lef $(PIN_LEF) --def $(PIN_DEF) --runs "$(PIN_RUNS)" $(foreach plan,$(PIN_PLANS),--plan $(plan)) \
+		-o doc/pins.rst
 
 # pins off every edge and an unreadable pin shape must each fail the pin plan
 PIN_BAD := tests/cases/pin_plan_bad
