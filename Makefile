@@ -360,7 +360,7 @@ ci-early-chan: $(CHAN)/3_place.def
 ci-early-top: $(TOP)/area/synth.v
 	signoff run signoff/ddc_top.toml --early $(TOP)/area/synth.v
 
-ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json
+ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json pins-floorplan-bad
 	$(PYTHON) scripts/check_floorplan.py ddc_chan
 	$(PYTHON) scripts/pin_check.py $(CHAN)/3_place.def --plan flow/pins/ddc_chan.pins
 	! $(PYTHON) scripts/check_floorplan.py ddc_top --def tests/cases/floorplan_keepout/ddc_top.def > $(CHAN)/floorplan_keepout.log 2>&1

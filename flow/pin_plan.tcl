@@ -1,6 +1,6 @@
 # pins from the committed plan
 set block [ord::get_db_block]
-set plan_file flow/pins/$level.pins
+set plan_file [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : "flow/pins/$level.pins"}]
 set plan_channel [open $plan_file]
 set plan_lines [split [read $plan_channel] "\n"]
 close $plan_channel

@@ -5,7 +5,7 @@ OWN := build/own
 TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_1_eco.v $(TOP)/6_final.v) $(TOP)/3_place.v)
 
 .PHONY: own-checks scan-chan scan-top scan-cut scan-misstated floorplan-chain-bad xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
-	antenna-strict antenna-cases pins-chan pins-top pins-check-bad
+	antenna-strict antenna-cases pins-chan pins-top pins-check-bad pins-floorplan-bad
 
 own-checks: gating-chan gating-top scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed floorplan-chain-bad antenna-strict \
 	pins-chan pins-top
@@ -130,3 +130,23 @@ pins-check-bad:
 	! $(PYTHON) scripts/pin_check.py $(PINS_BAD)/unreadable.def --plan $(PINS_BAD)/ddc_chan.pins > $(OWN)/pins_bad/unreadable.log 2>&1
 	grep -q "^FAIL pin clk: cannot read + POLYGON" $(OWN)/pins_bad/unreadable.log || { cat $(OWN)/pins_bad/unreadable.log; exit 1; }
 	@echo "pins-check-bad: the pin check failed on the moved, reshaped and unreadable pins, as it must"
+
+# The partition's floorplan must stop on a plan without the port clk and with an entry for no port, and on
+# one whose shape for flag_die[2] is 721 units long, which place_pin does not draw as planned. Both runs
+# write their databases beside their logs.
+PINS_FLOORPLAN_BAD := $(OWN)/pins_floorplan_bad
+
+pins-floorplan-bad: $(CHAN)/synth.v
+	mkdir -p $(PINS_FLOORPLAN_BAD)/unplanned $(PINS_FLOORPLAN_BAD)/odd
+	sed '/^clk /d' flow/pins/ddc_chan.pins > $(PINS_FLOORPLAN_BAD)/unplanned/ddc_chan.pins
+	echo "no_such_port  Metal2  -100  -360  100  360  950880  360  N" >> $(PINS_FLOORPLAN_BAD)/unplanned/ddc_chan.pins
+	! PIN_PLAN=$(PINS_FLOORPLAN_BAD)/unplanned/ddc_chan.pins STAGES=$(PINS_FLOORPLAN_BAD)/unplanned LEVEL=ddc_chan \
+		OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(PINS_FLOORPLAN_BAD)/unplanned/place.log)
+	grep -q "pins: ports without a plan entry: clk, plan entries without a port: no_such_port$$" \
+		$(PINS_FLOORPLAN_BAD)/unplanned/place.log || { tail -5 $(PINS_FLOORPLAN_BAD)/unplanned/place.log; exit 1; }
+	sed 's/^\(flag_die\[2\] *Metal4 *-100 *-360 *100 *\)360 /\1361 /' flow/pins/ddc_chan.pins > $(PINS_FLOORPLAN_BAD)/odd/ddc_chan.pins
+	! PIN_PLAN=$(PINS_FLOORPLAN_BAD)/odd/ddc_chan.pins STAGES=$(PINS_FLOORPLAN_BAD)/odd LEVEL=ddc_chan \
+		OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(PINS_FLOORPLAN_BAD)/odd/place.log)
+	grep -q "pins: flag_die\[2\] was placed as .*, planned Metal4 821660 0 821860 721$$" \
+		$(PINS_FLOORPLAN_BAD)/odd/place.log || { tail -5 $(PINS_FLOORPLAN_BAD)/odd/place.log; exit 1; }
+	@echo "pins-floorplan-bad: the floorplan stopped on the unplanned port, the unknown entry and the odd shape, as it must"
