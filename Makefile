@@ -14,7 +14,7 @@ TOP_RTL := $(call rtl_of,designs/ddc_top.json)
 TOP_RESET_CLOCKS := rst_n clk ring_rst_n ring_clk up_rst_n up_clk
 lefs_of = $(foreach m,$(1),--macro-lef $(SRAM_DIR)/lef/$(m).lef)
 PLACE_SCRIPTS := flow/common.tcl flow/checks.tcl flow/place.tcl flow/supplies.tcl flow/tracks.tcl \
-                 flow/scan_swap.tcl flow/scan_stitch.tcl
+                 flow/scan_swap.tcl flow/scan_stitch.tcl flow/pin_plan.tcl
 STAGE_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/ddc_chan.cfg.tcl constraints/ddc_chan.func.sdc
 CHAN_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 CHAN_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
@@ -96,7 +96,7 @@ $(CHAN)/cells.json: $(CHAN)/synth.v $(STAMPS)/chan_cells.sha256
 place-chan: $(CHAN)/3_place.def
 
 chan_place.files = $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_chan.cfg.tcl flow/ddc_chan_floorplan.tcl flow/ddc_chan_pdn.tcl \
-                   constraints/ddc_chan.func.sdc
+                   flow/pins/ddc_chan.pins constraints/ddc_chan.func.sdc
 chan_place.command = LEVEL=ddc_chan OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(CHAN)/place.log)
 
 $(CHAN)/3_place.def: $(CHAN)/synth.v $(STAMPS)/chan_place.sha256
@@ -223,7 +223,7 @@ runs/sizing_units.rst: $(TOP)/units/synth.v $(TOP)/synth.v scripts/unit_cells.py
 place-top: $(TOP)/3_place.def
 
 top_place.files = $(OUTLINE) $(PLACE_SCRIPTS) flow/ddc_top.cfg.tcl flow/ddc_top_floorplan.tcl flow/ddc_top_pdn.tcl \
-                  constraints/ddc_top.func.sdc
+                  flow/pins/ddc_top.pins constraints/ddc_top.func.sdc
 top_place.command = LEVEL=ddc_top OUTLINE=$(OUTLINE) $(call layout,flow/place.tcl,$(TOP)/place.log)
 
 $(TOP)/3_place.def: $(TOP)/synth.v $(VIEWS) $(STAMPS)/top_place.sha256
@@ -330,9 +330,9 @@ ci-parts:
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches
 
-# the pin plan script, the hand-off manifest, the stricter antenna check, the unit latch check, the clock gating
-# check and the power breakdown against inputs that must fail them
-ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad
+# the pin plan script, the pin check, the hand-off manifest, the stricter antenna check, the unit latch check, the
+# clock gating check and the power breakdown against inputs that must fail them
+ci-checks: pins-bad pins-check-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad
 
 # the synthesized case keeps its latch, and the unit check must name it
 UNIT_LATCH := build/unit_latch
@@ -360,8 +360,9 @@ ci-early-chan: $(CHAN)/3_place.def
 ci-early-top: $(TOP)/area/synth.v
 	signoff run signoff/ddc_top.toml --early $(TOP)/area/synth.v
 
-ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json
+ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json pins-floorplan-bad
 	$(PYTHON) scripts/check_floorplan.py ddc_chan
+	$(PYTHON) scripts/pin_check.py $(CHAN)/3_place.def --plan flow/pins/ddc_chan.pins
 	! $(PYTHON) scripts/check_floorplan.py ddc_top --def tests/cases/floorplan_keepout/ddc_top.def > $(CHAN)/floorplan_keepout.log 2>&1
 	grep -q "^FAIL keep-out cells" $(CHAN)/floorplan_keepout.log
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 1201760 514080 ) ;/' $(CHAN)/3_place.def > $(CHAN)/floorplan_wide.def
