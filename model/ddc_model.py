@@ -13,6 +13,9 @@ CHANNELS = 4
 IDLE_BASE = 64
 ENGINE_PERIOD = 16
 HIST_WORDS = 512
+QUEUE_DEPTH = 8
+# a pop frees its place in the position queue only in the next cycle
+POP_FREES_PLACE = False
 
 ATAN_STEPS = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 24)) for i in range(18)]
 
@@ -273,6 +276,9 @@ class Model:
         self.bins = {}
         self.addresses = {}
         self.queue = deque()
+        self.queue_start = 0
+        self.queue_popped = 0
+        self.queue_pushed = 0
         self.last_pushed = None
         self.sector = 0
         self.falling = False
@@ -343,6 +349,8 @@ class Model:
         self.active = True
         self.falling = located.falling
         self.sector = located.sector
+        self.queue.clear()
+        self.queue_start = self.queue_popped = self.queue_pushed = 0
         self.ran_on = False
         self.sp = ((located.pos >> 2) - self.config.lag) % QUAD_MOD
         self.head = located.pos
@@ -366,7 +374,12 @@ class Model:
             for c in range(CHANNELS):
                 entry[1][c] += channel_value(pol, c)
         if self.last_pushed is None or located.sector != self.last_pushed:
-            self.queue.append((located.pos >> 2, located.sector))
+            # the push sees the count at the start of its cycle, before the cycle's pop
+            if self.queue_start + self.queue_pushed < QUEUE_DEPTH:
+                self.queue.append((located.pos >> 2, located.sector))
+                self.queue_pushed += 1
+            else:
+                self.counters['posq'] += 1
             self.last_pushed = located.sector
             self.checks.queue_depth = max(self.checks.queue_depth, len(self.queue))
         if pos_ahead(located.pos, self.head):
@@ -402,6 +415,13 @@ class Model:
         return 'behind'
 
     def step(self, valid, samples):
+        # One entry a cycle leaves the queue once the sweep stands at its quad, and emit takes the rest. The model's
+        # sweep runs ahead of the design's, so the count it sees for a push is exact only where the sweep waits.
+        self.queue_start = len(self.queue)
+        self.queue_popped = self.queue_pushed = 0
+        if self.queue and quad_le(self.queue[0][0], self.sp):
+            self.sector = self.queue.popleft()[1]
+            self.queue_popped = 1
         idle = self.config.idle_cycles()
         gap = None
         if self.active and not self.ran_on and self.last_accept is not None:
