@@ -3,12 +3,13 @@ import argparse
 import math
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ddc_model import (CHANNELS, PIXELS, THETA_MOD, ChanConfig, Model, TopConfig,
+import ddc_model
+from ddc_model import (CHANNELS, PIXELS, POS_MOD, QUEUE_DEPTH, THETA_MOD, ChanConfig, Model, TopConfig,
                        cordic_x, pos_ahead, rot_lane)
 
 SECTOR = 1 << 16
@@ -540,6 +541,43 @@ def case_ring_traffic():
     return top, chans, builder, [0, 2], (after, after_chans)
 
 
+# Bursts of sector changes at the quad where the sweep waits, so that the position queue pops one entry every cycle
+# while it fills. The line stops, the sweep settles lag quads behind the head, and seven cycles put a sample of
+# sector 1 and one of sector 0 into the sweep's quad. The queue then holds 7 entries, and the last push meets a pop.
+# Released designs lose that push, and the quads that follow carry sector 1 up to the end of the line.
+def case_posq_pop_push():
+    top = TopConfig(ofs=0x70000, origin=100000, scale=0x4000, lag=16)
+    chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
+    scene = Scene(141)
+    builder = Builder(top, scene, 142)
+    rng = builder.rng
+
+    def theta(sector):
+        return sector * SECTOR + (100 if sector else SECTOR - 100) + rng.randrange(-20, 21)
+
+    def burst(pair):
+        builder.pair(*pair)
+        builder.idle(40)
+        head = POS_MOD - 1 - min(u for u, _ in pair)
+        quad = (head >> 2) - top.lag
+        pixels = [POS_MOD - 1 - (4 * quad + bank) for bank in range(4)]
+        for index in range(QUEUE_DEPTH - 1):
+            builder.pair((pixels[(2 * index) % 4], theta(1)), (pixels[(2 * index + 1) % 4], theta(0)))
+        builder.idle(2 * QUEUE_DEPTH)
+        return []
+
+    die, start = 130, 1500
+    scene.plant(die - 2, start - 300, 60, range(4))
+    scene.plant(die - 3, start - 180, 45, (0, 2), width=2)
+    scene.plant(die - 3, start - 330, 70, range(4))
+    scene.plant(die - 4, start - 250, 50, (1, 3), width=3)
+    builder.line(die * PIXELS + start, 400, True, lambda index: theta(0))
+    for line in range(1, 5):
+        builder.line((die - line) * PIXELS + start, 400, True, lambda index: theta(0), settle=builder.settle,
+                     extra={40: burst, 110: burst})
+    return top, chans, builder, [0, 1]
+
+
 CASES = {
     'workload': case_workload,
     'multihit': case_multihit,
@@ -555,7 +593,12 @@ CASES = {
     'ring_traffic': case_ring_traffic,
     'backpressure': case_backpressure,
     'turn': case_turn,
+    'posq_pop_push': case_posq_pop_push,
 }
+
+# cases whose queue fills: their expected results follow from the model's push rule, and those of release 1.6's
+# rule are written with this suffix beside the current ones
+QUEUE_FULL = {'posq_pop_push'}
 
 # cases with a burst of separate defects beyond the lossless limit
 LOSSY = {'burst'}
@@ -810,14 +853,28 @@ def summary(name, model, builder):
             f"queue {checks.queue_depth} clean {checks.clean()}")
 
 
-def write_case(directory, model, builder, config, counts):
+def write_case(directory, model, builder, config, counts, suffix=''):
     directory.mkdir(parents=True, exist_ok=True)
     write_hex(directory / 'stim.hex', [stim_word(entry) for entry in builder.cycles], 45)
     write_hex(directory / 'config.hex', config, 8)
     flags = sorted(model.flags(), key=lambda flag: (flag.channel, flag.transfer, flag.pixel))
     lossy = droppable(model)
-    write_hex(directory / 'expect.hex', [expect_word(flag, flag.key in lossy) for flag in flags], 8)
-    write_hex(directory / 'counts.hex', [(hop << 24) | (addr << 16) | value for hop, addr, value in counts], 8)
+    write_hex(directory / f'expect{suffix}.hex', [expect_word(flag, flag.key in lossy) for flag in flags], 8)
+    write_hex(directory / f'counts{suffix}.hex',
+              [(hop << 24) | (addr << 16) | value for hop, addr, value in counts], 8)
+
+
+def queue_rule_holds(name, model):
+    # the case must lose pushes under release 1.6's rule and none when a pop frees its place in the same cycle
+    lost = model.counters['posq']
+    print(f"{name}: queue peak {model.checks.queue_depth}, {lost} pushes lost")
+    if ddc_model.POP_FREES_PLACE and lost:
+        print(f"{name}: {lost} pushes lost although a pop frees its place in the same cycle")
+        return False
+    if not ddc_model.POP_FREES_PLACE and not lost:
+        print(f"{name}: no push lost under the released rule")
+        return False
+    return True
 
 
 def main():
@@ -855,10 +912,18 @@ def main():
             counts = unaged_counts(model, counts)
         if builder.skid_replay_from is not None and not arbitration_holds(name, model, builder):
             failed = True
-        if not model.checks.clean():
-            print(f"{name}: stream breaks a generator rule: {model.checks}")
+        checks = model.checks
+        suffix = ''
+        if name in QUEUE_FULL:
+            checks = replace(checks, queue_depth=0)
+            if not ddc_model.POP_FREES_PLACE:
+                suffix = '_base'
+            if not queue_rule_holds(name, model):
+                failed = True
+        if not checks.clean():
+            print(f"{name}: stream breaks a generator rule: {checks}")
             failed = True
-        write_case(Path(args.out) / name, model, builder, config, counts)
+        write_case(Path(args.out) / name, model, builder, config, counts, suffix)
     return 1 if failed else 0
 
 
