@@ -71,6 +71,7 @@ include tb/benches.mk
 include scripts/own_checks.mk
 include scripts/gating.mk
 include scripts/power.mk
+include eco/posq.mk
 include flow/handoff.mk
 
 model: model-hist model-hist-single murphi
