@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import ddc_model
-from ddc_model import (CHANNELS, PIXELS, POS_MOD, QUEUE_DEPTH, THETA_MOD, ChanConfig, Model, TopConfig,
+from ddc_model import (CHANNELS, PIXELS, QUEUE_DEPTH, THETA_MOD, ChanConfig, Model, TopConfig,
                        cordic_x, pos_ahead, rot_lane)
 
 SECTOR = 1 << 16
@@ -541,41 +541,40 @@ def case_ring_traffic():
     return top, chans, builder, [0, 2], (after, after_chans)
 
 
-# Bursts of sector changes at the quad where the sweep waits, so that the position queue pops one entry every cycle
-# while it fills. The line stops, the sweep settles lag quads behind the head, and seven cycles put a sample of
-# sector 1 and one of sector 0 into the sweep's quad. The queue then holds 7 entries, and the last push meets a pop.
-# Released designs lose that push, and the quads that follow carry sector 1 up to the end of the line.
+# The turn stream, then bursts of sector changes at the quad where the sweep waits, so that the position queue pops
+# one entry every cycle while it fills. A rising line in sector 8 stops, the sweep settles lag quads behind the head,
+# and seven cycles each put a sample of sector 9 and one of sector 8 into the sweep's quad. The queue then holds 7
+# entries and the last push meets a pop. Released designs lose that push, and the quads that follow carry sector 9
+# up to the end of the line.
 def case_posq_pop_push():
-    top = TopConfig(ofs=0x70000, origin=100000, scale=0x4000, lag=16)
-    chans = [ChanConfig(hist_shift=3, min_count=0, margin=0x40) for _ in range(CHANNELS)]
-    scene = Scene(141)
-    builder = Builder(top, scene, 142)
+    top, chans, builder, sectors = case_turn()
+    scene = builder.scene
     rng = builder.rng
+    builder.idle(top.idle_cycles() + 2 * top.lag + 64)
 
     def theta(sector):
-        return sector * SECTOR + (100 if sector else SECTOR - 100) + rng.randrange(-20, 21)
+        return sector * SECTOR + (100 if sector == 9 else SECTOR - 100) + rng.randrange(-20, 21)
 
     def burst(pair):
         builder.pair(*pair)
         builder.idle(40)
-        head = POS_MOD - 1 - min(u for u, _ in pair)
-        quad = (head >> 2) - top.lag
-        pixels = [POS_MOD - 1 - (4 * quad + bank) for bank in range(4)]
+        quad = (max(u for u, _ in pair) >> 2) - top.lag
+        pixels = [4 * quad + bank for bank in range(4)]
         for index in range(QUEUE_DEPTH - 1):
-            builder.pair((pixels[(2 * index) % 4], theta(1)), (pixels[(2 * index + 1) % 4], theta(0)))
+            builder.pair((pixels[(2 * index) % 4], theta(9)), (pixels[(2 * index + 1) % 4], theta(8)))
         builder.idle(2 * QUEUE_DEPTH)
         return []
 
-    die, start = 130, 1500
-    scene.plant(die - 2, start - 300, 60, range(4))
-    scene.plant(die - 3, start - 180, 45, (0, 2), width=2)
-    scene.plant(die - 3, start - 330, 70, range(4))
-    scene.plant(die - 4, start - 250, 50, (1, 3), width=3)
-    builder.line(die * PIXELS + start, 400, True, lambda index: theta(0))
+    die, start = 196, 600
+    scene.plant(die + 2, start + 300, 60, range(4))
+    scene.plant(die + 3, start + 180, 45, (0, 2), width=2)
+    scene.plant(die + 3, start + 330, 70, range(4))
+    scene.plant(die + 4, start + 250, 50, (1, 3), width=3)
+    builder.line(die * PIXELS + start, 400, False, lambda index: theta(8), settle=builder.settle)
     for line in range(1, 5):
-        builder.line((die - line) * PIXELS + start, 400, True, lambda index: theta(0), settle=builder.settle,
+        builder.line((die + line) * PIXELS + start, 400, False, lambda index: theta(8), settle=builder.settle,
                      extra={40: burst, 110: burst})
-    return top, chans, builder, [0, 1]
+    return top, chans, builder, sectors + [9]
 
 
 CASES = {
