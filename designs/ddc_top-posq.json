@@ -57,7 +57,6 @@
       "+test=rst_up",
       "+test=ring_traffic",
       "+test=backpressure",
-      "+test=turn",
       "+test=posq_pop_push"
     ]
   },

@@ -7,9 +7,9 @@ diff --git a/tb/README.rst b/tb/README.rst
                    every bin of sector 0. The HIST_WORD values of ``counts.hex`` are those after the halving, and
                    the words of sector 1 are not halved. This run is not one of the sign-off bench's twelve (see
                    below).
-+posq_pop_push     Bursts of sector changes at the quad where the sweep waits, so that pushes meet the position
-+                  queue's pops with 7 entries held. No push may be lost (POSQ reads 0). The same stimulus with
-+                  ``expect_base.hex`` and ``counts_base.hex`` is what release 1.6 and earlier give.
++posq_pop_push     The turn stream, then bursts of sector changes at the quad where the sweep waits, so that pushes
++                  meet the position queue's pops with 7 entries held. No push may be lost (POSQ reads 0). It runs
++                  in place of turn, so the twelve runs stay twelve.
  ================  ==================================================================================================
  
  The events of ``rst_core`` before the reset, and all events of ``rst_up``, depend on the moment of the reset, so
