@@ -240,9 +240,11 @@ The bin word has no room for the sector, so ``rot_lane`` output pushes an entry 
 queue whenever an accepted sample's sector differs from that of the last accepted sample, and for the first sample
 accepted after a reset or restart. Sample 0 is pushed before sample 1. Before it emits quad ``q`` the sweep pops
 every head entry whose quad is at or before ``q`` (modulo compare) and takes its sector. Quads of a new window
-before its first entry carry the sector of the restarting sample. The queue has 8 entries, and a push that finds 8
-entries at the start of its cycle is lost and counted (POSQ), even when an entry is popped in that cycle. The die
-index comes from the position itself.
+before its first entry carry the sector of the restarting sample. The queue has 8 entries. A push is kept when
+fewer than 8 entries remain after the pop of its cycle and the pushes kept before it in that cycle, so a pop frees
+its place for a push in the same cycle. Any other push is lost and counted (POSQ). Release 1.6 and earlier judge
+the room from the count at the start of the cycle, so there a push that finds 8 entries is lost even when an entry
+is popped in that cycle. The die index comes from the position itself.
 
 Pixel pair bus
 ~~~~~~~~~~~~~~
