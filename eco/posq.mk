@@ -12,7 +12,7 @@ POSQ_BENCH_DIR := $(POSQ)/bench
 POSQ_LOCKED_RUNS := workload multihit multihit_ninth burst window sector_die hist hist_age rst_core rst_ring rst_up \
                     ring_traffic backpressure turn
 
-.PHONY: eco-posq-src eco-posq-released-src eco-posq-cases eco-posq-synth eco-posq-bench eco-posq-bench-released \
+.PHONY: eco-posq-src eco-posq-released-src eco-posq-cases eco-posq-cases-bad eco-posq-synth eco-posq-bench eco-posq-bench-released \
         eco-posq-bench-released-bad eco-posq-bench-locked eco-posq-model-locked ci-signoff-eco-posq
 
 eco-posq-src: $(POSQ_SRC)/applied
@@ -54,6 +54,14 @@ eco-posq-cases: $(POSQ_SRC)/applied
 		mv $(POSQ)/released_cases/$(POSQ_CASE)/$${file}_base.hex $(POSQ)/released_cases/$(POSQ_CASE)/$$file.hex; \
 	done
 	grep -h "pushes lost" $(POSQ)/cases.log $(POSQ)/released_cases.log
+
+# a model that claims the fixed rule but keeps the released one must fail the case in the generator
+eco-posq-cases-bad:
+	rm -rf $(POSQ)/flag_only && mkdir -p $(POSQ)/flag_only && cp -r model $(POSQ)/flag_only/
+	patch -s -p1 -d $(POSQ)/flag_only < eco/posq/model_flag_only.patch
+	if $(PYTHON) $(POSQ)/flag_only/model/gen_cases.py --out $(POSQ)/flag_only/cases $(POSQ_CASE) \
+		> $(POSQ)/flag_only/gen.log 2>&1; then echo "the generator took pushes lost under the fixed rule"; exit 1; fi
+	grep "pushes lost although a pop frees its place" $(POSQ)/flag_only/gen.log
 
 # reference netlist: the patched copy through the top's own synthesis script and constraints
 eco-posq-synth: $(POSQ)/synth.v
