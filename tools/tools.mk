@@ -41,6 +41,9 @@ synthesize_unit = mkdir -p $(dir $(2)) && taskset -c $(CPUS) gatesyn --top $(1) 
 # $(call layout,SCRIPT,LOG)
 layout = taskset -c $(CPUS) laypnr -exit $(1) > $(2) 2>&1 || { grep -E "Error|ERROR" $(2) | head; tail -20 $(2); exit 1; }
 
+# the router's check of the wiring by metal alone, sourced by the layout scripts that need it
+WIRING_CHECK := tools/wiring_check.tcl
+
 # $(call equivalence,LEVEL,NETLIST,FOLDER)
 equivalence = tools/equiv.sh $(1) $(2) $(3)
 
