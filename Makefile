@@ -72,6 +72,7 @@ include scripts/own_checks.mk
 include scripts/gating.mk
 include scripts/power.mk
 include flow/handoff.mk
+include eco/metal.mk
 
 model: model-hist model-hist-single murphi
 
@@ -331,8 +332,8 @@ ci-parts:
 ci-benches: benches
 
 # the pin plan script, the hand-off manifest, the stricter antenna check, the unit latch check, the clock gating
-# check and the power breakdown against inputs that must fail them
-ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad
+# check, the power breakdown and the metal-only change's comparison and XOR against inputs that must fail them
+ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad eco-cases
 
 # the synthesized case keeps its latch, and the unit check must name it
 UNIT_LATCH := build/unit_latch

@@ -1,0 +1,110 @@
+# Metal-only changes on the routed top. ECO names the change, eco/$(ECO)/edits.tsv lists its edits, and only
+# the nets that they touch are routed again, on Metal1 to Metal3.
+ECO ?= demo
+ECO_EDITS ?= eco/$(ECO)/edits.tsv
+ECO_BASE ?= $(TOP)/6_1_eco.def
+ECO_BASE_GDS ?= $(TOP)/final.gds
+ECO_WORK = $(TOP)/eco_$(ECO)
+ECO_RESULT = $(TOP)/6_2_$(ECO)
+ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
+ECO_SCRIPTS := flow/eco_metal.tcl flow/eco_metal_finish.tcl flow/common.tcl flow/ddc_top.cfg.tcl \
+               scripts/eco_splice.py scripts/eco_compare.py $(WIRING_CHECK)
+
+.PHONY: eco-metal eco-xor eco-demo eco-cases
+
+eco-metal: $(ECO_RESULT).def $(ECO_RESULT).gds
+
+eco-xor: $(ECO_WORK)/xor.txt
+
+# route, splice into the base, check the whole layout and compare it with the base
+eco_metal_$(ECO).files = $(ECO_SCRIPTS) $(ECO_EDITS)
+eco_metal_$(ECO).command = mkdir -p $(ECO_WORK) && \
+	ECO_WORK=$(ECO_WORK) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_EDITS) LEVEL=ddc_top \
+	$(call layout,flow/eco_metal.tcl,$(ECO_WORK)/route.log) && \
+	$(PYTHON) scripts/eco_splice.py $(ECO_BASE) $(ECO_WORK)/routed.def --touched $(ECO_WORK)/touched.txt \
+		-o $(ECO_WORK)/spliced.def && \
+	ECO_WORK=$(ECO_WORK) ECO_RESULT=$(ECO_RESULT) WIRING_CHECK=$(WIRING_CHECK) LEVEL=ddc_top \
+	$(call layout,flow/eco_metal_finish.tcl,$(ECO_WORK)/finish.log) && \
+	$(PYTHON) scripts/eco_compare.py $(ECO_BASE) $(ECO_RESULT).def --touched $(ECO_WORK)/touched.txt \
+		--lef $(TECH_LEF) --layers $(ECO_LAYERS) > $(ECO_WORK)/compare.log 2>&1 \
+		|| { cat $(ECO_WORK)/compare.log; rm -f $(ECO_RESULT).def; exit 1; }
+
+$(ECO_RESULT).def $(ECO_RESULT).odb $(ECO_RESULT).v $(ECO_RESULT).spef &: $(ECO_BASE) $(CHAN)/views/ddc_chan.lef \
+                                                                     $(STAMPS)/eco_metal_$(ECO).sha256
+	$(eco_metal_$(ECO).command)
+
+eco_gds_$(ECO).files = scripts/gds_merge.py
+eco_gds_$(ECO).command = $(PYTHON) scripts/gds_merge.py $(ECO_RESULT).def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	$(foreach f,$(TOP_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS),--gds $(f)) -o $(ECO_RESULT).gds \
+	> $(ECO_WORK)/gds.log 2>&1 || { cat $(ECO_WORK)/gds.log; exit 1; }
+
+$(ECO_RESULT).gds: $(ECO_RESULT).def $(CHAN)/final.gds $(VIEWS) $(STAMPS)/eco_gds_$(ECO).sha256
+	$(eco_gds_$(ECO).command)
+
+# Every layer of the change's GDS against the base's; only the layers of the routed nets may differ.
+eco_xor_$(ECO).files = scripts/gds_xor.py
+eco_xor_$(ECO).command = taskset -c $(CPUS) $(PYTHON) scripts/gds_xor.py $(ECO_BASE_GDS) $(ECO_RESULT).gds \
+	--allow $(ECO_LAYERS) --layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	--threads $(THREADS) -o $(ECO_WORK)/xor.txt > $(ECO_WORK)/xor.log 2>&1 \
+	|| { cat $(ECO_WORK)/xor.log; rm -f $(ECO_WORK)/xor.txt; exit 1; }
+
+$(ECO_WORK)/xor.txt: $(ECO_BASE_GDS) $(ECO_RESULT).gds $(STAMPS)/eco_xor_$(ECO).sha256
+	$(eco_xor_$(ECO).command)
+
+# the stage and the XOR on release 1.5's top with the test edits
+eco-demo:
+	$(MAKE) eco-metal eco-xor ECO=demo ECO_EDITS=tests/cases/eco_metal/edits.tsv
+
+# The comparison and the XOR on small inputs that must fail them: a held net's wire, a touched net on Metal4
+# and a moved cell in a copy of a small DEF, and a Metal4 wire changed in a cell or in the top of a small GDS.
+ECO_CASES := build/eco_cases
+ECO_COMPARE_CASE = $(PYTHON) scripts/eco_compare.py tests/cases/eco_metal/base.def $(ECO_CASES)/$(1).def \
+	--touched tests/cases/eco_metal/touched.txt --lef $(TECH_LEF) --layers $(ECO_LAYERS) > $(ECO_CASES)/$(1).log 2>&1
+
+ECO_XOR_CASE = $(PYTHON) scripts/gds_xor.py $(ECO_CASES)/base.gds $(ECO_CASES)/$(1).gds --allow $(ECO_LAYERS) --tile 5 \
+	--layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(ECO_CASES)/$(1).log 2>&1
+
+eco-cases:
+	mkdir -p $(ECO_CASES)
+	cp tests/cases/eco_metal/base.def $(ECO_CASES)/same.def
+	$(call ECO_COMPARE_CASE,same) || { cat $(ECO_CASES)/same.log; exit 1; }
+	sed 's/( 0 5460 ) ( 2400 \* )/( 0 5460 ) ( 2880 * )/' tests/cases/eco_metal/base.def > $(ECO_CASES)/held.def
+	! $(call ECO_COMPARE_CASE,held)
+	grep -q "^FAIL held net a differs" $(ECO_CASES)/held.log || { cat $(ECO_CASES)/held.log; exit 1; }
+	sed 's/NEW Metal2 ( 9840 4620 ) Via2_YX/NEW Metal3 ( 9840 4620 ) Via3_XY/' tests/cases/eco_metal/base.def \
+		> $(ECO_CASES)/high.def
+	! $(call ECO_COMPARE_CASE,high)
+	grep -q "^FAIL touched net n1 is wired on Metal4, Via3" $(ECO_CASES)/high.log || { cat $(ECO_CASES)/high.log; exit 1; }
+	sed 's/PLACED ( 14400 3780 )/PLACED ( 14880 3780 )/' tests/cases/eco_metal/base.def > $(ECO_CASES)/moved.def
+	! $(call ECO_COMPARE_CASE,moved)
+	grep -q "^FAIL outside NETS" $(ECO_CASES)/moved.log || { cat $(ECO_CASES)/moved.log; exit 1; }
+	$(PYTHON) tests/cases/gds_xor/make_cases.py $(ECO_CASES)
+	$(call ECO_XOR_CASE,metal1) || { cat $(ECO_CASES)/metal1.log; exit 1; }
+	grep -q "^PASS only allowed layers differ" $(ECO_CASES)/metal1.log || { cat $(ECO_CASES)/metal1.log; exit 1; }
+	! $(call ECO_XOR_CASE,metal4)
+	grep -q "^FAIL layers that may not change differ: 50/0 Metal4.drawing" $(ECO_CASES)/metal4.log \
+		|| { cat $(ECO_CASES)/metal4.log; exit 1; }
+	! $(call ECO_XOR_CASE,top_metal4)
+	grep -q "^FAIL layers that may not change differ: 50/0 Metal4.drawing" $(ECO_CASES)/top_metal4.log \
+		|| { cat $(ECO_CASES)/top_metal4.log; exit 1; }
+	grep -q "1 changed areas" $(ECO_CASES)/top_metal4.log || { cat $(ECO_CASES)/top_metal4.log; exit 1; }
+	@echo "eco-cases: the comparison and the XOR failed on every bad input, as they must"
+
+# The stage on release 1.5's top with edits that it must refuse (a net wired on Metal4, a line that it cannot
+# read) and with a splice that shorts two nets.
+ECO_STAGE_CASES := $(TOP)/eco_cases
+
+eco-stage-cases: $(TOP)/6_1_eco.def
+	mkdir -p $(ECO_STAGE_CASES)/high $(ECO_STAGE_CASES)/unread $(ECO_STAGE_CASES)/short
+	! ECO_WORK=$(ECO_STAGE_CASES)/high ECO_BASE=$(TOP)/6_1_eco.def ECO_EDITS=tests/cases/eco_metal/edits_high.tsv \
+		LEVEL=ddc_top $(call layout,flow/eco_metal.tcl,$(ECO_STAGE_CASES)/high.log)
+	grep -q "_000001_ is wired on Metal4 in the base" $(ECO_STAGE_CASES)/high.log
+	! ECO_WORK=$(ECO_STAGE_CASES)/unread ECO_BASE=$(TOP)/6_1_eco.def ECO_EDITS=tests/cases/eco_metal/edits_unread.tsv \
+		LEVEL=ddc_top $(call layout,flow/eco_metal.tcl,$(ECO_STAGE_CASES)/unread.log)
+	grep -q "edits: line 2 is neither connect nor disconnect" $(ECO_STAGE_CASES)/unread.log
+	sed '/^    - _002242_ (/{n;s/$$/\n      NEW Metal3 ( 1507200 930300 ) ( 1511520 * )/}' $(TOP)/6_1_eco.def \
+		> $(ECO_STAGE_CASES)/short/spliced.def
+	! ECO_WORK=$(ECO_STAGE_CASES)/short ECO_RESULT=$(ECO_STAGE_CASES)/short/result WIRING_CHECK=$(WIRING_CHECK) LEVEL=ddc_top \
+		$(call layout,flow/eco_metal_finish.tcl,$(ECO_STAGE_CASES)/short.log)
+	grep -q "eco: design rule violations" $(ECO_STAGE_CASES)/short.log
+	@echo "eco-stage-cases: the stage failed on every bad input, as it must"
