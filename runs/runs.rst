@@ -153,6 +153,7 @@ synchronizer east. route-15 is the partition's DEF of the last three builds (sha
 its partial sign-off signoff-top-21 stopped in DRC, after the RTL comparison had found the flag input fields read
 as memories. Release 1.5 is top-43 with route-15 (commit 20916fc), signed off by signoff-top-22 and signoff-21 in
 the whole run from a clean checkout. The power runs of the windows are power-1 to power-4 on release 1.4's layouts
-and power-9 to power-14 on release 1.5's. The hand-off checks are described in :doc:`handoff`,
+and power-9 to power-14 on release 1.5's. metal-1 is the metal-only change stage's
+test on top-43 (:doc:`eco_metal`), checked by its own comparison and XOR and by the frozen check alone. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.
