@@ -91,11 +91,12 @@ eco-cases:
 	@echo "eco-cases: the comparison and the XOR failed on every bad input, as they must"
 
 # The stage on release 1.5's top with edits that it must refuse (a net wired on Metal4, a line that it cannot
-# read) and with a splice that shorts two nets.
+# read), with a splice that shorts two nets, and with one that leaves a gate on 800 um of Metal3 without its
+# driver.
 ECO_STAGE_CASES := $(TOP)/eco_cases
 
 eco-stage-cases: $(TOP)/6_1_eco.def
-	mkdir -p $(ECO_STAGE_CASES)/high $(ECO_STAGE_CASES)/unread $(ECO_STAGE_CASES)/short
+	mkdir -p $(ECO_STAGE_CASES)/high $(ECO_STAGE_CASES)/unread $(ECO_STAGE_CASES)/short $(ECO_STAGE_CASES)/antenna
 	! ECO_WORK=$(ECO_STAGE_CASES)/high ECO_BASE=$(TOP)/6_1_eco.def ECO_EDITS=tests/cases/eco_metal/edits_high.tsv \
 		LEVEL=ddc_top $(call layout,flow/eco_metal.tcl,$(ECO_STAGE_CASES)/high.log)
 	grep -q "_000001_ is wired on Metal4 in the base" $(ECO_STAGE_CASES)/high.log
@@ -106,5 +107,11 @@ eco-stage-cases: $(TOP)/6_1_eco.def
 		> $(ECO_STAGE_CASES)/short/spliced.def
 	! ECO_WORK=$(ECO_STAGE_CASES)/short ECO_RESULT=$(ECO_STAGE_CASES)/short/result WIRING_CHECK=$(WIRING_CHECK) LEVEL=ddc_top \
 		$(call layout,flow/eco_metal_finish.tcl,$(ECO_STAGE_CASES)/short.log)
-	grep -q "eco: design rule violations" $(ECO_STAGE_CASES)/short.log
+	grep -q "design rule violations" $(ECO_STAGE_CASES)/short.log
+	grep -q "wiring faults" $(ECO_STAGE_CASES)/short.log
+	sed '/^    - _002242_ (/{s/ ( _040185_ Y )//;n;s/$$/\n      NEW Metal3 ( 1513440 947100 ) ( 2313440 * )/}' \
+		$(TOP)/6_1_eco.def > $(ECO_STAGE_CASES)/antenna/spliced.def
+	! ECO_WORK=$(ECO_STAGE_CASES)/antenna ECO_RESULT=$(ECO_STAGE_CASES)/antenna/result WIRING_CHECK=$(WIRING_CHECK) \
+		LEVEL=ddc_top $(call layout,flow/eco_metal_finish.tcl,$(ECO_STAGE_CASES)/antenna.log)
+	grep -q "eco: 1 nets break the antenna rules" $(ECO_STAGE_CASES)/antenna.log
 	@echo "eco-stage-cases: the stage failed on every bad input, as it must"
