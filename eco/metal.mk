@@ -34,7 +34,7 @@ $(ECO_RESULT).def $(ECO_RESULT).odb $(ECO_RESULT).v $(ECO_RESULT).spef &: $(ECO_
 	$(eco_metal_$(ECO).command)
 
 eco_gds_$(ECO).files = scripts/gds_merge.py
-eco_gds_$(ECO).command = $(PYTHON) scripts/gds_merge.py $(ECO_RESULT).def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+eco_gds_$(ECO).command = taskset -c $(CPUS) $(PYTHON) scripts/gds_merge.py $(ECO_RESULT).def --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	$(foreach f,$(TOP_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS),--gds $(f)) -o $(ECO_RESULT).gds \
 	> $(ECO_WORK)/gds.log 2>&1 || { cat $(ECO_WORK)/gds.log; exit 1; }
 

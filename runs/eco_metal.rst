@@ -84,12 +84,11 @@ The lines of the comparison and of the XOR::
    PASS only allowed layers differ
 
 ``make eco-demo eco-cases`` took 76 s. Detailed routing took 13.5 s, the design rule check of the whole
-layout 2.3 s and the XOR 13.8 s. The stage's DEF was the same file in the three runs made (sha256
-6ab863a97751...), the first of them before the antenna check was added. The XOR of the whole layout in tiles
-of 200 um (``--whole``) gave the same table in 399 s on 4 threads, at a peak of 0.7 GB, on the first run's
-GDS.
+layout 2.3 s and the XOR 13.8 s. The stage's DEF was the same file in all four runs of the stage (sha256
+6ab863a97751...), three of them before the antenna check was added. The XOR of the whole layout in tiles of
+200 um (``--whole``) gave the same table in 399 s on 4 threads, at a peak of 0.7 GB, on the first run's GDS.
 
-The sign-off command's frozen check was run once on the first run's result with a configuration kept outside the
+The sign-off command's frozen check was run once on the second run's result with a configuration kept outside the
 repository, since the change has no logical purpose: the top's configuration with a ``[frozen]`` table whose
 start is ``6_1_eco.def``, keeping ``base_layers``, ``pins``, ``outline`` and ``clock_tree``, with the layers
 Metal4, Metal5, TopMetal1, TopMetal2, Via3, Via4, TopVia1 and TopVia2, and ``-D layout=6_2_demo``. It gave
