@@ -1,6 +1,10 @@
 # Metal-only changes on the routed top. ECO names the change, eco/$(ECO)/edits.tsv lists its edits, and only
 # the nets that they touch are routed again, on Metal1 to Metal3.
-ECO ?= demo
+ifneq ($(filter eco-metal eco-xor,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error name the change: make eco-metal eco-xor ECO=NAME)
+endif
+endif
 ECO_EDITS ?= eco/$(ECO)/edits.tsv
 ECO_BASE ?= $(TOP)/6_1_eco.def
 ECO_BASE_GDS ?= $(TOP)/final.gds
@@ -10,7 +14,7 @@ ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
 ECO_SCRIPTS := flow/eco_metal.tcl flow/eco_metal_finish.tcl flow/common.tcl flow/ddc_top.cfg.tcl \
                scripts/eco_splice.py scripts/eco_compare.py $(WIRING_CHECK)
 
-.PHONY: eco-metal eco-xor eco-demo eco-cases
+.PHONY: eco-metal eco-xor eco-demo eco-cases eco-stage-cases
 
 eco-metal: $(ECO_RESULT).def $(ECO_RESULT).gds
 
