@@ -73,6 +73,7 @@ include scripts/gating.mk
 include scripts/power.mk
 include eco/posq.mk
 include flow/handoff.mk
+include eco/metal.mk
 
 model: model-hist model-hist-single murphi
 
@@ -332,8 +333,10 @@ ci-parts:
 ci-benches: benches
 
 # the pin plan script, the pin check, the hand-off manifest, the stricter antenna check, the unit latch check, the
-# clock gating check and the power breakdown against inputs that must fail them
-ci-checks: pins-bad pins-check-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad
+# clock gating check, the power breakdown and the metal-only change's comparison and XOR against inputs that must
+# fail them
+ci-checks: pins-bad pins-check-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad \
+           eco-cases
 
 # the synthesized case keeps its latch, and the unit check must name it
 UNIT_LATCH := build/unit_latch

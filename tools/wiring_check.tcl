@@ -1,0 +1,2 @@
+# opens, dead ends and rings by metal alone, counted in wiring_faults
+set wiring_faults [check_wiring -verbose]
