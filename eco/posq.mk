@@ -137,3 +137,43 @@ eco-posq-model-locked: $(POSQ_SRC)/applied
 # the ECO's configuration on its patched sources
 ci-signoff-eco-posq: eco-posq-src
 	signoff run signoff/ddc_top-posq.toml --only lock,design,bench --out build/signoff/ddc_top-posq-ci
+
+# The patch on release 1.6's routed top: scripts/eco_posq_patch.py finds the two terms of the queue's keep logic
+# in the routed netlist by their function, picks the nearest spares and simulates the patched cone against the
+# new rule. Its edit list is committed, and the list made from the rebuilt base must equal it.
+POSQ_EDITS := eco/posq/edits.tsv
+
+posq_patch.files = scripts/eco_posq_patch.py
+posq_patch.command = mkdir -p $(POSQ) && $(PYTHON) scripts/eco_posq_patch.py --netlist $(TOP)/6_1_eco.v \
+	--def $(TOP)/6_1_eco.def --liberty $(CELL_LIB_SLOW) -o $(POSQ)/edits.tsv
+
+$(POSQ)/edits.tsv: $(TOP)/6_1_eco.def $(STAMPS)/posq_patch.sha256
+	$(posq_patch.command)
+
+.PHONY: eco-posq-patch eco-posq-patch-bad eco-posq-layout signoff-eco-posq
+
+eco-posq-patch: $(POSQ)/edits.tsv
+	diff $(POSQ)/edits.tsv $(POSQ_EDITS) || { echo "the committed edit list is not the one the base gives"; exit 1; }
+
+# the patched top already follows the new rule, so the patch script must refuse it
+eco-posq-patch-bad: $(TOP)/6_2_posq.def
+	! $(PYTHON) scripts/eco_posq_patch.py --netlist $(TOP)/6_2_posq.v --def $(TOP)/6_2_posq.def \
+		--liberty $(CELL_LIB_SLOW) -o $(POSQ)/edits_bad.tsv > $(POSQ)/patch_bad.log 2>&1
+	grep -q "^FAIL eco_posq_patch: the netlist does not follow the queue's current rule" $(POSQ)/patch_bad.log \
+		|| { cat $(POSQ)/patch_bad.log; exit 1; }
+
+# the routed change, its GDS and the XOR against the base, through the metal-only stage
+eco-posq-layout: eco-posq-patch
+	$(MAKE) eco-metal eco-xor ECO=posq
+
+# sign-off of the changed top against the patched sources, with the frozen comparison to the base
+SIGNOFF_POSQ_OUT ?= build/signoff/ddc_top-posq
+signoff_posq.files = $(SIGNOFF_FILES) flow/ddc_top.cfg.tcl $(POSQ_PATCHES) $(POSQ_EDITS)
+signoff_posq.command = taskset -c $(CPUS) signoff run signoff/ddc_top-posq.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+$(SIGNOFF_POSQ_OUT)/inputs.sha256: $(STAMPS)/signoff_posq.sha256 $(POSQ)/synth.v $(POSQ_SRC)/applied $(TOP)/6_1_eco.def \
+                                   $(TOP)/6_2_posq.def $(TOP)/6_2_posq.gds $(CHAN)/final.gds $(VIEWS)
+	$(call signoff_run,$(signoff_posq.command),$(SIGNOFF_POSQ_OUT),$<)
+
+signoff-eco-posq: $(SIGNOFF_POSQ_OUT)/inputs.sha256
+	@tail -n 1 $(SIGNOFF_POSQ_OUT)/signoff.log

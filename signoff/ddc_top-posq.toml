@@ -7,10 +7,11 @@ design = "designs/ddc_top-posq.json"
 [vars]
 eco = "build/ddc_top-posq"
 
+# the reference netlist from the patched sources, and the layout of the metal-only stage
 [files]
 synth = "$eco/synth.v"
-def = "$eco/6_2_posq.def"
-gds = "$eco/final.gds"
+def = "build/ddc_top/6_2_posq.def"
+gds = "build/ddc_top/6_2_posq.gds"
 
 # as in the top's own configuration
 [decks]
@@ -20,4 +21,4 @@ extra_rules = false
 [frozen]
 start = "build/ddc_top/6_1_eco.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
