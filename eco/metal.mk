@@ -12,7 +12,7 @@ ECO_WORK = $(TOP)/eco_$(ECO)
 ECO_RESULT = $(TOP)/6_2_$(ECO)
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
 ECO_SCRIPTS := flow/eco_metal.tcl flow/eco_metal_finish.tcl flow/common.tcl flow/ddc_top.cfg.tcl \
-               scripts/eco_splice.py scripts/eco_compare.py $(WIRING_CHECK)
+               scripts/eco_prune.py scripts/eco_splice.py scripts/eco_compare.py $(WIRING_CHECK)
 
 .PHONY: eco-metal eco-xor eco-demo eco-cases eco-stage-cases
 
@@ -23,10 +23,13 @@ eco-xor: $(ECO_WORK)/xor.txt
 # route, splice into the base, check the whole layout and compare it with the base
 eco_metal_$(ECO).files = $(ECO_SCRIPTS) $(ECO_EDITS)
 eco_metal_$(ECO).command = mkdir -p $(ECO_WORK) && \
-	ECO_WORK=$(ECO_WORK) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_EDITS) LEVEL=ddc_top \
-	$(call layout,flow/eco_metal.tcl,$(ECO_WORK)/route.log) && \
-	$(PYTHON) scripts/eco_splice.py $(ECO_BASE) $(ECO_WORK)/routed.def --touched $(ECO_WORK)/touched.txt \
-		-o $(ECO_WORK)/spliced.def && \
+	$(PYTHON) scripts/eco_prune.py $(ECO_BASE) $(ECO_EDITS) --lef $(TECH_LEF) --lef $(CELL_LEF) --layers $(ECO_LAYERS) \
+		-o $(ECO_WORK)/pruned.def --kept $(ECO_WORK)/kept.txt > $(ECO_WORK)/prune.log 2>&1 \
+		|| { cat $(ECO_WORK)/prune.log; exit 1; } && \
+	ECO_WORK=$(ECO_WORK) ECO_BASE=$(ECO_WORK)/pruned.def ECO_KEPT=$(ECO_WORK)/kept.txt ECO_EDITS=$(ECO_EDITS) \
+	LEVEL=ddc_top $(call layout,flow/eco_metal.tcl,$(ECO_WORK)/route.log) && \
+	$(PYTHON) scripts/eco_splice.py $(ECO_WORK)/pruned.def $(ECO_WORK)/routed.def --touched $(ECO_WORK)/touched.txt \
+		--kept $(ECO_WORK)/kept.txt -o $(ECO_WORK)/spliced.def && \
 	ECO_WORK=$(ECO_WORK) ECO_RESULT=$(ECO_RESULT) WIRING_CHECK=$(WIRING_CHECK) LEVEL=ddc_top \
 	$(call layout,flow/eco_metal_finish.tcl,$(ECO_WORK)/finish.log) && \
 	$(PYTHON) scripts/eco_compare.py $(ECO_BASE) $(ECO_RESULT).def --touched $(ECO_WORK)/touched.txt \
@@ -78,7 +81,7 @@ eco-cases:
 	sed 's/NEW Metal2 ( 9840 4620 ) Via2_YX/NEW Metal3 ( 9840 4620 ) Via3_XY/' tests/cases/eco_metal/base.def \
 		> $(ECO_CASES)/high.def
 	! $(call ECO_COMPARE_CASE,high)
-	grep -q "^FAIL touched net n1 is wired on Metal4, Via3" $(ECO_CASES)/high.log || { cat $(ECO_CASES)/high.log; exit 1; }
+	grep -q "^FAIL touched net n1 differs from the base on Metal4, Via3" $(ECO_CASES)/high.log || { cat $(ECO_CASES)/high.log; exit 1; }
 	sed 's/PLACED ( 14400 3780 )/PLACED ( 14880 3780 )/' tests/cases/eco_metal/base.def > $(ECO_CASES)/moved.def
 	! $(call ECO_COMPARE_CASE,moved)
 	grep -q "^FAIL outside NETS" $(ECO_CASES)/moved.log || { cat $(ECO_CASES)/moved.log; exit 1; }
@@ -94,18 +97,21 @@ eco-cases:
 	grep -q "1 changed areas" $(ECO_CASES)/top_metal4.log || { cat $(ECO_CASES)/top_metal4.log; exit 1; }
 	@echo "eco-cases: the comparison and the XOR failed on every bad input, as they must"
 
-# The stage on release 1.5's top with edits that it must refuse (a net wired on Metal4, a line that it cannot
-# read), with a splice that shorts two nets, and with one that leaves a gate on 800 um of Metal3 without its
-# driver.
+# The stage on release 1.5's top with edits that it must refuse (a lost pin reached through Metal4, a line that
+# it cannot read), with a splice that shorts two nets, and with one that leaves a gate on 800 um of Metal3
+# without its driver.
 ECO_STAGE_CASES := $(TOP)/eco_cases
 
 eco-stage-cases: $(TOP)/6_1_eco.def
 	mkdir -p $(ECO_STAGE_CASES)/high $(ECO_STAGE_CASES)/unread $(ECO_STAGE_CASES)/short $(ECO_STAGE_CASES)/antenna
-	! ECO_WORK=$(ECO_STAGE_CASES)/high ECO_BASE=$(TOP)/6_1_eco.def ECO_EDITS=tests/cases/eco_metal/edits_high.tsv \
-		LEVEL=ddc_top $(call layout,flow/eco_metal.tcl,$(ECO_STAGE_CASES)/high.log)
-	grep -q "_000001_ is wired on Metal4 in the base" $(ECO_STAGE_CASES)/high.log
-	! ECO_WORK=$(ECO_STAGE_CASES)/unread ECO_BASE=$(TOP)/6_1_eco.def ECO_EDITS=tests/cases/eco_metal/edits_unread.tsv \
-		LEVEL=ddc_top $(call layout,flow/eco_metal.tcl,$(ECO_STAGE_CASES)/unread.log)
+	! $(PYTHON) scripts/eco_prune.py $(TOP)/6_1_eco.def tests/cases/eco_metal/edits_cut_top.tsv --lef $(TECH_LEF) \
+		--lef $(CELL_LEF) --layers $(ECO_LAYERS) -o $(ECO_STAGE_CASES)/high/pruned.def --kept $(ECO_STAGE_CASES)/high/kept.txt \
+		> $(ECO_STAGE_CASES)/high.log 2>&1
+	grep -q "pruning _016038_ for _057621_/A2 would remove its wiring on Metal4, Via3" $(ECO_STAGE_CASES)/high.log
+	touch $(ECO_STAGE_CASES)/unread/kept.txt
+	! ECO_WORK=$(ECO_STAGE_CASES)/unread ECO_BASE=$(TOP)/6_1_eco.def ECO_KEPT=$(ECO_STAGE_CASES)/unread/kept.txt \
+		ECO_EDITS=tests/cases/eco_metal/edits_unread.tsv LEVEL=ddc_top \
+		$(call layout,flow/eco_metal.tcl,$(ECO_STAGE_CASES)/unread.log)
 	grep -q "edits: line 2 is neither connect nor disconnect" $(ECO_STAGE_CASES)/unread.log
 	sed '/^    - _002242_ (/{n;s/$$/\n      NEW Metal3 ( 1507200 930300 ) ( 1511520 * )/}' $(TOP)/6_1_eco.def \
 		> $(ECO_STAGE_CASES)/short/spliced.def

@@ -24,8 +24,19 @@ proc find_iterm {inst_name pin} {
     return $iterm
 }
 
+# Nets wired above Metal3 keep their base wiring, pruned where they lose pins, and gain a branch from each
+# new pin to the kept pin nearest it (anchor, from eco_prune.py).
+set kept {}
+set source [open $::env(ECO_KEPT)]
+foreach line [split [read $source] \n] {
+    if {[llength $line] == 0} continue
+    dict set kept [lindex $line 0] [lrange $line 1 end]
+}
+close $source
+
 # edits
 set touched {}
+set gains {}
 set source [open $::env(ECO_EDITS)]
 set number 0
 foreach line [split [read $source] \n] {
@@ -54,6 +65,7 @@ foreach line [split [read $source] \n] {
             }
             $iterm connect $net
             dict set touched $net_name 1
+            dict lappend gains $net_name "$inst_name $pin"
         }
         disconnect {
             if {[llength $fields] != 3} {
@@ -78,7 +90,6 @@ if {[dict size $touched] == 0} {
     error "edits: $::env(ECO_EDITS) holds no edit"
 }
 
-# The touched nets lose their whole wiring, so wiring of theirs above Metal3 would change a held layer.
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 proc wire_layers {wire} {
@@ -103,11 +114,71 @@ proc wire_layers {wire} {
     }
     return [dict keys $layers]
 }
+proc make_special {net {pin_layers 1}} {
+    global shape shapes
+    set wire [$net getWire]
+    if {$wire eq "NULL"} return
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set box [$via getBBox]
+            set x [expr {[$shape xMin] - [$box xMin]}]
+            set y [expr {[$shape yMin] - [$box yMin]}]
+            if {!$pin_layers && [[$via getBottomLayer] getName] eq "Metal1"} {
+                foreach part [$via getBoxes] {
+                    if {[[$part getTechLayer] getName] ne "Metal2"} continue
+                    odb::dbSBox_create $special [$part getTechLayer] [expr {$x + [$part xMin]}] \
+                        [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}] NONE
+                }
+                continue
+            }
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            if {!$pin_layers && [[$shape getTechLayer] getName] eq "Metal1"} continue
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+}
+
+# A kept net's wiring becomes special wiring of the same net, and only its anchor and new pins stay on it for
+# routing. Its Metal1 and the cuts of its Via1 are left out, and only their Metal2 kept, because the router
+# finds no access to a pin under a fixed via, even of the pin's own net, and reports shorts with the pins taken
+# off. The splice takes them from the base with the rest of the wiring, and the checks of the whole layout see
+# them.
+set parked {}
 set listing [open $work/touched.txt w]
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {[dict exists $kept $name]} {
+        set anchor [dict get $kept $name]
+        if {$anchor eq "-"} {
+            make_special $net
+            $net setSpecial
+        } else {
+            make_special $net 0
+            if {[llength [$net getBTerms]]} {
+                error "eco: $name keeps its wiring and has top-level pins, which its branch cannot be routed without"
+            }
+            set routed [list $anchor]
+            if {[dict exists $gains $name]} {
+                lappend routed {*}[dict get $gains $name]
+            }
+            foreach iterm [$net getITerms] {
+                if {"[[$iterm getInst] getName] [[$iterm getMTerm] getName]" ni $routed} {
+                    lappend parked $iterm $net
+                    $iterm disconnect
+                }
+            }
+        }
+    } elseif {$wire ne "NULL"} {
         foreach layer [wire_layers $wire] {
             if {$layer ni $eco_layers} {
                 error "eco: $name is wired on $layer in the base, which the metal-only change must keep"
@@ -125,26 +196,7 @@ puts "eco: [dict size $touched] nets to route: [lsort [dict keys $touched]]"
 set held 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set special [odb::dbSWire_create $net ROUTED]
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set box [$via getBBox]
-                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
-                    [expr {[$shape yMin] - [$box yMin]}] NONE
-            } else {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
-            }
-        }
-        odb::dbWire_destroy $wire
-    }
+    make_special $net
     $net setSpecial
     incr held
 }
@@ -164,6 +216,7 @@ if {[string trim $report] ne ""} {
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     set wire [$net getWire]
+    if {[dict exists $kept $name] && [dict get $kept $name] eq "-"} continue
     if {$wire eq "NULL"} {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             error "eco: $name was not routed"
@@ -180,10 +233,15 @@ foreach name [dict keys $touched] {
 # The held shapes are dropped before the DEF is written, because some of them, as special wires, are
 # rectangles that a DEF path cannot express. The splice takes only the touched nets from this file.
 foreach net [$block getNets] {
-    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
     foreach special [$net getSWires] {
         odb::dbSWire_destroy $special
     }
-    $net clearSpecial
+    if {[$net isSpecial]} {
+        $net clearSpecial
+    }
+}
+foreach {iterm net} $parked {
+    $iterm connect $net
 }
 write_def $work/routed.def

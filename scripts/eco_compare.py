@@ -1,8 +1,9 @@
 """Compares a metal-only change's DEF with its base: all but the touched nets must be the same text, and the
-touched nets may be wired only on the layers given."""
+touched nets may change their wiring only on the layers given."""
 import argparse
 import re
 import sys
+from collections import Counter
 
 KEYWORDS = {"(", ")", "*", "RECT", "VIRTUAL", "MASK", "TAPER", "TAPERRULE", "STYLE",
             "N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -61,27 +62,58 @@ def via_layers(lef_paths, def_lines):
     return vias
 
 
-def wired_layers(name, entry, vias):
-    layers = set()
+def shapes(name, entry, vias):
+    """The net's wiring as shapes (layers, key), with the points of each path resolved."""
+    found = []
     routing = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", entry, maxsplit=1)
     if len(routing) < 2:
-        return layers
+        return found
     for statement in re.split(r"\bNEW\b", routing[1]):
         words = statement.replace(";", " ").split()
         if not words:
             continue
         if words[0].startswith("+"):
             break
-        layers.add(words[0])
-        for word in words[1:]:
+        layer = words[0]
+        point = None
+        position = 1
+        while position < len(words):
+            word = words[position]
             if word.startswith("+"):
                 break
+            if word == "(":
+                close = words.index(")", position)
+                values = words[position + 1:close]
+                rectangle = words[position - 1] == "RECT"
+                position = close + 1
+                if rectangle:
+                    found.append(({layer}, ("rect", layer, tuple(point or ()), tuple(values))))
+                    continue
+                if point is not None and len(values) >= 2:
+                    values = [point[index] if value == "*" else value for index, value in enumerate(values[:2])] + values[2:]
+                if len(values) not in (2, 3) or "*" in values:
+                    sys.exit(f"net {name}: cannot read the point ( {' '.join(values)} ) in its wiring")
+                if point is not None:
+                    found.append(({layer}, ("wire", layer, tuple(sorted([tuple(point[:2]), tuple(values[:2])])))))
+                point = values
+                continue
             if word in KEYWORDS or re.fullmatch(r"-?\d+", word):
+                position += 1
                 continue
             if word not in vias:
                 sys.exit(f"net {name}: cannot read '{word}' in its wiring")
-            layers |= vias[word]
-    return layers
+            found.append((vias[word], ("via", word, tuple(point or ()))))
+            others = [item for item in vias[word] if item != layer and not item.startswith("Via")]
+            if len(others) == 1:
+                layer = others[0]
+            position += 1
+        if point is None:
+            sys.exit(f"net {name}: a path without a point in its wiring")
+    return found
+
+
+def pins(entry):
+    return set(re.findall(r"\( (\S+) (\S+) \)", re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", entry, maxsplit=1)[0]))
 
 
 parser = argparse.ArgumentParser()
@@ -118,22 +150,36 @@ if len(changed) > 10:
 for name in extra:
     failures.append(f"net {name} is new but not touched")
 
+# A touched net's shapes on held layers must be those of the base. A net with such shapes keeps its base
+# wiring, and all of it where it only gains pins, whereas a net wired below them may be routed again whole.
 vias = via_layers(args.lef, result_lines)
 used = set()
+kept = 0
 for name in sorted(touched):
     if name not in result_nets:
         failures.append(f"touched net {name} is missing")
         continue
-    layers = wired_layers(name, result_nets[name], vias)
-    used |= layers
-    outside = sorted(layers - allowed)
-    if outside:
-        failures.append(f"touched net {name} is wired on {', '.join(outside)}")
+    new = shapes(name, result_nets[name], vias)
+    old = shapes(name, base_nets[name], vias) if name in base_nets else []
+    used |= set().union(*(layers for layers, _ in new))
+    upper_new = Counter(key for layers, key in new if layers - allowed)
+    upper_old = Counter(key for layers, key in old if layers - allowed)
+    if upper_new != upper_old:
+        differing = (upper_new - upper_old) + (upper_old - upper_new)
+        layers = set().union(*(layers - allowed for layers, key in new + old if key in differing))
+        failures.append(f"touched net {name} differs from the base on {', '.join(sorted(layers))}")
+    if upper_old and pins(base_nets[name]) <= pins(result_nets[name]):
+        lost = Counter(key for _, key in old) - Counter(key for _, key in new)
+        if lost:
+            failures.append(f"touched net {name} only gains pins but lost {sum(lost.values())} of its base shapes")
+    if upper_old:
+        kept += 1
 
 print(f"held nets: {len(held)}, {len(held) - len(changed)} the same as in the base")
-print(f"touched nets: {len(touched)}, on {', '.join(sorted(used)) or 'no layer'}")
+print(f"touched nets: {len(touched)}, on {', '.join(sorted(used)) or 'no layer'}, "
+      f"{kept} with their shapes above {args.layers.split(',')[-1]} kept")
 for failure in failures:
     print(f"FAIL {failure}")
 if failures:
     sys.exit(1)
-print("PASS placement, pins, supplies and held nets unchanged; touched nets on allowed layers")
+print("PASS placement, pins, supplies and held nets unchanged; touched nets changed on allowed layers only")

@@ -36,6 +36,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("base", help="the base layout's DEF")
 parser.add_argument("routed", help="the DEF of the routing session, whose touched nets are taken")
 parser.add_argument("--touched", required=True, help="file with the names of the touched nets, one a line")
+parser.add_argument("--kept", help="file with the nets that keep their base wiring and add the routed wiring to it")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -51,9 +52,47 @@ missing = [name for name in touched if name not in routed_nets]
 if missing:
     sys.exit(f"{args.routed}: touched nets missing: {' '.join(missing)}")
 
+kept = set()
+if args.kept:
+    with open(args.kept) as source:
+        kept = {line.split()[0] for line in source if line.strip()}
+
+
+def split_routing(name, entry):
+    """The entry's lines before its routing, and its routing statements."""
+    head, statements = [], []
+    for line in entry:
+        words = line.split()
+        if words[:2] == ["+", "ROUTED"]:
+            statements.append(line.split("+ ROUTED", 1)[1].strip())
+        elif words[:1] == ["NEW"] and statements:
+            statements.append(line.split("NEW", 1)[1].strip())
+        elif statements:
+            sys.exit(f"{name}: cannot read the line after its routing: {line.strip()}")
+        else:
+            head.append(line)
+    if statements:
+        statements[-1] = statements[-1].rstrip(";").rstrip()
+    else:
+        head[-1] = head[-1].rstrip().rstrip(";").rstrip() + "\n"
+    return head, statements
+
+
 nets = dict(base_nets)
 for name in touched:
     nets[name] = routed_nets[name]
+    if name in kept:
+        # pins from the routing session, wiring from the base followed by the new branch
+        pins, branch = split_routing(name, routed_nets[name])
+        _, wiring = split_routing(name, base_nets[name])
+        # the router lands on the anchor with the base's own via, which must not be doubled
+        statements = wiring + [text for text in branch if text not in wiring]
+        routing = [f"      {'+ ROUTED' if index == 0 else 'NEW'} {text}\n" for index, text in enumerate(statements)]
+        if routing:
+            routing[-1] = routing[-1].rstrip("\n") + " ;\n"
+        else:
+            pins[-1] = pins[-1].rstrip("\n") + " ;\n"
+        nets[name] = pins + routing
 
 with open(args.output, "w") as output:
     output.writelines(head)
@@ -63,4 +102,5 @@ with open(args.output, "w") as output:
     output.writelines(tail)
 
 added = [name for name in touched if name not in base_nets]
-print(f"{args.output}: {len(touched)} nets taken from the routing session, {len(added)} of them new")
+print(f"{args.output}: {len(touched)} nets taken from the routing session, {len(added)} of them new, "
+      f"{len(kept & set(touched))} keeping their base wiring")
