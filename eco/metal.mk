@@ -62,11 +62,16 @@ $(ECO_WORK)/xor.txt: $(ECO_BASE_GDS) $(ECO_RESULT).gds $(STAMPS)/eco_xor_$(ECO).
 eco-demo:
 	$(MAKE) eco-metal eco-xor ECO=demo ECO_EDITS=tests/cases/eco_metal/edits.tsv
 
-# The comparison and the XOR on small inputs that must fail them: a held net's wire, a touched net on Metal4
-# and a moved cell in a copy of a small DEF, and a Metal4 wire changed in a cell or in the top of a small GDS.
+# The comparison, the pruning and the XOR on small inputs that must fail them: a held net's wire, a touched
+# net's new Metal4 wire, a kept net that lost a base via and a moved cell in copies of a small DEF, a lost pin
+# whose wiring runs on Metal4, and a Metal4 wire changed in a cell or in the top of a small GDS.
 ECO_CASES := build/eco_cases
 ECO_COMPARE_CASE = $(PYTHON) scripts/eco_compare.py tests/cases/eco_metal/base.def $(ECO_CASES)/$(1).def \
 	--touched tests/cases/eco_metal/touched.txt --lef $(TECH_LEF) --layers $(ECO_LAYERS) > $(ECO_CASES)/$(1).log 2>&1
+
+ECO_PRUNE_CASE = $(PYTHON) scripts/eco_prune.py tests/cases/eco_metal/prune.def tests/cases/eco_metal/edits_$(1).tsv \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) --layers $(ECO_LAYERS) -o $(ECO_CASES)/$(1).def --kept $(ECO_CASES)/$(1).kept \
+	> $(ECO_CASES)/$(1).log 2>&1
 
 ECO_XOR_CASE = $(PYTHON) scripts/gds_xor.py $(ECO_CASES)/base.gds $(ECO_CASES)/$(1).gds --allow $(ECO_LAYERS) --tile 5 \
 	--layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(ECO_CASES)/$(1).log 2>&1
@@ -82,6 +87,16 @@ eco-cases:
 		> $(ECO_CASES)/high.def
 	! $(call ECO_COMPARE_CASE,high)
 	grep -q "^FAIL touched net n1 differs from the base on Metal4, Via3" $(ECO_CASES)/high.log || { cat $(ECO_CASES)/high.log; exit 1; }
+	grep -v "NEW Metal1 ( 11040 5460 ) Via1_YY" tests/cases/eco_metal/prune.def > $(ECO_CASES)/lost.def
+	! $(PYTHON) scripts/eco_compare.py tests/cases/eco_metal/prune.def $(ECO_CASES)/lost.def \
+		--touched tests/cases/eco_metal/touched.txt --lef $(TECH_LEF) --layers $(ECO_LAYERS) > $(ECO_CASES)/lost.log 2>&1
+	grep -q "^FAIL touched net n1 only gains pins but lost 1 of its base shapes" $(ECO_CASES)/lost.log \
+		|| { cat $(ECO_CASES)/lost.log; exit 1; }
+	$(call ECO_PRUNE_CASE,prune) || { cat $(ECO_CASES)/prune.log; exit 1; }
+	grep -q "^n1: 3 statements pruned for u_load/A" $(ECO_CASES)/prune.log || { cat $(ECO_CASES)/prune.log; exit 1; }
+	! $(call ECO_PRUNE_CASE,cut)
+	grep -q "pruning n1 for u_spare/A would remove its wiring on Metal4, Via3" $(ECO_CASES)/cut.log \
+		|| { cat $(ECO_CASES)/cut.log; exit 1; }
 	sed 's/PLACED ( 14400 3780 )/PLACED ( 14880 3780 )/' tests/cases/eco_metal/base.def > $(ECO_CASES)/moved.def
 	! $(call ECO_COMPARE_CASE,moved)
 	grep -q "^FAIL outside NETS" $(ECO_CASES)/moved.log || { cat $(ECO_CASES)/moved.log; exit 1; }
@@ -95,7 +110,7 @@ eco-cases:
 	grep -q "^FAIL layers that may not change differ: 50/0 Metal4.drawing" $(ECO_CASES)/top_metal4.log \
 		|| { cat $(ECO_CASES)/top_metal4.log; exit 1; }
 	grep -q "1 changed areas" $(ECO_CASES)/top_metal4.log || { cat $(ECO_CASES)/top_metal4.log; exit 1; }
-	@echo "eco-cases: the comparison and the XOR failed on every bad input, as they must"
+	@echo "eco-cases: the comparison, the pruning and the XOR failed on every bad input, as they must"
 
 # The stage on release 1.5's top with edits that it must refuse (a lost pin reached through Metal4, a line that
 # it cannot read), with a splice that shorts two nets, and with one that leaves a gate on 800 um of Metal3
