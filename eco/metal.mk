@@ -58,9 +58,11 @@ eco_xor_$(ECO).command = taskset -c $(CPUS) $(PYTHON) scripts/gds_xor.py $(ECO_B
 $(ECO_WORK)/xor.txt: $(ECO_BASE_GDS) $(ECO_RESULT).gds $(STAMPS)/eco_xor_$(ECO).sha256
 	$(eco_xor_$(ECO).command)
 
-# the stage and the XOR on release 1.5's top with the test edits
+# The stage and the XOR on release 1.5's top with the test edits. The branch edits add two loads to a net wired
+# on Metal4 and move a load off another such net, besides the first edits.
 eco-demo:
 	$(MAKE) eco-metal eco-xor ECO=demo ECO_EDITS=tests/cases/eco_metal/edits.tsv
+	$(MAKE) eco-metal eco-xor ECO=branch ECO_EDITS=tests/cases/eco_metal/edits_branch.tsv
 
 # The comparison, the pruning and the XOR on small inputs that must fail them: a held net's wire, a touched
 # net's new Metal4 wire, a kept net that lost a base via and a moved cell in copies of a small DEF, a lost pin
