@@ -168,14 +168,14 @@ def on_segment(point, start, end):
         (x2 - x1) * (y - y1) == (y2 - y1) * (x - x1)
 
 
-def pin_boxes(name, inst, pin, components, pins, sizes, units):
+def pin_boxes(inst, pin, components, pins, sizes, units):
     if inst not in components:
-        fail(f"{name}: no component {inst}")
+        fail(f"{inst}/{pin}: no such component")
     macro, x, y, orientation = components[inst]
     if (macro, pin) not in pins:
-        fail(f"{name}: no Metal1 shape of {macro} pin {pin}")
+        fail(f"{inst}/{pin}: {macro} has no Metal1 shape for the pin")
     if orientation not in ORIENTATIONS:
-        fail(f"{name}: {inst} has the orientation {orientation}")
+        fail(f"{inst}/{pin}: the orientation {orientation} is not handled")
     width, height = (round(size * units) for size in sizes[macro])
     boxes = []
     for box in pins[macro, pin]:
@@ -325,7 +325,7 @@ for inst, pin, target in edits:
 
 
 def boxes_of(pin):
-    return pin_boxes(name, pin[0], pin[1], components, pins, sizes, units)
+    return pin_boxes(pin[0], pin[1], components, pins, sizes, units)
 
 
 def centre(pin):
