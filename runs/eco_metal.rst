@@ -193,4 +193,6 @@ XOR compares shapes, not texts. The anchor is the kept pin nearest the first new
 gains pins far apart gets a longer branch than a branch to the nearest wiring would need. A branch that
 meets the base wiring of its own net away from the anchor would make a ring, which only the wiring check
 would catch. A lost pin whose wiring reaches Metal4 before a junction stops the stage, and the change must
-then choose another point.
+then choose another point. The pruning and the choice of the anchor know only the standard cells' Metal1
+pins, so a kept net with a port or a macro pin stops the stage as well. A kept net that gains pins and has a
+port is refused by the routing session.
