@@ -12,7 +12,7 @@ ECO_WORK = $(TOP)/eco_$(ECO)
 ECO_RESULT = $(TOP)/6_2_$(ECO)
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
 ECO_SCRIPTS := flow/eco_metal.tcl flow/eco_metal_finish.tcl flow/common.tcl flow/ddc_top.cfg.tcl \
-               scripts/eco_splice.py scripts/eco_compare.py $(WIRING_CHECK)
+               scripts/eco_prune.py scripts/eco_splice.py scripts/eco_compare.py $(WIRING_CHECK)
 
 .PHONY: eco-metal eco-xor eco-demo eco-cases eco-stage-cases
 
@@ -23,10 +23,13 @@ eco-xor: $(ECO_WORK)/xor.txt
 # route, splice into the base, check the whole layout and compare it with the base
 eco_metal_$(ECO).files = $(ECO_SCRIPTS) $(ECO_EDITS)
 eco_metal_$(ECO).command = mkdir -p $(ECO_WORK) && \
-	ECO_WORK=$(ECO_WORK) ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_EDITS) LEVEL=ddc_top \
-	$(call layout,flow/eco_metal.tcl,$(ECO_WORK)/route.log) && \
-	$(PYTHON) scripts/eco_splice.py $(ECO_BASE) $(ECO_WORK)/routed.def --touched $(ECO_WORK)/touched.txt \
-		-o $(ECO_WORK)/spliced.def && \
+	$(PYTHON) scripts/eco_prune.py $(ECO_BASE) $(ECO_EDITS) --lef $(TECH_LEF) --lef $(CELL_LEF) --layers $(ECO_LAYERS) \
+		-o $(ECO_WORK)/pruned.def --kept $(ECO_WORK)/kept.txt > $(ECO_WORK)/prune.log 2>&1 \
+		|| { cat $(ECO_WORK)/prune.log; exit 1; } && \
+	ECO_WORK=$(ECO_WORK) ECO_BASE=$(ECO_WORK)/pruned.def ECO_KEPT=$(ECO_WORK)/kept.txt ECO_EDITS=$(ECO_EDITS) \
+	LEVEL=ddc_top $(call layout,flow/eco_metal.tcl,$(ECO_WORK)/route.log) && \
+	$(PYTHON) scripts/eco_splice.py $(ECO_WORK)/pruned.def $(ECO_WORK)/routed.def --touched $(ECO_WORK)/touched.txt \
+		--kept $(ECO_WORK)/kept.txt -o $(ECO_WORK)/spliced.def && \
 	ECO_WORK=$(ECO_WORK) ECO_RESULT=$(ECO_RESULT) WIRING_CHECK=$(WIRING_CHECK) LEVEL=ddc_top \
 	$(call layout,flow/eco_metal_finish.tcl,$(ECO_WORK)/finish.log) && \
 	$(PYTHON) scripts/eco_compare.py $(ECO_BASE) $(ECO_RESULT).def --touched $(ECO_WORK)/touched.txt \
@@ -55,15 +58,22 @@ eco_xor_$(ECO).command = taskset -c $(CPUS) $(PYTHON) scripts/gds_xor.py $(ECO_B
 $(ECO_WORK)/xor.txt: $(ECO_BASE_GDS) $(ECO_RESULT).gds $(STAMPS)/eco_xor_$(ECO).sha256
 	$(eco_xor_$(ECO).command)
 
-# the stage and the XOR on release 1.5's top with the test edits
+# The stage and the XOR on release 1.5's top with the test edits. The branch edits add two loads to a net wired
+# on Metal4 and move a load off another such net, besides the first edits.
 eco-demo:
 	$(MAKE) eco-metal eco-xor ECO=demo ECO_EDITS=tests/cases/eco_metal/edits.tsv
+	$(MAKE) eco-metal eco-xor ECO=branch ECO_EDITS=tests/cases/eco_metal/edits_branch.tsv
 
-# The comparison and the XOR on small inputs that must fail them: a held net's wire, a touched net on Metal4
-# and a moved cell in a copy of a small DEF, and a Metal4 wire changed in a cell or in the top of a small GDS.
+# The comparison, the pruning and the XOR on small inputs that must fail them: a held net's wire, a touched
+# net's new Metal4 wire, a kept net that lost a base via and a moved cell in copies of a small DEF, a lost pin
+# whose wiring runs on Metal4, and a Metal4 wire changed in a cell or in the top of a small GDS.
 ECO_CASES := build/eco_cases
 ECO_COMPARE_CASE = $(PYTHON) scripts/eco_compare.py tests/cases/eco_metal/base.def $(ECO_CASES)/$(1).def \
 	--touched tests/cases/eco_metal/touched.txt --lef $(TECH_LEF) --layers $(ECO_LAYERS) > $(ECO_CASES)/$(1).log 2>&1
+
+ECO_PRUNE_CASE = $(PYTHON) scripts/eco_prune.py tests/cases/eco_metal/prune.def tests/cases/eco_metal/edits_$(1).tsv \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) --layers $(ECO_LAYERS) -o $(ECO_CASES)/$(1).def --kept $(ECO_CASES)/$(1).kept \
+	> $(ECO_CASES)/$(1).log 2>&1
 
 ECO_XOR_CASE = $(PYTHON) scripts/gds_xor.py $(ECO_CASES)/base.gds $(ECO_CASES)/$(1).gds --allow $(ECO_LAYERS) --tile 5 \
 	--layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(ECO_CASES)/$(1).log 2>&1
@@ -78,7 +88,17 @@ eco-cases:
 	sed 's/NEW Metal2 ( 9840 4620 ) Via2_YX/NEW Metal3 ( 9840 4620 ) Via3_XY/' tests/cases/eco_metal/base.def \
 		> $(ECO_CASES)/high.def
 	! $(call ECO_COMPARE_CASE,high)
-	grep -q "^FAIL touched net n1 is wired on Metal4, Via3" $(ECO_CASES)/high.log || { cat $(ECO_CASES)/high.log; exit 1; }
+	grep -q "^FAIL touched net n1 differs from the base on Metal4, Via3" $(ECO_CASES)/high.log || { cat $(ECO_CASES)/high.log; exit 1; }
+	grep -v "NEW Metal1 ( 11040 5460 ) Via1_YY" tests/cases/eco_metal/prune.def > $(ECO_CASES)/lost.def
+	! $(PYTHON) scripts/eco_compare.py tests/cases/eco_metal/prune.def $(ECO_CASES)/lost.def \
+		--touched tests/cases/eco_metal/touched.txt --lef $(TECH_LEF) --layers $(ECO_LAYERS) > $(ECO_CASES)/lost.log 2>&1
+	grep -q "^FAIL touched net n1 only gains pins but lost 1 of its base shapes" $(ECO_CASES)/lost.log \
+		|| { cat $(ECO_CASES)/lost.log; exit 1; }
+	$(call ECO_PRUNE_CASE,prune) || { cat $(ECO_CASES)/prune.log; exit 1; }
+	grep -q "^n1: 3 statements pruned for u_load/A" $(ECO_CASES)/prune.log || { cat $(ECO_CASES)/prune.log; exit 1; }
+	! $(call ECO_PRUNE_CASE,cut)
+	grep -q "pruning n1 for u_spare/A would remove its wiring on Metal4, Via3" $(ECO_CASES)/cut.log \
+		|| { cat $(ECO_CASES)/cut.log; exit 1; }
 	sed 's/PLACED ( 14400 3780 )/PLACED ( 14880 3780 )/' tests/cases/eco_metal/base.def > $(ECO_CASES)/moved.def
 	! $(call ECO_COMPARE_CASE,moved)
 	grep -q "^FAIL outside NETS" $(ECO_CASES)/moved.log || { cat $(ECO_CASES)/moved.log; exit 1; }
@@ -92,20 +112,23 @@ eco-cases:
 	grep -q "^FAIL layers that may not change differ: 50/0 Metal4.drawing" $(ECO_CASES)/top_metal4.log \
 		|| { cat $(ECO_CASES)/top_metal4.log; exit 1; }
 	grep -q "1 changed areas" $(ECO_CASES)/top_metal4.log || { cat $(ECO_CASES)/top_metal4.log; exit 1; }
-	@echo "eco-cases: the comparison and the XOR failed on every bad input, as they must"
+	@echo "eco-cases: the comparison, the pruning and the XOR failed on every bad input, as they must"
 
-# The stage on release 1.5's top with edits that it must refuse (a net wired on Metal4, a line that it cannot
-# read), with a splice that shorts two nets, and with one that leaves a gate on 800 um of Metal3 without its
-# driver.
+# The stage on release 1.5's top with edits that it must refuse (a lost pin reached through Metal4, a line that
+# it cannot read), with a splice that shorts two nets, and with one that leaves a gate on 800 um of Metal3
+# without its driver.
 ECO_STAGE_CASES := $(TOP)/eco_cases
 
 eco-stage-cases: $(TOP)/6_1_eco.def
 	mkdir -p $(ECO_STAGE_CASES)/high $(ECO_STAGE_CASES)/unread $(ECO_STAGE_CASES)/short $(ECO_STAGE_CASES)/antenna
-	! ECO_WORK=$(ECO_STAGE_CASES)/high ECO_BASE=$(TOP)/6_1_eco.def ECO_EDITS=tests/cases/eco_metal/edits_high.tsv \
-		LEVEL=ddc_top $(call layout,flow/eco_metal.tcl,$(ECO_STAGE_CASES)/high.log)
-	grep -q "_000001_ is wired on Metal4 in the base" $(ECO_STAGE_CASES)/high.log
-	! ECO_WORK=$(ECO_STAGE_CASES)/unread ECO_BASE=$(TOP)/6_1_eco.def ECO_EDITS=tests/cases/eco_metal/edits_unread.tsv \
-		LEVEL=ddc_top $(call layout,flow/eco_metal.tcl,$(ECO_STAGE_CASES)/unread.log)
+	! $(PYTHON) scripts/eco_prune.py $(TOP)/6_1_eco.def tests/cases/eco_metal/edits_cut_top.tsv --lef $(TECH_LEF) \
+		--lef $(CELL_LEF) --layers $(ECO_LAYERS) -o $(ECO_STAGE_CASES)/high/pruned.def --kept $(ECO_STAGE_CASES)/high/kept.txt \
+		> $(ECO_STAGE_CASES)/high.log 2>&1
+	grep -q "pruning _016038_ for _057621_/A2 would remove its wiring on Metal4, Via3" $(ECO_STAGE_CASES)/high.log
+	touch $(ECO_STAGE_CASES)/unread/kept.txt
+	! ECO_WORK=$(ECO_STAGE_CASES)/unread ECO_BASE=$(TOP)/6_1_eco.def ECO_KEPT=$(ECO_STAGE_CASES)/unread/kept.txt \
+		ECO_EDITS=tests/cases/eco_metal/edits_unread.tsv LEVEL=ddc_top \
+		$(call layout,flow/eco_metal.tcl,$(ECO_STAGE_CASES)/unread.log)
 	grep -q "edits: line 2 is neither connect nor disconnect" $(ECO_STAGE_CASES)/unread.log
 	sed '/^    - _002242_ (/{n;s/$$/\n      NEW Metal3 ( 1507200 930300 ) ( 1511520 * )/}' $(TOP)/6_1_eco.def \
 		> $(ECO_STAGE_CASES)/short/spliced.def
