@@ -1,10 +1,7 @@
 # Metal-only changes on the routed top. ECO names the change, eco/$(ECO)/edits.tsv lists its edits, and only
-# the nets that they touch are routed again, on Metal1 to Metal3.
-ifneq ($(filter eco-metal eco-xor,$(MAKECMDGOALS)),)
-ifeq ($(ECO),)
-$(error name the change: make eco-metal eco-xor ECO=NAME)
-endif
-endif
+# the nets that they touch are routed again, on Metal1 to Metal3. Release 1.6.1's change is the default, so that
+# its layout is a target of the main flow.
+ECO ?= posq
 ECO_EDITS ?= eco/$(ECO)/edits.tsv
 ECO_BASE ?= $(TOP)/6_1_eco.def
 ECO_BASE_GDS ?= $(TOP)/final.gds
