@@ -1,10 +1,14 @@
 # project checks beside the sign-off command: scan shift, unknown outputs after reset, flat timing
 
 OWN := build/own
-# the top's netlist after the routed repairs once it is routed, its placed one until then
-TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_1_eco.v $(TOP)/6_final.v) $(TOP)/3_place.v)
+# The top's final layout (release 1.6's routed top; the metal-only change names its own) and its netlist, the
+# placed one until the top is routed
+TOP_FINAL ?= $(TOP)/6_1_eco
+TOP_FINAL_GDS ?= $(TOP)/final.gds
+TOP_NETLIST = $(firstword $(wildcard $(TOP_FINAL).v $(TOP)/6_final.v) $(TOP)/3_place.v)
+XCHECK_VIEWS ?= chan-rtl chan-netlist top-rtl top-netlist top-layout
 
-.PHONY: own-checks scan-chan scan-top scan-cut scan-misstated floorplan-chain-bad xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
+.PHONY: own-checks own-checks-posq antenna-strict-chan antenna-strict-top floorplan-routed-chan floorplan-routed-top scan-chan scan-top scan-cut scan-misstated floorplan-chain-bad xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
 	antenna-strict antenna-cases pins-chan pins-top pins-check-bad pins-floorplan-bad
 
 own-checks: gating-chan gating-top scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed floorplan-chain-bad antenna-strict \
@@ -25,7 +29,7 @@ scan-cut: $(CHAN)/6_final.def
 	grep -q "^1 passed, 1 failed" $(OWN)/scan_cut.log || { cat $(OWN)/scan_cut.log; exit 1; }
 
 xcheck: $(CHAN)/6_final.def $(TOP)/synth.v $(TOP)/3_place.def
-	$(PYTHON) scripts/xcheck.py chan-rtl chan-netlist top-rtl top-netlist top-layout --chan-netlist $(CHAN)/6_final.v \
+	$(PYTHON) scripts/xcheck.py $(XCHECK_VIEWS) --chan-netlist $(CHAN)/6_final.v \
 		--top-netlist $(TOP)/synth.v --top-layout $(TOP_NETLIST) --work $(OWN)/xcheck
 
 # the top's stitching record with chain 4 stated one flop longer than stitched must fail on that chain alone
@@ -58,14 +62,18 @@ flat-timing:
 		--chan-parasitics $(CHAN_SIGNOFF)/parasitics --work $(OWN)/flat
 
 # the floorplan and scan targets on both routed layouts, as CI holds the placed partition to them
-floorplan-routed: $(CHAN)/cells.json $(TOP)/cells.json
+floorplan-routed: floorplan-routed-chan floorplan-routed-top
+
+floorplan-routed-chan: $(CHAN)/cells.json
 	$(PYTHON) scripts/check_floorplan.py ddc_chan --def $(CHAN)/6_final.def
-	$(PYTHON) scripts/check_floorplan.py ddc_top --def $(TOP)/6_1_eco.def
+
+floorplan-routed-top: $(TOP)/cells.json
+	$(PYTHON) scripts/check_floorplan.py ddc_top --def $(TOP_FINAL).def
 
 # the routed top with u_chan0's scan output cut from the chain behind it must fail that chain
 floorplan-chain-bad: $(TOP)/cells.json
 	mkdir -p $(OWN)
-	sed 's/( u_chan0 scan_out\[0\] )//' $(TOP)/6_1_eco.def > $(OWN)/floorplan_chain_bad.def
+	sed 's/( u_chan0 scan_out\[0\] )//' $(TOP_FINAL).def > $(OWN)/floorplan_chain_bad.def
 	! $(PYTHON) scripts/check_floorplan.py ddc_top --def $(OWN)/floorplan_chain_bad.def > $(OWN)/floorplan_chain_bad.log 2>&1
 	grep -q "^FAIL chain scan_in\[0\] -> scan_out\[0\]: u_chan0 chain 0, 0 flops" $(OWN)/floorplan_chain_bad.log \
 		|| { cat $(OWN)/floorplan_chain_bad.log; exit 1; }
@@ -78,9 +86,13 @@ budgets-table:
 # The kit's antenna deck in a stricter reading (a diode protects a gate only once the layers so far join it)
 # on both GDS files, since the partition's abstract shows the top's router no gate behind a partition pin.
 # The top takes about half an hour.
-antenna-strict: $(CHAN)/final.gds $(TOP)/final.gds
+antenna-strict: antenna-strict-chan antenna-strict-top
+
+antenna-strict-chan: $(CHAN)/final.gds
 	$(PYTHON) scripts/antenna_strict.py $(CHAN)/final.gds ddc_chan --work $(OWN)/antenna_strict --threads $(THREADS)
-	$(PYTHON) scripts/antenna_strict.py $(TOP)/final.gds ddc_top --work $(OWN)/antenna_strict --threads $(THREADS)
+
+antenna-strict-top: $(TOP_FINAL_GDS)
+	$(PYTHON) scripts/antenna_strict.py $(TOP_FINAL_GDS) ddc_top --work $(OWN)/antenna_strict --threads $(THREADS)
 
 # the same check on three small layouts: a long input wire without a diode fails in both readings, with a
 # diode joined only through Metal2 only in the stricter one, and with a diode on the wire in neither
@@ -101,7 +113,7 @@ antenna-cases:
 
 # the pins of both routed layouts, and the partition's abstract, against the committed pin plans; a later
 # layout of the top can be named in TOP_PINS_DEF
-TOP_PINS_DEF ?= $(TOP)/6_1_eco.def
+TOP_PINS_DEF ?= $(TOP_FINAL).def
 
 pins-chan: $(CHAN)/6_final.def $(VIEWS)
 	$(PYTHON) scripts/pin_check.py $(CHAN)/6_final.def --plan flow/pins/ddc_chan.pins --lef $(CHAN)/views/ddc_chan.lef
@@ -150,3 +162,11 @@ pins-floorplan-bad: $(CHAN)/synth.v
 	grep -q "pins: flag_die\[2\] was placed as .*, planned Metal4 821660 0 821860 721$$" \
 		$(PINS_FLOORPLAN_BAD)/odd/place.log || { tail -5 $(PINS_FLOORPLAN_BAD)/odd/place.log; exit 1; }
 	@echo "pins-floorplan-bad: the floorplan stopped on the unplanned port, the unknown entry and the odd shape, as it must"
+
+# The same checks of the top on release 1.6.1's metal-only change, in a folder of their own; the partition and
+# the checks' failing cases are release 1.6's.
+POSQ_OWN_CHECKS := gating-top scan-top xcheck flat-timing floorplan-routed-top antenna-strict-top pins-top
+
+own-checks-posq:
+	$(MAKE) -k $(POSQ_OWN_CHECKS) TOP_FINAL=$(TOP)/6_2_posq TOP_FINAL_GDS=$(TOP)/6_2_posq.gds \
+		TOP_SIGNOFF=$(SIGNOFF_POSQ_OUT) OWN=build/own/posq XCHECK_VIEWS=top-layout
