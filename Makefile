@@ -373,10 +373,15 @@ ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json pins-floorplan-bad
 	! $(PYTHON) scripts/check_floorplan.py ddc_chan --def $(CHAN)/floorplan_wide.def > $(CHAN)/floorplan_wide.log 2>&1
 	grep -q "^FAIL starting utilization" $(CHAN)/floorplan_wide.log
 
+# The partition first, then the base top and its metal-only change side by side, the own checks of all three
+# layouts, and the hand-off views of both releases
+SIGNOFF_JOBS ?= 2
+
 signoff:
 	$(MAKE) signoff-chan
-	$(MAKE) signoff-top
-	$(MAKE) -k own-checks
+	$(MAKE) $(TOP)/final.gds eco-posq-patch
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-top signoff-eco-posq
+	$(MAKE) -k -j$(SIGNOFF_JOBS) own-checks own-checks-posq eco-posq-patch-bad
 	$(MAKE) handoff
 
 clean:

@@ -1,14 +1,27 @@
 # hand-off views for chip integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both
 # levels, the netlists and parasitics as the sign-off runs wrote and extracted them, listed in MANIFEST.tsv
+# Release 1.6's views go to build/handoff; release 1.6.1's, with the top's metal-only change and its mask
+# change list, to build/handoff_posq (make handoff-posq), each with stamps of its own.
 HANDOFF := build/handoff
 HANDOFF_TOP_LAYOUT := $(TOP)/6_1_eco
 HANDOFF_TOP_GDS := $(TOP)/final.gds
 HANDOFF_TOP_SIGNOFF := $(SIGNOFF_TOP_OUT)
+HANDOFF_FILES := flow/handoff_files.tsv
+HANDOFF_TAG :=
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff handoff-manifest-bad gds-readback gds-readback-bad pins pins-bad
+.PHONY: handoff handoff-posq handoff-views handoff-manifest-bad gds-readback gds-readback-bad pins pins-bad
 
-handoff: $(HANDOFF)/ddc_top_slow.lib $(HANDOFF)/gds_readback.txt
+handoff:
+	$(MAKE) handoff-views
+	$(MAKE) handoff-posq
+
+handoff-posq: $(TOP)/eco_posq/xor.txt
+	$(MAKE) handoff-views HANDOFF=build/handoff_posq HANDOFF_TOP_LAYOUT=$(TOP)/6_2_posq \
+		HANDOFF_TOP_GDS=$(TOP)/6_2_posq.gds HANDOFF_TOP_SIGNOFF=$(SIGNOFF_POSQ_OUT) HANDOFF_TAG=_posq \
+		HANDOFF_FILES=flow/handoff_files_posq.tsv HANDOFF_EXTRA="$(TOP)/eco_posq/xor.txt"
+
+handoff-views: $(HANDOFF)/ddc_top_slow.lib $(HANDOFF)/gds_readback.txt
 	mkdir -p $(HANDOFF)
 	rm -f $(HANDOFF)/MANIFEST.tsv
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/ddc_top.gds
@@ -22,7 +35,8 @@ handoff: $(HANDOFF)/ddc_top_slow.lib $(HANDOFF)/gds_readback.txt
 	done
 	cp constraints/ddc_top.func.sdc constraints/ddc_top.shift.sdc constraints/ddc_chan.func.sdc \
 		constraints/ddc_chan.shift.sdc $(HANDOFF)/
-	$(call manifest,$(HANDOFF),flow/handoff_files.tsv,$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_CHAN_OUT),$(HANDOFF)/MANIFEST.tsv)
+	$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF)/ddc_top_mask_changes.txt)
+	$(call manifest,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_CHAN_OUT),$(HANDOFF)/MANIFEST.tsv)
 
 # every listed file with its level, corner or mode, kind, size, sha256, the commit and the sign-off run it
 # came from; a missing or empty file fails it
@@ -73,13 +87,13 @@ gds-readback-bad: $(CHAN)/final.gds scripts/gds_readback.py
 		|| { cat build/readback_bad/readback.log; exit 1; }
 	@echo "gds-readback-bad: the readback failed on the partition's GDS, as it must"
 
-top_views.files = flow/top_views.tcl flow/ddc_top.cfg.tcl constraints/ddc_top.func.sdc
-top_views.command = mkdir -p $(HANDOFF) && for corner in fast typ slow; do \
+top_views$(HANDOFF_TAG).files = flow/top_views.tcl flow/ddc_top.cfg.tcl constraints/ddc_top.func.sdc
+top_views$(HANDOFF_TAG).command = mkdir -p $(HANDOFF) && for corner in fast typ slow; do \
 	HANDOFF=$(HANDOFF) TOP_LAYOUT=$(HANDOFF_TOP_LAYOUT) CORNER=$$corner \
 	$(call layout,flow/top_views.tcl,$(HANDOFF)/views_$$corner.log); done
 
-$(HANDOFF)/ddc_top_slow.lib: $(HANDOFF_TOP_LAYOUT).def $(VIEWS) $(STAMPS)/top_views.sha256
-	$(top_views.command)
+$(HANDOFF)/ddc_top_slow.lib: $(HANDOFF_TOP_LAYOUT).def $(VIEWS) $(STAMPS)/top_views$(HANDOFF_TAG).sha256
+	$(top_views$(HANDOFF_TAG).command)
 
 # pin plan of both levels from the current layouts; it reads them as they stand and rebuilds nothing, so
 # name the runs that wrote them

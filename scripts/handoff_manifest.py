@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-KINDS = {"GDS", "LEF", "Liberty", "netlist", "SPEF", "SDC"}
+KINDS = {"GDS", "LEF", "Liberty", "netlist", "SPEF", "SDC", "masks"}
 COLUMNS = ["file", "level", "corner or mode", "kind", "bytes", "sha256", "commit", "sign-off run", "verdict"]
 
 
