@@ -14,7 +14,7 @@ TOP_RTL := $(call rtl_of,designs/ddc_top.json)
 TOP_RESET_CLOCKS := rst_n clk ring_rst_n ring_clk up_rst_n up_clk
 lefs_of = $(foreach m,$(1),--macro-lef $(SRAM_DIR)/lef/$(m).lef)
 PLACE_SCRIPTS := flow/common.tcl flow/checks.tcl flow/place.tcl flow/supplies.tcl flow/tracks.tcl \
-                 flow/scan_swap.tcl flow/scan_stitch.tcl
+                 flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl
 STAGE_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/ddc_chan.cfg.tcl constraints/ddc_chan.func.sdc
 CHAN_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 CHAN_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/gds/$(m).gds)

@@ -34,6 +34,13 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
 detailed_placement
 
+# spare flops, left free for the tree builder, are held from here on like the other spares
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port budgets count from the registers' mean arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
 read_constraints

@@ -22,6 +22,19 @@ set place_density 0.80
 set setup_margin 0.1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
 
+# Spare cells for metal-only changes, one cluster in each square of the grid. The pitch stays within
+# the reach that the floorplan document derives, and the count is the number of squares that hold a cluster.
+set spare_pitch 125.0
+set spare_clusters 20
+set spare_width 21.12
+set spare_tie_fanout 8
+set spare_mix {
+    sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1
+    sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand3_1 1 sg13g2_nor3_1 1
+    sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1
+    sg13g2_dfrbp_1 1
+}
+
 # scan chains: input, output, clock
 set scan_chains {
     {scan_in[0] scan_out[0] clk}

@@ -63,6 +63,7 @@ while {$pending} {
     set pending 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch]} continue
         set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
         set net [$output getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue

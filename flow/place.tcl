@@ -29,8 +29,15 @@ write_def $stage_dir/2_floorplan.def
 set_routing_layers -signal $signal_layers
 global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
+
+# Spares come after the stitch, so no chain takes their flops. They hold their grid places through
+# the incremental global placement and are legalised with the rest.
+source flow/spares.tcl
 global_connect
 global_placement -density $place_density -timing_driven -incremental
+foreach inst $spare_insts {
+    $inst setPlacementStatus PLACED
+}
 
 # A floorplan's partial blockages serve the global placer alone: the legaliser takes them as full
 # ones and would move every cell out of them.
