@@ -331,8 +331,8 @@ ci-parts:
 ci-benches: benches
 
 # the pin plan script, the hand-off manifest, the stricter antenna check, the unit latch check, the clock gating
-# check and the power breakdown against inputs that must fail them
-ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad
+# check (an ungated group and a tied clock without a reason) and the power breakdown against inputs that must fail them
+ci-checks: pins-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad gating-tied-bad power-breakdown-bad
 
 # the synthesized case keeps its latch, and the unit check must name it
 UNIT_LATCH := build/unit_latch
@@ -367,6 +367,9 @@ ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 1201760 514080 ) ;/' $(CHAN)/3_place.def > $(CHAN)/floorplan_wide.def
 	! $(PYTHON) scripts/check_floorplan.py ddc_chan --def $(CHAN)/floorplan_wide.def > $(CHAN)/floorplan_wide.log 2>&1
 	grep -q "^FAIL starting utilization" $(CHAN)/floorplan_wide.log
+	! $(PYTHON) scripts/check_floorplan.py ddc_chan --def tests/cases/floorplan_spare/ddc_chan.def > $(CHAN)/floorplan_spare.log 2>&1
+	grep -qF "FAIL scan flops: 1 plain flops, such as ['u_stray_q']" $(CHAN)/floorplan_spare.log
+	grep -qF "FAIL spare flops: 1 pins not on their spare tie, such as ['spare_x0y0_dfrbp_1_0 (CLK on clk)']" $(CHAN)/floorplan_spare.log
 
 signoff:
 	$(MAKE) signoff-chan

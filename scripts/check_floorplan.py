@@ -16,6 +16,7 @@ TOLERANCE = 0.02
 LEGAL = {"N", "FS"}
 SCAN_TWINS = re.compile(r"sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"sg13g2_df")
+TIE_FANOUT = 8
 BLOCK_MASTERS = {"ddc_chan"}
 
 
@@ -210,15 +211,37 @@ def main():
                 gap = boxes[channels[right]][0] - boxes[channels[left]][2]
                 check.item(f"channel {channels[left]}-{channels[right]}", -0.001 <= gap <= 50.0, f"{abs(gap):.1f} um")
 
-    # scan: every flop is a scan flop and lies on exactly one chain from scan_in to scan_out
+    # scan: every flop but the spares is a scan flop and lies on exactly one chain from scan_in to scan_out
     flops = {name for name, (master, *_) in design.components.items() if SCAN_TWINS.match(master)}
     plain = [name for name, (master, *_) in design.components.items() if PLAIN_FLOPS.match(master)]
-    check.item("scan flops", not plain and bool(flops), f"{len(plain)} plain flops, {len(flops)} scan flops")
+    spares = [name for name in plain if name.startswith("spare_")]
+    plain = [name for name in plain if name not in spares]
+    check.item("scan flops", not plain and bool(flops),
+               f"{len(plain)} plain flops, such as {plain[:3]}, {len(flops)} scan flops" if plain
+               else f"{len(flops)} scan flops, no plain flop but {len(spares)} spares")
     loads = {}
     for net, pins in design.nets.items():
         for inst, pin in pins:
             loads.setdefault(net, []).append((inst, pin))
     net_of = {(inst, pin): net for net, pins in design.nets.items() for inst, pin in pins}
+
+    # Spare flops are on no chain because they are never clocked: clock and data on a spare tie cell
+    # low, reset on one high, and no tie cell of a spare above the cells' fanout limit.
+    def tie_of(inst, pin):
+        for owner, output in design.nets.get(net_of.get((inst, pin)), []):
+            if owner.startswith("spare_") and output in ("L_LO", "L_HI"):
+                return output
+        return None
+    wrong = [f"{name} ({pin} on {net_of.get((name, pin))})" for name in spares
+             for pin, want in (("CLK", "L_LO"), ("D", "L_LO"), ("RESET_B", "L_HI")) if tie_of(name, pin) != want]
+    check.item("spare flops", not wrong, f"{len(wrong)} pins not on their spare tie, such as {wrong[:3]}" if wrong
+               else f"{len(spares)} spare flops on no chain, clock tied low")
+    spare_ties = [name for name, (master, *_) in design.components.items()
+                  if name.startswith("spare_") and re.match(r"sg13g2_tie(hi|lo)$", master)]
+    crowded = [name for name in spare_ties for output in ("L_LO", "L_HI")
+               if len(design.nets.get(net_of.get((name, output)), [])) - 1 > TIE_FANOUT]
+    check.item("spare ties", not crowded, f"{len(crowded)} above a fanout of {TIE_FANOUT}, such as {crowded[:3]}"
+               if crowded else f"{len(spare_ties)} tie cells, none above a fanout of {TIE_FANOUT}")
     # a link may pass buffers and pairs of inverters that repair put in
     def behind(net, inverted=False, depth=0):
         for inst, pin in loads.get(net, []):

@@ -20,6 +20,7 @@ TOKEN = re.compile(r"""
 REGISTER = re.compile(r"sg13g2_(s?dfrbpq?|sdfbbp|dl[hl]r?q?)_\d+$")
 GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 OUTPUT_PINS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 WIDE = 8
 
@@ -296,6 +297,9 @@ class Tracer:
             elif GATE.match(cell):
                 source = pins.get("CLK", [])
                 path.append(GateStep(name))
+            elif TIE.match(cell):
+                found = ("tied", ())
+                break
             else:
                 found = f"net {net_name(bit)} driven by {cell} {name}"
                 break
@@ -409,7 +413,7 @@ def table(header, rows):
     return lines
 
 
-def write_report(path, level, netlist, reasons_path, domains, idle_gates, wide, small):
+def write_report(path, level, netlist, reasons_path, domains, idle_gates, wide, small, tied):
     lines = [f"clock gating of {level}", f"netlist {netlist}", f"reasons {reasons_path}", ""]
     rows = []
     for domain, row in domains.items():
@@ -426,6 +430,14 @@ def write_report(path, level, netlist, reasons_path, domains, idle_gates, wide, 
     else:
         lines.append("none")
     lines += ["", f"smaller ungated groups: {len(small)} ({sum(small)} bits)"]
+    lines += ["", "registers on a tied clock", ""]
+    if tied:
+        reasons = {}
+        for name, bits, reason in tied:
+            reasons.setdefault(reason or "none", []).append(bits)
+        lines += table(["reason", "groups", "bits"], [[reason, len(bits), sum(bits)] for reason, bits in reasons.items()])
+    else:
+        lines.append("none")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -458,6 +470,7 @@ def main():
 
     wide = []
     small = []
+    tied = []
     for name, group in sorted(groups.items()):
         ungated = group["bits"] - group["gated"]
         if not ungated:
@@ -468,6 +481,12 @@ def main():
                 entry["used"] = True
                 reason = reason or entry["reason"]
         domain = "/".join(sorted(group["domains"]))
+        # a register on a tie cell, such as a spare flop, is never clocked and needs a reason at any width
+        if "tied" in group["domains"]:
+            tied.append((name, group["bits"], reason))
+            if reason is None:
+                causes.append(f"register {name} ({plural(group['bits'], 'bit')}) has a tied clock and no reason")
+            continue
         if ungated < WIDE:
             small.append(ungated)
             continue
@@ -478,13 +497,14 @@ def main():
         if not entry["used"]:
             causes.append(f"stale reason {entry['where']}: '{entry['pattern']}' matches no ungated group")
 
-    write_report(args.out, args.level, args.netlist, args.reasons, domains, idle_gates, wide, small)
+    write_report(args.out, args.level, args.netlist, args.reasons, domains, idle_gates, wide, small, tied)
 
     bits = sum(group["bits"] for group in groups.values())
     gated = sum(group["gated"] for group in groups.values())
     gates = sum(len(row["gates"]) for row in domains.values())
     figures = (f"{plural(bits, 'register')}, {gated} gated, {bits - gated} ungated, {plural(gates, 'clock gate')}; "
-               f"{plural(len(wide), 'ungated group')} of {WIDE} bits or more")
+               f"{plural(len(wide), 'ungated group')} of {WIDE} bits or more, "
+               f"{sum(bits for _, bits, _ in tied)} on a tied clock")
     for cause in causes:
         print(cause)
     if causes:
