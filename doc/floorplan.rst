@@ -236,6 +236,133 @@ No chain crosses a clock domain, so none needs a lockup latch, and no chain ends
 first stage. The layout log records each chain with its parts and its length, which the scan shift check
 expects.
 
+The spare flops (see Spare cells) are placed after the stitch and stay plain ``sg13g2_dfrbp_1`` on no chain.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a fix found after tape-out costs metal masks only. The top's
+clusters lie outside the partitions and the partitions' own lie over their logic. The first such change
+planned is in the top's position queue (``u_bins.u_sweep.u_pos_queue``), a few gates rerouted on Metal1 to
+Metal3 with the top's spares.
+
+A spare set must serve three kinds of change:
+
+* a few gates of new logic in any unit, such as a missed condition or a corrected compare,
+* an inverted or an added term in an existing expression, which takes an inverter, a NAND2/NOR2 or an
+  AOI/OAI gate inserted in one net,
+* a register's reset value. Every flop of the kit resets to 0, so a register that must reset to 1 stores its
+  complement, with a spare inverter before D and one after Q. A new register takes a spare flop.
+
+A constant input that the change needs comes from a spare tie cell.
+
+Reach
+~~~~~
+
+The spare gate stands away from the logic that it changes, so a changed net runs out to the cluster and back,
+two wires of length :math:`L` on the lower metals. The reach is the longest :math:`L` at which a typical path
+still meets the period at the slow corner. Each wire is timed from the slow Liberty tables of its driver at a
+load of the wire and one input (2.8 fF), plus its Elmore delay :math:`rL(cL/2 + C_{in})`. The wire takes the
+higher resistance of Metal2 and the higher capacitance of Metal3 from the platform's RC settings, both raised
+by the 1.12 that sign-off's slow extraction applies.
+
+=====================================  ===================================================================
+Quantity                               Value
+=====================================  ===================================================================
+NAND2 drive, ``sg13g2_nand2_1``        6.8 kOhm falling, 4.3 kOhm rising (delay slope from 23 to 108 fF)
+Buffer drive, ``sg13g2_buf_4``         1.1 kOhm rising, 0.9 kOhm falling (from 94 to 432 fF)
+Metal2 resistance                      2.54 Ohm/um, 2.84 at sign-off
+Metal3 capacitance                     0.183 fF/um, 0.205 at sign-off
+Endpoint setup slack, lower decile     1.58 ns in the partition (route-15), 1.72 ns at the top (top-43)
+Budget of the change                   1.58 - 0.6 = 1.0 ns
+Reach, NAND2 on both wires             226 um (0.90 ns added at 200 um, 1.10 ns at 250 um)
+Reach, ``sg13g2_buf_4`` on the return  323 um (0.94 ns added at 300 um, 1.07 ns at 350 um)
+=====================================  ===================================================================
+
+The lower decile of the endpoint slacks is taken as a typical path, so that nine endpoints in ten can take a
+change. The slacks were read from the release layouts on the flow's own extraction, in functional mode. The change
+keeps the 0.6 ns that the top's routed repairs keep for sign-off's wider RC range, so it may add 1.0 ns. The
+driver of the changed net is taken as a NAND2 of the smallest size, and the spare gate too. The reach is
+therefore 226 um, and a spare ``sg13g2_buf_4`` on the return wire stretches it to 323 um.
+
+Spacing, mix and count
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each square of a grid over the level's core takes one cluster, at the fitting place nearest the square's
+centre. A cell of logic then lies at most one pitch (Manhattan) from its square's cluster. The pitch stays
+below the reach, which leaves room for clusters that the halos and blockages push off centre and for squares
+with no fitting place, and the area rule below sets it at 125 um in the partition and 160 um at the top.
+
+======================================  ======  ====================================================
+Cell                                    Count   Use
+======================================  ======  ====================================================
+``sg13g2_inv_1``                        2       inverted term, or a register's complement at D and Q
+``sg13g2_inv_4``, ``sg13g2_buf_4``      1 each  driving a long return wire or a larger load
+``sg13g2_buf_1``                        1       delay or isolation in a changed net
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``   2 each  added terms
+``sg13g2_nand3_1``, ``sg13g2_nor3_1``   1 each  wider terms
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``  1 each  a term added to an existing AND or OR
+``sg13g2_xor2_1``, ``sg13g2_xnor2_1``   1 each  compares and conditional inversion
+``sg13g2_mux2_1``                       1       a select between an old and a new value
+``sg13g2_dfrbp_1``                      1       a new register
+``sg13g2_tielo``                        5       spare inputs low, constants for a change
+``sg13g2_tiehi``                        1       the flop's reset high, constants for a change
+======================================  ======  ====================================================
+
+A cluster holds 23 cells in four rows of 21.12 um. Every input is tied, and the ties keep within the
+Liberty fanout limit of 8, so 34 low inputs take five ``sg13g2_tielo``. Clock and D of the flop are tied low
+and its reset high. Outputs are left open.
+
+A spare flop is the costly part of a change. Its clock pin joins a leaf net of a built clock tree, which moves
+that leaf's skew and load, and a leaf that already drives eight sinks exceeds the fanout limit, so the flop
+goes on a leaf with fewer or takes a spare ``sg13g2_buf_4`` as a new leaf. The change must then be timed again
+for setup and hold at both corners. The flop is on no scan chain, so the new register is not tested by scan,
+and its reset pin joins a reset net that the flow holds against repair at the top.
+
+=================================  ====================  ======================
+Figure                             ``ddc_chan``          ``ddc_top``
+=================================  ====================  ======================
+Pitch                              125 um                160 um
+Clusters                           20                    78
+Spare cells                        460                   1,794
+Spare area                         5,044 um\ :sup:`2`    19,672 um\ :sup:`2`
+Standard-cell area, fill left out  202,090 um\ :sup:`2`  1,365,708 um\ :sup:`2`
+Share of the standard-cell area    2.5%                  1.4%
+Leakage, slow corner (Liberty)     252 nW                983 nW
+Leakage, typical corner (Liberty)  62 nW                 242 nW
+=================================  ====================  ======================
+
+The partition's areas are those of its routed layout in route-16, the top's those of its placed layout in
+top-44. A cluster takes 252.2 um\ :sup:`2`, with a leakage of 12.6 nW at the slow corner and 3.1 nW at the
+typical one from the Liberty files. The usual share of spares is 1 to 3% of a level's standard-cell area. In
+the partition's sign-off power run (signoff-22, workload, typical corner) the spares leak 56 nW, 1.8% of the
+partition's 3.06 uW of leakage and under 0.001% of its 6.94 mW.
+
+In top-44 the position queue's 129 cells lie in a box of 149 x 144 um in the middle band. None of them is more
+than 151 um from the nearest cluster, and seven clusters lie within the reach of at least one of them.
+
+Insertion
+~~~~~~~~~
+
+``flow/spares.tcl`` runs in the place stage after the first global placement and the scan stitch, so the
+stitch never sees a spare flop, and the scan swap in the floorplan stage has already passed. A cluster fits
+where all four of its rows lie in placement rows and clear of every macro and partition with its 20 um halo and
+of every placement blockage, the PLL keep-out and the bank channels among them. The floorplan's density caps
+for global placement do not keep spares out. The number of clusters must equal the level's setting, or the
+stage stops. The clusters are held in place through the incremental global placement and legalized with the
+rest by the detailed placement.
+
+Every spare instance is named ``spare_<cluster>_<cell>_<index>``, where the cluster is its grid square
+(``x3y1``), and every tie net ``spare_<cluster>_tielo_<index>_net`` or ``..._tiehi_...``. Gates and tie cells are
+set dont_touch at once. The flops are set dont_touch only after the clock tree, since the tree builder
+stops on a dont_touch register. The cleanup of unloaded buffers after the top's SRAM ties leaves
+dont_touch cells alone, so the spare buffers and inverters stay.
+
+The gating report wants a reason for every register on a tied clock, and the reasons list names the spare
+flops at both levels. The floorplan check takes the spare flops out of the scan count and fails unless each
+has its clock and D on a spare ``sg13g2_tielo`` and its reset on a spare ``sg13g2_tiehi``, and unless every
+spare tie cell drives at most eight pins.
+
 Figures
 -------
 
