@@ -32,7 +32,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g
 # Spare cells for metal-only changes, one cluster in each square of the grid. The pitch stays within
 # the reach that the floorplan document derives, and the count is the number of squares that hold a cluster.
 set spare_pitch 160.0
-set spare_clusters 78
+set spare_clusters 74
 set spare_width 21.12
 set spare_tie_fanout 8
 set spare_mix {

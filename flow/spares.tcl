@@ -10,8 +10,9 @@ foreach row [$block getRows] {
     dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 
-# Spares keep off macros and partitions with their halos and off every placement blockage. The
-# floorplan's density caps for global placement are no blockage to them.
+# Spares keep off macros and partitions with their halos and off every placement blockage. Of the
+# floorplan's density caps for global placement, only those below the level's density keep them off,
+# since such a strip is held for routing.
 set keep_off {}
 set halo [ord::microns_to_dbu $sram_halo]
 foreach inst [$block getInsts] {
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 set density_caps [expr {[info exists global_placement_blockages] ? $global_placement_blockages : {}}]
 foreach blockage [$block getBlockages] {
-    if {$blockage in $density_caps} continue
+    if {$blockage in $density_caps && [$blockage getMaxDensity] >= 100 * $place_density} continue
     set box [$blockage getBBox]
     lappend keep_off [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
