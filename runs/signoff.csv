@@ -2,19 +2,19 @@ name,figure,value
 ddc_chan,bench_channel_msps,236.1
 ddc_chan,bench_traffic_end_ns,79424
 ddc_chan,bench_traffic_start_ns,28604
-ddc_chan,cell_area_um2,198697
+ddc_chan,cell_area_um2,203461
 ddc_chan,core_area_um2,505953
 ddc_chan,die_area_um2,514985
 ddc_chan,excepted_endpoints,2099
 ddc_chan,exceptions,7
-ddc_chan,hold_slack_ns,0.075376
+ddc_chan,hold_slack_ns,0.066251
 ddc_chan,max_delays_ns,8.47
 ddc_chan,period_ns,8.47
-ddc_chan,power_mw,6.93674
-ddc_chan,setup_slack_ns,0.681304
+ddc_chan,power_mw,6.94041
+ddc_chan,setup_slack_ns,0.702325
 ddc_chan,synth_cells,8424
 ddc_chan,timed_endpoints,10862
-ddc_chan,wire_length_um,495840
+ddc_chan,wire_length_um,502045
 ddc_top,bench_channel_msps,236.1
 ddc_top,bench_traffic_end_ns,79424
 ddc_top,bench_traffic_start_ns,28604
