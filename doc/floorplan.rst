@@ -323,23 +323,23 @@ and its reset pin joins a reset net that the flow holds against repair at the to
 Figure                             ``ddc_chan``          ``ddc_top``
 =================================  ====================  ======================
 Pitch                              125 um                160 um
-Clusters                           20                    78
-Spare cells                        460                   1,794
-Spare area                         5,044 um\ :sup:`2`    19,672 um\ :sup:`2`
-Standard-cell area, fill left out  202,090 um\ :sup:`2`  1,365,708 um\ :sup:`2`
+Clusters                           20                    74
+Spare cells                        460                   1,702
+Spare area                         5,044 um\ :sup:`2`    18,663 um\ :sup:`2`
+Standard-cell area, fill left out  202,090 um\ :sup:`2`  1,367,697 um\ :sup:`2`
 Share of the standard-cell area    2.5%                  1.4%
-Leakage, slow corner (Liberty)     252 nW                983 nW
-Leakage, typical corner (Liberty)  62 nW                 242 nW
+Leakage, slow corner (Liberty)     252 nW                934 nW
+Leakage, typical corner (Liberty)  62 nW                 231 nW
 =================================  ====================  ======================
 
 The partition's areas are those of its routed layout in route-16, the top's those of its placed layout in
-top-44. A cluster takes 252.2 um\ :sup:`2`, with a leakage of 12.6 nW at the slow corner and 3.1 nW at the
+top-45. A cluster takes 252.2 um\ :sup:`2`, with a leakage of 12.6 nW at the slow corner and 3.1 nW at the
 typical one from the Liberty files. The usual share of spares is 1 to 3% of a level's standard-cell area. In
-the partition's sign-off power run (signoff-22, workload, typical corner) the spares leak 56 nW, 1.8% of the
+the partition's sign-off power run (signoff-23, workload, typical corner) the spares leak 56 nW, 1.8% of the
 partition's 3.06 uW of leakage and under 0.001% of its 6.94 mW.
 
-In top-44 the position queue's 129 cells lie in a box of 149 x 144 um in the middle band. None of them is more
-than 151 um from the nearest cluster, and seven clusters lie within the reach of at least one of them.
+In top-45 the position queue's 129 cells lie in a box of 140 x 144 um in the middle band. None of them is more
+than 155 um from the nearest cluster, and seven clusters lie within the reach of at least one of them.
 
 Insertion
 ~~~~~~~~~
@@ -347,8 +347,9 @@ Insertion
 ``flow/spares.tcl`` runs in the place stage after the first global placement and the scan stitch, so the
 stitch never sees a spare flop, and the scan swap in the floorplan stage has already passed. A cluster fits
 where all four of its rows lie in placement rows and clear of every macro and partition with its 20 um halo and
-of every placement blockage, the PLL keep-out and the bank channels among them. The floorplan's density caps
-for global placement do not keep spares out. The number of clusters must equal the level's setting, or the
+of every placement blockage, the PLL keep-out and the bank channels among them. Of the top's density caps for
+global placement, the column's (92%) admits spares, while the strip between the bank block and ``u_chan0``,
+filled to 30% to keep it for routing, takes none. The number of clusters must equal the level's setting, or the
 stage stops. The clusters are held in place through the incremental global placement and legalized with the
 rest by the detailed placement.
 
@@ -362,6 +363,36 @@ The gating report wants a reason for every register on a tied clock, and the rea
 flops at both levels. The floorplan check takes the spare flops out of the scan count and fails unless each
 has its clock and D on a spare ``sg13g2_tielo`` and its reset on a spare ``sg13g2_tiehi``, and unless every
 spare tie cell drives at most eight pins.
+
+Spare cell runs
+~~~~~~~~~~~~~~~
+
+route-16 is the partition with its spares, signed off by signoff-23 (SIGNOFF PASS). Its first sign-off run,
+signoff-22, passed every check but the record of release 1.5's figures, which the spares' 2.4% of cell area
+had moved beyond the 2% it allows. signoff-23 recorded the new figures. top-44 was the first top with spares
+(78 clusters, with spares in the strip between the bank block and ``u_chan0``) and top-45 the second (74
+clusters, the strip kept clear). Both tops were synthesized again against route-16's views. The release
+figures are those of route-15 and top-43, read from their stage logs. Slacks are in ns, the setup slack at the
+slow corner and the hold slack at the fast one, on the flow's own parasitics.
+
+==========================  ===============  ===============  ===============  ===============  ===============
+Stage                       route-15         route-16         top-43           top-44           top-45
+==========================  ===============  ===============  ===============  ===============  ===============
+Placement, setup            +0.803           +0.819           +0.964           +0.703           +0.858
+Clock tree, setup / hold    +0.254 / +0.101  +0.262 / +0.101  +0.323 / +0.100  +0.272 / +0.100  +0.203 / +0.100
+Global route, setup         +0.241           +0.371           +0.721           +0.750           +0.692
+Final, setup / hold         +0.239 / +0.101  +0.371 / +0.094  +0.662 / +0.061  +0.761 / +0.125  +0.792 / +0.100
+Overflow (tracks)           2                0                102              525              825
+Router DRC markers          0                0                0                0                0
+Sign-off, setup / hold      +0.681 / +0.075  +0.702 / +0.066  +0.328 / +0.051  n/r              n/r
+==========================  ===============  ===============  ===============  ===============  ===============
+
+The final stage is ``6_final`` in the partition and ``6_1_eco`` at the top. The top's global routing overflow
+rose from 102 to 525 and 825 tracks. Its worst edges lie between 600 and 900 um across and 1,200 and 1,500 um
+up, at the foot of the column and the strip beside it, and only seven (top-44) and four (top-45) of them carry
+a spare net. Keeping the strip clear of spares did not lower the overflow, and the rise is not yet separated
+from the new synthesis. Both tops still routed without a DRC marker. The top's whole sign-off has not been run
+with spares.
 
 Figures
 -------

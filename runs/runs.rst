@@ -116,6 +116,10 @@ route-15    ddc_chan  6_final   +0.239    0.000     +0.101    2          0      
 signoff-21  ddc_chan  sign-off  +0.681    0.000     +0.075    2          0      198,697                 n/r
 top-43      ddc_top   6_1_eco   +0.662    0.000     +0.061    102        0      n/r                     77.9%
 top-43      ddc_top   sign-off  +0.328    0.000     +0.051    102        0      1,350,665               78.0%
+route-16    ddc_chan  6_final   +0.371    0.000     +0.094    0          0      n/r                     n/r
+signoff-23  ddc_chan  sign-off  +0.702    0.000     +0.066    0          0      203,461                 n/r
+top-44      ddc_top   6_1_eco   +0.761    0.000     +0.125    525        0      n/r                     77.9%
+top-45      ddc_top   6_1_eco   +0.792    0.000     +0.100    825        0      n/r                     78.0%
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -153,6 +157,8 @@ synchronizer east. route-15 is the partition's DEF of the last three builds (sha
 its partial sign-off signoff-top-21 stopped in DRC, after the RTL comparison had found the flag input fields read
 as memories. Release 1.5 is top-43 with route-15 (commit 20916fc), signed off by signoff-top-22 and signoff-21 in
 the whole run from a clean checkout. The power runs of the windows are power-1 to power-4 on release 1.4's layouts
-and power-9 to power-14 on release 1.5's. The hand-off checks are described in :doc:`handoff`,
+and power-9 to power-14 on release 1.5's. route-16 with top-44 and top-45 add the spare cells of release 1.6
+(the floorplan document, Spare cells). route-16's first sign-off, signoff-22, failed only on the record of release
+1.5's figures, and signoff-23 recorded the new ones. top-44 and top-45 have no sign-off run. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.
