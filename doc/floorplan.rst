@@ -384,14 +384,15 @@ Global route, setup         +0.241           +0.371           +0.721           +
 Final, setup / hold         +0.239 / +0.101  +0.371 / +0.094  +0.662 / +0.061  +0.761 / +0.125  +0.792 / +0.100
 Overflow (tracks)           2                0                102              525              825
 Router DRC markers          0                0                0                0                0
-Sign-off, setup / hold      +0.681 / +0.075  +0.702 / +0.066  +0.328 / +0.051  n/r              n/r
+Sign-off, setup / hold      +0.681 / +0.075  +0.702 / +0.066  +0.328 / +0.051  n/r              +0.749 / +0.057
 ==========================  ===============  ===============  ===============  ===============  ===============
 
 The final stage is ``6_final`` in the partition and ``6_1_eco`` at the top. The top's global routing overflow
 rose from 102 to 525 and 825 tracks. Its worst edges lie between 600 and 900 um across and 1,200 and 1,500 um
 up, at the foot of the column and the strip beside it, and only seven (top-44) and four (top-45) of them carry
 a spare net. Keeping the strip clear of spares did not lower the overflow, and the rise is not yet separated
-from the new synthesis. Both tops still routed without a DRC marker. The top's whole sign-off has not been run
+from the new synthesis. Both tops still routed without a DRC marker. The top's sign-off figures for top-45 come from signoff-top-23,
+which ran the slack and electrical checks alone and passed both. The top's whole sign-off has not been run
 with spares.
 
 Figures

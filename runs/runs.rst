@@ -120,6 +120,7 @@ route-16    ddc_chan  6_final   +0.371    0.000     +0.094    0          0      
 signoff-23  ddc_chan  sign-off  +0.702    0.000     +0.066    0          0      203,461                 n/r
 top-44      ddc_top   6_1_eco   +0.761    0.000     +0.125    525        0      n/r                     77.9%
 top-45      ddc_top   6_1_eco   +0.792    0.000     +0.100    825        0      n/r                     78.0%
+top-45      ddc_top   sign-off  +0.749    0.000     +0.057    825        n/r    n/r                     n/r
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -159,6 +160,7 @@ as memories. Release 1.5 is top-43 with route-15 (commit 20916fc), signed off by
 the whole run from a clean checkout. The power runs of the windows are power-1 to power-4 on release 1.4's layouts
 and power-9 to power-14 on release 1.5's. route-16 with top-44 and top-45 add the spare cells of release 1.6
 (the floorplan document, Spare cells). route-16's first sign-off, signoff-22, failed only on the record of release
-1.5's figures, and signoff-23 recorded the new ones. top-44 and top-45 have no sign-off run. The hand-off checks are described in :doc:`handoff`,
+1.5's figures, and signoff-23 recorded the new ones. The sign-off row of top-45 is the partial run signoff-top-23
+(slack and electrical checks alone), and top-44 has none. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.
