@@ -14,7 +14,7 @@ TOP_RTL := $(call rtl_of,designs/ddc_top.json)
 TOP_RESET_CLOCKS := rst_n clk ring_rst_n ring_clk up_rst_n up_clk
 lefs_of = $(foreach m,$(1),--macro-lef $(SRAM_DIR)/lef/$(m).lef)
 PLACE_SCRIPTS := flow/common.tcl flow/checks.tcl flow/place.tcl flow/supplies.tcl flow/tracks.tcl \
-                 flow/scan_swap.tcl flow/scan_stitch.tcl flow/pin_plan.tcl
+                 flow/scan_swap.tcl flow/scan_stitch.tcl flow/pin_plan.tcl flow/spares.tcl
 STAGE_SCRIPTS := flow/corners.tcl flow/checks.tcl flow/ddc_chan.cfg.tcl constraints/ddc_chan.func.sdc
 CHAN_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 CHAN_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(CHAN_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
@@ -333,10 +333,10 @@ ci-parts:
 ci-benches: benches
 
 # the pin plan script, the pin check, the hand-off manifest, the stricter antenna check, the unit latch check, the
-# clock gating check, the power breakdown and the metal-only change's comparison and XOR against inputs that must
-# fail them
-ci-checks: pins-bad pins-check-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad power-breakdown-bad \
-           eco-cases
+# clock gating check (an ungated group and a tied clock without a reason), the power breakdown and the metal-only
+# change's comparison and XOR against inputs that must fail them
+ci-checks: pins-bad pins-check-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad gating-tied-bad \
+           power-breakdown-bad eco-cases
 
 # the synthesized case keeps its latch, and the unit check must name it
 UNIT_LATCH := build/unit_latch
@@ -372,6 +372,9 @@ ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json pins-floorplan-bad
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 1201760 514080 ) ;/' $(CHAN)/3_place.def > $(CHAN)/floorplan_wide.def
 	! $(PYTHON) scripts/check_floorplan.py ddc_chan --def $(CHAN)/floorplan_wide.def > $(CHAN)/floorplan_wide.log 2>&1
 	grep -q "^FAIL starting utilization" $(CHAN)/floorplan_wide.log
+	! $(PYTHON) scripts/check_floorplan.py ddc_chan --def tests/cases/floorplan_spare/ddc_chan.def > $(CHAN)/floorplan_spare.log 2>&1
+	grep -qF "FAIL scan flops: 1 plain flops, such as ['u_stray_q']" $(CHAN)/floorplan_spare.log
+	grep -qF "FAIL spare flops: 1 pins not on their spare tie, such as ['spare_x0y0_dfrbp_1_0 (CLK on clk)']" $(CHAN)/floorplan_spare.log
 
 # The partition first, then the base top and its metal-only change side by side, the own checks of all three
 # layouts, and the hand-off views of both releases
