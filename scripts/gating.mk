@@ -5,8 +5,8 @@
 gating-chan: $(CHAN)/6_final.def
 	$(PYTHON) scripts/gating_report.py ddc_chan $(CHAN)/6_final.v flow/ungated.tsv --out $(OWN)/gating_ddc_chan.txt
 
-gating-top: $(TOP)/6_1_eco.def
-	$(PYTHON) scripts/gating_report.py ddc_top $(TOP)/6_1_eco.v flow/ungated.tsv --out $(OWN)/gating_ddc_top.txt
+gating-top: $(TOP_FINAL).def
+	$(PYTHON) scripts/gating_report.py ddc_top $(TOP_FINAL).v flow/ungated.tsv --out $(OWN)/gating_ddc_top.txt
 
 # a hand-written netlist whose 8-bit group hold_q has no clock gate and no reason must fail on that group alone
 gating-bad:
