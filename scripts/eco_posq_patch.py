@@ -324,10 +324,10 @@ def find_nets(order, leaves, values, signature):
     return [net for net in sorted(leaves) + order if values.get(net) == signature]
 
 
-def find_gate_input(netlist, order, values, output_signature, input_signature):
-    """A gate whose output has one function and one input pin of which has another."""
+def find_gate_input(netlist, order, values, output_signatures, input_signature):
+    """A gate whose output has one of the functions given and one input pin of which has another."""
     for net in order:
-        if values[net] != output_signature:
+        if values[net] not in output_signatures:
             continue
         name, _ = netlist.driver[net]
         cell, pins = netlist.instances[name]
@@ -399,10 +399,10 @@ def main():
     full = sum(int(counts[k] == DEPTH) << k for k in range(VECTORS)) & ~clear & MASK
     carry = ~(signals["new0"] & sum(int(counts[k] & 7 == 7) << k for k in range(VECTORS))) & MASK
     room = sum(int((counts[k] + ((signals["new0"] >> k) & 1)) & 15 < DEPTH) << k for k in range(VECTORS))
-    blocked = find_gate_input(netlist, order, values, full, clear)
-    summed = find_gate_input(netlist, order, values, room, carry)
-    if blocked is None or summed is None:
-        raise PatchError("the full test or the room test of the queue was not found as a gate")
+    blocked = find_gate_input(netlist, order, values, [full], clear)
+    summed = find_gate_input(netlist, order, values, [room, ~room & MASK], carry)
+    if summed is None:
+        raise PatchError("the room test of the queue was not found as a gate with the carry as an input")
 
     # Every net that gains or loses a pin is routed again. Of the nets that carry a signal, those that the base
     # wires on Metal1 to Metal3 alone come first, so that the upper layers stay as they are.
@@ -426,19 +426,20 @@ def main():
             raise PatchError(f"{instance} is not placed in {args.def_path}")
         return placement[instance][1:]
 
-    near_full = place_of(blocked[0])
+    full_nets = carriers("the full test", full)
+    near_full = place_of(blocked[0] if blocked else netlist.driver[full_nets[0]][0])
     near_room = place_of(summed[0])
     room_net, empty_net, carry_pop_net, carry_net = ("eco_posq_room", "eco_posq_empty", "eco_posq_carry_pop",
                                                      "eco_posq_carry")
 
-    # push 0 is blocked by a full queue only when nothing pops: the full test's clear input becomes clear or pop,
-    # or, where the clear net runs on the upper layers, the full test's loads take full and not pop
-    if not upper(blocked[2]) or upper(netlist.instances[blocked[0]][1][netlist.driver_pin(blocked[0])]):
+    # push 0 is blocked by a full queue only when nothing pops: the full test's clear input becomes clear or pop
+    # where the test is one gate with clear as an input, and otherwise the full test's loads take full and not pop
+    if blocked and (not upper(blocked[2]) or upper(full_nets[0])):
         nand, = pick_spares(placement, [near_full], ["sg13g2_nand2_1"])
         edits = [(nand, "A", not_clear), (nand, "B", not_pop), (nand, "Y", room_net),
                  (blocked[0], blocked[1], room_net)]
     else:
-        full_net = netlist.instances[blocked[0]][1][netlist.driver_pin(blocked[0])]
+        full_net = full_nets[0]
         nand, invert = pick_spares(placement, [near_full, near_full], ["sg13g2_nand2_1", "sg13g2_inv_1"])
         edits = [(nand, "A", full_net), (nand, "B", not_pop), (nand, "Y", room_net + "_n"),
                  (invert, "A", room_net + "_n"), (invert, "Y", room_net)]
