@@ -37,6 +37,11 @@ close $source
 # edits
 set touched {}
 set gains {}
+# net names as the edit list writes them, without the escapes that the database keeps from the DEF
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
 set source [open $::env(ECO_EDITS)]
 set number 0
 foreach line [split [read $source] \n] {
@@ -60,7 +65,7 @@ foreach line [split [read $source] \n] {
             }
             set old [$iterm getNet]
             if {$old ne "NULL"} {
-                dict set touched [$old getName] 1
+                dict set touched [plain [$old getName]] 1
                 $iterm disconnect
             }
             $iterm connect $net
@@ -77,7 +82,7 @@ foreach line [split [read $source] \n] {
             if {$old eq "NULL"} {
                 error "edits: line $number disconnects $inst_name/$pin, which is on no net"
             }
-            dict set touched [$old getName] 1
+            dict set touched [plain [$old getName]] 1
             $iterm disconnect
         }
         default {
@@ -195,7 +200,7 @@ puts "eco: [dict size $touched] nets to route: [lsort [dict keys $touched]]"
 # they are and neither routes nor moves them.
 set held 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net isSpecial] || [dict exists $touched [plain [$net getName]]]} continue
     make_special $net
     $net setSpecial
     incr held

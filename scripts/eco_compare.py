@@ -25,7 +25,7 @@ def read_def(path):
             sys.exit(f"{path}: a net entry must start with '- ': {line.strip()}")
         entry.append(line)
         if line.rstrip().endswith(";"):
-            nets[entry[0].split()[1]] = "".join(entry)
+            nets[entry[0].split()[1].replace("\\", "")] = "".join(entry)
             entry = []
     if entry:
         sys.exit(f"{path}: the last net entry has no end")

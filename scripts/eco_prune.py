@@ -49,6 +49,11 @@ def read_lefs(paths):
     return vias, pins, sizes
 
 
+def plain(name):
+    """A DEF name without its escapes, as the edit list and the router's session write it."""
+    return name.replace("\\", "")
+
+
 def read_def(path):
     with open(path) as source:
         lines = source.readlines()
@@ -62,7 +67,7 @@ def read_def(path):
     for line in lines[start + 1:end]:
         entry.append(line)
         if line.rstrip().endswith(";"):
-            nets[entry[0].split()[1]] = entry
+            nets[plain(entry[0].split()[1])] = entry
             entry = []
     if entry:
         fail(f"{path}: the last net entry has no end")
@@ -79,7 +84,7 @@ def read_def(path):
         elif inside and line.lstrip().startswith("- "):
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
             if place:
-                components[line.split()[1]] = (line.split()[2], int(place[1]), int(place[2]), place[3])
+                components[plain(line.split()[1])] = (line.split()[2], int(place[1]), int(place[2]), place[3])
     def_vias = {}
     inside = False
     for line in lines[:start]:
@@ -96,7 +101,7 @@ def read_def(path):
 def connections(entry):
     text = "".join(entry)
     head = re.split(r"\+ (?:ROUTED|FIXED|COVER)\b", text, maxsplit=1)[0]
-    return re.findall(r"\( (\S+) (\S+) \)", head)
+    return [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
 
 
 def split_entry(name, entry):

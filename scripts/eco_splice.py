@@ -19,7 +19,7 @@ def read_nets(path):
             sys.exit(f"{path}:{number}: a net entry must start with '- ': {line.strip()}")
         entry.append(line)
         if line.rstrip().endswith(";"):
-            name = entry[0].split()[1]
+            name = entry[0].split()[1].replace("\\", "")
             if name in nets:
                 sys.exit(f"{path}: net {name} is listed twice")
             nets[name] = entry
