@@ -324,10 +324,12 @@ doc/img/ddc_top_routed.png: $(TOP)/6_1_eco.def $(VIEWS) $(STAMPS)/picture_top_ro
 	$(picture_top_routed.command)
 
 # continuous integration
-ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
+ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks \
+    ci-signoff-eco-posq ci-eco-posq
 
 ci-parts:
-	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
+	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks \
+		ci-signoff-eco-posq ci-eco-posq
 
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches

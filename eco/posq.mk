@@ -13,7 +13,7 @@ POSQ_LOCKED_RUNS := workload multihit multihit_ninth burst window sector_die his
                     ring_traffic backpressure turn
 
 .PHONY: eco-posq-src eco-posq-released-src eco-posq-cases eco-posq-cases-bad eco-posq-synth eco-posq-bench eco-posq-bench-released \
-        eco-posq-bench-released-bad eco-posq-bench-locked eco-posq-model-locked ci-signoff-eco-posq
+        eco-posq-bench-released-bad eco-posq-bench-locked eco-posq-model-locked ci-signoff-eco-posq ci-eco-posq
 
 eco-posq-src: $(POSQ_SRC)/applied
 
@@ -133,6 +133,11 @@ eco-posq-model-locked: $(POSQ_SRC)/applied
 		done; \
 	done
 	echo "eco-posq-model-locked: $(words $(POSQ_LOCKED_RUNS)) cases unchanged"
+
+# the new case on both releases, the released RTL against the fixed expectation, the generator's failing case and
+# the patched model on the locked cases; the patched RTL on the locked cases (make eco-posq-bench-locked) takes
+# about ten minutes and stays out of CI
+ci-eco-posq: eco-posq-bench eco-posq-bench-released eco-posq-bench-released-bad eco-posq-cases-bad eco-posq-model-locked
 
 # the ECO's configuration on its patched sources
 ci-signoff-eco-posq: eco-posq-src
