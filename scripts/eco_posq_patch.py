@@ -266,7 +266,8 @@ class Queue:
         if lost or not self.running[k]:
             posq = min(posq + lost, 0xFFFF)
         state["posq"] = posq
-        signals = {"pop": pop, "new0": new0, "new1": new1, "clear": clear, "keep0": keep0, "keep1": keep1}
+        signals = {"pop": pop, "new0": new0, "new1": new1, "clear": clear, "keep0": keep0, "keep1": keep1,
+                   "lost0": int(new0 and not keep0)}
         return state, signals
 
 
@@ -337,6 +338,16 @@ def find_gate_input(netlist, order, values, output_signatures, input_signature):
     return None
 
 
+def logic_depth(netlist, order):
+    depth = {}
+    for net in order:
+        name, _ = netlist.driver[net]
+        cell, pins = netlist.instances[name]
+        inputs = [depth.get(source, 0) for pin, source in pins.items() if netlist.direction(cell, pin) == "input"]
+        depth[net] = 1 + max(inputs, default=0)
+    return depth
+
+
 def spares_in(edits):
     return {instance for instance, _, _ in edits if instance.startswith("spare_")}
 
@@ -362,7 +373,10 @@ def pick_spares(placement, near, kinds, used=None):
 
 def apply_edits(netlist, edits):
     for instance, pin, net in edits:
-        netlist.instances[instance][1][pin] = net
+        if net is None:
+            netlist.instances[instance][1].pop(pin, None)
+        else:
+            netlist.instances[instance][1][pin] = net
     netlist.index()
 
 
@@ -399,71 +413,91 @@ def main():
     full = sum(int(counts[k] == DEPTH) << k for k in range(VECTORS)) & ~clear & MASK
     carry = ~(signals["new0"] & sum(int(counts[k] & 7 == 7) << k for k in range(VECTORS))) & MASK
     room = sum(int((counts[k] + ((signals["new0"] >> k) & 1)) & 15 < DEPTH) << k for k in range(VECTORS))
-    blocked = find_gate_input(netlist, order, values, [full], clear)
     summed = find_gate_input(netlist, order, values, [room, ~room & MASK], carry)
     if summed is None:
         raise PatchError("the room test of the queue was not found as a gate with the carry as an input")
 
-    # Every net that gains or loses a pin is routed again. Of the nets that carry a signal, those that the base
-    # wires on Metal1 to Metal3 alone come first, so that the upper layers stay as they are.
+    # The new terms read pop, which arrives late from the queue's distance compare, and feed the POSQ counter's
+    # carry chain, so each signal is taken from the net that carries it after the fewest gates; of equal ones, a net
+    # that the base wires on Metal1 to Metal3 alone comes first, so that its upper wiring needs no branch.
     def upper(net):
         return bool(layers.get(net, set()) & UPPER_LAYERS)
+
+    depth = logic_depth(netlist, order)
 
     def carriers(name, signature):
         found = find_nets(order, leaves, values, signature)
         if not found:
             raise PatchError(f"no net carries {name}")
-        return sorted(found, key=upper)
+        return sorted(found, key=lambda net: (depth.get(net, 0), upper(net)))
 
-    not_clear = carriers("not clear", ~clear & MASK)[0]
     pop = carriers("pop", signals["pop"])[0]
     not_pop = carriers("not pop", ~signals["pop"] & MASK)[0]
     new0 = carriers("new0", signals["new0"])[0]
+    keep0 = carriers("keep0", signals["keep0"])[0]
+    lost0 = carriers("lost0", signals["lost0"])[0]
     count_bits = [carriers(f"count[{b}]", values[QUEUE + f"count[{b}]"])[0] for b in range(3)]
+    not_new0 = sorted(find_nets(order, leaves, values, ~signals["new0"] & MASK),
+                      key=lambda net: (depth.get(net, 0), upper(net)))[:1]
+    room_old = netlist.instances[summed[0]][1][netlist.driver_pin(summed[0])]
 
     def place_of(instance):
         if instance not in placement:
             raise PatchError(f"{instance} is not placed in {args.def_path}")
         return placement[instance][1:]
 
-    full_nets = carriers("the full test", full)
-    near_full = place_of(blocked[0] if blocked else netlist.driver[full_nets[0]][0])
-    near_room = place_of(summed[0])
-    room_net, empty_net, carry_pop_net, carry_net = ("eco_posq_room", "eco_posq_empty", "eco_posq_carry_pop",
-                                                     "eco_posq_carry")
-
-    # push 0 is blocked by a full queue only when nothing pops: the full test's clear input becomes clear or pop
-    # where the test is one gate with clear as an input, and otherwise the full test's loads take full and not pop
-    if blocked and (not upper(blocked[2]) or upper(full_nets[0])):
-        nand, = pick_spares(placement, [near_full], ["sg13g2_nand2_1"])
-        edits = [(nand, "A", not_clear), (nand, "B", not_pop), (nand, "Y", room_net),
-                 (blocked[0], blocked[1], room_net)]
-    else:
-        full_net = full_nets[0]
-        nand, invert = pick_spares(placement, [near_full, near_full], ["sg13g2_nand2_1", "sg13g2_inv_1"])
-        edits = [(nand, "A", full_net), (nand, "B", not_pop), (nand, "Y", room_net + "_n"),
-                 (invert, "A", room_net + "_n"), (invert, "Y", room_net)]
-        edits += [(load, pin, room_net) for load, pin in netlist.loads[full_net]]
-
-    # push 1 counts its room from the queue after the pop: with a pop, the carry into the count's top bit comes
-    # from an empty low count without push 0 instead of a full one with it
-    # (one mux in each cluster, so the carry without push 0 is a NAND of the empty count and not new0)
-    nor, merge = pick_spares(placement, [near_room] * 2, ["sg13g2_nor3_1", "sg13g2_mux2_1"], used=spares_in(edits))
-    not_new0 = [net for net in find_nets(order, leaves, values, ~signals["new0"] & MASK) if not upper(net)]
-    edits += [(nor, "A", count_bits[0]), (nor, "B", count_bits[1]), (nor, "C", count_bits[2]), (nor, "Y", empty_net)]
-    if not_new0:
-        select, = pick_spares(placement, [near_room], ["sg13g2_nand2_1"], used=spares_in(edits))
-    else:
-        select, invert = pick_spares(placement, [near_room] * 2, ["sg13g2_nand2_1", "sg13g2_inv_1"],
-                                     used=spares_in(edits))
+    # Push 0 is kept also when new and a pop frees its place, and lost only without that pop: the full test that
+    # both terms read takes "and no pop". The pop arrives late and the loss feeds the POSQ counter's carry chain,
+    # so where "not pop" is an OR of two nets, the spare OAI takes those two and skips the OR.
+    full_net = carriers("the full test", full)[0]
+    pop_gate, _ = netlist.driver[not_pop]
+    pop_cell, pop_pins = netlist.instances[pop_gate]
+    pop_terms = [pop_pins[pin] for pin in ("A", "B")] if re.fullmatch(r"sg13g2_or2_\d", pop_cell) else []
+    points = [place_of(load) for load, _ in netlist.loads[full_net]] + [place_of(pop_gate), place_of(summed[0])]
+    centre = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+    # the later of the two terms last, by logic depth
+    pop_terms.sort(key=lambda net: depth.get(net, 0))
+    kinds = ["sg13g2_o21ai_1" if pop_terms else "sg13g2_nand2_1", "sg13g2_inv_4", "sg13g2_nor3_1", "sg13g2_nand2_1",
+             netlist.instances[summed[0]][0], "sg13g2_mux2_1"]
+    kinds += ["sg13g2_mux2_1"] if pop_terms else []
+    kinds += [] if not_new0 else ["sg13g2_inv_1"]
+    spares = pick_spares(placement, [centre] * len(kinds), kinds)
+    hold, hold_out, empty, carry_pop, room_pop, merge = spares[:6]
+    rest = spares[6:]
+    if pop_terms:
+        inner, rest = rest[0], rest[1:]
+    edits = []
+    if not not_new0:
         not_new0 = ["eco_posq_new0_n"]
-        edits += [(invert, "A", new0), (invert, "Y", not_new0[0])]
-    edits += [(select, "A", empty_net), (select, "B", not_new0[0]), (select, "Y", carry_pop_net)]
-    if not upper(pop) or upper(not_pop):
-        edits += [(merge, "S", pop), (merge, "A0", summed[2]), (merge, "A1", carry_pop_net)]
+        edits += [(rest[0], "A", new0), (rest[0], "Y", not_new0[0])]
+    if pop_terms:
+        edits += [(hold, "A1", pop_terms[0]), (hold, "A2", pop_terms[1]), (hold, "B1", full_net)]
     else:
-        edits += [(merge, "S", not_pop), (merge, "A0", carry_pop_net), (merge, "A1", summed[2])]
-    edits += [(merge, "X", carry_net), (summed[0], summed[1], carry_net)]
+        edits += [(hold, "A", full_net), (hold, "B", not_pop)]
+    edits += [(hold, "Y", "eco_posq_full_n"), (hold_out, "A", "eco_posq_full_n"), (hold_out, "Y", "eco_posq_full")]
+    edits += [(load, pin, "eco_posq_full") for load, pin in netlist.loads[full_net]]
+
+    # push 1 takes its room from the count after the pop: with a pop, the carry into the count's top bit comes
+    # from an empty low count without push 0 instead of a full one with it, through a copy of the room test
+    edits += [(empty, "A", count_bits[0]), (empty, "B", count_bits[1]), (empty, "C", count_bits[2]),
+              (empty, "Y", "eco_posq_empty"),
+              (carry_pop, "A", "eco_posq_empty"), (carry_pop, "B", not_new0[0]), (carry_pop, "Y", "eco_posq_carry_pop")]
+    test_cell, test_pins = netlist.instances[summed[0]]
+    for pin, net in sorted(test_pins.items()):
+        if pin == netlist.driver_pin(summed[0]):
+            edits.append((room_pop, pin, "eco_posq_room_pop"))
+        elif netlist.direction(test_cell, pin) == "input":
+            edits.append((room_pop, pin, "eco_posq_carry_pop" if pin == summed[1] else net))
+    # With a pop the room test takes the new carry. Where "not pop" is an OR of two nets, the early one selects
+    # in a first mux and the late one in the second, so that the pop's path skips the OR here too.
+    if pop_terms:
+        edits += [(inner, "S", pop_terms[0]), (inner, "A0", "eco_posq_room_pop"), (inner, "A1", room_old),
+                  (inner, "X", "eco_posq_room_early"),
+                  (merge, "S", pop_terms[1]), (merge, "A0", "eco_posq_room_early"), (merge, "A1", room_old)]
+    else:
+        edits += [(merge, "S", not_pop), (merge, "A0", "eco_posq_room_pop"), (merge, "A1", room_old)]
+    edits += [(merge, "X", "eco_posq_room")]
+    edits += [(load, pin, "eco_posq_room") for load, pin in netlist.loads[room_old]]
     before = {netlist.instances[instance][1].get(pin) for instance, pin, _ in edits}
     touched = sorted(({net for _, _, net in edits} | before) - {None})
     upper_touched = [net for net in touched if upper(net)]
@@ -483,8 +517,9 @@ def main():
              f"{VECTORS} random states",
              f"# spares: {' '.join(spares)}",
              f"# nets wired above Metal3 in the base: {' '.join(upper_touched) or 'none'}",
-             "# connect\tinstance\tpin\tnet"]
-    lines += [f"connect\t{instance}\t{pin}\t{net}" for instance, pin, net in edits]
+             "# connect\tinstance\tpin\tnet, or disconnect\tinstance\tpin"]
+    lines += [f"connect\t{instance}\t{pin}\t{net}" if net else f"disconnect\t{instance}\t{pin}"
+              for instance, pin, net in edits]
     Path(args.output).write_text("\n".join(lines) + "\n")
     print(f"eco_posq_patch: {len(spares)} spares ({', '.join(spares)}); {len(changed)} registers change; "
           f"patched cone matches the new rule on {VECTORS} states; nets wired above Metal3: "
