@@ -206,6 +206,37 @@ Macro                           Count   Port A                             Port 
 The reference store and the histogram hold arbitrary data after power-up or a scan shift, and each core reset
 clears both before ``cfg_ready`` rises. Each row's macro names end in ``_c2_bm_bist``.
 
+Pins
+----
+
+From release 1.6 the pins of both levels come from committed pin plans, one for each level, which hold release
+1.5's positions as handed off: the same edge, layer, shape and position for each of the top's 251 signal pins, and
+the same offsets for the partition's 147. The floorplans place every port from its plan and stop on a port
+without an entry or an entry without a port, so a new netlist no longer moves a pin. The project's pin check
+compares each routed layout, and the partition's abstract, with its plan and fails on a moved, missing or extra
+pin or a changed layer or shape (``make pins-top pins-chan``). The Pin plan document lists the positions.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only changes: 74 clusters of 23 cells at the top, outside the
+partitions, their halos and the PLL keep-out, and 20 in each partition, over its own logic. A cluster holds
+inverters and buffers of two strengths, NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, XOR2, XNOR2, MUX2, one flop and
+its tie cells. Every input is tied, every output is open, the gates are ``dont_touch``, and all of them are named
+``spare_*``. The spare flops are on no scan chain and their clocks are tied low, so the scan and clock gating
+checks list them with that reason. The floorplan document (Spare cells) derives the reach, pitch, mix and count;
+the spares take 1.4% of the top's standard-cell area and 2.5% of the partition's.
+
+Metal-only change of release 1.6.1
+----------------------------------
+
+Release 1.6.1 changes the position queue's push rule on release 1.6's routed top with eight of the top's spare
+cells and new wiring on Metal2, Metal3, Via1 and Via2 alone. No cell is added, removed, moved or resized, every
+other net keeps its wiring, and the partitions are release 1.6's. The GDS of the two releases differ on those four
+layers only, which the hand-off's mask change list (``ddc_top_mask_changes.txt``) gives with the area of change of
+each layer; every other mask of release 1.6 serves release 1.6.1 unchanged. The ECO's run record gives the spares
+used, the rerouted nets and the timing.
+
 Hand-off views
 --------------
 
@@ -253,8 +284,11 @@ Known weaknesses and open items
 * Two configuration loads can mix in one window when no sample arrives between one COMMIT and a sample that
   enters the rotation just before the next load: that sample takes the old rotation values and the new lag, and
   samples under the new values then join its window without a restart.
-* A position queue pop frees its place only in the next cycle, so a push in the same cycle can be lost (counted
-  as POSQ) although there would be room.
+* In release 1.6 and earlier a position queue pop frees its place only in the next cycle, so a push in the same
+  cycle can be lost (counted as POSQ) although there would be room, and the quads after it take the previous
+  sector. Release 1.6.1 keeps such a push, by the metal-only change on release 1.6's top. The ECO's case
+  ``posq_pop_push`` is exact only where pushes and pops meet at the waiting sweep's quad, since the model's sweep
+  runs ahead of the design's.
 * At one hit per pixel with position jitter of eight pixels or more, about one cycle in a million overflows the
   skid buffer (hand calculation in the specification), and the samples are dropped and counted (SKID).
 * A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it. Every event carries its die
@@ -264,9 +298,9 @@ Known weaknesses and open items
   the Liberty energy of one access. Multiplied out from the enables' duty in the workload, the Liberty energies
   give about 8 mW more for the top's SRAMs and 3 mW more for each partition's over the whole run (release 1.4's
   layouts, power-1 to power-4). This is an estimate from the figures, not checked on waveforms.
-* Every port stays on its edge and layers, but the positions along the edges differ from release 1.4's at both
-  levels (``doc/pins.rst``), because the floorplan places the pins of each edge from the netlist. The block that
-  abuts the west edge, and the top's wiring to the partitions' south edges, must take release 1.5's positions.
+* Release 1.6's pins stand at release 1.5's positions, from the committed pin plans. Against release 1.4 the
+  positions along the edges differ at both levels (release 1.5 placed them from its netlist), on the same edges
+  and layers, so a neighbour wired to release 1.4 must take the positions of the Pin plan document.
 * The clock gates add power of their own: 3.4 mW at the top and 0.46 mW in each partition on the workload. In the
   active window each partition takes 20.1 mW against release 1.4's 20.0 mW, since its stage registers load in
   nearly every cycle there; the saving lies in the time without samples.
@@ -275,8 +309,14 @@ Known weaknesses and open items
   also drives the partitions' trunk, which runs east from it, so it was not moved.
 * The strip between the bank block and ``u_chan0`` is the only route below ``u_chan0`` between the column and
   the band. The global router's overflow there moves with placement changes that do not touch it (479 tracks in
-  all before detailed routing in release 1.3, 585 in release 1.2); the detailed router cleared it in every run
-  since top-21.
+  all before detailed routing in release 1.3, 585 in release 1.2, 102 in release 1.5 and 232 in release 1.6,
+  top-46); the detailed router cleared it in every run since top-21. With the spare clusters, builds of the top
+  that differed only in the partition's views gave between 232 and 825 tracks (top-44 to top-46).
+* The spares' reach is an estimate from the Liberty tables and an Elmore delay of the lower metals, not a routed
+  trial. Release 1.6.1's change used spares 85 to 106 um (Manhattan) from the gates it changes, inside it.
+* The metal-only stage keeps the wiring of a touched net that runs above Metal3 and routes only a branch to its
+  new pins, but it refuses such a net if it has a port or a macro pin, and it prunes a lost pin's wiring only on
+  Metal1 to Metal3. A later change on such a net needs another connection point.
 * One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
   load handshake, which no check at the ports can detect (commit b115e44).
 * Four mutants of the partition survive its mutant check, which catches 27 of 30 and 19 of 20 (signoff-21).

@@ -946,7 +946,10 @@ The top's outline is a rectangle 4 wide by 3 high, fixed at RTL freeze. The stan
 free area (core area less the four partitions, the nine top SRAMs and the keep-out) and 54% of the partition's free
 area (core area less its two SRAMs). The keep-out for the PLL is a square of one third of the outline height on a
 side at the lower-left corner and holds no cell, wire or strap on any layer. Sample pins are on the west edge above
-the keep-out, events and ring on the east edge, scan on the south edge.
+the keep-out, events and ring on the east edge, scan on the south edge. From release 1.6 every pin of both levels
+stands where a committed pin plan puts it, at release 1.5's positions (Pin plan), and both levels carry clusters of
+spare cells for metal-only changes, 1.4% of the top's standard-cell area and 2.5% of the partition's (Floorplan,
+Spare cells).
 
 The SRAM outlines, from the kit's LEF views:
 

@@ -11,13 +11,17 @@ were, and the change is carried as patches to a copy of them.
 The patch
 ---------
 
-``eco/posq/rtl.patch`` changes two lines of ``pos_queue``. Both keep terms take ``kept``, the count after the
-cycle's pop, in place of ``count``:
+``eco/posq/rtl.patch`` changes two lines of ``pos_queue``. Push 0 is lost only to a full queue that pops nothing,
+and push 1 takes its room from ``kept``, the count after the cycle's pop:
 
 .. code-block:: systemverilog
 
-   assign keep0 = new0 && (clear || kept != CW'(DEPTH));
+   assign keep0 = new0 && (clear || pop || count != CW'(DEPTH));
    assign keep1 = new1 && (clear ? 1'b1 : kept + CW'(keep0) < CW'(DEPTH));
+
+Push 0's term could equally be written with ``kept != CW'(DEPTH)``. The two forms differ only at a count of 9,
+which the queue never reaches. The form with ``pop`` and ``count`` is the one that the netlist takes by adding
+"and no pop" to its full test alone, and the equivalence check compares the spare gates with exactly this RTL.
 
 The entry indices already used ``kept``, so the write positions do not change. ``eco/posq/model.patch`` makes the
 same change in the reference model, whose queue has the 8 entries, one pop a cycle and the POSQ count of release
