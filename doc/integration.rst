@@ -313,7 +313,7 @@ Known weaknesses and open items
   top-46); the detailed router cleared it in every run since top-21. With the spare clusters, builds of the top
   that differed only in the partition's views gave between 232 and 825 tracks (top-44 to top-46).
 * The spares' reach is an estimate from the Liberty tables and an Elmore delay of the lower metals, not a routed
-  trial. Release 1.6.1's change used spares 85 to 106 um (Manhattan) from the gates it changes, inside it.
+  trial. Release 1.6.1's change used spares 52 to 146 um (Manhattan) from the cells they connect to, inside it.
 * The metal-only stage keeps the wiring of a touched net that runs above Metal3 and routes only a branch to its
   new pins, but it refuses such a net if it has a port or a macro pin, and it prunes a lost pin's wiring only on
   Metal1 to Metal3. A later change on such a net needs another connection point.

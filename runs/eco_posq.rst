@@ -85,5 +85,119 @@ failing run::
 No locked case changes its expected output with the fix. Each keeps the queue at six entries or fewer, as the
 rules of the streams require, so no push meets a full queue under either rule.
 
-Not yet run on the ECO: the layout stage, gate-level simulation of the reference netlist, the equivalence checks
-and the frozen check, which need the changed layout.
+The patch on the netlist
+------------------------
+
+``scripts/eco_posq_patch.py`` (``make eco-posq-patch``) reads release 1.6's routed netlist and layout (top-46). It
+takes the queue's registers and the POSQ counter's, with their clock gates, and the combinational cone that
+feeds them, assigns 8,192 random states to the cone's registers (the count drawn mostly from 6 to 9, so that the
+queue is often near full), and evaluates every net. It first checks that the netlist follows release 1.6's rule
+at all 35 changed registers' next states, and then finds by function the nets that the new rule needs: the full
+test (count 8 and no clear), pop and not pop, new0, the count bits, and the room test of push 1 (an XNOR of the
+count's top bit and the carry from its low bits and push 0). Of several nets that carry one function, the one
+after the fewest gates is taken. The edit list is then simulated on the same states and must give the new rule at
+every register, or the script fails. The list is committed (``eco/posq/edits.tsv``), and the flow compares it
+with the one that the rebuilt base gives. On the patched top the script must fail (``make eco-posq-patch-bad``),
+since that netlist no longer follows release 1.6's rule.
+
+=============================  =================================================================================
+Term                           Spare cells (all of cluster x13y7 but one mux of x13y8)
+=============================  =================================================================================
+full test and no pop           ``o21ai_1`` of the two inputs of the OR that makes not pop and the full test,
+                               ``inv_4``; the keep and loss gates of push 0 read it in place of the full test
+carry without push 0           ``nor3_1`` (low count bits empty), ``inv_1`` (not new0), ``nand2_1``
+room test after a pop          ``xnor2_1``, a copy of the room test on the new carry
+room test of the cycle         two ``mux2_1``: the early input of not pop selects first, the late one second
+=============================  =================================================================================
+
+The spares stand 52 to 146 um (Manhattan) from the cells that they connect to, within the reach of 226 um that the floorplan
+document derives. A first list (posq-3) put the pop's OR, a NAND and an inverter in the path from the pop to the
+POSQ counter's carry chain, and sign-off's slow corner found -0.540 ns to ``u_regs.counts[97]`` (signoff-posq-1).
+The pop comes from the queue's distance compare at 5.45 ns, and the counter's carry chain takes 3.9 ns after the
+loss term, so the final list keeps the pop off the OR: the OAI reads the OR's inputs, and the second mux the
+later of them. Lists that moved the loss and keep nets' loads, or their drivers, were refused by the stage, since
+both nets run on Metal4 from their gates (posq-4, posq-6, posq-7).
+
+Layout
+------
+
+``make eco-posq-layout`` runs the metal-only stage (``runs/eco_metal.rst``) on top-46 with the edit list, at 4
+threads. 21 nets gain or lose pins, 8 of them new. Those wired on Metal1 to Metal3 alone are routed again on those
+layers, and four nets wired up to Metal4 (not pop's OR output, new0 and two count bits) keep their wiring and
+take a branch on Metal2 and Metal3. Every other net, the placement, the pins and the supplies are the base's
+byte for byte, the router and the checks of the whole layout find no violation and no antenna, and the GDS
+differs from the base's on four layers:
+
+==============  ====================  ==============
+Layer           Area of change (um2)  Result
+==============  ====================  ==============
+Metal2          265.66                differs
+Via1            0.71                  differs
+Via2            6.82                  differs
+Metal3          144.92                differs
+36 others       0                     equal
+==============  ====================  ==============
+
+Metal1 and every layer from Via3 up, the front-end layers and the cells' own layers are equal to release 1.6's
+(``make eco-xor``, 28 s on 4 threads, posq-9).
+
+Layout runs
+-----------
+
+======  ==================================================================  =====================================
+Run     Edit list                                                           Result
+======  ==================================================================  =====================================
+posq-1  first list                                                          stopped: count bits wired on Metal4
+posq-2  the same, names compared without DEF escapes in the stage           stopped: count bits held as special
+posq-3  the same, fixed in the stage's Tcl                                  routed; sign-off -0.540 ns setup
+posq-4  keep and loss nets' loads moved to new gates                        refused: keep net pruned on Metal4
+posq-5  full test and no pop by NAND and inverter                           routed; flow +0.314 ns
+posq-6  keep gate's driver replaced by a spare                              refused: keep net pruned on Metal4
+posq-7  loss gate's driver replaced by a spare                              refused: loss net pruned on Metal4
+posq-8  OAI on the OR's inputs                                              routed; flow +0.317 ns (room mux)
+posq-9  OAI and two muxes (final)                                           routed; flow +0.480 ns
+======  ==================================================================  =====================================
+
+The flow's figures come from OpenSTA on the stage's own extraction at the slow corner, worst path through a spare.
+
+Sign-off
+--------
+
+The whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 36218b0 built top-46 and
+posq-9 again byte for byte (the same DEFs and edit list as in the working build) and signed off both tops side by
+side::
+
+   SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, record
+   SIGNOFF PASS ddc_top-posq: 31 passed; not applicable: rebuilt, faults, record
+
+===========================  =====================  =====================
+Figure                       release 1.6            release 1.6.1
+                             (signoff-top-26)       (signoff-posq-3)
+===========================  =====================  =====================
+Setup slack, worst           +0.368 ns              +0.251 ns
+Worst setup path             bin arbiter state to   ``pq_clear`` to the
+                             ``accepted[31]``       POSQ counter, bit 1
+Hold slack, worst            +0.076 ns              +0.076 ns
+Power at the workload        65.25 mW               65.26 mW
+Static drop                  0.28%                  0.28%
+Lines, branches covered      98.7%, 98.5%           99.0%, 98.7%
+Mutants caught               30/30, 19/20           30/30, 19/20
+Cells added, removed         none listed            0, 0
+Cells resized, moved         none listed            0, 0
+Nets rerouted                none listed            21
+DRC, LVS                     clean                  clean
+===========================  =====================  =====================
+
+The frozen check compares posq-9 with top-46 (``build/ddc_top/6_1_eco.def``) and keeps the base layers (the same
+cells in the same places, fill included), the pins, the outline and the clock tree, and the wires, vias and fill
+of Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2: all 12 items passed with no change.
+``equiv`` proves the changed netlist against the patched RTL's own synthesis (11,791 of 11,791 registers' next
+states), and ``rtl`` compares it with the patched RTL itself (11,707 of 11,799 next states proved, 92 compare
+points of the rotation's multipliers on 20,000 random cycles, as at the base). The gate-level runs include
+``posq_pop_push``. The new worst setup path runs from the clear of the queue through the new room test into the
+POSQ counter's carry chain, 0.117 ns below the base's worst. The ECO's configuration lists no faults: the three faults of
+the top stand in the base's configuration and fail the base's bench (signoff-top-26); they were not tried on the
+patched copy. ``signoff run
+--release`` on the results is recorded in ``runs/signoff_ddc_top.rst``.
+
+The project's own checks of the changed top (``make own-checks-posq``) are given in ``runs/own_checks.rst``.

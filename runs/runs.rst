@@ -121,6 +121,15 @@ signoff-23  ddc_chan  sign-off  +0.702    0.000     +0.066    0          0      
 top-44      ddc_top   6_1_eco   +0.761    0.000     +0.125    525        0      n/r                     77.9%
 top-45      ddc_top   6_1_eco   +0.792    0.000     +0.100    825        0      n/r                     78.0%
 top-45      ddc_top   sign-off  +0.749    0.000     +0.057    825        n/r    n/r                     n/r
+route-17    ddc_chan  6_final   +0.408    0.000     +0.087    1          0      n/r                     n/r
+signoff-24  ddc_chan  sign-off  +0.558    0.000     +0.076    1          0      204,492                 87.6%
+top-46      ddc_top   6_1_eco   +0.532    0.000     +0.111    232        0      n/r                     78.2%
+top-46      ddc_top   sign-off  +0.368    0.000     +0.076    232        0      1,365,160               78.3%
+posq-3      ddc_top   sign-off  -0.540    -6.893    n/r       232        n/r    1,365,160               n/r
+posq-5      ddc_top   6_2_posq  +0.314    0.000     n/r       232        0      1,365,160               n/r
+posq-8      ddc_top   6_2_posq  +0.317    0.000     n/r       232        0      1,365,160               n/r
+posq-9      ddc_top   6_2_posq  +0.480    0.000     n/r       232        0      1,365,160               n/r
+posq-9      ddc_top   sign-off  +0.251    0.000     +0.076    232        0      1,365,160               78.3%
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -163,6 +172,13 @@ test on top-43 (:doc:`eco_metal`), checked by its own comparison and XOR and by 
 with top-44 and top-45 add the spare cells of release 1.6 (the floorplan document, Spare cells). route-16's first
 sign-off, signoff-22, failed only on the record of release 1.5's figures, and signoff-23 recorded the new ones. The
 sign-off row of top-45 is the partial run signoff-top-23 (slack and electrical checks alone), and top-44 has none.
-The hand-off checks are described in :doc:`handoff`,
+route-17 and top-46 are release 1.6, built with
+the pin plans and the spares: signoff-24 and signoff-top-25 signed them off in the working build, and the whole run
+on a clean checkout of commit 36218b0 gave the same DEFs byte for byte. signoff-top-24 was stopped by mistake with
+an ECO run of the same make. posq-1 to posq-9 are the metal-only change of release 1.6.1 on top-46, with the
+edit lists that ``runs/eco_posq.rst`` describes. A 6_2_posq row gives OpenSTA's worst slack through a spare on the
+stage's own extraction, slow corner; posq-1, 2, 4, 6 and 7 stopped in the stage. posq-3's sign-off (signoff-posq-1)
+failed on setup alone, and posq-9's (signoff-posq-2) passed every check but the record, which had no row for the
+new configuration yet. The hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.
