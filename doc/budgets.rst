@@ -91,14 +91,14 @@ Flat timing of the released layouts of both levels (``make flat-timing``) measur
 budgets of both modes at the slow and fast corners. An input's figure is the arrival at the partition's first
 cells behind the pin, and an output's the required time at the partition's port driver, both against the mean
 clock arrival at that instance's own registers. Each cell gives the margin to the budget's maximum and then to
-its minimum, the least of the group's ports. All four instances meet every budget: in release 1.5 the least margins are
-+0.421 ns to a maximum (``scan_en``, ``scan_in[0]`` and ``scan_mode`` of ``u_chan1``, functional mode, slow
-corner; +0.886 ns in release 1.3) and +0.077 ns to a minimum (the pixel pair bus of ``u_chan2``, fast corner;
-+0.085 ns on the flag outputs of ``u_chan3`` in release 1.3). ``rst_n`` reaches the four
-partitions through a repeater trunk of its own since release 1.2, and its group's least margin to a maximum is
-+2.493 ns (``u_chan3``, release 1.5); in release 1.1, on the top's repaired reset tree, it was +0.005 ns.
-``scan_out[0]`` meets the first flip-flop of the top's part of its chain since release 1.3, with at least +0.229 ns
-to its minimum (``u_chan1``, fast corner, release 1.5). ``scan_en`` is
+its minimum, the least of the group's ports. All four instances meet every budget, with the budgets unchanged. In release 1.6 the least
+margins are +0.202 ns to a maximum (``scan_en``, ``scan_in[0]`` and ``scan_mode`` of ``u_chan1``, functional mode,
+slow corner; +0.421 ns in release 1.5) and +0.059 ns to a minimum (``scan_out[0]`` of ``u_chan0``, fast corner; the
+pixel pair bus of ``u_chan2`` had +0.077 ns in release 1.5), and release 1.6.1's changed top gives the same
+margins. The partition was laid out again with its spares, and its own scan paths moved. ``rst_n`` reaches the four
+partitions through a repeater trunk of its own since release 1.2 (in release 1.1, on the top's repaired reset tree,
+its least margin to a maximum was +0.005 ns). ``scan_out[0]`` meets the first flip-flop of the top's part of its
+chain since release 1.3. ``scan_en`` is
 constant in functional mode and counts there only through ``scan_in[0]``.
 
 .. include:: budgets_measured.rst

@@ -696,3 +696,55 @@ recorded (its own ``--out``)::
    SIGNOFF PASS ddc_top: 32 passed; not applicable: frozen, rebuilt
 
 with its figures equal to those recorded (record: 18 of 18).
+
+Releases 1.6 and 1.6.1
+----------------------
+
+The whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 36218b0 built top-46 on
+route-17 with the pin plans and spare cells, made release 1.6.1's change on it (posq-9), and signed off both tops
+side by side (``runs/eco_posq.rst`` compares them)::
+
+   SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, record
+   SIGNOFF PASS ddc_top-posq: 31 passed; not applicable: rebuilt, faults, record
+
+===========================  ================  ================  ================
+Figure                       signoff-top-22    signoff-top-26    signoff-posq-3
+===========================  ================  ================  ================
+Power at the workload        65.21 mW          65.25 mW          65.26 mW
+Setup slack                  +0.328 ns         +0.368 ns         +0.251 ns
+Hold slack                   +0.051 ns         +0.076 ns         +0.076 ns
+Static drop                  0.28%             0.28%             0.28%
+Logic cells                  49,685            49,456            49,413
+Cell area                    1,350,665 um2     1,365,160 um2     1,365,160 um2
+Lines, branches covered      98.7%, 98.5%      98.7%, 98.5%      99.0%, 98.7%
+Mutants caught               30/30, 19/20      30/30, 19/20      30/30, 19/20
+Faults                       3 of 3            3 of 3            none listed
+===========================  ================  ================  ================
+
+The power goal of at most 89.2 mW passes at both tops. The cell area grew by the spares (18,663 um2) and the
+repairs of the new netlist. The top's netlist is a new synthesis against the partition's new views, with the
+same RTL, so its logic cells differ from release 1.5's. The changed top has the same cells in the same places as the
+base, yet the command counts 43 fewer logic cells in it; that count was not traced further. The worst setup path of release
+1.6 runs in the bin arbiter, as in every release; that of release 1.6.1 runs into the POSQ counter through the
+new room test. The global router left 232 tracks of overflow before detailed routing (102 in release 1.5), and
+the detailed router cleared them.
+
+``signoff run --release`` on the three runs' results, in the same checkout with the figures that the whole run
+recorded (each with its own ``--out``)::
+
+RELEASE_LINES
+
+The kit's extra DRC rules on release 1.6's top
+----------------------------------------------
+
+``signoff/ddc_top.extra_drc.toml`` ran alone (``--only drc -j 3``, three cores) on top-46's GDS in the working
+build, from 03:40 to 04:56 (4,545 s)::
+
+   PASS  drc          3 of 3 items passed, 4540 s
+   SIGNOFF PARTIAL ddc_top (not signed off): 1 passed; not run: lock, design, ...
+
+with the partitions taken as the blocks that their own sign-off passed and the kit's SRAMs as black boxes.
+Density was not checked. The whole run's GDS of the same commit is equal to that GDS on every layer (the
+project's XOR, 40 layers, no changed area; the files differ only in their header dates), so the result holds for
+the released masks, which release 1.6.1 keeps but for Metal2, Metal3, Via1 and Via2. The extra rules were not run
+on release 1.6.1's GDS.
