@@ -2,35 +2,35 @@ name,figure,value
 ddc_chan,bench_channel_msps,236.1
 ddc_chan,bench_traffic_end_ns,79424
 ddc_chan,bench_traffic_start_ns,28604
-ddc_chan,cell_area_um2,203461
+ddc_chan,cell_area_um2,204492
 ddc_chan,core_area_um2,505953
 ddc_chan,die_area_um2,514985
 ddc_chan,excepted_endpoints,2099
 ddc_chan,exceptions,7
-ddc_chan,hold_slack_ns,0.066251
+ddc_chan,hold_slack_ns,0.075516
 ddc_chan,max_delays_ns,8.47
 ddc_chan,period_ns,8.47
-ddc_chan,power_mw,6.94041
-ddc_chan,setup_slack_ns,0.702325
+ddc_chan,power_mw,6.93189
+ddc_chan,setup_slack_ns,0.55812
 ddc_chan,synth_cells,8424
 ddc_chan,timed_endpoints,10862
-ddc_chan,wire_length_um,502045
+ddc_chan,wire_length_um,500434
 ddc_top,bench_channel_msps,236.1
 ddc_top,bench_traffic_end_ns,79424
 ddc_top,bench_traffic_start_ns,28604
-ddc_top,cell_area_um2,1.35066e+06
+ddc_top,cell_area_um2,1.36516e+06
 ddc_top,core_area_um2,5.54993e+06
 ddc_top,die_area_um2,5.57642e+06
 ddc_top,excepted_endpoints,30684
 ddc_top,exceptions,19
-ddc_top,hold_slack_ns,0.051007
+ddc_top,hold_slack_ns,0.076308
 ddc_top,max_delays_ns,8.47
 ddc_top,period_ns,8.47
-ddc_top,power_mw,65.2053
-ddc_top,setup_slack_ns,0.327888
-ddc_top,synth_cells,51096
+ddc_top,power_mw,65.2547
+ddc_top,setup_slack_ns,0.368117
+ddc_top,synth_cells,50984
 ddc_top,timed_endpoints,68969
-ddc_top,wire_length_um,4.67373e+06
+ddc_top,wire_length_um,4.74824e+06
 ddc_top-ninth,bench_channel_msps,236.1
 ddc_top-ninth,bench_traffic_end_ns,79424
 ddc_top-ninth,bench_traffic_start_ns,28604
@@ -47,3 +47,19 @@ ddc_top-ninth,setup_slack_ns,0.279859
 ddc_top-ninth,synth_cells,51685
 ddc_top-ninth,timed_endpoints,67458
 ddc_top-ninth,wire_length_um,4.43057e+06
+ddc_top-posq,bench_channel_msps,236.1
+ddc_top-posq,bench_traffic_end_ns,79424
+ddc_top-posq,bench_traffic_start_ns,28604
+ddc_top-posq,cell_area_um2,1.36516e+06
+ddc_top-posq,core_area_um2,5.54993e+06
+ddc_top-posq,die_area_um2,5.57642e+06
+ddc_top-posq,excepted_endpoints,30684
+ddc_top-posq,exceptions,19
+ddc_top-posq,hold_slack_ns,0.076307
+ddc_top-posq,max_delays_ns,8.47
+ddc_top-posq,period_ns,8.47
+ddc_top-posq,power_mw,65.2551
+ddc_top-posq,setup_slack_ns,0.250743
+ddc_top-posq,synth_cells,51008
+ddc_top-posq,timed_endpoints,68969
+ddc_top-posq,wire_length_um,4.74997e+06
