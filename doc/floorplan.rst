@@ -356,6 +356,9 @@ partition's 3.06 uW of leakage and under 0.001% of its 6.94 mW.
 
 In top-45 the position queue's 129 cells lie in a box of 140 x 144 um in the middle band. None of them is more
 than 155 um from the nearest cluster, and seven clusters lie within the reach of at least one of them.
+Release 1.6 (route-17 and top-46, with the pin plans) has the same clusters and counts, and its standard cells take
+204,492 and 1,365,160 um\ :sup:`2` at sign-off (signoff-26, signoff-top-27). Release 1.6.1's change used eight spares
+of clusters ``x13y7`` and ``x13y8``, 52 to 146 um from the cells that they connect to.
 
 Insertion
 ~~~~~~~~~

@@ -266,7 +266,8 @@ Known weaknesses and open items
 * Sign-off status, the figures of each level and what stays open are given in the README and the release notes,
   with their runs.
 * DRC of the top leaves out the kit's extra rules, as the sign-off command does at a release of over 10,000
-  cells. Their own run on the top of release 1.3, as on that of release 1.2, found no marker, with the
+  cells. Their own run on the top of release 1.6, as on those of releases 1.3 and 1.2, found no marker (not run on
+  release 1.6.1's GDS, which changes only Metal2, Metal3, Via1 and Via2), with the
   partitions taken as the blocks that their own sign-off passed (``runs/signoff_ddc_top.rst``). Run on a copy of the layouts without the
   partition's sign-off, the command checks the partitions flat, and the kit's SRAMs inside them then break
   ``metal1_pin_Offgrid`` with boxes 1 nm off the 5 nm grid in the kit's own layout. Density was not checked.

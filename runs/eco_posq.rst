@@ -172,7 +172,7 @@ side::
 
 ===========================  =====================  =====================
 Figure                       release 1.6            release 1.6.1
-                             (signoff-top-26)       (signoff-posq-3)
+                             (signoff-top-27)       (signoff-posq-4)
 ===========================  =====================  =====================
 Setup slack, worst           +0.368 ns              +0.251 ns
 Worst setup path             bin arbiter state to   ``pq_clear`` to the
@@ -196,7 +196,7 @@ states), and ``rtl`` compares it with the patched RTL itself (11,707 of 11,799 n
 points of the rotation's multipliers on 20,000 random cycles, as at the base). The gate-level runs include
 ``posq_pop_push``. The new worst setup path runs from the clear of the queue through the new room test into the
 POSQ counter's carry chain, 0.117 ns below the base's worst. The ECO's configuration lists no faults: the three faults of
-the top stand in the base's configuration and fail the base's bench (signoff-top-26); they were not tried on the
+the top stand in the base's configuration and fail the base's bench (signoff-top-27); they were not tried on the
 patched copy. ``signoff run
 --release`` on the results is recorded in ``runs/signoff_ddc_top.rst``.
 

@@ -221,3 +221,32 @@ The manifest lists 22 files. The one modified path is ``runs/signoff.csv``, whic
 release 1.5's figures and which a later commit holds (1d68cb1). The readback of the top GDS found the box equal to
 the outline and all 21 expected instances; flattened, the top holds 175,736 standard cells, of which 59,128 are
 fill and decap.
+
+Releases 1.6 and 1.6.1
+----------------------
+
+``make handoff`` ran at the end of the second whole run's ``make signoff SIGNOFF_FLAGS=--record`` on commit
+36218b0 (``runs/runs.rst``), with that run's layouts (route-17, top-46 and posq-9) and sign-off folders. It wrote
+release 1.6's views into ``build/handoff`` and release 1.6.1's into ``build/handoff_posq``. The two manifests
+name these runs::
+
+   # commit 36218b0, tree modified (1 paths)
+   # sign-off run of ddc_chan: build/signoff/ddc_chan, SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, record
+   # sign-off run of ddc_top: build/signoff/ddc_top, SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, record
+
+   # sign-off run of ddc_top: build/signoff/ddc_top-posq, SIGNOFF PASS ddc_top-posq: 31 passed; not applicable: rebuilt, faults, record
+
+Release 1.6's manifest lists 22 files and release 1.6.1's 23, the same kinds with ``ddc_top_mask_changes.txt``
+added. The one modified path is ``runs/signoff.csv``, which the run's ``--record`` rewrote with the figures of
+both releases and which a later commit holds. The readback of each top GDS found the box equal to the outline and
+all 21 expected instances; flattened, each top holds 174,424 standard cells, of which 55,599 are fill and decap,
+since release 1.6.1 uses spare cells already placed. Release 1.6's top GDS is 99,767,696 bytes (sha256
+27cd2aa936e3...) and release 1.6.1's 99,797,902 bytes (sha256 764cc9ed2b24...). The mask change list reads::
+
+   10/0     Metal2.drawing             265.6553  differs, allowed
+   19/0     Via1.drawing                 0.7106  differs, allowed
+   29/0     Via2.drawing                 6.8229  differs, allowed
+   30/0     Metal3.drawing             144.9230  differs, allowed
+   40 layers, 6.5 s, 1 changed areas of 414.7 um2
+
+with the other 36 layers equal.

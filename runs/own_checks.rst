@@ -515,3 +515,57 @@ The core reset reaches 1,938 registers through 10 buffers, with recovery slack o
 both modes. The least margins are +0.421 ns to a maximum (``scan_en``, ``scan_in[0]`` and ``scan_mode`` of
 ``u_chan1``, functional mode, slow corner; +0.876 ns in release 1.4) and +0.077 ns to a minimum (the pixel pair
 bus of ``u_chan2`` at the fast corner; +0.085 ns).
+
+
+Releases 1.6 and 1.6.1
+----------------------
+
+The second whole run of commit 36218b0 (``runs/runs.rst``) ran the own checks on top-46 and route-17 (``make own-checks``) and the top's
+checks again on release 1.6.1's posq-9 (``make own-checks-posq``, in ``build/own/posq``), inside ``make
+signoff``. The pin check and the spares joined them: the clock gating check wants a reason for every register on
+a tied clock, which each level's spare flops have, and the floorplan check holds every spare flop to its tie cells.
+
+========================  ======================================================  ==========================
+Target                    Result on release 1.6 (and 1.6.1 where it differs)      Passed
+========================  ======================================================  ==========================
+``gating-chan``           1,478 of 1,727 registers behind 190 clock gates; 9      every group
+                          ungated groups, 20 spare flops on a tied clock, each
+                          with its reason
+``gating-top``            11,029 of 11,865 registers behind 1,358 clock gates;    every group, at both tops
+                          41 ungated groups, 74 spare flops on a tied clock
+``scan-chan``             chains of 1,548 and 159 flops                           2 of 2
+``scan-top``              chains of 3,502 (four), 3,501, 204, 636 and 270 flops   8 of 8, at both tops
+``xcheck``                control outputs known for 1,000 cycles                  12 of 12; 1.6.1's layout 2
+                                                                                  of 2
+``flat-timing``           both modes at both corners, every budget group at       44 of 44, at both tops
+                          every instance
+``floorplan-routed``      keep-out, pins, layers, chains; 11,791 scan flops       every target, at both tops
+                          chained
+``pins-chan``             147 pins of the partition and its abstract as planned   every pin
+``pins-top``              251 pins as planned                                     every pin, at both tops
+``antenna-strict``        0 markers on the partition's GDS, on release 1.6's top  no marker, all three
+                          GDS and on release 1.6.1's top GDS
+``eco-posq-patch-bad``    the patch script refuses the changed top, which no      fails as it must
+                          longer follows release 1.6's rule
+========================  ======================================================  ==========================
+
+Flat timing, worst slack (ns):
+
+===========  ==============================  ==============================  ==========================================
+Run          Setup 1.5, 1.6, 1.6.1           Hold 1.5, 1.6, 1.6.1            Worst path of 1.6.1
+===========  ==============================  ==============================  ==========================================
+func slow    +0.327, +0.366, +0.249          +0.291, +0.279, +0.279          setup ``u_bins.u_arb.pq_clear`` to the
+                                                                             POSQ counter
+func fast    +3.146, +3.058, +3.058          +0.051, +0.077, +0.077          hold into a bank SRAM
+                                                                             (``g_bank[2]`` read data)
+shift slow   +3.782, +3.941, +3.941          +0.291, +0.279, +0.279          setup ``rst_n`` to ``u_chan3/u_hist``
+shift fast   +6.608, +6.659, +6.659          +0.051, +0.077, +0.077          as shift slow and func fast
+===========  ==============================  ==============================  ==========================================
+
+Every instance meets every budget of both modes at both tops, with least margins of +0.202 ns to a maximum
+(``scan_en``, ``scan_in[0]`` and ``scan_mode`` of ``u_chan1``, functional mode, slow corner) and +0.059 ns to a
+minimum (``scan_out[0]`` of ``u_chan0``, fast corner). The spare cells are on no chain and their flops' clocks lie
+on tie cells, so the scan and gating checks list them, and their failing cases must still fail (``make gating-bad
+gating-tied-bad scan-cut scan-misstated floorplan-chain-bad``; ``floorplan-chain-bad`` and the chain targets ran on
+release 1.6's top only).
+

@@ -174,7 +174,13 @@ sign-off, signoff-22, failed only on the record of release 1.5's figures, and si
 sign-off row of top-45 is the partial run signoff-top-23 (slack and electrical checks alone), and top-44 has none.
 route-17 and top-46 are release 1.6, built with
 the pin plans and the spares: signoff-24 and signoff-top-25 signed them off in the working build, and the whole run
-on a clean checkout of commit 36218b0 gave the same DEFs byte for byte. signoff-top-24 was stopped by mistake with
+on a clean checkout of commit 36218b0 gave the same DEFs byte for byte. That whole run's sign-off runs, signoff-25,
+signoff-top-26 and signoff-posq-3, passed and recorded ``runs/signoff.csv``, but the machine was shut down while its
+own checks and ``--release`` runs were still going, and its build was lost. A second whole run of commit 36218b0 on a
+new clone, with signoff-26, signoff-top-27 and signoff-posq-4, recorded the same figures line for line and is the
+release: its own checks, ``--release`` runs and hand-off are the ones recorded. Its DEFs were not compared with the
+first run's, which were lost. extra-drc-1 (working build) and extra-drc-2 (the second whole run's GDS) ran the
+kit's extra DRC rules on top-46 (:doc:`signoff_ddc_top`). signoff-top-24 was stopped by mistake with
 an ECO run of the same make. posq-1 to posq-9 are the metal-only change of release 1.6.1 on top-46, with the
 edit lists that ``runs/eco_posq.rst`` describes. A 6_2_posq row gives OpenSTA's worst slack through a spare on the
 stage's own extraction, slow corner; posq-1, 2, 4, 6 and 7 stopped in the stage. posq-3's sign-off (signoff-posq-1)

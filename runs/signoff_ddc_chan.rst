@@ -333,3 +333,39 @@ the stage registers.
    SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels
 
 with its figures equal to those recorded (record: 18 of 18) and the locked files compared (lock).
+
+Release 1.6
+-----------
+
+The whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 36218b0 built the partition
+with its pins from the committed plan and 20 spare clusters (route-17, the same DEF as signoff-24's in the working
+build) and signed it off. This is the second whole run of that commit: the first (signoff-25) recorded the same
+figures line for line, but the machine was shut down before its own checks and release runs ended
+(``runs/runs.rst``)::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+===========================  ==============  ==============
+Figure                       signoff-21      signoff-26
+===========================  ==============  ==============
+Power at the workload        6.94 mW         6.93 mW
+Setup slack                  +0.681 ns       +0.558 ns
+Hold slack                   +0.075 ns       +0.076 ns
+Static drop                  0.070%          0.063%
+Logic cells                  8,237           8,237
+Cell area                    198,697 um2     204,492 um2
+Lines, branches covered      100%, 99.6%     100%, 99.6%
+Mutants caught               27/30, 19/20    27/30, 19/20
+Faults                       4 of 4          4 of 4
+===========================  ==============  ==============
+
+The power goal of at most 8.66 mW passes. The cell area grew by the spares (5,044 um2, 2.5%) and the repairs of
+the new placement, and the spares leak 56 nW by the power check's table of signoff-23. The worst setup path fell
+by 0.123 ns with the new placement. The mutant survivors are release 1.5's (10, 12, 17 and 90).
+
+``signoff run --release`` on signoff-26's results, in the same checkout with the figures that the whole run
+recorded (its own ``--out``)::
+
+   SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels
+
+with its figures equal to those recorded (record: 18 of 18) and the locked files compared (lock: 3 of 3).

@@ -708,7 +708,7 @@ side by side (``runs/eco_posq.rst`` compares them)::
    SIGNOFF PASS ddc_top-posq: 31 passed; not applicable: rebuilt, faults, record
 
 ===========================  ================  ================  ================
-Figure                       signoff-top-22    signoff-top-26    signoff-posq-3
+Figure                       signoff-top-22    signoff-top-27    signoff-posq-4
 ===========================  ================  ================  ================
 Power at the workload        65.21 mW          65.25 mW          65.26 mW
 Setup slack                  +0.328 ns         +0.368 ns         +0.251 ns
@@ -732,19 +732,25 @@ the detailed router cleared them.
 ``signoff run --release`` on the three runs' results, in the same checkout with the figures that the whole run
 recorded (each with its own ``--out``)::
 
-RELEASE_LINES
+   SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ddc_top: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS ddc_top-posq: 32 passed; not applicable: rebuilt, faults
+
+with their figures equal to those recorded (record: 18 of 18 each) and the locked files compared (lock: 3 of 3
+for the two levels' own configurations, 2 of 2 for the ECO's). These release runs and the run above are the
+second whole run of commit 36218b0: the first (signoff-top-26 and signoff-posq-3) recorded the same figures line
+for line, but the machine was shut down before its own checks and release runs ended (``runs/runs.rst``).
 
 The kit's extra DRC rules on release 1.6's top
 ----------------------------------------------
 
-``signoff/ddc_top.extra_drc.toml`` ran alone (``--only drc -j 3``, three cores) on top-46's GDS in the working
-build, from 03:40 to 04:56 (4,545 s)::
+``signoff/ddc_top.extra_drc.toml`` ran alone (``--only drc -j 3``) twice on top-46's GDS. extra-drc-1 ran in the
+working build, from 03:40 to 04:56 (4,545 s). extra-drc-2 ran on the GDS of the second whole run, the released
+one, on three cores of their own beside the run's own checks, from 07:07 to 07:41 (2,019 s)::
 
-   PASS  drc          3 of 3 items passed, 4540 s
+   PASS  drc          3 of 3 items passed, 2019 s
    SIGNOFF PARTIAL ddc_top (not signed off): 1 passed; not run: lock, design, ...
 
-with the partitions taken as the blocks that their own sign-off passed and the kit's SRAMs as black boxes.
-Density was not checked. The whole run's GDS of the same commit is equal to that GDS on every layer (the
-project's XOR, 40 layers, no changed area; the files differ only in their header dates), so the result holds for
-the released masks, which release 1.6.1 keeps but for Metal2, Metal3, Via1 and Via2. The extra rules were not run
-on release 1.6.1's GDS.
+with the partitions taken as the blocks that their own sign-off passed and the kit's SRAMs as black boxes, in
+both runs. Density was not checked. These are the masks that release 1.6.1 keeps but for Metal2, Metal3, Via1 and
+Via2. The extra rules were not run on release 1.6.1's GDS.
