@@ -71,7 +71,6 @@ include tb/benches.mk
 include scripts/own_checks.mk
 include scripts/gating.mk
 include scripts/power.mk
-include eco/posq.mk
 include flow/handoff.mk
 include eco/metal.mk
 
@@ -324,12 +323,10 @@ doc/img/ddc_top_routed.png: $(TOP)/6_1_eco.def $(VIEWS) $(STAMPS)/picture_top_ro
 	$(picture_top_routed.command)
 
 # continuous integration
-ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks \
-    ci-signoff-eco-posq ci-eco-posq
+ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
 
 ci-parts:
-	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks \
-		ci-signoff-eco-posq ci-eco-posq
+	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
 
 # the flag latency and histogram ageing benches on the RTL, each with the run that must fail
 ci-benches: benches
@@ -378,15 +375,11 @@ ci-floorplan: $(CHAN)/3_place.def $(CHAN)/cells.json pins-floorplan-bad
 	grep -qF "FAIL scan flops: 1 plain flops, such as ['u_stray_q']" $(CHAN)/floorplan_spare.log
 	grep -qF "FAIL spare flops: 1 pins not on their spare tie, such as ['spare_x0y0_dfrbp_1_0 (CLK on clk)']" $(CHAN)/floorplan_spare.log
 
-# The partition first, then the base top and its metal-only change side by side, the own checks of all three
-# layouts, and the hand-off views of both releases
-SIGNOFF_JOBS ?= 2
-
+# The partition first, then the top, the own checks of both layouts and the hand-off views
 signoff:
 	$(MAKE) signoff-chan
-	$(MAKE) $(TOP)/final.gds eco-posq-patch
-	$(MAKE) -j$(SIGNOFF_JOBS) signoff-top signoff-eco-posq
-	$(MAKE) -k -j$(SIGNOFF_JOBS) own-checks own-checks-posq eco-posq-patch-bad
+	$(MAKE) signoff-top
+	$(MAKE) -k own-checks
 	$(MAKE) handoff
 
 clean:

@@ -58,7 +58,7 @@
       "+test=rst_up",
       "+test=ring_traffic",
       "+test=backpressure",
-      "+test=turn"
+      "+test=posq_pop_push"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,6 @@
 # Metal-only changes on the routed top. ECO names the change, eco/$(ECO)/edits.tsv lists its edits, and only
-# the nets that they touch are routed again, on Metal1 to Metal3. Release 1.6.1's change is the default, so that
-# its layout is a target of the main flow.
-ECO ?= posq
+# the nets that they touch are routed again, on Metal1 to Metal3.
+ECO ?=
 ECO_EDITS ?= eco/$(ECO)/edits.tsv
 ECO_BASE ?= $(TOP)/6_1_eco.def
 ECO_BASE_GDS ?= $(TOP)/final.gds
@@ -11,11 +10,14 @@ ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
 ECO_SCRIPTS := flow/eco_metal.tcl flow/eco_metal_finish.tcl flow/common.tcl flow/ddc_top.cfg.tcl \
                scripts/eco_prune.py scripts/eco_splice.py scripts/eco_compare.py $(WIRING_CHECK)
 
-.PHONY: eco-metal eco-xor eco-demo eco-cases eco-stage-cases
+.PHONY: eco-metal eco-xor eco-name eco-demo eco-cases eco-stage-cases
 
-eco-metal: $(ECO_RESULT).def $(ECO_RESULT).gds
+eco-metal: $(if $(ECO),$(ECO_RESULT).def $(ECO_RESULT).gds,eco-name)
 
-eco-xor: $(ECO_WORK)/xor.txt
+eco-xor: $(if $(ECO),$(ECO_WORK)/xor.txt,eco-name)
+
+eco-name:
+	@echo "name the change: make eco-metal eco-xor ECO=NAME"; exit 1
 
 # route, splice into the base, check the whole layout and compare it with the base
 eco_metal_$(ECO).files = $(ECO_SCRIPTS) $(ECO_EDITS)

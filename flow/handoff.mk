@@ -1,7 +1,5 @@
 # hand-off views for chip integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both
 # levels, the netlists and parasitics as the sign-off runs wrote and extracted them, listed in MANIFEST.tsv
-# Release 1.6's views go to build/handoff; release 1.6.1's, with the top's metal-only change and its mask
-# change list, to build/handoff_posq (make handoff-posq), each with stamps of its own.
 HANDOFF := build/handoff
 HANDOFF_TOP_LAYOUT := $(TOP)/6_1_eco
 HANDOFF_TOP_GDS := $(TOP)/final.gds
@@ -10,16 +8,10 @@ HANDOFF_FILES := flow/handoff_files.tsv
 HANDOFF_TAG :=
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff handoff-posq handoff-views handoff-manifest-bad gds-readback gds-readback-bad pins pins-bad
+.PHONY: handoff handoff-views handoff-manifest-bad gds-readback gds-readback-bad pins pins-bad
 
 handoff:
 	$(MAKE) handoff-views
-	$(MAKE) handoff-posq
-
-handoff-posq: $(TOP)/eco_posq/xor.txt
-	$(MAKE) handoff-views HANDOFF=build/handoff_posq HANDOFF_TOP_LAYOUT=$(TOP)/6_2_posq \
-		HANDOFF_TOP_GDS=$(TOP)/6_2_posq.gds HANDOFF_TOP_SIGNOFF=$(SIGNOFF_POSQ_OUT) HANDOFF_TAG=_posq \
-		HANDOFF_FILES=flow/handoff_files_posq.tsv HANDOFF_EXTRA="$(TOP)/eco_posq/xor.txt"
 
 handoff-views: $(HANDOFF)/ddc_top_slow.lib $(HANDOFF)/gds_readback.txt
 	mkdir -p $(HANDOFF)

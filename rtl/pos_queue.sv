@@ -45,8 +45,8 @@ module pos_queue #(
   assign new0 = push_valid[0] && (clear || !have_last || push_sector0 != last);
   assign new1 = push_valid[1] && (push_valid[0] ? push_sector1 != push_sector0 : (clear || !have_last || push_sector1 != last));
   assign kept = clear ? '0 : count - CW'(pop);
-  assign keep0 = new0 && (clear || count != CW'(DEPTH));
-  assign keep1 = new1 && (clear ? 1'b1 : count + CW'(keep0) < CW'(DEPTH));
+  assign keep0 = new0 && (clear || pop || count != CW'(DEPTH));
+  assign keep1 = new1 && (clear ? 1'b1 : kept + CW'(keep0) < CW'(DEPTH));
   assign lost = {new1 && !keep1, new0 && !keep0};
 
   always_comb begin

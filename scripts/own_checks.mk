@@ -8,7 +8,7 @@ TOP_FINAL_GDS ?= $(TOP)/final.gds
 TOP_NETLIST = $(firstword $(wildcard $(TOP_FINAL).v $(TOP)/6_final.v) $(TOP)/3_place.v)
 XCHECK_VIEWS ?= chan-rtl chan-netlist top-rtl top-netlist top-layout
 
-.PHONY: own-checks own-checks-posq antenna-strict-chan antenna-strict-top floorplan-routed-chan floorplan-routed-top scan-chan scan-top scan-cut scan-misstated floorplan-chain-bad xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
+.PHONY: own-checks antenna-strict-chan antenna-strict-top floorplan-routed-chan floorplan-routed-top scan-chan scan-top scan-cut scan-misstated floorplan-chain-bad xcheck xcheck-reset flat-timing floorplan-routed budgets-table \
 	antenna-strict antenna-cases pins-chan pins-top pins-check-bad pins-floorplan-bad
 
 own-checks: gating-chan gating-top scan-chan scan-top scan-cut scan-misstated xcheck xcheck-reset flat-timing floorplan-routed floorplan-chain-bad antenna-strict \
@@ -163,10 +163,3 @@ pins-floorplan-bad: $(CHAN)/synth.v
 		$(PINS_FLOORPLAN_BAD)/odd/place.log || { tail -5 $(PINS_FLOORPLAN_BAD)/odd/place.log; exit 1; }
 	@echo "pins-floorplan-bad: the floorplan stopped on the unplanned port, the unknown entry and the odd shape, as it must"
 
-# The same checks of the top on release 1.6.1's metal-only change, in a folder of their own; the partition and
-# the checks' failing cases are release 1.6's.
-POSQ_OWN_CHECKS := gating-top scan-top xcheck flat-timing floorplan-routed-top antenna-strict-top pins-top
-
-own-checks-posq:
-	$(MAKE) -k $(POSQ_OWN_CHECKS) TOP_FINAL=$(TOP)/6_2_posq TOP_FINAL_GDS=$(TOP)/6_2_posq.gds \
-		TOP_SIGNOFF=$(SIGNOFF_POSQ_OUT) OWN=build/own/posq XCHECK_VIEWS=top-layout

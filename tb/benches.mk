@@ -6,7 +6,7 @@ BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 BENCH_FILES := $(BENCH_RTL) tb/ddc_ring_host.sv tb/ddc_tb.sv tb/activity_checks.sv
 FLAG_LATENCY_RUNS := burst backpressure multihit window sector_die turn workload
 ACTIVITY_RUNS := workload multihit burst window sector_die hist rst_core rst_ring rst_up ring_traffic backpressure turn \
-                 hist_age multihit_ninth
+                 hist_age multihit_ninth posq_pop_push
 
 .PHONY: benches bench-activity bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged \
         bench-ninth-rate bench-ninth-rate-bad

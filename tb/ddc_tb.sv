@@ -1152,7 +1152,8 @@ module ddc_tb;
     if (!$value$plusargs("stall_ns=%f", stall_ns))
       stall_ns = 4000.0;
     if (!(test_name inside {"workload", "multihit", "multihit_ninth", "burst", "window", "sector_die", "hist",
-                            "hist_age", "rst_core", "rst_ring", "rst_up", "ring_traffic", "backpressure", "turn"}))
+                            "hist_age", "rst_core", "rst_ring", "rst_up", "ring_traffic", "backpressure", "turn",
+                            "posq_pop_push"}))
       abort($sformatf("no run named %s", test_name));
 
     #1;
