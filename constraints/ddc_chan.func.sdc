@@ -1,10 +1,11 @@
-set core_period 8.47
+set core_period 7.69
 set ring_period 40.0
-set crossing_bound 8.47
+set crossing_bound 7.69
 
 # core clock
 create_clock -name clk -period $core_period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
+# The grade keeps release 1.6's 0.2541 ns of setup uncertainty, above 3% of its own period.
+set_clock_uncertainty -setup 0.2541 [get_clocks clk]
 
 # ring clock
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

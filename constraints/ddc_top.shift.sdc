@@ -58,7 +58,7 @@ set_input_delay {*}$up_edge -min 0.0 -add_delay $enable
 # Resets are held inactive during shift and change only between patterns, so they are bounded
 # to one core period instead of timed to the shift clock, and have no hold check.
 set reset_ports [get_ports {rst_n ring_rst_n up_rst_n}]
-set_max_delay 8.47 -ignore_clock_latency -from $reset_ports
+set_max_delay 7.69 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # between the shift clocks

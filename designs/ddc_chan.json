@@ -16,7 +16,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.47, "target_ns": 8.47},
+    {"port": "clk", "period_ns": 7.69, "target_ns": 7.69},
     {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

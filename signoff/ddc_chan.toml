@@ -21,12 +21,12 @@ sdc = ["constraints/ddc_chan.shift.sdc"]
 [[timing.port]]
 name = ["pix_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 5.08]             # 60% of the core period outside, from the top's pair bus register
+input_ns = [0.0, 4.61]             # 60% of the core period outside, from the top's pair bus register
 
 [[timing.port]]
 name = ["flag_*", "cfg_ready"]
 modes = ["func"]
-output_ns = [0.0, 5.08]            # 60% of the core period outside, to the top's flag register
+output_ns = [0.0, 4.61]            # 60% of the core period outside, to the top's flag register
 
 [[timing.port]]
 name = ["ring_in*", "ring_out*", "ring_rst_n"]
@@ -37,8 +37,8 @@ output_ns = [0.0, 24.0]
 [[timing.port]]
 name = ["scan_en", "scan_mode", "scan_in[0]", "scan_out[0]"]
 modes = ["func"]
-input_ns = [0.0, 6.35]             # no data on the chains in functional mode: 75% of the core period outside
-output_ns = [0.0, 6.35]
+input_ns = [0.0, 5.76]             # no data on the chains in functional mode: 75% of the core period outside
+output_ns = [0.0, 5.76]
 
 [[timing.port]]
 name = ["scan_in[1]", "scan_out[1]"]
@@ -108,6 +108,15 @@ fails = "bench"
 name = "mutant_110"
 patch = "tests/faults/mutant_110.patch"
 fails = "bench"
+
+# the 130 MHz grade of release 1.7
+[[goal]]
+figure = "period_ns"
+max = 7.69
+
+[[goal]]
+figure = "bench_channel_msps"
+min = 260.0
 
 # release 1.5's power target: 5% below release 1.4's 9.12 mW on the workload (signoff-17)
 [[goal]]

@@ -5,6 +5,15 @@ include = "signoff/ddc_top.common.toml"
 [decks]
 extra_rules = false
 
+# the 130 MHz grade of release 1.7
+[[goal]]
+figure = "period_ns"
+max = 7.69
+
+[[goal]]
+figure = "bench_channel_msps"
+min = 260.0
+
 # release 1.5's power target: 5% below release 1.4's 93.88 mW on the workload (signoff-ninth-2)
 [[goal]]
 figure = "power_mw"
