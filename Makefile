@@ -79,6 +79,15 @@ model: model-hist model-hist-single murphi
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# longest lossless defect bursts of the flag FIFOs and the event buffer at both grades' core clocks
+evt-burst:
+	$(PYTHON) model/evt_burst.py
+
+# the SRAMs' read and write timing at the slow corner against the core period
+sram-timing:
+	$(PYTHON) scripts/sram_timing.py $(foreach m,$(TOP_SRAMS) $(CHAN_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+		--period 7.69 --setup-uncertainty 0.2541 --cell-lib $(CELL_LIB_SLOW) --clock-slew 0.008
+
 # partition
 synth-chan: $(CHAN)/synth.v $(CHAN)/cells.json
 
@@ -384,3 +393,19 @@ signoff:
 
 clean:
 	rm -rf $(CHAN) $(TOP) build/outline $(STAMPS)
+
+# setup endpoints of a stage below 5% of the core period by unit and path class, and its worst 20 paths
+STAGE ?= 3_place
+ENDPOINTS_MARGIN ?= 0.385
+endpoints-chan endpoints-top: endpoints-%:
+	mkdir -p build/endpoints/$*_$(STAGE)
+	LEVEL=ddc_$* STAGE=$(STAGE) ENDPOINTS_OUT=build/endpoints/$*_$(STAGE) ENDPOINTS_MARGIN=$(ENDPOINTS_MARGIN) \
+		$(call layout,flow/endpoints.tcl,build/endpoints/$*_$(STAGE)/endpoints.log)
+	$(PYTHON) scripts/endpoint_classes.py build/endpoints/$*_$(STAGE)/endpoints.tsv --margin $(ENDPOINTS_MARGIN) | tee build/endpoints/$*_$(STAGE)/classes.txt
+
+# each SRAM's clock arrival against the mean of its level's flops, and its worst read and write paths
+memory-paths-chan memory-paths-top: memory-paths-%:
+	mkdir -p build/memory_paths
+	LEVEL=ddc_$* LAYOUT=$(if $(filter top,$*),$(TOP)/6_1_eco,$(CHAN)/6_final) MEMORY_PATHS_OUT=build/memory_paths/$*.tsv \
+		$(call layout,flow/memory_paths.tcl,build/memory_paths/$*.log)
+	column -t -s "$$(printf '\t')" build/memory_paths/$*.tsv
