@@ -13,7 +13,7 @@ Ports of ``ddc_top``
 =================================  =====  =====  ============  =========================================================
 Port                               Dir    Width  Clock         Meaning
 =================================  =====  =====  ============  =========================================================
-``clk``                            in     1                    core clock, 8.47 ns
+``clk``                            in     1                    core clock, 7.69 ns
 ``rst_n``                          in     1                    core reset, active low
 ``ring_clk``                       in     1                    ring clock, 40 ns
 ``ring_rst_n``                     in     1                    ring reset, active low
@@ -43,7 +43,7 @@ Both samples are taken on the rising edge of ``clk`` when ``smp_valid`` is 1. Th
 valid sample presented after the core reset has ended is counted in exactly one of ACCEPTED, OFFGRID, BEHIND and
 NOTREADY. A sample is dropped and counted NOTREADY while the core is not ready (STATUS bit 2), which lasts at
 least 512 cycles after ``rst_n`` is released, and during a window flush until the held samples have been
-replayed. The sustained rate is two samples per cycle, 236 MS/s per channel. Input delay is 3.4 ns.
+replayed. The sustained rate is two samples per cycle, 260 MS/s per channel at 7.69 ns. Input delay is 3.4 ns.
 
 Events
 ~~~~~~

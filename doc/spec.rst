@@ -2,11 +2,12 @@ Moundou-DDC specification
 =========================
 
 Moundou-DDC is the die-to-die scatter comparator of a patterned-wafer inspector's detection ASIC, built in
-IHP SG13G2 for a core clock of 118 MHz. The inspector scans the wafer in a spiral. Every core cycle the front end
-can deliver two spot samples, each with four 12-bit polarization channel values, a 20-bit radius and a 20-bit
-angle. The block converts each sample position to a die-relative pixel, accumulates the samples of a pixel,
-compares the pixel mean with the same pixel of the previous die, and sends a 32-bit event for every run of pixels
-whose difference exceeds a threshold that it learns per angular sector.
+IHP SG13G2 for a core clock of 130 MHz (release 1.7; releases up to 1.6.1 are the 118 MHz grade). The
+inspector scans the wafer in a spiral. Every core cycle the front end can deliver two spot samples, each with
+four 12-bit polarization channel values, a 20-bit radius and a 20-bit angle. The block converts each sample
+position to a die-relative pixel, accumulates the samples of a pixel, compares the pixel mean with the same pixel
+of the previous die, and sends a 32-bit event for every run of pixels whose difference exceeds a threshold that
+it learns per angular sector.
 
 The design has two levels. The top, ``ddc_top``, holds the sample path, the bins, the sweep, the event merge, the
 event buffer and one register ring node. The partition, ``ddc_chan``, serves one polarization channel and is
@@ -242,9 +243,10 @@ accepted after a reset or restart. Sample 0 is pushed before sample 1. Before it
 every head entry whose quad is at or before ``q`` (modulo compare) and takes its sector. Quads of a new window
 before its first entry carry the sector of the restarting sample. The queue has 8 entries. A push is kept when
 fewer than 8 entries remain after the pop of its cycle and the pushes kept before it in that cycle, so a pop frees
-its place for a push in the same cycle. Any other push is lost and counted (POSQ). Release 1.6 and earlier judge
-the room from the count at the start of the cycle, so there a push that finds 8 entries is lost even when an entry
-is popped in that cycle. The die index comes from the position itself.
+its place for a push in the same cycle. Any other push is lost and counted (POSQ). Releases up to 1.6 judge the
+room from the count at the start of the cycle, so there a push that finds 8 entries is lost even when an entry is
+popped in that cycle. Release 1.6.1 took the present rule as a metal-only change, and release 1.7 has it in its
+RTL. The die index comes from the position itself.
 
 Pixel pair bus
 ~~~~~~~~~~~~~~
@@ -555,7 +557,7 @@ Clocks and resets
 ========  ============  ========  ============================================================
 Clock     Port          Period    Domain
 ========  ============  ========  ============================================================
-core      ``clk``       8.47 ns   samples, bins, sweep, partitions, merge, event FIFO write
+core      ``clk``       7.69 ns   samples, bins, sweep, partitions, merge, event FIFO write
 ring      ``ring_clk``  40 ns     register ring and shadow and committed sets, both levels
 uplink    ``up_clk``    10 ns     event FIFO read and ``evt_*``
 ========  ============  ========  ============================================================
@@ -800,7 +802,47 @@ unforwarded repeat hit, the counter snapshots of both levels change only on the 
 on its read's acknowledge, and the histogram's snapshot word only with a snapshot read. The clock gates that the
 partition's RTL places open only for their own enable or in reset. The project's own activity bench (``make
 bench-activity``) binds checkers of every rule above into the RTL, addresses and clear passes included, and runs
-all fourteen cases with them.
+all fifteen cases with them.
+
+Speed grades
+------------
+
+The block is built in two grades of one design. Both have the same function, outline, pins, memories, partitions
+and spare cells, and differ in the core clock and in the figures that follow it. The sustained rate is two
+samples per core cycle and channel.
+
+=========  ==========  ========  =================  ================
+Grade      Core clock  Period    Rate per channel   Releases
+=========  ==========  ========  =================  ================
+118 MHz    118.06 MHz  8.47 ns   236 MS/s           1.0 to 1.6.1
+130 MHz    130.04 MHz  7.69 ns   260 MS/s           1.7
+=========  ==========  ========  =================  ================
+
+Timing of the 130 MHz grade is met at the slow corner (1.08 V, 125 C), and hold at the fast corner too:
+
+=============================================  ==================  ==================
+Item                                           130 MHz             118 MHz
+=============================================  ==================  ==================
+core clock ``clk``                             7.69 ns             8.47 ns
+setup uncertainty on ``clk``                   0.2541 ns           0.2541 ns (3%)
+hold uncertainty, every clock                  50 ps               50 ps
+ring, uplink and shift clocks                  40, 10 and 50 ns    40, 10 and 50 ns
+sample input delay                             3.4 ns              3.4 ns
+event input and output delay (``up_clk``)      5.0 ns              5.0 ns
+ring input and output delay (``ring_clk``)     18 ns               18 ns
+crossing and reset bounds                      7.69 ns             8.47 ns
+partition budgets outside, pair bus and flags  4.61 ns (60%)       5.08 ns (60%)
+partition budgets outside, scan chain 0        5.77 ns (75%)       6.35 ns (75%)
+flag latency                                   12 cycles, 92 ns    12 cycles, 102 ns
+=============================================  ==================  ==================
+
+The setup uncertainty keeps the 118 MHz grade's 0.2541 ns, which is more than 3% of 7.69 ns (0.231 ns). The
+sample input delay belongs to the abutting capture block and the event and ring delays to their own clocks, so
+they do not scale with the core period. The crossing bounds and the partition budgets do.
+
+The memories set the floor of the period. A read of the 512x64 single-port store into one flop needs 7.33 ns at
+the slow corner with the late derate, before any wire or clock skew, and the 512x16 histogram read 7.27 ns (the
+floorplan document, Memory paths). At 7.69 ns these reads keep about 0.36 ns for wire and skew.
 
 Sizes and budgets
 -----------------
@@ -811,10 +853,12 @@ Size
 The first estimate was 19,000 cells for the top and 13,000 for each partition. The first synthesis at two
 lanes, with the function as specified, gave about 64,000 logic cells for the top and 8,000 for the partition,
 and the planned sizes were corrected to those figures. The cell limits are twice them, 128,000 and 16,000.
-The present design has 49,685 logic cells (buffers and ties aside), 11,791 flops and 1,358 clock gates in the
-top and 8,237 logic cells, 1,707 flops and 190 clock gates in the partition (signoff-top-22 and signoff-21). The top fell from the first synthesis
-by one configuration pipeline for both rotation lanes and by clock gates in place of hold multiplexers
-(``runs/sizing.rst``).
+Release 1.7, synthesized for 7.69 ns, has 51,692 logic cells (buffers and ties aside), 11,791 flops and 1,359
+clock gates in the top and 8,463 logic cells, 1,707 flops and 191 clock gates in the partition (signoff-top-29 and
+signoff-28). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic cells (signoff-top-27 and
+signoff-26), since synthesis takes faster and larger structures for the shorter period. The top fell from the
+first synthesis by one configuration pipeline for both rotation lanes and by clock gates in place of hold
+multiplexers (``runs/sizing.rst``).
 
 Bank ports
 ~~~~~~~~~~
@@ -888,8 +932,10 @@ Flag FIFOs and event buffer
 The sizes follow the steady-state concentrator model of The ATLAS New Small Wheel Read-Out Controller thesis
 (section 2.3, ROC's steady-state model): every server in the chain is lossless while its utilization, arrival
 rate over service rate, stays below one, and its buffer only has to hold the bursts. Here the merge serves one word
-per core cycle (118.06 M words/s) and the uplink one word per uplink cycle (100 M words/s). The uplink is the
-smaller, so the average event rate of all four channels together must stay below 100 M words/s.
+per core cycle (130.04 M words/s at 7.69 ns, 118.06 M at 8.47 ns) and the uplink one word per uplink cycle
+(100 M words/s). The uplink is the smaller, so the average event rate of all four channels together must stay
+below 100 M words/s. The uplink does not follow the core clock, so at 130 MHz the flags arrive 10% faster against
+the same drain.
 
 The two flags of one transfer are neighbours in scan order and share an entry unless the first one completes a
 run of 16, so at up to two flags per cycle a channel adds at most one new entry per cycle. Two cases bound the
@@ -897,30 +943,38 @@ bursts:
 
 * Runs, every pixel flagged in all four channels, two flags per cycle each. While the event FIFO has room, the
   merge takes each tail every four cycles, so entries hold about 8 pixels and the merge writes one word per core
-  cycle. The event FIFO fills at ``1 - 100 / 118.06 = 0.153`` words per core cycle, which takes 3,347 cycles
-  (28.3 us) for 512 words. The merge is then throttled, the tails are left longer, entries grow to 16 pixels, and
-  the four channels need 0.5 words per core cycle, below the uplink's 0.847. Runs are lossless at any length.
+  cycle. The event FIFO fills at ``1 - 100 / 130.04 = 0.231`` words per core cycle, which takes 2,216 cycles
+  (17.0 us) for 512 words (0.153 words, 3,347 cycles and 28.3 us at 118 MHz). The merge is then throttled, the
+  tails are left longer, entries grow to 16 pixels, and the four channels need 0.5 words per core cycle, below the
+  uplink's 0.769 (0.847 at 118 MHz). Runs are lossless at any length.
 * Separate defects, each entry starting anew (at worst one flagged pixel per transfer with a clean pixel before
   it). With all four channels active each flag FIFO gains ``1 - 1/4 = 0.75`` entries per cycle, while the event
-  FIFO gains only 0.153 words per cycle, so the flag FIFOs set the limit.
+  FIFO gains only 0.231 words per cycle, so the flag FIFOs set the limit.
 
-A cycle-level Python calculation of these rules, run by hand, gives the longest lossless burst of separate
-defects for ``FLAG_DEPTH = 16``:
+``model/evt_burst.py`` (``make evt-burst``) applies these rules cycle by cycle: four flag FIFOs of
+``FLAG_DEPTH = 16`` entries, the round-robin merge at one entry per core cycle while the event buffer has room,
+and the uplink draining one word per uplink cycle. It gives the longest burst of separate defects that loses no
+flag:
 
-==========================  =============================================
-Channels with the burst     Longest lossless burst (core cycles)
-==========================  =============================================
-4                           21 (84 defects, 42 scan pixels per channel)
-3                           23
-2                           31
-1                           3,446 (the event FIFO fills first)
-==========================  =============================================
+==========================  =================================  =================================
+Channels with the burst     Longest lossless burst, 130 MHz    Longest lossless burst, 118 MHz
+==========================  =================================  =================================
+4                           21 cycles (84 defects)             21 cycles (84 defects)
+3                           23 cycles                          23 cycles
+2                           31 cycles                          31 cycles
+1                           2,278 cycles (17.5 us)             3,440 cycles (29.1 us)
+==========================  =================================  =================================
 
-At depth 8 the four-channel burst falls to 10 cycles and at 32 it rises to 42, in proportion, while each entry
-costs 30 flip-flops per channel. Depth 16 is confirmed: it holds a run of defects of any length, and a patch of
-separate defects over 42 scan pixels in all four channels at once. In the same calculation a run in all four
-channels for 400,000 cycles lost nothing, with at most two entries in any flag FIFO. The event buffer of 512 words
-is the size of the SRAM macro, and it holds the merge's excess over the uplink for 28.3 us.
+With two or more channels the flag FIFOs fill first, in the same number of core cycles at both clocks, so a patch
+of separate defects over 42 scan pixels in all four channels at once is still held. With one channel the event
+buffer fills first. It absorbs 2,278 defects in a row at 130 MHz against 3,440 at 118 MHz, because it gains 0.231
+words a cycle instead of 0.153, and it holds the merge's excess over the uplink for 17.0 us instead of 28.3 us.
+The 118 MHz grade's single-channel burst therefore does not fit at 130 MHz, and the 512-word memory is kept (see
+the Integration notes). An earlier hand calculation gave 3,446 cycles at 118 MHz; the model drains the uplink's
+fractional words a little differently. At depth 8 the four-channel burst falls to 10 cycles and at 32 it rises to
+42, in proportion, while each entry costs 30 flip-flops per channel. Depth 16 is confirmed: it holds a run of
+defects of any length, and a patch of separate defects over 42 scan pixels in all four channels at once. In the
+model a run in all four channels for 400,000 cycles lost nothing at either clock.
 
 Histogram ports
 ~~~~~~~~~~~~~~~
