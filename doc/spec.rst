@@ -853,12 +853,12 @@ Size
 The first estimate was 19,000 cells for the top and 13,000 for each partition. The first synthesis at two
 lanes, with the function as specified, gave about 64,000 logic cells for the top and 8,000 for the partition,
 and the planned sizes were corrected to those figures. The cell limits are twice them, 128,000 and 16,000.
-Release 1.7, synthesized for 7.69 ns, has 51,692 logic cells (buffers and ties aside), 11,791 flops and 1,359
-clock gates in the top and 8,463 logic cells, 1,707 flops and 191 clock gates in the partition (signoff-top-29 and
-signoff-28). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic cells (signoff-top-27 and
-signoff-26), since synthesis takes faster and larger structures for the shorter period. The top fell from the
-first synthesis by one configuration pipeline for both rotation lanes and by clock gates in place of hold
-multiplexers (``runs/sizing.rst``).
+Release 1.7, synthesized for 7.69 ns, has 50,177 logic cells (buffers and ties aside), 11,791 flops and 1,358
+clock gates in the top and 8,291 logic cells, 1,707 flops and 190 clock gates in the partition (signoff-top-30 and
+signoff-29, and the clock gating check). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic
+cells (signoff-top-27 and signoff-26), since synthesis takes faster and larger structures for the shorter
+period. The top fell from the first synthesis by one configuration pipeline for both rotation lanes and by clock
+gates in place of hold multiplexers (``runs/sizing.rst``).
 
 Bank ports
 ~~~~~~~~~~
