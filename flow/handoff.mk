@@ -49,7 +49,16 @@ handoff-manifest-bad:
 	grep -q "^FAIL sign-off run $(HANDOFF_BAD)/signoff: no verdict" build/handoff_bad/manifest.log \
 		|| { cat build/handoff_bad/manifest.log; exit 1; }
 	test ! -e build/handoff_bad/MANIFEST.tsv
-	@echo "handoff-manifest-bad: the manifest failed on the missing file, the empty file and the missing verdict, as it must"
+	! $(call manifest,$(HANDOFF_BAD)/handoff,$(HANDOFF_BAD)/files.tsv,$(HANDOFF_BAD)/signoff_118,$(HANDOFF_BAD)/signoff_130,build/handoff_bad/MANIFEST.tsv) \
+		> build/handoff_bad/grades.log 2>&1
+	grep -q "^FAIL the sign-off runs give different core clock periods: {'ddc_chan': 7.69, 'ddc_top': 8.47}" \
+		build/handoff_bad/grades.log || { cat build/handoff_bad/grades.log; exit 1; }
+	! $(call manifest,$(HANDOFF_BAD)/handoff,$(HANDOFF_BAD)/files.tsv,$(HANDOFF_BAD)/signoff_118,$(HANDOFF_BAD)/signoff_none,build/handoff_bad/MANIFEST.tsv) \
+		> build/handoff_bad/no_grade.log 2>&1
+	grep -q "^FAIL sign-off run of ddc_chan: no period_ns, so the grade is not known" build/handoff_bad/no_grade.log \
+		|| { cat build/handoff_bad/no_grade.log; exit 1; }
+	test ! -e build/handoff_bad/MANIFEST.tsv
+	@echo "handoff-manifest-bad: the manifest failed on the missing file, the empty file, the missing verdict and the two grades, as it must"
 
 # the assembled top read back: its box against the outline, and the partitions and SRAMs counted in the
 # flattened hierarchy
