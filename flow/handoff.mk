@@ -98,7 +98,7 @@ $(HANDOFF)/ddc_top_slow.lib: $(HANDOFF_TOP_LAYOUT).def $(VIEWS) $(STAMPS)/top_vi
 
 # pin plan of both levels from the current layouts; it reads them as they stand and rebuilds nothing, so
 # name the runs that wrote them
-PIN_RUNS ?= top-46 and route-17, release 1.6
+PIN_RUNS ?= top-47 and route-18, release 1.7
 PIN_LEF := $(CHAN)/views/ddc_chan.lef
 PIN_DEF := $(TOP)/6_1_eco.def
 PIN_PLANS := flow/pins/ddc_top.pins flow/pins/ddc_chan.pins

@@ -79,7 +79,7 @@ floorplan-chain-bad: $(TOP)/cells.json
 		|| { cat $(OWN)/floorplan_chain_bad.log; exit 1; }
 
 # the table of each instance's budget margins in the partition budgets document, from the last flat timing run
-BUDGET_RUN ?= make flat-timing on top-46 and route-17, release 1.6
+BUDGET_RUN ?= make flat-timing on top-47 and route-18, release 1.7
 budgets-table:
 	$(PYTHON) scripts/budget_table.py $(OWN)/flat/budgets.tsv --run "$(BUDGET_RUN)" -o doc/budgets_measured.rst
 
