@@ -254,6 +254,87 @@ expects.
 
 The spare flops (see Spare cells) are placed after the stitch and stay plain ``sg13g2_dfrbp_1`` on no chain.
 
+Memory paths
+------------
+
+The SRAMs set the floor of the core period. Their slow-corner Liberty (1.08 V, 125 C) gives these clock-to-output
+times at the smallest clock slew and load, and sign-off adds the 5% late derate (``make sram-timing``). A read into
+one scan flop also needs that flop's setup on D (0.342 ns for ``sg13g2_sdfrbpq_1`` at the fastest slews) and the
+setup uncertainty.
+
+===========================  ==========  ===========  =========  ==============================  ===========
+Macro                        Read clock  Clock to Q   Derated    Period with no wire or skew     Left at 7.69
+===========================  ==========  ===========  =========  ==============================  ===========
+2P 256x32 (bins, top)        ``clk``     5.25 ns      5.52 ns    6.11 ns                         1.58 ns
+2P 512x16 (histogram)        ``clk``     6.36 ns      6.68 ns    7.27 ns                         0.42 ns
+1P 512x64 (reference store)  ``clk``     6.42 ns      6.74 ns    7.33 ns                         0.36 ns
+2P 512x32 (event buffer)     ``up_clk``  6.56 ns      6.88 ns    7.53 ns (0.3 ns uncertainty)    2.47 ns of 10
+===========================  ==========  ===========  =========  ==============================  ===========
+
+The fastest core period that the memories allow is therefore 7.33 ns, set by the reference store, with nothing
+left for wire or clock skew; the histogram allows 7.27 ns. At 7.69 ns these two reads keep 0.36 and 0.42 ns for
+the wire from the macro's pins to the flop, a flop's setup above the fastest slew, and the clock arriving at the
+flop earlier than at the macro. The event buffer is read on the 10 ns uplink clock and is far from its floor. The
+inputs' setup times, by contrast, are small: address, data and byte mask need between -0.9 and -0.3 ns (they may
+change after the edge), and the enables between 0.25 and 0.74 ns, depending on the slews.
+
+Each read is taken into a register with as little logic before it as the RTL allows, and each write comes from
+registers with the logic below:
+
+=======================  ========================================================  =========================================
+Macro and port           Read side, macro to first flop                            Write side, last flop to macro
+=======================  ========================================================  =========================================
+bins, port A (read)      ``A_DOUT``, a buffer, the read-data register ``rdata_q``  ``port_a_en`` and the sweep or arbiter
+                                                                                   address registers, a few gates
+bins, port B (write)     none                                                      read-data register, address compare,
+                                                                                   forward mux and 15-bit add into
+                                                                                   ``B_DIN`` (31 to 42 cells)
+reference store, port A  ``A_DOUT``, the hold multiplexer of ``word_self`` (an     stage 6 registers of the pixel pipeline
+                         AOI and an inverter), ``word_self``                       into ``A_DIN`` (about 19 cells)
+histogram, port A        ``A_DOUT`` straight into ``read_data``                    the engine's address and the sector shift
+                                                                                   into ``A_ADDR`` (about 13 cells)
+histogram, port B        none                                                      the update's match and forward logic and
+                                                                                   the increment into ``B_DIN`` (about 21)
+event buffer, port A     none                                                      the merge's entry count and word select
+                                                                                   into ``A_DIN`` (about 27 cells)
+event buffer, port B     ``B_DOUT``, a buffer, ``data_q`` (``up_clk``)              ``read_hold`` into ``B_MEN``
+=======================  ========================================================  =========================================
+
+The cell counts are those of each port's worst path on release 1.7's routed layouts (``make memory-paths-chan
+memory-paths-top``). The reference store's read is the only one with gates before its first flop, since
+``word_self`` holds its value while no reference is read. It is the partition's worst path at every stage of
+release 1.7 (see ``runs/grade_130.rst``).
+
+Macro clock latency
+~~~~~~~~~~~~~~~~~~~
+
+The clock trees clock every SRAM with its own level's registers. No macro is clocked early on purpose, because a
+read that starts earlier ends earlier only by what its write side and its address registers can give up, and every
+read path above closes with the tree as built. The table gives, for each SRAM, its clock pin's arrival at the slow corner against the mean arrival at the level's
+flops (0.935 ns in the partition and 1.850 ns at the top, nearly all of them on ``clk``), and the worst read and
+write slack of its ports, on release 1.7's routed layouts with the flow's own extraction (route-18 and top-47,
+``make memory-paths-chan memory-paths-top``). A macro clocked early gains that time on its read and loses it on
+its write and address paths, and one clocked late the reverse.
+
+====================================  ==============  =================  ================  ======================
+Macros                                Clock pin (ns)  Against the flops  Read slack (ns)   Write slack (ns)
+====================================  ==============  =================  ================  ======================
+reference store, port A (partition)   0.906           0.029 early        +0.125            +1.846
+histogram, ports A and B (partition)  0.905           0.030 early        +0.380 (A)        +1.675 (B), +2.960 (A)
+bins, eight macros, ports A and B     1.884 to 1.956  0.03 to 0.11 late  +0.503 to +0.959  +0.774 to +1.154 (B)
+event buffer, port A (``clk``)        1.876           0.025 late         none              +1.683
+event buffer, port B (``up_clk``)     0.927           on ``up_clk``      +1.477            +5.715
+====================================  ==============  =================  ================  ======================
+
+In the partition both macros are clocked 30 ps early, which the reads take and the writes, with 1.7 ns and more,
+do not miss. At the top the bank macros are clocked up to 0.11 ns late, which costs their reads that much and
+leaves them +0.50 ns, and gives the read-modify-write into port B that much more. The tree builder takes the
+partition's clock pin about 0.8 ns before the top's registers, from the latency in the partition's view, so the
+partition's own macros and registers meet the top's at the same time. The tightest memory path of the design is
+the reference store's read into ``word_self``, +0.125 ns here and +0.109 ns at sign-off (signoff-29). An earlier
+clock at the reference store would help it only by as much as its write path, with +1.8 ns, and its address
+registers could give up; the tree was left as built, since the path closes.
+
 Spare cells
 -----------
 
@@ -293,6 +374,9 @@ Endpoint setup slack, lower decile     1.58 ns in the partition (route-15), 1.72
 Budget of the change                   1.58 - 0.6 = 1.0 ns
 Reach, NAND2 on both wires             226 um (0.90 ns added at 200 um, 1.10 ns at 250 um)
 Reach, ``sg13g2_buf_4`` on the return  323 um (0.94 ns added at 300 um, 1.07 ns at 350 um)
+Lower decile at 7.69 ns (release 1.7)  1.377 ns in the partition (route-18), 1.376 ns at the top (top-47)
+Budget at 7.69 ns                      1.377 - 0.6 = 0.78 ns
+Reach at 7.69 ns, NAND2                170 um, ``sg13g2_buf_4`` on the return 238 um
 =====================================  ===================================================================
 
 The lower decile of the endpoint slacks is taken as a typical path, so that nine endpoints in ten can take a
@@ -300,6 +384,14 @@ change. The slacks were read from the release layouts on the flow's own extracti
 keeps the 0.6 ns that the top's routed repairs keep for sign-off's wider RC range, so it may add 1.0 ns. The
 driver of the changed net is taken as a NAND2 of the smallest size, and the spare gate too. The reach is
 therefore 226 um, and a spare ``sg13g2_buf_4`` on the return wire stretches it to 323 um.
+
+At the 130 MHz grade the lower decile falls by 0.2 to 0.35 ns (``make endpoints-chan endpoints-top
+STAGE=6_final`` and ``STAGE=6_1_eco`` with ``ENDPOINTS_MARGIN=100``, which list every endpoint), so a change may add
+0.78 ns. The added delay above grows by about 4 ps per um of NAND2 wire and 2.6 ps per um with a ``sg13g2_buf_4``
+on the return, so the reach falls to 170 um, and to 238 um with the buffer; both are extrapolated from the same
+points, not timed again. The pitches of 125 um in the partition and 160 um at the top stay below 170 um, so the
+spare plan holds at 7.69 ns, with 10 um to spare at the top. A change far from the square's centre at the top
+should take a buffer on its return wire.
 
 Spacing, mix and count
 ~~~~~~~~~~~~~~~~~~~~~~

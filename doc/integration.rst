@@ -12,15 +12,17 @@ Clocks
 =============  ==========  ===========  ==============================  =======================================
 Port           Frequency   Period       Source                          Domain
 =============  ==========  ===========  ==============================  =======================================
-``clk``        118 MHz     8.47 ns      sample-clock PLL                samples, bins, sweep, partitions, merge,
+``clk``        130 MHz     7.69 ns      sample-clock PLL                samples, bins, sweep, partitions, merge,
                                                                         event FIFO write
 ``ring_clk``   25 MHz      40 ns        host, with the ring bytes       register ring, shadow and committed sets
 ``up_clk``     100 MHz     10 ns        uplink                          event FIFO read and ``evt_*``
 =============  ==========  ===========  ==============================  =======================================
 
 The three clocks are mutually asynchronous, and every crossing inside the block is synchronized. The chip needs no
-phase relation between them and must not time paths between them. The setup uncertainty in the constraints is 3%
-of each period and the hold uncertainty 50 ps. In test all three ports carry one 20 MHz tester clock (see Scan).
+phase relation between them and must not time paths between them. Release 1.7 is the 130 MHz grade, and releases
+up to 1.6.1 run ``clk`` at 118 MHz (8.47 ns) with the same pins (Specification, Speed grades). The setup
+uncertainty in the constraints is 0.2541 ns on ``clk``, the 118 MHz grade's 3%, and 3% of the ring and uplink
+periods, and the hold uncertainty is 50 ps. In test all three ports carry one 20 MHz tester clock (see Scan).
 
 Resets
 ------
@@ -56,8 +58,10 @@ Removal, func, slow (ns)            +1.288 / +2.466         +1.284 / +1.445     
 Removal, func, fast (ns)            +0.473 / +0.987         +0.486 / +0.543         +0.301 / +0.488
 ==================================  ======================  ======================  ======================
 
-In shift mode the reset ports are bounded to 8.47 ns and have no removal check. The core reset keeps more than
-half the core period as recovery slack in both modes. Its 11 buffers are seven repeaters over the 2.6 mm from the
+In shift mode the reset ports are bounded to one core period, 7.69 ns, and have no removal check. In release 1.7
+the core reset keeps +3.67 ns of recovery slack in functional mode and +4.09 ns in shift mode at the slow corner,
+about half the core period, with its release 2.34 to 2.61 ns after the multiplexer (flat timing, ``make
+flat-timing``). Its 11 buffers are seven repeaters over the 2.6 mm from the
 synchronizer beside the ``rst_n`` pin on the west edge to the tree's root near the centre of its loads, and four
 tree levels; the repeaters take about 1.2 ns of its 2.4 ns at the slow corner.
 
@@ -99,14 +103,15 @@ Ports                               Edge    Clock            Outside        Sour
 ``ring_in``                         east    ``ring_clk``     18 ns input    host's register ring
 ``ring_out``                        east    ``ring_clk``     18 ns output   host's register ring
 ``rst_n``, ``ring_rst_n``,          west,   none             bounded to     reset sources, asynchronous
-``up_rst_n``                        east                     8.47 ns
+``up_rst_n``                        east                     7.69 ns
 ``scan_*``                          south   tester clock     15 ns          tester (shift mode), tied to 0
                                                                             in functional use
 ==================================  ======  ===============  =============  ====================================
 
 Input and output delays are counted from the mean clock arrival at the top's port registers, and the minimum
 delays are 0. The sample inputs come from the capture block that abuts the west edge above the PLL keep-out, so
-3.4 ns of the 8.47 ns core period is spent outside. The uplink sits across the die from the block's east edge, so
+3.4 ns of the 7.69 ns core period is spent outside, as in the 118 MHz grade, since the delay is the capture
+block's own. The uplink sits across the die from the block's east edge, so
 its wires take 5.0 ns of the 10 ns uplink period at ``evt_*``. Every input and output port has a buffer next to it
 inside the block.
 
@@ -206,6 +211,10 @@ Macro                           Count   Port A                             Port 
 The reference store and the histogram hold arbitrary data after power-up or a scan shift, and each core reset
 clears both before ``cfg_ready`` rises. Each row's macro names end in ``_c2_bm_bist``.
 
+At 130 MHz the reference store's read is the partition's worst path (+0.109 ns at sign-off), and the partition's
+timing view gives it as a minimum period at the partition's clock pin, 7.568 ns at the slow corner. The floorplan
+document (Memory paths) gives each memory path and where the clock trees clock each macro.
+
 Pins
 ----
 
@@ -230,7 +239,8 @@ the spares take 1.4% of the top's standard-cell area and 2.5% of the partition's
 Metal-only change of release 1.6.1
 ----------------------------------
 
-Release 1.6.1 changes the position queue's push rule on release 1.6's routed top with eight of the top's spare
+From release 1.7 the change is part of the RTL, and release 1.6.1 is rebuilt from tag ``v1.6``. Release 1.6.1
+changes the position queue's push rule on release 1.6's routed top with eight of the top's spare
 cells and new wiring on Metal2, Metal3, Via1 and Via2 alone. No cell is added, removed, moved or resized, every
 other net keeps its wiring, and the partitions are release 1.6's. The GDS of the two releases differ on those four
 layers only, which the hand-off's mask change list (``ddc_top_mask_changes.txt``) gives with the area of change of
@@ -266,9 +276,9 @@ Known weaknesses and open items
 * Sign-off status, the figures of each level and what stays open are given in the README and the release notes,
   with their runs.
 * DRC of the top leaves out the kit's extra rules, as the sign-off command does at a release of over 10,000
-  cells. Their own run on the top of release 1.6, as on those of releases 1.3 and 1.2, found no marker (not run on
-  release 1.6.1's GDS, which changes only Metal2, Metal3, Via1 and Via2), with the
-  partitions taken as the blocks that their own sign-off passed (``runs/signoff_ddc_top.rst``). Run on a copy of the layouts without the
+  cells. Their own runs on the tops of releases 1.7, 1.6, 1.3 and 1.2 and on release 1.6.1's GDS are recorded in
+  ``runs/signoff_ddc_top.rst``, with the partitions taken as the blocks that their own sign-off passed where
+  that run exists. Run on a copy of the layouts without the
   partition's sign-off, the command checks the partitions flat, and the kit's SRAMs inside them then break
   ``metal1_pin_Offgrid`` with boxes 1 nm off the 5 nm grid in the kit's own layout. Density was not checked.
 * Flat timing covers the slow and fast corners in both modes. The typical corner and crosstalk are not checked.
@@ -287,9 +297,24 @@ Known weaknesses and open items
   samples under the new values then join its window without a restart.
 * In release 1.6 and earlier a position queue pop frees its place only in the next cycle, so a push in the same
   cycle can be lost (counted as POSQ) although there would be room, and the quads after it take the previous
-  sector. Release 1.6.1 keeps such a push, by the metal-only change on release 1.6's top. The ECO's case
+  sector. Release 1.6.1 keeps such a push by its metal-only change, and release 1.7 in its RTL. The case
   ``posq_pop_push`` is exact only where pushes and pops meet at the waiting sweep's quad, since the model's sweep
   runs ahead of the design's.
+* At 130 MHz the flags arrive 10% faster against the same 100 MHz uplink. A burst of separate defects in one
+  channel fills the 512-word event buffer after 2,278 cycles (17.5 us) against 3,440 cycles (29.1 us) at 118 MHz,
+  and the buffer holds the merge's excess over the uplink for 17.0 us instead of 28.3 us (Specification, Flag FIFOs
+  and event buffer). The 118 MHz grade's single-channel burst therefore does not fit at 130 MHz. Bursts in two or
+  more channels are bounded by the flag FIFOs in the same number of cycles at both clocks, and runs are lossless
+  at any length. The memory is unchanged.
+* The pin plans keep the bus bits in the order that release 1.5's netlist left them. Along the east edge
+  ``evt_data`` runs 10, 4, 21, 8, 14, ... rather than 0 to 31, and the sample buses, ``scan_in``, ``scan_out`` and
+  ``ring_in`` at the top and eight of the partition's fifteen buses (``pix_sum`` and ``flag_pixel`` among them) are
+  out of order too. The 130 MHz grade keeps the plans, so that its pins stand where release 1.6's do. A later
+  revision of the plans would put each bus in bit order, which costs a neighbour's wiring a change.
+* At 130 MHz the partition's worst path is the reference store's read into ``word_self``, +0.109 ns at sign-off.
+  The macro's read alone needs 7.33 ns at the slow corner with the late derate, so this layout allows about
+  7.58 ns, and a faster grade would need the hold multiplexer taken off the macro's output or another register
+  stage behind it.
 * At one hit per pixel with position jitter of eight pixels or more, about one cycle in a million overflows the
   skid buffer (hand calculation in the specification), and the samples are dropped and counted (SKID).
 * A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it. Every event carries its die
@@ -311,10 +336,10 @@ Known weaknesses and open items
 * The strip between the bank block and ``u_chan0`` is the only route below ``u_chan0`` between the column and
   the band. The global router's overflow there moves with placement changes that do not touch it (479 tracks in
   all before detailed routing in release 1.3, 585 in release 1.2, 102 in release 1.5 and 232 in release 1.6,
-  top-46); the detailed router cleared it in every run since top-21. With the spare clusters, builds of the top
+  top-46, and 181 in release 1.7, top-47); the detailed router cleared it in every run since top-21. With the spare clusters, builds of the top
   that differed only in the partition's views gave between 232 and 825 tracks (top-44 to top-46).
 * The spares' reach is an estimate from the Liberty tables and an Elmore delay of the lower metals, not a routed
-  trial. Release 1.6.1's change used spares 52 to 146 um (Manhattan) from the cells they connect to, inside it.
+  trial. At 130 MHz it falls to about 170 um against the top's pitch of 160 um (floorplan document, Spare cells). Release 1.6.1's change used spares 52 to 146 um (Manhattan) from the cells they connect to, inside it.
 * The metal-only stage keeps the wiring of a touched net that runs above Metal3 and routes only a branch to its
   new pins, but it refuses such a net if it has a port or a macro pin, and it prunes a lost pin's wiring only on
   Metal1 to Metal3. A later change on such a net needs another connection point.

@@ -1,72 +1,201 @@
-Moundou-DDC releases 1.6 and 1.6.1
-==================================
+Moundou-DDC release 1.7
+=======================
 
-Moundou-DDC is the die-to-die scatter comparator of a wafer inspector's detection ASIC, built in IHP SG13G2
-for a 118 MHz core clock, which compares every pixel of a die with the same pixel of the previous die and sends
-an event for each run of pixels whose difference exceeds a threshold learned per angular sector. It is
-delivered as the hard block ``ddc_top`` of 2726.88 x 2044.98 um, which holds nine SRAMs and four instances of
-the hardened partition ``ddc_chan`` with two SRAMs each.
+Moundou-DDC is the die-to-die scatter comparator of a wafer inspector's detection ASIC, built in IHP SG13G2,
+which compares every pixel of a die with the same pixel of the previous die and sends an event for each run of
+pixels whose difference exceeds a threshold learned per angular sector. It is delivered as the hard block
+``ddc_top`` of 2726.88 x 2044.98 um, which holds nine SRAMs and four instances of the hardened partition
+``ddc_chan`` with two SRAMs each.
 
-Release 1.6 has release 1.5's function and is built to take metal-only changes: its pins come from committed
-pin plans at release 1.5's positions, and both levels carry spare cells. Release 1.6.1 is its first metal-only
-change. It keeps a position queue push when a pop of the same cycle frees its place, and it reuses every mask of
-release 1.6 but Metal2, Metal3, Via1 and Via2.
+Release 1.7 is the 130 MHz grade: the core clock runs at 7.69 ns and each channel takes 260 MS/s, with release
+1.6's function, outline, pins, memories, partitions and spare cells. Release 1.6.1's position queue rule is part
+of its RTL, model and specification. Releases 1.6 and 1.6.1 are the 118 MHz grade and are rebuilt from tag
+``v1.6``.
 
 Figures
 -------
 
 The figures come from the whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-36218b0 (layouts route-17, top-46 and posq-9; sign-off runs signoff-26, signoff-top-27 and signoff-posq-4), and the
-limits are the specification's. Timing figures are the worst slack of the sign-off run over both modes and all
-three corners.
+fa2f147 (layouts route-18 and top-47; sign-off runs signoff-29 and signoff-top-30), and the limits are the
+specification's. Timing figures are the worst slack of the sign-off run over both modes and all three corners.
+Release 1.6's figures come from signoff-top-27 and signoff-26.
 
-==============================  ============  ============  ============  ======================  ==============
-Figure                          ddc_top 1.6   ddc_top       ddc_chan      Limit                   Run
-                                              1.6.1
-==============================  ============  ============  ============  ======================  ==============
-Power at the workload (mW)      65.25         65.26         6.93          89.2 and 8.66 (goals)   sign-off runs
-Release 1.5 (mW)                65.21                       6.94                                  signoff-top-22,
-                                                                                                  signoff-21
-Setup slack (ns)                +0.368        +0.251        +0.558        at least 0              sign-off runs
-Hold slack (ns)                 +0.076        +0.076        +0.076        at least 0              sign-off runs
-Static IR drop (% of VDD)       0.28          0.28          0.063         2.0 and 1.0             sign-off runs
-Logic cells                     49,456        49,413        8,237         128,000 and 16,000      sign-off runs
-Die area (mm2)                  5.576         5.576         0.515         outline at RTL freeze   sign-off runs
-Line coverage                   98.7%         99.0%         100%          90%                     sign-off runs
-Branch coverage                 98.5%         98.7%         99.6%         90%                     sign-off runs
-Mutants caught                  30/30, 19/20  30/30, 19/20  27/30, 19/20  85% and 70%             sign-off runs
-Faults caught                   3 of 3        none listed   4 of 4        all                     sign-off runs
-Cells added, removed, resized,                0             none listed   0 (metal-only)          frozen in
-moved                                                                                             signoff-posq-4
-Nets rerouted                                 21                                                  the same
-==============================  ============  ============  ============  ======================  ==============
+==============================  ============  ============  ======================  ============  ============
+Figure                          ddc_top 1.7   ddc_chan 1.7  Limit                   ddc_top 1.6   ddc_chan 1.6
+==============================  ============  ============  ======================  ============  ============
+Core clock (ns)                 7.69          7.69          7.69 (goal)             8.47          8.47
+Sustained rate (MS/s)           260.1         260.1         260 (goal)              236.1         236.1
+Power at the workload (mW)      69.11         7.39          89.2 and 8.66 (goals)   65.25         6.93
+Energy per sample (pJ)          265.7         28.4                                  276.4         29.4
+Setup slack (ns)                +0.436        +0.109        at least 0              +0.368        +0.558
+Hold slack (ns)                 +0.097        +0.071        at least 0              +0.076        +0.076
+Static IR drop (% of VDD)       0.30          0.065         2.0 and 1.0             0.28          0.063
+Logic cells                     50,177        8,291         128,000 and 16,000      49,456        8,237
+Die area (mm2)                  5.576         0.515         outline at RTL freeze   5.576         0.515
+Line coverage                   99.0%         100%          90%                     98.7%         100%
+Branch coverage                 98.7%         99.6%         90%                     98.5%         99.6%
+Mutants caught                  30/30, 19/20  27/30, 19/20  85% and 70%             30/30, 19/20  27/30, 19/20
+Faults caught                   3 of 3        4 of 4        all                     3 of 3        4 of 4
+==============================  ============  ============  ======================  ============  ============
+
+The energy per sample is the power on the workload over the sustained rate per channel. The top's power
+includes its four partitions. The top's worst setup path is the bin arbiter's ``state`` into ``x1_occ``, and the
+partition's the reference store's read into ``word_self``, which the partition's timing view gives to the top as
+a minimum period of 7.568 ns at its clock pin.
 
 =================================  ======================  ==============  ===============================
 Figure                             Measured                Limit           Run
 =================================  ======================  ==============  ===============================
-Sustained rate per channel         236.1 MS/s              236 MS/s        ``test=workload``, all three
 Pins against the committed plan    251 and 147 as planned  every pin       ``make pins-top pins-chan``
 Spare cells, share of cell area    1.4% and 2.5%           1 to 3%         floorplan document
-Masks that 1.6.1 changes           Metal2, Metal3, Via1,   Metal1 to       ``make eco-xor`` (posq-9)
-                                   Via2                    Metal3, vias
+Spare reach at 7.69 ns             170 um (top pitch 160)  above pitch     floorplan document, Spare cells
 Registers behind a clock gate      12,507 of 13,592, with  every group     ``make gating-top gating-chan``
                                    94 spare flops
 Flag latency (cycles)              11                      12              ``make benches``
-Flat timing, setup and hold        +0.366, +0.077 ns       0               ``make flat-timing``
-(1.6.1)                            +0.249, +0.077 ns
-Least budget margin                +0.059 ns               0               ``make flat-timing``
+Flat timing, setup and hold        +0.106, +0.071 ns       0               ``make flat-timing``
+Least budget margin                +0.057 ns               0               ``make flat-timing``
 Longest scan chain (flops)         3,502                   none            ``make scan-top``
-Kit's extra DRC rules, base top    no marker               none            extra-drc-2 (34 minutes)
+Event buffer, one-channel burst    2,278 cycles (17.5 us)  none stated     ``make evt-burst``
+Kit's extra DRC rules, top         no marker               none            extra-drc-4 (40 minutes)
 =================================  ======================  ==============  ===============================
 
-All three give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
-``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass on the three layouts
-(``runs/own_checks.rst``). The kit's extra DRC rules are left out of the sign-off runs of the tops, as the command
-does at a release of over 10,000 cells, and were run on release 1.6's released top GDS by themselves
-(``runs/signoff_ddc_top.rst``), not on release 1.6.1's.
+Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
+``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass on both layouts
+(``runs/own_checks.rst``). The kit's extra DRC rules are left out of the top's sign-off run, as the command does at
+a release of over 10,000 cells, and were run on the released top GDS by themselves (extra-drc-4,
+``runs/signoff_ddc_top.rst``). The starting point, the memory floor and the closure of the grade are recorded in
+``runs/grade_130.rst``.
 
-Changes since release 1.5
--------------------------
+Changes since release 1.6.1
+---------------------------
+
+* The core clock is 7.69 ns in both levels' constraints and designs, with the setup uncertainty held at 0.2541 ns,
+  the crossing and reset bounds at one core period and the partition budgets at 60% and 75% of it (Specification,
+  Speed grades). Both configurations hold the goals ``period_ns`` at most 7.69 and ``bench_channel_msps`` at
+  least 260.
+* The position queue keeps a push that a pop of its cycle makes room for, in the RTL (``rtl/pos_queue.sv``) and
+  the reference model, as release 1.6.1 did by its metal-only change. The testbench takes ``posq_pop_push``, which
+  the sign-off bench of both levels runs in place of ``turn``, since the command takes at most twelve runs;
+  ``make benches`` runs all fifteen cases with the activity checkers. No other RTL changed: at 7.69 ns no placed
+  report named a failing path (``runs/freeze.rst``).
+* Both levels were synthesized, placed and routed again for 7.69 ns with the same scripts, pin plans and spare
+  plan. Synthesis for the shorter period gives 50,177 and 8,291 logic cells against 49,456 and 8,237.
+* Release 1.6.1's configuration, patches and edit list, its own checks and its hand-off stay at tag ``v1.6``. The
+  metal-only stage stays and takes a change by name (``make eco-metal eco-xor ECO=NAME``).
+* New studies: the SRAMs' timing against the period (``make sram-timing``), setup endpoints by unit and path class
+  (``make endpoints-chan endpoints-top``), the macros' clock arrival and read and write paths (``make
+  memory-paths-chan memory-paths-top``) and the event buffer's burst model (``make evt-burst``).
+
+Hand-off views
+--------------
+
+``make handoff`` writes release 1.7's views into ``build/handoff``, and the manifest names the grade. The
+netlists and parasitics are copied from the sign-off run of each level, and the constraints from the repository
+at the commit of the hand-off.
+
+========  ==============================================  ================  ==============================
+Kind      Files                                           Corner or mode    Made by
+========  ==============================================  ================  ==============================
+GDS       ``ddc_top.gds``, ``ddc_chan.gds``                                 GDS merge of the routed layout
+LEF       ``ddc_top.lef``, ``ddc_chan.lef``                                 router, abstract view
+Liberty   ``ddc_top_slow.lib``, ``ddc_chan_slow.lib``     slow_1p08V_125C   router, timing model
+          ``ddc_top_typ.lib``, ``ddc_chan_typ.lib``       typ_1p20V_25C
+          ``ddc_top_fast.lib``, ``ddc_chan_fast.lib``     fast_1p32V_m40C
+netlist   ``ddc_top.v``, ``ddc_chan.v``                                     sign-off run
+SPEF      ``ddc_top_slow_1p08V_125C.spef``,               slow_1p08V_125C   sign-off run
+          ``ddc_chan_slow_1p08V_125C.spef``
+          ``ddc_top_typ_1p20V_25C.spef``,                 typ_1p20V_25C
+          ``ddc_chan_typ_1p20V_25C.spef``
+          ``ddc_top_fast_1p32V_m40C.spef``,               fast_1p32V_m40C
+          ``ddc_chan_fast_1p32V_m40C.spef``
+SDC       ``ddc_top.func.sdc``, ``ddc_chan.func.sdc``     func              repository
+          ``ddc_top.shift.sdc``, ``ddc_chan.shift.sdc``   shift
+========  ==============================================  ================  ==============================
+
+The SRAMs of the fast Liberty views are timed at their kit's fast corner, ``fast_1p32V_m55C``. The Integration
+notes (Hand-off views) describe how the timing models were made and what they leave out.
+
+Two further files are written beside the views:
+
+``MANIFEST.tsv``
+   One line per view with its level, corner or mode, kind, size in bytes and sha256, the commit of the hand-off
+   and whether the tree was clean. Its header names the grade (130 MHz, core clock period 7.69 ns) from the
+   core clock period of the sign-off runs, which must agree. A file copied from a sign-off run names that run's folder and its verdict
+   line. The hand-off fails when a view is missing or empty, or when a copy differs from its source.
+
+``gds_readback.txt``
+   The top GDS read back: top cell, bounding box against the outline, cell tree with the placement and
+   orientation of every partition and SRAM, and the standard cell count. The hand-off fails unless the box
+   equals the outline and the 4 partitions and 17 SRAMs are present.
+
+Rebuilding
+----------
+
+From a clean checkout, with ``PDK_ROOT`` and ``FLOW_HOME`` set and the tools installed (see Tools)::
+
+   make signoff
+
+builds both levels to GDS, signs off the partition and then the top, runs the project's own checks on both
+layouts, and writes the hand-off. Releases 1.6 and 1.6.1 are rebuilt from tag ``v1.6`` the same way, with both
+tops and both hand-offs. Their sign-off runs there fail the lock check on the testbench's list of run names, since
+the lock now holds release 1.7's testbench, which accepts ``posq_pop_push`` for every configuration. Release 1.5 is
+rebuilt from ``v1.5``, with the same lock failure, and older releases from their tags.
+
+Open items
+----------
+
+* No list of open items stands: no item of the sign-off or of the own checks is open.
+* The event buffer holds a one-channel burst of 2,278 separate defects at 130 MHz against 3,440 at 118 MHz, so the
+  118 MHz grade's single-channel burst does not fit (Specification, Flag FIFOs and event buffer). The other known
+  weaknesses are listed in the Integration notes (Known weaknesses and open items).
+
+Release
+-------
+
+=======  ==========================================================================
+Commit   fa2f147, the commit of every figure above; these notes were written after it
+Tag      ``v1.7``
+Before   releases 1.6 and 1.6.1, commit 36218b0, tags ``v1.6`` and ``v1.6.1``; release 1.5, commit 20916fc, tag
+         ``v1.5``; release 1.4, commit cf18ad3, tag ``v1.4``; release 1.3, commit a51c7a8, tag ``v1.3``; release 1.2,
+         commit 86435bf, tag ``v1.2``; release 1.1, commit 0a5dd5c, tag ``v1.1``; release 1.0, commit 953774c, tag
+         ``v1.0``
+=======  ==========================================================================
+
+An earlier whole run, of commit db72c0a (signoff-28 and signoff-top-29), built the same layouts byte for byte
+and gave the same sign-off figures. The two commits after it correct the specification's cell counts, which gave
+the synthesized netlists' cells with buffers (51,692 and 8,463) as logic cells, and make the hand-off manifest
+name the grade, so the release was run again whole on commit fa2f147.
+
+Releases 1.6 and 1.6.1
+----------------------
+
+Release 1.6 has release 1.5's function and is built to take metal-only changes: its pins come from committed pin
+plans at release 1.5's positions, and both levels carry spare cells. Release 1.6.1 is its first metal-only change,
+which keeps a position queue push when a pop of the same cycle frees its place and reuses every mask of release
+1.6 but Metal2, Metal3, Via1 and Via2. Their figures come from the whole run of commit 36218b0 (signoff-26,
+signoff-top-27 and signoff-posq-4): the top's setup slack +0.368 ns (1.6.1: +0.251 ns), hold +0.076 ns, power
+65.25 mW (1.6.1: 65.26 mW) and the partition's +0.558 ns, +0.076 ns and 6.93 mW.
+
+Found after their release, and recorded here:
+
+* Release 1.6.1's configuration holds Via3 to TopMetal2 in its ``[frozen]`` layers but not Metal1, although the
+  GDS XOR shows Metal1 unchanged (the metal-only stage routes on Metal1 to Metal3 but laid no Metal1 in that
+  change). Metal1 was therefore checked by the XOR alone, not by the command's frozen check. The configuration
+  stays at tag ``v1.6`` unchanged.
+* The command counts 49,413 logic cells in the changed top against 49,456 in the base, although the layouts hold
+  the same cells. The count is taken from each configuration's synthesized netlist, buffers aside: the base's is
+  the synthesis of release 1.6's RTL, and the changed top's is the synthesis of the patched RTL, made anew as the
+  reference of the equivalence check. The two netlists differ in 44 of their 51 cell types, although the RTL
+  differs in two lines (for example ``sg13g2_a22oi_1`` 7,003 against 6,927, ``sg13g2_nand2b_1`` 1,007 against 1,075,
+  buffers 1,526 against 1,593), since synthesis restructures the whole top for a local change. The layout of
+  release 1.6.1 holds release 1.6's cells with eight spares connected. Counted from the two netlists of a rebuild
+  of tag ``v1.6`` (``build/ddc_top/synth.v`` and ``build/ddc_top-posq/synth.v``).
+* The kit's extra DRC rules ran once on release 1.6.1's GDS, rebuilt from tag ``v1.6`` (extra-drc-3). The partitions can no longer pass their own sign-off at that tag, so the command read them flat:
+  every rule passed but ``metal1_pin_Offgrid``, whose 4,096 reported markers all lie inside the partitions' SRAM
+  macros, the kit's own layout (``runs/eco_posq.rst``). Density was not checked.
+
+Changes from release 1.5 to 1.6 and 1.6.1
+-----------------------------------------
 
 * Release 1.6: each floorplan places its ports from a committed pin plan (``flow/pins``), written from release
   1.5's routed layouts and now the source of the pins, so every pin keeps release 1.5's edge, layer, shape and
@@ -88,82 +217,6 @@ Changes since release 1.5
 * The metal-only stage (``make eco-metal``) routes only the nets that an edit list touches, with every other net
   held, keeps the upper wiring of touched nets that have it, and fails on any change outside Metal1 to Metal3; a
   per-layer XOR of the GDS (``make eco-xor``) gives the mask change list.
-
-Hand-off views
---------------
-
-``make handoff`` writes release 1.6's views into ``build/handoff`` and release 1.6.1's into
-``build/handoff_posq``. The netlists and parasitics are copied from the sign-off run of each level, and the
-constraints from the repository at the commit of the hand-off. Release 1.6.1's set holds the same files, with the
-top's GDS, LEF, Liberty, netlist and parasitics of the changed top, the partition's files of release 1.6, and
-``ddc_top_mask_changes.txt``, the per-layer XOR of the two tops' GDS.
-
-========  ==============================================  ================  ==============================
-Kind      Files                                           Corner or mode    Made by
-========  ==============================================  ================  ==============================
-GDS       ``ddc_top.gds``, ``ddc_chan.gds``                                 GDS merge of the routed layout
-LEF       ``ddc_top.lef``, ``ddc_chan.lef``                                 router, abstract view
-Liberty   ``ddc_top_slow.lib``, ``ddc_chan_slow.lib``     slow_1p08V_125C   router, timing model
-          ``ddc_top_typ.lib``, ``ddc_chan_typ.lib``       typ_1p20V_25C
-          ``ddc_top_fast.lib``, ``ddc_chan_fast.lib``     fast_1p32V_m40C
-netlist   ``ddc_top.v``, ``ddc_chan.v``                                     sign-off run
-SPEF      ``ddc_top_slow_1p08V_125C.spef``,               slow_1p08V_125C   sign-off run
-          ``ddc_chan_slow_1p08V_125C.spef``
-          ``ddc_top_typ_1p20V_25C.spef``,                 typ_1p20V_25C
-          ``ddc_chan_typ_1p20V_25C.spef``
-          ``ddc_top_fast_1p32V_m40C.spef``,               fast_1p32V_m40C
-          ``ddc_chan_fast_1p32V_m40C.spef``
-SDC       ``ddc_top.func.sdc``, ``ddc_chan.func.sdc``     func              repository
-          ``ddc_top.shift.sdc``, ``ddc_chan.shift.sdc``   shift
-masks     ``ddc_top_mask_changes.txt`` (1.6.1 only)                         GDS XOR of the two tops
-========  ==============================================  ================  ==============================
-
-The SRAMs of the fast Liberty views are timed at their kit's fast corner, ``fast_1p32V_m55C``. The Integration
-notes (Hand-off views) describe how the timing models were made and what they leave out.
-
-Two further files are written beside the views of each release:
-
-``MANIFEST.tsv``
-   One line per view with its level, corner or mode, kind, size in bytes and sha256, the commit of the hand-off
-   and whether the tree was clean. A file copied from a sign-off run names that run's folder and its verdict
-   line. The hand-off fails when a view is missing or empty, or when a copy differs from its source.
-
-``gds_readback.txt``
-   The top GDS read back: top cell, bounding box against the outline, cell tree with the placement and
-   orientation of every partition and SRAM, and the standard cell count. The hand-off fails unless the box
-   equals the outline and the 4 partitions and 17 SRAMs are present.
-
-Rebuilding
-----------
-
-From a clean checkout, with ``PDK_ROOT`` and ``FLOW_HOME`` set and the tools installed (see Tools)::
-
-   make signoff
-
-builds both levels to GDS, signs off the partition, then the base top and the changed top side by side, runs
-the project's own checks on the three layouts, and writes the hand-off of both releases. Release 1.5 is rebuilt
-from tag ``v1.5`` the same way, and release 1.4 from ``v1.4`` (its lock check fails there, since the current lock
-holds release 1.5's testbench).
-
-Open items
-----------
-
-* No list of open items stands: no item of the sign-off or of the own checks is open.
-* The power check's count of SRAM accesses, the partition's active-window power, the mutant survivors and the
-  other known weaknesses stand as in release 1.5 and are listed in the Integration notes (Known weaknesses and
-  open items).
-
-Release
--------
-
-=======  ==========================================================================
-Commit   36218b0, the commit of every figure above
-Tags     ``v1.6`` and ``v1.6.1``, both on commit 36218b0, since release 1.6.1 is release 1.6's layout with the
-         ECO configuration's patches and edit list of the same commit; these notes were written after it
-Before   release 1.5, commit 20916fc, tag ``v1.5``; release 1.4, commit cf18ad3, tag ``v1.4``; release 1.3, commit
-         a51c7a8, tag ``v1.3``; release 1.2, commit 86435bf, tag ``v1.2``; release 1.1, commit 0a5dd5c, tag
-         ``v1.1``; release 1.0, commit 953774c, tag ``v1.0``
-=======  ==========================================================================
 
 Changes from release 1.4 to 1.5
 -------------------------------

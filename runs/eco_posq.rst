@@ -201,3 +201,42 @@ patched copy. ``signoff run
 --release`` on the results is recorded in ``runs/signoff_ddc_top.rst``.
 
 The project's own checks of the changed top (``make own-checks-posq``) are given in ``runs/own_checks.rst``.
+
+After the release
+-----------------
+
+From release 1.7 the rule is part of the RTL, and the ECO's configuration, patches and edit list stay at tag
+``v1.6``. Three questions about release 1.6.1 were settled afterwards on a rebuild of that tag in a clean checkout
+(``make eco-posq-layout eco-posq-synth``), whose XOR gave the same mask change list as the release (Metal2
+265.66 um2, Via1 0.71, Via2 6.82, Metal3 144.92).
+
+* The frozen layers hold Via3 to TopMetal2 but not Metal1. The stage may route on Metal1, so Metal1 was left out
+  of the list, and the XOR shows it unchanged in this change. Metal1 is therefore held by the XOR alone, not by the
+  command's frozen check; the configuration at the tag stays as released.
+* The command counts logic cells in the configuration's synthesized netlist, buffers aside. The base's is the
+  synthesis of release 1.6's RTL (49,456) and the changed top's the new synthesis of the patched RTL, made as the
+  reference of the equivalence proof (49,413), so the 43 cells are the difference between two syntheses, not
+  between the layouts. Counted from ``build/ddc_top/synth.v`` and ``build/ddc_top-posq/synth.v`` of the rebuild,
+  the two netlists differ in 44 of 51 cell types although the RTL differs in two lines:
+
+  ====================  ==========  ==========
+  Cell                  Base        Patched
+  ====================  ==========  ==========
+  ``sg13g2_inv_2``      278         198
+  ``sg13g2_a22oi_1``    7,003       6,927
+  ``sg13g2_nor2_1``     2,230       2,188
+  ``sg13g2_a21oi_1``    1,665       1,737
+  ``sg13g2_nand2b_1``   1,007       1,075
+  buffers, all sizes    1,526       1,593
+  all but buffers       49,456      49,413
+  ====================  ==========  ==========
+
+  The layout of release 1.6.1 holds release 1.6's cells, with eight spares connected.
+* The kit's extra DRC rules ran once on release 1.6.1's GDS of the rebuild (extra-drc-3, ``--only drc -j 3``,
+  7,007 s). A partition cannot pass its own sign-off at that tag any more, since the lock now holds release 1.7's
+  testbench, so the command read the partitions flat. Every rule passed but ``metal1_pin_Offgrid``, with 4,096
+  markers reported, all of them inside the eight SRAM macros of the partitions (the kit's own layout, as the
+  Integration notes describe); the top's own SRAMs were black boxes. Density was not checked::
+
+     FAIL  drc          3 of 4 items passed, 7007 s
+             fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid ...

@@ -250,3 +250,21 @@ since release 1.6.1 uses spare cells already placed. Release 1.6's top GDS is 99
    40 layers, 6.5 s, 1 changed areas of 414.7 um2
 
 with the other 36 layers equal.
+
+Release 1.7
+-----------
+
+``make handoff`` ran at the end of the whole run of ``make signoff SIGNOFF_FLAGS=--record`` on commit fa2f147
+(``runs/runs.rst``), with that run's layouts (route-18 and top-47) and sign-off folders, into ``build/handoff``.
+From this release the manifest's header names the grade from the sign-off runs' core clock period::
+
+   # commit fa2f147, tree modified (1 paths)
+   # grade: 130 MHz, core clock period 7.69 ns
+   # sign-off run of ddc_chan: build/signoff/ddc_chan, SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, record
+   # sign-off run of ddc_top: build/signoff/ddc_top, SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, record
+
+The manifest lists 22 files. The one modified path is ``runs/signoff.csv``, which the run's ``--record`` rewrote
+with release 1.7's figures and which a later commit holds. The readback of the top GDS found the box equal to the
+outline and all 21 expected instances; flattened, the top holds 174,044 standard cells, of which 50,135 are fill
+and decap. The top GDS is 100,641,024 bytes (sha256 f410136eeb71...). The manifest check fails, as it must, on
+sign-off runs that give two core clock periods or none (``make handoff-manifest-bad``).

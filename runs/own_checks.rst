@@ -569,3 +569,48 @@ on tie cells, so the scan and gating checks list them, and their failing cases m
 gating-tied-bad scan-cut scan-misstated floorplan-chain-bad``; ``floorplan-chain-bad`` and the chain targets ran on
 release 1.6's top only).
 
+
+Release 1.7
+-----------
+
+The whole run of the release commit (``runs/runs.rst``) ran the own checks on top-47 and route-18 inside ``make
+signoff``, at 7.69 ns. The first whole run, of commit db72c0a with the same layouts, gave the same results line for
+line.
+
+========================  ======================================================  ==========================
+Target                    Result on release 1.7                                   Passed
+========================  ======================================================  ==========================
+``gating-chan``           1,478 of 1,727 registers behind 190 clock gates; 9      every group
+                          ungated groups, 20 spare flops on a tied clock, each
+                          with its reason
+``gating-top``            11,029 of 11,865 registers behind 1,358 clock gates;    every group
+                          41 ungated groups, 74 spare flops on a tied clock
+``scan-chan``             chains of 1,548 and 159 flops                           2 of 2
+``scan-top``              chains of 3,502 (four), 3,501, 204, 636 and 270 flops   8 of 8
+``xcheck``                control outputs known for 1,000 cycles                  12 of 12
+``flat-timing``           both modes at both corners, every budget group at       44 of 44
+                          every instance, against the 7.69 ns budgets
+``floorplan-routed``      keep-out, pins, layers, chains; 11,791 scan flops       every target
+                          chained
+``pins-chan``             147 pins of the partition and its abstract as planned   every pin
+``pins-top``              251 pins as planned                                     every pin
+``antenna-strict``        0 markers on the partition's GDS and the top GDS        no marker
+========================  ======================================================  ==========================
+
+Flat timing, worst slack (ns):
+
+===========  ====================  ====================  ==========================================================
+Run          Setup 1.6, 1.7        Hold 1.6, 1.7         Worst path of 1.7
+===========  ====================  ====================  ==========================================================
+func slow    +0.366, +0.106        +0.279, +0.258        setup ``u_chan2``'s reference store read into ``word_self``
+func fast    +3.058, +2.585        +0.077, +0.071        hold ``u_chan3``'s store address into its SRAM
+shift slow   +3.941, +3.186        +0.279, +0.258        setup ``rst_n`` to ``u_chan3/u_hist``
+shift fast   +6.659, +5.863        +0.077, +0.071        as func fast
+===========  ====================  ====================  ==========================================================
+
+Every instance meets every budget of both modes at both corners, with least margins of +0.563 ns to a maximum
+(``scan_en``, ``scan_in[0]`` and ``scan_mode`` of ``u_chan1``, functional mode, slow corner) and +0.057 ns to a
+minimum (``scan_out[0]`` of ``u_chan0``, fast corner). The flat setup slack is the partition's own reference store
+read, +0.109 ns in the partition's sign-off alone and +0.106 ns in ``u_chan2`` of the assembled top. The core reset
+keeps +3.67 ns of recovery slack in functional mode and +4.09 ns in shift mode at the slow corner. The checks'
+failing cases still fail (``make gating-bad gating-tied-bad scan-cut scan-misstated floorplan-chain-bad``).

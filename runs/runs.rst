@@ -130,6 +130,12 @@ posq-5      ddc_top   6_2_posq  +0.314    0.000     n/r       232        0      
 posq-8      ddc_top   6_2_posq  +0.317    0.000     n/r       232        0      1,365,160               n/r
 posq-9      ddc_top   6_2_posq  +0.480    0.000     n/r       232        0      1,365,160               n/r
 posq-9      ddc_top   sign-off  +0.251    0.000     +0.076    232        0      1,365,160               78.3%
+place-3     ddc_chan  3_place   +0.141    0.000     n/r       n/r        n/r    n/r                     n/r
+place-3     ddc_top   3_place   +0.619    0.000     n/r       n/r        n/r    n/r                     n/r
+route-18    ddc_chan  6_final   +0.125    0.000     +0.093    0          0      n/r                     n/r
+signoff-29  ddc_chan  sign-off  +0.109    0.000     +0.071    0          0      207,651                 88.2%
+top-47      ddc_top   6_1_eco   +0.503    0.000     +0.104    181        0      n/r                     n/r
+top-47      ddc_top   sign-off  +0.436    0.000     +0.097    181        0      1,390,661               78.8%
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -185,6 +191,16 @@ an ECO run of the same make. posq-1 to posq-9 are the metal-only change of relea
 edit lists that ``runs/eco_posq.rst`` describes. A 6_2_posq row gives OpenSTA's worst slack through a spare on the
 stage's own extraction, slow corner; posq-1, 2, 4, 6 and 7 stopped in the stage. posq-3's sign-off (signoff-posq-1)
 failed on setup alone, and posq-9's (signoff-posq-2) passed every check but the record, which had no row for the
-new configuration yet. The hand-off checks are described in :doc:`handoff`,
+new configuration yet. place-3, route-18 and top-47 are release 1.7, the 130 MHz grade (:doc:`grade_130`): place-3 is the RTL with the
+position queue's fold at 7.69 ns through placement at both levels, and route-18 and top-47 its full flow in the
+working build, signed off there by signoff-27 and signoff-top-28. signoff-27 failed only the record of release
+1.6's figures; signoff-top-28 failed the record and, since the partition had no passing run yet, the levels, LVS
+and DRC checks. The whole run on a clean checkout of commit db72c0a gave route-18's and top-47's DEFs byte for
+byte and signed them off (signoff-28 and signoff-top-29, both SIGNOFF PASS, and PASS with ``--release``). The
+release is the whole run of commit fa2f147, which corrects the specification's cell counts and names the grade in
+the hand-off manifest: it gave the same DEFs again and signed them off with the same figures (signoff-29 and
+signoff-top-30); the sign-off rows are theirs. extra-drc-3 ran the kit's
+extra DRC rules on release 1.6.1's GDS rebuilt from tag ``v1.6``, and extra-drc-4 on release 1.7's top. The
+hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.

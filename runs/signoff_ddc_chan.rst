@@ -369,3 +369,40 @@ recorded (its own ``--out``)::
    SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels
 
 with its figures equal to those recorded (record: 18 of 18) and the locked files compared (lock: 3 of 3).
+
+Release 1.7
+-----------
+
+The 130 MHz grade at 7.69 ns. The working build's run on route-18, signoff-27, passed every check but the record,
+which held release 1.6's figures. The whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit db72c0a built route-18 again byte for byte and passed (signoff-28), and the whole run of the release commit
+fa2f147 did the same with the same figures (signoff-29)::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+===========================  ==============  ==============
+Figure                       signoff-26      signoff-29
+===========================  ==============  ==============
+Core clock                   8.47 ns         7.69 ns
+Sustained rate               236.1 MS/s      260.1 MS/s
+Power at the workload        6.93 mW         7.39 mW
+Setup slack                  +0.558 ns       +0.109 ns
+Hold slack                   +0.076 ns       +0.071 ns
+Static drop                  0.063%          0.065%
+Logic cells                  8,237           8,291
+Cell area                    204,492 um2     207,651 um2
+Lines, branches covered      100%, 99.6%     100%, 99.6%
+Mutants caught               27/30, 19/20    27/30, 19/20
+Faults                       4 of 4          4 of 4
+===========================  ==============  ==============
+
+The goals of at most 7.69 ns, at least 260 MS/s and at most 8.66 mW pass. The worst setup path is the reference
+store's read into ``word_self`` (``u_store.u_ram.u_macro/A_DOUT[21]``), which passes the hold multiplexer of the
+register after the macro's 6.74 ns derated read (the floorplan document, Memory paths). The worst hold path is
+the store's address register into the macro at the fast corner. The power rose by 6.6% for 10.1% more clock, so the
+energy per sample fell from 29.4 to 28.4 pJ. The mutant survivors are release 1.5's (10, 12, 17 and 90).
+
+``signoff run --release`` on the results of both whole runs, each in its own checkout and ``--out``, with the
+figures that the run recorded::
+
+   SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels

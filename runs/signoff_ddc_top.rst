@@ -753,4 +753,58 @@ one, on three cores of their own beside the run's own checks, from 07:07 to 07:4
 
 with the partitions taken as the blocks that their own sign-off passed and the kit's SRAMs as black boxes, in
 both runs. Density was not checked. These are the masks that release 1.6.1 keeps but for Metal2, Metal3, Via1 and
-Via2. The extra rules were not run on release 1.6.1's GDS.
+Via2. The extra rules ran on release 1.6.1's GDS after its release (extra-drc-3, ``runs/eco_posq.rst``).
+
+Release 1.7
+-----------
+
+The 130 MHz grade at 7.69 ns, top-47 on route-18. The working build's run, signoff-top-28, passed every timing
+check but failed the record (release 1.6's figures) and, because the partition had no passing run of its own
+yet, the levels, LVS and DRC checks: the command read the partitions flat and found the kit's ``metal1_pin_Offgrid``
+boxes in their SRAMs, and its power of 39.55 mW left the partitions out. The whole runs of ``make signoff
+SIGNOFF_FLAGS=--record`` on clean checkouts of commit db72c0a (signoff-top-29) and of the release commit fa2f147
+(signoff-top-30) signed the partition off first and then the top, with the same figures::
+
+   SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, record
+
+===========================  ================  ================
+Figure                       signoff-top-27    signoff-top-30
+===========================  ================  ================
+Core clock                   8.47 ns           7.69 ns
+Sustained rate               236.1 MS/s        260.1 MS/s
+Power at the workload        65.25 mW          69.11 mW
+Setup slack                  +0.368 ns         +0.436 ns
+Hold slack                   +0.076 ns         +0.097 ns
+Static drop                  0.28%             0.30%
+Logic cells                  49,456            50,177
+Cell area                    1,365,160 um2     1,390,661 um2
+Lines, branches covered      98.7%, 98.5%      99.0%, 98.7%
+Mutants caught               30/30, 19/20      30/30, 19/20
+Faults                       3 of 3            3 of 3
+===========================  ================  ================
+
+The goals of at most 7.69 ns, at least 260 MS/s and at most 89.2 mW pass. The worst setup path runs in the bin
+arbiter, from ``state`` into ``x1_occ``, as in every release. The worst hold path is the merge's store into the
+event buffer's ``A_DIN`` at the fast corner. Each partition's clock pin meets the minimum period of its view by
++0.122 ns at the slow corner: the view carries the reference store's read as that period. The global router left
+181 tracks of overflow before detailed routing (232 in release 1.6), and the detailed router cleared them. The
+power rose by 5.9% for 10.1% more clock, so the energy per sample fell from 276.4 to 265.7 pJ. Line coverage rose
+with ``posq_pop_push`` in the bench.
+
+``signoff run --release`` on the results of both whole runs, each in its own checkout and ``--out``, with the
+figures that the run recorded::
+
+   SIGNOFF PASS ddc_top: 32 passed; not applicable: frozen, rebuilt
+
+The kit's extra DRC rules on release 1.7's top
+----------------------------------------------
+
+``signoff/ddc_top.extra_drc.toml`` ran alone (``--only drc -j 6``) on the top GDS of the whole run of commit
+fa2f147, the released one, in its checkout, on six cores beside the run's own checks, from 20:12 to 20:52 (2,387
+s)::
+
+   PASS  drc          3 of 3 items passed, 2387 s
+   SIGNOFF PARTIAL ddc_top (not signed off): 1 passed; not run: lock, design, ...
+
+with the partitions taken as the block that its own sign-off passed (signoff-29) and the kit's SRAMs as black
+boxes. Density was not checked.
