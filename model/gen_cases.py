@@ -577,6 +577,38 @@ def case_posq_pop_push():
     return top, chans, builder, sectors + [9]
 
 
+# A steady scan at one hit per pixel with uniform position jitter: sample n lies at floor(u0 + n + j), with j drawn
+# from [-4, 4), both samples valid in every cycle of one rising line. Same-bank pairs and repeat hits waiting for the
+# sweep's reads of port A fill the skid buffer, and an 8-entry buffer loses samples (SKID).
+SKID_JITTER = 4
+SKID_CYCLES = 60000
+
+
+def case_skid_jitter():
+    top = TopConfig(ofs=0, origin=-1000000, scale=0x4000, lag=16)
+    chans = [ChanConfig() for _ in range(CHANNELS)]
+    scene = Scene(131)
+    builder = Builder(top, scene, 132)
+    rng = builder.rng
+    theta = sector_theta(9, rng)
+    u_start = 140 * PIXELS + 100
+    for cycle in range(SKID_CYCLES):
+        us = [u_start + math.floor(2 * cycle + k + rng.uniform(-SKID_JITTER, SKID_JITTER)) for k in range(2)]
+        builder.pair((us[0], theta(2 * cycle)), (us[1], theta(2 * cycle + 1)))
+    return top, chans, builder, [9]
+
+
+# Samples near x = -700,000 in sector 9, which land on the die grid only with the origin at -1,000,000. The ring
+# reset bench commits that origin, then commits again and resets the ring while the load crosses to the core.
+def case_ring_reset_load():
+    top = TopConfig(ofs=0, origin=-1000000, scale=0x4000, lag=16)
+    chans = [ChanConfig() for _ in range(CHANNELS)]
+    scene = Scene(141)
+    builder = Builder(top, scene, 142)
+    builder.line(146 * PIXELS + 1000, 400, False, sector_theta(9, builder.rng))
+    return top, chans, builder, [9]
+
+
 CASES = {
     'workload': case_workload,
     'multihit': case_multihit,
@@ -593,11 +625,16 @@ CASES = {
     'backpressure': case_backpressure,
     'turn': case_turn,
     'posq_pop_push': case_posq_pop_push,
+    'skid_jitter': case_skid_jitter,
+    'ring_reset_load': case_ring_reset_load,
 }
 
 # cases whose queue fills: their expected results follow from the model's push rule, and those of release 1.6's
 # rule are written with this suffix beside the current ones
 QUEUE_FULL = {'posq_pop_push'}
+
+# cases that put same-bank pairs closer than the pair rule allows, on purpose, to fill the skid buffer
+SKID_FULL = {'skid_jitter'}
 
 # cases with a burst of separate defects beyond the lossless limit
 LOSSY = {'burst'}
@@ -919,6 +956,9 @@ def main():
                 suffix = '_base'
             if not queue_rule_holds(name, model):
                 failed = True
+        if name in SKID_FULL:
+            print(f"{name}: {checks.skid_violations} same-bank pairs closer than the pair rule")
+            checks = replace(checks, skid_violations=0)
         if not checks.clean():
             print(f"{name}: stream breaks a generator rule: {checks}")
             failed = True
