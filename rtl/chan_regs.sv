@@ -34,6 +34,7 @@ module chan_regs (
   logic [15:0] committed_margin;
   logic [8:0]  ring_hist_addr;
   logic [8:0]  snap_addr;
+  logic        committed_stale;
   logic        commit_pending;
   logic        reload_pending;
   logic        reload_seen;
@@ -66,40 +67,53 @@ module chan_regs (
   wire want_commit = write_commit || commit_pending;
   wire want_load = want_commit || reload_seen || reload_pending;
   wire load_start = want_load && !load_busy;
+  wire commit_start = load_start && want_commit;
+  wire committed_clear = committed_stale && !load_busy;
   wire want_snap = write_snap || snap_pending;
   wire snap_start = want_snap && !snap_busy;
   wire reload_request = !reload_asked;
 
-  // shadow and committed sets
+  // shadow set
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       shadow_shift <= SHIFT_RESET;
       shadow_min_count <= MIN_COUNT_RESET;
       shadow_margin <= MARGIN_RESET;
+      ring_hist_addr <= 9'd0;
+    end else if (reg_wr) begin
+      case (reg_addr)
+        8'h02: shadow_shift <= reg_wdata[2:0];
+        8'h03: shadow_min_count <= reg_wdata;
+        8'h04: shadow_margin <= reg_wdata;
+        8'h0A: ring_hist_addr <= reg_wdata[8:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // The core can still take a load or a snapshot that a ring reset cut short, so the ring reset does not clear what
+  // the core reads. The committed set returns to its reset values on the first ring edge at which the load handshake
+  // is idle again, and the snapshot address is only ever loaded by the next snapshot.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      committed_stale <= 1'b1;
+    end else if (!load_busy) begin
+      committed_stale <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (commit_start) begin
+      committed_shift <= shadow_shift;
+      committed_min_count <= shadow_min_count;
+      committed_margin <= shadow_margin;
+    end else if (committed_clear) begin
       committed_shift <= SHIFT_RESET;
       committed_min_count <= MIN_COUNT_RESET;
       committed_margin <= MARGIN_RESET;
-      ring_hist_addr <= 9'd0;
-      snap_addr <= 9'd0;
-    end else begin
-      if (reg_wr) begin
-        case (reg_addr)
-          8'h02: shadow_shift <= reg_wdata[2:0];
-          8'h03: shadow_min_count <= reg_wdata;
-          8'h04: shadow_margin <= reg_wdata;
-          8'h0A: ring_hist_addr <= reg_wdata[8:0];
-          default: ;
-        endcase
-      end
-      if (load_start && want_commit) begin
-        committed_shift <= shadow_shift;
-        committed_min_count <= shadow_min_count;
-        committed_margin <= shadow_margin;
-      end
-      // the address is held for the core while the snapshot is in flight
-      if (snap_start) begin
-        snap_addr <= ring_hist_addr;
-      end
+    end
+    if (snap_start) begin
+      snap_addr <= ring_hist_addr;
     end
   end
 

@@ -44,6 +44,7 @@ module top_regs (
   logic [20:0] committed_origin;
   logic [15:0] committed_scale;
   logic [7:0]  committed_lag;
+  logic        committed_stale;
   logic        commit_pending;
   logic        reload_pending;
   logic        reload_seen;
@@ -77,6 +78,8 @@ module top_regs (
   wire want_commit = write_commit || commit_pending;
   wire want_load = want_commit || reload_seen || reload_pending;
   wire load_start = want_load && !load_busy;
+  wire commit_start = load_start && want_commit;
+  wire committed_clear = committed_stale && !load_busy;
   wire want_snap = write_snap || snap_pending;
   wire snap_start = want_snap && !snap_busy;
   wire reload_request = !reload_asked;
@@ -112,7 +115,7 @@ module top_regs (
 
   clk_gate u_committed_gate (
     .clk     (ring_clk),
-    .en      ((load_start && want_commit) || !ring_running),
+    .en      (commit_start || committed_clear),
     .test_en (scan_en),
     .gclk    (committed_clk)
   );
@@ -136,17 +139,27 @@ module top_regs (
     end
   end
 
-  always_ff @(posedge committed_clk or negedge ring_rst_n) begin
+  // The core can still take a load that a ring reset cut short, so the ring reset does not clear the committed set
+  // at once. It returns to its reset values on the first ring edge at which the load handshake is idle again.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      committed_ofs <= OFS_RESET;
-      committed_origin <= ORIGIN_RESET;
-      committed_scale <= SCALE_RESET;
-      committed_lag <= LAG_RESET;
-    end else begin
+      committed_stale <= 1'b1;
+    end else if (!load_busy) begin
+      committed_stale <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge committed_clk) begin
+    if (commit_start) begin
       committed_ofs <= shadow_ofs;
       committed_origin <= shadow_origin;
       committed_scale <= shadow_scale;
       committed_lag <= shadow_lag;
+    end else begin
+      committed_ofs <= OFS_RESET;
+      committed_origin <= ORIGIN_RESET;
+      committed_scale <= SCALE_RESET;
+      committed_lag <= LAG_RESET;
     end
   end
 

@@ -91,7 +91,7 @@ reason = "toggle handshake requests and acknowledges, and the reload flag, each 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.committed_shift", "u_regs.committed_min_count", "u_regs.committed_margin", "u_regs.snap_addr"]
-reason = "committed ring copies are held while the load or snapshot handshake is busy, and the core loads them on the synchronized request"
+reason = "committed ring copies are held while the load or snapshot handshake is busy, also through a ring reset, which clears the committed set only once the handshake is idle and leaves the snapshot address alone, and the core loads them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

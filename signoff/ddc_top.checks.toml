@@ -68,7 +68,7 @@ reason = "Gray pointers and hold states of the event FIFO, handshake requests an
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.committed_ofs", "u_regs.committed_origin", "u_regs.committed_scale", "u_regs.committed_lag"]
-reason = "committed ring copies are held while the load handshake is busy, and the core loads them on the synchronized request"
+reason = "committed ring copies are held while the load handshake is busy, also through a ring reset, which clears them only once the handshake is idle, and the core loads them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -170,6 +170,7 @@ module chan_regs_activity (
   input logic [7:0]  reg_addr,
   input logic [15:0] reg_wdata,
   input logic        load_start,
+  input logic        load_busy,
   input logic        load_pulse,
   input logic        snap_start,
   input logic        snap_pulse,
@@ -211,14 +212,19 @@ module chan_regs_activity (
   logic        hist_addr_written;
   logic [15:0] written_data;
   logic        commit_load;
+  logic        clear_due;
+  logic        clear_load;
   logic        snap_started;
 
   wire write_commit = reg_wr && reg_addr == 8'h08;
 
+  // after a ring reset the committed set returns to its reset values once the load handshake is idle
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (ring_rst_n !== 1'b1) begin
       ring_primed <= 1'b0;
       commit_held <= 1'b0;
+      clear_due <= 1'b1;
+      clear_load <= 1'b0;
     end else begin
       if (ring_primed) begin
         assert (shadow_shift === (shift_written ? written_data[2:0] : shadow_shift_last))
@@ -231,8 +237,9 @@ module chan_regs_activity (
           else $error("partition registers: HIST_ADDR changed without its write");
         assert ({committed_shift, committed_min_count, committed_margin} ===
                 (commit_load ? {shadow_shift_last, shadow_min_count_last, shadow_margin_last}
-                             : {committed_shift_last, committed_min_count_last, committed_margin_last}))
-          else $error("partition registers: committed set changed without a COMMIT's load");
+                 : clear_load ? {3'd4, 16'd16, 16'h0040}
+                 : {committed_shift_last, committed_min_count_last, committed_margin_last}))
+          else $error("partition registers: committed set changed without a COMMIT's load or the clear after a ring reset");
         assert (snap_addr === (snap_started ? ring_hist_addr_last : snap_addr_last))
           else $error("partition registers: snapshot address changed without a snapshot start");
       end
@@ -240,6 +247,8 @@ module chan_regs_activity (
       ring_primed <= 1'b1;
       commit_held <= (commit_held || write_commit) && !load_start;
       commit_load <= load_start && (commit_held || write_commit);
+      clear_load <= clear_due && !load_busy;
+      clear_due <= clear_due && load_busy;
       snap_started <= snap_start;
       shift_written <= reg_wr && reg_addr == 8'h02;
       min_count_written <= reg_wr && reg_addr == 8'h03;
@@ -479,6 +488,7 @@ module top_regs_activity (
   input logic [7:0]            reg_addr,
   input logic [15:0]           reg_wdata,
   input logic                  load_start,
+  input logic                  load_busy,
   input logic                  load_pulse,
   input logic                  snap_pulse,
   input logic                  win_epoch,
@@ -503,6 +513,8 @@ module top_regs_activity (
   logic        ring_primed;
   logic        commit_held;
   logic        commit_load;
+  logic        clear_due;
+  logic        clear_load;
   logic        written;
   logic [7:0]  written_addr;
   logic [15:0] written_data;
@@ -534,21 +546,27 @@ module top_regs_activity (
     shadow_expected = {ofs, origin, scale, lag};
   end
 
+  // after a ring reset the committed set returns to its reset values once the load handshake is idle
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (ring_rst_n !== 1'b1) begin
       ring_primed <= 1'b0;
       commit_held <= 1'b0;
+      clear_due <= 1'b1;
+      clear_load <= 1'b0;
     end else begin
       if (ring_primed) begin
         assert (shadow === shadow_expected)
           else $error("top registers: shadow set changed without its write");
-        assert (committed === (commit_load ? shadow_last : committed_last))
-          else $error("top registers: committed set changed without a COMMIT's load");
+        assert (committed === (commit_load ? shadow_last : clear_load ? {20'h0, 21'h0, 16'h4000, 8'd16}
+                               : committed_last))
+          else $error("top registers: committed set changed without a COMMIT's load or the clear after a ring reset");
       end
 
       ring_primed <= 1'b1;
       commit_held <= (commit_held || write_commit) && !load_start;
       commit_load <= load_start && (commit_held || write_commit);
+      clear_load <= clear_due && !load_busy;
+      clear_due <= clear_due && load_busy;
       written <= reg_wr;
       written_addr <= reg_addr;
       written_data <= reg_wdata;
@@ -647,6 +665,7 @@ bind chan_regs chan_regs_activity u_activity (
   .reg_addr            (reg_addr),
   .reg_wdata           (reg_wdata),
   .load_start          (u_load.src_req),
+  .load_busy           (u_load.src_busy),
   .load_pulse          (u_load.dst_pulse),
   .snap_start          (u_snap.src_req),
   .snap_pulse          (u_snap.dst_pulse),
@@ -715,6 +734,7 @@ bind top_regs top_regs_activity u_activity (
   .reg_addr         (reg_addr),
   .reg_wdata        (reg_wdata),
   .load_start       (u_load.src_req),
+  .load_busy        (u_load.src_busy),
   .load_pulse       (u_load.dst_pulse),
   .snap_pulse       (u_snap.dst_pulse),
   .win_epoch        (win_epoch),

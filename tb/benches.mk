@@ -9,10 +9,10 @@ ACTIVITY_RUNS := workload multihit burst window sector_die hist rst_core rst_rin
                  hist_age multihit_ninth posq_pop_push
 
 .PHONY: benches bench-activity bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged \
-        bench-ninth-rate bench-ninth-rate-bad
+        bench-ninth-rate bench-ninth-rate-bad bench-ring-reset-load
 
 benches: bench-activity bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged \
-         bench-ninth-rate bench-ninth-rate-bad
+         bench-ninth-rate bench-ninth-rate-bad bench-ring-reset-load
 
 # every case with the activity checks bound in; all runs go ahead, and the first errors of each failing run are shown
 bench-activity:
@@ -96,3 +96,12 @@ bench-ninth-rate-bad:
 		echo "multihit passed a run limit of $(NINTH_RUN) cycles"; exit 1; \
 	fi; \
 	grep -E "^FAIL multihit: longest run [0-9]+ cycles, limit $(NINTH_RUN)" $$log || { tail -20 $$log; exit 1; }
+
+# a ring reset swept over the load's crossing at the top and in a partition leaves the core copies as committed
+bench-ring-reset-load:
+	mkdir -p $(BENCH_DIR)
+	log=$(BENCH_DIR)/ring_reset_load.log; \
+	$(call simulate,$$log,ring_reset_load_tb,$(BENCH_RTL) tb/ddc_ring_host.sv tb/ring_reset_load_tb.sv); \
+	status=$$?; \
+	grep -E "^(ERROR|ring_reset_load:|BENCH)" $$log | head -20; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log || exit 1
