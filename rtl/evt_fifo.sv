@@ -111,7 +111,7 @@ module evt_fifo (
     .q(writer_hold)
   );
 
-  // the core reset reaches the uplink side at once, so no word is offered while it is asserted
+  // the core reset clears this stage at once, and the output register drops its word on the next uplink edge
   sync_2ff #(.WIDTH(1)) u_core_reset_sync (
     .clk(up_clk),
     .rst_n(rst_n),
@@ -194,7 +194,7 @@ module evt_fifo (
 
   // prefetch while the buffer has room for every word in flight
   assign read_clear = read_hold || !core_live;
-  assign evt_valid = output_valid && core_live;
+  assign evt_valid = output_valid;
   assign delivered = evt_valid && evt_ready;
   assign done_next = done_count + 10'(delivered);
   assign prefetch_pop = (prefetch_count != '0) && (!output_valid || evt_ready);

@@ -9,10 +9,10 @@ ACTIVITY_RUNS := workload multihit burst window sector_die hist rst_core rst_rin
                  hist_age multihit_ninth posq_pop_push
 
 .PHONY: benches bench-activity bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged \
-        bench-ninth-rate bench-ninth-rate-bad bench-ring-reset-load
+        bench-ninth-rate bench-ninth-rate-bad bench-ring-reset-load bench-evt-valid-reset
 
 benches: bench-activity bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged \
-         bench-ninth-rate bench-ninth-rate-bad bench-ring-reset-load
+         bench-ninth-rate bench-ninth-rate-bad bench-ring-reset-load bench-evt-valid-reset
 
 # every case with the activity checks bound in; all runs go ahead, and the first errors of each failing run are shown
 bench-activity:
@@ -104,4 +104,13 @@ bench-ring-reset-load:
 	$(call simulate,$$log,ring_reset_load_tb,$(BENCH_RTL) tb/ddc_ring_host.sv tb/ring_reset_load_tb.sv); \
 	status=$$?; \
 	grep -E "^(ERROR|ring_reset_load:|BENCH)" $$log | head -20; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log || exit 1
+
+# a core reset at eight phases of up_clk with words waiting: evt_valid changes only on rising edges of up_clk
+bench-evt-valid-reset:
+	mkdir -p $(BENCH_DIR)
+	log=$(BENCH_DIR)/evt_valid_reset.log; \
+	$(call simulate,$$log,evt_valid_reset_tb,$(BENCH_RTL) tb/ddc_ring_host.sv tb/evt_valid_reset_tb.sv); \
+	status=$$?; \
+	grep -E "^(ERROR|evt_valid_reset: [0-9]+ trials|BENCH)" $$log | head -20; \
 	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log || exit 1
