@@ -2,18 +2,31 @@
 """Cycle-level model of the flag FIFOs, the round-robin merge and the event buffer against defect bursts, as the
 specification's event buffer sizing describes them: the longest burst that is carried without a lost flag."""
 import argparse
+import collections
 import sys
 
 CHANNELS = 4
 RUN_LENGTH = 16
 
+# a word is taken on the eighth up_clk edge after its write at the earliest, behind write_gray's two synchronizer
+# flops, write_count_sync, the SRAM read, data_q, the prefetch entry and evt_data
+WORD_UPLINK_EDGES = 8
+
+# a take reaches wr_full on the fourth clk edge after it, through read_gray's two synchronizer flops and
+# read_count_sync, and the merge writes on the fifth
+FREE_CORE_EDGES = 4
+
 
 def simulate(core_mhz, up_mhz, burst_channels, cycles, pattern, flag_depth, buffer_words, drain_cycles=200000):
     """Return (lost flags, largest event buffer fill, largest flag FIFO fill) for one burst."""
     fifos = [[] for _ in range(CHANNELS)]
-    words = 0
-    credit = 0.0
-    drain_rate = up_mhz / core_mhz
+    core_khz = round(core_mhz * 1000)
+    up_khz = round(up_mhz * 1000)
+    held = collections.deque()
+    written = 0
+    taken = 0
+    taken_by_cycle = []
+    up_edges = 0
     pointer = 0
     lost = 0
     peak_words = 0
@@ -40,25 +53,29 @@ def simulate(core_mhz, up_mhz, burst_channels, cycles, pattern, flag_depth, buff
                             lost += 1
         peak_entries = max(peak_entries, max(len(f) for f in fifos))
 
-        # merge: one entry per core cycle, round robin, while the event buffer has room
-        if words < buffer_words:
+        # merge: one entry per core cycle, round robin, while the writer sees room
+        seen_cycle = cycle - FREE_CORE_EDGES - 1
+        seen_taken = taken_by_cycle[seen_cycle] if seen_cycle >= 0 else 0
+        if written - seen_taken < buffer_words:
             for step in range(CHANNELS):
                 channel = (pointer + step) % CHANNELS
                 if fifos[channel]:
                     fifos[channel].pop(0)
-                    words += 1
+                    held.append(up_edges + WORD_UPLINK_EDGES)
+                    written += 1
                     pointer = (channel + 1) % CHANNELS
                     break
-        peak_words = max(peak_words, words)
+        peak_words = max(peak_words, written - taken)
 
-        # uplink: one word per uplink cycle
-        credit += drain_rate
-        while credit >= 1.0 and words > 0:
-            words -= 1
-            credit -= 1.0
-        if words == 0:
-            credit = min(credit, 1.0)
-        if cycle >= cycles and words == 0 and not any(fifos):
+        # uplink: the up_clk edges before the next core edge, one word each once it has reached the port
+        last_edge = (cycle + 1) * up_khz // core_khz
+        while up_edges < last_edge:
+            up_edges += 1
+            if held and held[0] <= up_edges:
+                held.popleft()
+                taken += 1
+        taken_by_cycle.append(taken)
+        if cycle >= cycles and not held and not any(fifos):
             break
     return lost, peak_words, peak_entries
 
