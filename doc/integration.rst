@@ -301,7 +301,7 @@ Known weaknesses and open items
   ``posq_pop_push`` is exact only where pushes and pops meet at the waiting sweep's quad, since the model's sweep
   runs ahead of the design's.
 * At 130 MHz the flags arrive 10% faster against the same 100 MHz uplink. A burst of separate defects in one
-  channel fills the 512-word event buffer after 2,278 cycles (17.5 us) against 3,440 cycles (29.1 us) at 118 MHz,
+  channel fills the 512-word event buffer after 2,235 cycles (17.2 us) against 3,372 cycles (28.6 us) at 118 MHz,
   and the buffer holds the merge's excess over the uplink for 17.0 us instead of 28.3 us (Specification, Flag FIFOs
   and event buffer). The 118 MHz grade's single-channel burst therefore does not fit at 130 MHz. Bursts in two or
   more channels are bounded by the flag FIFOs in the same number of cycles at both clocks, and runs are lossless

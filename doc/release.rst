@@ -55,7 +55,7 @@ Flag latency (cycles)              11                      12              ``mak
 Flat timing, setup and hold        +0.106, +0.071 ns       0               ``make flat-timing``
 Least budget margin                +0.057 ns               0               ``make flat-timing``
 Longest scan chain (flops)         3,502                   none            ``make scan-top``
-Event buffer, one-channel burst    2,278 cycles (17.5 us)  none stated     ``make evt-burst``
+Event buffer, one-channel burst    2,235 cycles (17.2 us)  none stated     ``make evt-burst``
 Kit's extra DRC rules, top         no marker               none            extra-drc-4 (40 minutes)
 =================================  ======================  ==============  ===============================
 
@@ -145,7 +145,7 @@ Open items
 ----------
 
 * No list of open items stands: no item of the sign-off or of the own checks is open.
-* The event buffer holds a one-channel burst of 2,278 separate defects at 130 MHz against 3,440 at 118 MHz, so the
+* The event buffer holds a one-channel burst of 2,235 separate defects at 130 MHz against 3,372 at 118 MHz, so the
   118 MHz grade's single-channel burst does not fit (Specification, Flag FIFOs and event buffer). The other known
   weaknesses are listed in the Integration notes (Known weaknesses and open items).
 

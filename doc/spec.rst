@@ -952,9 +952,12 @@ bursts:
   FIFO gains only 0.231 words per cycle, so the flag FIFOs set the limit.
 
 ``model/evt_burst.py`` (``make evt-burst``) applies these rules cycle by cycle: four flag FIFOs of
-``FLAG_DEPTH = 16`` entries, the round-robin merge at one entry per core cycle while the event buffer has room,
-and the uplink draining one word per uplink cycle. It gives the longest burst of separate defects that loses no
-flag:
+``FLAG_DEPTH = 16`` entries, the round-robin merge at one entry per core cycle while the writer sees room in the
+event buffer, and the uplink draining one word per uplink cycle. A word can be taken at the port on the eighth
+uplink edge after its write at the earliest (two synchronizer flops, pointer decode, SRAM read, read data register,
+prefetch entry and output register). The writer sees a taken word on the fourth core edge (two synchronizer flops,
+pointer decode and full flag), and the merge can use its place on the fifth. The model gives the longest burst of
+separate defects that loses no flag:
 
 ==========================  =================================  =================================
 Channels with the burst     Longest lossless burst, 130 MHz    Longest lossless burst, 118 MHz
@@ -962,16 +965,15 @@ Channels with the burst     Longest lossless burst, 130 MHz    Longest lossless 
 4                           21 cycles (84 defects)             21 cycles (84 defects)
 3                           23 cycles                          23 cycles
 2                           31 cycles                          31 cycles
-1                           2,278 cycles (17.5 us)             3,440 cycles (29.1 us)
+1                           2,235 cycles (17.2 us)             3,372 cycles (28.6 us)
 ==========================  =================================  =================================
 
 With two or more channels the flag FIFOs fill first, in the same number of core cycles at both clocks, so a patch
 of separate defects over 42 scan pixels in all four channels at once is still held. With one channel the event
-buffer fills first. It absorbs 2,278 defects in a row at 130 MHz against 3,440 at 118 MHz, because it gains 0.231
+buffer fills first. It absorbs 2,235 defects in a row at 130 MHz against 3,372 at 118 MHz, because it gains 0.231
 words a cycle instead of 0.153, and it holds the merge's excess over the uplink for 17.0 us instead of 28.3 us.
 The 118 MHz grade's single-channel burst therefore does not fit at 130 MHz, and the 512-word memory is kept (see
-the Integration notes). An earlier hand calculation gave 3,446 cycles at 118 MHz; the model drains the uplink's
-fractional words a little differently. At depth 8 the four-channel burst falls to 10 cycles and at 32 it rises to
+the Integration notes). At depth 8 the four-channel burst falls to 10 cycles and at 32 it rises to
 42, in proportion, while each entry costs 30 flip-flops per channel. Depth 16 is confirmed: it holds a run of
 defects of any length, and a patch of separate defects over 42 scan pixels in all four channels at once. In the
 model a run in all four channels for 400,000 cycles lost nothing at either clock.
