@@ -323,9 +323,8 @@ No sample accepted for ``64 + 2 * lag``        The sweep runs on to the head, ev
 cycles                                         evicted and compared. ``lag`` is the window's, taken at its
                                                restart.
 Push into a full position queue                The entry is lost (POSQ), later quads keep the previous sector.
-Position queue push and pop in one cycle       Both take effect. The push finds the queue full when it held 8
-                                               entries at the start of the cycle, so the popped place takes a
-                                               push only from the next cycle.
+Position queue push and pop in one cycle       Both take effect, and a pop frees its place for a push in the
+                                               same cycle.
 Position queue empty                           Quads keep the sector of the last entry popped, or of the
                                                restarting sample when the window has popped none.
 =============================================  ==================================================================
