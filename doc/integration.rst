@@ -125,28 +125,10 @@ one of the three clocks once and raises ``scan_en`` again. It changes ``scan_en`
 within 15 ns after its clock edge and samples ``scan_out`` at the end of the period. ``scan_en`` also drives the
 test enable of every clock gate.
 
-=======  ============  =========  ==================================================================
-Chain    Clock         Flops      Content
-=======  ============  =========  ==================================================================
-0, 1     ``clk``       3,502      core chain of ``u_chan0`` or ``u_chan1`` (1,548), then 1,954 of the
-                                  top's core-domain flip-flops
-2        ``clk``       3,499      core chain of ``u_chan2`` (1,548), then 1,951 of the top's
-                                  core-domain flip-flops
-3        ``clk``       3,500      core chain of ``u_chan3`` (1,548), then 1,952 of the top's
-                                  core-domain flip-flops
-4        ``clk``       3,501      the rest of the top's core domain
-5        ``ring_clk``  203        the top's ring domain
-6        ``ring_clk``  636        ring chains of ``u_chan0`` to ``u_chan3``, in that order
-7        ``up_clk``    270        the top's uplink domain
-=======  ============  =========  ==================================================================
-
-A pattern load takes 3,502 shift cycles (175 us at 20 MHz). Up to release 1.2 chain 4 held the top's whole core
-domain (11,315 flip-flops) and chains 0 to 3 only the partitions' core chains (1,548), so a load took 11,315
-cycles (566 us). The chain lengths are those of release 1.4, whose ECO took the three flip-flops of the old NINTH
-waiting count out of chains 2 and 3 and wrote a new stitching record, which the scan shift check confirmed on the
-changed netlist. Every chain stays within one clock domain and holds no lockup latch. In functional
-mode ``scan_out`` shows whatever its chain's last flip-flop holds, which can be unknown after reset. The
-specification (Scan test) gives the protocol and the timing rules that follow from it.
+The chains with their clocks and lengths are given in the specification (Scan test, Chains), together with the
+shift cycles of a pattern load and the timing rules of the protocol. Every chain stays within one clock domain and
+holds no lockup latch. In functional mode ``scan_out`` shows whatever its chain's last flip-flop holds, which can
+be unknown after reset.
 
 Power
 -----

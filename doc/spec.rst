@@ -630,9 +630,10 @@ Chain    Clock            Flops     Content
 7        ``up_clk``       270       the top's uplink-domain flip-flops
 =======  ===============  ========  ====================================================================
 
-The lengths are those of release 1.5 (``make scan-top``). A pattern load takes as many shift cycles as the longest chain, 3,502
-(175 us at 20 MHz). Up to release 1.2 chain 4 held all 11,315 core-domain flip-flops of the top, and a load took
-11,315 cycles (566 us).
+The lengths are those of release 1.7, as the stitching record of its top layout (top-47) states them and the scan
+shift check (``make scan-top``) confirmed them. A pattern load takes as many shift cycles as the longest chain,
+3,502 (175 us at 20 MHz). Up to release 1.2 chain 4 held all 11,315 core-domain flip-flops of the top, and a load
+took 11,315 cycles (566 us).
 
 In the RTL the partition ties ``scan_out`` to 0 and the top ties ``scan_out[4]``, ``[5]`` and ``[7]`` to 0, while
 the top wires chains 0 to 3 and 6 through the partitions. The layout flow stitches each level's own flip-flops in
