@@ -128,7 +128,8 @@ Addr     Name          Access  Reset       Content
 0x13     SKID          ro      0x0000      snapshot, skid buffer drops
 0x14     BEHIND        ro      0x0000      snapshot, samples behind the window
 0x15     OFFGRID       ro      0x0000      snapshot, samples off the die grid
-0x16     NOTREADY      ro      0x0000      snapshot, samples dropped while not ready or during a flush
+0x16     NOTREADY      ro      0x0000      snapshot, samples dropped while not ready or during a flush,
+                                           off-grid samples included
 0x17     RESTART       ro      0x0000      snapshot, window restarts
 0x18     POSQ          ro      0x0000      snapshot, lost position queue pushes
 0x19     FLAGDROP0     ro      0x0000      snapshot, flags dropped in channel 0
