@@ -253,8 +253,8 @@ Addr     Name          Access  Reset       Content
 0x01     STATUS        ro      0x0000      bit 0 commit or reload pending or in flight, bit 1 snapshot
                                            pending or in flight, bit 2 reload done
 0x02     HIST_SHIFT    rw      0x0004      ``hist_shift`` in bits 2:0
-0x03     MIN_COUNT     rw      0x0010      ``min_count``
-0x04     MARGIN        rw      0x0040      ``margin``
+0x03     MIN_COUNT     rw      0x0010      ``min_count``, bits 15:0
+0x04     MARGIN        rw      0x0040      ``margin``, bits 15:0
 0x08     COMMIT        wo                  any data: commit the configuration
 0x09     SNAP          wo                  any data: take a snapshot
 0x0A     HIST_ADDR     rw      0x0000      histogram word for the next snapshot, bits 8:0, not committed

@@ -540,8 +540,8 @@ Address    Name             Function
 0x00       ID               0xDDC1
 0x01       STATUS           bit 0 commit or reload busy, bit 1 snapshot busy, bit 2 reload done
 0x02       HIST_SHIFT       ``hist_shift`` in bits 2:0, reset 4
-0x03       MIN_COUNT        ``min_count``, reset 16
-0x04       MARGIN           ``margin``, reset 0x0040
+0x03       MIN_COUNT        ``min_count``, bits 15:0, reset 16
+0x04       MARGIN           ``margin``, bits 15:0, reset 0x0040
 0x08       COMMIT           write only
 0x09       SNAP             write only
 0x0A       HIST_ADDR        histogram word for the next snapshot, bits 8:0
