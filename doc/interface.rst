@@ -414,7 +414,8 @@ Reset alone        What the other domains see, and the first cycle after it ends
                    and reads STATUS bit 2 as 0, the snapshot registers keep the last snapshot, and a COMMIT
                    or SNAP in flight completes after the reset, or during it if the core had already
                    acknowledged it (Specification, Clocks and resets). ``evt_valid`` stays 0. The first sample accepted after readiness
-                   restarts the window with an empty flush.
+                   restarts the window with an empty flush. Samples on the first two rising edges of ``clk`` after
+                   ``rst_n`` rises are not counted. From the third edge on, every valid sample is.
 ``ring_rst_n``     ``ring_out`` is 0x00 and a frame in the ring is lost. The shadow and committed sets and
                    HIST_ADDR return to their reset values and the snapshot registers read 0 until the next
                    snapshot, while the core copies and the traffic are not affected. A header taken on the third rising edge of ``ring_clk`` after the port rises, or
