@@ -19,7 +19,7 @@ TOP_OFS_LO, TOP_OFS_HI, TOP_ORIGIN_LO, TOP_ORIGIN_HI, TOP_SCALE, TOP_LAG = 0x02,
 CHAN_HIST_SHIFT, CHAN_MIN_COUNT, CHAN_MARGIN, CHAN_HIST_ADDR, CHAN_HIST_WORD = 0x02, 0x03, 0x04, 0x0A, 0x14
 COMMIT = 0x08
 DEFERRED = 1 << 31
-SKID_DEPTH = 8
+SKID_DEPTH = 16
 BANKS = 4
 
 
@@ -262,8 +262,11 @@ def case_multihit():
 
 # The multihit stream, then bursts of ninth hits with three drops a cycle. Merged pairs fill three pixels of the new
 # line to 8 hits, p and q on one bank and r on another. Pairs on p and q put one sample a cycle into the skid buffer
-# until it holds 7, the most it can hold while the sweep leaves port A alone, and merged pairs on r then drop two
-# samples a cycle while the skid buffer drains one. The head stays still from the end of the walk on.
+# until it holds 7, and merged pairs on r then drop two samples a cycle while the skid buffer drains one, for 7
+# cycles in each burst. The head stays still from the end of the walk on.
+NINTH_BURST_CYCLES = 7
+
+
 def case_multihit_ninth():
     top, chans, builder, sectors = case_multihit()
     theta = sector_theta(0, builder.rng)
@@ -282,8 +285,8 @@ def case_multihit_ninth():
     for u in (p, q, r):
         pairs(u, u, 4)
     for _ in range(4):
-        pairs(p, q, SKID_DEPTH - 1)
-        pairs(r, r, SKID_DEPTH - 1)
+        pairs(p, q, NINTH_BURST_CYCLES)
+        pairs(r, r, NINTH_BURST_CYCLES)
     return top, chans, builder, sectors
 
 

@@ -1,5 +1,5 @@
 module bin_arb #(
-  parameter int SKID_DEPTH = 8
+  parameter int SKID_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -9,10 +9,10 @@ ACTIVITY_RUNS := workload multihit burst window sector_die hist rst_core rst_rin
                  hist_age multihit_ninth posq_pop_push
 
 .PHONY: benches bench-activity bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged \
-        bench-ninth-rate bench-ninth-rate-bad bench-ring-reset-load bench-evt-valid-reset
+        bench-ninth-rate bench-ninth-rate-bad bench-skid-jitter bench-ring-reset-load bench-evt-valid-reset
 
 benches: bench-activity bench-flag-latency bench-flag-latency-limit bench-hist-age bench-hist-age-unaged \
-         bench-ninth-rate bench-ninth-rate-bad bench-ring-reset-load bench-evt-valid-reset
+         bench-ninth-rate bench-ninth-rate-bad bench-skid-jitter bench-ring-reset-load bench-evt-valid-reset
 
 # every case with the activity checks bound in; all runs go ahead, and the first errors of each failing run are shown
 bench-activity:
@@ -96,6 +96,17 @@ bench-ninth-rate-bad:
 		echo "multihit passed a run limit of $(NINTH_RUN) cycles"; exit 1; \
 	fi; \
 	grep -E "^FAIL multihit: longest run [0-9]+ cycles, limit $(NINTH_RUN)" $$log || { tail -20 $$log; exit 1; }
+
+# The steady scan of skid_jitter runs as the sign-off bench's workload run, which requires every sample accepted and
+# every drop counter at 0. Its case stands in for the workload case in a folder of its own.
+bench-skid-jitter:
+	mkdir -p $(BENCH_DIR)/skid_cases
+	ln -sfn $(CURDIR)/tests/cases/skid_jitter $(BENCH_DIR)/skid_cases/workload
+	log=$(BENCH_DIR)/skid_jitter.log; \
+	$(call simulate,$$log,ddc_tb,$(BENCH_FILES) +test=workload +cases=$(BENCH_DIR)/skid_cases +period_ns=7.69); \
+	status=$$?; \
+	grep -E "^(ERROR|FIGURE channel_msps|BENCH)" $$log | head -20; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log || exit 1
 
 # a ring reset swept over the load's crossing at the top and in a partition leaves the core copies as committed
 bench-ring-reset-load:
