@@ -473,6 +473,7 @@ module ddc_top (
     .rst_n       (core_rst_n),
     .up_clk      (up_clk),
     .up_rst_n    (up_core_rst_n),
+    .up_pin_rst_n (up_rst_n),
     .wr_en       (wr_en),
     .wr_data     (wr_data),
     .wr_full     (wr_full),

@@ -3,6 +3,7 @@ module evt_fifo (
   input  logic        rst_n,
   input  logic        up_clk,
   input  logic        up_rst_n,
+  input  logic        up_pin_rst_n,
   input  logic        wr_en,
   input  logic [31:0] wr_data,
   output logic        wr_full,
@@ -194,7 +195,9 @@ module evt_fifo (
 
   // prefetch while the buffer has room for every word in flight
   assign read_clear = read_hold || !core_live;
-  assign evt_valid = output_valid;
+  // The uplink reset pin also holds the port low at once, so that evt_valid is 0 throughout an uplink reset even
+  // before any edge of up_clk has reached the output register, as at power-up.
+  assign evt_valid = output_valid && up_pin_rst_n;
   assign delivered = evt_valid && evt_ready;
   assign done_next = done_count + 10'(delivered);
   assign prefetch_pop = (prefetch_count != '0) && (!output_valid || evt_ready);

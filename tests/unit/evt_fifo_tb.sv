@@ -10,6 +10,7 @@ module evt_fifo_tb;
   logic        rst_n = 1'b0;
   logic        up_clk = 1'b0;
   logic        up_rst_n = 1'b0;
+  wire         up_pin_rst_n = up_rst_n;
   logic        wr_en = 1'b0;
   logic [31:0] wr_data = '0;
   logic        wr_full;
@@ -18,6 +19,7 @@ module evt_fifo_tb;
   logic        evt_ready = 1'b0;
   logic [9:0]  flush_add;
   logic        flush_valid;
+  logic        scan_en = 1'b0;
 
   evt_fifo dut (.*);
 
