@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, and each fault below was shown with a concrete
 failing case. Findings DR-1 to DR-10 come from that review. DR-11 to DR-16 are later cases found by reading the
-plan, which changed the architecture. DR-17 came from writing the testbench against the specification, and DR-18
-from the first global route of the top. Tests are runs of the top-level testbench ``tb/ddc_tb.sv`` selected with
+plan, which changed the architecture. DR-17 came from writing the testbench against the specification, DR-18
+from the first global route of the top, and DR-19 to DR-21 from cases run against release 1.7. Tests are runs of the top-level testbench ``tb/ddc_tb.sv`` selected with
 ``+test=NAME``, on the cases in ``tests/cases``. A test or run marked planned is not written yet.
 
 .. list-table::
@@ -154,3 +154,28 @@ from the first global route of the top. Tests are runs of the top-level testbenc
        strip under ``u_chan0`` capped, 161 tracks in release 1.0 (top-27), 566 in release 1.1 (top-28)
        and 585 in release 1.2 (top-30), most of them in the strip under ``u_chan0``; the detailed router
        cleared them
+   * - DR-19
+     - The skid buffer's depth of 8 came from a calculation that let a freed place take a new entry in the same
+       cycle and did not follow the arbiter as built. On a steady scan at one hit per pixel with two pixels of
+       jitter, repeat hits waiting for port A and same-bank pairs filled the buffer, and samples were dropped
+       (SKID 0 to 7 in 60,000 cycles).
+     - high
+     - ``SKID_DEPTH = 16``, sized from measurements of the RTL under steady scans at 1 to 8 hits per pixel and
+       up to 16 pixels of jitter (Specification, Skid buffer).
+     - ``bench-skid-jitter`` (``skid_jitter`` as the workload run) and ``make -f tests/unit/skid.mk skid-rate``,
+       both failing on release 1.7
+   * - DR-20
+     - A ring reset cleared the committed sets asynchronously while a COMMIT's load request was already in the
+       core's synchronizer. The core still took the load and copied the reset values (origin 0, so every later
+       sample counted OFFGRID) until the next COMMIT.
+     - high
+     - The committed sets take their reset values only on the first ring edge after a ring reset at which the
+       load handshake is idle, and the partition's snapshot address has no reset.
+     - ``bench-ring-reset-load``, failing on release 1.7 in 31 of 62 top trials and 30 of 62 partition trials
+   * - DR-21
+     - ``evt_valid`` was the output register gated by a synchronizer stage that the core reset clears at once,
+       so it fell at the phase of ``rst_n``, between rising edges of ``up_clk``.
+     - medium
+     - ``evt_valid`` comes from the output register, which the core reset clears on the next rising edge of
+       ``up_clk``. Only the ``up_rst_n`` pin lowers it at once.
+     - ``bench-evt-valid-reset``, failing on release 1.7 in all eight trials

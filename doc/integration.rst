@@ -74,7 +74,8 @@ Reset           Clock         What it does alone
                               (512 cycles each) and the core reloads the committed configuration. Samples
                               are dropped and counted (NOTREADY) until STATUS bit 2 is 1. The ring keeps
                               running, and the snapshot registers keep the last snapshot.
-``ring_rst_n``  ``ring_clk``  Clears every ring node, the shadow and committed sets and HIST_ADDR.
+``ring_rst_n``  ``ring_clk``  Clears every ring node, the shadow set and HIST_ADDR, and the committed set
+                              once the load handshake is idle (16 ring cycles).
                               ``ring_out`` is 0x00 and a frame in the ring is lost. The snapshot registers
                               read 0 until the next snapshot. Traffic and the core's copies are not
                               affected. A header taken on the third rising edge of ``ring_clk`` after the
@@ -269,11 +270,8 @@ Known weaknesses and open items
 * The flag latency is 11 cycles against the limit of 12 on the RTL (``make benches``). It is not measured on a
   netlist.
 * The NINTH case ``multihit_ninth`` holds three drops a cycle for 7 consecutive cycles, four times. With the
-  8-entry skid buffer and two samples a cycle, no stream gives three a cycle for more than 8 cycles, and 8 needs
-  a sweep hold in one exact cycle, which the case does not rely on. Seven suffice for the released counter to
-  wrap, so each burst tests the correction.
-* A skid place freed in a cycle takes a new entry only in the next one, so the specification's skid sizing, which
-  assumed reuse in the same cycle, is optimistic by one place per entry served in a cycle.
+  16-entry skid buffer and two samples a cycle a stream could hold three a cycle for up to 16 cycles, which no case
+  reaches. Seven suffice for the 3-bit waiting count of release 1.3 to wrap, so each burst tests its correction.
 * Two configuration loads can mix in one window when no sample arrives between one COMMIT and a sample that
   enters the rotation just before the next load: that sample takes the old rotation values and the new lag, and
   samples under the new values then join its window without a restart.
@@ -297,8 +295,11 @@ Known weaknesses and open items
   The macro's read alone needs 7.33 ns at the slow corner with the late derate, so this layout allows about
   7.58 ns, and a faster grade would need the hold multiplexer taken off the macro's output or another register
   stage behind it.
-* At one hit per pixel with position jitter of eight pixels or more, about one cycle in a million overflows the
-  skid buffer (hand calculation in the specification), and the samples are dropped and counted (SKID).
+* The 16-entry skid buffer dropped no sample in 10 million cycles of any steady scan measured on the RTL (1 to 8
+  hits per pixel, up to 16 pixels of jitter). Longer runs found one cycle with a drop in 100 million at one hit per
+  pixel with eight pixels of jitter, and one in 50 million at two hits per pixel with eight pixels, where the
+  buffer reached all 16 entries (Specification, Skid buffer). Those samples are dropped and counted (SKID). The
+  figures rest on the measured streams, whose jitter is uniform and independent from sample to sample.
 * A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it. Every event carries its die
   index, so the host pairs the two events.
 * The sign-off's power figure counts each SRAM access from the probabilities of its enables as if they were

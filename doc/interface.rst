@@ -48,8 +48,9 @@ replayed. The sustained rate is two samples per cycle, 260 MS/s per channel at 7
 Events
 ~~~~~~
 
-``evt_valid`` and ``evt_data`` are driven from the output register on ``up_clk``, and ``evt_valid`` is forced to 0
-while the copy of ``rst_n`` in the uplink domain is asserted. A word is transferred on a rising edge of ``up_clk``
+``evt_valid`` and ``evt_data`` are driven from the output register on ``up_clk``, so while ``up_rst_n`` is high
+``evt_valid`` changes only on a rising edge of ``up_clk``. A core reset clears the output register on the first
+rising edge of ``up_clk`` after ``rst_n`` falls (Resets). A word is transferred on a rising edge of ``up_clk``
 at which ``evt_valid`` and ``evt_ready`` are both 1. Except by a reset of either side, ``evt_valid`` is not
 withdrawn and ``evt_data`` does not change until the word is transferred. The next word can follow in the next
 cycle, so the uplink takes up to one word per cycle (100 M words/s). The time from a flag to its event word is not
@@ -413,13 +414,16 @@ Reset alone        What the other domains see, and the first cycle after it ends
                    passes. The event FIFO is emptied on both sides without counting. The ring keeps running
                    and reads STATUS bit 2 as 0, the snapshot registers keep the last snapshot, and a COMMIT
                    or SNAP in flight completes after the reset, or during it if the core had already
-                   acknowledged it (Specification, Clocks and resets). ``evt_valid`` stays 0. The first sample accepted after readiness
-                   restarts the window with an empty flush. Samples on the first two rising edges of ``clk`` after
+                   acknowledged it (Specification, Clocks and resets). ``evt_valid`` is 0 from the first rising
+                   edge of ``up_clk`` after ``rst_n`` falls, and a word shown before that edge can still be taken
+                   on it. The first sample accepted after readiness restarts the window with an empty flush. Samples on the first two rising edges of ``clk`` after
                    ``rst_n`` rises are not counted. From the third edge on, every valid sample is.
-``ring_rst_n``     ``ring_out`` is 0x00 and a frame in the ring is lost. The shadow and committed sets and
-                   HIST_ADDR return to their reset values and the snapshot registers read 0 until the next
-                   snapshot, while the core copies and the traffic are not affected. A header taken on the third rising edge of ``ring_clk`` after the port rises, or
-                   later, is served.
+``ring_rst_n``     ``ring_out`` is 0x00 and a frame in the ring is lost. The shadow set and HIST_ADDR return
+                   to their reset values at once. The committed set returns to its reset values once the load
+                   handshake is idle, at most 16 rising edges of ``ring_clk`` after the port rises, so a load in
+                   flight reaches the core copies with the committed values or not at all. The snapshot registers
+                   read 0 until the next snapshot, while the core copies and the traffic are not affected. A header
+                   taken on the third rising edge of ``ring_clk`` after the port rises, or later, is served.
 ``up_rst_n``       ``evt_valid`` is 0. The event FIFO is emptied, including a word waiting in the output
                    register, and the words lost are counted in EVTFLUSH. The merge stalls until the write side
                    has seen the reset end, so flags wait in the flag FIFOs and can be dropped (FLAGDROP).

@@ -159,7 +159,7 @@ The sweep's read has priority on port A. A repeat hit whose bank has its port A 
 enters the skid buffer. The sweep reads a bank at most once in two cycles, so such an entry finds port A free in
 the next cycle.
 
-The skid buffer holds at most ``SKID_DEPTH = 8`` entries. A sample enters a place that was free at the start of
+The skid buffer holds at most ``SKID_DEPTH = 16`` entries (Skid buffer, under Sizes and budgets). A sample enters a place that was free at the start of
 the cycle, so a place freed by an entry served in the cycle takes a new entry only from the next cycle. A sample
 that finds no free place is dropped and counted (SKID). Skid entries are accepted samples, so the sweep waits for
 them (see Sweep).
@@ -409,7 +409,9 @@ holds at most 512 words including it.
 
 Either reset clears both sides. ``rst_n`` is synchronized into ``up_clk`` and ``up_rst_n`` into ``clk``. While
 either reset or its synchronized copy is asserted, the writer sees the FIFO full, so flags stay in the flag FIFOs
-and the merge stalls, and ``evt_valid`` stays low. The words lost to ``up_rst_n`` are counted (EVTFLUSH, a
+and the merge stalls, and ``evt_valid`` stays low. The core reset clears the first stage of its uplink copy at
+once, and the reader then clears the output register on the next rising edge of ``up_clk``, so ``evt_valid``
+never changes between edges of ``up_clk`` while ``up_rst_n`` is high. The words lost to ``up_rst_n`` are counted (EVTFLUSH, a
 core-domain counter) as the words held when the reset reaches the writer. Reads in the last few cycles before
 that can still be counted, so the count is exact when no word was taken in the 100 ns before the reset.
 
@@ -569,7 +571,8 @@ pointers of the event FIFO:
 ======================================  =================  ============================================
 Crossing                                Direction          Method
 ======================================  =================  ============================================
-configuration load and acknowledge      ring to core       toggle handshake, committed set held stable
+configuration load and acknowledge      ring to core       toggle handshake, committed set held stable,
+                                                           also through a ring reset
 reload request after a core reset       core to ring       toggle handshake
 snapshot request and acknowledge        ring to core       toggle handshake
 snapshot registers read by the ring     core to ring       held stable between snapshots
@@ -590,12 +593,15 @@ Reset alone     Effect
                 flag FIFOs, merge, event FIFO (both sides), counters, thresholds and core configuration
                 copies. The snapshot registers keep their values. After release the clear passes run and
                 the reload is requested, and samples are dropped (NOTREADY) until the core is ready. The
-                ring keeps running and shows STATUS bit 2 low. The uplink sees ``evt_valid`` low.
-``ring_rst_n``  Clears every ring node, the shadow and committed sets (to their reset values) and HIST_ADDR,
-                and the snapshot registers read 0 until the next snapshot. A frame in the ring is lost and
-                ``ring_out`` is 0x00. The core copies and the traffic are not affected. Until the next COMMIT
-                the committed set differs from the core copies, and a later core reset reloads the reset
-                values.
+                ring keeps running and shows STATUS bit 2 low. The uplink sees ``evt_valid`` low from the
+                first rising edge of ``up_clk`` after the reset asserts.
+``ring_rst_n``  Clears every ring node, the shadow set and HIST_ADDR, and the snapshot registers read 0
+                until the next snapshot. A frame in the ring is lost and ``ring_out`` is 0x00. The committed
+                set keeps its values while the load handshake is busy, since the core can still take a load
+                that the reset cut short, and returns to its reset values on the first ring edge at which
+                the handshake is idle (its source side stays busy for 15 ring cycles after the reset ends). The core
+                copies and the traffic are not affected. Until the next COMMIT the committed set then differs
+                from the core copies, and a later core reset reloads the reset values.
 ``up_rst_n``    Clears the read side and output register of the event FIFO, and through its synchronized copy
                 the write side, counting the lost words (EVTFLUSH). The merge stalls meanwhile, so flags wait
                 in the flag FIFOs and can overflow (FLAGDROP). The ring is not affected.
@@ -781,7 +787,8 @@ shadow set                     both        a ring write to its address, with the
 HIST_ADDR                      partition   a ring write to 0x0A
 committed set                  both        a load handshake starts for a COMMIT, written in that ring cycle or
                                            held since, from the shadow set (a load that answers a reload alone
-                                           leaves it unchanged)
+                                           leaves it unchanged), or the first ring edge after a ring reset at
+                                           which the load handshake is idle, to its reset values
 snapshot address               partition   a snapshot handshake starts, from HIST_ADDR
 core copies (``cfg_*``)        both        the load strobe, from the committed set; at the top ``cfg_epoch``
                                            takes the complement of the window's epoch
@@ -793,9 +800,10 @@ active configuration           partition   a transfer with ``pix_line_start`` wh
 engine settings                partition   the engine's slot transfer, from the configuration that it uses
 =============================  ==========  ======================================================================
 
-A ring reset also sets the shadow and committed sets, HIST_ADDR and the snapshot address to their reset values,
-and a core reset the core copies, the histogram read address and the active configuration and engine settings.
-The snapshot registers have no reset and hold their values through both.
+A ring reset also sets the shadow set and HIST_ADDR to their reset values, and the committed set once the load
+handshake is idle. The snapshot address has no reset, since only a snapshot start loads it. A core reset sets the
+core copies, the histogram read address and the active configuration and engine settings.
+The snapshot registers have no reset either and hold their values through both.
 
 The RTL asserts these rules, so that every run of every testbench checks them: the reference store reads only for
 a valid quad fetch or the read-ahead behind a line start, a bank's port A reads only for a sweep read or an
@@ -875,30 +883,43 @@ Skid buffer
 ~~~~~~~~~~~
 
 The skid buffer takes the samples that exceed a bank's one access per cycle. With each bank at 50%, a bank has one
-spare slot in two cycles on average, and an entry usually leaves in the next cycle. The depth is set by the tail of
-the occupancy. It was measured by hand with a cycle-level Python calculation of the arbitration rules above: two
-samples per cycle, the scan advancing ``1 / k`` pixel per sample plus uniform position jitter, the sweep at the
-head's rate, 2,000,000 cycles for each case of the table.
+spare slot in two cycles on average, and an entry usually leaves in the next cycle. The tail of the occupancy comes
+from repeat hits that find their bank's port A taken by the sweep's read, from same-bank pairs, which add two
+entries at once, and from the rule that no sample overtakes an older entry of its bank. A place freed in a cycle
+takes a new entry only in the next one.
 
-==============  ==============  ==============  ==================  ==================
-Hits per pixel  Jitter          Largest         Share of cycles     Share of cycles
-                (pixels)        occupancy       with 7 or more      with 9 or more
-==============  ==============  ==============  ==================  ==================
-1               +-2             6               0                   0
-1               +-4             7               6.0e-6              0
-1               +-8             9               5.8e-5              1.0e-6
-1               +-16            10              1.4e-4              5.5e-6
-2               +-8             8               3.1e-5              0
-4               +-8             7               2.0e-6              0
-random pixels   none            7               1.0e-6              0
-==============  ==============  ==============  ==================  ==================
+``SKID_DEPTH = 16`` is set from measurements on the RTL of the bins (``bin_core`` with the kit's memory model) under
+steady scans: both samples valid in every cycle of one rising line, sample n at raw position
+``floor(u0 + n / k + j)`` for k hits per pixel, with j drawn uniformly from [-J, J) for J pixels of jitter
+(``tests/unit/skid.mk``, target ``skid-table``, 10 million cycles in five seeds for each row with two or more
+pixels of jitter and 2 million for the others). No row dropped a sample. The largest occupancy was:
 
-Each further entry lowers the share by a factor of about 4 to 10. ``SKID_DEPTH = 8`` is confirmed: it is lossless
-in this calculation for jitter up to four pixels at 1, 2, 4 and 8 hits per pixel, and in shorter runs (600,000
-cycles) for jitter up to 16 pixels at two or more hits per pixel. At one hit per pixel with jitter of eight pixels
-or more, about one cycle in a million overflows, and the drops are counted (SKID). The calculation let a sample
-take the place of an entry served in the same cycle. The arbiter frees that place only in the next cycle, so it
-has one free place fewer for every entry served in a cycle, and the table is optimistic for it.
+==============  ======  ======  ======  ======  ======  ======
+Hits per pixel  +-0     +-1     +-2     +-4     +-8     +-16
+==============  ======  ======  ======  ======  ======  ======
+1               0       0       12      12      15      14
+2               0       7       13      13      14      12
+4               0       7       10      9       9       10
+8               3       7       8       9       9       10
+==============  ======  ======  ======  ======  ======  ======
+
+Longer runs of the same streams (``scripts/skid_rate.py --long``) found the tail. In 100 million cycles at one hit
+per pixel, +-2 and +-4 reached 14 entries and dropped nothing, +-8 dropped one sample (0.01 cycles in a million)
+and +-16 nothing. In 50 million cycles at two hits per pixel, +-8 dropped one sample (0.02 cycles in a million), and
++-16 and every row at 4 and 8 hits per pixel dropped nothing. Drops are counted (SKID). The same measurement at
+other depths gives the cycles with a drop per million at one hit per pixel:
+
+=======  ======  ======  ======  =============================
+Depth    +-2     +-4     +-8     +-8 at two hits per pixel
+=======  ======  ======  ======  =============================
+8        55.5    102.4   131.3   69.2
+12       0.4     0.9     1.3     1.0
+14       0       0       0.4     0.4
+16       0       0       0       0
+=======  ======  ======  ======  =============================
+
+Each entry holds a 10-bit position, 48 bits of channel data, the repeat flag and the age order, so the 16 entries
+cost about 1,200 flip-flops in the top.
 
 Flag latency
 ~~~~~~~~~~~~
