@@ -1,5 +1,5 @@
 module bin_arb #(
-  parameter int SKID_DEPTH = 16
+  parameter int SKID_DEPTH = 13
 ) (
   input  logic         clk,
   input  logic         rst_n,

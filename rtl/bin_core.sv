@@ -1,6 +1,6 @@
 module bin_core #(
   parameter int LANES = 2,
-  parameter int SKID_DEPTH = 16
+  parameter int SKID_DEPTH = 13
 ) (
   input  logic                clk,
   input  logic                rst_n,
