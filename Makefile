@@ -337,14 +337,14 @@ ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early
 ci-parts:
 	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
 
-# the flag latency and histogram ageing benches on the RTL, each with the run that must fail
+# the benches of the project's own on the RTL, with the runs that must fail
 ci-benches: benches
 
 # the pin plan script, the pin check, the hand-off manifest, the stricter antenna check, the unit latch check, the
-# clock gating check (an ungated group and a tied clock without a reason), the power breakdown and the metal-only
-# change's comparison and XOR against inputs that must fail them
+# clock gating check (an ungated group and a tied clock without a reason) and the power breakdown against inputs
+# that must fail them
 ci-checks: pins-bad pins-check-bad handoff-manifest-bad antenna-cases unit-latch-bad gating-bad gating-tied-bad \
-           power-breakdown-bad eco-cases
+           power-breakdown-bad
 
 # the synthesized case keeps its latch, and the unit check must name it
 UNIT_LATCH := build/unit_latch

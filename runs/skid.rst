@@ -1,0 +1,64 @@
+Skid buffer sizing of release 1.8
+=================================
+
+Release 1.7's skid buffer of 8 entries lost samples on a steady scan at one hit per pixel with two pixels of
+jitter, which the specification's hand calculation had called lossless. The calculation let a freed place take a
+new entry in the same cycle and did not follow the arbiter as built: repeat hits that find their bank's port A
+taken by the sweep's read wait in the buffer, same-bank pairs add two entries at once, and no sample overtakes an
+older entry of its bank.
+
+Measurement
+-----------
+
+``tests/unit/skid_rate_tb.sv`` drives ``bin_core`` with the kit's memory model: both samples valid in every cycle
+of one rising line, sample n at ``floor(u0 + n / k + j)`` for k hits per pixel, j uniform in [-J, J). ``make -f
+tests/unit/skid.mk skid-table SKID_TABLE_DEPTH=N`` runs 24 rows (1, 2, 4 and 8 hits per pixel, 0 to 16 pixels of
+jitter), 10 million cycles in five seeds for the rows with two or more pixels of jitter and 2 million for the
+others, 176 million cycles in about 70 s on six jobs. Cycles with a drop per million, from those tables:
+
+=======  =========  =========  =========  =========  ==========  ==========
+Depth    1 hit +-2  1 hit +-4  1 hit +-8  1 hit +-16 2 hits +-4  2 hits +-8
+=======  =========  =========  =========  =========  ==========  ==========
+8        55.5       102.4      131.3      128.6      56.8        69.2
+10       4.3        9.6        13.0       13.3       4.3         4.9
+12       0.4        0.9        1.3        2.0        0.9         1.0
+13       0          0          0.8        1.2        0.3         0.4
+14       0          0          0.4        0.5        0          0.4
+15       0          0          0.2        0          0           0.2
+16       0          0          0          0          0           0
+=======  =========  =========  =========  =========  ==========  ==========
+
+``scripts/skid_rate.py --long`` then ran 100 million cycles a row at one hit per pixel and 50 million at two hits.
+Depth 16 dropped one cycle at one hit and +-8 and one at two hits and +-8. Depth 13 dropped 0.06, 0.21 and 0.33
+cycles a million at one hit and +-2, +-4 and +-8, and 0.12 and 0.22 at two hits and +-4 and +-8. The short test
+``skid-rate`` (one hit, +-2 and +-4, 60,000 cycles, four seeds each) loses samples in 7 of its 8 runs at depth 8
+(``skid-rate-bad``) and none at 13.
+
+Layout
+------
+
+The first choice was 16 entries. Its development build (route-19 with top-48) synthesized to 57,922 cells and
+instances at the top against 51,705 for release 1.7, and its global route kept 6,180 tracks of overflow after 58
+rounds, most of it over the upper row of bank SRAMs and at the bank block's north-east corner, where the routes
+between the column and the band cross. Setup at global routing was -0.889 ns (``scan_en`` into a ring-domain
+flop, with 1,496 endpoints short). The detailed router left 967 violations, and extraction stopped on them.
+
+Each depth was then taken through placement and global routing of the top alone (``make grt-top``, four threads),
+with the head's flow, and release 1.7 rebuilt from tag ``v1.7`` for comparison:
+
+=====================  ==========  ====================  =========================
+Build                  Top cells   Overflow (tracks)     Setup at 5_1_grt (ns)
+=====================  ==========  ====================  =========================
+release 1.7, depth 8   51,705      181                   +0.312
+depth 12               54,815      168                   +0.070
+depth 13               55,668      194                   +0.127
+depth 14               56,243      5,986                 -0.892
+depth 16               57,922      6,180                 -0.889
+depth 16, routability  57,922      9,477                 +0.584 (placement)
+=====================  ==========  ====================  =========================
+
+Routability-driven incremental placement spread the arbiter further and made the overflow worse (9,477 tracks,
+and 16,722 with the target density lowered from 0.70 to 0.64), so the flow keeps its placement. 13 entries is the
+deepest buffer that routes, and release 1.8 takes it. Its residual drops are listed in the Integration notes. A
+deeper buffer needs a cheaper structure than the shared pool with an age matrix and four selections of 13 to 1,
+which was not tried.
