@@ -16,17 +16,17 @@ tests/unit/skid.mk skid-table SKID_TABLE_DEPTH=N`` runs 24 rows (1, 2, 4 and 8 h
 jitter), 10 million cycles in five seeds for the rows with two or more pixels of jitter and 2 million for the
 others, 176 million cycles in about 70 s on six jobs. Cycles with a drop per million, from those tables:
 
-=======  =========  =========  =========  =========  ==========  ==========
-Depth    1 hit +-2  1 hit +-4  1 hit +-8  1 hit +-16 2 hits +-4  2 hits +-8
-=======  =========  =========  =========  =========  ==========  ==========
-8        55.5       102.4      131.3      128.6      56.8        69.2
-10       4.3        9.6        13.0       13.3       4.3         4.9
-12       0.4        0.9        1.3        2.0        0.9         1.0
-13       0          0          0.8        1.2        0.3         0.4
-14       0          0          0.4        0.5        0          0.4
-15       0          0          0.2        0          0           0.2
-16       0          0          0          0          0           0
-=======  =========  =========  =========  =========  ==========  ==========
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+Depth    1 hit +-2   1 hit +-4   1 hit +-8   1 hit +-16  2 hits +-4  2 hits +-8
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+8        55.5        102.4       131.3       128.6       56.8        69.2
+10       4.3         9.6         13.0        13.3        4.3         4.9
+12       0.4         0.9         1.3         2.0         0.9         1.0
+13       0           0           0.8         1.2         0.3         0.4
+14       0           0           0.4         0.5         0           0.4
+15       0           0           0.2         0           0           0.2
+16       0           0           0           0           0           0
+=======  ==========  ==========  ==========  ==========  ==========  ==========
 
 ``scripts/skid_rate.py --long`` then ran 100 million cycles a row at one hit per pixel and 50 million at two hits.
 Depth 16 dropped one cycle at one hit and +-8 and one at two hits and +-8. Depth 13 dropped 0.06, 0.21 and 0.33
