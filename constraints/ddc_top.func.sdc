@@ -75,6 +75,7 @@ set_output_delay {*}$up_edge -min 0.0 [get_ports {scan_out[7]}]
 # The three resets assert asynchronously and are released through two-flop synchronizers, so
 # they are bounded to one core period instead of timed to a clock, and have no hold check.
 set reset_ports [get_ports {rst_n ring_rst_n up_rst_n}]
+# The same bound holds the uplink reset's gate into evt_valid, less the output delay.
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
