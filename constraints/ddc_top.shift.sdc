@@ -60,9 +60,6 @@ set_input_delay {*}$up_edge -min 0.0 -add_delay $enable
 set reset_ports [get_ports {rst_n ring_rst_n up_rst_n}]
 set_max_delay 7.69 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
-# The uplink reset also holds evt_valid low through a gate. Like any path from port to port in shift
-# mode it has the shift period, of which the tester's strobe at the output delay takes its share.
-set_max_delay $shift_period -from [get_ports up_rst_n] -to [get_ports evt_valid]
 
 # between the shift clocks
 # In capture the tester pulses one clock a pattern, and no chain crosses a clock domain, so no edge

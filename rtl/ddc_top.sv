@@ -474,6 +474,7 @@ module ddc_top (
     .up_clk      (up_clk),
     .up_rst_n    (up_core_rst_n),
     .up_pin_rst_n (up_rst_n),
+    .scan_mode    (scan_mode),
     .wr_en       (wr_en),
     .wr_data     (wr_data),
     .wr_full     (wr_full),

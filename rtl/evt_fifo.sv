@@ -4,6 +4,7 @@ module evt_fifo (
   input  logic        up_clk,
   input  logic        up_rst_n,
   input  logic        up_pin_rst_n,
+  input  logic        scan_mode,
   input  logic        wr_en,
   input  logic [31:0] wr_data,
   output logic        wr_full,
@@ -196,9 +197,11 @@ module evt_fifo (
   // prefetch while the buffer has room for every word in flight
   assign read_clear = read_hold || !core_live;
   // The uplink reset pin also holds the port low at once, so that evt_valid is 0 throughout an uplink reset even
-  // before any edge of up_clk has reached the output register, as at power-up.
-  assign evt_valid = output_valid && up_pin_rst_n;
-  assign delivered = evt_valid && evt_ready;
+  // before any edge of up_clk has reached the output register, as at power-up. In scan mode the resets come from
+  // their pins anyway, and the gate stays open so that the pin has no path to the port there. The read side
+  // counts from the register alone, which keeps the pin off its logic.
+  assign evt_valid = output_valid && (up_pin_rst_n || scan_mode);
+  assign delivered = output_valid && evt_ready;
   assign done_next = done_count + 10'(delivered);
   assign prefetch_pop = (prefetch_count != '0) && (!output_valid || evt_ready);
   assign fetch = !read_clear && (fetch_count != write_count_sync)

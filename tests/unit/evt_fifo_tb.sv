@@ -20,6 +20,7 @@ module evt_fifo_tb;
   logic [9:0]  flush_add;
   logic        flush_valid;
   logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
 
   evt_fifo dut (.*);
 
