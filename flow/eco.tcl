@@ -75,6 +75,30 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 
+# The setup repair remaps logic without sizing it for slew (top-50: an a22oi_1 left driving a 2.5 ns edge here,
+# 2.85 ns at sign-off), so the slews are repaired once more after it.
+repair_design -slew_margin 30
+
+# The SRAMs' typical and fast Liberty allow their inputs 0.476 and 0.38 ns, where a long wire keeps nearly its
+# slow-corner edge, and the repair reads the slow corner's limits alone. A buffer goes in front of each macro
+# input over 0.3 ns at the slow corner (top-50: the event buffer's A_DIN[20], 0.42 ns here and 0.45 ns at
+# sign-off's fast corner).
+set_max_transition 0.3 [current_design]
+sta::with_output_to_variable slews { report_check_types -max_slew -violators }
+set_max_transition 1.0 [current_design]
+set sram_buffers 0
+foreach line [split $slews \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    if {![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name sram_slew_$sram_buffers \
+        -net_name sram_slew_$sram_buffers
+    incr sram_buffers
+}
+puts "eco: $sram_buffers SRAM inputs buffered for slew"
+repair_timing -hold -hold_margin $hold_margin
+
 detailed_placement
 check_placement -verbose
 
