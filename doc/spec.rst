@@ -864,8 +864,8 @@ lanes, with the function as specified, gave about 64,000 logic cells for the top
 and the planned sizes were corrected to those figures. The cell limits are twice them, 128,000 and 16,000.
 Release 1.7, synthesized for 7.69 ns, has 50,177 logic cells (buffers and ties aside), 11,791 flops and 1,358
 clock gates in the top and 8,291 logic cells, 1,707 flops and 190 clock gates in the partition (signoff-top-30 and
-signoff-29, and the clock gating check). Release 1.8 adds five skid buffer entries and their selection, 3,963
-cells in the top's synthesis (55,668 against 51,705 cells and instances). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic
+signoff-29, and the clock gating check). Release 1.8 adds five skid buffer entries and their selection, about
+4,000 cells in the top's synthesis (``runs/skid.rst``). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic
 cells (signoff-top-27 and signoff-26), since synthesis takes faster and larger structures for the shorter
 period. The top fell from the first synthesis by one configuration pipeline for both rotation lanes and by clock
 gates in place of hold multiplexers (``runs/sizing.rst``).
@@ -921,8 +921,8 @@ Depth    +-2     +-4     +-8     +-8 at two hits per pixel
 =======  ======  ======  ======  =============================
 
 A deeper buffer does not fit the top. Each entry holds a 10-bit position, 48 bits of channel data, the repeat flag
-and the age order. With the oldest-entry search and the per-bank selection, 13 entries add 3,963 cells to the
-top's synthesis against 8, 14 entries add 4,538 and 16 add 6,217. At 14 entries and more the top's global route
+and the age order. With the oldest-entry search and the per-bank selection, 13 entries added 3,963 cells to the
+top's synthesis against 8 in the builds that decided the depth, 14 entries 4,538 and 16 entries 6,217. At 14 entries and more the top's global route
 kept about 6,000 tracks of overflow, against 194 at 13 (``runs/skid.rst``).
 
 Flag latency
