@@ -1,5 +1,5 @@
 module bin_arb #(
-  parameter int SKID_DEPTH = 13
+  parameter int SKID_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

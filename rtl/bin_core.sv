@@ -1,6 +1,6 @@
 module bin_core #(
   parameter int LANES = 2,
-  parameter int SKID_DEPTH = 13
+  parameter int SKID_DEPTH = 12
 ) (
   input  logic                clk,
   input  logic                rst_n,
