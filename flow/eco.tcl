@@ -39,6 +39,30 @@ proc net_pins {} {
     return $pins
 }
 
+# new and changed nets lose their old wires and are routed again, and the fill goes back in
+proc route_changed {before} {
+    global build fill_cells signal_layers route_top_layer
+    set block [ord::get_db_block]
+    set rerouted 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "eco: $rerouted nets routed again"
+    global_route -end_incremental
+    set_routing_layers -signal $signal_layers
+    detailed_route -output_drc $build/6_1_eco_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_supplies
+    check_antennas -report_file $build/6_1_eco_antenna.rpt
+}
+
 # extracted wires, from which the repairs start
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_1_eco_start.spef
@@ -79,6 +103,22 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # 2.85 ns at sign-off), so the slews are repaired once more after it.
 repair_design -slew_margin 30
 
+detailed_placement
+check_placement -verbose
+
+route_changed $before
+
+# A second pass on the extracted wires of the first: nets that the first pass routed again can take detours that
+# its estimates did not see (in a build with 12 skid entries a remapped a22oi_1 drove a 2.21 ns edge after its
+# net was routed again). The SRAM checks below also need the routed wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_1_eco_pass1.spef
+read_spef $build/6_1_eco_pass1.spef
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+repair_design -slew_margin 30
+
 # The SRAMs' typical and fast Liberty allow their inputs 0.476 and 0.38 ns, where a long wire keeps nearly its
 # slow-corner edge, and the repair reads the slow corner's limits alone. A buffer goes in front of each macro
 # input over 0.3 ns at the slow corner (top-50: the event buffer's A_DIN[20], 0.42 ns here and 0.45 ns at
@@ -97,33 +137,29 @@ foreach line [split $slews \n] {
     incr sram_buffers
 }
 puts "eco: $sram_buffers SRAM inputs buffered for slew"
+
+# The SRAMs' outputs allow 64 fF, which the repair does not hold them to either, and a read data register a
+# little away from its bank took 69 fF at sign-off (top-51: A_DOUT[14] of bank 1). A buffer goes behind each
+# macro output over 45 fF on the flow's extraction.
+set_max_capacitance 0.045 [current_design]
+sta::with_output_to_variable caps { report_check_types -max_capacitance -violators }
+set_max_capacitance 1.0 [current_design]
+set sram_drivers 0
+foreach line [split $caps \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    if {![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -buffer_name sram_load_$sram_drivers \
+        -net_name sram_load_$sram_drivers
+    incr sram_drivers
+}
+puts "eco: $sram_drivers SRAM outputs buffered for load"
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose
-
-# new and changed nets lose their old wires and are routed again
-set after [net_pins]
-set rerouted 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "eco: $rerouted nets routed again"
-global_route -end_incremental
-
-set_routing_layers -signal $signal_layers
-detailed_route -output_drc $build/6_1_eco_drc.rpt -top_routing_layer $route_top_layer -verbose 1
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies
-check_antennas -report_file $build/6_1_eco_antenna.rpt
+route_changed $before
 
 write_db $build/6_1_eco.odb
 write_def $build/6_1_eco.def
