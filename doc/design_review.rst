@@ -160,10 +160,10 @@ from the first global route of the top, and DR-19 to DR-21 from cases run agains
        jitter, repeat hits waiting for port A and same-bank pairs filled the buffer, and samples were dropped
        (SKID 0 to 7 in 60,000 cycles).
      - high
-     - ``SKID_DEPTH = 13``, the deepest that the top routes, sized from measurements of the RTL under steady
-       scans at 1 to 8 hits per pixel and up to 16 pixels of jitter (Specification, Skid buffer). It drops 0.06
-       to 0.33 cycles in a million at one hit per pixel, against 55 to 131 with 8 entries, which the Integration
-       notes list.
+     - ``SKID_DEPTH = 12``, the deepest that the top routes with margin, sized from measurements of the RTL
+       under steady scans at 1 to 8 hits per pixel and up to 16 pixels of jitter (Specification, Skid buffer).
+       It drops 0.25 to 0.95 cycles in a million at one hit per pixel, against 55 to 131 with 8 entries, which
+       the Integration notes list.
      - ``bench-skid-jitter`` (``skid_jitter`` as the workload run) and ``make -f tests/unit/skid.mk skid-rate``,
        both failing on release 1.7
    * - DR-20

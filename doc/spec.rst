@@ -159,7 +159,7 @@ The sweep's read has priority on port A. A repeat hit whose bank has its port A 
 enters the skid buffer. The sweep reads a bank at most once in two cycles, so such an entry finds port A free in
 the next cycle.
 
-The skid buffer holds at most ``SKID_DEPTH = 13`` entries (Skid buffer, under Sizes and budgets). A sample enters a place that was free at the start of
+The skid buffer holds at most ``SKID_DEPTH = 12`` entries (Skid buffer, under Sizes and budgets). A sample enters a place that was free at the start of
 the cycle, so a place freed by an entry served in the cycle takes a new entry only from the next cycle. A sample
 that finds no free place is dropped and counted (SKID). Skid entries are accepted samples, so the sweep waits for
 them (see Sweep).
@@ -864,8 +864,8 @@ lanes, with the function as specified, gave about 64,000 logic cells for the top
 and the planned sizes were corrected to those figures. The cell limits are twice them, 128,000 and 16,000.
 Release 1.7, synthesized for 7.69 ns, has 50,177 logic cells (buffers and ties aside), 11,791 flops and 1,358
 clock gates in the top and 8,291 logic cells, 1,707 flops and 190 clock gates in the partition (signoff-top-30 and
-signoff-29, and the clock gating check). Release 1.8 adds five skid buffer entries and their selection, about
-4,000 cells in the top's synthesis (``runs/skid.rst``). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic
+signoff-29, and the clock gating check). Release 1.8 adds four skid buffer entries and their selection, about
+3,100 cells in the top's synthesis (``runs/skid.rst``). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic
 cells (signoff-top-27 and signoff-26), since synthesis takes faster and larger structures for the shorter
 period. The top fell from the first synthesis by one configuration pipeline for both rotation lanes and by clock
 gates in place of hold multiplexers (``runs/sizing.rst``).
@@ -889,26 +889,27 @@ from repeat hits that find their bank's port A taken by the sweep's read, from s
 entries at once, and from the rule that no sample overtakes an older entry of its bank. A place freed in a cycle
 takes a new entry only in the next one.
 
-``SKID_DEPTH = 13`` is set from measurements on the RTL of the bins (``bin_core`` with the kit's memory model) under
+``SKID_DEPTH = 12`` is set from measurements on the RTL of the bins (``bin_core`` with the kit's memory model) under
 steady scans: both samples valid in every cycle of one rising line, sample n at raw position
 ``floor(u0 + n / k + j)`` for k hits per pixel, with j drawn uniformly from [-J, J) for J pixels of jitter
 (``tests/unit/skid.mk``, target ``skid-table``, 10 million cycles in five seeds for each row with two or more
 pixels of jitter and 2 million for the others). The largest occupancy, and the cycles with a drop per million
 where there were any, were:
 
-==============  ======  ======  ======  ==========  ==========  ==========
-Hits per pixel  +-0     +-1     +-2     +-4         +-8         +-16
-==============  ======  ======  ======  ==========  ==========  ==========
-1               0       0       12      12          13 (0.8)    13 (1.2)
-2               0       7       13      13 (0.3)    13 (0.4)    12 (0.1)
-4               0       7       10      9           9           10
-8               3       7       8       9           9           10
-==============  ======  ======  ======  ==========  ==========  ==========
+==============  ======  ======  ==========  ==========  ==========  ==========
+Hits per pixel  +-0     +-1     +-2         +-4         +-8         +-16
+==============  ======  ======  ==========  ==========  ==========  ==========
+1               0       0       12 (0.4)    12 (0.9)    12 (1.3)    12 (2.0)
+2               0       7       12 (0.4)    12 (0.9)    12 (1.0)    11 (0.6)
+4               0       7       10          9           9           10
+8               3       7       8           9           9           10
+==============  ======  ======  ==========  ==========  ==========  ==========
 
 Longer runs of the same streams (``scripts/skid_rate.py --long``, 100 million cycles at one hit per pixel and 50
-million at two) gave 0.06, 0.21 and 0.33 cycles with a drop per million at one hit per pixel with +-2, +-4 and +-8
-pixels of jitter, and 0.12 and 0.22 at two hits per pixel with +-4 and +-8. Drops are counted (SKID). The same
-measurement at other depths gives the cycles with a drop per million:
+million at two) gave 0.25, 0.82 and 0.95 cycles with a drop per million at one hit per pixel with +-2, +-4 and +-8
+pixels of jitter, and 0.46 and 0.56 at two hits per pixel with +-4 and +-8. Drops are counted (SKID). From four
+hits per pixel on, no row dropped a sample. The same measurement at other depths gives the cycles with a drop per
+million:
 
 =======  ======  ======  ======  =============================
 Depth    +-2     +-4     +-8     +-8 at two hits per pixel
@@ -921,9 +922,11 @@ Depth    +-2     +-4     +-8     +-8 at two hits per pixel
 =======  ======  ======  ======  =============================
 
 A deeper buffer does not fit the top. Each entry holds a 10-bit position, 48 bits of channel data, the repeat flag
-and the age order. With the oldest-entry search and the per-bank selection, 13 entries added 3,963 cells to the
-top's synthesis against 8 in the builds that decided the depth, 14 entries 4,538 and 16 entries 6,217. At 14 entries and more the top's global route
-kept about 6,000 tracks of overflow, against 194 at 13 (``runs/skid.rst``).
+and the age order. With the oldest-entry search and the per-bank selection, 12 entries added 3,110 cells to the
+top's synthesis against 8 in the builds that decided the depth, 13 entries 3,963, 14 entries 4,538 and 16
+entries 6,217. At 14 entries and more the top's global route kept about 6,000 tracks of overflow, and at 13 it
+ranged from 194 to 1,817 tracks between two netlists that differ in a few cells, where 12 kept 84 to 168
+(``runs/skid.rst``).
 
 Flag latency
 ~~~~~~~~~~~~

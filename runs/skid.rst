@@ -58,7 +58,26 @@ depth 16, routability  57,922      9,477                 +0.584 (placement)
 =====================  ==========  ====================  =========================
 
 Routability-driven incremental placement spread the arbiter further and made the overflow worse (9,477 tracks,
-and 16,722 with the target density lowered from 0.70 to 0.64), so the flow keeps its placement. 13 entries is the
-deepest buffer that routes, and release 1.8 takes it. Its residual drops are listed in the Integration notes. A
-deeper buffer needs a cheaper structure than the shared pool with an age matrix and four selections of 13 to 1,
-which was not tried.
+and 16,722 with the target density lowered from 0.70 to 0.64), so the flow keeps its placement.
+
+13 entries routed first: top-50 kept 194 tracks of overflow and signed off at +0.092 ns setup, with failures of
+its own that ``runs/faults_1_8.rst`` records. The first whole run of the release candidate (commit 93a8b7a, 13
+entries, top-51) then changed the event FIFO by a few gates (55,620 cells against 55,655), and its global route
+kept 1,817 tracks; after detailed routing and the routed repairs 95 endpoints still missed setup, by up to
+-0.353 ns (status counters in ``top_regs``, the rotation's radius, clock gates), and its sign-off was stopped. The
+same commit with 12 entries (grt-12b) kept 84 tracks, +0.107 ns at global routing and +0.170 ns after the routed
+repairs:
+
+=====================  ==========  ====================  =========================
+Build                  Top cells   Overflow (tracks)     Setup (ns)
+=====================  ==========  ====================  =========================
+top-50, depth 13       55,655      194                   +0.092 at sign-off
+top-51, depth 13       55,620      1,817                 -0.353 after the repairs
+grt-12b, depth 12      55,212      84                    +0.170 after the repairs
+=====================  ==========  ====================  =========================
+
+At 13 entries the band is at the edge of its routing, where a change of a few cells moves the overflow by a
+factor of ten, so release 1.8 takes 12 entries. Its drops are 0.25, 0.82 and 0.95 cycles a million at one hit
+per pixel with +-2, +-4 and +-8 pixels of jitter (100 million cycles each), and 0.46 and 0.56 at two hits with
++-4 and +-8 (50 million), listed in the Integration notes. A deeper buffer needs a cheaper structure than the
+shared pool with an age matrix and four selections of 12 to 1, which was not tried.
