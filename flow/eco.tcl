@@ -10,6 +10,11 @@ set_mode func
 read_constraints
 # shift mode times the enable here, so the functional mode holds it as sign-off does
 set_case_analysis 0 [get_ports scan_en]
+# The partition budgets give the top 75% of the core period up to a partition's input pin, which asks more of the
+# chain inputs from the south edge than the partitions' timing views do (top-52: u_chan1's scan_in[0] 0.14 ns over
+# its budget in flat timing, with +0.52 ns of slack against the view). The repairs see those ports 1 ns later.
+set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}[at_mean_arrival clk] -max 5.0 -add_delay $chain_inputs
 foreach {corner cell_corner sram_corner} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
     set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner.lib]
     foreach macro $sram_macros {
