@@ -2,7 +2,7 @@ Moundou-DDC specification
 =========================
 
 Moundou-DDC is the die-to-die scatter comparator of a patterned-wafer inspector's detection ASIC, built in
-IHP SG13G2 for a core clock of 130 MHz (release 1.7; releases up to 1.6.1 are the 118 MHz grade). The
+IHP SG13G2 for a core clock of 130 MHz (releases 1.7 and 1.8; releases up to 1.6.1 are the 118 MHz grade). The
 inspector scans the wafer in a spiral. Every core cycle the front end can deliver two spot samples, each with
 four 12-bit polarization channel values, a 20-bit radius and a 20-bit angle. The block converts each sample
 position to a die-relative pixel, accumulates the samples of a pixel, compares the pixel mean with the same pixel
@@ -627,18 +627,18 @@ core chain and then through a segment of the top's flip-flops, and chain 4 holds
 =======  ===============  ========  ====================================================================
 Chain    Clock            Flops     Content
 =======  ===============  ========  ====================================================================
-0 to 3   ``clk``          3,502     core chain (partition chain 0, 1,548 flip-flops) of ``u_chan0`` to
-                                    ``u_chan3``, then 1,954 of the top's core-domain flip-flops
-4        ``clk``          3,501     the remaining core-domain flip-flops of the top
-5        ``ring_clk``     204       the top's ring-domain flip-flops
-6        ``ring_clk``     636       ring chains (partition chain 1, 159 flip-flops) of ``u_chan0`` to
+0 to 3   ``clk``          3,566     core chain (partition chain 0, 1,548 flip-flops) of ``u_chan0`` to
+                                    ``u_chan3``, then 2,018 of the top's core-domain flip-flops
+4        ``clk``          3,566     the remaining core-domain flip-flops of the top
+5        ``ring_clk``     205       the top's ring-domain flip-flops
+6        ``ring_clk``     640       ring chains (partition chain 1, 160 flip-flops) of ``u_chan0`` to
                                     ``u_chan3``, in that order
 7        ``up_clk``       270       the top's uplink-domain flip-flops
 =======  ===============  ========  ====================================================================
 
-The lengths are those of release 1.7, as the stitching record of its top layout (top-47) states them and the scan
+The lengths are those of release 1.8, as the stitching record of its top layout (top-53) states them and the scan
 shift check (``make scan-top``) confirmed them. A pattern load takes as many shift cycles as the longest chain,
-3,502 (175 us at 20 MHz). Up to release 1.2 chain 4 held all 11,315 core-domain flip-flops of the top, and a load
+3,566 (178 us at 20 MHz). Up to release 1.2 chain 4 held all 11,315 core-domain flip-flops of the top, and a load
 took 11,315 cycles (566 us).
 
 In the RTL the partition ties ``scan_out`` to 0 and the top ties ``scan_out[4]``, ``[5]`` and ``[7]`` to 0, while
@@ -734,8 +734,9 @@ ddc_chan   clk         720 / 1,548                   1,361 / 1,548
 ddc_chan   ring_clk    117 / 159                     117 / 159
 =========  ==========  ============================  ============================
 
-The top has 1,358 clock gates and the partition 190 (release 1.4: 868 and 111), counted on the final netlists of
-commit 20916fc (``make gating-top gating-chan``). At each level one gate of the RTL drives only two or four gates
+The top has 1,390 clock gates and the partition 187 in release 1.8 (release 1.4: 868 and 111), counted on the
+final netlists of top-53 and route-19 (``make gating-top gating-chan``), with 11,261 of 12,113 and 1,478 of 1,708
+bits behind a gate. At each level one gate of the RTL drives only two or four gates
 that synthesis put behind it on the same enable (the partition's transfer counter, the top's last status counter).
 
 Memory and register activity
@@ -864,8 +865,8 @@ lanes, with the function as specified, gave about 64,000 logic cells for the top
 and the planned sizes were corrected to those figures. The cell limits are twice them, 128,000 and 16,000.
 Release 1.7, synthesized for 7.69 ns, has 50,177 logic cells (buffers and ties aside), 11,791 flops and 1,358
 clock gates in the top and 8,291 logic cells, 1,707 flops and 190 clock gates in the partition (signoff-top-30 and
-signoff-29, and the clock gating check). Release 1.8 adds four skid buffer entries and their selection, about
-3,100 cells in the top's synthesis (``runs/skid.rst``). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic
+signoff-29, and the clock gating check). Release 1.8 adds four skid buffer entries and their selection and
+synthesizes to 55,199 cells and instances at the top against release 1.7's 51,705 (``runs/skid.rst``). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic
 cells (signoff-top-27 and signoff-26), since synthesis takes faster and larger structures for the shorter
 period. The top fell from the first synthesis by one configuration pipeline for both rotation lanes and by clock
 gates in place of hold multiplexers (``runs/sizing.rst``).
