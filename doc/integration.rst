@@ -330,10 +330,20 @@ Known weaknesses and open items
   new pins, but it refuses such a net if it has a port or a macro pin, and it prunes a lost pin's wiring only on
   Metal1 to Metal3. A later change on such a net needs another connection point.
 * One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
-  load handshake, which no check at the ports can detect (commit b115e44).
-* Four mutants of the partition survive its mutant check, which catches 27 of 30 and 19 of 20 (signoff-21).
+  load handshake, which no check at the ports can detect (commit b115e44; mutant 92 of release 1.8's draw).
+* Two mutants of the top survive in release 1.8, which catches 28 of 30 (signoff-top-34): mutant 0 inverts the
+  age test of one pair of skid slots and mutant 29 lets one slot leave the buffer without its bank's access. Both
+  act only in the upper slots of the 12-entry buffer, which the sign-off bench's streams never fill (their skid
+  buffer holds at most 7 entries). ``skid_jitter`` (``bench-skid-jitter``) fills it to about 10 and caught neither
+  (both pass it on the mutant build of signoff-top-34). A stream that fills the buffer to 12 on one bank was not
+  written.
+* Five mutants of the partition survive its mutant check, which catches 27 of 30 and 18 of 20 (signoff-35).
   Mutants 12 and 90 move a load at a line start and the end of a commit across a core reset by less than one
   core cycle, against a handshake whose latency the specification leaves open (release 1.4's mutants 4 and 90).
-  Mutants 10 and 17 hold a counter's clock gate open, which changes no register. The RTL's assertions catch
-  mutants 10 and 17, and release 1.4's mutants 108 and 110, as faults of the configuration, but the mutant check
-  runs its mutants without assertions (Verification runs, Activity checks).
+  Mutants 10 and 17 hold a counter's clock gate open, which changes no register. Mutant 112 is the change of the
+  fault ``mutant_108`` (the reference store's quad fetch without a valid transfer), which the draw of release
+  1.8 numbers anew and counts among the control mutants. The RTL's assertions catch mutants 10, 17 and 112 as
+  faults of the configuration, but the mutant check runs its mutants without assertions (Verification runs,
+  Activity checks).
+* The unit bench of the event FIFO in ``tests/unit/front.mk`` (outside CI) does not build, since its file list
+  lacks the clock gate that the FIFO has held since release 1.5.

@@ -1,4 +1,4 @@
-Moundou-DDC release 1.7
+Moundou-DDC release 1.8
 =======================
 
 Moundou-DDC is the die-to-die scatter comparator of a wafer inspector's detection ASIC, built in IHP SG13G2,
@@ -7,89 +7,91 @@ pixels whose difference exceeds a threshold learned per angular sector. It is de
 ``ddc_top`` of 2726.88 x 2044.98 um, which holds nine SRAMs and four instances of the hardened partition
 ``ddc_chan`` with two SRAMs each.
 
-Release 1.7 is the 130 MHz grade: the core clock runs at 7.69 ns and each channel takes 260 MS/s, with release
-1.6's function, outline, pins, memories, partitions and spare cells. Release 1.6.1's position queue rule is part
-of its RTL, model and specification. Releases 1.6 and 1.6.1 are the 118 MHz grade and are rebuilt from tag
-``v1.6``.
+Release 1.8 mends three faults of release 1.7's RTL and lays out both levels again at the 130 MHz grade (7.69
+ns), with release 1.7's outline, pins, memories and spare plan. The skid buffer holds 12 entries in place of 8, a
+ring reset no longer clears a configuration that the core may still be loading, and ``evt_valid`` changes only on
+rising edges of ``up_clk`` while ``up_rst_n`` is high.
 
 Figures
 -------
 
 The figures come from the whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-fa2f147 (layouts route-18 and top-47; sign-off runs signoff-29 and signoff-top-30), and the limits are the
-specification's. Timing figures are the worst slack of the sign-off run over both modes and all three corners.
-Release 1.6's figures come from signoff-top-27 and signoff-26.
+cd00fff, carried on at commit ce9c476, which changes only the top's routed repairs, and at commit 09f9553, which
+corrects the specification's chain lengths (layouts route-19 and top-53; sign-off runs signoff-36 and
+signoff-top-34), and the limits are the specification's. Timing figures are the worst slack of the sign-off run over both modes and all three corners.
+Release 1.7's figures come from signoff-top-30 and signoff-29.
 
 ==============================  ============  ============  ======================  ============  ============
-Figure                          ddc_top 1.7   ddc_chan 1.7  Limit                   ddc_top 1.6   ddc_chan 1.6
+Figure                          ddc_top 1.8   ddc_chan 1.8  Limit                   ddc_top 1.7   ddc_chan 1.7
 ==============================  ============  ============  ======================  ============  ============
-Core clock (ns)                 7.69          7.69          7.69 (goal)             8.47          8.47
-Sustained rate (MS/s)           260.1         260.1         260 (goal)              236.1         236.1
-Power at the workload (mW)      69.11         7.39          89.2 and 8.66 (goals)   65.25         6.93
-Energy per sample (pJ)          265.7         28.4                                  276.4         29.4
-Setup slack (ns)                +0.436        +0.109        at least 0              +0.368        +0.558
-Hold slack (ns)                 +0.097        +0.071        at least 0              +0.076        +0.076
-Static IR drop (% of VDD)       0.30          0.065         2.0 and 1.0             0.28          0.063
-Logic cells                     50,177        8,291         128,000 and 16,000      49,456        8,237
+Core clock (ns)                 7.69          7.69          7.69 (goal)             7.69          7.69
+Sustained rate (MS/s)           260.1         260.1         260 (goal)              260.1         260.1
+Power at the workload (mW)      69.10         7.28          89.2 and 8.66 (goals)   69.11         7.39
+Energy per sample (pJ)          265.7         28.0                                  265.7         28.4
+Setup slack (ns)                +0.215        +0.104        at least 0              +0.436        +0.109
+Hold slack (ns)                 +0.061        +0.061        at least 0              +0.097        +0.071
+Static IR drop (% of VDD)       0.30          0.078         2.0 and 1.0             0.30          0.065
+Logic cells                     53,033        8,323         128,000 and 16,000      50,177        8,291
 Die area (mm2)                  5.576         0.515         outline at RTL freeze   5.576         0.515
-Line coverage                   99.0%         100%          90%                     98.7%         100%
-Branch coverage                 98.7%         99.6%         90%                     98.5%         99.6%
-Mutants caught                  30/30, 19/20  27/30, 19/20  85% and 70%             30/30, 19/20  27/30, 19/20
+Line coverage                   99.0%         100%          90%                     99.0%         100%
+Branch coverage                 98.7%         99.6%         90%                     98.7%         99.6%
+Mutants caught                  28/30, 19/20  27/30, 18/20  85% and 70%             30/30, 19/20  27/30, 19/20
 Faults caught                   3 of 3        4 of 4        all                     3 of 3        4 of 4
 ==============================  ============  ============  ======================  ============  ============
 
 The energy per sample is the power on the workload over the sustained rate per channel. The top's power
-includes its four partitions. The top's worst setup path is the bin arbiter's ``state`` into ``x1_occ``, and the
-partition's the reference store's read into ``word_self``, which the partition's timing view gives to the top as
-a minimum period of 7.568 ns at its clock pin.
+includes its four partitions. The top's worst setup path is the bin arbiter's sample position into the skid buffer's count
+``sk_count``, and its worst hold path the event FIFO's write address into the buffer's ``A_ADDR`` at the fast
+corner. The partition's worst setup path is the reference store's read into ``word_self``. The top holds 2,856
+more logic cells than release 1.7, most of them the four further skid entries and their selection.
 
 =================================  ======================  ==============  ===============================
 Figure                             Measured                Limit           Run
 =================================  ======================  ==============  ===============================
+Skid buffer, one hit per pixel     0.25, 0.82, 0.95        none stated     ``make -f tests/unit/skid.mk``,
+with +-2, +-4, +-8 pixels          drops a million cycles                  ``runs/skid.rst``
 Pins against the committed plan    251 and 147 as planned  every pin       ``make pins-top pins-chan``
-Spare cells, share of cell area    1.4% and 2.5%           1 to 3%         floorplan document
-Spare reach at 7.69 ns             170 um (top pitch 160)  above pitch     floorplan document, Spare cells
-Registers behind a clock gate      12,507 of 13,592, with  every group     ``make gating-top gating-chan``
+Registers behind a clock gate      12,739 of 13,821, with  every group     ``make gating-top gating-chan``
                                    94 spare flops
 Flag latency (cycles)              11                      12              ``make benches``
-Flat timing, setup and hold        +0.106, +0.071 ns       0               ``make flat-timing``
-Least budget margin                +0.057 ns               0               ``make flat-timing``
-Longest scan chain (flops)         3,502                   none            ``make scan-top``
+Flat timing, setup and hold        +0.102, +0.061 ns       0               ``make flat-timing``
+Least budget margin                +0.052 ns               0               ``make flat-timing``
+Longest scan chain (flops)         3,566                   none            ``make scan-top``
 Event buffer, one-channel burst    2,235 cycles (17.2 us)  none stated     ``make evt-burst``
-Kit's extra DRC rules, top         no marker               none            extra-drc-4 (40 minutes)
 =================================  ======================  ==============  ===============================
 
 Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
 ``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass on both layouts
-(``runs/own_checks.rst``). The kit's extra DRC rules are left out of the top's sign-off run, as the command does at
-a release of over 10,000 cells, and were run on the released top GDS by themselves (extra-drc-4,
-``runs/signoff_ddc_top.rst``). The starting point, the memory floor and the closure of the grade are recorded in
-``runs/grade_130.rst``.
+(``runs/own_checks.rst``). The kit's extra DRC rules were not run on release 1.8's top.
 
-Changes since release 1.6.1
----------------------------
+Changes since release 1.7
+-------------------------
 
-* The core clock is 7.69 ns in both levels' constraints and designs, with the setup uncertainty held at 0.2541 ns,
-  the crossing and reset bounds at one core period and the partition budgets at 60% and 75% of it (Specification,
-  Speed grades). Both configurations hold the goals ``period_ns`` at most 7.69 and ``bench_channel_msps`` at
-  least 260.
-* The position queue keeps a push that a pop of its cycle makes room for, in the RTL (``rtl/pos_queue.sv``) and
-  the reference model, as release 1.6.1 did by its metal-only change. The testbench takes ``posq_pop_push``, which
-  the sign-off bench of both levels runs in place of ``turn``, since the command takes at most twelve runs;
-  ``make benches`` runs all fifteen cases with the activity checkers. No other RTL changed: at 7.69 ns no placed
-  report named a failing path (``runs/freeze.rst``).
-* Both levels were synthesized, placed and routed again for 7.69 ns with the same scripts, pin plans and spare
-  plan. Synthesis for the shorter period gives 50,177 and 8,291 logic cells against 49,456 and 8,237.
-* Release 1.6.1's configuration, patches and edit list, its own checks and its hand-off stay at tag ``v1.6``. The
-  metal-only stage stays and takes a change by name (``make eco-metal eco-xor ECO=NAME``).
-* New studies: the SRAMs' timing against the period (``make sram-timing``), setup endpoints by unit and path class
-  (``make endpoints-chan endpoints-top``), the macros' clock arrival and read and write paths (``make
-  memory-paths-chan memory-paths-top``) and the event buffer's burst model (``make evt-burst``).
+* The skid buffer holds 12 entries (``SKID_DEPTH``). Release 1.7's 8 entries lost samples on steady scans at one
+  hit per pixel with two pixels of jitter, which the specification's earlier hand calculation called lossless. 12
+  entries drop 0.25 to 0.95 cycles in a million at one hit per pixel with two to eight pixels of jitter; 16 would
+  drop none at two and four pixels but do not fit the top's routing (``runs/skid.rst``). The specification's skid
+  sizing now gives the measurements.
+* A ring reset leaves the committed sets of the top and of each partition as they are while the load handshake is
+  busy, and returns them to their reset values on the first ring edge at which it is idle, so a COMMIT's load that
+  the reset cuts short reaches the core copies with the committed values or not at all. The partition's snapshot
+  address has no reset. The crossing waivers of both levels say so.
+* ``evt_valid`` comes from the output register. A core reset clears that register on the first rising edge of
+  ``up_clk`` after ``rst_n`` falls, and only the ``up_rst_n`` pin lowers the port at once.
+* New benches in ``make benches``, each failing on release 1.7 and passing now: ``bench-skid-jitter``,
+  ``bench-ring-reset-load`` and ``bench-evt-valid-reset``, with the cases ``skid_jitter`` and
+  ``ring_reset_load``. ``make -f tests/unit/skid.mk`` measures the skid buffer on the bins unit.
+* The routed repairs run in two passes, the second on the first pass's extracted wires, with buffers before SRAM
+  inputs whose edges are slow and behind SRAM outputs whose load is high (``runs/faults_1_8.rst``).
+* The documents take the corrections of the one-channel event burst (2,235 cycles at 130 MHz), the position
+  queue's interface row, the scan chain lengths, the NOTREADY row, the first sample counted after a core reset
+  and the bit ranges of MIN_COUNT and MARGIN.
+* The metal-only change stage stays in the tree outside the build and CI; it runs at tag ``v1.6``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes release 1.7's views into ``build/handoff``, and the manifest names the grade. The
+``make handoff`` writes release 1.8's views into ``build/handoff``, and the manifest names the grade. The
 netlists and parasitics are copied from the sign-off run of each level, and the constraints from the repository
 at the commit of the hand-off.
 
@@ -136,35 +138,59 @@ From a clean checkout, with ``PDK_ROOT`` and ``FLOW_HOME`` set and the tools ins
    make signoff
 
 builds both levels to GDS, signs off the partition and then the top, runs the project's own checks on both
-layouts, and writes the hand-off. Releases 1.6 and 1.6.1 are rebuilt from tag ``v1.6`` the same way, with both
-tops and both hand-offs. Their sign-off runs there fail the lock check on the testbench's list of run names, since
-the lock now holds release 1.7's testbench, which accepts ``posq_pop_push`` for every configuration. Release 1.5 is
-rebuilt from ``v1.5``, with the same lock failure, and older releases from their tags.
+layouts, and writes the hand-off. Release 1.7 is rebuilt from tag ``v1.7`` the same way (not run for this
+release), and older releases from their tags, whose sign-off runs fail the lock check on the testbench's list of
+run names.
 
 Open items
 ----------
 
-* No list of open items stands: no item of the sign-off or of the own checks is open.
-* The event buffer holds a one-channel burst of 2,235 separate defects at 130 MHz against 3,372 at 118 MHz, so the
-  118 MHz grade's single-channel burst does not fit (Specification, Flag FIFOs and event buffer). The other known
-  weaknesses are listed in the Integration notes (Known weaknesses and open items).
+* The skid buffer still drops samples on steady scans at one and two hits per pixel, 0.25 to 0.95 cycles in a
+  million (Specification, Skid buffer). The drops are counted (SKID).
+* The other known weaknesses are listed in the Integration notes (Known weaknesses and open items).
 
 Release
 -------
 
 =======  ==========================================================================
-Commit   fa2f147, the commit of every figure above; these notes were written after it
-Tag      ``v1.7``
-Before   releases 1.6 and 1.6.1, commit 36218b0, tags ``v1.6`` and ``v1.6.1``; release 1.5, commit 20916fc, tag
-         ``v1.5``; release 1.4, commit cf18ad3, tag ``v1.4``; release 1.3, commit a51c7a8, tag ``v1.3``; release 1.2,
-         commit 86435bf, tag ``v1.2``; release 1.1, commit 0a5dd5c, tag ``v1.1``; release 1.0, commit 953774c, tag
-         ``v1.0``
+Commit   09f9553, the commit of every figure above; these notes were written after it
+Tag      ``v1.8``
+Before   release 1.7, commit fa2f147, tag ``v1.7``; releases 1.6 and 1.6.1, commit 36218b0, tags ``v1.6`` and
+         ``v1.6.1``; release 1.5, commit 20916fc, tag ``v1.5``; release 1.4, commit cf18ad3, tag ``v1.4``; release
+         1.3, commit a51c7a8, tag ``v1.3``; release 1.2, commit 86435bf, tag ``v1.2``; release 1.1, commit 0a5dd5c,
+         tag ``v1.1``; release 1.0, commit 953774c, tag ``v1.0``
 =======  ==========================================================================
 
-An earlier whole run, of commit db72c0a (signoff-28 and signoff-top-29), built the same layouts byte for byte
-and gave the same sign-off figures. The two commits after it correct the specification's cell counts, which gave
-the synthesized netlists' cells with buffers (51,692 and 8,463) as logic cells, and make the hand-off manifest
-name the grade, so the release was run again whole on commit fa2f147.
+Release 1.7
+-----------
+
+Release 1.7 is the 130 MHz grade: the core clock runs at 7.69 ns and each channel takes 260 MS/s, with release
+1.6's function, outline, pins, memories, partitions and spare cells, and release 1.6.1's position queue rule in
+its RTL, model and specification. Its figures are those of the table above, from the whole run of commit fa2f147
+(layouts route-18 and top-47; sign-off runs signoff-29 and signoff-top-30, both SIGNOFF PASS and PASS with
+``--release``). Its top's worst setup path was the bin arbiter's ``state`` into ``x1_occ`` and the partition's the
+reference store's read into ``word_self``. The kit's extra DRC rules passed on its top GDS (extra-drc-4). An
+earlier whole run, of commit db72c0a, built the same layouts byte for byte.
+
+Changes from release 1.6.1 to 1.7
+---------------------------------
+
+* The core clock is 7.69 ns in both levels' constraints and designs, with the setup uncertainty held at 0.2541 ns,
+  the crossing and reset bounds at one core period and the partition budgets at 60% and 75% of it (Specification,
+  Speed grades). Both configurations hold the goals ``period_ns`` at most 7.69 and ``bench_channel_msps`` at
+  least 260.
+* The position queue keeps a push that a pop of its cycle makes room for, in the RTL (``rtl/pos_queue.sv``) and
+  the reference model, as release 1.6.1 did by its metal-only change. The testbench takes ``posq_pop_push``, which
+  the sign-off bench of both levels runs in place of ``turn``, since the command takes at most twelve runs;
+  ``make benches`` runs all fifteen cases with the activity checkers. No other RTL changed: at 7.69 ns no placed
+  report named a failing path (``runs/freeze.rst``).
+* Both levels were synthesized, placed and routed again for 7.69 ns with the same scripts, pin plans and spare
+  plan. Synthesis for the shorter period gives 50,177 and 8,291 logic cells against 49,456 and 8,237.
+* Release 1.6.1's configuration, patches and edit list, its own checks and its hand-off stay at tag ``v1.6``. The
+  metal-only stage stays and takes a change by name (``make eco-metal eco-xor ECO=NAME``).
+* New studies: the SRAMs' timing against the period (``make sram-timing``), setup endpoints by unit and path class
+  (``make endpoints-chan endpoints-top``), the macros' clock arrival and read and write paths (``make
+  memory-paths-chan memory-paths-top``) and the event buffer's burst model (``make evt-burst``).
 
 Releases 1.6 and 1.6.1
 ----------------------

@@ -136,6 +136,27 @@ route-18    ddc_chan  6_final   +0.125    0.000     +0.093    0          0      
 signoff-29  ddc_chan  sign-off  +0.109    0.000     +0.071    0          0      207,651                 88.2%
 top-47      ddc_top   6_1_eco   +0.503    0.000     +0.104    181        0      n/r                     n/r
 top-47      ddc_top   sign-off  +0.436    0.000     +0.097    181        0      1,390,661               78.8%
+route-19    ddc_chan  6_final   +0.104    0.000     +0.084    0          0      n/r                     n/r
+signoff-32  ddc_chan  sign-off  +0.104    0.000     +0.061    0          0      208,077                 n/r
+top-48      ddc_top   5_1_grt   -0.889    -323.461  +0.076    6,180      n/r    n/r                     n/r
+top-48      ddc_top   5_route   n/r       n/r       n/r       6,180      967    n/r                     n/r
+grt-8       ddc_top   5_1_grt   +0.312    0.000     +0.100    181        n/r    n/r                     n/r
+grt-12      ddc_top   5_1_grt   +0.070    0.000     +0.101    168        n/r    n/r                     n/r
+grt-13      ddc_top   5_1_grt   +0.127    0.000     +0.100    194        n/r    n/r                     n/r
+grt-14      ddc_top   5_1_grt   -0.892    -211.586  +0.082    5,986      n/r    n/r                     n/r
+grt-16r     ddc_top   5_1_grt   n/r       n/r       n/r       9,477      n/r    n/r                     n/r
+grt-16d     ddc_top   5_1_grt   n/r       n/r       n/r       16,470     n/r    n/r                     n/r
+top-49      ddc_top   6_1_eco   +0.133    0.000     +0.042    194        0      n/r                     n/r
+top-50      ddc_top   sign-off  +0.092    0.000     +0.031    194        0      1,445,900               n/r
+top-51      ddc_top   5_1_grt   -0.231    -14.528   +0.097    1,817      n/r    n/r                     n/r
+top-51      ddc_top   6_1_eco   -0.353    -8.247    +0.085    1,817      0      n/r                     n/r
+grt-12b     ddc_top   6_1_eco   +0.393    0.000     +0.103    84         0      n/r                     n/r
+signoff-35  ddc_chan  sign-off  +0.104    0.000     +0.061    0          0      208,077                 n/r
+top-52      ddc_top   6_1_eco   +0.393    0.000     +0.103    84         0      n/r                     n/r
+top-52      ddc_top   sign-off  +0.261    0.000     +0.075    84         0      1,418,044               n/r
+top-53      ddc_top   6_1_eco   +0.380    0.000     +0.085    84         0      n/r                     n/r
+signoff-36  ddc_chan  sign-off  +0.104    0.000     +0.061    0          0      208,077                 n/r
+top-53      ddc_top   sign-off  +0.215    0.000     +0.061    84         0      1,418,091               n/r
 ==========  ========  ========  ========  ========  ========  =========  =====  ======================  ======
 
 n/r: not run or not recorded. The placement runs are described in :doc:`placement`, the partition's layout
@@ -200,7 +221,27 @@ byte and signed them off (signoff-28 and signoff-top-29, both SIGNOFF PASS, and 
 release is the whole run of commit fa2f147, which corrects the specification's cell counts and names the grade in
 the hand-off manifest: it gave the same DEFs again and signed them off with the same figures (signoff-29 and
 signoff-top-30); the sign-off rows are theirs. extra-drc-3 ran the kit's
-extra DRC rules on release 1.6.1's GDS rebuilt from tag ``v1.6``, and extra-drc-4 on release 1.7's top. The
+extra DRC rules on release 1.6.1's GDS rebuilt from tag ``v1.6``, and extra-drc-4 on release 1.7's top.
+
+Release 1.8 mends three faults in the RTL (:doc:`skid`, :doc:`faults_1_8`). route-19 is the partition with the
+ring reset mend; its first sign-off runs failed the gate-level runs on ``evt_valid`` (signoff-30) and the record
+of release 1.7's figures (signoff-31), signoff-32 passed and recorded, and signoff-33 passed again with the top's
+13-entry RTL. top-48 is the top with 16 skid entries, whose detailed routing did not close. grt-8 to grt-16d are
+placements and global routes of the top alone for the skid depth: grt-8 is release 1.7 rebuilt from tag ``v1.7``,
+the others the head with 12, 13, 14 and 16 entries, grt-16r with routability-driven placement and grt-16d with it
+and a lower target density (their flow reported no slack). top-49 and top-50 are the 13-entry top: top-49 was not
+signed off, and top-50's row is its sign-off signoff-top-31, which failed the crossing, electrical and SDC checks
+(:doc:`faults_1_8`) and the levels check after its RTL was edited during the run. top-51 is the first whole run of
+the release candidate, commit 93a8b7a, whose partition passed (signoff-34) and whose top was stopped before its
+sign-off ended. grt-12b is the head with 12 entries through the routed repairs in two passes (+0.170 ns after one
+pass). The whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit cd00fff built
+route-19 again byte for byte (signoff-35) and top-52, which grt-12b had given before, signed off by signoff-top-32
+(SIGNOFF PASS); its own checks then failed flat timing on one partition budget (``runs/own_checks.rst``), and the
+run was stopped there. Release 1.8 is that run carried on at commit ce9c476, which changes the top's routed
+repairs alone: it kept route-19 and signoff-35 and made top-53 from the routed repairs on, signed off by
+signoff-top-33 (SIGNOFF PASS), and its own checks passed. At commit 09f9553, which corrects the specification's
+chain lengths, the run signed both levels off again on the same layouts (signoff-36 and signoff-top-34), whose
+rows are top-53's sign-off row and signoff-36. The
 hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.

@@ -406,3 +406,50 @@ energy per sample fell from 29.4 to 28.4 pJ. The mutant survivors are release 1.
 figures that the run recorded::
 
    SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels
+
+Release 1.8
+-----------
+
+The partition of release 1.8 changes in ``chan_regs`` alone: the committed set keeps its values through a ring
+reset until the load handshake is idle, and the snapshot address has no reset. route-19 is its layout. The
+working build's first run (signoff-30) failed the gate-level runs, all of them from one random start and from all
+ones, on ``evt_valid`` of the top's RTL at the first uplink edge of the reset::
+
+   FAIL  gatesim      0 of 24 items passed, 222 s
+         fail synth/test=workload: fails from seed3, ones: BENCH FAIL, after: ERROR 7000 workload: evt_valid high
+         during a reset
+
+which the top's mend answered (``runs/faults_1_8.rst``). signoff-31 then failed only the record of release 1.7's
+figures, signoff-32 passed and recorded, and signoff-33 passed with the top's 13-entry RTL. The whole run of
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit cd00fff built route-19 again byte for byte
+(DEF sha256 8a8291bddac4...) and passed (signoff-35). The release commit ce9c476 changes the top's routed repairs
+alone, so the run carried on there kept this result::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+===========================  ==============  ==============
+Figure                       signoff-29      signoff-35
+===========================  ==============  ==============
+Core clock                   7.69 ns         7.69 ns
+Sustained rate               260.1 MS/s      260.1 MS/s
+Power at the workload        7.39 mW         7.28 mW
+Setup slack                  +0.109 ns       +0.104 ns
+Hold slack                   +0.071 ns       +0.061 ns
+Static drop                  0.065%          0.078%
+Logic cells                  8,291           8,323
+Cell area                    207,651 um2     208,077 um2
+Lines, branches covered      100%, 99.6%     100%, 99.6%
+Mutants caught               27/30, 19/20    27/30, 18/20
+Faults                       4 of 4          4 of 4
+===========================  ==============  ==============
+
+The goals of at most 7.69 ns, at least 260 MS/s and at most 8.66 mW pass. The worst setup path is again the
+reference store's read into ``word_self`` (``u_store.u_ram.u_macro/A_DOUT[14]``), and the worst hold path at the
+slow corner the histogram's clear flag into the macro's ``B_DIN[6]``. The energy per sample is 28.0 pJ. The draw
+of release 1.8 adds mutant 112 to the survivors 10, 12, 17 and 90; it is the change of the fault ``mutant_108``,
+which the RTL's assertion catches (Integration notes, Known weaknesses).
+
+At commit 09f9553 the run signed the partition off again on the same layout (signoff-36), with the same figures,
+and ``signoff run --release`` on its results gave::
+
+   RELEASECHAN

@@ -58,7 +58,7 @@ depth 16, routability  57,922      9,477                 +0.584 (placement)
 =====================  ==========  ====================  =========================
 
 Routability-driven incremental placement spread the arbiter further and made the overflow worse (9,477 tracks,
-and 16,722 with the target density lowered from 0.70 to 0.64), so the flow keeps its placement.
+and 16,470 with the target density lowered from 0.70 to 0.64), so the flow keeps its placement.
 
 13 entries routed first: top-50 kept 194 tracks of overflow and signed off at +0.092 ns setup, with failures of
 its own that ``runs/faults_1_8.rst`` records. The first whole run of the release candidate (commit 93a8b7a, 13

@@ -191,6 +191,28 @@ register's value. Mutants 108 and 110 of release 1.4 no longer come up in the dr
 draw in signoff-top-21 left mutants 6, 17 and 107 beside 91; the whole run's draw, on the later RTL,
 leaves 91 alone, and the faults of the three stay.
 
+Release 1.8
+-----------
+
+Three benches of the project's own were added with the mends, each run first on the RTL of release 1.7 (tag
+``v1.7``), where it fails, and then on the mended RTL, where it passes (``tb/README.rst``):
+
+=========================  ==============================================  =====================================
+Bench                      Release 1.7                                     Release 1.8
+=========================  ==============================================  =====================================
+``bench-skid-jitter``      SKID 3, histogram words off by one              every sample accepted, 260.1 MS/s
+``bench-ring-reset-load``  core origin 0 and 400 OFFGRID in 31 of 62 top   62 and 62 trials with the copies
+                           trials, reset values in 30 of 62 partition      kept, 31 and 29 of them with the load
+                           trials                                          taken after the reset
+``bench-evt-valid-reset``  ``evt_valid`` falls with ``rst_n`` in all 8     every change on a rising edge of
+                           trials                                          ``up_clk``
+=========================  ==============================================  =====================================
+
+``make -f tests/unit/skid.mk skid-rate`` loses samples in 7 of 8 runs with 8 entries (``skid-rate-bad``) and in
+none with 12. The activity checkers now model the committed set's clear after a ring reset. The mutant draw of
+release 1.8 (signoff-36 and signoff-top-34) leaves partition survivors 10, 12, 17, 90 and 112 and top survivors 0,
+29 and 92, which the Integration notes list.
+
 Model checking
 --------------
 
