@@ -452,4 +452,6 @@ which the RTL's assertion catches (Integration notes, Known weaknesses).
 At commit 09f9553 the run signed the partition off again on the same layout (signoff-36), with the same figures,
 and ``signoff run --release`` on its results gave::
 
-   RELEASECHAN
+   SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels
+
+with its figures equal to those recorded (record: 18 of 18) and the locked files compared (lock: 3 of 3).
