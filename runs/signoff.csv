@@ -2,35 +2,35 @@ name,figure,value
 ddc_chan,bench_channel_msps,260.1
 ddc_chan,bench_traffic_end_ns,74348
 ddc_chan,bench_traffic_start_ns,28208
-ddc_chan,cell_area_um2,207651
+ddc_chan,cell_area_um2,208077
 ddc_chan,core_area_um2,505953
 ddc_chan,die_area_um2,514985
-ddc_chan,excepted_endpoints,2099
+ddc_chan,excepted_endpoints,2096
 ddc_chan,exceptions,7
-ddc_chan,hold_slack_ns,0.07094
+ddc_chan,hold_slack_ns,0.060882
 ddc_chan,max_delays_ns,7.69
 ddc_chan,period_ns,7.69
-ddc_chan,power_mw,7.38893
-ddc_chan,setup_slack_ns,0.108714
-ddc_chan,synth_cells,8463
-ddc_chan,timed_endpoints,10862
-ddc_chan,wire_length_um,523758
+ddc_chan,power_mw,7.27675
+ddc_chan,setup_slack_ns,0.104444
+ddc_chan,synth_cells,8511
+ddc_chan,timed_endpoints,10769
+ddc_chan,wire_length_um,520675
 ddc_top,bench_channel_msps,260.1
 ddc_top,bench_traffic_end_ns,74348
 ddc_top,bench_traffic_start_ns,28208
-ddc_top,cell_area_um2,1.39066e+06
+ddc_top,cell_area_um2,1.41809e+06
 ddc_top,core_area_um2,5.54993e+06
 ddc_top,die_area_um2,5.57642e+06
-ddc_top,excepted_endpoints,30684
+ddc_top,excepted_endpoints,31445
 ddc_top,exceptions,19
-ddc_top,hold_slack_ns,0.096922
+ddc_top,hold_slack_ns,0.06086
 ddc_top,max_delays_ns,7.69
 ddc_top,period_ns,7.69
-ddc_top,power_mw,69.1077
-ddc_top,setup_slack_ns,0.435911
-ddc_top,synth_cells,51692
-ddc_top,timed_endpoints,68969
-ddc_top,wire_length_um,4.57421e+06
+ddc_top,power_mw,69.1009
+ddc_top,setup_slack_ns,0.215011
+ddc_top,synth_cells,55199
+ddc_top,timed_endpoints,70726
+ddc_top,wire_length_um,4.67832e+06
 ddc_top-ninth,bench_channel_msps,236.1
 ddc_top-ninth,bench_traffic_end_ns,79424
 ddc_top-ninth,bench_traffic_start_ns,28604
