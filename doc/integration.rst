@@ -194,7 +194,7 @@ Macro                           Count   Port A                             Port 
 The reference store and the histogram hold arbitrary data after power-up or a scan shift, and each core reset
 clears both before ``cfg_ready`` rises. Each row's macro names end in ``_c2_bm_bist``.
 
-At 130 MHz the reference store's read is the partition's worst path (+0.109 ns at sign-off), and the partition's
+At 130 MHz the reference store's read is the partition's worst path (+0.104 ns at sign-off in release 1.8), and the partition's
 timing view gives it as a minimum period at the partition's clock pin, 7.568 ns at the slow corner. The floorplan
 document (Memory paths) gives each memory path and where the clock trees clock each macro.
 
@@ -291,7 +291,8 @@ Known weaknesses and open items
   ``ring_in`` at the top and eight of the partition's fifteen buses (``pix_sum`` and ``flag_pixel`` among them) are
   out of order too. The 130 MHz grade keeps the plans, so that its pins stand where release 1.6's do. A later
   revision of the plans would put each bus in bit order, which costs a neighbour's wiring a change.
-* At 130 MHz the partition's worst path is the reference store's read into ``word_self``, +0.109 ns at sign-off.
+* At 130 MHz the partition's worst path is the reference store's read into ``word_self``, +0.104 ns at sign-off
+  (signoff-36).
   The macro's read alone needs 7.33 ns at the slow corner with the late derate, so this layout allows about
   7.58 ns, and a faster grade would need the hold multiplexer taken off the macro's output or another register
   stage behind it.
