@@ -195,7 +195,7 @@ The reference store and the histogram hold arbitrary data after power-up or a sc
 clears both before ``cfg_ready`` rises. Each row's macro names end in ``_c2_bm_bist``.
 
 At 130 MHz the reference store's read is the partition's worst path (+0.104 ns at sign-off in release 1.8), and the partition's
-timing view gives it as a minimum period at the partition's clock pin, 7.568 ns at the slow corner. The floorplan
+timing view gives it as a minimum period at the partition's clock pin (7.568 ns at the slow corner in release 1.7). The floorplan
 document (Memory paths) gives each memory path and where the clock trees clock each macro.
 
 Pins
