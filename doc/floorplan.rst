@@ -239,18 +239,18 @@ in place of the RTL's constant or the partition's output.
 =====  ================================================  =========  ==========================================
 Chain  Flops                                             Clock      Stitched
 =====  ================================================  =========  ==========================================
-0-3    partition ``K`` core, then 1,953 or 1,954 of the  clk        in each partition, chain 0, then at the
-       top's core flops                                             top behind ``u_chanK/scan_out[0]``
-4      the other 3,501 core flops of the top             clk        at the top
+0-3    partition ``K`` core, then the top's core flops   clk        in each partition, chain 0, then at the
+                                                                    top behind ``u_chanK/scan_out[0]``
+4      the other core flops of the top                   clk        at the top
 5      the top's ring flops                              ring_clk   at the top
 6      partition ring flops                              ring_clk   in each partition (chain 1), daisy-chained
                                                                     by the RTL
 7      the top's uplink flops                            up_clk     at the top
 =====  ================================================  =========  ==========================================
 
-No chain crosses a clock domain, so none needs a lockup latch, and no chain ends on a synchronizer's
-first stage. The layout log records each chain with its parts and its length, which the scan shift check
-expects.
+The specification gives the chain lengths (Scan test, Chains). No chain crosses a clock domain, so none needs a
+lockup latch, and no chain ends on a synchronizer's first stage. The layout log records each chain with its parts
+and its length, which the scan shift check expects.
 
 The spare flops (see Spare cells) are placed after the stitch and stay plain ``sg13g2_dfrbp_1`` on no chain.
 

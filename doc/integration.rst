@@ -75,7 +75,7 @@ Reset           Clock         What it does alone
                               are dropped and counted (NOTREADY) until STATUS bit 2 is 1. The ring keeps
                               running, and the snapshot registers keep the last snapshot.
 ``ring_rst_n``  ``ring_clk``  Clears every ring node, the shadow set and HIST_ADDR, and the committed set
-                              once the load handshake is idle (16 ring cycles).
+                              once the load handshake is idle (Interface, Resets).
                               ``ring_out`` is 0x00 and a frame in the ring is lost. The snapshot registers
                               read 0 until the next snapshot. Traffic and the core's copies are not
                               affected. A header taken on the third rising edge of ``ring_clk`` after the

@@ -420,7 +420,7 @@ Reset alone        What the other domains see, and the first cycle after it ends
                    ``rst_n`` rises are not counted. From the third edge on, every valid sample is.
 ``ring_rst_n``     ``ring_out`` is 0x00 and a frame in the ring is lost. The shadow set and HIST_ADDR return
                    to their reset values at once. The committed set returns to its reset values once the load
-                   handshake is idle, at most 16 rising edges of ``ring_clk`` after the port rises, so a load in
+                   handshake is idle, on the 18th rising edge of ``ring_clk`` after the port rises, so a load in
                    flight reaches the core copies with the committed values or not at all. The snapshot registers
                    read 0 until the next snapshot, while the core copies and the traffic are not affected. A header
                    taken on the third rising edge of ``ring_clk`` after the port rises, or later, is served.
