@@ -337,8 +337,10 @@ ci: ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early
 ci-parts:
 	@echo ci-signoff-top ci-signoff-chan ci-flow ci-equivalence ci-early-chan ci-early-top ci-floorplan ci-benches ci-checks
 
-# the benches of the project's own on the RTL, with the runs that must fail
+# the benches of the project's own on the RTL, with the runs that must fail, and the skid buffer's steady scans on
+# the bins unit, which must lose samples on a 4-entry buffer
 ci-benches: benches
+	$(MAKE) -f tests/unit/skid.mk skid-steady skid-steady-bad
 
 # the pin plan script, the pin check, the hand-off manifest, the stricter antenna check, the unit latch check, the
 # clock gating check (an ungated group and a tied clock without a reason) and the power breakdown against inputs

@@ -817,8 +817,9 @@ class Arbitration:
 
 def replay_banks(builder, config, first):
     # One access a bank per cycle, to the bank's oldest skid entry, then sample 0 or the merged pair, then sample 1.
-    # A served entry frees its slot in the next cycle. The sweep's reads of port A are left out, so every cycle in
-    # which the skid buffer is in use must come at least 2 x lag cycles after the head last moved.
+    # New entries take the places free at the start of the cycle and at most one place of an entry served in it. The
+    # sweep's reads of port A are left out, so every cycle in which the skid buffer is in use must come at least
+    # 2 x lag cycles after the head last moved.
     skid = []
     hits = {}
     drops = []
@@ -855,7 +856,7 @@ def replay_banks(builder, config, first):
                 hits[pos] = hits.get(pos, 0) + 1
         drops.append(count)
 
-        space = SKID_DEPTH - len(skid)
+        space = SKID_DEPTH - len(skid) + min(len(served), 1)
         skid = [pos for index, pos in enumerate(skid) if index not in served]
         kept = pushed[:space]
         lost += len(pushed) - len(kept)

@@ -161,6 +161,9 @@ module bin_arb #(
   logic [47:0]  x0_pol;
   logic         x0_occ;
   logic         x0_repeat;
+  logic         x0_need;
+  logic         x0_stage0;
+  logic         x0_stage1;
   logic         x1_valid;
   logic [9:0]   x1_pos;
   logic [18:0]  x1_place;
@@ -168,6 +171,9 @@ module bin_arb #(
   logic [47:0]  x1_pol;
   logic         x1_occ;
   logic         x1_repeat;
+  logic         x1_need;
+  logic         x1_stage0;
+  logic         x1_stage1;
   logic         merge;
 
   // skid buffer: slots, with an age order between them
@@ -176,6 +182,9 @@ module bin_arb #(
   logic [47:0]  sk_pol [SKID_DEPTH];
   logic [SKID_DEPTH-1:0] sk_occ;
   logic [SKID_DEPTH-1:0] sk_repeat;
+  logic [SKID_DEPTH-1:0] sk_need;
+  logic [SKID_DEPTH-1:0] sk_stage0;
+  logic [SKID_DEPTH-1:0] sk_stage1;
   logic [SKID_DEPTH-1:0] sk_older [SKID_DEPTH];
   logic [SKID_DEPTH-1:0] sk_oldest;
   logic [SKID_DEPTH-1:0] sk_served;
@@ -187,18 +196,25 @@ module bin_arb #(
   logic [9:0]   sk_cand_pos [4];
   logic [47:0]  sk_cand_pol [4];
   logic [3:0]   sk_cand_repeat;
+  logic [3:0]   sk_cand_need;
+  logic [SKID_DEPTH-1:0] sk_reuse;
+  logic [SKID_DEPTH-1:0] put0;
+  logic [SKID_DEPTH-1:0] put1;
+  logic         free1;
+  logic         free2;
+  logic         any_served;
   logic [2:0]   served;
 
   logic [3:0]   sel_skid;
   logic [3:0]   sel_x0;
   logic [3:0]   sel_x1;
+  logic [3:0]   op_need;
   logic         x0_go;
   logic         x1_go;
   logic         push0;
   logic         push1;
   logic         keep0;
   logic         keep1;
-  logic [PW:0]  space;
 
   // the lanes are registered once more, so the window test starts from flops placed next to it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -449,11 +465,15 @@ module bin_arb #(
       x1_valid <= 1'b0;
       x0_occ <= 1'b0;
       x1_occ <= 1'b0;
+      x0_stage1 <= 1'b0;
+      x1_stage1 <= 1'b0;
     end else begin
       x0_valid <= acc0;
       x1_valid <= acc1;
       x0_occ <= look_occ0[c0_pos[1:0]];
       x1_occ <= look_occ1[c1_pos[1:0]];
+      x0_stage1 <= set_before(c0_pos[9:0], issued, issued_addr);
+      x1_stage1 <= set_before(c1_pos[9:0], issued, issued_addr);
     end
   end
 
@@ -480,15 +500,26 @@ module bin_arb #(
     return valid[pos[1:0]] && addr[8 * pos[1:0] +: 8] == pos[9:2];
   endfunction
 
-  assign x0_repeat = x0_occ || set_before(x0_pos, issued, issued_addr);
-  assign x1_repeat = x1_occ || set_before(x1_pos, issued, issued_addr);
+  // A repeat hit reads port A unless one of the two accesses ahead of it in its bank's pipeline writes its word, in
+  // which case the bank forwards that result. Only a read needs port A free of the sweep. The access issued in the
+  // cycle before is in the bank's first stage (issued); the one issued two cycles before is in the second, which held
+  // it as the first stage in the cycle before, so each waiting sample registers its match with the first stage for
+  // one cycle (stage1).
+  assign x0_stage0 = set_before(x0_pos, issued, issued_addr);
+  assign x1_stage0 = set_before(x1_pos, issued, issued_addr);
+  assign x0_repeat = x0_occ || x0_stage0;
+  assign x1_repeat = x1_occ || x1_stage0;
+  assign x0_need = x0_repeat && !x0_stage0 && !x0_stage1;
+  assign x1_need = x1_repeat && !x1_stage0 && !x1_stage1;
   assign merge = x0_valid && x1_valid && x0_pos == x1_pos;
 
   // the oldest entry of each bank is its candidate
   always_comb begin
     sk_bank = '0;
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      sk_repeat[i] = sk_occ[i] || set_before(sk_pos[i], issued, issued_addr);
+      sk_stage0[i] = set_before(sk_pos[i], issued, issued_addr);
+      sk_repeat[i] = sk_occ[i] || sk_stage0[i];
+      sk_need[i] = sk_repeat[i] && !sk_stage0[i] && !sk_stage1[i];
       if (sk_valid[i]) begin
         sk_bank[sk_pos[i][1:0]] = 1'b1;
       end
@@ -505,11 +536,13 @@ module bin_arb #(
       sk_cand_pos[b] = '0;
       sk_cand_pol[b] = '0;
       sk_cand_repeat[b] = 1'b0;
+      sk_cand_need[b] = 1'b0;
       for (int i = 0; i < SKID_DEPTH; i++) begin
         if (sk_oldest[i] && sk_pos[i][1:0] == 2'(b)) begin
           sk_cand_pos[b] = sk_cand_pos[b] | sk_pos[i];
           sk_cand_pol[b] = sk_cand_pol[b] | sk_pol[i];
           sk_cand_repeat[b] = sk_cand_repeat[b] | sk_repeat[i];
+          sk_cand_need[b] = sk_cand_need[b] | sk_need[i];
         end
       end
     end
@@ -525,19 +558,22 @@ module bin_arb #(
         op_addr[8 * b +: 8] = sk_cand_pos[b][9:2];
         op_data0[48 * b +: 48] = sk_cand_pol[b];
         op_repeat[b] = sk_cand_repeat[b];
+        op_need[b] = sk_cand_need[b];
       end else if (sel_x0[b]) begin
         op_addr[8 * b +: 8] = x0_pos[9:2];
         op_data0[48 * b +: 48] = x0_pol;
         op_repeat[b] = x0_repeat;
+        op_need[b] = x0_need;
       end else begin
         op_addr[8 * b +: 8] = x1_pos[9:2];
         op_data0[48 * b +: 48] = x1_pol;
         op_repeat[b] = x1_repeat;
+        op_need[b] = x1_need;
       end
       op_data1[48 * b +: 48] = x1_pol;
       op_two[b] = sel_x0[b] && merge;
       // the sweep's read has priority on port a, and its later reads of a quad on the word
-      op_issue[b] = (sel_skid[b] || sel_x0[b] || sel_x1[b]) && !(op_repeat[b] && sweep_rd[b]);
+      op_issue[b] = (sel_skid[b] || sel_x0[b] || sel_x1[b]) && !(op_need[b] && sweep_rd[b]);
       op_issue[b] = op_issue[b] && !(late_rd[b] && late_addr[8 * b +: 8] == op_addr[8 * b +: 8]);
     end
   end
@@ -547,8 +583,9 @@ module bin_arb #(
   assign push0 = x0_valid && !x0_go;
   assign push1 = x1_valid && !x1_go;
 
-  // new entries take slots that were free at the start of the cycle; a slot served in the cycle is free in the next,
-  // so the late grant does not steer the choice of slot
+  // New entries take places that were free at the start of the cycle, and at most one place of an entry served in
+  // the cycle: the oldest entry of the lowest bank that serves one. Places free at the start come first, so the late
+  // grant steers only the choice of the reused place.
   always_comb begin
     served = '0;
     for (int i = 0; i < SKID_DEPTH; i++) begin
@@ -565,17 +602,45 @@ module bin_arb #(
         slot0[i] = 1'b1;
       end
     end
+    sk_reuse = '0;
+    for (int b = 3; b >= 0; b--) begin
+      if (sk_bank[b] && op_issue[b]) begin
+        for (int i = 0; i < SKID_DEPTH; i++) begin
+          sk_reuse[i] = sk_oldest[i] && sk_pos[i][1:0] == 2'(b);
+        end
+      end
+    end
   end
 
-  assign space = (PW + 1)'(SKID_DEPTH) - sk_count;
-  assign keep0 = push0 && space != '0;
-  assign keep1 = push1 && space > (PW + 1)'(keep0);
+  assign any_served = |(sk_bank & op_issue);
+  assign free1 = sk_count != (PW + 1)'(SKID_DEPTH);
+  assign free2 = sk_count < (PW + 1)'(SKID_DEPTH - 1);
+  assign keep0 = push0 && (free1 || any_served);
+  assign keep1 = push1 && (keep0 ? free2 || (free1 && any_served) : free1 || any_served);
   assign skid_inc = {push1 && !keep1, push0 && !keep0};
+
+  // the first kept sample takes slot0, or the reused place when none is free; a second takes slot1, or the reused
+  // place when one was free
+  always_comb begin
+    put0 = '0;
+    put1 = '0;
+    if (keep0) begin
+      put0 = free1 ? slot0 : sk_reuse;
+    end
+    if (keep1) begin
+      if (keep0) begin
+        put1 = free2 ? slot1 : sk_reuse;
+      end else begin
+        put1 = free1 ? slot0 : sk_reuse;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sk_valid <= '0;
       sk_occ <= '0;
+      sk_stage1 <= '0;
       sk_count <= '0;
       for (int i = 0; i < SKID_DEPTH; i++) begin
         sk_older[i] <= '0;
@@ -583,19 +648,22 @@ module bin_arb #(
     end else begin
       sk_count <= sk_count - (PW + 1)'(served) + (PW + 1)'(keep0) + (PW + 1)'(keep1);
       for (int i = 0; i < SKID_DEPTH; i++) begin
-        if (keep0 && slot0[i]) begin
+        if (put0[i]) begin
           sk_valid[i] <= 1'b1;
           sk_occ[i] <= x0_repeat;
-          sk_older[i] <= keep1 ? slot1 : '0;
-        end else if (keep1 && (keep0 ? slot1[i] : slot0[i])) begin
+          sk_stage1[i] <= x0_stage0;
+          sk_older[i] <= put1;
+        end else if (put1[i]) begin
           sk_valid[i] <= 1'b1;
           sk_occ[i] <= x1_repeat;
+          sk_stage1[i] <= x1_stage0;
           sk_older[i] <= '0;
         end else begin
           sk_valid[i] <= sk_valid[i] && !sk_served[i];
           sk_occ[i] <= sk_repeat[i];
+          sk_stage1[i] <= sk_stage0[i];
           // every waiting entry is older than the new ones
-          sk_older[i] <= sk_older[i] | (keep0 ? slot0 : '0) | (keep1 ? (keep0 ? slot1 : slot0) : '0);
+          sk_older[i] <= sk_older[i] | put0 | put1;
         end
       end
     end
@@ -603,10 +671,10 @@ module bin_arb #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (keep0 && slot0[i]) begin
+      if (put0[i]) begin
         sk_pos[i] <= x0_pos;
         sk_pol[i] <= x0_pol;
-      end else if (keep1 && (keep0 ? slot1[i] : slot0[i])) begin
+      end else if (put1[i]) begin
         sk_pos[i] <= x1_pos;
         sk_pol[i] <= x1_pol;
       end

@@ -271,6 +271,10 @@ module bin_bank (
       == 1'b0 |=> !port_a_en)
       else $error("bin bank: port A read of word %0d without a sweep read or a repeat hit", port_a_addr);
 
+  // the arbiter issues a repeat read only when the sweep leaves port A free
+  read_port_free: assert property (@(posedge clk) disable iff (!rst_n) !(op_issue && op_read && sweep_rd))
+      else $error("bin bank: a repeat read of word %0d issued while the sweep reads port A", op_addr);
+
   // an issued access keeps its kind into the pipeline
   issue_kind: assert property (@(posedge clk) disable iff (!rst_n) op_issue |=> s0_two == $past(op_two))
       else $error("bin bank: an issued access changed between single and pair on entering the pipeline");

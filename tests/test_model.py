@@ -229,18 +229,18 @@ def test_multihit_ninth_keeps_multihit_and_bursts():
     first = builder.skid_replay_from
     assert builder.cycles[:first] == plain.cycles
     arbitration = gen_cases.replay_banks(builder, model.config, first)
-    assert (arbitration.lost, arbitration.unsettled, arbitration.peak) == (0, 0, gen_cases.SKID_DEPTH - 1)
-    assert arbitration.runs() == gen_cases.SKID_DEPTH - 1
-    assert sum(1 for count in arbitration.drops if count >= 3) == 4 * (gen_cases.SKID_DEPTH - 1)
+    assert (arbitration.lost, arbitration.unsettled, arbitration.peak) == (0, 0, gen_cases.NINTH_BURST_CYCLES)
+    assert arbitration.runs() == gen_cases.NINTH_BURST_CYCLES
+    assert sum(1 for count in arbitration.drops if count >= 3) == 4 * gen_cases.NINTH_BURST_CYCLES
     assert model.checks.clean()
 
 
-def test_skid_replay_loses_the_eighth_pair():
+def test_skid_replay_needs_a_place_per_burst_cycle(monkeypatch):
     model, builder, config, counts = gen_cases.build('multihit_ninth')
-    last = builder.cycles[-2 * (gen_cases.SKID_DEPTH - 1)]
-    builder.cycles[-gen_cases.SKID_DEPTH + 1:-gen_cases.SKID_DEPTH + 1] = [last]
-    arbitration = gen_cases.replay_banks(builder, model.config, builder.skid_replay_from)
-    assert arbitration.lost > 0
+    monkeypatch.setattr(gen_cases, 'SKID_DEPTH', gen_cases.NINTH_BURST_CYCLES)
+    assert gen_cases.replay_banks(builder, model.config, builder.skid_replay_from).lost == 0
+    monkeypatch.setattr(gen_cases, 'SKID_DEPTH', gen_cases.NINTH_BURST_CYCLES - 1)
+    assert gen_cases.replay_banks(builder, model.config, builder.skid_replay_from).lost > 0
 
 
 def test_hist_age_case_halves_sector_zero_alone(tmp_path):

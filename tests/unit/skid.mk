@@ -18,7 +18,7 @@ SKID_RATE_JITTER := 2 4
 SKID_RATE_SEEDS := 1 2 3 4
 SKID_RATE_CYCLES := 60000
 
-.PHONY: skid-rate skid-rate-bad skid-table
+.PHONY: skid-rate skid-rate-bad skid-table skid-steady skid-steady-bad
 
 skid-rate:
 	$(call skid_bench,$(SKID_DIR)/rtl,)
@@ -60,3 +60,40 @@ skid-table:
 	$(call skid_bench,$(SKID_TABLE_BUILD),$(if $(SKID_TABLE_DEPTH),-GSKID_DEPTH=$(SKID_TABLE_DEPTH)))
 	python3 scripts/skid_rate.py $(SKID_TABLE_BUILD)/Vskid_rate_tb --out-dir $(SKID_DIR) --jobs $(SKID_TABLE_JOBS) \
 		--long $(SKID_TABLE_LONG)
+
+# Steady scans after readiness at the reset lag, one window each, in the order hits:jitter:cycles: one hit a pixel
+# with +-4 pixels of jitter for 1.8 million cycles, two hits with +-4 for 0.9 million, one hit with +-2 for 0.9
+# million, each in eight seeds. Every run must keep every sample (SKID 0); ninth-hit drops are counted, not failed.
+SKID_STEADY_CASES := 1:4:1800000 2:4:900000 1:2:900000
+SKID_STEADY_SEEDS := 1 2 3 4 5 6 7 8
+SKID_STEADY_JOBS ?= 4
+
+# $(call skid_steady,BENCH,LOG PREFIX): the number of failing runs into LOG PREFIX.failed
+skid_steady = for case in $(SKID_STEADY_CASES); do \
+		set -- $$(echo $$case | tr : ' '); \
+		for seed in $(SKID_STEADY_SEEDS); do \
+			echo "$$1 $$2 $$3 $$seed"; \
+		done; \
+	done | xargs -P $(SKID_STEADY_JOBS) -L 1 sh -c '$(1) +hits=$$0 +jitter=$$1 +cycles=$$2 +seed=$$3 +ninth_ok \
+		> $(2)_h$$0_j$$1_s$$3.log 2>&1; true'; \
+	failed=0; runs=0; \
+	for case in $(SKID_STEADY_CASES); do \
+		set -- $$(echo $$case | tr : ' '); \
+		for seed in $(SKID_STEADY_SEEDS); do \
+			log=$(2)_h$$1_j$$2_s$$seed.log; runs=$$((runs + 1)); \
+			grep -E '^SKID' $$log || echo "no summary in $$log"; \
+			grep -q '^BENCH PASS' $$log || failed=$$((failed + 1)); \
+		done; \
+	done; \
+	echo "$$failed of $$runs runs lose samples"; echo $$failed > $(2).failed
+
+skid-steady:
+	$(call skid_bench,$(SKID_DIR)/rtl,)
+	$(call skid_steady,$(SKID_DIR)/rtl/Vskid_rate_tb,$(SKID_DIR)/steady)
+	test "$$(cat $(SKID_DIR)/steady.failed)" = 0
+
+# the same runs on a buffer of 4 entries must lose samples
+skid-steady-bad:
+	$(call skid_bench,$(SKID_DIR)/depth4,-GSKID_DEPTH=4)
+	$(call skid_steady,$(SKID_DIR)/depth4/Vskid_rate_tb,$(SKID_DIR)/steady_bad)
+	test "$$(cat $(SKID_DIR)/steady_bad.failed)" -gt 0

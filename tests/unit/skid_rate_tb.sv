@@ -65,6 +65,7 @@ module skid_rate_tb;
   int cycles;
   int seed;
   int depth;
+  bit ninth_ok;
 
   // stream state
   bit     ready;
@@ -178,6 +179,8 @@ module skid_rate_tb;
     if (!(hits inside {1, 2, 4, 8}) || jitter < 0 || jitter > 1024 || cycles < 1) begin
       $fatal(1, "skid_rate_tb: hits must be 1, 2, 4 or 8, jitter 0 to 1024 pixels and cycles positive");
     end
+    // ninth-hit drops are counted, not failed, with +ninth_ok: at two hits a pixel, jitter puts nine samples on some
+    ninth_ok = $test$plusargs("ninth_ok");
     void'($urandom(seed));
     step = (longint'(1) << FRACTION) / longint'(hits);
     spread = longint'(jitter) << FRACTION;
@@ -239,7 +242,7 @@ module skid_rate_tb;
     $display("FIGURE skid_dropped %0d", dropped);
 
     // one restart opens the window; any other means the stream left it
-    lost = behind + ninth + offgrid + notready + posq;
+    lost = behind + offgrid + notready + posq + (ninth_ok ? 0 : ninth);
     if (dropped == 0 && lost == 0 && restarts == 1 && errors == 0) begin
       $display("BENCH PASS");
     end else begin
