@@ -82,6 +82,12 @@ set hold_margin 0.1
 # sign-off), so the repairs on the routed layout keep 0.6 ns in hand.
 set eco_setup_margin 0.6
 
+# slew limits held in hand by the routed repairs, in percent of each Liberty limit (flow/eco.tcl)
+set eco_slew_margin 20
+# capacitance held in hand, in percent: sign-off's slow corner extracts 1.12 times the nominal RC (top-54: 301.6 fF
+# against the 300 fF limit at sign-off)
+set eco_cap_margin 15
+
 # routing: capacity held back on the crowded lower layers, diodes, fill without decap cells.
 # TopMetal1 tracks lie 2.28 um apart, but a wire and its spacing take 3.28 um, so 30% is held back.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.3}
@@ -91,3 +97,6 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # stage runs, with the thread count that make is given
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+# output edge, in ns, over which the routed repairs' third pass sizes up a cell on a path within the setup margin
+# (flow/eco.tcl)
+set eco_slow_edge 0.4

@@ -44,6 +44,25 @@ proc net_pins {} {
     return $pins
 }
 
+# violations in a detailed route's report
+proc drc_count {report} {
+    set count 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+# whether an instance is held as it is
+proc dont_touch_inst {inst} {
+    set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    return [expr {$db_inst ne "NULL" && [$db_inst isDoNotTouch]}]
+}
+
 # new and changed nets lose their old wires and are routed again, and the fill goes back in
 proc route_changed {before} {
     global build fill_cells signal_layers route_top_layer
@@ -61,6 +80,14 @@ proc route_changed {before} {
     global_route -end_incremental
     set_routing_layers -signal $signal_layers
     detailed_route -output_drc $build/6_1_eco_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+    # The router stops a call once its count of violations no longer falls, and a further call goes on from the
+    # wires it left (top-54: 1,332 violations over the event buffer's SRAM after the second pass's 1,632 nets).
+    for {set call 2} {$call <= 4} {incr call} {
+        set left [drc_count $build/6_1_eco_drc.rpt]
+        if {$left == 0} break
+        puts "eco: $left routing violations left, detailed route call $call"
+        detailed_route -output_drc $build/6_1_eco_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
@@ -92,12 +119,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The routed repairs leave the reset pins' nets, up to the first cell that is not a buffer, as placement and the
+# tree built them: on extracted wires repair_design strung about a hundred buffers in a chain on up_rst_n's net
+# (top-54: 12.7 ns of recovery lost in shift mode, where the pin bypasses the synchronizer).
+set reset_nets {}
+foreach port {rst_n ring_rst_n up_rst_n} {
+    set pending [list [$block findNet $port]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend reset_nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend pending [[$load findITerm X] getNet]
+            }
+        }
+    }
+}
+set_dont_touch [get_nets $reset_nets]
+puts "eco: [llength $reset_nets] nets of the reset pins kept as they are"
+
 # Sign-off's slow corner extracts 1.12 times the nominal RC, which raises a long wire's slew by up to a quarter
-# over the flow's extraction, so the routed repairs keep 30% of each slew limit in hand. Slow edges also lose the
-# most to it: in top-34 a path through a nor4_1 with a 1.43 ns edge on a 53 fF net read 0.45 ns worse at sign-off
-# than in the flow, so edges are held to 1 ns here.
-set_max_transition 1.0 [current_design]
-repair_design -slew_margin 30
+# over the flow's extraction, so the routed repairs keep 20% of each Liberty slew limit in hand. Slow edges on
+# critical paths lose the most to it (top-34: a nor4_1 with a 1.43 ns edge read 0.45 ns worse at sign-off), which
+# the setup repair's margin covers. Releases 1.7 and 1.8 held every edge to 1 ns here; on top-54 that had the
+# repairs buffer 4,091 nets and route them again, and chains of buffers on long wires over the event buffer's SRAM
+# cost its A_DIN inputs up to 4.7 ns, where the Liberty limit touched 883 nets and kept the setup slack positive.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # setup with the margin that sign-off's wider RC range takes, hold at the fast corner in both modes
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -106,7 +155,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 
 # The setup repair remaps logic without sizing it for slew (top-50: an a22oi_1 left driving a 2.5 ns edge here,
 # 2.85 ns at sign-off), so the slews are repaired once more after it.
-repair_design -slew_margin 30
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 detailed_placement
 check_placement -verbose
@@ -122,7 +171,7 @@ read_spef $build/6_1_eco_pass1.spef
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
-repair_design -slew_margin 30
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # The SRAMs' typical and fast Liberty allow their inputs 0.476 and 0.38 ns, where a long wire keeps nearly its
 # slow-corner edge, and the repair reads the slow corner's limits alone. A buffer goes in front of each macro
@@ -130,7 +179,7 @@ repair_design -slew_margin 30
 # sign-off's fast corner).
 set_max_transition 0.3 [current_design]
 sta::with_output_to_variable slews { report_check_types -max_slew -violators }
-set_max_transition 1.0 [current_design]
+set_max_transition 2.5 [current_design]
 set sram_buffers 0
 foreach line [split $slews \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
@@ -162,6 +211,41 @@ foreach line [split $caps \n] {
 puts "eco: $sram_drivers SRAM outputs buffered for load"
 repair_timing -hold -hold_margin $hold_margin
 
+detailed_placement
+check_placement -verbose
+route_changed $before
+
+# A third pass on the second pass's extracted wires. The setup repair stops short of its margin where the wiring
+# is crowded: top-54 kept a nor3_1 driving 46 fF with a 0.8 ns edge in the merge, +0.058 ns here and -0.216 ns at
+# sign-off, and with that cell sized up a nor3_1 with a 0.48 ns edge on another merge path, -0.068 ns at sign-off.
+# Each cell on a path within the margin whose output edge is over $eco_slow_edge ns takes the next drive of its
+# kind, where the library has one, and the nets that this moves are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_1_eco_pass2.spef
+read_spef $build/6_1_eco_pass2.spef
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+set upsized 0
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $eco_slow_edge} continue
+        set inst [get_cells -of_objects $pin]
+        if {[get_property $inst is_hierarchical] || [dont_touch_inst $inst]} continue
+        if {![regexp {^(sg13g2_\w+?)_(\d+)$} [get_property $inst ref_name] -> kind drive]} continue
+        foreach larger {2 4 8} {
+            if {$larger <= $drive} continue
+            set cell [get_lib_cells -quiet */${kind}_$larger]
+            if {$cell eq ""} continue
+            replace_cell $inst [lindex $cell 0]
+            incr upsized
+            break
+        }
+    }
+}
+puts "eco: $upsized slow drivers sized up"
 detailed_placement
 check_placement -verbose
 route_changed $before
