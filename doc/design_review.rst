@@ -160,12 +160,13 @@ from the first global route of the top, and DR-19 to DR-21 from cases run agains
        jitter, repeat hits waiting for port A and same-bank pairs filled the buffer, and samples were dropped
        (SKID 0 to 7 in 60,000 cycles).
      - high
-     - ``SKID_DEPTH = 12``, the deepest that the top routes with margin, sized from measurements of the RTL
-       under steady scans at 1 to 8 hits per pixel and up to 16 pixels of jitter (Specification, Skid buffer).
-       It drops 0.25 to 0.95 cycles in a million at one hit per pixel, against 55 to 131 with 8 entries, which
-       the Integration notes list.
+     - ``SKID_DEPTH = 12``, the deepest that the top routes with margin. A repeat hit that one of the two
+       accesses ahead of it in its bank's pipeline writes takes its bank while the sweep reads port A, and one
+       place served in a cycle takes a new entry in that cycle. Measured on the RTL under steady scans at 1 to 8
+       hits per pixel and up to 16 pixels of jitter, no sample is lost up to +-8 pixels at one hit per pixel and
+       up to +-16 at two or more (Specification, Skid buffer).
      - ``bench-skid-jitter`` (``skid_jitter`` as the workload run) and ``make -f tests/unit/skid.mk skid-rate``,
-       both failing on release 1.7
+       both failing on release 1.7; ``make -f tests/unit/skid.mk skid-steady``, failing on release 1.8
    * - DR-20
      - A ring reset cleared the committed sets asynchronously while a COMMIT's load request was already in the
        core's synchronizer. The core still took the load and copied the reset values (origin 0, so every later

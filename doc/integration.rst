@@ -296,14 +296,6 @@ Known weaknesses and open items
   The macro's read alone needs 7.33 ns at the slow corner with the late derate, so this layout allows about
   7.58 ns, and a faster grade would need the hold multiplexer taken off the macro's output or another register
   stage behind it.
-* The 12-entry skid buffer still drops samples on steady scans of the RTL at one and two hits per pixel: 0.25,
-  0.82 and 0.95 cycles with a drop per million at one hit with two, four and eight pixels of jitter, and 0.46 and
-  0.56 at two hits with four and eight (Specification, Skid buffer). Against release 1.7's 8 entries (55 to 131 a
-  million) that is a hundredth. The drops are counted (SKID), and at one hit per pixel a lost
-  sample can leave its pixel empty, so that it is not compared. A buffer of 16 entries dropped nothing at two and four
-  pixels but does not fit the top's routing, and 13 entries routed only with some netlists, so the tail is left to
-  a cheaper arbiter structure in a later release.
-  The figures rest on the measured streams, whose jitter is uniform and independent from sample to sample.
 * A defect in die ``n`` is flagged again when die ``n + 1`` is compared with it. Every event carries its die
   index, so the host pairs the two events.
 * The sign-off's power figure counts each SRAM access from the probabilities of its enables as if they were

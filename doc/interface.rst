@@ -291,13 +291,15 @@ Both samples on one bank, different pixels     Sample 0 is served, sample 1 wait
                                                served before any later sample of that bank.
 Skid entry and new sample on one bank          The skid entry is served first. Samples of a bank are applied in
                                                sample order, so the NINTH drops are the ninth and later samples.
-Skid buffer full                               A sample that finds no place free at the start of the cycle is
-                                               dropped (SKID). A place freed by an entry served in the cycle is
-                                               free from the next cycle. When both samples need a place and only
-                                               one is free, sample 0 takes it.
+Skid buffer full                               A sample takes a place free at the start of the cycle or, for
+                                               one sample a cycle, the place of an entry served in that cycle.
+                                               A sample that finds neither is dropped (SKID). When both samples
+                                               need a place and only one is left, sample 0 takes it.
 Repeat hit and sweep read on one port A        The sweep reads. A repeat hit on that bank in the cycle of the
-                                               sweep's read waits in the skid buffer, also when its word would
-                                               be forwarded, and is served in the next cycle with port A free.
+                                               sweep's read waits in the skid buffer and is served in the next
+                                               cycle with port A free, unless one of the accesses issued to the
+                                               bank in the two cycles before writes its word: the bank then
+                                               forwards that result and the hit takes the bank at once.
 Access to a word the sweep has yet to read     The sweep reads bank ``b`` of a quad ``b / LANES`` cycles (integer
                                                division) after banks 0 to ``LANES - 1``. An access to a bank and
                                                word that the sweep has started but not yet read waits in the skid

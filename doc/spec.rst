@@ -155,14 +155,18 @@ bank, to sample 0 (or the merged pair), and to sample 1. A sample that does not 
 buffer, sample 0 before sample 1. A new sample never overtakes an older skid entry of its bank, so every bin sees
 its samples in sample order and the NINTH drops are the ninth and later samples of a pixel.
 
-The sweep's read has priority on port A. A repeat hit whose bank has its port A taken by the sweep in that cycle
-enters the skid buffer. The sweep reads a bank at most once in two cycles, so such an entry finds port A free in
-the next cycle.
+The sweep's read has priority on port A. A repeat hit reads port A unless one of the two accesses ahead of it in
+its bank's pipeline (issued one and two cycles before) writes its word, whose result the forward mux then gives
+it. A repeat hit that must read port A does not take its bank in a cycle in which the sweep reads that bank's port
+A, and enters or stays in the skid buffer; a first hit, or a repeat hit that takes the forwarded result, takes the
+bank in that cycle. The sweep reads a bank at most once in two cycles, so a waiting entry finds port A free in the
+next cycle.
 
-The skid buffer holds at most ``SKID_DEPTH = 12`` entries (Skid buffer, under Sizes and budgets). A sample enters a place that was free at the start of
-the cycle, so a place freed by an entry served in the cycle takes a new entry only from the next cycle. A sample
-that finds no free place is dropped and counted (SKID). Skid entries are accepted samples, so the sweep waits for
-them (see Sweep).
+The skid buffer holds at most ``SKID_DEPTH = 12`` entries (Skid buffer, under Sizes and budgets). A sample enters a
+place that was free at the start of the cycle, or, for at most one sample a cycle, the place of an entry served in
+that cycle (the oldest entry of the lowest-numbered bank that serves one); places free at the start are taken
+first, and sample 0 before sample 1. A sample that finds no place is dropped and counted (SKID). Skid entries are
+accepted samples, so the sweep waits for them (see Sweep).
 
 Window
 ~~~~~~
@@ -627,19 +631,18 @@ core chain and then through a segment of the top's flip-flops, and chain 4 holds
 =======  ===============  ========  ====================================================================
 Chain    Clock            Flops     Content
 =======  ===============  ========  ====================================================================
-0 to 3   ``clk``          3,566     core chain (partition chain 0, 1,548 flip-flops) of ``u_chan0`` to
-                                    ``u_chan3``, then 2,018 of the top's core-domain flip-flops
-4        ``clk``          3,566     the remaining core-domain flip-flops of the top
+0 to 3   ``clk``          3,569     core chain (partition chain 0, 1,548 flip-flops) of ``u_chan0`` to
+                                    ``u_chan3``, then 2,021 of the top's core-domain flip-flops
+4        ``clk``          3,568     the remaining core-domain flip-flops of the top
 5        ``ring_clk``     205       the top's ring-domain flip-flops
 6        ``ring_clk``     640       ring chains (partition chain 1, 160 flip-flops) of ``u_chan0`` to
                                     ``u_chan3``, in that order
 7        ``up_clk``       270       the top's uplink-domain flip-flops
 =======  ===============  ========  ====================================================================
 
-The lengths are those of release 1.8, as the stitching record of its top layout (top-53) states them and the scan
-shift check (``make scan-top``) confirmed them. A pattern load takes as many shift cycles as the longest chain,
-3,566 (178 us at 20 MHz). Up to release 1.2 chain 4 held all 11,315 core-domain flip-flops of the top, and a load
-took 11,315 cycles (566 us).
+The lengths are those of release 1.9, as the stitching record of its top layout (top-54) states them. A pattern
+load takes as many shift cycles as the longest chain, 3,569 (178 us at 20 MHz). Up to release 1.2 chain 4 held all
+11,315 core-domain flip-flops of the top, and a load took 11,315 cycles (566 us).
 
 In the RTL the partition ties ``scan_out`` to 0 and the top ties ``scan_out[4]``, ``[5]`` and ``[7]`` to 0, while
 the top wires chains 0 to 3 and 6 through the partitions. The layout flow stitches each level's own flip-flops in
@@ -734,8 +737,8 @@ ddc_chan   clk         720 / 1,548                   1,361 / 1,548
 ddc_chan   ring_clk    117 / 159                     117 / 159
 =========  ==========  ============================  ============================
 
-The top has 1,390 clock gates and the partition 187 in release 1.8 (release 1.4: 868 and 111), counted on the
-final netlists of top-53 and route-19 (``make gating-top gating-chan``), with 11,261 of 12,113 and 1,478 of 1,708
+The top has 1,389 clock gates and the partition 187 in release 1.9 (release 1.4: 868 and 111), counted on the
+final netlists of top-54 and route-19 (``make gating-top gating-chan``), with 11,261 of 12,127 and 1,478 of 1,708
 bits behind a gate. At each level one gate of the RTL drives only two or four gates
 that synthesis put behind it on the same enable (the partition's transfer counter, the top's last status counter).
 
@@ -865,9 +868,9 @@ lanes, with the function as specified, gave about 64,000 logic cells for the top
 and the planned sizes were corrected to those figures. The cell limits are twice them, 128,000 and 16,000.
 Release 1.7, synthesized for 7.69 ns, has 50,177 logic cells (buffers and ties aside), 11,791 flops and 1,358
 clock gates in the top and 8,291 logic cells, 1,707 flops and 190 clock gates in the partition (signoff-top-30 and
-signoff-29, and the clock gating check). Release 1.8 adds four skid buffer entries and their selection and
-synthesizes to 55,199 cells and instances at the top against release 1.7's 51,705 (``runs/skid.rst``). Release 1.6, synthesized for 8.47 ns, had 49,456 and 8,237 logic
-cells (signoff-top-27 and signoff-26), since synthesis takes faster and larger structures for the shorter
+signoff-29, and the clock gating check). Release 1.9, with 12 skid buffer entries, synthesizes to 55,232 cells
+and instances at the top against release 1.7's 51,705 (``runs/skid.rst``). Release 1.6, synthesized for 8.47 ns,
+had 49,456 and 8,237 logic cells (signoff-top-27 and signoff-26), since synthesis takes faster and larger structures for the shorter
 period. The top fell from the first synthesis by one configuration pipeline for both rotation lanes and by clock
 gates in place of hold multiplexers (``runs/sizing.rst``).
 
@@ -886,48 +889,36 @@ Skid buffer
 
 The skid buffer takes the samples that exceed a bank's one access per cycle. With each bank at 50%, a bank has one
 spare slot in two cycles on average, and an entry usually leaves in the next cycle. The tail of the occupancy comes
-from repeat hits that find their bank's port A taken by the sweep's read, from same-bank pairs, which add two
-entries at once, and from the rule that no sample overtakes an older entry of its bank. A place freed in a cycle
-takes a new entry only in the next one.
+from repeat hits that must read port A while the sweep reads it, from same-bank pairs, which add two entries at
+once, and from the rule that no sample overtakes an older entry of its bank. A repeat hit whose word one of the
+two accesses ahead of it writes needs no read and is not held by the sweep, and one place of an entry served in a
+cycle can take a new entry in that cycle (Arbitration).
 
-``SKID_DEPTH = 12`` is set from measurements on the RTL of the bins (``bin_core`` with the kit's memory model) under
-steady scans: both samples valid in every cycle of one rising line, sample n at raw position
-``floor(u0 + n / k + j)`` for k hits per pixel, with j drawn uniformly from [-J, J) for J pixels of jitter
-(``tests/unit/skid.mk``, target ``skid-table``, 10 million cycles in five seeds for each row with two or more
-pixels of jitter and 2 million for the others). The largest occupancy, and the cycles with a drop per million
-where there were any, were:
+The skid buffer loses no sample on a steady scan with up to eight pixels of jitter at one hit per pixel, and with
+up to sixteen at two or more hits per pixel. At one hit per pixel with sixteen pixels of jitter 0.12 to 0.3 cycles
+a million drop a sample. The sizing rests on measurements on the RTL of the bins (``bin_core`` with the kit's
+memory model) under steady scans: both samples valid in every cycle of one rising line at the reset lag, sample n
+at raw position ``floor(u0 + n / k + j)`` for k hits per pixel, with j drawn uniformly from [-J, J) for J pixels
+of jitter (``tests/unit/skid.mk``, target ``skid-table``, 10 million cycles in five seeds for each row with two or
+more pixels of jitter and 2 million for the others). The largest occupancy of ``SKID_DEPTH = 12`` entries, and the
+cycles with a drop per million where there were any, were:
 
 ==============  ======  ======  ==========  ==========  ==========  ==========
 Hits per pixel  +-0     +-1     +-2         +-4         +-8         +-16
 ==============  ======  ======  ==========  ==========  ==========  ==========
-1               0       0       12 (0.4)    12 (0.9)    12 (1.3)    12 (2.0)
-2               0       7       12 (0.4)    12 (0.9)    12 (1.0)    11 (0.6)
-4               0       7       10          9           9           10
-8               3       7       8           9           9           10
+1               0       0       8           8           10          12 (0.3)
+2               0       0       6           8           11          12
+4               0       2       8           8           8           9
+8               0       4       7           8           8           9
 ==============  ======  ======  ==========  ==========  ==========  ==========
 
-Longer runs of the same streams (``scripts/skid_rate.py --long``, 100 million cycles at one hit per pixel and 50
-million at two) gave 0.25, 0.82 and 0.95 cycles with a drop per million at one hit per pixel with +-2, +-4 and +-8
-pixels of jitter, and 0.46 and 0.56 at two hits per pixel with +-4 and +-8. Drops are counted (SKID). From four
-hits per pixel on, no row dropped a sample. The same measurement at other depths gives the cycles with a drop per
-million:
+Longer runs of the same streams (``scripts/skid_rate.py --long``, 50 million cycles a row) dropped nothing at one
+and two hits per pixel with +-8 pixels and at two hits with +-16, and 0.12 cycles a million at one hit with +-16.
+Drops are counted (SKID). The jitter of these streams is uniform and independent from sample to sample.
 
-=======  ======  ======  ======  =============================
-Depth    +-2     +-4     +-8     +-8 at two hits per pixel
-=======  ======  ======  ======  =============================
-8        55.5    102.4   131.3   69.2
-12       0.4     0.9     1.3     1.0
-13       0       0       0.8     0.4
-14       0       0       0.4     0.4
-16       0       0       0       0
-=======  ======  ======  ======  =============================
-
-A deeper buffer does not fit the top. Each entry holds a 10-bit position, 48 bits of channel data, the repeat flag
-and the age order. With the oldest-entry search and the per-bank selection, 12 entries added 3,110 cells to the
-top's synthesis against 8 in the builds that decided the depth, 13 entries 3,963, 14 entries 4,538 and 16
-entries 6,217. At 14 entries and more the top's global route kept about 6,000 tracks of overflow, and at 13 it
-ranged from 194 to 1,817 tracks between two netlists that differ in a few cells, where 12 kept 84 to 168
-(``runs/skid.rst``).
+Each entry holds a 10-bit position, 48 bits of channel data, the repeat flag, the flag of a match with the bank's
+first pipeline stage in the cycle before, and the age order. The shared pool with an oldest-entry search and a
+selection per bank fits the top's routing at 12 entries (``runs/skid.rst``).
 
 Flag latency
 ~~~~~~~~~~~~

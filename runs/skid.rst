@@ -1,5 +1,8 @@
-Skid buffer sizing of release 1.8
-=================================
+Skid buffer sizing
+==================
+
+Release 1.8
+-----------
 
 Release 1.7's skid buffer of 8 entries lost samples on a steady scan at one hit per pixel with two pixels of
 jitter, which the specification's hand calculation had called lossless. The calculation let a freed place take a
@@ -8,7 +11,7 @@ taken by the sweep's read wait in the buffer, same-bank pairs add two entries at
 older entry of its bank.
 
 Measurement
------------
+~~~~~~~~~~~
 
 ``tests/unit/skid_rate_tb.sv`` drives ``bin_core`` with the kit's memory model: both samples valid in every cycle
 of one rising line, sample n at ``floor(u0 + n / k + j)`` for k hits per pixel, j uniform in [-J, J). ``make -f
@@ -35,7 +38,7 @@ cycles a million at one hit and +-2, +-4 and +-8, and 0.12 and 0.22 at two hits 
 (``skid-rate-bad``) and none at 13.
 
 Layout
-------
+~~~~~~
 
 The first choice was 16 entries. Its development build (route-19 with top-48) synthesized to 57,922 cells and
 instances at the top against 51,705 for release 1.7, and its global route kept 6,180 tracks of overflow after 58
@@ -81,3 +84,70 @@ factor of ten, so release 1.8 takes 12 entries. Its drops are 0.25, 0.82 and 0.9
 per pixel with +-2, +-4 and +-8 pixels of jitter (100 million cycles each), and 0.46 and 0.56 at two hits with
 +-4 and +-8 (50 million), listed in the Integration notes. A deeper buffer needs a cheaper structure than the
 shared pool with an age matrix and four selections of 12 to 1, which was not tried.
+
+Release 1.9
+-----------
+
+Release 1.8's 12 entries lost samples on steady scans that release 1.7's sizing calls lossless. Release 1.9 keeps
+the 12 entries and changes the arbitration. All figures below come from ``tests/unit/skid_rate_tb.sv`` on the
+bins unit with the kit's memory model, run by ``scripts/skid_rate.py`` (five seeds of 2 million cycles for each
+row with two or more pixels of jitter) on development builds of ``bin_arb``; the builds other than the released
+one are not in the tree.
+
+Cause
+~~~~~
+
+A build with one queue of 12 entries for each bank in place of the shared pool (per-bank queues cost no age
+order) held up to 9 entries in one bank within 60,000 cycles at one hit per pixel with +-2 and +-4 pixels, and
+11 in 2 million cycles with +-4: the backlog gathers in one bank at a time, so per-bank queues would need about
+16 entries each. A probe build that ignored the sweep's reads of port A (functionally wrong) held at most 6
+entries in any bank at one hit per pixel with +-2, +-4 and +-8 pixels, with each further entry about nine times
+rarer. The tail therefore comes from repeat hits held off their bank by the sweep's read. Release 1.8 held off
+every repeat hit in such a cycle, including one whose word one of the two accesses ahead of it in the bank's
+pipeline writes, which the bank takes from its forward mux without reading port A.
+
+Changes measured
+~~~~~~~~~~~~~~~~
+
+Cycles with a drop a million (drops in 10 million cycles) at one and two hits per pixel with +-8 and +-16 pixels,
+where release 1.8's 12 entries dropped 1.3, 2.0, 1.0 and 0.6 cycles a million:
+
+===============================================  ==========  ==========  ==========  ==========
+Build                                            1 hit +-8   1 hit +-16  2 hits +-8  2 hits +-16
+===============================================  ==========  ==========  ==========  ==========
+a: forwarded repeat hits not held by the sweep   0           0.5         0.1         0.3
+a with 13 entries                                0           0.3         0           0
+a with 14 entries                                0           0.1         0           0
+b: a, and a new first hit passes a held entry    0           0.2         0           0.1
+of its bank on another word
+c: a, and a held repeat hit reads port B when    0           0           0           0.1
+no write is due on it
+d: a, and every place served in a cycle taken    0           0.1         0           0
+again in that cycle
+e: c and d                                       0           0           0           0
+f (released): a, and one place served in a       0           0.3         0           0
+cycle taken again in that cycle
+===============================================  ==========  ==========  ==========  ==========
+
+Change a alone left drops at two hits per pixel. Under a backlog a bank issues in every cycle, so port B writes
+in every cycle and c helps little where it is needed; b needs the word of each new sample compared with every
+entry; c adds a 64-bit read register to each bank and 256 macro outputs in the crowded bank block; 13 and more
+entries did not route reliably in release 1.8. Release 1.9 takes a and one reused place (f), which add a flag to
+each entry and to each sample register, a selection of the reused place from the oldest-entry flags, and no
+comparator or wire from the banks, since a bank's second stage holds what its first stage held a cycle before.
+
+Release 1.9 on the whole table (``make -f tests/unit/skid.mk skid-table``, 176 million cycles): no drop in any
+row but one hit per pixel with +-16 pixels (3 drops in 10 million cycles), largest occupancy 12 at +-16 pixels,
+11 at two hits with +-8 and at most 10 elsewhere. ``scripts/skid_rate.py --long 50000000`` at one and two hits
+with +-8 and +-16 pixels dropped none in 50 million cycles at one and two hits with +-8 and at two hits with +-16,
+and 6 cycles (0.12 a million) at one hit with +-16.
+
+Test
+~~~~
+
+``make -f tests/unit/skid.mk skid-steady`` runs three steady scans in eight seeds each: one hit per pixel with
++-4 pixels for 1.8 million cycles, two hits with +-4 for 0.9 million and one hit with +-2 for 0.9 million, and
+fails if any run loses a sample. On release 1.8's RTL (tag ``v1.8`` with this bench) 8 of the 24 runs lost
+samples, 16 in all (one hit +-4: seeds 1 to 6 with 2, 1, 1, 1, 2 and 5; two hits +-4: seed 1 with 2; one hit
++-2: seed 5 with 2). On release 1.9 none does. ``skid-steady-bad`` runs the same on a 4-entry buffer, where all
+24 runs lose samples. Both run in CI.
