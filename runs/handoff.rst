@@ -284,3 +284,19 @@ The manifest lists 22 files. The one modified path is ``runs/signoff.csv``, whic
 with release 1.8's figures and which a later commit holds. The readback of the top GDS found the box equal to the
 outline and all 21 expected instances; flattened, the top holds 171,365 standard cells, of which 46,810 are fill
 and decap. The top GDS is 102,082,648 bytes (sha256 f0199daa89b6...).
+
+Release 1.9
+-----------
+
+``make handoff`` ran at the end of the whole run of release 1.9 (``runs/runs.rst``), at commit f1c6796, with that
+run's layouts (route-19 and top-54) and sign-off folders, into ``build/handoff``::
+
+   # commit f1c6796, tree modified (1 paths)
+   # grade: 130 MHz, core clock period 7.69 ns
+   # sign-off run of ddc_chan: build/signoff/ddc_chan, SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, record
+   # sign-off run of ddc_top: build/signoff/ddc_top, SIGNOFF PASS ddc_top: 31 passed; not applicable: frozen, rebuilt, record
+
+The manifest lists 22 files. The one modified path is ``runs/signoff.csv``, which the run's ``--record`` rewrote
+with release 1.9's figures and which a later commit holds. The readback of the top GDS found the box equal to the
+outline and all 21 expected instances; flattened, the top holds 169,584 standard cells, of which 42,705 are fill
+and decap. The top GDS is 108,297,190 bytes (sha256 2b53c456bdc1...).

@@ -245,3 +245,12 @@ rows are top-53's sign-off row and signoff-36. The
 hand-off checks are described in :doc:`handoff`,
 the project's own checks in :doc:`own_checks`, the sizing in :doc:`sizing` and the changes after the RTL
 freeze in :doc:`freeze`.
+
+Release 1.9 mends the skid buffer in the bin arbiter (:doc:`skid`) and keeps route-19. top-54 is the top with the
+new arbiter: its routed repairs of release 1.8 did not close (the first ECO runs on it, ``runs/signoff_ddc_top.rst``),
+and the routed repairs of commit 9d4fa26 closed it, judged by ``signoff run --only timing`` (so_t1 and so_t2
+failed, so_t3 passed). Trials that did not reach detailed routing: slews repaired to 1 ns at global routing and a
+60% density cap on the band's east end at global placement, both with far more overflow. The whole run of ``make
+signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit f1c6796 built route-19 byte for byte (signoff-37)
+and top-54 (DEF sha256 4e581d391dc6..., signoff-top-35), both SIGNOFF PASS and PASS with ``--release``; its own
+checks passed, and the hand-off views were written.

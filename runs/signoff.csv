@@ -18,19 +18,19 @@ ddc_chan,wire_length_um,520675
 ddc_top,bench_channel_msps,260.1
 ddc_top,bench_traffic_end_ns,74348
 ddc_top,bench_traffic_start_ns,28208
-ddc_top,cell_area_um2,1.41809e+06
+ddc_top,cell_area_um2,1.44352e+06
 ddc_top,core_area_um2,5.54993e+06
 ddc_top,die_area_um2,5.57642e+06
-ddc_top,excepted_endpoints,31445
+ddc_top,excepted_endpoints,31497
 ddc_top,exceptions,19
-ddc_top,hold_slack_ns,0.06086
+ddc_top,hold_slack_ns,0.085595
 ddc_top,max_delays_ns,7.69
 ddc_top,period_ns,7.69
-ddc_top,power_mw,69.1009
-ddc_top,setup_slack_ns,0.215011
-ddc_top,synth_cells,55199
-ddc_top,timed_endpoints,70726
-ddc_top,wire_length_um,4.67832e+06
+ddc_top,power_mw,70.3806
+ddc_top,setup_slack_ns,0.02325
+ddc_top,synth_cells,55219
+ddc_top,timed_endpoints,70818
+ddc_top,wire_length_um,5.14449e+06
 ddc_top-ninth,bench_channel_msps,236.1
 ddc_top-ninth,bench_traffic_end_ns,79424
 ddc_top-ninth,bench_traffic_start_ns,28604

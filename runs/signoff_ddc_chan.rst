@@ -455,3 +455,21 @@ and ``signoff run --release`` on its results gave::
    SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels
 
 with its figures equal to those recorded (record: 18 of 18) and the locked files compared (lock: 3 of 3).
+
+Release 1.9
+-----------
+
+Release 1.9 changes only the top's RTL, so the partition's flow rebuilt route-19 (DEF sha256 8a8291bddac4..., the
+same as release 1.8's). The whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+f1c6796 signed it off (signoff-37)::
+
+   SIGNOFF PASS ddc_chan: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+with every figure of signoff-36: setup +0.104 ns (the reference store's read into ``word_self``), hold +0.061 ns
+(the reference store's write address into its macro at the fast corner), 7.28 mW, 0.078% static drop, 8,323 logic
+cells, 100% and 99.6% covered, 27 of 30 and 18 of 20 mutants caught (survivors 10, 12, 17, 90 and 112 of this
+draw) and 4 of 4 faults. ``signoff run --release`` on its results, in the run's checkout with its own ``--out``::
+
+   SIGNOFF PASS ddc_chan: 31 passed; not applicable: frozen, rebuilt, levels
+
+with its figures equal to those recorded (record: 18 of 18) and the locked files compared (lock: 3 of 3).
