@@ -194,9 +194,9 @@ Macro                           Count   Port A                             Port 
 The reference store and the histogram hold arbitrary data after power-up or a scan shift, and each core reset
 clears both before ``cfg_ready`` rises. Each row's macro names end in ``_c2_bm_bist``.
 
-At 130 MHz the reference store's read is the partition's worst path (+0.104 ns at sign-off in release 1.8), and the partition's
-timing view gives it as a minimum period at the partition's clock pin (7.568 ns at the slow corner in release 1.7). The floorplan
-document (Memory paths) gives each memory path and where the clock trees clock each macro.
+At 130 MHz the reference store's read is the partition's worst path (+0.104 ns at sign-off in releases 1.8 and
+1.9), and the partition's timing view gives it as a minimum period at the partition's clock pin (7.568 ns at the
+slow corner in release 1.7). The floorplan document (Memory paths) gives each memory path and where the clock trees clock each macro.
 
 Pins
 ----
@@ -323,19 +323,29 @@ Known weaknesses and open items
   new pins, but it refuses such a net if it has a port or a macro pin, and it prunes a lost pin's wiring only on
   Metal1 to Metal3. A later change on such a net needs another connection point.
 * One mutant of the testbench survives: the reset taken off the acknowledge register of the top's configuration
-  load handshake, which no check at the ports can detect (commit b115e44; mutant 92 of release 1.8's draw).
-* Two mutants of the top survive in release 1.8, which catches 28 of 30 (signoff-top-34): mutant 0 inverts the
-  age test of one pair of skid slots and mutant 29 lets one slot leave the buffer without its bank's access. Both
-  act only in the upper slots of the 12-entry buffer, which the sign-off bench's streams never fill (their skid
-  buffer holds at most 7 entries). ``skid_jitter`` (``bench-skid-jitter``) fills it to about 10 and caught neither
-  (both pass it on the mutant build of signoff-top-34). A stream that fills the buffer to 12 on one bank was not
-  written.
-* Five mutants of the partition survive its mutant check, which catches 27 of 30 and 18 of 20 (signoff-35).
+  load handshake, which no check at the ports can detect (commit b115e44; mutant 92 of release 1.9's draw at the
+  top, and 90 of the partition's).
+* Four mutants of the top's skid logic survive in release 1.9, whose top catches 26 of 30 and 18 of 20
+  (signoff-top-35): mutant 0 inverts the age test of one pair of skid slots, mutant 29 holds one entry's need of
+  a port A read at 1 (that entry then waits for the sweep without need, which costs occupancy and no result),
+  mutant 30 clears the candidate's need (a repeat read issued while the sweep reads port A, which the bank's
+  assertion ``read_port_free`` fails but the mutant check runs without assertions), mutant 31 frees a bank's
+  oldest entry without its access, and control mutant 104 steers a new entry to the wrong place. The sign-off
+  bench's streams put at most 7 entries in the skid buffer and rarely hold a repeat hit against the sweep. The
+  changes of mutants 30, 31 and 104, written by hand into development copies of the RTL, fail the bins unit bench
+  of ``skid-steady`` on one seed of its first scan (30 and 104 on the bank's assertion, 31 on lost hits); mutants
+  0 and 29 were not tried there. The sign-off's mutant check does not run that bench, so the survivors stand.
+* The top's setup slack is +0.023 ns at sign-off (signoff-top-35), on a path in the event merge beside the band's
+  crowded east end, where the routed repairs stop short of their margin; flat timing reads +0.022 ns.
+* ``tests/unit/bin_core.mk``'s bench on the stand-in memory (stub2) fails three of its random phases on the count
+  of hits evicted against hits accepted, on releases 1.5, 1.7, 1.8 and 1.9 alike; the cause was not traced. It
+  runs outside CI, and the sign-off bench and ``skid-steady`` check the same count on their streams and pass.
+* Five mutants of the partition survive its mutant check, which catches 27 of 30 and 18 of 20 (signoff-37).
   Mutants 12 and 90 move a load at a line start and the end of a commit across a core reset by less than one
   core cycle, against a handshake whose latency the specification leaves open (release 1.4's mutants 4 and 90).
   Mutants 10 and 17 hold a counter's clock gate open, which changes no register. Mutant 112 is the change of the
-  fault ``mutant_108`` (the reference store's quad fetch without a valid transfer), which the draw of release
-  1.8 numbers anew and counts among the control mutants. The RTL's assertions catch mutants 10, 17 and 112 as
+  fault ``mutant_108`` (the reference store's quad fetch without a valid transfer), which the draws of releases
+  1.8 and 1.9 number anew and counts among the control mutants. The RTL's assertions catch mutants 10, 17 and 112 as
   faults of the configuration, but the mutant check runs its mutants without assertions (Verification runs,
   Activity checks).
 * The unit bench of the event FIFO in ``tests/unit/front.mk`` (outside CI) does not build, since its file list

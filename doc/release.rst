@@ -1,4 +1,4 @@
-Moundou-DDC release 1.8
+Moundou-DDC release 1.9
 =======================
 
 Moundou-DDC is the die-to-die scatter comparator of a wafer inspector's detection ASIC, built in IHP SG13G2,
@@ -7,91 +7,92 @@ pixels whose difference exceeds a threshold learned per angular sector. It is de
 ``ddc_top`` of 2726.88 x 2044.98 um, which holds nine SRAMs and four instances of the hardened partition
 ``ddc_chan`` with two SRAMs each.
 
-Release 1.8 mends three faults of release 1.7's RTL and lays out both levels again at the 130 MHz grade (7.69
-ns), with release 1.7's outline, pins, memories and spare plan. The skid buffer holds 12 entries in place of 8, a
-ring reset no longer clears a configuration that the core may still be loading, and ``evt_valid`` changes only on
-rising edges of ``up_clk`` while ``up_rst_n`` is high.
+Release 1.9 mends release 1.8's skid buffer, which still lost samples on steady scans that its sizing calls
+lossless, and lays out the top again at the 130 MHz grade (7.69 ns), with release 1.8's outline, pins, memories,
+spare plan and partition layout (route-19). The skid buffer keeps its 12 entries; the arbitration holds fewer
+samples in it (Specification, Arbitration and Skid buffer).
 
 Figures
 -------
 
 The figures come from the whole run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-cd00fff, carried on at commit ce9c476, which changes only the top's routed repairs, and at commit 09f9553, which
-corrects the specification's chain lengths (layouts route-19 and top-53; sign-off runs signoff-36 and
-signoff-top-34), and the limits are the specification's. Timing figures are the worst slack of the sign-off run over both modes and all three corners.
-Release 1.7's figures come from signoff-top-30 and signoff-29.
+f1c6796 (layouts route-19 and top-54; sign-off runs signoff-37 and signoff-top-35), and the limits are the
+specification's. Timing figures are the worst slack of the sign-off run over both modes and all three corners.
+Release 1.8's figures come from signoff-top-34 and signoff-36.
 
 ==============================  ============  ============  ======================  ============  ============
-Figure                          ddc_top 1.8   ddc_chan 1.8  Limit                   ddc_top 1.7   ddc_chan 1.7
+Figure                          ddc_top 1.9   ddc_chan 1.9  Limit                   ddc_top 1.8   ddc_chan 1.8
 ==============================  ============  ============  ======================  ============  ============
 Core clock (ns)                 7.69          7.69          7.69 (goal)             7.69          7.69
 Sustained rate (MS/s)           260.1         260.1         260 (goal)              260.1         260.1
-Power at the workload (mW)      69.10         7.28          89.2 and 8.66 (goals)   69.11         7.39
-Energy per sample (pJ)          265.7         28.0                                  265.7         28.4
-Setup slack (ns)                +0.215        +0.104        at least 0              +0.436        +0.109
-Hold slack (ns)                 +0.061        +0.061        at least 0              +0.097        +0.071
-Static IR drop (% of VDD)       0.30          0.078         2.0 and 1.0             0.30          0.065
-Logic cells                     53,033        8,323         128,000 and 16,000      50,177        8,291
+Power at the workload (mW)      70.38         7.28          89.2 and 8.66 (goals)   69.10         7.28
+Energy per sample (pJ)          270.6         28.0                                  265.7         28.0
+Setup slack (ns)                +0.023        +0.104        at least 0              +0.215        +0.104
+Hold slack (ns)                 +0.086        +0.061        at least 0              +0.061        +0.061
+Static IR drop (% of VDD)       0.30          0.078         2.0 and 1.0             0.30          0.078
+Logic cells                     53,352        8,323         128,000 and 16,000      53,033        8,323
 Die area (mm2)                  5.576         0.515         outline at RTL freeze   5.576         0.515
 Line coverage                   99.0%         100%          90%                     99.0%         100%
-Branch coverage                 98.7%         99.6%         90%                     98.7%         99.6%
-Mutants caught                  28/30, 19/20  27/30, 18/20  85% and 70%             30/30, 19/20  27/30, 19/20
+Branch coverage                 98.2%         99.6%         90%                     98.7%         99.6%
+Mutants caught                  26/30, 18/20  27/30, 18/20  85% and 70%             28/30, 19/20  27/30, 18/20
 Faults caught                   3 of 3        4 of 4        all                     3 of 3        4 of 4
 ==============================  ============  ============  ======================  ============  ============
 
 The energy per sample is the power on the workload over the sustained rate per channel. The top's power
-includes its four partitions. The top's worst setup path is the bin arbiter's sample position into the skid buffer's count
-``sk_count``, and its worst hold path the event FIFO's write address into the buffer's ``A_ADDR`` at the fast
-corner. The partition's worst setup path is the reference store's read into ``word_self``. The top holds 2,856
-more logic cells than release 1.7, most of them the four further skid entries and their selection.
+includes its four partitions. The top's worst setup path runs in the event merge
+(``u_merge.g_channel[3].open_last[1]`` to ``store[8][11]``), and its worst hold path between two registers of the
+same store at the fast corner. The partition's worst setup path is the reference store's read into ``word_self``.
+The top holds 319 more logic cells than release 1.8, for the arbiter's forward flags and reused place.
 
 =================================  ======================  ==============  ===============================
 Figure                             Measured                Limit           Run
 =================================  ======================  ==============  ===============================
-Skid buffer, one hit per pixel     0.25, 0.82, 0.95        none stated     ``make -f tests/unit/skid.mk``,
-with +-2, +-4, +-8 pixels          drops a million cycles                  ``runs/skid.rst``
+Skid buffer, steady scans          no drop up to +-8 at    release 1.7's   ``tests/unit/skid.mk``, target
+                                   one hit a pixel, up to  sizing          skid-table; ``runs/skid.rst``
+                                   +-16 at two or more;
+                                   0.3 cycles a million
+                                   at one hit with +-16
+Skid buffer, the three scans of    0 of 24 runs lose a     none lost       ``tests/unit/skid.mk``, target
+the test (8 seeds each)            sample (release 1.8:                    skid-steady
+                                   8 of 24)
 Pins against the committed plan    251 and 147 as planned  every pin       ``make pins-top pins-chan``
-Registers behind a clock gate      12,739 of 13,821, with  every group     ``make gating-top gating-chan``
+Registers behind a clock gate      12,739 of 13,835, with  every group     ``make gating-top gating-chan``
                                    94 spare flops
 Flag latency (cycles)              11                      12              ``make benches``
-Flat timing, setup and hold        +0.102, +0.061 ns       0               ``make flat-timing``
-Least budget margin                +0.052 ns               0               ``make flat-timing``
-Longest scan chain (flops)         3,566                   none            ``make scan-top``
+Flat timing, setup and hold        +0.022, +0.061 ns       0               ``make flat-timing``
+Least budget margins               +0.149, +0.042 ns       0               ``make flat-timing``
+Longest scan chain (flops)         3,569                   none            ``make scan-top``
 Event buffer, one-channel burst    2,235 cycles (17.2 us)  none stated     ``make evt-burst``
 =================================  ======================  ==============  ===============================
 
 Both levels give SIGNOFF PASS in that run and in ``signoff run --release`` on its results, recorded in
 ``runs/signoff_ddc_top.rst`` and ``runs/signoff_ddc_chan.rst``. The project's own checks pass on both layouts
-(``runs/own_checks.rst``). The kit's extra DRC rules were not run on release 1.8's top.
+(``runs/own_checks.rst``). The kit's extra DRC rules were not run on release 1.9's top.
 
-Changes since release 1.7
+Changes since release 1.8
 -------------------------
 
-* The skid buffer holds 12 entries (``SKID_DEPTH``). Release 1.7's 8 entries lost samples on steady scans at one
-  hit per pixel with two pixels of jitter, which the specification's earlier hand calculation called lossless. 12
-  entries drop 0.25 to 0.95 cycles in a million at one hit per pixel with two to eight pixels of jitter; 16 would
-  drop none at two and four pixels but do not fit the top's routing (``runs/skid.rst``). The specification's skid
-  sizing now gives the measurements.
-* A ring reset leaves the committed sets of the top and of each partition as they are while the load handshake is
-  busy, and returns them to their reset values on the first ring edge at which it is idle, so a COMMIT's load that
-  the reset cuts short reaches the core copies with the committed values or not at all. The partition's snapshot
-  address has no reset. The crossing waivers of both levels say so.
-* ``evt_valid`` comes from the output register. A core reset clears that register on the first rising edge of
-  ``up_clk`` after ``rst_n`` falls, and only the ``up_rst_n`` pin lowers the port at once.
-* New benches in ``make benches``, each failing on release 1.7 and passing now: ``bench-skid-jitter``,
-  ``bench-ring-reset-load`` and ``bench-evt-valid-reset``, with the cases ``skid_jitter`` and
-  ``ring_reset_load``. ``make -f tests/unit/skid.mk`` measures the skid buffer on the bins unit.
-* The routed repairs run in two passes, the second on the first pass's extracted wires, with buffers before SRAM
-  inputs whose edges are slow and behind SRAM outputs whose load is high (``runs/faults_1_8.rst``).
-* The documents take the corrections of the one-channel event burst (2,235 cycles at 130 MHz), the position
-  queue's interface row, the scan chain lengths, the NOTREADY row, the first sample counted after a core reset
-  and the bit ranges of MIN_COUNT and MARGIN.
+* A repeat hit reads port A only when neither of the two accesses ahead of it in its bank's pipeline writes its
+  word, and only such a read waits for the sweep's read of the bank; one place of an entry served in a cycle takes
+  a new entry in that cycle. Each skid entry and sample register keeps a flag of its match with the bank's first
+  pipeline stage in the cycle before, since the second stage holds what the first held. No sample is lost on
+  steady scans with up to 8 pixels of jitter at one hit per pixel and up to 16 at two or more, against 0.25 to
+  0.95 cycles with a drop a million in release 1.8 (``runs/skid.rst``). The top synthesizes to 55,232 cells and
+  instances against 55,212.
+* ``make -f tests/unit/skid.mk skid-steady`` runs three steady scans in eight seeds each and fails on release
+  1.8's RTL (8 of 24 runs lose samples); it and ``skid-steady-bad`` (a 4-entry buffer, which must lose samples)
+  run in CI.
+* The top's routed repairs keep the reset pins' nets as placed, hold slews and loads to the Liberty limits less
+  20% and 15% instead of 1 ns edges everywhere, call the detailed router again while violations are left, and end
+  with a pass that sizes up slow drivers on paths within the setup margin (``flow/eco.tcl``).
+* The interface gives the ring edge on which the committed set takes its reset values after a ring reset (the
+  18th after the port rises), and the floorplan document's chain table refers to the specification's lengths.
 * The metal-only change stage stays in the tree outside the build and CI; it runs at tag ``v1.6``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes release 1.8's views into ``build/handoff``, and the manifest names the grade. The
+``make handoff`` writes release 1.9's views into ``build/handoff``, and the manifest names the grade. The
 netlists and parasitics are copied from the sign-off run of each level, and the constraints from the repository
 at the commit of the hand-off.
 
@@ -138,28 +139,61 @@ From a clean checkout, with ``PDK_ROOT`` and ``FLOW_HOME`` set and the tools ins
    make signoff
 
 builds both levels to GDS, signs off the partition and then the top, runs the project's own checks on both
-layouts, and writes the hand-off. Release 1.7 is rebuilt from tag ``v1.7`` the same way (not run for this
+layouts, and writes the hand-off. Release 1.8 is rebuilt from tag ``v1.8`` the same way (not run for this
 release), and older releases from their tags, whose sign-off runs fail the lock check on the testbench's list of
 run names.
 
 Open items
 ----------
 
-* The skid buffer still drops samples on steady scans at one and two hits per pixel, 0.25 to 0.95 cycles in a
-  million (Specification, Skid buffer). The drops are counted (SKID).
-* The other known weaknesses are listed in the Integration notes (Known weaknesses and open items).
+* Nothing is open against the specification's targets. The known weaknesses, among them the top's small setup
+  slack and the mutants of the skid logic that survive the sign-off bench, are listed in the Integration notes
+  (Known weaknesses and open items).
 
 Release
 -------
 
 =======  ==========================================================================
-Commit   09f9553, the commit of every figure above; these notes were written after it
-Tag      ``v1.8``
-Before   release 1.7, commit fa2f147, tag ``v1.7``; releases 1.6 and 1.6.1, commit 36218b0, tags ``v1.6`` and
-         ``v1.6.1``; release 1.5, commit 20916fc, tag ``v1.5``; release 1.4, commit cf18ad3, tag ``v1.4``; release
+Commit   f1c6796, the commit of every figure above; these notes were written after it
+Tag      ``v1.9``
+Before   release 1.8, commit 09f9553, tag ``v1.8``; release 1.7, commit fa2f147, tag ``v1.7``; releases 1.6
+         and 1.6.1, commit 36218b0, tags ``v1.6`` and ``v1.6.1``; release 1.5, commit 20916fc, tag ``v1.5``; release 1.4, commit cf18ad3, tag ``v1.4``; release
          1.3, commit a51c7a8, tag ``v1.3``; release 1.2, commit 86435bf, tag ``v1.2``; release 1.1, commit 0a5dd5c,
          tag ``v1.1``; release 1.0, commit 953774c, tag ``v1.0``
 =======  ==========================================================================
+
+Release 1.8
+-----------
+
+Release 1.8 mended three faults of release 1.7's RTL and laid out both levels again at 7.69 ns, with release
+1.7's outline, pins, memories and spare plan. Its figures are those of the table above, from the whole run of
+commit cd00fff carried on at commits ce9c476 and 09f9553 (layouts route-19 and top-53; sign-off runs signoff-36
+and signoff-top-34, both SIGNOFF PASS and PASS with ``--release``). Its skid buffer of 12 entries still dropped
+0.25 to 0.95 cycles a million at one hit per pixel with 2 to 8 pixels of jitter, which release 1.9 mends.
+
+Changes from release 1.7 to 1.8
+-------------------------------
+
+* The skid buffer holds 12 entries (``SKID_DEPTH``). Release 1.7's 8 entries lost samples on steady scans at one
+  hit per pixel with two pixels of jitter, which the specification's earlier hand calculation called lossless. 12
+  entries drop 0.25 to 0.95 cycles in a million at one hit per pixel with two to eight pixels of jitter; 16 would
+  drop none at two and four pixels but do not fit the top's routing (``runs/skid.rst``). The specification's skid
+  sizing now gives the measurements.
+* A ring reset leaves the committed sets of the top and of each partition as they are while the load handshake is
+  busy, and returns them to their reset values on the first ring edge at which it is idle, so a COMMIT's load that
+  the reset cuts short reaches the core copies with the committed values or not at all. The partition's snapshot
+  address has no reset. The crossing waivers of both levels say so.
+* ``evt_valid`` comes from the output register. A core reset clears that register on the first rising edge of
+  ``up_clk`` after ``rst_n`` falls, and only the ``up_rst_n`` pin lowers the port at once.
+* New benches in ``make benches``, each failing on release 1.7 and passing now: ``bench-skid-jitter``,
+  ``bench-ring-reset-load`` and ``bench-evt-valid-reset``, with the cases ``skid_jitter`` and
+  ``ring_reset_load``. ``make -f tests/unit/skid.mk`` measures the skid buffer on the bins unit.
+* The routed repairs run in two passes, the second on the first pass's extracted wires, with buffers before SRAM
+  inputs whose edges are slow and behind SRAM outputs whose load is high (``runs/faults_1_8.rst``).
+* The documents take the corrections of the one-channel event burst (2,235 cycles at 130 MHz), the position
+  queue's interface row, the scan chain lengths, the NOTREADY row, the first sample counted after a core reset
+  and the bit ranges of MIN_COUNT and MARGIN.
+* The metal-only change stage stays in the tree outside the build and CI; it runs at tag ``v1.6``.
 
 Release 1.7
 -----------
